@@ -1,0 +1,327 @@
+Adapter interface
+=================
+
+This note describes what the adapter shows at its pins, on the host link and
+in its registers. It is written so that a host driver, a board and a testbench
+can be built from it alone. The design behind it is in the specification.
+
+Pins
+----
+
+All I/O is 2.5 V. The host link uses true LVDS pairs, every other pin is
+LVCMOS25. The package sites are given in the pin and bank plan.
+
+========================  =====  ====  =========================================
+Signal                    Dir    Bits  Use
+========================  =====  ====  =========================================
+``clk_osc``               in     1     25 MHz board oscillator, bank 7 PLL input
+``rst_n``                 in     1     board reset, active low
+``rgmii_rxc[p]``          in     8     receive clock of PHY ``p``
+``rgmii_rx_ctl[p]``       in     8     RX_DV on the rising edge, RX_DV xor RX_ER on the falling edge
+``rgmii_rxd[4p+3:4p]``    in     32    receive data, bits 3:0 on the rising edge
+``rgmii_txc[p]``          out    8     transmit clock, 125 MHz, 2 ns after the data edges
+``rgmii_tx_ctl[p]``       out    8     TX_EN on the rising edge, TX_EN xor TX_ER on the falling edge
+``rgmii_txd[4p+3:4p]``    out    32    transmit data, bits 3:0 on the rising edge
+``phy_rst_n[p]``          out    8     PHY reset, low until configuration and power-on reset are done
+``mdc``                   out    1     MDIO clock, 2.5 MHz
+``mdio``                  inout  1     MDIO data, shared by all eight PHYs
+``pps``                   out    1     pulse per second
+``link_rx_clk``           in     1     host's forwarded clock, 250 MHz, LVDS
+``link_rx_data[17:0]``    in     18    host to adapter lanes, LVDS
+``link_tx_clk``           out    1     forwarded clock to the host, 250 MHz, LVDS
+``link_tx_data[17:0]``    out    18    adapter to host lanes, LVDS
+========================  =====  ====  =========================================
+
+The PHYs are expected in RGMII mode with the receive clock delay inside the
+PHY, so ``rgmii_rxc`` arrives centred on the data. The adapter delays its own
+``rgmii_txc`` by a quarter period (2 ns) and the PHY must not add a second
+transmit delay.
+
+Link lanes
+----------
+
+Each direction has 18 data pairs and a forwarded clock. A pair carries 500 Mb/s,
+DDR on the 250 MHz forwarded clock, whose edges are aligned with the data
+transitions. The receiver centres each lane on its own.
+
+Every 8 ns (one word) each lane carries four bits, so a direction moves a
+72-bit link word per word time. Bit ``k`` of lane ``l`` in a word (``k = 0`` is
+sent first) is bit ``4l + k`` of the link word.
+
+==============  ======  =====================================================
+Word bits       Lanes   Content
+==============  ======  =====================================================
+``[63:0]``      0-15    payload, byte ``b`` in bits ``[8b+7:8b]``, byte 0 first in the stream
+``[67:64]``     16      word code
+``[71:68]``     17      side-channel nibble
+==============  ======  =====================================================
+
+Word codes
+~~~~~~~~~~
+
+=========  ==========  ============================================================
+Code       Name        Meaning
+=========  ==========  ============================================================
+``0x0``    IDLE        no record bytes, the payload is fill
+``0x1``    CONT        bytes of the record in progress, up to its last byte, then fill
+``0x8+k``  START k     a record header begins at byte ``k`` (0 to 7). Bytes before ``k`` end the previous record
+``0x2-0x7``            not used in blocks. A receiver in block lock counts such a word as a framing error
+=========  ==========  ============================================================
+
+A record's length follows from its header, so the receiver knows where it
+ends. The bytes after the last byte of a record are fill until the next START
+code. A transmitter that has no next record ready sends the partial word at
+once with fill, and never holds it back. Records are at least 16 bytes long,
+so at most one record starts in any 16-byte aligned pair of words.
+
+Training
+~~~~~~~~
+
+A training word carries the same nibble on all 18 lanes. Training words repeat
+a 16-word sequence ``P``:
+
+====================  =========
+Word of the sequence  Nibble
+====================  =========
+0 to 11               ``0x5``
+12                    ``0x0``
+13                    ``0xF``
+14                    ``0x0``
+15                    ``0x5``
+====================  =========
+
+The only run of four ones on a lane is the nibble ``0xF`` of word 13, so a
+receiver finds the nibble boundary of each lane and, from the position of
+that word, the skew between lanes in whole words. The alternating words give
+dense transitions for the delay search. Word 13 also fixes the word boundary:
+the sender's training word 0 is the first word of the sequence.
+
+Blocks
+~~~~~~
+
+While not training, a transmitter sends blocks of 32 words without gaps, idle
+words included. Word ``w`` of a block carries nibble ``w`` of the 128-bit side
+channel ``S`` in its lane 17 (``S[4w+3:4w]``).
+
+==============  =====================================================================
+Bits of ``S``   Field
+==============  =====================================================================
+``[15:0]``      block sync, ``0xC5A3``
+``[47:16]``     CRC-32 of the previous block
+``[63:48]``     block counter, one more than in the previous block, modulo 2^16
+``[79:64]``     port count for port ``c = counter[2:0]`` (see Credits)
+``[95:80]``     stream count (see Credits)
+``[103:96]``    register count (see Credits)
+``[104]``       lock: the sender's receiver is in block lock
+``[105]``       pause: the receiver of this bit must start no new record
+``[127:106]``   zero
+==============  =====================================================================
+
+The block CRC is the Ethernet CRC-32 (polynomial ``0x04C11DB7``, reflected,
+initial value ``0xFFFFFFFF``, final inversion) over 288 bytes: for each word
+of the block in order, its eight payload bytes and then one byte
+``{side nibble, code}``. It covers the whole block, including the CRC field of
+the block before, and is sent in the next block. The result of a check is known
+twelve words after the block ends.
+
+A block is good when its CRC checks and its counter follows the previous good
+block's. A receiver finds block lock when three blocks in a row have the sync
+at 32-word spacing and the last two check good. It loses lock after four bad
+blocks in a row, on a missing sync, on lost lane alignment and when the
+forwarded clock stops.
+
+Lock and training rules
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A receiver is in one of three states: searching (delay search and alignment
+on training words), aligned (lanes aligned and deskewed, no block lock yet)
+and locked.
+
+* A transmitter sends training while its own receiver is searching.
+* A transmitter whose receiver is aligned or locked sends blocks. If its
+  receiver is locked and the far end's lock flag has not been seen for
+  100 us, it sends training for 16 us and then blocks again.
+* A transmitter starts a record only while its receiver is locked, the far
+  end's last good block showed the lock flag and no pause, and credit allows.
+* A receiver that loses alignment or lock returns to searching. Records in
+  flight are dropped and the credit counts repair their cost.
+
+From power-up, or from a link drop, both ends reach lock and carry records
+within 1 ms. Neither end resets its ports or its counts to do so.
+
+Records
+-------
+
+A record is a 12-byte header followed by its body. All multi-byte fields are
+little-endian (byte 0 holds bits 7:0). In the tables the header is a 96-bit
+value ``H`` whose byte ``b`` is ``H[8b+7:8b]``.
+
+Record types:
+
+=======  ==========  ===========  ============================================
+Type     Name        Direction    Body and size on the link
+=======  ==========  ===========  ============================================
+``1``    FRAME       both         frame bytes. Down: ``L - 4`` bytes, no FCS. Up: ``L`` bytes with FCS
+``2``    REG_REQ     down         4 zero bytes, 16 bytes in all
+``3``    REG_RESP    up           4 zero bytes, 16 bytes in all
+=======  ==========  ===========  ============================================
+
+Other types are framing errors. A receiver counts them and skips to the next
+START code.
+
+Frame record header:
+
+=============  ===================================================================
+Bits of ``H``  Field
+=============  ===================================================================
+``[3:0]``      type, 1
+``[4]``        down: one-step. Up: no time stamp
+``[7:5]``      zero
+``[10:8]``     port
+``[15:11]``    zero
+``[26:16]``    frame length ``L`` in bytes, FCS included, 64 to 2000
+``[31:27]``    zero
+``[63:32]``    time, seconds ``[31:0]``
+``[95:64]``    time, nanoseconds
+=============  ===================================================================
+
+Going down, the time is the reference time ``T_ref`` of a one-step frame and
+is ignored without the one-step flag. Going up, it is the ingress time, or
+zero with the no-time-stamp flag.
+
+Register request and response header:
+
+=============  ===================================================================
+Bits of ``H``  Field
+=============  ===================================================================
+``[3:0]``      type, 2 or 3
+``[4]``        write
+``[5]``        response only: error (time-out or no such register)
+``[7:6]``      zero
+``[15:8]``     tag, returned unchanged
+``[31:16]``    register address
+``[63:32]``    request: write data. Response: read data, or the write data
+``[95:64]``    zero
+=============  ===================================================================
+
+Credits
+-------
+
+All counts are cumulative, modulo 2^16 (register counts modulo 2^8), and
+carried in the side channel. A lost update is repaired by the next one. A
+count in the side channel of block ``m`` covers exactly the records that end
+before block ``m`` begins.
+
+Host to ports. Each port's transmit buffer holds 1024 words of 16 bytes. A
+frame record costs
+
+    ``cost(L) = ceil((12 + L) / 16)`` words,
+
+with ``L`` the frame length including the FCS that the adapter adds. The
+adapter's port count for port ``c`` is its credit limit ``limit_c``. The
+host's port count for port ``c`` is its count of words sent to that port,
+``sent_c``. The host may start a record for port ``c`` only if
+``(limit_c - sent_c) mod 2^16 >= cost(L)``. The adapter takes ``sent_c`` from
+each good block, so words lost in a bad block are freed, and sets
+``limit_c = accounted_c - held_c + 1024``, where ``accounted_c`` is ``sent_c``
+from the last good block for port ``c`` plus the cost of every record for
+port ``c`` since then, and ``held_c`` the words committed to the buffer and not
+yet sent.
+
+Ports to host. The host's stream count is its cumulative grant of upstream
+words, where a frame record costs ``cost(L)`` (``L`` with FCS) and a register
+response costs one word. The adapter's stream count is the words it has spent.
+The adapter starts a record only if ``(grant - spent) mod 2^16`` covers it.
+The host takes ``spent`` from each good block, compares it with the words it
+received in records that ended before that block, and adds the difference to
+its grant, so a record lost in a bad block returns its credit.
+
+Register requests. The host may have at most eight register requests
+outstanding. The host's register count is its count of requests sent, the
+adapter's is its count of requests retired (answered, or dropped and counted).
+The adapter takes the host's count from each good block, so a request lost on
+the way down is retired, and the host may send while
+``(sent - retired) mod 2^8 < 8``. A request beyond the credit is dropped and
+counted. A response lost on the way up is not repeated. The host times it out
+by tag.
+
+Port reset. While a port is in reset its transmit buffer is empty, the
+adapter discards records for that port and counts them, and ``limit_c`` stays
+correct because ``held_c`` is zero. The host needs no other exchange.
+
+A host that restarts takes its starting counts from the adapter's first good
+block: ``sent_c = limit_c - 1024`` for each port once its buffer is idle,
+``grant = spent + its buffer size``, and ``sent`` of register requests equal
+to ``retired``.
+
+Pause. The adapter sets pause while its downstream FIFO is half full or more.
+The host stops starting records until pause clears. The host may set pause
+to stop the adapter's records in the same way.
+
+Registers
+---------
+
+Registers are 32 bits wide, at 16-bit word addresses. Each register lives in
+one clock domain, which decides the outcome when requests meet. A read of a
+register in a domain whose clock has stopped, or which is in reset, ends
+after 4096 core clock cycles with the error flag set.
+
+Global registers, core domain unless noted:
+
+==========  ==================  ======  ============  ==================================================
+Address     Name                Access  Reset         Fields
+==========  ==================  ======  ============  ==================================================
+``0x0000``  ``ID``              RO      ``0x484E4943``
+``0x0001``  ``VERSION``         RO      ``0x00010000``
+``0x0002``  ``SCRATCH``         RW      0
+``0x0003``  ``RESET``           RW      0             ``[7:0]`` port ``p`` held in reset while set. ``[8]`` link reset, ``[9]`` time-of-day reset, both self-clearing
+``0x0004``  ``STATUS``          RO                    ``[1:0]`` receiver state (0 searching, 1 aligned, 2 locked), ``[2]`` far lock, ``[3]`` far pause, ``[4]`` pause sent, ``[5]`` PLL A lock, ``[6]`` PLL B lock, ``[15:8]`` port ``p`` receive clock running, ``[23:16]`` port ``p`` ready
+``0x0008``  ``TOD_SEC_HI``      RO      0             snapshot seconds ``[47:32]``, ref domain
+``0x0009``  ``TOD_SEC_LO``      RO      0             snapshot seconds ``[31:0]``, ref domain
+``0x000A``  ``TOD_NS``          RO      0             reading takes the snapshot of seconds, nanoseconds and fraction, and returns nanoseconds
+``0x000B``  ``TOD_FRAC``        RO      0             snapshot fraction of a nanosecond, 2^-32 ns
+``0x0010``  ``TOD_SET_SEC_HI``  RW      0             ``[15:0]`` seconds ``[47:32]`` to load
+``0x0011``  ``TOD_SET_SEC_LO``  RW      0             seconds ``[31:0]`` to load
+``0x0012``  ``TOD_SET_NS``      RW      0             nanoseconds to load, below 10^9
+``0x0013``  ``TOD_STEP``        RW      0             signed step in nanoseconds
+``0x0014``  ``TOD_CMD``         WO                    ``[0]`` load the set value, ``[1]`` apply the step
+``0x0015``  ``TOD_RATE``        RW      0             signed rate adjust, 2^-32 ns added every 8 ns cycle
+``0x0020``  ``LINK_BAD_BLOCKS``  RO     0             blocks with a bad CRC or counter gap, link receive domain
+``0x0021``  ``LINK_RETRAINS``   RO      0             losses of lock
+``0x0022``  ``LINK_FRAMING``    RO      0             framing errors (bad code or record type)
+``0x0023``  ``LINK_DISCARDS``   RO      0             records discarded because a block they touch was bad
+``0x0024``  ``LINK_LOST_WORDS`` RO      0             words freed by the host's sent counts
+``0x0025``  ``LINK_CREDIT_ERR`` RO      0             host counts that were behind the adapter's
+``0x0026``  ``REG_DROPS``       RO      0             register requests dropped beyond the credit
+``0x0027``  ``REG_TIMEOUTS``    RO      0             register accesses ended by the time-out
+``0x0400-`` ``MDIO``            RW                    PHY ``a[9:5]``, register ``a[4:0]``. A read or write is a Clause 22 MDIO transaction and answers when it is done
+``0x07FF``
+==========  ==================  ======  ============  ==================================================
+
+Port registers, at ``0x0100 + 0x40 p`` for port ``p``. Statistics counters
+are 32 bits, wrap, and are cleared by the port's reset:
+
+========  =====================  ======  ======  ===================================================
+Offset    Name                   Access  Domain  Fields
+========  =====================  ======  ======  ===================================================
+``0x00``  ``PORT_CTRL``          RW      core    ``[0]`` one-step enable, ``[1]`` transmit enable (reset 1)
+``0x01``  ``INGRESS_CAL``        RW      core    nanoseconds subtracted from the ingress time, unsigned
+``0x02``  ``EGRESS_CAL``         RW      core    signed, 2^-16 ns, added to every one-step correction
+``0x10``  ``RX_FRAMES``          RO      rx      good frames received
+``0x11``  ``RX_BYTES``           RO      rx      bytes of good frames, FCS included
+``0x12``  ``RX_FCS_ERRORS``      RO      rx      frames of legal size with a bad FCS
+``0x13``  ``RX_RUNTS``           RO      rx      frames shorter than 64 bytes
+``0x14``  ``RX_OVERSIZE``        RO      rx      frames longer than 2000 bytes
+``0x15``  ``RX_OVERFLOW``        RO      rx      frames dropped because the receive buffer was full
+``0x16``  ``RX_NO_STAMP``        RO      rx      frames delivered without a time stamp
+``0x17``  ``RX_ERRORS``          RO      rx      frames with RX_ER asserted
+``0x20``  ``TX_FRAMES``          RO      ref     frames sent
+``0x21``  ``TX_BYTES``           RO      ref     bytes sent, FCS included
+``0x22``  ``TX_ONE_STEP``        RO      ref     event messages whose correction was updated
+``0x23``  ``TX_NOT_EVENT``       RO      ref     one-step frames that matched no event form and left unchanged
+``0x24``  ``TX_SATURATED``       RO      ref     corrections saturated (seconds difference or overflow)
+``0x25``  ``TX_PARITY``          RO      ref     parity errors in the transmit buffer
+``0x30``  ``TX_DISCARDS``        RO      core    records for this port discarded while it was in reset
+``0x31``  ``TX_OVERFLOW``        RO      core    records dropped because the transmit buffer had no room
+``0x32``  ``RX_PARITY``          RO      core    parity errors in the receive buffer
+========  =====================  ======  ======  ===================================================
