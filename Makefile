@@ -1,0 +1,56 @@
+# BUILD AND TEST
+# Every stage writes under build/ and reruns only when its inputs' content changes.
+
+RTL_PKG   := rtl/common/hn_pkg.sv
+RTL       := $(RTL_PKG) $(filter-out $(RTL_PKG),$(sort $(wildcard rtl/*/*.sv)))
+LPF       := constraints/hn_top.lpf
+SEEDS     ?= 1 2 3 4
+SEED      ?= 1
+export TMPDIR := /tmp
+
+.PHONY: test lint lpf-check model-test sim synth pack pnr release model ooc clean
+
+test: lint lpf-check model-test sim synth pack
+
+# LINT
+lint:
+	verilator --lint-only -Wall -Wno-MULTITOP --top-module hn_top -Isim/ecp5 $(RTL) sim/ecp5/*.v
+	yosys -q -p "read_slang --empty-blackboxes -v $$(yosys-config --datdir)/ecp5/cells_bb.v $(RTL) --top hn_top; hierarchy -check -top hn_top"
+
+# PIN PLAN
+lpf-check:
+	python3 scripts/check_lpf.py $(LPF) rtl/top/hn_top.sv --self-test
+
+# REFERENCE MODEL
+model-test:
+	$(MAKE) -C model test
+
+# TOP-LEVEL TESTBENCH
+sim:
+	$(MAKE) -C tb short
+
+# SYNTHESIS
+synth:
+	scripts/stage.sh synth "$(RTL)" flow/synth.sh $(RTL)
+
+# PACK FOR THE DEVICE
+pack: synth
+	scripts/stage.sh pack "build/synth/hn_top.json $(LPF)" flow/pnr.sh pack 0
+
+# FULL-SIZE PLACE AND ROUTE, SEEDS SIDE BY SIDE
+pnr: synth
+	scripts/stage.sh pnr-$(SEED) "build/synth/hn_top.json $(LPF) flow/pnr.sh" flow/pnr.sh route $(SEED)
+
+release: synth
+	$(MAKE) -j4 $(addprefix pnr-seed-,$(SEEDS))
+	python3 scripts/timing_summary.py $(addprefix build/pnr/seed,$(SEEDS))
+
+pnr-seed-%: synth
+	scripts/stage.sh pnr-$* "build/synth/hn_top.json $(LPF) flow/pnr.sh" flow/pnr.sh route $*
+
+# LINK PROTOCOL MODELS, OUTSIDE CI
+model:
+	$(MAKE) -C model/murphi
+
+clean:
+	rm -rf build/*

@@ -1,0 +1,21 @@
+#!/bin/bash
+# Place and route of the whole design at grade 8, or packing only.
+# usage: flow/pnr.sh pack|route SEED
+set -euo pipefail
+
+mode=$1 seed=$2
+out=build/pnr/seed$seed
+mkdir -p $out
+
+stage_args=()
+[ "$mode" = pack ] && stage_args=(--pack-only)
+
+status=0
+nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
+  --json build/synth/hn_top.json --lpf constraints/hn_top.lpf \
+  --placer static --seed "$seed" \
+  --report $out/report.json --write $out/routed.json --textcfg $out/hn_top.config \
+  "${stage_args[@]}" > $out/pnr.log 2>&1 || status=$?
+
+grep -E "Max frequency for clock|Max delay|ERROR|Info: Device utilisation" -A0 $out/pnr.log | tail -30
+exit $status

@@ -1,0 +1,15 @@
+#!/bin/bash
+# Synthesis of the whole design for the LFE5U-85F.
+set -euo pipefail
+
+out=build/synth
+mkdir -p $out
+
+yosys -l $out/synth.log -p "
+  read_slang --empty-blackboxes -v $(yosys-config --datdir)/ecp5/cells_bb.v $* --top hn_top
+  synth_ecp5 -nowidelut -top hn_top -json $out/hn_top.json
+  tee -o $out/utilization.txt stat
+  tee -q -o $out/hierarchy.txt stat -top hn_top
+" > /dev/null
+
+grep -A40 "=== design hierarchy ===" $out/utilization.txt | head -60 || tail -40 $out/utilization.txt
