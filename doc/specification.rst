@@ -166,3 +166,222 @@ The packer writes two link words per entry, already coded. Bits
 ``[142:136]`` hold the cost in words of the record whose last byte is in
 this entry, or zero. The link transmitter adds these costs to its spent
 count and latches the count at each block start.
+
+.. include:: clocks.rst
+
+Link
+----
+
+The link carries 64 payload bits and 8 control bits per 8 ns word in each
+direction. Its word, block, record and credit formats are those of the
+interface note (Link lanes, Records, Credits). This section gives the
+reasons and the numbers behind them.
+
+Framing stays out of the payload. At 2000-byte frames the upstream
+direction needs 7.968 Gb/s of the 8 Gb/s payload (see Budgets), so even one
+payload byte per block would not fit. A record start needs a valid bit, a
+start bit and a 3-bit lane, and the side channel needs four bits, which is
+nine bits against eight. The word code folds valid, start and lane into four
+bits, which leaves four bits for the side channel.
+
+A record is committed only when every block that holds part of it has
+checked good. The CRC of block ``m`` travels in block ``m + 1`` and is known
+twelve words into it, and blocks run without gaps while the link is locked,
+so a record is committed at most 44 words (352 ns) after its last byte
+arrives, even on an idle link. The locator therefore writes each record into
+its transmit buffer at once and moves the buffer's commit pointer only when
+the report of the record's last block is good. A bad report drops every
+uncommitted record and the one in progress, and the locator resumes at the
+next START code. Frames dropped this way are counted in ``LINK_DISCARDS``.
+Their credit returns through the host's count (see below), because a header
+inside a bad block has no trusted port number.
+
+The credit counts are compared at exactly defined points of the stream. A
+count in block ``m`` covers the records that end before block ``m`` begins,
+and the link receiver passes it to the locator in a report entry, in stream
+order, after the records of block ``m``. The locator applies a good report
+in two steps. It first adopts the host's count (``accounted := sent``), so
+that records lost in bad blocks are freed, and only then commits the records
+that ended in block ``m`` and adds their cost. A record that is still in the
+link FIFO or in the locator can never be freed by a count, because the count
+does not include it yet. Going up, the adapter's spent count is latched at
+each block start in the same way, and the host returns the difference
+between it and what it received.
+
+A port in reset never holds up the locator. Its transmit buffer reports not
+ready, and the locator reads the port's records, discards them, counts them
+in ``TX_DISCARDS`` and accounts their cost at their report like committed
+records. The register write that ends the reset is never stuck behind them.
+
+Register requests are committed like frames and then handed to the register
+bus, whose queue holds the eight requests of the register credit. The
+locator never waits for it. A request that finds the queue full is dropped
+and counted in ``REG_DROPS`` and still retired in the register count.
+
+The locator sets the pause bit when the downstream FIFO is half full (256
+entries). It keeps up with the link at every frame size (see Budgets), so
+pause is only a backstop for a locator that is held in reset.
+
+Time stamping
+-------------
+
+The time of day runs on ``clk_ref``. It holds 48-bit seconds, 30-bit
+nanoseconds and a 32-bit fraction of a nanosecond, and adds 8 ns plus the
+signed ``TOD_RATE`` (2^-32 ns) every cycle, carrying into the seconds at
+10^9 ns. ``TOD_CMD`` loads a new time or adds the signed ``TOD_STEP``
+nanoseconds, borrowing or carrying into the seconds. ``pps`` is high for the
+first 100 ms of every second.
+
+Ingress. The receive MAC detects the SFD a fixed number of receive cycles
+after it is at the pins, because nothing of variable depth sits between the
+IDDRX1F and the detector. It toggles an event into the reference domain
+through two flops. The reference domain captures the time of day, subtracts
+the fixed latency and ``INGRESS_CAL`` with a borrow from the seconds, and
+returns the stamp as bundled data with a toggle. The receive MAC writes it
+into the frame's own header slot when it commits the frame, so a stamp can
+never be paired with another frame, whatever is dropped. The ingress time is
+the time of day shown in the ``clk_ref`` cycle in which the RXC edge that
+samples the SFD's first nibble at the pin occurs, or 8 ns earlier. The only
+variable part is the synchronizer, which adds 0 or 1 reference cycle, so the
+delay from pin to stamp is constant to one cycle across resets, retrains
+and both speed grades. An SFD that arrives while a round trip is still open
+marks its frame as having no stamp and counts ``RX_NO_STAMP``. The round trip
+takes far fewer cycles than the 84 between legal SFDs, so this happens only
+when a PHY breaks the minimum gap. Ports 6 and 7 take RXC through fabric
+routing, and the difference in their delay is part of ``INGRESS_CAL``.
+
+Egress. The transmit MACs run on ``clk_ref`` like the time of day, so the
+time at which the SFD leaves the pin is the time of day in the MAC's SFD
+cycle plus the fixed depth of the output pipeline. The egress time is the
+time of day in the ``clk_ref`` cycle in which the SFD byte is at the TXD
+pins. For a frame that the host flagged one-step, on a port whose
+``PORT_CTRL`` enables it, the correction added to the correctionField is, in
+units of 2^-16 ns::
+
+    delta = ((s_e - s_r) * 10^9 + n_e - n_r) * 2^16 + f_e[31:16] + EGRESS_CAL
+
+with ``s_e`` the low 32 bits of the egress seconds, ``n_e`` and ``f_e`` its
+nanoseconds and fraction, and ``s_r``, ``n_r`` the reference time from the
+record header. A seconds difference of -1, 0 or +1 is exact. Any other
+difference, and a signed 64-bit overflow of the new correctionField, set the
+field to ``0x7FFFFFFFFFFFFFFF`` and count ``TX_SATURATED``. The sign is the
+same for the four event messages, because the host chooses ``T_ref`` for
+each.
+
+Rewrite. A parser 64 bytes ahead of the output recognises the event
+messages (messageType 0 to 3) of these forms, each behind zero, one or two
+VLAN tags (TPID ``0x8100`` or ``0x88A8``):
+
+* Layer 2, EtherType ``0x88F7``.
+* UDP over IPv4, any IHL from 5 to 15, not fragmented, destination port 319.
+* UDP over IPv6, next header 17, destination port 319.
+
+The UDP checksum is updated by RFC 1624 over the four changed 16-bit words.
+An IPv4 UDP checksum of zero means none and stays zero, and an updated
+checksum of ``0x0000`` is sent as ``0xFFFF``. The FCS is patched by a
+byte-serial CRC of the XOR of old and new bytes, which starts from zero, has
+no final inversion, and is XORed into the FCS at the end of the frame. A
+flagged frame that matches no form leaves unchanged and counts
+``TX_NOT_EVENT``.
+
+The work can start when the SFD has left and the old correctionField has
+reached the parser, and must end before the first patched byte reaches the
+output. With a lookahead of 64 bytes and an output pipeline of ``D`` cycles:
+
+=================================  ===================  ==============  =================
+Form                               First patched byte   Last byte read  Cycles available
+=================================  ===================  ==============  =================
+Layer 2, untagged                  22                   29              22 - D
+Layer 2, two tags                  30                   37              30 - D
+UDP/IPv4, IHL 5, untagged          40 (checksum)        57              40 - D
+UDP/IPv4, IHL 15, two tags         88                   105             47 - D
+UDP/IPv6, untagged                 60                   77              47 - D
+UDP/IPv6, two tags                 68                   85              47 - D
+=================================  ===================  ==============  =================
+
+Byte offsets count from the first byte of the destination address.
+Untagged Layer 2 binds. The transmit MAC's figures against this table are in
+``runs/ooc_tx_mac.md``.
+
+Frames and errors
+-----------------
+
+Legal frames are 64 to 2000 bytes with the FCS, which covers 1518 and 1522.
+
+=======================================  ===============================================  =====================
+Event                                    Action                                           Counter
+=======================================  ===============================================  =====================
+received frame shorter than 64 bytes     dropped                                          ``RX_RUNTS``
+received frame longer than 2000 bytes    dropped                                          ``RX_OVERSIZE``
+received frame with a bad FCS            dropped                                          ``RX_FCS_ERRORS``
+received frame with RX_ER                dropped                                          ``RX_ERRORS``
+receive buffer full                      frame dropped whole                              ``RX_OVERFLOW``
+SFD during an open round trip            delivered without a stamp                        ``RX_NO_STAMP``
+parity error in a receive buffer word    counted, header word: buffer emptied             ``RX_PARITY``
+record for a port in reset               discarded, credit accounted                      ``TX_DISCARDS``
+record larger than the free space        discarded, credit accounted                      ``TX_OVERFLOW``
+bad block or counter gap                 uncommitted records discarded                    ``LINK_BAD_BLOCKS``, ``LINK_DISCARDS``
+bad word code or record type             skipped to the next START                        ``LINK_FRAMING``
+link drop                                records in flight discarded, link retrains       ``LINK_RETRAINS``
+parity error in a transmit buffer word   FCS inverted, header word: buffer emptied        ``TX_PARITY``
+register request beyond the credit       dropped, retired                                 ``REG_DROPS``
+=======================================  ===============================================  =====================
+
+A frame whose header word has a parity error cannot be sent, because its
+length locates the next record. Its buffer is emptied through the reset
+handshake, the credit of a transmit buffer returns through ``held`` falling
+to zero, and the loss is counted. A parity error in any other word inverts
+the FCS, so the far end drops the frame.
+
+Budgets
+-------
+
+Link bandwidth per direction, for frames of ``L`` bytes with the FCS, each
+taking ``L + 20`` byte times on the wire. Going up a record is ``L + 12``
+bytes, going down ``L + 8`` (no FCS). The figure in parentheses allows
+100 ppm on each side (0.02 %).
+
+======  =========================  ===========================  ======
+L       Up, Gb/s                   Down, Gb/s                   Payload
+======  =========================  ===========================  ======
+64      7.238 (7.240), 9.5 %       6.857 (6.859), 14.3 %        8.000
+65      7.247 (7.249), 9.4 %       6.871 (6.872), 14.1 %        8.000
+69      7.281 (7.282), 9.0 %       6.921 (6.923), 13.5 %        8.000
+1522    7.959 (7.960), 0.50 %      7.938 (7.939), 0.76 %        8.000
+2000    7.968 (7.970), 0.38 %      7.953 (7.954), 0.57 %        8.000
+======  =========================  ===========================  ======
+
+The minimum frame is not the worst case, because the 12-byte header costs
+less than the 20 bytes of preamble and gap that it replaces. Register
+records use what is left.
+
+Core cycles per record. The core path moves 16 bytes per 12.8 ns, which is
+12.8 bytes per core cycle at the 8 Gb/s link rate.
+
+* Locator: a record of ``L + 8`` link bytes arrives every ``(L + 8) / 12.8``
+  cycles and needs ``ceil((L + 12) / 16)`` writes. The tightest sizes are
+  ``L = 69`` (6 writes in 6.016 cycles), 70 (6 in 6.094), 71 (6 in 6.172) and
+  64 (5 in 5.625). A separate descriptor write would not fit at 65 to 68 and
+  81, which is why the header is written in the record's first word.
+* Packer: at full line rate on eight ports a record is due every
+  ``(L + 20) / 12.8`` cycles against ``ceil((L + 12) / 16)`` reads. The
+  tightest size is ``L = 69`` (6 reads in 6.95 cycles), so the first read of
+  the next record must follow the last read of the current one.
+
+Block RAM: 1024 x 144 needs eight EBRs, so the sixteen frame buffers take
+128. The two link FIFOs (512 x 144) take four each. With the locator,
+packer and register bus queues the plan is 144 of the 208 EBRs (69 %).
+
+======  ====  ===========================================
+Row     EBRs  Contents
+======  ====  ===========================================
+22      52    buffers of ports 0 to 2 (48)
+46      52    buffers of ports 3 to 5 (48)
+70      52    link FIFOs, locator, packer, register bus (16)
+82      52    buffers of ports 6 and 7 (32)
+======  ====  ===========================================
+
+Global clocks 13 of 16, PLLs 2 of 4, edge clocks three (banks 2, 3 and 6).
+Pins per bank are in the pin and bank plan.
+
+.. include:: link_model.rst
