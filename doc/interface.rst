@@ -124,9 +124,11 @@ of the block in order, its eight payload bytes and then one byte
 the block before, and is sent in the next block. The result of a check is known
 twelve words after the block ends.
 
-A block is good when its CRC checks and its counter follows the previous good
-block's. A receiver finds block lock when three blocks in a row have the sync
-at 32-word spacing and the last two check good. It loses lock after four bad
+A block is good when its CRC checks and its counter equals the last good
+block's counter plus the number of blocks since. A receiver finds block lock
+when three blocks in a row have the sync at 32-word spacing and the first two
+check good with consecutive counters, which is known at word 11 of the
+third. It loses lock after four bad
 blocks in a row, on a missing sync, on lost lane alignment and when the
 forwarded clock stops.
 
@@ -138,9 +140,10 @@ on training words), aligned (lanes aligned and deskewed, no block lock yet)
 and locked.
 
 * A transmitter sends training while its own receiver is searching.
-* A transmitter whose receiver is aligned or locked sends blocks. If its
-  receiver is locked and the far end's lock flag has not been seen for
-  100 us, it sends training for 16 us and then blocks again.
+* A transmitter whose receiver is aligned or locked sends blocks. If the far
+  end's lock flag has not been seen for 100 us while its own receiver is
+  aligned or locked, it sends training for 16 us and then blocks again, so an
+  end that is still searching gets training words again.
 * A transmitter starts a record only while its receiver is locked, the far
   end's last good block showed the lock flag and no pause, and credit allows.
 * A receiver that loses alignment or lock returns to searching. Records in

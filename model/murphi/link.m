@@ -1,0 +1,1175 @@
+-- Host and adapter ends of the link: records, blocks, credit counts, lock and training.
+
+const
+  PORTS:     2;
+  CAP:       3;     -- transmit buffer words per port
+  UPBUF:     3;     -- host receive buffer words
+  MOD:       8;     -- credit counts, 2^16 on the link
+  REGCAP:    1;     -- register requests outstanding
+  REGMOD:    4;     -- register counts, 2^8 on the link
+  SLOTS:     2;     -- words per block
+  BLOCKMOD:  2;     -- block counter, 2^16 on the link
+  FIFODEPTH: 3;     -- downstream link FIFO entries
+  PENDING:   3;     -- ended records waiting for their report
+  IDMOD:     4;     -- record numbers, order check only
+
+  -- CONFIGURATION
+  DOWN_FRAMES: 1;   -- host sends frame records
+  REGISTERS:   1;   -- host sends register requests, adapter answers
+  UP_FRAMES:   1;   -- adapter sends frame records
+  DOWN_DAMAGE: 1;   -- bad blocks on the way down
+  UP_DAMAGE:   1;   -- bad blocks on the way up
+  DROPS:       1;   -- loss of lock in either direction
+  RESETS:      1;   -- port resets
+
+type
+  port_t:    0..PORTS-1;
+  dest_t:    0..PORTS;          -- PORTS is the register queue
+  count_t:   0..MOD-1;
+  regcount_t: 0..REGMOD-1;
+  cost_t:    1..2;
+  left_t:    0..2;
+  slot_t:    0..SLOTS-1;
+  block_t:   0..BLOCKMOD-1;
+  id_t:      0..IDMOD-1;
+  fifo_t:    0..FIFODEPTH;
+  pending_t: 0..PENDING;
+
+  rxstate_t: enum { SEARCHING, ALIGNED, LOCKED };
+  seen_t:    enum { SEEN_SEARCHING, SEEN_ALIGNED, SEEN_BLOCKS };
+  code_t:    enum { IDLE, START, CONT };
+
+  side_t: record
+    port:   port_t;
+    count:  count_t;       -- down: words sent to port. up: limit of port
+    stream: count_t;       -- down: grant. up: spent
+    reg:    regcount_t;    -- down: requests sent. up: requests retired
+    lock:   boolean;
+  end;
+
+  rx_t: record
+    state:        rxstate_t;
+    seen:         seen_t;
+    candidate:    boolean;  -- aligned, inside the first whole block
+    bad:          boolean;
+    expect:       block_t;
+    pending:      boolean;  -- last block's check, due after word 0 of the next
+    pending_good: boolean;
+    pending_side: side_t;
+    far_lock:     boolean;
+  end;
+
+  tx_t: record
+    inblock: boolean;
+    slot:    slot_t;
+    counter: block_t;
+    bad:     boolean;       -- block is being corrupted
+    latch:   side_t;
+    retrain: boolean;       -- far lock timed out
+    active:  boolean;
+    dest:    dest_t;
+    cost:    cost_t;
+    left:    left_t;
+    id:      id_t;
+  end;
+
+  record_t: record
+    dest:     dest_t;
+    cost:     cost_t;
+    left:     left_t;
+    id:       id_t;
+    tainted:  boolean;      -- a word of it was in a bad block
+    placed:   boolean;      -- its words are counted in written
+    reset:    boolean;      -- its port was in reset
+    overflow: boolean;
+    aged:     boolean;      -- a block started after it ended
+  end;
+
+  entry_t: record
+    report:  boolean;
+    first:   boolean;
+    code:    code_t;
+    dest:    dest_t;
+    cost:    cost_t;
+    id:      id_t;
+    tainted: boolean;
+    good:    boolean;
+    side:    side_t;
+  end;
+
+var
+  -- HOST
+  host_tx:          tx_t;
+  host_rx:          rx_t;
+  host_sent:        array[port_t] of count_t;
+  host_reg_sent:    regcount_t;
+  host_limit:       array[port_t] of count_t;
+  host_reg_retired: regcount_t;
+  host_grant:       count_t;
+  host_received:    count_t;
+  host_used:        0..UPBUF;
+  host_hunting:     boolean;
+  host_suspect:     boolean;
+  host_active:      boolean;
+  host_current:     record_t;
+  host_pending:     array[0..PENDING-1] of record_t;
+  host_pending_count: pending_t;
+  host_next_id:     array[dest_t] of id_t;
+  host_expect_id:   id_t;
+  host_gap:         boolean;
+
+  -- ADAPTER
+  adapter_tx:       tx_t;
+  adapter_rx:       rx_t;
+  fifo:             array[0..FIFODEPTH-1] of entry_t;
+  fifo_count:       fifo_t;
+  locator_hunting:  boolean;
+  locator_suspect:  boolean;   -- a damaged word was taken since the last discard
+  locator_active:   boolean;
+  locator_current:  record_t;
+  locator_pending:  array[0..PENDING-1] of record_t;
+  locator_pending_count: pending_t;
+  accounted:        array[port_t] of count_t;
+  reg_accounted:    regcount_t;
+  held:             array[port_t] of 0..CAP;
+  written:          array[port_t] of 0..CAP;
+  in_reset:         array[port_t] of boolean;
+  reset_hold:       array[port_t] of boolean;   -- reset is never released
+  reg_queue:        0..REGCAP;
+  responses:        0..REGCAP;
+  adapter_grant:    count_t;
+  adapter_spent:    count_t;
+  up_next_id:       id_t;
+  expect_id:        array[dest_t] of id_t;
+  gap:              array[dest_t] of boolean;
+
+-- ARITHMETIC
+
+function Diff(a: count_t; b: count_t): count_t;
+begin
+  return (a + MOD - b) % MOD;
+end;
+
+function RegDiff(a: regcount_t; b: regcount_t): regcount_t;
+begin
+  return (a + REGMOD - b) % REGMOD;
+end;
+
+function Limit(p: port_t): count_t;
+begin
+  return (accounted[p] + MOD - held[p] + CAP) % MOD;
+end;
+
+function Retired(): regcount_t;
+begin
+  return (reg_accounted + REGMOD - reg_queue) % REGMOD;
+end;
+
+-- LINK LAYER
+
+function Training(rx: rx_t; tx: tx_t): boolean;
+begin
+  return rx.state = SEARCHING
+       | (rx.state = ALIGNED & rx.seen = SEEN_SEARCHING)
+       | (rx.state = LOCKED & tx.retrain);
+end;
+
+procedure ClearRecord(var tx: tx_t);
+begin
+  tx.active := false;
+  undefine tx.dest;
+  undefine tx.cost;
+  undefine tx.left;
+  undefine tx.id;
+end;
+
+procedure LeaveBlock(var tx: tx_t);
+begin
+  tx.inblock := false;
+  undefine tx.slot;
+  undefine tx.latch;
+  tx.bad := false;
+end;
+
+procedure LoseLock(var rx: rx_t);
+begin
+  rx.state := SEARCHING;
+  rx.candidate := false;
+  rx.bad := false;
+  undefine rx.expect;
+  rx.pending := false;
+  undefine rx.pending_good;
+  undefine rx.pending_side;
+  rx.far_lock := false;
+end;
+
+-- Receiver side of one word. The caller delivers the word when forward is
+-- set and then the report when report is set.
+procedure LinkTraining(var rx: rx_t; aligned: boolean; align: boolean; var report: boolean);
+begin
+  report := false;
+  if aligned then rx.seen := SEEN_ALIGNED; else rx.seen := SEEN_SEARCHING; endif;
+  switch rx.state
+  case SEARCHING:
+    if align then
+      rx.state := ALIGNED;
+    endif;
+  case ALIGNED:
+    rx.candidate := false;
+    rx.bad := false;
+  case LOCKED:
+    LoseLock(rx);
+    report := true;
+  endswitch;
+end;
+
+procedure LinkBlockWord(var rx: rx_t; first: boolean; last: boolean; tainted: boolean;
+                        counter: block_t; side: side_t;
+                        var forward: boolean; var report: boolean; var report_good: boolean;
+                        var report_side: side_t);
+begin
+  forward := false;
+  report := false;
+  rx.seen := SEEN_BLOCKS;
+  switch rx.state
+  case SEARCHING:
+
+  case ALIGNED:
+    if first then
+      rx.candidate := true;
+      rx.bad := tainted;
+    elsif rx.candidate then
+      rx.bad := rx.bad | tainted;
+    endif;
+    if last & rx.candidate then
+      if !rx.bad then
+        rx.state := LOCKED;
+        rx.expect := (counter + 1) % BLOCKMOD;
+        rx.far_lock := side.lock;
+        rx.pending := false;
+      endif;
+      rx.candidate := false;
+      rx.bad := false;
+    endif;
+
+  case LOCKED:
+    forward := true;
+    if first then rx.bad := tainted; else rx.bad := rx.bad | tainted; endif;
+
+    -- check of the last block completes inside this one
+    if first & rx.pending then
+      report := true;
+      report_good := rx.pending_good;
+      report_side := rx.pending_side;
+      if rx.pending_good then rx.far_lock := rx.pending_side.lock; endif;
+      rx.pending := false;
+      undefine rx.pending_good;
+      undefine rx.pending_side;
+    endif;
+
+    if last then
+      rx.pending := true;
+      rx.pending_good := !rx.bad & counter = rx.expect;
+      rx.pending_side := side;
+      rx.expect := (counter + 1) % BLOCKMOD;
+      rx.bad := false;
+    endif;
+  endswitch;
+end;
+
+-- LOCATOR
+
+procedure PushEntry(e: entry_t);
+begin
+  assert fifo_count < FIFODEPTH "downstream FIFO overrun";
+  fifo[fifo_count] := e;
+  fifo_count := fifo_count + 1;
+end;
+
+procedure PushReport(good: boolean; side: side_t);
+var e: entry_t;
+begin
+  undefine e;
+  e.report := true;
+  e.good := good;
+  if good then e.side := side; endif;
+  PushEntry(e);
+end;
+
+procedure PushLoss();
+var e: entry_t;
+begin
+  undefine e;
+  e.report := true;
+  e.good := false;
+  PushEntry(e);
+end;
+
+procedure AnyGap();
+begin
+  for d: dest_t do gap[d] := true; endfor;
+end;
+
+procedure DropRecord(r: record_t);
+begin
+  if r.placed then
+    written[r.dest] := written[r.dest] - r.cost;
+  endif;
+end;
+
+procedure DiscardAll();
+begin
+  if locator_active then
+    DropRecord(locator_current);
+    locator_active := false;
+    undefine locator_current;
+  endif;
+  for i: 0..PENDING-1 do
+    if i < locator_pending_count then DropRecord(locator_pending[i]); endif;
+    undefine locator_pending[i];
+  endfor;
+  locator_pending_count := 0;
+  locator_hunting := true;
+  locator_suspect := false;
+  AnyGap();
+end;
+
+procedure CheckOrder(r: record_t);
+begin
+  assert !r.tainted "record with a word in a bad block committed";
+  assert gap[r.dest] | r.id = expect_id[r.dest] "record lost or reordered without a fault";
+  expect_id[r.dest] := (r.id + 1) % IDMOD;
+  gap[r.dest] := false;
+end;
+
+-- A record ends here. Its words are already in the buffer unless dropped.
+procedure Resolve(r: record_t);
+begin
+  if r.dest = PORTS then
+    assert reg_queue < REGCAP "register request beyond the credit";
+    CheckOrder(r);
+    reg_queue := reg_queue + 1;
+    reg_accounted := (reg_accounted + 1) % REGMOD;
+  else
+    accounted[r.dest] := (accounted[r.dest] + r.cost) % MOD;
+    if r.reset then
+      gap[r.dest] := true;
+    elsif r.overflow then
+      assert r.tainted "transmit buffer overrun";
+      AnyGap();
+    else
+      CheckOrder(r);
+      written[r.dest] := written[r.dest] - r.cost;
+      held[r.dest] := held[r.dest] + r.cost;
+    endif;
+  endif;
+end;
+
+procedure LocatorReport(e: entry_t);
+var keep: pending_t;
+begin
+  if e.good then
+    -- adopt before commit
+    adapter_grant := e.side.stream;
+    accounted[e.side.port] := e.side.count;
+    reg_accounted := e.side.reg;
+
+    keep := 0;
+    for i: 0..PENDING-1 do
+      if i < locator_pending_count then
+        if locator_pending[i].aged then
+          Resolve(locator_pending[i]);
+        else
+          locator_pending[keep] := locator_pending[i];
+          keep := keep + 1;
+        endif;
+      endif;
+    endfor;
+    for i: 0..PENDING-1 do
+      if i >= keep then undefine locator_pending[i]; endif;
+    endfor;
+    locator_pending_count := keep;
+  else
+    DiscardAll();
+  endif;
+end;
+
+procedure FinishRecord();
+begin
+  assert locator_pending_count < PENDING "commit queue overrun";
+  locator_current.aged := false;
+  locator_pending[locator_pending_count] := locator_current;
+  locator_pending_count := locator_pending_count + 1;
+  locator_active := false;
+  undefine locator_current;
+end;
+
+procedure LocatorWord(e: entry_t);
+var p: port_t;
+begin
+  if e.tainted then locator_suspect := true; endif;
+
+  if e.first then
+    for i: 0..PENDING-1 do
+      if i < locator_pending_count then
+        assert !locator_pending[i].aged "block report missing";
+        locator_pending[i].aged := true;
+      endif;
+    endfor;
+  endif;
+
+  switch e.code
+  case START:
+    if locator_active then
+      assert locator_suspect "record start inside a record";
+      DropRecord(locator_current);
+      AnyGap();
+    endif;
+    locator_hunting := false;
+    locator_active := true;
+    locator_current.dest := e.dest;
+    locator_current.cost := e.cost;
+    locator_current.left := e.cost;
+    if isundefined(e.id) then undefine locator_current.id; else locator_current.id := e.id; endif;
+    locator_current.tainted := e.tainted;
+    locator_current.placed := false;
+    locator_current.reset := false;
+    locator_current.overflow := false;
+    undefine locator_current.aged;
+    if e.dest < PORTS then
+      p := e.dest;
+      if in_reset[p] then
+        locator_current.reset := true;
+      elsif held[p] + written[p] + e.cost > CAP then
+        locator_current.overflow := true;
+      else
+        written[p] := written[p] + e.cost;
+        locator_current.placed := true;
+      endif;
+    endif;
+
+  case CONT:
+    if locator_hunting then
+      -- rest of a discarded record
+    elsif !locator_active then
+      assert locator_suspect "continuation outside a record";
+      locator_hunting := true;
+      AnyGap();
+    else
+      locator_current.tainted := locator_current.tainted | e.tainted;
+    endif;
+
+  case IDLE:
+    if locator_active & !locator_hunting then
+      assert locator_suspect "record cut by fill";
+      DropRecord(locator_current);
+      locator_active := false;
+      undefine locator_current;
+      locator_hunting := true;
+      AnyGap();
+    endif;
+  endswitch;
+
+  if e.code != IDLE & locator_active then
+    locator_current.left := locator_current.left - 1;
+    if locator_current.left = 0 then FinishRecord(); endif;
+  endif;
+end;
+
+-- HOST RECEIVE
+
+procedure HostDiscardAll();
+begin
+  host_active := false;
+  undefine host_current;
+  for i: 0..PENDING-1 do undefine host_pending[i]; endfor;
+  host_pending_count := 0;
+  host_hunting := true;
+  host_suspect := false;
+  host_gap := true;
+end;
+
+procedure HostReport(good: boolean; side: side_t);
+var keep: pending_t; lost: count_t;
+begin
+  if good then
+    -- repair against records that ended before this block began
+    lost := Diff(side.stream, host_received);
+    assert lost <= UPBUF "spent count behind the host's count";
+    host_received := (host_received + lost) % MOD;
+    host_grant := (host_grant + lost) % MOD;
+    host_limit[side.port] := side.count;
+    host_reg_retired := side.reg;
+
+    keep := 0;
+    for i: 0..PENDING-1 do
+      if i < host_pending_count then
+        if host_pending[i].aged then
+          assert !host_pending[i].tainted "upstream record with a word in a bad block delivered";
+          assert host_gap | host_pending[i].id = host_expect_id "upstream record lost or reordered without a fault";
+          assert host_used + host_pending[i].cost <= UPBUF "host receive buffer overrun";
+          host_expect_id := (host_pending[i].id + 1) % IDMOD;
+          host_gap := false;
+          host_used := host_used + host_pending[i].cost;
+          host_received := (host_received + host_pending[i].cost) % MOD;
+        else
+          host_pending[keep] := host_pending[i];
+          keep := keep + 1;
+        endif;
+      endif;
+    endfor;
+    for i: 0..PENDING-1 do
+      if i >= keep then undefine host_pending[i]; endif;
+    endfor;
+    host_pending_count := keep;
+  else
+    HostDiscardAll();
+  endif;
+end;
+
+procedure HostWord(first: boolean; code: code_t; cost: cost_t; id: id_t; tainted: boolean);
+begin
+  if tainted then host_suspect := true; endif;
+
+  if first then
+    for i: 0..PENDING-1 do
+      if i < host_pending_count then
+        assert !host_pending[i].aged "upstream block report missing";
+        host_pending[i].aged := true;
+      endif;
+    endfor;
+  endif;
+
+  switch code
+  case START:
+    if host_active then
+      assert host_suspect "upstream record start inside a record";
+      host_gap := true;
+    endif;
+    host_hunting := false;
+    host_active := true;
+    undefine host_current;
+    host_current.cost := cost;
+    host_current.left := cost;
+    if !tainted then host_current.id := id; endif;
+    host_current.tainted := tainted;
+  case CONT:
+    if host_hunting then
+
+    elsif !host_active then
+      assert host_suspect "upstream continuation outside a record";
+      host_hunting := true;
+      host_gap := true;
+    else
+      host_current.tainted := host_current.tainted | tainted;
+    endif;
+  case IDLE:
+    if host_active & !host_hunting then
+      assert host_suspect "upstream record cut by fill";
+      host_active := false;
+      undefine host_current;
+      host_hunting := true;
+      host_gap := true;
+    endif;
+  endswitch;
+
+  if code != IDLE & host_active then
+    host_current.left := host_current.left - 1;
+    if host_current.left = 0 then
+      assert host_pending_count < PENDING "host pending queue overrun";
+      host_current.aged := false;
+      host_pending[host_pending_count] := host_current;
+      host_pending_count := host_pending_count + 1;
+      host_active := false;
+      undefine host_current;
+    endif;
+  endif;
+end;
+
+-- TRANSMITTERS
+
+-- Counts latched at block start cover only records that have ended.
+procedure HostLatch();
+var p: port_t;
+begin
+  p := host_tx.counter % PORTS;
+  host_tx.latch.port := p;
+  host_tx.latch.count := host_sent[p];
+  host_tx.latch.reg := host_reg_sent;
+  if host_tx.active then
+    if host_tx.dest = p then
+      host_tx.latch.count := Diff(host_sent[p], host_tx.cost);
+    elsif host_tx.dest = PORTS then
+      host_tx.latch.reg := RegDiff(host_reg_sent, 1);
+    endif;
+  endif;
+  host_tx.latch.stream := host_grant;
+  host_tx.latch.lock := host_rx.state = LOCKED;
+end;
+
+procedure AdapterLatch();
+var p: port_t;
+begin
+  p := adapter_tx.counter % PORTS;
+  adapter_tx.latch.port := p;
+  adapter_tx.latch.count := Limit(p);
+  adapter_tx.latch.stream := adapter_spent;
+  if adapter_tx.active then
+    adapter_tx.latch.stream := Diff(adapter_spent, adapter_tx.cost);
+  endif;
+  adapter_tx.latch.reg := Retired();
+  adapter_tx.latch.lock := adapter_rx.state = LOCKED;
+end;
+
+function HostMayStart(d: dest_t; c: cost_t): boolean;
+begin
+  if host_rx.state != LOCKED | !host_rx.far_lock | host_tx.active then return false; endif;
+  if d = PORTS then
+    return REGISTERS = 1 & c = 1 & RegDiff(host_reg_sent, host_reg_retired) < REGCAP;
+  else
+    return DOWN_FRAMES = 1 & Diff(host_limit[d], host_sent[d]) >= c;
+  endif;
+end;
+
+function AdapterMayStart(c: cost_t): boolean;
+begin
+  return adapter_rx.state = LOCKED & adapter_rx.far_lock & !adapter_tx.active
+       & Diff(adapter_grant, adapter_spent) >= c;
+end;
+
+-- Host sends one block word. corrupt is 1 for a damaged port field and 2
+-- for a damaged length.
+procedure HostBlockWord(code: code_t; d: dest_t; c: cost_t; bad: boolean; corrupt: 0..2);
+var first: boolean; last: boolean; seen_dest: dest_t; seen_cost: cost_t;
+    forward: boolean; report: boolean; report_good: boolean; report_side: side_t;
+    e: entry_t; word_code: code_t; id: id_t;
+begin
+  if !host_tx.inblock then
+    host_tx.inblock := true;
+    host_tx.slot := 0;
+  endif;
+  first := host_tx.slot = 0;
+  last := host_tx.slot = SLOTS - 1;
+  if first then
+    host_tx.bad := bad;
+    HostLatch();
+  endif;
+
+  word_code := code;
+  if host_tx.active then
+    word_code := CONT;
+    id := host_tx.id;
+    host_tx.left := host_tx.left - 1;
+    if host_tx.left = 0 then ClearRecord(host_tx); endif;
+  elsif code = START then
+    id := host_next_id[d];
+    host_next_id[d] := (id + 1) % IDMOD;
+    if d = PORTS then
+      host_reg_sent := (host_reg_sent + 1) % REGMOD;
+    else
+      host_sent[d] := (host_sent[d] + c) % MOD;
+    endif;
+    if c > 1 then
+      host_tx.active := true;
+      host_tx.dest := d;
+      host_tx.cost := c;
+      host_tx.left := c - 1;
+      host_tx.id := id;
+    endif;
+  endif;
+
+  LinkBlockWord(adapter_rx, first, last, host_tx.bad, host_tx.counter, host_tx.latch,
+                forward, report, report_good, report_side);
+  if forward & (word_code != IDLE | first) then
+    undefine e;
+    e.report := false;
+    e.first := first;
+    e.code := word_code;
+    e.tainted := host_tx.bad;
+    if word_code = START then
+      seen_dest := d;
+      seen_cost := c;
+      if corrupt = 1 then seen_dest := (d + 1) % (PORTS + 1); endif;
+      if corrupt = 2 then seen_cost := 3 - c; endif;
+      if seen_dest = PORTS then seen_cost := 1; endif;
+      e.dest := seen_dest;
+      e.cost := seen_cost;
+      if !host_tx.bad then e.id := id; endif;
+    endif;
+    PushEntry(e);
+  endif;
+  if report then PushReport(report_good, report_side); endif;
+
+  if last then
+    host_tx.counter := (host_tx.counter + 1) % BLOCKMOD;
+    LeaveBlock(host_tx);
+  else
+    host_tx.slot := host_tx.slot + 1;
+  endif;
+end;
+
+procedure AdapterBlockWord(code: code_t; c: cost_t; response: boolean; bad: boolean);
+var first: boolean; last: boolean; word_code: code_t; id: id_t;
+    forward: boolean; report: boolean; report_good: boolean; report_side: side_t;
+begin
+  if !adapter_tx.inblock then
+    adapter_tx.inblock := true;
+    adapter_tx.slot := 0;
+  endif;
+  first := adapter_tx.slot = 0;
+  last := adapter_tx.slot = SLOTS - 1;
+  if first then
+    adapter_tx.bad := bad;
+    AdapterLatch();
+  endif;
+
+  word_code := code;
+  if adapter_tx.active then
+    word_code := CONT;
+    id := adapter_tx.id;
+    adapter_tx.left := adapter_tx.left - 1;
+    if adapter_tx.left = 0 then ClearRecord(adapter_tx); endif;
+  elsif code = START then
+    id := up_next_id;
+    up_next_id := (id + 1) % IDMOD;
+    adapter_spent := (adapter_spent + c) % MOD;
+    if response then
+      responses := responses - 1;
+    endif;
+    if c > 1 then
+      adapter_tx.active := true;
+      adapter_tx.dest := 0;
+      adapter_tx.cost := c;
+      adapter_tx.left := c - 1;
+      adapter_tx.id := id;
+    endif;
+  endif;
+
+  LinkBlockWord(host_rx, first, last, adapter_tx.bad, adapter_tx.counter, adapter_tx.latch,
+                forward, report, report_good, report_side);
+  if forward then
+    if word_code = START then
+      HostWord(first, word_code, c, id, adapter_tx.bad);
+    else
+      HostWord(first, word_code, 1, 0, adapter_tx.bad);
+    endif;
+  endif;
+  if report then HostReport(report_good, report_side); endif;
+
+  if last then
+    adapter_tx.counter := (adapter_tx.counter + 1) % BLOCKMOD;
+    LeaveBlock(adapter_tx);
+  else
+    adapter_tx.slot := adapter_tx.slot + 1;
+  endif;
+end;
+
+-- A record in progress is cut when the transmitter turns to training.
+procedure CutRecord(var tx: tx_t);
+begin
+  if tx.active then ClearRecord(tx); endif;
+  LeaveBlock(tx);
+end;
+
+
+-- OFFSET NORMALIZATION
+-- Every count is used only through differences, so each chain of related
+-- counts is shifted to put one member at zero. This keeps equivalent states
+-- from being stored once per offset.
+
+procedure ShiftCount(var x: count_t; base: count_t);
+begin
+  x := Diff(x, base);
+end;
+
+procedure ShiftReg(var x: regcount_t; base: regcount_t);
+begin
+  x := RegDiff(x, base);
+end;
+
+procedure ShiftId(var x: id_t; base: id_t);
+begin
+  if !isundefined(x) then x := (x + IDMOD - base) % IDMOD; endif;
+end;
+
+procedure Normalize();
+var base: count_t; reg_base: regcount_t; id_base: id_t;
+begin
+  -- port counts
+  for p: port_t do
+    base := host_sent[p];
+    ShiftCount(host_sent[p], base);
+    ShiftCount(host_limit[p], base);
+    ShiftCount(accounted[p], base);
+    if host_tx.inblock & host_tx.latch.port = p then ShiftCount(host_tx.latch.count, base); endif;
+    if adapter_tx.inblock & adapter_tx.latch.port = p then ShiftCount(adapter_tx.latch.count, base); endif;
+    if adapter_rx.pending & adapter_rx.pending_side.port = p then ShiftCount(adapter_rx.pending_side.count, base); endif;
+    if host_rx.pending & host_rx.pending_side.port = p then ShiftCount(host_rx.pending_side.count, base); endif;
+    for i: 0..FIFODEPTH-1 do
+      if i < fifo_count & fifo[i].report & fifo[i].good & fifo[i].side.port = p then
+        ShiftCount(fifo[i].side.count, base);
+      endif;
+    endfor;
+  endfor;
+
+  -- upstream stream counts
+  base := adapter_spent;
+  ShiftCount(adapter_spent, base);
+  ShiftCount(adapter_grant, base);
+  ShiftCount(host_grant, base);
+  ShiftCount(host_received, base);
+  if host_tx.inblock then ShiftCount(host_tx.latch.stream, base); endif;
+  if adapter_tx.inblock then ShiftCount(adapter_tx.latch.stream, base); endif;
+  if adapter_rx.pending then ShiftCount(adapter_rx.pending_side.stream, base); endif;
+  if host_rx.pending then ShiftCount(host_rx.pending_side.stream, base); endif;
+  for i: 0..FIFODEPTH-1 do
+    if i < fifo_count & fifo[i].report & fifo[i].good then ShiftCount(fifo[i].side.stream, base); endif;
+  endfor;
+
+  -- register counts
+  reg_base := host_reg_sent;
+  ShiftReg(host_reg_sent, reg_base);
+  ShiftReg(host_reg_retired, reg_base);
+  ShiftReg(reg_accounted, reg_base);
+  if host_tx.inblock then ShiftReg(host_tx.latch.reg, reg_base); endif;
+  if adapter_tx.inblock then ShiftReg(adapter_tx.latch.reg, reg_base); endif;
+  if adapter_rx.pending then ShiftReg(adapter_rx.pending_side.reg, reg_base); endif;
+  if host_rx.pending then ShiftReg(host_rx.pending_side.reg, reg_base); endif;
+  for i: 0..FIFODEPTH-1 do
+    if i < fifo_count & fifo[i].report & fifo[i].good then ShiftReg(fifo[i].side.reg, reg_base); endif;
+  endfor;
+
+  -- record numbers, only those of undamaged records are defined
+  for d: dest_t do
+    id_base := expect_id[d];
+    ShiftId(expect_id[d], id_base);
+    ShiftId(host_next_id[d], id_base);
+    if host_tx.active & host_tx.dest = d then ShiftId(host_tx.id, id_base); endif;
+    for i: 0..FIFODEPTH-1 do
+      if i < fifo_count & !fifo[i].report & fifo[i].code = START & fifo[i].dest = d then
+        ShiftId(fifo[i].id, id_base);
+      endif;
+    endfor;
+    if locator_active & locator_current.dest = d then ShiftId(locator_current.id, id_base); endif;
+    for i: 0..PENDING-1 do
+      if i < locator_pending_count & locator_pending[i].dest = d then
+        ShiftId(locator_pending[i].id, id_base);
+      endif;
+    endfor;
+  endfor;
+
+  id_base := host_expect_id;
+  ShiftId(host_expect_id, id_base);
+  ShiftId(up_next_id, id_base);
+  if adapter_tx.active then ShiftId(adapter_tx.id, id_base); endif;
+  if host_active then ShiftId(host_current.id, id_base); endif;
+  for i: 0..PENDING-1 do
+    if i < host_pending_count then ShiftId(host_pending[i].id, id_base); endif;
+  endfor;
+end;
+
+-- START STATE
+
+startstate "both ends unlocked"
+begin
+  undefine host_tx;
+  host_tx.inblock := false;
+  host_tx.counter := 0;
+  host_tx.bad := false;
+  host_tx.retrain := false;
+  host_tx.active := false;
+  adapter_tx := host_tx;
+
+  undefine host_rx;
+  host_rx.state := SEARCHING;
+  host_rx.seen := SEEN_SEARCHING;
+  host_rx.candidate := false;
+  host_rx.bad := false;
+  host_rx.pending := false;
+  host_rx.far_lock := false;
+  adapter_rx := host_rx;
+
+  for p: port_t do
+    host_sent[p] := 0;
+    host_limit[p] := 0;
+    accounted[p] := 0;
+    held[p] := 0;
+    written[p] := 0;
+    in_reset[p] := false;
+    reset_hold[p] := false;
+  endfor;
+  host_reg_sent := 0;
+  host_reg_retired := 0;
+  host_grant := UPBUF;
+  host_received := 0;
+  host_used := 0;
+  host_hunting := true;
+  host_suspect := false;
+  host_active := false;
+  undefine host_current;
+  undefine host_pending;
+  host_pending_count := 0;
+  for d: dest_t do
+    host_next_id[d] := 0;
+    expect_id[d] := 0;
+    gap[d] := false;
+  endfor;
+  host_expect_id := 0;
+  host_gap := false;
+
+  undefine fifo;
+  fifo_count := 0;
+  locator_hunting := true;
+  locator_suspect := false;
+  locator_active := false;
+  undefine locator_current;
+  undefine locator_pending;
+  locator_pending_count := 0;
+  reg_accounted := 0;
+  reg_queue := 0;
+  responses := 0;
+  adapter_grant := 0;
+  adapter_spent := 0;
+  up_next_id := 0;
+end;
+
+-- HOST TRANSMIT
+
+ruleset align: boolean do
+  rule "host sends training"
+    Training(host_rx, host_tx) & (adapter_rx.state = LOCKED -> fifo_count < FIFODEPTH)
+  ==>
+  var report: boolean;
+  begin
+    CutRecord(host_tx);
+    LinkTraining(adapter_rx, host_rx.state != SEARCHING, align, report);
+    if report then PushLoss(); endif;
+    Normalize();
+  endrule;
+endruleset;
+
+ruleset bad: boolean do
+  rule "host sends fill or continuation"
+    !Training(host_rx, host_tx) & fifo_count + 2 <= FIFODEPTH
+    & (bad -> !host_tx.inblock & DOWN_DAMAGE = 1)
+  ==>
+  begin
+    HostBlockWord(IDLE, 0, 1, bad, 0);
+    Normalize();
+  endrule;
+
+  ruleset d: dest_t; c: cost_t; corrupt: 0..2 do
+    rule "host starts a record"
+      !Training(host_rx, host_tx) & fifo_count + 2 <= FIFODEPTH
+      & HostMayStart(d, c)
+      & (bad -> !host_tx.inblock & DOWN_DAMAGE = 1)
+      & (corrupt > 0 -> (host_tx.inblock & host_tx.bad) | (!host_tx.inblock & bad))
+    ==>
+    begin
+      HostBlockWord(START, d, c, bad, corrupt);
+      Normalize();
+  endrule;
+  endruleset;
+endruleset;
+
+rule "host far lock timed out"
+  host_rx.state = LOCKED & !host_rx.far_lock & !host_tx.retrain
+==>
+begin
+  host_tx.retrain := true;
+  Normalize();
+endrule;
+
+rule "host retraining ends"
+  host_tx.retrain
+==>
+begin
+  host_tx.retrain := false;
+  Normalize();
+endrule;
+
+-- ADAPTER TRANSMIT
+
+ruleset align: boolean do
+  rule "adapter sends training"
+    Training(adapter_rx, adapter_tx)
+  ==>
+  var report: boolean;
+  begin
+    CutRecord(adapter_tx);
+    LinkTraining(host_rx, adapter_rx.state != SEARCHING, align, report);
+    if report then HostDiscardAll(); endif;
+    Normalize();
+  endrule;
+endruleset;
+
+ruleset bad: boolean do
+  rule "adapter sends fill or continuation"
+    !Training(adapter_rx, adapter_tx) & (bad -> !adapter_tx.inblock & UP_DAMAGE = 1)
+  ==>
+  begin
+    AdapterBlockWord(IDLE, 1, false, bad);
+    Normalize();
+  endrule;
+
+  ruleset c: cost_t do
+    rule "adapter starts a frame record"
+      !Training(adapter_rx, adapter_tx) & AdapterMayStart(c) & UP_FRAMES = 1
+      & (bad -> !adapter_tx.inblock & UP_DAMAGE = 1)
+    ==>
+    begin
+      AdapterBlockWord(START, c, false, bad);
+      Normalize();
+  endrule;
+  endruleset;
+
+  rule "adapter starts a register response"
+    !Training(adapter_rx, adapter_tx) & AdapterMayStart(1) & responses > 0
+    & (bad -> !adapter_tx.inblock & UP_DAMAGE = 1)
+  ==>
+  begin
+    AdapterBlockWord(START, 1, true, bad);
+    Normalize();
+  endrule;
+endruleset;
+
+rule "adapter far lock timed out"
+  adapter_rx.state = LOCKED & !adapter_rx.far_lock & !adapter_tx.retrain
+==>
+begin
+  adapter_tx.retrain := true;
+  Normalize();
+endrule;
+
+rule "adapter retraining ends"
+  adapter_tx.retrain
+==>
+begin
+  adapter_tx.retrain := false;
+  Normalize();
+endrule;
+
+-- LINK FAULTS
+
+rule "downstream link drops"
+  DROPS = 1 & adapter_rx.state != SEARCHING & fifo_count < FIFODEPTH
+==>
+begin
+  if adapter_rx.state = LOCKED then PushLoss(); endif;
+  LoseLock(adapter_rx);
+  Normalize();
+endrule;
+
+rule "upstream link drops"
+  DROPS = 1 & host_rx.state != SEARCHING
+==>
+begin
+  if host_rx.state = LOCKED then HostDiscardAll(); endif;
+  LoseLock(host_rx);
+  Normalize();
+endrule;
+
+-- ADAPTER CORE
+
+rule "locator takes an entry"
+  fifo_count > 0
+==>
+var e: entry_t;
+begin
+  e := fifo[0];
+  for i: 0..FIFODEPTH-2 do fifo[i] := fifo[i + 1]; endfor;
+  undefine fifo[FIFODEPTH - 1];
+  fifo_count := fifo_count - 1;
+  if e.report then LocatorReport(e); else LocatorWord(e); endif;
+  Normalize();
+endrule;
+
+ruleset p: port_t do
+  rule "MAC sends a buffer word"
+    held[p] > 0 & !in_reset[p]
+  ==>
+  begin
+    held[p] := held[p] - 1;
+    Normalize();
+  endrule;
+
+  ruleset hold: boolean do
+    rule "port reset asserted"
+      RESETS = 1 & !in_reset[p]
+    ==>
+    begin
+      in_reset[p] := true;
+      reset_hold[p] := hold;
+      held[p] := 0;
+      written[p] := 0;
+      gap[p] := true;
+      if locator_active & locator_current.dest = p then
+        locator_current.placed := false;
+        locator_current.reset := true;
+      endif;
+      for i: 0..PENDING-1 do
+        if i < locator_pending_count & locator_pending[i].dest = p then
+          locator_pending[i].placed := false;
+          locator_pending[i].reset := true;
+        endif;
+      endfor;
+      Normalize();
+  endrule;
+  endruleset;
+
+  rule "port reset released"
+    in_reset[p] & !reset_hold[p]
+  ==>
+  begin
+    in_reset[p] := false;
+    reset_hold[p] := false;
+    Normalize();
+  endrule;
+endruleset;
+
+rule "register request answered"
+  reg_queue > 0 & responses < REGCAP
+==>
+begin
+  reg_queue := reg_queue - 1;
+  responses := responses + 1;
+  Normalize();
+endrule;
+
+-- HOST SOFTWARE
+
+rule "host reads a buffer word"
+  host_used > 0
+==>
+begin
+  host_used := host_used - 1;
+  host_grant := (host_grant + 1) % MOD;
+  Normalize();
+endrule;
+
+-- PROPERTIES
+
+invariant "host port credit within the buffer"
+  forall p: port_t do Diff(host_limit[p], host_sent[p]) <= CAP endforall;
+
+invariant "adapter grant within the host buffer"
+  Diff(adapter_grant, adapter_spent) <= UPBUF;
+
+invariant "transmit buffer within its size"
+  forall p: port_t do held[p] + written[p] <= CAP endforall;
+
+invariant "register credit within the queue"
+  RegDiff(host_reg_sent, host_reg_retired) <= REGCAP;
+
+liveness "link comes up"
+  host_rx.state = LOCKED & adapter_rx.state = LOCKED & host_rx.far_lock & adapter_rx.far_lock;
+
+liveness "all credit returns"
+  host_rx.state = LOCKED & adapter_rx.state = LOCKED & host_rx.far_lock & adapter_rx.far_lock
+  & !host_tx.active & !adapter_tx.active & fifo_count = 0
+  & !locator_active & locator_pending_count = 0
+  & !host_active & host_pending_count = 0 & host_used = 0
+  & reg_queue = 0 & responses = 0
+  & (forall p: port_t do held[p] = 0 & Diff(host_limit[p], host_sent[p]) = CAP endforall)
+  & RegDiff(host_reg_sent, host_reg_retired) = 0
+  & Diff(adapter_grant, adapter_spent) = UPBUF;
