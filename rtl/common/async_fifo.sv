@@ -1,0 +1,150 @@
+// Dual-clock first-word-fall-through FIFO of 512 entries in block RAM.
+module async_fifo #(
+  parameter int W = 144
+) (
+  input  logic         wr_clk,
+  input  logic         wr_rst,
+  output logic         wr_ready,
+  input  logic         wr_en,
+  input  logic [W-1:0] wr_data,
+  output logic [9:0]   wr_level,
+
+  input  logic         rd_clk,
+  input  logic         rd_rst,
+  output logic         rd_valid,
+  input  logic         rd_en,
+  output logic [W-1:0] rd_data
+);
+
+  localparam int DEPTH = 512;
+
+  function automatic logic [9:0] to_gray(input logic [9:0] value);
+    return value ^ (value >> 1);
+  endfunction
+
+  function automatic logic [9:0] from_gray(input logic [9:0] gray);
+    logic [9:0] value;
+    value[9] = gray[9];
+    for (int i = 8; i >= 0; i--) value[i] = value[i+1] ^ gray[i];
+    return value;
+  endfunction
+
+  // CROSSINGS
+  // wr_reset_req, rd_reset_ack    wr -> rd  level, two flops
+  // rd_reset_req, wr_reset_ack    rd -> wr  level, two flops
+  // write_gray[9:0]               wr -> rd  Gray, skew between bits below one wr period
+  // read_gray[9:0]                rd -> wr  Gray, skew between bits below one rd period
+
+  // RESET HANDSHAKE
+  // Same protocol as the frame buffer: a reset on either side empties both
+  // sides before either reports ready.
+  logic wr_reset_req, wr_reset_ack, wr_settled;
+  logic rd_reset_req, rd_reset_ack, rd_settled;
+  logic rd_req_at_wr, rd_ack_at_wr, wr_req_at_rd, wr_ack_at_rd;
+  logic wr_busy, rd_busy;
+
+  sync_bit rd_req_sync (.clk(wr_clk), .rst(wr_rst), .d(rd_reset_req), .q(rd_req_at_wr));
+  sync_bit rd_ack_sync (.clk(wr_clk), .rst(wr_rst), .d(rd_reset_ack), .q(rd_ack_at_wr));
+  sync_bit wr_req_sync (.clk(rd_clk), .rst(rd_rst), .d(wr_reset_req), .q(wr_req_at_rd));
+  sync_bit wr_ack_sync (.clk(rd_clk), .rst(rd_rst), .d(wr_reset_ack), .q(wr_ack_at_rd));
+
+  always_ff @(posedge wr_clk or posedge wr_rst)
+    if (wr_rst) begin
+      wr_reset_req <= 1'b1;
+      wr_reset_ack <= 1'b0;
+      wr_settled   <= 1'b0;
+    end else begin
+      wr_settled   <= 1'b1;
+      wr_reset_ack <= rd_req_at_wr;
+      if (wr_settled && rd_ack_at_wr) wr_reset_req <= 1'b0;
+    end
+
+  always_ff @(posedge rd_clk or posedge rd_rst)
+    if (rd_rst) begin
+      rd_reset_req <= 1'b1;
+      rd_reset_ack <= 1'b0;
+      rd_settled   <= 1'b0;
+    end else begin
+      rd_settled   <= 1'b1;
+      rd_reset_ack <= wr_req_at_rd;
+      if (rd_settled && wr_ack_at_rd) rd_reset_req <= 1'b0;
+    end
+
+  assign wr_busy = wr_rst | wr_reset_req | wr_reset_ack | rd_req_at_wr | rd_ack_at_wr;
+  assign rd_busy = rd_rst | rd_reset_req | rd_reset_ack | wr_req_at_rd | wr_ack_at_rd;
+
+  // WRITE SIDE
+  logic [W-1:0] memory [DEPTH];
+  logic [9:0]   write_pointer, write_next;
+  (* keep *) logic [9:0] write_gray, read_gray;
+  (* keep *) logic [9:0] read_meta, read_at_wr;
+  logic [9:0]   read_pointer_at_wr;
+  logic         full;
+  logic         push;
+  logic [9:0]   held;               // entries before this cycle's push
+
+  assign wr_ready   = ~wr_busy & ~full;
+  assign push       = wr_en & wr_ready;
+  assign write_next = write_pointer + 10'(push);
+  assign held       = write_pointer - read_pointer_at_wr;
+
+  always_ff @(posedge wr_clk)
+    if (push) memory[write_pointer[8:0]] <= wr_data;
+
+  always_ff @(posedge wr_clk) begin
+    read_meta          <= read_gray;
+    read_at_wr         <= read_meta;
+    read_pointer_at_wr <= from_gray(read_at_wr);
+    if (wr_busy) begin
+      write_pointer <= '0;
+      write_gray    <= '0;
+      wr_level      <= '0;
+      full          <= 1'b0;
+    end else begin
+      write_pointer <= write_next;
+      write_gray    <= to_gray(write_next);
+      wr_level      <= held + 10'(push);
+      full          <= held == 10'(DEPTH) || (held == 10'(DEPTH - 1) && push);
+    end
+  end
+
+  // READ SIDE
+  // An entry leaves the memory when it is fetched into the block RAM output
+  // register, and moves on into rd_data, a fabric register, so that the
+  // reader never sees the slow clock-to-output of the block RAM.
+  logic [9:0]   read_pointer;
+  (* keep *) logic [9:0] write_meta, write_at_rd;
+  logic [W-1:0] fetched;
+  logic         fetched_valid, head_valid;
+  logic         pop, advance, fetch;
+
+  assign rd_valid = head_valid & ~rd_busy;
+  assign pop      = rd_en & rd_valid;
+  assign advance  = fetched_valid & (~head_valid | pop);
+  assign fetch    = ~rd_busy & (read_gray != write_at_rd) & (~fetched_valid | advance);
+
+  always_ff @(posedge rd_clk)
+    if (fetch) fetched <= memory[read_pointer[8:0]];
+
+  always_ff @(posedge rd_clk)
+    if (advance) rd_data <= fetched;
+
+  always_ff @(posedge rd_clk) begin
+    write_meta  <= write_gray;
+    write_at_rd <= write_meta;
+    if (rd_busy) begin
+      read_pointer  <= '0;
+      read_gray     <= '0;
+      fetched_valid <= 1'b0;
+      head_valid    <= 1'b0;
+    end else begin
+      if (fetch) begin
+        read_pointer <= read_pointer + 10'd1;
+        read_gray    <= to_gray(read_pointer + 10'd1);
+      end
+      fetched_valid <= fetch | (fetched_valid & ~advance);
+      head_valid    <= advance | (head_valid & ~pop);
+    end
+  end
+
+endmodule

@@ -1,0 +1,132 @@
+// Reference-side half of the ingress time stamp round trip for one port.
+module ingress_stamp
+  import hn_pkg::*;
+#(
+  // Six cycles of 8 ns: three receive edges from the pin sample of the first
+  // SFD nibble to sfd_toggle, two synchronizer flops and the capture edge.
+  // A slow synchronizer adds a seventh, so the stamp is the time of day at
+  // the pin edge or 8 ns earlier.
+  parameter int FIXED_LATENCY = 48
+) (
+  input  logic        clk,
+  input  logic        rst,
+
+  input  logic        sfd_toggle,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [47:0] tod_seconds,    // the header carries seconds[31:0] only
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [29:0] tod_nanoseconds,
+  input  logic [31:0] ingress_cal,
+
+  output logic        stamp_toggle,
+  output logic [63:0] stamp_time
+);
+
+  localparam logic [32:0] SECOND   = 33'(NS_PER_SECOND);
+  localparam logic [63:0] NO_STAMP = {32'd0, 32'hFFFF_FFFF};
+
+  // CROSSINGS
+  // sfd_toggle          rx -> ref  toggle, two flops, routed delay below one
+  //                                ref period less setup to keep the 8 ns window
+  // stamp_toggle        ref -> rx  toggle, two flops in rx_mac
+  // stamp_time[63:0]    ref -> rx  bundled with stamp_toggle, routed delay
+  //                                below two rx periods less setup
+
+  // OFFSET NORMALIZATION
+  // The calibration may exceed a second, so the total offset is split into
+  // seconds and nanoseconds by repeated subtraction. The split is redone
+  // every few cycles and published only when complete, so a stamp never
+  // sees half of an update.
+  logic [32:0] work_ns;
+  logic [2:0]  work_seconds;
+  logic [29:0] offset_ns;
+  logic [2:0]  offset_seconds;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      work_ns        <= 33'(FIXED_LATENCY);
+      work_seconds   <= '0;
+      offset_ns      <= 30'(FIXED_LATENCY);
+      offset_seconds <= '0;
+    end else if (work_ns >= SECOND) begin
+      work_ns      <= work_ns - SECOND;
+      work_seconds <= work_seconds + 3'd1;
+    end else begin
+      offset_ns      <= work_ns[29:0];
+      offset_seconds <= work_seconds;
+      work_ns        <= 33'(FIXED_LATENCY) + 33'(ingress_cal);
+      work_seconds   <= '0;
+    end
+
+  // SFD EVENT
+  // A request left open across a reset of this side has lost its time, so
+  // for three cycles after reset the level is only adopted, and a level that
+  // differs from stamp_toggle is answered with the no-stamp marker.
+  logic       sfd_level, sfd_last, sfd_event;
+  logic [1:0] settle;
+  logic       stale;
+
+  sync_bit sfd_sync (.clk, .rst, .d(sfd_toggle), .q(sfd_level));
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      sfd_last <= 1'b0;
+      settle   <= 2'd3;
+    end else begin
+      sfd_last <= sfd_level;
+      if (settle != 0) settle <= settle - 2'd1;
+    end
+
+  assign sfd_event = sfd_level != sfd_last && settle == 0;
+  assign stale     = settle == 2'd1 && sfd_level != stamp_toggle;
+
+  // CAPTURE AND SUBTRACT
+  logic        captured;
+  logic        captured_level;
+  logic [30:0] difference_ns;       // two's complement, negative means borrow
+  logic [31:0] difference_seconds;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      captured           <= 1'b0;
+      captured_level     <= 1'b0;
+      difference_ns      <= '0;
+      difference_seconds <= '0;
+    end else begin
+      captured <= sfd_event;
+      if (sfd_event) begin
+        captured_level     <= sfd_level;
+        difference_ns      <= {1'b0, tod_nanoseconds} - {1'b0, offset_ns};
+        difference_seconds <= tod_seconds[31:0] - 32'(offset_seconds);
+      end
+    end
+
+  // BORROW AND RETURN
+  logic [30:0] wrapped_ns;
+
+  assign wrapped_ns = difference_ns + 31'(NS_PER_SECOND);
+
+  // stamp_toggle returns the level that was answered and changes in the
+  // same edge as stamp_time, which the receive side samples as bundled data.
+  // Nanoseconds with bit 31 set mark an answer without a time. The reset
+  // value carries the mark too, because clearing stamp_toggle can itself
+  // look like an answer to the receive side.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      stamp_toggle <= 1'b0;
+      stamp_time   <= NO_STAMP;
+    end else if (stale) begin
+      stamp_toggle <= sfd_level;
+      stamp_time   <= NO_STAMP;
+    end else if (captured) begin
+      stamp_toggle <= captured_level;
+      if (difference_ns[30]) begin
+        stamp_time[63:32] <= difference_seconds - 32'd1;
+        stamp_time[31:0]  <= {1'b0, wrapped_ns};
+      end else begin
+        stamp_time[63:32] <= difference_seconds;
+        stamp_time[31:0]  <= {1'b0, difference_ns};
+      end
+    end
+
+endmodule

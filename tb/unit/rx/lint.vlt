@@ -1,0 +1,5 @@
+`verilator_config
+// constants used by other units
+lint_off -rule UNUSEDPARAM -file "*/hn_pkg.sv"
+// primitive model keeps the vendor name
+lint_off -rule DECLFILENAME -file "*/iddrx1f_model.sv"

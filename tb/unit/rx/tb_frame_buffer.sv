@@ -1,0 +1,186 @@
+// Frame buffer smoke test with records, stalls and resets of each side in mid-traffic.
+`timescale 1ns/1ps
+module tb_frame_buffer;
+  import hn_pkg::*;
+
+  parameter int WR_STAGES = 2;
+  parameter int RD_STAGES = 2;
+  parameter int RESETS    = 40;
+
+  // CLOCKS
+  logic wr_clk = 1'b0, rd_clk = 1'b0;
+  logic wr_rst = 1'b1, rd_rst = 1'b1;
+
+  always #4.0   wr_clk = ~wr_clk;
+  always #6.391 rd_clk = ~rd_clk;
+
+  // DUT
+  logic         wr_ready, wr_en, rd_ready, rd_en;
+  logic [9:0]   wr_addr, rd_addr;
+  logic [143:0] wr_data, rd_data;
+  logic [10:0]  wr_commit, wr_released, rd_commit, rd_release;
+
+  frame_buffer #(.WR_STAGES(WR_STAGES), .RD_STAGES(RD_STAGES)) dut (.*);
+
+  function automatic logic [143:0] word_of(input int id, input int index, input int words);
+    logic [127:0] data;
+    data = {32'(id * 32'h9E3779B1 + index), 32'(index * 7 + id), 16'(words), 16'(index), 32'(id)};
+    return {byte_parity(data), data};
+  endfunction
+
+  int errors = 0;
+  int next_id = 1;
+  int stale_limit = 0;
+  int records_read = 0;
+  int last_read_id = 0;
+
+  // WRITER
+  logic wr_release = 1'b0;
+  int   writer_id, writer_words, writer_index;
+  logic [10:0] writer_pointer;
+
+  initial begin
+    wr_en = 1'b0; wr_addr = '0; wr_data = '0; wr_commit = '0;
+    writer_index = -1; writer_pointer = '0;
+    forever begin
+      @(posedge wr_clk);
+      if (wr_release) begin
+        // an access in the first cycle after release must be ignored
+        wr_release = 1'b0;
+        wr_rst    <= 1'b0;
+        wr_en     <= 1'b1;
+        wr_addr   <= 10'd0;
+        wr_data   <= '1;
+        wr_commit <= 11'd7;
+      end else if (!wr_ready) begin
+        wr_en <= 1'b0; wr_commit <= '0;
+        writer_pointer = '0; writer_index = -1;
+      end else begin
+        wr_en <= 1'b0;
+        if (writer_index < 0 && $urandom_range(3) != 0) begin
+          writer_words = $urandom_range(2, 60);
+          if (11'(writer_pointer + 11'(writer_words) - wr_released) <= 11'd1024) begin
+            writer_id = next_id++;
+            writer_index = 0;
+          end
+        end
+        if (writer_index >= 0 && $urandom_range(4) != 0) begin
+          wr_en   <= 1'b1;
+          wr_addr <= 10'(writer_pointer + 11'(writer_index));
+          wr_data <= word_of(writer_id, writer_index, writer_words);
+          writer_index++;
+          if (writer_index == writer_words) begin
+            writer_pointer = writer_pointer + 11'(writer_words);
+            wr_commit <= writer_pointer;
+            writer_index = -1;
+          end
+        end
+      end
+    end
+  end
+
+  // READER
+  logic rd_release_reset = 1'b0;
+  int   reader_limit = 0;
+  int   record_id, record_words, record_index;
+  logic [10:0] reader_pointer;
+
+  task automatic read_word(input logic [9:0] address, output logic [143:0] data, output logic lost);
+    rd_en   <= 1'b1;
+    rd_addr <= address;
+    @(posedge rd_clk);
+    rd_en <= 1'b0;
+    lost = !rd_ready;
+    repeat (2 + RD_STAGES) begin
+      @(posedge rd_clk);
+      if (!rd_ready) lost = 1'b1;
+    end
+    data = rd_data;
+  endtask
+
+  initial begin
+    logic [143:0] data;
+    logic lost;
+    rd_en = 1'b0; rd_addr = '0; rd_release = '0;
+    reader_pointer = '0; record_index = -1;
+    forever begin
+      @(posedge rd_clk);
+      if (rd_release_reset) begin
+        rd_release_reset = 1'b0;
+        rd_rst  <= 1'b0;
+        rd_en   <= 1'b1;
+        rd_addr <= 10'd5;
+      end else if (!rd_ready) begin
+        rd_en <= 1'b0;
+        rd_release <= '0;
+        reader_pointer = '0; record_index = -1;
+        reader_limit = stale_limit;
+      end else if (rd_commit != reader_pointer && $urandom_range(3) != 0) begin
+        read_word(reader_pointer[9:0], data, lost);
+        if (!lost) begin
+          if (record_index < 0) begin
+            record_id = int'(data[31:0]);
+            record_words = int'(data[63:48]);
+            record_index = 0;
+            if (record_id < reader_limit || record_id <= last_read_id) begin
+              $display("ERROR %t: stale or repeated record %0d (limit %0d, last %0d)",
+                       $time, record_id, reader_limit, last_read_id);
+              errors++;
+            end
+            last_read_id = record_id;
+          end
+          if (data !== word_of(record_id, record_index, record_words)) begin
+            $display("ERROR %t: record %0d word %0d reads %h", $time, record_id, record_index, data);
+            errors++;
+          end
+          record_index++;
+          if (record_index == record_words) begin
+            record_index = -1;
+            records_read++;
+          end
+          reader_pointer = reader_pointer + 11'd1;
+          rd_release <= reader_pointer;
+        end
+      end
+    end
+  end
+
+  // RESETS
+  task automatic pulse_reset(input int side);
+    stale_limit = next_id;
+    if (side != 1) wr_rst = 1'b1;
+    if (side != 0) rd_rst = 1'b1;
+    #($urandom_range(5, 200));
+    if (side != 1) wr_release = 1'b1;
+    if (side != 0) rd_release_reset = 1'b1;
+    wait (!wr_rst && !rd_rst);
+  endtask
+
+  // ready must be low while its own side is in reset
+  always @(posedge wr_clk) if (wr_rst && wr_ready) begin $display("ERROR: wr_ready in reset"); errors++; end
+  always @(posedge rd_clk) if (rd_rst && rd_ready) begin $display("ERROR: rd_ready in reset"); errors++; end
+
+  initial begin
+    int records_before;
+    #100;
+    wr_release = 1'b1;
+    rd_release_reset = 1'b1;
+    wait (!wr_rst && !rd_rst);
+    for (int r = 0; r < RESETS; r++) begin
+      #($urandom_range(2000, 20000));
+      pulse_reset(r % 3);
+    end
+    records_before = records_read;
+    #100000;
+    if (records_read - records_before < 20) begin
+      $display("ERROR: only %0d records after the last reset", records_read - records_before);
+      errors++;
+    end
+    $display("frame_buffer: %0d records read, %0d written, %0d resets, %0d errors",
+             records_read, next_id - 1, RESETS, errors);
+    if (errors == 0 && records_read > 0) $display("PASS");
+    else $fatal(1, "FAIL");
+    $finish;
+  end
+
+endmodule
