@@ -14,7 +14,7 @@ test: lint lpf-check model-test sim synth pack
 
 # LINT
 lint:
-	verilator --lint-only -Wall -Wno-MULTITOP --top-module hn_top -Isim/ecp5 $(RTL) sim/ecp5/*.v
+	verilator --lint-only -Wall -Wno-PINCONNECTEMPTY --top-module hn_top flow/lint.vlt $(RTL) $$(yosys-config --datdir)/ecp5/cells_bb.v
 	yosys -q -p "read_slang --empty-blackboxes -v $$(yosys-config --datdir)/ecp5/cells_bb.v $(RTL) --top hn_top; hierarchy -check -top hn_top"
 
 # PIN PLAN

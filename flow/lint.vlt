@@ -1,0 +1,6 @@
+`verilator_config
+// The ECP5 cell declarations of the yosys installation stand in for the
+// primitives during lint. They are empty shells, so their warnings say nothing.
+lint_off -file "*/ecp5/cells_bb.v"
+// Package constants are shared by all units, and not every unit uses each one.
+lint_off -rule UNUSEDPARAM -file "*/hn_pkg.sv"

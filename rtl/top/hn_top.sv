@@ -1,0 +1,337 @@
+// Eight-port gigabit adapter with one-step PTP time-stamping and a host LVDS link.
+module hn_top
+  import hn_pkg::*;
+(
+  input  logic        clk_osc,
+  input  logic        rst_n,
+
+  input  logic [7:0]  rgmii_rxc,
+  input  logic [7:0]  rgmii_rx_ctl,
+  input  logic [31:0] rgmii_rxd,
+  output logic [7:0]  rgmii_txc,
+  output logic [7:0]  rgmii_tx_ctl,
+  output logic [31:0] rgmii_txd,
+  output logic [7:0]  phy_rst_n,
+  output logic        mdc,
+  inout  wire         mdio,
+  output logic        pps,
+
+  input  logic        link_rx_clk,
+  input  logic [17:0] link_rx_data,
+  output logic        link_tx_clk,
+  output logic [17:0] link_tx_data
+);
+
+  // CLOCKS AND SYSTEM RESET
+  (* keep *) logic clk_ref, clk_ref_90, clk_core;
+  logic pll_a_lock, rst_ref, rst_core, phy_reset;
+
+  clock_reset u_clock_reset (
+    .clk_osc, .rst_n,
+    .clk_ref, .clk_ref_90, .clk_core, .pll_locked(pll_a_lock),
+    .rst_ref, .rst_core, .phy_reset
+  );
+
+  assign phy_rst_n = {PORTS{~phy_reset}};
+
+  // REGISTER BUS OUTPUTS
+  logic [PORTS-1:0]       port_reset;            // core, level
+  logic                   link_reset, tod_reset; // core, pulses
+  logic [PORTS-1:0]       one_step_enable, transmit_enable;   // ref
+  logic [PORTS-1:0][31:0] ingress_cal, egress_cal;            // ref
+  logic [31:0]            tod_rate;
+  logic                   tod_load, tod_step;
+  logic [47:0]            tod_load_seconds;
+  logic [29:0]            tod_load_nanoseconds;
+  logic [31:0]            tod_step_nanoseconds;
+
+  // TIME OF DAY
+  logic [47:0] tod_seconds;
+  logic [29:0] tod_nanoseconds;
+  logic [31:0] tod_fraction;
+
+  // PORTS
+  logic [PORTS-1:0]                 tx_wr_ready, tx_wr_en;
+  logic [BUF_ADDR_W-1:0]            tx_wr_addr;
+  logic [BUF_DATA_W-1:0]            tx_wr_data;
+  logic [PORTS-1:0][BUF_PTR_W-1:0]  tx_wr_commit, tx_wr_released;
+
+  logic [PORTS-1:0]                 rx_rd_ready, rx_rd_en, rx_flush;
+  logic [PORTS-1:0][BUF_ADDR_W-1:0] rx_rd_addr;
+  logic [PORTS-1:0][BUF_DATA_W-1:0] rx_rd_data;
+  logic [PORTS-1:0][BUF_PTR_W-1:0]  rx_rd_commit, rx_rd_release;
+
+  logic [PORTS-1:0][255:0] rx_stats;     // rxN domains
+  logic [PORTS-1:0][191:0] tx_stats;     // ref domain
+  logic [PORTS-1:0]        rx_clock_alive;
+  logic [PORTS-1:0]        port_ready;
+  logic [PORTS-1:0]        rx_clk;
+  logic [PORTS-1:0]        rx_rst;
+
+  for (genvar p = 0; p < PORTS; p++) begin : port
+    // Buffers of ports 0 to 5 sit in EBR rows 22 and 46, far from their pins
+    // on the top edge, so their port sides get two register stages.
+    localparam int STAGES = (p < 6) ? 2 : 0;
+
+    // PORT RESETS
+    logic rst_port_ref, rst_port_core, rst_tx_read, flush_request;
+    logic [2:0] flush_hold;
+
+    assign rx_clk[p] = rgmii_rxc[p];
+
+    reset_sync rx_reset   (.clk(rx_clk[p]), .rst_in(rst_core | port_reset[p]), .rst_out(rx_rst[p]));
+    reset_sync ref_reset  (.clk(clk_ref),   .rst_in(rst_ref  | port_reset[p]), .rst_out(rst_port_ref));
+    reset_sync core_reset (.clk(clk_core),  .rst_in(rst_core | port_reset[p]), .rst_out(rst_port_core));
+
+    // A header parity error empties the transmit buffer through its own
+    // reset handshake, so the read side is held for a few cycles.
+    always_ff @(posedge clk_ref or posedge rst_port_ref)
+      if (rst_port_ref)       flush_hold <= '0;
+      else if (flush_request) flush_hold <= 3'd4;
+      else if (flush_hold != 0) flush_hold <= flush_hold - 1'b1;
+
+    assign rst_tx_read = rst_port_ref | (flush_hold != 0);
+
+    // TRANSMIT
+    logic                  tx_rd_ready, tx_rd_en;
+    logic [BUF_ADDR_W-1:0] tx_rd_addr;
+    logic [BUF_DATA_W-1:0] tx_rd_data;
+    logic [BUF_PTR_W-1:0]  tx_rd_commit, tx_rd_release;
+
+    frame_buffer #(.WR_STAGES(0), .RD_STAGES(STAGES)) u_tx_buffer (
+      .wr_clk(clk_core), .wr_rst(rst_port_core), .wr_ready(tx_wr_ready[p]),
+      .wr_en(tx_wr_en[p]), .wr_addr(tx_wr_addr), .wr_data(tx_wr_data),
+      .wr_commit(tx_wr_commit[p]), .wr_released(tx_wr_released[p]),
+      .rd_clk(clk_ref), .rd_rst(rst_tx_read), .rd_ready(tx_rd_ready),
+      .rd_en(tx_rd_en), .rd_addr(tx_rd_addr), .rd_data(tx_rd_data),
+      .rd_commit(tx_rd_commit), .rd_release(tx_rd_release)
+    );
+
+    tx_mac #(.RD_STAGES(STAGES)) u_tx_mac (
+      .clk(clk_ref), .clk_90(clk_ref_90), .rst(rst_port_ref),
+      .rd_ready(tx_rd_ready), .rd_en(tx_rd_en), .rd_addr(tx_rd_addr), .rd_data(tx_rd_data),
+      .rd_commit(tx_rd_commit), .rd_release(tx_rd_release),
+      .buffer_flush_request(flush_request),
+      .tod_seconds, .tod_nanoseconds, .tod_fraction,
+      .one_step_enable(one_step_enable[p]), .transmit_enable(transmit_enable[p]), .egress_cal(egress_cal[p]),
+      .rgmii_txc(rgmii_txc[p]), .rgmii_tx_ctl(rgmii_tx_ctl[p]), .rgmii_txd(rgmii_txd[4*p +: 4]),
+      .stats(tx_stats[p])
+    );
+
+    // RECEIVE
+    logic                  rx_wr_ready, rx_wr_en;
+    logic [BUF_ADDR_W-1:0] rx_wr_addr;
+    logic [BUF_DATA_W-1:0] rx_wr_data;
+    logic [BUF_PTR_W-1:0]  rx_wr_commit, rx_wr_released;
+    logic                  sfd_toggle, stamp_toggle;
+    logic [63:0]           stamp_time;
+    logic [2:0]            rx_flush_hold;
+
+    always_ff @(posedge clk_core or posedge rst_port_core)
+      if (rst_port_core)          rx_flush_hold <= '0;
+      else if (rx_flush[p])       rx_flush_hold <= 3'd4;
+      else if (rx_flush_hold != 0) rx_flush_hold <= rx_flush_hold - 1'b1;
+
+    frame_buffer #(.WR_STAGES(STAGES), .RD_STAGES(0)) u_rx_buffer (
+      .wr_clk(rx_clk[p]), .wr_rst(rx_rst[p]), .wr_ready(rx_wr_ready),
+      .wr_en(rx_wr_en), .wr_addr(rx_wr_addr), .wr_data(rx_wr_data),
+      .wr_commit(rx_wr_commit), .wr_released(rx_wr_released),
+      .rd_clk(clk_core), .rd_rst(rst_port_core | (rx_flush_hold != 0)), .rd_ready(rx_rd_ready[p]),
+      .rd_en(rx_rd_en[p]), .rd_addr(rx_rd_addr[p]), .rd_data(rx_rd_data[p]),
+      .rd_commit(rx_rd_commit[p]), .rd_release(rx_rd_release[p])
+    );
+
+    rx_mac #(.PORT(p)) u_rx_mac (
+      .clk(rx_clk[p]), .rst(rx_rst[p]),
+      .rgmii_rx_ctl(rgmii_rx_ctl[p]), .rgmii_rxd(rgmii_rxd[4*p +: 4]),
+      .wr_ready(rx_wr_ready), .wr_en(rx_wr_en), .wr_addr(rx_wr_addr), .wr_data(rx_wr_data),
+      .wr_commit(rx_wr_commit), .wr_released(rx_wr_released),
+      .sfd_toggle, .stamp_toggle, .stamp_time,
+      .stats(rx_stats[p])
+    );
+
+    ingress_stamp u_ingress_stamp (
+      .clk(clk_ref), .rst(rst_port_ref),
+      .sfd_toggle, .tod_seconds, .tod_nanoseconds, .ingress_cal(ingress_cal[p]),
+      .stamp_toggle, .stamp_time
+    );
+
+    // RECEIVE CLOCK ACTIVITY
+    logic activity_toggle, activity_seen;
+    logic [7:0] idle_count;
+
+    always_ff @(posedge rx_clk[p] or posedge rx_rst[p])
+      if (rx_rst[p]) activity_toggle <= 1'b0;
+      else           activity_toggle <= ~activity_toggle;
+
+    sync_toggle activity_sync (.clk(clk_core), .rst(rst_core), .toggle_in(activity_toggle), .pulse(activity_seen));
+
+    always_ff @(posedge clk_core or posedge rst_core)
+      if (rst_core)            idle_count <= '1;
+      else if (activity_seen)  idle_count <= '0;
+      else if (idle_count != '1) idle_count <= idle_count + 1'b1;
+
+    assign rx_clock_alive[p] = (idle_count != '1);
+    assign port_ready[p]     = tx_wr_ready[p] & rx_rd_ready[p];
+  end
+
+  // LINK CLOCKS
+  // A link reset from the register bus resets only the receive side. The
+  // link then retrains, and the transmit side keeps its spent count, so the
+  // upstream credit stays consistent.
+  (* keep *) logic clk_link_tx_edge, clk_link_tx_word, clk_link_rx_edge, clk_link_rx_word;
+  logic rst_link_tx, rst_link_rx_clocks, rst_link_rx;
+  logic pll_b_lock, link_rx_activity;
+  logic [3:0] link_reset_hold;
+
+  always_ff @(posedge clk_core or posedge rst_core)
+    if (rst_core)                  link_reset_hold <= '0;
+    else if (link_reset)           link_reset_hold <= '1;
+    else if (link_reset_hold != 0) link_reset_hold <= link_reset_hold - 1'b1;
+
+  link_clocks u_link_clocks (
+    .ref_clk(clk_ref), .ref_rst(rst_ref),
+    .core_clk(clk_core), .core_rst(rst_core),
+    .link_rx_clk, .link_rx_activity,
+    .link_tx_edge(clk_link_tx_edge), .link_tx_word(clk_link_tx_word), .link_tx_rst(rst_link_tx),
+    .link_rx_edge(clk_link_rx_edge), .link_rx_word(clk_link_rx_word), .link_rx_rst(rst_link_rx_clocks),
+    .pll_b_lock
+  );
+
+  reset_sync link_rx_reset (
+    .clk(clk_link_rx_word), .rst_in(rst_link_rx_clocks | (link_reset_hold != 0)),
+    .rst_out(rst_link_rx)
+  );
+
+  // DOWNSTREAM
+  logic         down_wr_ready, down_wr_en;
+  logic [143:0] down_wr_data;
+  logic [9:0]   down_wr_level;
+  logic         down_rd_valid, down_rd_en;
+  logic [143:0] down_rd_data;
+  logic [1:0]   rx_state;
+  logic         far_lock, pause_request;
+  logic [63:0]  link_rx_stats;
+
+  link_rx u_link_rx (
+    .eclk(clk_link_rx_edge), .sclk(clk_link_rx_word), .rst(rst_link_rx),
+    .link_rx_data,
+    .fifo_ready(down_wr_ready), .fifo_write(down_wr_en), .fifo_data(down_wr_data),
+    .fifo_level(down_wr_level),
+    .rx_state, .far_lock, .pause_request, .activity(link_rx_activity),
+    .stats(link_rx_stats)
+  );
+
+  async_fifo #(.W(144)) u_down_fifo (
+    .wr_clk(clk_link_rx_word), .wr_rst(rst_link_rx), .wr_ready(down_wr_ready),
+    .wr_en(down_wr_en), .wr_data(down_wr_data), .wr_level(down_wr_level),
+    .rd_clk(clk_core), .rd_rst(rst_core), .rd_valid(down_rd_valid),
+    .rd_en(down_rd_en), .rd_data(down_rd_data)
+  );
+
+  logic              reg_valid, reg_ready;
+  reg_header_t       reg_request;
+  logic [7:0]        reg_accounted;
+  logic [3:0]        reg_outstanding;
+  logic [PORTS-1:0][15:0] port_limit;
+  logic [15:0]       up_grant;
+  logic              far_pause, link_up;
+  logic [21*32-1:0]  locator_stats;
+
+  locator u_locator (
+    .clk(clk_core), .rst(rst_core),
+    .fifo_valid(down_rd_valid), .fifo_data(down_rd_data), .fifo_pop(down_rd_en),
+    .wr_ready(tx_wr_ready), .wr_en(tx_wr_en), .wr_addr(tx_wr_addr), .wr_data(tx_wr_data),
+    .wr_commit(tx_wr_commit), .wr_released(tx_wr_released),
+    .reg_valid, .reg_request, .reg_ready, .reg_accounted,
+    .port_limit, .up_grant, .far_pause, .link_up,
+    .stats(locator_stats)
+  );
+
+  // UPSTREAM
+  logic         up_wr_ready, up_wr_en;
+  logic [143:0] up_wr_data;
+  logic         up_rd_valid, up_rd_en;
+  logic [143:0] up_rd_data;
+  logic         resp_valid, resp_ready;
+  reg_header_t  resp_header;
+  logic [PORTS-1:0][31:0] rx_parity;
+  logic [7:0]   reg_retired;
+
+  packer u_packer (
+    .clk(clk_core), .rst(rst_core),
+    .rd_ready(rx_rd_ready), .rd_en(rx_rd_en), .rd_addr(rx_rd_addr), .rd_data(rx_rd_data),
+    .rd_commit(rx_rd_commit), .rd_release(rx_rd_release), .flush_request(rx_flush),
+    .port_reset,
+    .resp_valid, .resp_header, .resp_ready,
+    .up_grant, .far_pause, .link_up,
+    .fifo_ready(up_wr_ready), .fifo_write(up_wr_en), .fifo_data(up_wr_data),
+    .rx_parity
+  );
+
+  async_fifo #(.W(144)) u_up_fifo (
+    .wr_clk(clk_core), .wr_rst(rst_core), .wr_ready(up_wr_ready),
+    .wr_en(up_wr_en), .wr_data(up_wr_data), .wr_level(),
+    .rd_clk(clk_link_tx_word), .rd_rst(rst_link_tx), .rd_valid(up_rd_valid),
+    .rd_en(up_rd_en), .rd_data(up_rd_data)
+  );
+
+  assign reg_retired = reg_accounted - 8'(reg_outstanding);
+
+  link_tx u_link_tx (
+    .eclk(clk_link_tx_edge), .sclk(clk_link_tx_word), .rst(rst_link_tx),
+    .fifo_valid(up_rd_valid), .fifo_data(up_rd_data), .fifo_pop(up_rd_en),
+    .core_clk(clk_core), .core_rst(rst_core), .port_limit, .reg_retired,
+    .rx_state, .far_lock, .pause_request,
+    .link_tx_clk, .link_tx_data
+  );
+
+  logic [PORTS-1:0][31:0] locator_tx_discards, locator_tx_overflow;
+
+  for (genvar p = 0; p < PORTS; p++) begin : locator_counts
+    assign locator_tx_discards[p] = locator_stats[64*p +: 32];
+    assign locator_tx_overflow[p] = locator_stats[64*p + 32 +: 32];
+  end
+
+  // REGISTER BUS
+  logic mdio_out, mdio_oe;
+  logic [23:0] status;
+
+  assign mdio = mdio_oe ? mdio_out : 1'bz;
+
+  assign status = {port_ready, rx_clock_alive, 1'b0, pll_b_lock, pll_a_lock, pause_request,
+                   far_pause, far_lock, rx_state};
+
+  regbus u_regbus (
+    .clk(clk_core), .rst(rst_core), .ref_clk(clk_ref), .ref_rst(rst_ref),
+    .link_clk(clk_link_rx_word), .link_rst(rst_link_rx), .rx_clk, .rx_rst,
+    .reg_valid, .reg_request, .reg_ready, .reg_outstanding,
+    .resp_valid, .resp_header, .resp_ready,
+    .mdc, .mdio_out, .mdio_oe, .mdio_in(mdio),
+    .port_reset, .link_reset, .tod_reset, .status,
+    .one_step_enable, .transmit_enable, .ingress_cal, .egress_cal,
+    .tod_rate, .tod_load, .tod_load_seconds, .tod_load_nanoseconds,
+    .tod_step, .tod_step_nanoseconds,
+    .tod_seconds, .tod_nanoseconds, .tod_fraction,
+    .rx_stats, .tx_stats, .link_stats(link_rx_stats),
+    .tx_discards(locator_tx_discards), .tx_overflow(locator_tx_overflow), .rx_parity,
+    .link_framing(locator_stats[512 +: 32]), .link_discards(locator_stats[544 +: 32]),
+    .link_lost_words(locator_stats[576 +: 32]), .link_credit_err(locator_stats[608 +: 32]),
+    .reg_drops(locator_stats[640 +: 32])
+  );
+
+  // TIME OF DAY
+  logic rst_tod;
+
+  reset_sync tod_reset_sync (.clk(clk_ref), .rst_in(rst_ref | tod_reset), .rst_out(rst_tod));
+
+  tod u_tod (
+    .clk(clk_ref), .rst(rst_tod),
+    .rate(tod_rate), .load(tod_load), .load_seconds(tod_load_seconds),
+    .load_nanoseconds(tod_load_nanoseconds), .step(tod_step),
+    .step_nanoseconds(tod_step_nanoseconds),
+    .seconds(tod_seconds), .nanoseconds(tod_nanoseconds), .fraction(tod_fraction),
+    .pps
+  );
+
+endmodule
