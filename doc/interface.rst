@@ -302,7 +302,13 @@ Address     Name                Access  Reset         Fields
 ==========  ==================  ======  ============  ==================================================
 
 Port registers, at ``0x0100 + 0x40 p`` for port ``p``. Statistics counters
-are 32 bits, wrap, and are cleared by the port's reset:
+are 32 bits, wrap, and are cleared by the port's reset. A received frame is
+counted once, by the first that applies of ``RX_ERRORS``, ``RX_RUNTS`` or
+``RX_OVERSIZE``, ``RX_FCS_ERRORS``, ``RX_OVERFLOW`` (which includes frames that
+arrive while the buffer is not ready), and otherwise ``RX_FRAMES`` and
+``RX_BYTES``. ``RX_NO_STAMP`` counts delivered frames that carry the
+no-time-stamp flag. Bytes before the SFD other than ``0x55`` end the frame
+uncounted.
 
 ========  =====================  ======  ======  ===================================================
 Offset    Name                   Access  Domain  Fields

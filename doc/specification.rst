@@ -252,21 +252,28 @@ routing, and the difference in their delay is part of ``INGRESS_CAL``.
 
 Egress. The transmit MACs run on ``clk_ref`` like the time of day, so the
 time at which the SFD leaves the pin is the time of day in the MAC's SFD
-cycle plus the fixed depth of the output pipeline. The egress time is the
-time of day in the ``clk_ref`` cycle in which the SFD byte is at the TXD
-pins. For a frame that the host flagged one-step, on a port whose
+cycle plus the fixed depth of the output pipeline. The output pipeline is
+two cycles deep (``D = 2``), from the output mux through the ODDRX1F to the
+pin. The egress time ``T_e`` is the time of day (seconds, nanoseconds and
+fraction) in the cycle in which the SFD byte is in the output mux, plus
+16 ns. The 16 ns are added to the nanoseconds without carrying into the
+seconds, which changes nothing in the correction below. Without rate adjust
+``T_e`` equals the time of day in the cycle in which the SFD's low nibble is
+on the TXD pins. For a frame that the host flagged one-step, on a port whose
 ``PORT_CTRL`` enables it, the correction added to the correctionField is, in
 units of 2^-16 ns::
 
     delta = ((s_e - s_r) * 10^9 + n_e - n_r) * 2^16 + f_e[31:16] + EGRESS_CAL
 
-with ``s_e`` the low 32 bits of the egress seconds, ``n_e`` and ``f_e`` its
-nanoseconds and fraction, and ``s_r``, ``n_r`` the reference time from the
+with ``s_e`` the low 32 bits of the egress seconds, ``n_e`` and ``f_e`` the
+nanoseconds and fraction of ``T_e``, and ``s_r``, ``n_r`` the reference time from the
 record header. A seconds difference of -1, 0 or +1 is exact. Any other
 difference, and a signed 64-bit overflow of the new correctionField, set the
 field to ``0x7FFFFFFFFFFFFFFF`` and count ``TX_SATURATED``. The sign is the
 same for the four event messages, because the host chooses ``T_ref`` for
-each.
+each. Because the 16 ns do not carry, a frame whose SFD enters the mux in
+the last 16 ns of a second sees the seconds difference one lower, so a true
+difference of +2 in that window is corrected exactly instead of saturated.
 
 Rewrite. A parser 64 bytes ahead of the output recognises the event
 messages (messageType 0 to 3) of these forms, each behind zero, one or two
@@ -301,7 +308,14 @@ UDP/IPv6, two tags                 68                   85              47 - D
 
 Byte offsets count from the first byte of the destination address.
 Untagged Layer 2 binds. The transmit MAC's figures against this table are in
-``runs/ooc_tx_mac.md``.
+``runs/ooc_tx_mac.md``: the correction and checksum are ready 14 cycles
+after the SFD is in the mux, which leaves 6 cycles for untagged Layer 2 and
+10 to 35 for the other forms.
+
+While ``transmit_enable`` is low the MAC finishes the frame it has started,
+starts no new one and keeps its pointers. A record header whose type is not
+FRAME or whose length is outside 64 to 2000 is treated like a header parity
+error.
 
 Frames and errors
 -----------------

@@ -1,0 +1,316 @@
+// Transmit MAC logic ahead of the RGMII output cells.
+module tx_mac_core
+  import hn_pkg::*;
+#(
+  parameter int RD_STAGES    = 0,   // extra register stages on the buffer read path
+  parameter int OUTPUT_DEPTH = 2    // cycles from the output mux to the SFD at the pins
+) (
+  input  logic         clk,
+  input  logic         rst,
+
+  // transmit buffer, read side
+  input  logic         rd_ready,
+  output logic         rd_en,
+  output logic [9:0]   rd_addr,
+  input  logic [143:0] rd_data,
+  input  logic [10:0]  rd_commit,
+  output logic [10:0]  rd_release,
+  output logic         buffer_flush_request,
+
+  input  logic [47:0]  tod_seconds,
+  input  logic [29:0]  tod_nanoseconds,
+  input  logic [31:0]  tod_fraction,
+  input  logic         one_step_enable,
+  input  logic         transmit_enable,
+  input  logic [31:0]  egress_cal,
+
+  output logic         gmii_tx_en,
+  output logic [7:0]   gmii_txd,
+  output logic [191:0] stats
+);
+
+  localparam int READ_LATENCY = 2 + RD_STAGES;
+
+  localparam logic [1:0] KIND_PREAMBLE = 2'd0;
+  localparam logic [1:0] KIND_SFD      = 2'd1;
+  localparam logic [1:0] KIND_DATA     = 2'd2;
+  localparam logic [1:0] KIND_FCS      = 2'd3;
+
+  // WORD QUEUE
+  // Two words are held. A new read is issued only while fewer than two are
+  // held or in flight, so an arriving word always has a slot.
+  logic [10:0]  read_pointer;               // next word to read
+  logic [10:0]  head_pointer;               // word at the front of the queue
+  logic [READ_LATENCY-1:0] read_pipe;
+  logic [2:0]   in_flight;
+  logic [1:0]   queue_count;
+  logic [143:0] word0, word1;
+  logic [15:0]  bad0, bad1;                  // byte parity errors of word0 and word1
+  logic [15:0]  arrive_bad;
+  logic         pop, restart, flushing, issue, arrive;
+
+  assign restart = !rd_ready;
+  assign arrive  = read_pipe[READ_LATENCY-1];
+  assign issue   = !flushing && read_pointer != rd_commit
+                   && {1'b0, queue_count} + in_flight < 3'd2;
+
+  assign rd_en   = issue && !restart;
+  assign rd_addr = read_pointer[9:0];
+
+  always_comb
+    for (int b = 0; b < 16; b++)
+      arrive_bad[b] = ^{rd_data[128 + b], rd_data[8*b +: 8]};
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      read_pointer <= '0;
+      head_pointer <= '0;
+      rd_release   <= '0;
+      read_pipe    <= '0;
+      in_flight    <= '0;
+      queue_count  <= '0;
+      word0        <= '0;
+      word1        <= '0;
+      bad0         <= '0;
+      bad1         <= '0;
+    end else if (restart) begin
+      read_pointer <= '0;
+      head_pointer <= '0;
+      rd_release   <= '0;
+      read_pipe    <= '0;
+      in_flight    <= '0;
+      queue_count  <= '0;
+    end else begin
+      read_pipe <= {read_pipe[READ_LATENCY-2:0], issue};
+      in_flight <= in_flight + {2'd0, issue} - {2'd0, arrive};
+      if (issue) read_pointer <= read_pointer + 11'd1;
+
+      if (pop) begin
+        word0        <= word1;
+        bad0         <= bad1;
+        head_pointer <= head_pointer + 11'd1;
+      end
+      if (arrive) begin
+        if (queue_count == 2'd0 || (queue_count == 2'd1 && pop)) begin
+          word0 <= rd_data;
+          bad0  <= arrive_bad;
+        end else begin
+          word1 <= rd_data;
+          bad1  <= arrive_bad;
+        end
+      end
+      queue_count <= queue_count + {1'b0, arrive} - {1'b0, pop};
+
+      // the released pointer crosses in Gray code, so it moves one word at a time
+      if (rd_release != head_pointer) rd_release <= rd_release + 11'd1;
+    end
+
+  // HEADER FIELDS
+  frame_header_t header;
+
+  assign header = frame_header_t'(word0[95:0]);
+
+  // FRAMER
+  typedef enum logic [2:0] {
+    F_IDLE, F_CHECK, F_COMMIT, F_WAIT, F_PREAMBLE, F_DATA, F_FLUSH
+  } framer_state_t;
+
+  framer_state_t state;
+  logic [3:0]    gap_count;
+  logic [2:0]    preamble_count;
+  logic [3:0]    lane;
+  logic [10:0]   bytes_left;
+  logic          header_good, frame_one_step, frame_parity_error, record_committed;
+  logic [10:0]   frame_bytes;
+  logic [31:0]   ref_seconds, ref_nanoseconds;
+  logic [10:0]   committed, cost;
+  logic [7:0]    lane_byte;
+  logic          lane_parity_error, last_byte, lane_end;
+  logic          count_parity;
+
+  assign committed         = rd_commit - head_pointer;
+  assign cost              = (frame_bytes + 11'd27) >> 4;
+  assign lane_byte         = word0[8*lane +: 8];
+  assign lane_parity_error = bad0[lane];
+  assign pop               = state == F_DATA && (last_byte || lane_end);
+  assign flushing          = state == F_FLUSH;
+
+  // head of the rewrite stream
+  logic       head_valid, head_parity_error;
+  logic [1:0] head_kind;
+  logic [7:0] head_byte;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      state                <= F_IDLE;
+      gap_count            <= '0;
+      preamble_count       <= '0;
+      lane                 <= '0;
+      bytes_left           <= '0;
+      last_byte            <= 1'b0;
+      lane_end             <= 1'b0;
+      header_good          <= 1'b0;
+      record_committed     <= 1'b0;
+      frame_one_step       <= 1'b0;
+      frame_parity_error   <= 1'b0;
+      frame_bytes          <= '0;
+      ref_seconds          <= '0;
+      ref_nanoseconds      <= '0;
+      buffer_flush_request <= 1'b0;
+      count_parity         <= 1'b0;
+      head_valid           <= 1'b0;
+      head_kind            <= KIND_PREAMBLE;
+      head_byte            <= '0;
+      head_parity_error    <= 1'b0;
+    end else begin
+      buffer_flush_request <= 1'b0;
+      count_parity         <= 1'b0;
+      head_valid           <= 1'b0;
+      head_kind            <= KIND_PREAMBLE;
+      head_byte            <= 8'h00;
+      head_parity_error    <= 1'b0;
+      if (gap_count != 4'd0) gap_count <= gap_count - 4'd1;
+
+      // F_COMMIT reads this two cycles after the length is latched
+      record_committed <= committed >= cost && committed <= 11'(BUF_WORDS);
+
+      // A frame in progress is cut short when the buffer leaves ready.
+      if (restart) begin
+        if (state == F_DATA || state == F_PREAMBLE) gap_count <= 4'd11;
+        state <= F_IDLE;
+      end else begin
+        case (state)
+          // header word at the front of the queue
+          F_IDLE:
+            if (queue_count != 2'd0) begin
+              frame_bytes     <= header.length;
+              ref_seconds     <= header.seconds;
+              ref_nanoseconds <= header.nanoseconds;
+              frame_one_step  <= header.flag;
+              header_good     <= bad0[11:0] == 12'd0 && header.kind == REC_FRAME
+                                 && header.length >= 11'(MIN_FRAME) && header.length <= 11'(MAX_FRAME);
+              state           <= F_CHECK;
+            end
+
+          // a bad header gives no usable length, so the buffer is emptied
+          F_CHECK:
+            if (!header_good) begin
+              buffer_flush_request <= 1'b1;
+              count_parity         <= 1'b1;
+              state                <= F_FLUSH;
+            end else begin
+              state <= F_COMMIT;
+            end
+
+          F_COMMIT:
+            if (record_committed) state <= F_WAIT;
+
+          F_WAIT:
+            if (gap_count == 4'd0 && transmit_enable) begin
+              frame_one_step <= frame_one_step && one_step_enable;
+              preamble_count <= '0;
+              state          <= F_PREAMBLE;
+            end
+
+          F_PREAMBLE: begin
+            head_valid     <= 1'b1;
+            preamble_count <= preamble_count + 3'd1;
+            if (preamble_count == 3'd7) begin
+              head_kind          <= KIND_SFD;
+              head_byte          <= 8'hD5;
+              lane               <= 4'd12;
+              bytes_left         <= frame_bytes;
+              last_byte          <= 1'b0;
+              lane_end           <= 1'b0;
+              frame_parity_error <= 1'b0;
+              state              <= F_DATA;
+            end else begin
+              head_byte <= 8'h55;
+            end
+          end
+
+          F_DATA: begin
+            head_valid        <= 1'b1;
+            head_kind         <= bytes_left <= 11'd4 ? KIND_FCS : KIND_DATA;
+            head_byte         <= lane_byte;
+            head_parity_error <= lane_parity_error;
+            lane              <= lane + 4'd1;
+            bytes_left        <= bytes_left - 11'd1;
+            last_byte         <= bytes_left == 11'd2;
+            lane_end          <= lane == 4'd14;
+            if (lane_parity_error) frame_parity_error <= 1'b1;
+            if (last_byte) begin
+              count_parity <= frame_parity_error || lane_parity_error;
+              gap_count    <= 4'd11;
+              state        <= F_IDLE;
+            end
+          end
+
+          // held until the buffer reset handshake takes ready low
+          F_FLUSH: ;
+
+          default: state <= F_IDLE;
+        endcase
+      end
+    end
+
+  // REWRITE
+  logic [7:0]  rewrite_byte;
+  logic        rewrite_valid;
+  logic        frame_sent, count_one_step, count_not_event, count_saturated;
+  logic [10:0] frame_length;
+
+  egress_rewrite #(.OUTPUT_DEPTH(OUTPUT_DEPTH)) rewrite (
+    .clk,
+    .rst,
+    .in_valid           (head_valid),
+    .in_kind            (head_kind),
+    .in_byte            (head_byte),
+    .in_parity_error    (head_parity_error),
+    .in_one_step        (frame_one_step),
+    .in_ref_seconds     (ref_seconds),
+    .in_ref_nanoseconds (ref_nanoseconds),
+    .tod_seconds        (tod_seconds[31:0]),
+    .tod_nanoseconds,
+    .tod_fraction       (tod_fraction[31:16]),
+    .egress_cal,
+    .out_valid          (rewrite_valid),
+    .out_byte           (rewrite_byte),
+    .frame_sent,
+    .frame_length,
+    .count_one_step,
+    .count_not_event,
+    .count_saturated
+  );
+
+  assign gmii_tx_en = rewrite_valid;
+  assign gmii_txd   = rewrite_byte;
+
+  // STATISTICS
+  logic [31:0] tx_frames, tx_bytes, tx_one_step, tx_not_event, tx_saturated, tx_parity;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      tx_frames    <= '0;
+      tx_bytes     <= '0;
+      tx_one_step  <= '0;
+      tx_not_event <= '0;
+      tx_saturated <= '0;
+      tx_parity    <= '0;
+    end else begin
+      if (frame_sent)      tx_frames    <= tx_frames + 32'd1;
+      if (frame_sent)      tx_bytes     <= tx_bytes + {21'd0, frame_length};
+      if (count_one_step)  tx_one_step  <= tx_one_step + 32'd1;
+      if (count_not_event) tx_not_event <= tx_not_event + 32'd1;
+      if (count_saturated) tx_saturated <= tx_saturated + 32'd1;
+      if (count_parity)    tx_parity    <= tx_parity + 32'd1;
+    end
+
+  assign stats = {tx_parity, tx_saturated, tx_not_event, tx_one_step, tx_bytes, tx_frames};
+
+  // time-of-day and header bits not used here
+  logic unused;
+  assign unused = ^{tod_seconds[47:32], tod_fraction[15:0], header.zero_hi, header.zero_mid,
+                    header.zero_lo, header.port};
+
+endmodule
