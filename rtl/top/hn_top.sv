@@ -176,11 +176,11 @@ module hn_top
   end
 
   // LINK CLOCKS
-  // A link reset from the register bus resets only the receive side. The
-  // link then retrains, and the transmit side keeps its spent count, so the
-  // upstream credit stays consistent.
+  // A link reset from the register bus reruns the start-up of the receive
+  // side only. The link then retrains, and the transmit side keeps its spent
+  // count, so the upstream credit stays consistent.
   (* keep *) logic clk_link_tx_edge, clk_link_tx_word, clk_link_rx_edge, clk_link_rx_word;
-  logic rst_link_tx, rst_link_rx_clocks, rst_link_rx;
+  logic rst_link_tx, rst_link_rx, rst_link_sequence;
   logic pll_b_lock, link_rx_activity;
   logic [3:0] link_reset_hold;
 
@@ -189,18 +189,15 @@ module hn_top
     else if (link_reset)           link_reset_hold <= '1;
     else if (link_reset_hold != 0) link_reset_hold <= link_reset_hold - 1'b1;
 
+  assign rst_link_sequence = rst_core | (link_reset_hold != 0);
+
   link_clocks u_link_clocks (
     .ref_clk(clk_ref), .ref_rst(rst_ref),
-    .core_clk(clk_core), .core_rst(rst_core),
+    .core_clk(clk_core), .core_rst(rst_link_sequence),
     .link_rx_clk, .link_rx_activity,
     .link_tx_edge(clk_link_tx_edge), .link_tx_word(clk_link_tx_word), .link_tx_rst(rst_link_tx),
-    .link_rx_edge(clk_link_rx_edge), .link_rx_word(clk_link_rx_word), .link_rx_rst(rst_link_rx_clocks),
+    .link_rx_edge(clk_link_rx_edge), .link_rx_word(clk_link_rx_word), .link_rx_rst(rst_link_rx),
     .pll_b_lock
-  );
-
-  reset_sync link_rx_reset (
-    .clk(clk_link_rx_word), .rst_in(rst_link_rx_clocks | (link_reset_hold != 0)),
-    .rst_out(rst_link_rx)
   );
 
   // DOWNSTREAM

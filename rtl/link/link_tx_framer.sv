@@ -1,0 +1,230 @@
+// Word stream of the link transmitter: training sequence or blocks with records and side channel.
+module link_tx_framer
+  import hn_pkg::*;
+#(
+  parameter int HOLD_WORDS    = 12500,
+  parameter int TIMEOUT_WORDS = 12500,
+  parameter int BURST_WORDS   = 2000
+) (
+  input  logic                 sclk,
+  input  logic                 rst,
+
+  input  logic                 fifo_valid,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [143:0]         fifo_data,     // [143] is zero in every entry
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic                 fifo_pop,
+
+  input  logic                 core_clk,
+  input  logic                 core_rst,
+  input  logic [PORTS-1:0][15:0] port_limit,
+  input  logic [7:0]           reg_retired,
+
+  input  logic [1:0]           rx_state,
+  input  logic                 far_lock,
+  input  logic                 pause_request,
+
+  output logic [71:0]          word
+);
+
+  // CORE SIDE CHANNEL INPUTS
+  logic [PORTS*16+7:0] counts;
+  logic [PORTS-1:0][15:0] limit_word;
+  logic [7:0]          retired_word;
+
+  // Every transfer is used as it lands, so the update pulse is left open.
+  /* verilator lint_off PINCONNECTEMPTY */
+  cdc_bundle #(.WIDTH(PORTS*16+8)) count_crossing (
+    .src_clk(core_clk), .src_rst(core_rst), .src_data({port_limit, reg_retired}),
+    .dst_clk(sclk), .dst_rst(rst), .dst_data(counts), .dst_update()
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  assign {limit_word, retired_word} = counts;
+
+  // RECEIVER STATE
+  // The two state bits are taken only when both synchronized copies agree, so
+  // a change from aligned to locked never reads as searching.
+  logic [1:0] state_synced, state_last, state;
+  logic       far_lock_synced, pause_synced;
+
+  sync_bit state_sync0 (.clk(sclk), .rst, .d(rx_state[0]), .q(state_synced[0]));
+  sync_bit state_sync1 (.clk(sclk), .rst, .d(rx_state[1]), .q(state_synced[1]));
+  sync_bit far_sync    (.clk(sclk), .rst, .d(far_lock), .q(far_lock_synced));
+  sync_bit pause_sync  (.clk(sclk), .rst, .d(pause_request), .q(pause_synced));
+
+  always_ff @(posedge sclk or posedge rst)
+    if (rst) begin
+      state_last <= 2'd0;
+      state      <= 2'd0;
+    end else begin
+      state_last <= state_synced;
+      if (state_last == state_synced) state <= state_synced;
+    end
+
+  logic searching, locked;
+  assign searching = state == 2'd0;
+  assign locked    = state == 2'd2;
+
+  // TRAINING DECISION
+  // After its own receiver aligns, the transmitter keeps training up for
+  // HOLD_WORDS so that a far receiver still searching can finish. Without the
+  // hold, an end that aligns first sends blocks, the other end never sees
+  // training again, and neither reaches lock.
+  // One timer serves the hold, the far-lock time-out and the burst.
+  typedef enum logic [1:0] {
+    HOLD,            // training after own alignment
+    WATCH,           // blocks, far lock watched while locked
+    BURST            // training after the far-lock time-out
+  } timer_mode_t;
+
+  timer_mode_t mode;
+  logic [15:0] timer;
+  logic        timer_end, want_training;
+
+  always_comb
+    case (mode)
+      HOLD:    timer_end = timer == 16'(HOLD_WORDS - 1);
+      BURST:   timer_end = timer == 16'(BURST_WORDS - 1);
+      default: timer_end = timer == 16'(TIMEOUT_WORDS - 1);
+    endcase
+
+  always_ff @(posedge sclk or posedge rst)
+    if (rst) begin
+      mode  <= HOLD;
+      timer <= '0;
+    end else if (searching) begin
+      mode  <= HOLD;
+      timer <= '0;
+    end else if (mode == WATCH && (!locked || far_lock_synced)) begin
+      timer <= '0;
+    end else if (timer_end) begin
+      mode  <= mode == WATCH ? BURST : WATCH;
+      timer <= '0;
+    end else begin
+      timer <= timer + 16'd1;
+    end
+
+  assign want_training = searching || mode != WATCH;
+
+  // FRAMING
+  logic        training;
+  logic [3:0]  train_index;
+  logic [4:0]  block_word;
+  logic [15:0] counter, spent, port_count, stream_count;
+  logic [7:0]  reg_count;
+  logic        lock_flag, pause_flag;
+  logic [31:0] crc_last;
+  logic [67:0] second_word;
+  logic [6:0]  second_cost;
+  logic        second_pending;
+  logic        send_allowed;
+
+  assign send_allowed = locked && far_lock_synced;
+
+  // side channel nibble of the current block word
+  logic [127:0] side;
+  assign side = {22'd0, pause_flag, lock_flag, reg_count, stream_count, port_count,
+                 counter, crc_last, BLOCK_SYNC};
+
+  logic [3:0]  side_nibble;
+  assign side_nibble = side[4*block_word +: 4];
+
+  logic [67:0] payload_word;
+  logic        start_entry, next_block_start;
+
+  assign next_block_start = !want_training &&
+                            (training ? train_index == 4'd15 : block_word == 5'd31);
+
+  assign start_entry = !training && !block_word[0] && fifo_valid && send_allowed;
+
+  always_comb begin
+    payload_word = {CODE_IDLE, 64'd0};
+    if (second_pending)   payload_word = second_word;
+    else if (start_entry) payload_word = fifo_data[67:0];
+  end
+
+  assign fifo_pop = start_entry;
+
+  always_ff @(posedge sclk or posedge rst)
+    if (rst) begin
+      training       <= 1'b1;
+      train_index    <= '0;
+      block_word     <= '0;
+      counter        <= '0;
+      spent          <= '0;
+      port_count     <= '0;
+      stream_count   <= '0;
+      reg_count      <= '0;
+      lock_flag      <= 1'b0;
+      pause_flag     <= 1'b0;
+      second_word    <= '0;
+      second_cost    <= '0;
+      second_pending <= 1'b0;
+      word           <= '0;
+    end else begin
+      if (training) begin
+        word        <= {LANES{train_nibble(train_index)}};
+        train_index <= train_index + 4'd1;
+        if (train_index == 4'd15 && !want_training) begin
+          training   <= 1'b0;
+          block_word <= '0;
+        end
+      end else begin
+        word       <= {side_nibble, payload_word};
+        block_word <= block_word + 5'd1;
+
+        second_pending <= start_entry;
+        if (start_entry) begin
+          second_word <= fifo_data[135:68];
+          second_cost <= fifo_data[142:136];
+        end
+        if (second_pending) spent <= spent + 16'(second_cost);
+
+        if (block_word == 5'd31 && want_training) begin
+          training    <= 1'b1;
+          train_index <= '0;
+        end
+      end
+
+      // Fields are latched for the block that starts with the next word.
+      if (next_block_start) begin
+        counter      <= counter + 16'd1;
+        port_count   <= limit_word[3'(counter + 16'd1)];
+        stream_count <= second_pending ? spent + 16'(second_cost) : spent;
+        reg_count    <= retired_word;
+        lock_flag    <= locked;
+        pause_flag   <= pause_synced;
+      end
+    end
+
+  // BLOCK CRC
+  // The word term of the registered word is registered once more, so the
+  // CRC runs two words behind the framer. The result is needed from word 4
+  // of the next block on. The register restarts after word 31, which also
+  // leaves it ready for the first block after training.
+  logic [1:0]  crc_valid, crc_last_word;
+  logic [31:0] crc, crc_next, crc_term, word_term, word_term_late;
+
+  link_crc word_crc (.crc_in(crc), .word, .crc_term, .word_term);
+
+  assign crc_next = crc_term ^ word_term_late;
+
+  always_ff @(posedge sclk or posedge rst)
+    if (rst) begin
+      crc_valid      <= '0;
+      crc_last_word  <= '0;
+      word_term_late <= '0;
+      crc            <= '1;
+      crc_last       <= '0;
+    end else begin
+      crc_valid      <= {crc_valid[0], !training};
+      crc_last_word  <= {crc_last_word[0], !training && block_word == 5'd31};
+      word_term_late <= word_term;
+      if (crc_valid[1]) begin
+        crc <= crc_last_word[1] ? 32'hFFFFFFFF : crc_next;
+        if (crc_last_word[1]) crc_last <= ~crc_next;
+      end
+    end
+
+endmodule
