@@ -137,20 +137,28 @@ Lock and training rules
 
 A receiver is in one of three states: searching (delay search and alignment
 on training words), aligned (lanes aligned and deskewed, no block lock yet)
-and locked.
+and locked. The adapter follows these rules, and a host must follow rules
+that interlock with them:
 
-* A transmitter sends training while its own receiver is searching.
-* A transmitter whose receiver is aligned or locked sends blocks. If the far
-  end's lock flag has not been seen for 100 us while its own receiver is
-  aligned or locked, it sends training for 16 us and then blocks again, so an
-  end that is still searching gets training words again.
+* A transmitter sends training while its own receiver is searching, and for
+  100 us after its receiver has aligned, so that a far end that is still
+  searching sees training for at least that long. Then it sends blocks.
+* A receiver that has been aligned for 400 us without block lock returns to
+  searching.
+* A transmitter whose receiver is locked and that has not seen the far end's
+  lock flag for 100 us sends training for 16 us and then blocks again.
 * A transmitter starts a record only while its receiver is locked, the far
   end's last good block showed the lock flag and no pause, and credit allows.
 * A receiver that loses alignment or lock returns to searching. Records in
   flight are dropped and the credit counts repair their cost.
 
+A host that keeps sending training while the adapter sends training, up to
+500 us, and otherwise follows the same rules, interlocks with the adapter.
 From power-up, or from a link drop, both ends reach lock and carry records
-within 1 ms. Neither end resets its ports or its counts to do so.
+within 1 ms. Neither end resets its ports or its counts to do so. The
+adapter's data entries never straddle a block, so its spent count latched at
+a block start is exact. When its upstream FIFO has run dry this costs at most
+one idle word.
 
 Records
 -------

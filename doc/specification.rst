@@ -218,6 +218,26 @@ bus, whose queue holds the eight requests of the register credit. The
 locator never waits for it. A request that finds the queue full is dropped
 and counted in ``REG_DROPS`` and still retired in the register count.
 
+Inside the locator a report is applied exactly where it sits in the stream,
+after every data entry read before it has passed the aligner. A good report
+commits the pending records whose last byte lies in an earlier block, found
+by 3-bit block tags, and travels down the write pipeline, so a record is
+committed only after its last word has been written. A bad report waits for
+the commits ahead of it, then discards every pending record and the one in
+progress, moves each port's write pointer back to its commit pointer, and
+rescans from lane 0 of the entry behind it. The link receiver may insert a
+lock-loss report at any point, also right behind another report. The pending
+queue holds 32 records and at most 22 can wait for one report. A word
+reaches the buffer write port 8 cycles after the aligner emits it, and the
+FCS 5 cycles after the frame's last word enters the CRC.
+
+``TX_DISCARDS`` and ``TX_OVERFLOW`` count at the record's report. A record
+lost in a bad block counts only in ``LINK_DISCARDS``. Framing errors are a
+bad word code, two STARTs in one entry, a bad record type, a length outside
+64 to 2000, and a START, IDLE or bad code inside a record. A broken record
+gives its buffer space back. A register request is offered to the register
+bus for one cycle and dropped if the queue is full.
+
 The locator sets the pause bit when the downstream FIFO is half full (256
 entries). It keeps up with the link at every frame size (see Budgets), so
 pause is only a backstop for a locator that is held in reset.

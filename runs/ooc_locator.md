@@ -1,0 +1,103 @@
+# Locator out of context
+
+The locator (`locator` with `crc32_wide`) was placed and routed on its own at grade 8 against 104 MHz, a third above the 78.125 MHz core clock. It meets that on all four seeds below. It is over the specification's estimate of 4,500 LUTs, and that stays open. We propose seed 1 as the committed seed.
+
+Commands, from the repository root:
+
+    flow/ooc.sh locator 104 build/locator/final_s$SEED $SEED \
+      rtl/common/hn_pkg.sv rtl/core/crc32_wide.sv rtl/core/locator.sv
+    tb/unit/locator/run.sh
+
+## Result
+
+| Seed | Fmax (MHz) | TRELLIS_COMB | TRELLIS_FF | TRELLIS_RAMW | DP16KD |
+|---|---|---|---|---|---|
+| 1 | 106.71 | 5,546 | 3,255 | 67 | 0 |
+| 2 | 108.55 | 5,546 | 3,255 | 67 | 0 |
+| 3 | 106.81 | 5,546 | 3,255 | 67 | 0 |
+| 4 | 112.01 | 5,546 | 3,255 | 67 | 0 |
+
+Synthesis gives 4,328 LUT4, 309 CCU2C and 67 TRELLIS_DPR16X4. From nextpnr, seed 1:
+
+    Info:         logic LUTs:   4328/83640     5%
+    Info:         carry LUTs:    618/83640     0%
+    Info:           RAM LUTs:    268/10455     2%
+    Info:          RAMW LUTs:    134/20910     0%
+
+The locator uses no EBR. The skid buffer (4 x 141 bits) and the pending-record queue (32 x 61 bits) are distributed RAM, because a 144-bit EBR queue would take four blocks against the two budgeted.
+
+## What limits timing
+
+The CRC feedback path is not the limit. Its loop holds only the 32 x 32 matrix that steps the state over one 16-byte word (at most 20 state bits per output bit) and the start constant of a frame's first word. The 128-bit data term is formed in the cycle before, in its own register, and the removal of the zero padding after a frame's end runs over three cycles outside the loop.
+
+The limit is the aligner's decision to advance its two-entry window, which enables about 300 window flops and the skid read, and its first-word state, which checks the frame header held in its output register. Both are about ten LUT levels, and routing is about 70 % of the delay. Seeds 1 and 4 end at the skid read pointer, seeds 2 and 3 in the first-word state:
+
+    Info: 2.38 ns logic, 7.00 ns routing      (seed 1)
+    Info: 3.01 ns logic, 6.20 ns routing      (seed 2)
+
+In run 9 the free-space check of a record's first word failed seed 4. It is two carry chains behind an 8-to-1 selection of the port's pointers, and it chose its record through the stall signal, which fans out widely. The final run gives it a copy of that signal in a flop of its own.
+
+## Runs
+
+Each row is three seeds (1, 2, 3) unless noted. A failing row was followed by the change in the next row.
+
+| Run | Change | COMB | Fmax (MHz) |
+|---|---|---|---|
+| 1 | first version | 5,981 | 88.6, 90.4 (seeds 1 and 2) |
+| 2 | record length kept out of the window decision (registered remain flags, FIRST word always 16 bytes) | 5,994 | 94.1, 95.4, 97.4 |
+| 3 | commit queue head read a cycle ahead, host count difference taken a cycle early | 6,007 | 110.4, 115.1, 112.9 |
+| 4 | START and IDLE words under a record are framing errors | 6,278 | 94.4, 97.2, 103.5 |
+| 5 | aligner compares as gates, pos + remain kept in a register, padding removal iterated, one incrementer for the port counters | 6,140 | 120.5, 113.4, 118.3 |
+| 6 | one free-space check for the record in S1 instead of one per port | 5,868 | 103.5, 109.2, 109.0 |
+| 7 | lock-loss report path, frame length check taken off the window decision | 5,862 | 108.2, 111.4, 111.6 |
+| 8 | byte shifter widest step first, lane mask ahead of the output register | 5,568 | 113.4, 113.8, 105.2 |
+| 9 | run 8 with a lint fix, seeds 1 to 4 | 5,556 | 104.1, 110.2, 105.1, 102.7 |
+| final | stall copied into its own flop for the space check, seeds 1 to 4 | 5,546 | see Result |
+
+In run 1 the critical path ran from the FIRST word's length field through the remaining-byte count into the window enables. In run 2 it moved to the commit walker, from the queue's head pointer through the distributed RAM read into the commit pointers and counters. Run 4 added the framing checks to the window decision and lost 10 MHz, which run 5 recovered.
+
+## Cycles per record
+
+A frame record takes exactly `ceil((L + 12) / 16)` aligner cycles, one per buffer word including the word that holds only FCS bytes, and the write port takes the same. A register request takes two cycles. A report entry takes one FIFO read and no aligner or write cycle, because the aligner reads the window while the report waits in its own register. The FIFO read side needs `(L + 8) / 16` entries per record plus one report per 16 entries, at one read per cycle, so it is never the limit at link rate.
+
+| L | Link cycles, (L + 8) / 12.8 | Locator cycles | FIFO reads | Margin |
+|---|---|---|---|---|
+| 64 | 5.625 | 5 | 4.78 | 11.1 % |
+| 65 | 5.703 | 5 | 4.85 | 12.3 % |
+| 69 | 6.016 | 6 | 5.11 | 0.3 % |
+| 70 | 6.094 | 6 | 5.18 | 1.5 % |
+| 71 | 6.172 | 6 | 5.25 | 2.8 % |
+| 81 | 6.953 | 6 | 5.91 | 13.7 % |
+| 1522 | 119.53 | 96 | 101.6 | 15.0 % |
+| 2000 | 156.88 | 126 | 133.3 | 15.0 % |
+
+Over every L from 64 to 2000, the locator's cycles stay at or below the link cycles. The tightest is L = 69 with 0.016 cycles to spare per record, so the aligner must never lose a cycle between back-to-back records. It does not, because it finds the next START and sends the next record's first word in the cycle after the last one. The margin column is the larger of locator cycles and FIFO reads against the link cycles.
+
+In the smoke test, 4,000 back-to-back frames at each of L = 64, 65, 69, 70, 71 and 81, and 60 at 1522 and 2000, were fed at link rate (four entries in five cycles, reports added). The FIFO never held more than two entries at any size. With a two-entry skid buffer the level at L = 69 climbed to 110 entries over the same run, because a cycle spent reading a report left the window one entry short.
+
+## Smoke test
+
+`tb/unit/locator/run.sh` checks every committed record byte for byte against what was sent, with the FCS, zero padding and byte parity, and the counters and credit outputs after each case. The final run passed. Its cases:
+
+- the rate sweep above
+- mixed sizes with register requests and idle gaps
+- register bus not ready (six requests dropped and counted, all retired in `reg_accounted`)
+- a port in reset (20 discards) and a port whose buffer does not drain (4 overflows)
+- three bad blocks (uncommitted records discarded, lost words equal to the words the host counted but the port never received)
+- a lock-loss report right behind a good report, with no data between them
+- a bad type, lengths 40 and 2001, a record cut short by a START and one cut short by IDLE words (five framing errors)
+
+Each check was seen to fail on a copy of the design with a planted fault:
+
+| Fault | Result |
+|---|---|
+| wrong start constant in `crc32_wide` | 99,114 errors, FCS mismatches from the first frame |
+| skid buffer cut back to two entries | FIFO level 110 at L = 69, above the limit of 40 |
+| report held until its last data entry is consumed | time-out in the lock-loss case |
+
+## Not checked
+
+- The test is a developer smoke test with its own stream generator, not the specification's testbench, and it does not use the reference model.
+- No four-state run, no gate-level run and no hold check were made for this unit.
+- Full-device timing was not run. The 104 MHz target assumes the full design takes back a third.
+- The LUT count (5,546 TRELLIS_COMB) is 23 % above the estimate. The largest parts are the CRC (about 1,150 LUTs, of which the 128-bit data term is about 660), the 31-byte window shifter (about 600), the FCS placement over 16 lanes (about 380) and the 21 statistics counters and per-port credit arithmetic (about 600 in carry logic).
