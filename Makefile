@@ -8,6 +8,8 @@ SEEDS     ?= 1 2 3 4
 SEED      ?= 1
 export TMPDIR := /tmp
 
+include flow/faults.mk
+
 .PHONY: test lint lpf-check model-test sim synth pack pnr release model ooc clean
 
 test: lint lpf-check model-test sim synth pack

@@ -101,7 +101,9 @@ preamble, SFD, frame and gap through ``egress_rewrite`` to ODDRX1F. Ports:
 ``tod_seconds[47:0], tod_nanoseconds[29:0], tod_fraction[31:0]``,
 ``one_step_enable, transmit_enable, egress_cal[31:0]``,
 ``rgmii_txc, rgmii_tx_ctl, rgmii_txd[3:0]``, ``stats[191:0]`` (six counters,
-registers ``0x20`` to ``0x25``).
+registers ``0x20`` to ``0x25``), ``buffer_flush_request`` (a one-cycle pulse
+when a record header fails its check, which the top level turns into a reset
+of the buffer's read side). Parameter ``RD_STAGES`` matches the buffer's.
 
 ``locator`` (``core``): ``clk, rst``; ``fifo_valid, fifo_data[143:0],
 fifo_pop`` from the downstream link FIFO; the write side of all eight
@@ -109,9 +111,11 @@ transmit buffers (``wr_ready[7:0]``, ``wr_en[7:0]``, shared ``wr_addr[9:0]``
 and ``wr_data[143:0]``, ``wr_commit[p][10:0]``, ``wr_released[p][10:0]``);
 register requests ``reg_valid, reg_request (reg_header_t), reg_ready``;
 ``reg_accounted[7:0]``; credit outputs ``port_limit[p][15:0]``,
-``up_grant[15:0]``, ``far_pause``, ``link_up``; ``stats`` (per port
-``TX_DISCARDS``, ``TX_OVERFLOW``; global ``LINK_FRAMING``, ``LINK_DISCARDS``,
-``LINK_LOST_WORDS``, ``LINK_CREDIT_ERR``, ``REG_DROPS``).
+``up_grant[15:0]``, ``far_pause``, ``link_up``; ``stats[671:0]``
+(``TX_DISCARDS`` of port ``p`` at bit ``64p``, ``TX_OVERFLOW`` at ``64p + 32``,
+then from bit 512 ``LINK_FRAMING``, ``LINK_DISCARDS``, ``LINK_LOST_WORDS``,
+``LINK_CREDIT_ERR`` and ``REG_DROPS``). The register count sent upstream is
+``reg_accounted - reg_outstanding``.
 
 ``packer`` (``core``): the read side of all eight receive buffers,
 ``resp_valid, resp_header (reg_header_t), resp_ready`` from the register

@@ -14,7 +14,8 @@ status=0
 nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
   --json build/synth/hn_top.json --lpf constraints/hn_top.lpf \
   --placer static --seed "$seed" \
-  --report $out/report.json --write $out/routed.json --textcfg $out/hn_top.config \
+  --report $out/report.json --detailed-timing-report --sdf $out/hn_top.sdf \
+  --write $out/routed.json --textcfg $out/hn_top.config \
   "${stage_args[@]}" > $out/pnr.log 2>&1 || status=$?
 
 grep -E "Max frequency for clock|Max delay|ERROR|Info: Device utilisation" -A0 $out/pnr.log | tail -30

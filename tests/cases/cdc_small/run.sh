@@ -1,0 +1,106 @@
+#!/bin/bash
+set -uo pipefail
+cd "$(dirname "$0")/../../.."
+export TMPDIR=/tmp
+
+out=build/checks/cdc_small
+here=tests/cases/cdc_small
+rtl="rtl/common/sync_bit.sv rtl/common/reset_sync.sv rtl/common/cdc_bundle.sv rtl/common/async_fifo.sv"
+cells=$(yosys-config --datdir)/ecp5/cells_bb.v
+passed=0 failed=0
+
+# A negative case counts only when the check fails for the planted reason.
+expect() {
+  local want=$1 name=$2 reason=$3 log=$out/$2.log
+  shift 3
+  "$@" > "$log" 2>&1
+  local status=$?
+  if { [ "$want" = pass ] && [ $status -eq 0 ]; } ||
+     { [ "$want" = fail ] && [ $status -eq 1 ] && grep -q -- "$reason" "$log"; }; then
+    echo "PASS $name (exit $status)"
+    passed=$((passed + 1))
+  else
+    echo "FAIL $name (exit $status, wanted $want)"
+    tail -5 "$log"
+    failed=$((failed + 1))
+  fi
+  grep -E "^error|^FAIL|slack|skew|data " "$log" | head -3 | sed 's/^/    /'
+}
+
+# PLACE AND ROUTE, GOOD AND WITH AN UNLISTED CROSSING
+for variant in good bad; do
+  mkdir -p $out/$variant
+  define=""
+  [ $variant = bad ] && define="-D BAD_CROSSING"
+  yosys -q -l $out/$variant/synth.log -p "read_slang $define --empty-blackboxes -v $cells $rtl $here/cdc_small.sv --top cdc_small
+    synth_ecp5 -nowidelut -top cdc_small -json $out/$variant/cdc_small.json" > /dev/null || { echo "FAIL synth $variant"; exit 1; }
+  nextpnr-ecp5 --85k --package CABGA554 --speed 8 --json $out/$variant/cdc_small.json --lpf $here/cdc_small.lpf \
+    --seed 1 --report $out/$variant/report.json --detailed-timing-report --sdf $out/$variant/cdc_small.sdf \
+    --write $out/$variant/routed.json > $out/$variant/pnr.log 2>&1 || { echo "FAIL place and route $variant"; exit 1; }
+done
+good=$out/good
+
+# HOLD
+expect pass hold_good "" python3 scripts/check_hold.py $good/cdc_small.sdf $good/routed.json
+
+# Delay the clock of the worst capture register by 2 ns.
+capture=$(grep -oE -- "-> [^ ]+/" $out/hold_good.log | head -1 | sed -E 's/^-> //; s|/$||')
+escaped=$(printf '%s' "$capture" | sed -E 's/([][$])/\\\\\1/g')
+python3 - "$good/cdc_small.sdf" "$out/late_clock.sdf" "$escaped" <<'EOF'
+import re, sys
+source, target, cell = sys.argv[1:]
+text = open(source).read()
+pattern = re.compile(r"(\(INTERCONNECT \S+ " + re.escape(cell) + r"/CLK )\([^)]*\) \([^)]*\)\)")
+text, count = pattern.subn(r"\g<1>(2000:2000:2000) (2000:2000:2000))", text)
+if count != 1:
+    sys.exit(f"clock delay of {cell} found {count} times")
+open(target, "w").write(text)
+EOF
+[ $? -eq 0 ] || { echo "FAIL cannot corrupt the SDF"; failed=$((failed + 1)); }
+expect fail hold_late_clock "hold violated" python3 scripts/check_hold.py $out/late_clock.sdf $good/routed.json
+
+# Drop the clock-to-output delays of the clk_b registers, so clk_b has no path left.
+python3 - "$good/cdc_small.sdf" "$out/no_launch.sdf" <<'EOF'
+import re, sys
+source, target = sys.argv[1:]
+text = open(source).read()
+cells = set(re.findall(r"\(INTERCONNECT \S*clk_b\S*/CLKO (\S+)/CLK[AB]? ", text))
+if not cells:
+    sys.exit("no clk_b register found")
+blocks = text.split("  (CELL\n")
+for index, block in enumerate(blocks):
+    name = re.search(r"\(INSTANCE (\S*)\)", block)
+    if name and name[1] in cells:
+        blocks[index] = re.sub(r"\n\s*\(IOPATH CLK[AB]? [^\n]*", "", block)
+open(target, "w").write("  (CELL\n".join(blocks))
+EOF
+[ $? -eq 0 ] || { echo "FAIL cannot corrupt the SDF"; failed=$((failed + 1)); }
+expect fail hold_no_paths "clk_b.*no register-to-register path" python3 scripts/check_hold.py $out/no_launch.sdf $good/routed.json
+
+# A construct the reader does not handle
+sed '0,/(IOPATH/s//(COND A (IOPATH/' $good/cdc_small.sdf > $out/unknown.sdf
+expect fail hold_unknown_construct "construct not handled" python3 scripts/check_hold.py $out/unknown.sdf $good/routed.json
+
+# CROSSINGS
+expect pass crossings_good "" python3 scripts/check_crossings.py $good/routed.json $good/report.json
+expect fail crossings_unlisted "unlisted crossing count" python3 scripts/check_crossings.py $out/bad/routed.json $out/bad/report.json
+
+python3 - "$good/report.json" "$out" <<'EOF'
+import json, sys
+source, folder = sys.argv[1:]
+cases = (("slow_bundle", "bundle.held[0]", 20.0), ("skewed_gray", "fifo.write_gray[0]", 9.0))
+for name, net_name, delay in cases:
+    report = json.load(open(source))
+    nets = [n for n in report["detailed_net_timings"] if n["net"] == net_name]
+    if len(nets) != 1:
+        sys.exit(f"net {net_name} found {len(nets)} times")
+    for end in nets[0]["endpoints"]:
+        end["delay"] = [delay, delay]
+    json.dump(report, open(f"{folder}/{name}.json", "w"))
+EOF
+[ $? -eq 0 ] || { echo "FAIL cannot corrupt the report"; failed=$((failed + 1)); }
+expect fail crossings_slow_bundle "bundle.held: data delay" python3 scripts/check_crossings.py $good/routed.json $out/slow_bundle.json
+expect fail crossings_skewed_gray "fifo.write_gray: skew" python3 scripts/check_crossings.py $good/routed.json $out/skewed_gray.json
+
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
