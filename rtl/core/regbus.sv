@@ -1,0 +1,553 @@
+// Register bus that executes host register requests in order and answers each one.
+module regbus
+  import hn_pkg::*;
+#(
+  parameter int MDC_DIVIDE = 32               // 78.125 MHz / 32 = 2.44 MHz
+) (
+  input  logic clk,                           // core
+  input  logic rst,
+  input  logic ref_clk,
+  input  logic ref_rst,
+  input  logic link_clk,                      // link receive word clock
+  input  logic link_rst,
+  input  logic [PORTS-1:0] rx_clk,
+  input  logic [PORTS-1:0] rx_rst,
+
+  input  logic        reg_valid,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  reg_header_t reg_request,            // kind and zero fields are not used
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic        reg_ready,
+  output logic [3:0]  reg_outstanding,
+
+  output logic        resp_valid,
+  output reg_header_t resp_header,
+  input  logic        resp_ready,
+
+  output logic        mdc,
+  output logic        mdio_out,
+  output logic        mdio_oe,
+  input  logic        mdio_in,
+
+  output logic [PORTS-1:0] port_reset,        // core, level
+  output logic             link_reset,        // core, pulse
+  output logic             tod_reset,         // core, pulse
+
+  input  logic [23:0]      status,            // STATUS layout, asynchronous
+
+  // ref domain
+  output logic [PORTS-1:0]       one_step_enable,
+  output logic [PORTS-1:0]       transmit_enable,
+  output logic [PORTS-1:0][31:0] ingress_cal,
+  output logic [PORTS-1:0][31:0] egress_cal,
+  output logic [31:0]            tod_rate,
+  output logic                   tod_load,
+  output logic [47:0]            tod_load_seconds,
+  output logic [29:0]            tod_load_nanoseconds,
+  output logic                   tod_step,
+  output logic [31:0]            tod_step_nanoseconds,
+  input  logic [47:0]            tod_seconds,
+  input  logic [29:0]            tod_nanoseconds,
+  input  logic [31:0]            tod_fraction,
+
+  // statistics, each in its own domain
+  input  logic [PORTS-1:0][255:0] rx_stats,   // rxN, port registers 0x10 to 0x17
+  input  logic [PORTS-1:0][191:0] tx_stats,   // ref, port registers 0x20 to 0x25
+  input  logic [63:0]             link_stats, // link receive, LINK_BAD_BLOCKS then LINK_RETRAINS
+  input  logic [PORTS-1:0][31:0]  tx_discards,
+  input  logic [PORTS-1:0][31:0]  tx_overflow,
+  input  logic [PORTS-1:0][31:0]  rx_parity,
+  input  logic [31:0]             link_framing,
+  input  logic [31:0]             link_discards,
+  input  logic [31:0]             link_lost_words,
+  input  logic [31:0]             link_credit_err,
+  input  logic [31:0]             reg_drops
+);
+
+  localparam logic [31:0] ID_VALUE      = 32'h484E_4943;
+  localparam logic [31:0] VERSION_VALUE = 32'h0001_0000;
+  localparam int          RESET_PULSE   = 8;            // core cycles
+
+  // ref crossing index
+  localparam logic [1:0] REF_STATS   = 2'd0;           // {port, counter}
+  localparam logic [1:0] REF_TOD     = 2'd1;           // SEC_HI, SEC_LO, NS, FRAC
+  localparam logic [1:0] REF_COMMAND = 2'd2;           // TOD_CMD bits
+
+  // REQUEST QUEUE
+  typedef struct packed {
+    logic        write;
+    logic [7:0]  tag;
+    logic [15:0] address;
+    logic [31:0] data;
+  } request_t;
+
+  request_t   queue [REG_CREDIT];
+  logic [2:0] queue_write_ptr, queue_read_ptr;
+  logic [3:0] queue_count;
+  logic       running, in_progress, accept, pop;
+
+  assign reg_outstanding = queue_count + 4'(in_progress);
+  assign reg_ready       = running && reg_outstanding < 4'(REG_CREDIT);
+  assign accept          = reg_valid && reg_ready;
+
+  always_ff @(posedge clk)
+    if (accept) queue[queue_write_ptr] <= '{reg_request.write, reg_request.tag,
+                                            reg_request.address, reg_request.data};
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      running         <= 1'b0;
+      queue_write_ptr <= '0;
+      queue_read_ptr  <= '0;
+      queue_count     <= '0;
+    end else begin
+      running <= 1'b1;
+      if (accept) queue_write_ptr <= queue_write_ptr + 1'b1;
+      if (pop)    queue_read_ptr  <= queue_read_ptr + 1'b1;
+      queue_count <= queue_count + 4'(accept) - 4'(pop);
+    end
+
+  // DECODE
+  typedef enum logic [3:0] {
+    TARGET_CORE,         // answered from core registers
+    TARGET_CONFIG,       // configuration register, core
+    TARGET_RX,           // receive statistics of one port
+    TARGET_REF,          // transmit statistics, time of day and its commands
+    TARGET_LINK,         // link receive statistics
+    TARGET_MDIO,
+    TARGET_NONE
+  } target_t;
+
+  // The decode is registered at the end of the decode state, because the
+  // configuration read and the result mux hang off it.
+  request_t    current;
+  target_t     target, decode_target;
+  logic [2:0]  port;
+  logic [5:0]  offset;
+  logic [7:0]  ref_index, decode_ref_index;
+  logic [4:0]  config_index, decode_config_index;
+  logic        port_space, global_space;
+
+  assign port_space   = current.address[15:10] == '0 &&
+                        (current.address[9:8] == 2'd1 || current.address[9:8] == 2'd2);
+  assign global_space = current.address[15:6] == '0;
+  assign port         = {current.address[9], current.address[7:6]};   // (address - 0x100) / 0x40
+  assign offset       = current.address[5:0];
+
+  always_comb begin
+    decode_target       = TARGET_NONE;
+    decode_ref_index    = '0;
+    decode_config_index = '0;
+    if (current.address[15:10] == 6'd1) begin
+      decode_target = TARGET_MDIO;
+    end else if (port_space) begin
+      if (offset <= 6'h02) begin
+        decode_target       = TARGET_CONFIG;
+        decode_config_index = {offset[1:0] + 2'd1, port};
+      end else if (offset[5:3] == 3'd2) begin
+        decode_target = TARGET_RX;
+      end else if (offset >= 6'h20 && offset <= 6'h25) begin
+        decode_target    = TARGET_REF;
+        decode_ref_index = {REF_STATS, port, offset[2:0]};
+      end else if (offset >= 6'h30 && offset <= 6'h32) begin
+        decode_target = TARGET_CORE;
+      end
+    end else if (global_space) begin
+      case (offset)
+        6'h00, 6'h01, 6'h03, 6'h04, 6'h22, 6'h23, 6'h24, 6'h25, 6'h26, 6'h27:
+          decode_target = TARGET_CORE;
+        6'h02: decode_target = TARGET_CONFIG;
+        6'h08, 6'h09, 6'h0A, 6'h0B: begin
+          decode_target    = TARGET_REF;
+          decode_ref_index = {REF_TOD, 4'd0, offset[1:0]};
+        end
+        6'h10, 6'h11, 6'h12, 6'h13, 6'h15: begin
+          decode_target       = TARGET_CONFIG;
+          decode_config_index = offset[4] ? {2'd0, offset[2:0] + 3'd1} : '0;
+        end
+        6'h14: begin
+          decode_target    = TARGET_CORE;
+          if (current.write) decode_target = TARGET_REF;
+          decode_ref_index = {REF_COMMAND, 4'd0, current.data[1:0]};
+        end
+        6'h20, 6'h21: decode_target = TARGET_LINK;
+        default: ;
+      endcase
+    end
+  end
+
+  // CONFIGURATION
+  // The flip-flops drive the outputs. A copy in distributed RAM serves reads,
+  // and an entry not yet written reads as its reset value.
+  logic [PORTS-1:0]       port_one_step, port_transmit;
+  logic [PORTS-1:0][31:0] port_ingress_cal, port_egress_cal;
+  logic [47:0]            set_seconds;
+  logic [29:0]            set_nanoseconds;
+  logic [31:0]            step_nanoseconds, rate;
+  logic [31:0]            config_copy [32];
+  logic [31:0]            config_written;
+  logic [31:0]            config_value;
+  logic                   config_write;
+
+  always_ff @(posedge clk)
+    if (config_write) config_copy[config_index] <= current.data;
+
+  always_comb begin
+    config_value = config_copy[config_index];
+    if (config_index[4:3] == 2'd1) config_value = {30'd0, config_value[1:0]};
+    if (config_index == 5'd1)      config_value = {16'd0, config_value[15:0]};
+    if (!config_written[config_index]) config_value = config_index[4:3] == 2'd1 ? 32'd2 : 32'd0;
+  end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      config_written   <= '0;
+      port_one_step    <= '0;
+      port_transmit    <= '1;
+      port_ingress_cal <= '0;
+      port_egress_cal  <= '0;
+      set_seconds      <= '0;
+      set_nanoseconds  <= '0;
+      step_nanoseconds <= '0;
+      rate             <= '0;
+    end else if (config_write) begin
+      config_written[config_index] <= 1'b1;
+      case (config_index[4:3])
+        2'd0:
+          case (config_index[2:0])
+            3'd1: set_seconds[47:32] <= current.data[15:0];
+            3'd2: set_seconds[31:0]  <= current.data;
+            3'd3: set_nanoseconds    <= current.data[29:0];
+            3'd4: step_nanoseconds   <= current.data;
+            3'd6: rate               <= current.data;
+            default: ;
+          endcase
+        2'd1: {port_transmit[config_index[2:0]], port_one_step[config_index[2:0]]} <= current.data[1:0];
+        2'd2: port_ingress_cal[config_index[2:0]] <= current.data;
+        2'd3: port_egress_cal[config_index[2:0]]  <= current.data;
+      endcase
+    end
+
+  localparam int CONFIG_W = 32 + PORTS * 66;
+
+  // the outputs are levels, so the update pulse is not needed
+  /* verilator lint_off PINCONNECTEMPTY */
+  cdc_bundle #(
+    .WIDTH(CONFIG_W),
+    .RESET_VALUE({32'd0, {PORTS{32'd0}}, {PORTS{32'd0}}, {PORTS{1'b1}}, {PORTS{1'b0}}})
+  ) u_config_cdc (
+    .src_clk(clk), .src_rst(rst),
+    .src_data({rate, port_egress_cal, port_ingress_cal, port_transmit, port_one_step}),
+    .dst_clk(ref_clk), .dst_rst(ref_rst),
+    .dst_data({tod_rate, egress_cal, ingress_cal, transmit_enable, one_step_enable}),
+    .dst_update()
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  // STATUS
+  logic [23:0] status_synced;
+
+  for (genvar i = 0; i < 24; i++) begin : status_sync
+    sync_bit u_sync (.clk, .rst, .d(status[i]), .q(status_synced[i]));
+  end
+
+  // RESETS
+  logic [$clog2(RESET_PULSE+1)-1:0] link_pulse, tod_pulse;
+  logic                             reset_write;
+
+  assign link_reset = link_pulse != '0;
+  assign tod_reset  = tod_pulse != '0;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      port_reset <= '0;
+      link_pulse <= '0;
+      tod_pulse  <= '0;
+    end else begin
+      if (link_pulse != '0) link_pulse <= link_pulse - 1'b1;
+      if (tod_pulse != '0)  tod_pulse  <= tod_pulse - 1'b1;
+      if (reset_write) begin
+        port_reset <= current.data[7:0];
+        if (current.data[8]) link_pulse <= RESET_PULSE[$bits(link_pulse)-1:0];
+        if (current.data[9]) tod_pulse  <= RESET_PULSE[$bits(tod_pulse)-1:0];
+      end
+    end
+
+  // CORE READS
+  logic [31:0] reg_timeouts;
+  logic [31:0] core_value;
+
+  always_comb begin
+    core_value = '0;
+    if (port_space)
+      case (offset[1:0])
+        2'd0:    core_value = tx_discards[port];
+        2'd1:    core_value = tx_overflow[port];
+        default: core_value = rx_parity[port];
+      endcase
+    else
+      case (offset)
+        6'h00: core_value = ID_VALUE;
+        6'h01: core_value = VERSION_VALUE;
+        6'h03: core_value = {22'd0, tod_reset, link_reset, port_reset};
+        6'h04: core_value = {8'd0, status_synced};
+        6'h22: core_value = link_framing;
+        6'h23: core_value = link_discards;
+        6'h24: core_value = link_lost_words;
+        6'h25: core_value = link_credit_err;
+        6'h26: core_value = reg_drops;
+        6'h27: core_value = reg_timeouts;
+        default: ;
+      endcase
+  end
+
+  // CROSSINGS
+  logic [PORTS-1:0] rx_request, rx_done, rx_error;
+  logic [PORTS-1:0][31:0] rx_value;
+  logic ref_request, ref_done, ref_error;
+  logic [31:0] ref_value;
+  logic link_request, link_done, link_error;
+  logic [31:0] link_value;
+
+  for (genvar p = 0; p < PORTS; p++) begin : rx_domain
+    logic [2:0]  index;
+    logic [31:0] value;
+    logic        read;
+
+    reg_cdc #(.INDEX_WIDTH(3), .VALUE_LATENCY(1)) u_cdc (
+      .clk, .rst, .request(rx_request[p]), .index(offset[2:0]),
+      .done(rx_done[p]), .error(rx_error[p]), .value(rx_value[p]),
+      .dst_clk(rx_clk[p]), .dst_rst(rx_rst[p]), .dst_index(index), .dst_read(read),
+      .dst_value(value)
+    );
+
+    reg_select #(.WORDS(8)) u_select (
+      .clk(rx_clk[p]), .enable(read), .words(rx_stats[p]), .index, .value);
+  end
+
+  logic link_index, link_read;
+  logic [31:0] link_dst_value;
+
+  reg_cdc #(.INDEX_WIDTH(1), .VALUE_LATENCY(1)) u_link_cdc (
+    .clk, .rst, .request(link_request), .index(offset[0]),
+    .done(link_done), .error(link_error), .value(link_value),
+    .dst_clk(link_clk), .dst_rst(link_rst), .dst_index(link_index), .dst_read(link_read),
+    .dst_value(link_dst_value)
+  );
+
+  reg_select #(.WORDS(2)) u_link_select (
+    .clk(link_clk), .enable(link_read), .words(link_stats), .index(link_index),
+    .value(link_dst_value));
+
+  // REF DOMAIN
+  // Reading TOD_NS takes the snapshot that the other time registers return.
+  // A command reads the load and step values from core registers that stay
+  // unchanged until its access completes.
+  logic [7:0]  ref_dst_index;
+  logic        ref_read;
+  logic [31:0] ref_dst_value;
+  logic [PORTS-1:0][31:0] tx_port_value;
+  logic [47:0] snapshot_seconds;
+  logic [29:0] snapshot_nanoseconds;
+  logic [31:0] snapshot_fraction;
+  logic [1:0]  ref_kind;
+  logic [1:0]  ref_kind_q;
+  logic [1:0]  ref_tod_q;
+  logic [31:0] tx_value;
+
+  reg_cdc #(.INDEX_WIDTH(8), .VALUE_LATENCY(8)) u_ref_cdc (
+    .clk, .rst, .request(ref_request), .index(ref_index),
+    .done(ref_done), .error(ref_error), .value(ref_value),
+    .dst_clk(ref_clk), .dst_rst(ref_rst), .dst_index(ref_dst_index), .dst_read(ref_read),
+    .dst_value(ref_dst_value)
+  );
+
+  for (genvar p = 0; p < PORTS; p++) begin : tx_port
+    reg_select #(.WORDS(6), .INDEX_WIDTH(3)) u_select (
+      .clk(ref_clk), .enable(1'b1), .words(tx_stats[p]), .index(ref_dst_index[2:0]),
+      .value(tx_port_value[p]));
+  end
+
+  reg_select #(.WORDS(8)) u_tx_select (
+    .clk(ref_clk), .enable(1'b1), .words(tx_port_value), .index(ref_dst_index[5:3]),
+    .value(tx_value));
+
+  assign ref_kind = ref_dst_index[7:6];
+
+  always_ff @(posedge ref_clk or posedge ref_rst)
+    if (ref_rst) begin
+      snapshot_seconds     <= '0;
+      snapshot_nanoseconds <= '0;
+      snapshot_fraction    <= '0;
+      tod_load             <= 1'b0;
+      tod_step             <= 1'b0;
+      tod_load_seconds     <= '0;
+      tod_load_nanoseconds <= '0;
+      tod_step_nanoseconds <= '0;
+      ref_kind_q           <= '0;
+      ref_tod_q            <= '0;
+      ref_dst_value        <= '0;
+    end else begin
+      tod_load   <= 1'b0;
+      tod_step   <= 1'b0;
+      ref_kind_q <= ref_kind;
+      ref_tod_q  <= ref_dst_index[1:0];
+
+      if (ref_read && ref_kind == REF_TOD && ref_dst_index[1:0] == 2'd2) begin
+        snapshot_seconds     <= tod_seconds;
+        snapshot_nanoseconds <= tod_nanoseconds;
+        snapshot_fraction    <= tod_fraction;
+      end
+
+      if (ref_read && ref_kind == REF_COMMAND) begin
+        tod_load             <= ref_dst_index[0];
+        tod_step             <= ref_dst_index[1];
+        tod_load_seconds     <= set_seconds;
+        tod_load_nanoseconds <= set_nanoseconds;
+        tod_step_nanoseconds <= step_nanoseconds;
+      end
+
+      case (ref_kind_q)
+        REF_STATS: ref_dst_value <= tx_value;
+        REF_TOD:
+          case (ref_tod_q)
+            2'd0:    ref_dst_value <= {16'd0, snapshot_seconds[47:32]};
+            2'd1:    ref_dst_value <= snapshot_seconds[31:0];
+            2'd2:    ref_dst_value <= {2'd0, snapshot_nanoseconds};
+            default: ref_dst_value <= snapshot_fraction;
+          endcase
+        default: ref_dst_value <= '0;
+      endcase
+    end
+
+  // MDIO
+  logic        mdio_start, mdio_done;
+  logic [15:0] mdio_read_data;
+
+  mdio #(.DIVIDE(MDC_DIVIDE)) u_mdio (
+    .clk, .rst, .start(mdio_start), .write(current.write),
+    .phy(current.address[9:5]), .register_address(current.address[4:0]),
+    .write_data(current.data[15:0]), .done(mdio_done), .read_data(mdio_read_data),
+    .mdc, .mdio_out, .mdio_oe, .mdio_in
+  );
+
+  // EXECUTION
+  typedef enum logic [2:0] {
+    STATE_IDLE,
+    STATE_DECODE,
+    STATE_EXECUTE,
+    STATE_WAIT,
+    STATE_RESPOND
+  } state_t;
+
+  state_t      state;
+  logic [31:0] result;
+  logic        result_error;
+  logic        crossing_done, crossing_error;
+  logic [31:0] crossing_value;
+
+  assign in_progress  = state != STATE_IDLE;
+  assign pop          = state == STATE_IDLE && queue_count != '0;
+  assign config_write = state == STATE_EXECUTE && target == TARGET_CONFIG && current.write;
+  assign reset_write  = state == STATE_EXECUTE && target == TARGET_CORE && current.write &&
+                        global_space && offset == 6'h03;
+
+  always_comb begin
+    rx_request   = '0;
+    ref_request  = 1'b0;
+    link_request = 1'b0;
+    mdio_start   = 1'b0;
+    if (state == STATE_EXECUTE)
+      case (target)
+        TARGET_RX:   rx_request[port] = !current.write;
+        TARGET_REF:  ref_request      = !current.write || ref_index[7:6] == REF_COMMAND;
+        TARGET_LINK: link_request     = !current.write;
+        TARGET_MDIO: mdio_start       = 1'b1;
+        default: ;
+      endcase
+  end
+
+  // Only the crossing in use can finish, and a crossing's value is zero
+  // outside its done cycle, so the outputs are merged by OR.
+  always_comb begin
+    crossing_done  = |rx_done | ref_done | link_done;
+    crossing_error = |rx_error | ref_error | link_error;
+    crossing_value = ref_value | link_value;
+    for (int p = 0; p < PORTS; p++) crossing_value |= rx_value[p];
+  end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      state        <= STATE_IDLE;
+      current      <= '0;
+      target       <= TARGET_NONE;
+      ref_index    <= '0;
+      config_index <= '0;
+      result       <= '0;
+      result_error <= 1'b0;
+      reg_timeouts <= '0;
+    end else begin
+      if (crossing_done && crossing_error) reg_timeouts <= reg_timeouts + 1'b1;
+
+      case (state)
+        STATE_IDLE:
+          if (pop) begin
+            current <= queue[queue_read_ptr];
+            state   <= STATE_DECODE;
+          end
+
+        STATE_DECODE: begin
+          target       <= decode_target;
+          ref_index    <= decode_ref_index;
+          config_index <= decode_config_index;
+          state        <= STATE_EXECUTE;
+        end
+
+        STATE_EXECUTE: begin
+          result       <= current.data;
+          result_error <= target == TARGET_NONE;
+          state        <= STATE_RESPOND;
+          if (!current.write)
+            case (target)
+              TARGET_CORE:   result <= core_value;
+              TARGET_CONFIG: result <= config_value;
+              TARGET_NONE:   result <= '0;
+              default:       state  <= STATE_WAIT;
+            endcase
+          else if (target == TARGET_MDIO || (target == TARGET_REF && ref_index[7:6] == REF_COMMAND))
+            state <= STATE_WAIT;
+        end
+
+        STATE_WAIT:
+          if (target == TARGET_MDIO) begin
+            if (mdio_done) begin
+              if (!current.write) result <= {16'd0, mdio_read_data};
+              state <= STATE_RESPOND;
+            end
+          end else if (crossing_done) begin
+            if (!current.write) result <= crossing_value;
+            result_error <= crossing_error;
+            state        <= STATE_RESPOND;
+          end
+
+        STATE_RESPOND:
+          if (resp_ready) state <= STATE_IDLE;
+
+        default: state <= STATE_IDLE;
+      endcase
+    end
+
+  // RESPONSE
+  assign resp_valid = state == STATE_RESPOND;
+
+  always_comb begin
+    resp_header         = '0;
+    resp_header.kind    = REC_REG_RESP;
+    resp_header.write   = current.write;
+    resp_header.error   = result_error;
+    resp_header.tag     = current.tag;
+    resp_header.address = current.address;
+    resp_header.data    = result;
+  end
+
+endmodule

@@ -1,0 +1,450 @@
+// Smoke test of the register bus with MDIO, its crossings and the time-of-day counter.
+module regbus_tb;
+  import hn_pkg::*;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // CLOCKS
+  logic core_clk = 0, ref_clk = 0, link_clk = 0;
+  logic [PORTS-1:0] rx_clk = '0;
+  logic rst = 1, ref_rst = 1, link_rst = 1;
+  logic [PORTS-1:0] rx_rst = '1;
+  logic [PORTS-1:0] rx_stopped = '0;
+
+  always #6.4ns core_clk = ~core_clk;
+  always #4ns ref_clk = ~ref_clk;
+  always #4.0004ns link_clk = ~link_clk;
+  for (genvar p = 0; p < PORTS; p++) begin : rx_clock
+    always #(3.9996ns + p * 0.1ps) if (!rx_stopped[p]) rx_clk[p] = ~rx_clk[p];
+  end
+
+  // DUT
+  logic        reg_valid, reg_ready, resp_valid, resp_ready;
+  reg_header_t reg_request, resp_header;
+  logic [3:0]  reg_outstanding;
+  logic        mdc, mdio_out, mdio_oe, mdio_in;
+  logic [PORTS-1:0] port_reset;
+  logic        link_reset, tod_reset;
+  logic [23:0] status;
+  logic [PORTS-1:0] one_step_enable, transmit_enable;
+  logic [PORTS-1:0][31:0] ingress_cal, egress_cal;
+  logic [31:0] tod_rate, tod_step_nanoseconds;
+  logic        tod_load, tod_step;
+  logic [47:0] tod_load_seconds;
+  logic [29:0] tod_load_nanoseconds;
+  logic [PORTS-1:0][255:0] rx_stats;
+  logic [PORTS-1:0][191:0] tx_stats;
+  logic [63:0] link_stats;
+  logic [PORTS-1:0][31:0] tx_discards, tx_overflow, rx_parity;
+
+  regbus u_regbus (
+    .clk(core_clk), .rst, .ref_clk, .ref_rst, .link_clk, .link_rst, .rx_clk,
+    .rx_rst(rx_rst | port_reset),
+    .reg_valid, .reg_request, .reg_ready, .reg_outstanding,
+    .resp_valid, .resp_header, .resp_ready,
+    .mdc, .mdio_out, .mdio_oe, .mdio_in,
+    .port_reset, .link_reset, .tod_reset, .status,
+    .one_step_enable, .transmit_enable, .ingress_cal, .egress_cal,
+    .tod_rate, .tod_load, .tod_load_seconds, .tod_load_nanoseconds,
+    .tod_step, .tod_step_nanoseconds,
+    .tod_seconds(u_tod.seconds), .tod_nanoseconds(u_tod.nanoseconds), .tod_fraction(u_tod.fraction),
+    .rx_stats, .tx_stats, .link_stats, .tx_discards, .tx_overflow, .rx_parity,
+    .link_framing(32'h2200_0022), .link_discards(32'h2300_0023), .link_lost_words(32'h2400_0024),
+    .link_credit_err(32'h2500_0025), .reg_drops(32'h2600_0026)
+  );
+
+  tod u_tod (
+    .clk(ref_clk), .rst(ref_rst | tod_reset), .rate(tod_rate),
+    .load(tod_load), .load_seconds(tod_load_seconds), .load_nanoseconds(tod_load_nanoseconds),
+    .step(tod_step), .step_nanoseconds(tod_step_nanoseconds),
+    .seconds(), .nanoseconds(), .fraction(), .pps()
+  );
+
+  // STATISTICS
+  // Every counter holds a value that names it, so a read of the wrong one shows.
+  function automatic logic [31:0] stat_value(int domain, int port, int index);
+    return {8'(domain), 8'(port), 16'(index * 257 + 1)};
+  endfunction
+
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      for (int k = 0; k < 8; k++) rx_stats[p][32*k +: 32] = stat_value(1, p, k);
+      for (int k = 0; k < 6; k++) tx_stats[p][32*k +: 32] = stat_value(2, p, k);
+      tx_discards[p] = stat_value(3, p, 0);
+      tx_overflow[p] = stat_value(3, p, 1);
+      rx_parity[p]   = stat_value(3, p, 2);
+    end
+    link_stats = {stat_value(4, 0, 1), stat_value(4, 0, 0)};
+  end
+
+  assign status = 24'hA5C3_5A;
+
+  // MDIO PHY
+  // One Clause 22 PHY model answers for every address. A register reads as
+  // its last written value, or as {phy, register} before any write.
+  logic [15:0] phy_registers [32][32];
+  logic [15:0] phy_written [32][32];
+  logic        phy_drive = 0, phy_bit = 1;
+
+  assign mdio_in = mdio_oe ? mdio_out : phy_drive ? phy_bit : 1'b1;
+
+  initial begin
+    for (int a = 0; a < 32; a++)
+      for (int r = 0; r < 32; r++) begin
+        phy_registers[a][r] = {1'b0, 5'(a), 5'(r), 5'h15};
+        phy_written[a][r] = 0;
+      end
+  end
+
+  initial begin : phy
+    forever begin
+      logic [63:0] bits;
+      int ones;
+      logic [4:0] address, register_number;
+      ones = 0;
+      // preamble, then ST 01
+      forever begin
+        @(posedge mdc);
+        if (mdio_in) ones++;
+        else if (ones >= 32) break;
+        else ones = 0;
+      end
+      @(posedge mdc);
+      if (mdio_in !== 1'b1) continue;
+      bits = '0;
+      for (int i = 0; i < 12; i++) begin
+        @(posedge mdc);
+        bits = {bits[62:0], mdio_in};
+      end
+      address = bits[9:5];
+      register_number = bits[4:0];
+      if (bits[11:10] == 2'b10) begin
+        // read: turnaround, then 16 bits, each launched time_after a rising edge
+        #100ns phy_drive = 0;
+        @(posedge mdc);
+        #100ns begin phy_drive = 1; phy_bit = 0; end
+        for (int i = 15; i >= 0; i--) begin
+          @(posedge mdc);
+          #150ns phy_bit = phy_registers[address][register_number][i];
+        end
+        @(posedge mdc);
+        #100ns phy_drive = 0;
+      end else begin
+        for (int i = 0; i < 18; i++) begin
+          @(posedge mdc);
+          bits = {bits[62:0], mdio_in};
+        end
+        phy_registers[address][register_number] = bits[15:0];
+      end
+    end
+  end
+
+  logic seen_link_reset = 0, seen_tod_reset = 0;
+  always @(posedge core_clk) begin
+    if (link_reset) seen_link_reset <= 1;
+    if (tod_reset)  seen_tod_reset <= 1;
+  end
+
+  // TIME-OF-DAY MONITOR
+  // Outside loads and steps the time must advance by 7 to 9 ns a cycle and
+  // keep its nanoseconds below 10^9.
+  longint previous_time = 0;
+  logic poke = 0;
+  int quiet_cycles = 0;
+  always @(posedge ref_clk) begin
+    longint now;
+    now = tod_now();
+    if (tod_load || tod_step || ref_rst || tod_reset || poke) quiet_cycles = 0;
+    else if (quiet_cycles < 16) quiet_cycles++;
+    if (quiet_cycles >= 16 && (now - previous_time < 7 || now - previous_time > 9))
+      fail($sformatf("time of day moved by %0d ns in one cycle", now - previous_time));
+    if (u_tod.nanoseconds >= 30'd1_000_000_000) fail("nanoseconds out of range");
+    previous_time = now;
+  end
+
+  // HOST SIDE
+  int errors = 0;
+  logic [7:0] next_tag = 0;
+
+  task automatic fail(string message);
+    errors++;
+    if (errors < 30) $display("%t ERROR %s", $time, message);
+  endtask
+
+  typedef struct {
+    logic [7:0]  tag;
+    logic        write;
+    logic [15:0] address;
+    logic [31:0] data;
+  } sent_t;
+
+  sent_t sent [$];
+
+  task automatic send(input logic write, input logic [15:0] address, input logic [31:0] data);
+    reg_header_t header = '0;
+    header.kind    = REC_REG_REQ;
+    header.write   = write;
+    header.tag     = next_tag;
+    header.address = address;
+    header.data    = data;
+    sent.push_back('{next_tag, write, address, data});
+    next_tag++;
+    @(posedge core_clk);
+    reg_valid   <= 1;
+    reg_request <= header;
+    do @(posedge core_clk); while (!reg_ready);
+    reg_valid <= 0;
+  endtask
+
+  // responses, checked for order and kind as they arrive
+  reg_header_t responses [$];
+
+  always @(posedge core_clk)
+    if (resp_valid && resp_ready) begin
+      if (sent.size() == 0) fail("response without request");
+      else begin
+        sent_t request;
+        request = sent.pop_front();
+        if (resp_header.tag != request.tag || resp_header.address != request.address ||
+            resp_header.write != request.write || resp_header.kind != REC_REG_RESP)
+          fail($sformatf("response tag %0d address %h, expected tag %0d address %h",
+                         resp_header.tag, resp_header.address, request.tag, request.address));
+        if (request.write && resp_header.data != request.data) fail("write response data");
+      end
+      responses.push_back(resp_header);
+    end
+
+  always @(posedge core_clk) resp_ready <= $urandom % 4 != 0;
+
+  task automatic access(input logic write, input logic [15:0] address, input logic [31:0] data,
+                        output logic [31:0] value, output logic error);
+    int count_before = responses.size();
+    send(write, address, data);
+    wait (responses.size() > count_before);
+    value = responses[$].data;
+    error = responses[$].error;
+  endtask
+
+  task automatic expect_read(input logic [15:0] address, input logic [31:0] expected);
+    logic [31:0] value;
+    logic error;
+    access(0, address, 0, value, error);
+    if (error || value !== expected)
+      fail($sformatf("read %h gave %h error %0d, expected %h", address, value, error, expected));
+  endtask
+
+  task automatic expect_error(input logic write, input logic [15:0] address);
+    logic [31:0] value;
+    logic error;
+    access(write, address, 32'h1111_2222, value, error);
+    if (!error) fail($sformatf("access to %h did not give the error flag", address));
+  endtask
+
+  task automatic write_register(input logic [15:0] address, input logic [31:0] data);
+    logic [31:0] value;
+    logic error;
+    access(1, address, data, value, error);
+    if (error) fail($sformatf("write %h gave the error flag", address));
+  endtask
+
+  // time of day as {seconds, nanoseconds} in nanoseconds
+  function automatic longint tod_now();
+    return longint'(u_tod.seconds) * 64'd1_000_000_000 + longint'(u_tod.nanoseconds);
+  endfunction
+
+  task automatic read_tod(output longint time_ns);
+    logic [31:0] ns, low, high;
+    logic error;
+    access(0, 16'h000A, 0, ns, error);
+    access(0, 16'h0009, 0, low, error);
+    access(0, 16'h0008, 0, high, error);
+    time_ns = longint'({high[15:0], low}) * 64'd1_000_000_000 + longint'(ns);
+  endtask
+
+  // TESTS
+  initial begin
+    logic [31:0] value;
+    logic error;
+    longint time_before, time_after, expected;
+    int pps_rises;
+
+    reg_valid = 0;
+    #100ns;
+    rst = 0; ref_rst = 0; link_rst = 0; rx_rst = '0;
+    repeat (5) @(posedge core_clk);
+
+    // global registers
+    expect_read(16'h0000, 32'h484E_4943);
+    expect_read(16'h0001, 32'h0001_0000);
+    expect_read(16'h0002, 32'h0);
+    write_register(16'h0002, 32'hDEAD_BEEF);
+    expect_read(16'h0002, 32'hDEAD_BEEF);
+    expect_read(16'h0004, 32'h00A5_C35A);
+    expect_error(0, 16'h0005);
+    expect_error(1, 16'h0300);
+    expect_error(0, 16'h0800);
+
+    // port configuration and its crossing to ref
+    for (int p = 0; p < PORTS; p++) expect_read(16'h0100 + 16'(p * 64), 32'd2);
+    write_register(16'h0100 + 16'(3 * 64), 32'd1);
+    write_register(16'h0101 + 16'(5 * 64), 32'd1234);
+    write_register(16'h0102 + 16'(7 * 64), 32'hFFFF_FF00);
+    expect_read(16'h0100 + 16'(3 * 64), 32'd1);
+    expect_read(16'h0101 + 16'(5 * 64), 32'd1234);
+    expect_read(16'h0102 + 16'(7 * 64), 32'hFFFF_FF00);
+    repeat (20) @(posedge ref_clk);
+    if (one_step_enable != 8'h08 || transmit_enable != 8'hF7 || ingress_cal[5] != 1234 ||
+        egress_cal[7] != 32'hFFFF_FF00)
+      fail("configuration outputs in ref");
+
+    // statistics in every domain
+    for (int p = 0; p < PORTS; p++) begin
+      for (int k = 0; k < 8; k++) expect_read(16'h0110 + 16'(p * 64 + k), stat_value(1, p, k));
+      for (int k = 0; k < 6; k++) expect_read(16'h0120 + 16'(p * 64 + k), stat_value(2, p, k));
+      for (int k = 0; k < 3; k++) expect_read(16'h0130 + 16'(p * 64 + k), stat_value(3, p, k));
+    end
+    expect_read(16'h0020, stat_value(4, 0, 0));
+    expect_read(16'h0021, stat_value(4, 0, 1));
+    expect_read(16'h0022, 32'h2200_0022);
+    expect_read(16'h0026, 32'h2600_0026);
+    expect_read(16'h0027, 32'd0);
+
+    // MDIO
+    expect_read(16'h0400 + {6'd0, 5'd3, 5'd2}, {16'd0, 1'b0, 5'd3, 5'd2, 5'h15});
+    write_register(16'h0400 + {6'd0, 5'd17, 5'd9}, 32'h0000_BEEF);
+    expect_read(16'h0400 + {6'd0, 5'd17, 5'd9}, 32'h0000_BEEF);
+
+    // resets
+    write_register(16'h0003, 32'h0000_0305);
+    if (port_reset != 8'h05) fail("port reset level");
+    repeat (20) @(posedge core_clk);
+    if (!seen_link_reset || !seen_tod_reset) fail("link and time-of-day reset pulses");
+    if (link_reset || tod_reset) fail("reset pulses did not clear");
+    expect_read(16'h0003, 32'h0000_0005);
+    write_register(16'h0003, 32'h0);
+
+    // time of day: load, read, step both ways
+    write_register(16'h0010, 32'h0000_0001);
+    write_register(16'h0011, 32'h0000_0010);
+    write_register(16'h0012, 32'd999_000_000);
+    write_register(16'h0014, 32'd1);
+    read_tod(time_before);
+    expected = longint'({16'd1, 32'h10}) * 64'd1_000_000_000 + 64'd999_000_000;
+    if (time_before < expected || time_before > expected + 64'd20_000)
+      fail($sformatf("time time_after load %0d, loaded %0d", time_before, expected));
+    write_register(16'h0013, 32'd1_500_000_000);
+    time_before = tod_now();
+    write_register(16'h0014, 32'd2);
+    time_after = tod_now();
+    if (time_after - time_before < 64'd1_500_000_000 || time_after - time_before > 64'd1_500_020_000)
+      fail($sformatf("step of 1.5 s moved the time by %0d", time_after - time_before));
+    write_register(16'h0013, -32'sd700_000_000);
+    time_before = tod_now();
+    write_register(16'h0014, 32'd2);
+    time_after = tod_now();
+    if (time_before - time_after < 64'd699_980_000 || time_before - time_after > 64'd700_000_000)
+      fail($sformatf("step of -0.7 s moved the time by %0d", time_after - time_before));
+    // the snapshot holds until the next TOD_NS read
+    access(0, 16'h000A, 0, value, error);
+    access(0, 16'h000B, 0, value, error);
+    repeat (200) @(posedge core_clk);
+    expect_read(16'h000B, value);
+
+    // rate: +0.5 ns per cycle runs 1/16 fast
+    write_register(16'h0015, 32'h8000_0000 - 32'd1);
+    time_before = tod_now();
+    #80us;
+    time_after = tod_now();
+    if (time_after - time_before < 64'd84_900 || time_after - time_before > 64'd85_100)
+      fail($sformatf("rate adjust: %0d ns in 80 us", time_after - time_before));
+    write_register(16'h0015, 32'd0);
+
+    // pulse per second over a rollover
+    write_register(16'h0012, 32'd999_990_000);
+    write_register(16'h0014, 32'd1);
+    pps_rises = 0;
+    fork
+      begin
+        logic last;
+        last = u_tod.pps;
+        repeat (3000) begin
+          @(posedge ref_clk);
+          if (u_tod.pps && !last) begin
+            pps_rises++;
+            if (u_tod.nanoseconds > 30'd24) fail("pps rose late");
+          end
+          last = u_tod.pps;
+        end
+      end
+    join
+    if (pps_rises != 1) fail($sformatf("pps rose %0d times over one rollover", pps_rises));
+
+    // The counter's own rollover comes once a second after a load, so the
+    // test moves the counter close to it.
+    for (int r = 0; r < 2; r++) begin
+      write_register(16'h0015, r == 0 ? 32'h7FFF_FFFF : 32'h8000_0000);
+      @(negedge ref_clk);
+      poke = 1;
+      u_tod.base_nanoseconds = 30'd999_999_500;
+      repeat (6) @(negedge ref_clk);
+      poke = 0;
+      time_before = tod_now();
+      #2us;
+      time_after = tod_now();
+      if (time_after - time_before < 64'd1_850 || time_after - time_before > 64'd2_150)
+        fail($sformatf("%0d ns over a counter rollover", time_after - time_before));
+    end
+    write_register(16'h0015, 32'd0);
+
+    // a port whose receive clock stops
+    rx_stopped[2] = 1;
+    #100ns;
+    begin
+      realtime start_time;
+      start_time = $realtime;
+      expect_error(0, 16'h0110 + 16'(2 * 64));
+      if ($realtime - start_time < 4096 * 12.8ns) fail("time-out came early");
+    end
+    expect_read(16'h0110 + 16'(3 * 64), stat_value(1, 3, 0));
+    expect_read(16'h0400 + {6'd0, 5'd3, 5'd2}, {16'd0, 1'b0, 5'd3, 5'd2, 5'h15});
+    access(0, 16'h000A, 0, value, error);
+    if (error) fail("time of day did not answer with port 2 stopped");
+    expect_error(0, 16'h0112 + 16'(2 * 64));
+    expect_read(16'h0027, 32'd2);
+    rx_stopped[2] = 0;
+    #2us;
+    expect_read(16'h0113 + 16'(2 * 64), stat_value(1, 2, 3));
+
+    // a port held in reset answers its statistics with the error flag
+    write_register(16'h0003, 32'h0000_0010);
+    expect_error(0, 16'h0111 + 16'(4 * 64));
+    expect_read(16'h0111 + 16'(5 * 64), stat_value(1, 5, 1));
+    write_register(16'h0003, 32'h0);
+    #1us;
+    expect_read(16'h0111 + 16'(4 * 64), stat_value(1, 4, 1));
+    expect_read(16'h0027, 32'd3);
+
+    // eight requests back to back fill the credit
+    fork
+      for (int i = 0; i < 8; i++) send(0, 16'h0400 + {6'd0, 5'd1, 5'(i)}, 0);
+      begin
+        wait (reg_outstanding == 4'd8);
+        @(posedge core_clk);
+        if (reg_ready) fail("reg_ready high with eight outstanding");
+      end
+    join
+    wait (sent.size() == 0);
+
+    repeat (100) @(posedge core_clk);
+    if (errors == 0) $display("PASS");
+    else $display("FAIL %0d errors", errors);
+    $finish;
+  end
+
+  initial begin
+    #20ms;
+    $display("FAIL time-out");
+    $finish;
+  end
+
+endmodule

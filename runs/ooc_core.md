@@ -1,0 +1,105 @@
+# Out-of-context timing of the core units
+
+We timed the packer, the register bus and the time-of-day counter on their own with `flow/ooc.sh` on the LFE5U-85F, grade 8, CABGA554. The packer and the register bus's core clock were held to 104 MHz, a third above the 78.125 MHz core clock. The time-of-day counter and the register bus's reference, link and receive clocks were held to 167 MHz, a third above 125 MHz. Seeds 1, 2 and 3 ran side by side.
+
+```
+flow/ooc.sh packer 104 build/core/ooc_packer_s1 1 rtl/common/hn_pkg.sv rtl/core/packer.sv
+flow/ooc.sh tod 167 build/core/ooc_tod_s1 1 rtl/top/tod.sv
+flow/ooc.sh regbus 104 build/core/ooc_regbus_s1 1 rtl/common/hn_pkg.sv rtl/common/sync_bit.sv \
+    rtl/common/cdc_bundle.sv rtl/common/reg_cdc.sv rtl/core/reg_select.sv rtl/core/mdio.sv \
+    rtl/core/regbus.sv -- --pre-pack build/core/regbus_clocks.py
+```
+
+`flow/ooc.sh` takes one frequency, and the register bus has eleven clocks. nextpnr stops on an LPF that leaves any port without a site, and we do not use the override, so the per-clock targets come from a pre-pack script instead:
+
+```
+ctx.addClock("clk", 104)
+for name in ["ref_clk", "link_clk"] + ["rx_clk[%d]" % i for i in range(8)]:
+    ctx.addClock(name, 167)
+```
+
+## Packer
+
+The first run met timing but not the budget:
+
+```
+Info:         TRELLIS_COMB:    4783/  83640     5%
+Info: Max frequency for clock 'clk': 104.88 MHz (PASS at 104.00 MHz)
+```
+
+We took the LUTs apart by removing one block at a time from a copy and synthesizing it. The changes that followed:
+
+- The byte rotator was written as a left shift ORed with a right shift, and synthesis built two barrel shifters (932 LUTs). Four conditional rotations by 1, 2, 4 and 8 bytes take 507.
+- The header peek checked the parity of all twelve header bytes in each of the eight ports (380 LUTs). The peek now takes only the length, one port per cycle, through one shared length check. The header's parity is checked when the header word streams, in a check stage behind the source mux. A bad header stops its record there, before any of its bytes reach the packing stage, its cost goes back to the credit count and the buffer is flushed. The shortest record is five words, so every read issued before the stop lies inside the record.
+- The eight next-record pointer adders became one adder on the picked pointer.
+- The `RX_PARITY` counters clear through the flip-flops' synchronous reset (245 LUTs less).
+- The source mux became an AND-OR on a one-hot select carried with each read.
+
+With the parity check still in the mux stage, seed 1 failed:
+
+```
+ERROR: Max frequency for clock 'clk': 103.84 MHz (FAIL at 104.00 MHz)
+```
+
+The path ran from the mux register through the byte parity tree into the stop and the read enables. The check stage registers the parity errors first, and the credit check in front of the source pick is registered too. Returning a stopped record's cost in the same cycle as a start then put three adders in a row (start, spent count, available credit), at 108.11 MHz on seed 1. The available credit is now formed from the registered spent count. With the credit, its check and the pick all registered, no record starts in the three cycles after another. That costs nothing for frame records (at least five cycles each) and spreads register responses to one every four cycles.
+
+The smoke test (`tb/unit/packer/run.sh sweep`, with the real `frame_buffer`) measured the cycles per record with all eight buffers backlogged and the FIFO always ready. Every length from 64 to 130 was run on its own (200 records per port), and 1522 and 2000 with 40 records per port. The packer issues one read every cycle, so a record takes exactly its cost in cycles. The budget is (L + 20) / 12.8 cycles, the time one record takes at full line rate on eight ports.
+
+| L (bytes) | Reads | Cycles per record | Budget at the lowest L |
+|---|---|---|---|
+| 64 to 68 | 5 | 5.000 | 6.562 |
+| 69 to 84 | 6 | 6.000 | 6.953 |
+| 85 to 100 | 7 | 7.000 | 8.203 |
+| 101 to 116 | 8 | 8.000 | 9.453 |
+| 117 to 130 | 9 | 9.000 | 10.703 |
+| 1522 | 96 | 96.000 | 120.469 |
+| 2000 | 126 | 126.000 | 157.812 |
+
+The tightest case is L = 69, with 6 cycles against 6.953.
+
+## Register bus
+
+The first run with all clocks constrained failed on the core clock:
+
+```
+ERROR: Max frequency for clock       'clk': 93.28 MHz (FAIL at 104.00 MHz)
+```
+
+The path ran from the request register through the address decode, whose port number was a subtraction, into the address of the configuration RAM and on through the result mux. The decode is now registered in the decode state, and the port number is address bits 9, 7 and 6.
+
+The unit is far over its LUT budget (5,183 against 1,500). Almost all of the excess is the selection of one counter from the flat statistics buses, 138 words of 32 bits across eleven domains. With the selection removed from a copy, synthesis gives 1,256 LUTs for the rest of the register bus, the MDIO master and the ten crossings. We have not found a cheaper way to select from flat buses with LUT4s, and the fix lies outside this unit (see Open points).
+
+nextpnr reports the crossings between the core and the other domains but does not hold them to a limit. Their longest routed paths were 4.21, 4.11 and 4.29 ns on seeds 1 to 3 (core to a receive clock), against at least two 8 ns destination cycles that each bundled value is held for.
+
+## Time of day
+
+The first run failed on both seeds:
+
+```
+ERROR: Max frequency for clock 'clk': 123.69 MHz (FAIL at 167.00 MHz)
+```
+
+The carry out of the 32-bit fraction add chose among the nanosecond sums, and the load mux and the seconds enable hung off that choice. Moving the fraction carry into the next cycle (`carry_pending`, added back in the output pipeline) gave 125.94 and 164.83 MHz. The rest came from two further moves:
+
+- A load clears the counter through the synchronous reset and puts the set time into the offset that the output pipeline adds, so the load mux left the counter.
+- The rollover into the seconds is also taken one cycle late (`second_pending`) and added back at the output.
+
+## Results
+
+| Unit | Clock | Before (MHz) | After, seeds 1 / 2 / 3 (MHz) | LUTs | FFs | EBRs | Budget (LUTs, EBRs) |
+|---|---|---|---|---|---|---|---|
+| `packer` | core | 104.88 (seed 1) | 124.46 / 119.39 / 120.77 | 3,431 (was 4,783) | 1,948 | 4 | 3,500, 4 |
+| `regbus` | core | 93.28 / 99.55 | 141.76 / 128.62 / 137.70 | 5,183 | 3,911 | 0 | 1,500, 2 |
+| `regbus` | ref | | 244.86 / 235.35 / 262.05 | | | | |
+| `regbus` | link receive | | 550.36 / 514.67 / 511.51 | | | | |
+| `regbus` | rx0 to rx7, lowest | | 365.90 / 359.84 / 340.14 | | | | |
+| `tod` | ref | 123.69 / 126.33 | 177.27 / 174.58 / 196.35 | 1,127 | 610 | 0 | 1,800, 0 |
+
+LUTs are nextpnr's `TRELLIS_COMB`. The register bus also uses 31 distributed RAM cells (request queue and configuration copy).
+
+## Open points
+
+- The register bus LUT budget is not met. The statistics would cost a few LUTs per counter if each owner kept its counters in distributed RAM and the register bus read them by index.
+- Hold is not reported by nextpnr out of context and was not checked.
+- These are out-of-context figures. The full device has not been placed with these units.
+- The three modules elaborate in Icarus (`iverilog -g2012`), but no four-state run was made.
