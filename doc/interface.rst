@@ -342,3 +342,26 @@ Offset    Name                   Access  Domain  Fields
 ``0x31``  ``TX_OVERFLOW``        RO      core    records dropped because the transmit buffer had no room
 ``0x32``  ``RX_PARITY``          RO      core    parity errors in the receive buffer
 ========  =====================  ======  ======  ===================================================
+
+Where requests meet
+-------------------
+
+=========================================  ==========================================================================
+Requests                                   Outcome
+=========================================  ==========================================================================
+two register requests                      Executed one at a time in arrival order, answered in that order. An MDIO access or a read of another clock domain holds the requests behind it until it ends.
+host write against a hardware update       No read-write register is written by the hardware. ``RESET[9:8]`` clear themselves after eight core cycles, and a write during the pulse restarts it. Writes to read-only registers are ignored without the error flag.
+counter read against an increment          The 32-bit value is taken whole in the counter's own domain in one cycle. An increment in that cycle shows in the next read.
+counter clearing against an increment      Counters are cleared only by their port's reset, which wins.
+time-of-day step against a time stamp      A load or step takes effect on one reference clock edge, with seconds, nanoseconds and fraction together, so every stamp and correction sees wholly the old or wholly the new time. A load and a step in one ``TOD_CMD`` write: load first. ``TOD_NS`` snapshots the three fields together.
+upstream credit against a port reset       The spent count is not changed by a port reset. A record already started is finished with the bytes the buffer still gives, so the host sees a bad FCS and the credit stays spent. Records not yet started leave with the buffer and are never spent.
+host-to-port credit against a port reset   ``limit`` stays correct because ``held`` falls to zero, and records for the port are discarded and accounted while it is in reset. The order is free.
+port reset against a statistics read       While the port is in reset a read of its receive statistics ends with the error flag after 4096 core cycles. Transmit statistics read normally.
+=========================================  ==========================================================================
+
+A ``TOD_CMD`` write while the reference domain is in reset ends with the
+error flag, and the command is applied when the domain returns. ``STATUS``
+bits are synchronized one by one, so the two-bit receiver state can read a
+mixed value while it changes. A header parity error in a receive buffer
+empties that buffer, and the records it held are lost with one count in
+``RX_PARITY``.

@@ -11,7 +11,7 @@ const
   BLOCKMOD:  2;     -- block counter, 2^16 on the link
   FIFODEPTH: 3;     -- downstream link FIFO entries
   PENDING:   3;     -- ended records waiting for their report
-  IDMOD:     4;     -- record numbers, order check only
+  IDMOD:     2;     -- record numbers, order check only
 
   -- CONFIGURATION
   DOWN_FRAMES: 1;   -- host sends frame records
@@ -21,6 +21,10 @@ const
   UP_DAMAGE:   1;   -- bad blocks on the way up
   DROPS:       1;   -- loss of lock in either direction
   RESETS:      1;   -- port resets
+  LAG:         1;   -- locator may fall behind the link receiver
+
+  HOST_ACTIONS:    4 + (PORTS + 1) * 12;
+  ADAPTER_ACTIONS: 10;
 
 type
   port_t:    0..PORTS-1;
@@ -139,6 +143,7 @@ var
   responses:        0..REGCAP;
   adapter_grant:    count_t;
   adapter_spent:    count_t;
+  skew:             -1..1;       -- host words sent less adapter words sent
   up_next_id:       id_t;
   expect_id:        array[dest_t] of id_t;
   gap:              array[dest_t] of boolean;
@@ -473,6 +478,23 @@ begin
   if e.code != IDLE & locator_active then
     locator_current.left := locator_current.left - 1;
     if locator_current.left = 0 then FinishRecord(); endif;
+  endif;
+end;
+
+procedure TakeEntry();
+var e: entry_t;
+begin
+  e := fifo[0];
+  for i: 0..FIFODEPTH-2 do fifo[i] := fifo[i + 1]; endfor;
+  undefine fifo[FIFODEPTH - 1];
+  fifo_count := fifo_count - 1;
+  if e.report then LocatorReport(e); else LocatorWord(e); endif;
+end;
+
+procedure KeepUp();
+begin
+  if LAG = 0 then
+    while fifo_count > 0 do TakeEntry(); endwhile;
   endif;
 end;
 
@@ -931,49 +953,150 @@ begin
   adapter_grant := 0;
   adapter_spent := 0;
   up_next_id := 0;
+  skew := 0;
 end;
 
--- HOST TRANSMIT
+-- WORD TIMES
+-- The two ends run on word clocks of the same rate, so neither gets more than
+-- one word ahead of the other. Training restarts the blocks, so the block
+-- phases of the two directions still take every relation.
 
-ruleset align: boolean do
-  rule "host sends training"
-    Training(host_rx, host_tx) & (adapter_rx.state = LOCKED -> fifo_count < FIFODEPTH)
-  ==>
-  var report: boolean;
-  begin
+function HostCanAction(k: 0..2; d: dest_t; c: cost_t; bad: boolean; corrupt: 0..2; align: boolean): boolean;
+var training: boolean; block_start: boolean;
+begin
+  training := Training(host_rx, host_tx);
+  block_start := !host_tx.inblock;
+  if align & !(training & adapter_rx.state = SEARCHING) then return false; endif;
+  if bad & !(!training & block_start & DOWN_DAMAGE = 1) then return false; endif;
+  if corrupt > 0 & !((host_tx.inblock & host_tx.bad) | (block_start & bad)) then return false; endif;
+  switch k
+  case 0: return training & (adapter_rx.state = LOCKED -> fifo_count < FIFODEPTH);
+  case 1: return !training & fifo_count + 2 <= FIFODEPTH;
+  case 2: return !training & fifo_count + 2 <= FIFODEPTH & HostMayStart(d, c);
+  endswitch;
+end;
+
+procedure HostDoAction(k: 0..2; d: dest_t; c: cost_t; bad: boolean; corrupt: 0..2; align: boolean);
+var report: boolean;
+begin
+  switch k
+  case 0:
     CutRecord(host_tx);
     LinkTraining(adapter_rx, host_rx.state != SEARCHING, align, report);
     if report then PushLoss(); endif;
-    Normalize();
-  endrule;
-endruleset;
+  case 1:
+    HostBlockWord(IDLE, 0, 1, bad, 0);
+  case 2:
+    HostBlockWord(START, d, c, bad, corrupt);
+  endswitch;
+  KeepUp();
+end;
 
-ruleset bad: boolean do
-  rule "host sends fill or continuation"
-    !Training(host_rx, host_tx) & fifo_count + 2 <= FIFODEPTH
-    & (bad -> !host_tx.inblock & DOWN_DAMAGE = 1)
+function HostCan(h: 0..HOST_ACTIONS-1): boolean;
+var n: 0..HOST_ACTIONS;
+begin
+  if h < 2 then return HostCanAction(0, 0, 1, false, 0, h = 1); endif;
+  if h < 4 then return HostCanAction(1, 0, 1, h = 3, 0, false); endif;
+  n := h - 4;
+  return HostCanAction(2, n / 12, n / 6 % 2 + 1, n / 3 % 2 = 1, n % 3, false);
+end;
+
+procedure HostDo(h: 0..HOST_ACTIONS-1);
+var n: 0..HOST_ACTIONS;
+begin
+  if h < 2 then
+    HostDoAction(0, 0, 1, false, 0, h = 1);
+  elsif h < 4 then
+    HostDoAction(1, 0, 1, h = 3, 0, false);
+  else
+    n := h - 4;
+    HostDoAction(2, n / 12, n / 6 % 2 + 1, n / 3 % 2 = 1, n % 3, false);
+  endif;
+end;
+
+function AdapterCanAction(k: 0..3; c: cost_t; bad: boolean; align: boolean): boolean;
+var training: boolean;
+begin
+  training := Training(adapter_rx, adapter_tx);
+  if align & !(training & host_rx.state = SEARCHING) then return false; endif;
+  if bad & !(!training & !adapter_tx.inblock & UP_DAMAGE = 1) then return false; endif;
+  switch k
+  case 0: return training;
+  case 1: return !training;
+  case 2: return !training & UP_FRAMES = 1 & AdapterMayStart(c);
+  case 3: return !training & responses > 0 & AdapterMayStart(1);
+  endswitch;
+end;
+
+procedure AdapterDoAction(k: 0..3; c: cost_t; bad: boolean; align: boolean);
+var report: boolean;
+begin
+  switch k
+  case 0:
+    CutRecord(adapter_tx);
+    LinkTraining(host_rx, adapter_rx.state != SEARCHING, align, report);
+    if report then HostDiscardAll(); endif;
+  case 1:
+    AdapterBlockWord(IDLE, 1, false, bad);
+  case 2:
+    AdapterBlockWord(START, c, false, bad);
+  case 3:
+    AdapterBlockWord(START, 1, true, bad);
+  endswitch;
+end;
+
+function AdapterCan(a: 0..ADAPTER_ACTIONS-1): boolean;
+begin
+  if a < 2 then return AdapterCanAction(0, 1, false, a = 1); endif;
+  if a < 4 then return AdapterCanAction(1, 1, a = 3, false); endif;
+  if a < 8 then return AdapterCanAction(2, (a - 4) / 2 + 1, a % 2 = 1, false); endif;
+  return AdapterCanAction(3, 1, a = 9, false);
+end;
+
+procedure AdapterDo(a: 0..ADAPTER_ACTIONS-1);
+begin
+  if a < 2 then
+    AdapterDoAction(0, 1, false, a = 1);
+  elsif a < 4 then
+    AdapterDoAction(1, 1, a = 3, false);
+  elsif a < 8 then
+    AdapterDoAction(2, (a - 4) / 2 + 1, a % 2 = 1, false);
+  else
+    AdapterDoAction(3, 1, a = 9, false);
+  endif;
+end;
+
+-- Host action h: 0 and 1 training (far receiver aligns on 1), 2 and 3 fill
+-- or continuation (3 opens a bad block), then starts by destination, cost,
+-- bad block and damaged field. Adapter action a: 0 and 1 training, 2 and 3
+-- fill, 4 to 7 frame by cost and bad block, 8 and 9 register response.
+
+ruleset h: 0..HOST_ACTIONS-1 do
+  rule "host word"
+    skew < 1 & HostCan(h)
   ==>
   begin
-    HostBlockWord(IDLE, 0, 1, bad, 0);
+    HostDo(h);
+    skew := skew + 1;
     Normalize();
   endrule;
-
-  ruleset d: dest_t; c: cost_t; corrupt: 0..2 do
-    rule "host starts a record"
-      !Training(host_rx, host_tx) & fifo_count + 2 <= FIFODEPTH
-      & HostMayStart(d, c)
-      & (bad -> !host_tx.inblock & DOWN_DAMAGE = 1)
-      & (corrupt > 0 -> (host_tx.inblock & host_tx.bad) | (!host_tx.inblock & bad))
-    ==>
-    begin
-      HostBlockWord(START, d, c, bad, corrupt);
-      Normalize();
-  endrule;
-  endruleset;
 endruleset;
 
+ruleset a: 0..ADAPTER_ACTIONS-1 do
+  rule "adapter word"
+    skew > -1 & AdapterCan(a)
+  ==>
+  begin
+    AdapterDo(a);
+    skew := skew - 1;
+    Normalize();
+  endrule;
+endruleset;
+
+-- The time-out (100 us) is far longer than a lock flag takes to arrive, so it
+-- fires only while the far receiver is in fact not locked.
 rule "host far lock timed out"
-  host_rx.state = LOCKED & !host_rx.far_lock & !host_tx.retrain
+  host_rx.state = LOCKED & !host_rx.far_lock & !host_tx.retrain & adapter_rx.state != LOCKED
 ==>
 begin
   host_tx.retrain := true;
@@ -988,53 +1111,8 @@ begin
   Normalize();
 endrule;
 
--- ADAPTER TRANSMIT
-
-ruleset align: boolean do
-  rule "adapter sends training"
-    Training(adapter_rx, adapter_tx)
-  ==>
-  var report: boolean;
-  begin
-    CutRecord(adapter_tx);
-    LinkTraining(host_rx, adapter_rx.state != SEARCHING, align, report);
-    if report then HostDiscardAll(); endif;
-    Normalize();
-  endrule;
-endruleset;
-
-ruleset bad: boolean do
-  rule "adapter sends fill or continuation"
-    !Training(adapter_rx, adapter_tx) & (bad -> !adapter_tx.inblock & UP_DAMAGE = 1)
-  ==>
-  begin
-    AdapterBlockWord(IDLE, 1, false, bad);
-    Normalize();
-  endrule;
-
-  ruleset c: cost_t do
-    rule "adapter starts a frame record"
-      !Training(adapter_rx, adapter_tx) & AdapterMayStart(c) & UP_FRAMES = 1
-      & (bad -> !adapter_tx.inblock & UP_DAMAGE = 1)
-    ==>
-    begin
-      AdapterBlockWord(START, c, false, bad);
-      Normalize();
-  endrule;
-  endruleset;
-
-  rule "adapter starts a register response"
-    !Training(adapter_rx, adapter_tx) & AdapterMayStart(1) & responses > 0
-    & (bad -> !adapter_tx.inblock & UP_DAMAGE = 1)
-  ==>
-  begin
-    AdapterBlockWord(START, 1, true, bad);
-    Normalize();
-  endrule;
-endruleset;
-
 rule "adapter far lock timed out"
-  adapter_rx.state = LOCKED & !adapter_rx.far_lock & !adapter_tx.retrain
+  adapter_rx.state = LOCKED & !adapter_rx.far_lock & !adapter_tx.retrain & host_rx.state != LOCKED
 ==>
 begin
   adapter_tx.retrain := true;
@@ -1057,6 +1135,7 @@ rule "downstream link drops"
 begin
   if adapter_rx.state = LOCKED then PushLoss(); endif;
   LoseLock(adapter_rx);
+  KeepUp();
   Normalize();
 endrule;
 
@@ -1074,13 +1153,8 @@ endrule;
 rule "locator takes an entry"
   fifo_count > 0
 ==>
-var e: entry_t;
 begin
-  e := fifo[0];
-  for i: 0..FIFODEPTH-2 do fifo[i] := fifo[i + 1]; endfor;
-  undefine fifo[FIFODEPTH - 1];
-  fifo_count := fifo_count - 1;
-  if e.report then LocatorReport(e); else LocatorWord(e); endif;
+  TakeEntry();
   Normalize();
 endrule;
 
