@@ -256,6 +256,10 @@ the way down is retired, and the host may send while
 counted. A response lost on the way up is not repeated. The host times it out
 by tag.
 
+A record that the adapter discards (its port in reset, or no room in its
+buffer) is accounted at its block's good report, never when its header is
+first seen, because a header in a damaged block can name the wrong port.
+
 Port reset. While a port is in reset its transmit buffer is empty, the
 adapter discards records for that port and counts them, and ``limit_c`` stays
 correct because ``held_c`` is zero. The host needs no other exchange.

@@ -1,35 +1,53 @@
-# Murphi models of the link protocol, checked with rumur.
-
 OUT     := ../../build/murphi
 THREADS ?= 15
 LIMIT   ?= 300
+JOBS    ?= 6
 RUMUR   := rumur --threads $(THREADS) --value-type int16_t --pack-state off
 CC      := cc -O2 -mcx16 -pthread
 
+# Generation and compilation take about 30 s a model, so they run in
+# parallel. The checkers take every thread and run one at a time under a lock.
+MAKEFLAGS += -j$(JOBS)
+
 # CONFIGURATIONS
 # name, model, constants to set, depth bound (0 for a full run)
-link_down_MODEL := link
-link_down_SET   := UP_FRAMES=0 UP_DAMAGE=0 REGISTERS=0 LAG=0 CAP=2
-link_down_BOUND := 30
-link_up_MODEL   := link
-link_up_SET     := DOWN_FRAMES=0 DOWN_DAMAGE=0 REGISTERS=0 RESETS=0 LAG=0 UPBUF=2
-link_up_BOUND   := 30
-link_live_MODEL := link
-link_live_SET   := DOWN_FRAMES=0 UP_FRAMES=0 RESETS=0 DROPS=0 DOWN_DAMAGE=0 UP_DAMAGE=0 LAG=0
-link_live_BOUND := 0
-commit_MODEL    := commit
-commit_SET      :=
-commit_BOUND    := 20
+link_live_MODEL    := link
+link_live_SET      := DOWN_FRAMES=0 UP_FRAMES=0 REGISTERS=0 RESETS=0 DROPS=1 DOWN_DAMAGE=0 UP_DAMAGE=0 LAG=0
+link_live_BOUND    := 0
+link_up_live_MODEL := link
+link_up_live_SET   := DOWN_FRAMES=0 REGISTERS=0 RESETS=0 DROPS=0 DOWN_DAMAGE=0 LAG=0 UPBUF=2
+link_up_live_BOUND := 0
+link_reset_MODEL   := link
+link_reset_SET     := UP_FRAMES=0 REGISTERS=0 RESETS=1 DROPS=0 DOWN_DAMAGE=0 UP_DAMAGE=0 LAG=0 CAP=2
+link_reset_BOUND   := 0
+link_down_MODEL    := link
+link_down_SET      := UP_FRAMES=0 UP_DAMAGE=0 REGISTERS=0 LAG=0 CAP=2
+link_down_BOUND    := 30
+link_up_MODEL      := link
+link_up_SET        := DOWN_FRAMES=0 DOWN_DAMAGE=0 REGISTERS=0 RESETS=0 LAG=0 UPBUF=2
+link_up_BOUND      := 30
+commit_MODEL       := commit
+commit_SET         :=
+commit_BOUND       := 20
 
-CONFIGS := link_live link_down link_up commit
+CONFIGS := link_live link_up_live link_reset link_down link_up commit
 
 # MUTANTS
 # each planted fault, with the configuration that must catch it
-MUTANTS := link_count_inside_block:link_down link_repair_against_reads:link_up \
-           link_training_as_written:link_live commit_unchecked_block:commit \
+MUTANTS := link_training_as_written:link_live \
+           link_no_aligned_timeout:link_live \
+           link_up_no_repair:link_up_live \
+           link_locator_waits_reset:link_reset \
+           link_count_inside_block:link_down \
+           link_repair_against_reads:link_up \
+           commit_unchecked_block:commit \
            commit_keep_current:commit
 
+# configuration of the mutant named by the stem
+config = $(lastword $(subst :, ,$(filter $*:%,$(MUTANTS))))
+
 .PHONY: all mutants clean
+.SECONDARY:
 all: $(CONFIGS:%=$(OUT)/%.pass)
 mutants: $(foreach m,$(MUTANTS),$(OUT)/mutant_$(firstword $(subst :, ,$(m))).caught)
 
@@ -47,39 +65,45 @@ endef
 
 define build
 	$(RUMUR) --bound $(2) --output $(1).c $(1).m
-	$(CC) -o $(1) $(1).c
+	$(CC) -o $(1).bin $(1).c
 endef
 
-$(OUT)/%.pass: $(wildcard *.m) Makefile
+# BUILD
+$(OUT)/%.bin: $(wildcard *.m) Makefile
 	$(call generate,$($*_MODEL),$(OUT)/$*,$($*_SET),$($*_BOUND))
 	$(call build,$(OUT)/$*,$($*_BOUND))
-	@start=$$(date +%s); \
-	timeout $(LIMIT) stdbuf -oL $(OUT)/$* > $(OUT)/$*.log 2>&1; status=$$?; \
+
+$(OUT)/mutant_%.bin: $(wildcard *.m) mutants/%.sed Makefile
+	@test -n "$(config)" || { echo "$*: no configuration"; exit 1; }
+	$(call generate,$($(config)_MODEL),$(OUT)/mutant_$*,$($(config)_SET),$($(config)_BOUND))
+	cp $(OUT)/mutant_$*.m $(OUT)/mutant_$*.orig
+	sed -i -f mutants/$*.sed $(OUT)/mutant_$*.m
+	@if cmp -s $(OUT)/mutant_$*.m $(OUT)/mutant_$*.orig; then echo "$*: sed changed nothing"; exit 1; fi
+	$(call build,$(OUT)/mutant_$*,$($(config)_BOUND))
+
+# RUNS
+FAILURE := Assertion failed|invariant .* failed|liveness property .* violated|deadlock
+$(OUT)/%.pass: $(OUT)/%.bin
+	@exec 9>$(OUT)/run.lock; flock 9; start=$$(date +%s); \
+	timeout $(LIMIT) stdbuf -oL $(OUT)/$*.bin > $(OUT)/$*.log 2>&1; status=$$?; \
 	echo "$*: exit $$status, $$(($$(date +%s) - start)) s, bound $($*_BOUND)"; \
 	grep -E "states, .* rules fired" $(OUT)/$*.log | tail -1; \
 	if [ $$status -eq 124 ]; then echo "$*: TIME-OUT after $(LIMIT) s"; exit 1; fi; \
 	if [ $$status -ne 0 ] || ! grep -q "No error found" $(OUT)/$*.log; then \
-	  grep -A2 "error trace for" $(OUT)/$*.log; echo "$*: FAILED"; exit 1; fi
+	  grep -m1 -E "$(FAILURE)" $(OUT)/$*.log; echo "$*: FAILED"; exit 1; fi
 	touch $@
 
-$(OUT)/mutant_%.caught: $(wildcard *.m) mutants/%.sed Makefile
-	@config=$(lastword $(subst :, ,$(filter $*:%,$(MUTANTS)))); \
-	$(MAKE) --no-print-directory MUTANT=$* CONFIG=$$config $(OUT)/mutant_$*.run
+$(OUT)/mutant_%.caught: $(OUT)/mutant_%.bin
+	@exec 9>$(OUT)/run.lock; flock 9; start=$$(date +%s); \
+	timeout $(LIMIT) stdbuf -oL $(OUT)/mutant_$*.bin > $(OUT)/mutant_$*.log 2>&1; status=$$?; \
+	echo "$*: exit $$status, $$(($$(date +%s) - start)) s, in $(config)"; \
+	grep -m1 -E "$(FAILURE)" $(OUT)/mutant_$*.log | sed "s/^\s*/$*: /"; \
+	grep -E "states, .* rules fired" $(OUT)/mutant_$*.log | tail -1; \
+	if [ $$status -eq 124 ]; then echo "$*: TIME-OUT, not caught"; exit 1; fi; \
+	if [ $$status -eq 0 ] || ! grep -q "error(s) found" $(OUT)/mutant_$*.log; then \
+	  echo "$*: NOT CAUGHT"; exit 1; fi; \
+	echo "$*: caught"
 	touch $@
-
-$(OUT)/mutant_$(MUTANT).run:
-	$(call generate,$($(CONFIG)_MODEL),$(OUT)/mutant_$(MUTANT),$($(CONFIG)_SET),$($(CONFIG)_BOUND))
-	cp $(OUT)/mutant_$(MUTANT).m $(OUT)/mutant_$(MUTANT).orig
-	sed -i -f mutants/$(MUTANT).sed $(OUT)/mutant_$(MUTANT).m
-	@if cmp -s $(OUT)/mutant_$(MUTANT).m $(OUT)/mutant_$(MUTANT).orig; then echo "$(MUTANT): sed changed nothing"; exit 1; fi
-	$(call build,$(OUT)/mutant_$(MUTANT),$($(CONFIG)_BOUND))
-	@timeout $(LIMIT) stdbuf -oL $(OUT)/mutant_$(MUTANT) > $(OUT)/mutant_$(MUTANT).log 2>&1; status=$$?; \
-	grep -A2 "error trace for" $(OUT)/mutant_$(MUTANT).log | grep -v "^--" | sed -n 3p | sed "s/^\s*/$(MUTANT): /"; \
-	grep -E "states, .* rules fired" $(OUT)/mutant_$(MUTANT).log | tail -1; \
-	if [ $$status -eq 124 ]; then echo "$(MUTANT): TIME-OUT, not caught"; exit 1; fi; \
-	if [ $$status -eq 0 ] || ! grep -q "error(s) found" $(OUT)/mutant_$(MUTANT).log; then \
-	  echo "$(MUTANT): NOT CAUGHT"; exit 1; fi; \
-	echo "$(MUTANT): caught"
 
 clean:
 	rm -rf $(OUT)

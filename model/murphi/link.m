@@ -19,8 +19,8 @@ const
   UP_FRAMES:   1;   -- adapter sends frame records
   DOWN_DAMAGE: 1;   -- bad blocks on the way down
   UP_DAMAGE:   1;   -- bad blocks on the way up
-  DROPS:       1;   -- loss of lock in either direction
-  RESETS:      1;   -- port resets
+  DROPS:       2;   -- loss of lock: 1 from the link up, 2 at any time
+  RESETS:      2;   -- ports that can be reset
   LAG:         1;   -- locator may fall behind the link receiver
 
   HOST_ACTIONS:    4 + (PORTS + 1) * 12;
@@ -40,7 +40,7 @@ type
   pending_t: 0..PENDING;
 
   rxstate_t: enum { SEARCHING, ALIGNED, LOCKED };
-  seen_t:    enum { SEEN_SEARCHING, SEEN_ALIGNED, SEEN_BLOCKS };
+  mode_t:    enum { HOLD, EXTEND, WATCH, BURST };
   code_t:    enum { IDLE, START, CONT };
 
   side_t: record
@@ -53,7 +53,8 @@ type
 
   rx_t: record
     state:        rxstate_t;
-    seen:         seen_t;
+    clean:        boolean;  -- searching: this attempt has seen only training
+    covered:      boolean;  -- searching: attempt ends inside the far end's hold
     candidate:    boolean;  -- aligned, inside the first whole block
     bad:          boolean;
     expect:       block_t;
@@ -69,7 +70,7 @@ type
     counter: block_t;
     bad:     boolean;       -- block is being corrupted
     latch:   side_t;
-    retrain: boolean;       -- far lock timed out
+    mode:    mode_t;
     active:  boolean;
     dest:    dest_t;
     cost:    cost_t;
@@ -174,9 +175,7 @@ end;
 
 function Training(rx: rx_t; tx: tx_t): boolean;
 begin
-  return rx.state = SEARCHING
-       | (rx.state = ALIGNED & rx.seen = SEEN_SEARCHING)
-       | (rx.state = LOCKED & tx.retrain);
+  return rx.state = SEARCHING | tx.mode != WATCH;
 end;
 
 procedure ClearRecord(var tx: tx_t);
@@ -206,18 +205,29 @@ begin
   undefine rx.pending_good;
   undefine rx.pending_side;
   rx.far_lock := false;
+  rx.clean := true;
+  rx.covered := false;
+end;
+
+-- A search under way when the far end aligns ends before the far hold does,
+-- because an eye search (80 us) is shorter than the hold (100 us).
+procedure FarAligned(var rx: rx_t);
+begin
+  if rx.state = SEARCHING & rx.clean then rx.covered := true; endif;
 end;
 
 -- Receiver side of one word. The caller delivers the word when forward is
 -- set and then the report when report is set.
-procedure LinkTraining(var rx: rx_t; aligned: boolean; align: boolean; var report: boolean);
+procedure LinkTraining(var rx: rx_t; align: boolean; var report: boolean);
 begin
   report := false;
-  if aligned then rx.seen := SEEN_ALIGNED; else rx.seen := SEEN_SEARCHING; endif;
   switch rx.state
   case SEARCHING:
+    -- a failed search starts again on the first training word
     if align then
       rx.state := ALIGNED;
+    else
+      rx.clean := true;
     endif;
   case ALIGNED:
     rx.candidate := false;
@@ -235,9 +245,10 @@ procedure LinkBlockWord(var rx: rx_t; first: boolean; last: boolean; tainted: bo
 begin
   forward := false;
   report := false;
-  rx.seen := SEEN_BLOCKS;
   switch rx.state
   case SEARCHING:
+    rx.clean := false;
+    rx.covered := false;
 
   case ALIGNED:
     if first then
@@ -491,10 +502,15 @@ begin
   if e.report then LocatorReport(e); else LocatorWord(e); endif;
 end;
 
+function LocatorReady(): boolean;
+begin
+  return fifo_count > 0;
+end;
+
 procedure KeepUp();
 begin
   if LAG = 0 then
-    while fifo_count > 0 do TakeEntry(); endwhile;
+    while LocatorReady() do TakeEntry(); endwhile;
   endif;
 end;
 
@@ -734,6 +750,7 @@ procedure AdapterBlockWord(code: code_t; c: cost_t; response: boolean; bad: bool
 var first: boolean; last: boolean; word_code: code_t; id: id_t;
     forward: boolean; report: boolean; report_good: boolean; report_side: side_t;
 begin
+  if host_tx.mode = EXTEND then host_tx.mode := WATCH; endif;
   if !adapter_tx.inblock then
     adapter_tx.inblock := true;
     adapter_tx.slot := 0;
@@ -814,9 +831,23 @@ begin
   if !isundefined(x) then x := (x + IDMOD - base) % IDMOD; endif;
 end;
 
+procedure Settle(var rx: rx_t; var tx: tx_t);
+begin
+  if rx.state = SEARCHING then
+    tx.mode := HOLD;
+  else
+    undefine rx.clean;
+    undefine rx.covered;
+  endif;
+end;
+
 procedure Normalize();
 var base: count_t; reg_base: regcount_t; id_base: id_t;
 begin
+  -- training state
+  Settle(host_rx, host_tx);
+  Settle(adapter_rx, adapter_tx);
+
   -- port counts
   for p: port_t do
     base := host_sent[p];
@@ -898,13 +929,14 @@ begin
   host_tx.inblock := false;
   host_tx.counter := 0;
   host_tx.bad := false;
-  host_tx.retrain := false;
+  host_tx.mode := HOLD;
   host_tx.active := false;
   adapter_tx := host_tx;
 
   undefine host_rx;
   host_rx.state := SEARCHING;
-  host_rx.seen := SEEN_SEARCHING;
+  host_rx.clean := true;
+  host_rx.covered := false;
   host_rx.candidate := false;
   host_rx.bad := false;
   host_rx.pending := false;
@@ -966,7 +998,9 @@ var training: boolean; block_start: boolean;
 begin
   training := Training(host_rx, host_tx);
   block_start := !host_tx.inblock;
-  if align & !(training & adapter_rx.state = SEARCHING) then return false; endif;
+  -- no search fits in a 16 us burst
+  if align & !(training & host_tx.mode != BURST & adapter_rx.state = SEARCHING) then return false; endif;
+  if align & !adapter_rx.clean then return false; endif;
   if bad & !(!training & block_start & DOWN_DAMAGE = 1) then return false; endif;
   if corrupt > 0 & !((host_tx.inblock & host_tx.bad) | (block_start & bad)) then return false; endif;
   switch k
@@ -982,8 +1016,9 @@ begin
   switch k
   case 0:
     CutRecord(host_tx);
-    LinkTraining(adapter_rx, host_rx.state != SEARCHING, align, report);
+    LinkTraining(adapter_rx, align, report);
     if report then PushLoss(); endif;
+    if align then FarAligned(host_rx); endif;
   case 1:
     HostBlockWord(IDLE, 0, 1, bad, 0);
   case 2:
@@ -1018,7 +1053,9 @@ function AdapterCanAction(k: 0..3; c: cost_t; bad: boolean; align: boolean): boo
 var training: boolean;
 begin
   training := Training(adapter_rx, adapter_tx);
-  if align & !(training & host_rx.state = SEARCHING) then return false; endif;
+  -- no search fits in a 16 us burst
+  if align & !(training & adapter_tx.mode != BURST & host_rx.state = SEARCHING) then return false; endif;
+  if align & !host_rx.clean then return false; endif;
   if bad & !(!training & !adapter_tx.inblock & UP_DAMAGE = 1) then return false; endif;
   switch k
   case 0: return training;
@@ -1034,8 +1071,9 @@ begin
   switch k
   case 0:
     CutRecord(adapter_tx);
-    LinkTraining(host_rx, adapter_rx.state != SEARCHING, align, report);
+    LinkTraining(host_rx, align, report);
     if report then HostDiscardAll(); endif;
+    if align then FarAligned(adapter_rx); endif;
   case 1:
     AdapterBlockWord(IDLE, 1, false, bad);
   case 2:
@@ -1093,44 +1131,101 @@ ruleset a: 0..ADAPTER_ACTIONS-1 do
   endrule;
 endruleset;
 
--- The time-out (100 us) is far longer than a lock flag takes to arrive, so it
--- fires only while the far receiver is in fact not locked.
-rule "host far lock timed out"
-  host_rx.state = LOCKED & !host_rx.far_lock & !host_tx.retrain & adapter_rx.state != LOCKED
+-- TRAINING TIMERS
+-- The timers expire at any step, within the order that their values imply:
+-- an eye search (80 us) ends inside a 100 us hold, and the hold ends before
+-- the 400 us aligned time-out.
+
+-- The host keeps training while the adapter trains. Its 500 us limit is
+-- never reached, because its own aligned time-out comes first.
+rule "host hold ends"
+  host_rx.state != SEARCHING & host_tx.mode = HOLD
+  & !(adapter_rx.state = SEARCHING & adapter_rx.covered)
 ==>
 begin
-  host_tx.retrain := true;
+  if Training(adapter_rx, adapter_tx) then
+    host_tx.mode := EXTEND;
+  else
+    host_tx.mode := WATCH;
+  endif;
   Normalize();
 endrule;
 
-rule "host retraining ends"
-  host_tx.retrain
+rule "adapter hold ends"
+  adapter_rx.state != SEARCHING & adapter_tx.mode = HOLD
+  & !(host_rx.state = SEARCHING & host_rx.covered)
 ==>
 begin
-  host_tx.retrain := false;
+  adapter_tx.mode := WATCH;
+  Normalize();
+endrule;
+
+rule "host aligned time-out"
+  host_rx.state = ALIGNED & host_tx.mode != HOLD
+==>
+begin
+  LoseLock(host_rx);
+  Normalize();
+endrule;
+
+rule "adapter aligned time-out"
+  adapter_rx.state = ALIGNED & adapter_tx.mode != HOLD
+==>
+begin
+  LoseLock(adapter_rx);
+  Normalize();
+endrule;
+
+-- The far-lock time-out (100 us) is far longer than a lock flag takes to
+-- arrive, so it fires only while the far receiver is in fact not locked.
+rule "host far lock timed out"
+  host_rx.state = LOCKED & !host_rx.far_lock & host_tx.mode = WATCH & adapter_rx.state != LOCKED
+==>
+begin
+  host_tx.mode := BURST;
+  Normalize();
+endrule;
+
+rule "host burst ends"
+  host_tx.mode = BURST
+==>
+begin
+  host_tx.mode := WATCH;
   Normalize();
 endrule;
 
 rule "adapter far lock timed out"
-  adapter_rx.state = LOCKED & !adapter_rx.far_lock & !adapter_tx.retrain & host_rx.state != LOCKED
+  adapter_rx.state = LOCKED & !adapter_rx.far_lock & adapter_tx.mode = WATCH & host_rx.state != LOCKED
 ==>
 begin
-  adapter_tx.retrain := true;
+  adapter_tx.mode := BURST;
   Normalize();
 endrule;
 
-rule "adapter retraining ends"
-  adapter_tx.retrain
+rule "adapter burst ends"
+  adapter_tx.mode = BURST
 ==>
 begin
-  adapter_tx.retrain := false;
+  adapter_tx.mode := WATCH;
   Normalize();
 endrule;
 
 -- LINK FAULTS
+-- With DROPS at 1 a drop is taken only from the state that the liveness
+-- checks look for, so it can never be the way out of a stuck state.
+
+function LinkUp(): boolean;
+begin
+  return host_rx.state = LOCKED & adapter_rx.state = LOCKED & host_rx.far_lock & adapter_rx.far_lock;
+end;
+
+function MayDrop(rx: rx_t): boolean;
+begin
+  return (DROPS = 2 & rx.state != SEARCHING) | (DROPS = 1 & LinkUp());
+end;
 
 rule "downstream link drops"
-  DROPS = 1 & adapter_rx.state != SEARCHING & fifo_count < FIFODEPTH
+  MayDrop(adapter_rx) & fifo_count < FIFODEPTH
 ==>
 begin
   if adapter_rx.state = LOCKED then PushLoss(); endif;
@@ -1140,7 +1235,7 @@ begin
 endrule;
 
 rule "upstream link drops"
-  DROPS = 1 & host_rx.state != SEARCHING
+  MayDrop(host_rx)
 ==>
 begin
   if host_rx.state = LOCKED then HostDiscardAll(); endif;
@@ -1151,7 +1246,7 @@ endrule;
 -- ADAPTER CORE
 
 rule "locator takes an entry"
-  fifo_count > 0
+  LocatorReady()
 ==>
 begin
   TakeEntry();
@@ -1169,7 +1264,7 @@ ruleset p: port_t do
 
   ruleset hold: boolean do
     rule "port reset asserted"
-      RESETS = 1 & !in_reset[p]
+      p < RESETS & !in_reset[p]
     ==>
     begin
       in_reset[p] := true;
@@ -1236,10 +1331,10 @@ invariant "register credit within the queue"
   RegDiff(host_reg_sent, host_reg_retired) <= REGCAP;
 
 liveness "link comes up"
-  host_rx.state = LOCKED & adapter_rx.state = LOCKED & host_rx.far_lock & adapter_rx.far_lock;
+  LinkUp();
 
 liveness "all credit returns"
-  host_rx.state = LOCKED & adapter_rx.state = LOCKED & host_rx.far_lock & adapter_rx.far_lock
+  LinkUp()
   & !host_tx.active & !adapter_tx.active & fifo_count = 0
   & !locator_active & locator_pending_count = 0
   & !host_active & host_pending_count = 0 & host_used = 0

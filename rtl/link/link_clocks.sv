@@ -37,16 +37,19 @@ module link_clocks #(
     .CLKI(ref_clk), .CLKFB(pll_clk),
     .PHASESEL1(1'b0), .PHASESEL0(1'b0), .PHASEDIR(1'b0), .PHASESTEP(1'b0), .PHASELOADREG(1'b0),
     .STDBY(1'b0), .PLLWAKESYNC(1'b0), .RST(ref_rst),
-    .ENCLKOP(1'b0), .ENCLKOS(1'b0), .ENCLKOS2(1'b0), .ENCLKOS3(1'b0),
+    .ENCLKOP(1'b1), .ENCLKOS(1'b0), .ENCLKOS2(1'b0), .ENCLKOS3(1'b0),
     .CLKOP(pll_clk), .CLKOS(), .CLKOS2(), .CLKOS3(),
     .LOCK(pll_b_lock), .INTLOCK(), .REFCLK(), .CLKINTFB()
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
-  ECLKSYNCB tx_edge_sync (.ECLKI(pll_clk), .STOP(tx_stop), .ECLKO(tx_edge_bank));
+  // The PLL output reaches the edge clocks only through the bridge, which
+  // then feeds one ECLKSYNCB whose output drives the ODDRX2F of banks 2 and
+  // 3. Both bridge inputs take the PLL, because a constant input has no
+  // dedicated route.
+  ECLKBRIDGECS tx_edge_bridge (.CLK0(pll_clk), .CLK1(pll_clk), .SEL(1'b0), .ECSOUT(tx_edge_bank));
 
-  // The bridge carries the bank 2 edge clock on to bank 3.
-  ECLKBRIDGECS tx_edge_bridge (.CLK0(tx_edge_bank), .CLK1(1'b0), .SEL(1'b0), .ECSOUT(link_tx_edge));
+  ECLKSYNCB tx_edge_sync (.ECLKI(tx_edge_bank), .STOP(tx_stop), .ECLKO(link_tx_edge));
 
   CLKDIVF #(.DIV("2.0")) tx_divider (
     .CLKI(link_tx_edge), .RST(tx_divider_rst), .ALIGNWD(1'b0), .CDIVX(link_tx_word));

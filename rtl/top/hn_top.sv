@@ -98,7 +98,9 @@ module hn_top
     logic [BUF_DATA_W-1:0] tx_rd_data;
     logic [BUF_PTR_W-1:0]  tx_rd_commit, tx_rd_release;
 
-    frame_buffer #(.WR_STAGES(0), .RD_STAGES(STAGES)) u_tx_buffer (
+    // The locator's write bus reaches all 64 transmit-buffer EBRs across the
+    // die, so every transmit buffer takes one register stage on its write side.
+    frame_buffer #(.WR_STAGES(1), .RD_STAGES(STAGES)) u_tx_buffer (
       .wr_clk(clk_core), .wr_rst(rst_port_core), .wr_ready(tx_wr_ready[p]),
       .wr_en(tx_wr_en[p]), .wr_addr(tx_wr_addr), .wr_data(tx_wr_data),
       .wr_commit(tx_wr_commit[p]), .wr_released(tx_wr_released[p]),

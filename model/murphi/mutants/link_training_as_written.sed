@@ -1,2 +1,2 @@
-# Training rule as the interface note states it: an aligned receiver always lets its transmitter send blocks.
-/       | (rx.state = ALIGNED & rx.seen = SEEN_SEARCHING)/d
+# Training rule with no hold: a transmitter stops training as soon as its receiver aligns.
+s/  return rx.state = SEARCHING | tx.mode != WATCH;/  return rx.state = SEARCHING | tx.mode = BURST;/
