@@ -14,10 +14,18 @@ PALETTE = [(230, 25, 75), (60, 180, 75), (255, 225, 25), (0, 130, 200), (245, 13
            (128, 128, 0), (0, 0, 128), (128, 128, 128)]
 
 
+UNITS = [(r"port\[(\d)\]", "port {0}"), (r"u_locator", "locator"), (r"u_packer", "packer"),
+         (r"u_regbus", "register bus"), (r"u_tod", "time of day"),
+         (r"u_link_(tx|rx|clocks)", "link lanes"), (r"u_(down|up)_fifo", "link FIFOs")]
+
+
 def unit_of(name):
-    name = name.lstrip("\\")
-    match = re.match(r"(u_port\d|port\[\d\]|[A-Za-z_]+\d*)", name.split(".")[0])
-    return match.group(1) if match else "other"
+    name = name.lstrip("\\$")
+    for pattern, label in UNITS:
+        match = re.match(pattern, name)
+        if match:
+            return label.format(*match.groups())
+    return "other"
 
 
 def write_png(path, pixels, width, height):

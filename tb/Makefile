@@ -1,0 +1,78 @@
+SHELL := /bin/bash
+ROOT  := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+BUILD := $(ROOT)/build/tb
+SEED  ?= 1
+JOBS  ?= $(shell nproc)
+SHORT_TIMEOUT ?= 1800
+LONG_TIMEOUT  ?= 86400
+
+# SOURCES
+# Packages go first because Verilator needs them declared before use.
+# RTL_SOURCES and DPI_SOURCES may be given on the command line.
+RTL_ALL     := $(shell find $(ROOT)/rtl -name '*.sv' 2>/dev/null | sort)
+RTL_SOURCES ?= $(filter %_pkg.sv,$(RTL_ALL)) $(filter-out %_pkg.sv,$(RTL_ALL))
+PRIMITIVES  := $(sort $(wildcard $(ROOT)/sim/ecp5/*.v $(ROOT)/sim/ecp5/*.sv))
+TB_SOURCES  := $(addprefix $(ROOT)/tb/top/,tb_pkg.sv rgmii_phy.sv host_link.sv tb_top.sv)
+DPI_LIST    ?= $(shell $(MAKE) --no-print-directory -s -C $(ROOT)/model print-dpi-sources 2>/dev/null)
+DPI_SOURCES ?= $(foreach f,$(DPI_LIST),$(if $(filter /%,$(f)),$(f),$(ROOT)/model/$(f)))
+DPI_DIRS    := $(sort $(dir $(DPI_SOURCES)))
+
+VERILATOR_FLAGS := --cc --exe --build --timing -fno-dfg -j $(JOBS) --top-module tb_top -Wno-fatal -Wno-lint -Wno-style \
+  -Wno-TIMESCALEMOD -Wno-MULTIDRIVEN --timescale 1ns/1ps +incdir+$(ROOT)/model/dpi \
+  --output-split 20000 -CFLAGS "-O1 -std=c++17 $(addprefix -I,$(DPI_DIRS))" -Mdir $(BUILD)/obj -o Vtb_top
+
+SIM := $(BUILD)/obj/Vtb_top
+
+.PHONY: build short long xcheck clean
+
+# BUILD
+# A build that cannot find the design or the model fails as a case.
+build:
+	@mkdir -p $(BUILD)
+	@if [ -z "$(strip $(DPI_SOURCES))" ]; then \
+	  echo "FAIL build, model/Makefile gave no DPI sources (make -C model print-dpi-sources)"; \
+	  echo "0 passed, 1 failed"; exit 1; fi
+	@if ! grep -qs "module hn_top" $(RTL_SOURCES); then \
+	  echo "FAIL build, no module hn_top in the RTL sources"; echo "0 passed, 1 failed"; exit 1; fi
+	@verilator $(VERILATOR_FLAGS) $(RTL_SOURCES) $(PRIMITIVES) $(TB_SOURCES) \
+	  $(ROOT)/tb/top/tb_main.cpp $(DPI_SOURCES) > $(BUILD)/build.log 2>&1 || { \
+	  grep -E "%Error" $(BUILD)/build.log | head -20; \
+	  echo "FAIL build, see $(BUILD)/build.log"; echo "0 passed, 1 failed"; exit 1; }
+
+# RUNS
+# A run that overruns its wall-clock limit is killed and fails.
+# The short run is split into groups of cases that run side by side, each in
+# its own simulation that trains the link first.
+SHORT_GROUPS := registers,single_frame_idle,reg_then_frame_lanes,checksum_deadline,checksum_zero,ingress_rollover \
+  mixed_traffic bad_block_mid_frame,bad_block_then_idle rate_64,rate_65,rate_69 rate_1522,rate_2000 \
+  size_sweep,credit_overflow port_reset,cable_pull mdio_reads link_drop_relock
+
+short: build
+	@rm -f $(BUILD)/short_*.log
+	@cd $(BUILD) && n=0; for group in $(SHORT_GROUPS); do n=$$((n+1)); \
+	  ( timeout $(SHORT_TIMEOUT) $(SIM) +seed=$(SEED) +cases=$$group > short_$$n.log 2>&1; \
+	    [ $$? -eq 124 ] && echo "FAIL wall-clock limit of $(SHORT_TIMEOUT) s" >> short_$$n.log ) & done; wait
+	@grep -hE "^(PASS|FAIL)|error at|simulated" $(BUILD)/short_*.log | head -400
+	@python3 $(ROOT)/tb/merge_results.py $(ROOT)/tests/known_misses.txt $(BUILD)/short_*.log
+
+long: build
+	@cd $(BUILD) && set -o pipefail; timeout $(LONG_TIMEOUT) $(SIM) +long +seed=$(SEED) | tee long.log; \
+	  status=$${PIPESTATUS[0]}; \
+	  if [ $$status -eq 124 ]; then echo "FAIL wall-clock limit of $(LONG_TIMEOUT) s"; \
+	    echo "0 passed, 1 failed"; fi; exit $$status
+
+# FOUR-STATE CHECK
+XCHECK_US ?= 60
+
+xcheck:
+	@mkdir -p $(BUILD)
+	@iverilog -g2012 -o $(BUILD)/xcheck.vvp -s tb_xcheck $(RTL_SOURCES) $(PRIMITIVES) \
+	  $(ROOT)/tb/top/tb_xcheck.sv > $(BUILD)/xcheck_build.log 2>&1 || { \
+	  head -20 $(BUILD)/xcheck_build.log; echo "FAIL xcheck, Icarus did not build the design"; \
+	  echo "0 passed, 1 failed"; exit 1; }
+	@timeout 3600 vvp -n $(BUILD)/xcheck.vvp +time_us=$(XCHECK_US) | tee $(BUILD)/xcheck.log; \
+	  tail -1 $(BUILD)/xcheck.log | grep -q "^1 passed, 0 failed" || { \
+	  tail -1 $(BUILD)/xcheck.log | grep -q "passed," || echo "0 passed, 1 failed"; exit 1; }
+
+clean:
+	rm -rf $(BUILD)/obj $(BUILD)/*.log $(BUILD)/xcheck.vvp
