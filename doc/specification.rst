@@ -141,7 +141,38 @@ fraction[31:0]``, load, step and rate inputs from the register bus, ``pps``.
 
 ``regbus`` (``core``): register requests from the locator, responses to the
 packer, ``reg_outstanding[3:0]``, MDIO, configuration outputs, and one
-``reg_cdc`` per clock domain for the registers that live there.
+``reg_cdc`` per clock domain for the registers that live there. The
+statistics stay with their owners. The register bus sends an index and a read
+pulse into the owner's domain, and a ``reg_select`` placed next to the owner
+registers the chosen counter on that pulse. Only the index and one 32-bit
+value per owner cross the die.
+
+============================  ===  ============  ==========================================================
+Port                          Dir  Clock         Meaning
+============================  ===  ============  ==========================================================
+``rx_stat_index[p][2:0]``     out  rxN           counter of port ``p``, register ``0x10`` plus the index
+``rx_stat_read[p]``           out  rxN           one-cycle pulse
+``rx_stat_value[p][31:0]``    in   rxN           selected from the ``stats`` of that port's ``rx_mac``
+``tx_stat_index[2:0]``        out  ref           register ``0x20`` plus the index, for every port
+``tx_stat_read``              out  ref           one-cycle pulse
+``tx_stat_value[p][31:0]``    in   ref           selected from the ``stats`` of that port's ``tx_mac``
+``link_stat_index``           out  link_rx_word  0 for ``LINK_BAD_BLOCKS``, 1 for ``LINK_RETRAINS``
+``link_stat_read``            out  link_rx_word  one-cycle pulse
+``link_stat_value[31:0]``     in   link_rx_word  selected from the ``stats`` of ``link_rx``
+``locator_stat_index[4:0]``   out  core          word of the locator's ``stats``
+``packer_stat_index[2:0]``    out  core          port whose ``RX_PARITY`` is read
+``core_stat_read``            out  core          high in the decode state of every request
+``locator_stat_value[31:0]``  in   core
+``packer_stat_value[31:0]``   in   core
+============================  ===  ============  ==========================================================
+
+Every value must be valid one cycle of its own clock after the read pulse
+and hold until the next pulse. The receive and link crossings take it exactly
+one cycle after the pulse (``VALUE_LATENCY`` 1). In the reference domain the
+register bus picks the port one cycle later and answers within the
+crossing's eight cycles. The core counters are selected in the decode state
+and read in the execute state, so the index follows the request register
+without a stage of its own.
 
 Downstream link FIFO entry
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -50,23 +50,29 @@ module regbus
   input  logic [29:0]            tod_nanoseconds,
   input  logic [31:0]            tod_fraction,
 
-  // statistics, each in its own domain
-  input  logic [PORTS-1:0][255:0] rx_stats,   // rxN, port registers 0x10 to 0x17
-  input  logic [PORTS-1:0][191:0] tx_stats,   // ref, port registers 0x20 to 0x25
-  input  logic [63:0]             link_stats, // link receive, LINK_BAD_BLOCKS then LINK_RETRAINS
-  input  logic [PORTS-1:0][31:0]  tx_discards,
-  input  logic [PORTS-1:0][31:0]  tx_overflow,
-  input  logic [PORTS-1:0][31:0]  rx_parity,
-  input  logic [31:0]             link_framing,
-  input  logic [31:0]             link_discards,
-  input  logic [31:0]             link_lost_words,
-  input  logic [31:0]             link_credit_err,
-  input  logic [31:0]             reg_drops
+  // statistics, selected next to their owners
+  // An owner registers the selected counter on the read pulse and holds it
+  // until the next one.
+  output logic [PORTS-1:0][2:0]  rx_stat_index,      // rxN, port registers 0x10 to 0x17
+  output logic [PORTS-1:0]       rx_stat_read,
+  input  logic [PORTS-1:0][31:0] rx_stat_value,
+  output logic [2:0]             tx_stat_index,      // ref, port registers 0x20 to 0x25
+  output logic                   tx_stat_read,
+  input  logic [PORTS-1:0][31:0] tx_stat_value,
+  output logic                   link_stat_index,    // link receive, LINK_BAD_BLOCKS or LINK_RETRAINS
+  output logic                   link_stat_read,
+  input  logic [31:0]            link_stat_value,
+  output logic [4:0]             locator_stat_index, // core, word of the locator's stats
+  output logic [2:0]             packer_stat_index,  // core, port of RX_PARITY
+  output logic                   core_stat_read,
+  input  logic [31:0]            locator_stat_value,
+  input  logic [31:0]            packer_stat_value
 );
 
   localparam logic [31:0] ID_VALUE      = 32'h484E_4943;
   localparam logic [31:0] VERSION_VALUE = 32'h0001_0000;
   localparam int          RESET_PULSE   = 8;            // core cycles
+  localparam int          STAT_LATENCY  = 1;            // read pulse to value, owner cycles
 
   // ref crossing index
   localparam logic [1:0] REF_STATS   = 2'd0;           // {port, counter}
@@ -274,28 +280,25 @@ module regbus
     end
 
   // CORE READS
+  // The core counters are selected in the decode state and read in the
+  // execute state, from the address that the request register holds.
   logic [31:0] reg_timeouts;
   logic [31:0] core_value;
+
+  assign locator_stat_index = port_space ? {1'b0, port, offset[0]} : {2'b10, offset[2:0] - 3'd2};
+  assign packer_stat_index  = port;
 
   always_comb begin
     core_value = '0;
     if (port_space)
-      case (offset[1:0])
-        2'd0:    core_value = tx_discards[port];
-        2'd1:    core_value = tx_overflow[port];
-        default: core_value = rx_parity[port];
-      endcase
+      core_value = offset[1] ? packer_stat_value : locator_stat_value;
     else
       case (offset)
         6'h00: core_value = ID_VALUE;
         6'h01: core_value = VERSION_VALUE;
         6'h03: core_value = {22'd0, tod_reset, link_reset, port_reset};
         6'h04: core_value = {8'd0, status_synced};
-        6'h22: core_value = link_framing;
-        6'h23: core_value = link_discards;
-        6'h24: core_value = link_lost_words;
-        6'h25: core_value = link_credit_err;
-        6'h26: core_value = reg_drops;
+        6'h22, 6'h23, 6'h24, 6'h25, 6'h26: core_value = locator_stat_value;
         6'h27: core_value = reg_timeouts;
         default: ;
       endcase
@@ -310,34 +313,20 @@ module regbus
   logic [31:0] link_value;
 
   for (genvar p = 0; p < PORTS; p++) begin : rx_domain
-    logic [2:0]  index;
-    logic [31:0] value;
-    logic        read;
-
-    reg_cdc #(.INDEX_WIDTH(3), .VALUE_LATENCY(1)) u_cdc (
+    reg_cdc #(.INDEX_WIDTH(3), .VALUE_LATENCY(STAT_LATENCY)) u_cdc (
       .clk, .rst, .request(rx_request[p]), .index(offset[2:0]),
       .done(rx_done[p]), .error(rx_error[p]), .value(rx_value[p]),
-      .dst_clk(rx_clk[p]), .dst_rst(rx_rst[p]), .dst_index(index), .dst_read(read),
-      .dst_value(value)
+      .dst_clk(rx_clk[p]), .dst_rst(rx_rst[p]), .dst_index(rx_stat_index[p]),
+      .dst_read(rx_stat_read[p]), .dst_value(rx_stat_value[p])
     );
-
-    reg_select #(.WORDS(8)) u_select (
-      .clk(rx_clk[p]), .enable(read), .words(rx_stats[p]), .index, .value);
   end
 
-  logic link_index, link_read;
-  logic [31:0] link_dst_value;
-
-  reg_cdc #(.INDEX_WIDTH(1), .VALUE_LATENCY(1)) u_link_cdc (
+  reg_cdc #(.INDEX_WIDTH(1), .VALUE_LATENCY(STAT_LATENCY)) u_link_cdc (
     .clk, .rst, .request(link_request), .index(offset[0]),
     .done(link_done), .error(link_error), .value(link_value),
-    .dst_clk(link_clk), .dst_rst(link_rst), .dst_index(link_index), .dst_read(link_read),
-    .dst_value(link_dst_value)
+    .dst_clk(link_clk), .dst_rst(link_rst), .dst_index(link_stat_index),
+    .dst_read(link_stat_read), .dst_value(link_stat_value)
   );
-
-  reg_select #(.WORDS(2)) u_link_select (
-    .clk(link_clk), .enable(link_read), .words(link_stats), .index(link_index),
-    .value(link_dst_value));
 
   // REF DOMAIN
   // Reading TOD_NS takes the snapshot that the other time registers return.
@@ -346,7 +335,6 @@ module regbus
   logic [7:0]  ref_dst_index;
   logic        ref_read;
   logic [31:0] ref_dst_value;
-  logic [PORTS-1:0][31:0] tx_port_value;
   logic [47:0] snapshot_seconds;
   logic [29:0] snapshot_nanoseconds;
   logic [31:0] snapshot_fraction;
@@ -362,17 +350,16 @@ module regbus
     .dst_value(ref_dst_value)
   );
 
-  for (genvar p = 0; p < PORTS; p++) begin : tx_port
-    reg_select #(.WORDS(6), .INDEX_WIDTH(3)) u_select (
-      .clk(ref_clk), .enable(1'b1), .words(tx_stats[p]), .index(ref_dst_index[2:0]),
-      .value(tx_port_value[p]));
-  end
-
-  reg_select #(.WORDS(8)) u_tx_select (
-    .clk(ref_clk), .enable(1'b1), .words(tx_port_value), .index(ref_dst_index[5:3]),
-    .value(tx_value));
-
   assign ref_kind = ref_dst_index[7:6];
+
+  // transmit statistics
+  // The port is picked behind the owners' registers, so the reply is ready
+  // three cycles after the read pulse, inside the crossing's eight.
+  assign tx_stat_index = ref_dst_index[2:0];
+  assign tx_stat_read  = ref_read && ref_kind == REF_STATS;
+
+  always_ff @(posedge ref_clk)
+    tx_value <= tx_stat_value[ref_dst_index[5:3]];
 
   always_ff @(posedge ref_clk or posedge ref_rst)
     if (ref_rst) begin
@@ -446,11 +433,12 @@ module regbus
   logic        crossing_done, crossing_error;
   logic [31:0] crossing_value;
 
-  assign in_progress  = state != STATE_IDLE;
-  assign pop          = state == STATE_IDLE && queue_count != '0;
-  assign config_write = state == STATE_EXECUTE && target == TARGET_CONFIG && current.write;
-  assign reset_write  = state == STATE_EXECUTE && target == TARGET_CORE && current.write &&
-                        global_space && offset == 6'h03;
+  assign in_progress    = state != STATE_IDLE;
+  assign pop            = state == STATE_IDLE && queue_count != '0;
+  assign core_stat_read = state == STATE_DECODE;
+  assign config_write   = state == STATE_EXECUTE && target == TARGET_CONFIG && current.write;
+  assign reset_write    = state == STATE_EXECUTE && target == TARGET_CORE && current.write &&
+                          global_space && offset == 6'h03;
 
   always_comb begin
     rx_request   = '0;

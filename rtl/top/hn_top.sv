@@ -63,6 +63,12 @@ module hn_top
 
   logic [PORTS-1:0][255:0] rx_stats;     // rxN domains
   logic [PORTS-1:0][191:0] tx_stats;     // ref domain
+  logic [PORTS-1:0][2:0]   rx_stat_index;
+  logic [PORTS-1:0]        rx_stat_read;
+  logic [PORTS-1:0][31:0]  rx_stat_value;
+  logic [2:0]              tx_stat_index;
+  logic                    tx_stat_read;
+  logic [PORTS-1:0][31:0]  tx_stat_value;
   logic [PORTS-1:0]        rx_clock_alive;
   logic [PORTS-1:0]        port_ready;
   logic [PORTS-1:0]        rx_clk;
@@ -120,6 +126,11 @@ module hn_top
       .stats(tx_stats[p])
     );
 
+    reg_select #(.WORDS(6), .INDEX_WIDTH(3)) u_tx_stat_select (
+      .clk(clk_ref), .enable(tx_stat_read), .words(tx_stats[p]), .index(tx_stat_index),
+      .value(tx_stat_value[p])
+    );
+
     // RECEIVE
     logic                  rx_wr_ready, rx_wr_en;
     logic [BUF_ADDR_W-1:0] rx_wr_addr;
@@ -150,6 +161,11 @@ module hn_top
       .wr_commit(rx_wr_commit), .wr_released(rx_wr_released),
       .sfd_toggle, .stamp_toggle, .stamp_time,
       .stats(rx_stats[p])
+    );
+
+    reg_select #(.WORDS(8)) u_rx_stat_select (
+      .clk(rx_clk[p]), .enable(rx_stat_read[p]), .words(rx_stats[p]), .index(rx_stat_index[p]),
+      .value(rx_stat_value[p])
     );
 
     ingress_stamp u_ingress_stamp (
@@ -211,6 +227,8 @@ module hn_top
   logic [1:0]   rx_state;
   logic         far_lock, pause_request;
   logic [63:0]  link_rx_stats;
+  logic         link_stat_index, link_stat_read;
+  logic [31:0]  link_stat_value;
 
   link_rx u_link_rx (
     .eclk(clk_link_rx_edge), .sclk(clk_link_rx_word), .rst(rst_link_rx),
@@ -219,6 +237,11 @@ module hn_top
     .fifo_level(down_wr_level),
     .rx_state, .far_lock, .pause_request, .activity(link_rx_activity),
     .stats(link_rx_stats)
+  );
+
+  reg_select #(.WORDS(2)) u_link_stat_select (
+    .clk(clk_link_rx_word), .enable(link_stat_read), .words(link_rx_stats),
+    .index(link_stat_index), .value(link_stat_value)
   );
 
   async_fifo #(.W(144)) u_down_fifo (
@@ -285,12 +308,21 @@ module hn_top
     .link_tx_clk, .link_tx_data
   );
 
-  logic [PORTS-1:0][31:0] locator_tx_discards, locator_tx_overflow;
+  // CORE STATISTICS
+  logic [4:0]  locator_stat_index;
+  logic [2:0]  packer_stat_index;
+  logic        core_stat_read;
+  logic [31:0] locator_stat_value, packer_stat_value;
 
-  for (genvar p = 0; p < PORTS; p++) begin : locator_counts
-    assign locator_tx_discards[p] = locator_stats[64*p +: 32];
-    assign locator_tx_overflow[p] = locator_stats[64*p + 32 +: 32];
-  end
+  reg_select #(.WORDS(21)) u_locator_stat_select (
+    .clk(clk_core), .enable(core_stat_read), .words(locator_stats), .index(locator_stat_index),
+    .value(locator_stat_value)
+  );
+
+  reg_select #(.WORDS(PORTS)) u_packer_stat_select (
+    .clk(clk_core), .enable(core_stat_read), .words(rx_parity), .index(packer_stat_index),
+    .value(packer_stat_value)
+  );
 
   // REGISTER BUS
   logic mdio_out, mdio_oe;
@@ -312,11 +344,11 @@ module hn_top
     .tod_rate, .tod_load, .tod_load_seconds, .tod_load_nanoseconds,
     .tod_step, .tod_step_nanoseconds,
     .tod_seconds, .tod_nanoseconds, .tod_fraction,
-    .rx_stats, .tx_stats, .link_stats(link_rx_stats),
-    .tx_discards(locator_tx_discards), .tx_overflow(locator_tx_overflow), .rx_parity,
-    .link_framing(locator_stats[512 +: 32]), .link_discards(locator_stats[544 +: 32]),
-    .link_lost_words(locator_stats[576 +: 32]), .link_credit_err(locator_stats[608 +: 32]),
-    .reg_drops(locator_stats[640 +: 32])
+    .rx_stat_index, .rx_stat_read, .rx_stat_value,
+    .tx_stat_index, .tx_stat_read, .tx_stat_value,
+    .link_stat_index, .link_stat_read, .link_stat_value,
+    .locator_stat_index, .packer_stat_index, .core_stat_read,
+    .locator_stat_value, .packer_stat_value
   );
 
   // TIME OF DAY

@@ -36,6 +36,14 @@ module regbus_tb;
   logic [PORTS-1:0][191:0] tx_stats;
   logic [63:0] link_stats;
   logic [PORTS-1:0][31:0] tx_discards, tx_overflow, rx_parity;
+  logic [PORTS-1:0][2:0]  rx_stat_index;
+  logic [PORTS-1:0]       rx_stat_read;
+  logic [PORTS-1:0][31:0] rx_stat_value, tx_stat_value;
+  logic [2:0]  tx_stat_index, packer_stat_index;
+  logic [4:0]  locator_stat_index;
+  logic        tx_stat_read, link_stat_index, link_stat_read, core_stat_read;
+  logic [31:0] link_stat_value, locator_stat_value, packer_stat_value;
+  logic [21*32-1:0] locator_stats;
 
   regbus u_regbus (
     .clk(core_clk), .rst, .ref_clk, .ref_rst, .link_clk, .link_rst, .rx_clk,
@@ -48,10 +56,41 @@ module regbus_tb;
     .tod_rate, .tod_load, .tod_load_seconds, .tod_load_nanoseconds,
     .tod_step, .tod_step_nanoseconds,
     .tod_seconds(u_tod.seconds), .tod_nanoseconds(u_tod.nanoseconds), .tod_fraction(u_tod.fraction),
-    .rx_stats, .tx_stats, .link_stats, .tx_discards, .tx_overflow, .rx_parity,
-    .link_framing(32'h2200_0022), .link_discards(32'h2300_0023), .link_lost_words(32'h2400_0024),
-    .link_credit_err(32'h2500_0025), .reg_drops(32'h2600_0026)
+    .rx_stat_index, .rx_stat_read, .rx_stat_value,
+    .tx_stat_index, .tx_stat_read, .tx_stat_value,
+    .link_stat_index, .link_stat_read, .link_stat_value,
+    .locator_stat_index, .packer_stat_index, .core_stat_read,
+    .locator_stat_value, .packer_stat_value
   );
+
+  // STATISTICS SELECTION
+  // Wired as at the top level, one selection per owner in the owner's domain.
+  for (genvar p = 0; p < PORTS; p++) begin : port_select
+    reg_select #(.WORDS(8)) u_rx_stat_select (
+      .clk(rx_clk[p]), .enable(rx_stat_read[p]), .words(rx_stats[p]), .index(rx_stat_index[p]),
+      .value(rx_stat_value[p]));
+
+    reg_select #(.WORDS(6), .INDEX_WIDTH(3)) u_tx_stat_select (
+      .clk(ref_clk), .enable(tx_stat_read), .words(tx_stats[p]), .index(tx_stat_index),
+      .value(tx_stat_value[p]));
+
+    assign locator_stats[64*p +: 64] = {tx_overflow[p], tx_discards[p]};
+  end
+
+  assign locator_stats[512 +: 160] = {32'h2600_0026, 32'h2500_0025, 32'h2400_0024, 32'h2300_0023,
+                                      32'h2200_0022};
+
+  reg_select #(.WORDS(2)) u_link_stat_select (
+    .clk(link_clk), .enable(link_stat_read), .words(link_stats), .index(link_stat_index),
+    .value(link_stat_value));
+
+  reg_select #(.WORDS(21)) u_locator_stat_select (
+    .clk(core_clk), .enable(core_stat_read), .words(locator_stats), .index(locator_stat_index),
+    .value(locator_stat_value));
+
+  reg_select #(.WORDS(PORTS)) u_packer_stat_select (
+    .clk(core_clk), .enable(core_stat_read), .words(rx_parity), .index(packer_stat_index),
+    .value(packer_stat_value));
 
   tod u_tod (
     .clk(ref_clk), .rst(ref_rst | tod_reset), .rate(tod_rate),
