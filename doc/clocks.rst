@@ -10,18 +10,18 @@ use edge networks.
 Clocks
 ------
 
-==================  ==============  ====================================================  =======================  ==========================================
-Clock               Frequency       Source                                                Network                  Contents
-==================  ==============  ====================================================  =======================  ==========================================
-``clk_ref``         125 MHz         PLL A CLKOP                                           global                   transmit MACs, egress rewrite, ingress stamps, time of day, PPS, transmit buffer reads
-``clk_ref_90``      125 MHz, +2 ns  PLL A CLKOS                                           global                   RGMII TXC outputs only
-``clk_core``        78.125 MHz      PLL A CLKOS2                                          global                   locator, packer, register bus, core sides of all buffers and FIFOs
-``rgmii_rxc[p]``    125 MHz         PHY ``p``, +/-100 ppm                                 global, one each         receive MAC, SFD event, receive buffer writes
-``clk_link_tx_edge`` 250 MHz        PLL B CLKOP, ECLKBRIDGECS, ECLKSYNCB                  edge, banks 2 and 3      ODDRX2F of the link outputs
-``clk_link_tx_word`` 125 MHz        CLKDIVF /2 of the transmit edge clock                 global                   transmit gearing, block framing, upstream FIFO reads
-``clk_link_rx_edge`` 250 MHz        ``link_rx_clk`` on PCLKT6_1, ECLKSYNCB                edge, bank 6             DELAYF, IDDRX2F
-``clk_link_rx_word`` 125 MHz        CLKDIVF /2 of the receive edge clock                  global                   receive gearing, alignment, deskew, block check, downstream FIFO writes
-==================  ==============  ====================================================  =======================  ==========================================
+====================  ==============  ======================================  ===================  ======================================================================================
+Clock                 Frequency       Source                                  Network              Contents
+====================  ==============  ======================================  ===================  ======================================================================================
+``clk_ref``           125 MHz         PLL A CLKOP                             global               transmit MACs, egress rewrite, ingress stamps, time of day, PPS, transmit buffer reads
+``clk_ref_90``        125 MHz, +2 ns  PLL A CLKOS                             global               RGMII TXC outputs only
+``clk_core``          78.125 MHz      PLL A CLKOS2                            global               locator, packer, register bus, core sides of all buffers and FIFOs
+``rgmii_rxc[p]``      125 MHz         PHY ``p``, +/-100 ppm                   global, one each     receive MAC, SFD event, receive buffer writes
+``clk_link_tx_edge``  250 MHz         PLL B CLKOP, ECLKBRIDGECS, ECLKSYNCB    edge, banks 2 and 3  ODDRX2F of the link outputs
+``clk_link_tx_word``  125 MHz         CLKDIVF /2 of the transmit edge clock   global               transmit gearing, block framing, upstream FIFO reads
+``clk_link_rx_edge``  250 MHz         ``link_rx_clk`` on PCLKT6_1, ECLKSYNCB  edge, bank 6         DELAYF, IDDRX2F
+``clk_link_rx_word``  125 MHz         CLKDIVF /2 of the receive edge clock    global               receive gearing, alignment, deskew, block check, downstream FIFO writes
+====================  ==============  ======================================  ===================  ======================================================================================
 
 PLL A (upper left, input on ULC_GPLL0T_IN) runs its VCO at 625 MHz:
 ``CLKI_DIV`` 1, ``CLKFB_DIV`` 5 with feedback from CLKOP, ``CLKOP_DIV`` 5,
@@ -46,16 +46,16 @@ own clock through three flops. The system reset is the board reset or
 PLL A out of lock, and it resets every domain. The register bus resets parts
 of the adapter on their own:
 
-==============================  ===============================  ===========================================================
-Reset                           Source                           What it does alone
-==============================  ===============================  ===========================================================
-port ``p``                      ``RESET[p]``, level              Receive MAC, ingress stamp, transmit MAC and both buffers of port ``p`` are held. Both buffers are emptied through their handshakes, a frame on the wire is cut (the partner counts a bad frame), records for the port are discarded by the locator and counted, the credit limit rises by the words freed, and the port's statistics clear. The other ports do not notice.
-transmit buffer ``p``           header parity error in the MAC   The read side resets for four cycles, the buffer is emptied through its handshake and refills from the next record.
-receive buffer ``p``            header parity error in the packer  As above, on the receive buffer.
-link                            ``RESET[8]``, clock loss         Link transmit and receive domains and both link FIFOs reset, the locator drops every uncommitted record, the packer holds its records, the link retrains within 1 ms. Ports keep running and no count is reset.
-time of day                     ``RESET[9]``                     The time restarts at zero seconds. Stamps and corrections go on with the new time, PPS waits for the next second.
-``rgmii_rxc[p]`` stopped        cable pulled                     Only domain ``rxN`` freezes. The packer reads what was committed and then skips the port. A read of its statistics ends with the error flag after 4096 core cycles.
-==============================  ===============================  ===========================================================
+========================  =================================  ===========================================================================================================================================================================================================================================================================================================================================================================
+Reset                     Source                             What it does alone
+========================  =================================  ===========================================================================================================================================================================================================================================================================================================================================================================
+port ``p``                ``RESET[p]``, level                Receive MAC, ingress stamp, transmit MAC and both buffers of port ``p`` are held. Both buffers are emptied through their handshakes, a frame on the wire is cut (the partner counts a bad frame), records for the port are discarded by the locator and counted, the credit limit rises by the words freed, and the port's statistics clear. The other ports do not notice.
+transmit buffer ``p``     header parity error in the MAC     The read side resets for four cycles, the buffer is emptied through its handshake and refills from the next record.
+receive buffer ``p``      header parity error in the packer  As above, on the receive buffer.
+link                      ``RESET[8]``, clock loss           Link transmit and receive domains and both link FIFOs reset, the locator drops every uncommitted record, the packer holds its records, the link retrains within 1 ms. Ports keep running and no count is reset.
+time of day               ``RESET[9]``                       The time restarts at zero seconds. Stamps and corrections go on with the new time, PPS waits for the next second.
+``rgmii_rxc[p]`` stopped  cable pulled                       Only domain ``rxN`` freezes. The packer reads what was committed and then skips the port. A read of its statistics ends with the error flag after 4096 core cycles.
+========================  =================================  ===========================================================================================================================================================================================================================================================================================================================================================================
 
 Core and reference resets come only with the system reset. While the logic
 behind a buffer or FIFO port is in reset, that port reports not ready and
@@ -72,26 +72,26 @@ synchronizer for single events, or bundled data with a request and
 acknowledge for multi-bit values. Gray code is used only for pointers that
 move one step per source cycle. The bounds are on the routed delays.
 
-==============================================  ====================  ==========================  ======================================================
-Crossing                                        From, to              Kind                        Bound
-==============================================  ====================  ==========================  ======================================================
-transmit buffer data                            core, ref             dual-clock EBR              none: read only below the committed pointer
-transmit buffer commit pointer                  core, ref             bundled data, req/ack       data settled before the request is seen: data delay less than request delay plus one ``ref`` period (8 ns)
-transmit buffer released pointer                ref, core             Gray pointer                skew between bits below one ``ref`` period (8 ns)
-receive buffer data                             rxN, core             dual-clock EBR              none
-receive buffer commit pointer                   rxN, core             bundled data, req/ack       data delay less than request delay plus 12.8 ns
-receive buffer released pointer                 core, rxN             Gray pointer                skew between bits below 12.8 ns
-buffer reset handshakes                         both ways             level req/ack, two flops    none
-downstream link FIFO pointers                   link_rx_word, core    Gray pointers               skew below 8 ns (write) and 12.8 ns (read)
-upstream link FIFO pointers                     core, link_tx_word    Gray pointers               skew below 12.8 ns (write) and 8 ns (read)
-SFD event                                       rxN, ref              toggle, two flops           none
-ingress time stamp                              ref, rxN              bundled data, toggle        data delay less than toggle delay plus 8 ns
-port configuration and calibrations             core, ref             bundled data, req/ack       data delay less than request delay plus 8 ns
-time-of-day load, step and rate                 core, ref             bundled data, req/ack       as above
-register reads of another domain                core and rxN, ref, link_rx_word  bundled data, req/ack, time-out  data delay less than request delay plus the receiving period
-side-channel counts to the link transmitter     core, link_tx_word    bundled data, req/ack       data delay less than request delay plus 8 ns
-receiver state, far lock, pause request         link_rx_word, link_tx_word  level, two flops      none, each bit is independent
-link status to the register bus                 link_rx_word, core    level, two flops            none
-port and link resets                            core, each domain     reset synchronizer          none
-receive clock activity                          link_rx_word, core    toggle, two flops           none
-==============================================  ====================  ==========================  ======================================================
+===========================================  ===============================  ========================  ==========================================================================================================
+Crossing                                     From, to                         Kind                      Bound
+===========================================  ===============================  ========================  ==========================================================================================================
+transmit buffer data                         core, ref                        dual-clock EBR            none: read only below the committed pointer
+transmit buffer commit pointer               core, ref                        bundled data, req/ack     data settled before the request is seen: data delay less than request delay plus one ``ref`` period (8 ns)
+transmit buffer released pointer             ref, core                        Gray pointer              skew between bits below one ``ref`` period (8 ns)
+receive buffer data                          rxN, core                        dual-clock EBR            none
+receive buffer commit pointer                rxN, core                        bundled data, req/ack     data delay less than request delay plus 12.8 ns
+receive buffer released pointer              core, rxN                        Gray pointer              skew between bits below 12.8 ns
+buffer reset handshakes                      both ways                        level req/ack, two flops  none
+downstream link FIFO pointers                link_rx_word, core               Gray pointers             skew below 8 ns (write) and 12.8 ns (read)
+upstream link FIFO pointers                  core, link_tx_word               Gray pointers             skew below 12.8 ns (write) and 8 ns (read)
+SFD event                                    rxN, ref                         toggle, two flops         none
+ingress time stamp                           ref, rxN                         bundled data, toggle      data delay less than toggle delay plus 8 ns
+port configuration and calibrations          core, ref                        bundled data, req/ack     data delay less than request delay plus 8 ns
+time-of-day load, step and rate              core, ref                        bundled data, req/ack     as above
+register reads of another domain             core and rxN, ref, link_rx_word  req/ack with time-out     data delay less than request delay plus the receiving period
+side-channel counts to the link transmitter  core, link_tx_word               bundled data, req/ack     data delay less than request delay plus 8 ns
+receiver state, far lock, pause request      link_rx_word, link_tx_word       level, two flops          none, each bit is independent
+link status to the register bus              link_rx_word, core               level, two flops          none
+port and link resets                         core, each domain                reset synchronizer        none
+receive clock activity                       link_rx_word, core               toggle, two flops         none
+===========================================  ===============================  ========================  ==========================================================================================================

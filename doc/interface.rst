@@ -11,26 +11,26 @@ Pins
 All I/O is 2.5 V. The host link uses true LVDS pairs, every other pin is
 LVCMOS25. The package sites are given in the pin and bank plan.
 
-========================  =====  ====  =========================================
-Signal                    Dir    Bits  Use
-========================  =====  ====  =========================================
-``clk_osc``               in     1     25 MHz board oscillator, bank 7 PLL input
-``rst_n``                 in     1     board reset, active low
-``rgmii_rxc[p]``          in     8     receive clock of PHY ``p``
-``rgmii_rx_ctl[p]``       in     8     RX_DV on the rising edge, RX_DV xor RX_ER on the falling edge
-``rgmii_rxd[4p+3:4p]``    in     32    receive data, bits 3:0 on the rising edge
-``rgmii_txc[p]``          out    8     transmit clock, 125 MHz, 2 ns after the data edges
-``rgmii_tx_ctl[p]``       out    8     TX_EN on the rising edge, TX_EN xor TX_ER on the falling edge
-``rgmii_txd[4p+3:4p]``    out    32    transmit data, bits 3:0 on the rising edge
-``phy_rst_n[p]``          out    8     PHY reset, low until configuration and power-on reset are done
-``mdc``                   out    1     MDIO clock, 2.5 MHz
-``mdio``                  inout  1     MDIO data, shared by all eight PHYs
-``pps``                   out    1     pulse per second
-``link_rx_clk``           in     1     host's forwarded clock, 250 MHz, LVDS
-``link_rx_data[17:0]``    in     18    host to adapter lanes, LVDS
-``link_tx_clk``           out    1     forwarded clock to the host, 250 MHz, LVDS
-``link_tx_data[17:0]``    out    18    adapter to host lanes, LVDS
-========================  =====  ====  =========================================
+======================  =====  ====  ==============================================================
+Signal                  Dir    Bits  Use
+======================  =====  ====  ==============================================================
+``clk_osc``             in     1     25 MHz board oscillator, bank 7 PLL input
+``rst_n``               in     1     board reset, active low
+``rgmii_rxc[p]``        in     8     receive clock of PHY ``p``
+``rgmii_rx_ctl[p]``     in     8     RX_DV on the rising edge, RX_DV xor RX_ER on the falling edge
+``rgmii_rxd[4p+3:4p]``  in     32    receive data, bits 3:0 on the rising edge
+``rgmii_txc[p]``        out    8     transmit clock, 125 MHz, 2 ns after the data edges
+``rgmii_tx_ctl[p]``     out    8     TX_EN on the rising edge, TX_EN xor TX_ER on the falling edge
+``rgmii_txd[4p+3:4p]``  out    32    transmit data, bits 3:0 on the rising edge
+``phy_rst_n[p]``        out    8     PHY reset, low until configuration and power-on reset are done
+``mdc``                 out    1     MDIO clock, 2.5 MHz
+``mdio``                inout  1     MDIO data, shared by all eight PHYs
+``pps``                 out    1     pulse per second
+``link_rx_clk``         in     1     host's forwarded clock, 250 MHz, LVDS
+``link_rx_data[17:0]``  in     18    host to adapter lanes, LVDS
+``link_tx_clk``         out    1     forwarded clock to the host, 250 MHz, LVDS
+``link_tx_data[17:0]``  out    18    adapter to host lanes, LVDS
+======================  =====  ====  ==============================================================
 
 The PHYs are expected in RGMII mode with the receive clock delay inside the
 PHY, so ``rgmii_rxc`` arrives centred on the data. The adapter delays its own
@@ -48,25 +48,25 @@ Every 8 ns (one word) each lane carries four bits, so a direction moves a
 72-bit link word per word time. Bit ``k`` of lane ``l`` in a word (``k = 0`` is
 sent first) is bit ``4l + k`` of the link word.
 
-==============  ======  =====================================================
-Word bits       Lanes   Content
-==============  ======  =====================================================
-``[63:0]``      0-15    payload, byte ``b`` in bits ``[8b+7:8b]``, byte 0 first in the stream
-``[67:64]``     16      word code
-``[71:68]``     17      side-channel nibble
-==============  ======  =====================================================
+===========  =====  =====================================================================
+Word bits    Lanes  Content
+===========  =====  =====================================================================
+``[63:0]``   0-15   payload, byte ``b`` in bits ``[8b+7:8b]``, byte 0 first in the stream
+``[67:64]``  16     word code
+``[71:68]``  17     side-channel nibble
+===========  =====  =====================================================================
 
 Word codes
 ~~~~~~~~~~
 
-=========  ==========  ============================================================
-Code       Name        Meaning
-=========  ==========  ============================================================
-``0x0``    IDLE        no record bytes, the payload is fill
-``0x1``    CONT        bytes of the record in progress, up to its last byte, then fill
-``0x8+k``  START k     a record header begins at byte ``k`` (0 to 7). Bytes before ``k`` end the previous record
-``0x2-0x7``            not used in blocks. A receiver in block lock counts such a word as a framing error
-=========  ==========  ============================================================
+===========  =======  =========================================================================================
+Code         Name     Meaning
+===========  =======  =========================================================================================
+``0x0``      IDLE     no record bytes, the payload is fill
+``0x1``      CONT     bytes of the record in progress, up to its last byte, then fill
+``0x8+k``    START k  a record header begins at byte ``k`` (0 to 7). Bytes before ``k`` end the previous record
+``0x2-0x7``           not used in blocks. A receiver in block lock counts such a word as a framing error
+===========  =======  =========================================================================================
 
 A record's length follows from its header, so the receiver knows where it
 ends. The bytes after the last byte of a record are fill until the next START
@@ -80,15 +80,15 @@ Training
 A training word carries the same nibble on all 18 lanes. Training words repeat
 a 16-word sequence ``P``:
 
-====================  =========
+====================  =======
 Word of the sequence  Nibble
-====================  =========
+====================  =======
 0 to 11               ``0x5``
 12                    ``0x0``
 13                    ``0xF``
 14                    ``0x0``
 15                    ``0x5``
-====================  =========
+====================  =======
 
 The only run of four ones on a lane is the nibble ``0xF`` of word 13, so a
 receiver finds the nibble boundary of each lane and, from the position of
@@ -103,19 +103,19 @@ While not training, a transmitter sends blocks of 32 words without gaps, idle
 words included. Word ``w`` of a block carries nibble ``w`` of the 128-bit side
 channel ``S`` in its lane 17 (``S[4w+3:4w]``).
 
-==============  =====================================================================
-Bits of ``S``   Field
-==============  =====================================================================
-``[15:0]``      block sync, ``0xC5A3``
-``[47:16]``     CRC-32 of the previous block
-``[63:48]``     block counter, one more than in the previous block, modulo 2^16
-``[79:64]``     port count for port ``c = counter[2:0]`` (see Credits)
-``[95:80]``     stream count (see Credits)
-``[103:96]``    register count (see Credits)
-``[104]``       lock: the sender's receiver is in block lock
-``[105]``       pause: the receiver of this bit must start no new record
-``[127:106]``   zero
-==============  =====================================================================
+=============  ===============================================================
+Bits of ``S``  Field
+=============  ===============================================================
+``[15:0]``     block sync, ``0xC5A3``
+``[47:16]``    CRC-32 of the previous block
+``[63:48]``    block counter, one more than in the previous block, modulo 2^16
+``[79:64]``    port count for port ``c = counter[2:0]`` (see Credits)
+``[95:80]``    stream count (see Credits)
+``[103:96]``   register count (see Credits)
+``[104]``      lock: the sender's receiver is in block lock
+``[105]``      pause: the receiver of this bit must start no new record
+``[127:106]``  zero
+=============  ===============================================================
 
 The block CRC is the Ethernet CRC-32 (polynomial ``0x04C11DB7``, reflected,
 initial value ``0xFFFFFFFF``, final inversion) over 288 bytes: for each word
@@ -169,22 +169,22 @@ value ``H`` whose byte ``b`` is ``H[8b+7:8b]``.
 
 Record types:
 
-=======  ==========  ===========  ============================================
-Type     Name        Direction    Body and size on the link
-=======  ==========  ===========  ============================================
-``1``    FRAME       both         frame bytes. Down: ``L - 4`` bytes, no FCS. Up: ``L`` bytes with FCS
-``2``    REG_REQ     down         4 zero bytes, 16 bytes in all
-``3``    REG_RESP    up           4 zero bytes, 16 bytes in all
-=======  ==========  ===========  ============================================
+=====  ========  =========  ====================================================================
+Type   Name      Direction  Body and size on the link
+=====  ========  =========  ====================================================================
+``1``  FRAME     both       frame bytes. Down: ``L - 4`` bytes, no FCS. Up: ``L`` bytes with FCS
+``2``  REG_REQ   down       4 zero bytes, 16 bytes in all
+``3``  REG_RESP  up         4 zero bytes, 16 bytes in all
+=====  ========  =========  ====================================================================
 
 Other types are framing errors. A receiver counts them and skips to the next
 START code.
 
 Frame record header:
 
-=============  ===================================================================
+=============  =====================================================
 Bits of ``H``  Field
-=============  ===================================================================
+=============  =====================================================
 ``[3:0]``      type, 1
 ``[4]``        down: one-step. Up: no time stamp
 ``[7:5]``      zero
@@ -194,7 +194,7 @@ Bits of ``H``  Field
 ``[31:27]``    zero
 ``[63:32]``    time, seconds ``[31:0]``
 ``[95:64]``    time, nanoseconds
-=============  ===================================================================
+=============  =====================================================
 
 Going down, the time is the reference time ``T_ref`` of a one-step frame and
 is ignored without the one-step flag. Going up, it is the ingress time, or
@@ -202,9 +202,9 @@ zero with the no-time-stamp flag.
 
 Register request and response header:
 
-=============  ===================================================================
+=============  ===========================================================
 Bits of ``H``  Field
-=============  ===================================================================
+=============  ===========================================================
 ``[3:0]``      type, 2 or 3
 ``[4]``        write
 ``[5]``        response only: error (time-out or no such register)
@@ -213,7 +213,7 @@ Bits of ``H``  Field
 ``[31:16]``    register address
 ``[63:32]``    request: write data. Response: read data, or the write data
 ``[95:64]``    zero
-=============  ===================================================================
+=============  ===========================================================
 
 Credits
 -------
@@ -283,35 +283,35 @@ after 4096 core clock cycles with the error flag set.
 
 Global registers, core domain unless noted:
 
-==========  ==================  ======  ============  ==================================================
-Address     Name                Access  Reset         Fields
-==========  ==================  ======  ============  ==================================================
-``0x0000``  ``ID``              RO      ``0x484E4943``
-``0x0001``  ``VERSION``         RO      ``0x00010000``
-``0x0002``  ``SCRATCH``         RW      0
-``0x0003``  ``RESET``           RW      0             ``[7:0]`` port ``p`` held in reset while set. ``[8]`` link reset, ``[9]`` time-of-day reset, both self-clearing
-``0x0004``  ``STATUS``          RO                    ``[1:0]`` receiver state (0 searching, 1 aligned, 2 locked), ``[2]`` far lock, ``[3]`` far pause, ``[4]`` pause sent, ``[5]`` PLL A lock, ``[6]`` PLL B lock, ``[15:8]`` port ``p`` receive clock running, ``[23:16]`` port ``p`` ready
-``0x0008``  ``TOD_SEC_HI``      RO      0             snapshot seconds ``[47:32]``, ref domain
-``0x0009``  ``TOD_SEC_LO``      RO      0             snapshot seconds ``[31:0]``, ref domain
-``0x000A``  ``TOD_NS``          RO      0             reading takes the snapshot of seconds, nanoseconds and fraction, and returns nanoseconds
-``0x000B``  ``TOD_FRAC``        RO      0             snapshot fraction of a nanosecond, 2^-32 ns
-``0x0010``  ``TOD_SET_SEC_HI``  RW      0             ``[15:0]`` seconds ``[47:32]`` to load
-``0x0011``  ``TOD_SET_SEC_LO``  RW      0             seconds ``[31:0]`` to load
-``0x0012``  ``TOD_SET_NS``      RW      0             nanoseconds to load, below 10^9
-``0x0013``  ``TOD_STEP``        RW      0             signed step in nanoseconds
-``0x0014``  ``TOD_CMD``         WO                    ``[0]`` load the set value, ``[1]`` apply the step
-``0x0015``  ``TOD_RATE``        RW      0             signed rate adjust, 2^-32 ns added every 8 ns cycle
-``0x0020``  ``LINK_BAD_BLOCKS``  RO     0             blocks with a bad CRC or counter gap, link receive domain
-``0x0021``  ``LINK_RETRAINS``   RO      0             losses of lock
-``0x0022``  ``LINK_FRAMING``    RO      0             framing errors (bad code or record type)
-``0x0023``  ``LINK_DISCARDS``   RO      0             records discarded because a block they touch was bad
-``0x0024``  ``LINK_LOST_WORDS`` RO      0             words freed by the host's sent counts
-``0x0025``  ``LINK_CREDIT_ERR`` RO      0             host counts that were behind the adapter's
-``0x0026``  ``REG_DROPS``       RO      0             register requests dropped beyond the credit
-``0x0027``  ``REG_TIMEOUTS``    RO      0             register accesses ended by the time-out
-``0x0400-`` ``MDIO``            RW                    PHY ``a[9:5]``, register ``a[4:0]``. A read or write is a Clause 22 MDIO transaction and answers when it is done
+===========  ===================  ======  ==============  =======================================================================================================================================================================================================================================
+Address      Name                 Access  Reset           Fields
+===========  ===================  ======  ==============  =======================================================================================================================================================================================================================================
+``0x0000``   ``ID``               RO      ``0x484E4943``
+``0x0001``   ``VERSION``          RO      ``0x00010000``
+``0x0002``   ``SCRATCH``          RW      0
+``0x0003``   ``RESET``            RW      0               ``[7:0]`` port ``p`` held in reset while set. ``[8]`` link reset, ``[9]`` time-of-day reset, both self-clearing
+``0x0004``   ``STATUS``           RO                      ``[1:0]`` receiver state (0 searching, 1 aligned, 2 locked), ``[2]`` far lock, ``[3]`` far pause, ``[4]`` pause sent, ``[5]`` PLL A lock, ``[6]`` PLL B lock, ``[15:8]`` port ``p`` receive clock running, ``[23:16]`` port ``p`` ready
+``0x0008``   ``TOD_SEC_HI``       RO      0               snapshot seconds ``[47:32]``, ref domain
+``0x0009``   ``TOD_SEC_LO``       RO      0               snapshot seconds ``[31:0]``, ref domain
+``0x000A``   ``TOD_NS``           RO      0               reading takes the snapshot of seconds, nanoseconds and fraction, and returns nanoseconds
+``0x000B``   ``TOD_FRAC``         RO      0               snapshot fraction of a nanosecond, 2^-32 ns
+``0x0010``   ``TOD_SET_SEC_HI``   RW      0               ``[15:0]`` seconds ``[47:32]`` to load
+``0x0011``   ``TOD_SET_SEC_LO``   RW      0               seconds ``[31:0]`` to load
+``0x0012``   ``TOD_SET_NS``       RW      0               nanoseconds to load, below 10^9
+``0x0013``   ``TOD_STEP``         RW      0               signed step in nanoseconds
+``0x0014``   ``TOD_CMD``          WO                      ``[0]`` load the set value, ``[1]`` apply the step
+``0x0015``   ``TOD_RATE``         RW      0               signed rate adjust, 2^-32 ns added every 8 ns cycle
+``0x0020``   ``LINK_BAD_BLOCKS``  RO      0               blocks with a bad CRC or counter gap, link receive domain
+``0x0021``   ``LINK_RETRAINS``    RO      0               losses of lock
+``0x0022``   ``LINK_FRAMING``     RO      0               framing errors (bad code or record type)
+``0x0023``   ``LINK_DISCARDS``    RO      0               records discarded because a block they touch was bad
+``0x0024``   ``LINK_LOST_WORDS``  RO      0               words freed by the host's sent counts
+``0x0025``   ``LINK_CREDIT_ERR``  RO      0               host counts that were behind the adapter's
+``0x0026``   ``REG_DROPS``        RO      0               register requests dropped beyond the credit
+``0x0027``   ``REG_TIMEOUTS``     RO      0               register accesses ended by the time-out
+``0x0400-``  ``MDIO``             RW                      PHY ``a[9:5]``, register ``a[4:0]``. A read or write is a Clause 22 MDIO transaction and answers when it is done
 ``0x07FF``
-==========  ==================  ======  ============  ==================================================
+===========  ===================  ======  ==============  =======================================================================================================================================================================================================================================
 
 Port registers, at ``0x0100 + 0x40 p`` for port ``p``. Statistics counters
 are 32 bits, wrap, and are cleared by the port's reset. A received frame is
@@ -322,46 +322,46 @@ arrive while the buffer is not ready), and otherwise ``RX_FRAMES`` and
 no-time-stamp flag. Bytes before the SFD other than ``0x55`` end the frame
 uncounted.
 
-========  =====================  ======  ======  ===================================================
-Offset    Name                   Access  Domain  Fields
-========  =====================  ======  ======  ===================================================
-``0x00``  ``PORT_CTRL``          RW      core    ``[0]`` one-step enable, ``[1]`` transmit enable (reset 1)
-``0x01``  ``INGRESS_CAL``        RW      core    nanoseconds subtracted from the ingress time, unsigned
-``0x02``  ``EGRESS_CAL``         RW      core    signed, 2^-16 ns, added to every one-step correction
-``0x10``  ``RX_FRAMES``          RO      rx      good frames received
-``0x11``  ``RX_BYTES``           RO      rx      bytes of good frames, FCS included
-``0x12``  ``RX_FCS_ERRORS``      RO      rx      frames of legal size with a bad FCS
-``0x13``  ``RX_RUNTS``           RO      rx      frames shorter than 64 bytes
-``0x14``  ``RX_OVERSIZE``        RO      rx      frames longer than 2000 bytes
-``0x15``  ``RX_OVERFLOW``        RO      rx      frames dropped because the receive buffer was full
-``0x16``  ``RX_NO_STAMP``        RO      rx      frames delivered without a time stamp
-``0x17``  ``RX_ERRORS``          RO      rx      frames with RX_ER asserted
-``0x20``  ``TX_FRAMES``          RO      ref     frames sent
-``0x21``  ``TX_BYTES``           RO      ref     bytes sent, FCS included
-``0x22``  ``TX_ONE_STEP``        RO      ref     event messages whose correction was updated
-``0x23``  ``TX_NOT_EVENT``       RO      ref     one-step frames that matched no event form and left unchanged
-``0x24``  ``TX_SATURATED``       RO      ref     corrections saturated (seconds difference or overflow)
-``0x25``  ``TX_PARITY``          RO      ref     parity errors in the transmit buffer
-``0x30``  ``TX_DISCARDS``        RO      core    records for this port discarded while it was in reset
-``0x31``  ``TX_OVERFLOW``        RO      core    records dropped because the transmit buffer had no room
-``0x32``  ``RX_PARITY``          RO      core    parity errors in the receive buffer
-========  =====================  ======  ======  ===================================================
+========  =================  ======  ======  =============================================================
+Offset    Name               Access  Domain  Fields
+========  =================  ======  ======  =============================================================
+``0x00``  ``PORT_CTRL``      RW      core    ``[0]`` one-step enable, ``[1]`` transmit enable (reset 1)
+``0x01``  ``INGRESS_CAL``    RW      core    nanoseconds subtracted from the ingress time, unsigned
+``0x02``  ``EGRESS_CAL``     RW      core    signed, 2^-16 ns, added to every one-step correction
+``0x10``  ``RX_FRAMES``      RO      rx      good frames received
+``0x11``  ``RX_BYTES``       RO      rx      bytes of good frames, FCS included
+``0x12``  ``RX_FCS_ERRORS``  RO      rx      frames of legal size with a bad FCS
+``0x13``  ``RX_RUNTS``       RO      rx      frames shorter than 64 bytes
+``0x14``  ``RX_OVERSIZE``    RO      rx      frames longer than 2000 bytes
+``0x15``  ``RX_OVERFLOW``    RO      rx      frames dropped because the receive buffer was full
+``0x16``  ``RX_NO_STAMP``    RO      rx      frames delivered without a time stamp
+``0x17``  ``RX_ERRORS``      RO      rx      frames with RX_ER asserted
+``0x20``  ``TX_FRAMES``      RO      ref     frames sent
+``0x21``  ``TX_BYTES``       RO      ref     bytes sent, FCS included
+``0x22``  ``TX_ONE_STEP``    RO      ref     event messages whose correction was updated
+``0x23``  ``TX_NOT_EVENT``   RO      ref     one-step frames that matched no event form and left unchanged
+``0x24``  ``TX_SATURATED``   RO      ref     corrections saturated (seconds difference or overflow)
+``0x25``  ``TX_PARITY``      RO      ref     parity errors in the transmit buffer
+``0x30``  ``TX_DISCARDS``    RO      core    records for this port discarded while it was in reset
+``0x31``  ``TX_OVERFLOW``    RO      core    records dropped because the transmit buffer had no room
+``0x32``  ``RX_PARITY``      RO      core    parity errors in the receive buffer
+========  =================  ======  ======  =============================================================
 
 Where requests meet
 -------------------
 
-=========================================  ==========================================================================
-Requests                                   Outcome
-=========================================  ==========================================================================
-two register requests                      Executed one at a time in arrival order, answered in that order. An MDIO access or a read of another clock domain holds the requests behind it until it ends.
-host write against a hardware update       No read-write register is written by the hardware. ``RESET[9:8]`` clear themselves after eight core cycles, and a write during the pulse restarts it. Writes to read-only registers are ignored without the error flag.
-counter read against an increment          The 32-bit value is taken whole in the counter's own domain in one cycle. An increment in that cycle shows in the next read.
-counter clearing against an increment      Counters are cleared only by their port's reset, which wins.
-time-of-day step against a time stamp      A load or step takes effect on one reference clock edge, with seconds, nanoseconds and fraction together, so every stamp and correction sees wholly the old or wholly the new time. A load and a step in one ``TOD_CMD`` write: load first. ``TOD_NS`` snapshots the three fields together.
-upstream credit against a port reset       The spent count is not changed by a port reset. A record already started is finished with the bytes the buffer still gives, so the host sees a bad FCS and the credit stays spent. Records not yet started leave with the buffer and are never spent.
-host-to-port credit against a port reset   ``limit`` stays correct because ``held`` falls to zero, and records for the port are discarded and accounted while it is in reset. The order is free.
-port reset against a statistics read       While the port is in reset a read of its receive statistics ends with the error flag after 4096 core cycles. Transmit statistics read normally.
-=========================================  ==========================================================================
+========================================  ===========================================================================================================================================================================================================================================================================================
+Requests                                  Outcome
+========================================  ===========================================================================================================================================================================================================================================================================================
+two register requests                     Executed one at a time in arrival order, answered in that order. An MDIO access or a read of another clock domain holds the requests behind it until it ends.
+host write against a hardware update      No read-write register is written by the hardware. ``RESET[9:8]`` clear themselves after eight core cycles, and a write during the pulse restarts it. Writes to read-only registers are ignored without the error flag.
+counter read against an increment         The 32-bit value is taken whole in the counter's own domain in one cycle. An increment in that cycle shows in the next read.
+counter clearing against an increment     Counters are cleared only by their port's reset, which wins.
+time-of-day step against a time stamp     A load or step takes effect on one reference clock edge, with seconds, nanoseconds and fraction together, so every stamp and correction sees wholly the old or wholly the new time. A load and a step in one ``TOD_CMD`` write: load first. ``TOD_NS`` snapshots the three fields together.
+upstream credit against a port reset      The spent count is not changed by a port reset. A record already started is finished with the bytes the buffer still gives, so the host sees a bad FCS and the credit stays spent. Records not yet started leave with the buffer and are never spent.
+host-to-port credit against a port reset  ``limit`` stays correct because ``held`` falls to zero, and records for the port are discarded and accounted while it is in reset. The order is free.
+port reset against a statistics read      While the port is in reset a read of its receive statistics ends with the error flag after 4096 core cycles. Transmit statistics read normally.
+========================================  ===========================================================================================================================================================================================================================================================================================
 
 A ``TOD_CMD`` write while the reference domain is in reset ends with the
 error flag, and the command is applied when the domain returns. ``STATUS``

@@ -12,18 +12,18 @@ show is in the interface note. This note gives the design behind it.
 Units
 -----
 
-================================  =====  =========  ==========  ======  ====================================
-Unit                              Count  Clock      LUTs (est.)  EBRs   Modules
-================================  =====  =========  ==========  ======  ====================================
-RGMII MAC with statistics         8      rxN, ref   15,200      0       ``rx_mac``, ``tx_mac``
-Frame buffers, 16 KB each way     8      core, rxN, ref  4,000  128     ``frame_buffer``
-Egress rewrite, ingress stamp     8      ref        16,000      8       ``egress_rewrite``, ``ingress_stamp``
-Link lanes                        2      link       3,500       4       ``link_tx``, ``link_rx``, ``link_clocks``
-Frame locator and wide CRC32      1      core       4,500       2       ``locator``, ``crc32_wide``
-Frame packer and credit control   1      core       3,500       4       ``packer``
-Time of day, rate adjust, PPS     1      ref        1,800       0       ``tod``
-Register bus, MDIO, status        1      core       1,500       2       ``regbus``, ``mdio``, ``reg_cdc``
-================================  =====  =========  ==========  ======  ====================================
+===============================  =====  ==========  ===========  ====  =========================================
+Unit                             Count  Clock       LUTs (est.)  EBRs  Modules
+===============================  =====  ==========  ===========  ====  =========================================
+RGMII MAC with statistics        8      rxN, ref    15,200       0     ``rx_mac``, ``tx_mac``
+Frame buffers, 16 KB each way    8      core, rxN,  ref  4,000   128   ``frame_buffer``
+Egress rewrite, ingress stamp    8      ref         16,000       8     ``egress_rewrite``, ``ingress_stamp``
+Link lanes                       2      link        3,500        4     ``link_tx``, ``link_rx``, ``link_clocks``
+Frame locator and wide CRC32     1      core        4,500        2     ``locator``, ``crc32_wide``
+Frame packer and credit control  1      core        3,500        4     ``packer``
+Time of day, rate adjust, PPS    1      ref         1,800        0     ``tod``
+Register bus, MDIO, status       1      core        1,500        2     ``regbus``, ``mdio``, ``reg_cdc``
+===============================  =====  ==========  ===========  ====  =========================================
 
 The LUT and EBR figures are the estimates that synthesis is tracked against.
 They are neither padded nor cut.
@@ -39,24 +39,24 @@ so that a full buffer and an empty one differ.
 
 ``frame_buffer`` (1024 x 144, EBR, one per buffer):
 
-==================  ===  ======  ==========================================================
-Port                Dir  Clock   Meaning
-==================  ===  ======  ==========================================================
-``wr_clk, wr_rst``  in           write domain
-``wr_ready``        out  wr      the writer may write and commit
-``wr_en``           in   wr
-``wr_addr[9:0]``    in   wr
-``wr_data[143:0]``  in   wr      ``[127:0]`` data, byte 0 in ``[7:0]``, ``[143:128]`` even parity per byte
-``wr_commit[10:0]`` in   wr      every word before this pointer may be read
-``wr_released[10:0]`` out wr     reader's released pointer, Gray-coded crossing
-``rd_clk, rd_rst``  in           read domain
-``rd_ready``        out  rd
-``rd_en``           in   rd
-``rd_addr[9:0]``    in   rd
-``rd_data[143:0]``  out  rd      valid ``2 + RD_STAGES`` cycles after ``rd_en``
-``rd_commit[10:0]`` out  rd      writer's commit pointer, bundled data with handshake
-``rd_release[10:0]`` in  rd      every word before this pointer may be overwritten
-==================  ===  ======  ==========================================================
+=====================  ===  =====  =========================================================================
+Port                   Dir  Clock  Meaning
+=====================  ===  =====  =========================================================================
+``wr_clk, wr_rst``     in          write domain
+``wr_ready``           out  wr     the writer may write and commit
+``wr_en``              in   wr
+``wr_addr[9:0]``       in   wr
+``wr_data[143:0]``     in   wr     ``[127:0]`` data, byte 0 in ``[7:0]``, ``[143:128]`` even parity per byte
+``wr_commit[10:0]``    in   wr     every word before this pointer may be read
+``wr_released[10:0]``  out  wr     reader's released pointer, Gray-coded crossing
+``rd_clk, rd_rst``     in          read domain
+``rd_ready``           out  rd
+``rd_en``              in   rd
+``rd_addr[9:0]``       in   rd
+``rd_data[143:0]``     out  rd     valid ``2 + RD_STAGES`` cycles after ``rd_en``
+``rd_commit[10:0]``    out  rd     writer's commit pointer, bundled data with handshake
+``rd_release[10:0]``   in   rd     every word before this pointer may be overwritten
+=====================  ===  =====  =========================================================================
 
 The commit pointer jumps by a whole record, so it crosses as bundled data
 with a request and acknowledge, always carrying the latest value. The
@@ -69,19 +69,19 @@ pointers at zero while its ``ready`` is low.
 
 ``async_fifo`` (link FIFOs, 512 x 144, first word fall through):
 
-===================  ===  ======  ==========================================================
-Port                 Dir  Clock   Meaning
-===================  ===  ======  ==========================================================
-``wr_clk, wr_rst``   in
-``wr_ready``         out  wr      not in reset and not full
-``wr_en``            in   wr
-``wr_data[W-1:0]``   in   wr
-``wr_level[9:0]``    out  wr      entries held, as seen by the writer
-``rd_clk, rd_rst``   in
-``rd_valid``         out  rd      ``rd_data`` holds the oldest entry
-``rd_en``            in   rd      removes it
-``rd_data[W-1:0]``   out  rd
-===================  ===  ======  ==========================================================
+==================  ===  =====  ===================================
+Port                Dir  Clock  Meaning
+==================  ===  =====  ===================================
+``wr_clk, wr_rst``  in
+``wr_ready``        out  wr     not in reset and not full
+``wr_en``           in   wr
+``wr_data[W-1:0]``  in   wr
+``wr_level[9:0]``   out  wr     entries held, as seen by the writer
+``rd_clk, rd_rst``  in
+``rd_valid``        out  rd     ``rd_data`` holds the oldest entry
+``rd_en``           in   rd     removes it
+``rd_data[W-1:0]``  out  rd
+==================  ===  =====  ===================================
 
 ``rx_mac`` (one per port, on ``rxN``): RGMII input through IDDRX1F, GMII
 recovery, SFD detection, FCS check, statistics, and the receive buffer's
@@ -147,9 +147,9 @@ pulse into the owner's domain, and a ``reg_select`` placed next to the owner
 registers the chosen counter on that pulse. Only the index and one 32-bit
 value per owner cross the die.
 
-============================  ===  ============  ==========================================================
+============================  ===  ============  =======================================================
 Port                          Dir  Clock         Meaning
-============================  ===  ============  ==========================================================
+============================  ===  ============  =======================================================
 ``rx_stat_index[p][2:0]``     out  rxN           counter of port ``p``, register ``0x10`` plus the index
 ``rx_stat_read[p]``           out  rxN           one-cycle pulse
 ``rx_stat_value[p][31:0]``    in   rxN           selected from the ``stats`` of that port's ``rx_mac``
@@ -164,7 +164,7 @@ Port                          Dir  Clock         Meaning
 ``core_stat_read``            out  core          high in the decode state of every request
 ``locator_stat_value[31:0]``  in   core
 ``packer_stat_value[31:0]``   in   core
-============================  ===  ============  ==========================================================
+============================  ===  ============  =======================================================
 
 Every value must be valid one cycle of its own clock after the read pulse
 and hold until the next pulse. The receive and link crossings take it exactly
@@ -182,14 +182,14 @@ block always starts in the first word of an entry. It drops the side channel
 and inserts one report entry for each checked block, in stream order, right
 after the word in which the check completed (word 11 of the next block).
 
-==============  ========================================================
-Bits            Content
-==============  ========================================================
-``[67:0]``      first word, ``{code, payload}``
-``[135:68]``    second word
-``[136]``       the first word begins a block
-``[137]``       report entry: ``[67:0]`` holds a ``report_t``, no data
-==============  ========================================================
+============  ======================================================
+Bits          Content
+============  ======================================================
+``[67:0]``    first word, ``{code, payload}``
+``[135:68]``  second word
+``[136]``     the first word begins a block
+``[137]``     report entry: ``[67:0]`` holds a ``report_t``, no data
+============  ======================================================
 
 A report with ``good`` low is also inserted when the receiver loses lock, so
 that the locator drops every record in flight.
@@ -350,16 +350,16 @@ The work can start when the SFD has left and the old correctionField has
 reached the parser, and must end before the first patched byte reaches the
 output. With a lookahead of 64 bytes and an output pipeline of ``D`` cycles:
 
-=================================  ===================  ==============  =================
-Form                               First patched byte   Last byte read  Cycles available
-=================================  ===================  ==============  =================
-Layer 2, untagged                  22                   29              22 - D
-Layer 2, two tags                  30                   37              30 - D
-UDP/IPv4, IHL 5, untagged          40 (checksum)        57              40 - D
-UDP/IPv4, IHL 15, two tags         88                   105             47 - D
-UDP/IPv6, untagged                 60                   77              47 - D
-UDP/IPv6, two tags                 68                   85              47 - D
-=================================  ===================  ==============  =================
+==========================  ==================  ==============  ================
+Form                        First patched byte  Last byte read  Cycles available
+==========================  ==================  ==============  ================
+Layer 2, untagged           22                  29              22 - D
+Layer 2, two tags           30                  37              30 - D
+UDP/IPv4, IHL 5, untagged   40 (checksum)       57              40 - D
+UDP/IPv4, IHL 15, two tags  88                  105             47 - D
+UDP/IPv6, untagged          60                  77              47 - D
+UDP/IPv6, two tags          68                  85              47 - D
+==========================  ==================  ==============  ================
 
 Byte offsets count from the first byte of the destination address.
 Untagged Layer 2 binds. The transmit MAC's figures against this table are in
@@ -377,24 +377,24 @@ Frames and errors
 
 Legal frames are 64 to 2000 bytes with the FCS, which covers 1518 and 1522.
 
-=======================================  ===============================================  =====================
-Event                                    Action                                           Counter
-=======================================  ===============================================  =====================
-received frame shorter than 64 bytes     dropped                                          ``RX_RUNTS``
-received frame longer than 2000 bytes    dropped                                          ``RX_OVERSIZE``
-received frame with a bad FCS            dropped                                          ``RX_FCS_ERRORS``
-received frame with RX_ER                dropped                                          ``RX_ERRORS``
-receive buffer full                      frame dropped whole                              ``RX_OVERFLOW``
-SFD during an open round trip            delivered without a stamp                        ``RX_NO_STAMP``
-parity error in a receive buffer word    counted, header word: buffer emptied             ``RX_PARITY``
-record for a port in reset               discarded, credit accounted                      ``TX_DISCARDS``
-record larger than the free space        discarded, credit accounted                      ``TX_OVERFLOW``
-bad block or counter gap                 uncommitted records discarded                    ``LINK_BAD_BLOCKS``, ``LINK_DISCARDS``
-bad word code or record type             skipped to the next START                        ``LINK_FRAMING``
-link drop                                records in flight discarded, link retrains       ``LINK_RETRAINS``
-parity error in a transmit buffer word   FCS inverted, header word: buffer emptied        ``TX_PARITY``
-register request beyond the credit       dropped, retired                                 ``REG_DROPS``
-=======================================  ===============================================  =====================
+======================================  ==========================================  ======================================
+Event                                   Action                                      Counter
+======================================  ==========================================  ======================================
+received frame shorter than 64 bytes    dropped                                     ``RX_RUNTS``
+received frame longer than 2000 bytes   dropped                                     ``RX_OVERSIZE``
+received frame with a bad FCS           dropped                                     ``RX_FCS_ERRORS``
+received frame with RX_ER               dropped                                     ``RX_ERRORS``
+receive buffer full                     frame dropped whole                         ``RX_OVERFLOW``
+SFD during an open round trip           delivered without a stamp                   ``RX_NO_STAMP``
+parity error in a receive buffer word   counted, header word: buffer emptied        ``RX_PARITY``
+record for a port in reset              discarded, credit accounted                 ``TX_DISCARDS``
+record larger than the free space       discarded, credit accounted                 ``TX_OVERFLOW``
+bad block or counter gap                uncommitted records discarded               ``LINK_BAD_BLOCKS``, ``LINK_DISCARDS``
+bad word code or record type            skipped to the next START                   ``LINK_FRAMING``
+link drop                               records in flight discarded, link retrains  ``LINK_RETRAINS``
+parity error in a transmit buffer word  FCS inverted, header word: buffer emptied   ``TX_PARITY``
+register request beyond the credit      dropped, retired                            ``REG_DROPS``
+======================================  ==========================================  ======================================
 
 A frame whose header word has a parity error cannot be sent, because its
 length locates the next record. Its buffer is emptied through the reset
@@ -410,15 +410,15 @@ taking ``L + 20`` byte times on the wire. Going up a record is ``L + 12``
 bytes, going down ``L + 8`` (no FCS). The figure in parentheses allows
 100 ppm on each side (0.02 %).
 
-======  =========================  ===========================  ======
-L       Up, Gb/s                   Down, Gb/s                   Payload
-======  =========================  ===========================  ======
-64      7.238 (7.240), 9.5 %       6.857 (6.859), 14.3 %        8.000
-65      7.247 (7.249), 9.4 %       6.871 (6.872), 14.1 %        8.000
-69      7.281 (7.282), 9.0 %       6.921 (6.923), 13.5 %        8.000
-1522    7.959 (7.960), 0.50 %      7.938 (7.939), 0.76 %        8.000
-2000    7.968 (7.970), 0.38 %      7.953 (7.954), 0.57 %        8.000
-======  =========================  ===========================  ======
+====  =====================  =====================  =======
+L     Up, Gb/s               Down, Gb/s             Payload
+====  =====================  =====================  =======
+64    7.238 (7.240), 9.5 %   6.857 (6.859), 14.3 %  8.000
+65    7.247 (7.249), 9.4 %   6.871 (6.872), 14.1 %  8.000
+69    7.281 (7.282), 9.0 %   6.921 (6.923), 13.5 %  8.000
+1522  7.959 (7.960), 0.50 %  7.938 (7.939), 0.76 %  8.000
+2000  7.968 (7.970), 0.38 %  7.953 (7.954), 0.57 %  8.000
+====  =====================  =====================  =======
 
 The minimum frame is not the worst case, because the 12-byte header costs
 less than the 20 bytes of preamble and gap that it replaces. Register
@@ -441,14 +441,14 @@ Block RAM: 1024 x 144 needs eight EBRs, so the sixteen frame buffers take
 128. The two link FIFOs (512 x 144) take four each. With the locator,
 packer and register bus queues the plan is 144 of the 208 EBRs (69 %).
 
-======  ====  ===========================================
-Row     EBRs  Contents
-======  ====  ===========================================
-22      52    buffers of ports 0 to 2 (48)
-46      52    buffers of ports 3 to 5 (48)
-70      52    link FIFOs, locator, packer, register bus (16)
-82      52    buffers of ports 6 and 7 (32)
-======  ====  ===========================================
+===  ====  ==============================================
+Row  EBRs  Contents
+===  ====  ==============================================
+22   52    buffers of ports 0 to 2 (48)
+46   52    buffers of ports 3 to 5 (48)
+70   52    link FIFOs, locator, packer, register bus (16)
+82   52    buffers of ports 6 and 7 (32)
+===  ====  ==============================================
 
 Global clocks 13 of 16, PLLs 2 of 4, edge clocks three (banks 2, 3 and 6).
 Pins per bank are in the pin and bank plan.
