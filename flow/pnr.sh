@@ -13,7 +13,7 @@ stage_args=()
 status=0
 nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
   --json build/synth/hn_top.json --lpf constraints/hn_top.lpf \
-  --placer static --router router2 --seed "$seed" \
+  --placer heap --router router2 --seed "$seed" \
   --report $out/report.json --detailed-timing-report --sdf $out/hn_top.sdf \
   --write $out/routed.json --textcfg $out/hn_top.config \
   "${stage_args[@]}" > $out/pnr.log 2>&1 || status=$?

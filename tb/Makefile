@@ -34,7 +34,8 @@ build:
 	  echo "0 passed, 1 failed"; exit 1; fi
 	@if ! grep -qs "module hn_top" $(RTL_SOURCES); then \
 	  echo "FAIL build, no module hn_top in the RTL sources"; echo "0 passed, 1 failed"; exit 1; fi
-	@verilator $(VERILATOR_FLAGS) $(RTL_SOURCES) $(PRIMITIVES) $(TB_SOURCES) \
+	@cd $(ROOT) && scripts/stage.sh tb-build "$(RTL_SOURCES) $(PRIMITIVES) $(TB_SOURCES) $(ROOT)/tb/top/tb_main.cpp $(DPI_SOURCES) $(ROOT)/tb/Makefile" \
+	  verilator $(VERILATOR_FLAGS) $(RTL_SOURCES) $(PRIMITIVES) $(TB_SOURCES) \
 	  $(ROOT)/tb/top/tb_main.cpp $(DPI_SOURCES) > $(BUILD)/build.log 2>&1 || { \
 	  grep -E "%Error" $(BUILD)/build.log | head -20; \
 	  echo "FAIL build, see $(BUILD)/build.log"; echo "0 passed, 1 failed"; exit 1; }

@@ -55,7 +55,7 @@ module frame_buffer #(
   logic wr_reset_req, wr_reset_ack, wr_settled;
   logic rd_reset_req, rd_reset_ack, rd_settled;
   logic rd_req_at_wr, rd_ack_at_wr, wr_req_at_rd, wr_ack_at_rd;
-  logic wr_busy, rd_busy;
+  logic wr_busy, rd_busy, wr_open, rd_open;
 
   sync_bit rd_req_sync (.clk(wr_clk), .rst(wr_rst), .d(rd_reset_req), .q(rd_req_at_wr));
   sync_bit rd_ack_sync (.clk(wr_clk), .rst(wr_rst), .d(rd_reset_ack), .q(rd_ack_at_wr));
@@ -71,8 +71,16 @@ module frame_buffer #(
       if (wr_settled && rd_ack_at_wr) wr_reset_req <= 1'b0;
     end
 
-  assign wr_busy  = wr_rst | wr_reset_req | wr_reset_ack | rd_req_at_wr | rd_ack_at_wr;
-  assign wr_ready = ~wr_busy;
+  assign wr_busy = wr_rst | wr_reset_req | wr_reset_ack | rd_req_at_wr | rd_ack_at_wr;
+  assign wr_open = ~wr_busy;
+
+  // The ready outputs are registered, because they feed the issue logic of
+  // the locator and packer across the die. A far-side reset therefore shows
+  // one cycle later at the port, and a transfer offered in that cycle is
+  // ignored here.
+  always_ff @(posedge wr_clk or posedge wr_rst)
+    if (wr_rst) wr_ready <= 1'b0;
+    else        wr_ready <= ~(wr_reset_req | wr_reset_ack | rd_req_at_wr | rd_ack_at_wr);
 
   // RESET HANDSHAKE, READ SIDE
   sync_bit wr_req_sync (.clk(rd_clk), .rst(rd_rst), .d(wr_reset_req), .q(wr_req_at_rd));
@@ -89,8 +97,12 @@ module frame_buffer #(
       if (rd_settled && wr_ack_at_rd) rd_reset_req <= 1'b0;
     end
 
-  assign rd_busy  = rd_rst | rd_reset_req | rd_reset_ack | wr_req_at_rd | wr_ack_at_rd;
-  assign rd_ready = ~rd_busy;
+  assign rd_busy = rd_rst | rd_reset_req | rd_reset_ack | wr_req_at_rd | wr_ack_at_rd;
+  assign rd_open = ~rd_busy;
+
+  always_ff @(posedge rd_clk or posedge rd_rst)
+    if (rd_rst) rd_ready <= 1'b0;
+    else        rd_ready <= ~(rd_reset_req | rd_reset_ack | wr_req_at_rd | wr_ack_at_rd);
 
   // WRITE PIPELINE
   // The commit pointer runs through the same stages as the data, so it
@@ -102,10 +114,10 @@ module frame_buffer #(
   logic [10:0]  write_commit;
 
   if (WR_STAGES == 0) begin : write_direct
-    assign write_en     = wr_en & wr_ready;
+    assign write_en     = wr_en & wr_open;
     assign write_addr   = wr_addr;
     assign write_data   = wr_data;
-    assign write_commit = wr_ready ? wr_commit : '0;
+    assign write_commit = wr_open ? wr_commit : '0;
   end else begin : write_staged
     logic         en_stage     [WR_STAGES];
     logic [9:0]   addr_stage   [WR_STAGES];
@@ -113,12 +125,12 @@ module frame_buffer #(
     logic [10:0]  commit_stage [WR_STAGES];
 
     always_ff @(posedge wr_clk) begin
-      en_stage[0]     <= wr_en & ~wr_busy;
+      en_stage[0]     <= wr_en & wr_open;
       commit_stage[0] <= wr_busy ? '0 : wr_commit;
       addr_stage[0]   <= wr_addr;
       data_stage[0]   <= wr_data;
       for (int k = 1; k < WR_STAGES; k++) begin
-        en_stage[k]     <= en_stage[k-1] & ~wr_busy;
+        en_stage[k]     <= en_stage[k-1] & wr_open;
         commit_stage[k] <= wr_busy ? '0 : commit_stage[k-1];
         addr_stage[k]   <= addr_stage[k-1];
         data_stage[k]   <= data_stage[k-1];
@@ -145,14 +157,14 @@ module frame_buffer #(
 
   // READ PIPELINE
   if (RD_ADDR_STAGES == 0) begin : read_direct
-    assign read_en   = rd_en & rd_ready;
+    assign read_en   = rd_en & rd_open;
     assign read_addr = rd_addr;
   end else begin : read_staged
     logic       en_stage   [RD_ADDR_STAGES];
     logic [9:0] addr_stage [RD_ADDR_STAGES];
 
     always_ff @(posedge rd_clk) begin
-      en_stage[0]   <= rd_en & rd_ready;
+      en_stage[0]   <= rd_en & rd_open;
       addr_stage[0] <= rd_addr;
       for (int k = 1; k < RD_ADDR_STAGES; k++) begin
         en_stage[k]   <= en_stage[k-1];
@@ -208,7 +220,7 @@ module frame_buffer #(
   (* keep *) logic [10:0] release_meta, release_at_wr;
 
   always_ff @(posedge rd_clk)
-    release_gray <= rd_ready ? to_gray(rd_release) : '0;
+    release_gray <= rd_open ? to_gray(rd_release) : '0;
 
   always_ff @(posedge wr_clk) begin
     release_meta  <= release_gray;
@@ -223,10 +235,10 @@ module frame_buffer #(
 
   always @(posedge rd_clk) begin
     release_last       <= rd_release;
-    release_last_ready <= rd_ready;
-    if (release_last_ready && rd_ready && 11'(rd_release - release_last) > 11'd1)
+    release_last_ready <= rd_open;
+    if (release_last_ready && rd_open && 11'(rd_release - release_last) > 11'd1)
       $error("frame_buffer: rd_release moved from %0d to %0d", release_last, rd_release);
-    if (rd_en && rd_ready && {1'b0, 10'(rd_addr - rd_release[9:0])} >= 11'(rd_commit - rd_release))
+    if (rd_en && rd_open && {1'b0, 10'(rd_addr - rd_release[9:0])} >= 11'(rd_commit - rd_release))
       $error("frame_buffer: read of word %0d outside [%0d, %0d)", rd_addr, rd_release, rd_commit);
   end
 

@@ -157,8 +157,10 @@ module tb_frame_buffer;
   endtask
 
   // ready must be low while its own side is in reset
-  always @(posedge wr_clk) if (wr_rst && wr_ready) begin $display("ERROR: wr_ready in reset"); errors++; end
-  always @(posedge rd_clk) if (rd_rst && rd_ready) begin $display("ERROR: rd_ready in reset"); errors++; end
+  // The ready outputs are registers with an asynchronous reset, so they are
+  // checked a little after each edge, once a reset in that time step has acted.
+  always @(negedge wr_clk) begin #0.1; if (wr_rst && wr_ready) begin $display("ERROR: wr_ready in reset"); errors++; end end
+  always @(negedge rd_clk) begin #0.1; if (rd_rst && rd_ready) begin $display("ERROR: rd_ready in reset"); errors++; end end
 
   initial begin
     int records_before;
