@@ -12,7 +12,7 @@ include flow/faults.mk
 
 .PHONY: test lint lpf-check model-test sim synth pack pnr release model ooc clean
 
-test: lint lpf-check model-test sim synth pack
+test: lint lpf-check model-test sim synth pack faults
 
 # LINT
 lint:
