@@ -1,10 +1,10 @@
 # Full-size place and route, grade 8
 
 The whole design was synthesized with `make synth` and placed and routed
-with `flow/pnr.sh` (nextpnr-ecp5 0.11, LFE5U-85F, CABGA554, speed 8,
-`--placer static`). The netlist is that of commit 811ad17. No run has
-routed yet, so there is no routed Fmax or hold figure. This record keeps
-what each attempt showed and what changed after it.
+with nextpnr-ecp5 0.11 (LFE5U-85F, CABGA554, speed 8). The netlist of the
+runs below is that of commit 811ad17. Run 5 routed, and misses timing on
+every clock but the link word clocks. This record keeps what each attempt
+showed and what changed after it.
 
 ## Utilization
 
@@ -35,42 +35,60 @@ clocks), 2 of 4 EHXPLLL, 147 TRELLIS_IO.
 | 1 | none | placed in 23 min; routing stopped at once: "Unable to route edge clock source 'u_link_clocks.tx_edge_bank' to pin 'u_link_clocks.tx_edge_bridge.CLK0'". PLL B had been placed at EHXPLL_LL. |
 | 2 | PLL B fixed at EHXPLL_LR | "Unable to route edge clock source 'u_link_clocks.pll_clk' to pin 'u_link_clocks.tx_edge_sync.ECLKI'". |
 | 3 | PLL B feeds ECLKBRIDGECS, which feeds one ECLKSYNCB for banks 2 and 3; one register stage on the write side of every transmit buffer | globals routed ("Promoted 'clk_link_tx_edge' to bank 2 ECLK0 ... bank 3 ECLK0"); router1 still had 204,102 of 226,214 arcs to route after 904 s, so it was stopped |
-| 4 (seeds 1 to 4) | router2 | router2 fell to 63 overused wires at iteration 126 (seed 2) and 14 (seed 3, iteration 244), then diverged to more than 1,000; stopped after 50 minutes of routing |
+| 4 (static placer, seeds 1 to 4) | router2 | router2 fell to 63 overused wires at iteration 126 (seed 2) and 14 (seed 3, iteration 244), then diverged to more than 1,000; stopped after 50 minutes of routing |
+| 5 (heap placer, seeds 11 and 12) | heap placer instead of static | **routed** (router2, 322 s, "Routing complete"); every clock but the two link word clocks misses, see below |
 
-The attempts of runs 1 and 2 are the open point of the plan about
+The attempts of runs 1 and 2 settle the open point of the plan about
 ECLKBRIDGECS: the bridge works through nextpnr when it sits between the PLL
 and the ECLKSYNCB.
 
-## Timing after placement
+## Routed timing, run 5
 
-nextpnr's estimate after placement (run 4, seed 2). Routing usually comes
-out somewhat faster than this estimate, but not by the factor needed.
+Same netlist (commit 811ad17), heap placer, router2. Fmax from nextpnr's
+report after routing, MHz:
 
-| Clock | Estimate, MHz | Target, MHz |
-|---|---|---|
-| clk_core | 50.8 | 78.125 |
-| clk_ref | 73.0 | 125 |
-| rgmii_rxc[0] to [7] | 80.7 to 116.0 | 125 |
-| clk_link_tx_word | 131.0 | 125 |
-| clk_link_rx_word | 160.7 | 125 |
+| Clock | Target | Seed 11 | Seed 12 |
+|---|---|---|---|
+| clk_core | 78.125 | 52.02 | 51.17 |
+| clk_ref | 125 | 84.04 | 75.41 |
+| rgmii_rxc[0] | 125 | 104.70 | 97.62 |
+| rgmii_rxc[1] | 125 | 99.16 | 110.83 |
+| rgmii_rxc[2] | 125 | 135.43 | 129.08 |
+| rgmii_rxc[3] | 125 | 129.28 | 129.00 |
+| rgmii_rxc[4] | 125 | 113.25 | 121.60 |
+| rgmii_rxc[5] | 125 | 114.97 | 121.05 |
+| rgmii_rxc[6] | 125 | 113.93 | 128.27 |
+| rgmii_rxc[7] | 125 | 88.98 | 91.85 |
+| clk_link_tx_word | 125 | 131.51 | 118.30 |
+| clk_link_rx_word | 125 | 150.67 | 126.97 |
 
-Every unit met its out-of-context target with a third in hand (see the
-`ooc_*.md` records), so the loss is in the full device: logic of each port
-and of the core spread over most of the die (picture below), and the long
-buses between the EBR rows and the core (the locator's 144-bit write bus to
-64 EBRs, the packer's eight 144-bit read buses, and the flat statistics
-buses into the register bus).
+clk_ref_90 drives only the TXC output registers and has no
+register-to-register path. Hold was not checked (this run wrote no SDF).
+`scripts/check_crossings.py` ran on seed 11 and reported 4,693 errors,
+most of them crossings it cannot classify yet: the dual-clock EBRs of the
+FIFOs, whose output it attributes to the write clock, the time-of-day load
+values that the register bus hands to `tod`, and the port and link resets.
+So the crossing bounds are unchecked.
 
-![placement](full_size_placement.png)
+What limits timing, from the critical paths of seed 11:
 
-Placement of seed 5 (`--no-route`), one colour per unit: ports 0 to 7,
-locator, packer, register bus, time of day, link lanes, link FIFOs.
+- clk_core, 19.2 ns: port 7's reset synchronizer, the receive buffer's
+  combinational ready, the packer's choice of the next port, and port 4's
+  EBR read enable, across the die.
+- clk_ref, 11.9 ns: the same pattern into the transmit MAC, from port 0's
+  reset synchronizer through the transmit buffer's ready to the MAC's
+  header decode.
+- rgmii_rxc[7], 11.2 ns: the receive MAC's control decode on port 7, whose
+  logic sits far from its bank 8 pins, with 4.5 ns and 3.3 ns routes.
+
+The fix for the first two is in commit 291b72a: the buffers' ready outputs
+are now registers. A run of that netlist was started and is recorded below
+when it finishes.
 
 ## Next
 
-- Find the router2 hot spots (`--router2-heatmap`) and relieve them.
-- Move the statistics selection into each port, so that one 32-bit value
-  per port crosses the die instead of 448 bits.
+- The statistics selection now sits in each port (commit 55bfff6), so one
+  32-bit value per port crosses the die instead of 448 bits. Not yet run.
 - Floorplan each port's MAC and rewrite next to its pins, and the locator
   and packer between the EBR rows, as the plan says; nextpnr-ecp5 takes
   region constraints from a pre-place Python script.
