@@ -6,7 +6,8 @@ and got only the requirements and the plan. They worked concrete cases
 through it and recomputed its budgets. A second review of the plan added
 six cases (S1 to S6). Each row gives the failing case, its severity, the fix
 now in the design and what shows it. A row stays open until that test or run
-has passed on the design.
+has passed on the design. The status names the cases of the top-level
+testbench (``make -C tb short``) and of the models as they stand.
 
 .. list-table::
    :header-rows: 1
@@ -23,142 +24,142 @@ has passed on the design.
      - high
      - Two link words per entry, 512 x 144 in four EBRs per FIFO.
      - Long rate runs at 64, 65, 1522 and 2000 bytes both ways on all ports with zero loss, FIFO high-water marks printed.
-     - open
+     - open: short rate cases ``rate_64``, ``rate_65``, ``rate_69``, ``rate_1522`` pass, ``rate_2000`` fails (known miss), long runs not run
    * - R2
      - A separate descriptor write needs 6 writes at L = 65 in 5.70 cycles, so the downstream FIFO overflows after about 1,100 records.
      - high
      - The header is written in the first word of the record, ceil((L + 12) / 16) writes, pause at half full as a backstop.
      - Size sweep 64 to 2000 at link rate with the FIFO level checked by assertion.
-     - open
+     - open: ``size_sweep`` fails (known miss); the locator unit test held the FIFO at 2 entries at link rate
    * - R3
      - With both receivers unlocked neither sends training, because training was sent only on the far end's report.
      - high
      - A transmitter sends training while its own receiver is searching, or after a far-lock time-out.
      - Link-protocol model from both ends unlocked, testbench power-up and link-drop cases locked within 1 ms.
-     - open
+     - done in the model (``link_live``), ``power_up_lock`` passes; ``link_drop_relock`` fails (known miss)
    * - R4
      - Frames lost in a bad block never return their words. Eleven lost 1518-byte frames exhaust a port.
      - high
      - The host sends its words-sent count per port, and the locator adopts it at each good block.
      - Link-protocol model with block loss, testbench run with injected bad blocks then full-rate traffic.
-     - open
+     - open: model ``link_down`` (bounded) passes and ``bad_block_mid_frame`` passes; the run with thousands of bad blocks is not written
    * - R5
      - A time-stamp FIFO paired by sequence number aliases after drops, and a frame gets a stamp 0.9 ms old.
      - high
      - The stamp returns to the receive domain and is written into the frame's own header slot.
      - Testbench with credit withheld until a receive buffer overflows, and a link drop under load, every ingress time checked.
-     - open
+     - open: ``credit_overflow`` and ``link_drop_relock`` fail (known misses)
    * - R6
      - Resetting one side of a buffer leaves the other side's pointer, so old frames are sent again.
      - high
      - Either reset empties both sides through a request and acknowledge before either side is ready.
      - Each domain's reset alone in mid-traffic with a transfer in the first cycle after release.
-     - open
+     - open: the frame buffer unit test passes 40 resets of each side with a transfer in the first cycle; ``port_reset`` fails (known miss)
    * - R7
      - Valid, start, lane and side channel need nine control bits against eight.
      - medium
      - A 4-bit word code holds valid, start and lane.
      - Word code table in the interface note, model tests of every code.
-     - open
+     - done: word code table in the interface note, model packing tests at every start lane
    * - R8
      - The UDP checksum leaves 17 bytes before the last correctionField byte, so a 32-byte lookahead leaves 15 - D cycles.
      - high
      - A 64-byte lookahead and a deadline per form. Untagged Layer 2 binds at 22 - D.
      - Rewrite at 64 bytes for every form with 0 to 2 tags, bit-exact with the model, and the transmit MAC timed out of context.
-     - open
+     - done: ``checksum_deadline`` passes and the transmit MAC meets 167 MHz out of context
    * - R9
      - RFC 1624 can give 0x0000, which means no checksum in UDP.
      - medium
      - Sent as 0xFFFF.
      - Model vector whose update gives 0x0000, run through the testbench.
-     - open
+     - done: ``checksum_zero`` passes
    * - R10
      - At L = 69 the packer has 6.95 cycles for 6 reads. One idle cycle per record makes it fall behind.
      - high
      - The first read of the next record follows the last read of the current one.
      - Steady line rate on all ports at every size from 64 to 130, 10,000 frames each, drop counters at zero.
-     - open
+     - open: ``rate_64``, ``rate_65``, ``rate_69`` pass with 200 frames per port; the sweep of 64 to 130 bytes with 10,000 frames is not run
    * - R11
      - A lone record's partial last word waits for the next record, which may be a second away.
      - medium
      - Fill after a record's end, and the partial word is sent at once.
      - One frame then idle in each direction, within the stated latency.
-     - open
+     - done: ``single_frame_idle`` passes
    * - R12
      - 256 MDIO reads arrive in 5 us and take 6.6 ms. The request queue overflows or stalls the locator.
      - medium
      - Register requests have their own credit of eight. The locator never waits, and a request beyond the credit is dropped and counted.
      - 1,000 back-to-back MDIO reads during line-rate traffic.
-     - open
+     - open: ``mdio_reads`` fails (known miss)
    * - R13
      - A 12-byte register record at lanes 2 to 13 lets a frame start at lane 14 of the same 16-byte word.
      - medium
      - No record is shorter than 16 bytes.
      - A register record followed by a frame at every start lane.
-     - open
+     - done: ``reg_then_frame_lanes`` passes
    * - R14
      - Subtracting 100 ns of latency from a stamp 10 ns after a rollover gives nanoseconds of 2^32 - 90.
      - medium
      - The subtraction borrows from the seconds.
      - Traffic across a second rollover, every stamp checked against the model.
-     - open
+     - done: ``ingress_rollover`` passes
    * - R15
      - A host that counts link bytes undercounts the cost of 730 frame sizes and overruns the buffer.
      - medium
      - cost(L) = ceil((12 + L) / 16) with L including the FCS, published in the interface note.
      - Host model with the published formula, every size from 64 to 2000 with the buffers held full.
-     - open
+     - open: ``size_sweep`` fails (known miss)
    * - R16
      - With two register stages on the write path, a header lands 24 ns after issue while the commit reaches the core after 13 ns.
      - medium
      - The commit pointer passes through the same stages as the data.
      - Assertion that no read hits a word in flight, clock phases swept.
-     - open
+     - open: the frame buffer assertion holds in the unit test with 0, 1 and 2 stages; no sweep of clock phases
    * - R17
      - A tagged UDP Sync flagged one-step leaves without its correction, uncounted.
      - medium
      - Zero to two tags before all three forms, and a flagged frame that matches none is counted.
      - Rewrite tests with zero, one and two tags on each form.
-     - open
+     - done: ``checksum_deadline`` covers 0 to 2 tags on every form
    * - R18
      - A frame whose middle block was bad is committed on the good check of its last block, with an FCS computed over the bad bytes.
      - high
      - A record is committed only when every block that holds part of it checked good.
      - A bad block in the middle of a 2000-byte frame, and a bad block followed by idle.
-     - open
+     - open: ``bad_block_mid_frame`` passes, ``bad_block_then_idle`` fails (known miss)
    * - S1
      - A commit pointer that jumps from 0 to 5 changes three Gray bits at once, and the reader can see 7 and read stale words as a header.
      - high
      - Commit pointers cross as bundled data with a request and acknowledge. Gray code only for pointers that move one word at a time.
      - Assertion on every Gray pointer that it moves by at most one per source cycle.
-     - open
+     - done: commit pointers cross as bundled data, and the release-pointer assertion holds in the unit and top-level runs
    * - S2
      - An upstream record lost in a bad block keeps its credit for good. After 32 such losses the packer cannot send a 2000-byte frame.
      - high
      - The adapter sends its spent count, latched at each block start, and the host returns the difference.
      - Link-protocol model with upstream block loss, testbench with bad upstream blocks then full-rate traffic.
-     - open
+     - done in the model (``link_up_live``, exhaustive); no top-level case yet
    * - S3
      - A statistics read of a port whose RXC stopped never gets its acknowledge, and the register bus hangs.
      - high
      - A read of another domain ends after 4096 core cycles with the error flag, and the crossing is not reused until its late acknowledge arrives or both ends reset.
      - Cable pull with the port's statistics polled while other registers and ports are used.
-     - open
+     - open: the register bus unit test passes the stopped-clock read; ``cable_pull`` fails (known miss)
    * - S4
      - A port in reset holds the locator, and the register write that would release it is queued behind its records.
      - high
      - The locator discards and counts records for a port in reset and accounts their credit.
      - Port reset in mid-traffic with records for that port in flight, and the model's port-reset rule.
-     - open
+     - done in the model (``link_reset``, exhaustive); ``port_reset`` fails (known miss)
    * - S5
      - The words-sent count arrives in the middle of a record and frees words still in flight, so the host gets too much credit.
      - high
      - A count covers the records that end before its block, reaches the locator in stream order, and is adopted before that block's commits.
      - Commit-pipeline model, and the testbench size sweep with the buffers held full.
-     - open
+     - done in the models (``commit``, ``link_down``); ``size_sweep`` fails (known miss)
    * - S6
      - A parity error in a header's length makes the MAC take frame data as the next header, and the port sends garbage from then on.
      - medium
      - On a header parity error the length is not used, the buffer is emptied through the reset handshake and the loss is counted.
      - Testbench case with a bit flipped in a stored header word.
-     - open
+     - open: the packer and transmit MAC unit tests flip header bits; no top-level case

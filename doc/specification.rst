@@ -453,4 +453,36 @@ Row  EBRs  Contents
 Global clocks 13 of 16, PLLs 2 of 4, edge clocks three (banks 2, 3 and 6).
 Pins per bank are in the pin and bank plan.
 
+Retrain. A dropped link must be carrying records again within 1 ms. One
+word is 8 ns.
+
+=========================================================  ==================  ============
+Step                                                       Length              Time
+=========================================================  ==================  ============
+clock loss seen (no activity edge)                         80 core cycles      1.0 us
+clock return seen (four activity edges)                                        0.3 us
+start-up sequence of the gearing, three steps              48 core cycles      0.6 us
+eye search, 128 taps of 8 + 64 + 1 words                   9,344 words         74.8 us
+centring the taps                                          280 words           2.2 us
+deskew, two passes and settling                            58 words            0.5 us
+check of the training sequence                             up to 64 words      0.5 us
+far end still searching                                                        up to 78.0 us
+training hold after alignment                              12,500 words        100.0 us
+block lock (three blocks, check at word 12)                up to 141 words     1.1 us
+far lock flag in a good block                              up to 64 words      0.5 us
+total, worst case                                                              about 260 us
+=========================================================  ==================  ============
+
+A receiver that stays aligned for 400 us without block lock starts again,
+and a retrain with one such restart still ends near 660 us. The top-level
+testbench measures lock 182 us after reset and 180 us after the forwarded
+clock returns.
+
+Fixed latencies. The receive MAC sees the SFD three receive-clock edges
+after the pins (IDDRX1F, GMII register, event toggle), and the round trip
+adds two synchronizer flops and the capture edge, so 48 ns are subtracted
+from every ingress stamp before ``INGRESS_CAL``. The round trip takes 5 to 8
+receive cycles. On the transmit side the output pipeline is two cycles
+deep, and the egress time is the time of day at the output mux plus 16 ns.
+
 .. include:: link_model.rst

@@ -45,6 +45,70 @@ the content of its inputs changes.
 
 ## Status
 
-See the known issues below. Figures name the commit and run that made them.
+Figures are from commit f171d57 and its runs unless a row says otherwise.
+Nothing here is a release: the design does not yet meet timing at full size,
+and eight testbench cases fail.
+
+| Item | State |
+|---|---|
+| Formats (link word, blocks, records, credits, registers) | fixed in `doc/interface.rst` and `doc/specification.rst` |
+| Reference model | `make -C model test`: 75 passed, 0 failed; the mutation run alters every expected value and each case fails (175 passed) |
+| Link-protocol models | `make model`: six runs pass, three of them exhaustive (link comes up, upstream credit returns, a port in reset never stops the locator); all eight planted faults are caught |
+| Lint | Verilator `-Wall` and yosys `read_slang` on the whole design: clean |
+| Pin plan | `scripts/check_lpf.py`: 147 ports, 0 errors, ten planted faults caught |
+| Units out of context, grade 8 | every unit meets its target with a third in hand: locator 106.7 to 112.0 MHz (target 104), transmit MAC with rewrite 193.0 to 200.8 MHz (167), receive MAC 197.4 to 218.8 MHz (167), link framer 198 to 209 MHz, link receiver 180 to 185 MHz, packer 119 to 124 MHz, register bus 151.8 MHz, time of day 175 to 196 MHz (`runs/ooc_*.md`) |
+| Synthesis | 43,004 LUTs (estimate 50,000), 48,471 FFs, 140 EBRs (estimate 148) |
+| Full-size place and route, grade 8 | routes with the heap placer and router2 (commit 811ad17); misses timing: clk_core 52.0 MHz of 78.125, clk_ref 84.0 of 125, receive clocks 89 to 135 of 125 (`runs/full_size.md`) |
+| Top-level testbench, short run | 13 cases pass, 8 fail and are listed in `tests/known_misses.txt` |
+| Grade 7 | not started |
 
 ## Known issues
+
+Every missed target, failing test, unbuilt part and weakness known:
+
+- Timing at full size is missed on clk_core, clk_ref and six of the eight
+  receive clocks (`runs/full_size.md`). The critical paths ran from reset
+  synchronizers through the buffers' ready logic into the packer and
+  transmit MAC; the ready outputs are now registered (commit 291b72a), and
+  that netlist has not been routed yet. The receive MAC of port 7 sits far
+  from its bank 8 pins. No floorplan is applied yet.
+- Hold is not checked at full size: `scripts/check_hold.py` exists and is
+  tested on a small design, but no full-size run has written its SDF yet.
+- The crossing check reports 4,693 errors on the routed design, mostly
+  crossings it cannot classify (dual-clock EBRs, the time-of-day load
+  values, resets), so the routed-delay bounds of the crossings are unchecked.
+- Testbench cases failing (known misses, with what each showed):
+  `bad_block_then_idle`, `size_sweep`, `credit_overflow`, `port_reset`,
+  `cable_pull`, `mdio_reads`, `link_drop_relock`, `rate_2000`. Most of them
+  end with the last frame of a burst still waiting, which points at credit
+  returned too slowly or lost between the host model and the adapter; the
+  cause is not found yet. `credit_overflow` and `link_drop_relock` also
+  have testbench faults (too few frames to overflow a buffer, late delivery
+  after a drop counted as stale).
+- The long testbench runs (10,000 frames per port and size, 1,000 MDIO
+  reads) have not been run. The Icarus four-state run (`make -C tb
+  xcheck`) fails because Icarus does not build `link_clocks.sv` and
+  `locator.sv`. Coverage and a gate-level run of the netlist are not done.
+- No top-level case yet for a header parity error (S6 of the review) or
+  for credit return after upstream bad blocks (S2); both are covered only by
+  unit tests or the models.
+- The ingress stamp window holds only if the receive clock's insertion
+  delay minus the reference clock's lies between 0 and 8 ns;
+  `INGRESS_CAL` can only subtract, so an earlier receive clock cannot be
+  corrected.
+- Within 16 ns of a second rollover the egress rewrite treats a true
+  seconds difference of +2 as +1 and corrects exactly instead of saturating.
+- A header parity error in a receive buffer empties the buffer, and the
+  records it held are counted only once, in `RX_PARITY`.
+- `LINK_BAD_BLOCKS` and `LINK_RETRAINS` live in the link receive domain
+  and are cleared when a lost forwarded clock resets that domain.
+- The register bus (1,853 LUTs out of context) and the locator (5,546)
+  are above their estimates (1,500 and 4,500); the estimates are tracked,
+  not targets.
+- The Murphi runs for downstream traffic are bounded at 20 to 30 steps,
+  and pause and FIFO lag are not modelled.
+- Device assumptions not confirmed against the data sheet: DELAYF
+  DIRECTION 0 adds delay, the EHXPLLL zero phase is CPHASE = DIV - 1, and
+  the gearing start-up order.
+- CI takes about an hour (the Verilator build of the testbench takes 12
+  minutes and the planted faults rebuild it twice), against an aim of 20.
