@@ -7,15 +7,16 @@ mode=$1 seed=$2
 out=build/pnr/seed$seed
 mkdir -p $out
 
-stage_args=()
+# Packing writes no placement, so it takes no report, SDF or bitstream
+# configuration, which nextpnr would try to write from unplaced cells.
+stage_args=(--report $out/report.json --detailed-timing-report --sdf $out/hn_top.sdf
+            --write $out/routed.json --textcfg $out/hn_top.config)
 [ "$mode" = pack ] && stage_args=(--pack-only)
 
 status=0
 nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
   --json build/synth/hn_top.json --lpf constraints/hn_top.lpf \
   --placer heap --router router2 --seed "$seed" \
-  --report $out/report.json --detailed-timing-report --sdf $out/hn_top.sdf \
-  --write $out/routed.json --textcfg $out/hn_top.config \
   "${stage_args[@]}" > $out/pnr.log 2>&1 || status=$?
 
 grep -E "Max frequency for clock|Max delay|ERROR|Info: Device utilisation" -A0 $out/pnr.log | tail -30
