@@ -81,11 +81,64 @@ What limits timing, from the critical paths of seed 11:
 - rgmii_rxc[7], 11.2 ns: the receive MAC's control decode on port 7, whose
   logic sits far from its bank 8 pins, with 4.5 ns and 3.3 ns routes.
 
-The fix for the first two is in commit 291b72a: the buffers' ready outputs
-are now registers. A run of that netlist was started and is recorded below
-when it finishes.
+## Run 6: registered ready outputs
+
+Commit 291b72a registers the buffers' ready outputs, and commit 55bfff6
+selects the statistics next to their counters. The netlist of 291b72a was
+placed with the heap placer and routed with router2 on seeds 1 and 2. Both
+routed. The log of these two runs was lost (the flow script was rewritten
+while they ran), so the figures come from their `report.json`
+(`scripts/timing_summary.py`):
+
+| Clock | Target | Run 5, seed 11 | Run 6, seed 1 | Run 6, seed 2 |
+|---|---|---|---|---|
+| clk_core | 78.125 | 52.02 | 59.91 | 62.74 |
+| clk_ref | 125 | 84.04 | 76.96 | 96.80 |
+| rgmii_rxc[0] | 125 | 104.70 | 90.02 | 82.30 |
+| rgmii_rxc[1] | 125 | 99.16 | 93.83 | 115.31 |
+| rgmii_rxc[2] | 125 | 135.43 | 105.30 | 117.27 |
+| rgmii_rxc[3] | 125 | 129.28 | 126.79 | 109.73 |
+| rgmii_rxc[4] | 125 | 113.25 | 106.47 | 114.64 |
+| rgmii_rxc[5] | 125 | 114.97 | 108.79 | 108.31 |
+| rgmii_rxc[6] | 125 | 113.93 | 139.90 | 129.94 |
+| rgmii_rxc[7] | 125 | 88.98 | 98.98 | 111.35 |
+| clk_link_tx_word | 125 | 131.51 | 122.61 | 111.91 |
+| clk_link_rx_word | 125 | 150.67 | 138.75 | 145.24 |
+
+Utilization: 46,024 TRELLIS_COMB, 48,503 TRELLIS_FF, 140 DP16KD, 13 DCCA,
+2 EHXPLLL.
+
+Hold, from `scripts/check_hold.py` on the SDF of seed 2: every clock with
+register-to-register paths meets hold, worst slack +0.359 ns on each of the
+twelve (clk_ref has 66,793 register inputs, clk_core 27,531). clk_ref_90
+drives only the TXC output registers and has no such path, which the check
+reports as an error because it refuses a clock it cannot analyse. The SDF
+has no check on the pads of the IDDR inputs, so input hold at the pins is
+not covered.
+
+The ready paths are gone from the top of the list. The critical paths of
+seed 2 now are:
+
+- clk_core, 15.9 ns: the upstream FIFO's full flag through the packer's
+  choice of the next source to port 2's EBR read enable, with 5.0 ns of
+  routing into the EBR. The packer issues its reads straight into the EBRs
+  of all eight receive buffers, and it accepts no read latency above two
+  cycles, so the read address cannot take a register stage near the EBRs.
+- clk_ref, 10.3 ns: the time-of-day seconds to port 5's ingress stamp,
+  8.95 ns of routing. One counter feeds sixteen consumers spread over the
+  die.
+- rgmii_rxc[0], 12.2 ns: the receive MAC's decode, 5.9 ns of routing from
+  the input register to the logic, which the placer put far from the pins.
+- clk_link_tx_word, 8.9 ns: the framer's block start and pause logic.
+
 
 ## Next
+
+- Give each port a registered copy of the time of day and add its cycle to
+  the fixed latencies (ingress 56 ns, egress the output mux plus 24 ns).
+- Let the packer take a read latency of three or four cycles, so that the
+  read address and data of the receive buffers get register stages near
+  their EBRs.
 
 - The statistics selection now sits in each port (commit 55bfff6), so one
   32-bit value per port crosses the die instead of 448 bits. Not yet run.
