@@ -24,13 +24,13 @@ testbench (``make -C tb short``) and of the models as they stand.
      - high
      - Two link words per entry, 512 x 144 in four EBRs per FIFO.
      - Long rate runs at 64, 65, 1522 and 2000 bytes both ways on all ports with zero loss, FIFO high-water marks printed.
-     - open: short rate cases ``rate_64``, ``rate_65``, ``rate_69``, ``rate_1522`` pass, ``rate_2000`` fails (known miss), long runs not run
+     - open: short rate cases ``rate_64``, ``rate_65``, ``rate_69``, ``rate_1522``, ``rate_2000`` pass with 24 to 200 frames per port; the long runs are not run
    * - R2
      - A separate descriptor write needs 6 writes at L = 65 in 5.70 cycles, so the downstream FIFO overflows after about 1,100 records.
      - high
      - The header is written in the first word of the record, ceil((L + 12) / 16) writes, pause at half full as a backstop.
      - Size sweep 64 to 2000 at link rate with the FIFO level checked by assertion.
-     - open: ``size_sweep`` fails (known miss); the locator unit test held the FIFO at 2 entries at link rate
+     - open: ``size_sweep`` passes with 768 frames each way, but without the FIFO-level assertion; the locator unit test held the FIFO at 2 entries at link rate
    * - R3
      - With both receivers unlocked neither sends training, because training was sent only on the far end's report.
      - high
@@ -48,13 +48,13 @@ testbench (``make -C tb short``) and of the models as they stand.
      - high
      - The stamp returns to the receive domain and is written into the frame's own header slot.
      - Testbench with credit withheld until a receive buffer overflows, and a link drop under load, every ingress time checked.
-     - open: ``credit_overflow`` and ``link_drop_relock`` fail (known misses)
+     - open: ``credit_overflow`` passes (42 of 120 frames dropped and counted, every delivered stamp checked); ``link_drop_relock`` fails (known miss)
    * - R6
      - Resetting one side of a buffer leaves the other side's pointer, so old frames are sent again.
      - high
      - Either reset empties both sides through a request and acknowledge before either side is ready.
      - Each domain's reset alone in mid-traffic with a transfer in the first cycle after release.
-     - open: the frame buffer unit test passes 40 resets of each side with a transfer in the first cycle; ``port_reset`` fails (known miss)
+     - done: the frame buffer unit test passes 40 resets of each side with a transfer in the first cycle, and ``port_reset`` passes
    * - R7
      - Valid, start, lane and side channel need nine control bits against eight.
      - medium
@@ -90,7 +90,7 @@ testbench (``make -C tb short``) and of the models as they stand.
      - medium
      - Register requests have their own credit of eight. The locator never waits, and a request beyond the credit is dropped and counted.
      - 1,000 back-to-back MDIO reads during line-rate traffic.
-     - open: ``mdio_reads`` fails (known miss)
+     - open: ``mdio_reads`` passes with 40 reads under traffic; the 1,000 reads of the long run are not run
    * - R13
      - A 12-byte register record at lanes 2 to 13 lets a frame start at lane 14 of the same 16-byte word.
      - medium
@@ -108,7 +108,7 @@ testbench (``make -C tb short``) and of the models as they stand.
      - medium
      - cost(L) = ceil((12 + L) / 16) with L including the FCS, published in the interface note.
      - Host model with the published formula, every size from 64 to 2000 with the buffers held full.
-     - open: ``size_sweep`` fails (known miss)
+     - done: ``size_sweep`` passes with the host model on the published formula
    * - R16
      - With two register stages on the write path, a header lands 24 ns after issue while the commit reaches the core after 13 ns.
      - medium
@@ -144,19 +144,19 @@ testbench (``make -C tb short``) and of the models as they stand.
      - high
      - A read of another domain ends after 4096 core cycles with the error flag, and the crossing is not reused until its late acknowledge arrives or both ends reset.
      - Cable pull with the port's statistics polled while other registers and ports are used.
-     - open: the register bus unit test passes the stopped-clock read; ``cable_pull`` fails (known miss)
+     - done: ``cable_pull`` passes, the reads of the stopped port end with the error flag and the other ports go on
    * - S4
      - A port in reset holds the locator, and the register write that would release it is queued behind its records.
      - high
      - The locator discards and counts records for a port in reset and accounts their credit.
      - Port reset in mid-traffic with records for that port in flight, and the model's port-reset rule.
-     - done in the model (``link_reset``, exhaustive); ``port_reset`` fails (known miss)
+     - done: model ``link_reset`` (exhaustive) and ``port_reset`` pass
    * - S5
      - The words-sent count arrives in the middle of a record and frees words still in flight, so the host gets too much credit.
      - high
      - A count covers the records that end before its block, reaches the locator in stream order, and is adopted before that block's commits.
      - Commit-pipeline model, and the testbench size sweep with the buffers held full.
-     - done in the models (``commit``, ``link_down``); ``size_sweep`` fails (known miss)
+     - done: models ``commit`` and ``link_down``, and ``size_sweep`` passes
    * - S6
      - A parity error in a header's length makes the MAC take frame data as the next header, and the port sends garbage from then on.
      - medium

@@ -862,7 +862,10 @@ module locator
     if (rst) port_limit <= '0;
     else
       for (int p = 0; p < PORTS; p++)
-        port_limit[p] <= accounted[p] - 16'(wr_commit[p] - wr_released[p]) + 16'(BUF_WORDS);
+        // The words held are taken modulo 2048 before widening, because the
+        // two pointers wrap at 2048 and a 16-bit difference would be wrong
+        // whenever only the commit pointer has wrapped.
+        port_limit[p] <= accounted[p] - 16'(BUF_PTR_W'(wr_commit[p] - wr_released[p])) + 16'(BUF_WORDS);
 
   always_comb begin
     for (int i = 0; i < 2 * PORTS; i++) stats[32*i +: 32] = port_counts[i];

@@ -1,6 +1,12 @@
 // Frames, scoreboards and time-of-day history shared by the top-level testbench.
 package tb_pkg;
 
+  // The arrival times here are compared with $time in tb_top, so they must
+  // be taken in the same unit. Without this the package falls back to the
+  // 1 ns of the command line.
+  timeunit 1ps;
+  timeprecision 1ps;
+
   import hn_pkg::*;
 
   `include "hn_model_dpi.svh"
@@ -578,6 +584,8 @@ package tb_pkg;
     end
 
     if (length != expected.size()) begin
+      // A port reset cuts the frame on the wire, which the specification allows.
+      if (allow_loss_port[port] && length < expected.size()) return;
       error($sformatf("port %0d tag %0d: %0d bytes, expected %0d", port, tag, length, expected.size()));
       return;
     end

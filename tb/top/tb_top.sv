@@ -950,7 +950,9 @@ module tb_top;
     port_overflow_allowed[0] = 1'b1;
     hn_host_control(3, 1);
     #(5 * US);
-    for (int i = 0; i < 40; i++) begin
+    // 120 frames of 1000 bytes are 7,680 words, more than the host's window
+    // of 4,096 words and the 1,024 of the receive buffer together.
+    for (int i = 0; i < 120; i++) begin
       tb_frame frame = plain_frame(1'b0, 0, 1000);
       phy_queue[0].push_back(frame);
     end
@@ -966,7 +968,7 @@ module tb_top;
       error($sformatf("RX_OVERFLOW is %0d, %0d frames were lost", overflow, case_lost_up[0]));
     adopt_counts(0);
     check_counters();
-    case_detail = $sformatf(", %0d of 40 frames dropped and counted", case_lost_up[0]);
+    case_detail = $sformatf(", %0d of 120 frames dropped and counted", case_lost_up[0]);
   endtask
 
   // CHECKSUM DEADLINE

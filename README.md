@@ -45,9 +45,9 @@ the content of its inputs changes.
 
 ## Status
 
-Figures are from commit f171d57 and its runs unless a row says otherwise.
-Nothing here is a release: the design does not yet meet timing at full size,
-and eight testbench cases fail.
+Figures are from the commit that carries this README and its runs unless a
+row says otherwise. Nothing here is a release: the design does not yet meet
+timing at full size, and two testbench cases fail.
 
 | Item | State |
 |---|---|
@@ -58,33 +58,35 @@ and eight testbench cases fail.
 | Pin plan | `scripts/check_lpf.py`: 147 ports, 0 errors, ten planted faults caught |
 | Units out of context, grade 8 | every unit meets its target with a third in hand: locator 106.7 to 112.0 MHz (target 104), transmit MAC with rewrite 193.0 to 200.8 MHz (167), receive MAC 197.4 to 218.8 MHz (167), link framer 198 to 209 MHz, link receiver 180 to 185 MHz, packer 119 to 124 MHz, register bus 151.8 MHz, time of day 175 to 196 MHz (`runs/ooc_*.md`) |
 | Synthesis | 43,004 LUTs (estimate 50,000), 48,471 FFs, 140 EBRs (estimate 148) |
-| Full-size place and route, grade 8 | routes with the heap placer and router2 (commit 811ad17); misses timing: clk_core 52.0 MHz of 78.125, clk_ref 84.0 of 125, receive clocks 89 to 135 of 125 (`runs/full_size.md`) |
-| Top-level testbench, short run | 13 cases pass, 8 fail and are listed in `tests/known_misses.txt` |
+| Full-size place and route, grade 8 | routes with the heap placer and router2 (run 6, commit 291b72a); misses timing: clk_core 59.9 and 62.7 MHz of 78.125, clk_ref 77.0 and 96.8 of 125, receive clocks 82 to 140 of 125, transmit link word clock 112 and 123 of 125; hold met on every clock with register paths, worst +0.359 ns (`runs/full_size.md`) |
+| Top-level testbench, short run | 19 cases pass, 2 fail and are listed in `tests/known_misses.txt` |
 | Grade 7 | not started |
 
 ## Known issues
 
 Every missed target, failing test, unbuilt part and weakness known:
 
-- Timing at full size is missed on clk_core, clk_ref and six of the eight
-  receive clocks (`runs/full_size.md`). The critical paths ran from reset
-  synchronizers through the buffers' ready logic into the packer and
-  transmit MAC; the ready outputs are now registered (commit 291b72a), and
-  that netlist has not been routed yet. The receive MAC of port 7 sits far
-  from its bank 8 pins. No floorplan is applied yet.
-- Hold is not checked at full size: `scripts/check_hold.py` exists and is
-  tested on a small design, but no full-size run has written its SDF yet.
-- The crossing check reports 4,693 errors on the routed design, mostly
-  crossings it cannot classify (dual-clock EBRs, the time-of-day load
-  values, resets), so the routed-delay bounds of the crossings are unchecked.
-- Testbench cases failing (known misses, with what each showed):
-  `bad_block_then_idle`, `size_sweep`, `credit_overflow`, `port_reset`,
-  `cable_pull`, `mdio_reads`, `link_drop_relock`, `rate_2000`. Most of them
-  end with the last frame of a burst still waiting, which points at credit
-  returned too slowly or lost between the host model and the adapter; the
-  cause is not found yet. `credit_overflow` and `link_drop_relock` also
-  have testbench faults (too few frames to overflow a buffer, late delivery
-  after a drop counted as stale).
+- Timing at full size is missed on clk_core, clk_ref, most receive clocks
+  and the transmit link word clock (`runs/full_size.md`, run 6). The
+  critical paths are the packer's reads into the EBRs of all eight receive
+  buffers (the packer accepts no read latency above two cycles, so the
+  reads get no register stage near the EBRs), the time of day fanned out to
+  sixteen consumers, and receive MACs placed far from their pins. No
+  floorplan is applied yet. The netlist with the statistics selected in
+  each port (commit 55bfff6) and the fixed credit limit has not been
+  routed.
+- Hold is checked from nextpnr's SDF on register-to-register paths only;
+  input hold at the pads is not covered, and clk_ref_90 has no such path.
+- The crossing check reports 4,693 errors on the routed design of run 5,
+  mostly crossings it cannot classify (dual-clock EBRs, the time-of-day
+  load values, resets), so the routed-delay bounds of the crossings are
+  unchecked.
+- Testbench cases failing (known misses): `bad_block_then_idle` (a frame
+  the testbench expects to lose in the corrupted block reaches port 1, not
+  yet diagnosed) and `link_drop_relock` (`LINK_RETRAINS` is cleared by the
+  clock-loss reset of its domain, so a drop of the forwarded clock is not
+  counted; the case also wrongly expects no receive overflow during a
+  180 us drop).
 - The long testbench runs (10,000 frames per port and size, 1,000 MDIO
   reads) have not been run. The Icarus four-state run (`make -C tb
   xcheck`) fails because Icarus does not build `link_clocks.sv` and
