@@ -132,6 +132,25 @@ seed 2 now are:
 - clk_link_tx_word, 8.9 ns: the framer's block start and pause logic.
 
 
+## Run 7: statistics selected in each port
+
+The netlist of commit 616e656 adds the statistics selection next to each
+counter (55bfff6) and the corrected credit limit (1fd56f9) to run 6. One
+seed, heap placer, router2 (474 s), routed:
+
+| Clock | Target | Run 7, seed 3 |
+|---|---|---|
+| clk_core | 78.125 | 60.76 |
+| clk_ref | 125 | 90.25 |
+| rgmii_rxc[0] to [7] | 125 | 103.59, 111.72, 123.72, 127.31, 128.98, 120.02, 131.53, 104.11 |
+| clk_link_tx_word | 125 | 119.80 |
+| clk_link_rx_word | 125 | 139.47 |
+
+45,994 TRELLIS_COMB, 48,503 TRELLIS_FF, 140 DP16KD. Four of the eight
+receive clocks now pass. Synthesis by unit: register bus 2,006 LUTs (was
+3,070, and the locator now carries its own counters' selection, 5,618),
+total 43,015.
+
 ## Next
 
 - Give each port a registered copy of the time of day and add its cycle to
