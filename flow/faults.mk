@@ -1,12 +1,13 @@
 # PLANTED FAULTS
 # Rows that rebuild the Verilator model of the whole design are heavy, so at
-# most four run at once.
+# most four run at once, and each may take up to 90 minutes: a row whose
+# fault stalls the data path runs every case to its wall-clock limit.
 FAULT_JOBS ?= 4
 
 .PHONY: faults checks-test hold crossings
 
 faults:
-	python3 scripts/plant_faults.py run --jobs $(FAULT_JOBS)
+	python3 scripts/plant_faults.py run --jobs $(FAULT_JOBS) --timeout 5400
 
 # HOLD AND CROSSING CHECKS
 checks-test:
