@@ -112,5 +112,7 @@ Every missed target, failing test, unbuilt part and weakness known:
 - Device assumptions not confirmed against the data sheet: DELAYF
   DIRECTION 0 adds delay, the EHXPLLL zero phase is CPHASE = DIV - 1, and
   the gearing start-up order.
-- CI takes about an hour (the Verilator build of the testbench takes 12
-  minutes and the planted faults rebuild it twice), against an aim of 20.
+- CI is far over its aim of 20 minutes: a clean run of `.ci/run` took
+  88 minutes beside other jobs on this machine. The Verilator build of the
+  testbench takes 12 minutes or more, the short run 5 minutes, and the
+  planted faults build and run it three more times.
