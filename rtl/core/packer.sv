@@ -257,12 +257,10 @@ module packer
       merge_tag.cost     <= select_cost;
     end
 
-  // merge_word stays zero unless merge_tag is valid, which the fill bytes of
-  // a partial word rely on
+  // The word is loaded on every cycle, so that take does not fan out to its
+  // 128 enables. It is zeroed at the rotation when no word was taken.
   always_ff @(posedge clk)
-    if (!take) merge_word <= '0;
-    else
-      for (int b = 0; b < 16; b++) merge_word[8*b +: 8] <= select_word[8*b +: 8] ^ {8{fcs_bytes[b]}};
+    for (int b = 0; b < 16; b++) merge_word[8*b +: 8] <= select_word[8*b +: 8] ^ {8{fcs_bytes[b]}};
 
   // BYTE PACKING
   // Each word is rotated to the current fill and merged behind the bytes
@@ -282,7 +280,8 @@ module packer
   logic [6:0]   emit_cost;
 
   always_comb begin
-    rotated = merge_word;
+    // The fill bytes of a partial word rely on the zeros.
+    rotated = merge_tag.valid ? merge_word : '0;
     if (fill[0]) rotated = {rotated[119:0], rotated[127:120]};
     if (fill[1]) rotated = {rotated[111:0], rotated[127:112]};
     if (fill[2]) rotated = {rotated[95:0],  rotated[127:96]};
@@ -394,8 +393,6 @@ module packer
       $error("packer: record boundary lost in a stream");
     if (entry_valid && !queue_pop && queue_count == 5'(QUEUE_DEPTH))
       $error("packer: output queue overflow");
-    if (!rst && !merge_tag.valid && merge_word != '0)
-      $error("packer: data without a word at the merge stage");
   end
 `endif
 

@@ -8,6 +8,7 @@ module regbus
   input  logic rst,
   input  logic ref_clk,
   input  logic ref_rst,
+  input  logic [PORTS-1:0] config_rst,        // ref, copies beside the ports
   input  logic [PORTS-1:0] rx_clk,
   input  logic [PORTS-1:0] rx_rst,
 
@@ -233,25 +234,27 @@ module regbus
       endcase
     end
 
-  localparam int CONFIG_W = 32 + PORTS * 66;
-
-  // The held values sit beside the ports, so the crossing takes a second
-  // copy of the reset. The outputs are levels, so the update pulse is not
-  // needed.
+  // Each port's settings cross in a bundle of their own, held beside the
+  // port, so that no load enable spans the die. Settings of different
+  // ports may take effect a few cycles apart.
   logic rst_config;
 
   reset_local config_reset (.clk, .rst_in(rst_local), .rst_out(rst_config));
 
   /* verilator lint_off PINCONNECTEMPTY */
-  cdc_bundle #(
-    .WIDTH(CONFIG_W),
-    .RESET_VALUE({32'd0, {PORTS{32'd0}}, {PORTS{32'd0}}, {PORTS{1'b1}}, {PORTS{1'b0}}})
-  ) u_config_cdc (
-    .src_clk(clk), .src_rst(rst_config),
-    .src_data({rate, port_egress_cal, port_ingress_cal, port_transmit, port_one_step}),
-    .dst_clk(ref_clk), .dst_rst(ref_rst),
-    .dst_data({tod_rate, egress_cal, ingress_cal, transmit_enable, one_step_enable}),
-    .dst_update()
+  for (genvar p = 0; p < PORTS; p++) begin : port_config
+    cdc_bundle #(.WIDTH(66), .RESET_VALUE({32'd0, 32'd0, 1'b1, 1'b0})) u_cdc (
+      .src_clk(clk), .src_rst(rst_config),
+      .src_data({port_egress_cal[p], port_ingress_cal[p], port_transmit[p], port_one_step[p]}),
+      .dst_clk(ref_clk), .dst_rst(config_rst[p]),
+      .dst_data({egress_cal[p], ingress_cal[p], transmit_enable[p], one_step_enable[p]}),
+      .dst_update()
+    );
+  end
+
+  cdc_bundle #(.WIDTH(32)) u_rate_cdc (
+    .src_clk(clk), .src_rst(rst_config), .src_data(rate),
+    .dst_clk(ref_clk), .dst_rst(ref_rst), .dst_data(tod_rate), .dst_update()
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
@@ -312,22 +315,44 @@ module regbus
     else if (pop) {locator_stat_index, packer_stat_index} <= stat_indices(queue_head.address[15:6], queue_head.address[2:0]);
   assign link_stat_index    = offset[0];
 
+  // The source of a core read is decoded in the decode state, so that the
+  // execute state only selects among registers.
+  typedef enum logic [3:0] {
+    CORE_ZERO, CORE_LOCATOR, CORE_PACKER, CORE_ID, CORE_VERSION, CORE_RESETS, CORE_STATUS,
+    CORE_LINK, CORE_TIMEOUTS
+  } core_source_t;
+
+  core_source_t core_source, decode_core_source;
+
   always_comb begin
-    core_value = '0;
+    decode_core_source = CORE_ZERO;
     if (port_space)
-      core_value = offset[1] ? packer_stat_value : locator_stat_value;
+      decode_core_source = offset[1] ? CORE_PACKER : CORE_LOCATOR;
     else
       case (offset)
-        6'h00: core_value = ID_VALUE;
-        6'h01: core_value = VERSION_VALUE;
-        6'h03: core_value = {22'd0, tod_reset, link_reset, port_reset};
-        6'h04: core_value = {8'd0, status_synced};
-        6'h20, 6'h21: core_value = link_stat_value;
-        6'h22, 6'h23, 6'h24, 6'h25, 6'h26: core_value = locator_stat_value;
-        6'h27: core_value = reg_timeouts;
+        6'h00: decode_core_source = CORE_ID;
+        6'h01: decode_core_source = CORE_VERSION;
+        6'h03: decode_core_source = CORE_RESETS;
+        6'h04: decode_core_source = CORE_STATUS;
+        6'h20, 6'h21: decode_core_source = CORE_LINK;
+        6'h22, 6'h23, 6'h24, 6'h25, 6'h26: decode_core_source = CORE_LOCATOR;
+        6'h27: decode_core_source = CORE_TIMEOUTS;
         default: ;
       endcase
   end
+
+  always_comb
+    case (core_source)
+      CORE_LOCATOR:  core_value = locator_stat_value;
+      CORE_PACKER:   core_value = packer_stat_value;
+      CORE_ID:       core_value = ID_VALUE;
+      CORE_VERSION:  core_value = VERSION_VALUE;
+      CORE_RESETS:   core_value = {22'd0, tod_reset, link_reset, port_reset};
+      CORE_STATUS:   core_value = {8'd0, status_synced};
+      CORE_LINK:     core_value = link_stat_value;
+      CORE_TIMEOUTS: core_value = reg_timeouts;
+      default:       core_value = '0;
+    endcase
 
   // CROSSINGS
   logic [PORTS-1:0] rx_request, rx_done, rx_error;
@@ -496,6 +521,7 @@ module regbus
       state        <= STATE_IDLE;
       current      <= '0;
       target       <= TARGET_NONE;
+      core_source  <= CORE_ZERO;
       ref_index    <= '0;
       config_index <= '0;
       result       <= '0;
@@ -513,6 +539,7 @@ module regbus
 
         STATE_DECODE: begin
           target       <= decode_target;
+          core_source  <= decode_core_source;
           ref_index    <= decode_ref_index;
           config_index <= decode_config_index;
           state        <= STATE_EXECUTE;

@@ -37,6 +37,7 @@ module hn_top
   // REGISTER BUS OUTPUTS
   logic [PORTS-1:0]       port_reset;            // core, level
   logic                   link_reset, tod_reset; // core, pulses
+  logic [PORTS-1:0]       config_rst;                         // ref, per port
   logic [PORTS-1:0]       one_step_enable, transmit_enable;   // ref
   logic [PORTS-1:0][31:0] ingress_cal, egress_cal;            // ref
   logic [31:0]            tod_rate;
@@ -100,12 +101,17 @@ module hn_top
 
     assign rx_clk[p] = rgmii_rxc[p];
 
-    // The system resets reach each port through a copy of their own, so
-    // that no route from a synchronizer crosses the whole die in one cycle.
-    logic rst_ref_copy, rst_core_copy;
+    // The system resets reach each port through two copies of their own,
+    // so that no route from a synchronizer crosses the whole die in one
+    // cycle. The first copy is placed on the way.
+    logic rst_ref_relay, rst_core_relay, rst_ref_copy, rst_core_copy;
 
-    reset_local ref_copy  (.clk(clk_ref),  .rst_in(rst_ref),  .rst_out(rst_ref_copy));
-    reset_local core_copy (.clk(clk_core), .rst_in(rst_core), .rst_out(rst_core_copy));
+    reset_local ref_relay  (.clk(clk_ref),  .rst_in(rst_ref),        .rst_out(rst_ref_relay));
+    reset_local core_relay (.clk(clk_core), .rst_in(rst_core),       .rst_out(rst_core_relay));
+    reset_local ref_copy   (.clk(clk_ref),  .rst_in(rst_ref_relay),  .rst_out(rst_ref_copy));
+    reset_local core_copy  (.clk(clk_core), .rst_in(rst_core_relay), .rst_out(rst_core_copy));
+
+    assign config_rst[p] = rst_ref_copy;
 
     reset_sync rx_reset   (.clk(rx_clk[p]), .rst_in(rst_core_copy | port_reset[p]), .rst_out(rx_rst[p]));
     reset_sync ref_reset  (.clk(clk_ref),   .rst_in(rst_ref_copy  | port_reset[p]), .rst_out(rst_port_ref));
@@ -402,7 +408,7 @@ module hn_top
                    far_pause, far_lock, rx_state};
 
   regbus u_regbus (
-    .clk(clk_core), .rst(rst_core), .ref_clk(clk_ref), .ref_rst(rst_ref),
+    .clk(clk_core), .rst(rst_core), .ref_clk(clk_ref), .ref_rst(rst_ref), .config_rst,
     .rx_clk, .rx_rst,
     .reg_valid, .reg_request, .reg_ready, .reg_outstanding,
     .resp_valid, .resp_header, .resp_ready,
