@@ -47,7 +47,10 @@ stamps, frame buffers, read stages, register slices, packer,
 locator and register bus each take a local copy of their reset in one more
 flop (``reset_local``), asserted with the source and released one clock
 later, so that a synchronizer drives a few copies and each copy only its
-own unit's logic. The link units, link FIFOs and the time of day are compact and take
+own unit's logic. The system resets reach each port through two such
+copies in a row, so that the first, placed on the way, splits the route
+across the die. The port settings take the second copy as the reset of
+their crossing. The link units, link FIFOs and the time of day are compact and take
 the synchronizer's output, so they leave reset one cycle earlier. Every
 interface between units is held by its ready signal, so that order is free. The system reset is
 the board reset or PLL A out of lock, and it resets every domain. The register bus resets parts

@@ -24,11 +24,14 @@ floorplan_args=()
 # the cell count over 8 in a 32-bit int, which wraps at this size. At about
 # 65,000 cells it lands on the 10,000 floor, and legalisation of the
 # crowded receive buffers gives up, so the limit is switched off.
+# Router2 reroutes the arcs of failing paths with --tmg-ripup: without it,
+# critical nets took detours of 4 to 6 ns between neighbouring tiles in the
+# congested middle of the die (run 15, seed 1 against seed 3).
 status=0
 FLOORPLAN_REGIONS=$out/regions.json \
 nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
   --json build/synth/hn_top.json --lpf constraints/hn_top.lpf \
-  "${floorplan_args[@]}" --placer heap --placer-heap-cell-placement-timeout 0 --router router2 --seed "$seed" \
+  "${floorplan_args[@]}" --placer heap --placer-heap-cell-placement-timeout 0 --router router2 --tmg-ripup --seed "$seed" \
   "${stage_args[@]}" > $out/pnr.log 2>&1 || status=$?
 
 grep -E "floorplan:|Max frequency for clock|Max delay|ERROR|Info: Device utilisation" -A0 $out/pnr.log | tail -60

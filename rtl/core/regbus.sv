@@ -185,8 +185,6 @@ module regbus
   // CONFIGURATION
   // The flip-flops drive the outputs. A copy in distributed RAM serves reads,
   // and an entry not yet written reads as its reset value.
-  logic [PORTS-1:0]       port_one_step, port_transmit;
-  logic [PORTS-1:0][31:0] port_ingress_cal, port_egress_cal;
   logic [47:0]            set_seconds;
   logic [29:0]            set_nanoseconds;
   logic [31:0]            step_nanoseconds, rate;
@@ -208,10 +206,6 @@ module regbus
   always_ff @(posedge clk or posedge rst_local)
     if (rst_local) begin
       config_written   <= '0;
-      port_one_step    <= '0;
-      port_transmit    <= '1;
-      port_ingress_cal <= '0;
-      port_egress_cal  <= '0;
       set_seconds      <= '0;
       set_nanoseconds  <= '0;
       step_nanoseconds <= '0;
@@ -228,24 +222,59 @@ module regbus
             3'd6: rate               <= current.data;
             default: ;
           endcase
-        2'd1: {port_transmit[config_index[2:0]], port_one_step[config_index[2:0]]} <= current.data[1:0];
-        2'd2: port_ingress_cal[config_index[2:0]] <= current.data;
-        2'd3: port_egress_cal[config_index[2:0]]  <= current.data;
+        default: ;
       endcase
     end
 
-  // Each port's settings cross in a bundle of their own, held beside the
-  // port, so that no load enable spans the die. Settings of different
-  // ports may take effect a few cycles apart.
+  // Each port's settings are held and cross in a bundle of their own,
+  // beside the port, so that no load enable spans the die. A write reaches
+  // them through a register stage, and their reset through two copies, each
+  // placed on the way. Settings of different ports may take effect a few
+  // cycles apart.
   logic rst_config;
 
   reset_local config_reset (.clk, .rst_in(rst_local), .rst_out(rst_config));
 
   /* verilator lint_off PINCONNECTEMPTY */
   for (genvar p = 0; p < PORTS; p++) begin : port_config
+    logic        rst_relay, rst_port;
+    logic        write_stage;
+    logic [1:0]  field_stage;
+    logic [31:0] data_stage;
+    logic        one_step, transmit;
+    logic [31:0] ingress, egress;
+
+    reset_local relay (.clk, .rst_in(rst_local), .rst_out(rst_relay));
+    reset_local copy  (.clk, .rst_in(rst_relay), .rst_out(rst_port));
+
+    always_ff @(posedge clk or posedge rst_port)
+      if (rst_port) write_stage <= 1'b0;
+      else          write_stage <= config_write && config_index[2:0] == 3'(p);
+
+    // The copies are equal, and the keep stops synthesis from merging them.
+    (* keep *)
+    always_ff @(posedge clk) begin
+      field_stage <= config_index[4:3];
+      data_stage  <= current.data;
+    end
+
+    always_ff @(posedge clk or posedge rst_port)
+      if (rst_port) begin
+        one_step <= 1'b0;
+        transmit <= 1'b1;
+        ingress  <= '0;
+        egress   <= '0;
+      end else if (write_stage)
+        case (field_stage)
+          2'd1: {transmit, one_step} <= data_stage[1:0];
+          2'd2: ingress <= data_stage;
+          2'd3: egress  <= data_stage;
+          default: ;
+        endcase
+
     cdc_bundle #(.WIDTH(66), .RESET_VALUE({32'd0, 32'd0, 1'b1, 1'b0})) u_cdc (
-      .src_clk(clk), .src_rst(rst_config),
-      .src_data({port_egress_cal[p], port_ingress_cal[p], port_transmit[p], port_one_step[p]}),
+      .src_clk(clk), .src_rst(rst_port),
+      .src_data({egress, ingress, transmit, one_step}),
       .dst_clk(ref_clk), .dst_rst(config_rst[p]),
       .dst_data({egress_cal[p], ingress_cal[p], transmit_enable[p], one_step_enable[p]}),
       .dst_update()
