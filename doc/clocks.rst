@@ -43,7 +43,7 @@ Resets
 
 Every domain has its own reset, asserted asynchronously and released on its
 own clock through three flops. The receive and transmit MACs, ingress
-stamps, frame buffers, read stages, register slices, packer,
+stamps, frame buffers, read stages, stream pipes, packer,
 locator and register bus each take a local copy of their reset in one more
 flop (``reset_local``), asserted with the source and released one clock
 later, so that a synchronizer drives a few copies and each copy only its

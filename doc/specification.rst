@@ -20,7 +20,7 @@ Frame buffers, 16 KB each way    8      core, rxN,  ref  4,000   128   ``frame_b
 Egress rewrite, ingress stamp    8      ref         16,000       8     ``egress_rewrite``, ``ingress_stamp``
 Link lanes                       2      link        3,500        4     ``link_tx``, ``link_rx``, ``link_clocks``, ``link_stats``
 Frame locator and wide CRC32     1      core        4,500        2     ``locator``, ``crc32_wide``
-Frame packer and credit control  1      core        3,500        4     ``packer``, ``rx_read_stage``, ``register_slice``
+Frame packer and credit control  1      core        3,500        4     ``packer``, ``rx_read_stage``, ``stream_pipe``
 Time of day, rate adjust, PPS    1      ref         1,800        0     ``tod``, ``tod_copy``
 Register bus, MDIO, status       1      core        1,500        2     ``regbus``, ``mdio``, ``reg_cdc``
 ===============================  =====  ==========  ===========  ====  =========================================
@@ -155,7 +155,7 @@ Port                            Dir  Meaning
 ``rd_*``                        --   read side of the receive buffer, ``rd_data`` valid ``RD_LATENCY`` cycles after ``rd_en``
 ``flush_request``               out  one-cycle pulse after a bad header, turned into a reset of the buffer's read side
 ``out_valid``                   out  registered
-``out_ready``                   in   from the first register slice
+``out_ready``                   in   from the stream pipe, registered
 ``out_word`` (``rx_word_t``)    out  registered, see below
 ``parity_errors[31:0]``         out  ``RX_PARITY`` of the port, one count per word with a parity error in a valid byte
 ==============================  ===  ===========================================================================
@@ -171,10 +171,15 @@ Field            Meaning
 ``data[127:0]``  the buffer word, byte 0 in ``[7:0]``
 ===============  ==========================================================================
 
-``register_slice`` (``core``): a chain of ``STAGES`` skid buffers (2 in the
-design) that carries one read stage's stream to the packer at one word per
-cycle. Valid and data are registered at every stage, and the ready towards
-the previous stage is the inverse of a skid register.
+``stream_pipe`` (``core``): carries one read stage's stream to the packer at
+one word per cycle through ``STAGES`` plain register stages (2 in the
+design), which never stall, so their data flops take no enable. A FIFO of
+16 entries in distributed RAM at the packer's end takes every word, and its
+output register gives the packer a registered valid and word. The read
+stage sends a word only against a credit, one per FIFO entry, which returns
+through ``STAGES`` register stages when the entry moves to the output
+register. The credit loop is six cycles, so the pipe runs at full rate, and
+a word reaches the packer four cycles after it leaves the read stage.
 
 ``packer`` (``core``):
 
@@ -182,7 +187,7 @@ the previous stage is the inverse of a skid register.
 Port                                          Dir  Meaning
 ============================================  ===  ==================================================================
 ``clk, rst``                                  in   ``clk_core``, core reset
-``stream_valid[7:0]``                         in   from the last register slice of each port, registered
+``stream_valid[7:0]``                         in   from the stream pipe of each port, registered
 ``stream_ready[7:0]``                         out  takes the word of that port
 ``stream_word[7:0]`` (``rx_word_t``)          in
 ``resp_valid, resp_header, resp_ready``       --   register responses, taken into a holding register of their own

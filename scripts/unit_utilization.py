@@ -12,7 +12,7 @@ UNITS = [
     ("Egress rewrite and ingress stamp", r"port\[\d\]\.(u_tx_mac\.core\.rewrite|u_ingress_stamp)\.", 16000, 8),
     ("Link lanes and FIFOs", r"(u_link_tx|u_link_rx|u_link_clocks|u_down_fifo|u_up_fifo)\.", 3500, 4),
     ("Frame locator and wide CRC32", r"u_locator\.", 4500, 2),
-    ("Frame packer and credit control", r"(u_packer|port\[\d\]\.(u_rx_read|u_rx_slice))\.", 3500, 4),
+    ("Frame packer and credit control", r"(u_packer|port\[\d\]\.(u_rx_read|u_rx_pipe))\.", 3500, 4),
     ("Time of day, rate adjust, PPS", r"u_tod(_branch\[\d\]|_ingress|_egress)?\.", 1800, 0),
     ("Register bus, MDIO, status", r"u_regbus\.", 1500, 2),
 ]

@@ -85,10 +85,10 @@ module hn_top
   logic [PORTS-1:0]        rx_clk;
   logic [PORTS-1:0]        rx_rst;
 
-  // The read stage sits beside the receive buffer's EBRs and the slices carry
-  // its stream across the die to the packer.
-  localparam int RX_RD_STAGES = 1;
-  localparam int RX_SLICES    = 2;
+  // The read stage sits beside the receive buffer's EBRs and a pipe of plain
+  // register stages carries its stream across the die to the packer.
+  localparam int RX_RD_STAGES   = 1;
+  localparam int RX_PIPE_STAGES = 2;
 
   for (genvar p = 0; p < PORTS; p++) begin : port
     // Buffers of ports 0 to 5 sit in EBR rows 22 and 46, far from their pins
@@ -218,7 +218,7 @@ module hn_top
       .parity_errors(rx_parity[p])
     );
 
-    register_slice #(.WIDTH($bits(rx_word_t)), .STAGES(RX_SLICES)) u_rx_slice (
+    stream_pipe #(.WIDTH($bits(rx_word_t)), .STAGES(RX_PIPE_STAGES)) u_rx_pipe (
       .clk(clk_core), .rst(rst_core_copy),
       .in_valid(rx_read_valid), .in_ready(rx_read_ready), .in_data(rx_read_word),
       .out_valid(rx_stream_valid[p]), .out_ready(rx_stream_ready[p]), .out_data(rx_stream_word[p])

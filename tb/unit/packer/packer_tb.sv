@@ -121,7 +121,7 @@ module packer_tb;
       .parity_errors(rx_parity[p])
     );
 
-    register_slice #(.WIDTH($bits(rx_word_t)), .STAGES(SLICES)) u_slice (
+    stream_pipe #(.WIDTH($bits(rx_word_t)), .STAGES(SLICES)) u_pipe (
       .clk(core_clk), .rst,
       .in_valid(read_valid[p]), .in_ready(read_ready[p]), .in_data(read_word[p]),
       .out_valid(stream_valid[p]), .out_ready(stream_ready[p]), .out_data(stream_word[p])

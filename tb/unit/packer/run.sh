@@ -7,7 +7,7 @@ mkdir -p "$out"
 
 verilator --binary --timing -O2 -Wno-fatal -Wno-lint -Wno-style --top-module packer_tb -Mdir "$out/obj" \
   "$root/rtl/common/hn_pkg.sv" "$root/rtl/common/sync_bit.sv" "$root/rtl/common/reset_local.sv" "$root/rtl/common/frame_buffer.sv" \
-  "$root/rtl/common/register_slice.sv" "$root/rtl/core/rx_read_stage.sv" \
+  "$root/rtl/common/stream_pipe.sv" "$root/rtl/core/rx_read_stage.sv" \
   "$root/rtl/core/packer.sv" "$root/tb/unit/packer/packer_tb.sv" > "$out/build.log" 2>&1 \
   || { tail -30 "$out/build.log"; exit 1; }
 
