@@ -577,6 +577,66 @@ seed 2 with no error. `scripts/region_check.py` finds 85 of 29,781 bound
 cells outside their regions, at most 8 tiles out. The placement of seed 2
 is in `runs/full_size_run14_placement.png`.
 
+## Run 15: reset relays, per-port settings crossings, timing ripup
+
+Commit 1b65f52 routes each port's copies of `rst_ref` and `rst_core`
+through a relay copy placed on the way, gives each port's settings a
+crossing of its own (66 bits) with a reset copy beside the port instead of
+one 560-bit bundle, decodes the source of a core register read in the
+decode state, and loads the packer's merge word on every cycle, so that
+`take` no longer drives 128 enables (34,661 LUT4, 57,337 FFs). Same
+floorplan. Seeds 1 and 2 ran the flow as it was; seeds 3 and 4 added
+router2's timing-driven ripup (`--tmg-ripup`), because the worst paths of
+run 14 had single hops of 4 to 7 ns between neighbouring tiles, a router
+detour rather than distance. Seed 5 added `--placer-heap-beta 0.75` and
+router2's congestion heat map to the ripup. Five runs and the helpers'
+simulations shared the machine, so heap placement took 2,000 to 2,100 s.
+
+Routed, in MHz:
+
+| Clock | Target | Seed 1 | Seed 3 (`--tmg-ripup`) |
+|---|---|---|---|
+| clk_core | 78.125 | 57.39 | **78.16** |
+| clk_ref | 125 | 94.67 | 124.50 |
+| rgmii_rxc[0] to [7] | 125 | 132.78, 133.58, 124.67, 146.01, 141.28, 160.49, 153.07, 122.19 | 131.37, 129.67, 149.50, 130.23, 148.30, 141.36, 138.10, 148.26 |
+| clk_link_tx_word | 125 | 153.75 | 149.39 |
+| clk_link_rx_word | 125 | 148.21 | 149.90 |
+
+Seed 3 is the first routed run to meet clk_core, with every receive clock
+and both link word clocks. clk_ref misses by 0.03 ns, inside port 4's
+transmit MAC, on a 4.7 ns hop of 14 tiles in its header read:
+
+    Info:   clk-to-q  0.40  0.40 Source port[4].u_tx_mac.core.head_kind_TRELLIS_FF_Q...
+    Info:    routing  4.72  ...  (87,36) -> (92,27)
+    Info:      setup  0.00  8.03 Sink port[4].u_tx_mac.core.word0_TRELLIS_FF_Q_74.DI
+
+Seed 1, without the ripup, misses clk_core on a new reset route. The
+settings registers of the register bus followed their crossings to the
+ports, while the bus's reset copy stayed in the corner:
+
+    Info:   clk-to-q  0.40  0.40 Source u_regbus.reset_copy.held_TRELLIS_FF_Q.Q
+    Info:    routing 16.74 17.14 Net u_regbus.rst_local (4,29) -> (80,85)
+    Info:      setup  0.29 17.43 Sink u_regbus.port_transmit_TRELLIS_FF_Q_7.LSR
+
+and on seed 3 the data of a settings write reached those registers at
+11.8 ns. Commit 82c073f gives each port's settings a block of their own,
+with a relayed reset copy and a registered write (run 16), and makes
+`--tmg-ripup` part of `flow/pnr.sh`.
+
+Router2 did not converge on the other three placements, which were
+stopped: seed 2 (flow as it was) rose again from 284 overused wires at
+iteration 40 to 1,674 at iteration 73, seed 4 (ripup) had 1,553 at
+iteration 42 with 611 failing arcs, and seed 5 (ripup, heap density 0.75)
+3,331 at iteration 22. The heat map of seed 5 puts the overuse in
+X54..96, Y50..80, where the eight read streams meet the packer and the
+locator, between the bands of port regions.
+
+Hold on seed 3, from `scripts/check_hold.py`: met on every clock with
+register paths, worst slack +0.359 ns. `scripts/check_crossings.py` on
+seed 3: 8,006 paths between clocks, 0 errors. `scripts/region_check.py`: 60 of 29,364 bound cells outside their
+regions, at most 5 tiles out. The placement of seed 3 is in
+`runs/full_size_run15_placement.png`.
+
 ## Next
 
 - Route the per-port reset copies of commit 8dd738c (run 14) and follow
