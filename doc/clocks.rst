@@ -75,6 +75,29 @@ both sides through a request and acknowledge before either side reports
 ready, so no stale pointer survives. The first transfer is taken in the
 first cycle after ``ready`` rises.
 
+Not every unit can offer a transfer in that cycle. The table gives the
+first cycle in which each side can transfer after a release, counted in
+the cycles of that side from the first cycle with ``ready`` high (cycle 0).
+For a register crossing, cycle 0 is the first cycle of the destination
+domain out of reset. A buffer or FIFO is empty after a reset, so its read
+side can transfer only once the first data has crossed.
+
+=========================  ==============  ===============================================================================================================
+Side                       Unit            First transfer
+=========================  ==============  ===============================================================================================================
+receive buffer write       receive MAC     cycle 22, the first data word of a frame whose SFD reaches the MAC in cycle 0. A frame begun earlier is dropped
+receive buffer read        read stage      the cycle in which the first commit reaches the read side
+transmit buffer write      locator         six cycles after the first word of a record leaves S1 in cycle 0 or later. A record begun earlier is discarded
+transmit buffer read       transmit MAC    the cycle in which the first commit reaches the read side
+downstream FIFO write      link receiver   cycle 1 or 2, the lock-loss report on the first even word position
+downstream FIFO read       locator         the first cycle of ``rd_valid``
+upstream FIFO write        packer          cycle 0 when an entry waits
+upstream FIFO read         link framer     the first entry slot of a data block with ``rd_valid`` high
+register read, rxN or ref  ``reg_cdc``     cycle 3 for a request open at the release
+configuration, ref side    ``cdc_bundle``  cycle 3, because the core side always holds a request open
+configuration, core side   ``cdc_bundle``  cycle 0
+=========================  ==============  ===============================================================================================================
+
 Clock-domain crossings
 ----------------------
 

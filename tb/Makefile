@@ -13,7 +13,7 @@ LONG_TIMEOUT  ?= 86400
 RTL_ALL     := $(shell find $(ROOT)/rtl -name '*.sv' 2>/dev/null | sort)
 RTL_SOURCES ?= $(filter %_pkg.sv,$(RTL_ALL)) $(filter-out %_pkg.sv,$(RTL_ALL))
 PRIMITIVES  := $(sort $(wildcard $(ROOT)/sim/ecp5/*.v $(ROOT)/sim/ecp5/*.sv))
-TB_SOURCES  := $(addprefix $(ROOT)/tb/top/,tb_pkg.sv rgmii_phy.sv host_link.sv tb_top.sv)
+TB_SOURCES  := $(addprefix $(ROOT)/tb/top/,tb_pkg.sv rgmii_phy.sv host_link.sv transfer_probe.sv tb_top.sv)
 TB_INCLUDES := $(sort $(wildcard $(ROOT)/tb/top/*.svh))
 DPI_LIST    ?= $(shell $(MAKE) --no-print-directory -s -C $(ROOT)/model print-dpi-sources 2>/dev/null)
 DPI_SOURCES ?= $(foreach f,$(DPI_LIST),$(if $(filter /%,$(f)),$(f),$(ROOT)/model/$(f)))

@@ -4,3 +4,4 @@
 no_inline -module "hn_top"
 no_inline -module "rgmii_phy"
 no_inline -module "host_link"
+no_inline -module "transfer_probe"

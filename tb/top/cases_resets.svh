@@ -49,45 +49,11 @@
     if (force_transmit_unlock) force dut.u_link_clocks.tx_lock_synced = 1'b0;
     else release dut.u_link_clocks.tx_lock_synced;
 
-  // FIRST TRANSFER AFTER READY
-  // Counts, for every buffer port, the rises of ready and those with a
-  // transfer in the first cycle. Values are taken at the falling edge, where
-  // the registers of the rising edge have settled.
-  localparam int TX_WRITE = 0, TX_READ = 1, RX_WRITE = 2, RX_READ = 3;
-  int ready_rises[4][PORTS];
-  int first_transfers[4][PORTS];
+  // rises of ready on the read side of each receive buffer
+  int rx_read_rises[PORTS];
 
-  for (genvar p = 0; p < PORTS; p++) begin : first_transfer
-    bit ready_last[4];
-
-    always @(negedge dut.clk_core) begin
-      if (dut.tx_wr_ready[p] && !ready_last[TX_WRITE]) begin
-        ready_rises[TX_WRITE][p]++;
-        if (dut.tx_wr_en[p]) first_transfers[TX_WRITE][p]++;
-      end
-      if (dut.rx_rd_ready[p] && !ready_last[RX_READ]) begin
-        ready_rises[RX_READ][p]++;
-        if (dut.port[p].rx_rd_en) first_transfers[RX_READ][p]++;
-      end
-      ready_last[TX_WRITE] = dut.tx_wr_ready[p];
-      ready_last[RX_READ] = dut.rx_rd_ready[p];
-    end
-
-    always @(negedge dut.clk_ref) begin
-      if (dut.port[p].tx_rd_ready && !ready_last[TX_READ]) begin
-        ready_rises[TX_READ][p]++;
-        if (dut.port[p].tx_rd_en) first_transfers[TX_READ][p]++;
-      end
-      ready_last[TX_READ] = dut.port[p].tx_rd_ready;
-    end
-
-    always @(negedge dut.rx_clk[p]) begin
-      if (dut.port[p].rx_wr_ready && !ready_last[RX_WRITE]) begin
-        ready_rises[RX_WRITE][p]++;
-        if (dut.port[p].rx_wr_en) first_transfers[RX_WRITE][p]++;
-      end
-      ready_last[RX_WRITE] = dut.port[p].rx_wr_ready;
-    end
+  for (genvar p = 0; p < PORTS; p++) begin : read_ready
+    always @(posedge dut.rx_rd_ready[p]) rx_read_rises[p]++;
   end
 
   // last rise of ready on the receive write side, and the adapter's receiver
@@ -113,30 +79,6 @@
 
   always @(posedge dut.rst_link_rx) link_receive_reset_time = $time;
   always @(posedge dut.rx_state[1]) adapter_lock_time = $time;
-
-  int rises_before[4][PORTS];
-  int firsts_before[4][PORTS];
-
-  function automatic void transfers_mark();
-    rises_before = ready_rises;
-    firsts_before = first_transfers;
-  endfunction
-
-  // one line per buffer side: ready rises since the mark, and how many of
-  // them carried a transfer in their first cycle
-  function automatic string transfers_since_mark();
-    string names[4] = '{"tx write", "tx read", "rx write", "rx read"};
-    string line = "";
-    for (int side = 0; side < 4; side++) begin
-      int rises = 0, firsts = 0;
-      for (int p = 0; p < PORTS; p++) begin
-        rises += ready_rises[side][p] - rises_before[side][p];
-        firsts += first_transfers[side][p] - firsts_before[side][p];
-      end
-      line = {line, $sformatf(", %s %0d of %0d", names[side], firsts, rises)};
-    end
-    return line;
-  endfunction
 
   // PIN-TO-STAMP DELAY
   // Bank 0 of a port holds the delays measured before the event, bank 1
@@ -240,35 +182,47 @@
   // RECEIVE CLOCK DOMAINS
   // Each rxN domain is reset alone in turn, under full traffic both ways.
   // Only the up frames of that port may be lost, its transmit side and the
-  // other ports carry on, and its receive counters restart from zero.
+  // other ports carry on, and its receive counters restart from zero. The
+  // port's PHY holds a preamble across the reset, so that the SFD reaches
+  // the MAC in the first cycle of the receive buffer's ready, and a read of
+  // the port's statistics is left open across the release.
   task automatic case_reset_receive_clocks();
     int unsigned overflow[PORTS];
     int handshake_frames = 0;
+    int tag;
     stamp_begin();
-    transfers_mark();
+    first_transfers_mark();
     tb_lib::loss_notes_clear();
     fork
       run_traffic(0, MIX_RANDOM, 0, 1'b1, 1'b1);
       begin
         #(40 * US);
         for (int p = 0; p < PORTS; p++) begin
+          hold_preamble(PORTS'(1) << p);
           up_loss_open(p);
           port_overflow_allowed[p] = 1'b1;
           up_cut_allowed[p] = 1'b1;
           stamp_bank[p] = 1;
           force_receive_reset[p] = 1'b1;
+          tag = reg_read_send(port_reg(p, P_RX_FRAMES));
           #(2 * US);
+          wait_request_open(p, 20 * US);
           if (dut.port_ready[p]) tb_lib::error($sformatf("port %0d reports ready with its receive domain in reset", p));
           force_receive_reset[p] = 1'b0;
           wait_port_ready(p, 20 * US);
           #(1 * US);
           up_loss_close(p);
+          reg_read_wait(tag, port_reg(p, P_RX_FRAMES));
           #(15 * US);
         end
         traffic_stop = 1'b1;
       end
     join
     drain(500 * US);
+    first_transfers_report();
+    first_transfers_check("rx write", '1, 0);
+    first_transfers_check("rx read", '1, DUE_ANY);
+    first_transfers_check("rx statistics", '1, 0);
     read_port_counter(P_RX_OVERFLOW, overflow);
     for (int p = 0; p < PORTS; p++) begin
       handshake_check(p, overflow[p], handshake_frames);
@@ -281,9 +235,9 @@
       port_overflow_allowed[p] = overflow[p] != 0;
       up_cut_allowed[p] = 1'b0;
     end
-    case_detail = $sformatf(", %0d up frames lost in the windows, RX_OVERFLOW %0d for %0d frames in the handshakes, %0d bad FCS at the host%s%s",
+    case_detail = $sformatf(", %0d up frames lost in the windows, RX_OVERFLOW %0d for %0d frames in the handshakes, %0d bad FCS at the host%s, %0d first transfers checked",
                             total_lost(), sum_unsigned(overflow), handshake_frames, sum(bad_fcs_up), stamp_span(),
-                            transfers_since_mark());
+                            releases_checked);
   endtask
 
   function automatic int sum_unsigned(input int unsigned values[PORTS]);
@@ -294,18 +248,20 @@
 
   // PORT RESET BY REGISTER
   // Port 6, whose RXC reaches the MAC through fabric routing, is reset by
-  // RESET[6] under full traffic.
+  // RESET[6] under full traffic, with its PHY holding a preamble across the
+  // reset as above.
   task automatic case_reset_port_register();
     int port = 6;
     int unsigned discards, overflow;
     int handshake_frames = 0;
     stamp_begin();
-    transfers_mark();
+    first_transfers_mark();
     tb_lib::loss_notes_clear();
     fork
       run_traffic(0, MIX_RANDOM, 0, 1'b1, 1'b1);
       begin
         #(40 * US);
+        hold_preamble(PORTS'(1) << port);
         loss_window_open(port);
         port_overflow_allowed[port] = 1'b1;
         up_cut_allowed[port] = 1'b1;
@@ -321,6 +277,11 @@
       end
     join
     drain(500 * US);
+    first_transfers_report();
+    first_transfers_check("rx write", PORTS'(1) << port, 0);
+    first_transfers_check("rx read", PORTS'(1) << port, DUE_ANY);
+    first_transfers_check("tx write", PORTS'(1) << port, DUE_ANY);
+    first_transfers_check("tx read", PORTS'(1) << port, DUE_ANY);
     for (int p = 0; p < PORTS; p++)
       if (p != port && (case_lost_up[p] != 0 || case_lost_down[p] != 0))
         tb_lib::error($sformatf("port %0d lost frames while port %0d was reset", p, port));
@@ -334,9 +295,9 @@
     stamp_compare(port, "port reset");
     port_overflow_allowed[port] = overflow != 0;
     up_cut_allowed[port] = 1'b0;
-    case_detail = $sformatf(", port %0d lost %0d up and %0d down, TX_DISCARDS %0d, RX_OVERFLOW %0d, %0d cut on the wire, %0d bad FCS at the host%s%s",
+    case_detail = $sformatf(", port %0d lost %0d up and %0d down, TX_DISCARDS %0d, RX_OVERFLOW %0d, %0d cut on the wire, %0d bad FCS at the host%s, %0d first transfers checked",
                             port, case_lost_up[port], case_lost_down[port], discards, overflow, cut_frames_down[port],
-                            bad_fcs_up[port], stamp_span(), transfers_since_mark());
+                            bad_fcs_up[port], stamp_span(), releases_checked);
   endtask
 
   // REFERENCE AND CORE DOMAINS
@@ -346,7 +307,8 @@
   // link starts again. Both are checked for what any reset must give: no
   // port takes a transfer while in reset, the link relocks within 1 ms, and
   // after the host sets the ports up again the traffic is lossless with an
-  // unchanged pin-to-stamp delay.
+  // unchanged pin-to-stamp delay. Across the core reset every PHY holds a
+  // preamble, and across the reference reset a read of TOD_NS is left open.
   //
   // Both resets empty the transmit buffers, so a frame on the wire is cut
   // without TX_ER and must reach the PHY with a bad FCS. A frame whose SFD
@@ -361,13 +323,16 @@
     longint took, released;
     int no_stamp;
     int unsigned overflow_before[PORTS], overflow_after[PORTS];
+    int tag;
+    longint asserted;
     stamp_begin();
-    transfers_mark();
+    first_transfers_mark();
     tb_lib::loss_notes_clear();
     fork
       run_traffic(0, MIX_RANDOM, 0, 1'b1, 1'b1);
       begin
         #(40 * US);
+        if (core) hold_preamble('1);
         allow_loss = 1'b1;
         for (int p = 0; p < PORTS; p++) begin
           port_overflow_allowed[p] = 1'b1;
@@ -375,12 +340,15 @@
           up_cut_allowed[p] = 1'b1;
           stamp_bank[p] = 1;
         end
+        asserted = $time;
         if (core) force_core_reset = 1'b1;
         else begin
           force_reference_reset = 1'b1;
           stamp_loss_from = $time;
+          tag = reg_read_send(R_TOD_NS);
+          wait_request_open(-1, 20 * US);
         end
-        #(1 * US);
+        if ($time < asserted + 1 * US) #(asserted + 1 * US - $time);
         if (dut.port_ready != '0) tb_lib::error($sformatf("ports ready %02x while in reset", dut.port_ready));
         force_core_reset = 1'b0;
         force_reference_reset = 1'b0;
@@ -397,6 +365,22 @@
       return;
     end
     drain(500 * US);
+    if (!core) reg_read_wait(tag, R_TOD_NS);
+    first_transfers_report();
+    first_transfers_check("tx write", '1, DUE_ANY);
+    first_transfers_check("tx read", '1, DUE_ANY);
+    first_transfers_check("up write", '0, core ? DUE_ANY : 0);
+    first_transfers_check("up read", '0, DUE_ANY);
+    if (core) begin
+      first_transfers_check("rx write", '1, 0);
+      first_transfers_check("rx read", '1, DUE_ANY);
+      first_transfers_check("down write", '0, DUE_ANY);
+      first_transfers_check("down read", '0, DUE_ANY);
+      first_transfers_check("configuration source", '0, 0);
+    end else begin
+      first_transfers_check("ref register", '0, 0);
+      first_transfers_check("configuration", '0, 0);
+    end
     if (core) setup_ports();
     for (int p = 0; p < PORTS; p++) begin
       adopt_counts(p);
@@ -415,9 +399,9 @@
     check_counters();
     no_stamp = 0;
     for (int p = 0; p < PORTS; p++) no_stamp += int'(counts[p].rx_no_stamp);
-    case_detail = $sformatf(", relocked %0.1f us after the release, %0d frames lost, %0d cut on the wire, %0d bad FCS at the host, %0d without a time stamp%s%s",
+    case_detail = $sformatf(", relocked %0.1f us after the release, %0d frames lost, %0d cut on the wire, %0d bad FCS at the host, %0d without a time stamp%s, %0d first transfers checked",
                             real'(took) / 1.0e6, total_lost(), sum(cut_frames_down), sum(bad_fcs_up), no_stamp,
-                            stamp_span(), transfers_since_mark());
+                            stamp_span(), releases_checked);
   endtask
 
   task automatic case_reset_reference();
@@ -462,6 +446,7 @@
     string cause;
 
     stamp_begin();
+    first_transfers_mark();
     tb_lib::loss_notes_clear();
     reg_read(R_LINK_RETRAINS, retrains_before);
     reg_read(R_LINK_BAD_BLOCKS, bad_before);
@@ -529,6 +514,15 @@
     join
     drain(1000 * US);
     if (dut.port_ready != '1) tb_lib::error($sformatf("ports ready %02x after the %s", dut.port_ready, names[kind]));
+    if (kind == RESET_LINK_RX) begin
+      first_transfers_report();
+      first_transfers_check("down write", '0, DUE_ANY);
+      first_transfers_check("down read", '0, DUE_ANY);
+    end else if (kind == RESET_LINK_TX) begin
+      first_transfers_report();
+      first_transfers_check("up write", '0, 0);
+      first_transfers_check("up read", '0, DUE_ANY);
+    end
 
     lost_down = 0;
     for (int p = 0; p < PORTS; p++) lost_down += case_lost_down[p];
@@ -576,8 +570,9 @@
                    $sformatf(" %0d words returned by the host) and %0d down (LINK_DISCARDS %0d, LINK_FRAMING %0d, %0d begun late),",
                              repaired, lost_down, discards_after - discards_before, framing_after - framing_before,
                              unseen),
-                   $sformatf(" LINK_RETRAINS +%0d, LINK_BAD_BLOCKS +%0d%s",
-                             retrains_after - retrains_before, bad_after - bad_before, stamp_span())};
+                   $sformatf(" LINK_RETRAINS +%0d, LINK_BAD_BLOCKS +%0d%s%s",
+                             retrains_after - retrains_before, bad_after - bad_before, stamp_span(),
+                             kind >= RESET_LINK_RX ? $sformatf(", %0d first transfers checked", releases_checked) : "")};
   endtask
 
   task automatic case_reset_link_receive();
@@ -862,7 +857,7 @@
     dut.port[PARITY_RX_PORT].u_rx_buffer.memory[address][16] = ~dut.port[PARITY_RX_PORT].u_rx_buffer.memory[address][16];
 
     // the records ahead of the bad header
-    rises_before = ready_rises[RX_READ][port];
+    rises_before = rx_read_rises[port];
     hn_host_control(4, 0);
     deadline = $time + 100 * US;
     while (up_expected[port].size() > PARITY_RX_FRAMES - bad && $time < deadline) #(1 * US);
@@ -876,7 +871,7 @@
     frames[PARITY_RX_FRAMES] = tb_lib::plain_frame(1'b0, port, 250);
     phy_queue[port].push_back(frames[PARITY_RX_FRAMES]);
     drain(200 * US);
-    rises = ready_rises[RX_READ][port] - rises_before;
+    rises = rx_read_rises[port] - rises_before;
     if (rises != 1) tb_lib::error($sformatf("the read side of the receive buffer became ready %0d times", rises));
     if (case_lost_up[port] != PARITY_RX_FRAMES - bad)
       tb_lib::error($sformatf("%0d frames lost, %0d from the bad header on", case_lost_up[port], PARITY_RX_FRAMES - bad));

@@ -46,6 +46,35 @@ module rgmii_phy #(
     rxc = 1'b0;
   endtask
 
+  // A held frame repeats the preamble until the cue of its port. The SFD
+  // and a preamble byte share their first nibble, so the choice waits until
+  // the second nibble, a quarter period after the rising edge, and the SFD
+  // time is that rising edge. After 200 us the SFD goes out without the cue.
+  task automatic send_held_sfd(tb_frame frame);
+    longint limit = $time + 200_000_000;
+    bit sfd;
+    phy_holding[PORT] = 1'b1;
+    do begin
+      next_fs += half_fs;
+      wait_until_fs(next_fs - half_fs / 2);
+      rxd    = 4'h5;
+      rx_ctl = 1'b1;
+      wait_until_fs(next_fs);
+      rxc = 1'b1;
+      frame.sfd_time = $time;
+
+      next_fs += half_fs;
+      wait_until_fs(next_fs - half_fs / 2);
+      sfd    = sfd_cue[PORT] || $time > limit;
+      rxd    = sfd ? 4'hD : 4'h5;
+      rx_ctl = 1'b1;
+      wait_until_fs(next_fs);
+      rxc = 1'b0;
+    end while (!sfd);
+    sfd_armed[PORT] = 1'b0;
+    phy_holding[PORT] = 1'b0;
+  endtask
+
   initial begin
     tb_frame frame;
     int idle;
@@ -79,7 +108,8 @@ module rgmii_phy #(
         frame = phy_queue[PORT].pop_front();
         phy_busy[PORT] = 1'b1;
         for (int i = 0; i < 7; i++) send_byte(i == frame.preamble_fault ? 8'h5D : 8'h55, 1'b1);
-        send_byte(8'hD5, 1'b1, 1'b1, frame);
+        if (frame.held) send_held_sfd(frame);
+        else send_byte(8'hD5, 1'b1, 1'b1, frame);
         if (frame.kind == KIND_GOOD) up_expected[PORT].push_back(frame);
         for (int i = 0; i < frame.data.size(); i++) send_byte(frame.data[i], 1'b1, 1'b0, null, i == frame.error_at);
         frame.end_time = $time;

@@ -49,6 +49,7 @@ package tb_pkg;
     int           gap = 12;        // idle bytes after the frame at the PHY
     int           error_at = -1;   // byte sent with RX_ER
     int           preamble_fault = -1;  // preamble byte sent as 0x5D
+    bit           held;            // preamble runs on until sfd_cue of its port
     bit           one_step;
     int           expect_rewrite = REWRITE_ANY;
     int unsigned  ref_seconds;
@@ -146,6 +147,27 @@ package tb_pkg;
   longint  stamp_delay_min[2][PORTS];
   longint  stamp_delay_max[2][PORTS];
   int      stamp_delay_count[2][PORTS];
+
+  // FIRST TRANSFERS AFTER A RELEASE
+  // One record per rise of ready on one side of a crossing. Offsets count
+  // that side's cycles from the first ready cycle (0), -1 until seen.
+  class release_record;
+    string  crossing;
+    int     port;                     // -1 for a crossing of its own
+    longint ready_time;               // ps, edge that ends the first ready cycle
+    int     due_from = -1;            // first cycle in which the transfer becomes due
+    int     delay;                    // cycles from due_from to the transfer
+    int     taken = -1;               // first cycle with a transfer
+    bit     closed;                   // ready fell again
+  endclass
+
+  release_record releases[$];
+
+  // held preambles: the case arms a port, the testbench top raises the cue
+  // two receive cycles before the receive buffer's write side becomes ready
+  bit      sfd_armed[PORTS];
+  bit      sfd_cue[PORTS];
+  bit      phy_holding[PORTS];
 
   // TIME OF DAY HISTORY
   // Entry i holds the value u_tod shows during the ref cycle that starts at

@@ -543,6 +543,7 @@ module tb_top;
 
   // UNIT AND RESET CASES
   `include "cases_units.svh"
+  `include "crossings.svh"
   `include "cases_resets.svh"
 
   // POWER-UP

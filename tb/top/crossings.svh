@@ -1,0 +1,275 @@
+  // FIRST TRANSFER AFTER A RELEASE
+  // Each side of a crossing that a reset releases has a transfer_probe. The
+  // probe starts at the rise of the side's ready and records the cycle in
+  // which a transfer became due and the cycle of the first transfer. A reset
+  // case arranges the traffic so that each transfer is due in the first
+  // cycle that the design allows, and first_transfers_check fails the case
+  // when a transfer is not taken exactly DELAY cycles after it became due.
+
+  // DUT SIGNALS
+  // Every name inside the design that the probes, the held preamble and the
+  // open register reads use is in this file, most of them here.
+  `define FT_RX_BUFFER(p)      dut.port[p].u_rx_buffer
+  `define FT_RX_CLK(p)         dut.rx_clk[p]
+  `define FT_RX_WR_READY(p)    dut.port[p].rx_wr_ready
+  `define FT_RX_WR_EN(p)       dut.port[p].rx_wr_en
+  `define FT_RX_SFD(p)         dut.port[p].u_rx_mac.sfd_seen
+  `define FT_RX_RD_READY(p)    dut.rx_rd_ready[p]
+  `define FT_RX_RD_EN(p)       dut.port[p].rx_rd_en
+  `define FT_RX_RD_COMMIT(p)   dut.port[p].rx_rd_commit
+  `define FT_RX_RD_RELEASE(p)  dut.port[p].rx_rd_release
+  `define FT_TX_WR_READY(p)    dut.tx_wr_ready[p]
+  `define FT_TX_WR_EN(p)       dut.tx_wr_en[p]
+  `define FT_TX_RD_READY(p)    dut.port[p].tx_rd_ready
+  `define FT_TX_RD_EN(p)       dut.port[p].tx_rd_en
+  `define FT_TX_RD_COMMIT(p)   dut.port[p].tx_rd_commit
+  `define FT_TX_RD_RELEASE(p)  dut.port[p].tx_rd_release
+  `define FT_RX_RST(p)         dut.rx_rst[p]
+  `define FT_RX_STAT_CDC(p)    dut.u_regbus.rx_domain[p].u_cdc
+  `define FT_RX_STAT_READ(p)   dut.rx_stat_read[p]
+  `define FT_LOCATOR           dut.u_locator
+  `define FT_PACKER            dut.u_packer
+  `define FT_DOWN_FIFO         dut.u_down_fifo
+  `define FT_UP_FIFO           dut.u_up_fifo
+  `define FT_LINK_RX           dut.u_link_rx.core
+  `define FT_FRAMER            dut.u_link_tx.framer
+  `define FT_REGBUS            dut.u_regbus
+  `define FT_REF_CDC           dut.u_regbus.u_ref_cdc
+  `define FT_CONFIG_CDC        dut.u_regbus.u_config_cdc
+
+  // RECEIVE BUFFERS AND TRANSMIT BUFFERS
+  // Receive write: a frame whose SFD the MAC sees while ready is written
+  // from its first data word on, 22 cycles after the SFD. A frame begun
+  // before ready is dropped, so the SFD of the earliest frame falls in the
+  // first ready cycle.
+  // Transmit write: the locator decides the fate of a record when its first
+  // word leaves S1, and writes that word six cycles later. A record begun
+  // before ready is discarded.
+  // Read sides: the buffer is empty after any reset, so a read is due in
+  // the cycle that the first commit reaches the read side.
+  for (genvar p = 0; p < PORTS; p++) begin : buffer_probe
+    transfer_probe #(.CROSSING("rx write"), .PORT(p), .DELAY(22)) rx_write (
+      .clk(`FT_RX_CLK(p)), .ready(`FT_RX_WR_READY(p)),
+      .due(`FT_RX_SFD(p) && `FT_RX_WR_READY(p)),
+      .taken(`FT_RX_WR_EN(p) && `FT_RX_WR_READY(p))
+    );
+
+    transfer_probe #(.CROSSING("rx read"), .PORT(p)) rx_read (
+      .clk(dut.clk_core), .ready(`FT_RX_RD_READY(p)),
+      .due(`FT_RX_RD_COMMIT(p) != `FT_RX_RD_RELEASE(p)),
+      .taken(`FT_RX_RD_EN(p) && `FT_RX_RD_READY(p))
+    );
+
+    transfer_probe #(.CROSSING("tx write"), .PORT(p), .DELAY(6)) tx_write (
+      .clk(dut.clk_core), .ready(`FT_TX_WR_READY(p)),
+      .due(`FT_LOCATOR.s1.valid && `FT_LOCATOR.s1.first && `FT_LOCATOR.s1_frame && !`FT_LOCATOR.freeze
+           && `FT_LOCATOR.s1_port == 3'(p) && `FT_LOCATOR.fate_now == `FT_LOCATOR.FATE_WRITE),
+      .taken(`FT_TX_WR_EN(p) && `FT_TX_WR_READY(p))
+    );
+
+    transfer_probe #(.CROSSING("tx read"), .PORT(p)) tx_read (
+      .clk(dut.clk_ref), .ready(`FT_TX_RD_READY(p)),
+      .due(`FT_TX_RD_COMMIT(p) != `FT_TX_RD_RELEASE(p)),
+      .taken(`FT_TX_RD_EN(p) && `FT_TX_RD_READY(p))
+    );
+
+    // The receive statistics crossing reads in its destination's third
+    // cycle after a request that was open at the release.
+    transfer_probe #(.CROSSING("rx statistics"), .PORT(p), .DELAY(3)) rx_statistics (
+      .clk(`FT_RX_CLK(p)), .ready(!`FT_RX_RST(p)),
+      .due(`FT_RX_STAT_CDC(p).request_toggle != `FT_RX_STAT_CDC(p).ack_toggle),
+      .taken(`FT_RX_STAT_READ(p))
+    );
+  end
+
+  // LINK FIFOS
+  // The link receiver owes a lock-loss report after its reset and writes it
+  // on the next even word position after ready, one or two cycles late. The
+  // framer pops an entry only in an entry slot of a data block.
+  transfer_probe #(.CROSSING("down write"), .DELAY(1)) down_write (
+    .clk(dut.clk_link_rx_word), .ready(!`FT_DOWN_FIFO.wr_busy),
+    .due(`FT_LINK_RX.restart_report && !`FT_LINK_RX.late_position[1][0] && dut.down_wr_ready),
+    .taken(dut.down_wr_en && dut.down_wr_ready)
+  );
+
+  transfer_probe #(.CROSSING("down read")) down_read (
+    .clk(dut.clk_core), .ready(!`FT_DOWN_FIFO.rd_busy),
+    .due(dut.down_rd_valid),
+    .taken(dut.down_rd_en && dut.down_rd_valid)
+  );
+
+  transfer_probe #(.CROSSING("up write")) up_write (
+    .clk(dut.clk_core), .ready(!`FT_UP_FIFO.wr_busy),
+    .due(`FT_PACKER.out_valid && `FT_PACKER.fifo_room),
+    .taken(dut.up_wr_en && dut.up_wr_ready)
+  );
+
+  transfer_probe #(.CROSSING("up read")) up_read (
+    .clk(dut.clk_link_tx_word), .ready(!`FT_UP_FIFO.rd_busy),
+    .due(dut.up_rd_valid && `FT_FRAMER.entry_slot),
+    .taken(dut.up_rd_en && dut.up_rd_valid)
+  );
+
+  // REGISTER BUS
+  // A crossing's destination takes a request, or the configuration's
+  // latest value, three cycles after it sees it open. The configuration
+  // source takes its first value in its first cycle.
+  transfer_probe #(.CROSSING("ref register"), .DELAY(3)) ref_register (
+    .clk(dut.clk_ref), .ready(!dut.rst_ref),
+    .due(`FT_REF_CDC.request_toggle != `FT_REF_CDC.ack_toggle),
+    .taken(`FT_REGBUS.ref_read)
+  );
+
+  transfer_probe #(.CROSSING("configuration"), .DELAY(3)) configuration (
+    .clk(dut.clk_ref), .ready(!dut.rst_ref),
+    .due(`FT_CONFIG_CDC.req != `FT_CONFIG_CDC.ack),
+    .taken(`FT_CONFIG_CDC.dst_update)
+  );
+
+  transfer_probe #(.CROSSING("configuration source")) configuration_source (
+    .clk(dut.clk_core), .ready(!`FT_REGBUS.rst_config),
+    .due(1'b1),
+    .taken(`FT_CONFIG_CDC.req == `FT_CONFIG_CDC.ack_synced)
+  );
+
+  // HELD PREAMBLE
+  // An armed port's PHY repeats the preamble and asks for the SFD byte on
+  // the falling edge. The cue is raised after a rising edge when the write
+  // side's handshake flops say that ready rises two edges later, so that
+  // the SFD reaches the MAC's state in the first ready cycle (IDDRX1F and
+  // the GMII register take two edges).
+  for (genvar p = 0; p < PORTS; p++) begin : held_preamble
+    bit down_seen;
+    bit ready_in_two;
+
+    always @(posedge `FT_RX_CLK(p))
+      if (!sfd_armed[p]) begin
+        down_seen = 1'b0;
+        sfd_cue[p] = 1'b0;
+      end else begin
+        #1;
+        ready_in_two = !`FT_RX_BUFFER(p).wr_rst_local
+                       && !(`FT_RX_BUFFER(p).wr_reset_req
+                            && !(`FT_RX_BUFFER(p).wr_settled && `FT_RX_BUFFER(p).rd_ack_at_wr))
+                       && !`FT_RX_BUFFER(p).rd_req_at_wr
+                       && !`FT_RX_BUFFER(p).rd_req_sync.stage[0]
+                       && !`FT_RX_BUFFER(p).rd_ack_sync.stage[0];
+        if (!`FT_RX_WR_READY(p)) down_seen = 1'b1;
+        sfd_cue[p] = down_seen && ready_in_two;
+      end
+  end
+
+  // Puts a held frame at the front of a PHY's queue and waits until its
+  // preamble runs.
+  task automatic hold_preamble(input bit [PORTS-1:0] ports);
+    longint deadline = $time + 40 * US;
+    for (int p = 0; p < PORTS; p++)
+      if (ports[p]) begin
+        tb_frame frame = tb_lib::plain_frame(1'b0, p, $urandom_range(MIN_FRAME, 256));
+        frame.held = 1'b1;
+        sfd_armed[p] = 1'b1;
+        phy_queue[p].push_front(frame);
+      end
+    for (int p = 0; p < PORTS; p++)
+      while (ports[p] && !phy_holding[p] && $time < deadline) #(100000);
+    for (int p = 0; p < PORTS; p++)
+      if (ports[p] && !phy_holding[p]) tb_lib::error($sformatf("PHY %0d did not start its held preamble", p));
+  endtask
+
+  // REGISTER READS LEFT OPEN
+  // A read sent without waiting, so that it can be open across a release.
+  function automatic int reg_read_send(input int address);
+    int tag = hn_host_send_reg(0, address, 0) & 255;
+    reg_done[tag] = 1'b0;
+    return tag;
+  endfunction
+
+  task automatic reg_read_wait(input int tag, input int address);
+    longint deadline = $time + 2000 * US;
+    while (!reg_done[tag] && $time < deadline) #16000;
+    if (!reg_done[tag]) begin
+      tb_lib::error($sformatf("register %04x read got no answer", address));
+      reg_unanswered++;
+      return;
+    end
+    reg_done[tag] = 1'b0;
+    if (reg_error_flag[tag]) tb_lib::error($sformatf("read of register %04x answered with the error flag", address));
+  endtask
+
+  // waits until a request is open at a crossing, so that its destination
+  // can be released under it
+  task automatic wait_request_open(input int port, input longint timeout);
+    longint deadline = $time + timeout;
+    while ($time < deadline && !request_open(port)) #(16000);
+    if (!request_open(port))
+      tb_lib::error($sformatf("no register request open at the %s crossing after %0d us",
+                      port < 0 ? "reference" : $sformatf("port %0d statistics", port), timeout / US));
+  endtask
+
+  // port -1 is the reference crossing
+  function automatic bit request_open(input int port);
+    case (port)
+      -1: return `FT_REF_CDC.request_toggle != `FT_REF_CDC.ack_toggle;
+      0: return `FT_RX_STAT_CDC(0).request_toggle != `FT_RX_STAT_CDC(0).ack_toggle;
+      1: return `FT_RX_STAT_CDC(1).request_toggle != `FT_RX_STAT_CDC(1).ack_toggle;
+      2: return `FT_RX_STAT_CDC(2).request_toggle != `FT_RX_STAT_CDC(2).ack_toggle;
+      3: return `FT_RX_STAT_CDC(3).request_toggle != `FT_RX_STAT_CDC(3).ack_toggle;
+      4: return `FT_RX_STAT_CDC(4).request_toggle != `FT_RX_STAT_CDC(4).ack_toggle;
+      5: return `FT_RX_STAT_CDC(5).request_toggle != `FT_RX_STAT_CDC(5).ack_toggle;
+      6: return `FT_RX_STAT_CDC(6).request_toggle != `FT_RX_STAT_CDC(6).ack_toggle;
+      default: return `FT_RX_STAT_CDC(7).request_toggle != `FT_RX_STAT_CDC(7).ack_toggle;
+    endcase
+  endfunction
+
+  // CHECK AND REPORT
+  localparam int DUE_ANY = -1;   // the transfer may become due in any cycle
+  int releases_mark;
+  int releases_checked;
+
+  function automatic void first_transfers_mark();
+    releases_mark = releases.size();
+    releases_checked = 0;
+  endfunction
+
+  // Every release of the crossing since the mark, on the given ports or, with
+  // no ports, of a crossing of its own: the transfer became due in cycle
+  // first (unless DUE_ANY) and was taken exactly delay cycles later. Every
+  // port given, or the crossing, must have been released at least once.
+  function automatic void first_transfers_check(input string crossing, input bit [PORTS-1:0] ports,
+                                                input int first);
+    int seen[PORTS + 1];
+    for (int i = releases_mark; i < releases.size(); i++) begin
+      release_record entry = releases[i];
+      string where = entry.port < 0 ? crossing : $sformatf("%s of port %0d", crossing, entry.port);
+      if (entry.crossing != crossing || (entry.port >= 0 && !ports[entry.port])) continue;
+      seen[entry.port < 0 ? PORTS : entry.port]++;
+      releases_checked++;
+      if (entry.due_from < 0)
+        tb_lib::error($sformatf("%s ready at %0d ns: no transfer became due", where, entry.ready_time / 1000));
+      else if (first != DUE_ANY && entry.due_from != first)
+        tb_lib::error($sformatf("%s ready at %0d ns: transfer due in cycle %0d, arranged for cycle %0d", where,
+                        entry.ready_time / 1000, entry.due_from, first));
+      else if (entry.taken != entry.due_from + entry.delay)
+        tb_lib::error($sformatf("%s ready at %0d ns: first transfer in cycle %0d, due in cycle %0d", where,
+                        entry.ready_time / 1000, entry.taken, entry.due_from + entry.delay));
+    end
+    if (ports == '0 && seen[PORTS] == 0) tb_lib::error($sformatf("%s was not released", crossing));
+    for (int p = 0; p < PORTS; p++)
+      if (ports[p] && seen[p] == 0) tb_lib::error($sformatf("%s of port %0d was not released", crossing, p));
+  endfunction
+
+  // one line per release since the mark
+  function automatic void first_transfers_report();
+    for (int i = releases_mark; i < releases.size(); i++) begin
+      release_record entry = releases[i];
+      string name = entry.crossing;
+      string due = "none due";
+      string taken = "none taken";
+      string fell = "";
+      if (entry.port >= 0) name = $sformatf("%s port %0d", entry.crossing, entry.port);
+      if (entry.due_from >= 0) due = $sformatf("due in cycle %0d", entry.due_from);
+      if (entry.taken >= 0) taken = $sformatf("taken in cycle %0d", entry.taken);
+      if (entry.closed) fell = ", ready fell again";
+      $display("  first transfer: %s, ready at %0d ns, %s, %s%s", name, entry.ready_time / 1000, due, taken, fell);
+    end
+  endfunction
