@@ -66,9 +66,13 @@ SHORT_GROUPS := registers,single_frame_idle,reg_then_frame_lanes,checksum_deadli
   statistics,link_counters mdio_low regbus_order mdio_high,regbus_map tod_rate_plus,tod_set_step,tod_pps \
   tod_rate_minus,ptp_forms,ptp_untouched tod_rate_ppb,ptp_saturation,ptp_rollover
 
+# SHORT_JOBS limits the groups that run at once on a shared machine.
+SHORT_JOBS ?= 100
+
 short: build
 	@rm -f $(BUILD)/short_*.log
 	@cd $(BUILD) && n=0; for group in $(SHORT_GROUPS); do n=$$((n+1)); \
+	  while [ $$(jobs -rp | wc -l) -ge $(SHORT_JOBS) ]; do wait -n; done; \
 	  ( timeout $(SHORT_TIMEOUT) $(SIM) +seed=$(SEED) +cases=$$group > short_$$n.log 2>&1; \
 	    [ $$? -eq 124 ] && echo "FAIL wall-clock limit of $(SHORT_TIMEOUT) s" >> short_$$n.log ) & done; wait
 	@grep -hE "^(PASS|FAIL)|error at|simulated" $(BUILD)/short_*.log | head -400
