@@ -140,11 +140,23 @@ Every missed target, failing test, unbuilt part and weakness known:
 - The long forms of `mixed_traffic` and `mdio_reads` are in
   `make -C tb long` but have not finished a run: 1,000 MDIO reads take
   some 50 ms of simulated time.
-- The requirements ask for an access in the first cycle after each reset
-  ends; the reset cases count such transfers but do not arrange one, and none
-  happened in their runs, so this is not shown at the top level. The frame
-  buffer unit test makes a transfer in the first cycle after 40 resets of
-  each side.
+- The reset cases check the first transfer after every release of a
+  buffer, link FIFO or register crossing against the first cycle in which
+  its unit can transfer (the table under Resets in `doc/clocks.rst`), but
+  the testbench places only some transfers in that cycle: the receive SFD,
+  held in the PHY's preamble until the buffer's ready rises, the register
+  reads left open across a receive or reference release, the configuration
+  crossing and the upstream FIFO's waiting entry. A host record cannot be
+  placed in a chosen core cycle, so the transmit buffers' write side is
+  checked against the first record that leaves the locator's S1 after
+  ready. That record came 105 to 479 core cycles after ready in the port
+  reset by register, and after the relock in the reference and core resets
+  (seeds 1 to 3 at commit 4b962e4). The read sides follow the first data
+  that crosses. A statistics read cannot be held open across the release
+  of a port reset by register, because the register bus runs one access at
+  a time and the release is itself a write. The held frames arrive with
+  correct ingress times, but no case places the SFD event in a chosen
+  cycle of the ingress stamp's side.
 - Upstream time stamps and corrections use the time-of-day copies, which
   lag the counter by two cycles, so under a nonzero `TOD_RATE` the
   correction leaves out four cycles of rate adjust instead of two. No
