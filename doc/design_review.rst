@@ -54,7 +54,7 @@ testbench (``make -C tb short``) and of the models as they stand.
      - high
      - Either reset empties both sides through a request and acknowledge before either side is ready.
      - Each domain's reset alone in mid-traffic with a transfer in the first cycle after release.
-     - done: the frame buffer unit test passes 40 resets of each side with a transfer in the first cycle, and ``port_reset`` passes. The six top-level reset cases check the first transfer after every release on each side of the buffers, link FIFOs and register crossings that the reset touches, against the first cycle its unit allows, with the receive SFD and the open register reads placed in that cycle (seeds 1 to 3, commit 4b962e4). The transmit buffers' write side is checked against the first record after ready, which the testbench cannot place
+     - done: the frame buffer unit test passes 40 resets of each side with a transfer in the first cycle, and ``port_reset`` passes. The six top-level reset cases check the first transfer after every release on each side of the buffers, link FIFOs and register crossings that the reset touches, against the first cycle its unit allows, with the receive SFD and the open register reads placed in that cycle (seeds 1 to 3, commit 4b962e4, and the whole short run at commit 7bdad12, seed 1). The transmit buffers' write side is checked against the first record after ready, which the testbench cannot place
    * - R7
      - Valid, start, lane and side channel need nine control bits against eight.
      - medium
