@@ -376,10 +376,10 @@
       first_transfers_check("rx read", '1, DUE_ANY);
       first_transfers_check("down write", '0, DUE_ANY);
       first_transfers_check("down read", '0, DUE_ANY);
-      first_transfers_check("configuration source", '0, 0);
+      first_transfers_check("configuration source", '1, 0);
     end else begin
       first_transfers_check("ref register", '0, 0);
-      first_transfers_check("configuration", '0, 0);
+      first_transfers_check("configuration", '1, 0);
     end
     if (core) setup_ports();
     for (int p = 0; p < PORTS; p++) begin

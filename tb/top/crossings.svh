@@ -35,7 +35,7 @@
   `define FT_FRAMER            dut.u_link_tx.framer
   `define FT_REGBUS            dut.u_regbus
   `define FT_REF_CDC           dut.u_regbus.u_ref_cdc
-  `define FT_CONFIG_CDC        dut.u_regbus.u_config_cdc
+  `define FT_CONFIG(p)         dut.u_regbus.port_config[p]
 
   // RECEIVE BUFFERS AND TRANSMIT BUFFERS
   // Receive write: a frame whose SFD the MAC sees while ready is written
@@ -120,17 +120,19 @@
     .taken(`FT_REGBUS.ref_read)
   );
 
-  transfer_probe #(.CROSSING("configuration"), .DELAY(3)) configuration (
-    .clk(dut.clk_ref), .ready(!dut.rst_ref),
-    .due(`FT_CONFIG_CDC.req != `FT_CONFIG_CDC.ack),
-    .taken(`FT_CONFIG_CDC.dst_update)
-  );
+  for (genvar p = 0; p < PORTS; p++) begin : config_probe
+    transfer_probe #(.CROSSING("configuration"), .PORT(p), .DELAY(3)) configuration (
+      .clk(dut.clk_ref), .ready(!dut.config_rst[p]),
+      .due(`FT_CONFIG(p).u_cdc.req != `FT_CONFIG(p).u_cdc.ack),
+      .taken(`FT_CONFIG(p).u_cdc.dst_update)
+    );
 
-  transfer_probe #(.CROSSING("configuration source")) configuration_source (
-    .clk(dut.clk_core), .ready(!`FT_REGBUS.rst_config),
-    .due(1'b1),
-    .taken(`FT_CONFIG_CDC.req == `FT_CONFIG_CDC.ack_synced)
-  );
+    transfer_probe #(.CROSSING("configuration source"), .PORT(p)) configuration_source (
+      .clk(dut.clk_core), .ready(!`FT_CONFIG(p).rst_port),
+      .due(1'b1),
+      .taken(`FT_CONFIG(p).u_cdc.req == `FT_CONFIG(p).u_cdc.ack_synced)
+    );
+  end
 
   // HELD PREAMBLE
   // An armed port's PHY repeats the preamble and asks for the SFD byte on
