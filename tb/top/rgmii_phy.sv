@@ -2,7 +2,6 @@
 module rgmii_phy #(
   parameter int PORT = 0
 ) (
-  input  int   ppm_milli,    // receive clock offset, 0.001 ppm
   output logic rxc,
   output logic rx_ctl,
   output logic [3:0] rxd,
@@ -53,8 +52,10 @@ module rgmii_phy #(
     rxc = 1'b0;
     rx_ctl = 1'b0;
     rxd = 4'h0;
+    // The offset is taken from the package, not through a port, because a
+    // port's copy may settle after this process wakes on host_ready.
     wait (host_ready);
-    half_fs = (64'd8_000_000_000 + 64'(longint'(ppm_milli) * 8)) / 2000;
+    half_fs = (64'd8_000_000_000 + 64'(longint'(phy_ppm[PORT]) * 8)) / 2000;
     next_fs = longint'($time) * 1000 + $urandom_range(0, 7999) * 1000;
     idle = 12;
 

@@ -71,6 +71,7 @@ package tb_pkg;
   tb_frame down_expected[PORTS][$];   // queued at the host, not yet at the PHY
 
   bit      host_ready;
+  int      phy_ppm[PORTS];            // receive clock offset, 0.001 ppm, set before host_ready
   bit      long_run;
   bit      phy_stop[PORTS];
   bit      phy_busy[PORTS];

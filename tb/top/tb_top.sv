@@ -36,15 +36,48 @@ module tb_top;
   );
 
   // PHYS
-  int phy_ppm[PORTS];
-
   for (genvar p = 0; p < PORTS; p++) begin : phy
     rgmii_phy #(.PORT(p)) u_phy (
-      .ppm_milli(phy_ppm[p]),
       .rxc(rgmii_rxc[p]), .rx_ctl(rgmii_rx_ctl[p]), .rxd(rgmii_rxd[4*p +: 4]),
       .txc(rgmii_txc[p]), .tx_ctl(rgmii_tx_ctl[p]), .txd(rgmii_txd[4*p +: 4])
     );
   end
+
+  // RECEIVE CLOCK OFFSETS
+  // Each receive clock is timed at the pins over its first 10,000 periods.
+  // The model rounds its half period to whole femtoseconds, which makes up
+  // to 0.25 ppm over that span, so an offset may differ by 0.5 ppm.
+  localparam int RXC_PERIODS   = 10_000;
+  localparam int RXC_TOLERANCE = 500;    // 0.001 ppm
+
+  longint rxc_first_rise[PORTS];
+  longint rxc_last_rise[PORTS];
+  int     rxc_rises[PORTS];
+
+  for (genvar p = 0; p < PORTS; p++) begin : rxc_timing
+    always @(posedge rgmii_rxc[p])
+      if (rxc_rises[p] <= RXC_PERIODS) begin
+        if (rxc_rises[p] == 0) rxc_first_rise[p] = $time;
+        rxc_last_rise[p] = $time;
+        rxc_rises[p]++;
+      end
+  end
+
+  task automatic check_receive_clocks();
+    longint span, nominal = longint'(RXC_PERIODS) * 8000;
+    int offset;
+    for (int p = 0; p < PORTS; p++) begin
+      if (rxc_rises[p] <= RXC_PERIODS) begin
+        tb_lib::error($sformatf("receive clock %0d rose only %0d times", p, rxc_rises[p]));
+        continue;
+      end
+      span = rxc_last_rise[p] - rxc_first_rise[p];
+      offset = int'((span - nominal) * 1_000_000_000 / nominal);
+      if (offset - phy_ppm[p] > RXC_TOLERANCE || phy_ppm[p] - offset > RXC_TOLERANCE)
+        tb_lib::error($sformatf("receive clock %0d runs at %0.3f ppm, set to %0.3f ppm", p, real'(offset) / 1000.0,
+                        real'(phy_ppm[p]) / 1000.0));
+    end
+  endtask
 
   // HOST
   host_link u_host (
@@ -557,6 +590,7 @@ module tb_top;
     end
     link_up_seen = 1'b1;
     case_detail = $sformatf(", locked %0.1f us after reset", real'($time - rst_release) / 1.0e6);
+    check_receive_clocks();
     // The PHY resets stay low for 2^20 core cycles (13.4 ms) after power-on.
     if (phy_rst_n !== 8'h00) tb_lib::error($sformatf("phy_rst_n is %b during the PHY reset hold", phy_rst_n));
     reg_read(R_STATUS, status);
@@ -971,10 +1005,12 @@ module tb_top;
   // Frames queued at the host after the release write has answered, and
   // frames whose SFD leaves the PHY after it, must all arrive. The record
   // that the port's read stage was handing out at the reset may arrive
-  // finished with zeros, once.
+  // finished with zeros, once. A frame whose SFD falls in the receive
+  // buffer's reset handshake is counted in RX_OVERFLOW.
   task automatic case_port_reset();
     int port = 5;
-    int unsigned discards, value;
+    int unsigned discards, overflow, value;
+    int handshake_frames = 0;
     longint released;
     allow_loss = 1'b0;
     tb_lib::loss_notes_clear();
@@ -983,6 +1019,7 @@ module tb_top;
       begin
         #(20 * US);
         loss_window_open(port);
+        port_overflow_allowed[port] = 1'b1;
         up_zero_fill_left[port] = 1;
         reg_write(R_RESET, 32'(1 << port));
         #(10 * US);
@@ -1000,12 +1037,16 @@ module tb_top;
       tb_lib::error($sformatf("port %0d lost frames while port %0d was reset", p, port));
     reg_read(port_reg(port, P_TX_DISCARDS), discards);
     if (case_lost_down[port] != 0 && discards == 0) tb_lib::error("TX_DISCARDS did not count the records of the reset port");
+    reg_read(port_reg(port, P_RX_OVERFLOW), overflow);
+    handshake_check(port, overflow, handshake_frames);
     adopt_counts(port);
     run_traffic(10, MIX_RANDOM, 0, 1'b1, 1'b1);
     drain(500 * US);
+    port_overflow_allowed[port] = overflow != 0;
     check_counters();
-    case_detail = $sformatf(", port %0d lost %0d up (%0d finished with zeros) and %0d down, TX_DISCARDS %0d", port,
-                            case_lost_up[port], zero_filled_up[port], case_lost_down[port], discards);
+    if (overflow != 0) expect_reg(port_reg(port, P_RX_OVERFLOW), overflow, $sformatf("port %0d RX_OVERFLOW", port));
+    case_detail = $sformatf(", port %0d lost %0d up (%0d finished with zeros) and %0d down, TX_DISCARDS %0d, RX_OVERFLOW %0d",
+                            port, case_lost_up[port], zero_filled_up[port], case_lost_down[port], discards, overflow);
   endtask
 
   // Loss is allowed on one port for frames tagged before the window closes.
