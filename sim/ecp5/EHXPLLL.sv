@@ -71,6 +71,9 @@ module EHXPLLL #(
   timeprecision 1ps;
 
   // INPUT PERIOD
+  // LOCK changes on a CLKI edge, so it is written nonblocking. Written
+  // blocking, a flop on CLKI sampled the new or the old value depending on
+  // which process the simulator ran first.
   realtime last_edge = 0;
   realtime period_in = 0;
   int      stable    = 0;
@@ -79,7 +82,7 @@ module EHXPLLL #(
   always @(posedge CLKI or posedge RST) begin
     if (RST) begin
       stable  = 0;
-      running = 1'b0;
+      running <= 1'b0;
     end else begin
       if (last_edge > 0) begin
         realtime now_period;
@@ -92,7 +95,7 @@ module EHXPLLL #(
       end
       last_edge = $realtime;
       // LOCK after 64 stable reference periods
-      if (stable >= 64) running = 1'b1;
+      if (stable >= 64) running <= 1'b1;
     end
   end
 
@@ -101,7 +104,7 @@ module EHXPLLL #(
     if (period_in > 0) #(period_in) ;
     else #1000;
     if (running && $realtime - last_edge > 4 * period_in) begin
-      running = 1'b0;
+      running <= 1'b0;
       stable  = 0;
     end
   end
@@ -137,11 +140,14 @@ module EHXPLLL #(
 
   // OUTPUT GENERATORS
   // Each output starts from the first reference edge after lock and then
-  // follows the measured reference period.
+  // follows the measured reference period. A zero phase is not waited as a
+  // #0, which would put the first edge after the rest of the time step.
   always begin
+    realtime phase;
     wait (running);
     @(posedge CLKI);
-    #(phase_delay(CLKOP_DIV, CLKOP_CPHASE, CLKOP_FPHASE));
+    phase = phase_delay(CLKOP_DIV, CLKOP_CPHASE, CLKOP_FPHASE);
+    if (phase > 0) #(phase);
     while (running) begin
       CLKOP = (CLKOP_ENABLE == "ENABLED");
       #(vco_period() * CLKOP_DIV / 2);
@@ -151,9 +157,11 @@ module EHXPLLL #(
   end
 
   always begin
+    realtime phase;
     wait (running);
     @(posedge CLKI);
-    #(phase_delay(CLKOS_DIV, CLKOS_CPHASE, CLKOS_FPHASE));
+    phase = phase_delay(CLKOS_DIV, CLKOS_CPHASE, CLKOS_FPHASE);
+    if (phase > 0) #(phase);
     while (running) begin
       CLKOS = (CLKOS_ENABLE == "ENABLED");
       #(vco_period() * CLKOS_DIV / 2);
@@ -163,9 +171,11 @@ module EHXPLLL #(
   end
 
   always begin
+    realtime phase;
     wait (running);
     @(posedge CLKI);
-    #(phase_delay(CLKOS2_DIV, CLKOS2_CPHASE, CLKOS2_FPHASE));
+    phase = phase_delay(CLKOS2_DIV, CLKOS2_CPHASE, CLKOS2_FPHASE);
+    if (phase > 0) #(phase);
     while (running) begin
       CLKOS2 = (CLKOS2_ENABLE == "ENABLED");
       #(vco_period() * CLKOS2_DIV / 2);
@@ -175,9 +185,11 @@ module EHXPLLL #(
   end
 
   always begin
+    realtime phase;
     wait (running);
     @(posedge CLKI);
-    #(phase_delay(CLKOS3_DIV, CLKOS3_CPHASE, CLKOS3_FPHASE));
+    phase = phase_delay(CLKOS3_DIV, CLKOS3_CPHASE, CLKOS3_FPHASE);
+    if (phase > 0) #(phase);
     while (running) begin
       CLKOS3 = (CLKOS3_ENABLE == "ENABLED");
       #(vco_period() * CLKOS3_DIV / 2);
