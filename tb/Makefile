@@ -33,11 +33,11 @@ VERILATOR_FLAGS := --cc --exe --build --timing -fno-dfg -j $(JOBS) --top-module 
   -Wno-TIMESCALEMOD -Wno-MULTIDRIVEN --timescale 1ns/1ps +incdir+$(ROOT)/model/dpi +incdir+$(ROOT)/tb/top \
   --output-split 20000 --output-groups 0 -MAKEFLAGS "-f $(ROOT)/tb/optimize.mk" \
   -CFLAGS "-std=c++17 $(addprefix -I,$(DPI_DIRS))" -Mdir $(BUILD)/obj -o Vtb_top \
-  $(COVERAGE_FLAGS)
+  $(COVERAGE_FLAGS) $(ORDER_FLAGS)
 
 SIM := $(BUILD)/obj/Vtb_top
 
-.PHONY: build short long coverage xcheck clean
+.PHONY: build short long coverage xcheck order clean
 
 # BUILD
 # A build that cannot find the design or the model fails as a case.
@@ -66,9 +66,12 @@ SHORT_GROUPS := registers,single_frame_idle,reg_then_frame_lanes,checksum_deadli
   statistics,link_counters mdio_low regbus_order mdio_high,regbus_map tod_rate_plus,tod_set_step,tod_pps \
   tod_rate_minus,ptp_forms,ptp_untouched tod_rate_ppb,ptp_saturation,ptp_rollover
 
+SHORT_JOBS   ?= $(words $(SHORT_GROUPS))
+
 short: build
 	@rm -f $(BUILD)/short_*.log
 	@cd $(BUILD) && n=0; for group in $(SHORT_GROUPS); do n=$$((n+1)); \
+	  while [ $$(jobs -rp | wc -l) -ge $(SHORT_JOBS) ]; do wait -n; done; \
 	  ( timeout $(SHORT_TIMEOUT) $(SIM) +seed=$(SEED) +cases=$$group > short_$$n.log 2>&1; \
 	    [ $$? -eq 124 ] && echo "FAIL wall-clock limit of $(SHORT_TIMEOUT) s" >> short_$$n.log ) & done; wait
 	@grep -hE "^(PASS|FAIL)|error at|simulated" $(BUILD)/short_*.log | head -400
@@ -135,6 +138,38 @@ xcheck:
 	@timeout 3600 vvp -n $(BUILD)/xcheck.vvp +time_us=$(XCHECK_US) | tee $(BUILD)/xcheck.log; \
 	  summary=$$(grep -E "^[0-9]+ passed, [0-9]+ failed$$" $(BUILD)/xcheck.log | tail -1); \
 	  [ "$$summary" = "1 passed, 0 failed" ] || { [ -n "$$summary" ] || echo "0 passed, 1 failed"; exit 1; }
+
+# SAME-TIME ORDER
+# Each group of ORDER_GROUPS runs twice, from the normal build and from one
+# without Verilator's gate optimization, which evaluates same-time events in
+# another order. Both runs must pass and print the same lines, apart from
+# the wall time, because a testbench or model that depends on that order
+# shows it as a changed time or count long before a case fails. The default
+# is the group of port_reset, and ORDER_GROUPS='$(SHORT_GROUPS)' runs them
+# all. This target is not part of CI.
+ORDER_BUILD   ?= $(ROOT)/build/tb_order
+ORDER_GROUPS  ?= port_reset,cable_pull
+ORDER_JOBS    ?= 3
+ORDER_TIMEOUT ?= $(SHORT_TIMEOUT)
+
+order: build
+	@$(MAKE) --no-print-directory build BUILD=$(ORDER_BUILD) ORDER_FLAGS=-fno-gate
+	@rm -f $(BUILD)/order_*.log $(ORDER_BUILD)/order_*.log $(ORDER_BUILD)/order_*.diff
+	@n=0; for group in $(ORDER_GROUPS); do n=$$((n+1)); for folder in $(BUILD) $(ORDER_BUILD); do \
+	  while [ $$(jobs -rp | wc -l) -ge $(ORDER_JOBS) ]; do wait -n; done; \
+	  ( cd $$folder && timeout $(ORDER_TIMEOUT) obj/Vtb_top +seed=$(SEED) +cases=$$group > order_$$n.log 2>&1; \
+	    [ $$? -eq 124 ] && echo "FAIL wall-clock limit of $(ORDER_TIMEOUT) s" >> order_$$n.log ) & done; done; wait
+	@grep -hE "^(PASS|FAIL)|error at|simulated" $(ORDER_BUILD)/order_*.log | head -400
+	@status=0; n=0; for group in $(ORDER_GROUPS); do n=$$((n+1)); \
+	  normal=$(BUILD)/order_$$n.log; reordered=$(ORDER_BUILD)/order_$$n.log; \
+	  if [ ! -s $$normal ] || [ ! -s $$reordered ]; then echo "FAIL order $$group: a run left no log"; status=1; \
+	  elif ! diff <(grep -v "of wall time" $$normal) <(grep -v "of wall time" $$reordered) > $(ORDER_BUILD)/order_$$n.diff; \
+	  then echo "FAIL order $$group: the two builds print different lines ($(ORDER_BUILD)/order_$$n.diff)"; \
+	    head -6 $(ORDER_BUILD)/order_$$n.diff; status=1; fi; done; \
+	  cases=$$(printf '%s\n' $(ORDER_GROUPS) | tr ',' '\n' | sort -u | paste -sd'|'); \
+	  grep -E "^($$cases) " $(ROOT)/tests/known_misses.txt > $(ORDER_BUILD)/order_misses.txt; [ $$? -le 1 ] || status=1; \
+	  python3 $(ROOT)/tb/merge_results.py $(ORDER_BUILD)/order_misses.txt $(ORDER_BUILD)/order_*.log || status=1; \
+	  exit $$status
 
 clean:
 	rm -rf $(BUILD)/obj $(BUILD)/*.log $(BUILD)/xcheck.vvp
