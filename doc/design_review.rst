@@ -54,7 +54,7 @@ testbench (``make -C tb short``) and of the models as they stand.
      - high
      - Either reset empties both sides through a request and acknowledge before either side is ready.
      - Each domain's reset alone in mid-traffic with a transfer in the first cycle after release.
-     - done: the frame buffer unit test passes 40 resets of each side with a transfer in the first cycle, and ``port_reset`` passes
+     - done: the frame buffer unit test passes 40 resets of each side with a transfer in the first cycle, and ``port_reset`` passes, with a frame that arrives during the receive buffer's handshake counted in ``RX_OVERFLOW``, and gives the same result from a build without gate optimization (``make -C tb order``, commit 0ee592f)
    * - R7
      - Valid, start, lane and side channel need nine control bits against eight.
      - medium

@@ -29,6 +29,7 @@ Outside CI:
 | `make -C tb long` | full-length top-level runs at line rate (`runs/long_run.md`) |
 | `make -C tb coverage` | line coverage of the RTL by the short run (`runs/coverage.md`) |
 | `make -C tb xcheck` | four-state run in Icarus |
+| `make -C tb order` | the `port_reset` group, or those in `ORDER_GROUPS`, from the normal build and from one without gate optimization, which must agree line for line (`runs/event_order.md`) |
 | `make release` | full-size place and route, four seeds side by side, with the timing summary and the crossing check of each |
 | `[SPEED=7] flow/ooc.sh TOP MHZ OUT SEED FILES...` | out-of-context timing of one unit, at grade 8 unless `SPEED` is set |
 | `make unit-rx` (also `unit-tx-mac`, `unit-locator`, `unit-packer`) | unit testbench, the check of planted RTL faults in that unit |
@@ -62,14 +63,14 @@ Nothing here is a release: the design does not meet timing at full size.
 | Link-protocol models | `make model` at commit b71d298 (the models unchanged since 2360f31): six runs pass, three of them exhaustive, and all eight planted faults are caught. The models describe neither the link receiver's counter check (commit 3f759f7) nor its lock-loss report after a reset (commit 336877b) |
 | Lint | Verilator `-Wall` and yosys `read_slang` on the whole design: clean |
 | Pin plan | `scripts/check_lpf.py`: 147 ports, 0 errors, ten planted faults caught |
-| Four-state run, Icarus 13 | `make -C tb xcheck` at commit 8dd738c: passes, no unknown output in 400 samples from 20 to 60 us after reset, inputs idle |
+| Four-state run, Icarus 13 | `make -C tb xcheck` at commit f1a564c: passes, no unknown output in 400 samples from 20 to 60 us after reset, inputs idle |
 | Units out of context, grade 8 | read stage 138.9 to 158.5 MHz (target 104), packer with slices 110.1 to 112.7 MHz (104), locator 114.1 and 114.8 MHz (104), link framer 212.1 to 217.0 MHz (167), upstream link FIFO with the framer 173.9 and 175.8 MHz (167), transmit MAC with rewrite 191.9 to 203.9 MHz (143.75), ingress stamp 232.0 to 234.6 MHz (143.75), time of day with a branch and a leaf 186.5 to 188.4 MHz (143.75), receive MAC 197.4 to 218.8 MHz (167) (`runs/ooc_*.md`) |
 | Units out of context, grade 7 | transmit MAC with rewrite 169.8 to 173.0 MHz, ingress stamp 199.8 to 207.6 MHz, time of day 160.3 to 162.9 MHz (`runs/ooc_time_stamping.md`) |
 | Synthesis | 34,681 LUT4, 6,520 CCU2C and 386 TRELLIS_DPR16X4 (52,965 TRELLIS_COMB after packing in run 14), 57,265 FFs, 141 EBRs (estimate 148), commit 8dd738c; the read stages and slices hold about 7,800 of the FFs and the time-of-day tree 1,432 |
 | Full-size place and route, grade 8 | misses timing. Run 14 (commit 8dd738c, floorplan), seed 2: clk_core 64.12 MHz of 78.125, clk_ref 96.04 of 125, all eight receive clocks 126.53 to 165.73 of 125, transmit link word clock 137.93 and receive link word clock 140.88 of 125; hold met on every clock with register paths (worst +0.359 ns). Seed 3: clk_core 71.15, clk_ref 78.70, six receive clocks pass (123.40 to 148.04), link word clocks 139.65 and 140.31. Seed 4: clk_core 70.66, clk_ref 88.20, seven receive clocks pass (122.88 to 154.11), link word clocks 157.28 and 134.99. Seed 1 was stopped in routing (1,011 overused wires at iteration 25). Best figures so far: clk_core 71.38 (run D, commit ad0e777), clk_ref 96.04 (run 14), every other clock met in run 14 seed 2 (`runs/full_size.md`) |
 | Crossings | `scripts/check_crossings.py` classifies every path between clocks by structure: run 14 (commit 8dd738c, seed 2) and run 13 (commit aa47440, seed 1) 0 errors over 7,990 paths each, with the transmit statistics bound that run 10 missed now met |
 | External interfaces | timing budget of each in `doc/pins.rst`, with the assumed figures marked; RGMII receive data delayed by DELAYG per port |
-| Top-level testbench, short run | 46 cases in 24 groups, each group after the power-up lock: every case passes, and `tests/known_misses.txt` is empty (commit 8dd738c in CI, seed 1) |
+| Top-level testbench, short run | 46 cases in 24 groups, each group after the power-up lock: every case passes, and `tests/known_misses.txt` is empty (commit 0ee592f, seed 1, three groups at a time with `SHORT_JOBS=3`, 71 min of wall time and 197 of CPU) |
 | Full-length run | `make -C tb long` at commit aa47440: every rate case (64, 65, 69, 1522 and 2000 bytes, 2 ms of line time per port each way) and the 64 to 130 byte sweep at line rate with no frame lost; the long form of `bad_blocks_credit` passes (3,000 upstream bad blocks, then 16,021 frames each way at full rate with no overflow), and those of `mixed_traffic` and `mdio_reads`, added to the target, had not finished (`runs/long_run.md`) |
 | Line coverage | 96.0 % of the RTL's lines (2,621 of 2,731) by the 24 groups of the short run at commit aa47440 (`make -C tb coverage`, `runs/coverage.md`) |
 | CI | a clean run of `.ci/run` at commit 8dd738c (fresh clone, empty HOME) passed in 18 min 46 s, beside four place-and-route runs and the full-length run: testbench build 119 s, short run 1,006 s, synthesis 600 s, planted faults 514 s. The testbench's helper functions are static class methods, because Verilator inlined them as package functions at every call, and the build then took 4,011 s |
@@ -116,10 +117,14 @@ Every missed target, failing test, unbuilt part and weakness known:
   to it (18 min 46 s beside other jobs at commit 8dd738c): the short run's
   24 groups need about three hours of CPU, and its longest group (1.8 ms
   of simulated time, the MDIO cases) sets the wall time.
-- The short run depends on the order in which Verilator evaluates
-  same-time events: built without gate optimization (commit aa47440),
-  `port_reset` fails on `RX_OVERFLOW` of port 5 reading 1 where 0 is
-  expected. The race has not been found.
+- Six of the short run's 24 groups have been compared between the normal
+  build and one without gate optimization (`make -C tb order` at commit
+  0ee592f, `runs/event_order.md`), and they agree line for line. The
+  other 18 have not been run in that build. The link lanes' data can
+  reach an IDDRX2F model in the time step of its clock edge (a lane with
+  no skew at tap 0, or where skew and delay add up to a bit time). That
+  the sample is then free of the evaluation order is not shown, but both
+  builds chose the same taps on seed 1.
 - A frame that a reset of clk_ref or clk_core cuts on the wire ends
   without TX_ER, and the partner drops it on its FCS only. The window in
   which a frame may lose its time stamp after a clk_ref reset (16 cycles)
