@@ -77,10 +77,17 @@ short: build
 # The long run gives every rate case, each part of the size sweep and the
 # cases with a longer form (3,000 mixed frames, 1,000 MDIO reads, 3,000
 # upstream bad blocks) their own simulation, at most LONG_JOBS at once. A
-# group size_sweep/A/B covers the sizes A to B. Known misses count only for
-# the cases that ran.
+# group name/A/B runs part of a case: the sizes A to B of the sweep, frames
+# A to B of each port's 3,000 mixed frames, or reads A to B of the 1,000.
+# The mixed frames and MDIO reads are split so that no part takes much over
+# half an hour at 1.5 us per second. Known misses count only for the cases
+# that ran.
 LONG_GROUPS ?= size_sweep/64/85 size_sweep/86/107 size_sweep/108/130 rate_64 rate_65 rate_69 rate_1522 rate_2000 \
-  mixed_traffic mdio_reads bad_blocks_credit
+  mixed_traffic/1/500 mixed_traffic/501/1000 mixed_traffic/1001/1500 mixed_traffic/1501/2000 \
+  mixed_traffic/2001/2500 mixed_traffic/2501/3000 \
+  mdio_reads/1/100 mdio_reads/101/200 mdio_reads/201/300 mdio_reads/301/400 mdio_reads/401/500 \
+  mdio_reads/501/600 mdio_reads/601/700 mdio_reads/701/800 mdio_reads/801/900 mdio_reads/901/1000 \
+  bad_blocks_credit
 LONG_JOBS   ?= 4
 
 long: build
@@ -88,8 +95,8 @@ long: build
 	@cd $(BUILD) && start=$$(date +%s); n=0; for group in $(LONG_GROUPS); do n=$$((n+1)); \
 	  while [ $$(jobs -rp | wc -l) -ge $(LONG_JOBS) ]; do wait -n; done; \
 	  case $$group in \
-	    size_sweep/*) IFS=/ read -r name from to <<< "$$group"; \
-	      args="+cases=size_sweep +sweep_from=$$from +sweep_to=$$to";; \
+	    */*/*) IFS=/ read -r name from to <<< "$$group"; \
+	      args="+cases=$$name +part_from=$$from +part_to=$$to";; \
 	    *) args="+cases=$$group";; \
 	  esac; \
 	  ( timeout $(LONG_TIMEOUT) $(SIM) +long +seed=$(SEED) $$args > long_$$n.log 2>&1; \

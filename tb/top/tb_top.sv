@@ -646,12 +646,35 @@ module tb_top;
       if (!reg_frame_lanes[k]) tb_lib::error($sformatf("no request at lane %0d was followed by a frame", k));
   endtask
 
+  // PARTS OF A LONG CASE
+  // The long run splits its longest cases into parts that run side by side,
+  // each in a simulation of its own. A group name/A/B gives the case
+  // +part_from=A +part_to=B. A part reseeds from its first index, because
+  // parts run with one seed would otherwise draw the same frames.
+  function automatic bit part_range(input int count, output int from, output int to);
+    int value;
+    from = 1;
+    to = count;
+    if ($value$plusargs("part_from=%d", value)) from = value;
+    if ($value$plusargs("part_to=%d", value)) to = value;
+    if (from < 1 || to > count || from > to) begin
+      tb_lib::error($sformatf("part %0d to %0d is not within 1 to %0d", from, to, count));
+      return 1'b0;
+    end
+    if (from != 1 || to != count) void'($urandom(run_seed * 7919 + from));
+    return 1'b1;
+  endfunction
+
   // MIXED TRAFFIC
   task automatic case_mixed();
-    run_traffic(long_run ? 3000 : 120, MIX_FULL, 0, 1'b1, 1'b1);
+    int frames = long_run ? 3000 : 120;
+    int from, to;
+    if (!part_range(frames, from, to)) return;
+    run_traffic(to - from + 1, MIX_FULL, 0, 1'b1, 1'b1);
     drain(2000 * US);
     check_counters();
-    case_detail = $sformatf(", %0d frames up, %0d down", sum(up_frames), sum(down_frames));
+    case_detail = $sformatf(", frames %0d to %0d of %0d per port, %0d frames up, %0d down", from, to, frames,
+                            sum(up_frames), sum(down_frames));
   endtask
 
   function automatic int sum(input int values[PORTS]);
@@ -827,8 +850,8 @@ module tb_top;
     int unsigned value;
     int from, to, frames, total;
     if (long_run) begin
-      if (!$value$plusargs("sweep_from=%d", from)) from = MIN_FRAME;
-      if (!$value$plusargs("sweep_to=%d", to)) to = 130;
+      if (!$value$plusargs("part_from=%d", from)) from = MIN_FRAME;
+      if (!$value$plusargs("part_to=%d", to)) to = 130;
       for (int l = from; l <= to; l++) sizes.push_back(l);
     end else begin
       for (int l = MIN_FRAME; l <= 100; l++) sizes.push_back(l);
@@ -1067,9 +1090,16 @@ module tb_top;
   endtask
 
   // MDIO READS DURING TRAFFIC
+  // Read n goes to PHY register (n x 97) mod 256, the PHY in its low three
+  // bits, so that any 256 reads in a row visit every register of every PHY
+  // once, however the case is split into parts. Four reads are kept in
+  // flight.
   task automatic case_mdio();
     int reads = long_run ? 1000 : 40;
-    int done_reads;
+    int from, to, next, done_reads, served_before;
+    if (!part_range(reads, from, to)) return;
+    next = from;
+    served_before = mdio_reads_served;
     fork
       run_traffic(0, MIX_RANDOM, 0, 1'b1, 1'b1);
       begin
@@ -1077,10 +1107,12 @@ module tb_top;
         if (mdio_regs[3][17] != 16'hBEEF) tb_lib::error($sformatf("MDIO write left %04x", mdio_regs[3][17]));
         for (int w = 0; w < 4; w++) begin
           fork
-            for (int i = 0; i < reads / 4; i++) begin
-              int phy = $urandom_range(0, PORTS - 1);
-              int register = $urandom_range(0, 31);
+            while (next <= to) begin
+              int pair = (next * 97) % 256;
+              int phy = pair % PORTS;
+              int register = pair / PORTS;
               int unsigned value;
+              next++;
               reg_read(R_MDIO + (phy << 5) + register, value);
               if (value[15:0] != mdio_regs[phy][register])
                 tb_lib::error($sformatf("MDIO PHY %0d register %0d read %04x, holds %04x", phy, register, value[15:0],
@@ -1094,9 +1126,12 @@ module tb_top;
       end
     join
     drain(500 * US);
+    if (done_reads != to - from + 1 || mdio_reads_served - served_before != done_reads)
+      tb_lib::error($sformatf("%0d reads done and %0d served by the PHYs for reads %0d to %0d", done_reads,
+                      mdio_reads_served - served_before, from, to));
     expect_reg(R_REG_DROPS, 0, "REG_DROPS");
     check_counters();
-    case_detail = $sformatf(", %0d reads", done_reads);
+    case_detail = $sformatf(", reads %0d to %0d of %0d", from, to, reads);
   endtask
 
   // RECEIVE BUFFER OVERFLOW
@@ -1225,6 +1260,7 @@ module tb_top;
   // MAIN SEQUENCE
   longint rst_release;
   real    wall_start;
+  int     run_seed;
 
   initial begin
     int seed;
@@ -1233,6 +1269,7 @@ module tb_top;
 
     long_run = $test$plusargs("long");
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    run_seed = seed;
     void'($urandom(seed));
     wall_start = tb_wall_seconds();
     ppm_list.shuffle();
