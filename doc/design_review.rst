@@ -90,7 +90,7 @@ testbench (``make -C tb short``) and of the models as they stand.
      - medium
      - Register requests have their own credit of eight. The locator never waits, and a request beyond the credit is dropped and counted.
      - 1,000 back-to-back MDIO reads during line-rate traffic.
-     - open: ``mdio_reads`` passes with 40 reads under traffic; its long form of 1,000 reads is in the long run's target but has not finished a run
+     - done: the long form of ``mdio_reads``, 1,000 reads under traffic on every port in ten parts of 100, four in flight at a time, passes with ``REG_DROPS`` at zero (commit ca67e84)
    * - R13
      - A 12-byte register record at lanes 2 to 13 lets a frame start at lane 14 of the same 16-byte word.
      - medium

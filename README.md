@@ -70,7 +70,7 @@ Nothing here is a release: the design does not meet timing at full size.
 | Crossings | `scripts/check_crossings.py` classifies every path between clocks by structure: run 14 (commit 8dd738c, seed 2) and run 13 (commit aa47440, seed 1) 0 errors over 7,990 paths each, with the transmit statistics bound that run 10 missed now met |
 | External interfaces | timing budget of each in `doc/pins.rst`, with the assumed figures marked; RGMII receive data delayed by DELAYG per port |
 | Top-level testbench, short run | 46 cases in 24 groups, each group after the power-up lock: every case passes, and `tests/known_misses.txt` is empty (commit 8dd738c in CI, seed 1) |
-| Full-length run | `make -C tb long` at commit aa47440: every rate case (64, 65, 69, 1522 and 2000 bytes, 2 ms of line time per port each way) and the 64 to 130 byte sweep at line rate with no frame lost; the long form of `bad_blocks_credit` passes (3,000 upstream bad blocks, then 16,021 frames each way at full rate with no overflow), and those of `mixed_traffic` and `mdio_reads`, added to the target, had not finished (`runs/long_run.md`) |
+| Full-length run | `make -C tb long` at commit aa47440: every rate case (64, 65, 69, 1522 and 2000 bytes, 2 ms of line time per port each way) and the 64 to 130 byte sweep at line rate with no frame lost; the long form of `bad_blocks_credit` passes (3,000 upstream bad blocks, then 16,021 frames each way at full rate with no overflow). At commit ca67e84 the long forms of `mixed_traffic` (3,000 frames per port each way, six parts) and `mdio_reads` (1,000 reads under traffic, ten parts) pass in every part, the longest part in 1,662 s (`runs/long_run.md`) |
 | Line coverage | 96.0 % of the RTL's lines (2,621 of 2,731) by the 24 groups of the short run at commit aa47440 (`make -C tb coverage`, `runs/coverage.md`) |
 | CI | a clean run of `.ci/run` at commit 8dd738c (fresh clone, empty HOME) passed in 18 min 46 s, beside four place-and-route runs and the full-length run: testbench build 119 s, short run 1,006 s, synthesis 600 s, planted faults 514 s. The testbench's helper functions are static class methods, because Verilator inlined them as package functions at every call, and the build then took 4,011 s |
 | Grade 7 | only the out-of-context runs above |
@@ -137,9 +137,10 @@ Every missed target, failing test, unbuilt part and weakness known:
   does not arrange a fully prefetched, not yet started record ahead of
   the bad header; no case corrupts a data word of a receive buffer, so
   the packer's flagged-word path is not covered.
-- The long forms of `mixed_traffic` and `mdio_reads` are in
-  `make -C tb long` but have not finished a run: 1,000 MDIO reads take
-  some 50 ms of simulated time.
+- The long forms of `mixed_traffic` and `mdio_reads` run in parts, each
+  in its own simulation. The parts of `mixed_traffic` draw other random
+  frames than one simulation of 3,000 frames would, and no part carries
+  on from the state that the one before it left.
 - The requirements ask for an access in the first cycle after each reset
   ends; the reset cases count such transfers but do not arrange one, and none
   happened in their runs, so this is not shown at the top level. The frame

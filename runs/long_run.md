@@ -2,8 +2,8 @@
 
 The long run drives all eight ports at line rate in both directions, with
 the host queue held full, and checks every frame against the model. Each
-rate case and each part of the size sweep runs in its own simulation, four
-at a time:
+rate case and each part of the size sweep, of `mixed_traffic` and of
+`mdio_reads` runs in its own simulation, four at a time:
 
 ```
 make -C tb long JOBS=4
@@ -22,12 +22,11 @@ PASS bad_blocks_credit, 7091.0 us, 3000 upstream bad blocks, 3782 up frames lost
 simulated 7.299 ms in 4377.9 s of wall time, 1.7 us per second
 ```
 
-The other two had not finished when this record was written, after 95
-and 89 minutes: at about 2 us of simulated time a second, 1,000 MDIO
-reads alone take some 50 ms of simulated time, several hours of wall
-time. The first full-length run, at commit d222331, gave the
-same frame counts, the same marks within one word and up rates within
-0.003, in 1,121 s of wall time.
+The other two were stopped after 95 and 89 minutes, because either takes
+hours in one simulation. They now run in parts, and every part passed at
+commit ca67e84 (see Mixed traffic and MDIO reads). The first full-length
+run, at commit d222331, gave the same frame counts, the same marks within
+one word and up rates within 0.003, in 1,121 s of wall time.
 
 ## Length
 
@@ -114,6 +113,77 @@ The three parts of the sweep simulated 3.18, 3.19 and 3.33 ms in 1,459,
 PASS rate_2000, 2051.1 us, 124 frames per port each way, down rate 1.0000 of line rate
 ```
 
+## Mixed traffic and MDIO reads
+
+An MDIO frame is 64 MDC periods of 32 core cycles, 26.2 us, so 1,000
+reads hold the bus for at least 26 ms, and 3,000 frames of the full mix
+take about 15 ms of line time per port. At about 2 us of simulated time a
+second, either case took hours in one simulation. We split both the way
+the sweep is split. A group `name/A/B` of `LONG_GROUPS` gives the case
+`+part_from=A +part_to=B`, and the target runs `mixed_traffic` in six parts
+of 500 frames per port each way and `mdio_reads` in ten parts of 100
+reads. Every part trains the link on its own, keeps traffic on all eight
+ports in both directions, drains, and checks every frame and every port
+counter against the model, as the whole case did.
+
+- MDIO read n goes to PHY register (97 n) mod 256, with the PHY address
+  in the low three bits and the register number above them. Any 256 reads
+  in a row visit all 32 registers of PHYs 0 to 7 once, so the 1,000 reads
+  cover each register three or four times however they are split. The
+  case used to draw its addresses at random, and the draws depended on the
+  traffic drawn beside them, so no split could have repeated them. Four
+  reads are kept in flight as before. Each part writes PHY 3 register 17
+  first, and checks that the PHY models served exactly its reads and that
+  `REG_DROPS` stays at zero.
+- Each part of `mixed_traffic` sends the full mix of the case (plain
+  frames, PTP event forms, flagged general messages, bad FCS, runts and
+  oversize frames). A part reseeds from the seed and its first frame
+  number, because parts run with one seed would otherwise send the same
+  frames. The six parts together send 3,000 frames per port each way, drawn
+  from other random streams than the unsplit case used.
+
+The run of commit ca67e84 with seed 1 ran four parts at a time beside
+other simulations (load average 28 to 40 on 15 cores):
+
+```
+make -C tb long JOBS=4 LONG_GROUPS="mixed_traffic/1/500 ... mixed_traffic/2501/3000 mdio_reads/1/100 ... mdio_reads/901/1000"
+```
+
+Every part passed. The whole run took 5,845 s of wall time.
+
+| Part | Frames up at the host | Frames down at the PHYs | Simulated | Wall |
+|---|---|---|---|---|
+| `mixed_traffic/1/500` | 3,101 | 4,000 | 2.770 ms | 1,156 s |
+| `mixed_traffic/501/1000` | 3,120 | 4,000 | 2.668 ms | 1,093 s |
+| `mixed_traffic/1001/1500` | 3,099 | 4,000 | 2.808 ms | 1,132 s |
+| `mixed_traffic/1501/2000` | 3,149 | 4,000 | 2.700 ms | 1,108 s |
+| `mixed_traffic/2001/2500` | 3,144 | 4,000 | 2.759 ms | 1,219 s |
+| `mixed_traffic/2501/3000` | 3,113 | 4,000 | 2.737 ms | 1,195 s |
+| `mdio_reads/1/100` to `mdio_reads/901/1000` | | | 3.089 to 3.209 ms | 1,353 to 1,662 s |
+
+The PHYs sent 24,000 frames up, and the 18,726 that reached the host are
+the good ones. The bad FCS, runt and oversize frames were dropped at the
+ports and counted there as the model expects. The ten MDIO parts took
+2,881 to 3,001 us each, drain and counter checks included, against
+2,621 us of bus time for 100 frames. Lines from the logs, and the
+target's summary over the 16 parts:
+
+```
+PASS mixed_traffic, 2562.3 us, frames 1 to 500 of 3000 per port, 3101 frames up, 4000 down
+simulated 2.770 ms in 1155.6 s of wall time, 2.4 us per second
+PASS mdio_reads, 2934.0 us, reads 901 to 1000 of 1000, 2 stamps within 100 ps of a ref edge
+simulated 3.142 ms in 1543.3 s of wall time, 2.0 us per second
+3 passed, 0 failed
+```
+
+A part whose range lies outside the case fails before it starts, seen
+once by hand with the short form:
+
+```
+  error at 208152000 ps: part 0 to 50 is not within 1 to 40
+FAIL mdio_reads, 20.0 us (1 errors)
+```
+
 ## Earlier runs
 
 The first run, at commit 4bd8095, printed the per-port line of the report
@@ -164,7 +234,7 @@ FAIL size_sweep, 54.0 us, 1 sizes, 16 frames each way (7 errors)
 - The sweep gives each size one pass through the buffers, not many.
 - The receive buffer mark leaves out the frame being written, so a
   receive buffer holding one frame and most of the next would show one.
-- `make -C tb long` now runs only the rate cases and the sweep. The long
-  forms of `mixed_traffic` (3,000 frames), `cable_pull` and `mdio_reads`
-  (1,000 reads) still exist but were not run, and can be added through
-  `LONG_GROUPS`.
+- The parts of `mixed_traffic` send other random frames than one
+  simulation of 3,000 frames would, and no part runs on from the state
+  that the previous part left.
+- The long form of `cable_pull` exists but is not in `make -C tb long`.
