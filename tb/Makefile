@@ -79,9 +79,9 @@ short: build
 # upstream bad blocks) their own simulation, at most LONG_JOBS at once. A
 # group name/A/B runs part of a case: the sizes A to B of the sweep, frames
 # A to B of each port's 3,000 mixed frames, or reads A to B of the 1,000.
-# The mixed frames and MDIO reads are split so that no part takes much over
-# half an hour at 1.5 us per second. Known misses count only for the cases
-# that ran.
+# The mixed frames and MDIO reads are split into parts of about 3 ms of
+# simulated time, well under an hour each at 1.5 us a second. Known misses
+# count only for the cases that ran.
 LONG_GROUPS ?= size_sweep/64/85 size_sweep/86/107 size_sweep/108/130 rate_64 rate_65 rate_69 rate_1522 rate_2000 \
   mixed_traffic/1/500 mixed_traffic/501/1000 mixed_traffic/1001/1500 mixed_traffic/1501/2000 \
   mixed_traffic/2001/2500 mixed_traffic/2501/3000 \

@@ -131,8 +131,9 @@ counter against the model, as the whole case did.
   in a row visit all 32 registers of PHYs 0 to 7 once, so the 1,000 reads
   cover each register three or four times however they are split. The
   case used to draw its addresses at random, and the draws depended on the
-  traffic drawn beside them, so no split could have repeated them. Four
-  reads are kept in flight as before. Each part writes PHY 3 register 17
+  traffic drawn beside them, so no split could have repeated them. The
+  short run's 40 reads are the first 40 of the order, five registers of
+  each PHY. Four reads are kept in flight as before. Each part writes PHY 3 register 17
   first, and checks that the PHY models served exactly its reads and that
   `REG_DROPS` stays at zero.
 - Each part of `mixed_traffic` sends the full mix of the case (plain
@@ -159,14 +160,27 @@ Every part passed. The whole run took 5,845 s of wall time.
 | `mixed_traffic/1501/2000` | 3,149 | 4,000 | 2.700 ms | 1,108 s |
 | `mixed_traffic/2001/2500` | 3,144 | 4,000 | 2.759 ms | 1,219 s |
 | `mixed_traffic/2501/3000` | 3,113 | 4,000 | 2.737 ms | 1,195 s |
-| `mdio_reads/1/100` to `mdio_reads/901/1000` | | | 3.089 to 3.209 ms | 1,353 to 1,662 s |
 
 The PHYs sent 24,000 frames up, and the 18,726 that reached the host are
 the good ones. The bad FCS, runt and oversize frames were dropped at the
-ports and counted there as the model expects. The ten MDIO parts took
-2,881 to 3,001 us each, drain and counter checks included, against
-2,621 us of bus time for 100 frames. Lines from the logs, and the
-target's summary over the 16 parts:
+ports and counted there as the model expects.
+
+| Part | Case | Simulated | Wall |
+|---|---|---|---|
+| `mdio_reads/1/100` | 2,909.7 us | 3.118 ms | 1,627 s |
+| `mdio_reads/101/200` | 2,902.5 us | 3.111 ms | 1,604 s |
+| `mdio_reads/201/300` | 2,891.5 us | 3.100 ms | 1,615 s |
+| `mdio_reads/301/400` | 2,935.8 us | 3.144 ms | 1,662 s |
+| `mdio_reads/401/500` | 2,901.8 us | 3.110 ms | 1,492 s |
+| `mdio_reads/501/600` | 3,000.6 us | 3.209 ms | 1,542 s |
+| `mdio_reads/601/700` | 2,971.9 us | 3.180 ms | 1,397 s |
+| `mdio_reads/701/800` | 2,880.8 us | 3.089 ms | 1,353 s |
+| `mdio_reads/801/900` | 2,910.7 us | 3.119 ms | 1,475 s |
+| `mdio_reads/901/1000` | 2,934.0 us | 3.142 ms | 1,543 s |
+
+Each MDIO part took 2,881 to 3,001 us, drain and counter checks included,
+against 2,621 us of bus time for its 100 frames. Lines from the logs, and
+the target's summary, which merges the parts of a case by its name:
 
 ```
 PASS mixed_traffic, 2562.3 us, frames 1 to 500 of 3000 per port, 3101 frames up, 4000 down
@@ -176,12 +190,16 @@ simulated 3.142 ms in 1543.3 s of wall time, 2.0 us per second
 3 passed, 0 failed
 ```
 
-A part whose range lies outside the case fails before it starts, seen
-once by hand with the short form:
+Both new checks were seen to fail once by hand with the short form. A
+part whose range lies outside the case fails before it starts, and a copy
+of the testbench whose PHY model did not count the reads of PHY 5 failed
+on the served count:
 
 ```
   error at 208152000 ps: part 0 to 50 is not within 1 to 40
 FAIL mdio_reads, 20.0 us (1 errors)
+  error at 1503752000 ps: 40 reads done and 35 served by the PHYs for reads 1 to 40
+FAIL mdio_reads, 1343.0 us, reads 1 to 40 of 40 (1 errors)
 ```
 
 ## Earlier runs
