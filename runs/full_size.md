@@ -637,6 +637,28 @@ seed 3: 8,006 paths between clocks, 0 errors. `scripts/region_check.py`: 60 of 2
 regions, at most 5 tiles out. The placement of seed 3 is in
 `runs/full_size_run15_placement.png`.
 
+## Run 16: `make release` at commit 82c073f
+
+Commit 82c073f gives each port's settings registers a block of their own
+with a relayed reset copy and a registered write, and makes router2's
+timing ripup part of the flow. `make release` ran from a clean clone,
+seeds 1 to 4 side by side (57,633 FFs, 34,691 LUT4). Placement went as
+before, and the estimates before routing met clk_core on three seeds:
+
+| Seed | Heap | Refinement | clk_core estimate | clk_ref estimate | Router2 when stopped |
+|---|---|---|---|---|---|
+| 1 | 1,350 s | 1,009 s | 82.29 | 89.11 | iteration 67, 1,756 overused wires, 1,644 failing arcs |
+| 2 | 1,602 s | 1,159 s | 80.24 | 92.17 | iteration 22, 2,210 overused, 971 failing |
+| 3 | 1,370 s | 947 s | 78.68 | 90.11 | iteration 20, 2,712 overused, 208 failing |
+| 4 | 1,189 s | 730 s | 65.91 | 89.11 | iteration 33, 2,710 overused, 2,404 failing |
+
+Router2 converged on none of them. With the ripup the failing arcs grow
+from one iteration to the next, and the overuse with them, so the four
+runs were stopped after 50 to 70 minutes of routing. Of seven placements
+routed with the ripup, one converged (run 15, seed 3). The ripup can only
+close timing where the router has room, so the congestion between the
+bands of port regions has to go first (run 17).
+
 ## Next
 
 - Route the per-port reset copies of commit 8dd738c (run 14) and follow
