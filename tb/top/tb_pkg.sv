@@ -725,12 +725,18 @@ package tb_pkg;
       end
       bytes = new[length];
       for (int i = 0; i < length; i++) bytes[i] = hn_buf_get(BUF_HOST_RX, i);
+      // A record cut right after its header word keeps only the first four
+      // bytes of its frame, so its tag is taken from the expected frames.
       if (port_of(bytes) != port || length < 12 || bytes[7] != 8'hA0) begin
-        error($sformatf("host received a frame on port %0d that no PHY %0d sent", port, port));
-        return;
+        position = cut_after_header(port, bytes);
+        if (position < 0) begin
+          error($sformatf("host received a frame on port %0d that no PHY %0d sent", port, port));
+          return;
+        end
+        tag = up_expected[port][position].tag;
+      end else begin
+        tag = tag_of(bytes);
       end
-
-      tag = tag_of(bytes);
       position = -1;
       foreach (up_expected[port][i])
         if (up_expected[port][i].tag == tag) begin
@@ -849,6 +855,22 @@ package tb_pkg;
       boundary = (first_difference + 12) / 16 * 16 - 12;
       for (int i = boundary; i < bytes.size(); i++) if (bytes[i] != 8'h00) return 1'b0;
       return 1'b1;
+    endfunction
+
+    // The first expected frame of the port that a record cut after its
+    // header word can stand for: same length and first four bytes, zeros
+    // after them, a bad FCS, and tagged inside a loss window.
+    static function automatic int cut_after_header(input int port, const ref byte unsigned bytes[]);
+      if (!up_cut_allowed[port] && up_zero_fill_left[port] == 0) return -1;
+      if (bytes.size() < 12 || fcs_good(bytes)) return -1;
+      for (int i = 4; i < bytes.size(); i++) if (bytes[i] != 8'h00) return -1;
+      foreach (up_expected[port][i]) begin
+        tb_frame frame = up_expected[port][i];
+        bit same = frame.data.size() == bytes.size() && loss_allowed(1'b0, port, frame.tag);
+        for (int b = 0; b < 4 && same; b++) same = frame.data[b] == bytes[b];
+        if (same) return i;
+      end
+      return -1;
     endfunction
 
     static function automatic bit fcs_good(const ref byte unsigned bytes[]);
