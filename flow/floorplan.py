@@ -62,8 +62,12 @@ class Fabric:
     def __init__(self, context):
         self.slices = collections.Counter()       # TRELLIS_COMB bels per tile
         self.logic_bels = collections.defaultdict(list)
+        self.ebr_rows = collections.defaultdict(list)
         for bel in context.getBels():
             kind = context.getBelType(bel)
+            if kind == "DP16KD":
+                location = context.getBelLocation(bel)
+                self.ebr_rows[location.y].append((location.x, bel))
             if kind in LOGIC:
                 location = context.getBelLocation(bel)
                 self.logic_bels[(location.x, location.y)].append(bel)
@@ -74,6 +78,8 @@ class Fabric:
         self.x1 = max(x for x, _ in self.slices)
         self.y0 = min(y for _, y in self.slices)
         self.y1 = max(y for _, y in self.slices)
+        for sites in self.ebr_rows.values():
+            sites.sort(key=lambda site: site[0])
 
     def capacity(self, box):
         x0, y0, x1, y1 = box
@@ -245,13 +251,81 @@ def plan(context):
             break
     boxes["link tx"] = box
 
-    return fabric, boxes, members, need
+    return fabric, boxes, members, need, memory_plan(context, fabric, centre, edge)
+
+
+# BLOCK RAM
+def memory_plan(context, fabric, centre, edge):
+    """EBR sites for each frame buffer and link FIFO, side by side in one row.
+
+    Left to the placer, the eight EBRs of one buffer were spread over up to
+    80 columns and three rows (run 17), so its write and read words crossed
+    the die. A top port's transmit buffer takes the row nearest its pins,
+    which lies inside its region, and its receive buffer the row at the
+    region's inner edge, nearer the packer. The bottom ports' buffers share
+    the row nearest their pins. The link FIFOs and the packer's queue take
+    the ends of the row in between, beside the link pins they serve.
+    """
+    memories = collections.defaultdict(list)
+    for cell_name, cell in context.cells:
+        if cell.type != "DP16KD":
+            continue
+        name = cell_name.lstrip("\\")
+        match = re.match(r"port\[(\d+)\]\.(u_rx_buffer|u_tx_buffer)\.", name)
+        if match:
+            memories[(int(match[1]), match[2])].append(cell_name)
+        elif re.match(r"u_down_fifo\.", name):
+            memories["down fifo"].append(cell_name)
+        elif re.match(r"(u_up_fifo|u_packer)\.", name):
+            memories["up fifo"].append(cell_name)
+        else:
+            raise SystemExit(f"floorplan: no row for block RAM {name}")
+
+    rows = sorted(fabric.ebr_rows)
+    if len(rows) < 4:
+        raise SystemExit(f"floorplan: {len(rows)} EBR rows, four expected")
+    top_rows, middle_row, bottom_row = rows[:2], rows[-2], rows[-1]
+    wanted = collections.defaultdict(list)      # row -> (key, centre column)
+    for key in memories:
+        if isinstance(key, tuple):
+            port, unit = key
+            if edge[port] == "top":
+                row = top_rows[0] if unit == "u_tx_buffer" else top_rows[1]
+            else:
+                row = bottom_row
+            wanted[row].append((key, centre[port] + (0.5 if unit == "u_rx_buffer" else -0.5)))
+        else:
+            wanted[middle_row].append((key, fabric.x0 if key == "down fifo" else fabric.x1))
+
+    plan = {}
+    for row, items in wanted.items():
+        sites = fabric.ebr_rows[row]
+        columns = [x for x, _ in sites]
+        index = [(key, min(range(len(columns)), key=lambda i: abs(columns[i] - column)), len(memories[key]))
+                 for key, column in items]
+        for key, (first, last) in spread(index, 0, len(sites) - 1).items():
+            bels = [bel for _, bel in sites[first:last + 1]]
+            name = f"port {key[0]} {key[1][2:]}" if isinstance(key, tuple) else key
+            plan[name] = {"bels": bels, "cells": memories[key],
+                          "box": (sites[first][0], row, sites[last][0], row)}
+    return plan
 
 
 # APPLY
 def apply(context):
-    fabric, boxes, members, need = plan(context)
+    fabric, boxes, members, need, memories = plan(context)
     report = []
+    for name, memory in memories.items():
+        region = name.replace(" ", "_")
+        context.createRectangularRegion(region, *memory["box"][:2], *memory["box"][:2])
+        for bel in memory["bels"]:
+            context.addBelToRegion(region, bel)
+        for cell in memory["cells"]:
+            context.constrainCellToRegion(cell, region)
+        x0, y0, x1, _ = memory["box"]
+        print(f"floorplan: {name:16s} X{x0}..{x1} Y{y0}  {len(memory['cells'])} EBRs on {len(memory['bels'])} sites")
+        report.append({"name": name, "box": memory["box"], "demand": len(memory["cells"]),
+                       "capacity": len(memory["bels"]), "cells": memory["cells"]})
     for name, box in boxes.items():
         region = name.replace(" ", "_")
         context.createRectangularRegion(region, box[0], box[1], box[0], box[1])
