@@ -22,11 +22,10 @@ module async_fifo #(
     return value ^ (value >> 1);
   endfunction
 
+  // Each bit is the parity of the bits above it, as a tree for each bit.
+  // A chain through the bits below was mapped as 10 LUTs in series.
   function automatic logic [9:0] from_gray(input logic [9:0] gray);
-    logic [9:0] value;
-    value[9] = gray[9];
-    for (int i = 8; i >= 0; i--) value[i] = value[i+1] ^ gray[i];
-    return value;
+    for (int i = 0; i < 10; i++) from_gray[i] = ^(gray >> i);
   endfunction
 
   // CROSSINGS

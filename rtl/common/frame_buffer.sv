@@ -35,11 +35,10 @@ module frame_buffer #(
     return value ^ (value >> 1);
   endfunction
 
+  // Each bit is the parity of the bits above it, as a tree for each bit.
+  // A chain through the bits below was mapped as 11 LUTs in series.
   function automatic logic [10:0] from_gray(input logic [10:0] gray);
-    logic [10:0] value;
-    value[10] = gray[10];
-    for (int i = 9; i >= 0; i--) value[i] = value[i+1] ^ gray[i];
-    return value;
+    for (int i = 0; i < 11; i++) from_gray[i] = ^(gray >> i);
   endfunction
 
   // CROSSINGS

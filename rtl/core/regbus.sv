@@ -71,6 +71,12 @@ module regbus
   logic rst_local;
   reset_local reset_copy (.clk(clk), .rst_in(rst), .rst_out(rst_local));
 
+  // The first copy drives only further copies, each placed with the logic
+  // it resets, so that no reset net spans the bus's spread over the die.
+  logic rst_bus, rst_config;
+  reset_local bus_reset (.clk, .rst_in(rst_local), .rst_out(rst_bus));
+  reset_local config_reset (.clk, .rst_in(rst_local), .rst_out(rst_config));
+
   localparam logic [31:0] ID_VALUE      = 32'h484E_4943;
   localparam logic [31:0] VERSION_VALUE = 32'h0001_0000;
   localparam int          RESET_PULSE   = 8;            // core cycles
@@ -102,8 +108,8 @@ module regbus
     if (accept) queue[queue_write_ptr] <= '{reg_request.write, reg_request.tag,
                                             reg_request.address, reg_request.data};
 
-  always_ff @(posedge clk or posedge rst_local)
-    if (rst_local) begin
+  always_ff @(posedge clk or posedge rst_bus)
+    if (rst_bus) begin
       running         <= 1'b0;
       queue_write_ptr <= '0;
       queue_read_ptr  <= '0;
@@ -203,8 +209,8 @@ module regbus
     if (!config_written[config_index]) config_value = config_index[4:3] == 2'd1 ? 32'd2 : 32'd0;
   end
 
-  always_ff @(posedge clk or posedge rst_local)
-    if (rst_local) begin
+  always_ff @(posedge clk or posedge rst_config)
+    if (rst_config) begin
       config_written   <= '0;
       set_seconds      <= '0;
       set_nanoseconds  <= '0;
@@ -231,9 +237,6 @@ module regbus
   // them through a register stage, and their reset through two copies, each
   // placed on the way. Settings of different ports may take effect a few
   // cycles apart.
-  logic rst_config;
-
-  reset_local config_reset (.clk, .rst_in(rst_local), .rst_out(rst_config));
 
   /* verilator lint_off PINCONNECTEMPTY */
   for (genvar p = 0; p < PORTS; p++) begin : port_config
@@ -290,8 +293,10 @@ module regbus
   // STATUS
   logic [23:0] status_synced;
 
+  // The synchronizers take no reset, so they are placed beside their
+  // sources and not drawn to the bus's reset copy.
   for (genvar i = 0; i < 24; i++) begin : status_sync
-    sync_bit u_sync (.clk, .rst(rst_local), .d(status[i]), .q(status_synced[i]));
+    sync_bit u_sync (.clk, .rst(1'b0), .d(status[i]), .q(status_synced[i]));
   end
 
   // RESETS
@@ -301,8 +306,8 @@ module regbus
   assign link_reset = link_pulse != '0;
   assign tod_reset  = tod_pulse != '0;
 
-  always_ff @(posedge clk or posedge rst_local)
-    if (rst_local) begin
+  always_ff @(posedge clk or posedge rst_bus)
+    if (rst_bus) begin
       port_reset <= '0;
       link_pulse <= '0;
       tod_pulse  <= '0;
@@ -339,8 +344,8 @@ module regbus
   /* verilator lint_on UNUSEDSIGNAL */
   assign queue_head = queue[queue_read_ptr];
 
-  always_ff @(posedge clk or posedge rst_local)
-    if (rst_local) {locator_stat_index, packer_stat_index} <= '0;
+  always_ff @(posedge clk or posedge rst_bus)
+    if (rst_bus) {locator_stat_index, packer_stat_index} <= '0;
     else if (pop) {locator_stat_index, packer_stat_index} <= stat_indices(queue_head.address[15:6], queue_head.address[2:0]);
   assign link_stat_index    = offset[0];
 
@@ -419,8 +424,12 @@ module regbus
   logic [1:0]  ref_tod_q;
   logic [31:0] tx_value;
 
+  logic rst_ref_crossing;
+
+  reset_local ref_crossing_reset (.clk, .rst_in(rst_local), .rst_out(rst_ref_crossing));
+
   reg_cdc #(.INDEX_WIDTH(8), .VALUE_LATENCY(8)) u_ref_cdc (
-    .clk, .rst(rst_local), .request(ref_request), .index(ref_index),
+    .clk, .rst(rst_ref_crossing), .request(ref_request), .index(ref_index),
     .done(ref_done), .error(ref_error), .value(ref_value),
     .dst_clk(ref_clk), .dst_rst(ref_rst), .dst_index(ref_dst_index), .dst_read(ref_read),
     .dst_value(ref_dst_value)
@@ -494,8 +503,12 @@ module regbus
   logic        mdio_start, mdio_done;
   logic [15:0] mdio_read_data;
 
+  logic rst_mdio;
+
+  reset_local mdio_reset (.clk, .rst_in(rst_local), .rst_out(rst_mdio));
+
   mdio #(.DIVIDE(MDC_DIVIDE)) u_mdio (
-    .clk, .rst(rst_local), .start(mdio_start), .write(current.write),
+    .clk, .rst(rst_mdio), .start(mdio_start), .write(current.write),
     .phy(current.address[9:5]), .register_address(current.address[4:0]),
     .write_data(current.data[15:0]), .done(mdio_done), .read_data(mdio_read_data),
     .mdc, .mdio_out, .mdio_oe, .mdio_in
@@ -545,8 +558,8 @@ module regbus
     for (int p = 0; p < PORTS; p++) crossing_value |= rx_value[p];
   end
 
-  always_ff @(posedge clk or posedge rst_local)
-    if (rst_local) begin
+  always_ff @(posedge clk or posedge rst_bus)
+    if (rst_bus) begin
       state        <= STATE_IDLE;
       current      <= '0;
       target       <= TARGET_NONE;
