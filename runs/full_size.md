@@ -659,6 +659,65 @@ routed with the ripup, one converged (run 15, seed 3). The ripup can only
 close timing where the router has room, so the congestion between the
 bands of port regions has to go first (run 17).
 
+## Run 17: receive stream pipes, commit 8f865ef
+
+Commit 8f865ef carries each receive stream to the packer in plain register
+stages and a FIFO in distributed RAM, paced by credits, in place of the
+skid slices whose enables drove 141 to 282 flops each. Synthesis gives
+32,574 LUT4, 6,568 CCU2C, 674 DPR16X4 and 56,657 FFs. Six seeds were
+placed side by side from a copy of the commit, seeds 1 to 3 with the
+timing ripup of `flow/pnr.sh` and seeds 4 to 6 without it (seed 6 wrote
+router2's heat maps). The heap placer took under 30 minutes on every seed,
+against 40 to 45 in run 16, and router2 now converges far better: seed 4
+routed in 104 iterations without overuse, and seed 2 with the ripup came
+to no overuse at iteration 271.
+
+| Clock | Target | Run 15 seed 3 | Run 17 seed 4 (no ripup) |
+|---|---|---|---|
+| clk_core | 78.125 | 78.16 | 68.67 |
+| clk_ref | 125 | 124.50 | 99.77 |
+| rgmii_rxc[0] to [7] | 125 | 129.67 to 149.50 | 151.54, 121.39, 102.17, 115.63, 135.83, 143.37, 146.89, 133.94 |
+| clk_link_tx_word | 125 | 149.39 | 149.10 |
+| clk_link_rx_word | 125 | 149.90 | 125.16 |
+
+The critical paths of seed 4 have three causes:
+
+    Info:   clk-to-q  0.40  0.40 Source u_regbus.reset_copy.held_TRELLIS_FF_Q.Q
+    Info:    routing 13.88 14.28 Net u_regbus.rst_local (3,44) -> (66,61)
+    Info:      setup  0.29 14.56 Sink u_regbus.status_sync[6].u_sync...LSR
+
+The register bus's reset copy sat beside the MDIO pins at the left edge
+and reached its status synchronizers in the middle. Port 3's receive clock
+is limited by the Gray-to-binary conversion of the release pointer, mapped
+as eleven LUTs in series (8.65 ns). The others, clk_ref in port 2's
+transmit MAC and the receive clock of port 2, are hops of 5 to 7 ns
+between tiles a few columns apart, all near EBR row 46. The placement of
+the EBRs explains them: the eight EBRs of one buffer were spread over up
+to 80 columns and over rows 22, 46 and 70 (port 2's receive buffer from
+column 4 to 87, port 1's transmit buffer over three rows), so the words of
+every buffer crossed the port regions. The heat map of seed 6 keeps its
+last overuse at X32..63 Y32..47, around row 46.
+
+Hold on seed 4, from `scripts/check_hold.py`: met on all 13 clocks, worst
++0.359 ns. `scripts/check_crossings.py`: 8,006 register paths, 1 error,
+the register-read index of the reference crossing reaching port 4's
+transmit statistics in 11.03 ns against its bound of 8.875 ns.
+`scripts/region_check.py`: 106 of 29,556 bound cells outside their
+regions, at most 6 tiles. The placement of seed 4 is in
+`runs/full_size_run17_placement.png`.
+
+Seed 1 (ripup) was stopped at iteration 59 with its failing arcs rising
+from 81 to 930. Seeds 5 and 6 (no ripup) and 3 (ripup) were stopped after
+180 to 220 and 64 iterations with 44, 33 and 298 wires still overused,
+all around row 46. Seed 2 (ripup) holds 18 failing arcs with no overuse:
+router2 keeps ripping them up until iteration 1,500 before it reports.
+
+The fixes go into run 18 (commits 28d5a04 and 9534256): the floorplan
+gives each buffer's eight EBRs adjacent sites in one row beside its port,
+the conversion is a parity tree per bit, and the register bus's status
+synchronizers take no reset while its first reset copy drives only further
+copies placed with their logic.
+
 ## Next
 
 - Route the per-port reset copies of commit 8dd738c (run 14) and follow
