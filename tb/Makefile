@@ -33,11 +33,11 @@ VERILATOR_FLAGS := --cc --exe --build --timing -fno-dfg -j $(JOBS) --top-module 
   -Wno-TIMESCALEMOD -Wno-MULTIDRIVEN --timescale 1ns/1ps +incdir+$(ROOT)/model/dpi +incdir+$(ROOT)/tb/top \
   --output-split 20000 --output-groups 0 -MAKEFLAGS "-f $(ROOT)/tb/optimize.mk" \
   -CFLAGS "-std=c++17 $(addprefix -I,$(DPI_DIRS))" -Mdir $(BUILD)/obj -o Vtb_top \
-  $(COVERAGE_FLAGS) $(ORDER_FLAGS)
+  $(COVERAGE_FLAGS) $(ORDER_FLAGS) $(GATE_FLAGS)
 
 SIM := $(BUILD)/obj/Vtb_top
 
-.PHONY: build short long coverage xcheck order clean
+.PHONY: build short long coverage xcheck order gate clean
 
 # BUILD
 # A build that cannot find the design or the model fails as a case.
@@ -178,6 +178,49 @@ order: build
 	  grep -E "^($$cases) " $(ROOT)/tests/known_misses.txt > $(ORDER_BUILD)/order_misses.txt; [ $$? -le 1 ] || status=1; \
 	  python3 $(ROOT)/tb/merge_results.py $(ORDER_BUILD)/order_misses.txt $(ORDER_BUILD)/order_*.log || status=1; \
 	  exit $$status
+
+# GATE-LEVEL SMOKE TEST
+# The smoke groups run on the synthesized netlist, which yosys writes as
+# Verilog from the result of make synth, or on the netlist GATE_NETLIST
+# names. The cells use yosys's own ECP5 models where they are installed.
+# DP16KD is only a black box there, so it and DELAYG have models of their
+# own in sim/ecp5/netlist. GATE_LEVEL leaves out every probe of a name
+# inside the design, and with it the reset cases. The build uses
+# GATE_JOBS compile jobs, and GATE_RUNS groups run at once. This target is
+# not part of CI.
+GATE_BUILD   ?= $(ROOT)/build/tb_gate
+GATE_JSON    ?= $(ROOT)/build/synth/hn_top.json
+GATE_GROUPS  ?= registers,single_frame_idle,checksum_deadline mixed_traffic
+GATE_JOBS    ?= 4
+GATE_RUNS    ?= 2
+GATE_TIMEOUT ?= 3600
+GATE_VERILOG := $(or $(GATE_NETLIST),$(GATE_BUILD)/hn_top.v)
+YOSYS_SHARE  := $(shell yosys-config --datdir 2>/dev/null)
+CELL_MODELS  := $(YOSYS_SHARE)/ecp5/common_sim.vh $(YOSYS_SHARE)/ecp5/ccu2c_sim.vh $(YOSYS_SHARE)/simcells.v
+GATE_MODELS  := $(sort $(wildcard $(ROOT)/sim/ecp5/netlist/*.sv))
+
+gate:
+	@mkdir -p $(GATE_BUILD)
+	@if [ -n "$(GATE_NETLIST)" ]; then \
+	  [ -s "$(GATE_NETLIST)" ] || { echo "FAIL gate, no netlist at $(GATE_NETLIST)"; echo "0 passed, 1 failed"; exit 1; }; \
+	elif [ ! -s $(GATE_JSON) ]; then \
+	  echo "FAIL gate, no synthesized netlist at $(GATE_JSON) (make synth)"; echo "0 passed, 1 failed"; exit 1; \
+	else \
+	  nice -n 10 yosys -q -l $(GATE_BUILD)/netlist.log -p "read_json $(GATE_JSON); write_verilog -noattr $(GATE_VERILOG)" \
+	    > /dev/null || { echo "FAIL gate, yosys did not write the netlist"; echo "0 passed, 1 failed"; exit 1; }; fi
+	@start=$$(date +%s); nice -n 10 $(MAKE) --no-print-directory build BUILD=$(GATE_BUILD) JOBS=$(GATE_JOBS) \
+	  RTL_SOURCES="$(filter %_pkg.sv,$(RTL_ALL)) $(GATE_VERILOG)" PRIMITIVES="$(PRIMITIVES) $(GATE_MODELS) $(CELL_MODELS)" \
+	  GATE_FLAGS="+define+GATE_LEVEL +incdir+$(YOSYS_SHARE)/ecp5" || exit 1; \
+	  echo "gate-level build step $$(( $$(date +%s) - start )) s"
+	@rm -f $(GATE_BUILD)/gate_*.log
+	@cd $(GATE_BUILD) && n=0; for group in $(GATE_GROUPS); do n=$$((n+1)); \
+	  while [ $$(jobs -rp | wc -l) -ge $(GATE_RUNS) ]; do wait -n; done; \
+	  ( timeout $(GATE_TIMEOUT) nice -n 10 obj/Vtb_top +seed=$(SEED) +cases=$$group > gate_$$n.log 2>&1; \
+	    [ $$? -eq 124 ] && echo "FAIL wall-clock limit of $(GATE_TIMEOUT) s" >> gate_$$n.log ) & done; wait
+	@grep -hE "^(PASS|FAIL)|error at|simulated" $(GATE_BUILD)/gate_*.log
+	@cases=$$(printf '%s\n' power_up_lock $(GATE_GROUPS) | tr ',' '\n' | sort -u | paste -sd'|'); \
+	  grep -E "^($$cases) " $(ROOT)/tests/known_misses.txt > $(GATE_BUILD)/gate_misses.txt; [ $$? -le 1 ] && \
+	  python3 $(ROOT)/tb/merge_results.py $(GATE_BUILD)/gate_misses.txt $(GATE_BUILD)/gate_*.log
 
 clean:
 	rm -rf $(BUILD)/obj $(BUILD)/*.log $(BUILD)/xcheck.vvp

@@ -85,8 +85,15 @@ module tb_top;
   );
 
   // TIME OF DAY AT THE PINS
+  // The synthesized netlist is flat, but it keeps the counter's nets under
+  // their hierarchical names.
+`ifdef GATE_LEVEL
+  always @(posedge dut.\u_tod.clk )
+    tb_lib::tod_record($time, 64'(dut.\u_tod.seconds ), 32'(dut.\u_tod.nanoseconds ), dut.\u_tod.fraction );
+`else
   always @(posedge dut.u_tod.clk)
     tb_lib::tod_record($time, 64'(dut.u_tod.seconds), 32'(dut.u_tod.nanoseconds), dut.u_tod.fraction);
+`endif
 
   longint pps_rise_time;
   always @(posedge pps) pps_rise_time = $time;
@@ -551,7 +558,6 @@ module tb_top;
       "mixed_traffic":        case_mixed();
       "bad_block_mid_frame":  begin fork case_bad_block(1'b1); join_none wait fork; end
       "bad_block_then_idle":  begin fork case_bad_block(1'b0); join_none wait fork; end
-      "link_drop_relock":     begin fork case_link_drop(); join_none wait fork; end
       "ingress_rollover":     case_rollover();
       "rate_64":              case_rate(64);
       "rate_65":              case_rate(65);
@@ -559,25 +565,34 @@ module tb_top;
       "rate_1522":            case_rate(1522);
       "rate_2000":            case_rate(2000);
       "size_sweep":           case_size_sweep();
-      "port_reset":           case_port_reset();
       "cable_pull":           case_cable_pull();
       "mdio_reads":           case_mdio();
       "credit_overflow":      case_overflow();
       "checksum_deadline":    case_deadline();
       "checksum_zero":        case_checksum_zero();
+`ifndef GATE_LEVEL
+      "link_drop_relock":     begin fork case_link_drop(); join_none wait fork; end
+      "port_reset":           case_port_reset();
+`endif
       default: begin
         bit found = 1'b0;
         unit_cases(name, found);
+`ifndef GATE_LEVEL
         if (!found) reset_cases(name, found);
+`endif
         if (!found) tb_lib::error($sformatf("no case named %s", name));
       end
     endcase
   endtask
 
   // UNIT AND RESET CASES
+  // The reset cases and the first-transfer probes follow names inside the
+  // design, so the gate-level build leaves them out.
   `include "cases_units.svh"
+`ifndef GATE_LEVEL
   `include "crossings.svh"
   `include "cases_resets.svh"
+`endif
 
   // POWER-UP
   task automatic case_power_up();
@@ -792,6 +807,7 @@ module tb_top;
     return 1'b1;
   endfunction
 
+`ifndef GATE_LEVEL
   // LINK DROP
   // The host's forwarded clock and words stop for 20 us under full load
   // both ways. The relock takes about 180 us after the clock returns, and a
@@ -803,6 +819,7 @@ module tb_top;
   task automatic case_link_drop();
     link_event(DROP_DOWN);
   endtask
+`endif
 
   // INGRESS TIME STAMPS ACROSS A SECOND
   localparam longint unsigned SET_SECONDS = 64'h0000_1234_5678;
@@ -957,6 +974,7 @@ module tb_top;
     watch_levels = 1'b1;
   endtask
 
+`ifndef GATE_LEVEL
   for (genvar p = 0; p < PORTS; p++) begin : water
     always @(posedge dut.port[p].u_rx_buffer.wr_clk)
       if (watch_levels) begin
@@ -978,6 +996,7 @@ module tb_top;
 
   always @(posedge dut.u_up_fifo.wr_clk)
     if (watch_levels && int'(dut.u_up_fifo.wr_level) > up_fifo_high) up_fifo_high = int'(dut.u_up_fifo.wr_level);
+`endif
 
   // Arrivals at the host are sampled every 100 ns, so the span of the up rate
   // is known to 200 ns. The packer's turns between ports add more than that.
@@ -1025,6 +1044,7 @@ module tb_top;
     end
   endtask
 
+`ifndef GATE_LEVEL
   // PORT RESET IN MID-TRAFFIC
   // Frames queued at the host after the release write has answered, and
   // frames whose SFD leaves the PHY after it, must all arrive. The record
@@ -1083,6 +1103,7 @@ module tb_top;
     loss_tag_limit_down[port] = tag_next[1][port];
     allow_loss_port[port] = 1'b0;
   endtask
+`endif
 
   // CABLE PULL
   task automatic case_cable_pull();
