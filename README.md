@@ -29,6 +29,7 @@ Outside CI:
 | `make -C tb long` | full-length top-level runs at line rate (`runs/long_run.md`) |
 | `make -C tb coverage` | line coverage of the RTL by the short run (`runs/coverage.md`) |
 | `make -C tb xcheck` | four-state run in Icarus |
+| `make -C tb gate` | the smoke groups on the synthesized netlist, after `make synth` (`runs/gate_level.md`) |
 | `make -C tb order` | the `port_reset` group, or those in `ORDER_GROUPS`, from the normal build and from one without gate optimization, which must agree line for line (`runs/event_order.md`) |
 | `make release` | full-size place and route, four seeds side by side, with the timing summary and the crossing check of each |
 | `[SPEED=7] flow/ooc.sh TOP MHZ OUT SEED FILES...` | out-of-context timing of one unit, at grade 8 unless `SPEED` is set |
@@ -43,7 +44,7 @@ the content of its inputs changes.
 |---|---|
 | `doc/` | specification, interface note, pin and clock plans, design review |
 | `rtl/` | SystemVerilog: `common`, `port`, `core`, `link`, `top` |
-| `sim/ecp5/` | behavioural models of the ECP5 primitives used by the top |
+| `sim/ecp5/` | behavioural models of the ECP5 primitives used by the top, and in `netlist/` those that the synthesized netlist adds |
 | `model/` | C++ reference model, DPI-C wrapper, command-line tool, Murphi models |
 | `tb/` | top-level testbench and unit testbenches |
 | `constraints/` | LPF |
@@ -71,6 +72,7 @@ Nothing here is a release: the design does not meet timing at full size.
 | Crossings | `scripts/check_crossings.py` classifies every path between clocks by structure: run 14 (commit 8dd738c, seed 2) and run 13 (commit aa47440, seed 1) 0 errors over 7,990 paths each, with the transmit statistics bound that run 10 missed now met |
 | External interfaces | timing budget of each in `doc/pins.rst`, with the assumed figures marked; RGMII receive data delayed by DELAYG per port |
 | Top-level testbench, short run | 46 cases in 24 groups, each group after the power-up lock: every case passes, and `tests/known_misses.txt` is empty (commit 0ee592f, seed 1, three groups at a time with `SHORT_JOBS=3`, 71 min of wall time and 197 of CPU) |
+| Gate-level smoke test | `make -C tb gate` at commit 9b784a3 on the netlist of the RTL of commit a56d049, seed 1: `power_up_lock`, `registers`, `single_frame_idle`, `checksum_deadline` and `mixed_traffic` pass with the same figures as the RTL build. Build 900 s, target 15 min 11 s with the build kept. The reset cases and the first-transfer probes are left out, because they follow names inside the design (`runs/gate_level.md`) |
 | Full-length run | `make -C tb long` at commit aa47440: every rate case (64, 65, 69, 1522 and 2000 bytes, 2 ms of line time per port each way) and the 64 to 130 byte sweep at line rate with no frame lost; the long form of `bad_blocks_credit` passes (3,000 upstream bad blocks, then 16,021 frames each way at full rate with no overflow). At commit ca67e84 the long forms of `mixed_traffic` (3,000 frames per port each way, six parts) and `mdio_reads` (1,000 reads under traffic, ten parts) pass in every part, the longest part in 1,662 s (`runs/long_run.md`) |
 | Line coverage | 96.0 % of the RTL's lines (2,621 of 2,731) by the 24 groups of the short run at commit aa47440 (`make -C tb coverage`, `runs/coverage.md`) |
 | CI | a clean run of `.ci/run` at commit 8dd738c (fresh clone, empty HOME) passed in 18 min 46 s, beside four place-and-route runs and the full-length run: testbench build 119 s, short run 1,006 s, synthesis 600 s, planted faults 514 s. The testbench's helper functions are static class methods, because Verilator inlined them as package functions at every call, and the build then took 4,011 s |
@@ -168,7 +170,11 @@ Every missed target, failing test, unbuilt part and weakness known:
   correction leaves out four cycles of rate adjust instead of two. No
   case checks one-step corrections while the rate is adjusted (review
   finding C7).
-- A gate-level run of the synthesized netlist has not been done.
+- The gate-level smoke test (commit 9b784a3) simulates the netlist
+  without delays and without the `DELAYG` taps of the RGMII inputs, and
+  its `DP16KD` model is checked only by these runs. The reset cases, the
+  first-transfer checks and the other groups of the short run have not
+  been run at gate level, because they probe names inside the design.
 - The packer unit (read stages, slices and packer) takes about 7,800 LUTs
   against an estimate of 3,500, the locator 5,700 against 4,500 and the
   register bus 2,200 against 1,500; the estimates are tracked, not

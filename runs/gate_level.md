@@ -1,0 +1,172 @@
+# Gate-level smoke test
+
+The smoke groups of the top-level testbench run on the synthesized netlist
+in place of the RTL:
+
+```
+make synth
+make -C tb gate
+```
+
+yosys writes the result of synthesis (`build/synth/hn_top.json`) as
+Verilog, and Verilator builds the testbench around it. The netlist stays
+in `build/tb_gate`. The target fails when there is no netlist, when the
+build fails, or when a group ends without its summary line or with a
+failed case.
+
+## Build
+
+The netlist is flat. The run below used that of the RTL at commit a56d049,
+which the commits of this change leave as it is:
+
+| Cell | Count | Model |
+|---|---|---|
+| `TRELLIS_FF` | 56,657 | yosys `ecp5/common_sim.vh` |
+| `LUT4` | 32,574 | yosys `ecp5/common_sim.vh` |
+| `CCU2C` | 6,568 | yosys `ecp5/ccu2c_sim.vh` |
+| `TRELLIS_DPR16X4` | 674 | yosys `ecp5/common_sim.vh` |
+| `DP16KD` | 141 | `sim/ecp5/netlist/DP16KD.sv` |
+| `DELAYG` | 40 | `sim/ecp5/netlist/DELAYG.sv` |
+| `IDDRX1F`, `IDDRX2F`, `ODDRX1F`, `ODDRX2F`, `DELAYF`, `EHXPLLL`, `CLKDIVF`, `ECLKSYNCB`, `ECLKBRIDGECS` | 150 | `sim/ecp5/`, as in the RTL build |
+| `$_TBUF_` (MDIO) | 1 | yosys `simcells.v` |
+
+The yosys models are read where yosys installs them (`yosys-config
+--datdir`). We read the two files that `ecp5/cells_sim.v` includes rather
+than `cells_sim.v` itself, because its `DP16KD` is an empty black box of
+the same name as our model. The `DP16KD` model covers the modes that
+`synth_ecp5` gave the design: no output register, 18 bits on both ports
+(128 blocks, the frame buffers) and 36 bits written on port A and read on
+port B (13 blocks, the link FIFOs and the packer). Other modes stop the
+simulation. Its write modes, byte enables on the low address pins and the
+36-bit word split over DOA and DOB follow yosys's own mapping of
+`$__DP16KD_` and `$__PDPW16KD_`.
+
+Nothing in the build is timed. The `DELAYG` model passes its input
+straight through, as the RTL build does without the delay line, because
+the taps match the path of RXC through its global buffer and the
+simulation gives RXC no such path. With 25 ps a tap, the data of ports 6
+and 7 (93 and 113 taps) would otherwise change after the RXC edge that
+should sample it.
+
+The build ran with 4 compile jobs beside place-and-route runs and other
+testbench runs (load 20 to 30 on 15 cores):
+
+| Step | Time |
+|---|---|
+| netlist written from JSON by yosys | 12 s |
+| Verilator, elaboration and conversion | 487 s |
+| C++ compile, 4 jobs | 364 s |
+| build step in all | 900 s |
+
+```
+- Verilator: Walltime 896.800 s (elab=50.560, cvt=436.272, bld=363.871); cpu 539.728 s on 4 threads; allocated 6030.949 MB
+```
+
+An earlier build of the same netlist took 763 s. The simulation ran at
+0.9 us of simulated time a second, against 2.4 and 2.7 us for the RTL
+build of the same groups, and the whole target took 15 min 11 s with the build kept.
+Both steps are well under an hour, so Icarus was not tried. Icarus could
+not run this testbench as it is, because the reference model and the host
+are reached through DPI-C.
+
+## What is left out
+
+`GATE_LEVEL` removes every probe of a name inside the design:
+
+- the first-transfer probes (`tb/top/crossings.svh`), which watch the
+  ready, enable and pointer signals of every buffer, FIFO and register
+  crossing,
+- the reset cases (`tb/top/cases_resets.svh`), which force the flops of
+  the reset synchronizers and read internal ready and lock signals, and
+  with them `port_reset` and `link_drop_relock`, which use their helpers,
+- the buffer and FIFO levels that the long run reports.
+
+The time of day is still recorded at every `clk_ref` edge, because the
+ingress and egress checks need it. The netlist keeps the counter's nets
+under their flattened names (`\u_tod.seconds`, `\u_tod.nanoseconds`,
+`\u_tod.fraction`, `\u_tod.clk`), and the testbench reads those.
+Verilator stops on a reference that it cannot resolve, so a netlist
+without these names will not build (not tried). The unit cases
+(`tb/top/cases_units.svh`) have no such probe and stay in the build, but
+only the groups below were run.
+
+## Results
+
+Seed 1, two groups at a time, at commit 9b784a3 (netlist of the RTL of
+commit a56d049). The RTL column is the RTL build of the same commit, run
+with the same groups one after the other. Every case printed the same line
+in both builds.
+
+| Group | Case | RTL | Gate level |
+|---|---|---|---|
+| 1 | `power_up_lock` | PASS, locked 181.6 us after reset | PASS, locked 181.6 us after reset |
+| 1 | `registers` | PASS, 46.1 us | PASS, 46.1 us |
+| 1 | `single_frame_idle` | PASS, latency down 1.278 us, up 0.704 us | PASS, latency down 1.278 us, up 0.704 us |
+| 1 | `checksum_deadline` | PASS, 384 frames | PASS, 384 frames |
+| 1 | simulated time | 0.391 ms in 164.9 s | 0.391 ms in 448.7 s |
+| 2 | `power_up_lock` | PASS, locked 181.6 us after reset | PASS, locked 181.6 us after reset |
+| 2 | `mixed_traffic` | PASS, 744 frames up, 960 down | PASS, 744 frames up, 960 down |
+| 2 | simulated time | 0.829 ms in 309.9 s | 0.829 ms in 894.7 s |
+
+The end of the gate-level target:
+
+```
+PASS checksum_deadline, 112.7 us, 384 frames
+simulated 0.391 ms in 448.7 s of wall time, 0.9 us per second
+PASS power_up_lock, 182.6 us, locked 181.6 us after reset
+PASS mixed_traffic, 621.3 us, frames 1 to 120 of 120 per port, 744 frames up, 960 down
+simulated 0.829 ms in 894.7 s of wall time, 0.9 us per second
+5 passed, 0 failed
+```
+
+`single_frame_idle` sends one frame down and one up on every port.
+`checksum_deadline` sends every PTP event form at its shortest length with
+one-step time-stamping on every port. `mixed_traffic` sends 120 frames per
+port each way, with PTP forms, flagged frames, runts, oversized frames and
+bad FCS. Every frame that leaves a port is compared byte for byte with the
+reference model's rewrite (correction field, UDP checksum and FCS), and
+every frame that reaches the host is compared with what its PHY sent, with
+its ingress time against the time of day at the SFD.
+
+## Failure on a bad input
+
+The target was run on a copy of the netlist with one LUT changed. The LUT
+`\port[0].u_tx_mac.core.rewrite.mux_byte_LUT4_Z_1` gives bit 3 of the
+byte that port 0 sends next. Its inputs A and B are tied low, and its INIT
+was changed from `16'hf000` to `16'he000`, which holds its output at 0:
+
+```
+make -C tb gate GATE_BUILD=$PWD/build/tb_gate_fault GATE_NETLIST=$PWD/build/tb_gate_fault/hn_top.v
+```
+
+```
+  error at 256042000 ps: port 0 tag 0: byte 12 is 80, expected 88
+FAIL single_frame_idle, 44.6 us, latency down 1.278 us (host queue to SFD), up 0.704 us (last byte to host) (1 errors)
+FAIL checksum_deadline, 132.6 us, 384 frames (76 errors)
+FAIL mixed_traffic, 641.3 us, frames 1 to 120 of 120 per port, 744 frames up, 840 down (181 errors)
+2 passed, 3 failed
+make: *** [Makefile:209: gate] Error 1
+```
+
+Without a netlist (`GATE_JSON=build/synth/none.json`) the target stops
+before the build:
+
+```
+FAIL gate, no synthesized netlist at build/synth/none.json (make synth)
+0 passed, 1 failed
+```
+
+## Not checked
+
+- Timing. The netlist is simulated without delays, so this run says
+  nothing about setup, hold or the RGMII and link budgets.
+- The `DELAYG` taps, left out as described above.
+- Unknown values. Verilator simulates two states, and the four-state run
+  in Icarus (`make -C tb xcheck`) covers the RTL only.
+- The reset cases, the first-transfer checks and the other groups of the
+  short run.
+- `GSR`. The cell models ignore it, and every flop starts at its
+  `REGSET` value.
+- The `DP16KD` model is our own and is checked only by these runs, not
+  against the vendor's simulation library.
+- Seeds other than 1.
