@@ -260,11 +260,15 @@ def memory_plan(context, fabric, centre, edge):
 
     Left to the placer, the eight EBRs of one buffer were spread over up to
     80 columns and three rows (run 17), so its write and read words crossed
-    the die. A top port's transmit buffer takes the row nearest its pins,
-    which lies inside its region, and its receive buffer the row at the
-    region's inner edge, nearer the packer. The bottom ports' buffers share
-    the row nearest their pins. The link FIFOs and the packer's queue take
-    the ends of the row in between, beside the link pins they serve.
+    the die. The port sides of the top ports' buffers have two register
+    stages and the core sides one, so a top port's receive buffer takes the
+    row nearest its pins, with its read stage and stream pipe carrying the
+    words to the packer, and its transmit buffer the row at the region's
+    inner edge, nearer the locator. With the rows the other way round the
+    locator's single write stage reached row 22 and clk_core fell to 61 to
+    64 MHz in the placer's estimates (run 18). The bottom ports' buffers
+    share the row nearest their pins. The link FIFOs and the packer's queue
+    take the ends of the row in between, beside the link pins they serve.
     """
     memories = collections.defaultdict(list)
     for cell_name, cell in context.cells:
@@ -290,7 +294,7 @@ def memory_plan(context, fabric, centre, edge):
         if isinstance(key, tuple):
             port, unit = key
             if edge[port] == "top":
-                row = top_rows[0] if unit == "u_tx_buffer" else top_rows[1]
+                row = top_rows[0] if unit == "u_rx_buffer" else top_rows[1]
             else:
                 row = bottom_row
             wanted[row].append((key, centre[port] + (0.5 if unit == "u_rx_buffer" else -0.5)))
