@@ -733,16 +733,36 @@ module locator
 
   // The oldest entry is read one cycle ahead, so the walker acts on a
   // register. An entry written in this cycle is seen in the next one.
+  // Both the entry at head and the one after it are read, from two copies
+  // of the queue, and committable only picks between them: as an address,
+  // it ran through the adder and the RAM's read mux into 60 flops (run 18).
+  // After a flush oldest_valid is low, so the entry read then is unused.
   logic apply, flush;
   assign apply     = !armed && mark_wait && !rep_release;
   assign flush     = apply && !rep_good;
   assign head_next = flush ? tail : head + 6'(committable);
 
-  always_ff @(posedge clk) oldest <= pending[head_next[4:0]];
+  pending_t   pending_ahead [32];
+  logic [5:0] head_ahead;
+
+  assign head_ahead = head + 6'd1;
+
+  always_ff @(posedge clk)
+    if (push) pending_ahead[tail[4:0]] <= pending_t'({done.done_reg, done.done_block, done.done_reg
+      ? {wr_data[63:32], wr_data[31:16], wr_data[15:8], wr_data[4]}
+      : 57'({done.port, done.done_fate, done.done_cost, done.done_end, done.done_epoch})});
+
+  always_ff @(posedge clk) oldest <= committable ? pending_ahead[head_ahead[4:0]] : pending[head[4:0]];
 
   always_ff @(posedge clk or posedge rst_local)
     if (rst_local) oldest_valid <= 1'b0;
-    else     oldest_valid <= head_next != tail && !flush;
+    else     oldest_valid <= !flush && (committable ? head_ahead != tail : head != tail);
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (oldest_valid && oldest != pending[head[4:0]])
+      $error("locator: oldest entry differs from the queue at head %0d", head);
+`endif
 
   // walker
   logic [2:0]  arm_block, age;
