@@ -108,9 +108,21 @@ module ingress_stamp
     end
 
   // BORROW AND RETURN
+  // The time of day restarts from zero with this side's reset, and an SFD
+  // taken before it has passed the offset would be stamped before zero,
+  // with its seconds wrapped. Until the first stamp at or after zero, such
+  // a frame is answered without a time. Later stamps wrap as the counter
+  // does.
   logic [30:0] wrapped_ns;
+  logic        fresh, before_zero;
 
-  assign wrapped_ns = difference_ns + 31'(NS_PER_SECOND);
+  assign wrapped_ns  = difference_ns + 31'(NS_PER_SECOND);
+  assign before_zero = difference_ns[30] ? difference_seconds == '0 || difference_seconds[31]
+                                         : difference_seconds[31];
+
+  always_ff @(posedge clk or posedge rst_local)
+    if (rst_local)                    fresh <= 1'b1;
+    else if (captured && !before_zero) fresh <= 1'b0;
 
   // stamp_toggle returns the level that was answered and changes in the
   // same edge as stamp_time, which the receive side samples as bundled data.
@@ -126,7 +138,9 @@ module ingress_stamp
       stamp_time   <= NO_STAMP;
     end else if (captured) begin
       stamp_toggle <= captured_level;
-      if (difference_ns[30]) begin
+      if (fresh && before_zero) begin
+        stamp_time <= NO_STAMP;
+      end else if (difference_ns[30]) begin
         stamp_time[63:32] <= difference_seconds - 32'd1;
         stamp_time[31:0]  <= {1'b0, wrapped_ns};
       end else begin
