@@ -718,6 +718,53 @@ the conversion is a parity tree per bit, and the register bus's status
 synchronizers take no reset while its first reset copy drives only further
 copies placed with their logic.
 
+## Run 18: block RAM rows, commits 28d5a04 and 9534256
+
+The floorplan gives each buffer's eight EBRs adjacent sites in one row,
+transmit buffers of the top ports in row 22 and receive buffers in row 46,
+and the RTL takes the fixes of run 17 (release pointer conversion, register
+bus resets). Synthesis: 32,588 LUT4, 6,568 CCU2C, 674 DPR16X4, 56,660 FFs.
+Five seeds were placed; the estimates of clk_core fell to 61 to 64 MHz on
+the four that finished placing, so seeds 3 to 5 were stopped and seeds 1
+and 2 (no ripup) routed. Router2 now needs 49 and 59 iterations and
+1,146,000 wires against 1,170,000 in run 17, and routed in 645 s.
+
+| Clock | Target | Run 17 seed 4 | Run 18 seed 1 | Run 18 seed 2 |
+|---|---|---|---|---|
+| clk_core | 78.125 | 68.67 | 67.66 | 67.82 |
+| clk_ref | 125 | 99.77 | 116.01 | 110.78 |
+| rgmii_rxc[0] to [7] | 125 | 102.17 to 151.54, three short | 117.91 to 150.31, port 2 short | 119.53 to 158.35, port 7 short |
+| clk_link_tx_word | 125 | 149.10 | 137.01 | 146.35 |
+| clk_link_rx_word | 125 | 125.16 | 140.61 | 144.26 |
+
+clk_ref gained 16 MHz from the compact buffers, and the transmit MAC's
+paths now miss by under 0.9 ns. clk_core is limited by the packer, whose
+cells spread over 41 columns (10 to 90 % of them between X74 and X115):
+
+    Info:   clk-to-q  0.40  0.40 Source u_packer.cur_free_TRELLIS_FF_CE.Q (59,69)
+    Info:    routing  3.74  4.14 ... -> u_packer.queue_pop_... (86,69)
+    Info:    routing  2.19  7.86 u_packer.take_LUT4_Z.F (86,80) -> u_packer.cur_free_LUT4_Z.D (59,69)
+    Info:    routing  3.25 11.94 u_packer.move_LUT4_Z.F (59,69) -> u_packer.cand_free_LUT4_Z.D (87,86)
+    Info:      setup  0.00 14.78 Sink u_packer.cand_free_..._TRELLIS_FF_Q.DI
+
+and on seed 2 by the same chain entered from the credit check, placed 40
+columns away beside the locator, with the locator's walker (the oldest
+pending entry, 86 flops at 14.74 ns) next. The receive read stages
+followed the stream pipes to the middle (median X72 Y59) instead of
+staying beside their EBRs.
+
+Hold: met on all 13 clocks on both seeds. Crossings: 0 errors on seed 2;
+1 on seed 1, the register-read index reaching port 5's transmit
+statistics in 8.900 ns against 8.845. Region check: 45 and 65 of 29,592
+bound cells outside, at most 5 tiles. Placement of seed 1:
+`runs/full_size_run18_placement.png`.
+
+Fixes for the next runs: the rows of the two buffers are swapped, so that
+the long hauls are those with register stages (commit dd7961d, run 19);
+the packer gets a region between the bands (commit 06408fc, run 20); the
+locator's walker reads its queue at head and head + 1 and only selects
+(commit eb014df).
+
 ## Next
 
 - Route the per-port reset copies of commit 8dd738c (run 14) and follow
