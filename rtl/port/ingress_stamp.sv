@@ -111,8 +111,8 @@ module ingress_stamp
   // The time of day restarts from zero with this side's reset, and an SFD
   // taken before it has passed the offset would be stamped before zero,
   // with its seconds wrapped. Until the first stamp at or after zero, such
-  // a frame is answered without a time. Later stamps wrap as the counter
-  // does.
+  // a frame gets zero, the counter's time at its pin. Later stamps wrap as
+  // the counter does.
   logic [30:0] wrapped_ns;
   logic        fresh, before_zero;
 
@@ -139,7 +139,7 @@ module ingress_stamp
     end else if (captured) begin
       stamp_toggle <= captured_level;
       if (fresh && before_zero) begin
-        stamp_time <= NO_STAMP;
+        stamp_time <= '0;
       end else if (difference_ns[30]) begin
         stamp_time[63:32] <= difference_seconds - 32'd1;
         stamp_time[31:0]  <= {1'b0, wrapped_ns};
