@@ -250,10 +250,18 @@
   // Port 6, whose RXC reaches the MAC through fabric routing, is reset by
   // RESET[6] under full traffic, with its PHY holding a preamble across the
   // reset as above.
+  //
+  // The register bus runs one access at a time, so a statistics read cannot
+  // wait behind the write that releases the port. A read of the port in
+  // reset is sent instead and left to time out. Its request stays open at
+  // the crossing, and the receive side takes it in its third cycle after
+  // the release.
   task automatic case_reset_port_register();
     int port = 6;
-    int unsigned discards, overflow;
+    int unsigned discards, overflow, value, timeouts_before, timeouts_after;
     int handshake_frames = 0;
+    bit flagged;
+    reg_read(R_REG_TIMEOUTS, timeouts_before);
     stamp_begin();
     first_transfers_mark();
     tb_lib::loss_notes_clear();
@@ -268,6 +276,10 @@
         stamp_bank[port] = 1;
         reg_write(R_RESET, 32'(1 << port));
         #(5 * US);
+        reg_access(1'b0, port_reg(port, P_RX_FRAMES), 0, value, flagged);
+        if (!flagged)
+          tb_lib::error($sformatf("read of port %0d RX_FRAMES in reset answered without the error flag", port));
+        wait_request_open(port, 1 * US);
         reg_write(R_RESET, 0);
         wait_port_ready(port, 20 * US);
         #(1 * US);
@@ -282,6 +294,11 @@
     first_transfers_check("rx read", PORTS'(1) << port, DUE_ANY);
     first_transfers_check("tx write", PORTS'(1) << port, DUE_ANY);
     first_transfers_check("tx read", PORTS'(1) << port, DUE_ANY);
+    first_transfers_check("rx statistics", PORTS'(1) << port, 0);
+    first_transfers_check("sfd event", PORTS'(1) << port, DUE_ANY);
+    reg_read(R_REG_TIMEOUTS, timeouts_after);
+    if (timeouts_after - timeouts_before != 1)
+      tb_lib::error($sformatf("REG_TIMEOUTS rose by %0d for one timed-out read", timeouts_after - timeouts_before));
     for (int p = 0; p < PORTS; p++)
       if (p != port && (case_lost_up[p] != 0 || case_lost_down[p] != 0))
         tb_lib::error($sformatf("port %0d lost frames while port %0d was reset", p, port));
@@ -307,8 +324,12 @@
   // link starts again. Both are checked for what any reset must give: no
   // port takes a transfer while in reset, the link relocks within 1 ms, and
   // after the host sets the ports up again the traffic is lossless with an
-  // unchanged pin-to-stamp delay. Across the core reset every PHY holds a
-  // preamble, and across the reference reset a read of TOD_NS is left open.
+  // unchanged pin-to-stamp delay. Every PHY holds a preamble across either
+  // reset. After the core reset its SFD is placed in the receive buffer's
+  // first ready cycle, after the reference reset in the ingress stamp's
+  // cycle 3, or as soon as a round trip that the reset reopened is closed,
+  // and that frame must arrive with a time stamp. Across the reference
+  // reset a read of TOD_NS is left open.
   //
   // Both resets empty the transmit buffers, so a frame on the wire is cut
   // without TX_ER and must reach the PHY with a bad FCS. A frame whose SFD
@@ -332,7 +353,7 @@
       run_traffic(0, MIX_RANDOM, 0, 1'b1, 1'b1);
       begin
         #(40 * US);
-        if (core) hold_preamble('1);
+        hold_preamble('1, !core);
         allow_loss = 1'b1;
         for (int p = 0; p < PORTS; p++) begin
           port_overflow_allowed[p] = 1'b1;
@@ -380,6 +401,8 @@
     end else begin
       first_transfers_check("ref register", '0, 0);
       first_transfers_check("configuration", '1, 0);
+      if (held_high != '1) first_transfers_check("sfd event", ~held_high, 3);
+      if (held_high != '0) first_transfers_check("sfd event", held_high, DUE_ANY);
     end
     if (core) setup_ports();
     for (int p = 0; p < PORTS; p++) begin

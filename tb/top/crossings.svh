@@ -36,6 +36,9 @@
   `define FT_REGBUS            dut.u_regbus
   `define FT_REF_CDC           dut.u_regbus.u_ref_cdc
   `define FT_CONFIG(p)         dut.u_regbus.port_config[p]
+  `define FT_STAMP(p)          dut.port[p].u_ingress_stamp
+  `define FT_STAMP_RESET(p)    dut.port[p].ref_reset.stage
+  `define FT_RX_TOGGLE(p)      dut.port[p].u_rx_mac.sfd_toggle
 
   // RECEIVE BUFFERS AND TRANSMIT BUFFERS
   // Receive write: a frame whose SFD the MAC sees while ready is written
@@ -79,6 +82,30 @@
       .clk(`FT_RX_CLK(p)), .ready(!`FT_RX_RST(p)),
       .due(`FT_RX_STAT_CDC(p).request_toggle != `FT_RX_STAT_CDC(p).ack_toggle),
       .taken(`FT_RX_STAT_READ(p))
+    );
+  end
+
+  // SFD EVENT
+  // The ingress stamp only adopts the SFD level in its first three cycles
+  // and takes an event from cycle 3 on. The level that the receive side
+  // held through the release is not an event, so only a level that differs
+  // from it makes one due. A high level (held_high) is a round trip that
+  // the reset of stamp_toggle reopened.
+  bit [PORTS-1:0] held_high;
+
+  for (genvar p = 0; p < PORTS; p++) begin : stamp_probe
+    bit level_before;
+
+    always @(posedge dut.clk_ref)
+      if (`FT_STAMP(p).rst_local) begin
+        level_before = `FT_RX_TOGGLE(p);
+        held_high[p] = level_before;
+      end
+
+    transfer_probe #(.CROSSING("sfd event"), .PORT(p)) sfd_event (
+      .clk(dut.clk_ref), .ready(!`FT_STAMP(p).rst_local),
+      .due(`FT_STAMP(p).sfd_level != `FT_STAMP(p).sfd_last && `FT_STAMP(p).sfd_level != level_before),
+      .taken(`FT_STAMP(p).sfd_event)
     );
   end
 
@@ -140,14 +167,48 @@
   // side's handshake flops say that ready rises two edges later, so that
   // the SFD reaches the MAC's state in the first ready cycle (IDDRX1F and
   // the GMII register take two edges).
+  //
+  // A port armed for its ingress stamp instead times the SFD so that
+  // sfd_toggle changes inside the stamp's cycle 1, which the synchronizer
+  // presents in cycle 3. The toggle changes three receive edges after the
+  // cue's rising edge, and cycle 0 begins on the ref edge at which the
+  // stamp's local reset falls, known from the port's reset synchronizer
+  // once it has begun to shift. On a port whose toggle is high the MAC
+  // sees an open round trip until the stale answer of cycle 2 comes back,
+  // so its SFD goes out on the first rising edge after that answer.
+  bit     sfd_at_stamp[PORTS];
+  longint ref_edge_last, ref_period;
+
+  always @(posedge dut.clk_ref) begin
+    if (ref_edge_last != 0) ref_period = $time - ref_edge_last;
+    ref_edge_last = $time;
+  end
+
   for (genvar p = 0; p < PORTS; p++) begin : held_preamble
     bit down_seen;
     bit ready_in_two;
+    longint rx_edge_last, rx_period;
+    longint release_edge, toggle_time;
+    int shifts;
 
-    always @(posedge `FT_RX_CLK(p))
+    always @(posedge `FT_RX_CLK(p)) begin
+      if (rx_edge_last != 0) rx_period = $time - rx_edge_last;
+      rx_edge_last = $time;
       if (!sfd_armed[p]) begin
         down_seen = 1'b0;
         sfd_cue[p] = 1'b0;
+      end else if (sfd_at_stamp[p]) begin
+        #1;
+        sfd_cue[p] = 1'b0;
+        if (`FT_STAMP(p).rst_local) down_seen = 1'b1;
+        if (`FT_RX_TOGGLE(p))
+          sfd_cue[p] = down_seen && !`FT_STAMP(p).rst_local && `FT_STAMP(p).stamp_toggle;
+        else if (`FT_STAMP(p).rst_local && !`FT_STAMP_RESET(p)[0]) begin
+          shifts = !`FT_STAMP_RESET(p)[2] ? 0 : !`FT_STAMP_RESET(p)[1] ? 1 : 2;
+          release_edge = ref_edge_last + ref_period * (1 + shifts);
+          toggle_time = rx_edge_last + 3 * rx_period;
+          sfd_cue[p] = toggle_time > release_edge + ref_period && toggle_time < release_edge + 2 * ref_period;
+        end
       end else begin
         #1;
         ready_in_two = !`FT_RX_BUFFER(p).wr_rst_local
@@ -159,16 +220,19 @@
         if (!`FT_RX_WR_READY(p)) down_seen = 1'b1;
         sfd_cue[p] = down_seen && ready_in_two;
       end
+    end
   end
 
   // Puts a held frame at the front of a PHY's queue and waits until its
   // preamble runs.
-  task automatic hold_preamble(input bit [PORTS-1:0] ports);
+  task automatic hold_preamble(input bit [PORTS-1:0] ports, input bit at_stamp = 1'b0);
     longint deadline = $time + 40 * US;
     for (int p = 0; p < PORTS; p++)
       if (ports[p]) begin
         tb_frame frame = tb_lib::plain_frame(1'b0, p, $urandom_range(MIN_FRAME, 256));
         frame.held = 1'b1;
+        frame.stamp_required = at_stamp;
+        sfd_at_stamp[p] = at_stamp;
         sfd_armed[p] = 1'b1;
         phy_queue[p].push_front(frame);
       end

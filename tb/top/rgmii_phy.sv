@@ -170,7 +170,9 @@ module rgmii_phy #(
           after_sfd = 1'b1;
           sfd_time = rise_time;
         end else begin
-          tb_lib::error($sformatf("port %0d sent %02x in its preamble", PORT, value));
+          // A reset of the transmit side can cut a frame in its preamble too.
+          if (!transmit_cut_allowed[PORT] && !allow_loss_port[PORT])
+            tb_lib::error($sformatf("port %0d sent %02x in its preamble", PORT, value));
           after_sfd = 1'b1;
           sfd_time = rise_time;
         end

@@ -50,6 +50,7 @@ package tb_pkg;
     int           error_at = -1;   // byte sent with RX_ER
     int           preamble_fault = -1;  // preamble byte sent as 0x5D
     bit           held;            // preamble runs on until sfd_cue of its port
+    bit           stamp_required;  // SFD placed for the ingress stamp, so it must be stamped
     bit           one_step;
     int           expect_rewrite = REWRITE_ANY;
     int unsigned  ref_seconds;
@@ -788,7 +789,10 @@ package tb_pkg;
 
       // ingress time: the cycle of the SFD edge or the one before
       if (no_stamp != 0) begin
-        if (frame.sfd_time < stamp_loss_from || frame.sfd_time >= stamp_loss_to)
+        if (frame.stamp_required)
+          error($sformatf("port %0d tag %0d, whose SFD was placed for the ingress stamp, arrived without a time stamp",
+                          port, tag));
+        else if (frame.sfd_time < stamp_loss_from || frame.sfd_time >= stamp_loss_to)
           error($sformatf("port %0d tag %0d arrived without a time stamp", port, tag));
       end else if (!frame.stamp_known) error($sformatf("port %0d tag %0d: SFD time not in the history", port, tag));
       else begin
