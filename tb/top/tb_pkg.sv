@@ -726,6 +726,15 @@ package tb_pkg;
       end
       bytes = new[length];
       for (int i = 0; i < length; i++) bytes[i] = hn_buf_get(BUF_HOST_RX, i);
+
+      // A record cut after its first word is zero from frame byte 4 on, its
+      // tag too. It is dropped on its FCS, and the frame is written off as
+      // lost when the next one of the port arrives.
+      if (up_cut_allowed[port] && length > 4 && !fcs_good(bytes) && zero_from(bytes, 4)) begin
+        bad_fcs_up[port]++;
+        return;
+      end
+
       if (port_of(bytes) != port || length < 12 || bytes[7] != 8'hA0) begin
         error($sformatf("host received a frame on port %0d that no PHY %0d sent", port, port));
         return;
@@ -835,6 +844,11 @@ package tb_pkg;
       case_lost_up[frame.port]++;
       lost_up_words += up_record_words(frame.data.size());
       lost_up_frames[frame.port].push_back(frame);
+    endfunction
+
+    static function automatic bit zero_from(const ref byte unsigned bytes[], input int first);
+      for (int i = first; i < bytes.size(); i++) if (bytes[i] != 8'h00) return 1'b0;
+      return 1'b1;
     endfunction
 
     // The sent length, the sent bytes up to a record word boundary after the
