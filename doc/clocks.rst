@@ -96,10 +96,62 @@ downstream FIFO write      link receiver   cycle 1 or 2, the lock-loss report on
 downstream FIFO read       locator         the first cycle of ``rd_valid``
 upstream FIFO write        packer          cycle 0 when an entry waits
 upstream FIFO read         link framer     the first entry slot of a data block with ``rd_valid`` high
+SFD event, ref side        ingress stamp   cycle 3, from a level that the receive side changes in cycle 1. A level that arrives in cycles 0 to 2 is answered without a time
 register read, rxN or ref  ``reg_cdc``     cycle 3 for a request open at the release
 configuration, ref side    ``cdc_bundle``  cycle 3, because the core side always holds a request open
 configuration, core side   ``cdc_bundle``  cycle 0
 =========================  ==============  ===============================================================================================================
+
+The reset cases of the testbench place a transfer in the cycle of the table
+after every release, except in the five cases below. The design rules out
+the first three, apart from one port after a reference reset and the cycle
+noted in the third, and the other two are limits of the testbench.
+
+- Transmit buffer write, upstream FIFO write and receive statistics read
+  after a core reset. The core reset restarts the locator, the packer, the
+  register bus and the link receiver. No record or register request
+  reaches them until the downstream link has relocked, about 180 us after
+  the release, and the packer writes only against the grant that the
+  host's reports bring, while these sides are ready within 150 ns of the
+  release. The case checks the first transfer after ready.
+- Transmit buffer write after a reference reset. PLL B restarts and the
+  link retrains, so only a record already in flight can reach S1 before
+  the relock. All eight write sides become ready in the same core cycle,
+  S1 holds the first word of one record at a time, and a record is at
+  least five words long, so at most one port can write in cycle 0 and the
+  next in cycle 5. The case checks the first record after ready, which
+  mostly follows the relock. At commit a56d049 on seed 1 a record in
+  flight reached port 2 in cycle 0, and at commit ee7a4bb on seed 2 one
+  reached a port in cycle 45.
+- SFD event after a reference reset on a port whose ``sfd_toggle`` is high.
+  The reset clears ``stamp_toggle``, which the receive MAC takes as an open
+  round trip. It starts no new trip until the stale answer of cycle 2 has
+  come back through its synchronizer, so the first new SFD reaches the
+  stamp several cycles after cycle 3. The case sends it on the first RXC
+  edge after that answer, and the stamp takes it in cycle 8. An SFD one RXC
+  cycle earlier would already find the trip closed, so this placement can
+  be one cycle late.
+- SFD event after a port reset by register. The ingress stamp is ready
+  about 130 ns before the receive buffer's write side, and the one held SFD
+  is placed for the buffer. The SFDs of two whole frames lie at least
+  84 bytes (672 ns) apart, and a fragment ahead of the held frame, which
+  could serve both sides, is not sent.
+- Transmit buffer write after a port reset by register. The design can take
+  a record in cycle 0, but the host cannot aim one at it. The release is a
+  register write that takes effect only when its block has been checked,
+  and the record behind it crosses the downstream FIFO from the forwarded
+  clock, which drifts against ``clk_core``, so its S1 cycle is known only
+  to within one cycle when the host sends it. The case checks the first
+  record that leaves S1 after ready.
+
+A receive statistics read can be open at the release of a port reset by
+register in one way only. The register bus runs one access at a time and
+the release is itself a write, so a read queued behind it opens its request
+only after the write has been answered, several cycles after the receive
+side's release. A read of the port in reset, however, times out after
+4096 core cycles with the error flag and leaves its request open at the
+crossing, and the receive side takes that request in cycle 3. The case
+places the read this way.
 
 Clock-domain crossings
 ----------------------
