@@ -70,7 +70,7 @@ Nothing here is a release: the design does not meet timing at full size.
 | Full-size place and route, grade 8 | misses timing. Run 14 (commit 8dd738c, floorplan), seed 2: clk_core 64.12 MHz of 78.125, clk_ref 96.04 of 125, all eight receive clocks 126.53 to 165.73 of 125, transmit link word clock 137.93 and receive link word clock 140.88 of 125; hold met on every clock with register paths (worst +0.359 ns). Seed 3: clk_core 71.15, clk_ref 78.70, six receive clocks pass (123.40 to 148.04), link word clocks 139.65 and 140.31. Seed 4: clk_core 70.66, clk_ref 88.20, seven receive clocks pass (122.88 to 154.11), link word clocks 157.28 and 134.99. Seed 1 was stopped in routing (1,011 overused wires at iteration 25). Best figures so far: clk_core 71.38 (run D, commit ad0e777), clk_ref 96.04 (run 14), every other clock met in run 14 seed 2 (`runs/full_size.md`) |
 | Crossings | `scripts/check_crossings.py` classifies every path between clocks by structure: run 14 (commit 8dd738c, seed 2) and run 13 (commit aa47440, seed 1) 0 errors over 7,990 paths each, with the transmit statistics bound that run 10 missed now met |
 | External interfaces | timing budget of each in `doc/pins.rst`, with the assumed figures marked; RGMII receive data delayed by DELAYG per port |
-| Top-level testbench, short run | 46 cases in 24 groups, each group after the power-up lock: every case passes, and `tests/known_misses.txt` is empty (commit 0ee592f, seed 1, three groups at a time with `SHORT_JOBS=3`, 71 min of wall time and 197 of CPU) |
+| Top-level testbench, short run | 46 cases in 24 groups, each group after the power-up lock: 45 pass, and `reset_reference` fails as the one entry of `tests/known_misses.txt` on the stamp before zero after a reference reset (commit ee7a4bb, seed 1, three groups at a time with `SHORT_JOBS=3`, 58 min of wall time with the build, 157 min of simulation). The six reset groups gave the same results on seeds 2 and 3 |
 | Full-length run | `make -C tb long` at commit aa47440: every rate case (64, 65, 69, 1522 and 2000 bytes, 2 ms of line time per port each way) and the 64 to 130 byte sweep at line rate with no frame lost; the long form of `bad_blocks_credit` passes (3,000 upstream bad blocks, then 16,021 frames each way at full rate with no overflow). At commit ca67e84 the long forms of `mixed_traffic` (3,000 frames per port each way, six parts) and `mdio_reads` (1,000 reads under traffic, ten parts) pass in every part, the longest part in 1,662 s (`runs/long_run.md`) |
 | Line coverage | 96.0 % of the RTL's lines (2,621 of 2,731) by the 24 groups of the short run at commit aa47440 (`make -C tb coverage`, `runs/coverage.md`) |
 | CI | a clean run of `.ci/run` at commit 8dd738c (fresh clone, empty HOME) passed in 18 min 46 s, beside four place-and-route runs and the full-length run: testbench build 119 s, short run 1,006 s, synthesis 600 s, planted faults 514 s. The testbench's helper functions are static class methods, because Verilator inlined them as package functions at every call, and the build then took 4,011 s |

@@ -99,6 +99,15 @@ error at 341024000 ps: host received a frame on port 3 that no PHY 3 sent
 The rest of such a record is zero, its tag too, and the host check now
 takes it as a cut record (commit ee7a4bb).
 
+The whole short run (`make -C tb short SHORT_JOBS=3`, seed 1, commit
+ee7a4bb) took 58 min of wall time with the build. Every case but
+`reset_reference` passed:
+
+```
+KNOWN MISS reset_reference: After a reference reset the ingress stamp takes an SFD event in its cycle 3 ...
+46 passed, 0 failed
+```
+
 ## Not placed
 
 - After a port reset by register the transmit buffer's write side is still
