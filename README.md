@@ -169,14 +169,15 @@ Every missed target, failing test, unbuilt part and weakness known:
   its output and tree registers bring that zero to the stamp in cycle 3. A
   frame whose SFD the stamp takes in cycle 3 is stamped 32 ns before zero,
   and its seconds wrap to 4,294,967,295 (`reset_reference` on seeds 1 to 3
-  at commit ee7a4bb, every port so placed, `runs/reset_first_cycle.md`).
-  Counting the registers, cycles 4 and 5 give 24 and 16 ns before zero,
-  which no run has shown yet. The specification gives such a frame the
-  counter's time at the pin (zero) or no stamp. A settle of six cycles
-  instead of three in the ingress stamp would answer these without a time,
-  inside the 16-cycle window, which was not tried. The RTL is unchanged,
-  and `reset_reference` is a known miss. A reset of the time of day alone
-  (`RESET[9]`) may give the same stamps before zero, which no case checks.
+  at commit ee7a4bb, every port so placed, run record First transfers
+  after a release). Counting the registers, cycles 4 and 5 give 24 and 16
+  ns before zero, which no run has shown yet. The specification gives such
+  a frame the counter's time at the pin (zero) or no stamp. A settle of
+  six cycles instead of three in the ingress stamp would answer these
+  without a time, inside the 16-cycle window, which was not tried. The RTL
+  is unchanged, and `reset_reference` is a known miss. A reset of the time
+  of day alone (`RESET[9]`) may give the same stamps before zero, which no
+  case checks.
 - Upstream time stamps and corrections use the time-of-day copies, which
   lag the counter by two cycles, so under a nonzero `TOD_RATE` the
   correction leaves out four cycles of rate adjust instead of two. No

@@ -1,4 +1,4 @@
-# First transfers after a release, placed for the ingress stamp and the statistics crossing
+# First transfers after a release
 
 Until commit a56d049 the reset cases checked the first transfer after each
 release against the first cycle its unit allows, but placed only some of
