@@ -92,9 +92,12 @@
   // from it makes one due. A high level (held_high) is a round trip that
   // the reset of stamp_toggle reopened.
   bit [PORTS-1:0] held_high;
+  longint         stamp_release[PORTS];   // ps, ref edge that begins the stamp's cycle 0
 
   for (genvar p = 0; p < PORTS; p++) begin : stamp_probe
     bit level_before;
+
+    always @(negedge `FT_STAMP(p).rst_local) stamp_release[p] = $time;
 
     always @(posedge dut.clk_ref)
       if (`FT_STAMP(p).rst_local) begin
@@ -174,8 +177,10 @@
   // cue's rising edge, and cycle 0 begins on the ref edge at which the
   // stamp's local reset falls, known from the port's reset synchronizer
   // once it has begun to shift. On a port whose toggle is high the MAC
-  // sees an open round trip until the stale answer of cycle 2 comes back,
-  // so its SFD goes out on the first rising edge after that answer.
+  // sees an open round trip until the stale answer, sent on the edge that
+  // ends cycle 2, has passed its synchronizer. The SFD goes out on the
+  // first rising edge whose next edge samples that answer, the earliest at
+  // which the MAC finds the trip closed.
   bit     sfd_at_stamp[PORTS];
   longint ref_edge_last, ref_period;
 
@@ -202,7 +207,8 @@
         sfd_cue[p] = 1'b0;
         if (`FT_STAMP(p).rst_local) down_seen = 1'b1;
         if (`FT_RX_TOGGLE(p))
-          sfd_cue[p] = down_seen && !`FT_STAMP(p).rst_local && `FT_STAMP(p).stamp_toggle;
+          sfd_cue[p] = down_seen && !`FT_STAMP(p).rst_local
+                       && stamp_release[p] + 3 * ref_period < rx_edge_last + rx_period;
         else if (`FT_STAMP(p).rst_local && !`FT_STAMP_RESET(p)[0]) begin
           shifts = !`FT_STAMP_RESET(p)[2] ? 0 : !`FT_STAMP_RESET(p)[1] ? 1 : 2;
           release_edge = ref_edge_last + ref_period * (1 + shifts);
