@@ -104,8 +104,8 @@ configuration, core side   ``cdc_bundle``  cycle 0
 
 The reset cases of the testbench place a transfer in the cycle of the table
 after every release, except in the five cases below. The design rules out
-the first three, apart from one port after a reference reset and the cycle
-noted in the third, and the other two are limits of the testbench.
+the first three, apart from one port after a reference reset, and the
+other two are limits of the testbench.
 
 - Transmit buffer write, upstream FIFO write and receive statistics read
   after a core reset. The core reset restarts the locator, the packer, the
@@ -127,10 +127,7 @@ noted in the third, and the other two are limits of the testbench.
   The reset clears ``stamp_toggle``, which the receive MAC takes as an open
   round trip. It starts no new trip until the stale answer of cycle 2 has
   come back through its synchronizer, so the first new SFD reaches the
-  stamp several cycles after cycle 3. The case sends it on the first RXC
-  edge after that answer, and the stamp takes it in cycle 8. An SFD one RXC
-  cycle earlier would already find the trip closed, so this placement can
-  be one cycle late.
+  stamp in cycle 7 rather than 3. The case sends that SFD.
 - SFD event after a port reset by register. The ingress stamp is ready
   about 130 ns before the receive buffer's write side, and the one held SFD
   is placed for the buffer. The SFDs of two whole frames lie at least

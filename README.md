@@ -149,35 +149,32 @@ Every missed target, failing test, unbuilt part and weakness known:
 - The reset cases place the first transfer after every release of a
   buffer, link FIFO, register crossing or SFD event in the first cycle
   that its unit allows (Clock and reset plan, section Resets), apart from
-  the sides for which that section gives the design's reason and three
-  limits of the testbench. After a reference reset, on a port whose
-  `sfd_toggle` was high, the SFD goes out on the first RXC edge after the
-  stale answer (cycle 8 of the stamp), one RXC cycle later than the round
-  trip allows. After a port reset by register the host cannot aim a record
-  at a chosen core cycle, so the transmit buffer's write side is checked
-  against the first record that leaves S1 after ready (110 to 256 core
-  cycles after it on seeds 1 to 3 at commit ee7a4bb). After the same reset
-  the one held SFD is placed for the receive buffer, and the ingress stamp
-  takes it in cycle 19 of its own. A fragment ahead of the held frame
-  could serve the stamp's cycle 3 as well, and is not tried. The
-  statistics read across a port reset by register is a read that timed out
-  during the reset, so the host's access ends with the error flag and only
-  the crossing's transfer falls in cycle 3.
+  the sides for which that section gives the design's reason and two
+  limits of the testbench. After a port reset by register the host cannot
+  aim a record at a chosen core cycle, so the transmit buffer's write side
+  is checked against the first record that leaves S1 after ready (110 to
+  256 core cycles after it on seeds 1 to 3 at commit ee7a4bb). After the
+  same reset the one held SFD is placed for the receive buffer, and the
+  ingress stamp takes it in cycle 19 of its own. A fragment ahead of the
+  held frame could serve the stamp's cycle 3 as well, and is not tried.
+  The statistics read across a port reset by register is a read that timed
+  out during the reset, so the host's access ends with the error flag and
+  only the crossing's transfer falls in cycle 3.
 - After a reference reset the ingress stamp takes SFD events from its
   cycle 3, but the time of day on its leaf restarts later: the counter
   starts from zero two `clk_ref` cycles before the stamp's cycle 0, and
   its output and tree registers bring that zero to the stamp in cycle 3. A
   frame whose SFD the stamp takes in cycle 3 is stamped 32 ns before zero,
   and its seconds wrap to 4,294,967,295 (`reset_reference` on seeds 1 to 3
-  at commit ee7a4bb, every port so placed, run record First transfers
-  after a release). Counting the registers, cycles 4 and 5 give 24 and 16
-  ns before zero, which no run has shown yet. The specification gives such
-  a frame the counter's time at the pin (zero) or no stamp. A settle of
-  six cycles instead of three in the ingress stamp would answer these
-  without a time, inside the 16-cycle window, which was not tried. The RTL
-  is unchanged, and `reset_reference` is a known miss. A reset of the time
-  of day alone (`RESET[9]`) may give the same stamps before zero, which no
-  case checks.
+  at commits ee7a4bb and c943164, every port so placed, run record First
+  transfers after a release). Counting the registers, cycles 4 and 5 give
+  24 and 16 ns before zero, which no run has shown yet. The specification
+  gives such a frame the counter's time at the pin (zero) or no stamp. A
+  settle of six cycles instead of three in the ingress stamp would answer
+  these without a time, inside the 16-cycle window, which was not tried.
+  The RTL is unchanged, and `reset_reference` is a known miss. A reset of
+  the time of day alone (`RESET[9]`) may give the same stamps before zero,
+  which no case checks.
 - Upstream time stamps and corrections use the time-of-day copies, which
   lag the counter by two cycles, so under a nonzero `TOD_RATE` the
   correction leaves out four cycles of rate adjust instead of two. No

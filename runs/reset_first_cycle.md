@@ -14,7 +14,9 @@ Testbench of commit ee7a4bb, RTL unchanged.
   `sfd_toggle` changes in the ingress stamp's cycle 1 and the stamp takes
   the event in cycle 3. On a port whose toggle was high the reset of
   `stamp_toggle` reopens the round trip, and the SFD goes out on the first
-  RXC edge after the stale answer, which the stamp takes in cycle 8. A frame
+  RXC edge after the stale answer, which the stamp takes in cycle 8. From
+  commit c943164 it goes out one RXC edge earlier, the first whose next
+  edge samples that answer, and the stamp takes it in cycle 7. A frame
   placed this way must arrive with a time stamp.
 - Port reset by register. A read of port 6 `RX_FRAMES` is sent while the
   port is in reset. It times out after 4096 core cycles with the error flag
@@ -88,7 +90,10 @@ The first transfers of the new checks:
 | transmit buffer write, port 6 | `reset_port_register` | due 256 | due 110 | due 250 |
 
 Every frame whose SFD the stamp took in cycle 3 was stamped 32 ns before
-zero, and every frame of cycle 8 had its correct time. On seed 1 at commit
+zero, and every frame of cycle 8 had its correct time. At commit c943164
+`reset_reference` gave the same errors on seeds 1 to 3 (10, 14 and 10),
+and the stamp took the SFDs of the reopened trips in cycle 7 on the same
+ports, each frame with its correct time. On seed 1 at commit
 9e6f357 `reset_receive_clocks` failed once, on a record that the receive
 reset of port 3 cut after its first word:
 
