@@ -45,9 +45,19 @@ The specification gives the counter's time at the pin, which is zero, or
 no stamp inside the 16-cycle window. Cycles 4 and 5 would give 24 and 16
 ns before zero by the same count, which no run has shown yet. The stamp's
 settle of three cycles is shorter than the restart of the time of day it
-reads. A settle of six would answer these frames without a time, by the
-same count, which was not tried. The RTL is not changed here, so
-`reset_reference` is listed as a known miss.
+reads. In a scratch copy of the RTL with a settle of six cycles (testbench
+of commit c943164, seed 1) no stamp came before zero and the pin-to-stamp
+delay stayed at 8 ns, while the frames placed for cycle 3 arrived without
+a time, as the specification allows in that window:
+
+```
+error at 440912000 ps: port 1 tag 12, whose SFD was placed for the ingress stamp, arrived without a time stamp
+FAIL reset_reference, 568.1 us, ..., 8 without a time stamp, pin-to-stamp 8 to 8 ns, 35 first transfers checked (13 errors)
+```
+
+The stamp's first cycle would then be 6, and the placement would have to
+follow. The RTL is not changed here, so `reset_reference` is listed as a
+known miss.
 
 ## Checks seen to fail
 
@@ -61,8 +71,13 @@ which neither case met on seed 1.
 | SFD cue one `clk_ref` cycle early | `reset_reference` | `sfd event of port 0 ready at 259044 ns: transfer due in cycle 2, arranged for cycle 3` |
 | same | `reset_reference` | `port 1 tag 12, whose SFD was placed for the ingress stamp, arrived without a time stamp` |
 
-The `REG_TIMEOUTS` count of the port reset by register was not run with a
-fault.
+A second copy (commit c943164 with the read of the port in reset left
+out) failed the statistics and time-out checks of `reset_port_register`:
+
+```
+error at 386492000 ps: rx statistics of port 6 ready at 270768 ns: no transfer became due
+error at 387628000 ps: REG_TIMEOUTS rose by 0 for one timed-out read
+```
 
 ## Results
 
