@@ -50,6 +50,7 @@ package tb_pkg;
     int           error_at = -1;   // byte sent with RX_ER
     int           preamble_fault = -1;  // preamble byte sent as 0x5D
     bit           held;            // preamble runs on until sfd_cue of its port
+    bit           stamp_required;  // SFD placed for the ingress stamp, so it must be stamped
     bit           one_step;
     int           expect_rewrite = REWRITE_ANY;
     int unsigned  ref_seconds;
@@ -794,7 +795,10 @@ package tb_pkg;
 
       // ingress time: the cycle of the SFD edge or the one before
       if (no_stamp != 0) begin
-        if (frame.sfd_time < stamp_loss_from || frame.sfd_time >= stamp_loss_to)
+        if (frame.stamp_required)
+          error($sformatf("port %0d tag %0d, whose SFD was placed for the ingress stamp, arrived without a time stamp",
+                          port, tag));
+        else if (frame.sfd_time < stamp_loss_from || frame.sfd_time >= stamp_loss_to)
           error($sformatf("port %0d tag %0d arrived without a time stamp", port, tag));
       end else if (!frame.stamp_known) error($sformatf("port %0d tag %0d: SFD time not in the history", port, tag));
       else begin
@@ -837,6 +841,11 @@ package tb_pkg;
       case_lost_up[frame.port]++;
       lost_up_words += up_record_words(frame.data.size());
       lost_up_frames[frame.port].push_back(frame);
+    endfunction
+
+    static function automatic bit zero_from(const ref byte unsigned bytes[], input int first);
+      for (int i = first; i < bytes.size(); i++) if (bytes[i] != 8'h00) return 1'b0;
+      return 1'b1;
     endfunction
 
     // The sent length, the sent bytes up to a record word boundary after the

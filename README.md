@@ -71,7 +71,7 @@ Nothing here is a release: the design does not meet timing at full size.
 | Full-size place and route, grade 8 | misses timing. Run 14 (commit 8dd738c, floorplan), seed 2: clk_core 64.12 MHz of 78.125, clk_ref 96.04 of 125, all eight receive clocks 126.53 to 165.73 of 125, transmit link word clock 137.93 and receive link word clock 140.88 of 125; hold met on every clock with register paths (worst +0.359 ns). Seed 3: clk_core 71.15, clk_ref 78.70, six receive clocks pass (123.40 to 148.04), link word clocks 139.65 and 140.31. Seed 4: clk_core 70.66, clk_ref 88.20, seven receive clocks pass (122.88 to 154.11), link word clocks 157.28 and 134.99. Seed 1 was stopped in routing (1,011 overused wires at iteration 25). Best figures so far: clk_core 71.38 (run D, commit ad0e777), clk_ref 96.04 (run 14), every other clock met in run 14 seed 2 (`runs/full_size.md`) |
 | Crossings | `scripts/check_crossings.py` classifies every path between clocks by structure: run 14 (commit 8dd738c, seed 2) and run 13 (commit aa47440, seed 1) 0 errors over 7,990 paths each, with the transmit statistics bound that run 10 missed now met |
 | External interfaces | timing budget of each in `doc/pins.rst`, with the assumed figures marked; RGMII receive data delayed by DELAYG per port |
-| Top-level testbench, short run | 46 cases in 24 groups, each group after the power-up lock: every case passes, and `tests/known_misses.txt` is empty (commit 0ee592f, seed 1, three groups at a time with `SHORT_JOBS=3`, 71 min of wall time and 197 of CPU) |
+| Top-level testbench, short run | 46 cases in 24 groups, each group after the power-up lock: 45 pass, and `reset_reference` fails as the one entry of `tests/known_misses.txt` on the stamp before zero after a reference reset (commit ee7a4bb, seed 1, three groups at a time with `SHORT_JOBS=3`, 58 min of wall time with the build, 157 min of simulation). The six reset groups gave the same results on seeds 2 and 3 |
 | Gate-level smoke test | `make -C tb gate` at commit 9b784a3 on the netlist of the RTL of commit a56d049, seed 1: `power_up_lock`, `registers`, `single_frame_idle`, `checksum_deadline` and `mixed_traffic` pass with the same figures as the RTL build. Build 900 s, target 15 min 11 s with the build kept. The reset cases and the first-transfer probes are left out, because they follow names inside the design (`runs/gate_level.md`) |
 | Full-length run | `make -C tb long` at commit aa47440: every rate case (64, 65, 69, 1522 and 2000 bytes, 2 ms of line time per port each way) and the 64 to 130 byte sweep at line rate with no frame lost; the long form of `bad_blocks_credit` passes (3,000 upstream bad blocks, then 16,021 frames each way at full rate with no overflow). At commit ca67e84 the long forms of `mixed_traffic` (3,000 frames per port each way, six parts) and `mdio_reads` (1,000 reads under traffic, ten parts) pass in every part, the longest part in 1,662 s (`runs/long_run.md`) |
 | Line coverage | 96.0 % of the RTL's lines (2,621 of 2,731) by the 24 groups of the short run at commit aa47440 (`make -C tb coverage`, `runs/coverage.md`) |
@@ -148,23 +148,37 @@ Every missed target, failing test, unbuilt part and weakness known:
   in its own simulation. The parts of `mixed_traffic` draw other random
   frames than one simulation of 3,000 frames would, and no part carries
   on from the state that the one before it left.
-- The reset cases check the first transfer after every release of a
-  buffer, link FIFO or register crossing against the first cycle in which
-  its unit can transfer (the table under Resets in `doc/clocks.rst`), but
-  the testbench places only some transfers in that cycle: the receive SFD,
-  held in the PHY's preamble until the buffer's ready rises, the register
-  reads left open across a receive or reference release, the configuration
-  crossing and the upstream FIFO's waiting entry. A host record cannot be
-  placed in a chosen core cycle, so the transmit buffers' write side is
-  checked against the first record that leaves the locator's S1 after
-  ready. That record came 105 to 479 core cycles after ready in the port
-  reset by register, and after the relock in the reference and core resets
-  (seeds 1 to 3 at commit 4b962e4). The read sides follow the first data
-  that crosses. A statistics read cannot be held open across the release
-  of a port reset by register, because the register bus runs one access at
-  a time and the release is itself a write. The held frames arrive with
-  correct ingress times, but no case places the SFD event in a chosen
-  cycle of the ingress stamp's side.
+- The reset cases place the first transfer after every release of a
+  buffer, link FIFO, register crossing or SFD event in the first cycle
+  that its unit allows (Clock and reset plan, section Resets), apart from
+  the sides for which that section gives the design's reason and two
+  limits of the testbench. After a port reset by register the host cannot
+  aim a record at a chosen core cycle, so the transmit buffer's write side
+  is checked against the first record that leaves S1 after ready (110 to
+  256 core cycles after it on seeds 1 to 3 at commit ee7a4bb). After the
+  same reset the one held SFD is placed for the receive buffer, and the
+  ingress stamp takes it in cycle 19 of its own. A fragment ahead of the
+  held frame could serve the stamp's cycle 3 as well, and is not tried.
+  The statistics read across a port reset by register is a read that timed
+  out during the reset, so the host's access ends with the error flag and
+  only the crossing's transfer falls in cycle 3.
+- After a reference reset the ingress stamp takes SFD events from its
+  cycle 3, but the time of day on its leaf restarts later. The counter
+  starts from zero two `clk_ref` cycles before the stamp's cycle 0, and
+  its output and tree registers bring that zero to the stamp in cycle 3. A
+  frame whose SFD the stamp takes in cycle 3 is stamped 32 ns before zero,
+  and its seconds wrap to 4,294,967,295 (`reset_reference` on seeds 1 to 3
+  at commits ee7a4bb and c943164, every port so placed, run record First
+  transfers after a release). Counting the registers, cycles 4 and 5 give
+  24 and 16 ns before zero, which no run has shown yet. The specification
+  gives such a frame the counter's time at the pin (zero) or no stamp. A
+  scratch copy of the RTL with a settle of six cycles instead of three in
+  the ingress stamp gave no stamp before zero on seed 1. The frames placed
+  for cycle 3 came without a time, as the specification allows inside the
+  16-cycle window, and the stamp's first cycle became 6. The RTL is
+  unchanged, and `reset_reference` is a known miss. A reset of the time of
+  day alone (`RESET[9]`) may give the same stamps before zero, which no
+  case checks.
 - Upstream time stamps and corrections use the time-of-day copies, which
   lag the counter by two cycles, so under a nonzero `TOD_RATE` the
   correction leaves out four cycles of rate adjust instead of two. No
