@@ -129,6 +129,10 @@ module frame_buffer #(
     logic [143:0] data_stage   [WR_STAGES];
     logic [10:0]  commit_stage [WR_STAGES];
 
+    // The transmit buffers share one write bus, so their stages are equal,
+    // and synthesis merged them into one copy that drove all 64 EBRs across
+    // the die (run 19). The keep holds one copy beside each buffer.
+    (* keep *)
     always_ff @(posedge wr_clk) begin
       en_stage[0]     <= wr_en & wr_open;
       commit_stage[0] <= wr_busy ? '0 : wr_commit;

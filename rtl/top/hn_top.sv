@@ -92,8 +92,11 @@ module hn_top
 
   for (genvar p = 0; p < PORTS; p++) begin : port
     // Buffers of ports 0 to 5 sit in EBR rows 22 and 46, far from their pins
-    // on the top edge, so their port sides get two register stages.
-    localparam int STAGES = (p < 6) ? 2 : 0;
+    // on the top edge, so their port sides get two register stages. The
+    // transmit reads of ports 6 and 7 take one, because their enable is a
+    // compare of the pointers that missed clk_ref by 0.1 ns (run 19).
+    localparam int STAGES    = (p < 6) ? 2 : 0;
+    localparam int TX_STAGES = (p < 6) ? 2 : 1;
 
     // PORT RESETS
     logic rst_port_ref, rst_port_core, rst_tx_read, flush_request;
@@ -146,7 +149,7 @@ module hn_top
 
     // The locator's write bus reaches all 64 transmit-buffer EBRs across the
     // die, so every transmit buffer takes one register stage on its write side.
-    frame_buffer #(.WR_STAGES(1), .RD_STAGES(STAGES)) u_tx_buffer (
+    frame_buffer #(.WR_STAGES(1), .RD_STAGES(TX_STAGES)) u_tx_buffer (
       .wr_clk(clk_core), .wr_rst(rst_port_core), .wr_ready(tx_wr_ready[p]),
       .wr_en(tx_wr_en[p]), .wr_addr(tx_wr_addr), .wr_data(tx_wr_data),
       .wr_commit(tx_wr_commit[p]), .wr_released(tx_wr_released[p]),
@@ -155,7 +158,7 @@ module hn_top
       .rd_commit(tx_rd_commit), .rd_release(tx_rd_release)
     );
 
-    tx_mac #(.RD_STAGES(STAGES)) u_tx_mac (
+    tx_mac #(.RD_STAGES(TX_STAGES)) u_tx_mac (
       .clk(clk_ref), .clk_90(clk_ref_90), .rst(rst_port_ref),
       .rd_ready(tx_rd_ready), .rd_en(tx_rd_en), .rd_addr(tx_rd_addr), .rd_data(tx_rd_data),
       .rd_commit(tx_rd_commit), .rd_release(tx_rd_release),
