@@ -438,18 +438,22 @@ module regbus
   assign ref_kind = ref_dst_index[7:6];
 
   // transmit statistics
-  // Each port registers the read pulse and then its value, so the reply is
-  // ready five cycles after the read pulse, inside the crossing's eight.
-  assign tx_stat_index = ref_dst_index[2:0];
-  assign tx_stat_read  = ref_read && ref_kind == REF_STATS;
+  // Each port copies the counter index and delays the read pulse by two
+  // registers, then registers its value, so the reply is ready six cycles
+  // after the read pulse, inside the crossing's eight.
+  assign tx_stat_read = ref_read && ref_kind == REF_STATS;
 
-  // The port index is taken under the read pulse, so that the crossing
-  // ends in one register beside the synchronizer and the wide selection
-  // across the ports stays inside the reference domain.
+  // The port and counter indices are taken under the read pulse, so that
+  // the crossing ends in registers beside the synchronizer and the paths to
+  // the ports stay inside the reference domain. The counter index reached
+  // port 5's selection straight from the core side in 11.0 ns (run 19).
   logic [2:0] tx_port;
 
   always_ff @(posedge ref_clk) begin
-    if (ref_read) tx_port <= ref_dst_index[5:3];
+    if (ref_read) begin
+      tx_port       <= ref_dst_index[5:3];
+      tx_stat_index <= ref_dst_index[2:0];
+    end
     tx_value <= tx_stat_value[tx_port];
   end
 

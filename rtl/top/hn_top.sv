@@ -169,16 +169,22 @@ module hn_top
       .stats(tx_stats[p])
     );
 
-    // The read pulse is registered beside each port, so that its broadcast
-    // from the register bus is a path of its own. The eight copies are
-    // equal, and the keep stops synthesis from merging them.
-    logic tx_stat_take;
+    // The read pulse and the counter index are registered beside each port,
+    // so that their broadcast from the register bus is a path of its own.
+    // The index is taken a cycle after the bus registers it and the pulse
+    // waits for it. The eight copies are equal, and the keep stops synthesis
+    // from merging them.
+    logic [1:0] tx_stat_take;
+    logic [2:0] tx_stat_index_copy;
 
     (* keep *)
-    always_ff @(posedge clk_ref) tx_stat_take <= tx_stat_read;
+    always_ff @(posedge clk_ref) begin
+      tx_stat_take       <= {tx_stat_take[0], tx_stat_read};
+      tx_stat_index_copy <= tx_stat_index;
+    end
 
     reg_select #(.WORDS(6), .INDEX_WIDTH(3)) u_tx_stat_select (
-      .clk(clk_ref), .enable(tx_stat_take), .words(tx_stats[p]), .index(tx_stat_index),
+      .clk(clk_ref), .enable(tx_stat_take[1]), .words(tx_stats[p]), .index(tx_stat_index_copy),
       .value(tx_stat_value[p])
     );
 
