@@ -765,6 +765,52 @@ the packer gets a region between the bands (commit 06408fc, run 20); the
 locator's walker reads its queue at head and head + 1 and only selects
 (commit eb014df).
 
+## Run 19: receive buffers by the pins, commit dd7961d
+
+The rows of run 18 are swapped: the top ports' receive buffers take EBR
+row 22 near their pins, their transmit buffers row 46 at the inner edge of
+their regions, so each long haul is one with register stages. The netlist
+is that of run 18. Seeds 1 and 2 routed without the ripup, seeds 3 and 4
+with it. Router2 needed 55 to 58 iterations and 362 to 405 s.
+
+| Clock | Target | Run 18 seed 1 | Seed 1 | Seed 2 | Seed 3 (ripup) |
+|---|---|---|---|---|---|
+| clk_core | 78.125 | 67.66 | 61.54 | **78.83** | 77.52 |
+| clk_ref | 125 | 116.01 | 109.03 | 115.38 | 123.62 |
+| rgmii_rxc[0] to [7] | 125 | port 2 short | port 7 at 113.39 | port 6 at 121.17 | all met, 137.67 to 159.77 |
+| clk_link_tx_word | 125 | 137.01 | 153.78 | 131.30 | 134.95 |
+| clk_link_rx_word | 125 | 140.61 | 139.94 | 149.54 | 147.56 |
+
+Seed 2 is the first routed run since run 15 to meet clk_core, and seed 3
+meets every clock but two, each within 1.6 %: clk_core by 0.1 ns on the
+packer's record pick, and clk_ref by 0.09 ns on the read enable of port
+6's transmit buffer, a compare of the pointers that goes straight into the
+EBR because the bottom ports' buffers had no read stage:
+
+    Info:   clk-to-q  0.40  0.40 Source port[6].u_tx_buffer.rd_commit_TRELLIS_FF_Q.Q (98,75)
+    Info:    routing  1.52  7.83 port[6].u_tx_buffer.read_en_LUT4_Z.F (104,78) -> port[6].u_tx_buffer.memory.0.1.CEB (100,82)
+    Info:      setup  0.26  8.09 Sink port[6].u_tx_buffer.memory.0.1.CEB
+
+Seed 1 lost clk_core on a path that should not exist:
+
+    Info:   clk-to-q  0.40  0.40 Source port[6].u_tx_buffer.write_staged.addr_stage[0]_TRELLIS_FF_Q_3.Q (34,63)
+    Info:    routing 15.65 16.05 Net ... (34,63) -> (62,46)
+    Info:      setup  0.20 16.25 Sink port[2].u_tx_buffer.memory.0.7.ADA7
+
+The eight transmit buffers share the locator's write bus, so their write
+stages were equal and synthesis kept one copy, port 6's, for all 64 EBRs.
+
+Hold: met on all 13 clocks on seeds 1 to 3. Crossings: 0 errors on seeds
+1 and 2; 1 on seed 3, the transmit statistics index at 11.004 ns against
+8.842. Region check: 37 to 50 of 29,592 bound cells outside, at most 5
+tiles. Seed 4 (ripup) held 14 failing arcs with no overuse at iteration
+206 and was stopped. Placement of seed 3: `runs/full_size_run19_placement.png`.
+
+Fixes (run 21): a keep on each buffer's write stage (commit cded798), a
+read stage for the transmit buffers of ports 6 and 7 (the same commit), and
+the statistics index registered beside the synchronizer and copied beside
+each port (commit be38485).
+
 ## Next
 
 - Route the per-port reset copies of commit 8dd738c (run 14) and follow
