@@ -54,7 +54,7 @@ testbench (``make -C tb short``) and of the models as they stand.
      - high
      - Either reset empties both sides through a request and acknowledge before either side is ready.
      - Each domain's reset alone in mid-traffic with a transfer in the first cycle after release.
-     - done for the buffers: the frame buffer unit test passes 40 resets of each side with a transfer in the first cycle, and ``port_reset`` passes. The six top-level reset cases place the first transfer after every release in the first cycle that its unit allows on each side of the buffers, link FIFOs, register crossings and SFD events that the reset touches. Where the design rules that cycle out, the clock and reset plan gives the reason (section Resets). Every buffer, FIFO and register crossing check passes on seeds 1 to 3 at commit ee7a4bb, and the whole short run on seed 1 at that commit passes apart from ``reset_reference``, which gives the same result on seeds 1 to 3 at commit c943164. Two placements fall short in the testbench: after a port reset by register the transmit buffer's write side is checked against the first record after ready, and the ingress stamp against the SFD held for the receive buffer. The SFD placed in the ingress stamp's cycle 3 after a reference reset is stamped 32 ns before zero, a fault outside this row, so ``reset_reference`` is a known miss. ``port_reset`` counts a frame that arrives during the receive buffer's handshake in ``RX_OVERFLOW`` and gives the same result from a build without gate optimization (``make -C tb order``, commit 0ee592f)
+     - done for the buffers: the frame buffer unit test passes 40 resets of each side with a transfer in the first cycle, and ``port_reset`` passes. The six top-level reset cases place the first transfer after every release in the first cycle that its unit allows on each side of the buffers, link FIFOs, register crossings and SFD events that the reset touches. Where the design rules that cycle out, the clock and reset plan gives the reason (section Resets). Every buffer, FIFO and register crossing check passes on seeds 1 to 3 at commit ee7a4bb, and the whole short run on seed 1 at that commit passes apart from ``reset_reference``, which failed on seeds 1 to 3 at commit c943164 on the fault below. Two placements fall short in the testbench: after a port reset by register the transmit buffer's write side is checked against the first record after ready, and the ingress stamp against the SFD held for the receive buffer. The SFD placed in the ingress stamp's cycle 3 after a reference reset was stamped 32 ns before zero, a fault outside this row; since commit 9fba320 it is stamped zero and ``reset_reference`` passes (seed 1, commit 1f0b752). ``port_reset`` counts a frame that arrives during the receive buffer's handshake in ``RX_OVERFLOW`` and gives the same result from a build without gate optimization (``make -C tb order``, commit 0ee592f)
    * - R7
      - Valid, start, lane and side channel need nine control bits against eight.
      - medium

@@ -163,22 +163,15 @@ Every missed target, failing test, unbuilt part and weakness known:
   out during the reset, so the host's access ends with the error flag and
   only the crossing's transfer falls in cycle 3.
 - After a reference reset the ingress stamp takes SFD events from its
-  cycle 3, but the time of day on its leaf restarts later. The counter
-  starts from zero two `clk_ref` cycles before the stamp's cycle 0, and
-  its output and tree registers bring that zero to the stamp in cycle 3. A
-  frame whose SFD the stamp takes in cycle 3 is stamped 32 ns before zero,
-  and its seconds wrap to 4,294,967,295 (`reset_reference` on seeds 1 to 3
-  at commits ee7a4bb and c943164, every port so placed, run record First
-  transfers after a release). Counting the registers, cycles 4 and 5 give
-  24 and 16 ns before zero, which no run has shown yet. The specification
-  gives such a frame the counter's time at the pin (zero) or no stamp. A
-  scratch copy of the RTL with a settle of six cycles instead of three in
-  the ingress stamp gave no stamp before zero on seed 1. The frames placed
-  for cycle 3 came without a time, as the specification allows inside the
-  16-cycle window, and the stamp's first cycle became 6. The RTL is
-  unchanged, and `reset_reference` is a known miss. A reset of the time of
-  day alone (`RESET[9]`) may give the same stamps before zero, which no
-  case checks.
+  cycle 3, but the time of day on its leaf restarts later, and a frame
+  taken in cycle 3 was stamped 32 ns before zero with its seconds wrapped
+  to 4,294,967,295 (`reset_reference` on seeds 1 to 3 at commit c943164).
+  Since commit 9fba320 a result below zero before the stamp's first stamp
+  at or after zero is given as zero, the counter's time at the pin, and
+  `reset_reference` passes (seed 1, commit 1f0b752, pin-to-stamp 0 to
+  8 ns). A reset of the time of day alone (`RESET[9]`) restarts the
+  counter without resetting the stamps, so a frame in the first 32 ns
+  after it would still be stamped before zero; no case checks it.
 - Upstream time stamps and corrections use the time-of-day copies, which
   lag the counter by two cycles, so under a nonzero `TOD_RATE` the
   correction leaves out four cycles of rate adjust instead of two. No

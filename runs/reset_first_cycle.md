@@ -59,6 +59,15 @@ The stamp's first cycle would then be 6, and the placement would have to
 follow. The RTL is not changed here, so `reset_reference` is listed as a
 known miss.
 
+The fix kept the stamp's first cycle at 3. Commit 9fba320 gives a result
+below zero the time zero, the counter's time at the pin, until the stamp's
+first result at or after zero since its reset. With it `reset_reference`
+passes and is no longer a known miss (seed 1, commit 1f0b752):
+
+```
+PASS reset_reference, 548.1 us, relocked 180.5 us after the release, 30 frames lost, 6 cut on the wire, 0 bad FCS at the host, 0 without a time stamp, pin-to-stamp 0 to 8 ns, 35 first transfers checked
+```
+
 ## Checks seen to fail
 
 A copy of the testbench with two faults, seed 1. The copy was taken
