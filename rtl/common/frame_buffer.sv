@@ -124,14 +124,15 @@ module frame_buffer #(
     assign write_data   = wr_data;
     assign write_commit = wr_open ? wr_commit : '0;
   end else begin : write_staged
-    logic         en_stage     [WR_STAGES];
-    logic [9:0]   addr_stage   [WR_STAGES];
-    logic [143:0] data_stage   [WR_STAGES];
-    logic [10:0]  commit_stage [WR_STAGES];
+    logic [WR_STAGES-1:0]         en_stage;
+    logic [WR_STAGES-1:0][9:0]    addr_stage;
+    logic [WR_STAGES-1:0][143:0]  data_stage;
+    logic [WR_STAGES-1:0][10:0]   commit_stage;
 
     // The transmit buffers share one write bus, so their stages are equal,
     // and synthesis merged them into one copy that drove all 64 EBRs across
-    // the die (run 19). The keep holds one copy beside each buffer.
+    // the die (run 19). The keep holds one copy beside each buffer. It is
+    // lost on unpacked arrays, so the stages are packed.
     (* keep *)
     always_ff @(posedge wr_clk) begin
       en_stage[0]     <= wr_en & wr_open;
