@@ -21,7 +21,6 @@ PORT_UNITS = [("u_rx_mac", True), ("u_ingress_stamp", True), ("u_tx_mac", True),
               ("u_rx_stat_select", False), ("u_tx_stat_select", False),
               ("u_tod_ingress", False), ("u_tod_egress", False)]
 LINK_UNITS = [("u_link_tx", True)]
-PACKER_UNITS = [("u_packer", True)]
 
 
 # DEVICE AND PINS
@@ -193,7 +192,6 @@ def plan(context):
 
     groups = {f"port {p}": pattern(rf"port\[{p}\]\.", PORT_UNITS) for p in range(PORTS)}
     groups["link tx"] = pattern("", LINK_UNITS)
-    groups["packer"] = pattern("", PACKER_UNITS)
     members = collect(context, groups)
     moved = join_clusters(context, members)
     print(f"floorplan: {moved} cells follow the region of their cluster")
@@ -253,20 +251,11 @@ def plan(context):
             break
     boxes["link tx"] = box
 
-    # The packer takes the full height between the bands, left of the link
-    # transmit logic. Left free, its record pick spread over 41 columns and
-    # the pick's chain of selects crossed them three times (run 18).
-    for width in range(1, fabric.x1 - fabric.x0 + 1):
-        packer = (boxes["link tx"][0] - width, top, boxes["link tx"][0] - 1, bottom)
-        if need["packer"] <= FILL * fabric.capacity(packer):
-            break
-    boxes["packer"] = packer
-
-    return fabric, boxes, members, need, memory_plan(context, fabric, centre, edge, boxes["packer"])
+    return fabric, boxes, members, need, memory_plan(context, fabric, centre, edge)
 
 
 # BLOCK RAM
-def memory_plan(context, fabric, centre, edge, packer):
+def memory_plan(context, fabric, centre, edge):
     """EBR sites for each frame buffer and link FIFO, side by side in one row.
 
     Left to the placer, the eight EBRs of one buffer were spread over up to
@@ -278,9 +267,8 @@ def memory_plan(context, fabric, centre, edge, packer):
     inner edge, nearer the locator. With the rows the other way round the
     locator's single write stage reached row 22 and clk_core fell to 61 to
     64 MHz in the placer's estimates (run 18). The bottom ports' buffers
-    share the row nearest their pins. The link FIFOs take the ends of the
-    row in between, beside the link pins they serve, and the packer's queue
-    the same row under the packer's region.
+    share the row nearest their pins. The link FIFOs and the packer's queue
+    take the ends of the row in between, beside the link pins they serve.
     """
     memories = collections.defaultdict(list)
     for cell_name, cell in context.cells:
@@ -292,10 +280,8 @@ def memory_plan(context, fabric, centre, edge, packer):
             memories[(int(match[1]), match[2])].append(cell_name)
         elif re.match(r"u_down_fifo\.", name):
             memories["down fifo"].append(cell_name)
-        elif re.match(r"u_up_fifo\.", name):
+        elif re.match(r"(u_up_fifo|u_packer)\.", name):
             memories["up fifo"].append(cell_name)
-        elif re.match(r"u_packer\.", name):
-            memories["packer queue"].append(cell_name)
         else:
             raise SystemExit(f"floorplan: no row for block RAM {name}")
 
@@ -313,8 +299,7 @@ def memory_plan(context, fabric, centre, edge, packer):
                 row = bottom_row
             wanted[row].append((key, centre[port] + (0.5 if unit == "u_rx_buffer" else -0.5)))
         else:
-            column = {"down fifo": fabric.x0, "up fifo": fabric.x1, "packer queue": (packer[0] + packer[2]) / 2}[key]
-            wanted[middle_row].append((key, column))
+            wanted[middle_row].append((key, fabric.x0 if key == "down fifo" else fabric.x1))
 
     plan = {}
     for row, items in wanted.items():
@@ -356,7 +341,7 @@ def apply(context):
         # a cluster anyway, and the others can then leave a region whose
         # tiles run out of clock, reset and enable combinations, where the
         # heap placer would otherwise give up on them.
-        bound = [cell for cell, kind in members[name].items() if kind not in ("TRELLIS_FF", "DP16KD")]
+        bound = [cell for cell, kind in members[name].items() if kind != "TRELLIS_FF"]
         for cell in bound:
             context.constrainCellToRegion(cell, region)
         capacity = fabric.capacity(box)
