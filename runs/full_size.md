@@ -811,6 +811,24 @@ read stage for the transmit buffers of ports 6 and 7 (the same commit), and
 the statistics index registered beside the synchronizer and copied beside
 each port (commit be38485).
 
+## Run 20: a region for the packer, commit 06408fc
+
+Run 19's placement of the packer spread its record pick over 30 columns.
+Run 20 bound the packer to a region of the full height between the bands,
+X90..111 Y49..71 at 54 % fill, with its queue's EBRs in row 70 under it
+(netlist of run 18, seeds 1 and 2 without the ripup, seed 3 with it). The
+placer's estimates of clk_core rose to 77.24, 81.95 and 81.66 MHz, from
+63.40 to 70.93 in run 19, but router2 did not converge:
+
+    Info:     iter=33 wires=1167265 overused=1776 overuse=1787 archfail=NA   (seed 1)
+    Info:     iter=33 wires=1170479 overused=2504 overuse=2525 archfail=NA   (seed 2)
+    Info:     iter=38 wires=1185519 overused=1425 overuse=1430 tmgfail=195 archfail=NA   (seed 3)
+
+with the overuse rising again after iteration 24, where run 19 had none
+left after 55 to 58 iterations. The eight read streams and the packer's
+128-bit source mux meet inside the box. The runs were stopped, and commit
+03debfa takes the region out again.
+
 ## Next
 
 - Route the per-port reset copies of commit 8dd738c (run 14) and follow
