@@ -50,7 +50,10 @@ later, so that a synchronizer drives a few copies and each copy only its
 own unit's logic. The system resets reach each port through two such
 copies in a row, so that the first, placed on the way, splits the route
 across the die. The port settings take the second copy as the reset of
-their crossing. The link units, link FIFOs and the time of day are compact and take
+their crossing. Within the register bus the first copy drives only further
+copies, one each for the request queue and state machine, the settings,
+the reference crossing and MDIO, and its status synchronizers take no
+reset. The link units, link FIFOs and the time of day are compact and take
 the synchronizer's output, so they leave reset one cycle earlier. Every
 interface between units is held by its ready signal, so that order is free. The system reset is
 the board reset or PLL A out of lock, and it resets every domain. The register bus resets parts
@@ -245,7 +248,10 @@ time-of-day load and step values change only in a state of the register
 bus that it reaches two registers after the acknowledge of the reference
 crossing, and they are captured one register after its request. The
 transmit statistics selection of the register bus takes its port index
-(``tx_port``) under the read pulse of the reference crossing and selects
-the port's value in the reference domain after it. Run 10 had the index
+(``tx_port``) and the counter index under the read pulse of the reference
+crossing, and selects the port's value in the reference domain after it.
+Each port copies the counter index into a register of its own a cycle
+later, with the read pulse delayed to match. Run 10 had the port index
 sampled on every edge, and its path through the selection missed the
-bound (10.27 ns against 9.07 ns).
+bound (10.27 ns against 9.07 ns), and run 19 had the counter index
+straight from the core side reaching port 5 in 11.0 ns against 8.84 ns.

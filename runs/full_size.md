@@ -831,14 +831,10 @@ left after 55 to 58 iterations. The eight read streams and the packer's
 
 ## Next
 
-- Route the per-port reset copies of commit 8dd738c (run 14) and follow
-  the next reset routes: every reset that reaches a port region should
-  pass through a copy in or beside it, and the copies of the register
-  bus's crossings should sit beside the ports they serve.
-- Give router2 room between the two bands of port regions: the core
-  units (locator, packer, register bus, link FIFOs) need a region of
-  their own there, or the port regions a lower fill at the bands' inner
-  edges.
-- Cut the flip-flops of the read stream (two-entry slices on two stages
-  per port): strict legalisation still takes 650 to 1,900 s of the heap
-  placer's time.
+- Cut the packer's record pick into two cycles: pick a candidate into a
+  register of its own every cycle, independent of `move`, so that the
+  chain from the current record's last word ends at the candidate's
+  enable. A region for the packer is not the way (run 20).
+- Decide on `--tmg-ripup` from more seeds: it met every clock but two on
+  run 19 seed 3, but when timing fails it runs to iteration 1,500.
+- Route grade 7 once grade 8 closes.
