@@ -129,22 +129,28 @@ module frame_buffer #(
     logic [WR_STAGES-1:0][143:0]  data_stage;
     logic [WR_STAGES-1:0][10:0]   commit_stage;
 
-    // The transmit buffers share one write bus, so their stages are equal,
-    // and synthesis merged them into one copy that drove all 64 EBRs across
-    // the die (run 19). The keep holds one copy beside each buffer. It is
-    // lost on unpacked arrays, so the stages are packed.
+    // The transmit buffers share one write bus, so their address stages are
+    // equal, and synthesis merged them into one copy whose bits drove all 64
+    // EBRs across the die (15.65 ns in run 19). The keep holds one copy
+    // beside each buffer. It is lost on unpacked arrays, so the stages are
+    // packed. The data stages may merge, because each data bit reaches one
+    // EBR per buffer only; kept too, their 1,232 flops crowded the inner
+    // edge of the port regions and router2 did not converge (run 21).
     (* keep *)
     always_ff @(posedge wr_clk) begin
       en_stage[0]     <= wr_en & wr_open;
       commit_stage[0] <= wr_busy ? '0 : wr_commit;
       addr_stage[0]   <= wr_addr;
-      data_stage[0]   <= wr_data;
       for (int k = 1; k < WR_STAGES; k++) begin
         en_stage[k]     <= en_stage[k-1] & wr_open;
         commit_stage[k] <= wr_busy ? '0 : commit_stage[k-1];
         addr_stage[k]   <= addr_stage[k-1];
-        data_stage[k]   <= data_stage[k-1];
       end
+    end
+
+    always_ff @(posedge wr_clk) begin
+      data_stage[0] <= wr_data;
+      for (int k = 1; k < WR_STAGES; k++) data_stage[k] <= data_stage[k-1];
     end
 
     assign write_en     = en_stage[WR_STAGES-1];
