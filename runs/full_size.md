@@ -829,6 +829,39 @@ left after 55 to 58 iterations. The eight read streams and the packer's
 128-bit source mux meet inside the box. The runs were stopped, and commit
 03debfa takes the region out again.
 
+## Run 21: one transmit write stage per buffer, commit 03debfa
+
+Commit 03debfa carries the fixes of run 19 (a kept write stage for each
+transmit buffer, a read stage for the transmit buffers of ports 6 and 7,
+the statistics index beside the synchronizer), the locator's walker with
+two reads of its queue, the ingress stamp's zero before the time of day's
+restart, and the floorplan of run 19. Synthesis: 32,995 LUT4, 6,571
+CCU2C, 706 DPR16X4, 57,805 FFs, the 1,232 more FFs being the eight write
+stages that synthesis had merged before. A first try at commit be38485
+was stopped in placement, because its keep on the unpacked stage arrays
+had not held (commit de62618 packs them).
+
+The placer's estimates of clk_core rose to 69.67 to 81.46 MHz (63.40 to
+70.93 in run 19), with clk_ref at 77.54 to 90.11. Router2 diverged on all
+six seeds:
+
+| Seed | Ripup | Estimate clk_core | Iteration when stopped | Overused wires | Failing arcs |
+|---|---|---|---|---|---|
+| 1 | no | 81.46 | 58 | 1,025 | |
+| 2 | no | 79.32 | 141 | 855 | |
+| 3 | yes | 76.10 | 87 | 427 | 1,018 |
+| 4 | yes | 74.46 | 28 | 1,088 | 466 |
+| 5 | no | 69.67 | 55 | 1,635 | |
+| 6 | yes | 71.93 | 72 | 757 | 1,043 |
+
+Seed 2 had come down to 103 overused wires at iteration 98 before rising
+again, and the routes used 1,190,000 to 1,200,000 wires against 1,145,000
+in run 19. The kept data stages put 1,152 flops at the inner edge of the
+top port regions, next to row 46, where the last overuse of run 17 sat.
+Commit f1833a5 keeps only the address, enable and commit stages per
+buffer (run 22): the path of run 19 seed 1 was an address bit with 64
+EBRs to reach, while each data bit reaches one EBR per buffer.
+
 ## Next
 
 - Cut the packer's record pick into two cycles: pick a candidate into a
