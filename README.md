@@ -67,58 +67,64 @@ Nothing here is a release: the design does not meet timing at full size.
 | Four-state run, Icarus 13 | `make -C tb xcheck` at commit f1a564c: passes, no unknown output in 400 samples from 20 to 60 us after reset, inputs idle |
 | Units out of context, grade 8 | read stage 138.9 to 158.5 MHz (target 104), packer with slices 110.1 to 112.7 MHz (104), locator 114.1 and 114.8 MHz (104), link framer 212.1 to 217.0 MHz (167), upstream link FIFO with the framer 173.9 and 175.8 MHz (167), transmit MAC with rewrite 191.9 to 203.9 MHz (143.75), ingress stamp 232.0 to 234.6 MHz (143.75), time of day with a branch and a leaf 186.5 to 188.4 MHz (143.75), receive MAC 197.4 to 218.8 MHz (167) (`runs/ooc_*.md`) |
 | Units out of context, grade 7 | transmit MAC with rewrite 169.8 to 173.0 MHz, ingress stamp 199.8 to 207.6 MHz, time of day 160.3 to 162.9 MHz (`runs/ooc_time_stamping.md`) |
-| Synthesis | 34,681 LUT4, 6,520 CCU2C and 386 TRELLIS_DPR16X4 (52,965 TRELLIS_COMB after packing in run 14), 57,265 FFs, 141 EBRs (estimate 148), commit 8dd738c; the read stages and slices hold about 7,800 of the FFs and the time-of-day tree 1,432 |
-| Full-size place and route, grade 8 | misses timing. Run 14 (commit 8dd738c, floorplan), seed 2: clk_core 64.12 MHz of 78.125, clk_ref 96.04 of 125, all eight receive clocks 126.53 to 165.73 of 125, transmit link word clock 137.93 and receive link word clock 140.88 of 125; hold met on every clock with register paths (worst +0.359 ns). Seed 3: clk_core 71.15, clk_ref 78.70, six receive clocks pass (123.40 to 148.04), link word clocks 139.65 and 140.31. Seed 4: clk_core 70.66, clk_ref 88.20, seven receive clocks pass (122.88 to 154.11), link word clocks 157.28 and 134.99. Seed 1 was stopped in routing (1,011 overused wires at iteration 25). Best figures so far: clk_core 71.38 (run D, commit ad0e777), clk_ref 96.04 (run 14), every other clock met in run 14 seed 2 (`runs/full_size.md`) |
-| Crossings | `scripts/check_crossings.py` classifies every path between clocks by structure: run 14 (commit 8dd738c, seed 2) and run 13 (commit aa47440, seed 1) 0 errors over 7,990 paths each, with the transmit statistics bound that run 10 missed now met |
+| Synthesis | 32,989 LUT4, 6,571 CCU2C and 706 TRELLIS_DPR16X4, 56,797 FFs, 141 EBRs (estimate 148), commit f1833a5 (`scripts/unit_utilization.py` at commit 03debfa gives 47,549 LUTs against the estimate of 50,000) |
+| Full-size place and route, grade 8 | misses timing. Run 19 (commit dd7961d, netlist of commit 9534256), seed 3 with the timing ripup: every clock met but clk_core, 77.52 MHz of 78.125, and clk_ref, 123.62 of 125 (the eight receive clocks 137.67 to 159.77, link word clocks 134.95 and 147.56). Seed 2 without the ripup meets clk_core at 78.83 MHz, with clk_ref at 115.38 and port 6's receive clock at 121.17. Hold met on all 13 clocks on seeds 1 to 3 (worst +0.359 ns). Run 22 (commit f1833a5), seed 3 with the ripup: again every clock but clk_core (77.51) and clk_ref (121.91), hold met and crossings clean on seeds 1 to 3; run 21 (commit 03debfa, every transmit write stage kept) diverged in routing on all six seeds, and run 20 (a region for the packer) on all three (`runs/full_size.md`) |
+| Crossings | `scripts/check_crossings.py` classifies every path between clocks by structure: run 19 seeds 1 and 2 (commit dd7961d) 0 errors over 8,006 paths; seed 3 had 1, the transmit statistics index (11.0 ns against 8.84), which commit be38485 moves beside the synchronizer. Run 22 (commit f1833a5) seeds 1 to 3: 0 errors over 6,729 paths each. |
 | External interfaces | timing budget of each in `doc/pins.rst`, with the assumed figures marked; RGMII receive data delayed by DELAYG per port |
-| Top-level testbench, short run | 46 cases in 24 groups, each group after the power-up lock: 45 pass, and `reset_reference` fails as the one entry of `tests/known_misses.txt` on the stamp before zero after a reference reset (commit ee7a4bb, seed 1, three groups at a time with `SHORT_JOBS=3`, 58 min of wall time with the build, 157 min of simulation). The six reset groups gave the same results on seeds 2 and 3 |
+| Top-level testbench, short run | 46 cases in 24 groups, each group after the power-up lock: every case passes, and `tests/known_misses.txt` is empty (commit f1833a5 in CI, seed 1, 936 s; also at commit de62618 with eight groups at a time). The reset groups check the first transfer after every release, with the SFD placed in the ingress stamp's first cycle after a reference reset and a statistics read held open across a port reset (`runs/reset_first_cycle.md`) |
 | Gate-level smoke test | `make -C tb gate` at commit 9b784a3 on the netlist of the RTL of commit a56d049, seed 1: `power_up_lock`, `registers`, `single_frame_idle`, `checksum_deadline` and `mixed_traffic` pass with the same figures as the RTL build. Build 900 s, target 15 min 11 s with the build kept. The reset cases and the first-transfer probes are left out, because they follow names inside the design (`runs/gate_level.md`) |
 | Full-length run | `make -C tb long` at commit aa47440: every rate case (64, 65, 69, 1522 and 2000 bytes, 2 ms of line time per port each way) and the 64 to 130 byte sweep at line rate with no frame lost; the long form of `bad_blocks_credit` passes (3,000 upstream bad blocks, then 16,021 frames each way at full rate with no overflow). At commit ca67e84 the long forms of `mixed_traffic` (3,000 frames per port each way, six parts) and `mdio_reads` (1,000 reads under traffic, ten parts) pass in every part, the longest part in 1,662 s (`runs/long_run.md`) |
 | Line coverage | 96.0 % of the RTL's lines (2,621 of 2,731) by the 24 groups of the short run at commit aa47440 (`make -C tb coverage`, `runs/coverage.md`) |
-| CI | a clean run of `.ci/run` at commit 8dd738c (fresh clone, empty HOME) passed in 18 min 46 s, beside four place-and-route runs and the full-length run: testbench build 119 s, short run 1,006 s, synthesis 600 s, planted faults 514 s. The testbench's helper functions are static class methods, because Verilator inlined them as package functions at every call, and the build then took 4,011 s |
+| CI | a clean run of `.ci/run` at commit f1833a5 (fresh clone, empty HOME) passed in 17 min 45 s, beside four place-and-route runs: testbench build 129 s, short run 936 s, synthesis 524 s, packing 39 s, planted faults 416 s, 181 min of CPU; at commit b1af04b it took 19 min 27 s beside six. The testbench's helper functions are static class methods, because Verilator inlined them as package functions at every call, and the build then took 4,011 s |
 | Grade 7 | only the out-of-context runs above |
 
 ## Known issues
 
 Every missed target, failing test, unbuilt part and weakness known:
 
-- Timing at full size is missed at grade 8 on two clocks: no routed run
-  meets clk_core or clk_ref, while run 14's seed 2 meets every other
-  clock. Both have been through three different changes aimed at their
-  critical paths since run 7 (the read stream and the time-of-day tree,
-  the local reset copies with the registered counter indices, and the
-  floorplan with the FIFO reset, statistics pulse and per-port reset
-  copies). Their best figures are clk_core 71.38 MHz of 78.125 (run D)
-  and clk_ref 96.04 MHz of 125 (run 14). What limits clk_core now is the
-  packer's record pick, a chain from the candidate through the current
-  record's last word to the next pick, spread over the middle of the die;
-  clk_ref is limited by `rst_ref` still reaching port 6's ingress stamp
-  from the corner, and on another seed by the configuration crossing's
-  load enable reaching the held values beside every port. Grade 7 has
-  only the out-of-context runs.
-- Router2 does not converge on every floorplan placement: of twelve
-  placements at 55 % fill it routed six (runs D and F, run 13 seed 1,
-  run 14 seeds 2 to 4) and diverged on five, with its overuse between
-  the two bands of port regions, where the core units are squeezed, and
-  one (run 14 seed 1) was stopped at 1,011 overused wires. Router1 is far too slow at
-  this size (4,000 of 265,096 arcs in 437 s). Without regions the heap
-  placer's first legalisation of the current netlist did not finish in
-  over two hours (run 11, run G), so `make release` places with the
-  floorplan. The static placer did not finish its legalisation in 25
-  minutes (run 10).
+- Timing at full size is missed at grade 8: no routed seed yet meets
+  every clock. The closest is run 19 seed 3 (commit dd7961d), short on
+  clk_core by 0.10 ns (77.52 MHz) and on clk_ref by 0.09 ns (123.62 MHz);
+  run 19 seed 2 meets clk_core (78.83 MHz) and run 15 seed 3 came within
+  0.03 ns of clk_ref (124.50 MHz). Since run 7 both clocks have had more
+  than three different, well-founded changes (read stream, time-of-day
+  tree, reset copies, floorplan, stream pipes, compact EBR rows). What
+  limits clk_core is the packer's record pick, a chain from the current
+  record's last word through `move` and the candidate's free slot to the
+  next pick, which the placer spreads over some 30 columns; a region for
+  the packer shortened it in the placer's estimates but left router2
+  unable to converge (run 20). clk_ref was limited on run 19 seed 3 by the
+  read enable of port 6's transmit buffer, which now has a read stage.
+  In run 22 (commit f1833a5) the best seed is again short on both, clk_core
+  by 0.10 ns on the locator's walker and clk_ref by 0.20 ns on the egress
+  rewrite's header classification. Grade 7 has only the out-of-context
+  runs.
+- Router2 converges on the floorplan placements since the stream pipes
+  and the compact EBR rows (49 to 59 iterations in runs 18 and 19, 362 to
+  645 s), but not with the packer in a region of its own (run 20). With
+  `--tmg-ripup`, which `flow/pnr.sh` uses, router2 keeps ripping up the
+  arcs of failing paths until iteration 1,500 when it cannot meet timing:
+  run 17 seed 2 held 18 failing arcs without overuse from iteration 271
+  to 1,179 and was stopped, so a release run whose timing fails can take
+  hours to report. Router1 is far too slow at this size (4,000 of 265,096
+  arcs in 437 s). Without regions the heap placer's first legalisation
+  did not finish in over two hours (run 11, run G), so `make release`
+  places with the floorplan. The static placer did not finish its
+  legalisation in 25 minutes (run 10).
 - The heap placer's default attempt limit wraps in 32-bit arithmetic at
   about 65,000 cells, so it is switched off in `flow/pnr.sh`. The
-  refinement moves a region's cells out of it by swaps: 49 of 29,936
-  bound cells ended outside their regions in run 13, up to 7 tiles out.
+  refinement moves a region's cells out of it by swaps: 37 to 65 of
+  29,592 bound cells ended outside their regions in runs 18 and 19, up to
+  5 tiles out.
 - Hold is checked from nextpnr's SDF on register-to-register paths; input
   hold at the pads is covered by the budgets in `doc/pins.rst`, which
   assume a zero global clock network delay, as nextpnr models it. That
   figure is not confirmed against the data sheet, and the RGMII receive
   delays depend on it.
-- CI's time is within its aim only on an otherwise idle machine or close
-  to it (18 min 46 s beside other jobs at commit 8dd738c): the short run's
-  24 groups need about three hours of CPU, and its longest group (1.8 ms
-  of simulated time, the MDIO cases) sets the wall time.
+- CI's time is close to its aim: 17 min 45 s at commit f1833a5 beside
+  four place-and-route runs, 19 min 27 s at commit b1af04b beside six. The short run's 24 groups need about two and a
+  half hours of CPU, and its longest group (the MDIO cases) sets the wall
+  time, so a busier machine would take CI past twenty minutes.
 - Six of the short run's 24 groups have been compared between the normal
   build and one without gate optimization (`make -C tb order` at commit
   0ee592f, `runs/event_order.md`), and they agree line for line. The
@@ -182,10 +188,10 @@ Every missed target, failing test, unbuilt part and weakness known:
   its `DP16KD` model is checked only by these runs. The reset cases, the
   first-transfer checks and the other groups of the short run have not
   been run at gate level, because they probe names inside the design.
-- The packer unit (read stages, slices and packer) takes about 7,800 LUTs
-  against an estimate of 3,500, the locator 5,700 against 4,500 and the
-  register bus 2,200 against 1,500; the estimates are tracked, not
-  targets.
+- The packer unit (read stages, stream pipes and packer) takes 6,318 LUTs
+  against an estimate of 3,500, the locator 5,886 against 4,500 and the
+  register bus 1,707 against 1,500 (commit 03debfa); the estimates are
+  tracked, not targets.
 - The Murphi runs for downstream traffic are bounded at 20 to 30 steps,
   and pause and FIFO lag are not modelled.
 - Device assumptions not confirmed against the data sheet: DELAYF

@@ -862,12 +862,57 @@ Commit f1833a5 keeps only the address, enable and commit stages per
 buffer (run 22): the path of run 19 seed 1 was an address bit with 64
 EBRs to reach, while each data bit reaches one EBR per buffer.
 
+## Run 22: kept write addresses only, commit f1833a5
+
+Commit f1833a5 keeps the transmit buffers' write address, enable and
+commit stages one per buffer and lets the data stages merge again, with
+everything else of run 21. Synthesis: 32,989 LUT4, 6,571 CCU2C, 706
+DPR16X4, 56,797 FFs. Seeds 1 and 2 without the ripup and 3 and 4 with it.
+Router2 converged again on three seeds (58, 66 and 93 iterations, 443 to
+566 s, 1,155,000 to 1,163,000 wires); seed 4 held 1,007 failing arcs at
+iteration 33 and was stopped.
+
+| Clock | Target | Run 19 seed 3 | Seed 1 | Seed 2 | Seed 3 (ripup) |
+|---|---|---|---|---|---|
+| clk_core | 78.125 | 77.52 | 73.08 | 70.97 | 77.51 |
+| clk_ref | 125 | 123.62 | 108.37 | 99.82 | 121.91 |
+| rgmii_rxc[0] to [7] | 125 | all met | port 7 at 120.66 | port 4 at 109.99 | all met, 133.32 to 152.88 |
+| clk_link_tx_word | 125 | 134.95 | 134.43 | 148.74 | 129.22 |
+| clk_link_rx_word | 125 | 147.56 | 149.43 | 140.85 | 146.09 |
+
+Seed 3 again meets every clock but clk_core (by 0.10 ns) and clk_ref (by
+0.20 ns). The packer's pick no longer limits clk_core; the locator's
+walker does, its commit decision running from the oldest entry through
+the queue's second copy and the age compare to the port's commit register,
+over hops of 3.54 and 2.31 ns between X38 and X60:
+
+    Info:   clk-to-q  0.40  0.40 Source u_locator.oldest_TRELLIS_FF_Q_60.Q (38,63)
+    Info:    routing  3.54  ... (38,63) -> (52,76)
+    Info:    routing  2.31  ... (60,67) -> (60,56)
+    Info:      setup  ...  12.90 Sink u_locator.wr_commit_TRELLIS_FF_Q_51
+
+and clk_ref by the egress rewrite's header classification of port 2
+(8.20 ns, head_class to parse_flagged). Seed 1 lost clk_ref in port 1's
+ingress stamp, with hops of 1.4 to 2.2 ns across 17 rows of its region.
+
+Hold: met on all 13 clocks on seeds 1 to 3. Crossings: 0 errors on all
+three, over 6,729 register paths (the statistics index now ends beside the
+synchronizer). Region check: 33 to 48 of 30,353 bound cells outside, at
+most 5 tiles. Placement of seed 3: `runs/full_size_run22_placement.png`.
+
 ## Next
 
+- The locator's walker: its commit decision still crosses the locator's
+  spread (run 22 seed 3, 12.90 ns). Register the age compare, or keep the
+  walker's registers in a small region of their own.
 - Cut the packer's record pick into two cycles: pick a candidate into a
-  register of its own every cycle, independent of `move`, so that the
-  chain from the current record's last word ends at the candidate's
-  enable. A region for the packer is not the way (run 20).
-- Decide on `--tmg-ripup` from more seeds: it met every clock but two on
-  run 19 seed 3, but when timing fails it runs to iteration 1,500.
+  register of its own every cycle, independent of `move`. A region for the
+  whole packer is not the way (run 20).
+- The egress rewrite's header classification (run 22 seed 3, 8.20 ns)
+  and the ingress stamp's output mux (seed 1) are the clk_ref limits.
+- Decide on `--tmg-ripup` from more seeds: it gave the best seed of runs
+  19 and 22, but of eleven seeds routed with it since run 17 only those two
+  reported; two held a few failing arcs without overuse until stopped,
+  because it runs to iteration 1,500 when timing fails, and the others
+  diverged or were stopped with overuse.
 - Route grade 7 once grade 8 closes.
