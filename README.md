@@ -89,7 +89,7 @@ Every missed target, failing test, unbuilt part and weakness known:
   0.03 ns of clk_ref (124.50 MHz). Since run 7 both clocks have had more
   than three different, well-founded changes (read stream, time-of-day
   tree, reset copies, floorplan, stream pipes, compact EBR rows). What
-  limits clk_core is the packer's record pick, a chain from the current
+  limited clk_core through run 19 was the packer's record pick, a chain from the current
   record's last word through `move` and the candidate's free slot to the
   next pick, which the placer spreads over some 30 columns; a region for
   the packer shortened it in the placer's estimates but left router2

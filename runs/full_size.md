@@ -589,7 +589,7 @@ floorplan. Seeds 1 and 2 ran the flow as it was; seeds 3 and 4 added
 router2's timing-driven ripup (`--tmg-ripup`), because the worst paths of
 run 14 had single hops of 4 to 7 ns between neighbouring tiles, a router
 detour rather than distance. Seed 5 added `--placer-heap-beta 0.75` and
-router2's congestion heat map to the ripup. Five runs and the helpers'
+router2's congestion heat map to the ripup. Five runs and other
 simulations shared the machine, so heap placement took 2,000 to 2,100 s.
 
 Routed, in MHz:
