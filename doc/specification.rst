@@ -671,7 +671,7 @@ egress     32 ns    added       16 ns from the output mux to the pins, plus the 
 On ingress the receive MAC sees the SFD three receive-clock edges after the
 pins (IDDRX1F, GMII register, event toggle), and the round trip adds two
 synchronizer flops and the capture edge, six cycles in all. The round trip
-takes 5 to 8 receive cycles. On egress the output register and the ODDRX1F
+takes 6 to 9 receive cycles. On egress the output register and the ODDRX1F
 put the SFD on the pins two cycles after the mux. The tree takes two cycles
 off the ingress figure and adds two to the egress figure, because in both
 directions the leaf shows a time that is already two cycles old. The second

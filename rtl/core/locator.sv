@@ -752,7 +752,26 @@ module locator
       ? {wr_data[63:32], wr_data[31:16], wr_data[15:8], wr_data[4]}
       : 57'({done.port, done.done_fate, done.done_cost, done.done_end, done.done_epoch})});
 
-  always_ff @(posedge clk) oldest <= committable ? pending_ahead[head_ahead[4:0]] : pending[head[4:0]];
+  // The age compare of the entry read is made here, against the block that
+  // the walker will hold in the next cycle, and registered with the entry,
+  // so committable is one LUT from registers (it ran from the entry through
+  // the compare to the commit registers, 12.90 ns in run 22).
+  logic [2:0] arm_block, arm_block_next;
+  logic       oldest_in_window;
+
+  function automatic logic in_window(input logic [2:0] armed_block, input logic [2:0] block);
+    logic [2:0] a;
+    a = armed_block - block;
+    return a != 3'd0 && a <= 3'd4;
+  endfunction
+
+  assign arm_block_next = apply && rep_good ? rep_block : arm_block;
+
+  always_ff @(posedge clk) begin
+    oldest           <= committable ? pending_ahead[head_ahead[4:0]] : pending[head[4:0]];
+    oldest_in_window <= committable ? in_window(arm_block_next, pending_ahead[head_ahead[4:0]].block)
+                                    : in_window(arm_block_next, pending[head[4:0]].block);
+  end
 
   always_ff @(posedge clk or posedge rst_local)
     if (rst_local) oldest_valid <= 1'b0;
@@ -762,13 +781,13 @@ module locator
   always @(posedge clk)
     if (oldest_valid && oldest != pending[head[4:0]])
       $error("locator: oldest entry differs from the queue at head %0d", head);
+  always @(posedge clk)
+    if (oldest_valid && armed && oldest_in_window != in_window(arm_block, oldest.block))
+      $error("locator: registered age compare differs at head %0d", head);
 `endif
 
   // walker
-  logic [2:0]  arm_block, age;
-
-  assign age         = arm_block - oldest.block;
-  assign committable = armed && oldest_valid && age != 3'd0 && age <= 3'd4;
+  assign committable = armed && oldest_valid && oldest_in_window;
 
   logic [2:0]  o_port;
   logic [1:0]  o_fate;
@@ -846,9 +865,11 @@ module locator
             reg_request.data    <= oldest.body[56:25];
           end else begin
             accounted[o_port] <= accounted[o_port] + 16'(o_cost);
-            if (o_fate == FATE_WRITE && o_epoch == epoch[o_port] && wr_ready[o_port])
-              wr_commit[o_port] <= o_end;
-            else begin
+            // each port's enable reads its own epoch and ready, not a mux
+            for (int p = 0; p < PORTS; p++)
+              if (o_port == 3'(p) && o_fate == FATE_WRITE && o_epoch == epoch[p] && wr_ready[p])
+                wr_commit[p] <= o_end;
+            if (!(o_fate == FATE_WRITE && o_epoch == epoch[o_port] && wr_ready[o_port])) begin
               bump       <= 1'b1;
               bump_index <= {o_port, o_fate == FATE_OVERFLOW};
             end

@@ -139,7 +139,10 @@ module egress_rewrite
     P_ADDRESS, P_TYPE, P_TAG, P_IPV4, P_IPV6, P_UDP, P_PTP, P_DONE
   } parse_state_t;
 
-  parse_state_t parse_state;
+  // The state is kept as coded: the FSM recoding of synthesis turned it into
+  // one-hot bits and decoded them back into the code for the enables below,
+  // seven LUT levels from a state bit to an enable at full size.
+  (* fsm_encoding = "none" *) parse_state_t parse_state;
   logic [5:0]  rel;                 // byte within the current header
   logic [6:0]  position;            // byte within the frame, held at 127
   logic [1:0]  tags;
@@ -311,9 +314,12 @@ module egress_rewrite
         if (position != 7'd127) position <= position + 7'd1;
 
         if (parse_state == P_IPV4 && mark.r0) ip_before_last <= {parse.data[3:0] - 4'd1, 2'b10};
-        if (parse_state == P_TYPE && next_state == P_TAG) tags <= tags + 2'd1;
-        if (parse_state == P_TYPE && next_state == P_IPV4) is_ipv4 <= 1'b1;
-        if (parse_state == P_UDP && next_state == P_PTP) is_udp <= 1'b1;
+        // the enables below are the transitions of the case above, written
+        // out so that they do not wait for next_state
+        if (parse_state == P_TYPE && mark.r1 && type_vlan && tags != 2'd2) tags <= tags + 2'd1;
+        if (parse_state == P_TYPE && mark.r1 && !(type_vlan && tags != 2'd2) && !type_ptp && type_ipv4)
+          is_ipv4 <= 1'b1;
+        if (parse_state == P_UDP && mark.r7) is_udp <= 1'b1;
 
         if (parse_state == P_UDP && mark.r6) begin
           parse_checksum_offset <= position;
@@ -327,7 +333,9 @@ module egress_rewrite
         if (parse_state == P_PTP && rel[5:3] == 3'd1) parse_correction <= {parse_correction[55:0], parse.data};
 
         parse_state <= next_state;
-        if (next_state == P_DONE && !fail) begin
+        // P_PTP goes to P_DONE at mark.r15, where mark.r0 is clear, so the
+        // only check that can fail there is the end of the data
+        if (parse_state == P_PTP && mark.r15 && parse_data) begin
           parse_done     <= 1'b1;
           parse_match    <= 1'b1;
           result_pending <= 1'b1;
@@ -679,6 +687,19 @@ module egress_rewrite
         $error("egress_rewrite: frame ended before its correction was ready");
       if (parse_sfd && result_pending && !take)
         $error("egress_rewrite: parser restarted before its result was taken");
+      // the written-out enables of the parser match its case
+      if (!parse_sfd && !failed && parse_state != P_DONE) begin
+        if ((parse_state == P_PTP && mark.r15 && parse_data) != (next_state == P_DONE && !fail))
+          $error("egress_rewrite: parse end enable differs from the parser's transition");
+        if ((parse_state == P_TYPE && mark.r1 && type_vlan && tags != 2'd2)
+            != (parse_state == P_TYPE && next_state == P_TAG))
+          $error("egress_rewrite: tag enable differs from the parser's transition");
+        if ((parse_state == P_TYPE && mark.r1 && !(type_vlan && tags != 2'd2) && !type_ptp && type_ipv4)
+            != (parse_state == P_TYPE && next_state == P_IPV4))
+          $error("egress_rewrite: IPv4 enable differs from the parser's transition");
+        if ((parse_state == P_UDP && mark.r7) != (parse_state == P_UDP && next_state == P_PTP))
+          $error("egress_rewrite: UDP enable differs from the parser's transition");
+      end
     end
 `endif
 

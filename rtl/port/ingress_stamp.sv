@@ -124,6 +124,39 @@ module ingress_stamp
     if (rst_local)                    fresh <= 1'b1;
     else if (captured && !before_zero) fresh <= 1'b0;
 
+  // RESULT
+  // Both candidates and the choice between them are registered a cycle
+  // ahead of the output, which then only selects. The borrow add, the
+  // seconds less one and the zero decision in front of the output mux were
+  // a clk_ref limit at full size (9.23 ns in run 22). The stamp's value does
+  // not change; the round trip takes one reference cycle more.
+  logic        result_valid, result_level, result_zero, result_borrow;
+  logic [31:0] result_seconds, result_seconds_less;
+  logic [30:0] result_ns, result_wrapped;
+
+  always_ff @(posedge clk or posedge rst_local)
+    if (rst_local) begin
+      result_valid        <= 1'b0;
+      result_level        <= 1'b0;
+      result_zero         <= 1'b0;
+      result_borrow       <= 1'b0;
+      result_seconds      <= '0;
+      result_seconds_less <= '0;
+      result_ns           <= '0;
+      result_wrapped      <= '0;
+    end else begin
+      result_valid <= captured;
+      if (captured) begin
+        result_level        <= captured_level;
+        result_zero         <= fresh && before_zero;
+        result_borrow       <= difference_ns[30];
+        result_seconds      <= difference_seconds;
+        result_seconds_less <= difference_seconds - 32'd1;
+        result_ns           <= difference_ns;
+        result_wrapped      <= wrapped_ns;
+      end
+    end
+
   // stamp_toggle returns the level that was answered and changes in the
   // same edge as stamp_time, which the receive side samples as bundled data.
   // Nanoseconds with bit 31 set mark an answer without a time. The reset
@@ -136,16 +169,16 @@ module ingress_stamp
     end else if (stale) begin
       stamp_toggle <= sfd_level;
       stamp_time   <= NO_STAMP;
-    end else if (captured) begin
-      stamp_toggle <= captured_level;
-      if (fresh && before_zero) begin
+    end else if (result_valid) begin
+      stamp_toggle <= result_level;
+      if (result_zero) begin
         stamp_time <= '0;
-      end else if (difference_ns[30]) begin
-        stamp_time[63:32] <= difference_seconds - 32'd1;
-        stamp_time[31:0]  <= {1'b0, wrapped_ns};
+      end else if (result_borrow) begin
+        stamp_time[63:32] <= result_seconds_less;
+        stamp_time[31:0]  <= {1'b0, result_wrapped};
       end else begin
-        stamp_time[63:32] <= difference_seconds;
-        stamp_time[31:0]  <= {1'b0, difference_ns};
+        stamp_time[63:32] <= result_seconds;
+        stamp_time[31:0]  <= {1'b0, result_ns};
       end
     end
 

@@ -289,8 +289,15 @@ module hn_top
 
   assign rst_link_sequence = rst_core | (link_reset_hold != 0);
 
+  // The link clock sequencer sits by the link banks, across the die from
+  // the reset synchronizer, so it takes the reference reset through a relay
+  // and a copy like the ports do (9.34 ns to one of its flops in run 22).
+  logic rst_ref_link_relay, rst_ref_link;
+  reset_local link_ref_relay (.clk(clk_ref), .rst_in(rst_ref),            .rst_out(rst_ref_link_relay));
+  reset_local link_ref_copy  (.clk(clk_ref), .rst_in(rst_ref_link_relay), .rst_out(rst_ref_link));
+
   link_clocks u_link_clocks (
-    .ref_clk(clk_ref), .ref_rst(rst_ref),
+    .ref_clk(clk_ref), .ref_rst(rst_ref_link),
     .core_clk(clk_core), .core_rst(rst_link_sequence),
     .link_rx_clk, .link_rx_activity,
     .link_tx_edge(clk_link_tx_edge), .link_tx_word(clk_link_tx_word), .link_tx_rst(rst_link_tx),
