@@ -221,6 +221,18 @@ module egress_rewrite
     if (!parse_data) fail = 1'b1;
   end
 
+  // The enables of the parser's flags are its transitions, written out so
+  // that they do not wait for next_state. P_PTP goes to P_DONE at mark.r15,
+  // where mark.r0 is clear, so the only check that can fail there is the
+  // end of the data. Assertions below compare them with the case.
+  logic enter_tag, enter_ipv4, enter_ptp, parse_end;
+
+  assign enter_tag  = parse_state == P_TYPE && mark.r1 && type_vlan && tags != 2'd2;
+  assign enter_ipv4 = parse_state == P_TYPE && mark.r1 && !(type_vlan && tags != 2'd2) && !type_ptp
+                      && type_ipv4;
+  assign enter_ptp  = parse_state == P_UDP && mark.r7;
+  assign parse_end  = parse_state == P_PTP && mark.r15 && parse_data;
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       parse_state             <= P_DONE;
@@ -314,12 +326,9 @@ module egress_rewrite
         if (position != 7'd127) position <= position + 7'd1;
 
         if (parse_state == P_IPV4 && mark.r0) ip_before_last <= {parse.data[3:0] - 4'd1, 2'b10};
-        // the enables below are the transitions of the case above, written
-        // out so that they do not wait for next_state
-        if (parse_state == P_TYPE && mark.r1 && type_vlan && tags != 2'd2) tags <= tags + 2'd1;
-        if (parse_state == P_TYPE && mark.r1 && !(type_vlan && tags != 2'd2) && !type_ptp && type_ipv4)
-          is_ipv4 <= 1'b1;
-        if (parse_state == P_UDP && mark.r7) is_udp <= 1'b1;
+        if (enter_tag)  tags    <= tags + 2'd1;
+        if (enter_ipv4) is_ipv4 <= 1'b1;
+        if (enter_ptp)  is_udp  <= 1'b1;
 
         if (parse_state == P_UDP && mark.r6) begin
           parse_checksum_offset <= position;
@@ -333,9 +342,7 @@ module egress_rewrite
         if (parse_state == P_PTP && rel[5:3] == 3'd1) parse_correction <= {parse_correction[55:0], parse.data};
 
         parse_state <= next_state;
-        // P_PTP goes to P_DONE at mark.r15, where mark.r0 is clear, so the
-        // only check that can fail there is the end of the data
-        if (parse_state == P_PTP && mark.r15 && parse_data) begin
+        if (parse_end) begin
           parse_done     <= 1'b1;
           parse_match    <= 1'b1;
           result_pending <= 1'b1;
@@ -689,15 +696,13 @@ module egress_rewrite
         $error("egress_rewrite: parser restarted before its result was taken");
       // the written-out enables of the parser match its case
       if (!parse_sfd && !failed && parse_state != P_DONE) begin
-        if ((parse_state == P_PTP && mark.r15 && parse_data) != (next_state == P_DONE && !fail))
+        if (parse_end != (next_state == P_DONE && !fail))
           $error("egress_rewrite: parse end enable differs from the parser's transition");
-        if ((parse_state == P_TYPE && mark.r1 && type_vlan && tags != 2'd2)
-            != (parse_state == P_TYPE && next_state == P_TAG))
+        if (enter_tag != (parse_state == P_TYPE && next_state == P_TAG))
           $error("egress_rewrite: tag enable differs from the parser's transition");
-        if ((parse_state == P_TYPE && mark.r1 && !(type_vlan && tags != 2'd2) && !type_ptp && type_ipv4)
-            != (parse_state == P_TYPE && next_state == P_IPV4))
+        if (enter_ipv4 != (parse_state == P_TYPE && next_state == P_IPV4))
           $error("egress_rewrite: IPv4 enable differs from the parser's transition");
-        if ((parse_state == P_UDP && mark.r7) != (parse_state == P_UDP && next_state == P_PTP))
+        if (enter_ptp != (parse_state == P_UDP && next_state == P_PTP))
           $error("egress_rewrite: UDP enable differs from the parser's transition");
       end
     end
