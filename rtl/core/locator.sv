@@ -864,11 +864,14 @@ module locator
             reg_request.address <= oldest.body[24:9];
             reg_request.data    <= oldest.body[56:25];
           end else begin
-            accounted[o_port] <= accounted[o_port] + 16'(o_cost);
-            // each port's enable reads its own epoch and ready, not a mux
-            for (int p = 0; p < PORTS; p++)
+            // each port's enables read its own count, epoch and ready, not a
+            // mux by o_port
+            for (int p = 0; p < PORTS; p++) begin
+              if (o_port == 3'(p))
+                accounted[p] <= accounted[p] + 16'(o_cost);
               if (o_port == 3'(p) && o_fate == FATE_WRITE && o_epoch == epoch[p] && wr_ready[p])
                 wr_commit[p] <= o_end;
+            end
             if (!(o_fate == FATE_WRITE && o_epoch == epoch[o_port] && wr_ready[o_port])) begin
               bump       <= 1'b1;
               bump_index <= {o_port, o_fate == FATE_OVERFLOW};

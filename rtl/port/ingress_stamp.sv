@@ -11,6 +11,7 @@ module ingress_stamp
 ) (
   input  logic        clk,
   input  logic        rst,
+  input  logic        tod_rst,        // the time of day's own reset, a local copy
 
   input  logic        sfd_toggle,
   input  logic [31:0] tod_seconds,    // the header carries seconds[31:0] only
@@ -108,20 +109,24 @@ module ingress_stamp
     end
 
   // BORROW AND RETURN
-  // The time of day restarts from zero with this side's reset, and an SFD
-  // taken before it has passed the offset would be stamped before zero,
-  // with its seconds wrapped. Until the first stamp at or after zero, such
-  // a frame gets zero, the counter's time at its pin. Later stamps wrap as
-  // the counter does.
+  // The time of day restarts from zero with this side's reset and with its
+  // own reset alone (RESET bit 9), and an SFD taken before it has passed
+  // the offset would be stamped before zero, with its seconds wrapped.
+  // Until the first stamp at or after zero, such a frame gets zero, the
+  // counter's time at its pin. Later stamps wrap as the counter does. The
+  // counter is held at zero while its reset is asserted, longer than the
+  // tree's depth, so no stamp after the set of fresh sees a time from
+  // before the restart.
   logic [30:0] wrapped_ns;
-  logic        fresh, before_zero;
+  logic        fresh, before_zero, rst_fresh;
 
   assign wrapped_ns  = difference_ns + 31'(NS_PER_SECOND);
   assign before_zero = difference_ns[30] ? difference_seconds == '0 || difference_seconds[31]
                                          : difference_seconds[31];
+  assign rst_fresh   = rst_local | tod_rst;
 
-  always_ff @(posedge clk or posedge rst_local)
-    if (rst_local)                    fresh <= 1'b1;
+  always_ff @(posedge clk or posedge rst_fresh)
+    if (rst_fresh)                     fresh <= 1'b1;
     else if (captured && !before_zero) fresh <= 1'b0;
 
   // RESULT

@@ -56,6 +56,7 @@ module hn_top
   logic [29:0] tod_nanoseconds;
   logic [31:0] tod_fraction;
   logic [TOD_BRANCHES-1:0][TOD_WIDTH-1:0] tod_branch;
+  logic rst_tod;                           // the counter's reset, RESET bit 9 or clk_ref's
 
   tod_copy #(.WIDTH(TOD_WIDTH)) u_tod_branch [TOD_BRANCHES-1:0] (
     .clk(clk_ref), .d({tod_seconds[31:0], tod_nanoseconds, tod_fraction[31:16]}), .q(tod_branch)
@@ -247,8 +248,12 @@ module hn_top
       .value(rx_stat_value[p])
     );
 
+    // the time of day's reset, for the stamp's start at zero
+    logic rst_tod_port;
+    reset_local tod_relay (.clk(clk_ref), .rst_in(rst_tod), .rst_out(rst_tod_port));
+
     ingress_stamp u_ingress_stamp (
-      .clk(clk_ref), .rst(rst_port_ref),
+      .clk(clk_ref), .rst(rst_port_ref), .tod_rst(rst_tod_port),
       .sfd_toggle, .tod_seconds(tod_ingress[61:30]), .tod_nanoseconds(tod_ingress[29:0]),
       .ingress_cal(ingress_cal[p]),
       .stamp_toggle, .stamp_time
@@ -442,8 +447,6 @@ module hn_top
   );
 
   // TIME OF DAY
-  logic rst_tod;
-
   reset_sync tod_reset_sync (.clk(clk_ref), .rst_in(rst_ref | tod_reset), .rst_out(rst_tod));
 
   tod u_tod (

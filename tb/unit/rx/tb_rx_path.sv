@@ -64,7 +64,7 @@ module tb_rx_path;
   always @(sfd_toggle) sfd_toggle_routed <= #(toggle_delay) sfd_toggle;
 
   ingress_stamp stamp (
-    .clk(ref_clk), .rst(ref_rst), .sfd_toggle(sfd_toggle_routed),
+    .clk(ref_clk), .rst(ref_rst), .tod_rst(1'b0), .sfd_toggle(sfd_toggle_routed),
     .tod_seconds(tod_tree[TOD_TREE_DEPTH-1][61:30]), .tod_nanoseconds(tod_tree[TOD_TREE_DEPTH-1][29:0]),
     .ingress_cal, .stamp_toggle, .stamp_time);
 
