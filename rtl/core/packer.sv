@@ -103,13 +103,16 @@ module packer
   end
 
   // RECORD PIPELINE
-  // A record is picked as the candidate while another streams, gets its
-  // credit when it moves to current, and streams from the cycle after the
-  // last word of the record before it. The pick sees only registered valids.
-  logic               cur_valid, cand_valid;
-  logic [SOURCES-1:0] cur_select, cand_select;
-  logic [3:0]         last_source;
-  logic [6:0]         cand_cost;
+  // A record is picked into a register of its own every cycle, becomes the
+  // candidate when that slot is free, gets its credit when it moves to
+  // current, and streams from the cycle after the last word of the record
+  // before it. The pick sees only registered valids, and the free slot only
+  // loads the pick, so move and cand_free end in one LUT ahead of their
+  // registers (the pick behind them was the clk_core limit in run 23).
+  logic               cur_valid, cand_valid, pick_valid;
+  logic [SOURCES-1:0] cur_select, cand_select, pick_select;
+  logic [3:0]         last_source, pick_source;
+  logic [6:0]         cand_cost, pick_cost;
   logic [15:0]        avail;
   logic [4:0]         queue_count;
   logic               space_ok, take, cur_done, cur_free, credit_ok, move, cand_free;
@@ -118,7 +121,6 @@ module packer
   assign take      = cur_valid & space_ok & ((head_valid & cur_select) != '0);
   assign cur_done  = take & ((head_last & cur_select) != '0);
   assign cur_free  = ~cur_valid | cur_done;
-  assign credit_ok = avail[15:7] != '0 || avail[6:0] >= cand_cost;
   assign move      = cand_valid & cur_free & credit_ok & send_enable;
   assign cand_free = ~cand_valid | move;
 
@@ -126,16 +128,13 @@ module packer
   assign response_pop = take & cur_select[RESPONSE];
 
   // SOURCE PICK
-  logic [SOURCES-1:0] eligible, above_last, eligible_above;
-  logic               found;
-  logic [3:0]         choice;
-
-  always_comb begin
-    eligible = head_valid & head_first;
-    if (cur_valid)  eligible = eligible & ~cur_select;
-    if (cand_valid) eligible = eligible & ~cand_select;
-    for (int s = 0; s < SOURCES; s++) above_last[s] = 4'(s) > last_source;
-    eligible_above = eligible & above_last;
+  // Two picks are formed: one that may keep the held pick, for a cycle in
+  // which the candidate stays, and one without it, for a cycle in which the
+  // held pick becomes the candidate. Round robin starts above the source
+  // last made candidate.
+  function automatic logic [4:0] pick_next(input logic [SOURCES-1:0] eligible, input logic [3:0] last);
+    logic       found;
+    logic [3:0] choice;
     found  = 1'b0;
     choice = '0;
     for (int s = SOURCES - 1; s >= 0; s--)
@@ -144,11 +143,28 @@ module packer
         choice = 4'(s);
       end
     for (int s = SOURCES - 1; s >= 0; s--)
-      if (eligible_above[s]) choice = 4'(s);
+      if (eligible[s] && 4'(s) > last) choice = 4'(s);
+    return {found, choice};
+  endfunction
+
+  logic [SOURCES-1:0] eligible, eligible_loaded;
+  logic [4:0]         pick_kept, pick_loaded;
+
+  always_comb begin
+    eligible = head_valid & head_first;
+    if (cur_valid)  eligible = eligible & ~cur_select;
+    if (cand_valid) eligible = eligible & ~cand_select;
+    eligible_loaded = pick_valid ? eligible & ~pick_select : eligible;
+    pick_kept       = pick_next(eligible, last_source);
+    pick_loaded     = pick_next(eligible_loaded, pick_valid ? pick_source : last_source);
   end
 
   always_ff @(posedge clk or posedge rst_local)
     if (rst_local) begin
+      pick_valid  <= 1'b0;
+      pick_select <= '0;
+      pick_source <= '0;
+      pick_cost   <= '0;
       cand_valid  <= 1'b0;
       cand_select <= '0;
       cand_cost   <= '0;
@@ -157,12 +173,21 @@ module packer
       cur_select  <= '0;
     end else begin
       if (cand_free) begin
-        cand_valid <= found;
-        if (found) begin
-          cand_select <= SOURCES'(1) << choice;
-          cand_cost   <= head_cost[choice];
-          last_source <= choice;
+        cand_valid <= pick_valid;
+        if (pick_valid) begin
+          cand_select <= pick_select;
+          cand_cost   <= pick_cost;
+          last_source <= pick_source;
         end
+        pick_valid  <= pick_loaded[4];
+        pick_select <= SOURCES'(1) << pick_loaded[3:0];
+        pick_source <= pick_loaded[3:0];
+        pick_cost   <= head_cost[pick_loaded[3:0]];
+      end else begin
+        pick_valid  <= pick_kept[4];
+        pick_select <= SOURCES'(1) << pick_kept[3:0];
+        pick_source <= pick_kept[3:0];
+        pick_cost   <= head_cost[pick_kept[3:0]];
       end
       if (cur_free) begin
         cur_valid <= move;
@@ -173,19 +198,27 @@ module packer
   // CREDIT
   // avail follows grant_used - spent, where spent grows by a record's cost
   // when the record becomes current. Both sums are formed from registers and
-  // move only picks one, because move comes late in the cycle.
+  // move only picks one, because move comes late in the cycle. The credit
+  // check is registered: it is formed for the avail and candidate cost of
+  // the next cycle, and move and cand_free choose among the three compares.
   logic [15:0] avail_kept, avail_moved;
+  logic        credit_kept, credit_kept_pick, credit_moved_pick;
 
-  assign avail_kept  = avail + (grant_q - grant_used);
-  assign avail_moved = avail_kept - 16'(cand_cost);
+  assign avail_kept        = avail + (grant_q - grant_used);
+  assign avail_moved       = avail_kept - 16'(cand_cost);
+  assign credit_kept       = avail_kept >= 16'(cand_cost);
+  assign credit_kept_pick  = avail_kept >= 16'(pick_cost);
+  assign credit_moved_pick = avail_moved >= 16'(pick_cost);
 
   always_ff @(posedge clk or posedge rst_local)
     if (rst_local) begin
       grant_used <= '0;
       avail      <= '0;
+      credit_ok  <= 1'b0;
     end else begin
       grant_used <= grant_q;
       avail      <= move ? avail_moved : avail_kept;
+      credit_ok  <= cand_free ? (move ? credit_moved_pick : credit_kept_pick) : credit_kept;
     end
 
   // SOURCE MUX
@@ -393,6 +426,13 @@ module packer
       $error("packer: record boundary lost in a stream");
     if (entry_valid && !queue_pop && queue_count == 5'(QUEUE_DEPTH))
       $error("packer: output queue overflow");
+    if (!rst && cand_valid && credit_ok != (avail >= 16'(cand_cost)))
+      $error("packer: registered credit check differs from the credit");
+    if (!rst && pick_valid && (head_valid & head_first & pick_select) == '0)
+      $error("packer: held pick no longer at the head of a record");
+    if (!rst && pick_valid && ((cur_valid && (pick_select & cur_select) != '0)
+                               || (cand_valid && (pick_select & cand_select) != '0)))
+      $error("packer: held pick is the current record or the candidate");
   end
 `endif
 
