@@ -85,13 +85,14 @@ short: build
 # A to B of each port's 3,000 mixed frames, or reads A to B of the 1,000.
 # The mixed frames and MDIO reads are split into parts of about 3 ms of
 # simulated time, well under an hour each at 1.5 us a second. Known misses
-# count only for the cases that ran.
+# count only for the cases that ran. The time-of-day reset runs here and not
+# in the short run, because with the power-up it takes over three minutes.
 LONG_GROUPS ?= size_sweep/64/85 size_sweep/86/107 size_sweep/108/130 rate_64 rate_65 rate_69 rate_1522 rate_2000 \
   mixed_traffic/1/500 mixed_traffic/501/1000 mixed_traffic/1001/1500 mixed_traffic/1501/2000 \
   mixed_traffic/2001/2500 mixed_traffic/2501/3000 \
   mdio_reads/1/100 mdio_reads/101/200 mdio_reads/201/300 mdio_reads/301/400 mdio_reads/401/500 \
   mdio_reads/501/600 mdio_reads/601/700 mdio_reads/701/800 mdio_reads/801/900 mdio_reads/901/1000 \
-  bad_blocks_credit
+  bad_blocks_credit reset_time_of_day
 LONG_JOBS   ?= 4
 
 long: build

@@ -10,6 +10,7 @@
       "reset_core":           begin fork case_reset_core(); join_none wait fork; end
       "reset_link_receive":   begin fork case_reset_link_receive(); join_none wait fork; end
       "reset_link_transmit":  begin fork case_reset_link_transmit(); join_none wait fork; end
+      "reset_time_of_day":    begin fork case_reset_time_of_day(); join_none wait fork; end
       "cable_pull_each_port": begin fork case_cable_pull_each(); join_none wait fork; end
       "link_drop_up":         begin fork link_event(DROP_UP); join_none wait fork; end
       "bad_blocks_credit":    begin fork case_bad_blocks_credit(); join_none wait fork; end
@@ -605,6 +606,151 @@
   task automatic case_reset_link_transmit();
     link_event(RESET_LINK_TX);
   endtask
+
+  // TIME OF DAY
+  // RESET[9] alone, under full traffic both ways. Ports 0 to 5 hold a
+  // preamble across the reset and have their SFD events placed in cycles 2
+  // and 5 to 9 after the stamp's copy of the counter's reset falls. Cycles
+  // up to 8 read a leaf below the ingress latency, and cycle 9 reads it
+  // equal, so each of the six frames must be stamped exactly zero. Ports 6
+  // and 7 run on through the reset. No port is reset, no frame is lost, the
+  // link stays locked and every counter moves with the traffic. Every stamp
+  // after the reset lies in the first second, and the pin-to-stamp delay
+  // keeps to one cycle.
+  localparam int RESTART_PORTS = 6;
+  localparam int RESTART_CYCLES[RESTART_PORTS] = '{2, 5, 6, 7, 8, 9};
+
+  int port_reset_rises;
+  int port_ready_falls;
+
+  for (genvar p = 0; p < PORTS; p++) begin : port_reset_watch
+    always @(posedge dut.rx_rst[p]) port_reset_rises++;
+    always @(posedge dut.port[p].rst_port_ref) port_reset_rises++;
+    always @(posedge dut.port[p].rst_port_core) port_reset_rises++;
+    always @(negedge dut.port_ready[p]) port_ready_falls++;
+  end
+
+  task automatic case_reset_time_of_day();
+    int unsigned retrains_before, retrains_after, bad_before, bad_after, discards_before, discards_after;
+    int unsigned framing_before, framing_after;
+    int unsigned overflow_before[PORTS], overflow_after[PORTS];
+    int losses_before, resets_before, falls_before;
+    longint deadline, restarted;
+    longint unsigned seconds;
+    int unsigned nanoseconds;
+    bit [PORTS-1:0] held = '0;
+    string cycles = "";
+
+    stamp_begin();
+    first_transfers_mark();
+    tb_lib::loss_notes_clear();
+    reg_read(R_LINK_RETRAINS, retrains_before);
+    reg_read(R_LINK_BAD_BLOCKS, bad_before);
+    reg_read(R_LINK_DISCARDS, discards_before);
+    reg_read(R_LINK_FRAMING, framing_before);
+    read_port_counter(P_RX_OVERFLOW, overflow_before);
+    losses_before = adapter_lock_losses;
+    resets_before = port_reset_rises;
+    falls_before = port_ready_falls;
+    tod_reset_time = 0;
+
+    fork
+      run_traffic(0, MIX_RANDOM, 0, 1'b1, 1'b1);
+      begin
+        #(40 * US);
+        for (int i = 0; i < RESTART_PORTS; i++) begin
+          held[i] = 1'b1;
+          sfd_restart_cycle[i] = RESTART_CYCLES[i];
+        end
+        hold_preamble(held, 1'b1);
+        for (int p = 0; p < PORTS; p++) stamp_bank[p] = 1;
+        tod_restart_watch = 1'b1;
+        reg_write(R_RESET, 32'h200);
+        deadline = $time + 20 * US;
+        while (armed_count() != 0 && $time < deadline) #(100000);
+        if (armed_count() != 0) tb_lib::error($sformatf("%0d held SFDs not sent 20 us after the write", armed_count()));
+        tod_restart_watch = 1'b0;
+        for (int i = 0; i < RESTART_PORTS; i++) sfd_restart_cycle[i] = -1;
+        #(30 * US);
+        traffic_stop = 1'b1;
+      end
+    join
+    drain(500 * US);
+    if (tod_reset_time == 0) tb_lib::error("the write of RESET[9] did not reset the time of day");
+
+    // the placed SFDs and the leaf
+    first_transfers_report();
+    first_transfers_check("time of day leaf", '1, 0);
+    for (int i = 0; i < RESTART_PORTS; i++) begin
+      tb_frame frame = held_frames[i];
+      first_transfers_check("restart sfd event", PORTS'(1) << i, RESTART_CYCLES[i]);
+      if (!frame.stamp_seen)
+        tb_lib::error($sformatf("port %0d: the frame placed for cycle %0d arrived without a time stamp", i,
+                        RESTART_CYCLES[i]));
+      else if (frame.seen_seconds != 0 || frame.seen_nanoseconds != 0)
+        tb_lib::error($sformatf("port %0d: SFD event in cycle %0d after the restart stamped %0d.%09d, not zero", i,
+                        RESTART_CYCLES[i], frame.seen_seconds, frame.seen_nanoseconds));
+      if (i != 0) cycles = {cycles, ", "};
+      cycles = {cycles, $sformatf("%0d", RESTART_CYCLES[i])};
+    end
+    first_transfers_check("restart sfd event", ~held, DUE_ANY);
+
+    // The counter shows 8 ns in cycle 4. Its rate may differ by 100 ppm.
+    restarted = stamp_release_edge();
+    tb_lib::tod_now(seconds, nanoseconds);
+    if (restarted < 0) tb_lib::error("the stamps' copy of the counter's reset did not fall");
+    else begin
+      longint elapsed = (tod_last_edge - restarted) / 1000 - 32;
+      if (seconds != 0 || longint'(nanoseconds) - elapsed > elapsed / 10000 + 8 ||
+          elapsed - longint'(nanoseconds) > elapsed / 10000 + 8)
+        tb_lib::error($sformatf("time of day %0d.%09d, %0d ns after the restart", seconds, nanoseconds,
+                        elapsed + 32));
+    end
+
+    // ports, link and counters
+    if (port_reset_rises != resets_before)
+      tb_lib::error($sformatf("%0d port reset(s) asserted by the time-of-day reset", port_reset_rises - resets_before));
+    if (port_ready_falls != falls_before || dut.port_ready != '1)
+      tb_lib::error($sformatf("port ready fell %0d times, reads %02x", port_ready_falls - falls_before, dut.port_ready));
+    if (adapter_lock_losses != losses_before || !locked())
+      tb_lib::error($sformatf("the link lost lock over the time-of-day reset (%0d losses)",
+                      adapter_lock_losses - losses_before));
+    reg_read(R_LINK_RETRAINS, retrains_after);
+    reg_read(R_LINK_BAD_BLOCKS, bad_after);
+    reg_read(R_LINK_DISCARDS, discards_after);
+    reg_read(R_LINK_FRAMING, framing_after);
+    if (retrains_after != retrains_before || bad_after != bad_before || discards_after != discards_before ||
+        framing_after != framing_before)
+      tb_lib::error($sformatf("link counters rose: LINK_RETRAINS +%0d, LINK_BAD_BLOCKS +%0d, LINK_DISCARDS +%0d, LINK_FRAMING +%0d",
+                      retrains_after - retrains_before, bad_after - bad_before, discards_after - discards_before,
+                      framing_after - framing_before));
+    case_detail = $sformatf(", SFD events in cycles %s stamped zero, %0d frames up and %0d down, %0d lost, %0d stamped zero in the %0d ns before the reset",
+                            cycles, sum(up_frames), sum(down_frames), total_lost(), stamp_jump_hits,
+                            STAMP_JUMP_BEFORE / 1000);
+    clean_traffic(10);
+    read_port_counter(P_RX_OVERFLOW, overflow_after);
+    for (int p = 0; p < PORTS; p++) begin
+      if (overflow_after[p] != overflow_before[p])
+        tb_lib::error($sformatf("port %0d RX_OVERFLOW rose by %0d", p, overflow_after[p] - overflow_before[p]));
+      stamp_compare(p, "time-of-day reset");
+    end
+    check_counters();
+    case_detail = {case_detail, stamp_span(), $sformatf(", %0d first transfers checked", releases_checked)};
+  endtask
+
+  function automatic int armed_count();
+    int count = 0;
+    for (int i = 0; i < RESTART_PORTS; i++) count += int'(sfd_armed[i]);
+    return count;
+  endfunction
+
+  // ref edge that began cycle 0 of the last release of the stamps' copy of
+  // the counter's reset, or -1
+  function automatic longint stamp_release_edge();
+    for (int i = releases.size() - 1; i >= releases_mark; i--)
+      if (releases[i].crossing == "time of day leaf") return releases[i].ready_time - ref_period;
+    return -1;
+  endfunction
 
   function automatic int sum_difference(input int unsigned earlier[PORTS], input int unsigned later[PORTS]);
     int total = 0;

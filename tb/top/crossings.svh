@@ -39,6 +39,10 @@
   `define FT_STAMP(p)          dut.port[p].u_ingress_stamp
   `define FT_STAMP_RESET(p)    dut.port[p].ref_reset.stage
   `define FT_RX_TOGGLE(p)      dut.port[p].u_rx_mac.sfd_toggle
+  `define FT_TOD_RESET         dut.rst_tod
+  `define FT_TOD_SYNC          dut.tod_reset_sync.stage
+  `define FT_STAMP_TOD_RESET(p) dut.port[p].rst_tod_port
+  `define FT_TOD_LEAF(p)       dut.port[p].tod_ingress
 
   // RECEIVE BUFFERS AND TRANSMIT BUFFERS
   // Receive write: a frame whose SFD the MAC sees while ready is written
@@ -112,6 +116,40 @@
     );
   end
 
+  // TIME OF DAY RESTART
+  // Cycle 0 is the first with the stamp's copy of the counter's reset low.
+  // The counter's output pipeline and the two tree copies hold the ingress
+  // leaf at zero up to cycle 5, and it shows 8 ns in cycle 6. The stamp
+  // takes an SFD event in any cycle.
+  for (genvar p = 0; p < PORTS; p++) begin : restart_probe
+    transfer_probe #(.CROSSING("time of day leaf"), .PORT(p), .DELAY(6)) leaf (
+      .clk(dut.clk_ref), .ready(!`FT_STAMP_TOD_RESET(p)),
+      .due(1'b1),
+      .taken(`FT_TOD_LEAF(p)[29:0] != '0)
+    );
+
+    transfer_probe #(.CROSSING("restart sfd event"), .PORT(p)) sfd_event (
+      .clk(dut.clk_ref), .ready(!`FT_STAMP_TOD_RESET(p)),
+      .due(`FT_STAMP(p).sfd_level != `FT_STAMP(p).sfd_last),
+      .taken(`FT_STAMP(p).sfd_event)
+    );
+  end
+
+  // An SFD at the pins less than three receive cycles before the counter's
+  // reset reaches the stamp after the leaf has cleared, so it is stamped
+  // zero. The window takes one reference cycle more for the phase.
+  localparam longint STAMP_JUMP_BEFORE = 40_000;   // ps
+  bit     tod_restart_watch;
+  longint tod_reset_time;
+
+  always @(posedge `FT_TOD_RESET)
+    if (tod_restart_watch) begin
+      tod_reset_time = $time;
+      stamp_jump_from = $time - STAMP_JUMP_BEFORE;
+      stamp_jump_to = $time;
+      stamp_restart_from = $time;
+    end
+
   // LINK FIFOS
   // The link receiver owes a lock-loss report after its reset and writes it
   // on the next even word position after ready, one or two cycles late. The
@@ -181,8 +219,16 @@
   // ends cycle 2, has passed its synchronizer. The SFD goes out on the
   // first rising edge whose next edge samples that answer, the earliest at
   // which the MAC finds the trip closed.
-  bit     sfd_at_stamp[PORTS];
-  longint ref_edge_last, ref_period;
+  //
+  // A port given a restart cycle times its SFD event for that cycle after
+  // a time-of-day reset alone, from cycle 2 on. The release edge of the
+  // stamp's copy of the counter's reset is known once the counter's reset
+  // synchronizer has begun to shift, three edges ahead, and the toggle must
+  // change two cycles before the event.
+  bit      sfd_at_stamp[PORTS];
+  int      sfd_restart_cycle[PORTS] = '{default: -1};
+  tb_frame held_frames[PORTS];
+  longint  ref_edge_last, ref_period;
 
   always @(posedge dut.clk_ref) begin
     if (ref_edge_last != 0) ref_period = $time - ref_edge_last;
@@ -193,7 +239,7 @@
     bit down_seen;
     bit ready_in_two;
     longint rx_edge_last, rx_period;
-    longint release_edge, toggle_time;
+    longint release_edge, toggle_time, restart_edge;
     int shifts;
 
     always @(posedge `FT_RX_CLK(p)) begin
@@ -201,7 +247,16 @@
       rx_edge_last = $time;
       if (!sfd_armed[p]) begin
         down_seen = 1'b0;
+        restart_edge = 0;
         sfd_cue[p] = 1'b0;
+      end else if (sfd_restart_cycle[p] >= 0) begin
+        #1;
+        if (`FT_TOD_SYNC != '1 && (`FT_TOD_SYNC != '0 || `FT_STAMP_TOD_RESET(p)))
+          restart_edge = ref_edge_last + ref_period * (1 + $countones(`FT_TOD_SYNC));
+        toggle_time = rx_edge_last + 3 * rx_period;
+        sfd_cue[p] = restart_edge != 0
+                     && toggle_time > restart_edge + (sfd_restart_cycle[p] - 2) * ref_period
+                     && toggle_time < restart_edge + (sfd_restart_cycle[p] - 1) * ref_period;
       end else if (sfd_at_stamp[p]) begin
         #1;
         sfd_cue[p] = 1'b0;
@@ -238,6 +293,7 @@
         tb_frame frame = tb_lib::plain_frame(1'b0, p, $urandom_range(MIN_FRAME, 256));
         frame.held = 1'b1;
         frame.stamp_required = at_stamp;
+        held_frames[p] = frame;
         sfd_at_stamp[p] = at_stamp;
         sfd_armed[p] = 1'b1;
         phy_queue[p].push_front(frame);

@@ -65,6 +65,10 @@ package tb_pkg;
     int           stamp_edge;      // -1 near the cycle start, +1 near its end, 0 clear of both
     longint unsigned stamp_next_seconds;
     int unsigned  stamp_next_nanoseconds;
+    // ingress time as delivered
+    bit           stamp_seen;
+    int unsigned  seen_seconds;
+    int unsigned  seen_nanoseconds;
   endclass
 
   // SHARED STATE
@@ -90,12 +94,16 @@ package tb_pkg;
   int      up_zero_fill_left[PORTS];  // records a port reset may still finish with zeros
   longint  stamp_loss_from;           // ps, an SFD from here on may come without a time stamp
   longint  stamp_loss_to;             // ps, and one from here on may not
+  longint  stamp_jump_from;           // ps, an SFD from here on may be stamped zero
+  longint  stamp_jump_to;             // ps, and one from here on may not
+  longint  stamp_restart_from = 64'h7FFF_FFFF_FFFF_FFFF;  // ps, SFDs from here on lie in the first second
 
   // case bookkeeping
   int      case_errors;
   int      case_lost_up[PORTS];
   int      case_lost_down[PORTS];
   int      stamp_tolerance_hits;
+  int      stamp_jump_hits;
   int      cut_frames_down[PORTS];    // frames with TX_ER or short, in a cut window
   int      bad_fcs_up[PORTS];         // records the host drops on its FCS check
   int      zero_filled_up[PORTS];     // of those, records finished with zeros after a port reset
@@ -718,7 +726,7 @@ package tb_pkg;
       int tag, position;
       longint unsigned expect_seconds;
       int unsigned expect_nanoseconds;
-      bit matched;
+      bit matched, jumped;
 
       if (port < 0 || port >= PORTS) begin
         error($sformatf("host received a frame for port %0d", port));
@@ -791,7 +799,15 @@ package tb_pkg;
           return;
         end
 
-      if (no_stamp == 0) stamp_delay_note(port, frame, seconds, nanoseconds);
+      frame.stamp_seen = no_stamp == 0;
+      frame.seen_seconds = seconds;
+      frame.seen_nanoseconds = nanoseconds;
+
+      // The time of day can be cleared under an SFD that has left the pins
+      // but not yet reached the stamp, which then gives zero.
+      jumped = no_stamp == 0 && seconds == 0 && nanoseconds == 0 &&
+               frame.sfd_time >= stamp_jump_from && frame.sfd_time < stamp_jump_to;
+      if (no_stamp == 0 && !jumped) stamp_delay_note(port, frame, seconds, nanoseconds);
 
       // ingress time: the cycle of the SFD edge or the one before
       if (no_stamp != 0) begin
@@ -822,10 +838,19 @@ package tb_pkg;
           matched = (seconds == expect_seconds[31:0] && nanoseconds == expect_nanoseconds);
           if (matched) stamp_tolerance_hits++;
         end
+        if (!matched && jumped) begin
+          matched = 1'b1;
+          stamp_jump_hits++;
+        end
         if (!matched)
           error($sformatf("port %0d tag %0d: ingress time %0d.%09d, time of day at the SFD %0d.%09d, cal %0d",
                           port, tag, seconds, nanoseconds, frame.stamp_seconds[31:0],
                           frame.stamp_nanoseconds, ingress_cal[port]));
+        // At a pin time of zero the 8 ns earlier that the rule allows wraps
+        // the seconds, so after a restart the seconds must also stay zero.
+        else if (frame.sfd_time >= stamp_restart_from && seconds != 0)
+          error($sformatf("port %0d tag %0d: ingress time %0d.%09d, not in the first second after the restart",
+                          port, tag, seconds, nanoseconds));
       end
       up_latency_last = longint'($time) - frame.end_time;
       last_arrival = $time;

@@ -489,6 +489,10 @@ module tb_top;
     case_errors = 0;
     case_started = $time;
     stamp_tolerance_hits = 0;
+    stamp_jump_hits = 0;
+    stamp_jump_from = 0;
+    stamp_jump_to = 0;
+    stamp_restart_from = 64'h7FFF_FFFF_FFFF_FFFF;
     allow_loss = 1'b0;
     traffic_stop = 1'b0;
     check_rate_down = 1'b0;
@@ -1355,7 +1359,7 @@ module tb_top;
               "ingress_rollover", "rate_64", "rate_65", "rate_69", "rate_1522", "rate_2000",
               "size_sweep", "credit_overflow", "port_reset", "cable_pull", "mdio_reads",
               "link_drop_relock", "reset_receive_clocks", "reset_port_register", "reset_reference",
-              "reset_core", "reset_link_receive", "reset_link_transmit", "cable_pull_each_port",
+              "reset_core", "reset_link_receive", "reset_link_transmit", "reset_time_of_day", "cable_pull_each_port",
               "link_drop_up", "bad_blocks_credit", "parity_transmit", "parity_receive",
               "statistics", "link_counters", "mdio_low", "mdio_high", "regbus_map", "regbus_order",
               "tod_set_step", "tod_pps", "tod_rate_plus", "tod_rate_minus", "tod_rate_ppb", "ptp_forms",
