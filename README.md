@@ -175,9 +175,27 @@ Every missed target, failing test, unbuilt part and weakness known:
   Since commit 9fba320 a result below zero before the stamp's first stamp
   at or after zero is given as zero, the counter's time at the pin, and
   `reset_reference` passes (seed 1, commit 1f0b752, pin-to-stamp 0 to
-  8 ns). A reset of the time of day alone (`RESET[9]`) restarts the
-  counter without resetting the stamps, so a frame in the first 32 ns
-  after it would still be stamped before zero; no case checks it.
+  8 ns).
+- Until commit 1754b12 a reset of the time of day alone (`RESET[9]`)
+  restarted the counter without arming that rule, so a frame taken before
+  the new time passed the ingress latency was stamped up to 32 ns before
+  zero. `reset_time_of_day` (commit a4abe33) holds the SFDs of ports 0 to
+  5 across that reset, and the stamp takes them in cycles 2 and 5 to 9
+  after its copy of the counter's reset falls, reading the leaf 32 to 0 ns
+  below the latency. It passes on seeds 1 to 3, with each of the six
+  frames stamped zero and a pin-to-stamp delay of 0 to 8 ns. On a copy of
+  the RTL whose stamp ignores the time-of-day reset it fails on seed 1,
+  first with `port 0 tag 10: ingress time 4294967295.999999968, time of
+  day at the SFD 0.000000000` (`runs/reset_first_cycle.md`). The case is
+  in the long run's groups, and has so far run only on its own.
+- Cycles 0 and 1 after a time-of-day reset are not placed. The SFD must
+  leave the PHY five cycles ahead of the stamp's event, and the counter's
+  reset synchronizer shows the release only three cycles ahead. Both read
+  the same zero leaf as cycle 2. An SFD at the pins less than 32 ns before
+  the counter's reset is stamped zero rather than at its pin time. The
+  case accepts zero there (within 40 ns), but no frame fell in that window
+  on seeds 1 to 3, so the allowance is untested. Its traffic has no
+  one-step frames, so corrections across the reset are not checked.
 - Upstream time stamps and corrections use the time-of-day copies, which
   lag the counter by two cycles, so under a nonzero `TOD_RATE` the
   correction leaves out four cycles of rate adjust instead of two. No

@@ -148,3 +148,79 @@ KNOWN MISS reset_reference: After a reference reset the ingress stamp takes an S
 - After a core or reference reset the transmit buffers' first records
   follow the relock. The reason is given under Resets in the clock and
   reset plan.
+
+## Time-of-day reset alone
+
+Testbench of commit a4abe33, RTL of commit 1754b12.
+
+`RESET[9]` resets the counter through its own synchronizer, and since
+commit 1754b12 each ingress stamp takes a local copy of that reset to arm
+its rule for results below zero. We count cycles from the first with the
+stamp's copy low. The counter's three output registers and the two tree
+copies keep the ingress leaf at zero up to cycle 5, and it shows 8 ns in
+cycle 6. The leaf probe of `reset_time_of_day` confirms cycle 6 on every
+port and seed. An event in cycle `k` reads the leaf `8 (k - 5)` ns, so
+events up to cycle 8 fall below the ingress latency of 32 ns and cycle 9
+meets it. Ports 0 to 5 hold their preamble across the reset, and each SFD
+is cued from the counter's reset synchronizer so that the stamp takes it
+in cycle 2, 5, 6, 7, 8 or 9. Ports 6 and 7 carry random frames through
+the reset.
+
+| Seed | Result |
+|---|---|
+| 1 | `PASS reset_time_of_day, 299.0 us, SFD events in cycles 2, 5, 6, 7, 8, 9 stamped zero, 166 frames up and 185 down, 0 lost, 0 stamped zero in the 40 ns before the reset, pin-to-stamp 0 to 8 ns, 16 first transfers checked` |
+| 2 | `PASS reset_time_of_day, 324.1 us, ... 150 frames up and 203 down, 0 lost, 0 stamped zero in the 40 ns before the reset, pin-to-stamp 0 to 8 ns, 16 first transfers checked` |
+| 3 | `PASS reset_time_of_day, 288.8 us, ... 155 frames up and 173 down, 0 lost, 0 stamped zero in the 40 ns before the reset, pin-to-stamp 0 to 8 ns, 16 first transfers checked` |
+
+Each run took 204 to 214 s of wall time with the power-up, so the case
+joined the long run's groups rather than the short run.
+
+The six earlier reset cases, in their four groups of the short run, pass
+with this testbench (`make -C tb short SHORT_JOBS=3`, seed 1, 16 min of
+wall time):
+
+```
+PASS reset_reference, 538.2 us, relocked 180.7 us after the release, 34 frames lost, 8 cut on the wire, 0 bad FCS at the host, 0 without a time stamp, pin-to-stamp 0 to 8 ns, 35 first transfers checked
+PASS reset_core, 539.4 us, relocked 180.0 us after the release, 22 frames lost, 8 cut on the wire, 0 bad FCS at the host, 0 without a time stamp, pin-to-stamp 8 to 8 ns, 44 first transfers checked
+7 passed, 0 failed
+```
+
+### Seen to fail
+
+Two scratch copies of the RTL, seed 1.
+
+With the stamp's rule armed by its own reset only, as before commit
+1754b12, five of the six placed frames came with the seconds wrapped.
+The frame of cycle 8, 8 ns before zero, matches the rule's "or 8 ns
+earlier" for a pin time of zero, and only the first-second check caught
+it. The frame of cycle 9 was stamped zero, as it should be.
+
+```
+error at 281392000 ps: port 0 tag 10: ingress time 4294967295.999999968, time of day at the SFD 0.000000000, cal 0
+error at 281648000 ps: port 4 tag 7: ingress time 4294967295.999999992, not in the first second after the restart
+error at 391672000 ps: port 0: SFD event in cycle 2 after the restart stamped 4294967295.999999968, not zero
+FAIL reset_time_of_day, 319.0 us, ... pin-to-stamp -4294967295999999992 to 8 ns, 16 first transfers checked (14 errors)
+```
+
+With the reference reset of port 7 also following `RESET[9]`, the port,
+loss and counter checks failed:
+
+```
+error at 285370000 ps: port 7 skipped tag 9 before tag 10
+error at 391672000 ps: 1 port reset(s) asserted by the time-of-day reset
+error at 391672000 ps: port ready fell 1 times, reads ff
+error at 505912000 ps: port 7 TX_FRAMES (02e0) reads 23, expected 32
+FAIL reset_time_of_day, 319.0 us, ... 1 lost, ... (5 errors)
+```
+
+### Not checked
+
+- The leaf probe, the link counter checks and the allowance for an SFD
+  at the pins in the 40 ns before the counter's reset, which may be
+  stamped zero, were not seen to fail. No frame fell in that window on
+  seeds 1 to 3.
+- Events in cycles 0 and 1 are not placed, because the SFD leaves the
+  PHY five cycles ahead of the event and the synchronizer shows the
+  release three cycles ahead.
+- No one-step frame crosses the reset, so the corrections that follow
+  the new time are not checked.
