@@ -173,7 +173,11 @@ the reset.
 | 3 | `PASS reset_time_of_day, 288.8 us, ... 155 frames up and 173 down, 0 lost, 0 stamped zero in the 40 ns before the reset, pin-to-stamp 0 to 8 ns, 16 first transfers checked` |
 
 Each run took 204 to 214 s of wall time with the power-up, so the case
-joined the long run's groups rather than the short run.
+joined the long run's groups rather than the short run. Run with `+long`
+on seed 1, as the long run starts it, the case prints the same line, and
+`make -C tb order ORDER_GROUPS=reset_time_of_day` (seed 1) finds the same
+lines in the build without gate optimization. The whole long run has not
+been repeated.
 
 The six earlier reset cases, in their four groups of the short run, pass
 with this testbench (`make -C tb short SHORT_JOBS=3`, seed 1, 16 min of
