@@ -900,6 +900,54 @@ three, over 6,729 register paths (the statistics index now ends beside the
 synchronizer). Region check: 33 to 48 of 30,353 bound cells outside, at
 most 5 tiles. Placement of seed 3: `runs/full_size_run22_placement.png`.
 
+## Run 23: registered age compare, parser enables, stamp result stage, commit 2a39f5f
+
+Commit 2a39f5f takes the two paths of run 22 seed 3 apart. The locator's
+walker registers the age compare of the entry it reads, against the block
+it will hold in the next cycle, so committable is one LUT from registers.
+The egress parser keeps its state as coded: yosys had recoded it one-hot
+and decoded it back for the enables, seven LUT levels at full size. The
+ingress stamp registers its result candidates a cycle ahead of the output,
+and the link clock sequencer takes the reference reset through a relay
+and a copy (run 22 seed 2 had 9.34 ns on that net). Synthesis: 32,931
+LUT4, 6,571 CCU2C, 706 DPR16X4, 57,693 FFs. Seeds 1 to 3 with the timing
+ripup, 4 and 5 without.
+
+| Clock | Target | Run 22 seed 3 | Run 23 seed 3 |
+|---|---|---|---|
+| clk_core | 78.125 | 77.51 | 77.48 |
+| clk_ref | 125 | 121.91 | 124.84 |
+| rgmii_rxc[0] to [7] | 125 | 133.32 to 152.88 | 125.96 to 160.57 |
+| clk_link_tx_word | 125 | 129.22 | 143.20 |
+| clk_link_rx_word | 125 | 146.09 | 133.14 |
+
+Only seed 3 reported, after 191 router iterations in 750 s. Router2
+diverged on seeds 2, 4 and 5 (overuse 1,495 to 4,742 and rising at
+iterations 32 to 63), and seed 1 held 35 to 46 failing arcs without
+overuse from iteration 213 to 662; all four were stopped. The placer's
+clk_core estimates were 59.6 to 71.1 MHz against 67.9 to 72.8 in run 22.
+
+The walker no longer appears. clk_core is short by 0.11 ns on the packer,
+from the credit compare through `move` and the free candidate slot into
+the pick logic, over hops of 3.34, 1.79 and 2.20 ns between X34 and X87:
+
+    Info:   routing  3.34   3.73  ... (85,81) -> (41,71)   credit compare
+    Info:   routing  1.79   7.77  ... (34,69) -> (64,69)   move
+    Info:   routing  2.20  10.15  ... (64,69) -> (87,85)   cand_free
+    Info:   setup    0.00  12.91  u_packer ... DI (86,85)
+
+clk_ref is short by 0.01 ns on port 2's transmit word queue, three LUTs
+with 2.90 and 3.34 ns of routing between X49 and X57 beside the transmit
+buffer's EBR row. The ingress stamp's output of port 7 follows at 7.98 ns:
+its 200 LUTs are spread over X31 to X62 of the port's region.
+
+Hold: met on all 13 clocks (worst +0.359 ns). Crossings: 0 errors over
+6,729 register paths. Region check: 29 of 29,690 bound cells outside, at
+most 4 tiles. Placement of seed 3: `runs/full_size_run23_placement.png`.
+The assertions added with the parser enables and the age compare were
+seen to fail on planted faults (a UDP enable at byte 6 of the header, and
+an age compare against the old block) in the unit tests.
+
 ## Next
 
 - The locator's walker: its commit decision still crosses the locator's
