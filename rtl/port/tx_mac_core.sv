@@ -29,7 +29,7 @@ module tx_mac_core
   output logic [191:0] stats
 );
 
-  localparam int READ_LATENCY = 2 + RD_STAGES;
+  localparam int READ_LATENCY = 3 + RD_STAGES;     // with the request register below
 
   localparam logic [1:0] KIND_PREAMBLE = 2'd0;
   localparam logic [1:0] KIND_SFD      = 2'd1;
@@ -54,8 +54,19 @@ module tx_mac_core
   assign issue   = !flushing && read_pointer != rd_commit
                    && {1'b0, queue_count} + in_flight < 3'd2;
 
-  assign rd_en   = issue && !restart;
-  assign rd_addr = read_pointer[9:0];
+  // The read request is registered here, so that the issue decision stays
+  // beside the queue and the buffer's read stages get a whole cycle (port
+  // 2's issue was placed by the buffer in run 23, with 6.2 ns of routing
+  // through it). A request made as the buffer leaves ready reaches it in
+  // its reset handshake, and its word is not awaited.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      rd_en   <= 1'b0;
+      rd_addr <= '0;
+    end else begin
+      rd_en   <= issue && !restart;
+      rd_addr <= read_pointer[9:0];
+    end
 
   always_comb
     for (int b = 0; b < 16; b++)
