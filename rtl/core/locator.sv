@@ -472,6 +472,7 @@ module locator
   logic [3:0]  s1_pad;
 
   logic [PORTS-1:0][BUF_PTR_W-1:0] wr_ptr;
+  logic [PORTS-1:0][BUF_PTR_W-1:0] used;     // words in use, a cycle late
   logic                            fits;     // the record in S1 fits its port's buffer
   logic [PORTS-1:0][1:0]           epoch;
   logic [PORTS-1:0]                ready_before;
@@ -482,7 +483,7 @@ module locator
   assign w_cost    = record_cost(w_length);
   assign cost_next = hold ? s1_cost : w_cost;
   assign port_next = hold ? s1_port : word.data[10:8];
-  assign used_next = wr_ptr[port_next] - wr_released[port_next];
+  assign used_next = used[port_next];
   assign s1_ptr    = wr_ptr[s1_port];
   assign room_next = 11'(BUF_WORDS) - 11'(cost_next);
 
@@ -505,10 +506,19 @@ module locator
 
   // Space is checked for the record entering S1, from write pointers that
   // already hold the previous record of the same port (at least five words
-  // ahead). It is checked again every cycle while S1 waits.
+  // ahead). It is checked again every cycle while S1 waits. The words in use
+  // are registered per port, a cycle behind the pointers: a pointer moved
+  // back by a cut or a bad report is seen two cycles before the decide
+  // stage leaves its wait, and a released pointer only frees space. The
+  // subtract ahead of the mux and compare was 12.41 ns in run 24.
   always_ff @(posedge clk or posedge rst_local)
-    if (rst_local) fits <= 1'b0;
-    else     fits <= used_next <= room_next;
+    if (rst_local) begin
+      used <= '0;
+      fits <= 1'b0;
+    end else begin
+      for (int p = 0; p < PORTS; p++) used[p] <= wr_ptr[p] - wr_released[p];
+      fits <= used_next <= room_next;
+    end
 
   // record in progress
   logic        open;
@@ -781,6 +791,11 @@ module locator
   always @(posedge clk)
     if (oldest_valid && oldest != pending[head[4:0]])
       $error("locator: oldest entry differs from the queue at head %0d", head);
+  // a record given the write fate fits beside the words in use now
+  always @(posedge clk)
+    if (!freeze && s1.valid && s1.first && s1_frame && fate_now == FATE_WRITE
+        && 12'(BUF_PTR_W'(wr_ptr[s1_port] - wr_released[s1_port])) + 12'(s1_cost) > 12'(BUF_WORDS))
+      $error("locator: record of port %0d written beyond the free space", s1_port);
   always @(posedge clk)
     if (oldest_valid && armed && oldest_in_window != in_window(arm_block, oldest.block))
       $error("locator: registered age compare differs at head %0d", head);
@@ -798,8 +813,7 @@ module locator
 
   logic [PORTS-1:0][15:0] accounted;
   logic [2*PORTS-1:0][31:0] port_counts;  // TX_DISCARDS and TX_OVERFLOW, two per port
-  logic        bump;
-  logic [3:0]  bump_index;
+  logic [2*PORTS-1:0] bump;             // one counter of port_counts, one-hot
   logic [31:0] link_framing, link_discards, lost_words, credit_errors, reg_drops;
   logic [15:0] adopt_diff;
   logic [5:0]  occupancy;
@@ -825,8 +839,7 @@ module locator
       reg_valid     <= 1'b0;
       reg_request   <= '0;
       port_counts   <= '0;
-      bump          <= 1'b0;
-      bump_index    <= '0;
+      bump          <= '0;
       link_discards <= '0;
       lost_words    <= '0;
       credit_errors <= '0;
@@ -835,10 +848,12 @@ module locator
       rep_release <= 1'b0;
       bad_done    <= 1'b0;
       reg_valid   <= 1'b0;
-      bump        <= 1'b0;
+      bump        <= '0;
 
-      // One shared incrementer, because the walker retires one record a cycle.
-      if (bump) port_counts[bump_index] <= port_counts[bump_index] + 32'd1;
+      // An incrementer per counter: a shared one read its counter through a
+      // 16-way mux across the locator (12.85 ns in run 24).
+      for (int i = 0; i < 2 * PORTS; i++)
+        if (bump[i]) port_counts[i] <= port_counts[i] + 32'd1;
 
       if (push) tail <= tail + 6'd1;
       if (done.mark) mark_wait <= 1'b1;
@@ -873,8 +888,7 @@ module locator
                 wr_commit[p] <= o_end;
             end
             if (!(o_fate == FATE_WRITE && o_epoch == epoch[o_port] && wr_ready[o_port])) begin
-              bump       <= 1'b1;
-              bump_index <= {o_port, o_fate == FATE_OVERFLOW};
+              bump <= (2*PORTS)'(1) << {o_port, o_fate == FATE_OVERFLOW};
             end
           end
         end
