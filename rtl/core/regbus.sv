@@ -554,13 +554,26 @@ module regbus
   end
 
   // Only the crossing in use can finish, and a crossing's value is zero
-  // outside its done cycle, so the outputs are merged by OR.
+  // outside its done cycle, so the outputs are merged by OR. The merge is
+  // registered, because the nine crossings end beside their own domains
+  // (12.83 ns from them into the result in run 24).
+  logic [31:0] value_merged;
+
   always_comb begin
-    crossing_done  = |rx_done | ref_done;
-    crossing_error = |rx_error | ref_error;
-    crossing_value = ref_value;
-    for (int p = 0; p < PORTS; p++) crossing_value |= rx_value[p];
+    value_merged = ref_value;
+    for (int p = 0; p < PORTS; p++) value_merged |= rx_value[p];
   end
+
+  always_ff @(posedge clk or posedge rst_bus)
+    if (rst_bus) begin
+      crossing_done  <= 1'b0;
+      crossing_error <= 1'b0;
+      crossing_value <= '0;
+    end else begin
+      crossing_done  <= |rx_done | ref_done;
+      crossing_error <= |rx_error | ref_error;
+      crossing_value <= value_merged;
+    end
 
   always_ff @(posedge clk or posedge rst_bus)
     if (rst_bus) begin

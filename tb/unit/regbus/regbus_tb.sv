@@ -68,8 +68,17 @@ module regbus_tb;
       .clk(rx_clk[p]), .enable(rx_stat_read[p]), .words(rx_stats[p]), .index(rx_stat_index[p]),
       .value(rx_stat_value[p]));
 
+    // the port's copy of the index and its delayed read pulse, as at the top level
+    logic [1:0] tx_stat_take;
+    logic [2:0] tx_stat_index_copy;
+
+    always_ff @(posedge ref_clk) begin
+      tx_stat_take       <= {tx_stat_take[0], tx_stat_read};
+      tx_stat_index_copy <= tx_stat_index;
+    end
+
     reg_select #(.WORDS(6), .INDEX_WIDTH(3)) u_tx_stat_select (
-      .clk(ref_clk), .enable(tx_stat_read), .words(tx_stats[p]), .index(tx_stat_index),
+      .clk(ref_clk), .enable(tx_stat_take[1]), .words(tx_stats[p]), .index(tx_stat_index_copy),
       .value(tx_stat_value[p]));
 
     assign locator_stats[64*p +: 64] = {tx_overflow[p], tx_discards[p]};
