@@ -948,6 +948,51 @@ The assertions added with the parser enables and the age compare were
 seen to fail on planted faults (a UDP enable at byte 6 of the header, and
 an age compare against the old block) in the unit tests.
 
+## Run 24: the packer's held pick and registered credit, commit 8619977
+
+Commit 8619977 picks the packer's next record into a register of its own
+every cycle, so a free candidate slot only loads it, and registers the
+credit check for the next cycle. With the stamp change of `RESET[9]`
+(commit 1754b12) and the locator's per-port counts. Synthesis: 32,963
+LUT4, 6,642 CCU2C, 706 DPR16X4, 57,718 FFs. Six seeds, all with the
+timing ripup.
+
+| Clock | Target | Run 23 seed 3 | Seed 1 | Seed 5 | Seed 6 |
+|---|---|---|---|---|---|
+| clk_core | 78.125 | 77.48 | 77.80 | 77.98 | 77.50 |
+| clk_ref | 125 | 124.84 | 124.49 | 124.88 | 125.83 |
+| rgmii_rxc[0] to [7] | 125 | 125.96 to 160.57 | 126.71 to 151.84 | 125.79 to 158.73 | 126.61 to 160.31 |
+| clk_link_tx_word | 125 | 143.20 | 141.90 | 144.68 | 150.31 |
+| clk_link_rx_word | 125 | 133.14 | 132.98 | 145.96 | 134.21 |
+
+The placer's clk_core estimates rose to 61.9 to 78.4 MHz (59.6 to 71.1 in
+run 23). Router2 converged on seeds 1, 5 and 6 in 57 to 86 iterations
+(371 to 425 s); seeds 2 to 4 were still routing when run 25 started.
+Seed 6 meets every clock but clk_core, short by 0.10 ns, and seed 5 misses
+clk_core by 0.02 ns and clk_ref by 0.01 ns.
+
+The packer is gone from the critical paths. On all three seeds clk_core
+ends in the locator's shared statistics incrementer: `bump_index` selects
+one of 16 counters through a mux placed across the locator, 5.1 to 6.1 ns
+of routing from the index register to the mux on seeds 5 and 6:
+
+    0.40  (56,66)  locator.sv:813  bump_index
+    5.52  (85,90)  mux
+    9.00  (79,88)  locator.sv:841  port_counts[bump_index] + 1
+   12.82  (92,88)  locator.sv:813  port_counts
+
+Behind it on seed 6 are the register bus's merge of the crossing results
+(12.83 ns) and the locator's free-space check (12.70 ns). clk_ref ended on
+seed 1 in port 5's transmit read request (8.03 ns, from the buffer's commit
+pointer through the issue decision to the read stage), which commit
+0a464c0 registers in the MAC, and on seed 5 in port 0's word queue.
+
+Hold: met on all 13 clocks on seeds 1, 5 and 6 (worst +0.359 ns).
+Crossings: 0 errors over 6,729 register paths on each. Region check: 37,
+66 and 46 of 30,020 bound cells outside; on seed 6 ten cells of port 7
+ended up to 19 tiles out. Placement of seed 6:
+`runs/full_size_run24_placement.png`.
+
 ## Next
 
 - The locator's walker: its commit decision still crosses the locator's
