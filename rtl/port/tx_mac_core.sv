@@ -48,11 +48,21 @@ module tx_mac_core
   logic [15:0]  bad0, bad1;                  // byte parity errors of word0 and word1
   logic [15:0]  arrive_bad;
   logic         pop, restart, flushing, issue, arrive;
+  logic [10:0]  commit_local;               // rd_commit a cycle late
 
   assign restart = !rd_ready;
   assign arrive  = read_pipe[READ_LATENCY-1];
-  assign issue   = !flushing && read_pointer != rd_commit
+  assign issue   = !flushing && read_pointer != commit_local
                    && {1'b0, queue_count} + in_flight < 3'd2;
+
+  // The commit pointer is copied beside the queue: from the buffer's
+  // register it ran into the issue decision across the port's region
+  // (8.05 ns on port 7 in run 25). A late copy only delays a read, and it
+  // is zero before the buffer is ready again after a reset.
+  always_ff @(posedge clk or posedge rst)
+    if (rst)          commit_local <= '0;
+    else if (restart) commit_local <= '0;
+    else              commit_local <= rd_commit;
 
   // The read request is registered here, so that the issue decision stays
   // beside the queue and the buffer's read stages get a whole cycle (port
@@ -137,12 +147,19 @@ module tx_mac_core
   logic [10:0]   committed, cost;
   logic [7:0]    lane_byte;
   logic          lane_parity_error, last_byte, lane_end;
+  logic [119:0]  lane_bytes;                 // bytes after the current one, current first
+  logic [14:0]   lane_bad;
+  logic          lane_zero;                  // current byte is byte 0 of word0
   logic          count_parity;
 
-  assign committed         = rd_commit - head_pointer;
+  assign committed         = commit_local - head_pointer;
   assign cost              = (frame_bytes + 11'd27) >> 4;
-  assign lane_byte         = word0[8*lane +: 8];
-  assign lane_parity_error = bad0[lane];
+  // The bytes of a word shift through a register rather than a 16-way mux
+  // by lane, which with the parity error and the end-of-frame count was
+  // seven LUT levels (port 2 in run 25). Byte 0 of each new word is taken
+  // from the queue's front in the cycle after the pop.
+  assign lane_byte         = lane_zero ? word0[7:0] : lane_bytes[7:0];
+  assign lane_parity_error = lane_zero ? bad0[0] : lane_bad[0];
   assign pop               = state == F_DATA && (last_byte || lane_end);
   assign flushing          = state == F_FLUSH;
 
@@ -160,6 +177,9 @@ module tx_mac_core
       bytes_left           <= '0;
       last_byte            <= 1'b0;
       lane_end             <= 1'b0;
+      lane_bytes           <= '0;
+      lane_bad             <= '0;
+      lane_zero            <= 1'b0;
       header_good          <= 1'b0;
       record_committed     <= 1'b0;
       frame_one_step       <= 1'b0;
@@ -230,6 +250,9 @@ module tx_mac_core
               head_kind          <= KIND_SFD;
               head_byte          <= 8'hD5;
               lane               <= 4'd12;
+              lane_bytes         <= {88'd0, word0[127:96]};
+              lane_bad           <= {11'd0, bad0[15:12]};
+              lane_zero          <= 1'b0;
               bytes_left         <= frame_bytes;
               last_byte          <= 1'b0;
               lane_end           <= 1'b0;
@@ -249,6 +272,9 @@ module tx_mac_core
             bytes_left        <= bytes_left - 11'd1;
             last_byte         <= bytes_left == 11'd2;
             lane_end          <= lane == 4'd14;
+            lane_zero         <= lane == 4'd15;
+            lane_bytes        <= lane_zero ? word0[127:8] : {8'd0, lane_bytes[119:8]};
+            lane_bad          <= lane_zero ? bad0[15:1] : {1'b0, lane_bad[14:1]};
             if (lane_parity_error) frame_parity_error <= 1'b1;
             if (last_byte) begin
               count_parity <= frame_parity_error || lane_parity_error;
@@ -322,5 +348,13 @@ module tx_mac_core
   // header bits not used here
   logic unused;
   assign unused = ^{header.zero_hi, header.zero_mid, header.zero_lo, header.port};
+
+  // CHECKS
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (state == F_DATA && !restart
+        && (lane_byte != word0[8*lane +: 8] || lane_parity_error != bad0[lane]))
+      $error("tx_mac_core: shifted byte differs from byte %0d of the queue's front", lane);
+`endif
 
 endmodule
