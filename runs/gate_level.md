@@ -128,6 +128,34 @@ reference model's rewrite (correction field, UDP checksum and FCS), and
 every frame that reaches the host is compared with what its PHY sent, with
 its ingress time against the time of day at the SFD.
 
+## Netlist of commit 63f7e27
+
+The target was run again on the netlist synthesized for full-size run 25
+(commit 63f7e27, 32,529 LUT4, 6,922 CCU2C, 57,947 FFs), with the
+testbench of the same commit:
+
+```
+make -C tb gate GATE_JSON=<run 25>/build/synth/hn_top.json GATE_BUILD=<build>
+```
+
+The build step took 418 s beside six place-and-route runs. Every case
+printed the same line as the RTL build of commit 63f7e27 with the same
+groups:
+
+```
+PASS registers, 48.1 us
+PASS single_frame_idle, 24.6 us, latency down 1.318 us (host queue to SFD), up 0.655 us (last byte to host)
+PASS checksum_deadline, 114.7 us, 384 frames
+simulated 0.396 ms in 184.4 s of wall time, 2.1 us per second
+PASS power_up_lock, 182.6 us, locked 181.6 us after reset
+PASS mixed_traffic, 726.3 us, frames 1 to 120 of 120 per port, 758 frames up, 960 down
+simulated 0.934 ms in 398.3 s of wall time, 2.3 us per second
+5 passed, 0 failed
+```
+
+Commit f3d511b changed the transmit MAC after this netlist, and the
+gate-level target has not been run on its netlist.
+
 ## Failure on a bad input
 
 The target was run on a copy of the netlist with one LUT changed. The LUT
