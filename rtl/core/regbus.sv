@@ -524,6 +524,7 @@ module regbus
     STATE_DECODE,
     STATE_EXECUTE,
     STATE_WAIT,
+    STATE_CAPTURE,
     STATE_RESPOND
   } state_t;
 
@@ -554,26 +555,22 @@ module regbus
   end
 
   // Only the crossing in use can finish, and a crossing's value is zero
-  // outside its done cycle, so the outputs are merged by OR. The merge is
-  // registered, because the nine crossings end beside their own domains
-  // (12.83 ns from them into the result in run 24).
+  // outside its done cycle, so the outputs are merged by OR. The merged
+  // value is registered and taken into the result a cycle after the done,
+  // in a state of its own, because the nine crossings end beside their own
+  // domains (12.83 ns from them into the result in run 24). The done stays
+  // unregistered, so the wait for a reference-side write still ends on the
+  // synchronized event itself.
   logic [31:0] value_merged;
 
   always_comb begin
-    value_merged = ref_value;
+    crossing_done  = |rx_done | ref_done;
+    crossing_error = |rx_error | ref_error;
+    value_merged   = ref_value;
     for (int p = 0; p < PORTS; p++) value_merged |= rx_value[p];
   end
 
-  always_ff @(posedge clk or posedge rst_bus)
-    if (rst_bus) begin
-      crossing_done  <= 1'b0;
-      crossing_error <= 1'b0;
-      crossing_value <= '0;
-    end else begin
-      crossing_done  <= |rx_done | ref_done;
-      crossing_error <= |rx_error | ref_error;
-      crossing_value <= value_merged;
-    end
+  always_ff @(posedge clk) crossing_value <= value_merged;
 
   always_ff @(posedge clk or posedge rst_bus)
     if (rst_bus) begin
@@ -626,10 +623,14 @@ module regbus
               state <= STATE_RESPOND;
             end
           end else if (crossing_done) begin
-            if (!current.write) result <= crossing_value;
             result_error <= crossing_error;
-            state        <= STATE_RESPOND;
+            state        <= STATE_CAPTURE;
           end
+
+        STATE_CAPTURE: begin
+          if (!current.write) result <= crossing_value;
+          state <= STATE_RESPOND;
+        end
 
         STATE_RESPOND:
           if (resp_ready) state <= STATE_IDLE;
