@@ -993,6 +993,48 @@ Crossings: 0 errors over 6,729 register paths on each. Region check: 37,
 ended up to 19 tiles out. Placement of seed 6:
 `runs/full_size_run24_placement.png`.
 
+## Run 25: per-counter incrementers, registered read request, commit 63f7e27
+
+Commit 63f7e27 gives each of the locator's 16 statistics counters its own
+incrementer, registers the words in use of each port for the free-space
+check, registers the transmit MAC's read request beside its queue, and
+registers the register bus's merge of the crossing results. Synthesis:
+32,529 LUT4, 6,922 CCU2C, 706 DPR16X4, 57,947 FFs. Six seeds with the
+timing ripup.
+
+| Clock | Target | Run 24 seed 6 | Run 25 seed 2 |
+|---|---|---|---|
+| clk_core | 78.125 | 77.50 | 78.38 |
+| clk_ref | 125 | 125.83 | 124.08 |
+| rgmii_rxc[0] to [7] | 125 | 126.61 to 160.31 | 134.30 to 148.83 |
+| clk_link_tx_word | 125 | 150.31 | 151.33 |
+| clk_link_rx_word | 125 | 134.21 | 146.03 |
+
+Seed 2 converged in 58 iterations (293 s) and meets clk_core for the first
+time with the ripup, but misses clk_ref by 0.06 ns on port 2's framer:
+seven LUTs from a framer register to `count_parity`, through the 16-way
+byte mux by lane and the parity error, all within X47 to X50. Behind it
+are port 7's read request (8.05 ns, from the buffer's commit pointer) and
+the egress parser and engine (7.98 and 7.89 ns). Commit f3d511b shifts the
+bytes of a word through a register and copies the commit pointer beside
+the queue.
+
+The crossing check found 110 errors on seed 2, all on the time-of-day
+load values (`set_seconds`, `set_nanoseconds`, `step_nanoseconds`): with
+the crossing's done registered, the reference side's acknowledgment
+reached their enables through one register more than the check allows, so
+they were no longer seen as held by an event from clk_ref. Commit d9c376b
+ends the wait on the done itself again and takes the registered value in
+a state of its own. Hold: met on all 13 clocks (worst +0.359 ns). Region
+check: 112 of 30,324 bound cells outside, up to 13 tiles (port 7).
+
+Seeds 3 and 5 diverged (overuse above 2,000 at iterations 40 and 43),
+and seeds 1, 4 and 6 held 2 to 104 failing arcs with no or little overuse
+from about iteration 150 to 725 and were stopped; seed 4 had two failing
+arcs. The gate-level smoke test passed on this netlist
+(`runs/gate_level.md`). Placement of seed 2:
+`runs/full_size_run25_placement.png`.
+
 ## Next
 
 - The locator's walker: its commit decision still crosses the locator's
