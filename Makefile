@@ -12,7 +12,7 @@ export TMPDIR := /tmp
 include flow/faults.mk
 
 .PHONY: test test-stages lint lpf-check model-test tb-build sim synth pack pnr release model ooc clean \
-  unit-rx unit-tx-mac unit-locator unit-packer
+  unit-rx unit-tx-mac unit-locator unit-packer unit-regbus unit-read-stage unit-link
 
 # STAGES OF THE TEST
 # Under make -j the stages run side by side. Each writes its own log under
@@ -82,6 +82,15 @@ unit-locator:
 
 unit-packer:
 	tb/unit/packer/run.sh
+
+unit-regbus:
+	tb/unit/regbus/run.sh
+
+unit-read-stage:
+	tb/unit/rx_read/run.sh
+
+unit-link:
+	tb/unit/link/run.sh build/unit/link
 
 # FULL-SIZE PLACE AND ROUTE, SEEDS SIDE BY SIDE
 pnr: synth

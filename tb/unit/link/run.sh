@@ -11,8 +11,9 @@ iverilog -g2012 -o "$out/models.vvp" $models "$root/tb/unit/link/tb_ecp5_models.
 vvp -n "$out/models.vvp" | tee "$out/models_icarus.log"
 grep -q '^PASS' "$out/models_icarus.log"
 
-# ZERODLY: the models' delays are computed at run time.
-flags="--binary --timing --timescale 1ps/1ps -Wno-ZERODLY -O2"
+# ZERODLY: the models' delays are computed at run time. MULTIDRIVEN: the PLL
+# model stops its lock from a second process, as in the top-level build.
+flags="--binary --timing --timescale 1ps/1ps -Wno-ZERODLY -Wno-MULTIDRIVEN -O2"
 verilator $flags --top-module tb_ecp5_models -Mdir "$out/models" $models "$root/tb/unit/link/tb_ecp5_models.sv" > "$out/models_build.log"
 "$out/models/Vtb_ecp5_models" | tee "$out/models_verilator.log"
 grep -q '^PASS' "$out/models_verilator.log"

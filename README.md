@@ -33,7 +33,7 @@ Outside CI:
 | `make -C tb order` | the `port_reset` group, or those in `ORDER_GROUPS`, from the normal build and from one without gate optimization, which must agree line for line (`runs/event_order.md`) |
 | `make release` | full-size place and route, four seeds side by side, with the timing summary and the crossing check of each |
 | `[SPEED=7] flow/ooc.sh TOP MHZ OUT SEED FILES...` | out-of-context timing of one unit, at grade 8 unless `SPEED` is set |
-| `make unit-rx` (also `unit-tx-mac`, `unit-locator`, `unit-packer`) | unit testbench, the check of planted RTL faults in that unit |
+| `make unit-rx` (also `unit-tx-mac`, `unit-locator`, `unit-packer`, `unit-regbus`, `unit-read-stage`, `unit-link`) | unit testbench, the check of planted RTL faults in that unit |
 
 `build/` holds every result and can be removed; each stage is redone when
 the content of its inputs changes.
