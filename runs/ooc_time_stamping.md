@@ -67,6 +67,25 @@ unit smoke test shows untagged Layer 2 with 8 cycles of slack, as before.
 | `tx_mac_core`, nextpnr TRELLIS_COMB and FF, after | 2,192 | | 2,504 |
 | `tod_path` | 377 | 266 | 622 |
 
+## Again at commit d9c376b
+
+The ingress stamp now registers its result a cycle ahead of its output
+(the stamp's value and the pin-to-stamp delay are unchanged, the round
+trip takes a cycle more), and the transmit MAC registers its read request,
+copies the commit pointer and shifts the bytes of a word through a
+register; the egress parser keeps its state as coded. The same commands
+were run from an archive of commit d9c376b, with `rtl/common/reset_local.sv`
+added to the ingress stamp's files:
+
+| Unit | Grade 8, seeds 1 / 2 / 3 | Grade 7, seeds 1 / 2 / 3 |
+|---|---|---|
+| `ingress_stamp` | 237.81 / 227.58 / 222.87 | 193.65 / 201.86 / 199.44 |
+| `tx_mac_core` with `egress_rewrite` | 189.43 / 197.67 / 203.83 | 177.49 / 169.75 / 164.61 |
+
+Every run passes at both grades. nextpnr packs the ingress stamp into 386
+TRELLIS_COMB and 327 FFs and the transmit MAC into 2,236 TRELLIS_COMB and
+2,655 FFs. `tod_path` did not change and was not run again.
+
 ## Copies in the synthesized design
 
 yosys merges registers with equal inputs, which would fold the copies back
