@@ -94,7 +94,7 @@ Side                       Unit            First transfer
 receive buffer write       receive MAC     cycle 22, the first data word of a frame whose SFD reaches the MAC in cycle 0. A frame begun earlier is dropped
 receive buffer read        read stage      the cycle in which the first commit reaches the read side
 transmit buffer write      locator         six cycles after the first word of a record leaves S1 in cycle 0 or later. A record begun earlier is discarded
-transmit buffer read       transmit MAC    the cycle after the first commit reaches the read side, through the MAC's read request register
+transmit buffer read       transmit MAC    two cycles after the first commit reaches the read side, through the MAC's copy of the commit pointer and its read request register
 downstream FIFO write      link receiver   cycle 1 or 2, the lock-loss report on the first even word position
 downstream FIFO read       locator         the first cycle of ``rd_valid``
 upstream FIFO write        packer          cycle 0 when an entry waits

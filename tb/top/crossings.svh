@@ -53,8 +53,9 @@
   // word leaves S1, and writes that word six cycles later. A record begun
   // before ready is discarded.
   // Read sides: the buffer is empty after any reset, so a read is due in
-  // the cycle that the first commit reaches the read side, and a cycle
-  // later on the transmit side, whose MAC registers its read request.
+  // the cycle that the first commit reaches the read side, and two cycles
+  // later on the transmit side, whose MAC copies the commit pointer and
+  // registers its read request.
   for (genvar p = 0; p < PORTS; p++) begin : buffer_probe
     transfer_probe #(.CROSSING("rx write"), .PORT(p), .DELAY(22)) rx_write (
       .clk(`FT_RX_CLK(p)), .ready(`FT_RX_WR_READY(p)),
@@ -75,7 +76,7 @@
       .taken(`FT_TX_WR_EN(p) && `FT_TX_WR_READY(p))
     );
 
-    transfer_probe #(.CROSSING("tx read"), .PORT(p), .DELAY(1)) tx_read (
+    transfer_probe #(.CROSSING("tx read"), .PORT(p), .DELAY(2)) tx_read (
       .clk(dut.clk_ref), .ready(`FT_TX_RD_READY(p)),
       .due(`FT_TX_RD_COMMIT(p) != `FT_TX_RD_RELEASE(p)),
       .taken(`FT_TX_RD_EN(p) && `FT_TX_RD_READY(p))
