@@ -65,14 +65,14 @@ Nothing here is a release: the design does not meet timing at full size.
 | Lint | Verilator `-Wall` and yosys `read_slang` on the whole design: clean |
 | Pin plan | `scripts/check_lpf.py`: 147 ports, 0 errors, ten planted faults caught |
 | Four-state run, Icarus 13 | `make -C tb xcheck` at commit f1a564c: passes, no unknown output in 400 samples from 20 to 60 us after reset, inputs idle |
-| Units out of context, grade 8 | read stage 138.9 to 158.5 MHz (target 104), packer with slices 110.1 to 112.7 MHz (104), locator 114.1 and 114.8 MHz (104), link framer 212.1 to 217.0 MHz (167), upstream link FIFO with the framer 173.9 and 175.8 MHz (167), transmit MAC with rewrite 191.9 to 203.9 MHz (143.75), ingress stamp 232.0 to 234.6 MHz (143.75), time of day with a branch and a leaf 186.5 to 188.4 MHz (143.75), receive MAC 197.4 to 218.8 MHz (167) (`runs/ooc_*.md`) |
-| Units out of context, grade 7 | transmit MAC with rewrite 169.8 to 173.0 MHz, ingress stamp 199.8 to 207.6 MHz, time of day 160.3 to 162.9 MHz (`runs/ooc_time_stamping.md`) |
+| Units out of context, grade 8 | read stage 138.9 to 158.5 MHz (target 104), packer with slices 110.1 to 112.7 MHz (104), locator 114.1 and 114.8 MHz (104), link framer 212.1 to 217.0 MHz (167), upstream link FIFO with the framer 173.9 and 175.8 MHz (167), transmit MAC with rewrite 189.4 to 203.8 MHz (143.75) and ingress stamp 222.9 to 237.8 MHz (143.75) at commit d9c376b, time of day with a branch and a leaf 186.5 to 188.4 MHz (143.75), receive MAC 197.4 to 218.8 MHz (167) (`runs/ooc_*.md`) |
+| Units out of context, grade 7 | transmit MAC with rewrite 164.6 to 177.5 MHz and ingress stamp 193.7 to 201.9 MHz at commit d9c376b, time of day 160.3 to 162.9 MHz, all against 143.75 (`runs/ooc_time_stamping.md`) |
 | Synthesis | 32,989 LUT4, 6,571 CCU2C and 706 TRELLIS_DPR16X4, 56,797 FFs, 141 EBRs (estimate 148), commit f1833a5 (`scripts/unit_utilization.py` at commit 03debfa gives 47,549 LUTs against the estimate of 50,000) |
 | Full-size place and route, grade 8 | misses timing. Run 19 (commit dd7961d, netlist of commit 9534256), seed 3 with the timing ripup: every clock met but clk_core, 77.52 MHz of 78.125, and clk_ref, 123.62 of 125 (the eight receive clocks 137.67 to 159.77, link word clocks 134.95 and 147.56). Seed 2 without the ripup meets clk_core at 78.83 MHz, with clk_ref at 115.38 and port 6's receive clock at 121.17. Hold met on all 13 clocks on seeds 1 to 3 (worst +0.359 ns). Run 22 (commit f1833a5), seed 3 with the ripup: again every clock but clk_core (77.51) and clk_ref (121.91), hold met and crossings clean on seeds 1 to 3; run 21 (commit 03debfa, every transmit write stage kept) diverged in routing on all six seeds, and run 20 (a region for the packer) on all three (`runs/full_size.md`) |
 | Crossings | `scripts/check_crossings.py` classifies every path between clocks by structure: run 19 seeds 1 and 2 (commit dd7961d) 0 errors over 8,006 paths; seed 3 had 1, the transmit statistics index (11.0 ns against 8.84), which commit be38485 moves beside the synchronizer. Run 22 (commit f1833a5) seeds 1 to 3: 0 errors over 6,729 paths each. |
 | External interfaces | timing budget of each in `doc/pins.rst`, with the assumed figures marked; RGMII receive data delayed by DELAYG per port |
 | Top-level testbench, short run | 46 cases in 24 groups, each group after the power-up lock: every case passes, and `tests/known_misses.txt` is empty (commit f1833a5 in CI, seed 1, 936 s; also at commit de62618 with eight groups at a time). The reset groups check the first transfer after every release, with the SFD placed in the ingress stamp's first cycle after a reference reset and a statistics read held open across a port reset (`runs/reset_first_cycle.md`) |
-| Gate-level smoke test | `make -C tb gate` at commit 9b784a3 on the netlist of the RTL of commit a56d049, seed 1: `power_up_lock`, `registers`, `single_frame_idle`, `checksum_deadline` and `mixed_traffic` pass with the same figures as the RTL build. Build 900 s, target 15 min 11 s with the build kept. The reset cases and the first-transfer probes are left out, because they follow names inside the design (`runs/gate_level.md`) |
+| Gate-level smoke test | `make -C tb gate` on the netlist of commit 63f7e27 (full-size run 25), seed 1: `power_up_lock`, `registers`, `single_frame_idle`, `checksum_deadline` and `mixed_traffic` pass with the same lines as the RTL build of that commit; build step 418 s. The transmit MAC changed after that netlist (commit f3d511b). The reset cases and the first-transfer probes are left out, because they follow names inside the design (`runs/gate_level.md`) |
 | Full-length run | `make -C tb long` at commit aa47440: every rate case (64, 65, 69, 1522 and 2000 bytes, 2 ms of line time per port each way) and the 64 to 130 byte sweep at line rate with no frame lost; the long form of `bad_blocks_credit` passes (3,000 upstream bad blocks, then 16,021 frames each way at full rate with no overflow). At commit ca67e84 the long forms of `mixed_traffic` (3,000 frames per port each way, six parts) and `mdio_reads` (1,000 reads under traffic, ten parts) pass in every part, the longest part in 1,662 s (`runs/long_run.md`) |
 | Line coverage | 96.0 % of the RTL's lines (2,621 of 2,731) by the 24 groups of the short run at commit aa47440 (`make -C tb coverage`, `runs/coverage.md`) |
 | CI | a clean run of `.ci/run` at commit f1833a5 (fresh clone, empty HOME) passed in 17 min 45 s, beside four place-and-route runs: testbench build 129 s, short run 936 s, synthesis 524 s, packing 39 s, planted faults 416 s, 181 min of CPU; at commit b1af04b it took 19 min 27 s beside six. The testbench's helper functions are static class methods, because Verilator inlined them as package functions at every call, and the build then took 4,011 s |
@@ -201,8 +201,8 @@ Every missed target, failing test, unbuilt part and weakness known:
   correction leaves out four cycles of rate adjust instead of two. No
   case checks one-step corrections while the rate is adjusted (review
   finding C7).
-- The gate-level smoke test (commit 9b784a3) simulates the netlist
-  without delays and without the `DELAYG` taps of the RGMII inputs, and
+- The gate-level smoke test (last run on the netlist of commit 63f7e27)
+  simulates the netlist without delays and without the `DELAYG` taps of the RGMII inputs, and
   its `DP16KD` model is checked only by these runs. The reset cases, the
   first-transfer checks and the other groups of the short run have not
   been run at gate level, because they probe names inside the design.
