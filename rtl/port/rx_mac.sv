@@ -73,16 +73,25 @@ module rx_mac
   // GMII
   logic       gmii_dv, gmii_er;
   logic [7:0] gmii_data;
+  logic       gmii_sfd, gmii_preamble;   // classes of gmii_data, formed with it
 
+  // The byte is classed as SFD or preamble in the same edge that registers
+  // it, so the frame state and the counters behind it start from single
+  // flops (the compare was two of five LUT levels into byte_count on port 6
+  // in run 26). No stage is added on the way to sfd_toggle.
   always_ff @(posedge clk or posedge rst_local)
     if (rst_local) begin
-      gmii_dv   <= 1'b0;
-      gmii_er   <= 1'b0;
-      gmii_data <= '0;
+      gmii_dv       <= 1'b0;
+      gmii_er       <= 1'b0;
+      gmii_data     <= '0;
+      gmii_sfd      <= 1'b0;
+      gmii_preamble <= 1'b0;
     end else begin
-      gmii_dv   <= ctl_rise;
-      gmii_er   <= ctl_rise ^ ctl_fall;
-      gmii_data <= {rxd_fall, rxd_rise};
+      gmii_dv       <= ctl_rise;
+      gmii_er       <= ctl_rise ^ ctl_fall;
+      gmii_data     <= {rxd_fall, rxd_rise};
+      gmii_sfd      <= {rxd_fall, rxd_rise} == SFD_BYTE;
+      gmii_preamble <= {rxd_fall, rxd_rise} == PREAMBLE_BYTE;
     end
 
   // FRAME STATE
@@ -94,7 +103,7 @@ module rx_mac
   // The pin sample of the first SFD nibble reaches sfd_toggle in exactly
   // three clock edges (IDDRX1F, GMII register, toggle). FIXED_LATENCY in
   // ingress_stamp counts on this, so no stage may be added in between.
-  assign sfd_seen   = gmii_dv && gmii_data == SFD_BYTE && (state == IDLE || state == PREAMBLE);
+  assign sfd_seen   = gmii_dv && gmii_sfd && (state == IDLE || state == PREAMBLE);
   assign frame_byte = gmii_dv && state == FRAME;
   assign frame_end  = !gmii_dv && state == FRAME;
 
@@ -102,11 +111,11 @@ module rx_mac
     if (rst_local) state <= IDLE;
     else case (state)
       IDLE:     if (sfd_seen) state <= FRAME;
-                else if (gmii_dv && gmii_data == PREAMBLE_BYTE) state <= PREAMBLE;
+                else if (gmii_dv && gmii_preamble) state <= PREAMBLE;
                 else if (gmii_dv) state <= DISCARD;
       PREAMBLE: if (!gmii_dv) state <= IDLE;
                 else if (sfd_seen) state <= FRAME;
-                else if (gmii_data != PREAMBLE_BYTE) state <= DISCARD;
+                else if (!gmii_preamble) state <= DISCARD;
       FRAME:    if (!gmii_dv) state <= IDLE;
       DISCARD:  if (!gmii_dv) state <= IDLE;
     endcase
@@ -150,6 +159,7 @@ module rx_mac
 
   // FRAME CHECKS
   logic [10:0] byte_count;          // saturates above MAX_FRAME
+  logic        below_max;           // byte_count < MAX_FRAME, kept as a flop
   logic [31:0] crc;
   logic        frame_rx_error;
   logic        frame_dropped;       // buffer full or not ready
@@ -157,14 +167,17 @@ module rx_mac
   always_ff @(posedge clk or posedge rst_local)
     if (rst_local) begin
       byte_count     <= '0;
+      below_max      <= 1'b1;
       crc            <= '1;
       frame_rx_error <= 1'b0;
     end else if (sfd_seen) begin
       byte_count     <= '0;
+      below_max      <= 1'b1;
       crc            <= '1;
       frame_rx_error <= 1'b0;
     end else if (frame_byte) begin
       if (byte_count <= 11'(MAX_FRAME)) byte_count <= byte_count + 11'd1;
+      below_max <= byte_count < 11'(MAX_FRAME - 1);
       crc <= crc_byte(crc, gmii_data);
       if (gmii_er) frame_rx_error <= 1'b1;
     end
@@ -183,7 +196,7 @@ module rx_mac
   logic [6:0]   full_index;         // word_index of the word that word_full writes
   logic         byte_stored;
 
-  assign byte_stored = frame_byte && byte_count < 11'(MAX_FRAME);
+  assign byte_stored = frame_byte && below_max;
 
   always_ff @(posedge clk) begin
     if (byte_stored) begin
@@ -358,5 +371,12 @@ module rx_mac
   for (genvar i = 0; i < 8; i++) begin : stats_out
     assign stats[32*i +: 32] = counter[i];
   end
+
+  // CHECKS
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (frame_byte && below_max != (byte_count < 11'(MAX_FRAME)))
+      $error("rx_mac: below_max differs from the byte count %0d", byte_count);
+`endif
 
 endmodule

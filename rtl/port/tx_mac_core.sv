@@ -49,8 +49,17 @@ module tx_mac_core
   logic [15:0]  arrive_bad;
   logic         pop, restart, flushing, issue, arrive;
   logic [10:0]  commit_local;               // rd_commit a cycle late
+  logic         ready_local;                // rd_ready a cycle late
 
-  assign restart = !rd_ready;
+  // The buffer's ready is copied beside the queue and the framer, which it
+  // resets: its own flop sits with the buffer's handshake and reached the
+  // framer of port 4 in 8.10 ns in run 26. The MAC leaves and enters ready
+  // a cycle after the buffer, inside the buffer's reset handshake.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) ready_local <= 1'b0;
+    else     ready_local <= rd_ready;
+
+  assign restart = !ready_local;
   assign arrive  = read_pipe[READ_LATENCY-1];
   assign issue   = !flushing && read_pointer != commit_local
                    && {1'b0, queue_count} + in_flight < 3'd2;
