@@ -1035,6 +1035,48 @@ arcs. The gate-level smoke test passed on this netlist
 (`runs/gate_level.md`). Placement of seed 2:
 `runs/full_size_run25_placement.png`.
 
+## Run 26: shifted bytes, local commit copy, crossing done unregistered, commit d9c376b
+
+Commit d9c376b adds to run 25 the transmit MAC's shifted word bytes and
+its copy of the commit pointer (commit f3d511b), and ends the register
+bus's wait on the crossing's done itself again. Synthesis: 33,043 LUT4,
+6,922 CCU2C, 706 DPR16X4, 59,121 FFs. Six seeds with the timing ripup.
+
+| Clock | Target | Run 25 seed 2 | Seed 2 | Seed 5 |
+|---|---|---|---|---|
+| clk_core | 78.125 | 78.38 | 77.48 | 78.28 |
+| clk_ref | 125 | 124.08 | 123.49 | 124.24 |
+| rgmii_rxc[0] to [7] | 125 | 134.30 to 148.83 | port 6 at 122.99, others 132.17 to 154.08 | port 7 at 124.60, others 128.12 to 153.07 |
+| clk_link_tx_word | 125 | 151.33 | 132.38 | 128.87 |
+| clk_link_rx_word | 125 | 146.03 | 140.08 | 155.16 |
+
+Seeds 2 and 5 converged (89 and 71 iterations, 321 and 324 s); the other
+four diverged with 768 to 4,244 overused wires and were stopped. Seed 5
+meets clk_core and misses clk_ref by 0.05 ns and port 7's receive clock
+by 0.03 ns.
+
+On both seeds clk_ref ends in port 4's framer, fed by the transmit
+buffer's ready flop, which the placer put by the buffer's handshake logic
+at (86,86) and (68,71), 40 to 60 rows from the 217 loads it resets:
+
+    0.40  (86,86)  frame_buffer.sv:108  rd_ready
+    4.63  (97,33)  tx_mac_core
+    8.05  (95,33)  tx_mac_core.sv:171   framer
+
+The receive clocks end in the receive MAC's byte counters: on port 6 five
+LUT levels from the GMII register through the SFD compare to the byte
+count's enable, and on port 7 the store enable behind the byte count
+compare (8.03 ns). clk_core on seed 2 ends in port 0's read stage, whose
+flush and FIFO logic the placer split between X38 and X79 (12.64 ns). Commit
+474902e copies the ready flop into the MAC, classes each received byte in
+the edge that registers it, and keeps "below the maximum length" in a flop.
+
+Hold: met on all 13 clocks on both seeds (worst +0.359 ns). Crossings: 0
+errors over 6,729 register paths on both, so the time-of-day load values
+are classified again. Region check: 52 and 54 of 30,701 bound cells
+outside, up to 8 and 24 tiles (port 7). Placement of seed 5:
+`runs/full_size_run26_placement.png`.
+
 ## Next
 
 - The locator's walker: its commit decision still crosses the locator's
