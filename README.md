@@ -67,15 +67,15 @@ Nothing here is a release: the design does not meet timing at full size.
 | Four-state run, Icarus 13 | `make -C tb xcheck` at commit f1a564c: passes, no unknown output in 400 samples from 20 to 60 us after reset, inputs idle |
 | Units out of context, grade 8 | read stage 138.9 to 158.5 MHz (target 104), packer with slices 110.1 to 112.7 MHz (104), locator 114.1 and 114.8 MHz (104), link framer 212.1 to 217.0 MHz (167), upstream link FIFO with the framer 173.9 and 175.8 MHz (167), transmit MAC with rewrite 189.4 to 203.8 MHz (143.75) and ingress stamp 222.9 to 237.8 MHz (143.75) at commit d9c376b, time of day with a branch and a leaf 186.5 to 188.4 MHz (143.75), receive MAC 197.4 to 218.8 MHz (167) (`runs/ooc_*.md`) |
 | Units out of context, grade 7 | transmit MAC with rewrite 164.6 to 177.5 MHz and ingress stamp 193.7 to 201.9 MHz at commit d9c376b, time of day 160.3 to 162.9 MHz, all against 143.75 (`runs/ooc_time_stamping.md`) |
-| Synthesis | 32,989 LUT4, 6,571 CCU2C and 706 TRELLIS_DPR16X4, 56,797 FFs, 141 EBRs (estimate 148), commit f1833a5 (`scripts/unit_utilization.py` at commit 03debfa gives 47,549 LUTs against the estimate of 50,000) |
-| Full-size place and route, grade 8 | misses timing. Run 19 (commit dd7961d, netlist of commit 9534256), seed 3 with the timing ripup: every clock met but clk_core, 77.52 MHz of 78.125, and clk_ref, 123.62 of 125 (the eight receive clocks 137.67 to 159.77, link word clocks 134.95 and 147.56). Seed 2 without the ripup meets clk_core at 78.83 MHz, with clk_ref at 115.38 and port 6's receive clock at 121.17. Hold met on all 13 clocks on seeds 1 to 3 (worst +0.359 ns). Run 22 (commit f1833a5), seed 3 with the ripup: again every clock but clk_core (77.51) and clk_ref (121.91), hold met and crossings clean on seeds 1 to 3; run 21 (commit 03debfa, every transmit write stage kept) diverged in routing on all six seeds, and run 20 (a region for the packer) on all three (`runs/full_size.md`) |
-| Crossings | `scripts/check_crossings.py` classifies every path between clocks by structure: run 19 seeds 1 and 2 (commit dd7961d) 0 errors over 8,006 paths; seed 3 had 1, the transmit statistics index (11.0 ns against 8.84), which commit be38485 moves beside the synchronizer. Run 22 (commit f1833a5) seeds 1 to 3: 0 errors over 6,729 paths each. |
+| Synthesis | 33,061 LUT4, 6,962 CCU2C and 706 TRELLIS_DPR16X4, 59,153 FFs, 141 EBRs (estimate 148), commit 474902e (`scripts/unit_utilization.py` at commit 03debfa gives 47,549 LUTs against the estimate of 50,000) |
+| Full-size place and route, grade 8 | misses timing. Runs 23 to 27 (commits 2a39f5f to 474902e), 29 seeds, 27 of them with the timing ripup: run 24 seed 6 (commit 8619977) meets every clock but clk_core, 77.50 MHz of 78.125 (clk_ref 125.83, receive clocks 126.61 to 160.31, link word clocks 150.31 and 134.21); run 26 seed 5 (commit d9c376b) meets every clock but clk_ref, 124.24 of 125, and port 7's receive clock, 124.60 (clk_core 78.28); run 25 seed 2 (commit 63f7e27) met clk_core at 78.38 with clk_ref at 124.08. Hold met on all 13 clocks on every routed seed (worst +0.359 ns). Router2 converged on 7 of the 29 seeds and on none of run 27 (`runs/full_size.md`, with a placement picture per run that routed) |
+| Crossings | `scripts/check_crossings.py` classifies every path between clocks by structure: 0 errors over 6,729 register paths on every routed seed of runs 22, 23, 24 and 26 (commits f1833a5 to d9c376b). Run 25 seed 2 (commit 63f7e27) had 110, the time-of-day load values, whose hold the check no longer saw once the register bus registered the crossing's done; commit d9c376b undoes that. |
 | External interfaces | timing budget of each in `doc/pins.rst`, with the assumed figures marked; RGMII receive data delayed by DELAYG per port |
-| Top-level testbench, short run | 46 cases in 24 groups, each group after the power-up lock: every case passes, and `tests/known_misses.txt` is empty (commit f1833a5 in CI, seed 1, 936 s; also at commit de62618 with eight groups at a time). The reset groups check the first transfer after every release, with the SFD placed in the ingress stamp's first cycle after a reference reset and a statistics read held open across a port reset (`runs/reset_first_cycle.md`) |
+| Top-level testbench, short run | 46 cases in 24 groups, each group after the power-up lock: every case passes, and `tests/known_misses.txt` is empty (commit 474902e, seed 1, eight groups at a time beside six place-and-route runs, about 25 minutes; a clean CI run at commit 375d240, whose RTL and testbench are those of commit 474902e, passed it in 860 s). The reset groups check the first transfer after every release, with the SFD placed in the ingress stamp's first cycle after a reference reset and a statistics read held open across a port reset (`runs/reset_first_cycle.md`) |
 | Gate-level smoke test | `make -C tb gate` on the netlist of commit 63f7e27 (full-size run 25), seed 1: `power_up_lock`, `registers`, `single_frame_idle`, `checksum_deadline` and `mixed_traffic` pass with the same lines as the RTL build of that commit; build step 418 s. The transmit MAC changed after that netlist (commit f3d511b). The reset cases and the first-transfer probes are left out, because they follow names inside the design (`runs/gate_level.md`) |
 | Full-length run | `make -C tb long` at commit aa47440: every rate case (64, 65, 69, 1522 and 2000 bytes, 2 ms of line time per port each way) and the 64 to 130 byte sweep at line rate with no frame lost; the long form of `bad_blocks_credit` passes (3,000 upstream bad blocks, then 16,021 frames each way at full rate with no overflow). At commit ca67e84 the long forms of `mixed_traffic` (3,000 frames per port each way, six parts) and `mdio_reads` (1,000 reads under traffic, ten parts) pass in every part, the longest part in 1,662 s (`runs/long_run.md`) |
 | Line coverage | 96.0 % of the RTL's lines (2,621 of 2,731) by the 24 groups of the short run at commit aa47440 (`make -C tb coverage`, `runs/coverage.md`) |
-| CI | a clean run of `.ci/run` at commit f1833a5 (fresh clone, empty HOME) passed in 17 min 45 s, beside four place-and-route runs: testbench build 129 s, short run 936 s, synthesis 524 s, packing 39 s, planted faults 416 s, 181 min of CPU; at commit b1af04b it took 19 min 27 s beside six. The testbench's helper functions are static class methods, because Verilator inlined them as package functions at every call, and the build then took 4,011 s |
+| CI | a clean run of `.ci/run` at commit 375d240 (fresh clone, empty HOME) passed in 15 min 46 s, beside six place-and-route runs: testbench build 86 s, synthesis 376 s, short run 860 s, packing 44 s, planted faults 273 s, the other stages 35 s, 125 min of CPU; at commit f1833a5 it took 17 min 45 s beside four. The testbench's helper functions are static class methods, because Verilator inlined them as package functions at every call, and the build then took 4,011 s |
 | Grade 7 | only the out-of-context runs above |
 
 ## Known issues
@@ -83,30 +83,39 @@ Nothing here is a release: the design does not meet timing at full size.
 Every missed target, failing test, unbuilt part and weakness known:
 
 - Timing at full size is missed at grade 8: no routed seed yet meets
-  every clock. The closest is run 19 seed 3 (commit dd7961d), short on
-  clk_core by 0.10 ns (77.52 MHz) and on clk_ref by 0.09 ns (123.62 MHz);
-  run 19 seed 2 meets clk_core (78.83 MHz) and run 15 seed 3 came within
-  0.03 ns of clk_ref (124.50 MHz). Since run 7 both clocks have had more
-  than three different, well-founded changes (read stream, time-of-day
-  tree, reset copies, floorplan, stream pipes, compact EBR rows). What
-  limited clk_core through run 19 was the packer's record pick, a chain from the current
-  record's last word through `move` and the candidate's free slot to the
-  next pick, which the placer spreads over some 30 columns; a region for
-  the packer shortened it in the placer's estimates but left router2
-  unable to converge (run 20). clk_ref was limited on run 19 seed 3 by the
-  read enable of port 6's transmit buffer, which now has a read stage.
-  In run 22 (commit f1833a5) the best seed is again short on both, clk_core
-  by 0.10 ns on the locator's walker and clk_ref by 0.20 ns on the egress
-  rewrite's header classification. Grade 7 has only the out-of-context
-  runs.
-- Router2 converges on the floorplan placements since the stream pipes
-  and the compact EBR rows (49 to 59 iterations in runs 18 and 19, 362 to
-  645 s), but not with the packer in a region of its own (run 20). With
-  `--tmg-ripup`, which `flow/pnr.sh` uses, router2 keeps ripping up the
-  arcs of failing paths until iteration 1,500 when it cannot meet timing:
-  run 17 seed 2 held 18 failing arcs without overuse from iteration 271
-  to 1,179 and was stopped, so a release run whose timing fails can take
-  hours to report. Router1 is far too slow at this size (4,000 of 265,096
+  every clock, and none meets both clk_core and clk_ref. The closest are
+  run 24 seed 6 (commit 8619977), every clock but clk_core at 77.50 MHz of
+  78.125, and run 26 seed 5 (commit d9c376b), every clock but clk_ref at
+  124.24 of 125 and port 7's receive clock at 124.60; run 25 seed 2 met
+  clk_core at 78.38. Since run 7 both clocks have had more than three
+  different, well-founded changes (read stream, time-of-day tree, reset
+  copies, floorplan, stream pipes, compact EBR rows, and since run 22 the
+  locator's registered age compare and counters, the packer's held pick
+  and registered credit, the rewrite's parser, the transmit MAC's read
+  request, commit copy and shifted bytes). Each run since run 22 removed
+  the paths that limited the one before, and the next ones were within
+  0.1 ns: on clk_core the locator's shared counter incrementer (run 24),
+  port 0's read stage split by the placer between X38 and X79 (run 26
+  seed 2, 12.64 ns); on clk_ref the transmit MACs' framers and queues,
+  last fed by the transmit buffer's ready flop placed by the buffer's
+  handshake 40 to 60 rows from its loads (run 26); on the receive clocks
+  the byte counters of ports 6 and 7 (run 26). Router2 diverged on all six seeds of run 27 (commit 474902e), so the
+  last changes have no routed result. Grade 7
+  has only the out-of-context runs.
+- Router2 converges on the floorplan placements on some seeds only: in
+  runs 23 to 26, 7 of 21 seeds with `--tmg-ripup` reported, 7 diverged
+  (768 to 4,742 overused wires and rising when stopped), and 7 held 2 to
+  757 failing arcs with at most 7 overused wires for hundreds of
+  iterations and were stopped; the two seeds of run 23 without the ripup
+  diverged too.
+  With `--tmg-ripup`, which `flow/pnr.sh` uses, router2 keeps ripping up
+  the arcs of failing paths until iteration 1,500 when it cannot meet
+  timing (some 90 minutes here), so a release run whose timing fails can
+  take hours to report. The ripup gave every best seed since run 19; the
+  two seeds without it in run 22 reached 73.08 and 70.97 MHz on clk_core
+  against 77.51 with it. Where the overuse of the diverging seeds sits
+  has not been examined.
+- Router1 is far too slow at this size (4,000 of 265,096
   arcs in 437 s). Without regions the heap placer's first legalisation
   did not finish in over two hours (run 11, run G), so `make release`
   places with the floorplan. The static placer did not finish its
@@ -115,16 +124,18 @@ Every missed target, failing test, unbuilt part and weakness known:
   about 65,000 cells, so it is switched off in `flow/pnr.sh`. The
   refinement moves a region's cells out of it by swaps: 37 to 65 of
   29,592 bound cells ended outside their regions in runs 18 and 19, up to
-  5 tiles out.
+  5 tiles out, and 29 to 112 of 29,690 to 30,701 in runs 23 to 26, up to
+  24 tiles out (port 7, run 26 seed 5).
 - Hold is checked from nextpnr's SDF on register-to-register paths; input
   hold at the pads is covered by the budgets in `doc/pins.rst`, which
   assume a zero global clock network delay, as nextpnr models it. That
   figure is not confirmed against the data sheet, and the RGMII receive
   delays depend on it.
-- CI's time is close to its aim: 17 min 45 s at commit f1833a5 beside
-  four place-and-route runs, 19 min 27 s at commit b1af04b beside six. The short run's 24 groups need about two and a
-  half hours of CPU, and its longest group (the MDIO cases) sets the wall
-  time, so a busier machine would take CI past twenty minutes.
+- CI's time is close to its aim: 15 min 46 s at commit 375d240 and
+  19 min 27 s at commit b1af04b, each beside six place-and-route runs.
+  The whole run took 125 min of CPU at commit 375d240, and the short run's
+  longest group (the MDIO cases) sets its wall time, so a busier machine
+  would take CI past twenty minutes.
 - Six of the short run's 24 groups have been compared between the normal
   build and one without gate optimization (`make -C tb order` at commit
   0ee592f, `runs/event_order.md`), and they agree line for line. The

@@ -1077,19 +1077,36 @@ are classified again. Region check: 52 and 54 of 30,701 bound cells
 outside, up to 8 and 24 tiles (port 7). Placement of seed 5:
 `runs/full_size_run26_placement.png`.
 
+## Run 27: ready copy and received byte classes, commit 474902e
+
+Commit 474902e copies the transmit buffer's ready flop into the MAC,
+classes each received byte as SFD or preamble in the edge that registers
+it, and keeps "below the maximum length" of the receive MAC in a flop.
+Synthesis: 33,061 LUT4, 6,962 CCU2C, 706 DPR16X4, 59,153 FFs. Six seeds
+with the timing ripup.
+
+Router2 diverged on all six seeds: at iterations 26 to 73 the overuse was
+2,304 to 5,163 wires and still rising, and the runs were stopped. The
+placer's estimates were within the range of run 26 (clk_core 57.0 to
+69.5 MHz, clk_ref 84.5 to 107.5). The change adds 32 flops, 18 LUT4 and
+40 CCU2C to run 26's netlist, on which two of six seeds converged, so the
+seeds are the likelier cause; run 28 places the same netlist with seeds 7
+to 12 to test that.
+
 ## Next
 
-- The locator's walker: its commit decision still crosses the locator's
-  spread (run 22 seed 3, 12.90 ns). Register the age compare, or keep the
-  walker's registers in a small region of their own.
-- Cut the packer's record pick into two cycles: pick a candidate into a
-  register of its own every cycle, independent of `move`. A region for the
-  whole packer is not the way (run 20).
-- The egress rewrite's header classification (run 22 seed 3, 8.20 ns)
-  and the ingress stamp's output mux (seed 1) are the clk_ref limits.
-- Decide on `--tmg-ripup` from more seeds: it gave the best seed of runs
-  19 and 22, but of eleven seeds routed with it since run 17 only those two
-  reported; two held a few failing arcs without overuse until stopped,
-  because it runs to iteration 1,500 when timing fails, and the others
-  diverged or were stopped with overuse.
+- Router2 convergence is now the first limit: in runs 25 to 27 most seeds
+  diverged. Write router2's congestion heatmaps (`--router2-heatmap`) for a
+  diverging seed and find where the overuse sits before changing the
+  floorplan; the port regions at about four fifths full and the transmit
+  buffer rows at the regions' inner edge are the first suspects.
+- clk_core: port 0's read stage was split by the placer between its
+  buffer's EBR row and the packer (run 26 seed 2, 12.64 ns). Keep each read
+  stage's flush and FIFO logic in a small region beside its EBR row, or
+  register the flush decision.
+- clk_ref: after the ready copy (commit 474902e) the next paths seen were
+  the ingress stamp's offset normalization (7.83 ns, run 26 seed 5) and the
+  egress parser and engine (7.98 and 7.89 ns, run 25 seed 2).
+- Decide on `--tmg-ripup` for the release target: it gave every best seed
+  since run 19, but a seed that cannot meet timing runs to iteration 1,500.
 - Route grade 7 once grade 8 closes.
