@@ -64,7 +64,7 @@ SHORT_GROUPS := registers,single_frame_idle,reg_then_frame_lanes,checksum_deadli
   reset_receive_clocks,reset_port_register reset_reference reset_core reset_link_receive,reset_link_transmit \
   cable_pull_each_port link_drop_up bad_blocks_credit parity_transmit,parity_receive \
   statistics,link_counters mdio_low regbus_order mdio_high,regbus_map tod_rate_plus,tod_set_step,tod_pps \
-  tod_rate_minus,ptp_forms,ptp_untouched tod_rate_ppb,ptp_saturation,ptp_rollover
+  tod_rate_minus,ptp_forms,ptp_untouched tod_rate_ppb,ptp_saturation,ptp_rollover reset_time_of_day
 
 # SHORT_JOBS limits the groups that run at once on a shared machine.
 SHORT_JOBS   ?= $(words $(SHORT_GROUPS))
@@ -85,8 +85,7 @@ short: build
 # A to B of each port's 3,000 mixed frames, or reads A to B of the 1,000.
 # The mixed frames and MDIO reads are split into parts of about 3 ms of
 # simulated time, well under an hour each at 1.5 us a second. Known misses
-# count only for the cases that ran. The time-of-day reset runs here and not
-# in the short run, because with the power-up it takes over three minutes.
+# count only for the cases that ran.
 LONG_GROUPS ?= size_sweep/64/85 size_sweep/86/107 size_sweep/108/130 rate_64 rate_65 rate_69 rate_1522 rate_2000 \
   mixed_traffic/1/500 mixed_traffic/501/1000 mixed_traffic/1001/1500 mixed_traffic/1501/2000 \
   mixed_traffic/2001/2500 mixed_traffic/2501/3000 \
