@@ -71,11 +71,11 @@ Nothing here is a release: the design does not meet timing at full size.
 | Full-size place and route, grade 8 | misses timing. Runs 23 to 27 (commits 2a39f5f to 474902e), 29 seeds, 27 of them with the timing ripup: run 24 seed 6 (commit 8619977) meets every clock but clk_core, 77.50 MHz of 78.125 (clk_ref 125.83, receive clocks 126.61 to 160.31, link word clocks 150.31 and 134.21); run 26 seed 5 (commit d9c376b) meets every clock but clk_ref, 124.24 of 125, and port 7's receive clock, 124.60 (clk_core 78.28); run 25 seed 2 (commit 63f7e27) met clk_core at 78.38 with clk_ref at 124.08. Hold met on all 13 clocks on every routed seed (worst +0.359 ns). Router2 converged on 7 of the 29 seeds and on none of run 27 (`runs/full_size.md`, with a placement picture per run that routed) |
 | Crossings | `scripts/check_crossings.py` classifies every path between clocks by structure: 0 errors over 6,729 register paths on every routed seed of runs 22, 23, 24 and 26 (commits f1833a5 to d9c376b). Run 25 seed 2 (commit 63f7e27) had 110, the time-of-day load values, whose hold the check no longer saw once the register bus registered the crossing's done; commit d9c376b undoes that. |
 | External interfaces | timing budget of each in `doc/pins.rst`, with the assumed figures marked; RGMII receive data delayed by DELAYG per port |
-| Top-level testbench, short run | 47 cases in 25 groups, each group after the power-up lock: every case passes, and `tests/known_misses.txt` is empty (the first 24 groups at commit 474902e, seed 1, eight groups at a time beside six place-and-route runs, about 25 minutes, and in a clean CI run at commit 375d240, whose RTL and testbench are those of commit 474902e, in 860 s; `reset_time_of_day`, the 25th, on its own at commit 474902e, 300.3 us). The reset groups check the first transfer after every release, with the SFD placed in the ingress stamp's first cycle after a reference reset and a statistics read held open across a port reset (`runs/reset_first_cycle.md`) |
+| Top-level testbench, short run | 47 cases in 25 groups, each group after the power-up lock: every case passes, and `tests/known_misses.txt` is empty (a clean CI run at commit aff995f, seed 1, 941 s, `48 passed, 0 failed` with the power-up lock; also the first 24 groups at commit 474902e, eight at a time beside six place-and-route runs). The reset groups check the first transfer after every release, with the SFD placed in the ingress stamp's first cycle after a reference reset and a statistics read held open across a port reset (`runs/reset_first_cycle.md`) |
 | Gate-level smoke test | `make -C tb gate` on the netlist of commit 63f7e27 (full-size run 25), seed 1: `power_up_lock`, `registers`, `single_frame_idle`, `checksum_deadline` and `mixed_traffic` pass with the same lines as the RTL build of that commit; build step 418 s. The transmit MAC changed after that netlist (commit f3d511b). The reset cases and the first-transfer probes are left out, because they follow names inside the design (`runs/gate_level.md`) |
 | Full-length run | `make -C tb long` at commit aa47440: every rate case (64, 65, 69, 1522 and 2000 bytes, 2 ms of line time per port each way) and the 64 to 130 byte sweep at line rate with no frame lost; the long form of `bad_blocks_credit` passes (3,000 upstream bad blocks, then 16,021 frames each way at full rate with no overflow). At commit ca67e84 the long forms of `mixed_traffic` (3,000 frames per port each way, six parts) and `mdio_reads` (1,000 reads under traffic, ten parts) pass in every part, the longest part in 1,662 s (`runs/long_run.md`) |
 | Line coverage | 96.0 % of the RTL's lines (2,621 of 2,731) by the 24 groups of the short run at commit aa47440 (`make -C tb coverage`, `runs/coverage.md`) |
-| CI | a clean run of `.ci/run` at commit 375d240 (fresh clone, empty HOME) passed in 15 min 46 s, beside six place-and-route runs: testbench build 86 s, synthesis 376 s, short run 860 s, packing 44 s, planted faults 273 s, the other stages 35 s, 125 min of CPU; at commit f1833a5 it took 17 min 45 s beside four. The testbench's helper functions are static class methods, because Verilator inlined them as package functions at every call, and the build then took 4,011 s |
+| CI | a clean run of `.ci/run` at commit aff995f (fresh clone, empty HOME) passed in 17 min 3 s, beside seven place-and-route runs: testbench build 82 s, synthesis 414 s, short run 941 s, packing 42 s, planted faults 260 s, the other stages 35 s, 127 min of CPU; at commit 375d240, before `reset_time_of_day` joined the short run, it took 15 min 46 s beside six. The testbench's helper functions are static class methods, because Verilator inlined them as package functions at every call, and the build then took 4,011 s |
 | Grade 7 | only the out-of-context runs above |
 
 ## Known issues
@@ -131,9 +131,9 @@ Every missed target, failing test, unbuilt part and weakness known:
   assume a zero global clock network delay, as nextpnr models it. That
   figure is not confirmed against the data sheet, and the RGMII receive
   delays depend on it.
-- CI's time is close to its aim: 15 min 46 s at commit 375d240 and
-  19 min 27 s at commit b1af04b, each beside six place-and-route runs.
-  The whole run took 125 min of CPU at commit 375d240, and the short run's
+- CI's time is close to its aim: 17 min 3 s at commit aff995f beside
+  seven place-and-route runs, 15 min 46 s at commit 375d240 beside six.
+  The whole run took 127 min of CPU at commit aff995f, and the short run's
   longest group (the MDIO cases) sets its wall time, so a busier machine
   would take CI past twenty minutes.
 - Seven of the short run's 25 groups have been compared between the
