@@ -68,7 +68,7 @@ Nothing here is a release: the design does not meet timing at full size.
 | Units out of context, grade 8 | read stage 138.9 to 158.5 MHz (target 104), packer with slices 110.1 to 112.7 MHz (104), locator 114.1 and 114.8 MHz (104), link framer 212.1 to 217.0 MHz (167), upstream link FIFO with the framer 173.9 and 175.8 MHz (167), transmit MAC with rewrite 189.4 to 203.8 MHz (143.75) and ingress stamp 222.9 to 237.8 MHz (143.75) at commit d9c376b, time of day with a branch and a leaf 186.5 to 188.4 MHz (143.75), receive MAC 197.4 to 218.8 MHz (167) (`runs/ooc_*.md`) |
 | Units out of context, grade 7 | transmit MAC with rewrite 164.6 to 177.5 MHz and ingress stamp 193.7 to 201.9 MHz at commit d9c376b, time of day 160.3 to 162.9 MHz, all against 143.75 (`runs/ooc_time_stamping.md`) |
 | Synthesis | 33,061 LUT4, 6,962 CCU2C and 706 TRELLIS_DPR16X4, 59,153 FFs, 141 EBRs (estimate 148), commit 474902e (`scripts/unit_utilization.py` at commit 03debfa gives 47,549 LUTs against the estimate of 50,000) |
-| Full-size place and route, grade 8 | misses timing. Runs 23 to 27 (commits 2a39f5f to 474902e), 29 seeds, 27 of them with the timing ripup: run 24 seed 6 (commit 8619977) meets every clock but clk_core, 77.50 MHz of 78.125 (clk_ref 125.83, receive clocks 126.61 to 160.31, link word clocks 150.31 and 134.21); run 26 seed 5 (commit d9c376b) meets every clock but clk_ref, 124.24 of 125, and port 7's receive clock, 124.60 (clk_core 78.28); run 25 seed 2 (commit 63f7e27) met clk_core at 78.38 with clk_ref at 124.08. Hold met on all 13 clocks on every routed seed (worst +0.359 ns). Router2 converged on 7 of the 29 seeds and on none of run 27 (`runs/full_size.md`, with a placement picture per run that routed) |
+| Full-size place and route, grade 8 | misses timing. Runs 23 to 27 (commits 2a39f5f to 474902e), 29 seeds, 27 of them with the timing ripup: run 24 seed 6 (commit 8619977) meets every clock but clk_core, 77.50 MHz of 78.125 (clk_ref 125.83, receive clocks 126.61 to 160.31, link word clocks 150.31 and 134.21); run 26 seed 5 (commit d9c376b) meets every clock but clk_ref, 124.24 of 125, and port 7's receive clock, 124.60 (clk_core 78.28); run 25 seed 2 (commit 63f7e27) met clk_core at 78.38 with clk_ref at 124.08. Hold met on all 13 clocks on every routed seed (worst +0.359 ns). Router2 converged on 7 of the 29 seeds and on none of the twelve of commit 474902e in runs 27 and 28, whose overuse sits in port 7's region (`runs/full_size.md`, with a placement picture per run that routed) |
 | Crossings | `scripts/check_crossings.py` classifies every path between clocks by structure: 0 errors over 6,729 register paths on every routed seed of runs 22, 23, 24 and 26 (commits f1833a5 to d9c376b). Run 25 seed 2 (commit 63f7e27) had 110, the time-of-day load values, whose hold the check no longer saw once the register bus registered the crossing's done; commit d9c376b undoes that. |
 | External interfaces | timing budget of each in `doc/pins.rst`, with the assumed figures marked; RGMII receive data delayed by DELAYG per port |
 | Top-level testbench, short run | 47 cases in 25 groups, each group after the power-up lock: every case passes, and `tests/known_misses.txt` is empty (a clean CI run at commit aff995f, seed 1, 941 s, `48 passed, 0 failed` with the power-up lock; also the first 24 groups at commit 474902e, eight at a time beside six place-and-route runs). The reset groups check the first transfer after every release, with the SFD placed in the ingress stamp's first cycle after a reference reset and a statistics read held open across a port reset (`runs/reset_first_cycle.md`) |
@@ -99,8 +99,8 @@ Every missed target, failing test, unbuilt part and weakness known:
   seed 2, 12.64 ns); on clk_ref the transmit MACs' framers and queues,
   last fed by the transmit buffer's ready flop placed by the buffer's
   handshake 40 to 60 rows from its loads (run 26); on the receive clocks
-  the byte counters of ports 6 and 7 (run 26). Router2 diverged on all six seeds of run 27 (commit 474902e), so the
-  last changes have no routed result. Grade 7
+  the byte counters of ports 6 and 7 (run 26). Router2 diverged on all twelve seeds of commit 474902e (runs 27 and
+  28), so the last changes have no routed result. Grade 7
   has only the out-of-context runs.
 - Router2 converges on the floorplan placements on some seeds only: in
   runs 23 to 26, 7 of 21 seeds with `--tmg-ripup` reported, 7 diverged
@@ -113,8 +113,10 @@ Every missed target, failing test, unbuilt part and weakness known:
   timing (some 90 minutes here), so a release run whose timing fails can
   take hours to report. The ripup gave every best seed since run 19; the
   two seeds without it in run 22 reached 73.08 and 70.97 MHz on clk_core
-  against 77.51 with it. Where the overuse of the diverging seeds sits
-  has not been examined.
+  against 77.51 with it. The twelve seeds of commit 474902e in runs 27
+  and 28 all diverged, and router2's heatmap of one of them put 76 to
+  80 % of the overuse in port 7's region, most of it at its east end
+  around port 7's receive buffer row (`runs/full_size.md`, run 28).
 - Router1 is far too slow at this size (4,000 of 265,096
   arcs in 437 s). Without regions the heap placer's first legalisation
   did not finish in over two hours (run 11, run G), so `make release`

@@ -1093,13 +1093,43 @@ placer's estimates were within the range of run 26 (clk_core 57.0 to
 seeds are the likelier cause; run 28 places the same netlist with seeds 7
 to 12 to test that.
 
+## Run 28: the same netlist on seeds 7 to 12, and where the overuse sits
+
+Run 28 places the netlist of run 27 (commit 474902e) with seeds 7 to 12,
+all with the timing ripup, and a seventh seed (13) with router2's
+congestion heatmaps (`--router2-heatmap`). Router2 diverged on all seven:
+at iterations 19 to 78 the overuse was 1,116 to 4,531 wires. So of twelve
+seeds of this netlist none converged, against two of six for run 26's,
+which differs from it by 32 flops; whether that difference or the seeds
+decide is open.
+
+The heatmap of seed 13 places the overuse. Summed over the wires of each
+tile, 46 % of it lay in port 7's region (X6 to X49, Y72 to Y93) at
+iteration 10, 80 % at iteration 20 and 76 % at iteration 33, most of it in
+the region's east end, X30 to X49:
+
+| Iteration | Overuse, whole die | In X30 to X49, Y70 to Y96 | In port 7's region |
+|---|---|---|---|
+| 10 | 8,549 | 3,807 | 3,931 |
+| 20 | 5,977 | 4,758 | 4,772 |
+| 33 | 8,452 | 6,154 | 6,422 |
+
+That end holds port 7's receive buffer row (X37 to X53, Y82, reaching past
+the region's edge), whose read stage and stream pipe run from there to the
+packer in the middle of the die, beside the rest of the port's logic.
+Port 6, laid out the same way, has its receive buffer row at the die's
+east edge (X105 to X120) and shows little overuse. Port 7's region is also
+the one whose cells the refinement left farthest outside (24 tiles, run 26
+seed 5). The seeds were stopped before timing; the placer's estimates were
+64.9 to 75.8 MHz on clk_core and 90.1 to 110.5 MHz on clk_ref.
+
 ## Next
 
-- Router2 convergence is now the first limit: in runs 25 to 27 most seeds
-  diverged. Write router2's congestion heatmaps (`--router2-heatmap`) for a
-  diverging seed and find where the overuse sits before changing the
-  floorplan; the port regions at about four fifths full and the transmit
-  buffer rows at the regions' inner edge are the first suspects.
+- Router2 convergence is now the first limit: in runs 25 to 28 most seeds
+  diverged, and the overuse sits in the east end of port 7's region
+  (run 28). Move port 7's receive buffer row off that corner, or give the
+  port 7 region more rows, so that the read stage's traffic to the packer
+  does not cross the port's own logic, and check the heatmap again.
 - clk_core: port 0's read stage was split by the placer between its
   buffer's EBR row and the packer (run 26 seed 2, 12.64 ns). Keep each read
   stage's flush and FIFO logic in a small region beside its EBR row, or
