@@ -84,44 +84,45 @@ Every missed target, failing test, unbuilt part and weakness known:
 
 - Timing at full size is missed at grade 8: no routed seed yet meets
   every clock, and none meets both clk_core and clk_ref. The closest are
-  run 24 seed 6 (commit 8619977), every clock but clk_core at 77.50 MHz of
-  78.125, and run 26 seed 5 (commit d9c376b), every clock but clk_ref at
-  124.24 of 125 and port 7's receive clock at 124.60; run 25 seed 2 met
-  clk_core at 78.38. Since run 7 both clocks have had more than three
-  different, well-founded changes (read stream, time-of-day tree, reset
-  copies, floorplan, stream pipes, compact EBR rows, and since run 22 the
-  locator's registered age compare and counters, the packer's held pick
-  and registered credit, the rewrite's parser, the transmit MAC's read
-  request, commit copy and shifted bytes). Each run since run 22 removed
-  the paths that limited the one before, and the next ones were within
-  0.1 ns: on clk_core the locator's shared counter incrementer (run 24),
-  port 0's read stage split by the placer between X38 and X79 (run 26
-  seed 2, 12.64 ns); on clk_ref the transmit MACs' framers and queues,
-  last fed by the transmit buffer's ready flop placed by the buffer's
-  handshake 40 to 60 rows from its loads (run 26); on the receive clocks
-  the byte counters of ports 6 and 7 (run 26). Router2 diverged on all twelve seeds of commit 474902e (runs 27 and
-  28), so the last changes have no routed result. Grade 7
-  has only the out-of-context runs.
+  run 24 seed 6 (commit 8619977), every clock but clk_core at 77.50 MHz
+  of 78.125, and run 26 seed 5 (commit d9c376b), every clock but clk_ref
+  at 124.24 of 125 and port 7's receive clock at 124.60; run 25 seed 2
+  met clk_core at 78.38. Since run 7 both clocks have had more than
+  three different, well-founded changes (read stream, time-of-day tree,
+  reset copies, floorplan, stream pipes, compact EBR rows, and since run
+  22 the locator's registered age compare and counters, the packer's
+  held pick and registered credit, the rewrite's parser, the transmit
+  MAC's read request, commit copy and shifted bytes, the receive MAC's
+  byte classes). Each run since run 22 removed the paths that limited
+  the one before, and the next ones were within 0.1 ns: on clk_core the
+  locator's shared counter incrementer (run 24), port 0's read stage
+  split by the placer between X38 and X79 (run 26 seed 2, 12.64 ns); on
+  clk_ref the transmit MACs' framers and queues, last fed by the
+  transmit buffer's ready flop placed by the buffer's handshake 40 to 60
+  rows from its loads (run 26); on the receive clocks the byte counters
+  of ports 6 and 7 (run 26). Router2 diverged on all twelve seeds of
+  commit 474902e (runs 27 and 28), so the last changes have no routed
+  result. Grade 7 has only the out-of-context runs.
 - Router2 converges on the floorplan placements on some seeds only: in
   runs 23 to 26, 7 of 21 seeds with `--tmg-ripup` reported, 7 diverged
   (768 to 4,742 overused wires and rising when stopped), and 7 held 2 to
   757 failing arcs with at most 7 overused wires for hundreds of
   iterations and were stopped; the two seeds of run 23 without the ripup
-  diverged too.
-  With `--tmg-ripup`, which `flow/pnr.sh` uses, router2 keeps ripping up
-  the arcs of failing paths until iteration 1,500 when it cannot meet
-  timing (some 90 minutes here), so a release run whose timing fails can
-  take hours to report. The ripup gave every best seed since run 19; the
-  two seeds without it in run 22 reached 73.08 and 70.97 MHz on clk_core
-  against 77.51 with it. The twelve seeds of commit 474902e in runs 27
-  and 28 all diverged, and router2's heatmap of one of them put 76 to
-  80 % of the overuse in port 7's region, most of it at its east end
-  around port 7's receive buffer row (`runs/full_size.md`, run 28).
-- Router1 is far too slow at this size (4,000 of 265,096
-  arcs in 437 s). Without regions the heap placer's first legalisation
-  did not finish in over two hours (run 11, run G), so `make release`
-  places with the floorplan. The static placer did not finish its
-  legalisation in 25 minutes (run 10).
+  diverged too. With `--tmg-ripup`, which `flow/pnr.sh` uses, router2
+  keeps ripping up the arcs of failing paths until iteration 1,500 when
+  it cannot meet timing (some 90 minutes here), so a release run whose
+  timing fails can take hours to report. The ripup gave every best seed
+  since run 19; the two seeds without it in run 22 reached 73.08 and
+  70.97 MHz on clk_core against 77.51 with it. The twelve seeds of
+  commit 474902e in runs 27 and 28 all diverged, and router2's heatmap
+  of one of them put 46 % of the overuse in port 7's region at iteration
+  10 and 76 to 80 % from iteration 20, most of it at its east end around
+  port 7's receive buffer row (`runs/full_size.md`, run 28).
+- Router1 is far too slow at this size (4,000 of 265,096 arcs in 437 s).
+  Without regions the heap placer's first legalisation did not finish in
+  over two hours (run 11, run G), so `make release` places with the
+  floorplan. The static placer did not finish its legalisation in 25
+  minutes (run 10).
 - The heap placer's default attempt limit wraps in 32-bit arithmetic at
   about 65,000 cells, so it is switched off in `flow/pnr.sh`. The
   refinement moves a region's cells out of it by swaps: 37 to 65 of
