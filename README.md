@@ -75,7 +75,7 @@ Nothing here is a release: the design does not meet timing at full size.
 | Gate-level smoke test | `make -C tb gate` on the netlist of commit 63f7e27 (full-size run 25), seed 1: `power_up_lock`, `registers`, `single_frame_idle`, `checksum_deadline` and `mixed_traffic` pass with the same lines as the RTL build of that commit; build step 418 s. The transmit MAC changed after that netlist (commit f3d511b). The reset cases and the first-transfer probes are left out, because they follow names inside the design (`runs/gate_level.md`) |
 | Full-length run | `make -C tb long` at commit aa47440: every rate case (64, 65, 69, 1522 and 2000 bytes, 2 ms of line time per port each way) and the 64 to 130 byte sweep at line rate with no frame lost; the long form of `bad_blocks_credit` passes (3,000 upstream bad blocks, then 16,021 frames each way at full rate with no overflow). At commit ca67e84 the long forms of `mixed_traffic` (3,000 frames per port each way, six parts) and `mdio_reads` (1,000 reads under traffic, ten parts) pass in every part, the longest part in 1,662 s (`runs/long_run.md`) |
 | Line coverage | 96.0 % of the RTL's lines (2,621 of 2,731) by the 24 groups of the short run at commit aa47440 (`make -C tb coverage`, `runs/coverage.md`) |
-| CI | a clean run of `.ci/run` at commit aff995f (fresh clone, empty HOME) passed in 17 min 3 s, beside seven place-and-route runs: testbench build 82 s, synthesis 414 s, short run 941 s, packing 42 s, planted faults 260 s, the other stages 35 s, 127 min of CPU; at commit 375d240, before `reset_time_of_day` joined the short run, it took 15 min 46 s beside six. The testbench's helper functions are static class methods, because Verilator inlined them as package functions at every call, and the build then took 4,011 s |
+| CI | a clean run of `.ci/run` at commit 715db9b (fresh clone, empty HOME) passed in 11 min 46 s with the machine otherwise idle (short run 609 s, `48 passed, 0 failed`); at commit aff995f it passed in 17 min 3 s, beside seven place-and-route runs: testbench build 82 s, synthesis 414 s, short run 941 s, packing 42 s, planted faults 260 s, the other stages 35 s, 127 min of CPU; at commit 375d240, before `reset_time_of_day` joined the short run, it took 15 min 46 s beside six. The testbench's helper functions are static class methods, because Verilator inlined them as package functions at every call, and the build then took 4,011 s |
 | Grade 7 | only the out-of-context runs above |
 
 ## Known issues
@@ -134,8 +134,10 @@ Every missed target, failing test, unbuilt part and weakness known:
   assume a zero global clock network delay, as nextpnr models it. That
   figure is not confirmed against the data sheet, and the RGMII receive
   delays depend on it.
-- CI's time is close to its aim: 17 min 3 s at commit aff995f beside
-  seven place-and-route runs, 15 min 46 s at commit 375d240 beside six.
+- CI's time is close to its aim on a loaded machine: 17 min 3 s at
+  commit aff995f beside seven place-and-route runs, 15 min 46 s at commit
+  375d240 beside six, and 11 min 46 s at commit 715db9b with the machine
+  otherwise idle.
   The whole run took 127 min of CPU at commit aff995f, and the short run's
   longest group (the MDIO cases) sets its wall time, so a busier machine
   would take CI past twenty minutes.
