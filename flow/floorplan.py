@@ -21,6 +21,7 @@ PORT_UNITS = [("u_rx_mac", True), ("u_ingress_stamp", True), ("u_tx_mac", True),
               ("u_rx_stat_select", False), ("u_tx_stat_select", False),
               ("u_tod_ingress", False), ("u_tod_egress", False)]
 LINK_UNITS = [("u_link_tx", True)]
+LINK_RX_UNITS = [("u_link_rx", True)]
 
 
 # DEVICE AND PINS
@@ -192,6 +193,7 @@ def plan(context):
 
     groups = {f"port {p}": pattern(rf"port\[{p}\]\.", PORT_UNITS) for p in range(PORTS)}
     groups["link tx"] = pattern("", LINK_UNITS)
+    groups["link rx"] = pattern("", LINK_RX_UNITS)
     members = collect(context, groups)
     moved = join_clusters(context, members)
     print(f"floorplan: {moved} cells follow the region of their cluster")
@@ -210,16 +212,20 @@ def plan(context):
     # Port regions take the edge rows down to the depth at which every port
     # of the edge fits beside the others, and no region is more than twice
     # as wide as deep. The bottom edge has two ports only, which would
-    # otherwise get strips of 60 columns.
+    # otherwise get strips of 60 columns. The top edge is planned first;
+    # the link receive region then takes the left edge from below the top
+    # regions to the bottom edge, and the bottom ports share what is east
+    # of it.
     boxes = {}
-    for side in ("top", "bottom"):
+
+    def edge_regions(side, low):
         ports = [p for p in range(PORTS) if edge[p] == side]
         for depth in range(1, fabric.y1 - fabric.y0 + 1):
             y0, y1 = (fabric.y0, fabric.y0 + depth - 1) if side == "top" else (fabric.y1 - depth + 1, fabric.y1)
             width = {p: fabric.least_width(need[f"port {p}"] / FILL, y0, y1) for p in ports}
             spans = None
-            while sum(width.values()) <= fabric.x1 - fabric.x0 + 1:
-                spans = spread([(p, centre[p], width[p]) for p in ports], fabric.x0, fabric.x1)
+            while sum(width.values()) <= fabric.x1 - low + 1:
+                spans = spread([(p, centre[p], width[p]) for p in ports], low, fabric.x1)
                 short = [p for p in ports
                          if need[f"port {p}"] > FILL * fabric.capacity((spans[p][0], y0, spans[p][1], y1))]
                 if not short:
@@ -233,6 +239,25 @@ def plan(context):
             raise SystemExit(f"floorplan: the ports of the {side} edge do not fit side by side at {FILL:.0%}")
         for p in ports:
             boxes[f"port {p}"] = (spans[p][0], y0, spans[p][1], y1)
+
+    edge_regions("top", fabric.x0)
+
+    # The link receive lanes and their word assembly take a strip of the
+    # left edge, the side of their pins, from below the top regions to the
+    # bottom edge. Left free, they settled in port 7's region, whose tiles
+    # then held 78 % of their LUT places against port 6's 60 %, and router2
+    # found three quarters of its overuse there (runs 26 and 28).
+    link_rx_pins = [(x, y) for name, (x, y) in tiles.items() if name.startswith("link_rx")]
+    if not link_rx_pins or any(x >= fabric.x0 for x, _ in link_rx_pins):
+        raise SystemExit("floorplan: the link receive pins do not lie on the left edge")
+    top = max(boxes[f"port {p}"][3] for p in range(PORTS) if edge[p] == "top") + 1
+    for width in range(1, fabric.x1 - fabric.x0 + 1):
+        box = (fabric.x0, top, fabric.x0 + width - 1, fabric.y1)
+        if need["link rx"] <= FILL * fabric.capacity(box):
+            break
+    boxes["link rx"] = box
+
+    edge_regions("bottom", box[2] + 1)
 
     # The link transmit logic takes a box twice as high as wide on the
     # edge of its pins, centred on their rows and kept between the two
