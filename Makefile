@@ -6,6 +6,9 @@ RTL       := $(RTL_PKG) $(filter-out $(RTL_PKG),$(sort $(wildcard rtl/*/*.sv)))
 LPF       := constraints/hn_top.lpf
 SEEDS     ?= 1 2 3 4
 SEED      ?= 1
+SPEED     ?= 8
+PNR_DIR   := build/pnr$(if $(filter-out 8,$(SPEED)),-grade$(SPEED))
+export SPEED
 FLOORPLAN ?= 1
 export TMPDIR := /tmp
 
@@ -94,28 +97,28 @@ unit-link:
 
 # FULL-SIZE PLACE AND ROUTE, SEEDS SIDE BY SIDE
 pnr: synth
-	scripts/stage.sh pnr-$(SEED) "build/synth/hn_top.json $(LPF) flow/pnr.sh flow/floorplan.py" env FLOORPLAN=$(FLOORPLAN) flow/pnr.sh route $(SEED)
+	scripts/stage.sh pnr-$(SPEED)-$(SEED) "build/synth/hn_top.json $(LPF) flow/pnr.sh flow/floorplan.py" env FLOORPLAN=$(FLOORPLAN) flow/pnr.sh route $(SEED)
 
-# A missed clock does not stop the crossing check of the other seeds.
+# A missed clock does not stop the other seeds or their checks.
 release: synth
-	$(MAKE) -j4 $(addprefix pnr-seed-,$(SEEDS))
 	status=0; \
-	python3 scripts/timing_summary.py $(addprefix build/pnr/seed,$(SEEDS)) || status=1; \
+	$(MAKE) -k -j4 $(addprefix pnr-seed-,$(SEEDS)) || status=1; \
+	python3 scripts/timing_summary.py $(addprefix $(PNR_DIR)/seed,$(SEEDS)) || status=1; \
 	$(MAKE) -k $(addprefix crossings-seed-,$(SEEDS)) || status=1; \
 	$(MAKE) -k $(addprefix hold-seed-,$(SEEDS)) || status=1; \
 	exit $$status
 
 pnr-seed-%: synth
-	scripts/stage.sh pnr-$* "build/synth/hn_top.json $(LPF) flow/pnr.sh flow/floorplan.py" env FLOORPLAN=$(FLOORPLAN) flow/pnr.sh route $*
+	scripts/stage.sh pnr-$(SPEED)-$* "build/synth/hn_top.json $(LPF) flow/pnr.sh flow/floorplan.py" env FLOORPLAN=$(FLOORPLAN) flow/pnr.sh route $*
 
 # CROSSINGS OF EACH ROUTED SEED
 crossings-seed-%:
-	python3 scripts/check_crossings.py build/pnr/seed$*/routed.json build/pnr/seed$*/report.json --lpf $(LPF)
+	python3 scripts/check_crossings.py $(PNR_DIR)/seed$*/routed.json $(PNR_DIR)/seed$*/report.json --lpf $(LPF)
 
 # clk_ref_90 clocks only the TXC output registers, so it must have no
 # register-to-register path; its timing is the RGMII transmit budget.
 hold-seed-%:
-	python3 scripts/check_hold.py build/pnr/seed$*/hn_top.sdf build/pnr/seed$*/routed.json --no-paths '$$glbnet$$clk_ref_90'
+	python3 scripts/check_hold.py $(PNR_DIR)/seed$*/hn_top.sdf $(PNR_DIR)/seed$*/routed.json --no-paths '$$glbnet$$clk_ref_90'
 
 # LINK PROTOCOL MODELS, OUTSIDE CI
 model:

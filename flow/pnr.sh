@@ -1,10 +1,12 @@
 #!/bin/bash
-# Place and route of the whole design at grade 8, or packing only.
-# usage: flow/pnr.sh pack|route SEED
+# Place and route of the whole design at grade 8, or at the grade in SPEED, or packing only.
+# usage: [SPEED=7] flow/pnr.sh pack|route SEED
 set -euo pipefail
 
 mode=$1 seed=$2
+speed=${SPEED:-8}
 out=build/pnr/seed$seed
+[ "$speed" = 8 ] || out=build/pnr-grade$speed/seed$seed
 mkdir -p $out
 
 # Packing writes no placement, so it takes no report, SDF or bitstream
@@ -29,7 +31,7 @@ floorplan_args=()
 # congested middle of the die (run 15, seed 1 against seed 3).
 status=0
 FLOORPLAN_REGIONS=$out/regions.json \
-nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
+nextpnr-ecp5 --85k --package CABGA554 --speed "$speed" \
   --json build/synth/hn_top.json --lpf constraints/hn_top.lpf \
   "${floorplan_args[@]}" --placer heap --placer-heap-cell-placement-timeout 0 --router router2 --tmg-ripup --seed "$seed" \
   "${stage_args[@]}" > $out/pnr.log 2>&1 || status=$?
