@@ -248,10 +248,11 @@ time-of-day load and step values change only in a state of the register
 bus that it reaches two registers after the acknowledge of the reference
 crossing, and they are captured one register after its request. The
 transmit statistics selection of the register bus takes its port index
-(``tx_port``) and the counter index under the read pulse of the reference
-crossing, and selects the port's value in the reference domain after it.
-Each port copies the counter index into a register of its own a cycle
-later, with the read pulse delayed to match. Run 10 had the port index
+(``tx_stat_port``) and the counter index under the read pulse of the
+reference crossing. Each port copies the counter index, or the index of
+zero when it is not addressed, into a register of its own a cycle later,
+with the read pulse delayed to match, and the register bus ORs the eight
+values in the reference domain after it. Run 10 had the port index
 sampled on every edge, and its path through the selection missed the
 bound (10.27 ns against 9.07 ns), and run 19 had the counter index
 straight from the core side reaching port 5 in 11.0 ns against 8.84 ns.

@@ -256,6 +256,7 @@ Port                          Dir  Clock         Meaning
 ``rx_stat_read[p]``           out  rxN           one-cycle pulse
 ``rx_stat_value[p][31:0]``    in   rxN           selected from the ``stats`` of that port's ``rx_mac``
 ``tx_stat_index[2:0]``        out  ref           register ``0x20`` plus the index, for every port
+``tx_stat_port[2:0]``         out  ref           port addressed, the others select zero
 ``tx_stat_read``              out  ref           one-cycle pulse
 ``tx_stat_value[p][31:0]``    in   ref           selected from the ``stats`` of that port's ``tx_mac``
 ``link_stat_index``           out  core          0 for ``LINK_BAD_BLOCKS``, 1 for ``LINK_RETRAINS``
@@ -269,9 +270,10 @@ Port                          Dir  Clock         Meaning
 
 Every value must be valid one cycle of its own clock after the read pulse
 and hold until the next pulse. The receive crossings take it exactly one
-cycle after the pulse (``VALUE_LATENCY`` 1). In the reference domain the
-register bus picks the port one cycle later and answers within the
-crossing's eight cycles. The core counters, the link counters among them,
+cycle after the pulse (``VALUE_LATENCY`` 1). In the reference domain each
+port selects zero unless it is addressed, the register bus ORs the eight
+values in two registered levels, and it answers within the crossing's
+eight cycles. The core counters, the link counters among them,
 are selected in the decode state and read in the execute state, so the index follows the request register
 without a stage of its own.
 

@@ -56,6 +56,7 @@ module regbus
   output logic [PORTS-1:0]       rx_stat_read,
   input  logic [PORTS-1:0][31:0] rx_stat_value,
   output logic [2:0]             tx_stat_index,      // ref, port registers 0x20 to 0x25
+  output logic [2:0]             tx_stat_port,
   output logic                   tx_stat_read,
   input  logic [PORTS-1:0][31:0] tx_stat_value,
   output logic                   link_stat_index,    // core, LINK_BAD_BLOCKS or LINK_RETRAINS
@@ -438,23 +439,29 @@ module regbus
   assign ref_kind = ref_dst_index[7:6];
 
   // transmit statistics
-  // Each port copies the counter index and delays the read pulse by two
-  // registers, then registers its value, so the reply is ready six cycles
-  // after the read pulse, inside the crossing's eight.
+  // Each port copies the port and counter indices and delays the read pulse
+  // by two registers, then registers its value, zero unless the port is the
+  // one addressed. The eight values are ORed in two registered levels, so
+  // the reply is ready seven cycles after the read pulse, inside the
+  // crossing's eight.
   assign tx_stat_read = ref_read && ref_kind == REF_STATS;
 
-  // The port and counter indices are taken under the read pulse, so that
-  // the crossing ends in registers beside the synchronizer and the paths to
-  // the ports stay inside the reference domain. The counter index reached
-  // port 5's selection straight from the core side in 11.0 ns (run 19).
-  logic [2:0] tx_port;
+  // The indices are taken under the read pulse, so that the crossing ends
+  // in registers beside the synchronizer and the paths to the ports stay
+  // inside the reference domain. The counter index reached port 5's
+  // selection straight from the core side in 11.0 ns (run 19), and a
+  // central 8:1 selection of the port values took 8.01 ns (run 29).
+  logic [2:0][31:0] tx_value_group;
 
   always_ff @(posedge ref_clk) begin
     if (ref_read) begin
-      tx_port       <= ref_dst_index[5:3];
+      tx_stat_port  <= ref_dst_index[5:3];
       tx_stat_index <= ref_dst_index[2:0];
     end
-    tx_value <= tx_stat_value[tx_port];
+    tx_value_group[0] <= tx_stat_value[0] | tx_stat_value[1] | tx_stat_value[2];
+    tx_value_group[1] <= tx_stat_value[3] | tx_stat_value[4] | tx_stat_value[5];
+    tx_value_group[2] <= tx_stat_value[6] | tx_stat_value[7];
+    tx_value          <= tx_value_group[0] | tx_value_group[1] | tx_value_group[2];
   end
 
   always_ff @(posedge ref_clk or posedge ref_rst)

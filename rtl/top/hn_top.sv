@@ -79,6 +79,7 @@ module hn_top
   logic [PORTS-1:0]        rx_stat_read;
   logic [PORTS-1:0][31:0]  rx_stat_value;
   logic [2:0]              tx_stat_index;
+  logic [2:0]              tx_stat_port;
   logic                    tx_stat_read;
   logic [PORTS-1:0][31:0]  tx_stat_value;
   logic [PORTS-1:0]        rx_clock_alive;
@@ -173,15 +174,16 @@ module hn_top
     // The read pulse and the counter index are registered beside each port,
     // so that their broadcast from the register bus is a path of its own.
     // The index is taken a cycle after the bus registers it and the pulse
-    // waits for it. The eight copies are equal, and the keep stops synthesis
-    // from merging them.
+    // waits for it. A port that is not addressed takes index 7, which
+    // selects zero, so the register bus can OR the eight values. The keep
+    // stops synthesis from merging the copies.
     logic [1:0] tx_stat_take;
     logic [2:0] tx_stat_index_copy;
 
     (* keep *)
     always_ff @(posedge clk_ref) begin
       tx_stat_take       <= {tx_stat_take[0], tx_stat_read};
-      tx_stat_index_copy <= tx_stat_index;
+      tx_stat_index_copy <= tx_stat_port == 3'(p) ? tx_stat_index : 3'd7;
     end
 
     reg_select #(.WORDS(6), .INDEX_WIDTH(3)) u_tx_stat_select (
@@ -440,7 +442,7 @@ module hn_top
     .tod_step, .tod_step_nanoseconds,
     .tod_seconds, .tod_nanoseconds, .tod_fraction,
     .rx_stat_index, .rx_stat_read, .rx_stat_value,
-    .tx_stat_index, .tx_stat_read, .tx_stat_value,
+    .tx_stat_index, .tx_stat_port, .tx_stat_read, .tx_stat_value,
     .link_stat_index, .link_stat_value,
     .locator_stat_index, .packer_stat_index, .core_stat_read,
     .locator_stat_value, .packer_stat_value

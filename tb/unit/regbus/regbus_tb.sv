@@ -38,7 +38,7 @@ module regbus_tb;
   logic [PORTS-1:0][2:0]  rx_stat_index;
   logic [PORTS-1:0]       rx_stat_read;
   logic [PORTS-1:0][31:0] rx_stat_value, tx_stat_value;
-  logic [2:0]  tx_stat_index, packer_stat_index;
+  logic [2:0]  tx_stat_index, tx_stat_port, packer_stat_index;
   logic [4:0]  locator_stat_index;
   logic        tx_stat_read, link_stat_index, core_stat_read;
   logic [31:0] link_stat_value, locator_stat_value, packer_stat_value;
@@ -56,7 +56,7 @@ module regbus_tb;
     .tod_step, .tod_step_nanoseconds,
     .tod_seconds(u_tod.seconds), .tod_nanoseconds(u_tod.nanoseconds), .tod_fraction(u_tod.fraction),
     .rx_stat_index, .rx_stat_read, .rx_stat_value,
-    .tx_stat_index, .tx_stat_read, .tx_stat_value,
+    .tx_stat_index, .tx_stat_port, .tx_stat_read, .tx_stat_value,
     .link_stat_index, .locator_stat_index, .packer_stat_index, .core_stat_read,
     .link_stat_value, .locator_stat_value, .packer_stat_value
   );
@@ -74,7 +74,7 @@ module regbus_tb;
 
     always_ff @(posedge ref_clk) begin
       tx_stat_take       <= {tx_stat_take[0], tx_stat_read};
-      tx_stat_index_copy <= tx_stat_index;
+      tx_stat_index_copy <= tx_stat_port == 3'(p) ? tx_stat_index : 3'd7;
     end
 
     reg_select #(.WORDS(6), .INDEX_WIDTH(3)) u_tx_stat_select (
