@@ -20,6 +20,14 @@ LOGIC = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD")
 PORT_UNITS = [("u_rx_mac", True), ("u_ingress_stamp", True), ("u_tx_mac", True),
               ("u_rx_stat_select", False), ("u_tx_stat_select", False),
               ("u_tod_ingress", False), ("u_tod_egress", False)]
+# Of the frame buffers only the LUTs join the port, with the FFs that
+# nextpnr clusters with them: their handshakes and pointer logic. The
+# other FFs are the read and write pipelines at the EBR row, which lies in
+# the region anyway, and they are left free like the port's own. Left to
+# the placer, the read handshake of port 5's transmit buffer landed in port
+# 6's region, 40 rows from its loads (run 29 seed 1).
+PORT_BUFFERS = [("u_rx_buffer", True), ("u_tx_buffer", True)]
+BUFFER_KINDS = ("TRELLIS_COMB", "TRELLIS_RAMW")
 LINK_UNITS = [("u_link_tx", True)]
 LINK_RX_UNITS = [("u_link_rx", True)]
 
@@ -106,8 +114,8 @@ def spread(items, low, high):
 
 
 # CELL GROUPS
-def pattern(prefix, units):
-    return [(re.compile(r"^" + prefix + re.escape(unit) + r"\."), unit, required) for unit, required in units]
+def pattern(prefix, units, kinds=LOGIC):
+    return [(re.compile(r"^" + prefix + re.escape(unit) + r"\."), unit, required, kinds) for unit, required in units]
 
 
 def collect(context, groups):
@@ -119,13 +127,14 @@ def collect(context, groups):
             continue
         name = cell_name.lstrip("\\")
         for group, patterns in groups.items():
-            found = next((unit for regex, unit, _ in patterns if regex.match(name)), None)
+            found = next((unit for regex, unit, _, kinds in patterns
+                          if cell.type in kinds and regex.match(name)), None)
             if found:
                 members[group][cell_name] = cell.type
                 hits[(group, found)] += 1
                 break
     missing = [f"{group}: {unit}" for group, patterns in groups.items()
-               for _, unit, required in patterns if required and not hits[(group, unit)]]
+               for _, unit, required, _ in patterns if required and not hits[(group, unit)]]
     if missing:
         raise SystemExit("floorplan: no cells for " + ", ".join(missing))
     return members
@@ -191,7 +200,8 @@ def plan(context):
     tiles = pin_tiles()
     pins = port_pins(tiles)
 
-    groups = {f"port {p}": pattern(rf"port\[{p}\]\.", PORT_UNITS) for p in range(PORTS)}
+    groups = {f"port {p}": pattern(rf"port\[{p}\]\.", PORT_UNITS)
+              + pattern(rf"port\[{p}\]\.", PORT_BUFFERS, BUFFER_KINDS) for p in range(PORTS)}
     groups["link tx"] = pattern("", LINK_UNITS)
     groups["link rx"] = pattern("", LINK_RX_UNITS)
     members = collect(context, groups)
