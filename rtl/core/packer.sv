@@ -24,8 +24,13 @@ module packer
 );
 
   // LOCAL RESET
+  // The output queue has a copy of its own: it sits with the link FIFO at
+  // the edge of the die, and the one copy of the packer reached its
+  // registers in 11.8 ns of routing (run 29 seed 5).
   logic rst_local;
+  logic rst_queue;
   reset_local reset_copy (.clk(clk), .rst_in(rst), .rst_out(rst_local));
+  reset_local queue_reset_copy (.clk(clk), .rst_in(rst), .rst_out(rst_queue));
 
   localparam int SOURCES     = PORTS + 1;   // eight buffers, then the response queue
   localparam int RESPONSE    = PORTS;
@@ -388,8 +393,8 @@ module packer
   always_ff @(posedge clk)
     if (entry_valid) queue[queue_write_ptr] <= entry;
 
-  always_ff @(posedge clk or posedge rst_local)
-    if (rst_local) begin
+  always_ff @(posedge clk or posedge rst_queue)
+    if (rst_queue) begin
       queue_write_ptr <= '0;
       queue_read_ptr  <= '0;
       queue_count     <= '0;
