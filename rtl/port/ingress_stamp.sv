@@ -116,17 +116,20 @@ module ingress_stamp
   // counter's time at its pin. Later stamps wrap as the counter does. The
   // counter is held at zero while its reset is asserted, longer than the
   // tree's depth, so no stamp after the set of fresh sees a time from
-  // before the restart.
+  // before the restart. The counter's own reset sets fresh on the clock:
+  // as an asynchronous set of its own, the flop found no slice with a
+  // matching reset near its logic and was placed 50 to 73 tiles away
+  // (run 29).
   logic [30:0] wrapped_ns;
-  logic        fresh, before_zero, rst_fresh;
+  logic        fresh, before_zero;
 
   assign wrapped_ns  = difference_ns + 31'(NS_PER_SECOND);
   assign before_zero = difference_ns[30] ? difference_seconds == '0 || difference_seconds[31]
                                          : difference_seconds[31];
-  assign rst_fresh   = rst_local | tod_rst;
 
-  always_ff @(posedge clk or posedge rst_fresh)
-    if (rst_fresh)                     fresh <= 1'b1;
+  always_ff @(posedge clk or posedge rst_local)
+    if (rst_local)                     fresh <= 1'b1;
+    else if (tod_rst)                  fresh <= 1'b1;
     else if (captured && !before_zero) fresh <= 1'b0;
 
   // RESULT
