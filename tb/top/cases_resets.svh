@@ -250,18 +250,24 @@
   // PORT RESET BY REGISTER
   // Port 6, whose RXC reaches the MAC through fabric routing, is reset by
   // RESET[6] under full traffic, with its PHY holding a preamble across the
-  // reset as above.
+  // reset as above. A fragment of two bytes goes out first, timed for the
+  // ingress stamp's cycle 3, and the receive buffer drops it as begun before
+  // ready and counts it as a runt.
   //
   // The register bus runs one access at a time, so a statistics read cannot
   // wait behind the write that releases the port. A read of the port in
   // reset is sent instead and left to time out. Its request stays open at
   // the crossing, and the receive side takes it in its third cycle after
   // the release.
+  //
+  // The host queues no down frames for a few microseconds before the
+  // release, so that the link is idle and the record aimed at the transmit
+  // buffer's first ready cycle starts in the host word chosen for it.
   task automatic case_reset_port_register();
     int port = 6;
-    int unsigned discards, overflow, value, timeouts_before, timeouts_after;
+    int unsigned discards, overflow, value, timeouts_before, timeouts_after, runts;
     int handshake_frames = 0;
-    bit flagged;
+    bit flagged, calibrated;
     reg_read(R_REG_TIMEOUTS, timeouts_before);
     stamp_begin();
     first_transfers_mark();
@@ -270,7 +276,7 @@
       run_traffic(0, MIX_RANDOM, 0, 1'b1, 1'b1);
       begin
         #(40 * US);
-        hold_preamble(PORTS'(1) << port);
+        hold_preamble(PORTS'(1) << port, 1'b0, 1'b1);
         loss_window_open(port);
         port_overflow_allowed[port] = 1'b1;
         up_cut_allowed[port] = 1'b1;
@@ -281,7 +287,13 @@
         if (!flagged)
           tb_lib::error($sformatf("read of port %0d RX_FRAMES in reset answered without the error flag", port));
         wait_request_open(port, 1 * US);
-        reg_write(R_RESET, 0);
+        aim_calibrate(port, calibrated);
+        fork
+          if (calibrated) aim_release(port);
+          reset_write_at_block(0);
+        join
+        aim_watch = 1'b0;
+        down_hold = 1'b0;
         wait_port_ready(port, 20 * US);
         #(1 * US);
         loss_window_close(port);
@@ -293,10 +305,12 @@
     first_transfers_report();
     first_transfers_check("rx write", PORTS'(1) << port, 0);
     first_transfers_check("rx read", PORTS'(1) << port, DUE_ANY);
-    first_transfers_check("tx write", PORTS'(1) << port, DUE_ANY);
+    first_transfers_check("tx write", PORTS'(1) << port, 0);
     first_transfers_check("tx read", PORTS'(1) << port, DUE_ANY);
     first_transfers_check("rx statistics", PORTS'(1) << port, 0);
-    first_transfers_check("sfd event", PORTS'(1) << port, DUE_ANY);
+    first_transfers_check("sfd event", PORTS'(1) << port, 3);
+    reg_read(port_reg(port, P_RX_RUNTS), runts);
+    if (runts != 1) tb_lib::error($sformatf("port %0d RX_RUNTS reads %0d after the fragment, expected 1", port, runts));
     reg_read(R_REG_TIMEOUTS, timeouts_after);
     if (timeouts_after - timeouts_before != 1)
       tb_lib::error($sformatf("REG_TIMEOUTS rose by %0d for one timed-out read", timeouts_after - timeouts_before));
@@ -313,9 +327,9 @@
     stamp_compare(port, "port reset");
     port_overflow_allowed[port] = overflow != 0;
     up_cut_allowed[port] = 1'b0;
-    case_detail = $sformatf(", port %0d lost %0d up and %0d down, TX_DISCARDS %0d, RX_OVERFLOW %0d, %0d cut on the wire, %0d bad FCS at the host%s, %0d first transfers checked",
+    case_detail = $sformatf(", port %0d lost %0d up and %0d down, TX_DISCARDS %0d, RX_OVERFLOW %0d, %0d cut on the wire, %0d bad FCS at the host%s, %0d first transfers checked%s",
                             port, case_lost_up[port], case_lost_down[port], discards, overflow, cut_frames_down[port],
-                            bad_fcs_up[port], stamp_span(), releases_checked);
+                            bad_fcs_up[port], stamp_span(), releases_checked, aim_note);
   endtask
 
   // REFERENCE AND CORE DOMAINS

@@ -43,6 +43,10 @@
   `define FT_TOD_SYNC          dut.tod_reset_sync.stage
   `define FT_STAMP_TOD_RESET(p) dut.port[p].rst_tod_port
   `define FT_TOD_LEAF(p)       dut.port[p].tod_ingress
+  `define FT_LINK_WORD_CLK     dut.clk_link_rx_word
+  `define FT_DOWN_WR_EN        dut.down_wr_en
+  `define FT_DOWN_WR_DATA      dut.down_wr_data
+  `define FT_PORT_RESET(p)     dut.port_reset[p]
 
   // RECEIVE BUFFERS AND TRANSMIT BUFFERS
   // Receive write: a frame whose SFD the MAC sees while ready is written
@@ -244,6 +248,8 @@
     longint release_edge, toggle_time, restart_edge;
     int shifts;
 
+    always @(negedge sfd_fragment[p]) sfd_at_stamp[p] = 1'b0;
+
     always @(posedge `FT_RX_CLK(p)) begin
       if (rx_edge_last != 0) rx_period = $time - rx_edge_last;
       rx_edge_last = $time;
@@ -287,16 +293,18 @@
   end
 
   // Puts a held frame at the front of a PHY's queue and waits until its
-  // preamble runs.
-  task automatic hold_preamble(input bit [PORTS-1:0] ports, input bit at_stamp = 1'b0);
+  // preamble runs. With a fragment, a short fragment serves the ingress
+  // stamp and the held frame then goes out for the receive buffer.
+  task automatic hold_preamble(input bit [PORTS-1:0] ports, input bit at_stamp = 1'b0, input bit fragment = 1'b0);
     longint deadline = $time + 40 * US;
     for (int p = 0; p < PORTS; p++)
       if (ports[p]) begin
         tb_frame frame = tb_lib::plain_frame(1'b0, p, $urandom_range(MIN_FRAME, 256));
         frame.held = 1'b1;
-        frame.stamp_required = at_stamp;
+        frame.stamp_required = at_stamp || fragment;
         held_frames[p] = frame;
-        sfd_at_stamp[p] = at_stamp;
+        sfd_at_stamp[p] = at_stamp || fragment;
+        sfd_fragment[p] = fragment;
         sfd_armed[p] = 1'b1;
         phy_queue[p].push_front(frame);
       end
@@ -304,6 +312,192 @@
       while (ports[p] && !phy_holding[p] && $time < deadline) #(100000);
     for (int p = 0; p < PORTS; p++)
       if (ports[p] && !phy_holding[p]) tb_lib::error($sformatf("PHY %0d did not start its held preamble", p));
+  endtask
+
+  // AIMED TRANSMIT RECORD
+  // After a port reset by register the transmit buffer's write side becomes
+  // ready a fixed number of core cycles after the report that releases the
+  // reset's write leaves the downstream FIFO, and a record started on the
+  // idle link leaves S1 a fixed number of core edges after the entry that
+  // completes its first word is written. Both counts are measured on the
+  // same link just before the release, with a repeated reset write and a
+  // record for the port in reset. The link word clock is the host's own,
+  // so the write time of a record started in a later host word follows from
+  // the measured period.
+
+  localparam longint CORE_PERIOD = 12800;        // ps
+  // port_reset low to tx_wr_ready high: three synchronizer flops, the
+  // buffer's local copy and its handshake to the reference side and back
+  localparam int PORT_READY_CYCLES = 12;
+
+  bit     aim_watch;
+  longint core_edge_seen;
+  longint link_edge_from, link_edge_to, link_edge_count;
+  bit     start_in_second;
+  longint start_writes[$];          // write of the entry that completes a record's first word
+  longint s1_request_edges[$];      // first words of register requests leaving S1
+  longint s1_frame_edges[$];        // first words of the aimed port's records leaving S1
+  longint report_pops[$];
+  longint request_takes[$];
+  longint request_take_last;
+  longint reset_request_lead[PORTS];  // ps from the register bus taking a request to port_reset rising
+
+  always @(posedge dut.clk_core) begin
+    core_edge_seen = $time;
+    if (`FT_LOCATOR.reg_valid) request_take_last = $time;
+    if (aim_watch) begin
+      if (`FT_LOCATOR.take_report) report_pops.push_back($time);
+      if (`FT_LOCATOR.reg_valid) request_takes.push_back($time);
+      if (!`FT_LOCATOR.freeze && `FT_LOCATOR.s1.valid && `FT_LOCATOR.s1.first) begin
+        if (`FT_LOCATOR.s1_request) s1_request_edges.push_back($time);
+        else if (`FT_LOCATOR.s1_frame && `FT_LOCATOR.s1_port == 3'(aimed_port)) s1_frame_edges.push_back($time);
+      end
+    end
+  end
+
+  for (genvar p = 0; p < PORTS; p++) begin : reset_lead
+    always @(posedge `FT_PORT_RESET(p)) reset_request_lead[p] = $time - request_take_last;
+  end
+
+  // A START in the second word of an entry needs the next entry as well.
+  always @(posedge `FT_LINK_WORD_CLK)
+    if (aim_watch) begin
+      if (link_edge_count == 0) link_edge_from = $time;
+      link_edge_to = $time;
+      link_edge_count++;
+      if (`FT_DOWN_WR_EN && !`FT_DOWN_WR_DATA[E_REPORT]) begin
+        if (start_in_second) start_writes.push_back($time);
+        start_in_second = 1'b0;
+        if (`FT_DOWN_WR_DATA[E_W0 + 67]) start_writes.push_back($time);
+        else if (`FT_DOWN_WR_DATA[E_W1 + 67]) start_in_second = 1'b1;
+      end
+    end
+
+  // the k-th clk_core edge after a time, and whether the time lies within
+  // 20 ps of an edge, where the order of events would decide
+  function automatic longint core_edge_after(input longint moment, input int k, output bit close);
+    longint offset = moment - core_edge_seen;
+    longint whole = offset >= 0 ? offset / CORE_PERIOD : -((-offset + CORE_PERIOD - 1) / CORE_PERIOD);
+    longint rest = offset - whole * CORE_PERIOD;
+    close = rest < 20 || rest > CORE_PERIOD - 20;
+    return core_edge_seen + (whole + k) * CORE_PERIOD;
+  endfunction
+
+  function automatic longint first_after(ref longint edges[$], input longint moment);
+    foreach (edges[i]) if (edges[i] > moment) return edges[i];
+    return -1;
+  endfunction
+
+  task automatic wait_core_edges(input int count);
+    repeat (count) @(posedge dut.clk_core);
+  endtask
+
+  // waits until the link is idle, with the host's queues empty
+  task automatic link_quiet();
+    longint deadline = $time + 200 * US;
+    down_hold = 1'b1;
+    while (hn_host_status(8) != 0 && $time < deadline) #(100000);
+    if (hn_host_status(8) != 0) tb_lib::error("the host's queues did not empty");
+    #(3 * US);
+  endtask
+
+  // hands a frame for the port to the host model just before it forms
+  // host word `word`
+  task automatic aim_frame(input int port, input longint word);
+    tb_frame frame = tb_lib::plain_frame(1'b1, port, MIN_FRAME);
+    tb_lib::to_buffer(BUF_AIMED, frame.data, frame.data.size());
+    frame.queued_time = $time;
+    down_expected[port].push_back(frame);
+    aimed_port = port;
+    aimed_word = word;
+  endtask
+
+  // A register write of the reset sent at host block word 16 leaves S1
+  // before the report of the previous block leaves the FIFO, so the first
+  // report after it is that of its own block.
+  task automatic reset_write_at_block(input int unsigned value);
+    while (host_block_word != 16) #1000;
+    reg_write(R_RESET, value);
+  endtask
+
+  int  aim_report_cycles;    // report leaving the FIFO to the register bus taking the write
+  int  aim_record_edges;     // core edges from the completing entry's write to S1
+  longint aim_calibration_word, aim_calibration_write;
+  string aim_note;
+
+  // Runs with the port in reset. Returns 0 when a count could not be measured.
+  task automatic aim_calibrate(input int port, output bit done);
+    longint request, report, take, word, s1;
+    bit close;
+    done = 1'b0;
+    link_quiet();
+    aim_watch = 1'b1;
+    link_edge_count = 0;
+
+    // report to request take
+    s1_request_edges.delete();
+    report_pops.delete();
+    request_takes.delete();
+    reset_write_at_block(32'(1 << port));
+    request = s1_request_edges.size() != 0 ? s1_request_edges[0] : -1;
+    report = first_after(report_pops, request);
+    take = first_after(request_takes, report);
+    if (request < 0 || report < 0 || take < 0) begin
+      tb_lib::error("repeated reset write: no S1, report or request take seen");
+      return;
+    end
+    aim_report_cycles = int'((take - report) / CORE_PERIOD);
+
+    // link write to S1
+    #(2 * US);
+    start_writes.delete();
+    s1_frame_edges.delete();
+    word = host_words + 4;
+    aim_frame(port, word);
+    #(2 * US);
+    if (start_writes.size() != 1 || s1_frame_edges.size() != 1) begin
+      tb_lib::error($sformatf("calibration record of port %0d: %0d entry writes and %0d S1 first words seen", port,
+                      start_writes.size(), s1_frame_edges.size()));
+      return;
+    end
+    aim_calibration_word = word;
+    aim_calibration_write = start_writes[0];
+    s1 = s1_frame_edges[0];
+    aim_record_edges = int'((s1 - core_edge_after(aim_calibration_write, 1, close)) / CORE_PERIOD) + 1;
+    if (close) tb_lib::error("calibration record written within 20 ps of a core edge");
+    done = 1'b1;
+  endtask
+
+  // Runs beside the write that releases the port. When the report of its
+  // block leaves the FIFO, the cycle in which the buffer becomes ready is
+  // known, and the record goes out in the host word whose first entry
+  // reaches S1 in that cycle.
+  task automatic aim_release(input int port);
+    longint report, target, word, reached, moment;
+    real period;
+    bit close, found;
+    s1_request_edges.delete();
+    report_pops.delete();
+    while (s1_request_edges.size() == 0) @(posedge dut.clk_core);
+    while (first_after(report_pops, s1_request_edges[0]) < 0) @(posedge dut.clk_core);
+    report = first_after(report_pops, s1_request_edges[0]);
+    target = report + longint'(aim_report_cycles + PORT_READY_CYCLES + 1) * CORE_PERIOD
+             + reset_request_lead[port];
+    period = real'(link_edge_to - link_edge_from) / real'(link_edge_count - 1);
+    word = host_words + 2;
+    if ((word - aim_calibration_word) % 2 != 0) word++;
+    while (!found && word < host_words + 80) begin
+      moment = aim_calibration_write + longint'(real'(word - aim_calibration_word) * period);
+      reached = core_edge_after(moment, aim_record_edges, close);
+      if (reached >= target && !close) found = 1'b1;
+      else word += 2;
+    end
+    if (!found) tb_lib::error($sformatf("no host word within 80 reaches S1 of port %0d by the buffer's ready", port));
+    aim_note = reached == target ? "" : $sformatf(", no host word reaches S1 in cycle 0, the first is %0d ps later",
+                                               reached - target);
+    $display("  aimed record: port %0d, report to request take %0d cycles, entry write to S1 %0d core edges, host word %0d, %0d words after the report",
+             port, aim_report_cycles, aim_record_edges, word, word - host_words);
+    aim_frame(port, word);
   endtask
 
   // REGISTER READS LEFT OPEN

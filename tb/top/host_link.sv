@@ -47,11 +47,16 @@ module host_link (
     next_fs = longint'($time) * 1000;
 
     forever begin
+      if (words_sent == aimed_word) begin
+        void'(hn_host_send_frame(aimed_port, BUF_AIMED, 0, 0, 0));
+        aimed_word = -1;
+      end
       hn_host_tx_word(payload, code, side);
       word = {side[3:0], code[3:0], payload};
       monitor_word(word);
       stopped = link_stop;
       words_sent++;
+      host_words = words_sent;
 
       bit_fs = 2_000_000 + longint'(ppm_milli) * 2 / 1000;
       for (int k = 0; k < 4; k++) begin

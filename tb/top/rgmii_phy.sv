@@ -69,6 +69,15 @@ module rgmii_phy #(
       rx_ctl = 1'b1;
       wait_until_fs(next_fs);
       rxc = 1'b0;
+
+      // fragment: two bytes, a gap of two and a short preamble
+      if (sfd && sfd_fragment[PORT]) begin
+        sfd_fragment[PORT] = 1'b0;
+        sfd = 1'b0;
+        for (int i = 0; i < 2; i++) send_byte(8'hA5, 1'b1);
+        for (int i = 0; i < 2; i++) send_byte(8'h00, 1'b0);
+        for (int i = 0; i < 2; i++) send_byte(8'h55, 1'b1);
+      end
     end while (!sfd);
     sfd_armed[PORT] = 1'b0;
     phy_holding[PORT] = 1'b0;

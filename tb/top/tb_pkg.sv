@@ -21,6 +21,7 @@ package tb_pkg;
   localparam int BUF_SOURCE  = 2;
   localparam int BUF_REWRITE = 3;
   localparam int BUF_FCS     = 4;
+  localparam int BUF_AIMED   = 5;
 
   // FRAME KINDS
   localparam int KIND_GOOD     = 0;
@@ -178,6 +179,13 @@ package tb_pkg;
   bit      sfd_armed[PORTS];
   bit      sfd_cue[PORTS];
   bit      phy_holding[PORTS];
+  bit      sfd_fragment[PORTS];       // a fragment goes out at the first cue, the frame at the second
+
+  // aimed records: the host hands the frame in BUF_AIMED to the model just
+  // before it forms word aimed_word, so that the record starts in that word
+  longint  host_words;                // words the host has formed
+  longint  aimed_word = -1;
+  int      aimed_port;
 
   // TIME OF DAY HISTORY
   // Entry i holds the value u_tod shows during the ref cycle that starts at

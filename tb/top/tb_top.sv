@@ -378,6 +378,7 @@ module tb_top;
   endtask
 
   bit traffic_stop;
+  bit down_hold;      // the host queues no further down frames
 
   // Keeps every PHY in the mask busy and the host queue filled until each
   // port has had its frames. A count of 0 runs until traffic_stop.
@@ -409,7 +410,7 @@ module tb_top;
       busy = 1'b0;
       for (int i = 0; i < PORTS; i++)
         if (mask[i] && (frames == 0 || sent[i] < frames)) busy = 1'b1;
-      for (int i = 0; i < 2 * PORTS && busy && hn_host_status(8) < 48; i++) begin
+      for (int i = 0; i < 2 * PORTS && busy && !down_hold && hn_host_status(8) < 48; i++) begin
         port = (port + 1) % PORTS;
         if (mask[port] && (frames == 0 || sent[port] < frames)) begin
           send_down(make_down_frame(port, mix, size));
