@@ -106,9 +106,8 @@ configuration, core side   ``cdc_bundle``  cycle 0
 =========================  ==============  ===============================================================================================================
 
 The reset cases of the testbench place a transfer in the cycle of the table
-after every release, except in the five cases below. The design rules out
-the first three, apart from one port after a reference reset, and the
-other two are limits of the testbench.
+after every release, except in the three cases below, which the design
+rules out, apart from one port after a reference reset.
 
 - Transmit buffer write, upstream FIFO write and receive statistics read
   after a core reset. The core reset restarts the locator, the packer, the
@@ -131,18 +130,26 @@ other two are limits of the testbench.
   round trip. It starts no new trip until the stale answer of cycle 2 has
   come back through its synchronizer, so the first new SFD reaches the
   stamp in cycle 7 rather than 3. The case sends that SFD.
-- SFD event after a port reset by register. The ingress stamp is ready
-  about 130 ns before the receive buffer's write side, and the one held SFD
-  is placed for the buffer. The SFDs of two whole frames lie at least
-  84 bytes (672 ns) apart, and a fragment ahead of the held frame, which
-  could serve both sides, is not sent.
-- Transmit buffer write after a port reset by register. The design can take
-  a record in cycle 0, but the host cannot aim one at it. The release is a
-  register write that takes effect only when its block has been checked,
-  and the record behind it crosses the downstream FIFO from the forwarded
-  clock, which drifts against ``clk_core``, so its S1 cycle is known only
-  to within one cycle when the host sends it. The case checks the first
-  record that leaves S1 after ready.
+
+After a port reset by register two sides need more than a held preamble:
+
+- SFD event. The ingress stamp is ready about 130 ns before the receive
+  buffer's write side, and the SFDs of two whole frames lie at least
+  84 bytes (672 ns) apart. The PHY therefore sends a fragment of two bytes
+  whose SFD the stamp takes in cycle 3, then a gap of two bytes, a short
+  preamble and the held frame for the buffer's cycle 0. The buffer drops
+  the fragment and counts it in ``RX_RUNTS``.
+- Transmit buffer write. The release is a register write that takes effect
+  only when its block has been checked, and the write side becomes ready a
+  fixed number of core cycles after that block's report leaves the
+  downstream FIFO. On an idle link a record leaves S1 a fixed number of
+  core edges after the FIFO write of the entry that completes its first
+  word, and that write follows from the host word, because the link word
+  clock is the host's own. The case measures both counts on the same link
+  just before the release, and when the report leaves the FIFO it starts
+  the record in the host word that reaches S1 in cycle 0. An entry is
+  written every 16 ns against a core cycle of 12.8 ns, so one core cycle
+  in five cannot hold a record's first word in S1.
 
 A receive statistics read can be open at the release of a port reset by
 register in one way only. The register bus runs one access at a time and

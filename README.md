@@ -174,14 +174,27 @@ Every missed target, failing test, unbuilt part and weakness known:
 - The reset cases place the first transfer after every release of a
   buffer, link FIFO, register crossing or SFD event in the first cycle
   that its unit allows (Clock and reset plan, section Resets), apart from
-  the sides for which that section gives the design's reason and two
-  limits of the testbench. After a port reset by register the host cannot
-  aim a record at a chosen core cycle, so the transmit buffer's write side
-  is checked against the first record that leaves S1 after ready (110 to
-  256 core cycles after it on seeds 1 to 3 at commit ee7a4bb). After the
-  same reset the one held SFD is placed for the receive buffer, and the
-  ingress stamp takes it in cycle 19 of its own. A fragment ahead of the
-  held frame could serve the stamp's cycle 3 as well, and is not tried.
+  the sides for which that section gives the design's reason. Since
+  commit e4a094d this holds after a port reset by register too, on port 6
+  in `reset_port_register`: the transmit buffer's write side takes a
+  record aimed at its cycle 0 in cycle 6, and a two-byte fragment gives
+  the ingress stamp its cycle 3 (`runs/reset_first_cycle.md`, seeds 1 to
+  3). What remains:
+  - The aim needs an idle link, so the host queues no down frames for
+    about 5 us before the release. The reset itself is still asserted
+    under full traffic both ways.
+  - The count from `port_reset` falling to the buffer's ready is taken as
+    12 core cycles, as measured on seeds 1 to 3, not derived per phase of
+    `clk_ref`. A wrong count shows as a failed check, not a wrong pass.
+  - On an idle link an entry is written every 16 ns and the core cycle is
+    12.8 ns, so one core cycle in five cannot hold the first word of a
+    record in S1. The release on seeds 1 to 3 fell on a reachable cycle.
+    A seed whose cycle 0 cannot be reached would fail the check, and the
+    case then names the first reachable cycle.
+  - The stamp taken in cycle 3 goes with the fragment, which the receive
+    buffer drops, so its time reaches no host check.
+  - `port_reset` (port 5) checks loss and counters only, with no
+    first-transfer probe.
   The statistics read across a port reset by register is a read that timed
   out during the reset, so the host's access ends with the error flag and
   only the crossing's transfer falls in cycle 3.

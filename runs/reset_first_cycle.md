@@ -139,15 +139,140 @@ KNOWN MISS reset_reference: After a reference reset the ingress stamp takes an S
 
 ## Not placed
 
-- After a port reset by register the transmit buffer's write side is still
-  checked against the first record that leaves S1 after ready. The host
-  cannot aim a record at a chosen core cycle.
-- After a port reset by register the one held SFD is placed for the receive
-  buffer, and the ingress stamp takes it later. A fragment ahead of the held
-  frame could serve the stamp's cycle 3, and is not tried.
 - After a core or reference reset the transmit buffers' first records
   follow the relock. The reason is given under Resets in the clock and
   reset plan.
+
+Until commit e4a094d two sides of the port reset by register were not
+placed either. The next section gives their placement.
+
+## Port reset by register
+
+Testbench of commit e4a094d, RTL unchanged.
+
+Up to commit c21b021 `reset_port_register` checked port 6's transmit
+buffer write against whatever record came first after ready, and the
+ingress stamp against the SFD held for the receive buffer. To see what
+decides the write side's first cycle we traced one release on seed 1
+with display lines that were not committed. The release write went out
+at host time 327,396 ns and left S1 at 327,614 ns. It took effect only
+after the report of its block, and from there the cycles were fixed:
+
+| Event | Time (ns) | Core cycles after the report |
+|---|---|---|
+| report of the write's block leaves the downstream FIFO | 327,856.8 | 0 |
+| the register bus takes the write | 328,061.6 | 16 |
+| `port_reset[6]` falls | 328,100.0 | 19 |
+| `tx_wr_ready[6]` rises | 328,253.6 | 31 |
+
+From `port_reset` falling to `tx_wr_ready` rising took 12 core cycles on
+seeds 1 to 3. Under traffic a record left S1 190 to 273 ns after the
+host formed its first word, because reports wait at the head of the FIFO
+for the one before them to be applied. On an idle link that spread goes,
+and the only uncertainty left is where the FIFO write of a record's first
+entry falls against the `clk_core` edges. The host forms every link word
+on the forwarded clock, so that write time follows from the host word.
+
+The case now works like this:
+
+- Before the release the host queues no down frames, and the link goes
+  idle. A repeated write of `RESET[6]` gives the count from its report
+  leaving the FIFO to the register bus taking it (14 cycles on an idle
+  link). A record for port 6, still in reset, gives the number of core
+  edges from the FIFO write that completes its first word to its first
+  word in S1 (9). The lead from the register bus to `port_reset` comes
+  from the assertion.
+- The release write goes out at host block word 16. When its block's
+  report leaves the FIFO, the buffer's cycle 0 is known, and a 64-byte
+  record for port 6 is handed to the host model just before the host
+  word that reaches S1 in that cycle. Only words with the calibration
+  record's parity are tried, because a record that starts in the second
+  word of an entry waits for the next one. The word chosen was 21 or 22
+  words after the report.
+- The PHY of port 6 sends a two-byte fragment whose SFD the ingress stamp
+  takes in cycle 3, then a gap of two bytes and two preamble bytes, and
+  holds the preamble until the receive buffer's cue. The buffer drops the
+  fragment as begun before ready, and `RX_RUNTS` must read 1. The held
+  frame must arrive with a time stamp.
+
+On an idle link a FIFO entry is written every 16 ns, against a core cycle
+of 12.8 ns, so in one core cycle out of five no record can have its first
+word in S1. A release whose cycle 0 falls there would fail the check, and
+the case line then names the first reachable cycle. That did not happen
+on seeds 1 to 3.
+
+First transfers of `reset_port_register`, before (commit c21b021) and
+after (commit e4a094d):
+
+| Side | Before, seeds 1, 2, 3 | After, seeds 1, 2, 3 |
+|---|---|---|
+| transmit buffer write, due | cycle 225, 291, 199 | cycle 0, 0, 0 |
+| transmit buffer write, taken | cycle 231, 297, 205 | cycle 6, 6, 6 |
+| SFD event, due and taken | cycle 18, 19, 19 | cycle 3, 3, 3 |
+
+The lines of the case run alone, seeds 1 to 3:
+
+```
+seed 1: first transfer: sfd event port 6, ready at 360868 ns, due in cycle 3, taken in cycle 3
+seed 1: first transfer: tx write port 6, ready at 360996 ns, due in cycle 0, taken in cycle 6
+seed 2: first transfer: sfd event port 6, ready at 360652 ns, due in cycle 3, taken in cycle 3
+seed 2: first transfer: tx write port 6, ready at 360778 ns, due in cycle 0, taken in cycle 6
+seed 3: first transfer: sfd event port 6, ready at 358564 ns, due in cycle 3, taken in cycle 3
+seed 3: first transfer: tx write port 6, ready at 358692 ns, due in cycle 0, taken in cycle 6
+```
+
+In its short-run group, after `reset_receive_clocks`, with
+`make -C tb short SHORT_JOBS=1 SHORT_GROUPS="reset_receive_clocks,reset_port_register port_reset,cable_pull"`
+and `SEED` 1 to 3:
+
+```
+seed 1:   aimed record: port 6, report to request take 14 cycles, entry write to S1 9 core edges, host word 110609, 21 words after the report
+seed 1:   first transfer: sfd event port 6, ready at 884860 ns, due in cycle 3, taken in cycle 3
+seed 1:   first transfer: tx write port 6, ready at 884989 ns, due in cycle 0, taken in cycle 6
+seed 1: PASS reset_port_register, 397.6 us, port 6 lost 0 up and 24 down, TX_DISCARDS 21, RX_OVERFLOW 0, 1 cut on the wire, 0 bad FCS at the host, pin-to-stamp 8 to 8 ns, 6 first transfers checked
+seed 2:   aimed record: port 6, report to request take 14 cycles, entry write to S1 9 core edges, host word 113005, 22 words after the report
+seed 2:   first transfer: sfd event port 6, ready at 904188 ns, due in cycle 3, taken in cycle 3
+seed 2:   first transfer: tx write port 6, ready at 904317 ns, due in cycle 0, taken in cycle 6
+seed 2: PASS reset_port_register, 385.5 us, port 6 lost 0 up and 23 down, TX_DISCARDS 21, RX_OVERFLOW 0, 1 cut on the wire, 0 bad FCS at the host, pin-to-stamp 8 to 8 ns, 6 first transfers checked
+seed 3:   aimed record: port 6, report to request take 14 cycles, entry write to S1 9 core edges, host word 116081, 21 words after the report
+seed 3:   first transfer: sfd event port 6, ready at 928636 ns, due in cycle 3, taken in cycle 3
+seed 3:   first transfer: tx write port 6, ready at 928765 ns, due in cycle 0, taken in cycle 6
+seed 3: PASS reset_port_register, 397.6 us, port 6 lost 0 up and 25 down, TX_DISCARDS 24, RX_OVERFLOW 0, 0 cut on the wire, 0 bad FCS at the host, pin-to-stamp 8 to 8 ns, 6 first transfers checked
+```
+
+`reset_receive_clocks`, `port_reset` and `cable_pull` passed in the same
+runs.
+
+### Seen to fail
+
+Two scratch copies of the testbench, seed 1. In the first the record was
+aimed one core cycle late and the fragment's cue one `clk_ref` cycle
+late. In the second the fragment was left out.
+
+| Fault | Line printed |
+|---|---|
+| record aimed one cycle late | `tx write of port 6 ready at 360996 ns: transfer due in cycle 1, arranged for cycle 0` |
+| fragment cue one cycle late | `sfd event of port 6 ready at 360868 ns: transfer due in cycle 4, arranged for cycle 3` |
+| no fragment | `sfd event of port 6 ready at 360868 ns: transfer due in cycle 19, arranged for cycle 3` |
+| same | `port 6 RX_RUNTS reads 0 after the fragment, expected 1` |
+
+The late aim landed in cycle 1 exactly, as predicted.
+
+### Not checked
+
+- The calibration errors (no S1, report or request take seen, a
+  calibration write within 20 ps of a core edge, no host word within 80)
+  were not seen to fail.
+- The stamp taken in cycle 3 leaves with the fragment, which the buffer
+  drops, so no host check sees its time. The held frame's stamp is
+  checked.
+- The count of 12 core cycles from `port_reset` to ready is a constant of
+  the testbench, measured on seeds 1 to 3, not derived for each phase of
+  `clk_ref` against `clk_core`.
+- The host holds its down frames for about 5 us before the release, so
+  the release is not under full downstream traffic. The reset is still
+  asserted under full traffic.
+- `port_reset` (port 5) has no first-transfer probe.
 
 ## Time-of-day reset alone
 
