@@ -241,7 +241,14 @@ seed 3: PASS reset_port_register, 397.6 us, port 6 lost 0 up and 25 down, TX_DIS
 ```
 
 `reset_receive_clocks`, `port_reset` and `cable_pull` passed in the same
-runs.
+runs. The whole short run (`make -C tb short SHORT_JOBS=3`, seed 1,
+commit 020bcc5 with the testbench of commit e4a094d) took 41 min 44 s of
+wall time beside eight place-and-route jobs, and every case passed:
+
+```
+PASS reset_port_register, 397.6 us, port 6 lost 0 up and 24 down, TX_DISCARDS 21, RX_OVERFLOW 0, 1 cut on the wire, 0 bad FCS at the host, pin-to-stamp 8 to 8 ns, 6 first transfers checked
+48 passed, 0 failed
+```
 
 ### Seen to fail
 
