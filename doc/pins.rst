@@ -335,13 +335,25 @@ Regions
   side by side and none is more than twice as wide as deep. The second
   rule is for the bottom edge, whose two ports would otherwise get strips
   of 60 columns.
+  The LUTs of the port's two frame buffers (handshakes and pointers)
+  join it too, with the FFs clustered with them. Their other FFs, the
+  pipelines at the EBR rows inside the region, stay free. Left to the
+  placer, the read handshake of port 5's transmit buffer was placed in
+  port 6's region, 40 rows from its loads (run 29 seed 1).
 - Link transmit: the logic of ``u_link_tx`` (the framer), in a box
   twice as high as wide on the right edge, centred on the rows of the link
   transmit pins and kept between the two edges' port regions.
+- Link receive: the logic of ``u_link_rx``, in a strip of the left edge,
+  the side of its pins, from below the top edge's port regions to the
+  bottom edge, as narrow as 55 % allows. The bottom edge's ports share
+  the columns east of it. Left free, the link receiver settled in port 7's
+  region, whose tiles then held 78 % of their LUT places against port 6's
+  60 %, and router2 found three quarters of its overuse there (runs 26
+  and 28).
 
-The frame buffers, the receive read stream and slices, the locator, the
-packer, the register bus, the time-of-day counter and its branches, the
-link receive lanes and the reset synchronizers are left to the placer.
+The receive read stream and slices, the locator, the packer, the register
+bus, the time-of-day counter and its branches and the reset synchronizers
+are left to the placer.
 Buffer regions can only be cut out of the port regions around their EBR
 rows, and such a hole stops the refinement. The core regions of the
 earlier plan no longer fit between the two edges ("floorplan: ['locator',

@@ -1123,6 +1123,107 @@ the one whose cells the refinement left farthest outside (24 tiles, run 26
 seed 5). The seeds were stopped before timing; the placer's estimates were
 64.9 to 75.8 MHz on clk_core and 90.1 to 110.5 MHz on clk_ref.
 
+## Run 29: a strip for the link receiver, commit 37133bd
+
+The netlist of runs 27 and 28 (commit 474902e) with one change to the
+floorplan: the link receiver gets a strip of the left edge from below the
+top regions to the bottom edge (X2 to X15, Y52 to Y93), and the bottom
+ports take the columns east of it (port 7 moves from X6..49 to X16..59).
+In run 26 the link receiver's 4,717 cells had settled in port 7's region,
+whose tiles then held 78 % of their LUT places against 60 % in port 6's,
+which explains the overuse that router2's heatmap placed there in run 28.
+Eight seeds with the timing ripup.
+
+Router2 converged on all eight seeds, against none of twelve on the same
+netlist before: at most 5 overused wires after iteration 55. Seeds 1, 5
+and 8 finished in 59 to 98 iterations (298 to 411 s), the other five ran
+the ripup to iteration 1,500 (37 to 39 min) and kept 6 to 39 failing arcs.
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Seed 5 | Seed 6 | Seed 7 | Seed 8 |
+|---|---|---|---|---|---|---|---|---|---|
+| clk_core | 78.125 | 80.72 | 82.84 | 83.54 | 80.73 | **80.20** | 84.10 | 81.02 | 84.70 |
+| clk_ref | 125 | 124.47 | 107.77 | 118.32 | 122.07 | **128.90** | 125.45 | 110.55 | 124.89 |
+| rgmii_rxc[0] to [7], lowest | 125 | 130.65 | 133.80 | 131.73 | 133.44 | **137.48** | 115.83 (port 1) | 136.93 | 136.09 |
+| clk_link_tx_word | 125 | 152.11 | 128.19 | 157.53 | 149.12 | **125.14** | 153.02 | 133.62 | 146.13 |
+| clk_link_rx_word | 125 | 123.37 | 143.55 | 139.04 | 144.72 | **128.06** | 126.57 | 135.80 | 125.52 |
+
+Seed 5 meets every clock at grade 8, the first seed to do so. Hold is met
+on all 13 clocks on all eight seeds (worst +0.359 ns), and the crossing
+check finds 0 errors over 6,729 register paths on each. The region check
+finds 40 to 73 of 32,822 bound cells outside their regions, at most 17
+tiles. Placement of seed 5: `runs/full_size_run29_placement.png`.
+
+The misses of the other seeds:
+
+- clk_ref on seeds 2, 3, 4 and 7 (107.77 to 122.07 MHz) and the second
+  path of seed 6: the ingress stamp's first-stamp flag. Its flop had an
+  asynchronous set of its own, the OR of the stamp's reset and the time
+  of day's, found no slice with a matching reset near its logic and was
+  placed 50 to 73 tiles away (port 4's at X19 Y64, alone in its tile):
+
+      0.40  (94,15)  ingress_stamp.sv:96   difference_ns
+      4.17  (92,26)  before_zero, five LUTs
+      9.28  (19,64)  ingress_stamp.sv:128  fresh
+
+  Commit e8029c0 sets the flag on the clock from the counter's reset.
+- clk_ref on seed 1 (8.03 ns): the read handshake of port 5's transmit
+  buffer sat in port 6's region (X85 Y80), and the MAC's copy of its
+  ready halfway (X87 Y66). Commit 84357be binds the buffers' LUTs to
+  their port's region.
+- clk_ref on seed 8 (8.01 ns): the register bus's 8:1 selection of the
+  ports' transmit statistics, steered by one port index flop at X46 Y62.
+  Commit 55cc622 has each port select zero unless addressed, and ORs the
+  eight values in two registered levels.
+- clk_link_rx_word on seed 1 (8.11 ns): a 4.0 ns detour between two tiles
+  of the link receiver's strip (X7 Y79 to X10 Y72), deskewed word to the
+  link CRC's block end. Not changed.
+- Port 1's receive clock on seed 6 (8.63 ns): the Gray decode of the
+  release pointer, eight LUTs spread over X34 to X45 in the receive
+  buffer's write side. The buffer's LUTs join the port's region from
+  commit 84357be; the decode itself is unchanged.
+
+On seed 5 the worst clk_core path is the packer's reset copy at X34 Y61
+reaching the output queue beside the link FIFO at X117 Y69 in 11.8 ns of
+routing (12.18 ns of 12.8); commit f85bdbd gives the queue a copy of its
+own.
+
+## Run 30: buffer LUTs in the port regions, transmit statistics ORed, commit 84357be
+
+Commit 84357be adds to run 29 the transmit statistics ORed in two
+registered levels (commit 55cc622) and binds the LUTs of each port's two
+frame buffers, with the FFs clustered with them, to the port's region.
+Synthesis: 32,970 LUT4, 6,962 CCU2C, 706 DPR16X4, 59,249 FFs. The port
+regions grow by one row (Y2 to Y52 at the top, Y71 to Y93 at the bottom)
+and bind 34,865 cells. Six seeds with the timing ripup.
+
+| Clock | Target | Run 29 seed 5 | Seed 3 | Seed 4 |
+|---|---|---|---|---|
+| clk_core | 78.125 | 80.20 | **81.53** | **78.59** |
+| clk_ref | 125 | 128.90 | **126.02** | **125.23** |
+| rgmii_rxc[0] to [7], lowest | 125 | 137.48 | **125.52** (port 3) | **141.08** (port 7) |
+| clk_link_tx_word | 125 | 125.14 | **127.29** | **152.42** |
+| clk_link_rx_word | 125 | 128.06 | **129.77** | **127.36** |
+
+Seeds 3 and 4 meet every clock (63 and 125 router iterations, 473 and
+572 s), with hold met on all 13 clocks and 0 crossing errors over 6,729
+register paths on both; the region check finds 52 and 37 of 34,865 bound
+cells outside, at most 21 tiles. Router2 diverged on seeds 1, 2 and 5
+(overuse rising from about 200 to 629 to 1,758 wires by iterations 56 to
+88), which were stopped, and seed 6 converged but kept 12 failing arcs to
+iteration 941, where it was stopped. So three of six seeds converged,
+against eight of eight in run 29; whether the larger regions or the seeds
+decide is not known. Placement of seed 3:
+`runs/full_size_run30_placement.png`.
+
+The closest paths of the two passing seeds: on clk_ref the transmit MAC's
+read enable through the buffer's read stage enable (7.94 and 7.99 ns,
+ports 7 and 2), on clk_core the locator's CRC feedback, eight LUTs at
+the left edge (12.27 ns, seed 3), and on port 3's receive clock of seed 3
+a synchronizer flop of its receive buffer placed at X22 Y8, 50 columns
+from the port (7.68 ns). The packer's queue reset copy and the ingress
+stamp's first-stamp flag (commits f85bdbd and e8029c0) are not in this
+netlist.
+
 ## Next
 
 - Router2 convergence is now the first limit: in runs 25 to 28 most seeds
