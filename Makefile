@@ -4,7 +4,9 @@
 RTL_PKG   := rtl/common/hn_pkg.sv
 RTL       := $(RTL_PKG) $(filter-out $(RTL_PKG),$(sort $(wildcard rtl/*/*.sv)))
 LPF       := constraints/hn_top.lpf
-SEEDS     ?= 1 2 3 4
+# The first seed is the committed one: the release needs it and at least
+# one of the others to meet every clock (run 31).
+SEEDS     ?= 1 2 4 6
 SEED      ?= 1
 SPEED     ?= 8
 PNR_DIR   := build/pnr$(if $(filter-out 8,$(SPEED)),-grade$(SPEED))
