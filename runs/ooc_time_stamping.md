@@ -86,20 +86,23 @@ Every run passes at both grades. nextpnr packs the ingress stamp into 386
 TRELLIS_COMB and 327 FFs and the transmit MAC into 2,236 TRELLIS_COMB and
 2,655 FFs. `tod_path` did not change and was not run again.
 
-## The ingress stamp again at commit e8029c0
+## Again at commit e8029c0
 
-The first-stamp flag is now set on the clock by the time of day's reset
-instead of by an asynchronous set of its own. The ingress stamp's command
-above, with `rtl/common/reset_local.sv` added, from an archive of commit
-e8029c0:
+The ingress stamp's first-stamp flag is now set on the clock by the time
+of day's reset instead of by an asynchronous set of its own, and the
+transmit MAC copies the buffer's ready beside its queue (commit 474902e).
+The same commands, with `rtl/common/reset_local.sv` added to the ingress
+stamp's files, from an archive of commit e8029c0:
 
 | Unit | Grade 8, seeds 1 / 2 / 3 | Grade 7, seeds 1 / 2 / 3 |
 |---|---|---|
 | `ingress_stamp` | 223.81 / 240.15 / 235.90 | 201.61 / 205.89 / 194.82 |
+| `tx_mac_core` with `egress_rewrite` | 179.08 / 196.70 / 206.65 | 160.38 / 174.64 / 180.05 |
 
-Every run passes at both grades, at least 35 % above 143.75 MHz, with 386
-TRELLIS_COMB and 327 FFs as before. The transmit MAC did not change and
-was not run again.
+Every run passes at both grades. At grade 8 the slowest seed is 24.6 %
+above 143.75 MHz (transmit MAC, seed 1). nextpnr packs the ingress stamp
+into 386 TRELLIS_COMB and 327 FFs as before, and the transmit MAC into
+2,241 TRELLIS_COMB and 2,656 FFs.
 
 ## Copies in the synthesized design
 
