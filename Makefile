@@ -4,8 +4,7 @@
 RTL_PKG   := rtl/common/hn_pkg.sv
 RTL       := $(RTL_PKG) $(filter-out $(RTL_PKG),$(sort $(wildcard rtl/*/*.sv)))
 LPF       := constraints/hn_top.lpf
-# The first seed is the committed one: the release needs it and at least
-# one of the others to meet every clock (run 31).
+# The first seed is the committed one (run 31).
 SEEDS     ?= 1 2 4 6
 SEED      ?= 1
 SPEED     ?= 8
@@ -16,7 +15,7 @@ export TMPDIR := /tmp
 
 include flow/faults.mk
 
-.PHONY: test test-stages lint lpf-check model-test tb-build sim synth pack pnr release model ooc clean \
+.PHONY: test test-stages lint lpf-check model-test tb-build sim synth pack pnr release release-check model ooc clean \
   unit-rx unit-tx-mac unit-locator unit-packer unit-regbus unit-read-stage unit-link
 
 # STAGES OF THE TEST
@@ -101,14 +100,27 @@ unit-link:
 pnr: synth
 	scripts/stage.sh pnr-$(SPEED)-$(SEED) "build/synth/hn_top.json $(LPF) flow/pnr.sh flow/floorplan.py" env FLOORPLAN=$(FLOORPLAN) flow/pnr.sh route $(SEED)
 
-# A missed clock does not stop the other seeds or their checks.
+# A missed clock does not stop the other seeds or their checks. The
+# release passes when the committed seed, the first, and at least one of
+# the others each meet every clock, hold and the crossing check.
 release: synth
-	status=0; \
-	$(MAKE) -k -j4 $(addprefix pnr-seed-,$(SEEDS)) || status=1; \
-	python3 scripts/timing_summary.py $(addprefix $(PNR_DIR)/seed,$(SEEDS)) || status=1; \
-	$(MAKE) -k $(addprefix crossings-seed-,$(SEEDS)) || status=1; \
-	$(MAKE) -k $(addprefix hold-seed-,$(SEEDS)) || status=1; \
-	exit $$status
+	$(MAKE) -k -j4 $(addprefix pnr-seed-,$(SEEDS)) || true
+	$(MAKE) --no-print-directory release-check
+
+release-check:
+	@passed=""; \
+	for seed in $(SEEDS); do \
+	  ok=1; \
+	  python3 scripts/timing_summary.py $(PNR_DIR)/seed$$seed || ok=0; \
+	  $(MAKE) --no-print-directory crossings-seed-$$seed || ok=0; \
+	  $(MAKE) --no-print-directory hold-seed-$$seed || ok=0; \
+	  [ $$ok = 0 ] || passed="$$passed $$seed"; \
+	done; \
+	echo "release: seeds meeting every clock, hold and the crossing check:$${passed:- none}"; \
+	case " $$passed " in *" $(firstword $(SEEDS)) "*) ;; \
+	  *) echo "release: FAIL, committed seed $(firstword $(SEEDS)) does not pass"; exit 1;; esac; \
+	[ $$(echo $$passed | wc -w) -ge 2 ] || { echo "release: FAIL, no other seed passes"; exit 1; }; \
+	echo "release: PASS"
 
 pnr-seed-%: synth
 	scripts/stage.sh pnr-$(SPEED)-$* "build/synth/hn_top.json $(LPF) flow/pnr.sh flow/floorplan.py" env FLOORPLAN=$(FLOORPLAN) flow/pnr.sh route $*
