@@ -55,7 +55,9 @@ the content of its inputs changes.
 ## Status
 
 Each figure names the commit or run that made it.
-Nothing here is a release: the design does not meet timing at full size.
+At grade 8 the whole design meets every clock at full size on the
+committed seed and on one of the three other release seeds (run 33).
+Grade 7 has not been closed.
 
 | Item | State |
 |---|---|
@@ -65,11 +67,11 @@ Nothing here is a release: the design does not meet timing at full size.
 | Lint | Verilator `-Wall` and yosys `read_slang` on the whole design: clean |
 | Pin plan | `scripts/check_lpf.py`: 147 ports, 0 errors, ten planted faults caught |
 | Four-state run, Icarus 13 | `make -C tb xcheck` at commit f1a564c: passes, no unknown output in 400 samples from 20 to 60 us after reset, inputs idle |
-| Units out of context, grade 8 | read stage 138.9 to 158.5 MHz (target 104), packer with slices 110.1 to 112.7 MHz (104), locator 114.1 and 114.8 MHz (104), link framer 212.1 to 217.0 MHz (167), upstream link FIFO with the framer 173.9 and 175.8 MHz (167), transmit MAC with rewrite 189.4 to 203.8 MHz (143.75) and ingress stamp 222.9 to 237.8 MHz (143.75) at commit d9c376b, time of day with a branch and a leaf 186.5 to 188.4 MHz (143.75), receive MAC 197.4 to 218.8 MHz (167) (`runs/ooc_*.md`) |
-| Units out of context, grade 7 | transmit MAC with rewrite 164.6 to 177.5 MHz and ingress stamp 193.7 to 201.9 MHz at commit d9c376b, time of day 160.3 to 162.9 MHz, all against 143.75 (`runs/ooc_time_stamping.md`) |
-| Synthesis | 33,061 LUT4, 6,962 CCU2C and 706 TRELLIS_DPR16X4, 59,153 FFs, 141 EBRs (estimate 148), commit 474902e (`scripts/unit_utilization.py` at commit 03debfa gives 47,549 LUTs against the estimate of 50,000) |
-| Full-size place and route, grade 8 | misses timing. Runs 23 to 27 (commits 2a39f5f to 474902e), 29 seeds, 27 of them with the timing ripup: run 24 seed 6 (commit 8619977) meets every clock but clk_core, 77.50 MHz of 78.125 (clk_ref 125.83, receive clocks 126.61 to 160.31, link word clocks 150.31 and 134.21); run 26 seed 5 (commit d9c376b) meets every clock but clk_ref, 124.24 of 125, and port 7's receive clock, 124.60 (clk_core 78.28); run 25 seed 2 (commit 63f7e27) met clk_core at 78.38 with clk_ref at 124.08. Hold met on all 13 clocks on every routed seed (worst +0.359 ns). Router2 converged on 7 of the 29 seeds and on none of the twelve of commit 474902e in runs 27 and 28, whose overuse sits in port 7's region (`runs/full_size.md`, with a placement picture per run that routed) |
-| Crossings | `scripts/check_crossings.py` classifies every path between clocks by structure: 0 errors over 6,729 register paths on every routed seed of runs 22, 23, 24 and 26 (commits f1833a5 to d9c376b). Run 25 seed 2 (commit 63f7e27) had 110, the time-of-day load values, whose hold the check no longer saw once the register bus registered the crossing's done; commit d9c376b undoes that. |
+| Units out of context, grade 8 | read stage 138.9 to 158.5 MHz (target 104), packer with slices 110.1 to 112.7 MHz (104), locator 114.1 and 114.8 MHz (104), link framer 212.1 to 217.0 MHz (167), upstream link FIFO with the framer 173.9 and 175.8 MHz (167), transmit MAC with rewrite 179.1 to 206.7 MHz (143.75) and ingress stamp 223.8 to 240.2 MHz (143.75) at commit e8029c0, time of day with a branch and a leaf 186.5 to 188.4 MHz (143.75), receive MAC 197.4 to 218.8 MHz (167) (`runs/ooc_*.md`) |
+| Units out of context, grade 7 | transmit MAC with rewrite 160.4 to 180.1 MHz and ingress stamp 194.8 to 205.9 MHz at commit e8029c0, time of day 160.3 to 162.9 MHz, all against 143.75 (`runs/ooc_time_stamping.md`) |
+| Synthesis | 32,970 LUT4, 6,962 CCU2C and 706 TRELLIS_DPR16X4, 59,250 FFs, 141 EBRs (estimate 148), commit e8029c0 (`scripts/unit_utilization.py` at commit 03debfa gives 47,549 LUTs against the estimate of 50,000) |
+| Full-size place and route, grade 8 | **meets every clock.** `make release` from a fresh clone of commit 3c389d1 (run 33, netlist of commit e8029c0): the committed seed 1 meets every clock (clk_core 82.15 MHz of 78.125, clk_ref 126.10 of 125, receive clocks 129.99 to 158.08, link word clocks 150.51 and 125.85), seed 2 too (80.41, 129.90, 137.82 to 166.42, 154.92 and 141.18), seeds 4 and 6 miss clk_core at 78.08 and 77.53 MHz. Hold met on all 13 clocks and 0 crossing errors on all four. Earlier netlists met every clock on run 29 seed 5 (commit 37133bd) and run 30 seeds 3 and 4 (commit 84357be). Router2 converged on all eight seeds of run 29, three of six of run 30 and five of six of run 31 (`runs/full_size.md`, with a placement picture per run that routed) |
+| Crossings | `scripts/check_crossings.py` classifies every path between clocks by structure: 0 errors over 6,729 register paths on every routed seed of runs 22 to 24, 26, 29 and 30 and on the four seeds of the release run 33 (commits f1833a5 to e8029c0). Run 25 seed 2 (commit 63f7e27) had 110, the time-of-day load values, whose hold the check no longer saw once the register bus registered the crossing's done; commit d9c376b undoes that. |
 | External interfaces | timing budget of each in `doc/pins.rst`, with the assumed figures marked; RGMII receive data delayed by DELAYG per port |
 | Top-level testbench, short run | 47 cases in 25 groups, each group after the power-up lock: every case passes, and `tests/known_misses.txt` is empty (a clean CI run at commit aff995f, seed 1, 941 s, `48 passed, 0 failed` with the power-up lock; also the first 24 groups at commit 474902e, eight at a time beside six place-and-route runs). The reset groups check the first transfer after every release, with the SFD placed in the ingress stamp's first cycle after a reference reset and a statistics read held open across a port reset (`runs/reset_first_cycle.md`) |
 | Gate-level smoke test | `make -C tb gate` on the netlist of commit 63f7e27 (full-size run 25), seed 1: `power_up_lock`, `registers`, `single_frame_idle`, `checksum_deadline` and `mixed_traffic` pass with the same lines as the RTL build of that commit; build step 418 s. The transmit MAC changed after that netlist (commit f3d511b). The reset cases and the first-transfer probes are left out, because they follow names inside the design (`runs/gate_level.md`) |
@@ -82,42 +84,33 @@ Nothing here is a release: the design does not meet timing at full size.
 
 Every missed target, failing test, unbuilt part and weakness known:
 
-- Timing at full size is missed at grade 8: no routed seed yet meets
-  every clock, and none meets both clk_core and clk_ref. The closest are
-  run 24 seed 6 (commit 8619977), every clock but clk_core at 77.50 MHz
-  of 78.125, and run 26 seed 5 (commit d9c376b), every clock but clk_ref
-  at 124.24 of 125 and port 7's receive clock at 124.60; run 25 seed 2
-  met clk_core at 78.38. Since run 7 both clocks have had more than
-  three different, well-founded changes (read stream, time-of-day tree,
-  reset copies, floorplan, stream pipes, compact EBR rows, and since run
-  22 the locator's registered age compare and counters, the packer's
-  held pick and registered credit, the rewrite's parser, the transmit
-  MAC's read request, commit copy and shifted bytes, the receive MAC's
-  byte classes). Each run since run 22 removed the paths that limited
-  the one before, and the next ones were within 0.1 ns: on clk_core the
-  locator's shared counter incrementer (run 24), port 0's read stage
-  split by the placer between X38 and X79 (run 26 seed 2, 12.64 ns); on
-  clk_ref the transmit MACs' framers and queues, last fed by the
-  transmit buffer's ready flop placed by the buffer's handshake 40 to 60
-  rows from its loads (run 26); on the receive clocks the byte counters
-  of ports 6 and 7 (run 26). Router2 diverged on all twelve seeds of
-  commit 474902e (runs 27 and 28), so the last changes have no routed
-  result. Grade 7 has only the out-of-context runs.
-- Router2 converges on the floorplan placements on some seeds only: in
-  runs 23 to 26, 7 of 21 seeds with `--tmg-ripup` reported, 7 diverged
-  (768 to 4,742 overused wires and rising when stopped), and 7 held 2 to
-  757 failing arcs with at most 7 overused wires for hundreds of
-  iterations and were stopped; the two seeds of run 23 without the ripup
-  diverged too. With `--tmg-ripup`, which `flow/pnr.sh` uses, router2
-  keeps ripping up the arcs of failing paths until iteration 1,500 when
-  it cannot meet timing (some 90 minutes here), so a release run whose
-  timing fails can take hours to report. The ripup gave every best seed
-  since run 19; the two seeds without it in run 22 reached 73.08 and
-  70.97 MHz on clk_core against 77.51 with it. The twelve seeds of
-  commit 474902e in runs 27 and 28 all diverged, and router2's heatmap
-  of one of them put 46 % of the overuse in port 7's region at iteration
-  10 and 76 to 80 % from iteration 20, most of it at its east end around
-  port 7's receive buffer row (`runs/full_size.md`, run 28).
+- Timing at grade 8 is met with little margin. On the release run 33
+  (commit 3c389d1, netlist of commit e8029c0) the committed seed has
+  5.1 % on clk_core, 0.9 % on clk_ref and 0.7 % on the link receive
+  word clock, and seeds 4 and 6 miss clk_core by 0.007 and 0.10 ns. The
+  paths that limit the seeds that miss: the register bus's configuration
+  read through its distributed RAM copy, spread over 37 columns (12.81
+  ns, run 31 seed 4); port 1's read stage, whose FIFO and flush decision
+  the placer split between X43 Y52 and X65 Y76 (12.63 ns, run 31 seed
+  6); a synchronizer flop and the commit register of a receive buffer's
+  write side placed about 40 columns from their port (port 2's receive
+  clock at 121.04 MHz, run 31 seed 5; port 3 on run 30 seed 3). The
+  placer keeps FFs free of the regions, and these flops wander toward
+  the read side. Grade 7 has only the out-of-context runs.
+- Router2 does not converge on every seed. In runs 29 to 31 it converged
+  on 16 of 20 seeds (8 of 8, 3 of 6, 5 of 6), against 7 of 29 in runs 23
+  to 28; the four others diverged (overuse rising to 630 to 2,411 wires
+  by iteration 56 to 88) and were stopped. Whether router2 ends on its own
+  when it diverges was not waited for, so `make release` takes seeds
+  that have routed: seeds 1, 2, 4 and 6, chosen from run 31, with seed 1
+  committed. Binding the buffers' LUTs to the port regions (commit
+  84357be) may have cost convergence (three of six in run 30 against
+  eight of eight in run 29); a comparison on one netlist was started
+  (run 32) and stopped for the release run. With `--tmg-ripup`, which
+  `flow/pnr.sh` uses, router2 can keep ripping up the arcs of failing
+  paths until iteration 1,500 when it cannot meet timing (37 to 39
+  minutes in run 29), so a seed that misses can take that long to
+  report.
 - Router1 is far too slow at this size (4,000 of 265,096 arcs in 437 s).
   Without regions the heap placer's first legalisation did not finish in
   over two hours (run 11, run G), so `make release` places with the
@@ -127,8 +120,9 @@ Every missed target, failing test, unbuilt part and weakness known:
   about 65,000 cells, so it is switched off in `flow/pnr.sh`. The
   refinement moves a region's cells out of it by swaps: 37 to 65 of
   29,592 bound cells ended outside their regions in runs 18 and 19, up to
-  5 tiles out, and 29 to 112 of 29,690 to 30,701 in runs 23 to 26, up to
-  24 tiles out (port 7, run 26 seed 5).
+  5 tiles out, 29 to 112 of 29,690 to 30,701 in runs 23 to 26, up to
+  24 tiles out (port 7, run 26 seed 5), and 37 to 123 of 32,822 to
+  34,865 in runs 29, 30 and 33, up to 26 tiles out.
 - Hold is checked from nextpnr's SDF on register-to-register paths; input
   hold at the pads is covered by the budgets in `doc/pins.rst`, which
   assume a zero global clock network delay, as nextpnr models it. That

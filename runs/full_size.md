@@ -1224,20 +1224,81 @@ from the port (7.68 ns). The packer's queue reset copy and the ingress
 stamp's first-stamp flag (commits f85bdbd and e8029c0) are not in this
 netlist.
 
+## Run 31: queue reset copy and first-stamp flag on the clock, commit e8029c0
+
+Commit e8029c0 adds to run 30 a reset copy of its own for the packer's
+output queue (commit f85bdbd) and sets the ingress stamp's first-stamp
+flag on the clock (commit e8029c0). Synthesis: 32,970 LUT4, 6,962 CCU2C,
+706 DPR16X4, 59,250 FFs, 141 EBRs. The run was made as `make release`
+makes it, from a fresh clone, with `make synth` and `make -k -j6
+pnr-seed-1` to `pnr-seed-6`.
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 4 | Seed 5 | Seed 6 |
+|---|---|---|---|---|---|---|
+| clk_core | 78.125 | **82.15** | **80.41** | 78.08 | 80.41 | 77.53 |
+| clk_ref | 125 | **126.10** | **129.90** | 125.25 | 128.45 | 127.58 |
+| rgmii_rxc[0] to [7], lowest | 125 | **129.99** | **137.82** | 143.08 | 121.04 (port 2) | 128.52 |
+| clk_link_tx_word | 125 | **150.51** | **154.92** | 140.47 | | 147.36 |
+| clk_link_rx_word | 125 | **125.85** | **141.18** | 134.66 | | 128.42 |
+
+Seeds 1 and 2 meet every clock, hold is met on all 13 clocks and the
+crossing check finds 0 errors over 6,729 register paths (seed 1 checked
+here, all four release seeds in run 33). Seeds 4 and 6 miss clk_core by
+0.007 and 0.10 ns, seed 5 misses port 2's receive clock, and seed 3
+diverged (2,411 overused wires at iteration 62) and was stopped. The
+ingress stamp's flag and the register bus's statistics selection no
+longer appear among the late paths. What limits the others:
+
+- clk_core, seed 4: the register bus's configuration read, from the
+  index flop through the distributed RAM copy to the result, spread over
+  X33 to X70 (12.81 ns).
+- clk_core, seed 6 (and the worst path of seed 2): port 1's read stage,
+  whose FIFO sits at X65 to X74 by Y76 to Y80 and whose flush decision
+  at X43 Y52 (12.63 ns), the split of run 26 again.
+- Port 2's receive clock, seed 5: a synchronizer flop and the commit
+  register of its receive buffer's write side at X8 to X9, 40 columns
+  from the port, pulled toward the read side (7.98 ns). Run 30 seed 3
+  showed the same for port 3.
+
+## Run 32: run 31's netlist without the buffers' LUTs bound, stopped
+
+To tell whether binding the buffers' LUTs (commit 84357be) or the seeds
+cost router2's convergence in run 30, run 32 placed the netlist of run 31
+with the floorplan script of commit 37133bd on seeds 1 to 5. It was
+stopped after placement, at router iterations 3 to 11 with 2,409 to
+24,892 overused wires, to give the release run the cores. The question
+stays open.
+
+## Run 33: `make release` at commit 3c389d1
+
+`make release` from a fresh clone of commit 3c389d1, which commits seeds
+1, 2, 4 and 6 with seed 1 first. The netlist is that of run 31 (no RTL or
+flow input changed after commit e8029c0), and every seed reproduced run
+31's figures exactly: seeds 1 and 2 meet every clock, seeds 4 and 6 miss
+clk_core at 78.08 and 77.53 MHz. Hold is met on all 13 clocks (worst
++0.359 ns) and the crossing check finds 0 errors over 6,729 register
+paths on all four seeds. The region check finds 45 to 123 of 34,309 bound
+cells outside their regions, at most 26 tiles. The run took 45 min 31 s.
+Placement of seed 1: `runs/full_size_run33_placement.png`.
+
+The target itself ended with an error: the place and route of seeds 4
+and 6 exits non-zero on their missed clock, and the release took that for
+its verdict. Commit 3eda159 moves the verdict into `release-check`, which
+passes when the committed seed and at least one other each meet every
+clock, hold and the crossing check. On run 33's results it passes with
+seeds 1 2 4 6 (`release: PASS`), and fails with seed 4 committed
+(`release: FAIL, committed seed 4 does not pass`) and with seeds 1 4 6
+(`release: FAIL, no other seed passes`).
+
 ## Next
 
-- Router2 convergence is now the first limit: in runs 25 to 28 most seeds
-  diverged, and the overuse sits in the east end of port 7's region
-  (run 28). Move port 7's receive buffer row off that corner, or give the
-  port 7 region more rows, so that the read stage's traffic to the packer
-  does not cross the port's own logic, and check the heatmap again.
-- clk_core: port 0's read stage was split by the placer between its
-  buffer's EBR row and the packer (run 26 seed 2, 12.64 ns). Keep each read
-  stage's flush and FIFO logic in a small region beside its EBR row, or
-  register the flush decision.
-- clk_ref: after the ready copy (commit 474902e) the next paths seen were
-  the ingress stamp's offset normalization (7.83 ns, run 26 seed 5) and the
-  egress parser and engine (7.98 and 7.89 ns, run 25 seed 2).
-- Decide on `--tmg-ripup` for the release target: it gave every best seed
-  since run 19, but a seed that cannot meet timing runs to iteration 1,500.
-- Route grade 7 once grade 8 closes.
+- Grade 7 at full size, on the netlist that closes grade 8.
+- Margin at grade 8: keep each read stage's FIFO and flush logic beside
+  its EBR row (a region of its own next to the row, or the read stage in
+  the port's region), so the placer cannot split it (runs 26 and 31);
+  register the register bus's configuration read after the distributed
+  RAM copy (run 31 seed 4); keep the receive buffers' write-side
+  synchronizers and commit register with the port (runs 30 and 31).
+- Tell whether binding the buffers' LUTs costs router2's convergence
+  (run 32 was stopped), and whether router2 ends on its own when it
+  diverges.
