@@ -29,6 +29,9 @@ for stages in "0 0" "2 2" "1 3"; do
   "$out/fb_$1_$2/sim"
 done
 
+# the same test at the design's clock periods, with the read clock's phase swept
+"$here/phase_sweep.sh" "$out/phases" | grep -v "^PASS"
+
 build fifo --top-module tb_async_fifo \
   "$rtl/common/sync_bit.sv" "$rtl/common/reset_local.sv" "$rtl/common/async_fifo.sv" "$here/tb_async_fifo.sv"
 "$out/fifo/sim"

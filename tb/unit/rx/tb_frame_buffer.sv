@@ -8,11 +8,23 @@ module tb_frame_buffer;
   parameter int RESETS    = 40;
 
   // CLOCKS
+  // The read clock starts rd_delay after the write clock. Both periods and
+  // the delay can be given in ns (+wr_period, +rd_period, +rd_delay).
   logic wr_clk = 1'b0, rd_clk = 1'b0;
   logic wr_rst = 1'b1, rd_rst = 1'b1;
+  real  wr_period = 8.0, rd_period = 12.782, rd_delay = 0.0;
 
-  always #4.0   wr_clk = ~wr_clk;
-  always #6.391 rd_clk = ~rd_clk;
+  initial begin
+    void'($value$plusargs("wr_period=%f", wr_period));
+    forever #(wr_period / 2.0) wr_clk = ~wr_clk;
+  end
+
+  initial begin
+    void'($value$plusargs("rd_period=%f", rd_period));
+    void'($value$plusargs("rd_delay=%f", rd_delay));
+    #(rd_delay);
+    forever #(rd_period / 2.0) rd_clk = ~rd_clk;
+  end
 
   // DUT
   logic         wr_ready, wr_en, rd_ready, rd_en;
@@ -85,15 +97,28 @@ module tb_frame_buffer;
   int   record_id, record_words, record_index;
   logic [10:0] reader_pointer;
 
+  // A reader holds its pointers at zero while rd_ready is low, also when
+  // ready falls and rises again within one read.
+  task automatic reader_reset();
+    rd_release <= '0;
+    reader_pointer = '0;
+    record_index = -1;
+    reader_limit = stale_limit;
+  endtask
+
   task automatic read_word(input logic [9:0] address, output logic [143:0] data, output logic lost);
     rd_en   <= 1'b1;
     rd_addr <= address;
     @(posedge rd_clk);
     rd_en <= 1'b0;
     lost = !rd_ready;
+    if (lost) reader_reset();
     repeat (2 + RD_STAGES) begin
       @(posedge rd_clk);
-      if (!rd_ready) lost = 1'b1;
+      if (!rd_ready) begin
+        lost = 1'b1;
+        reader_reset();
+      end
     end
     data = rd_data;
   endtask
@@ -112,9 +137,7 @@ module tb_frame_buffer;
         rd_addr <= 10'd5;
       end else if (!rd_ready) begin
         rd_en <= 1'b0;
-        rd_release <= '0;
-        reader_pointer = '0; record_index = -1;
-        reader_limit = stale_limit;
+        reader_reset();
       end else if (rd_commit != reader_pointer && $urandom_range(3) != 0) begin
         read_word(reader_pointer[9:0], data, lost);
         if (!lost) begin
@@ -145,11 +168,45 @@ module tb_frame_buffer;
     end
   end
 
-  // RESETS
+  // WORDS IN FLIGHT
+  // Every read of the memory must come at least one write period after the
+  // write of its word, or the block RAM could return the word half written.
+  // A word taken at a write edge reaches the memory WR_STAGES edges later,
+  // and a read address RD_STAGES - RD_STAGES / 2 edges later. Both ports are
+  // followed from the testbench's side. With no stages, a reference to the
+  // design's enables made the simulator evaluate them after the clock edge,
+  // and every first word then read as empty.
+  localparam int READ_ADDRESS_STAGES = RD_STAGES - RD_STAGES / 2;
+
+  realtime written_at [1024];
+  realtime closest_read = 1.0e9;
+
+  always @(posedge wr_clk)
+    if (wr_en && wr_ready) written_at[wr_addr] = $realtime + WR_STAGES * wr_period;
+
+  always @(posedge rd_clk)
+    if (rd_en && rd_ready && !rd_rst) begin
+      realtime gap;
+      gap = $realtime + READ_ADDRESS_STAGES * rd_period - written_at[rd_addr];
+      if (gap < closest_read) closest_read = gap;
+      if (gap < wr_period) begin
+        $display("ERROR %t: word %0d read %0.3f ns after its write", $time, rd_addr, gap);
+        errors++;
+      end
+    end
+
+  realtime wr_rst_at = 0.0, rd_rst_at = 0.0;
+
   task automatic pulse_reset(input int side);
     stale_limit = next_id;
-    if (side != 1) wr_rst = 1'b1;
-    if (side != 0) rd_rst = 1'b1;
+    if (side != 1) begin
+      wr_rst_at = $realtime;
+      wr_rst = 1'b1;
+    end
+    if (side != 0) begin
+      rd_rst_at = $realtime;
+      rd_rst = 1'b1;
+    end
     #($urandom_range(5, 200));
     if (side != 1) wr_release = 1'b1;
     if (side != 0) rd_release_reset = 1'b1;
@@ -159,8 +216,23 @@ module tb_frame_buffer;
   // ready must be low while its own side is in reset
   // The ready outputs are registers with an asynchronous reset, so they are
   // checked a little after each edge, once a reset in that time step has acted.
-  always @(negedge wr_clk) begin #0.1; if (wr_rst && wr_ready) begin $display("ERROR: wr_ready in reset"); errors++; end end
-  always @(negedge rd_clk) begin #0.1; if (rd_rst && rd_ready) begin $display("ERROR: rd_ready in reset"); errors++; end end
+  // A reset that rises in the time step of the check is left to the next one,
+  // because its edge may not have reached the register yet.
+  always @(negedge wr_clk) begin
+    #0.1;
+    if (wr_rst && wr_ready && $realtime > wr_rst_at) begin
+      $display("ERROR %t: wr_ready in reset", $time);
+      errors++;
+    end
+  end
+
+  always @(negedge rd_clk) begin
+    #0.1;
+    if (rd_rst && rd_ready && $realtime > rd_rst_at) begin
+      $display("ERROR %t: rd_ready in reset", $time);
+      errors++;
+    end
+  end
 
   initial begin
     int records_before;
@@ -180,6 +252,8 @@ module tb_frame_buffer;
     end
     $display("frame_buffer: %0d records read, %0d written, %0d resets, %0d errors",
              records_read, next_id - 1, RESETS, errors);
+    $display("frame_buffer: write stages %0d, read stages %0d, periods %0.3f and %0.3f ns, read clock %0.1f ns later, closest read %0.1f ns after its write",
+             WR_STAGES, RD_STAGES, wr_period, rd_period, rd_delay, closest_read);
     if (errors == 0 && records_read > 0) $display("PASS");
     else $fatal(1, "FAIL");
     $finish;
