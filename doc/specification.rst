@@ -617,6 +617,26 @@ Core cycles per record. The core path moves 16 bytes per 12.8 ns, which is
   test measures 5.125 cycles per record at 64 and 65 bytes and 6.149 at 69
   with register responses mixed in, and no idle cycle.
 
+Downstream FIFO level. The link receiver writes a data entry in every second
+word cycle and a report entry once per block, so in any nine word cycles
+(72 ns) it writes at most five data entries and one report. An entry counts
+in ``wr_level`` from its write until the read pointer that passed it is back
+on the write side. That takes up to three core cycles to reach the read side
+and move its Gray pointer, and three word cycles through the two flops and
+the conversion register, about 70 ns. When the locator takes every entry as
+the FIFO shows it, the writer therefore sees at most six entries. The
+locator takes an entry whenever its four-entry skid buffer has room, and its
+aligner needs no more cycles for a record than the record takes to arrive at
+link rate (above), so the skid buffer absorbs the aligner's extra cycles
+within a record and never fills. The level must therefore stay at six or
+below at every size, and the top-level testbench fails a rate case or the
+size sweep when it passes six.
+A locator that is short by a fraction of a cycle per record falls further
+behind with every record of a credit burst. With a separate descriptor write
+(6 writes in 5.70 cycles at ``L = 65``) it loses 0.24 entries per record,
+passes six entries after about 30 records and reaches the pause level of
+256 after about 1,070.
+
 Block RAM: 1024 x 144 needs eight EBRs, so the sixteen frame buffers take
 128. The downstream link FIFO (512 x 144) takes four and the upstream one
 (512 x 160) five. With the locator, packer and register bus queues the

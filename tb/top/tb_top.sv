@@ -497,6 +497,8 @@ module tb_top;
     allow_loss = 1'b0;
     traffic_stop = 1'b0;
     check_rate_down = 1'b0;
+    watch_levels = 1'b0;
+    watch_case = 1'b0;
     for (int p = 0; p < PORTS; p++) begin
       case_lost_up[p] = 0;
       case_lost_down[p] = 0;
@@ -880,7 +882,7 @@ module tb_top;
     if (long_run) frames = long_frames(length, rate_line_us);
     else frames = (length > 1000) ? 24 : 200;
     check_rate_down = 1'b1;
-    if (long_run) watch_begin();
+    watch_begin();
     run_traffic(frames, MIX_FIXED, length, 1'b1, 1'b1);
     drain(long_run ? 200_000 * US : 3000 * US);
     worst = 1.0;
@@ -894,8 +896,10 @@ module tb_top;
       if (up_frames[p] != frames || down_frames[p] != frames)
         tb_lib::error($sformatf("port %0d delivered %0d up and %0d down of %0d", p, up_frames[p], down_frames[p], frames));
     if (long_run) long_report($sformatf("rate_%0d", length), length, frames);
+    watch_end();
     check_counters();
-    case_detail = $sformatf(", %0d frames per port each way, down rate %0.4f of line rate", frames, worst);
+    case_detail = $sformatf(", %0d frames per port each way, down rate %0.4f of line rate, downstream FIFO at most %0d",
+                            frames, worst, down_fifo_case_high);
   endtask
 
   // SIZE SWEEP
@@ -931,11 +935,16 @@ module tb_top;
         long_report($sformatf("size_sweep %0d", sizes[i]), sizes[i], frames);
         total += sum(down_frames);
       end
-    else foreach (sizes[i]) run_traffic(2, MIX_FIXED, sizes[i], 1'b1, 1'b1);
+    else begin
+      watch_begin();
+      foreach (sizes[i]) run_traffic(2, MIX_FIXED, sizes[i], 1'b1, 1'b1);
+    end
     drain(3000 * US);
+    watch_end();
     expect_reg(R_LINK_CREDIT_ERR, 0, "LINK_CREDIT_ERR");
     check_counters();
-    case_detail = $sformatf(", %0d sizes, %0d frames each way", sizes.size(), long_run ? total : sum(down_frames));
+    case_detail = $sformatf(", %0d sizes, %0d frames each way, downstream FIFO at most %0d", sizes.size(),
+                            long_run ? total : sum(down_frames), down_fifo_case_high);
   endtask
 
   // LONG RUNS
@@ -951,6 +960,9 @@ module tb_top;
   int  tx_buffer_high[PORTS];
   int  host_credit_low[PORTS];
   int  down_fifo_high, up_fifo_high;
+  int  down_fifo_case_high;
+  bit  watch_case;
+  localparam int DOWN_FIFO_BOUND = 6;   // entries, the pointers' round trip at link rate
   int  up_first_count[PORTS], up_last_count[PORTS];
   longint up_first_seen[PORTS], up_last_seen[PORTS];
 
@@ -976,7 +988,22 @@ module tb_top;
     end
     down_fifo_high = 0;
     up_fifo_high = 0;
+    if (!watch_case) down_fifo_case_high = 0;
     watch_levels = 1'b1;
+    watch_case = 1'b1;
+  endtask
+
+  // The downstream FIFO is checked over the whole case, also while the long
+  // sweep reports between sizes.
+  task automatic watch_end();
+    watch_levels = 1'b0;
+    watch_case = 1'b0;
+`ifdef GATE_LEVEL
+    tb_lib::error("the downstream FIFO level is not visible in the netlist");
+`endif
+    if (down_fifo_case_high > DOWN_FIFO_BOUND)
+      tb_lib::error($sformatf("downstream FIFO reached %0d entries against a bound of %0d", down_fifo_case_high,
+                      DOWN_FIFO_BOUND));
   endtask
 
 `ifndef GATE_LEVEL
@@ -996,8 +1023,16 @@ module tb_top;
       end
   end
 
-  always @(posedge dut.u_down_fifo.wr_clk)
-    if (watch_levels && int'(dut.u_down_fifo.wr_level) > down_fifo_high) down_fifo_high = int'(dut.u_down_fifo.wr_level);
+  always @(posedge dut.u_down_fifo.wr_clk) begin
+    int level;
+    level = int'(dut.u_down_fifo.wr_level);
+    if (watch_levels && level > down_fifo_high) down_fifo_high = level;
+    if (watch_case && level > down_fifo_case_high) begin
+      if (level == DOWN_FIFO_BOUND + 1)
+        tb_lib::error($sformatf("downstream FIFO holds %0d entries, bound %0d", level, DOWN_FIFO_BOUND));
+      down_fifo_case_high = level;
+    end
+  end
 
   always @(posedge dut.u_up_fifo.wr_clk)
     if (watch_levels && int'(dut.u_up_fifo.wr_level) > up_fifo_high) up_fifo_high = int'(dut.u_up_fifo.wr_level);
