@@ -175,7 +175,7 @@ module tb_frame_buffer;
   // and a read address RD_STAGES - RD_STAGES / 2 edges later. Both ports are
   // followed from the testbench's side. With no stages, a reference to the
   // design's enables made the simulator evaluate them after the clock edge,
-  // and every first word then read as empty.
+  // and the words landed a cycle late.
   localparam int READ_ADDRESS_STAGES = RD_STAGES - RD_STAGES / 2;
 
   realtime written_at [1024];
