@@ -30,7 +30,7 @@ testbench (``make -C tb short``) and of the models as they stand.
      - high
      - The header is written in the first word of the record, ceil((L + 12) / 16) writes, pause at half full as a backstop.
      - Size sweep 64 to 2000 at link rate with the FIFO level checked by assertion.
-     - open: the full-length sweep of 64 to 130 bytes passes with the downstream FIFO at most 5 entries, printed but not asserted; the locator unit test held the FIFO at 2 entries at link rate
+     - done: the rate cases and the size sweep of the short and the long run fail when the downstream FIFO holds more than six entries, the bound derived in the specification (section Budgets). At commit 94227d1 the short run's rate cases and its sweep of 48 sizes from 64 to 2000 bytes, the full-length sweep of every size from 64 to 130 bytes and the five full-length rate cases pass with at most five entries. A testbench whose locator misses one core cycle in sixteen fails ``rate_69`` at seven (run record Design review checks R2 and R16)
    * - R3
      - With both receivers unlocked neither sends training, because training was sent only on the far end's report.
      - high
@@ -114,7 +114,7 @@ testbench (``make -C tb short``) and of the models as they stand.
      - medium
      - The commit pointer passes through the same stages as the data.
      - Assertion that no read hits a word in flight, clock phases swept.
-     - open: the frame buffer assertion holds in the unit test with 0, 1 and 2 stages; no sweep of clock phases
+     - done: the frame buffer unit test (``make unit-rx``) runs 0, 1 and 2 write stages at 8 ns written against 12.8 ns read and 12.8 ns against 8 ns, with the read clock at 16 phases across 12.8 ns, and the receive clock 100 ppm fast and slow. The unit's assertion that a word reaching the memory lies beyond every commit sent across, and a check that every read comes at least one write period after the write of its word, hold in all 102 runs (commit 6963d3c). A copy of the unit whose commit takes one stage fewer than the data fails all 68 runs with stages (run record Design review checks R2 and R16)
    * - R17
      - A tagged UDP Sync flagged one-step leaves without its correction, uncounted.
      - medium

@@ -73,7 +73,10 @@ over the case. The marks are read from the testbench:
 | Host credit low | the host model's free words for the port | sampled every 100 ns |
 
 The buffer marks count committed words as the writer sees them, so a
-frame still being written is left out. The down rate is taken from the
+frame still being written is left out. Since commit 94227d1 a rate case or
+a part of the sweep also fails when the downstream FIFO holds more than six
+entries, the bound of the specification (section Budgets), and its result
+line gives the highest level of the case. The down rate is taken from the
 SFD times at the PHYs, and the up rate from the arrivals at the host,
 sampled every 100 ns, over the frames after the first.
 
