@@ -31,7 +31,7 @@ Outside CI:
 | `make -C tb xcheck` | four-state run in Icarus |
 | `make -C tb gate` | the smoke groups on the synthesized netlist, after `make synth` (`runs/gate_level.md`) |
 | `make -C tb order` | the `port_reset` group, or those in `ORDER_GROUPS`, from the normal build and from one without gate optimization, which must agree line for line (`runs/event_order.md`) |
-| `make release` | full-size place and route, four seeds side by side, with the timing summary and the crossing check of each |
+| `make release` | full-size place and route of the committed seed and three others side by side (`SEEDS`, first committed; `SPEED=7` for grade 7), with the timing summary, crossing check and hold check of each; passes when the committed seed and one other meet every clock, hold and the crossing check (`make release-check` judges routed seeds again) |
 | `[SPEED=7] flow/ooc.sh TOP MHZ OUT SEED FILES...` | out-of-context timing of one unit, at grade 8 unless `SPEED` is set |
 | `make unit-rx` (also `unit-tx-mac`, `unit-locator`, `unit-packer`, `unit-regbus`, `unit-read-stage`, `unit-link`) | unit testbench, the check of planted RTL faults in that unit |
 
@@ -56,8 +56,8 @@ the content of its inputs changes.
 
 Each figure names the commit or run that made it.
 At grade 8 the whole design meets every clock at full size on the
-committed seed and on one of the three other release seeds (run 33).
-Grade 7 has not been closed.
+committed seed and on one of the three other release seeds: `make
+release` passes (run 34). Grade 7 has not been closed.
 
 | Item | State |
 |---|---|
@@ -70,22 +70,22 @@ Grade 7 has not been closed.
 | Units out of context, grade 8 | read stage 138.9 to 158.5 MHz (target 104), packer with slices 110.1 to 112.7 MHz (104), locator 114.1 and 114.8 MHz (104), link framer 212.1 to 217.0 MHz (167), upstream link FIFO with the framer 173.9 and 175.8 MHz (167), transmit MAC with rewrite 179.1 to 206.7 MHz (143.75) and ingress stamp 223.8 to 240.2 MHz (143.75) at commit e8029c0, time of day with a branch and a leaf 186.5 to 188.4 MHz (143.75), receive MAC 197.4 to 218.8 MHz (167) (`runs/ooc_*.md`) |
 | Units out of context, grade 7 | transmit MAC with rewrite 160.4 to 180.1 MHz and ingress stamp 194.8 to 205.9 MHz at commit e8029c0, time of day 160.3 to 162.9 MHz, all against 143.75 (`runs/ooc_time_stamping.md`) |
 | Synthesis | 32,970 LUT4, 6,962 CCU2C and 706 TRELLIS_DPR16X4, 59,250 FFs, 141 EBRs (estimate 148), commit e8029c0 (`scripts/unit_utilization.py` at commit 03debfa gives 47,549 LUTs against the estimate of 50,000) |
-| Full-size place and route, grade 8 | **meets every clock.** `make release` from a fresh clone of commit 3c389d1 (run 33, netlist of commit e8029c0): the committed seed 1 meets every clock (clk_core 82.15 MHz of 78.125, clk_ref 126.10 of 125, receive clocks 129.99 to 158.08, link word clocks 150.51 and 125.85), seed 2 too (80.41, 129.90, 137.82 to 166.42, 154.92 and 141.18), seeds 4 and 6 miss clk_core at 78.08 and 77.53 MHz. Hold met on all 13 clocks and 0 crossing errors on all four. Earlier netlists met every clock on run 29 seed 5 (commit 37133bd) and run 30 seeds 3 and 4 (commit 84357be). Router2 converged on all eight seeds of run 29, three of six of run 30 and five of six of run 31 (`runs/full_size.md`, with a placement picture per run that routed) |
-| Crossings | `scripts/check_crossings.py` classifies every path between clocks by structure: 0 errors over 6,729 register paths on every routed seed of runs 22 to 24, 26, 29 and 30 and on the four seeds of the release run 33 (commits f1833a5 to e8029c0). Run 25 seed 2 (commit 63f7e27) had 110, the time-of-day load values, whose hold the check no longer saw once the register bus registered the crossing's done; commit d9c376b undoes that. |
+| Full-size place and route, grade 8 | **meets every clock.** `make release` from a fresh clone of commit 3eda159 ends with `release: PASS` (run 34, netlist of commit e8029c0, 58 min 36 s): the committed seed 1 meets every clock (clk_core 82.15 MHz of 78.125, clk_ref 126.10 of 125, receive clocks 129.99 to 158.08, link word clocks 150.51 and 125.85), seed 2 too (80.41, 129.90, 137.82 to 166.42, 154.92 and 141.18), seeds 4 and 6 miss clk_core at 78.08 and 77.53 MHz. Hold met on all 13 clocks and 0 crossing errors on all four; run 33 at commit 3c389d1 gave the same figures. Earlier netlists met every clock on run 29 seed 5 (commit 37133bd) and run 30 seeds 3 and 4 (commit 84357be). Router2 converged on all eight seeds of run 29, three of six of run 30 and five of six of run 31 (`runs/full_size.md`, with a placement picture per run that routed) |
+| Crossings | `scripts/check_crossings.py` classifies every path between clocks by structure: 0 errors over 6,729 register paths on every routed seed of runs 22 to 24, 26, 29 and 30 and on the four seeds of the release runs 33 and 34 (commits f1833a5 to e8029c0). Run 25 seed 2 (commit 63f7e27) had 110, the time-of-day load values, whose hold the check no longer saw once the register bus registered the crossing's done; commit d9c376b undoes that. |
 | External interfaces | timing budget of each in `doc/pins.rst`, with the assumed figures marked; RGMII receive data delayed by DELAYG per port |
 | Top-level testbench, short run | 47 cases in 25 groups, each group after the power-up lock: every case passes, and `tests/known_misses.txt` is empty (a clean CI run at commit aff995f, seed 1, 941 s, `48 passed, 0 failed` with the power-up lock; also the first 24 groups at commit 474902e, eight at a time beside six place-and-route runs). The reset groups check the first transfer after every release, with the SFD placed in the ingress stamp's first cycle after a reference reset and a statistics read held open across a port reset (`runs/reset_first_cycle.md`) |
 | Gate-level smoke test | `make -C tb gate` on the netlist of commit 63f7e27 (full-size run 25), seed 1: `power_up_lock`, `registers`, `single_frame_idle`, `checksum_deadline` and `mixed_traffic` pass with the same lines as the RTL build of that commit; build step 418 s. The transmit MAC changed after that netlist (commit f3d511b). The reset cases and the first-transfer probes are left out, because they follow names inside the design (`runs/gate_level.md`) |
-| Full-length run | `make -C tb long` at commit aa47440: every rate case (64, 65, 69, 1522 and 2000 bytes, 2 ms of line time per port each way) and the 64 to 130 byte sweep at line rate with no frame lost; the long form of `bad_blocks_credit` passes (3,000 upstream bad blocks, then 16,021 frames each way at full rate with no overflow). At commit ca67e84 the long forms of `mixed_traffic` (3,000 frames per port each way, six parts) and `mdio_reads` (1,000 reads under traffic, ten parts) pass in every part, the longest part in 1,662 s (`runs/long_run.md`) |
+| Full-length run | `make -C tb long` at commit aa47440: every rate case (64, 65, 69, 1522 and 2000 bytes, 2 ms of line time per port each way) and the 64 to 130 byte sweep at line rate with no frame lost; the long form of `bad_blocks_credit` passes (3,000 upstream bad blocks, then 16,021 frames each way at full rate with no overflow). At commit ca67e84 the long forms of `mixed_traffic` (3,000 frames per port each way, six parts) and `mdio_reads` (1,000 reads under traffic, ten parts) pass in every part, the longest part in 1,662 s (`runs/long_run.md`). At commit 94227d1 the downstream link FIFO's level is asserted against its bound of six entries in every rate case and the sweep, short and long; the long rate cases and the 64 to 130 byte sweep pass with a highest level of 5 (`runs/design_review_checks.md`) |
 | Line coverage | 96.0 % of the RTL's lines (2,621 of 2,731) by the 24 groups of the short run at commit aa47440 (`make -C tb coverage`, `runs/coverage.md`) |
-| CI | a clean run of `.ci/run` at commit 715db9b (fresh clone, empty HOME) passed in 11 min 46 s with the machine otherwise idle (short run 609 s, `48 passed, 0 failed`); at commit aff995f it passed in 17 min 3 s, beside seven place-and-route runs: testbench build 82 s, synthesis 414 s, short run 941 s, packing 42 s, planted faults 260 s, the other stages 35 s, 127 min of CPU; at commit 375d240, before `reset_time_of_day` joined the short run, it took 15 min 46 s beside six. The testbench's helper functions are static class methods, because Verilator inlined them as package functions at every call, and the build then took 4,011 s |
+| CI | a clean run of `.ci/run` at commit 55c449b passed in 21 min 51 s on a machine running eight place-and-route jobs and three simulations beside it (load average about 30; short run 1,175 s, `48 passed, 0 failed`, synthesis 630 s, planted faults 316 s); at commit 715db9b it (fresh clone, empty HOME) passed in 11 min 46 s with the machine otherwise idle (short run 609 s, `48 passed, 0 failed`); at commit aff995f it passed in 17 min 3 s, beside seven place-and-route runs: testbench build 82 s, synthesis 414 s, short run 941 s, packing 42 s, planted faults 260 s, the other stages 35 s, 127 min of CPU; at commit 375d240, before `reset_time_of_day` joined the short run, it took 15 min 46 s beside six. The testbench's helper functions are static class methods, because Verilator inlined them as package functions at every call, and the build then took 4,011 s |
 | Grade 7 | only the out-of-context runs above |
 
 ## Known issues
 
 Every missed target, failing test, unbuilt part and weakness known:
 
-- Timing at grade 8 is met with little margin. On the release run 33
-  (commit 3c389d1, netlist of commit e8029c0) the committed seed has
+- Timing at grade 8 is met with little margin. On the release run 34
+  (commit 3eda159, netlist of commit e8029c0) the committed seed has
   5.1 % on clk_core, 0.9 % on clk_ref and 0.7 % on the link receive
   word clock, and seeds 4 and 6 miss clk_core by 0.007 and 0.10 ns. The
   paths that limit the seeds that miss: the register bus's configuration
@@ -128,9 +128,11 @@ Every missed target, failing test, unbuilt part and weakness known:
   assume a zero global clock network delay, as nextpnr models it. That
   figure is not confirmed against the data sheet, and the RGMII receive
   delays depend on it.
-- CI's time is close to its aim on a loaded machine: 17 min 3 s at
-  commit aff995f beside seven place-and-route runs, 15 min 46 s at commit
-  375d240 beside six, and 11 min 46 s at commit 715db9b with the machine
+- CI's time passes its aim of twenty minutes on a loaded machine: 21 min
+  51 s at commit 55c449b beside eight place-and-route runs and three
+  simulations (load average about 30), 17 min 3 s at commit aff995f
+  beside seven place-and-route runs, 15 min 46 s at commit 375d240
+  beside six, and 11 min 46 s at commit 715db9b with the machine
   otherwise idle.
   The whole run took 127 min of CPU at commit aff995f, and the short run's
   longest group (the MDIO cases) sets its wall time, so a busier machine

@@ -1290,6 +1290,39 @@ seeds 1 2 4 6 (`release: PASS`), and fails with seed 4 committed
 (`release: FAIL, committed seed 4 does not pass`) and with seeds 1 4 6
 (`release: FAIL, no other seed passes`).
 
+## Run 34: `make release` at commit 3eda159, passes
+
+`make release` from a fresh clone of commit 3eda159 (the verdict of
+`release-check`, same netlist and seeds as run 33) on a machine that also
+ran four grade 7 seeds and three simulations. Every seed reproduced run
+31's figures exactly, and the target ends:
+
+    == build/pnr/seed1
+      $glbnet$clk_core                            82.15 MHz of    78.12  met
+      $glbnet$clk_link_rx_word                   125.85 MHz of   125.00  met
+      $glbnet$clk_link_tx_word                   150.51 MHz of   125.00  met
+      $glbnet$clk_ref                            126.10 MHz of   125.00  met
+    ...
+    release: seeds meeting every clock, hold and the crossing check: 1 2
+    release: PASS
+
+It took 58 min 36 s of wall time, synthesis included.
+
+| Clock | Target | Seed 1 (committed) | Seed 2 | Seed 4 | Seed 6 |
+|---|---|---|---|---|---|
+| clk_core | 78.125 | **82.15** | **80.41** | 78.08 | 77.53 |
+| clk_ref | 125 | **126.10** | **129.90** | 125.25 | 127.58 |
+| rgmii_rxc[0] to [7] | 125 | **129.99 to 158.08** | **137.82 to 166.42** | 143.08 to 171.41 | 128.52 to 158.96 |
+| clk_link_tx_word | 125 | **150.51** | **154.92** | 140.47 | 147.36 |
+| clk_link_rx_word | 125 | **125.85** | **141.18** | 134.66 | 128.42 |
+| Hold, 13 clocks | | met | met | met | met |
+| Crossings, 6,729 paths | | 0 errors | 0 errors | 0 errors | 0 errors |
+
+clk_ref_90 clocks only the TXC output registers and has no register path,
+as the hold check requires; the 250 MHz edge clocks of the link drive only
+the IDDRX2F and ODDRX2F cells, whose timing is the link budgets of the pin
+plan, and nextpnr reports no register path on them.
+
 ## Next
 
 - Grade 7 at full size, on the netlist that closes grade 8.
