@@ -505,15 +505,15 @@
 
   // Writes TOD_CMD and finds the one edge at which the command took effect.
   // With a step, the time after it must be the time before plus 8 ns plus
-  // the step, fraction unchanged. With a load alone, the loaded time.
+  // TOD_RATE plus the step. With a load alone, the loaded time.
   task automatic unit_tod_command(input int command, input longint unsigned load_seconds,
                                   input int unsigned load_nanoseconds, input int step, input string what,
                                   output longint jump);
     longint mark = tod_count - 1;
     longint jumps[$];
     longint unsigned seconds, before_seconds, expect_seconds;
-    int unsigned nanoseconds, fraction, before_nanoseconds, before_fraction;
-    longint expect_nanoseconds;
+    int unsigned nanoseconds, fraction, before_nanoseconds, before_fraction, expect_fraction;
+    longint expect_nanoseconds, fraction_sum;
     jump = -1;
     reg_write(R_TOD_CMD, command);
     #(3 * US);
@@ -543,13 +543,15 @@
       expect_seconds = load_seconds;
       expect_nanoseconds = load_nanoseconds;
     end else begin
+      fraction_sum = longint'(before_fraction) + longint'(unit_rate);
       expect_seconds = before_seconds;
-      expect_nanoseconds = longint'(before_nanoseconds) + 8;
+      expect_nanoseconds = longint'(before_nanoseconds) + 8 + (fraction_sum >>> 32);
+      expect_fraction = 32'(fraction_sum);
     end
     if (command[1]) expect_nanoseconds += step;
     unit_time_add(expect_seconds, expect_nanoseconds);
     if (seconds != expect_seconds || nanoseconds != expect_nanoseconds ||
-        (!command[0] && fraction != before_fraction))
+        (!command[0] && fraction != expect_fraction))
       tb_lib::error($sformatf("%s: time %0d.%09d (fraction %08x) after %0d.%09d, expected %0d.%09d", what, seconds,
                       nanoseconds, fraction, before_seconds, before_nanoseconds, expect_seconds, expect_nanoseconds));
   endtask

@@ -198,6 +198,17 @@ package tb_pkg;
   longint          tod_count;
   longint          tod_last_edge;
 
+  // EGRESS LEAVES
+  // Entry i holds what each port's egress leaf (u_tod_egress) shows in the
+  // same cycle as tod history entry i: {seconds[31:0], nanoseconds,
+  // fraction[31:16]}. The gate-level build has no leaf names and leaves it empty.
+  localparam int TOD_TREE_CYCLES      = 2;    // counter to leaf
+  localparam int EGRESS_OUTPUT_CYCLES = 2;    // output mux to the SFD at the pins
+  localparam int EGRESS_LATENCY_NS    = 32;
+  logic [77:0]     egress_leaf_h[PORTS][TOD_DEPTH];
+  bit              egress_mux_note;       // keep the mux cycle of every one-step frame
+  longint          egress_mux_entries[$];
+
   // The functions are static methods of a class, because Verilator inlines
   // a package function at every call site and the frame builders then grow
   // the testbench module's C++ past what its conversion handles in minutes.
@@ -228,6 +239,38 @@ package tb_pkg;
         tod_count++;
       end
       tod_last_edge = edge_time;
+    endfunction
+
+    // Called before tod_record on the same edge, so that both fill one entry.
+    static function automatic void egress_leaf_record(input int port, input logic [77:0] value);
+      if (tod_last_edge > 0) egress_leaf_h[port][int'(tod_count % TOD_DEPTH)] = value;
+    endfunction
+
+    // T_e of an SFD whose low nibble is on the pins in cycle pin_entry: the
+    // port's egress leaf in the cycle in which the SFD was in the output mux,
+    // plus the egress latency. The leaf must show the counter of two cycles
+    // before. Returns the mux entry, or -1 beyond the history.
+    static function automatic longint egress_time(input int port, input longint pin_entry,
+                                                  output longint unsigned seconds, output int unsigned nanoseconds,
+                                                  output int unsigned fraction);
+      longint mux = pin_entry - EGRESS_OUTPUT_CYCLES;
+      longint unsigned counter_seconds;
+      int unsigned counter_nanoseconds, counter_fraction;
+      logic [77:0] leaf, counter;
+      if (mux - TOD_TREE_CYCLES <= tod_count - TOD_DEPTH) return -1;
+      tod_value(mux - TOD_TREE_CYCLES, counter_seconds, counter_nanoseconds, counter_fraction);
+      counter = {counter_seconds[31:0], counter_nanoseconds[29:0], counter_fraction[31:16]};
+`ifdef GATE_LEVEL
+      leaf = counter;
+`else
+      leaf = egress_leaf_h[port][int'(mux % TOD_DEPTH)];
+      if (leaf != counter)
+        error($sformatf("port %0d egress leaf shows %0d.%09d fraction %04x, the counter two cycles before %0d.%09d fraction %04x",
+                        port, leaf[77:46], leaf[45:16], leaf[15:0], counter[77:46], counter[45:16], counter[15:0]));
+`endif
+      hn_time_sub({counter_seconds[47:32], leaf[77:46]}, 32'(leaf[45:16]), -EGRESS_LATENCY_NS, seconds, nanoseconds);
+      fraction = {leaf[15:0], 16'h0000};
+      return mux;
     endfunction
 
     // entry number of the ref cycle holding time t, or -1
@@ -630,11 +673,12 @@ package tb_pkg;
       expected = new[frame.data.size() + 4];
       if (frame.one_step) begin
         entry = tod_find(sfd_time - 1000);
+        if (entry >= 0) entry = egress_time(port, entry, egress_seconds, egress_nanoseconds, egress_fraction);
         if (entry < 0) begin
           error($sformatf("port %0d: no time of day recorded for the SFD at %0t", port, sfd_time));
           return;
         end
-        tod_value(entry, egress_seconds, egress_nanoseconds, egress_fraction);
+        if (egress_mux_note) egress_mux_entries.push_back(entry);
         prev_egress_seconds[port] = last_egress_seconds[port];
         prev_egress_ns[port] = last_egress_ns[port];
         last_egress_seconds[port] = egress_seconds;

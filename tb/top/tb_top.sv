@@ -91,8 +91,16 @@ module tb_top;
   always @(posedge dut.\u_tod.clk )
     tb_lib::tod_record($time, 64'(dut.\u_tod.seconds ), 32'(dut.\u_tod.nanoseconds ), dut.\u_tod.fraction );
 `else
-  always @(posedge dut.u_tod.clk)
+  logic [77:0] egress_leaf[PORTS];
+
+  for (genvar p = 0; p < PORTS; p++) begin : leaf
+    assign egress_leaf[p] = dut.port[p].tod_egress;
+  end
+
+  always @(posedge dut.u_tod.clk) begin
+    for (int p = 0; p < PORTS; p++) tb_lib::egress_leaf_record(p, egress_leaf[p]);
     tb_lib::tod_record($time, 64'(dut.u_tod.seconds), 32'(dut.u_tod.nanoseconds), dut.u_tod.fraction);
+  end
 `endif
 
   longint pps_rise_time;
