@@ -58,7 +58,7 @@ build:
 # A run that overruns its wall-clock limit is killed and fails.
 # The short run is split into groups of cases that run side by side, each in
 # its own simulation that trains the link first.
-SHORT_GROUPS := registers,single_frame_idle,reg_then_frame_lanes,checksum_deadline,checksum_zero,ingress_rollover \
+SHORT_GROUPS := registers,single_frame_idle,reg_then_frame_lanes,checksum_deadline,checksum_zero,ingress_rollover,ptp_rate_adjust \
   mixed_traffic bad_block_mid_frame,bad_block_then_idle rate_64,rate_65,rate_69 rate_1522,rate_2000 \
   size_sweep,credit_overflow port_reset,cable_pull mdio_reads link_drop_relock \
   reset_receive_clocks,reset_port_register reset_reference reset_core reset_link_receive,reset_link_transmit \

@@ -16,6 +16,7 @@
       "ptp_untouched":    case_ptp_untouched();
       "ptp_saturation":   case_ptp_saturation();
       "ptp_rollover":     case_ptp_rollover();
+      "ptp_rate_adjust":  case_ptp_rate_adjust();
       default: found = 1'b0;
     endcase
   endtask
@@ -1358,6 +1359,115 @@
     case_detail = $sformatf(", %0d of 4 planned SFDs in the window, differences +2 %0d and -1 %0d there", targets_hit,
                             rollover_window_seen[4], rollover_window_seen[1]);
   endtask
+
+  // ONE-STEP UNDER RATE ADJUST
+  // Sync and Delay_Req frames of every form, most at their shortest length,
+  // keep all ports busy while TOD_RATE is +100 ppm and then -100 ppm, and
+  // under each rate the time of day is stepped and loaded three times each.
+  // The leaves lag the counter by two cycles, which at 100 ppm moves the
+  // egress time by 210 units of 2^-16 ns, so every correction is checked
+  // against the egress leaf as the specification defines it. Between
+  // commands each counter cycle must advance by 8 ns plus the rate.
+  localparam int RATE_100_PPM = 3_435_974;   // 100 ppm of 8 ns in 2^-32 ns
+
+  task automatic case_ptp_rate_adjust();
+    int rates[2] = '{RATE_100_PPM, -RATE_100_PPM};
+    int steps[3] = '{1_000_003, -2_500_001, 123_456_789};
+    int loads[3] = '{300_000_017, -200_000_011, 999};
+    int sent[3][2];
+    longint commands[$];
+    longint jump, checked_from;
+    int total, straddled;
+    longint saturated_before = unit_saturated_total();
+    bit stop_frames;
+
+    egress_mux_entries.delete();
+    egress_mux_note = 1'b1;
+    fork
+      begin
+        int port = 0;
+        while (!stop_frames) begin
+          if (hn_host_status(8) < 48) begin
+            int encap = $urandom_range(0, 2);
+            int message_type = $urandom_range(0, 1);
+            int vlans = $urandom_range(0, 2);
+            int ihl = (encap == ENCAP_IPV4 && $urandom_range(0, 3) == 0) ? $urandom_range(6, 15) : 5;
+            int length = 0;
+            tb_frame frame;
+            if ($urandom_range(0, 3) == 0)
+              length = $urandom_range(tb_lib::ptp_min_length(encap, vlans, ihl, message_type), 200);
+            frame = tb_lib::ptp_frame(1'b1, port, encap, vlans, message_type, ihl, length, 1'b0,
+                                      longint'({$urandom, $urandom}) >>> 24);
+            frame.one_step = 1'b1;
+            frame.expect_rewrite = REWRITE_EVENT;
+            send_down(frame);
+            sent[encap][message_type]++;
+            total++;
+            port = (port + 1) % PORTS;
+          end else #(100 * 1000);
+        end
+      end
+      begin
+        #(5 * US);
+        for (int r = 0; r < 2; r++) begin
+          unit_set_rate(rates[r]);
+          checked_from = tod_count - 1;
+          for (int c = 0; c < 6; c++) begin
+            #(2 * US);
+            unit_rate_check(checked_from);
+            if (c % 2 == 0) begin
+              reg_write(U_TOD_STEP, 32'(steps[c / 2]));
+              unit_tod_command(2, 0, 0, steps[c / 2], $sformatf("step of %0d ns at rate %0d", steps[c / 2], rates[r]),
+                               jump);
+            end else begin
+              longint unsigned seconds;
+              int unsigned nanoseconds;
+              longint target;
+              tb_lib::tod_now(seconds, nanoseconds);
+              target = longint'(nanoseconds) + loads[c / 2];
+              unit_time_add(seconds, target);
+              unit_tod_load(seconds, 32'(target), jump);
+            end
+            if (jump >= 0) commands.push_back(jump);
+            checked_from = tod_count - 1;
+          end
+          #(5 * US);
+          unit_rate_check(checked_from);
+        end
+        stop_frames = 1'b1;
+      end
+    join
+    drain(500 * US);
+    egress_mux_note = 1'b0;
+    reg_write(U_TOD_STEP, 0);
+    unit_set_rate(0);
+
+    for (int encap = 0; encap < 3; encap++)
+      for (int message_type = 0; message_type < 2; message_type++)
+        if (sent[encap][message_type] == 0)
+          tb_lib::error($sformatf("no %s frame of form %0d was sent", message_type == 0 ? "Sync" : "Delay_Req", encap));
+    if (egress_mux_entries.size() != total)
+      tb_lib::error($sformatf("%0d one-step frames checked of %0d sent", egress_mux_entries.size(), total));
+
+    // SFD in the mux before a command reached the leaf, and on the pins after it
+    foreach (egress_mux_entries[i])
+      foreach (commands[k])
+        if (egress_mux_entries[i] >= commands[k] - 2 && egress_mux_entries[i] <= commands[k] + 1) straddled++;
+    check_counters();
+    case_detail = $sformatf(", %0d frames (Layer 2 %0d, IPv4 %0d, IPv6 %0d) at +-%0d units of TOD_RATE, %0d commands, %0d frames between a command's edge and its leaf, %0d saturated",
+                            total, sent[0][0] + sent[0][1], sent[1][0] + sent[1][1], sent[2][0] + sent[2][1],
+                            RATE_100_PPM, commands.size(), straddled, unit_saturated_total() - saturated_before);
+  endtask
+
+  // every counter cycle since from advanced by 8 ns plus TOD_RATE
+  function automatic void unit_rate_check(input longint from);
+    longint jumps[$];
+    if (from <= tod_count - TOD_DEPTH) tb_lib::error("time-of-day history no longer holds the span to check");
+    unit_tod_jumps(from, unit_rate, jumps);
+    if (jumps.size() != 0)
+      tb_lib::error($sformatf("%0d cycles did not advance by 8 ns plus TOD_RATE %0d, the first at %0t", jumps.size(),
+                      unit_rate, tod_start[jumps[0] % TOD_DEPTH]));
+  endfunction
 
   function automatic longint unit_last_sfd(input int port);
     return last_down_sfd[port];
