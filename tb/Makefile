@@ -64,7 +64,7 @@ SHORT_GROUPS := registers,single_frame_idle,reg_then_frame_lanes,checksum_deadli
   reset_receive_clocks,reset_port_register reset_reference reset_core reset_link_receive,reset_link_transmit \
   cable_pull_each_port link_drop_up bad_blocks_credit parity_transmit,parity_receive \
   statistics,link_counters mdio_low regbus_order mdio_high,regbus_map tod_rate_plus,tod_set_step,tod_pps \
-  tod_rate_minus,ptp_forms,ptp_untouched tod_rate_ppb,ptp_saturation,ptp_rollover reset_time_of_day
+  tod_rate_minus,ptp_forms,ptp_untouched tod_rate_ppb,ptp_saturation,ptp_rollover reset_time_of_day bad_blocks_down
 
 # SHORT_JOBS limits the groups that run at once on a shared machine.
 SHORT_JOBS   ?= $(words $(SHORT_GROUPS))
@@ -80,7 +80,7 @@ short: build
 
 # The long run gives every rate case, each part of the size sweep and the
 # cases with a longer form (3,000 mixed frames, 1,000 MDIO reads, 3,000
-# upstream bad blocks) their own simulation, at most LONG_JOBS at once. A
+# bad blocks each way) their own simulation, at most LONG_JOBS at once. A
 # group name/A/B runs part of a case: the sizes A to B of the sweep, frames
 # A to B of each port's 3,000 mixed frames, or reads A to B of the 1,000.
 # The mixed frames and MDIO reads are split into parts of about 3 ms of
@@ -91,7 +91,7 @@ LONG_GROUPS ?= size_sweep/64/85 size_sweep/86/107 size_sweep/108/130 rate_64 rat
   mixed_traffic/2001/2500 mixed_traffic/2501/3000 \
   mdio_reads/1/100 mdio_reads/101/200 mdio_reads/201/300 mdio_reads/301/400 mdio_reads/401/500 \
   mdio_reads/501/600 mdio_reads/601/700 mdio_reads/701/800 mdio_reads/801/900 mdio_reads/901/1000 \
-  bad_blocks_credit reset_time_of_day
+  bad_blocks_credit bad_blocks_down reset_time_of_day
 LONG_JOBS   ?= 4
 
 long: build

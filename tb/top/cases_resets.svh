@@ -14,6 +14,7 @@
       "cable_pull_each_port": begin fork case_cable_pull_each(); join_none wait fork; end
       "link_drop_up":         begin fork link_event(DROP_UP); join_none wait fork; end
       "bad_blocks_credit":    begin fork case_bad_blocks_credit(); join_none wait fork; end
+      "bad_blocks_down":      begin fork case_bad_blocks_down(); join_none wait fork; end
       "parity_transmit":      begin fork case_parity_transmit(); join_none wait fork; end
       "parity_receive":       begin fork case_parity_receive(); join_none wait fork; end
       default: found = 1'b0;
@@ -920,6 +921,107 @@
     for (int p = 0; p < PORTS; p++) port_overflow_allowed[p] = overflow_after[p] != 0;
     case_detail = $sformatf(", %0d upstream bad blocks, %0d up frames lost in them, RX_OVERFLOW %0d, %0d frames each way after",
                             blocks, lost_phase, sum_difference(overflow_start, overflow_before), sum(down_frames));
+  endtask
+
+  // DOWNSTREAM CREDIT AFTER BAD BLOCKS
+  // Isolated downstream bad blocks, one every 0.7 to 1.3 us (the host flips
+  // one bit of the next block it sends, so two bad blocks always have a good
+  // one between them), under full random traffic down on every port.
+  // Records that touch a bad block are discarded, and their words come back
+  // only when the locator adopts the host's sent counts. Afterwards every
+  // port's credit must be whole, LINK_LOST_WORDS must have risen by exactly
+  // the words of the lost frames, and 2000-byte and 64-byte frames must
+  // leave every port at line rate without loss. The short run holds 400 bad
+  // blocks, the long run 3,000. A flipped header bit can end its record as a
+  // framing error instead of a discard, so the lost frames must lie between
+  // the rise of LINK_DISCARDS and that plus the rise of LINK_FRAMING.
+  task automatic case_bad_blocks_down();
+    int blocks = long_run ? 3000 : 400;
+    int sizes[2] = '{2000, 64};
+    int frames[2];
+    int unsigned bad[2], discards[2], lost_words[2], retrains[2], framing[2], credit_errors[2];
+    int lost_frames;
+    longint words_lost;
+    real rates[2];
+    if (long_run) frames = '{100, 1000};
+    else frames = '{16, 200};
+
+    reg_read(R_LINK_BAD_BLOCKS, bad[0]);
+    reg_read(R_LINK_DISCARDS, discards[0]);
+    reg_read(U_LINK_LOST_WORDS, lost_words[0]);
+    reg_read(R_LINK_RETRAINS, retrains[0]);
+    reg_read(R_LINK_FRAMING, framing[0]);
+    reg_read(R_LINK_CREDIT_ERR, credit_errors[0]);
+
+    // BAD BLOCKS UNDER TRAFFIC
+    allow_loss = 1'b1;
+    lost_down_words = 0;
+    fork
+      run_traffic(0, MIX_RANDOM, 0, 1'b0, 1'b1);
+      begin
+        for (int i = 0; i < blocks; i++) begin
+          #($urandom_range(700, 1300) * 1000);
+          hn_host_control(0, 1);
+        end
+        traffic_stop = 1'b1;
+      end
+    join
+    drain(500 * US);
+    lost_frames = total_lost();
+    words_lost = lost_down_words;
+    credit_check();
+
+    reg_read(R_LINK_BAD_BLOCKS, bad[1]);
+    reg_read(R_LINK_DISCARDS, discards[1]);
+    reg_read(U_LINK_LOST_WORDS, lost_words[1]);
+    reg_read(R_LINK_RETRAINS, retrains[1]);
+    reg_read(R_LINK_FRAMING, framing[1]);
+    reg_read(R_LINK_CREDIT_ERR, credit_errors[1]);
+    if (bad[1] - bad[0] != blocks)
+      tb_lib::error($sformatf("LINK_BAD_BLOCKS rose by %0d for %0d bad blocks", bad[1] - bad[0], blocks));
+    if (retrains[1] != retrains[0])
+      tb_lib::error($sformatf("LINK_RETRAINS rose by %0d over isolated bad blocks", retrains[1] - retrains[0]));
+    if (credit_errors[1] != credit_errors[0])
+      tb_lib::error($sformatf("LINK_CREDIT_ERR rose by %0d", credit_errors[1] - credit_errors[0]));
+    if (lost_frames == 0) tb_lib::error("no down frame was lost in the bad blocks");
+    if (longint'(lost_words[1] - lost_words[0]) != words_lost)
+      tb_lib::error($sformatf("LINK_LOST_WORDS rose by %0d, the %0d lost frames held %0d words",
+                      lost_words[1] - lost_words[0], lost_frames, words_lost));
+    if (discards[1] - discards[0] > lost_frames || lost_frames > (discards[1] - discards[0]) + (framing[1] - framing[0]))
+      tb_lib::error($sformatf("%0d frames lost, LINK_DISCARDS rose by %0d and LINK_FRAMING by %0d", lost_frames,
+                      discards[1] - discards[0], framing[1] - framing[0]));
+
+    // LINE RATE AFTER
+    allow_loss = 1'b0;
+    traffic_stop = 1'b0;
+    check_rate_down = 1'b1;
+    for (int s = 0; s < 2; s++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        case_lost_down[p] = 0;
+        down_frames[p] = 0;
+        down_byte_times[p] = 0;
+      end
+      run_traffic(frames[s], MIX_FIXED, sizes[s], 1'b0, 1'b1);
+      drain(2000 * US);
+      rates[s] = 1.0;
+      for (int p = 0; p < PORTS; p++) begin
+        real rate = 0.0;
+        if (down_last_time[p] > down_first_time[p])
+          rate = real'(down_byte_times[p]) * 8000.0 / real'(down_last_time[p] - down_first_time[p]);
+        if (rate < rates[s]) rates[s] = rate;
+        if (down_frames[p] != frames[s] || case_lost_down[p] != 0)
+          tb_lib::error($sformatf("port %0d sent %0d of %0d frames of %0d bytes after the bad blocks", p, down_frames[p],
+                          frames[s], sizes[s]));
+      end
+      if (rates[s] < 0.99)
+        tb_lib::error($sformatf("down rate %0.4f of line rate at %0d bytes after the bad blocks", rates[s], sizes[s]));
+    end
+    check_rate_down = 1'b0;
+    expect_reg(R_LINK_CREDIT_ERR, credit_errors[0], "LINK_CREDIT_ERR");
+    check_counters();
+    case_detail = $sformatf(", %0d downstream bad blocks, %0d frames lost in them (LINK_DISCARDS +%0d, LINK_FRAMING +%0d), LINK_LOST_WORDS +%0d, then %0d and %0d frames per port at %0.4f and %0.4f of line rate",
+                            blocks, lost_frames, discards[1] - discards[0], framing[1] - framing[0],
+                            lost_words[1] - lost_words[0], frames[0], frames[1], rates[0], rates[1]);
   endtask
 
   // HEADER PARITY

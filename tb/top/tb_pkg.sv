@@ -108,6 +108,7 @@ package tb_pkg;
   int      cut_frames_down[PORTS];    // frames with TX_ER or short, in a cut window
   int      bad_fcs_up[PORTS];         // records the host drops on its FCS check
   int      zero_filled_up[PORTS];     // of those, records finished with zeros after a port reset
+  longint  lost_down_words;           // link words of the down frames lost
   longint  lost_up_words;             // link words of the up frames lost
   tb_frame lost_up_frames[PORTS][$];
   bit      reg_frame_lanes[8];
@@ -662,6 +663,7 @@ package tb_pkg;
         if (!loss_allowed(1'b1, port, frame.tag))
           error($sformatf("port %0d skipped tag %0d before tag %0d", port, frame.tag, tag));
         case_lost_down[port]++;
+        lost_down_words += up_record_words(frame.data.size() + 4);
       end
       frame = down_expected[port].pop_front();
 

@@ -461,6 +461,7 @@ module tb_top;
         if (!tb_lib::loss_allowed(1'b0, p, up_expected[p][i].tag))
           tb_lib::error($sformatf("tag %0d from port %0d never reached the host", up_expected[p][i].tag, p));
       case_lost_down[p] += down_expected[p].size();
+      foreach (down_expected[p][i]) lost_down_words += tb_lib::up_record_words(down_expected[p][i].data.size() + 4);
       case_lost_up[p] += up_expected[p].size();
       down_expected[p].delete();
       up_expected[p].delete();
@@ -1372,7 +1373,7 @@ module tb_top;
               "link_drop_up", "bad_blocks_credit", "parity_transmit", "parity_receive",
               "statistics", "link_counters", "mdio_low", "mdio_high", "regbus_map", "regbus_order",
               "tod_set_step", "tod_pps", "tod_rate_plus", "tod_rate_minus", "tod_rate_ppb", "ptp_forms",
-              "ptp_untouched", "ptp_saturation", "ptp_rollover", "ptp_rate_adjust"};
+              "ptp_untouched", "ptp_saturation", "ptp_rollover", "ptp_rate_adjust", "bad_blocks_down"};
     // +cases=a,b,c runs only those cases after power-up, so that groups of
     // cases can run in processes of their own
     begin
