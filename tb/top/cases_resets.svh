@@ -991,6 +991,13 @@
       tb_lib::error($sformatf("%0d frames lost, LINK_DISCARDS rose by %0d and LINK_FRAMING by %0d", lost_frames,
                       discards[1] - discards[0], framing[1] - framing[0]));
 
+    // A port whose credit did not come back would hold the line-rate phase
+    // until the case's time limit, so the case ends here.
+    if (case_errors != 0) begin
+      case_detail = $sformatf(", %0d downstream bad blocks, %0d frames lost in them", blocks, lost_frames);
+      return;
+    end
+
     // LINE RATE AFTER
     allow_loss = 1'b0;
     traffic_stop = 1'b0;
