@@ -42,7 +42,7 @@ testbench (``make -C tb short``) and of the models as they stand.
      - high
      - The host sends its words-sent count per port, and the locator adopts it at each good block.
      - Link-protocol model with block loss, testbench run with injected bad blocks then full-rate traffic.
-     - open: model ``link_down`` (bounded) passes, and ``bad_block_mid_frame`` and ``bad_block_then_idle`` pass (commit aa47440); ``bad_blocks_credit`` passes with 3,000 bad blocks upstream in the long run (commit aa47440), and no run sends thousands downstream
+     - done: model ``link_down`` (bounded) passes, and ``bad_block_mid_frame`` and ``bad_block_then_idle`` pass (commit aa47440); ``bad_blocks_credit`` passes with 3,000 bad blocks upstream in the long run (commit aa47440). ``bad_blocks_down`` sends isolated bad blocks downstream under random traffic on all ports, then 2000- and 64-byte frames at line rate with no loss. It passes with 400 bad blocks in the short run (commit 13c1d28) and with 3,000 in the long run (commit 85e826f), where 3,522 frames were lost, ``LINK_LOST_WORDS`` rose by exactly their 172,668 words and every port's credit came back whole (``runs/design_review_cases.md``)
    * - R5
      - A time-stamp FIFO paired by sequence number aliases after drops, and a frame gets a stamp 0.9 ms old.
      - high
@@ -225,7 +225,7 @@ slices and packer that is not part of the project.
      - medium
      - The egress time is defined on the transmit MAC's own copy, and the testbench takes its expectation from the same copy.
      - Top-level case at +100 and -100 ppm with a step and a load during one-step traffic, bit-exact with the model.
-     - open: the rate cases measure the drift of the time of day, but no case checks one-step corrections while the rate is adjusted
+     - done: ``ptp_rate_adjust`` passes (commit 13c1d28, seed 1) with 1,278 Sync and Delay_Req frames over Layer 2, UDP/IPv4 and UDP/IPv6 on all ports at +100 and -100 ppm, three steps and three loads under each rate, every frame bit-exact with the model on the egress leaf's time plus 32 ns. Since commit eb3830f the testbench takes that time from the leaf and checks the leaf against the counter two cycles before. With its former expectation, the counter's time with the SFD on the pins, the case fails with 1,126 errors (``runs/design_review_cases.md``)
    * - C8
      - The carry window near a rollover is 16 + 8N ns for a tree of N levels, not 16 ns. Adding the 8N ns after the carry puts a true -1 second difference at -2, which saturates.
      - low

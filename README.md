@@ -71,9 +71,9 @@ Nothing here is a release: the design does not meet timing at full size.
 | Full-size place and route, grade 8 | misses timing. Runs 23 to 27 (commits 2a39f5f to 474902e), 29 seeds, 27 of them with the timing ripup: run 24 seed 6 (commit 8619977) meets every clock but clk_core, 77.50 MHz of 78.125 (clk_ref 125.83, receive clocks 126.61 to 160.31, link word clocks 150.31 and 134.21); run 26 seed 5 (commit d9c376b) meets every clock but clk_ref, 124.24 of 125, and port 7's receive clock, 124.60 (clk_core 78.28); run 25 seed 2 (commit 63f7e27) met clk_core at 78.38 with clk_ref at 124.08. Hold met on all 13 clocks on every routed seed (worst +0.359 ns). Router2 converged on 7 of the 29 seeds and on none of the twelve of commit 474902e in runs 27 and 28, whose overuse sits in port 7's region (`runs/full_size.md`, with a placement picture per run that routed) |
 | Crossings | `scripts/check_crossings.py` classifies every path between clocks by structure: 0 errors over 6,729 register paths on every routed seed of runs 22, 23, 24 and 26 (commits f1833a5 to d9c376b). Run 25 seed 2 (commit 63f7e27) had 110, the time-of-day load values, whose hold the check no longer saw once the register bus registered the crossing's done; commit d9c376b undoes that. |
 | External interfaces | timing budget of each in `doc/pins.rst`, with the assumed figures marked; RGMII receive data delayed by DELAYG per port |
-| Top-level testbench, short run | 47 cases in 25 groups, each group after the power-up lock: every case passes, and `tests/known_misses.txt` is empty (a clean CI run at commit aff995f, seed 1, 941 s, `48 passed, 0 failed` with the power-up lock; also the first 24 groups at commit 474902e, eight at a time beside six place-and-route runs). The reset groups check the first transfer after every release, with the SFD placed in the ingress stamp's first cycle after a reference reset and a statistics read held open across a port reset (`runs/reset_first_cycle.md`) |
+| Top-level testbench, short run | 47 cases in 25 groups, each group after the power-up lock: every case passes, and `tests/known_misses.txt` is empty (a clean CI run at commit aff995f, seed 1, 941 s, `48 passed, 0 failed` with the power-up lock; also the first 24 groups at commit 474902e, eight at a time beside six place-and-route runs). The reset groups check the first transfer after every release, with the SFD placed in the ingress stamp's first cycle after a reference reset and a statistics read held open across a port reset (`runs/reset_first_cycle.md`). Commit 13c1d28 adds `ptp_rate_adjust` to the first group and `bad_blocks_down` as a group of its own, 49 cases in 26 groups: every case passes at that commit (seed 1, the 26 groups in four `make -C tb short` runs of one group at a time, at most two simulations at once beside place-and-route runs; the first group took 201 s, `bad_blocks_down` 372 s and the longest, `mdio_high,regbus_map`, 545 s) (`runs/design_review_cases.md`) |
 | Gate-level smoke test | `make -C tb gate` on the netlist of commit 63f7e27 (full-size run 25), seed 1: `power_up_lock`, `registers`, `single_frame_idle`, `checksum_deadline` and `mixed_traffic` pass with the same lines as the RTL build of that commit; build step 418 s. The transmit MAC changed after that netlist (commit f3d511b). The reset cases and the first-transfer probes are left out, because they follow names inside the design (`runs/gate_level.md`) |
-| Full-length run | `make -C tb long` at commit aa47440: every rate case (64, 65, 69, 1522 and 2000 bytes, 2 ms of line time per port each way) and the 64 to 130 byte sweep at line rate with no frame lost; the long form of `bad_blocks_credit` passes (3,000 upstream bad blocks, then 16,021 frames each way at full rate with no overflow). At commit ca67e84 the long forms of `mixed_traffic` (3,000 frames per port each way, six parts) and `mdio_reads` (1,000 reads under traffic, ten parts) pass in every part, the longest part in 1,662 s (`runs/long_run.md`) |
+| Full-length run | `make -C tb long` at commit aa47440: every rate case (64, 65, 69, 1522 and 2000 bytes, 2 ms of line time per port each way) and the 64 to 130 byte sweep at line rate with no frame lost; the long form of `bad_blocks_credit` passes (3,000 upstream bad blocks, then 16,021 frames each way at full rate with no overflow). At commit ca67e84 the long forms of `mixed_traffic` (3,000 frames per port each way, six parts) and `mdio_reads` (1,000 reads under traffic, ten parts) pass in every part, the longest part in 1,662 s (`runs/long_run.md`). At commit 85e826f the long form of `bad_blocks_down` passes: 3,000 downstream bad blocks, 3,522 frames lost in them and their 172,668 words returned through the host's counts, then 100 and 1,000 frames per port at line rate with no loss, in 1,758 s (`runs/design_review_cases.md`) |
 | Line coverage | 96.0 % of the RTL's lines (2,621 of 2,731) by the 24 groups of the short run at commit aa47440 (`make -C tb coverage`, `runs/coverage.md`) |
 | CI | a clean run of `.ci/run` at commit 715db9b (fresh clone, empty HOME) passed in 11 min 46 s with the machine otherwise idle (short run 609 s, `48 passed, 0 failed`); at commit aff995f it passed in 17 min 3 s, beside seven place-and-route runs: testbench build 82 s, synthesis 414 s, short run 941 s, packing 42 s, planted faults 260 s, the other stages 35 s, 127 min of CPU; at commit 375d240, before `reset_time_of_day` joined the short run, it took 15 min 46 s beside six. The testbench's helper functions are static class methods, because Verilator inlined them as package functions at every call, and the build then took 4,011 s |
 | Grade 7 | only the out-of-context runs above |
@@ -228,9 +228,12 @@ Every missed target, failing test, unbuilt part and weakness known:
   one-step frames, so corrections across the reset are not checked.
 - Upstream time stamps and corrections use the time-of-day copies, which
   lag the counter by two cycles, so under a nonzero `TOD_RATE` the
-  correction leaves out four cycles of rate adjust instead of two. No
-  case checks one-step corrections while the rate is adjusted (review
-  finding C7).
+  correction leaves out four cycles of rate adjust instead of two. The
+  specification defines the egress time on the leaf, and `ptp_rate_adjust`
+  checks every correction against that definition at +100 and -100 ppm
+  (review finding C7, `runs/design_review_cases.md`). No case sends up
+  frames while the rate is adjusted, so the ingress stamps are not checked
+  under a rate.
 - The gate-level smoke test (last run on the netlist of commit 63f7e27)
   simulates the netlist without delays and without the `DELAYG` taps of the RGMII inputs, and
   its `DP16KD` model is checked only by these runs. The reset cases, the
