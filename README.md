@@ -111,6 +111,13 @@ Every missed target, failing test, unbuilt part and weakness known:
   paths until iteration 1,500 when it cannot meet timing (37 to 39
   minutes in run 29), so a seed that misses can take that long to
   report.
+- Design review row R10 stays open: its test asks for 10,000 frames per
+  size at every size from 64 to 130 bytes, and the full-length sweep runs
+  110 to 195 frames per port per size (131 us each) with no loss. The
+  whole test would be about 630 ms of simulated line time, some 70 hours
+  at the 2.5 us per second that the top-level testbench simulates. The
+  packer's unit test measures its cycles per record at 64, 65 and 69
+  bytes against the budget instead.
 - Router1 is far too slow at this size (4,000 of 265,096 arcs in 437 s).
   Without regions the heap placer's first legalisation did not finish in
   over two hours (run 11, run G), so `make release` places with the
