@@ -45,6 +45,7 @@ module host_link (
     step = 500;
     wait (host_ready);
     next_fs = longint'($time) * 1000;
+    if (trace_file != 0) $fdisplay(trace_file, "link ppm %0d skew %p", ppm_milli, skew_ps);
 
     forever begin
       if (words_sent == aimed_word) begin
@@ -53,6 +54,7 @@ module host_link (
       end
       hn_host_tx_word(payload, code, side);
       word = {side[3:0], code[3:0], payload};
+      if (trace_file != 0) $fdisplay(trace_file, "%0d down %018h", $time, word);
       monitor_word(word);
       stopped = link_stop;
       words_sent++;
@@ -100,6 +102,7 @@ module host_link (
       // a cut upstream cable leaves the host's receivers at zero
       if (link_up_cut) raw = '0;
       if (host_ready) hn_host_rx_word(raw[63:0], raw[67:64], raw[71:68]);
+      if (trace_file != 0) $fdisplay(trace_file, "%0d up %018h", $time, raw);
       words_received++;
     end
   end

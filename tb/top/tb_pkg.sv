@@ -187,6 +187,9 @@ package tb_pkg;
   longint  aimed_word = -1;
   int      aimed_port;
 
+  // PIN TRACE
+  int      trace_file;                // +trace=<file>, 0 when off
+
   // TIME OF DAY HISTORY
   // Entry i holds the value u_tod shows during the ref cycle that starts at
   // tod_start[i]. It is filled on every ref edge by the testbench top.

@@ -79,6 +79,17 @@ module tb_top;
     end
   endtask
 
+  // PIN TRACE
+  // +trace=<file> writes the time of every frame start at the PHYs, every
+  // link word and every frame the host queues, so that two builds can be
+  // compared at the pins.
+  for (genvar p = 0; p < PORTS; p++) begin : pin_trace
+    always @(posedge rgmii_tx_ctl[p])
+      if (trace_file != 0) $fdisplay(trace_file, "%0d tx_ctl %0d", $time, p);
+    always @(posedge rgmii_rx_ctl[p])
+      if (trace_file != 0) $fdisplay(trace_file, "%0d rx_ctl %0d", $time, p);
+  end
+
   // HOST
   host_link u_host (
     .link_rx_clk, .link_rx_data, .link_tx_clk, .link_tx_data
@@ -372,6 +383,7 @@ module tb_top;
     if (frame.one_step) tb_lib::pick_ref_time(frame.ref_seconds, frame.ref_nanoseconds);
     tb_lib::to_buffer(BUF_HOST_TX, frame.data, frame.data.size());
     frame.queued_time = $time;
+    if (trace_file != 0) $fdisplay(trace_file, "%0d queue %0d tag %0d", $time, frame.port, frame.tag);
     down_expected[frame.port].push_back(frame);
     void'(hn_host_send_frame(frame.port, BUF_HOST_TX, int'(frame.one_step), frame.ref_seconds,
                              frame.ref_nanoseconds));
@@ -1339,6 +1351,10 @@ module tb_top;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     run_seed = seed;
     void'($urandom(seed));
+    begin
+      string trace_name;
+      if ($value$plusargs("trace=%s", trace_name)) trace_file = $fopen(trace_name, "w");
+    end
     wall_start = tb_wall_seconds();
     ppm_list.shuffle();
     for (int p = 0; p < PORTS; p++) begin
@@ -1347,6 +1363,7 @@ module tb_top;
       if (phy_ppm[p] < -100_000) phy_ppm[p] = -100_000;
       egress_cal[p] = (p == 3) ? -1234 : 0;
     end
+    if (trace_file != 0) $fdisplay(trace_file, "phy ppm %p", phy_ppm);
     hn_host_init(seed, 4096);
     host_ready = 1'b1;
     $display("seed %0d, %s run", seed, long_run ? "long" : "short");
