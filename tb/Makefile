@@ -188,9 +188,13 @@ order: build
 # inside the design, and with it the reset cases. The build uses
 # GATE_JOBS compile jobs, and GATE_RUNS groups run at once. This target is
 # not part of CI.
+# The groups are the first two of the short run, because a case's times
+# and counts depend on the cases before it in the same simulation (random
+# draws, link drift, time of day). Only then can each line be compared
+# with the RTL build's line in CI.
 GATE_BUILD   ?= $(ROOT)/build/tb_gate
 GATE_JSON    ?= $(ROOT)/build/synth/hn_top.json
-GATE_GROUPS  ?= registers,single_frame_idle,checksum_deadline mixed_traffic
+GATE_GROUPS  ?= $(wordlist 1,2,$(SHORT_GROUPS))
 GATE_JOBS    ?= 4
 GATE_RUNS    ?= 2
 GATE_TIMEOUT ?= 3600
