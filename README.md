@@ -74,7 +74,7 @@ Grade 7 has not been closed.
 | Crossings | `scripts/check_crossings.py` classifies every path between clocks by structure: 0 errors over 6,729 register paths on every routed seed of runs 22 to 24, 26, 29 and 30 and on the four seeds of the release run 33 (commits f1833a5 to e8029c0). Run 25 seed 2 (commit 63f7e27) had 110, the time-of-day load values, whose hold the check no longer saw once the register bus registered the crossing's done; commit d9c376b undoes that. |
 | External interfaces | timing budget of each in `doc/pins.rst`, with the assumed figures marked; RGMII receive data delayed by DELAYG per port |
 | Top-level testbench, short run | 47 cases in 25 groups, each group after the power-up lock: every case passes, and `tests/known_misses.txt` is empty (a clean CI run at commit aff995f, seed 1, 941 s, `48 passed, 0 failed` with the power-up lock; also the first 24 groups at commit 474902e, eight at a time beside six place-and-route runs). The reset groups check the first transfer after every release, with the SFD placed in the ingress stamp's first cycle after a reference reset and a statistics read held open across a port reset (`runs/reset_first_cycle.md`) |
-| Gate-level smoke test | `make -C tb gate` on the netlist of commit 63f7e27 (full-size run 25), seed 1: `power_up_lock`, `registers`, `single_frame_idle`, `checksum_deadline` and `mixed_traffic` pass with the same lines as the RTL build of that commit; build step 418 s. The transmit MAC changed after that netlist (commit f3d511b). The reset cases and the first-transfer probes are left out, because they follow names inside the design (`runs/gate_level.md`) |
+| Gate-level smoke test | `make -C tb gate` on the netlist of commit e8029c0 (release run 33) with the testbench of commit d37cc50, seed 1: the first two groups of the short run (`power_up_lock` and seven cases) pass with the same lines as the RTL build, and the pin traces (`+trace`) of the two builds are equal; build step 462 s. The reset cases and the first-transfer probes are left out, because they follow names inside the design (`runs/gate_level.md`) |
 | Full-length run | `make -C tb long` at commit aa47440: every rate case (64, 65, 69, 1522 and 2000 bytes, 2 ms of line time per port each way) and the 64 to 130 byte sweep at line rate with no frame lost; the long form of `bad_blocks_credit` passes (3,000 upstream bad blocks, then 16,021 frames each way at full rate with no overflow). At commit ca67e84 the long forms of `mixed_traffic` (3,000 frames per port each way, six parts) and `mdio_reads` (1,000 reads under traffic, ten parts) pass in every part, the longest part in 1,662 s (`runs/long_run.md`) |
 | Line coverage | 96.0 % of the RTL's lines (2,621 of 2,731) by the 24 groups of the short run at commit aa47440 (`make -C tb coverage`, `runs/coverage.md`) |
 | CI | a clean run of `.ci/run` at commit 715db9b (fresh clone, empty HOME) passed in 11 min 46 s with the machine otherwise idle (short run 609 s, `48 passed, 0 failed`); at commit aff995f it passed in 17 min 3 s, beside seven place-and-route runs: testbench build 82 s, synthesis 414 s, short run 941 s, packing 42 s, planted faults 260 s, the other stages 35 s, 127 min of CPU; at commit 375d240, before `reset_time_of_day` joined the short run, it took 15 min 46 s beside six. The testbench's helper functions are static class methods, because Verilator inlined them as package functions at every call, and the build then took 4,011 s |
@@ -225,7 +225,7 @@ Every missed target, failing test, unbuilt part and weakness known:
   correction leaves out four cycles of rate adjust instead of two. No
   case checks one-step corrections while the rate is adjusted (review
   finding C7).
-- The gate-level smoke test (last run on the netlist of commit 63f7e27)
+- The gate-level smoke test (last run on the netlist of commit e8029c0)
   simulates the netlist without delays and without the `DELAYG` taps of the RGMII inputs, and
   its `DP16KD` model is checked only by these runs. The reset cases, the
   first-transfer checks and the other groups of the short run have not

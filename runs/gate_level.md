@@ -1,7 +1,7 @@
 # Gate-level smoke test
 
-The smoke groups of the top-level testbench run on the synthesized netlist
-in place of the RTL:
+The first two groups of the short run of the top-level testbench run on
+the synthesized netlist in place of the RTL:
 
 ```
 make synth
@@ -153,8 +153,83 @@ simulated 0.934 ms in 398.3 s of wall time, 2.3 us per second
 5 passed, 0 failed
 ```
 
-Commit f3d511b changed the transmit MAC after this netlist, and the
-gate-level target has not been run on its netlist.
+Commit f3d511b changed the transmit MAC after this netlist.
+
+## Netlist of commit e8029c0
+
+The netlist of release run 33 (commit e8029c0) was built into a gate-level
+testbench of commit 55c449b. The RTL has not changed between the two
+commits. Four cases printed the same line as the RTL build in CI at commit
+55c449b, but one did not:
+
+| Build | Group | Line |
+|---|---|---|
+| RTL, CI | `registers,single_frame_idle,reg_then_frame_lanes,checksum_deadline,...` | `PASS checksum_deadline, 114.2 us, 384 frames` |
+| gate level | `registers,single_frame_idle,checksum_deadline` | `PASS checksum_deadline, 114.7 us, 384 frames` |
+
+The two lines come from different groups. CI runs `checksum_deadline` in
+the first group of the short run, behind `reg_then_frame_lanes`, and the
+gate target then ran a group of its own without that case. We compared the
+two builds at the pins with `+trace=<file>`, which writes every link word
+in both directions, every rise of `rgmii_tx_ctl` and `rgmii_rx_ctl` and
+every frame that the host queues, each with its time in ps:
+
+| Group | RTL | Gate level | Traces |
+|---|---|---|---|
+| `checksum_deadline` alone | 114.7 us | not run | not compared |
+| `registers,single_frame_idle,checksum_deadline` | 114.7 us | 114.7 us | equal, 99,239 lines |
+| first group of the short run | 114.2 us | 114.2 us | equal, 137,284 lines |
+
+On the same group the two builds never diverge, so there is no
+synthesis and simulation mismatch on this path and no design fault. The
+two RTL traces of the two groups are equal up to 280.880 us (line 69,794),
+where one group starts `checksum_deadline` and the other
+`reg_then_frame_lanes`.
+
+Behind `reg_then_frame_lanes` the case starts 41.95 us later, after the
+random payloads of that case's 16 frames, so its frames, the time of day
+and the host link's drift all differ. In both groups the last frame starts
+82.2 us after the case starts and the drain ends at 84.0 us. The difference is in `check_counters`, which reads 16 counters of each
+port in turn (128 reads). From the first request to the last answer this
+took 29.868 us behind `reg_then_frame_lanes` and 30.329 us without it.
+Each port's reads took 3.45 to 3.50 us in both runs, but the gap from one
+port's last answer to the next port's first request on the link is either
+about 131 ns or 356 to 381 ns:
+
+| Group | Gaps from port 0 to 1, 1 to 2, ... 6 to 7 (ns) |
+|---|---|
+| first group of the short run | 356, 131, 131, 363, 362, 362, 378 |
+| `registers,single_frame_idle,checksum_deadline` | 374, 374, 358, 357, 373, 381, 364 |
+
+A case's times therefore depend on the cases ahead of it in its
+simulation. The gate target now runs the first two groups of the short run
+(`GATE_GROUPS` defaults to them), so that every line can be compared with
+the same line in CI. With the testbench of this change:
+
+```
+make -C tb gate GATE_JSON=<run 33>/build/synth/hn_top.json GATE_BUILD=<build> GATE_RUNS=1
+```
+
+```
+PASS power_up_lock, 182.6 us, locked 181.6 us after reset
+PASS registers, 48.1 us
+PASS single_frame_idle, 24.6 us, latency down 1.326 us (host queue to SFD), up 0.647 us (last byte to host)
+PASS reg_then_frame_lanes, 42.0 us
+PASS checksum_deadline, 114.2 us, 384 frames
+PASS checksum_zero, 28.3 us, 1 frame(s) with the checksum sent as 0xFFFF
+PASS ingress_rollover, 80.3 us, PPS rose 8000 ps after the first cycle of the new second, 1 stamps within 100 ps of a ref edge
+simulated 0.546 ms in 274.0 s of wall time, 2.0 us per second
+PASS power_up_lock, 182.6 us, locked 181.6 us after reset
+PASS mixed_traffic, 726.3 us, frames 1 to 120 of 120 per port, 758 frames up, 960 down
+simulated 0.934 ms in 505.2 s of wall time, 1.8 us per second
+8 passed, 0 failed
+```
+
+The build step took 462 s beside place-and-route and other testbench runs.
+`make -C tb short` with the same two groups printed the same lines on the
+RTL build, apart from the wall time, and so did CI at commit 55c449b. The
+traces of `mixed_traffic` alone are equal in both builds as well (236,051
+lines), so every group of the target matches the RTL at the pins.
 
 ## Failure on a bad input
 
@@ -198,3 +273,6 @@ FAIL gate, no synthesized netlist at build/synth/none.json (make synth)
 - The `DP16KD` model is our own and is checked only by these runs, not
   against the vendor's simulation library.
 - Seeds other than 1.
+- The pin trace records the link words and the rises of `rgmii_tx_ctl`
+  and `rgmii_rx_ctl`, not the RGMII data, MDIO or PPS. Byte errors at the
+  PHYs are left to the cases' own checks.
