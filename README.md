@@ -78,7 +78,7 @@ release` passes (run 34). Grade 7 has not been closed.
 | Full-length run | `make -C tb long` at commit aa47440: every rate case (64, 65, 69, 1522 and 2000 bytes, 2 ms of line time per port each way) and the 64 to 130 byte sweep at line rate with no frame lost; the long form of `bad_blocks_credit` passes (3,000 upstream bad blocks, then 16,021 frames each way at full rate with no overflow). At commit ca67e84 the long forms of `mixed_traffic` (3,000 frames per port each way, six parts) and `mdio_reads` (1,000 reads under traffic, ten parts) pass in every part, the longest part in 1,662 s (`runs/long_run.md`). At commit 85e826f the long form of `bad_blocks_down` passes: 3,000 downstream bad blocks, 3,522 frames lost in them and their 172,668 words returned through the host's counts, then 100 and 1,000 frames per port at line rate with no loss, in 1,758 s (`runs/design_review_cases.md`). At commit 94227d1 the downstream link FIFO's level is asserted against its bound of six entries in every rate case and the sweep, short and long; the long rate cases and the 64 to 130 byte sweep pass with a highest level of 5 (`runs/design_review_checks.md`) |
 | Line coverage | 96.0 % of the RTL's lines (2,621 of 2,731) by the 24 groups of the short run at commit aa47440 (`make -C tb coverage`, `runs/coverage.md`) |
 | CI | a clean run of `.ci/run` at commit 55c449b passed in 21 min 51 s on a machine running eight place-and-route jobs and three simulations beside it (load average about 30; short run 1,175 s, `48 passed, 0 failed`, synthesis 630 s, planted faults 316 s); at commit 715db9b it (fresh clone, empty HOME) passed in 11 min 46 s with the machine otherwise idle (short run 609 s, `48 passed, 0 failed`); at commit aff995f it passed in 17 min 3 s, beside seven place-and-route runs: testbench build 82 s, synthesis 414 s, short run 941 s, packing 42 s, planted faults 260 s, the other stages 35 s, 127 min of CPU; at commit 375d240, before `reset_time_of_day` joined the short run, it took 15 min 46 s beside six. The testbench's helper functions are static class methods, because Verilator inlined them as package functions at every call, and the build then took 4,011 s |
-| Grade 7 | only the out-of-context runs above |
+| Grade 7 | misses timing. `make release SPEED=7` on the netlist of commit e8029c0 (run 35): seeds 1 and 2 meet the receive clocks and the link transmit word clock and hold, with 0 crossing errors, but clk_core is 78.05 and 78.07 MHz of 78.125, clk_ref 113.73 and 112.50 of 125, and seed 1's link receive word clock 122.77; seeds 4 and 6 diverged. Out of context see above |
 
 ## Known issues
 
@@ -96,7 +96,14 @@ Every missed target, failing test, unbuilt part and weakness known:
   write side placed about 40 columns from their port (port 2's receive
   clock at 121.04 MHz, run 31 seed 5; port 3 on run 30 seed 3). The
   placer keeps FFs free of the regions, and these flops wander toward
-  the read side. Grade 7 has only the out-of-context runs.
+  the read side.
+- Grade 7 misses timing (run 35, netlist of commit e8029c0): clk_ref
+  reaches 113.73 MHz of 125 at best, limited by the reference reset's
+  route from its synchronizer at the left edge to port 6's copy (8.07
+  ns) and by a transmit buffer's EBR output without its register (5.05
+  ns at grade 7) to a read register 27 columns away; clk_core is 0.01
+  ns short on both seeds that routed. No change for grade 7 has been
+  made yet.
 - Router2 does not converge on every seed. In runs 29 to 31 it converged
   on 16 of 20 seeds (8 of 8, 3 of 6, 5 of 6), against 7 of 29 in runs 23
   to 28; the four others diverged (overuse rising to 630 to 2,411 wires

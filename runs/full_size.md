@@ -1323,9 +1323,46 @@ as the hold check requires; the 250 MHz edge clocks of the link drive only
 the IDDRX2F and ODDRX2F cells, whose timing is the link budgets of the pin
 plan, and nextpnr reports no register path on them.
 
+## Run 35: grade 7, commit 3c389d1
+
+`make release SPEED=7` in the checkout of run 33 (commit 3c389d1, netlist
+of commit e8029c0), the same floorplan and seeds 1, 2, 4 and 6, beside
+run 34 and three simulations. Seeds 4 and 6 diverged (2,721 and 1,106
+overused wires at iterations 50 and 86, rising) and were stopped; seeds 1
+and 2 converged and ran the ripup to iteration 1,500 (about 48 min of
+routing).
+
+| Clock | Target | Seed 1 | Seed 2 |
+|---|---|---|---|
+| clk_core | 78.125 | 78.05 | 78.07 |
+| clk_ref | 125 | 113.73 | 112.50 |
+| rgmii_rxc[0] to [7] | 125 | 126.01 to 149.43 | 131.84 to 146.82 |
+| clk_link_tx_word | 125 | 131.15 | 125.69 |
+| clk_link_rx_word | 125 | 122.77 | 125.17 |
+
+At grade 7 clk_core is 0.01 ns short on both seeds, and clk_ref is the
+limit:
+
+- Seed 2 (8.89 ns): the reference reset's synchronizer at the left edge
+  (X3 Y14) reaches port 6's relay copy at X80 Y78 in one route of 8.07
+  ns. A relay per edge of the die between the synchronizer and the
+  ports' copies would cut it, at a cycle more of reset release.
+- Seed 1 (8.79 ns): a transmit buffer's EBR, whose output without its
+  register takes 5.05 ns at grade 7, to the first read register 27
+  columns away. The EBR's output register or the read register beside
+  the row would cut it, at a cycle more of read latency for the one, and
+  a placement rule for the other.
+- Next on seed 2, 8.0 to 8.3 ns: the transmit MAC's read enable
+  (`tx_mac_core.sv:94`), the egress rewrite (`egress_rewrite.sv:236` and
+  `:481`) and the register bus's reference crossing.
+
+Hold is met on all 13 clocks and the crossing check finds 0 errors over
+6,729 register paths on both seeds. Placement of seed 2: `runs/full_size_run35_placement.png`.
+
 ## Next
 
-- Grade 7 at full size, on the netlist that closes grade 8.
+- Grade 7: clk_ref's reset distribution and the transmit buffers' EBR
+  outputs (run 35), then the transmit MAC's read enable and the rewrite.
 - Margin at grade 8: keep each read stage's FIFO and flush logic beside
   its EBR row (a region of its own next to the row, or the read stage in
   the port's region), so the placer cannot split it (runs 26 and 31);
