@@ -73,11 +73,11 @@ release` passes (run 34). Grade 7 has not been closed.
 | Full-size place and route, grade 8 | **meets every clock.** `make release` from a fresh clone of commit 3eda159 ends with `release: PASS` (run 34, netlist of commit e8029c0, 58 min 36 s): the committed seed 1 meets every clock (clk_core 82.15 MHz of 78.125, clk_ref 126.10 of 125, receive clocks 129.99 to 158.08, link word clocks 150.51 and 125.85), seed 2 too (80.41, 129.90, 137.82 to 166.42, 154.92 and 141.18), seeds 4 and 6 miss clk_core at 78.08 and 77.53 MHz. Hold met on all 13 clocks and 0 crossing errors on all four; run 33 at commit 3c389d1 gave the same figures. Earlier netlists met every clock on run 29 seed 5 (commit 37133bd) and run 30 seeds 3 and 4 (commit 84357be). Router2 converged on all eight seeds of run 29, three of six of run 30 and five of six of run 31 (`runs/full_size.md`, with a placement picture per run that routed) |
 | Crossings | `scripts/check_crossings.py` classifies every path between clocks by structure: 0 errors over 6,729 register paths on every routed seed of runs 22 to 24, 26, 29 and 30 and on the four seeds of the release runs 33 and 34 (commits f1833a5 to e8029c0). Run 25 seed 2 (commit 63f7e27) had 110, the time-of-day load values, whose hold the check no longer saw once the register bus registered the crossing's done; commit d9c376b undoes that. |
 | External interfaces | timing budget of each in `doc/pins.rst`, with the assumed figures marked; RGMII receive data delayed by DELAYG per port |
-| Top-level testbench, short run | 47 cases in 25 groups, each group after the power-up lock: every case passes, and `tests/known_misses.txt` is empty (a clean CI run at commit aff995f, seed 1, 941 s, `48 passed, 0 failed` with the power-up lock; also the first 24 groups at commit 474902e, eight at a time beside six place-and-route runs). The reset groups check the first transfer after every release, with the SFD placed in the ingress stamp's first cycle after a reference reset and a statistics read held open across a port reset (`runs/reset_first_cycle.md`). Commit 13c1d28 adds `ptp_rate_adjust` to the first group and `bad_blocks_down` as a group of its own, 49 cases in 26 groups: every case passes at that commit (seed 1, the 26 groups in four `make -C tb short` runs of one group at a time, at most two simulations at once beside place-and-route runs; the first group took 201 s, `bad_blocks_down` 372 s and the longest, `mdio_high,regbus_map`, 545 s) (`runs/design_review_cases.md`) |
+| Top-level testbench, short run | 47 cases in 25 groups, each group after the power-up lock: every case passes, and `tests/known_misses.txt` is empty (a clean CI run at commit aff995f, seed 1, 941 s, `48 passed, 0 failed` with the power-up lock; also the first 24 groups at commit 474902e, eight at a time beside six place-and-route runs). The reset groups check the first transfer after every release, with the SFD placed in the ingress stamp's first cycle after a reference reset and a statistics read held open across a port reset (`runs/reset_first_cycle.md`). Commit 13c1d28 adds `ptp_rate_adjust` to the first group and `bad_blocks_down` as a group of its own, 49 cases in 26 groups: every case passes at that commit (seed 1, the 26 groups in four `make -C tb short` runs of one group at a time, at most two simulations at once beside place-and-route runs; the first group took 201 s, `bad_blocks_down` 372 s and the longest, `mdio_high,regbus_map`, 545 s) (`runs/design_review_cases.md`), and the clean CI run at commit 50ee86c prints `50 passed, 0 failed` |
 | Gate-level smoke test | `make -C tb gate` on the netlist of commit e8029c0 (release run 33) with the testbench of commit d37cc50, seed 1: the first two groups of the short run (`power_up_lock` and seven cases) pass with the same lines as the RTL build, and the pin traces (`+trace`) of the two builds are equal; build step 462 s. The first group holds `ptp_rate_adjust` since commit 13c1d28, which has not been run at gate level. The reset cases and the first-transfer probes are left out, because they follow names inside the design (`runs/gate_level.md`) |
 | Full-length run | `make -C tb long` at commit aa47440: every rate case (64, 65, 69, 1522 and 2000 bytes, 2 ms of line time per port each way) and the 64 to 130 byte sweep at line rate with no frame lost; the long form of `bad_blocks_credit` passes (3,000 upstream bad blocks, then 16,021 frames each way at full rate with no overflow). At commit ca67e84 the long forms of `mixed_traffic` (3,000 frames per port each way, six parts) and `mdio_reads` (1,000 reads under traffic, ten parts) pass in every part, the longest part in 1,662 s (`runs/long_run.md`). At commit 85e826f the long form of `bad_blocks_down` passes: 3,000 downstream bad blocks, 3,522 frames lost in them and their 172,668 words returned through the host's counts, then 100 and 1,000 frames per port at line rate with no loss, in 1,758 s (`runs/design_review_cases.md`). At commit 94227d1 the downstream link FIFO's level is asserted against its bound of six entries in every rate case and the sweep, short and long; the long rate cases and the 64 to 130 byte sweep pass with a highest level of 5 (`runs/design_review_checks.md`) |
 | Line coverage | 96.0 % of the RTL's lines (2,621 of 2,731) by the 24 groups of the short run at commit aa47440 (`make -C tb coverage`, `runs/coverage.md`) |
-| CI | a clean run of `.ci/run` at commit 55c449b passed in 21 min 51 s on a machine running eight place-and-route jobs and three simulations beside it (load average about 30; short run 1,175 s, `48 passed, 0 failed`, synthesis 630 s, planted faults 316 s); at commit 715db9b it (fresh clone, empty HOME) passed in 11 min 46 s with the machine otherwise idle (short run 609 s, `48 passed, 0 failed`); at commit aff995f it passed in 17 min 3 s, beside seven place-and-route runs: testbench build 82 s, synthesis 414 s, short run 941 s, packing 42 s, planted faults 260 s, the other stages 35 s, 127 min of CPU; at commit 375d240, before `reset_time_of_day` joined the short run, it took 15 min 46 s beside six. The testbench's helper functions are static class methods, because Verilator inlined them as package functions at every call, and the build then took 4,011 s |
+| CI | a clean run of `.ci/run` at commit 50ee86c (fresh clone, empty HOME) passed in 13 min 31 s beside two or three place-and-route runs (testbench build 101 s, synthesis 382 s, short run 710 s with `50 passed, 0 failed`, planted faults 286 s, 145 min of CPU); at commit 55c449b it passed in 21 min 51 s on a machine running eight place-and-route jobs and three simulations beside it (load average about 30; short run 1,175 s, `48 passed, 0 failed`, synthesis 630 s, planted faults 316 s); at commit 715db9b it (fresh clone, empty HOME) passed in 11 min 46 s with the machine otherwise idle (short run 609 s, `48 passed, 0 failed`); at commit aff995f it passed in 17 min 3 s, beside seven place-and-route runs: testbench build 82 s, synthesis 414 s, short run 941 s, packing 42 s, planted faults 260 s, the other stages 35 s, 127 min of CPU; at commit 375d240, before `reset_time_of_day` joined the short run, it took 15 min 46 s beside six. The testbench's helper functions are static class methods, because Verilator inlined them as package functions at every call, and the build then took 4,011 s |
 | Grade 7 | misses timing. `make release SPEED=7` on the netlist of commit e8029c0 (run 35): seeds 1 and 2 meet the receive clocks and the link transmit word clock and hold, with 0 crossing errors, but clk_core is 78.05 and 78.07 MHz of 78.125, clk_ref 113.73 and 112.50 of 125, and seed 1's link receive word clock 122.77; seeds 4 and 6 diverged. Out of context see above |
 
 ## Known issues
@@ -142,7 +142,8 @@ Every missed target, failing test, unbuilt part and weakness known:
   assume a zero global clock network delay, as nextpnr models it. That
   figure is not confirmed against the data sheet, and the RGMII receive
   delays depend on it.
-- CI's time passes its aim of twenty minutes on a loaded machine: 21 min
+- CI's time passes its aim of twenty minutes on a loaded machine: 13 min
+  31 s at commit 50ee86c beside two or three place-and-route runs, 21 min
   51 s at commit 55c449b beside eight place-and-route runs and three
   simulations (load average about 30), 17 min 3 s at commit aff995f
   beside seven place-and-route runs, 15 min 46 s at commit 375d240
