@@ -77,7 +77,7 @@ release` passes (run 34). Grade 7 has not been closed.
 | Gate-level smoke test | `make -C tb gate` on the netlist of commit e8029c0 (release run 33) with the testbench of commit d37cc50, seed 1: the first two groups of the short run (`power_up_lock` and seven cases) pass with the same lines as the RTL build, and the pin traces (`+trace`) of the two builds are equal; build step 462 s. The first group holds `ptp_rate_adjust` since commit 13c1d28, which has not been run at gate level. The reset cases and the first-transfer probes are left out, because they follow names inside the design (`runs/gate_level.md`) |
 | Full-length run | `make -C tb long` at commit aa47440: every rate case (64, 65, 69, 1522 and 2000 bytes, 2 ms of line time per port each way) and the 64 to 130 byte sweep at line rate with no frame lost; the long form of `bad_blocks_credit` passes (3,000 upstream bad blocks, then 16,021 frames each way at full rate with no overflow). At commit ca67e84 the long forms of `mixed_traffic` (3,000 frames per port each way, six parts) and `mdio_reads` (1,000 reads under traffic, ten parts) pass in every part, the longest part in 1,662 s (`runs/long_run.md`). At commit 85e826f the long form of `bad_blocks_down` passes: 3,000 downstream bad blocks, 3,522 frames lost in them and their 172,668 words returned through the host's counts, then 100 and 1,000 frames per port at line rate with no loss, in 1,758 s (`runs/design_review_cases.md`). At commit 94227d1 the downstream link FIFO's level is asserted against its bound of six entries in every rate case and the sweep, short and long; the long rate cases and the 64 to 130 byte sweep pass with a highest level of 5 (`runs/design_review_checks.md`) |
 | Line coverage | 96.0 % of the RTL's lines (2,621 of 2,731) by the 24 groups of the short run at commit aa47440 (`make -C tb coverage`, `runs/coverage.md`) |
-| CI | a clean run of `.ci/run` at commit 50ee86c (fresh clone, empty HOME) passed in 13 min 31 s beside two or three place-and-route runs (testbench build 101 s, synthesis 382 s, short run 710 s with `50 passed, 0 failed`, planted faults 286 s, 145 min of CPU); at commit 55c449b it passed in 21 min 51 s on a machine running eight place-and-route jobs and three simulations beside it (load average about 30; short run 1,175 s, `48 passed, 0 failed`, synthesis 630 s, planted faults 316 s); at commit 715db9b it (fresh clone, empty HOME) passed in 11 min 46 s with the machine otherwise idle (short run 609 s, `48 passed, 0 failed`); at commit aff995f it passed in 17 min 3 s, beside seven place-and-route runs: testbench build 82 s, synthesis 414 s, short run 941 s, packing 42 s, planted faults 260 s, the other stages 35 s, 127 min of CPU; at commit 375d240, before `reset_time_of_day` joined the short run, it took 15 min 46 s beside six. The testbench's helper functions are static class methods, because Verilator inlined them as package functions at every call, and the build then took 4,011 s |
+| CI | a clean run of `.ci/run` at commit 646e416 (fresh clone, empty HOME) passed in 12 min 32 s with the machine otherwise idle (testbench build 114 s, synthesis 347 s, short run 638 s with `50 passed, 0 failed`, planted faults 290 s, 147 min of CPU); at commit 50ee86c it passed in 13 min 31 s beside two or three place-and-route runs (testbench build 101 s, synthesis 382 s, short run 710 s with `50 passed, 0 failed`, planted faults 286 s, 145 min of CPU); at commit 55c449b it passed in 21 min 51 s on a machine running eight place-and-route jobs and three simulations beside it (load average about 30; short run 1,175 s, `48 passed, 0 failed`, synthesis 630 s, planted faults 316 s); at commit 715db9b it (fresh clone, empty HOME) passed in 11 min 46 s with the machine otherwise idle (short run 609 s, `48 passed, 0 failed`); at commit aff995f it passed in 17 min 3 s, beside seven place-and-route runs: testbench build 82 s, synthesis 414 s, short run 941 s, packing 42 s, planted faults 260 s, the other stages 35 s, 127 min of CPU; at commit 375d240, before `reset_time_of_day` joined the short run, it took 15 min 46 s beside six. The testbench's helper functions are static class methods, because Verilator inlined them as package functions at every call, and the build then took 4,011 s |
 | Grade 7 | misses timing. `make release SPEED=7` on the netlist of commit e8029c0 (run 35): seeds 1 and 2 meet the receive clocks and the link transmit word clock and hold, with 0 crossing errors, but clk_core is 78.05 and 78.07 MHz of 78.125, clk_ref 113.73 and 112.50 of 125, and seed 1's link receive word clock 122.77; seeds 4 and 6 diverged. Out of context see above |
 
 ## Known issues
@@ -142,7 +142,8 @@ Every missed target, failing test, unbuilt part and weakness known:
   assume a zero global clock network delay, as nextpnr models it. That
   figure is not confirmed against the data sheet, and the RGMII receive
   delays depend on it.
-- CI's time passes its aim of twenty minutes on a loaded machine: 13 min
+- CI's time passes its aim of twenty minutes on a loaded machine: 12 min
+  32 s at commit 646e416 with the machine otherwise idle, 13 min
   31 s at commit 50ee86c beside two or three place-and-route runs, 21 min
   51 s at commit 55c449b beside eight place-and-route runs and three
   simulations (load average about 30), 17 min 3 s at commit aff995f
