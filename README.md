@@ -142,15 +142,13 @@ Every missed target, failing test, unbuilt part and weakness known:
   assume a zero global clock network delay, as nextpnr models it. That
   figure is not confirmed against the data sheet, and the RGMII receive
   delays depend on it.
-- CI's time passes its aim of twenty minutes on a loaded machine: 12 min
-  32 s at commit 646e416 with the machine otherwise idle, 13 min
-  31 s at commit 50ee86c beside two or three place-and-route runs, 21 min
-  51 s at commit 55c449b beside eight place-and-route runs and three
-  simulations (load average about 30), 17 min 3 s at commit aff995f
-  beside seven place-and-route runs, 15 min 46 s at commit 375d240
-  beside six, and 11 min 46 s at commit 715db9b with the machine
-  otherwise idle.
-  The whole run took 127 min of CPU at commit aff995f, and the short run's
+- CI's time can pass its aim of twenty minutes on a loaded machine: 21
+  min 51 s at commit 55c449b beside eight place-and-route runs and three
+  simulations (load average about 30), against 12 min 32 s at commit
+  646e416 with the machine otherwise idle, 13 min 31 s at commit 50ee86c
+  beside two or three place-and-route runs and 17 min 3 s at commit
+  aff995f beside seven.
+  The whole run took 147 min of CPU at commit 646e416, and the short run's
   longest group (the MDIO cases) sets its wall time, so a busier machine
   would take CI past twenty minutes.
 - Seven of the short run's 25 groups have been compared between the
