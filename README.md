@@ -151,11 +151,11 @@ Every missed target, failing test, unbuilt part and weakness known:
   The whole run took 147 min of CPU at commit 646e416, and the short run's
   longest group (the MDIO cases) sets its wall time, so a busier machine
   would take CI past twenty minutes.
-- Seven of the short run's 25 groups have been compared between the
+- Seven of the short run's 26 groups have been compared between the
   normal build and one without gate optimization (`make -C tb order`, six
   at commit 0ee592f, `runs/event_order.md`, and `reset_time_of_day`,
   `runs/reset_first_cycle.md`), and they agree line for line. The other
-  18 have not been run in that build. The link lanes' data can
+  19 have not been run in that build. The link lanes' data can
   reach an IDDRX2F model in the time step of its clock edge (a lane with
   no skew at tap 0, or where skew and delay add up to a bit time). That
   the sample is then free of the evaluation order is not shown, but both
