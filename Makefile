@@ -15,7 +15,7 @@ export TMPDIR := /tmp
 
 include flow/faults.mk
 
-.PHONY: test test-stages lint lpf-check model-test tb-build sim synth pack pnr release release-check model ooc clean \
+.PHONY: test test-stages lint formal lpf-check model-test tb-build sim synth pack pnr release release-check model ooc clean \
   unit-rx unit-tx-mac unit-locator unit-packer unit-packer-r10 unit-regbus unit-read-stage unit-link unit-stamp-first-event
 
 # STAGES OF THE TEST
@@ -25,7 +25,7 @@ include flow/faults.mk
 # start first. The planted faults reuse the netlist of synthesis, and wait
 # for the testbench build so that their unit builds do not compete with it
 # for compile jobs.
-TEST_STAGES := tb-build synth lint lpf-check model-test checks-test sim pack faults
+TEST_STAGES := tb-build synth lint lpf-check model-test checks-test formal sim pack faults
 
 test: $(addprefix test-,$(TEST_STAGES))
 
@@ -54,6 +54,13 @@ lint:
 	iverilog -g2012 -o build/lint/xcheck.vvp -s tb_xcheck $(RTL) $(sort $(wildcard sim/ecp5/*.v sim/ecp5/*.sv)) tb/top/tb_xcheck.sv \
 	  2>&1 | { grep -v "sorry: constant selects\|unique0* qualities are ignored" || true; }
 	test -s build/lint/xcheck.vvp
+
+# PROOFS
+# The time-of-day counter's rollover flags against the count, by induction
+formal:
+	@mkdir -p build/formal
+	cd tb/formal && sby -f -d $(CURDIR)/build/formal/tod_rollover tod_rollover.sby
+	grep -q "DONE (PASS" build/formal/tod_rollover/logfile.txt
 
 # PIN PLAN
 lpf-check:

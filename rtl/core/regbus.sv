@@ -252,31 +252,37 @@ module regbus
 
   // Each port's settings are held and cross in a bundle of their own,
   // beside the port, so that no load enable spans the die. A write reaches
-  // them through a register stage, and their reset through two copies, each
-  // placed on the way. Settings of different ports may take effect a few
-  // cycles apart.
+  // them through two register stages, a relay on the way and a stage at the
+  // port, and their reset through two copies placed the same way. Settings
+  // of different ports may take effect a few cycles apart.
 
   /* verilator lint_off PINCONNECTEMPTY */
   for (genvar p = 0; p < PORTS; p++) begin : port_config
     logic        rst_relay, rst_port;
-    logic        write_stage;
-    logic [1:0]  field_stage;
-    logic [31:0] data_stage;
+    logic        write_relay, write_stage;
+    logic [1:0]  field_relay, field_stage;
+    logic [31:0] data_relay, data_stage;
     logic        one_step, transmit;
     logic [31:0] ingress, egress;
 
     reset_local relay (.clk, .rst_in(rst_local), .rst_out(rst_relay));
     reset_local copy  (.clk, .rst_in(rst_relay), .rst_out(rst_port));
 
+    always_ff @(posedge clk or posedge rst_relay)
+      if (rst_relay) write_relay <= 1'b0;
+      else           write_relay <= config_write && config_index[2:0] == 3'(p);
+
     always_ff @(posedge clk or posedge rst_port)
       if (rst_port) write_stage <= 1'b0;
-      else          write_stage <= config_write && config_index[2:0] == 3'(p);
+      else          write_stage <= write_relay;
 
     // The copies are equal, and the keep stops synthesis from merging them.
     (* keep *)
     always_ff @(posedge clk) begin
-      field_stage <= config_index[4:3];
-      data_stage  <= current.data;
+      field_relay <= config_index[4:3];
+      data_relay  <= current.data;
+      field_stage <= field_relay;
+      data_stage  <= data_relay;
     end
 
     always_ff @(posedge clk or posedge rst_port)

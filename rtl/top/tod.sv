@@ -35,22 +35,34 @@ module tod (
 
   logic [32:0] fraction_sum;
   logic [1:0]  increment_select;           // 0, 1, 2 for 7, 8, 9 ns
-  logic [30:0] plus [3];
-  logic [30:0] wrapped [3];
+  logic [3:0]  increment;
+  logic [29:0] plus;
   logic [29:0] next_nanoseconds;
   logic        next_wrap;
 
-  // Each increment has its sum with and without the rollover ready, and
-  // only registers choose between them.
+  // The rollover is decided a cycle ahead: near[i] holds base_nanoseconds
+  // >= SECOND - (7 + i), from compares of the present count against
+  // constants, so that no carry chain drives the select of the count. A
+  // rollover leaves at most 8 and SECOND is a multiple of 16, so the
+  // wrapped count is the low four bits of the plain sum.
+  logic [2:0] near;
+  logic [2:0] near_next;
+  logic [2:0] reach [3];                  // reach[i][j]: rollover of increment i after increment j
+
   always_comb begin
     fraction_sum     = {1'b0, base_fraction} + {1'b0, rate};
     increment_select = 2'({1'b0, !rate[31]} + {1'b0, carry_pending});
+    increment        = 4'd7 + 4'(increment_select);
+    plus             = base_nanoseconds + 30'(increment);
+    next_wrap        = near[increment_select];
+    next_nanoseconds = next_wrap ? {26'd0, plus[3:0]} : plus;
+
+    // After a rollover the count is far below every threshold.
     for (int i = 0; i < 3; i++) begin
-      plus[i]    = {1'b0, base_nanoseconds} + 31'(7 + i);
-      wrapped[i] = {1'b0, base_nanoseconds} + (31'(7 + i) - SECOND);
+      for (int j = 0; j < 3; j++)
+        reach[i][j] = {1'b0, base_nanoseconds} >= SECOND - 31'(14 + i + j);
+      near_next[i] = !next_wrap && reach[i][increment_select];
     end
-    next_wrap        = !wrapped[increment_select][30];
-    next_nanoseconds = next_wrap ? wrapped[increment_select][29:0] : plus[increment_select][29:0];
   end
 
   // Reset and load clear the counter through the flip-flops' synchronous
@@ -68,13 +80,37 @@ module tod (
       base_fraction    <= '0;
       carry_pending    <= 1'b0;
       second_pending   <= 1'b0;
+      near             <= '0;
     end else begin
       base_fraction    <= fraction_sum[31:0];
       carry_pending    <= fraction_sum[32];
       base_nanoseconds <= next_nanoseconds;
       second_pending   <= next_wrap;
       base_seconds     <= base_seconds + 48'(second_pending);
+      near             <= near_next;
     end
+
+`ifdef FORMAL
+  // The flags and the count against the count's plain sum
+  logic [30:0] reference_sum;
+  logic        reference_wrap;
+  logic [30:0] reference_wrapped;
+
+  always_comb begin
+    reference_sum     = {1'b0, base_nanoseconds} + 31'(increment);
+    reference_wrap    = reference_sum >= SECOND;
+    reference_wrapped = reference_sum - SECOND;
+  end
+
+  always @(posedge clk)
+    if (!reset_held) begin
+      assert ({1'b0, base_nanoseconds} < SECOND);
+      for (int i = 0; i < 3; i++)
+        assert (near[i] == ({1'b0, base_nanoseconds} >= SECOND - 31'(7 + i)));
+      assert (next_wrap == reference_wrap);
+      assert (next_nanoseconds == (reference_wrap ? reference_wrapped[29:0] : reference_sum[29:0]));
+    end
+`endif
 
   // OFFSET
   // A step is normalized over four cycles and then replaces the offset in
