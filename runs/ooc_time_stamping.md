@@ -193,3 +193,31 @@ in run 7 on these seeds, and this change touches none of their logic.
   show the die distances that the tree is for.
 - No floorplan places the branch and leaf copies yet.
 - Hold was not reported by nextpnr out of context.
+
+## Time-of-day rollover for grade 7
+
+Run 49 (grade 7, seed 4) missed clk_ref at 122.77 MHz on the counter:
+the 30-bit sums with and without the rollover, then `next_wrap` from the
+wrapped sum's sign, with a 1.58 ns route into the select of every
+nanosecond bit. Commit 4aa05de decides the rollover a cycle ahead. Three
+flags (`near`) hold the count's compares against SECOND less 7, 8 and 9
+ns, and are loaded from compares of the present count against constants.
+A rollover leaves at most 8 ns and SECOND is a multiple of 16, so the
+wrapped count is the low four bits of the one remaining sum, and the
+wrapped adders are gone. `make formal` proves by induction that the flags
+and the next count equal those of the plain sum in every cycle after a
+reset. With the gate of the flags on `next_wrap` removed, or with the
+wrapped count cut to three bits, the induction fails.
+
+Out of context at grade 7 and the target of a third above 125 MHz:
+
+    SPEED=7 flow/ooc.sh tod_path 167 build/ooc_ts/tod_s$seed $seed \
+        rtl/top/tod.sv rtl/top/tod_copy.sv tb/unit/tod/tod_path.sv
+
+| RTL | Seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|
+| 566ffcb (release 1.0 counter) | 162.36 | 160.28 | 162.87 |
+| 4aa05de | 181.13 | 173.70 | 177.94 |
+
+Frequencies are in MHz. The worst path is now the count's own carry chain
+and one or two LUTs into `base_nanoseconds`, 5.52 to 5.76 ns.
