@@ -64,6 +64,7 @@ module crc32_wide (
   localparam logic [32*128-1:0] DATA_STEP = data_rows();
   localparam logic [32*32-1:0]  BACK_1    = state_rows(8, 1'b1);
   localparam logic [32*32-1:0]  BACK_4    = state_rows(32, 1'b1);
+  localparam logic [32*32-1:0]  BACK_5    = state_rows(40, 1'b1);
 
   // The first word is taken as twelve zero bytes from a start value that
   // those zeros carry to 0xFFFFFFFF, so the header never enters the loop.
@@ -110,19 +111,27 @@ module crc32_wide (
   // PADDING REMOVAL
   // The last word was taken with zeros after the frame's end. Those zero
   // bytes are stepped back out, up to three single bytes and three groups of
-  // four, over three cycles. Frames are at least five words apart.
+  // four, over three cycles. Frames are at least five words apart. A byte and
+  // a group in one cycle take the product matrix (40 bits back), so that each
+  // cycle is one matrix behind a select rather than two in a row.
   logic [31:0] back, back_in, back_out;
   logic [3:0]  pad_3, pad_now;
   logic [1:0]  later;                     // second and third cycle of the step back
   logic [1:0]  step;
+  logic        byte_back, group_back;
 
   always_comb begin
-    step     = later[1] ? 2'd2 : later[0] ? 2'd1 : 2'd0;
-    pad_now  = last_2 ? pad_2 : pad_3;
-    back_in  = last_2 ? state : back;
-    back_out = back_in;
-    if (pad_now[1:0] > step) back_out = apply(BACK_1, back_out);
-    if (pad_now[3:2] > step) back_out = apply(BACK_4, back_out);
+    step       = later[1] ? 2'd2 : later[0] ? 2'd1 : 2'd0;
+    pad_now    = last_2 ? pad_2 : pad_3;
+    back_in    = last_2 ? state : back;
+    byte_back  = pad_now[1:0] > step;
+    group_back = pad_now[3:2] > step;
+    unique case ({group_back, byte_back})
+      2'b00: back_out = back_in;
+      2'b01: back_out = apply(BACK_1, back_in);
+      2'b10: back_out = apply(BACK_4, back_in);
+      2'b11: back_out = apply(BACK_5, back_in);
+    endcase
   end
 
   always_ff @(posedge clk) begin
