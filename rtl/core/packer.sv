@@ -55,19 +55,16 @@ module packer
 
   // INPUT REGISTERS
   logic [15:0] grant_q, grant_used;
-  logic        send_enable;
   logic        fifo_room;
   logic        fifo_ahead;     // enough entries ahead to hold a partial word
 
   always_ff @(posedge clk or posedge rst_local)
     if (rst_local) begin
       grant_q     <= '0;
-      send_enable <= 1'b0;
       fifo_room   <= 1'b0;
       fifo_ahead  <= 1'b0;
     end else begin
       grant_q     <= up_grant;
-      send_enable <= link_up & ~far_pause;
       fifo_room   <= fifo_level < 10'(FIFO_LIMIT);
       fifo_ahead  <= fifo_level >= 10'(HOLD_LEVEL);
     end
@@ -128,13 +125,39 @@ module packer
   logic [15:0]        avail;
   logic [4:0]         queue_count;
   logic               space_ok, take, cur_done, cur_free, credit_ok, move, cand_free;
+  logic               cur_ends;
 
-  assign space_ok  = queue_count <= 5'(QUEUE_LIMIT);
-  assign take      = cur_valid & space_ok & ((head_valid & cur_select) != '0);
-  assign cur_done  = take & ((head_last & cur_select) != '0);
+  // Every term of move but the current record's last word is registered
+  // (move_ready with a current record, move_idle without one, and space_ok),
+  // so move and cand_free are four LUTs from the stream heads. They were
+  // seven from the output queue's count, and at grade 7 the candidate's
+  // flops were placed 66 columns from that count.
+  logic               move_ready, move_idle, free_idle;
+
+  // The ports' heads are ORed in pairs, one LUT each, and the pairs in one
+  // more. Both levels are kept, because synthesis otherwise builds the OR as
+  // a chain shared with the source mux.
+  (* keep *) logic [PORTS/2-1:0] word_pair, last_pair;
+  (* keep *) logic               word_ports, last_ports;
+  logic                          word_any, last_any;
+
+  always_comb begin
+    for (int i = 0; i < PORTS / 2; i++) begin
+      word_pair[i] = (head_valid[2*i] & cur_select[2*i]) | (head_valid[2*i+1] & cur_select[2*i+1]);
+      last_pair[i] = (head_last[2*i] & cur_select[2*i]) | (head_last[2*i+1] & cur_select[2*i+1]);
+    end
+    word_ports = word_pair != '0;
+    last_ports = last_pair != '0;
+    word_any   = word_ports | (head_valid[RESPONSE] & cur_select[RESPONSE]);
+    last_any   = last_ports | (head_last[RESPONSE] & cur_select[RESPONSE]);
+  end
+
+  assign take      = cur_valid & space_ok & word_any;
+  assign cur_done  = take & last_any;
   assign cur_free  = ~cur_valid | cur_done;
-  assign move      = cand_valid & cur_free & credit_ok & send_enable;
-  assign cand_free = ~cand_valid | move;
+  assign cur_ends  = word_any & last_any;
+  assign move      = move_idle | (move_ready & cur_ends);
+  assign cand_free = free_idle | (move_ready & cur_ends);
 
   assign stream_ready = (cur_valid && space_ok) ? cur_select[PORTS-1:0] : '0;
   assign response_pop = take & cur_select[RESPONSE];
@@ -238,6 +261,27 @@ module packer
       grant_used <= grant_q;
       avail      <= move ? avail_moved : avail_kept;
       credit_ok  <= cand_free ? (move ? credit_moved_pick : credit_kept_pick) : credit_kept;
+    end
+
+  // MOVE TERMS
+  // The next cycle's candidate, credit and current record, for a cycle with
+  // a move and one without, chosen by move in the LUT at each flop.
+  logic send_next, space_next, cur_stays, ready_moved, ready_kept;
+
+  assign send_next   = link_up & ~far_pause;
+  assign cur_stays   = cur_valid & ~cur_done;
+  assign ready_moved = pick_valid & credit_moved_pick & send_next & space_next;
+  assign ready_kept  = (cand_valid ? credit_kept : pick_valid & credit_kept_pick) & send_next;
+
+  always_ff @(posedge clk or posedge rst_local)
+    if (rst_local) begin
+      move_ready <= 1'b0;
+      move_idle  <= 1'b0;
+      free_idle  <= 1'b1;
+    end else begin
+      move_ready <= move ? ready_moved : ready_kept & space_next & cur_stays;
+      move_idle  <= ~move & ready_kept & ~cur_stays;
+      free_idle  <= move ? ~pick_valid : (~cand_valid & ~pick_valid) | (ready_kept & ~cur_stays);
     end
 
   // SOURCE MUX
@@ -407,6 +451,10 @@ module packer
   assign send      = out_valid & fifo_ready & fifo_room;
   assign queue_pop = queue_count != '0 && (!out_valid || send);
 
+  logic [4:0] queue_count_next;
+  assign queue_count_next = queue_count + 5'(entry_valid) - 5'(queue_pop);
+  assign space_next       = queue_count_next <= 5'(QUEUE_LIMIT);
+
   always_ff @(posedge clk)
     if (entry_valid) queue[queue_write_ptr] <= entry;
 
@@ -415,13 +463,15 @@ module packer
       queue_write_ptr <= '0;
       queue_read_ptr  <= '0;
       queue_count     <= '0;
+      space_ok        <= 1'b1;
       out_valid       <= 1'b0;
       out_entry       <= '0;
       sent_spent      <= '0;
     end else begin
       if (entry_valid) queue_write_ptr <= queue_write_ptr + 1'b1;
       if (queue_pop)   queue_read_ptr  <= queue_read_ptr + 1'b1;
-      queue_count <= queue_count + 5'(entry_valid) - 5'(queue_pop);
+      queue_count <= queue_count_next;
+      space_ok    <= space_next;
       if (queue_pop) begin
         out_valid <= 1'b1;
         out_entry <= queue[queue_read_ptr];
