@@ -259,31 +259,61 @@ module locator
 
   // A frame has at least 56 bytes after its first word, so every word up to
   // the last one takes 16 bytes and the length is needed only for the state.
-  logic        found, need_next, full_take, enough, spans_end, at_or_after;
+  logic        found, need_next, full_take, enough, at_or_after;
   logic [3:0]  shift;
-  logic [4:0]  take, stop, reach;         // stop is pos + remain, kept as a register
-  logic [3:0]  covered;                   // link words of the two slots under the word
-  logic        start_inside, broken;
+  logic [4:0]  take, stop;                // stop is pos + remain, kept as a register
+  logic        broken;
+
+  // The window conditions are formed for each kind of word on its own (a
+  // HUNT word from the START lane, a full word from pos, a part word up to
+  // stop) and only then chosen by mode, so that no compare waits on a mux of
+  // its operands. The window decision is the clk_core limit at full size.
+  logic        need_hunt, need_full, need_part;
+  logic        enough_hunt, enough_full, enough_part;
+  logic        broken_hunt, broken_full, broken_part;
+  logic        start_before_pos, start_before_stop;
+  logic        drop_full, drop_part, drop_hunt;
 
   always_comb begin
     at_or_after = !below(5'(slot[0].start), 5'(pos));
-    found     = slot_valid[0] && slot[0].has_start && at_or_after;
-    shift     = mode == HUNT ? slot[0].start : pos;
-    full_take = mode != BODY || remain_big;
-    take      = full_take ? 5'd16 : remain[4:0];
-    need_next = mode == HUNT ? slot[0].start != 4'd0
-              : full_take ? pos != 4'd0 : stop[4] && stop[3:0] != 4'd0;
-    spans_end = full_take || stop[4];
-    enough    = slot_valid[0] && (!need_next || slot_valid[1]);
+    found       = slot_valid[0] && slot[0].has_start && at_or_after;
+    shift       = mode == HUNT ? slot[0].start : pos;
+    full_take   = mode != BODY || remain_big;
+    take        = full_take ? 5'd16 : remain[4:0];
+
+    need_hunt   = slot[0].start != 4'd0;
+    need_full   = pos != 4'd0;
+    need_part   = stop[4] && stop[3:0] != 4'd0;
+    enough_hunt = slot_valid[0] && (!need_hunt || slot_valid[1]);
+    enough_full = slot_valid[0] && (!need_full || slot_valid[1]);
+    enough_part = slot_valid[0] && (!need_part || slot_valid[1]);
 
     // A START or an IDLE word under a record word breaks the record.
-    reach        = full_take ? {1'b1, shift} : stop;
-    covered      = {reach[4] && reach[3] && reach[2:0] != 3'd0, reach[4] && reach[3:0] != 4'd0,
-                    reach[4] || (reach[3] && reach[2:0] != 3'd0), !shift[3]};
-    start_inside = (mode != HUNT && slot[0].has_start && at_or_after
-                    && (full_take || below(5'(slot[0].start), stop)))
-                || (need_next && slot[1].has_start && below(5'(slot[1].start), 5'(reach[3:0])));
-    broken       = start_inside || |(covered & {slot[1].broken, slot[0].broken});
+    start_before_pos  = below(5'(slot[1].start), 5'(pos));
+    start_before_stop = below(5'(slot[1].start), 5'(stop[3:0]));
+    broken_hunt = (need_hunt && slot[1].has_start && below(5'(slot[1].start), 5'(slot[0].start)))
+               || (slot[0].start[3] && slot[0].start[2:0] != 3'd0 && slot[1].broken[1])
+               || (need_hunt && slot[1].broken[0]) || slot[0].broken[1]
+               || (!slot[0].start[3] && slot[0].broken[0]);
+    broken_full = (slot[0].has_start && at_or_after)
+               || (need_full && slot[1].has_start && start_before_pos)
+               || (pos[3] && pos[2:0] != 3'd0 && slot[1].broken[1])
+               || (need_full && slot[1].broken[0]) || slot[0].broken[1]
+               || (!pos[3] && slot[0].broken[0]);
+    broken_part = (slot[0].has_start && at_or_after && below(5'(slot[0].start), stop))
+               || (need_part && slot[1].has_start && start_before_stop)
+               || (stop[4] && stop[3] && stop[2:0] != 3'd0 && slot[1].broken[1])
+               || (need_part && slot[1].broken[0])
+               || ((stop[4] || (stop[3] && stop[2:0] != 3'd0)) && slot[0].broken[1])
+               || (!pos[3] && slot[0].broken[0]);
+
+    need_next = mode == HUNT ? need_hunt : full_take ? need_full : need_part;
+    enough    = mode == HUNT ? enough_hunt : full_take ? enough_full : enough_part;
+    broken    = mode == HUNT ? broken_hunt : full_take ? broken_full : broken_part;
+
+    drop_hunt = slot_valid[0] && (!found || enough_hunt);
+    drop_full = enough_full && !broken_full;
+    drop_part = stop[4] && enough_part && !broken_part;
   end
 
   // lanes past the record's end are zero in the buffer and in the CRC
@@ -328,24 +358,20 @@ module locator
     remain_next = remain;
     big_next    = remain_big;
     small_next  = remain_small;
-    drop        = 1'b0;
 
     framing_align = 1'b0;
 
     unique case (mode)
       HUNT:
         if (found && enough && broken) begin
-          drop          = 1'b1;
           pos_next      = '0;
           framing_align = 1'b1;
         end else if (found && enough) begin
           emit.valid = 1'b1;
           emit.first = 1'b1;
-          drop       = 1'b1;
           pos_next   = slot[0].start;
           mode_next  = FIRST;
         end else if (slot_valid[0] && !found) begin
-          drop     = 1'b1;
           pos_next = '0;
         end
 
@@ -364,7 +390,6 @@ module locator
           framing_align = w_frame;
         end else begin
           emit.valid  = enough;
-          drop        = enough;
           if (w_frame) mode_next = BODY;
           else         mode_next = HUNT;
           if (!w_frame) pos_next = '0;
@@ -382,7 +407,6 @@ module locator
           emit.valid      = 1'b1;
           emit.last       = remain_small;
           emit.final_word = remain_small && remain[4:0] <= 5'd12;
-          drop            = spans_end;
           pos_next        = pos + take[3:0];
           remain_next     = body_rest;
           big_next        = body_rest_big;
@@ -410,16 +434,25 @@ module locator
       emit.valid    = 1'b0;
       emit.cut      = 1'b0;
       framing_align = 1'b0;
-      drop          = rep_before != 3'd0;
       mode_next     = HUNT;
       pos_next      = '0;
     end
 
     emit.mark = mark_now;
-    if (freeze) begin
-      drop          = 1'b0;
-      framing_align = 1'b0;
-    end
+    if (freeze) framing_align = 1'b0;
+  end
+
+  // Drop is formed apart from the case above, as an OR of one term per kind
+  // of word, each gated by its mode, because it enables the whole window.
+  logic       bad_mark;
+  logic [3:0] drop_mode;                  // HUNT, FIRST frame, BODY full, BODY part
+
+  always_comb begin
+    bad_mark  = mark_now && !rep_good;
+    drop_mode = {mode == HUNT, mode == FIRST && w_kind_frame, mode == BODY && remain_big,
+                 mode == BODY && !remain_big} & {4{!freeze && !bad_mark}};
+    drop      = (bad_mark && rep_before != 3'd0) || (drop_mode[3] && drop_hunt)
+             || ((drop_mode[2] || drop_mode[1]) && drop_full) || (drop_mode[0] && drop_part);
   end
 
   // A report that follows the previous one with no data between them (a
