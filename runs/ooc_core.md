@@ -103,3 +103,50 @@ LUTs are nextpnr's `TRELLIS_COMB`. The register bus also uses 31 distributed RAM
 - Hold is not reported by nextpnr out of context and was not checked.
 - These are out-of-context figures. The full device has not been placed with these units.
 - The three modules elaborate in Icarus (`iverilog -g2012`), but no four-state run was made.
+
+## Packer at grade 7
+
+At full size on grade 7 (run 46 seed 6) the packer's worst path ran from
+the output queue's count through `space_ok`, `take`, `cur_free`, `move` and
+`cand_free` into the candidate's load enables, seven LUTs, and its last
+route of 2.58 ns went to a flop of the credit arithmetic placed 66 columns
+from the count.
+
+Commit 80eb53b registers every term of `move` except the current record's
+last word. `space_ok` is registered beside the output queue from the
+queue's next count. `move_ready` (candidate with credit and link, a current
+record, queue space) and `move_idle` (the same without a current record) are
+registered with `free_idle`, each flop choosing between its value after a
+move and without one in the LUT at its input. The heads of the current
+source are ORed in pairs of ports, kept, because synthesis otherwise built
+the OR as a chain shared with the source mux. After synthesis `move` and
+`cand_free` are four LUTs from the stream heads (five and six before) and
+the candidate's enables five (seven). The packer is proven equal to that of
+commit ea7c00e (`scripts/rtl_equiv.sh ea7c00e HEAD packer`, 5,091 cells),
+and `make unit-packer` passes with 5.144 cycles per record at 64 and 65
+bytes and 6.152 at 69.
+
+Commands, seeds 1 to 3 side by side:
+
+    SPEED=7 flow/ooc.sh packer_slices 104 build/ooc/NAME_s$SEED $SEED rtl/common/hn_pkg.sv \
+      rtl/common/reset_local.sv rtl/common/stream_pipe.sv rtl/core/packer.sv \
+      tb/unit/packer/packer_slices.sv
+
+| RTL | Seed 1 | Seed 2 | Seed 3 | TRELLIS_COMB |
+|---|---|---|---|---|
+| ea7c00e | 104.56 | 100.53 | 98.07 | 4,482 |
+| 80eb53b | 100.50 | 97.26 | 97.91 | 4,477 |
+
+Frequencies are in MHz. Out of context the move path was not the limit
+before or after. Every run ends in the round-robin pick, from the current
+or candidate select through the priority search and the cost mux behind
+the chosen index into `pick_cost`, ten or eleven cells:
+
+    Info: 2.54 ns logic, 7.66 ns routing      (ea7c00e, seed 3)
+    Info: 2.54 ns logic, 7.74 ns routing      (80eb53b, seed 2)
+
+The packer therefore still misses 104 MHz out of context at grade 7 on all
+three seeds, and the spread between seeds is larger than the change. A cost
+read that does not wait for the chosen index (a priority tree carrying the
+cost, or the cost read through the registered pick) would shorten that path
+and has not been tried.

@@ -141,3 +141,50 @@ Each check was seen to fail on a copy of the design with a planted fault:
 - No four-state run, no gate-level run and no hold check were made for this unit.
 - Full-device timing was not run. The 104 MHz target assumes the full design takes back a third.
 - The LUT count (5,546 TRELLIS_COMB) is 23 % above the estimate. The largest parts are the CRC (about 1,150 LUTs, of which the 128-bit data term is about 660), the 31-byte window shifter (about 600), the FCS placement over 16 lanes (about 380) and the 21 statistics counters and per-port credit arithmetic (about 600 in carry logic).
+
+## Grade 7
+
+At grade 7 the locator missed 104 MHz on every seed at commit ea7c00e. Its
+worst path out of context was the CRC's padding removal, from `state`
+through the one-byte and the four-byte step-back matrices in a row into
+`back`, ten LUTs. At full size on grade 7 (run 46 seed 1) the record
+framing is the worst path instead: from the remain flags through the window
+decision into the load enables of the window slots, ten LUTs with two
+routes of about 2.6 ns.
+
+Two changes, each proven equal to the locator of commit ea7c00e with
+`scripts/rtl_equiv.sh ea7c00e HEAD locator`:
+
+- Commit 9eee924: a byte and a group of four that are stepped back in the
+  same cycle take the product matrix (40 bits back), so each cycle of the
+  padding removal is one matrix behind a 4:1 select.
+- Commit 2f2970f: the window conditions (enough, broken, drop) are formed
+  for each kind of word on its own, a HUNT word from its START lane, a full
+  word from `pos` and a part word up to `stop`, and only then chosen by the
+  mode. Drop is an OR of one term per kind, each gated by the mode, the
+  freeze and the bad report. Before, the compares took `shift` and `reach`
+  after their mux by mode. After synthesis `load_1` is eight LUTs deep
+  instead of nine, and `shift_window` seven instead of eight.
+
+Commands, from the repository root, seeds 1 to 3 side by side:
+
+    SPEED=7 flow/ooc.sh locator 104 build/ooc/NAME_s$SEED $SEED rtl/common/hn_pkg.sv \
+      rtl/common/reset_local.sv rtl/core/crc32_wide.sv rtl/core/locator.sv
+
+| RTL | Seed 1 | Seed 2 | Seed 3 | TRELLIS_COMB | Worst path |
+|---|---|---|---|---|---|
+| ea7c00e | 97.69 | 96.66 | 95.28 | 6,184 | CRC `state` to `back`, 10 or 11 cells |
+| 9eee924 | 110.05 | 102.71 | 97.54 | 6,316 | window decision into the slot and `stop` enables, 9 or 10 cells |
+| 2f2970f | 109.85 | 106.03 | 111.97 | 6,358 | seeds 1 and 2 the header word into the free-space check, 9 and 11 cells; seed 3 the CRC padding removal, 9 cells |
+
+Frequencies are in MHz. The worst paths of commit 2f2970f:
+
+    Info: 3.04 ns logic, 6.07 ns routing      (seed 1, word to w_frame's stage)
+    Info: 2.33 ns logic, 6.60 ns routing      (seed 3, crc.state to crc.back)
+
+The window decision no longer ends a worst path out of context, and the
+unit meets 104 MHz at grade 7 on all three seeds. `make unit-locator`
+passes at commit 2f2970f. The two changes add 174 LUTs (2.8 %), most of
+them in the third step-back matrix. A full-size run at grade 7 has not been
+made with these changes, so their effect on the framing path there is not
+known.
