@@ -213,7 +213,6 @@ module packer
       cand_cost   <= '0;
       last_source <= 4'(RESPONSE);
       cur_valid   <= 1'b0;
-      cur_select  <= '0;
     end else begin
       if (cand_free) begin
         cand_valid <= pick_valid;
@@ -232,11 +231,15 @@ module packer
         pick_source <= pick_kept[3:0];
         pick_cost   <= cost_kept;
       end
-      if (cur_free) begin
-        cur_valid <= move;
-        if (move) cur_select <= cand_select;
-      end
+      if (cur_free) cur_valid <= move;
     end
+
+  // The source mux has a copy of cur_select of its own (group_select). The two
+  // are equal, so synthesis merges them unless both processes are kept.
+  (* keep *)
+  always_ff @(posedge clk or posedge rst_local)
+    if (rst_local)             cur_select <= '0;
+    else if (cur_free && move) cur_select <= cand_select;
 
   // CREDIT
   // avail follows grant_used - spent, where spent grows by a record's cost
@@ -330,8 +333,6 @@ module packer
 
   logic [SOURCES-1:0] group_select;
 
-  // The copy of cur_select is equal to it, so synthesis would merge the two
-  // and bring the mux's select fanout back to the pick. The keep stops that.
   (* keep *)
   always_ff @(posedge clk or posedge rst_local)
     if (rst_local)                group_select <= '0;
