@@ -123,7 +123,10 @@ the OR as a chain shared with the source mux. After synthesis `move` and
 `cand_free` are four LUTs from the stream heads (five and six before) and
 the candidate's enables five (seven). The packer is proven equal to that of
 commit ea7c00e (`scripts/rtl_equiv.sh ea7c00e HEAD packer`, 5,091 cells),
-and `make unit-packer` passes with 5.144 cycles per record at 64 and 65
+and The unit testbenches counted records at the take through `select_first`
+and `select_last`, which are gone. They now read the current source's
+heads at the take, the same cycle, so their counts do not change.
+`make unit-packer` passes with 5.144 cycles per record at 64 and 65
 bytes and 6.152 at 69.
 
 Commands, seeds 1 to 3 side by side:
@@ -150,3 +153,76 @@ three seeds, and the spread between seeds is larger than the change. A cost
 read that does not wait for the chosen index (a priority tree carrying the
 cost, or the cost read through the registered pick) would shorten that path
 and has not been tried.
+
+## Source mux in two levels
+
+Router2 diverged on seeds 2 and 4 of run 46 (grade 7), and the congestion
+maps of a second run of seed 2 put the overuse in X60 to X90 by Y50 to
+Y80. There the eight receive stream pipes, 141 bits each, met the source
+mux, a nine-way AND-OR of the heads under the one-hot `cur_select`,
+registered into `merge_word` and `merge_tag`. Run 20 had shown that
+crowding the packer into a region makes this worse.
+
+Commits 86af87c and 4ad9027 split the mux into two registered levels. Each
+group of three sources has a register of its own that takes the head word
+and tag fields of the group's current source: ports 0 to 2 and ports 3 to
+5 on the top edge, and ports 6 and 7 with the response holding register on
+the bottom. The groups take their select bits from a copy of `cur_select`,
+so the mux no longer loads the pick's register. The second level ORs the
+three groups, inverts the FCS bytes and loads `merge_word` and `merge_tag`
+as before. Synthesis merged the copy back into `cur_select` at first (427
+flops added instead of 436), so commit 4ad9027 keeps both processes.
+
+Everything after the mux is one cycle later, and the output queue limit
+falls from 10 to 9 entries. Five entries can still arrive once taking
+stops: the word of that cycle, those in the group, merge and entry
+registers, and a partial word flushed behind the last of them. Before the
+change there were four such entries, not the three that the old comment
+gave, so the queue could hold 14 then too. A new
+check in the packer fails when the queue holds more than the limit plus
+five. The stall cases of `make unit-packer` reach 14, the bound. A copy with
+one more register in front of the queue reaches 15 in the case with
+`+reset_port=7 +stall=50`, where this check fails and every other check passes.
+
+Out of context at grade 7, with the command of the section above:
+
+| RTL | Seed 1 | Seed 2 | Seed 3 | TRELLIS_COMB | TRELLIS_FF |
+|---|---|---|---|---|---|
+| cab9d4f | 100.50 | 97.26 | 97.91 | 4,477 | 4,553 |
+| 4ad9027 | 104.14 | 102.53 | 100.51 | 4,399 | 4,989 |
+
+Frequencies are in MHz. Seed 1 now meets 104 MHz, and seeds 2 and 3 miss
+it by 1.4 % and 3.4 %. The worst path is still the round-robin pick into
+`pick_cost`, ten LUTs, with less routing:
+
+    Info: 2.54 ns logic, 7.74 ns routing      (cab9d4f, seed 2)
+    Info: 2.54 ns logic, 7.21 ns routing      (4ad9027, seed 2)
+
+Synthesis of the whole design (`make synth`):
+
+| Cells | cab9d4f | 4ad9027 |
+|---|---|---|
+| LUT4 | 33,176 | 33,148 |
+| TRELLIS_FF | 59,256 | 59,692 |
+| CCU2C | 6,966 | 6,966 |
+| TRELLIS_DPR16X4 | 706 | 706 |
+
+The 436 flops are the three group registers of 142 bits, `group_valid` and
+the nine flops of the select copy. The LUT4 count falls by 28.
+
+The unit testbenches counted records at the take through `select_first`
+and `select_last`, which are gone. They now read the current source's
+heads at the take, the same cycle, so their counts do not change.
+`make unit-packer` passes with 5.144 cycles per record at 64 and 65 bytes
+and 6.152 at 69, as before. The short top-level run (`make -C tb short`,
+seed 1, at commit 86af87c, which `scripts/rtl_equiv.sh 86af87c 4ad9027
+packer` proves equal to 4ad9027 with 5,979 cells) prints `57 passed, 0
+failed`, with the listed miss `reset_time_of_day_calibrated` (13 errors).
+`make unit-packer-r10` at commit 4ad9027 passes all 134 runs with no frame
+lost, at most two records waiting at a port and the upstream link FIFO at
+most 14 entries, as at commit 87431a8. At 85 bytes with the ports spread
+the FIFO level stays at 13 and the fill is 6.46 bytes a frame, the figures
+of that commit.
+
+Not checked: the packer has not yet been placed at full size with the two
+levels, so whether the congestion of run 46 moves is open.
