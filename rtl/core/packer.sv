@@ -338,6 +338,7 @@ module packer
     if (rst_local)                group_select <= '0;
     else if (cur_free && move) group_select <= cand_select;
 
+  head_tag_t    head_tag [SOURCES];
   head_tag_t    group_tag_next [GROUPS];
   logic [127:0] group_word_next [GROUPS];
   head_tag_t    group_tag [GROUPS];
@@ -345,13 +346,17 @@ module packer
   logic         group_valid;
 
   always_comb
+    for (int s = 0; s < SOURCES; s++)
+      head_tag[s] = '{head_first[s], head_last[s], head_end[s], head_cost[s], head_invert[s]};
+
+  always_comb
     for (int g = 0; g < GROUPS; g++) begin
       group_tag_next[g]  = '0;
       group_word_next[g] = '0;
-      for (int s = g * GROUP_WIDTH; s < (g + 1) * GROUP_WIDTH; s++)
-        if (group_select[s]) begin
-          group_tag_next[g]  = group_tag_next[g]  | {head_first[s], head_last[s], head_end[s], head_cost[s], head_invert[s]};
-          group_word_next[g] = group_word_next[g] | head_data[s];
+      for (int i = 0; i < GROUP_WIDTH; i++)
+        if (group_select[g * GROUP_WIDTH + i]) begin
+          group_tag_next[g]  = group_tag_next[g]  | head_tag[g * GROUP_WIDTH + i];
+          group_word_next[g] = group_word_next[g] | head_data[g * GROUP_WIDTH + i];
         end
     end
 
@@ -359,10 +364,11 @@ module packer
     if (rst_local) group_valid <= 1'b0;
     else           group_valid <= take;
 
-  always_ff @(posedge clk) begin
-    group_tag  <= group_tag_next;
-    group_word <= group_word_next;
-  end
+  always_ff @(posedge clk)
+    for (int g = 0; g < GROUPS; g++) begin
+      group_tag[g]  <= group_tag_next[g];
+      group_word[g] <= group_word_next[g];
+    end
 
   // Groups joined, FCS inverted
   word_tag_t    merge_tag;
