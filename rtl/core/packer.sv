@@ -335,7 +335,7 @@ module packer
 
   (* keep *)
   always_ff @(posedge clk or posedge rst_local)
-    if (rst_local)                group_select <= '0;
+    if (rst_local)             group_select <= '0;
     else if (cur_free && move) group_select <= cand_select;
 
   head_tag_t    head_tag [SOURCES];
