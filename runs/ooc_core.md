@@ -190,25 +190,31 @@ Out of context at grade 7, with the command of the section above:
 |---|---|---|---|---|---|
 | cab9d4f | 100.50 | 97.26 | 97.91 | 4,477 | 4,553 |
 | 4ad9027 | 104.14 | 102.53 | 100.51 | 4,399 | 4,989 |
+| 0d4cc53 | 107.86 | 100.58 | 103.97 | 4,403 | 4,989 |
 
-Frequencies are in MHz. Seed 1 now meets 104 MHz, and seeds 2 and 3 miss
-it by 1.4 % and 3.4 %. The worst path is still the round-robin pick into
-`pick_cost`, ten LUTs, with less routing:
+Frequencies are in MHz. Commit 0d4cc53 writes the group registers
+element by element for Icarus and is proven equal to 4ad9027
+(`scripts/rtl_equiv.sh`, 5,553 cells), yet synthesis builds four more LUTs
+and the seeds move by up to 3.7 MHz, about as far as the change itself.
+Every run gains on cab9d4f, and seed 1 meets 104 MHz on both commits. The
+worst path is still the round-robin pick into `pick_cost`, ten LUTs, with
+less routing:
 
     Info: 2.54 ns logic, 7.74 ns routing      (cab9d4f, seed 2)
     Info: 2.54 ns logic, 7.21 ns routing      (4ad9027, seed 2)
+    Info: 2.54 ns logic, 7.40 ns routing      (0d4cc53, seed 2)
 
 Synthesis of the whole design (`make synth`):
 
-| Cells | cab9d4f | 4ad9027 |
-|---|---|---|
-| LUT4 | 33,176 | 33,148 |
-| TRELLIS_FF | 59,256 | 59,692 |
-| CCU2C | 6,966 | 6,966 |
-| TRELLIS_DPR16X4 | 706 | 706 |
+| Cells | cab9d4f | 4ad9027 | 0d4cc53 |
+|---|---|---|---|
+| LUT4 | 33,176 | 33,148 | 33,108 |
+| TRELLIS_FF | 59,256 | 59,692 | 59,692 |
+| CCU2C | 6,966 | 6,966 | 6,964 |
+| TRELLIS_DPR16X4 | 706 | 706 | 706 |
 
 The 436 flops are the three group registers of 142 bits, `group_valid` and
-the nine flops of the select copy. The LUT4 count falls by 28.
+the nine flops of the select copy. DP16KD stays at 141.
 
 The unit testbenches counted records at the take through `select_first`
 and `select_last`, which are gone. They now read the current source's
@@ -218,6 +224,8 @@ and 6.152 at 69, as before. The short top-level run (`make -C tb short`,
 seed 1, at commit 86af87c, which `scripts/rtl_equiv.sh 86af87c 4ad9027
 packer` proves equal to 4ad9027 with 5,979 cells) prints `57 passed, 0
 failed`, with the listed miss `reset_time_of_day_calibrated` (13 errors).
+The four-state build of `make lint` failed on 4ad9027 and passes on
+0d4cc53, where `make unit-packer` gives the same figures.
 `make unit-packer-r10` at commit 4ad9027 passes all 134 runs with no frame
 lost, at most two records waiting at a port and the upstream link FIFO at
 most 14 entries, as at commit 87431a8. At 85 bytes with the ports spread
