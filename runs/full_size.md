@@ -1717,6 +1717,42 @@ grade 7 it gives the packer 107.86, 100.58 and 103.97 MHz on seeds 1 to 3
 unit test, R10 (134 of 134 runs) and short run pass. That form was not
 placed at full size, and it is not on the main line.
 
+## Runs 53 and 54: the two-level source merge with its select copy kept, stopped
+
+Commit 566ffcb put the packer's two-level source merge back in the form
+that keeps the groups' copy of `cur_select` (out of context 100.58 to
+107.86 MHz at grade 7, see the out-of-context record of the core), on
+runs 49 and 50's tree. `make release SPEED=7` (run 53) and `make release`
+(run 54) ran from fresh clones side by side, with a third grade 7 copy of
+seed 3 writing router2's congestion maps. Every seed carried more overuse
+than the single mux at the same iteration, at both grades:
+
+| Overused wires at iteration 20 | Seed 1 | Seed 2 | Seed 4 | Seed 6 |
+|---|---|---|---|---|
+| Run 49, grade 7, single mux | 692 | 745 | 348 | 974 |
+| Run 53, grade 7, two levels | 3,004 (iteration 15) | 1,110 | 1,383 | 1,503 |
+| Run 50, grade 8, single mux | 607 | 348 | 874 | 531 |
+| Run 54, grade 8, two levels | 1,127 | 1,566 | 2,156 | 2,084 (iteration 15) |
+
+Converging seeds of runs 45 to 50 were below 400 at iteration 20. The
+routes also used more wire (1,198,000 to 1,207,000 against 1,190,000 to
+1,200,000 at iteration 30). All eight seeds were stopped by hand at
+iterations 15 to 30, and commit 95166b0 takes the merge out again. The
+three group registers (436 FFs) sit in the same block as the streams they
+select from, so they add cells there without taking any wires away.
+
+The maps of seed 3 at iteration 20 put 1,487 of 2,944 overused wires in
+X60 to X80 by Y50 to Y70, as in run 46, mostly on the two- and six-tile
+wires (H02 407, V02 296, H06 234, V06 153). Counting the wires of run 49
+seed 4's routes in that block by net (51,408 wires of 6,944 nets), the
+largest users are the locator (CRC matrix, its pending queue in distributed
+RAM and its reset copy, about a quarter), the register bus (configuration
+copy, receive crossings, status synchronizers, about a seventh), the read
+stages of ports 2 and 3 at the inner edge of their regions (about a
+seventh) and the stream pipes of ports 0 to 2 with their far FIFOs' read
+pointers (about a seventh). No one net dominates, and the ten largest hold
+2,969 of the 51,408.
+
 ## Next
 
 - Congestion: six of eight seeds of runs 49 and 50 and all of runs 51 and
