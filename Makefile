@@ -56,11 +56,11 @@ lint:
 	test -s build/lint/xcheck.vvp
 
 # PROOFS
-# The time-of-day counter's rollover flags against the count, by induction
+# The time-of-day counter's rollover flags against the count, by induction,
+# a cover of its counting after reset, and a miter against release 1.0's
+# counter. Each must also fail on its own mutated copy.
 formal:
-	@mkdir -p build/formal
-	cd tb/formal && sby -f -d $(CURDIR)/build/formal/tod_rollover tod_rollover.sby
-	grep -q "DONE (PASS" build/formal/tod_rollover/logfile.txt
+	tb/formal/run.sh
 
 # PIN PLAN
 lpf-check:
