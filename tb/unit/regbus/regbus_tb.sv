@@ -381,6 +381,98 @@ module regbus_tb;
     resp_hold = 0;
   endtask
 
+  // PORT SETTINGS
+  // A model of each port's settings follows every configuration write from
+  // its execute cycle, decoded here from the request's address. The port's
+  // register must change to the written value exactly port_latency core
+  // cycles later (3, or 2 for the register bus of release 1.0), and the
+  // reference outputs must show it once the crossing has settled. Reads
+  // come from the bus's copy, so only this shows a write lost at the port.
+  int port_latency;
+  initial if (!$value$plusargs("port_latency=%d", port_latency)) port_latency = 3;
+
+  logic [PORTS-1:0]       model_one_step, model_transmit;
+  logic [PORTS-1:0][31:0] model_ingress, model_egress;
+  logic [PORTS-1:0][65:0] model_before;    // settings ahead of the latest write
+  int                     write_cycle [PORTS];
+  int                     settings_cycle = 0;
+  logic                   settings_reset;
+
+  function automatic logic [65:0] model_word(int p);
+    return {model_egress[p], model_ingress[p], model_transmit[p], model_one_step[p]};
+  endfunction
+
+  always @(posedge core_clk) begin
+    settings_cycle <= settings_cycle + 1;
+    settings_reset = rst || u_regbus.rst_local;
+    if (settings_reset) begin
+      model_one_step <= '0;
+      model_transmit <= '1;
+      model_ingress  <= '0;
+      model_egress   <= '0;
+      for (int p = 0; p < PORTS; p++) write_cycle[p] <= -100;
+    end else if (u_regbus.config_write && u_regbus.current.address[15:10] == '0 &&
+                 u_regbus.current.address[9:8] inside {2'd1, 2'd2} && u_regbus.current.address[5:0] <= 6'h02) begin
+      automatic int p = {u_regbus.current.address[9], u_regbus.current.address[7:6]};
+      automatic logic [31:0] data = u_regbus.current.data;
+      model_before[p] <= model_word(p);
+      write_cycle[p]  <= settings_cycle;
+      case (u_regbus.current.address[1:0])
+        2'd0:    {model_transmit[p], model_one_step[p]} <= data[1:0];
+        2'd1:    model_ingress[p] <= data;
+        default: model_egress[p]  <= data;
+      endcase
+    end
+  end
+
+  int settings_errors = 0;
+
+  // Cycles from the release of the ports' reset copy to the first write
+  // after it, which must reach write_stage after that release.
+  int port_release_cycle = -1;
+  logic port_release_seen = 0, first_write_pending = 0;
+
+  always @(posedge core_clk) begin
+    if (u_regbus.port_config[0].rst_port) begin
+      port_release_seen   <= 1'b0;
+      first_write_pending <= 1'b1;
+    end else if (!port_release_seen) begin
+      port_release_seen  <= 1'b1;
+      port_release_cycle <= settings_cycle;
+    end
+    if (first_write_pending && port_release_seen && u_regbus.config_write) begin
+      first_write_pending <= 1'b0;
+      $display("first configuration write executes %0d core cycles after the ports' reset copy fell",
+               settings_cycle - port_release_cycle);
+    end
+  end
+
+  for (genvar p = 0; p < PORTS; p++) begin : port_settings
+    logic [65:0] held;
+
+    assign held = {u_regbus.port_config[p].egress, u_regbus.port_config[p].ingress,
+                   u_regbus.port_config[p].transmit, u_regbus.port_config[p].one_step};
+
+    always @(posedge core_clk)
+      if (!rst && !u_regbus.rst_local && !u_regbus.port_config[p].rst_port) begin
+        automatic int age = settings_cycle - write_cycle[p];
+        automatic logic [65:0] expected = age >= port_latency ? model_word(p) : model_before[p];
+        if (age > 0 && held !== expected) begin
+          settings_errors++;
+          fail($sformatf("port %0d settings %h, %0d cycles after its write %h expected", p, held, age,
+                         expected));
+        end
+      end
+  end
+
+  task automatic check_settled(input string name);
+    repeat (40) @(posedge ref_clk);
+    for (int p = 0; p < PORTS; p++)
+      if ({egress_cal[p], ingress_cal[p], transmit_enable[p], one_step_enable[p]} !== model_word(p))
+        fail($sformatf("%s: port %0d reference outputs %h, written %h", name, p,
+                       {egress_cal[p], ingress_cal[p], transmit_enable[p], one_step_enable[p]}, model_word(p)));
+  endtask
+
   // time of day as {seconds, nanoseconds} in nanoseconds
   function automatic longint tod_now();
     return longint'(u_tod.seconds) * 64'd1_000_000_000 + longint'(u_tod.nanoseconds);
@@ -599,11 +691,36 @@ module regbus_tb;
         after_reset.push_back('{0, addresses[i], config_mask(addresses[i]) == 32'h3 ? 32'd2 : 32'd0});
       end
       back_to_back("each register written then read", writes, 0);
+      check_settled("each register written then read");
       back_to_back("each register read", reads, 0);
       back_to_back("after a core reset", after_reset, 1);
+      check_settled("after a core reset");
     end
 
+    // Port settings from the first accepted cycle after a core reset: a
+    // write first, then writes to the same port and to others back to back,
+    // then each read from the copy.
+    back_to_back("port writes after a core reset", '{
+      '{1, 16'h0100 + 16'(2 * 64), 32'h0000_0001},
+      '{1, 16'h0101 + 16'(2 * 64), 32'h8000_0011},
+      '{1, 16'h0102 + 16'(2 * 64), 32'h0000_7777},
+      '{1, 16'h0101 + 16'(5 * 64), 32'h0000_0321},
+      '{1, 16'h0100 + 16'(6 * 64), 32'h0000_0003},
+      '{1, 16'h0102 + 16'(7 * 64), 32'hFFFF_0001},
+      '{0, 16'h0100 + 16'(2 * 64), 32'h0000_0001},
+      '{0, 16'h0101 + 16'(2 * 64), 32'h8000_0011},
+      '{0, 16'h0102 + 16'(2 * 64), 32'h0000_7777},
+      '{0, 16'h0101 + 16'(5 * 64), 32'h0000_0321},
+      '{0, 16'h0100 + 16'(6 * 64), 32'h0000_0003},
+      '{0, 16'h0102 + 16'(7 * 64), 32'hFFFF_0001}}, 1);
+    check_settled("port writes after a core reset");
+    if (one_step_enable != 8'h44 || transmit_enable != 8'hFB || ingress_cal[5] != 32'h321 ||
+        egress_cal[2] != 32'h7777)
+      fail("port writes after a core reset: reference outputs");
+
     repeat (100) @(posedge core_clk);
+    $display("port settings: %0d mismatches at the ports, latency %0d core cycles checked", settings_errors,
+             port_latency);
     if (errors == 0) $display("PASS");
     else $display("FAIL %0d errors", errors);
     $finish;
