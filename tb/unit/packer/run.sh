@@ -1,5 +1,5 @@
 #!/bin/bash
-# Builds the packer smoke test in Verilator and runs its cases; "sweep" also measures cycles per record.
+# Builds the packer smoke test and the word-order test in Verilator and runs their cases; "sweep" measures cycles per record.
 # "r10 [LENGTH...]" runs the line-rate test of design review row R10 instead (sizes 64 to 130 by default,
 # each with the ports in step and spread evenly over a frame time).
 set -euo pipefail
@@ -50,6 +50,28 @@ if [ "${1:-}" = r10 ]; then
   exit 0
 fi
 
+# WORD ORDER AND RESETS
+# "order [PLUSARGS...]" runs only the directly driven test, on PACKER_SOURCE
+# when set (release 1.0's packer takes +latency=4).
+packer=${PACKER_SOURCE:-$root/rtl/core/packer.sv}
+order_out=$root/build/core/packer_order_tb
+[ -z "${PACKER_SOURCE:-}" ] || order_out=$root/build/core/packer_order_tb_$(basename "$packer" .sv)
+build_order() {
+  mkdir -p "$order_out"
+  verilator --binary --timing -O2 -Wno-fatal -Wno-lint -Wno-style --top-module packer_order_tb -Mdir "$order_out/obj" \
+    "$root/rtl/common/hn_pkg.sv" "$root/rtl/common/reset_local.sv" "$packer" \
+    "$root/tb/unit/packer/packer_order_tb.sv" > "$order_out/build.log" 2>&1 \
+    || { tail -30 "$order_out/build.log"; exit 1; }
+}
+
+if [ "${1:-}" = order ]; then
+  shift
+  build_order
+  timeout 600 "$order_out/obj/Vpacker_order_tb" "$@" | tee "$order_out/run.log"
+  grep -q '^PASS' "$order_out/run.log"
+  exit
+fi
+
 out=$root/build/core/packer_tb
 mkdir -p "$out"
 
@@ -97,5 +119,20 @@ for args in "${cases[@]}"; do
   fi
   grep -E '^MEASURE|reset:' "$out/case.log" || true
 done
+if [ "${1:-}" != sweep ]; then
+  build_order
+  for seed in 1 2 3; do
+    if timeout 600 "$order_out/obj/Vpacker_order_tb" +seed=$seed > "$order_out/case.log" 2>&1 \
+        && grep -q '^PASS' "$order_out/case.log"; then
+      passed=$((passed + 1))
+    else
+      failed=$((failed + 1))
+      echo "FAIL order +seed=$seed"
+      grep -E "ERROR|FAIL" "$order_out/case.log" | head -5 || true
+    fi
+    grep -E '^after|^one-word|^link stalled|^slow link' "$order_out/case.log" || true
+  done
+fi
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
