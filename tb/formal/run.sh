@@ -50,6 +50,7 @@ mutant() {
   fi
 }
 
+mutant always_false  tod_rollover      rtl/top/tod.sv "assert ({1'b0, base_nanoseconds} < SECOND);" "assert (1'b0);"
 mutant threshold     tod_rollover      rtl/top/tod.sv "31'(14 + i + j)" "31'(13 + i + j)"
 mutant wrapped_bits  tod_rollover      rtl/top/tod.sv "{26'd0, plus[3:0]}" "{27'd0, plus[2:0]}"
 mutant near_reset    tod_rollover      rtl/top/tod.sv "near             <= '0;" "near             <= '1;"
