@@ -258,6 +258,26 @@ None of the five moves a latency or breaks an order. The one fault found is
 a gap in the frame buffer's unit test (G3). G1 and G2 are faults of the
 ingress stamp that predate these changes and are unchanged by them.
 
+Three later changes were reviewed the same way at commit 4aa05de, against
+release 1.0 (commit ea7c00e) where their behaviour should not change:
+
+- The packer's source mux has two register levels. A group register per
+  three sources takes the head of the current source under
+  ``group_select``, and the merge register ORs the three groups. A taken
+  word is therefore written into the link FIFO five core cycles after its
+  take, one more than in release 1.0, and ``QUEUE_LIMIT`` falls from 10 to
+  9.
+- Each port's settings pass ``write_relay`` and then ``write_stage`` in the
+  register bus, so a port's register changes three core cycles after the
+  write's execute cycle, one more than before. ``rst_port`` is released one
+  cycle after ``rst_relay``.
+- The time-of-day counter decides the rollover a cycle ahead from ``near``
+  and takes the wrapped count from the low four bits of its one sum.
+
+None of the three loses, repeats or reorders a word or a write, and the
+counter's outputs equal those of release 1.0 in every cycle. The faults
+found are in the checks and the documents (G11, G12, G14 and G15).
+
 .. list-table::
    :header-rows: 1
    :widths: 4 30 6 26 26 8
@@ -322,3 +342,45 @@ ingress stamp that predate these changes and are unchanged by them.
      - No fix needed.
      - ``scripts/rtl_equiv.sh ea7c00e f4edf78 cdc_bundle`` proves it equal.
      - holds
+   * - G10
+     - Packer with the two-level merge, its streams driven directly. From power-up, after a core reset in mid-record and after a link reset in mid-record (``fifo_ready`` and ``link_up`` low, the FIFO emptied), with stalls, pauses, responses, records from one to 20 words and one-word records from every source, so that the source changes on every take. The first take comes five cycles after the reset falls, as in release 1.0, and its word is written five cycles after the take, where release 1.0 takes four. The group registers have no reset and load on every cycle, but ``group_valid`` is reset and masks them. A response popped in cycle 0 is in its group register at the edge that frees ``response_held``, so the next response cannot overwrite it.
+     - none
+     - No fix needed.
+     - ``make unit-packer``, the word-order test at seeds 1 to 3 beside the 18 smoke cases. Every record is parsed from the link FIFO entries against what its source offered, with the FCS inversion, costs and spent sum. The source changes on 2,004 consecutive takes. ``tb/unit/packer/run.sh order +latency=4`` passes on the packer of commit ea7c00e. ``make unit-packer-r10`` passes 134 of 134 runs on the RTL of commit 4aa05de.
+     - holds (commit 23b76d5)
+   * - G11
+     - Output queue bound. With the link stalled and its FIFO empty, taking stops once 10 entries are queued. The three words in the group, merge and entry registers and, when the last of them ends a record, one partial word sent with fill bring the queue to 14 of 16 and no more. The packer's own check compares the count with ``QUEUE_LIMIT + 5``, which moves with the parameter. With ``QUEUE_LIMIT`` at 10, as in release 1.0 but with the extra stage, the queue holds 15 entries, and neither that check nor the overflow check (16 entries) reports it.
+     - low
+     - The testbench now checks the count against 14 and requires that 14 is reached. The packer's check should compare with ``QUEUE_DEPTH - 2``. It is left as it is, because the RTL was under review.
+     - The word-order test of ``make unit-packer`` in 20 link stalls. A copy with ``QUEUE_LIMIT`` 10 fails with 15 entries.
+     - testbench done (commit 23b76d5), RTL check open
+   * - G12
+     - The specification gives 6.152 cycles per record at 69 bytes for ``make unit-packer`` at commits 459ce0f and 4ad9027, and the merge's commit message repeats it. On this branch the case measures 6.157, with the one-level mux (commit 33d8fb9) and with the two-level merge (commit 566ffcb) alike, and commit 4ad9027 is not on the branch. The budget is 6.953, and 64 and 65 bytes measure 5.144 as stated.
+     - low
+     - The specification should give 6.157 with the commit that ran it.
+     - ``make unit-packer`` at commits 33d8fb9, 566ffcb and 23b76d5.
+     - open
+   * - G13
+     - Register bus settings relay. The first write after a core reset, from the first accepted cycle, executes in the third cycle after ``rst_port`` is released, so ``write_relay`` and ``write_stage`` are both out of reset when it arrives. After power-up the first write is the second request and comes later still. Writes back to back to one port (``PORT_CTRL``, ``INGRESS_CAL`` and ``EGRESS_CAL`` of port 2) and to other ports land in order, and the reference outputs match once the crossings have settled. Reads still come from the copy with the written values.
+     - none
+     - No fix needed.
+     - ``make unit-regbus``. Every port's register must take each written value exactly three core cycles after the execute cycle. The register bus of commit ea7c00e passes with two (``+port_latency=2``) and fails with three, and this RTL fails with two.
+     - holds (commit f18b318)
+   * - G14
+     - The register bus unit test (G6) read only the bus's copy and checked the reference outputs once, after three writes made long after reset, so a write lost at a port did not show. A copy whose ports' reset copy is released five cycles later loses the first write after a core reset, and every read still passes.
+     - low
+     - The test keeps a model of each port's settings and checks the port's register in every cycle and the reference outputs after each sequence, with a case whose first request after a core reset is a port write.
+     - ``make unit-regbus``. The late-reset copy fails with 169 errors, every one at a port or at the reference outputs.
+     - done (commit f18b318)
+   * - G15
+     - Rollover proof of the time-of-day counter. Its only assumption is a reset in the first cycle. At depth 2 its base case saw only cycles with ``reset_held`` set, where the assertions are off, so an assertion that always fails passed the base case and the proof rested on the induction step alone.
+     - low
+     - The proof runs at depth 4, where the base case reaches counting cycles. It still passes, and its induction succeeds at step 0.
+     - ``make formal``. A cover reaches 42 and 54 ns with no load or step, six steps of 7 and of 9 ns, so the assumption leaves the counter free. The proof fails on an assertion that always fails, with ``near_next`` compared one too low, with the wrapped count from three bits and with ``near`` reset to ones, and the cover fails with the reset assumed in every cycle.
+     - done (commit c3becf4)
+   * - G16
+     - Time-of-day counter against release 1.0. A miter drives the counter and that of commit ea7c00e with the same inputs, reset, ``load`` and ``step`` free after the first cycle, and asserts their outputs and both counters' state equal. Two counters whose count and offset differ by opposite amounts would show equal outputs until the next rollover, so the state must be part of the proof.
+     - none
+     - No fix needed.
+     - ``make formal``, proven by induction at depth 6. A copy whose ``load`` no longer clears the counter fails in the base case.
+     - holds (commit 37f1cb2)
