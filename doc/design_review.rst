@@ -346,7 +346,7 @@ found are in the checks and the documents (G11, G12, G14 and G15).
      - Packer with the two-level merge, its streams driven directly. From power-up, after a core reset in mid-record and after a link reset in mid-record (``fifo_ready`` and ``link_up`` low, the FIFO emptied), with stalls, pauses, responses, records from one to 20 words and one-word records from every source, so that the source changes on every take. The first take comes five cycles after the reset falls, as in release 1.0, and its word is written five cycles after the take, where release 1.0 takes four. The group registers have no reset and load on every cycle, but ``group_valid`` is reset and masks them. A response popped in cycle 0 is in its group register at the edge that frees ``response_held``, so the next response cannot overwrite it.
      - none
      - No fix needed.
-     - ``make unit-packer``, the word-order test at seeds 1 to 3 beside the 18 smoke cases. Every record is parsed from the link FIFO entries against what its source offered, with the FCS inversion, costs and spent sum. The source changes on 2,004 consecutive takes. ``tb/unit/packer/run.sh order +latency=4`` passes on the packer of commit ea7c00e. ``make unit-packer-r10`` passes 134 of 134 runs on the RTL of commit 4aa05de.
+     - ``make unit-packer``, the word-order test at seeds 1 to 3 beside the 18 smoke cases. Every record is parsed from the link FIFO entries against what its source offered, with the FCS inversion, costs and spent sum. The source changes on 2,004 consecutive takes. ``tb/unit/packer/run.sh order +latency=4`` passes on the packer of commit ea7c00e. ``make unit-packer-r10`` passes 134 of 134 runs at commit 37f1cb2, whose RTL is that of commit 4aa05de.
      - holds (commit 23b76d5)
    * - G11
      - Output queue bound. With the link stalled and its FIFO empty, taking stops once 10 entries are queued. The three words in the group, merge and entry registers and, when the last of them ends a record, one partial word sent with fill bring the queue to 14 of 16 and no more. The packer's own check compares the count with ``QUEUE_LIMIT + 5``, which moves with the parameter. With ``QUEUE_LIMIT`` at 10, as in release 1.0 but with the extra stage, the queue holds 15 entries, and neither that check nor the overflow check (16 entries) reports it.
