@@ -276,7 +276,10 @@ release 1.0 (commit ea7c00e) where their behaviour should not change:
 
 None of the three loses, repeats or reorders a word or a write, and the
 counter's outputs equal those of release 1.0 in every cycle. The faults
-found are in the checks and the documents (G11, G12, G14 and G15).
+found are in the checks and the documents (G11, G12, G14 and G15). The
+short top-level run (``make sim``, seed 1) at commit 23b76d5 passes 57
+cases, ``reset_core`` and ``reset_port_register`` among them, with the two
+known misses of G1.
 
 .. list-table::
    :header-rows: 1
