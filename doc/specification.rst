@@ -662,9 +662,9 @@ Core cycles per record. The core path moves 16 bytes per 12.8 ns, which is
   the next record must follow the last word of the current one, also when
   the two come from different sources. The read stages prefetch ahead of
   the packer, so the buffers' read latency is outside this budget. The unit
-  test (``make unit-packer`` at commit 459ce0f) measures 5.144 cycles per
-  record at 64 and 65 bytes and 6.152 at 69 with register responses mixed
-  in, and no idle cycle.
+  test (``make unit-packer`` with the RTL of commit 95166b0) measures 5.144
+  cycles per record at 64 and 65 bytes and 6.157 at 69 with register
+  responses mixed in, and no idle cycle (6.152 at 69 at commit 459ce0f).
 
 Partial words. Going up, the 12-byte header replaces 20 bytes of preamble
 and gap, so the link has 8 bytes a frame to spare at every size (7.98 with

@@ -5,12 +5,6 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 out=$root/build/formal
 mkdir -p "$out"
 
-# Release 1.0's counter is taken from its commit, so the miter cannot run
-# without the history.
-git -C "$root" show ea7c00e:rtl/top/tod.sv | sed 's/^module tod (/module tod_release (/' > "$out/tod_release.sv.new"
-grep -q '^module tod_release (' "$out/tod_release.sv.new"
-mv "$out/tod_release.sv.new" "$out/tod_release.sv"
-
 # An unknown or failed run is not a pass.
 prove() {
   local tree=$1 job=$2 dir=$3
@@ -39,7 +33,6 @@ mutant() {
   mkdir -p "$tree/tb/formal" "$tree/rtl/top" "$tree/build/formal"
   cp "$root"/tb/formal/*.sv "$root"/tb/formal/*.sby "$tree/tb/formal/"
   cp "$root/rtl/top/tod.sv" "$tree/rtl/top/"
-  cp "$out/tod_release.sv" "$tree/build/formal/"
   grep -qF -- "$from" "$tree/$file" || { echo "formal: mutant $name does not apply"; status=1; return; }
   python3 -c 'import sys; p, a, b = sys.argv[1:]; s = open(p).read(); open(p, "w").write(s.replace(a, b, 1))' \
     "$tree/$file" "$from" "$to"

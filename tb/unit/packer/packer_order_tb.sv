@@ -4,12 +4,12 @@ module packer_order_tb;
 
   // OPTIONS
   int seed;
-  int latency;            // core cycles from a take to its link FIFO write, 5 (4 in release 1.0)
+  int latency;            // core cycles from a take to its link FIFO write
   int queue_bound;        // entries the output queue may hold
 
   initial begin
     if (!$value$plusargs("seed=%d", seed))               seed = 1;
-    if (!$value$plusargs("latency=%d", latency))         latency = 5;
+    if (!$value$plusargs("latency=%d", latency))         latency = 4;
     if (!$value$plusargs("queue_bound=%d", queue_bound)) queue_bound = 14;
   end
 

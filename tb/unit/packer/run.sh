@@ -52,7 +52,7 @@ fi
 
 # WORD ORDER AND RESETS
 # "order [PLUSARGS...]" runs only the directly driven test, on PACKER_SOURCE
-# when set (release 1.0's packer takes +latency=4).
+# when set.
 packer=${PACKER_SOURCE:-$root/rtl/core/packer.sv}
 order_out=$root/build/core/packer_order_tb
 [ -z "${PACKER_SOURCE:-}" ] || order_out=$root/build/core/packer_order_tb_$(basename "$packer" .sv)
