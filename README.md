@@ -18,8 +18,7 @@ database, the generated pin table and the release number, the reference
 model's unit tests, the self-tests of the crossing check and the
 place-and-route watch, the time-of-day counter's proofs in sby (the
 rollover by induction, a cover, and a miter against release 1.0's counter,
-which needs the history back to commit ea7c00e, each also run on mutated
-copies that must fail), the short top-level testbench, synthesis of the
+each also run on mutated copies that must fail), the short top-level testbench, synthesis of the
 whole design with `synth_ecp5`, packing for the LFE5U-85F CABGA554 at
 grade 8, and the planted faults of `tests/cases/planted_faults.tsv`, each
 against the cheapest check that catches it. CI runs `make -k -j4 test`, so
