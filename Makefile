@@ -16,7 +16,7 @@ export TMPDIR := /tmp
 include flow/faults.mk
 
 .PHONY: test test-stages lint formal lpf-check model-test tb-build sim synth pack pnr release release-check model ooc clean \
-  unit-rx unit-tx-mac unit-locator unit-packer unit-packer-r10 unit-regbus unit-read-stage unit-link unit-stamp-first-event
+  unit-rx unit-tx-mac unit-locator unit-packer unit-packer-r10 unit-regbus unit-read-stage unit-stream-pipe unit-link unit-stamp-first-event
 
 # STAGES OF THE TEST
 # Under make -j the stages run side by side. Each writes its own log under
@@ -111,6 +111,12 @@ unit-regbus:
 
 unit-read-stage:
 	tb/unit/rx_read/run.sh
+
+# The receive pipe synthesized with its data bits in block RAM, in step with
+# the RTL pipe, then a copy whose block RAM bits come a cycle late
+unit-stream-pipe:
+	tb/unit/stream_pipe/run.sh
+	tb/unit/stream_pipe/run.sh mutant
 
 unit-link:
 	tb/unit/link/run.sh build/unit/link
