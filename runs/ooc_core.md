@@ -268,3 +268,88 @@ of that commit.
 
 Not checked: the packer has not yet been placed at full size with the two
 levels, so whether the congestion of run 46 moves is open.
+
+## Receive pipes in block RAM
+
+In the routed run of commit abbe82b the forward data and read pointers of
+the eight receive stream pipes were about 15 % of the wires in the
+congested block at X60 to X80, Y50 to Y70. Each pipe's far FIFO held all
+141 bits of `rx_word_t` in 36 TRELLIS_DPR16X4 beside the packer, and its
+read pointer fanned out to all of them.
+
+Commit 50f563b adds `BLOCK_BITS` to `stream_pipe`, and commit 75963d9 sets
+it to 128 for the receive pipes. The data bits then sit in four DP16KD per
+pipe (512 x 36, read port without an output register, `move` as the read
+enable) and the 13 control bits stay in four TRELLIS_DPR16X4. The EBR's
+output latch replaces the output register of the data bits, so the pipe's
+timing does not change. Synthesis first added a bypass for a read of the
+entry being written, a flop and a LUT per data bit behind the EBR output.
+The array is marked `no_rw_check`, because `move` never reads an entry in
+the cycle of its write. The floorplan puts the EBRs of ports 0 to 5 in
+row 70 at X46 to X100 and those of ports 7 and 6 in row 82 at X69 to X84,
+each pipe's four side by side (`make floorplan`, commit 75963d9).
+
+Synthesis of the whole design (`make synth`, scripts/unit_utilization.py):
+
+| Cells | 95166b0 | 75963d9 |
+|---|---|---|
+| LUT4 | 33,407 | 33,404 |
+| TRELLIS_FF | 58,737 | 57,713 |
+| CCU2C | 7,020 | 7,022 |
+| TRELLIS_DPR16X4 | 706 | 450 |
+| DP16KD | 141 | 173 |
+| Packer unit, LUTs / FFs / EBRs | 6,633 / 7,750 / 4 | 5,844 / 6,653 / 36 |
+
+Out of context at grade 7, with the command of the section on the packer
+at grade 7 (`packer_slices` builds its pipes with `PIPE_EBR_BITS`, 128
+from commit e7c0e4a):
+
+| RTL | Seed 1 | Seed 2 | Seed 3 | TRELLIS_COMB | TRELLIS_RAMW | DP16KD |
+|---|---|---|---|---|---|---|
+| 95166b0 | 100.50 | 97.26 | 97.91 | 4,477 | 288 | 4 |
+| e7c0e4a | 100.84 | 96.93 | 97.92 | 2,950 | 32 | 36 |
+
+Frequencies are in MHz. On seeds 2 and 3 the worst path is still the
+round-robin pick into `pick_select` or `pick_cost`. On seed 1 it is now a
+block RAM output through three LUTs of the source mux into `merge_word`,
+with an EBR that the placer put 25 rows from the packer:
+
+    Info:   clk-to-q  5.05  5.05 Source port[0].u_rx_pipe.block.block_entries.0.2.DOB16
+    Info:    routing  2.45  7.50 Net stream_word[106] (40,46) -> (37,21)
+    Info: 5.67 ns logic, 4.25 ns routing      (e7c0e4a, seed 1)
+
+The latest arrival at any `merge_word` flop (from `--detailed-timing-report`)
+rose from 9.45, 9.45 and 9.73 ns to 9.92, 9.96 and 9.86 ns on seeds 1 to 3,
+against 9.62 ns at 104 MHz and 12.8 ns at the core clock. The read enable
+(`move` to CEB) arrives by 6.86 ns. The EBR's clock to output alone is
+5.05 ns at grade 7 (4.26 ns at grade 8), so this path keeps less than
+5 ns for routing and the mux, and the floorplan must hold the EBRs near the
+packer's mux.
+
+Checks:
+
+- `make unit-stream-pipe` runs the synthesized pipe (4 DP16KD, 4
+  TRELLIS_DPR16X4, with the ECP5 cell and DP16KD models) in step with the
+  RTL pipe at 0 and 128 bits, 20,000 cycles with the output readiness
+  changing every 500 cycles, in three cases, two of them with a reset in
+  mid-traffic. All three pass. A copy whose block RAM bits come a cycle
+  late fails all three.
+- `make unit-packer` passes 18 cases at 128 bits and with
+  `PIPE_EBR_BITS=0`, with the same records lost at each port reset and
+  5.144, 5.144 and 6.157 cycles per record at 64, 65 and 69 bytes.
+- `make lint` passes.
+- The short top-level run (`make sim`, seed 1, RTL of commit 75963d9) prints
+  `57 passed, 0 failed`, with the listed misses
+  `reset_time_of_day_calibrated` and `reset_reference_calibrated`.
+- `scripts/rtl_equiv.sh 95166b0 e7c0e4a stream_pipe` proves the pipe
+  equal at its default of 0 bits (2,712 cells). At 128 bits the same proof
+  leaves all 141 output bits unproven, because the two FIFOs'
+  memories are not paired by name, and a 24-cycle bounded check of the two
+  pipes did not finish in 10 minutes. The netlist test above stands in.
+
+Not checked: the design has not been placed at full size with the pipes
+in block RAM, so the effect on the congestion and on router2 is open. The
+unit estimate of the packer is 4 EBRs and it now has 36. The design's EBR
+total of 173 is 83 % of the 208 sites against 148 (71 %) in the
+requirements, and the packer unit grows by far more than a tenth in block
+RAM while its LUTs fall by 789.
