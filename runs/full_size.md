@@ -1753,6 +1753,45 @@ seventh) and the stream pipes of ports 0 to 2 with their far FIFOs' read
 pointers (about a seventh). No one net dominates, and the ten largest hold
 2,969 of the 51,408.
 
+## Runs 55 and 56: time-of-day rollover and settings relay, commit 95166b0
+
+Runs 49 and 50's tree with the time-of-day counter's rollover decided a
+cycle ahead (out of context at grade 7 173.70 to 181.13 MHz against 160.28
+to 162.87) and a relay stage on each port's settings write, the worst
+clk_core path of run 49 seed 4 (12.05 ns, met). `make release SPEED=7` (run 55) and `make release` (run 56) from
+fresh clones. No seed routed:
+
+| Seed | Run 55, grade 7 | Run 56, grade 8 |
+|---|---|---|
+| 1 | 2,734 overused at iteration 18, stopped by hand | 2,027 at 35, stopped by hand |
+| 2 | stopped: 487 at 53 against 228 at 37 | stopped: 545 at 55 against 258 at 35 |
+| 4 | stopped: 1,909 at 40 against 896 at 27 | stopped: 1,969 at 40 against 897 at 31 |
+| 6 | stopped: 2,624 at 35 against 1,311 at 23 | stopped: 1,169 at 43 against 548 at 27 |
+
+Seed 2 came down to 228 and 258 overused wires at both grades before it
+rose again. With release 1.0's netlist five of eight seeds routed (runs 45
+and 46), with commit f05bd9a two (runs 47 and 48), with abbe82b two (runs
+49 and 50) and now none, so each change of the netlist moves the
+placements over the edge of what router2 can resolve in the centre block.
+The timing changes of these runs could not be judged.
+
+Three changes of the placer were tried on the netlist of commit 95166b0,
+grade 7:
+
+- `--placer static` with the floorplan (seeds 1 and 2): the global
+  placement stalled with 24 to 25 % overlap in the distributed RAM group
+  for over 1,000 iterations, while the logic and FF groups fell to 4 and
+  2 %, and both runs were stopped. The read stages' distributed RAM is
+  bound to the port regions, which the static placer's global step does
+  not see.
+- `--placer-heap-beta 0.8` (seed 1): the placement was the same as with
+  the default of 0.9, iteration for iteration, so the option does not act
+  on this design, and the run was stopped.
+- Port regions at 60 % fill instead of 55 % (`FILL` in
+  `flow/floorplan.py`, seeds 1 and 2): the top regions end at Y52 instead
+  of Y57 and the bottom ones start at Y71, so the core gets 18 rows between
+  them instead of 12. See the table of the next runs.
+
 ## Next
 
 - Congestion: six of eight seeds of runs 49 and 50 and all of runs 51 and
