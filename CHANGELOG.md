@@ -3,8 +3,7 @@
 ## Unreleased
 
 Work toward grade 7 on the main line after 1.0.0. The place-and-route
-results of this tree are in `runs/full_size.md`, runs 46 to 52; it does not
-yet pass `make release` at either grade.
+results of this tree are in `runs/full_size.md`, runs 46 onward.
 
 - Reference reset: a relay level between the synchronizer and every load,
   so the reference domain leaves reset one `clk_ref` cycle later in its old
@@ -20,9 +19,18 @@ yet pass `make release` at either grade.
 - Locator, packer, link FIFO write side and link receiver: shorter logic on
   their worst paths, proven equal to 1.0.0.
 - Frame buffers: the released pointer is decoded over two write cycles.
+- Time of day: the rollover is decided a cycle ahead, and the count takes
+  one carry chain. Outputs are those of 1.0.0 in every cycle (proven).
+- Register bus: each port's settings pass a relay register on the way to
+  the port, one core cycle more before they cross to the port.
+- Receive stream pipes: the 128 data bits of the far FIFO are held in
+  block RAM beside the packer (four EBRs per port, 173 EBRs in all). The
+  pipe's latency is unchanged.
 - Testbench: `reset_reference_calibrated`, a listed miss of design review
   G1; the frame buffer, register bus and transmit MAC unit tests check the
-  changed latencies.
+  changed latencies; a word-order test of the packer and a lockstep test
+  of the synthesized stream pipe; `make formal` proves the time-of-day
+  counter against 1.0.0's.
 
 ## 1.0.0
 
