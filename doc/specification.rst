@@ -202,26 +202,6 @@ through ``STAGES`` register stages when the entry moves to the output
 register. The credit loop is six cycles, so the pipe runs at full rate, and
 a word reaches the packer four cycles after it leaves the read stage.
 
-The parameter ``BLOCK_BITS`` keeps the low bits of every FIFO entry in
-block RAM and the rest in distributed RAM. The receive pipes use 128, so
-the data bits of ``rx_word_t`` sit in four DP16KD per port (512 x 36 each)
-and the 13 control bits stay in the fabric, where the packer's pick logic
-reads them from a register. The EBR is read with ``move`` as its read
-enable and no output register, so its output latch takes the place of the
-output register for those bits. The pipe's latency and credit loop are
-therefore the same with either setting:
-
-- ``out_data`` changes only in the cycle after ``move`` and holds
-  otherwise.
-- A word written into the FIFO in one cycle can move in the next.
-
-The FIFO never reads an entry in the cycle it is written, because ``move``
-needs a count that covers written entries only. Synthesis is told so
-(``no_rw_check``), and adds no bypass behind the EBR output. The floorplan
-places the EBRs of ports 0 to 5 in the middle EBR row and those of ports 6
-and 7 in the bottom row, each pipe's four side by side, in the free sites
-nearest the packer.
-
 ``packer`` (``core``):
 
 ============================================  ===  ==================================================================

@@ -3,7 +3,6 @@ import json
 import math
 import os
 import re
-import sys
 
 DEVICE = "LFE5U-85F"
 PACKAGE = "CABGA554"
@@ -306,11 +305,6 @@ def plan(context):
 
 
 # BLOCK RAM
-# The receive pipes' EBRs are placed about this column, the middle of the
-# packer's cells (X70 to X108) in the routed run of commit abbe82b.
-PACKER_COLUMN = 89
-
-
 def memory_plan(context, fabric, centre, edge):
     """EBR sites for each frame buffer and link FIFO, side by side in one row.
 
@@ -325,15 +319,13 @@ def memory_plan(context, fabric, centre, edge):
     64 MHz in the placer's estimates (run 18). The bottom ports' buffers
     share the row nearest their pins. The link FIFOs and the packer's queue
     take the ends of the row in between, beside the link pins they serve.
-    The receive pipes' far FIFOs are fitted last into the free sites nearest
-    the packer, so the buffers keep their places.
     """
     memories = collections.defaultdict(list)
     for cell_name, cell in context.cells:
         if cell.type != "DP16KD":
             continue
         name = cell_name.lstrip("\\")
-        match = re.match(r"port\[(\d+)\]\.(u_rx_buffer|u_tx_buffer|u_rx_pipe)\.", name)
+        match = re.match(r"port\[(\d+)\]\.(u_rx_buffer|u_tx_buffer)\.", name)
         if match:
             memories[(int(match[1]), match[2])].append(cell_name)
         elif re.match(r"u_down_fifo\.", name):
@@ -349,8 +341,6 @@ def memory_plan(context, fabric, centre, edge):
     top_rows, middle_row, bottom_row = rows[:2], rows[-2], rows[-1]
     wanted = collections.defaultdict(list)      # row -> (key, centre column)
     for key in memories:
-        if isinstance(key, tuple) and key[1] == "u_rx_pipe":
-            continue
         if isinstance(key, tuple):
             port, unit = key
             if edge[port] == "top":
@@ -372,40 +362,7 @@ def memory_plan(context, fabric, centre, edge):
             name = f"port {key[0]} {key[1][2:]}" if isinstance(key, tuple) else key
             plan[name] = {"bels": bels, "cells": memories[key],
                           "box": (sites[first][0], row, sites[last][0], row)}
-
-    # RECEIVE PIPES
-    # The top ports' pipes share the middle row and the bottom ports' pipes
-    # the bottom row, each row's pipes side by side in the order of their
-    # pins, so the forward words do not cross.
-    pipes = collections.defaultdict(list)
-    for key in memories:
-        if isinstance(key, tuple) and key[1] == "u_rx_pipe":
-            port = key[0]
-            pipes[middle_row if edge[port] == "top" else bottom_row].append(port)
-    for row, ports in pipes.items():
-        ports.sort(key=lambda port: centre[port])
-        sites = fabric.ebr_rows[row]
-        taken = {bel for memory in plan.values() if memory["box"][1] == row for bel in memory["bels"]}
-        count = sum(len(memories[(port, "u_rx_pipe")]) for port in ports)
-        first = free_run(sites, taken, count, PACKER_COLUMN)
-        if first is None:
-            raise SystemExit(f"floorplan: no {count} free EBR sites side by side in row {row}")
-        for port in ports:
-            cells = memories[(port, "u_rx_pipe")]
-            last = first + len(cells) - 1
-            plan[f"port {port} rx_pipe"] = {"bels": [bel for _, bel in sites[first:last + 1]], "cells": cells,
-                                            "box": (sites[first][0], row, sites[last][0], row)}
-            first = last + 1
     return plan
-
-
-def free_run(sites, taken, count, column):
-    """First index of the run of count free sites whose middle lies nearest the column."""
-    free = [bel not in taken for _, bel in sites]
-    runs = [first for first in range(len(sites) - count + 1) if all(free[first:first + count])]
-    if not runs:
-        return None
-    return min(runs, key=lambda first: abs((sites[first][0] + sites[first + count - 1][0]) / 2 - column))
 
 
 # APPLY
@@ -451,10 +408,6 @@ def apply(context):
     output = os.environ.get("FLOORPLAN_REGIONS")
     if output:
         json.dump(report, open(output, "w"))
-    # A plain exit would return to nextpnr, which then places the design.
-    if os.environ.get("FLOORPLAN_STOP"):
-        sys.stdout.flush()
-        os._exit(0)
 
 
 if "ctx" in globals():

@@ -2,8 +2,7 @@
 module stream_pipe #(
   parameter int WIDTH  = 141,
   parameter int STAGES = 2,       // register stages each way
-  parameter int DEPTH  = 16,      // entries of the far FIFO, one credit each
-  parameter int BLOCK_BITS = 0    // low bits of each entry kept in block RAM
+  parameter int DEPTH  = 16       // entries of the far FIFO, one credit each
 ) (
   input  logic             clk,
   input  logic             rst,
@@ -14,7 +13,7 @@ module stream_pipe #(
 
   output logic             out_valid,    // registered
   input  logic             out_ready,
-  output logic [WIDTH-1:0] out_data      // registered, or the EBR output latch
+  output logic [WIDTH-1:0] out_data      // registered
 );
 
   localparam int POINTER_W = $clog2(DEPTH);
@@ -58,12 +57,16 @@ module stream_pipe #(
   end
 
   // FAR FIFO
+  logic [WIDTH-1:0]   entries [DEPTH];
   logic [POINTER_W-1:0] write_pointer, read_pointer;
   logic [POINTER_W:0] count;
   logic               write, move;
 
   assign write = forward_valid[STAGES-1];
   assign move  = count != '0 && (!out_valid || out_ready);
+
+  always_ff @(posedge clk)
+    if (write) entries[write_pointer] <= forward_data[STAGES-1];
 
   always_ff @(posedge clk or posedge rst_local)
     if (rst_local) begin
@@ -79,37 +82,8 @@ module stream_pipe #(
       else if (out_ready) out_valid <= 1'b0;
     end
 
-  // FABRIC ENTRIES
-  logic [WIDTH-1:BLOCK_BITS] entries [DEPTH];
-  logic [WIDTH-1:BLOCK_BITS] fabric_word;
-
   always_ff @(posedge clk)
-    if (write) entries[write_pointer] <= forward_data[STAGES-1][WIDTH-1:BLOCK_BITS];
-
-  always_ff @(posedge clk)
-    if (move) fabric_word <= entries[read_pointer];
-
-  // BLOCK RAM ENTRIES
-  // The read loads the EBR's output latch under move, with no output
-  // register, so these bits change in the same cycle as the fabric ones.
-  // no_rw_check drops the bypass that yosys would otherwise add for a read
-  // of the entry being written, a flop and a LUT per bit behind the EBR
-  // output. That collision cannot occur, because move needs a count that
-  // covers written entries only.
-  if (BLOCK_BITS > 0) begin : block
-    (* ram_style = "block", no_rw_check *) logic [BLOCK_BITS-1:0] block_entries [DEPTH];
-    logic [BLOCK_BITS-1:0] block_word;
-
-    always_ff @(posedge clk)
-      if (write) block_entries[write_pointer] <= forward_data[STAGES-1][BLOCK_BITS-1:0];
-
-    always_ff @(posedge clk)
-      if (move) block_word <= block_entries[read_pointer];
-
-    assign out_data = {fabric_word, block_word};
-  end else begin : fabric_only
-    assign out_data = fabric_word;
-  end
+    if (move) out_data <= entries[read_pointer];
 
   // RETURN STAGES
   logic [STAGES-1:0] returned;
@@ -124,10 +98,6 @@ module stream_pipe #(
   assign credit_back = returned[STAGES-1];
 
   // CHECKS
-  if (BLOCK_BITS < 0 || BLOCK_BITS >= WIDTH) begin : bad_block_bits
-    $error("stream_pipe: BLOCK_BITS must lie in [0, WIDTH)");
-  end
-
 `ifndef SYNTHESIS
   always @(posedge clk)
     if (write && count == (POINTER_W + 1)'(DEPTH))

@@ -108,14 +108,8 @@ module hn_top
 
   // The read stage sits beside the receive buffer's EBRs and a pipe of plain
   // register stages carries its stream across the die to the packer.
-  // The data bits of the pipe's far FIFO are held in block RAM beside the
-  // packer. In distributed RAM they and their read pointers took about 15 %
-  // of the wires in the congested block at X60 to X80, Y50 to Y70 (routed
-  // run of commit abbe82b). The control bits stay in the fabric for the
-  // packer's pick logic.
-  localparam int RX_RD_STAGES     = 1;
-  localparam int RX_PIPE_STAGES   = 2;
-  localparam int RX_PIPE_EBR_BITS = 128;
+  localparam int RX_RD_STAGES   = 1;
+  localparam int RX_PIPE_STAGES = 2;
 
   for (genvar p = 0; p < PORTS; p++) begin : port
     // Buffers of ports 0 to 5 sit in EBR rows 22 and 46, far from their pins
@@ -261,7 +255,7 @@ module hn_top
       .parity_errors(rx_parity[p])
     );
 
-    stream_pipe #(.WIDTH($bits(rx_word_t)), .STAGES(RX_PIPE_STAGES), .BLOCK_BITS(RX_PIPE_EBR_BITS)) u_rx_pipe (
+    stream_pipe #(.WIDTH($bits(rx_word_t)), .STAGES(RX_PIPE_STAGES)) u_rx_pipe (
       .clk(clk_core), .rst(rst_core_copy),
       .in_valid(rx_read_valid), .in_ready(rx_read_ready), .in_data(rx_read_word),
       .out_valid(rx_stream_valid[p]), .out_ready(rx_stream_ready[p]), .out_data(rx_stream_word[p])

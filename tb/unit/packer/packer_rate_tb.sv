@@ -1,7 +1,5 @@
 // Line-rate run of the ports-to-host path from the receive buffers to the upstream link FIFO.
-module packer_rate_tb #(
-  parameter int PIPE_EBR_BITS = 128    // receive pipe bits in block RAM, as at the top level
-);
+module packer_rate_tb;
   import hn_pkg::*;
 
   // OPTIONS
@@ -153,7 +151,7 @@ module packer_rate_tb #(
       .parity_errors(rx_parity[p])
     );
 
-    stream_pipe #(.WIDTH($bits(rx_word_t)), .STAGES(SLICES), .BLOCK_BITS(PIPE_EBR_BITS)) u_pipe (
+    stream_pipe #(.WIDTH($bits(rx_word_t)), .STAGES(SLICES)) u_pipe (
       .clk(core_clk), .rst,
       .in_valid(read_valid[p]), .in_ready(read_ready[p]), .in_data(read_word[p]),
       .out_valid(stream_valid[p]), .out_ready(stream_ready[p]), .out_data(stream_word[p])

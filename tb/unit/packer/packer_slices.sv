@@ -2,8 +2,7 @@
 module packer_slices
   import hn_pkg::*;
 #(
-  parameter int SLICES        = 2,
-  parameter int PIPE_EBR_BITS = 128
+  parameter int SLICES = 2
 ) (
   input  logic clk,
   input  logic rst,
@@ -30,7 +29,7 @@ module packer_slices
   rx_word_t [PORTS-1:0] stream_word;
 
   for (genvar p = 0; p < PORTS; p++) begin : port
-    stream_pipe #(.WIDTH($bits(rx_word_t)), .STAGES(SLICES), .BLOCK_BITS(PIPE_EBR_BITS)) u_rx_pipe (
+    stream_pipe #(.WIDTH($bits(rx_word_t)), .STAGES(SLICES)) u_rx_pipe (
       .clk, .rst,
       .in_valid(read_valid[p]), .in_ready(read_ready[p]), .in_data(read_word[p]),
       .out_valid(stream_valid[p]), .out_ready(stream_ready[p]), .out_data(stream_word[p])

@@ -1,7 +1,5 @@
 // Smoke test of the packer behind real frame buffers, read stages and register slices, against a link stream parser.
-module packer_tb #(
-  parameter int PIPE_EBR_BITS = 128    // receive pipe bits in block RAM, as at the top level
-);
+module packer_tb;
   import hn_pkg::*;
 
   // OPTIONS
@@ -125,7 +123,7 @@ module packer_tb #(
       .parity_errors(rx_parity[p])
     );
 
-    stream_pipe #(.WIDTH($bits(rx_word_t)), .STAGES(SLICES), .BLOCK_BITS(PIPE_EBR_BITS)) u_pipe (
+    stream_pipe #(.WIDTH($bits(rx_word_t)), .STAGES(SLICES)) u_pipe (
       .clk(core_clk), .rst,
       .in_valid(read_valid[p]), .in_ready(read_ready[p]), .in_data(read_word[p]),
       .out_valid(stream_valid[p]), .out_ready(stream_ready[p]), .out_data(stream_word[p])

@@ -5,9 +5,6 @@
 set -euo pipefail
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 
-# PIPE_EBR_BITS=0 runs the receive pipes with their far FIFOs wholly in distributed RAM.
-pipe_bits=${PIPE_EBR_BITS:-128}
-
 # LINE-RATE TEST, OUTSIDE CI
 # Each size and spread is a simulation of its own, R10_JOBS at a time.
 # R10_ARGS adds plusargs to every run, for instance a slower link.
@@ -17,7 +14,6 @@ if [ "${1:-}" = r10 ]; then
   mkdir -p "$out/logs"
   rm -f "$out"/logs/length_*.log
   verilator --binary --timing -O2 -Wno-fatal -Wno-lint -Wno-style --top-module packer_rate_tb -Mdir "$out/obj" \
-    -GPIPE_EBR_BITS="$pipe_bits" \
     "$root/rtl/common/hn_pkg.sv" "$root/rtl/common/sync_bit.sv" "$root/rtl/common/reset_local.sv" "$root/rtl/common/frame_buffer.sv" \
     "$root/rtl/common/stream_pipe.sv" "$root/rtl/core/rx_read_stage.sv" \
     "$root/rtl/core/packer.sv" "$root/tb/unit/packer/packer_rate_tb.sv" > "$out/build.log" 2>&1 \
@@ -80,7 +76,6 @@ out=$root/build/core/packer_tb
 mkdir -p "$out"
 
 verilator --binary --timing -O2 -Wno-fatal -Wno-lint -Wno-style --top-module packer_tb -Mdir "$out/obj" \
-  -GPIPE_EBR_BITS="$pipe_bits" \
   "$root/rtl/common/hn_pkg.sv" "$root/rtl/common/sync_bit.sv" "$root/rtl/common/reset_local.sv" "$root/rtl/common/frame_buffer.sv" \
   "$root/rtl/common/stream_pipe.sv" "$root/rtl/core/rx_read_stage.sv" \
   "$root/rtl/core/packer.sv" "$root/tb/unit/packer/packer_tb.sv" > "$out/build.log" 2>&1 \

@@ -127,13 +127,6 @@ Every missed target, failing test, unbuilt part and weakness known:
   and a two-level source merge (runs 51 and 52, taken out again, placed
   without its kept select copy) did not relieve it. A stopped seed is reported as failed, and the release seeds
   stay 1, 2, 4 and 6.
-- The receive stream pipes keep their data bits in block RAM (commit
-  75963d9), four EBRs per port, to take their distributed RAM out of that
-  block. This has not been placed at full size yet. It brings the design to
-  173 of the 208 EBRs (83 %, against 148 in the requirements), and the
-  packer unit to 36 EBRs against its estimate of 4, more than the tenth by
-  which a unit may grow for grade 7. Out of context at grade 7 the EBR
-  output into `merge_word` arrives at up to 9.96 ns (`runs/ooc_core.md`).
 - The output register of DP16KD (REGMODE OUTREG, loaded by OCE) is
   modelled in `sim/ecp5/netlist/DP16KD.sv` from its assumed behaviour; no
   Lattice document describing it was found in the reference search. The
