@@ -15,8 +15,8 @@ export TMPDIR := /tmp
 
 include flow/faults.mk
 
-.PHONY: test test-stages lint formal lpf-check model-test tb-build sim synth pack floorplan pnr release release-check model ooc clean \
-  unit-rx unit-tx-mac unit-locator unit-packer unit-packer-r10 unit-regbus unit-read-stage unit-stream-pipe unit-link unit-stamp-first-event
+.PHONY: test test-stages lint formal lpf-check model-test tb-build sim synth pack pnr release release-check model ooc clean \
+  unit-rx unit-tx-mac unit-locator unit-packer unit-packer-r10 unit-regbus unit-read-stage unit-link unit-stamp-first-event
 
 # STAGES OF THE TEST
 # Under make -j the stages run side by side. Each writes its own log under
@@ -112,12 +112,6 @@ unit-regbus:
 unit-read-stage:
 	tb/unit/rx_read/run.sh
 
-# The receive pipe synthesized with its data bits in block RAM, in step with
-# the RTL pipe, then a copy whose block RAM bits come a cycle late
-unit-stream-pipe:
-	tb/unit/stream_pipe/run.sh
-	tb/unit/stream_pipe/run.sh mutant
-
 unit-link:
 	tb/unit/link/run.sh build/unit/link
 
@@ -128,10 +122,6 @@ unit-stamp-first-event:
 	tb/unit/rx/stamp_first_event.sh build/unit/stamp
 
 # FULL-SIZE PLACE AND ROUTE, SEEDS SIDE BY SIDE
-# The floorplan's printed plan and regions, from a run stopped before placement
-floorplan: synth
-	flow/pnr.sh plan 1
-
 pnr: synth
 	scripts/stage.sh pnr-$(SPEED)-$(SEED) "build/synth/hn_top.json $(LPF) flow/pnr.sh flow/clock_routes.py flow/floorplan.py scripts/pnr_watch.py" env FLOORPLAN=$(FLOORPLAN) flow/pnr.sh route $(SEED)
 

@@ -1,13 +1,12 @@
 #!/bin/bash
-# Place and route of the whole design at grade 8, or at the grade in SPEED, or packing only, or the floorplan only.
-# usage: [SPEED=7] flow/pnr.sh pack|plan|route SEED
+# Place and route of the whole design at grade 8, or at the grade in SPEED, or packing only.
+# usage: [SPEED=7] flow/pnr.sh pack|route SEED
 set -euo pipefail
 
 mode=$1 seed=$2
 speed=${SPEED:-8}
 out=build/pnr/seed$seed
 [ "$speed" = 8 ] || out=build/pnr-grade$speed/seed$seed
-[ "$mode" = plan ] && out=build/floorplan
 mkdir -p $out
 rm -f $out/report.json $out/routed.json $out/hn_top.sdf $out/hn_top.config $out/hn_top.bit $out/regions.json
 
@@ -16,10 +15,6 @@ rm -f $out/report.json $out/routed.json $out/hn_top.sdf $out/hn_top.config $out/
 stage_args=(--report $out/report.json --detailed-timing-report --sdf $out/hn_top.sdf
             --write $out/routed.json --textcfg $out/hn_top.config)
 [ "$mode" = pack ] && stage_args=(--pack-only)
-
-# The plan mode packs, prints the floorplan and its regions, and stops
-# before placement.
-[ "$mode" = plan ] && stage_args=() && export FLOORPLAN=1 FLOORPLAN_STOP=1
 
 # The floorplan is applied with FLOORPLAN=1, which make sets by default:
 # without regions the heap placer's first legalisation of this netlist did

@@ -695,8 +695,17 @@ module locator
     end
 
   // CRC AND DELAY
+  // The CRC takes its data from a copy of S1's data register. Sharing S1's
+  // nets with the write path, its XOR matrix was spread along them over 60
+  // columns into the centre of the die, with 5,726 of its wires in the most
+  // congested block (run 49 seed 4). The copy is loaded exactly as S1.
+  logic [127:0] crc_data;
+  logic [31:0]  fcs;
 
-  logic [31:0] fcs;
+  (* keep *)
+  always_ff @(posedge clk or posedge rst_local)
+    if (rst_local)    crc_data <= '0;
+    else if (!freeze) crc_data <= word.data;
 
   crc32_wide crc (
     .clk,
@@ -705,9 +714,14 @@ module locator
     .in_first (s1.first),
     .in_last  (s1.last),
     .in_pad   (s1_pad),
-    .in_data  (s1.data),
+    .in_data  (crc_data),
     .fcs
   );
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (crc_data != s1.data) $error("locator: CRC data copy differs from S1");
+`endif
 
   stage_t s3, s4, s5, s6;
 
