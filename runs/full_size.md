@@ -1792,6 +1792,30 @@ grade 7:
   of Y57 and the bottom ones start at Y71, so the core gets 18 rows between
   them instead of 12. See the table of the next runs.
 
+## Runs 57 and 58: the receive pipes' data in block RAM, stopped
+
+Commit 4a755f7 kept the 128 data bits of each receive pipe's far FIFO in
+four EBRs beside the packer (ports 0 to 5 in row 70 at X46 to X100, ports
+6 and 7 in row 82 at X69 to X84), taking 256 distributed RAM cells and
+1,024 FFs out of the centre block (`runs/ooc_core.md`). `make release
+SPEED=7` (run 57) and `make release` (run 58) from fresh clones. The routes
+took less wire, 1,160,000 to 1,174,000 at iteration 10 to 18 against
+about 1,180,000, but the overuse was far higher at every seed:
+
+| Seed | Run 57, grade 7 | Run 58, grade 8 |
+|---|---|---|
+| 1 | 4,875 at iteration 10 | 4,270 at 15 |
+| 2 | 4,322 at 18 | 4,891 at 10 |
+| 4 | 9,717 at 7 | 3,096 at 18 |
+| 6 | 5,803 at 10 | 4,413 at 16 |
+
+Runs 49 to 56 had 2,400 to 3,900 overused wires at iteration 10 and 920
+to 2,400 at 15. The EBRs' pins gather the pipes' 1,024 data wires in and
+out at a few tiles of the same centre rows, which the router could not
+spread. The runs were stopped, and commit 71b1d95 takes the change out.
+Runs 59 and 60 (the same tree with the release number 2.0.0) were stopped
+in placement for the same reason.
+
 ## Next
 
 - Congestion: six of eight seeds of runs 49 and 50 and all of runs 51 and
