@@ -1790,7 +1790,10 @@ grade 7:
 - Port regions at 60 % fill instead of 55 % (`FILL` in
   `flow/floorplan.py`, seeds 1 and 2): the top regions end at Y52 instead
   of Y57 and the bottom ones start at Y71, so the core gets 18 rows between
-  them instead of 12. See the table of the next runs.
+  them instead of 12. Seed 1 fell to 841 overused wires at iteration 20
+  (2,734 at 18 with 55 %) and 337 at 35 and 40, then rose to 605 at 50.
+  Seed 2 fell more slowly than with 55 % (1,066 at 20) and rose from 461
+  at 35 to 924 at 49. Both were stopped, and the fill stays at 55 %.
 
 ## Runs 57 and 58: the receive pipes' data in block RAM, stopped
 
