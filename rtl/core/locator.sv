@@ -520,6 +520,9 @@ module locator
   assign s1_ptr    = wr_ptr[s1_port];
   assign room_next = 11'(BUF_WORDS) - 11'(cost_next);
 
+  // Kept, like the CRC's copy of its data below, so that synthesis does
+  // not merge the two.
+  (* keep *)
   always_ff @(posedge clk or posedge rst_local)
     if (rst_local) begin
       s1         <= '0;
