@@ -188,3 +188,27 @@ passes at commit 2f2970f. The two changes add 174 LUTs (2.8 %), most of
 them in the third step-back matrix. A full-size run at grade 7 has not been
 made with these changes, so their effect on the framing path there is not
 known.
+
+## The CRC's data copy
+
+In run 49 seed 4 (grade 7) the CRC's XOR matrix, which hangs on S1's data
+register, was placed along S1's nets from X11 to X70, because those nets
+also run to the write path. 5,726 of its 31,527 wires lay in X60 to X80 by
+Y50 to Y70, the block where router2's overuse sits. Commit 4cca18e gives
+the CRC a kept copy of S1's data, loaded as S1 is, and a simulation check
+compares the two every cycle (a copy loaded without the freeze fails
+`make unit-locator`). Synthesis merged S1's data into the kept copy, so
+that the CRC and the write path still shared it (three flops of the copy
+left in `make synth`). Commit 24e3824 keeps S1's register too, and the
+whole design now has 58,869 FFs against 58,737.
+
+| RTL | Seed 1 | Seed 2 | Seed 3 | TRELLIS_COMB | TRELLIS_FF |
+|---|---|---|---|---|---|
+| 4cca18e (copy merged) | 109.65 | 110.99 | 114.43 | 6,333 | 3,355 |
+| 24e3824 (copy kept) | 102.75 | 97.93 | 105.55 | 6,347 | 3,487 |
+
+Frequencies are in MHz, grade 7, with the command above. The worst paths
+of commit 24e3824 are those of the table above, not the copy: on seed 2
+the window decision into `load_1` (10.21 ns), on seed 1 the CRC padding
+removal (9.73 ns). Seeds 1 and 2 miss 104 MHz out of context, and clk_core
+at full size has 12.8 ns.
