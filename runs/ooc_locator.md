@@ -205,7 +205,7 @@ whole design now has 58,869 FFs against 58,737.
 | RTL | Seed 1 | Seed 2 | Seed 3 | TRELLIS_COMB | TRELLIS_FF |
 |---|---|---|---|---|---|
 | 4cca18e (copy merged) | 109.65 | 110.99 | 114.43 | 6,333 | 3,355 |
-| 24e3824 (copy kept) | 102.75 | 97.93 | 105.55 | 6,347 | 3,487 |
+| 24e3824 (copy kept) | 102.75 | 97.93 | 105.55 | 6,343 | 3,487 |
 
 Frequencies are in MHz, grade 7, with the command above. The worst paths
 of commit 24e3824 are those of the table above, not the copy: on seed 2
