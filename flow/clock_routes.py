@@ -7,7 +7,13 @@ import heapq
 # moved the port's receive window and its ingress calibration. The buffer is
 # therefore bound to the site with the fastest path from the pad, and that
 # path is bound with locked strength, which router2 keeps as it stands.
-CLOCKS = ["rgmii_rxc[6]", "rgmii_rxc[7]"]
+# Port 2's clock pin reaches its buffer through fabric as well: routed
+# 0.554 to 0.675 ns on most seeds but 0.944 to 1.190 ns on run 63 seed 6,
+# where its receive window lost hold by 0.113 ns. Its fastest path is the
+# 0.675 ns route of the other seeds. The fastest paths of ports 3 and 5 are
+# 0.6 ns quicker than the routes that their input delays were chosen for,
+# so those two are left to the router, and both stayed in their windows.
+CLOCKS = ["rgmii_rxc[2]", "rgmii_rxc[6]", "rgmii_rxc[7]"]
 SEARCH_LIMIT = 4.0      # ns, far beyond any path found
 
 

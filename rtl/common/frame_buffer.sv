@@ -2,11 +2,13 @@
 module frame_buffer #(
   parameter int WR_STAGES       = 0,
   parameter int RD_STAGES       = 0,
-  parameter bit OUTPUT_REGISTER = 0    // first read register in the EBRs
+  parameter bit OUTPUT_REGISTER = 0,   // first read register in the EBRs
+  parameter bit WR_READY_COPY   = 0    // wr_ready_far from a flop of its own
 ) (
   input  logic         wr_clk,
   input  logic         wr_rst,
   output logic         wr_ready,
+  output logic         wr_ready_far,   // equal to wr_ready, for a reader across the die
   input  logic         wr_en,
   input  logic [9:0]   wr_addr,
   input  logic [143:0] wr_data,
@@ -78,9 +80,35 @@ module frame_buffer #(
   // the locator and packer across the die. A far-side reset therefore shows
   // one cycle later at the port, and a transfer offered in that cycle is
   // ignored here.
-  always_ff @(posedge wr_clk or posedge wr_rst_local)
-    if (wr_rst_local) wr_ready <= 1'b0;
-    else        wr_ready <= ~(wr_reset_req | wr_reset_ack | rd_req_at_wr | rd_ack_at_wr);
+  // With WR_READY_COPY, a second flop with the same input drives
+  // wr_ready_far, so that it can be placed beside a far reader. Both are
+  // kept, because synthesis would otherwise merge them.
+  logic ready_next;
+
+  assign ready_next = ~(wr_reset_req | wr_reset_ack | rd_req_at_wr | rd_ack_at_wr);
+
+  if (WR_READY_COPY) begin : ready_copy
+    (* keep *)
+    always_ff @(posedge wr_clk or posedge wr_rst_local)
+      if (wr_rst_local) wr_ready <= 1'b0;
+      else              wr_ready <= ready_next;
+
+    (* keep *)
+    always_ff @(posedge wr_clk or posedge wr_rst_local)
+      if (wr_rst_local) wr_ready_far <= 1'b0;
+      else              wr_ready_far <= ready_next;
+  end else begin : ready_single
+    always_ff @(posedge wr_clk or posedge wr_rst_local)
+      if (wr_rst_local) wr_ready <= 1'b0;
+      else              wr_ready <= ready_next;
+
+    assign wr_ready_far = wr_ready;
+  end
+
+`ifndef SYNTHESIS
+  always @(posedge wr_clk)
+    if (wr_ready_far !== wr_ready) $error("frame_buffer: wr_ready_far differs from wr_ready");
+`endif
 
   // RESET HANDSHAKE, READ SIDE
   sync_bit wr_req_sync (.clk(rd_clk), .rst(rd_rst_local), .d(wr_reset_req), .q(wr_req_at_rd));

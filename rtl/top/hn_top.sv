@@ -82,7 +82,7 @@ module hn_top
   );
 
   // PORTS
-  logic [PORTS-1:0]                 tx_wr_ready, tx_wr_en;
+  logic [PORTS-1:0]                 tx_wr_ready, tx_wr_ready_far, tx_wr_en;
   logic [BUF_ADDR_W-1:0]            tx_wr_addr;
   logic [BUF_DATA_W-1:0]            tx_wr_data;
   logic [PORTS-1:0][BUF_PTR_W-1:0]  tx_wr_commit, tx_wr_released;
@@ -175,9 +175,11 @@ module hn_top
     // die, so every transmit buffer takes one register stage on its write side.
     // Its first read register is the EBRs' output register, because the array
     // alone takes 5.05 ns at grade 7 before the route to a fabric register
-    // (run 35). The read latency stays the same.
-    frame_buffer #(.WR_STAGES(1), .RD_STAGES(TX_STAGES), .OUTPUT_REGISTER(1)) u_tx_buffer (
-      .wr_clk(clk_core), .wr_rst(rst_port_core), .wr_ready(tx_wr_ready[p]),
+    // (run 35). The read latency stays the same. The locator reads the
+    // write side's ready through a copy of its own, which the placer can put
+    // beside the locator (run 63 seed 2 routed it 5.26 ns across the die).
+    frame_buffer #(.WR_STAGES(1), .RD_STAGES(TX_STAGES), .OUTPUT_REGISTER(1), .WR_READY_COPY(1)) u_tx_buffer (
+      .wr_clk(clk_core), .wr_rst(rst_port_core), .wr_ready(tx_wr_ready[p]), .wr_ready_far(tx_wr_ready_far[p]),
       .wr_en(tx_wr_en[p]), .wr_addr(tx_wr_addr), .wr_data(tx_wr_data),
       .wr_commit(tx_wr_commit[p]), .wr_released(tx_wr_released[p]),
       .rd_clk(clk_ref), .rd_rst(rst_tx_read), .rd_ready(tx_rd_ready),
@@ -237,7 +239,7 @@ module hn_top
       else if (rx_flush_hold != 0) rx_flush_hold <= rx_flush_hold - 1'b1;
 
     frame_buffer #(.WR_STAGES(STAGES), .RD_STAGES(RX_RD_STAGES)) u_rx_buffer (
-      .wr_clk(rx_clk[p]), .wr_rst(rx_rst[p]), .wr_ready(rx_wr_ready),
+      .wr_clk(rx_clk[p]), .wr_rst(rx_rst[p]), .wr_ready(rx_wr_ready), .wr_ready_far(),
       .wr_en(rx_wr_en), .wr_addr(rx_wr_addr), .wr_data(rx_wr_data),
       .wr_commit(rx_wr_commit), .wr_released(rx_wr_released),
       .rd_clk(clk_core), .rd_rst(rst_port_core | (rx_flush_hold != 0)), .rd_ready(rx_rd_ready[p]),
@@ -383,7 +385,7 @@ module hn_top
   locator u_locator (
     .clk(clk_core), .rst(rst_core),
     .fifo_valid(down_rd_valid), .fifo_data(down_rd_data), .fifo_pop(down_rd_en),
-    .wr_ready(tx_wr_ready), .wr_en(tx_wr_en), .wr_addr(tx_wr_addr), .wr_data(tx_wr_data),
+    .wr_ready(tx_wr_ready_far), .wr_en(tx_wr_en), .wr_addr(tx_wr_addr), .wr_data(tx_wr_data),
     .wr_commit(tx_wr_commit), .wr_released(tx_wr_released),
     .reg_valid, .reg_request, .reg_ready, .reg_accounted,
     .port_limit, .up_grant, .far_pause, .link_up,

@@ -28,7 +28,7 @@ module tb_frame_buffer;
   end
 
   // DUT
-  logic         wr_ready, wr_en, rd_ready, rd_en;
+  logic         wr_ready, wr_ready_far, wr_en, rd_ready, rd_en;
   logic [9:0]   wr_addr, rd_addr;
   logic [143:0] wr_data, rd_data;
   logic [10:0]  wr_commit, wr_released, rd_commit, rd_release;

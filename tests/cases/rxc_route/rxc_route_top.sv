@@ -1,4 +1,4 @@
-// Receive inputs of ports 6 and 7 alone, for checking the route of their RXC to the global buffer.
+// Receive inputs of ports 2, 6 and 7 alone, for checking the route of their RXC to the global buffer.
 module rxc_route_top (
   input  logic [7:0]  rgmii_rxc,
   input  logic [7:0]  rgmii_rx_ctl,
@@ -7,9 +7,10 @@ module rxc_route_top (
   output logic        mdc
 );
 
-  logic [1:0] folded;
+  logic [2:0] folded;
 
-  for (genvar p = 6; p < 8; p++) begin : port
+  for (genvar k = 0; k < 3; k++) begin : port
+    localparam int p = k == 0 ? 2 : k + 5;
     logic [4:0] pins, delayed, rise, fall;
     logic       sample;
 
@@ -21,10 +22,10 @@ module rxc_route_top (
     end
 
     always_ff @(posedge rgmii_rxc[p]) sample <= ^{rise, fall};
-    assign folded[p - 6] = sample;
+    assign folded[k] = sample;
   end
 
   assign pps = folded[0];
-  assign mdc = folded[1];
+  assign mdc = folded[1] ^ folded[2];
 
 endmodule
