@@ -1819,6 +1819,73 @@ spread. The runs were stopped, and commit 71b1d95 takes the change out.
 Runs 59 and 60 (the same tree with the release number 2.0.0) were stopped
 in placement for the same reason.
 
+## Runs 63 and 64: the locator's CRC on a data copy of its own, commit 24e3824
+
+Run 49 seed 4's routes showed the CRC's data-term XOR matrix (1,786 LUTs)
+spread from X11 to X70 along S1's data nets, which it shares with the
+locator's write path, with 5,726 of the CRC's 31,527 wires in X60 to X80
+by Y50 to Y70, the block of router2's overuse (`runs/ooc_locator.md`).
+Commit 4cca18e feeds the CRC from a kept copy of S1's data, and commit
+24e3824 keeps S1's register too, because synthesis had merged the two
+(runs 61 and 62 on commit 4cca18e were stopped in placement for that
+reason). The tree also carries the release number 2.0.0 (commit
+1513234). `make release SPEED=7` (run 63, 41 min 25 s) and `make release`
+(run 64, 43 min 1 s) from fresh clones.
+
+Router2 converged on five of eight seeds, against none in runs 55 and 56
+and two in runs 49 and 50, and much faster:
+
+| Overused wires at iteration | 10 | 20 | 30 | 40 | End |
+|---|---|---|---|---|---|
+| Run 63 seed 1 | 2,809 | 502 | 164 | 115 | routed |
+| Run 63 seed 2 | 2,837 | 428 | 166 | 68 | routed |
+| Run 63 seed 4 | 3,193 | 622 | 289 | 159 | stopped: 316 at 61 against 108 at 49 |
+| Run 63 seed 6 | 3,065 | 484 | 124 | 59 | routed |
+| Run 64 seed 1 | 2,537 | 352 | 200 | 76 | routed |
+| Run 64 seed 2 | 2,545 | 378 | 159 | 37 | routed |
+| Run 64 seed 4 | 2,638 | 692 | 455 | 531 | stopped: 911 at 47 against 447 at 31 |
+| Run 64 seed 6 | 2,609 | 581 | 276 | 244 | stopped: 469 at 56 against 220 at 37 |
+
+A copy of seed 3 at grade 7 with congestion maps converged too, with 894
+overused wires at iteration 20 (2,944 in run 53's copy), 250 of them in
+X60 to X70 by Y50 to Y70.
+
+| Clock | Target | Run 63 seed 1 | seed 2 | seed 6 | Run 64 seed 1 | seed 2 |
+|---|---|---|---|---|---|---|
+| clk_core | 78.125 | **77.82** | **77.20** | **78.02** | 80.37 | 86.60 |
+| clk_ref | 125 | **123.95** | **124.52** | **124.67** | 130.11 | **124.70** |
+| receive clocks | 125 | 129.87 to 150.83 | 129.43 to 158.55 | 129.33 to 147.21 | 137.06 to 170.85 | 134.66 to 174.16 |
+| clk_link_rx_word | 125 | 138.08 | 128.32 | 137.25 | 135.91 | 144.40 |
+| clk_link_tx_word | 125 | 131.67 | 127.50 | 133.16 | 156.94 | 154.13 |
+
+Run 64 (grade 8) seed 1 meets every clock, hold (13 clocks), the crossing
+check (6,730 paths, 0 errors) and the pin windows, and packs, but no other
+seed does: `release: FAIL, no other seed passes`. Run 63 (grade 7) misses
+clk_core and clk_ref on all three routed seeds by 0.1 to 1.3 %, and seed
+6 also fails the pin check: port 2's receive clock took 0.944 to 1.190 ns
+to its global buffer against 0.554 to 0.675 on seeds 1 and 2, and its
+receive window lost hold by 0.113 ns. Hold and crossings pass on every
+routed seed.
+
+The worst paths differ from seed to seed, each a few tens of picoseconds
+over:
+
+- clk_ref: the transmit MAC's `head_valid` from the read release compare
+  (run 63 seed 6, 8.02 ns, and run 64 seed 2, 8.02 ns, ports 0 and 1), the
+  egress rewrite's `patch_next` (run 63 seed 1, port 3, 8.07 ns) and the
+  time-of-day rollover flags, a 2.51 ns route into the compare chain
+  (run 63 seed 2, 8.03 ns).
+- clk_core: port 5's transmit buffer `wr_ready` routed 5.26 ns to the
+  locator's decide stage (run 63 seed 2, 12.95 ns), port 6's read stage
+  from its header check into `out_valid` (seed 1, 12.85 ns), and a port
+  reset copy through the packer's parity statistics select (seed 6,
+  12.82 ns).
+
+What followed (commit 05e8251): the locator reads each transmit buffer's
+ready through a copy of the flop of its own, and port 2's receive clock
+is bound to its fastest path like those of ports 6 and 7. Placements:
+`runs/full_size_run63_placement.png`, `runs/full_size_run64_placement.png`.
+
 ## Next
 
 - Congestion: six of eight seeds of runs 49 and 50 and all of runs 51 and
