@@ -47,24 +47,27 @@ device part is `INGRESS_CAL` above.
 
 ## Utilization by unit
 
-`scripts/unit_utilization.py` on the netlist of commit abbe82b (the main
-line's place-and-route inputs), against release 1.0 (commit 6a3f330):
+`scripts/unit_utilization.py` on the netlist of commit 05e8251 (runs 65
+and 66), against release 1.0 (commit 6a3f330):
 
 | Unit | LUTs 1.0 | LUTs now | FFs 1.0 | FFs now |
 |---|---|---|---|---|
-| RGMII MAC with statistics | 12,905 | 13,773 (+6.7 %) | 10,986 | 11,225 (+2.2 %) |
-| Frame buffers | 2,032 | 1,439 (-29 %) | 7,520 | 6,388 (-15 %) |
-| Egress rewrite and ingress stamp | 13,199 | 13,178 | 18,264 | 18,264 |
-| Link lanes and FIFOs | 3,695 | 3,783 (+2.4 %) | 3,959 | 3,985 |
-| Frame locator and wide CRC32 | 6,152 | 6,144 | 3,367 | 3,327 |
-| Frame packer and credit control | 6,292 | 6,463 (+2.7 %) | 7,665 | 7,736 |
-| Time of day, rate adjust, PPS | 1,021 | 1,021 | 2,179 | 2,179 |
-| Register bus, MDIO, status | 1,552 | 1,543 | 3,439 | 3,470 |
-| Top level and crossings | 1,561 | 1,565 | 1,873 | 1,880 |
-| Total | 48,409 | 48,909 (+1.0 %) | 59,252 | 58,454 (-1.3 %) |
+| RGMII MAC with statistics | 12,905 | 13,051 (+1.1 %) | 10,986 | 11,008 (+0.2 %) |
+| Frame buffers | 2,032 | 1,964 (-3.3 %) | 7,520 | 6,571 (-12.6 %) |
+| Egress rewrite and ingress stamp | 13,199 | 13,218 | 18,264 | 18,278 |
+| Link lanes and FIFOs | 3,695 | 3,797 (+2.8 %) | 3,959 | 3,986 |
+| Frame locator and wide CRC32 | 6,152 | 6,162 | 3,367 | 3,458 (+2.7 %) |
+| Frame packer and credit control | 6,292 | 6,624 (+5.3 %) | 7,665 | 7,752 (+1.1 %) |
+| Time of day, rate adjust, PPS | 1,021 | 919 (-10.0 %) | 2,179 | 2,182 |
+| Register bus, MDIO, status | 1,552 | 1,519 | 3,439 | 3,759 (+9.3 %) |
+| Top level and crossings | 1,561 | 1,586 | 1,873 | 1,883 |
+| Total | 48,409 | 48,840 (+0.9 %) | 59,252 | 58,877 (-0.6 %) |
 
 No unit grows by a tenth. The transmit buffers' first read registers
 moved into the EBRs (1,152 FFs fewer). The MAC and the frame buffers
-together grow from 14,937 to 15,212 LUTs (+1.8 %): the MAC's share rises
-because the transmit read data now reach its logic straight from the
-EBRs, and the script counts each LUT with the unit whose name it carries.
+together grow from 14,937 to 15,015 LUTs (+0.5 %): the script counts each
+LUT with the unit whose name it carries, and the transmit read data now
+reach the MAC's logic straight from the EBRs. The register bus's 320 more
+FFs are the settings relays (35 per port) and the configuration read
+register, the locator's 91 the CRC's data copy, and the time of day's
+fewer LUTs come from the one carry chain of its count.
