@@ -44,6 +44,7 @@ Port                   Dir  Clock  Meaning
 =====================  ===  =====  =========================================================================
 ``wr_clk, wr_rst``     in          write domain
 ``wr_ready``           out  wr     the writer may write and commit
+``wr_ready_far``       out  wr     equal to ``wr_ready`` in every cycle
 ``wr_en``              in   wr
 ``wr_addr[9:0]``       in   wr
 ``wr_data[143:0]``     in   wr     ``[127:0]`` data, byte 0 in ``[7:0]``, ``[143:128]`` even parity per byte
@@ -65,7 +66,10 @@ parameter ``WR_STAGES`` adds register stages on the write address and data,
 and the commit pointer passes through the same number of stages before it
 crosses. A reset on either side drops both ``ready`` outputs, and both stay
 low until the other side has acknowledged. A writer or reader holds its own
-pointers at zero while its ``ready`` is low.
+pointers at zero while its ``ready`` is low. With ``WR_READY_COPY`` set,
+``wr_ready_far`` comes from a second flop with the same input and reset,
+which the placer can put beside a reader across the die. The transmit
+buffers set it for the locator.
 
 A read takes ``RD_STAGES - RD_STAGES / 2`` address stages, the block RAM's
 read latch and a first read register loaded in the cycle after the latch,
