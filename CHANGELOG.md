@@ -23,9 +23,16 @@ results of this tree are in `runs/full_size.md`, runs 46 onward.
   one carry chain. Outputs are those of 1.0.0 in every cycle (proven).
 - Register bus: each port's settings pass a relay register on the way to
   the port, one core cycle more before they cross to the port.
-- Receive stream pipes: the 128 data bits of the far FIFO are held in
-  block RAM beside the packer (four EBRs per port, 173 EBRs in all). The
-  pipe's latency is unchanged.
+- Locator: the CRC takes its data from a kept copy of the first stage's
+  data register, loaded as that register is; the locator's outputs are
+  unchanged (checked in simulation every cycle).
+- Transmit buffers: a kept copy of the write side's ready flop for the
+  locator (`wr_ready_far`); same input and reset, checked equal in
+  simulation.
+- Receive clocks: port 2's receive clock is bound to its fastest route to
+  the global buffer, as those of ports 6 and 7 are.
+- Release number 2.0.0 in `VERSION` and the `VERSION` register
+  (0x00020000); not yet released.
 - Testbench: `reset_reference_calibrated`, a listed miss of design review
   G1; the frame buffer, register bus and transmit MAC unit tests check the
   changed latencies; a word-order test of the packer and a lockstep test

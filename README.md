@@ -70,10 +70,11 @@ f652345; the commits after that change documents, records and testbench
 targets only. `CHANGELOG.md` lists what 1.0.0 holds.
 
 The main line after the tag carries the grade 7 work (change log,
-Unreleased). Its place-and-route inputs are those of commit abbe82b (runs
-49 and 50), and it passes `make release` at neither grade yet: the image
-for grade 8 is that of the tag. The rows below give the tag's figures
-unless they name a later run or commit.
+Unreleased) and the release number 2.0.0, which is not released. Its
+place-and-route inputs are those of commit 05e8251 (runs 65 and 66), and
+it passes `make release` at neither grade yet: the image for grade 8 is
+that of the tag. The rows below give the tag's figures unless they name a
+later run or commit.
 
 | Item | State |
 |---|---|
@@ -81,8 +82,8 @@ unless they name a later run or commit.
 | Bitstream | `make release` packs every routed seed with `ecppack --usercode 65536` (0x00010000, the release number of `VERSION` and of the `VERSION` register) and writes the committed seed's image with its release record (SHA-256, tool versions, rebuild command). Seed 1 of run 43: SHA-256 0dc7e2b9db170b225c261e62b112fdedf4f13d76472167e4cb0b24e7f9396837 |
 | Reproducibility | a second build of seed 1 from another fresh clone of commit f3afbe3 (`make pnr SEED=1` and `make bitstream-seed-1`, 35 min 30 s) gave the same image, SHA-256 0dc7e2b9..., as run 43, and so did run 45 from a clone of the tag (`runs/release_1_0.md`) |
 | Pin timing on the released routing | `scripts/check_pins.py` on every release seed (`make release-check`), with G over 0 to 0.5 ns (assumed): run 43 seeds 1 and 2 pass with RGMII receive worst setup 0.041 ns (port 3) and hold 0.427 ns (port 2), RGMII transmit 0.266 ns, link receive sweep 0.048 ns, link transmit 0.044 ns; `INGRESS_CAL` 1, 1, 1, 2, 1, 2, 2, 2 ns for ports 0 to 7 (`doc/handoff.rst`). The receive clock routes of ports 6 and 7 are bound before placement and are the same on every seed. At grade 7, from the receive inputs of ports 6 and 7 routed alone and the routes of run 35 for ports 0 to 5: worst setup 0.030 ns (port 7), hold 0.222 ns (port 3) (`runs/pin_timing.md`) |
-| Grade 7 | misses timing, not released (`runs/grade7.md`). Run 46 (release 1.0 at grade 7, seed 1): clk_ref 121.30 MHz, clk_core 78.01, link receive word clock 124.12. Run 49 (commit abbe82b, seed 4, the one seed of four that routed): clk_core 79.96, receive clocks 131.18 to 142.33, link receive 128.83 and transmit 129.07, all met, and clk_ref 122.77 of 125 on the time-of-day counter's rollover; hold, crossings and pins pass. `INGRESS_CAL` at grade 7 is 1, 1, 1, 2, 1, 2, 2, 2, as at grade 8 (runs 46 and 47) |
-| Main line at grade 8 | `make release` fails on commit abbe82b (run 50): seed 2 routed with clk_ref 124.66 MHz, clk_core 79.00, and seeds 1, 4 and 6 diverged. With the first grade 7 changes alone (run 48, commit f05bd9a) seed 2 met every clock and the others diverged |
+| Grade 7 | misses timing, not released (`runs/grade7.md`). Run 63 (commit 24e3824): three of four seeds routed, with clk_core 77.20 to 78.02 MHz of 78.125 and clk_ref 123.95 to 124.67 of 125, every receive clock (129.33 MHz and up) and both link word clocks (127.50 and up) met; hold and crossings pass, and seed 6 failed the pin check on port 2's receive clock route, which commit 05e8251 binds. Run 65 (commit 05e8251): seeds 2 and 4 diverged, and seed 1 finished routing after about 1,400 timing-driven rip-up iterations with clk_core 80.11 MHz and clk_ref 125.13, both met; its other clocks and checks, and seed 6, were lost with the machine that ran them, and run 67 repeats the run. `INGRESS_CAL` at grade 7 is 1, 1, 1, 2, 1, 2, 2, 2, as at grade 8 (runs 46, 47 and 63) |
+| Main line at grade 8 | `make release` fails on commit 05e8251 (run 66) because the committed seed 1 misses clk_core at 77.19 MHz on the packer's pick; seeds 2 and 6 meet every clock (clk_core 92.76 and 84.86 MHz, clk_ref 127.10 and 126.84, receive clocks 148.32 and up, link word clocks 131.20 and up), hold, the crossing check (6,730 paths, 0 errors) and the pin windows, and pack; seed 4 diverged. On commit 24e3824 (run 64) seed 1 met everything and seed 2 missed clk_ref at 124.70 MHz |
 | Formats (link word, blocks, records, credits, registers) | fixed in `doc/interface.rst` and `doc/specification.rst`; the four behaviours that the register cases found open are decided there, each with a case |
 | Reference model | `make -C model test` (in CI): passes in CI (`reference model` stage) |
 | Link-protocol models | `make model` at commit 211d55f (the models and RTL of the release): the eight runs pass, four of them exhaustive, and all 16 planted faults are caught, in 17 min 12 s with three threads. The models describe the link receiver's counter check, its clearing of the counter on a new sync while aligned and its lock-loss report after a reset |
@@ -91,42 +92,54 @@ unless they name a later run or commit.
 | Four-state run, Icarus 13 | `make -C tb xcheck` at commit 211d55f (RTL of commit 459ce0f): passes, no unknown output in 400 samples from 20 to 60 us after reset, inputs idle |
 | Equivalence of the release's packer | `scripts/rtl_equiv.sh 459ce0f 6a3f330 packer`: equal (5,079 cells proven, 0 unproven), so the runs on the RTL of commit 459ce0f hold for the release's RTL |
 | Units out of context, grade 8 | read stage 138.9 to 158.5 MHz (target 104), packer with slices 116.28 MHz (104, commit 6a3f330, seed 1), locator 114.1 and 114.8 MHz (104), link framer 212.1 to 217.0 MHz (167), upstream link FIFO with the framer 173.9 and 175.8 MHz (167), transmit MAC with rewrite 179.1 to 206.7 MHz (143.75) and ingress stamp 223.8 to 240.2 MHz (143.75) at commit e8029c0, time of day with a branch and a leaf 186.5 to 188.4 MHz (143.75), receive MAC 197.4 to 218.8 MHz (167) (`runs/ooc_*.md`) |
-| Units out of context, grade 7 | on the main line, seeds 1 to 3: locator 106.03 to 111.97 MHz (104), packer with slices 97.26 to 100.50 (104, missed on every seed; 98.07 to 104.56 at release 1.0), register bus core clock 149.03 to 157.46 (104), transmit MAC 176.21 to 188.22 and transmit buffer with its MAC 182.32 to 183.92 (167), link receiver core 168.92 to 176.34 and async FIFO write side 196.73 to 202.51 (167), receiver with the downstream FIFO 158.98 to 176.99 (167, seed 2 missed); at commit e8029c0 ingress stamp 194.8 to 205.9 MHz and time of day 160.3 to 162.9 MHz against 143.75 (`runs/ooc_*.md`) |
-| Synthesis | 33,065 LUT4, 6,966 CCU2C and 706 TRELLIS_DPR16X4, 59,252 FFs, 141 EBRs (estimate 148), commit 6a3f330; `scripts/unit_utilization.py` gives 48,409 LUTs against the estimate of 50,000 (`runs/release_1_0.md`); the main line (commit abbe82b) 48,909 LUTs and 58,454 FFs, no unit grown by a tenth (`runs/grade7.md`) |
-| Crossings and hold | `scripts/check_crossings.py` and `scripts/check_hold.py` on every routed release seed: 0 crossing errors over 6,729 register paths and hold met on 13 clocks on runs 40, 42 and 43, and on every routed seed of runs 46 to 50 (6,730 paths from commit abbe82b) |
-| Top-level testbench, short run | 31 groups, each after the power-up lock, seed 1: a clean CI run at commit feb50c1 (the main line's RTL) prints `57 passed, 0 failed`, with the two listed misses `reset_time_of_day_calibrated` (13 errors) and `reset_reference_calibrated` (8 errors), both design review G1, failing as listed in `tests/known_misses.txt`; at the tag, 30 groups and the first miss only (CI at commit f652345) |
+| Units out of context, grade 7 | on the main line, seeds 1 to 3: locator 97.93 to 105.55 MHz (104, missed on seeds 1 and 2, commit 24e3824; 106.03 to 111.97 before the CRC's data copy), time of day with a branch and a leaf 173.70 to 181.13 MHz (167, commit 4aa05de), packer with slices 97.26 to 100.50 (104, missed on every seed; 98.07 to 104.56 at release 1.0), register bus core clock 149.03 to 157.46 (104), transmit MAC 176.21 to 188.22 and transmit buffer with its MAC 182.32 to 183.92 (167), link receiver core 168.92 to 176.34 and async FIFO write side 196.73 to 202.51 (167), receiver with the downstream FIFO 158.98 to 176.99 (167, seed 2 missed); at commit e8029c0 ingress stamp 194.8 to 205.9 MHz and time of day 160.3 to 162.9 MHz against 143.75 (`runs/ooc_*.md`) |
+| Synthesis | 33,065 LUT4, 6,966 CCU2C and 706 TRELLIS_DPR16X4, 59,252 FFs, 141 EBRs (estimate 148), commit 6a3f330; `scripts/unit_utilization.py` gives 48,409 LUTs against the estimate of 50,000 (`runs/release_1_0.md`); the main line (commit 05e8251) 48,840 LUTs and 58,877 FFs, no unit grown by a tenth (`runs/grade7.md`) |
+| Crossings and hold | `scripts/check_crossings.py` and `scripts/check_hold.py` on every routed release seed: 0 crossing errors over 6,729 register paths and hold met on 13 clocks on runs 40, 42 and 43, and on every routed seed of runs 46 to 50 and 63 to 66 (6,730 paths from commit abbe82b) |
+| Top-level testbench, short run | 31 groups, each after the power-up lock, seed 1: a clean CI run at commit 80aab53 (the RTL of commit 05e8251) prints `57 passed, 0 failed`, with the two listed misses `reset_time_of_day_calibrated` (13 errors) and `reset_reference_calibrated` (8 errors), both design review G1, failing as listed in `tests/known_misses.txt`; at the tag, 30 groups and the first miss only (CI at commit f652345) |
 | Gate level | `make -C tb gate-all` on the netlist of commit 6a3f330 (the release netlist) with the testbench of commit 21b5179, seed 1: the 15 groups of the corrected list (33 cases, `ptp_rate_adjust` and `ingress_rate_adjust` among them) pass; that run's list also held `bad_blocks_credit` and the two parity cases, which are not in the gate-level build and ended `no case named`, and commit e5094f8 takes them out (`runs/gate_level.md`) |
 | Full-length run | `make -C tb long` at commit 211d55f (RTL of commit 459ce0f, whose packer is proven equal to the release's): all 27 simulations pass, seed 1, in 4,960 s: the rate cases at 64, 65, 69, 1522 and 2000 bytes (2 ms of line time per port each way, down rate 1.0000, downstream FIFO at most 5), the 64 to 130 byte sweep in three parts, `mixed_traffic` (3,000 frames per port, six parts), `mdio_reads` (1,000 reads, ten parts), `bad_blocks_credit`, `bad_blocks_down` and `reset_time_of_day` (`runs/long_run.md`) |
 | Line coverage | 96.3 % of the RTL's lines (2,780 of 2,886) by the 30 groups of the short run at commit 211d55f (`make -C tb coverage`), every file at 90 % or more apart from the constant tables of `crc32_wide.sv` (59.4 %) and `link_crc.sv` (0 %); the uncovered lines are listed in `runs/coverage.md` |
 | Design review R10 | `make unit-packer-r10`: 10,000 frames per port at every size from 64 to 130 bytes through the read stages, stream pipes and packer under their unit testbench, all eight ports, 134 of 134 runs with no loss and the upstream FIFO at most 14 entries (was 504 before the packer's hold, commit 2cce749); at the top level, split into parts, with the ports' frames spread: up rate 0.9994 to 1.0001 of line rate (`runs/design_review_cases.md`) |
-| CI | a clean run of `.ci/run` at commit feb50c1 (fresh clone, empty HOME) passed in 16 min 29 s on an otherwise idle machine (testbench build 162 s, synthesis 330 s, short run 827 s with `57 passed, 0 failed` and the two listed misses, planted faults 627 s); at the tag's tree, commit f652345, 15 min 9 s |
+| CI | a clean run of `.ci/run` at commit 80aab53 (fresh clone, empty HOME) passed every stage in 27 min 56 s beside eight place-and-route runs (testbench build 175 s, synthesis 458 s, proofs 10 s, short run 1,501 s, planted faults 653 s); at commit feb50c1, 16 min 29 s on an otherwise idle machine (testbench build 162 s, synthesis 330 s, short run 827 s with `57 passed, 0 failed` and the two listed misses, planted faults 627 s); at the tag's tree, commit f652345, 15 min 9 s |
 
 ## Known issues
 
 Every missed target, failing test, unbuilt part and weakness known:
 
-- Grade 7 is not closed, and release 1.0 is for grade 8 only. The
-  grade 7 changes on the main line (reference reset relays, configuration
-  read in the decode state, the transmit buffers' EBR output register, the
-  transmit MAC's registered issue, the crossing acknowledge without
-  enable, shorter locator, packer, link FIFO and link receiver paths, the
-  Gray decode over two cycles) meet clk_core, the receive clocks and both
-  link clocks at grade 7 on the one seed that routed in run 49, and leave
-  clk_ref at 122.77 MHz of 125 on the time-of-day counter's rollover
-  decision, which has not been changed yet. clk_ref's best figure at
-  grade 7 is 124.08 MHz (run 47 seed 2).
-- The main line does not pass `make release` at grade 8 any more (runs 48
-  and 50: one seed of four routed each time, and run 50's seed 2 misses
-  clk_ref at 124.66 MHz). Release 1.0's tag is the grade 8 image.
-- Router2 diverges on most seeds of the main line: six of eight in runs 49
-  and 50, against three of eight for release 1.0's netlist in runs 45 and
-  46. Router2's congestion maps (run 46 seed 2) put the overuse in X60 to
-  X90 by Y50 to Y80, where the receive stream pipes, the packer, the
-  register bus and the locator's east end meet; routes of 3 to 12 ns
-  across that block set clk_ref at both grades. A packer region (run 20)
-  and a two-level source merge (runs 51 and 52, taken out again, placed
-  without its kept select copy) did not relieve it. A stopped seed is reported as failed, and the release seeds
-  stay 1, 2, 4 and 6.
+- Grade 7 is not closed, and release 1.0 is for grade 8 only. With the
+  locator's CRC on its own data copy (commit 24e3824) router2 converges on
+  most seeds again, and the routed grade 7 seeds of run 63 miss clk_core
+  (best 78.02 MHz of 78.125) and clk_ref (best 124.67 MHz of 125) by 0.1
+  to 1.3 %, each seed on another path: the transmit MAC's `head_valid`
+  from its read release compare, the egress rewrite's `patch_next`, the
+  time-of-day rollover flags' route, a transmit buffer's ready routed
+  across the die to the locator (copied beside the locator since commit
+  05e8251), a read stage's header check, and the packer's parity
+  statistics select. On commit 05e8251 (run 65) seed 1 meets clk_core
+  and clk_ref; the rest of that run was lost with its machine.
+- The main line does not pass `make release` at grade 8 (run 66, commit
+  05e8251): seeds 2 and 6 pass everything, but the committed seed 1 misses
+  clk_core at 77.19 MHz on the packer's round-robin pick into
+  `pick_cost` (12.96 ns, two routes of about 3 ns in the centre). Release
+  1.0's tag is the grade 8 image.
+- Router2 still diverges on some seeds: three of eight in runs 63 and 64,
+  four of eight in runs 65 and 66 (grade 7 seeds 2 and 4, grade 8 seed 4),
+  against six or all eight before the CRC change (runs 49 to 58). The
+  remaining overuse lies in the same centre block, X60 to X70 by Y50 to
+  Y70 (congestion maps of a grade 7 copy of seed 3, run 63). A two-level
+  source merge in the packer (runs 51 to 54), the receive pipes' data in
+  block RAM beside the packer (runs 57 and 58), port regions at 60 % fill,
+  the static placer and heap beta 0.8 did not relieve it (`runs/full_size.md`).
+  A stopped seed is reported as failed, and the release seeds stay 1, 2, 4
+  and 6.
+- With `--tmg-ripup`, router2 keeps rerouting a placement whose timing it
+  cannot meet until its 1,500th iteration (grade 7 seeds 1 and 6 of run 65,
+  about 30 minutes at 50 iterations a minute) before it ends.
+- The receive clocks of ports 3 and 5 reach their global buffers over
+  routes that differ by seed (1.164 to 1.455 and 1.207 to 1.409 ns in
+  run 63). Their windows held on every routed seed, but their fastest paths
+  are 0.6 ns quicker than the routes that their input delays were chosen
+  for, so they are not bound as ports 2, 6 and 7 are.
 - The output register of DP16KD (REGMODE OUTREG, loaded by OCE) is
   modelled in `sim/ecp5/netlist/DP16KD.sv` from its assumed behaviour; no
   Lattice document describing it was found in the reference search. The
@@ -134,8 +147,8 @@ Every missed target, failing test, unbuilt part and weakness known:
   the frame buffer's unit test use the model.
 - `tod_reset` and `link_reset`, which feed asynchronous reset inputs, are
   compares of a counter rather than flops, so they could glitch.
-- `VERSION` and the `VERSION` register still read 1.0.0 on the main line,
-  which is not that release.
+- `VERSION`, the `VERSION` register and the user code read 2.0.0
+  (0x00020000) on the main line, which is not released yet.
 - Release 1.0 at grade 8 meets timing on two of the four release seeds (runs 43 and 45):
   the committed seed 1 with 7.8 % of margin on clk_core and 6.2 % on
   clk_ref, seed 2 with 0.8 % on clk_core, whose worst path is the
@@ -184,7 +197,10 @@ Every missed target, failing test, unbuilt part and weakness known:
   compare the two.
 - The packer misses 104 MHz out of context at grade 7 on every seed of
   the main line (97.26 to 100.50 MHz), limited by the round-robin pick's
-  cost read, which its registered move terms did not touch.
+  cost read, which its registered move terms did not touch; the same path
+  sets clk_core on run 66 seed 1 at grade 8. The locator misses 104 MHz
+  out of context at grade 7 on two of three seeds since its CRC data copy
+  (97.93 and 102.75 MHz), on its window decision and CRC padding removal.
 - A frame that a reset of clk_ref or clk_core cuts on the wire ends
   without TX_ER, and the partner drops it on its FCS only. The window in
   which a frame may lose its time stamp after a clk_ref reset (16 cycles)

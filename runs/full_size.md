@@ -1886,18 +1886,51 @@ ready through a copy of the flop of its own, and port 2's receive clock
 is bound to its fastest path like those of ports 6 and 7. Placements:
 `runs/full_size_run63_placement.png`, `runs/full_size_run64_placement.png`.
 
+## Runs 65 and 66: the transmit buffers' ready copy and port 2's clock route, commit 05e8251
+
+`make release SPEED=7` (run 65) and `make release` (run 66) from fresh
+clones of commit 05e8251 (RTL and flow of 05e8251; the commits after it
+up to 2f04950 change records and the specification only).
+
+| Overused wires | Run 65 (grade 7) | Run 66 (grade 8) |
+|---|---|---|
+| seed 1 | overuse 0, then timing-driven rip-up to about iteration 1,400; routed | routed |
+| seed 2 | stopped: 600 at iteration 43 against 288 at 33 | routed |
+| seed 4 | stopped: 1,826 at iteration 43 | stopped: 396 at 56 against 197 at 30 |
+| seed 6 | overuse 0, then timing-driven rip-up past iteration 1,400; result lost | routed |
+
+| Clock | Target | Run 65 seed 1 | Run 66 seed 1 | seed 2 | seed 6 |
+|---|---|---|---|---|---|
+| clk_core | 78.125 | 80.11 | **77.19** | 92.76 | 84.86 |
+| clk_ref | 125 | 125.13 | not recorded | 127.10 | 126.84 |
+| receive clocks | 125 | lost | not recorded | 148.32 and up (both seeds) | |
+| link word clocks | 125 | lost | not recorded | 131.20 and up (both seeds) | |
+
+Run 66 (grade 8): seeds 2 and 6 meet every clock, hold, the crossing
+check (6,730 paths, 0 errors) and the pin windows, and pack; the
+committed seed 1 misses clk_core at 77.19 MHz (12.96 ns) on the packer's
+round-robin pick into `pick_cost`, with two routes of about 3 ns through
+the centre, and seed 4 diverged: `release: FAIL, committed seed 1 does
+not pass`.
+
+Run 65 (grade 7): seed 1 reached 0 overused wires and then kept
+rerouting for timing (`--tmg-ripup`, 4 to 6 failing arcs per iteration)
+until about iteration 1,400; it ended with clk_core 80.11 MHz and clk_ref
+125.13 MHz, both met for the first time at grade 7 on one seed. The
+machine that ran it was replaced before seed 6 ended and before the
+other clocks, hold, crossings and pins of seed 1 were read; the run's
+output went with it. Run 67 repeats run 65 on the same netlist and
+seeds. Placement of run 66 seed 1: `runs/full_size_run66_placement.png`.
+
 ## Next
 
-- Congestion: six of eight seeds of runs 49 and 50 and all of runs 51 and
-  52 diverged, and routes of 3 to 12 ns across the centre set clk_ref at
-  both grades. The overuse lies where the receive stream pipes, the
-  packer, the register bus and the locator's east end share X60 to X90 by
-  Y50 to Y80 (run 46). Splitting the source mux alone did not relieve it.
-  Next to try: the stream pipes' far FIFOs in distributed RAM (16 entries
-  of 141 bits per port at the packer) moved to EBR or made shallower,
-  and the locator's east end kept out of that block.
-- clk_ref at grade 7: the time-of-day counter's rollover decision
-  (`next_wrap` after the 30-bit sums, run 49 seed 4), which can be formed a
-  cycle ahead from constant compares of the nanoseconds.
-- The register bus's request reaching port 6's settings stage in one
-  12.05 ns route (run 49 seed 4): a relay stage for the far ports.
+- The packer's pick: the cost of the picked record is read through the
+  round-robin index (`pick_next`, then a 9-way mux of `head_cost`), the
+  clk_core limit of run 66 seed 1 and of the packer out of context at
+  grade 7.
+- Grade 7 paths of run 63, each a few tens of picoseconds over: the
+  transmit MAC's `head_valid`, the egress rewrite's `patch_next`, the
+  time-of-day rollover flags' route, a read stage's header check, the
+  packer's parity statistics select.
+- Router2 still diverges on three or four seeds of eight in the centre
+  block X60 to X70 by Y50 to Y70.

@@ -8,18 +8,22 @@ The run records are in `runs/full_size.md`.
 
 ## Clocks, best routed seed of each run
 
-| Clock | Target | Run 35, grade 7 | Run 46, grade 7, release 1.0 | Run 47, grade 7 | Run 49, grade 7 | Run 50, grade 8 |
-|---|---|---|---|---|---|---|
-| clk_core | 78.125 | 78.05 | 78.01 (seed 1) | 78.24 | **79.96** | 79.00 |
-| clk_ref | 125 | 113.73 | 121.30 | 124.08 | 122.77 | 124.66 |
-| receive clocks, lowest | 125 | 126.01 | 127.42 | 114.47 | **131.18** | 129.79 |
-| clk_link_rx_word | 125 | 122.77 | 124.12 | 123.18 | **128.83** | 141.24 |
-| clk_link_tx_word | 125 | 131.15 | 126.89 | 129.53 | 129.07 | 150.13 |
-| seeds routed of four | | 2 | 2 | 1 | 1 | 1 |
+Each figure is the best over the run's routed seeds, so one column can
+mix seeds; `runs/full_size.md` gives them seed by seed.
 
-Run 46 seed 6 gave 76.27, 123.09, 125.57, 123.85 and 130.16 MHz. Hold,
-the crossing check and the pin check pass on every routed seed at both
-grades. At grade 7 the pin check gives RGMII receive setup 0.030 ns (port
+| Clock | Target | Run 35, grade 7 | Run 46, grade 7, release 1.0 | Run 47, grade 7 | Run 49, grade 7 | Run 50, grade 8 | Run 63, grade 7 | Run 64, grade 8 | Run 65, grade 7 | Run 66, grade 8 |
+|---|---|---|---|---|---|---|---|---|---|---|
+| clk_core | 78.125 | 78.05 | 78.01 (seed 1) | 78.24 | **79.96** | 79.00 | 78.02 | 86.60 | 80.11 | 92.76 |
+| clk_ref | 125 | 113.73 | 121.30 | 124.08 | 122.77 | 124.66 | 124.67 | 130.11 | 125.13 | 127.10 |
+| receive clocks, lowest | 125 | 126.01 | 127.42 | 114.47 | **131.18** | 129.79 | 129.87 | 137.06 | lost | 148.32 |
+| clk_link_rx_word | 125 | 122.77 | 124.12 | 123.18 | **128.83** | 141.24 | 138.08 | 144.40 | lost | 131.20 and up |
+| clk_link_tx_word | 125 | 131.15 | 126.89 | 129.53 | 129.07 | 150.13 | 133.16 | 156.94 | lost | 131.20 and up |
+| seeds routed of four | | 2 | 2 | 1 | 1 | 1 | 3 | 2 | 1 or 2 (seed 6 lost) | 3 |
+
+Run 46 seed 6 gave 76.27, 123.09, 125.57, 123.85 and 130.16 MHz. Hold
+and the crossing check pass on every routed seed whose checks were read
+(all but run 65); the pin check passes on every such seed except run 63
+seed 6 (port 2's receive clock route, bound since commit 05e8251). At grade 7 the pin check gives RGMII receive setup 0.030 ns (port
 7) and hold 0.222 ns (port 3), RGMII transmit 0.293 ns, link receive sweep
 0.007 ns and link transmit 0.038 ns (run 46), and `INGRESS_CAL` 1, 1, 1,
 2, 1, 2, 2, 2 for ports 0 to 7, the values of grade 8 (runs 46 and 47).
