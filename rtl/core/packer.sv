@@ -121,7 +121,7 @@ module packer
   logic               cur_valid, cand_valid, pick_valid;
   logic [SOURCES-1:0] cur_select, cand_select, pick_select;
   logic [3:0]         last_source, pick_source;
-  logic [6:0]         cand_cost, pick_cost;
+  logic [6:0]         cand_cost, pick_cost;   // pick_cost is read through the held pick
   logic [15:0]        avail;
   logic [4:0]         queue_count;
   logic               space_ok, take, cur_done, cur_free, credit_ok, move, cand_free;
@@ -184,11 +184,6 @@ module packer
 
   logic [SOURCES-1:0] eligible, eligible_loaded;
   logic [4:0]         pick_kept, pick_loaded;
-  // The cost of each pick is read before cand_free chooses between them, so
-  // that cand_free, late in the cycle, meets only the last 2:1 select and
-  // not the cost mux behind a chosen index (the clk_core limit of the
-  // whole design). Kept apart so that synthesis does not share one mux.
-  (* keep *) logic [6:0] cost_kept, cost_loaded;
 
   always_comb begin
     eligible = head_valid & head_first;
@@ -197,8 +192,19 @@ module packer
     eligible_loaded = pick_valid ? eligible & ~pick_select : eligible;
     pick_kept       = pick_next(eligible, last_source);
     pick_loaded     = pick_next(eligible_loaded, pick_valid ? pick_source : last_source);
-    cost_kept       = head_cost[pick_kept[3:0]];
-    cost_loaded     = head_cost[pick_loaded[3:0]];
+  end
+
+  // The held pick's cost is read from its stream head through the one-hot
+  // pick_select, an AND-OR of registers, instead of being registered behind
+  // the round-robin index (the priority search and a 9-way cost mux behind
+  // it set clk_core on run 66 seed 1 and the packer out of context at
+  // grade 7). The head of a held pick does not move: it is neither the
+  // current record nor the candidate, so its stream is not read (checked
+  // below, with the cost the pick would have registered).
+  always_comb begin
+    pick_cost = '0;
+    for (int s = 0; s < SOURCES; s++)
+      if (pick_select[s]) pick_cost = pick_cost | head_cost[s];
   end
 
   always_ff @(posedge clk or posedge rst_local)
@@ -206,7 +212,6 @@ module packer
       pick_valid  <= 1'b0;
       pick_select <= '0;
       pick_source <= '0;
-      pick_cost   <= '0;
       cand_valid  <= 1'b0;
       cand_select <= '0;
       cand_cost   <= '0;
@@ -224,12 +229,10 @@ module packer
         pick_valid  <= pick_loaded[4];
         pick_select <= SOURCES'(1) << pick_loaded[3:0];
         pick_source <= pick_loaded[3:0];
-        pick_cost   <= cost_loaded;
       end else begin
         pick_valid  <= pick_kept[4];
         pick_select <= SOURCES'(1) << pick_kept[3:0];
         pick_source <= pick_kept[3:0];
-        pick_cost   <= cost_kept;
       end
       if (cur_free) begin
         cur_valid <= move;
@@ -487,6 +490,10 @@ module packer
   // CHECKS
 `ifndef SYNTHESIS
   logic cur_fresh;      // current record's first word not yet taken
+  logic [6:0] pick_cost_at_pick;   // the cost read behind the chosen index
+
+  always @(posedge clk)
+    pick_cost_at_pick <= cand_free ? head_cost[pick_loaded[3:0]] : head_cost[pick_kept[3:0]];
 
   always @(posedge clk) begin
     if (rst) cur_fresh <= 1'b0;
@@ -502,6 +509,8 @@ module packer
       $error("packer: registered credit check differs from the credit");
     if (!rst && pick_valid && (head_valid & head_first & pick_select) == '0)
       $error("packer: held pick no longer at the head of a record");
+    if (!rst && pick_valid && pick_cost_at_pick != pick_cost)
+      $error("packer: held pick's cost differs from its cost when picked");
     if (!rst && pick_valid && ((cur_valid && (pick_select & cur_select) != '0)
                                || (cand_valid && (pick_select & cand_select) != '0)))
       $error("packer: held pick is the current record or the candidate");

@@ -353,3 +353,34 @@ unit estimate of the packer is 4 EBRs and it now has 36. The design's EBR
 total of 173 is 83 % of the 208 sites against 148 (71 %) in the
 requirements, and the packer unit grows by far more than a tenth in block
 RAM while its LUTs fall by 789.
+
+## Pick cost through the held pick
+
+The pick's cost was registered behind the round-robin index: the priority
+search, then a nine-way mux of the heads' costs, then the 2:1 choice by
+`cand_free`, ten or eleven cells. It limited the packer out of context at
+grade 7 on every seed and set clk_core on run 66 seed 1 (77.19 MHz at
+grade 8).
+
+The cost is now read from the stream heads through the registered one-hot
+`pick_select`, an AND-OR of flops that feeds the credit compares and the
+candidate's cost. A held pick's head does not move, because it is neither
+the current record nor the candidate, so the value is the one that was
+registered before. A simulation check compares the two every cycle with a
+pick held. `make unit-packer` passes all 21 cases with the same figures as
+before (5.144, 5.144 and 6.157 cycles per record at 64, 65 and 69 bytes),
+and a copy that reads the cost of the next source fails all 21, 18 of them
+on that check. The packer's flops fall by 7 (the registered cost).
+
+Out of context at grade 7, with the command of the section on the packer
+at grade 7:
+
+| RTL | Seed 1 | Seed 2 | Seed 3 | TRELLIS_COMB |
+|---|---|---|---|---|
+| 80eb53b | 100.50 | 97.26 | 97.91 | 4,477 |
+| pick cost through the held pick | 111.88 | 107.67 | 106.22 | 4,406 |
+
+Frequencies are in MHz, target 104. The worst paths are now the output
+queue's EBR output into `fifo_data`'s sum (seed 1, 5.05 ns clock to output
+of the EBR), `cur_free` into the source mux's `merge_word` with a 1.85 ns
+route across the packer (seed 2), and the test harness's `link_up` (seed 3).
