@@ -1920,7 +1920,64 @@ until about iteration 1,400; it ended with clk_core 80.11 MHz and clk_ref
 machine that ran it was replaced before seed 6 ended and before the
 other clocks, hold, crossings and pins of seed 1 were read; the run's
 output went with it. Run 67 repeats run 65 on the same netlist and
-seeds. Placement of run 66 seed 1: `runs/full_size_run66_placement.png`.
+seeds (below). Placement of run 66 seed 1:
+`runs/full_size_run66_placement.png`.
+
+## Run 67: run 65 again, commit 2f04950
+
+`make release SPEED=7` from a fresh clone of commit 2f04950, whose
+place-and-route inputs are those of 05e8251, in 61 min 14 s. nextpnr gave
+the same run as run 65: seeds 2 and 4 stopped at the same iterations with
+the same overuse, and seed 1 ended with the same clk_core and clk_ref.
+
+| Clock | Target | Seed 1 | Seed 6 |
+|---|---|---|---|
+| clk_core | 78.125 | 80.11 | **77.89** |
+| clk_ref | 125 | 125.13 | **123.41** |
+| receive clocks | 125 | **113.71** (port 5), **123.46** (port 0), 128.04 and up | **121.94** (port 3), 125.61 and up |
+| clk_link_rx_word | 125 | **123.30** | 131.08 |
+| clk_link_tx_word | 125 | 129.25 | 137.27 |
+
+Both routed seeds pass hold (worst 0.363 ns on clk_ref), the crossing check
+(6,730 paths, 0 errors) and the pin windows, and miss clocks:
+`release: FAIL, committed seed 1 does not pass`. Both ran the timing-driven
+rip-up to router2's limit of 1,500 iterations.
+
+The receive clock misses are the receive buffers' write-side handshake,
+whose flops are left free of the port regions (run 38), placed far from
+their port:
+
+    route 3.72  port[5].u_rx_buffer.wr_reset_req (88,8) -> (124,44)
+    route 2.86  port[5].u_rx_buffer.wr_busy (120,44) -> (97,60), commit_held LSR
+    route 4.13  port[3].u_rx_buffer.rd_ack_at_wr (13,63) -> (78,45)
+
+Port 0's receive MAC ran from its control flop at Y2 to `first_bytes` at
+Y60 (3.13 ns), inside its own region, which is 60 rows tall. clk_core on
+seed 6 is the packer's pick into `pick_cost` (12.84 ns, ten LUTs), the
+path that commit 3c44c31 takes out; clk_ref on seed 6 is port 4's
+transmit MAC from `head_valid` into `count_parity` with a 4.35 ns route.
+Placement of seed 1: `runs/full_size_run67_placement.png`.
+
+## Runs 68 and 69: the pick cost through the held pick, commit 3c44c31
+
+`make release SPEED=7` (run 68, 45 min 34 s) and `make release` (run 69)
+from fresh clones of commit 3c44c31. Router2 diverged on all eight seeds,
+and every one was stopped:
+
+| Seed | Run 68 (grade 7) | Run 69 (grade 8) |
+|---|---|---|
+| 1 | 4,135 at iteration 32 against 2,048 at 20 | 4,120 at 32 against 2,056 at 20 |
+| 2 | 1,594 at 42 against 743 at 29 | 312 at 58 against 148 at 41 |
+| 4 | 1,186 at 40 against 526 at 31 | 4,801 at 33 against 2,200 at 20 |
+| 6 | 1,610 at 40 against 692 at 26 | 3,928 at 33 against 1,885 at 20 |
+
+The netlist is that of run 65 less 49 LUTs and 7 FFs, yet the least
+overuse of each seed (148 to 2,056) is above that of the converging seeds
+of runs 63 to 66 (under 250 by iteration 30). In every diverging seed the
+router's total wire use grows by 1 to 2 % from iteration 20 on while the
+overuse rises, so nets are being pushed onto longer detours that overlap
+again, and the timing-driven rip-up is not the cause: run 68 seed 4 and
+run 69 seed 2 diverged with 0 to 10 failing arcs in most iterations.
 
 ## Next
 
