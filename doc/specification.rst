@@ -243,6 +243,31 @@ record that arrives first is packed behind it instead. The 12 entries ahead
 leave the link before the word could reach it, so the hold never delays
 the word on the link (see Budgets, Partial words).
 
+A taken word passes two register levels before it is packed. The first has
+a register for each group of three sources (ports 0 to 2, ports 3 to 5,
+and ports 6 and 7 with the response holding register), which takes the
+head of the group's current source under a copy of the current select, so
+it can be placed beside those sources. The second ORs the three groups and
+inverts the FCS bytes. A word taken in cycle 0 moves on as follows:
+
+=====  ======================================================================
+Cycle  Stage
+=====  ======================================================================
+0      taken from its source (``take``)
+1      group registers (``group_word``, ``group_tag``)
+2      ``merge_word`` and ``merge_tag``, rotated and packed
+3      entry register, written into the output queue at the end of the cycle
+4      read into the queue's output register, at the earliest
+5      written into the link FIFO, at the earliest
+=====  ======================================================================
+
+The packer takes a word only while the output queue holds 9 entries or
+fewer (``QUEUE_LIMIT``). Once it stops, the word of that cycle and those in
+the group, merge and entry registers are still to arrive, and the last of
+them can leave a partial word that is then sent with fill. At most five
+more entries are therefore written, and the 16-entry queue holds at most
+14. The unit testbench fails when it holds more.
+
 ``link_tx`` (``link_tx_word`` with ``link_tx_edge``): ``eclk, sclk, rst``,
 ``fifo_valid, fifo_data[159:0], fifo_pop`` from the upstream link FIFO,
 side-channel inputs in the core domain (``core_clk, core_rst,

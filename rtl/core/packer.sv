@@ -35,9 +35,10 @@ module packer
   localparam int SOURCES     = PORTS + 1;   // eight buffers, then the response queue
   localparam int RESPONSE    = PORTS;
   localparam int QUEUE_DEPTH = 16;
-  // Taking stops at this queue level. At most three entries are still in
-  // flight behind it, one of them a partial word sent with fill.
-  localparam int QUEUE_LIMIT = QUEUE_DEPTH - 6;
+  // Taking stops above this queue level. The take of that cycle, the words
+  // in the group, merge and entry registers and one partial word sent with
+  // fill can still arrive, so the queue never holds more than QUEUE_LIMIT + 5.
+  localparam int QUEUE_LIMIT = QUEUE_DEPTH - 7;
   // The link FIFO level arrives two cycles late, so writing stops early.
   localparam int FIFO_LIMIT  = LINK_FIFO_WORDS - 8;
   // A lone partial word waits while the link FIFO shows this many entries.
@@ -217,7 +218,6 @@ module packer
       cand_cost   <= '0;
       last_source <= 4'(RESPONSE);
       cur_valid   <= 1'b0;
-      cur_select  <= '0;
     end else begin
       if (cand_free) begin
         cand_valid <= pick_valid;
@@ -234,11 +234,15 @@ module packer
         pick_select <= SOURCES'(1) << pick_kept[3:0];
         pick_source <= pick_kept[3:0];
       end
-      if (cur_free) begin
-        cur_valid <= move;
-        if (move) cur_select <= cand_select;
-      end
+      if (cur_free) cur_valid <= move;
     end
+
+  // The source mux has a copy of cur_select of its own (group_select). The two
+  // are equal, so synthesis merges them unless both processes are kept.
+  (* keep *)
+  always_ff @(posedge clk or posedge rst_local)
+    if (rst_local)             cur_select <= '0;
+    else if (cur_free && move) cur_select <= cand_select;
 
   // CREDIT
   // avail follows grant_used - spent, where spent grows by a record's cost
@@ -316,50 +320,91 @@ module packer
     endcase
   endfunction
 
+  // Each group of three sources has a register of its own, which can be
+  // placed by those sources, so the eight streams meet in three words and
+  // not in one nine-way mux (the overuse of run 46 seed 2).
+  localparam int GROUPS      = 3;   // ports 0 to 2, ports 3 to 5, ports 6 and 7 with the response
+  localparam int GROUP_WIDTH = SOURCES / GROUPS;
+
+  typedef struct packed {
+    logic       first;
+    logic       last;
+    logic [3:0] end_m1;
+    logic [6:0] cost;
+    logic       invert;
+  } head_tag_t;
+
+  logic [SOURCES-1:0] group_select;
+
+  (* keep *)
+  always_ff @(posedge clk or posedge rst_local)
+    if (rst_local)             group_select <= '0;
+    else if (cur_free && move) group_select <= cand_select;
+
+  head_tag_t    head_tag [SOURCES];
+  head_tag_t    group_tag_next [GROUPS];
+  logic [127:0] group_word_next [GROUPS];
+  head_tag_t    group_tag [GROUPS];
+  logic [127:0] group_word [GROUPS];
+  logic         group_valid;
+
+  always_comb
+    for (int s = 0; s < SOURCES; s++)
+      head_tag[s] = '{head_first[s], head_last[s], head_end[s], head_cost[s], head_invert[s]};
+
+  always_comb
+    for (int g = 0; g < GROUPS; g++) begin
+      group_tag_next[g]  = '0;
+      group_word_next[g] = '0;
+      for (int i = 0; i < GROUP_WIDTH; i++)
+        if (group_select[g * GROUP_WIDTH + i]) begin
+          group_tag_next[g]  = group_tag_next[g]  | head_tag[g * GROUP_WIDTH + i];
+          group_word_next[g] = group_word_next[g] | head_data[g * GROUP_WIDTH + i];
+        end
+    end
+
+  always_ff @(posedge clk or posedge rst_local)
+    if (rst_local) group_valid <= 1'b0;
+    else           group_valid <= take;
+
+  always_ff @(posedge clk)
+    for (int g = 0; g < GROUPS; g++) begin
+      group_tag[g]  <= group_tag_next[g];
+      group_word[g] <= group_word_next[g];
+    end
+
+  // Groups joined, FCS inverted
   word_tag_t    merge_tag;
   logic [127:0] merge_word;
-  logic [127:0] select_word;
-  logic         select_last;
-  logic [3:0]   select_end;
-  logic [6:0]   select_cost;
-  logic         select_first;
-  logic         select_invert;
+  head_tag_t    joined_tag;
+  logic [127:0] joined_word;
   logic [15:0]  fcs_bytes;
 
   always_comb begin
-    select_word   = '0;
-    select_first  = 1'b0;
-    select_last   = 1'b0;
-    select_end    = '0;
-    select_cost   = '0;
-    select_invert = 1'b0;
-    for (int s = 0; s < SOURCES; s++)
-      if (cur_select[s]) begin
-        select_word   = select_word   | head_data[s];
-        select_first  = select_first  | head_first[s];
-        select_last   = select_last   | head_last[s];
-        select_end    = select_end    | head_end[s];
-        select_cost   = select_cost   | head_cost[s];
-        select_invert = select_invert | head_invert[s];
-      end
+    joined_tag  = '0;
+    joined_word = '0;
+    for (int g = 0; g < GROUPS; g++) begin
+      joined_tag  = joined_tag  | group_tag[g];
+      joined_word = joined_word | group_word[g];
+    end
 
-    fcs_bytes = select_invert ? fcs_mask(select_last, select_end) : '0;
+    fcs_bytes = joined_tag.invert ? fcs_mask(joined_tag.last, joined_tag.end_m1) : '0;
   end
 
   always_ff @(posedge clk or posedge rst_local)
     if (rst_local) merge_tag <= '0;
     else begin
-      merge_tag.valid    <= take;
-      merge_tag.first    <= select_first;
-      merge_tag.last     <= select_last;
-      merge_tag.bytes_m1 <= select_last ? select_end : 4'd15;
-      merge_tag.cost     <= select_cost;
+      merge_tag.valid    <= group_valid;
+      merge_tag.first    <= joined_tag.first;
+      merge_tag.last     <= joined_tag.last;
+      merge_tag.bytes_m1 <= joined_tag.last ? joined_tag.end_m1 : 4'd15;
+      merge_tag.cost     <= joined_tag.cost;
     end
 
-  // The word is loaded on every cycle, so that take does not fan out to its
-  // 128 enables. It is zeroed at the rotation when no word was taken.
+  // The word is loaded on every cycle, so that group_valid does not fan out
+  // to its 128 enables. It is zeroed at the rotation when no word was taken.
   always_ff @(posedge clk)
-    for (int b = 0; b < 16; b++) merge_word[8*b +: 8] <= select_word[8*b +: 8] ^ {8{fcs_bytes[b]}};
+    for (int b = 0; b < 16; b++) merge_word[8*b +: 8] <= joined_word[8*b +: 8] ^ {8{fcs_bytes[b]}};
 
   // BYTE PACKING
   // Each word is rotated to the current fill and merged behind the bytes
@@ -501,10 +546,12 @@ module packer
       if (take) cur_fresh <= 1'b0;
       if (cur_free && move) cur_fresh <= 1'b1;
     end
-    if (!rst && take && select_first != cur_fresh)
+    if (!rst && take && ((head_first & cur_select) != '0) != cur_fresh)
       $error("packer: record boundary lost in a stream");
     if (entry_valid && !queue_pop && queue_count == 5'(QUEUE_DEPTH))
       $error("packer: output queue overflow");
+    if (queue_count > 5'(QUEUE_LIMIT + 5))
+      $error("packer: output queue above its limit and the entries in flight");
     if (!rst && cand_valid && credit_ok != (avail >= 16'(cand_cost)))
       $error("packer: registered credit check differs from the credit");
     if (!rst && pick_valid && (head_valid & head_first & pick_select) == '0)

@@ -221,7 +221,7 @@ module packer_rate_tb;
         if (flush_request[p]) fail($sformatf("port %0d flush", p));
         if (u_packer.take && u_packer.cur_select[p]) begin
           taken_words[p]++;
-          if (u_packer.select_last) taken_records[p]++;
+          if (u_packer.last_any) taken_records[p]++;
         end
       end
   end

@@ -417,10 +417,10 @@ module packer_tb;
     if (!window_closed && starts >= 4 * PORTS && !u_packer.take)
       idle_cycles++;
     if (u_packer.take && !window_closed) begin
-      if (u_packer.select_first && !u_packer.cur_select[PORTS]) begin
+      if ((u_packer.head_first & u_packer.cur_select) != '0 && !u_packer.cur_select[PORTS]) begin
         starts++;
         if (starts == 4 * PORTS) first_cycle = cycle;
-      end else if (u_packer.select_first && starts >= 4 * PORTS) begin
+      end else if ((u_packer.head_first & u_packer.cur_select) != '0 && starts >= 4 * PORTS) begin
         response_starts++;
       end
       if (starts >= 4 * PORTS) last_cycle = cycle;
