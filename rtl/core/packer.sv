@@ -323,8 +323,23 @@ module packer
   // Each group of three sources has a register of its own, which can be
   // placed by those sources, so the eight streams meet in three words and
   // not in one nine-way mux (the overuse of run 46 seed 2).
-  localparam int GROUPS      = 3;   // ports 0 to 2, ports 3 to 5, ports 6 and 7 with the response
+  localparam int GROUPS      = 3;
   localparam int GROUP_WIDTH = SOURCES / GROUPS;
+  // Members by place on the die: the west ports with port 7 below them,
+  // the middle ports with the response queue, the east ports with port 6.
+  function automatic int member(input int group, input int index);
+    case (group * GROUP_WIDTH + index)
+      0: return 0;
+      1: return 1;
+      2: return 7;
+      3: return 2;
+      4: return 3;
+      5: return RESPONSE;
+      6: return 4;
+      7: return 5;
+      default: return 6;
+    endcase
+  endfunction
 
   typedef struct packed {
     logic       first;
@@ -357,9 +372,9 @@ module packer
       group_tag_next[g]  = '0;
       group_word_next[g] = '0;
       for (int i = 0; i < GROUP_WIDTH; i++)
-        if (group_select[g * GROUP_WIDTH + i]) begin
-          group_tag_next[g]  = group_tag_next[g]  | head_tag[g * GROUP_WIDTH + i];
-          group_word_next[g] = group_word_next[g] | head_data[g * GROUP_WIDTH + i];
+        if (group_select[member(g, i)]) begin
+          group_tag_next[g]  = group_tag_next[g]  | head_tag[member(g, i)];
+          group_word_next[g] = group_word_next[g] | head_data[member(g, i)];
         end
     end
 

@@ -9,7 +9,7 @@ module packer_order_tb;
 
   initial begin
     if (!$value$plusargs("seed=%d", seed))               seed = 1;
-    if (!$value$plusargs("latency=%d", latency))         latency = 4;
+    if (!$value$plusargs("latency=%d", latency))         latency = 5;
     if (!$value$plusargs("queue_bound=%d", queue_bound)) queue_bound = 14;
   end
 
