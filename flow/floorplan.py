@@ -38,6 +38,15 @@ READ_STAGE = [("u_rx_read", True)]
 # buffer stay free like every other FF: bound to the port regions they held
 # the heap placer in its first legalisation for over 40 minutes on every
 # seed (run 38).
+# The packer's source merge has a register per group of three sources,
+# which sits in the middle band with the far ends of its sources' stream
+# pipes, so that three group words cross to the packer instead of eight
+# streams (router2's overuse gathered at the packer's inputs in runs 68
+# and 69). A group's LUTs are found from its registers back through the
+# logic that drives them, because they are named after the shared net.
+MERGE_GROUPS = {"merge west": (0, (0, 1, 7)), "merge middle": (1, (2, 3)), "merge east": (2, (4, 5, 6))}
+PIPE_FAR = re.compile(r"^port\[(\d)\]\.u_rx_pipe\.(entries|read_pointer|write_pointer|move|write_)")
+GROUP_REGISTER = re.compile(r"^u_packer\.group_(word|tag)\[(\d)\]")
 LINK_UNITS = [("u_link_tx", True)]
 LINK_RX_UNITS = [("u_link_rx", True)]
 
@@ -150,6 +159,37 @@ def collect(context, groups):
     return members
 
 
+def merge_members(context):
+    """LUTs and distributed RAM of each merge group: far pipe ends by name, group logic by its fan-in."""
+    members = {name: {} for name in MERGE_GROUPS}
+    by_index = {index: name for name, (index, _) in MERGE_GROUPS.items()}
+    by_port = {p: name for name, (_, ports) in MERGE_GROUPS.items() for p in ports}
+    for cell_name, cell in context.cells:
+        name = cell_name.lstrip("\\")
+        far = PIPE_FAR.match(name)
+        if far and int(far[1]) in by_port and cell.type in ("TRELLIS_COMB", "TRELLIS_RAMW"):
+            members[by_port[int(far[1])]][cell_name] = cell.type
+        register = GROUP_REGISTER.match(name)
+        if register and cell.type == "TRELLIS_FF":
+            group = members[by_index[int(register[2])]]
+            frontier = [cell]
+            for _ in range(3):
+                drivers = []
+                for sink in frontier:
+                    for port in ("DI", "M", "A", "B", "C", "D"):
+                        if port not in sink.ports or sink.ports[port].net is None:
+                            continue
+                        driver = sink.ports[port].net.driver.cell
+                        if driver is not None and driver.type == "TRELLIS_COMB" and driver.name not in group:
+                            group[driver.name] = driver.type
+                            drivers.append(driver)
+                frontier = drivers
+    for name, cells in members.items():
+        if not cells:
+            raise SystemExit(f"floorplan: no cells for {name}")
+    return members
+
+
 def join_clusters(context, members):
     """Give every cell of a placement cluster the region that most of its cells have.
 
@@ -220,6 +260,7 @@ def plan(context):
     groups["link tx"] = pattern("", LINK_UNITS)
     groups["link rx"] = pattern("", LINK_RX_UNITS)
     members = collect(context, groups)
+    members.update(merge_members(context))
     moved = join_clusters(context, members)
     print(f"floorplan: {moved} cells follow the region of their cluster")
     need = {name: demand(cells) for name, cells in members.items()}
@@ -300,6 +341,23 @@ def plan(context):
         if need["link tx"] <= FILL * fabric.capacity(box):
             break
     boxes["link tx"] = box
+
+    # The merge groups share the middle band between the link regions, each
+    # centred on its sources' ports.
+    low, high = boxes["link rx"][2] + 1, boxes["link tx"][0] - 1
+    rows = (top, bottom)
+    widths = {name: fabric.least_width(need[name] / FILL, *rows) for name in MERGE_GROUPS}
+    while True:
+        spans = spread([(name, sum(centre[p] for p in ports) / len(ports), widths[name])
+                        for name, (_, ports) in MERGE_GROUPS.items()], low, high)
+        short = [name for name in MERGE_GROUPS
+                 if need[name] > FILL * fabric.capacity((spans[name][0], top, spans[name][1], bottom))]
+        if not short:
+            break
+        for name in short:
+            widths[name] += 1
+    for name in MERGE_GROUPS:
+        boxes[name] = (spans[name][0], top, spans[name][1], bottom)
 
     return fabric, boxes, members, need, memory_plan(context, fabric, centre, edge)
 
