@@ -44,9 +44,10 @@ READ_STAGE = [("u_rx_read", True)]
 # streams (router2's overuse gathered at the packer's inputs in runs 68
 # and 69). A group's LUTs are found from its registers back through the
 # logic that drives them, because they are named after the shared net.
-MERGE_GROUPS = {"merge west": (0, (0, 1, 7)), "merge middle": (1, (2, 3)), "merge east": (2, (4, 5, 6))}
+MERGE_GROUPS = {"merge west": (0, 1, 7), "merge middle": (2, 3), "merge east": (4, 5, 6)}
 PIPE_FAR = re.compile(r"^port\[(\d)\]\.u_rx_pipe\.(entries|read_pointer|write_pointer|move|write_)")
-GROUP_REGISTER = re.compile(r"^u_packer\.group_(word|tag)\[(\d)\]")
+GROUP_REGISTER = re.compile(r"^u_packer\.group_(word|tag)\[")
+OUT_DATA = re.compile(r"^port\[(\d)\]\.u_rx_pipe\.out_data")
 LINK_UNITS = [("u_link_tx", True)]
 LINK_RX_UNITS = [("u_link_rx", True)]
 
@@ -162,28 +163,36 @@ def collect(context, groups):
 def merge_members(context):
     """LUTs and distributed RAM of each merge group: far pipe ends by name, group logic by its fan-in."""
     members = {name: {} for name in MERGE_GROUPS}
-    by_index = {index: name for name, (index, _) in MERGE_GROUPS.items()}
-    by_port = {p: name for name, (_, ports) in MERGE_GROUPS.items() for p in ports}
+    by_port = {p: name for name, ports in MERGE_GROUPS.items() for p in ports}
     for cell_name, cell in context.cells:
         name = cell_name.lstrip("\\")
         far = PIPE_FAR.match(name)
         if far and int(far[1]) in by_port and cell.type in ("TRELLIS_COMB", "TRELLIS_RAMW"):
             members[by_port[int(far[1])]][cell_name] = cell.type
-        register = GROUP_REGISTER.match(name)
-        if register and cell.type == "TRELLIS_FF":
-            group = members[by_index[int(register[2])]]
-            frontier = [cell]
-            for _ in range(3):
-                drivers = []
-                for sink in frontier:
-                    for port in ("DI", "M", "A", "B", "C", "D"):
-                        if port not in sink.ports or sink.ports[port].net is None:
-                            continue
-                        driver = sink.ports[port].net.driver.cell
-                        if driver is not None and driver.type == "TRELLIS_COMB" and driver.name not in group:
-                            group[driver.name] = driver.type
-                            drivers.append(driver)
-                frontier = drivers
+        # Synthesis names every group register after the first group, so a
+        # register's group is found from the pipes that feed its logic.
+        if not (GROUP_REGISTER.match(name) and cell.type == "TRELLIS_FF"):
+            continue
+        logic, sources = {}, collections.Counter()
+        frontier = [cell]
+        for _ in range(3):
+            drivers = []
+            for sink in frontier:
+                for port in ("DI", "M", "A", "B", "C", "D"):
+                    if port not in sink.ports or sink.ports[port].net is None:
+                        continue
+                    driver = sink.ports[port].net.driver.cell
+                    if driver is None:
+                        continue
+                    source = OUT_DATA.match(driver.name.lstrip("\\"))
+                    if source and int(source[1]) in by_port:
+                        sources[by_port[int(source[1])]] += 1
+                    elif driver.type == "TRELLIS_COMB" and driver.name not in logic:
+                        logic[driver.name] = driver.type
+                        drivers.append(driver)
+            frontier = drivers
+        if sources:
+            members[sources.most_common(1)[0][0]].update(logic)
     for name, cells in members.items():
         if not cells:
             raise SystemExit(f"floorplan: no cells for {name}")
@@ -349,7 +358,7 @@ def plan(context):
     widths = {name: fabric.least_width(need[name] / FILL, *rows) for name in MERGE_GROUPS}
     while True:
         spans = spread([(name, sum(centre[p] for p in ports) / len(ports), widths[name])
-                        for name, (_, ports) in MERGE_GROUPS.items()], low, high)
+                        for name, ports in MERGE_GROUPS.items()], low, high)
         short = [name for name in MERGE_GROUPS
                  if need[name] > FILL * fabric.capacity((spans[name][0], top, spans[name][1], bottom))]
         if not short:
