@@ -1979,6 +1979,47 @@ overuse rises, so nets are being pushed onto longer detours that overlap
 again, and the timing-driven rip-up is not the cause: run 68 seed 4 and
 run 69 seed 2 diverged with 0 to 10 failing arcs in most iterations.
 
+## Router2's alternate weights and the congestion maps of runs 68 and 69
+
+Two copies of run 67's stopped grade 7 seeds 2 and 4 were routed with
+`--router2-alt-weights`, which holds the present-congestion weight at 5
+instead of raising it by 2 each iteration (from 0.5) and halves the
+history weight. Both placements are those of run 67 (same netlist and
+seed). With the default weights they had reached 288 (seed 2, iteration
+33) and 872 (seed 4, iteration 27) before diverging. With the alternate
+weights neither diverged, and neither came near a legal routing:
+
+| Overused wires at iteration | 10 | 20 | 40 | 60 | 80 | Last |
+|---|---|---|---|---|---|---|
+| Seed 2, alternate weights | 11,173 | 6,201 | 3,725 | 3,120 | 2,730 | 2,200 at 97 |
+| Seed 4, alternate weights | 11,283 | 7,074 | 4,994 | | | 4,347 at 55 |
+
+The routes used less wire (1,168,000 against 1,187,000 on the seeds that
+route with the default weights), and the overuse fell by about 1 % an
+iteration after iteration 60. Both copies were stopped by hand, and the
+flow keeps the default weights.
+
+Copies of run 69 seed 1 (grade 8) and run 68 seed 4 (grade 7) wrote
+router2's congestion maps (`--router2-heatmap`). Both show the same block:
+
+| Overuse by 10 x 10 tiles | Run 69 seed 1, iteration 20 | Run 68 seed 4, iteration 37 |
+|---|---|---|
+| X70 to X79, Y60 to Y69 | 632 (15 %) | 303 (18 %) |
+| X80 to X89, Y60 to Y69 | 587 (14 %) | 360 (21 %) |
+| X60 to X69, Y60 to Y69 | 373 (9 %) | 64 (4 %) |
+| X70 to X79, Y50 to Y59 | 306 (7 %) | 166 (10 %) |
+| whole device | 4,096 | 1,688 |
+
+By net, the largest shares of the overuse at iteration 18 of run 69 seed 1
+are the stream pipes' forward data (12 %), the read stages' output words
+(7 %), the pipes' output words into the packer (6 %), the locator's open
+and head state (7 %), the packer's fill logic and `cur_free` (7 %) and the
+read stages' FIFO writes (4 %): the eight 141-bit receive streams meet the
+packer in the 12 rows between the top port regions (to Y57) and the bottom
+ones (from Y70), beside the read stages of ports 3 and 4, which sit at the
+lower edge of their regions. The overuse is on the two- and six-tile wires
+both ways (H02 577, V02 376, H06 291, V06 244 at iteration 18).
+
 ## Next
 
 - The packer's pick: the cost of the picked record is read through the
