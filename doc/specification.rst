@@ -244,10 +244,11 @@ leave the link before the word could reach it, so the hold never delays
 the word on the link (see Budgets, Partial words).
 
 A taken word passes two register levels before it is packed. The first has
-a register for each group of three sources (ports 0 to 2, ports 3 to 5,
-and ports 6 and 7 with the response holding register), which takes the
-head of the group's current source under a copy of the current select, so
-it can be placed beside those sources. The second ORs the three groups and
+a register for each group of three sources, grouped by their place on the
+die (ports 0, 1 and 7, ports 2 and 3 with the response holding register,
+and ports 4 to 6), which takes the head of the group's current source
+under a copy of the current select, so it can be placed beside those
+sources. The second ORs the three groups and
 inverts the FCS bytes. A word taken in cycle 0 moves on as follows:
 
 =====  ======================================================================
