@@ -208,7 +208,6 @@ module rx_read_stage
   assign out_free = ~out_valid | out_ready;
   assign pop      = rd_ready & ~filling & out_free & (fifo_count != '0) & (~bad | handing);
   assign fill     = filling & out_free;
-  assign handing  = hand_left != '0;
 
   always_ff @(posedge clk or posedge rst_local)
     if (rst_local) begin
@@ -231,6 +230,15 @@ module rx_read_stage
       end
       if (!rd_ready && handing && !filling) filling <= 1'b1;
     end
+
+  // handing is hand_left != 0 kept as a flop, so that the flush decision
+  // and the FIFO's clear do not wait on the count's compare (port 3 of
+  // run 70 seed 2 ran from hand_left through handing, flush_now and clear
+  // into the FIFO's write enable in 12.67 ns).
+  always_ff @(posedge clk or posedge rst_local)
+    if (rst_local) handing <= 1'b0;
+    else if (pop)  handing <= head.first ? head.cost != 7'd1 : hand_left != 7'd1;
+    else if (fill) handing <= hand_left != 7'd1;
 
   always_ff @(posedge clk or posedge rst_local)
     if (rst_local) out_valid <= 1'b0;
@@ -264,6 +272,8 @@ module rx_read_stage
       $error("rx_read_stage: prefetch FIFO overflow");
     if (pop && head.first == handing)
       $error("rx_read_stage: record boundary lost at the hand-out");
+    if (handing != (hand_left != '0))
+      $error("rx_read_stage: handing differs from the words left");
   end
 `endif
 

@@ -49,6 +49,7 @@ module tx_mac_core
   logic [15:0]  arrive_bad;
   logic         pop, restart, flushing, flush_next, issue, arrive;
   logic [10:0]  commit_local;               // rd_commit a cycle late
+  logic [1:0]   release_behind;             // head_pointer - rd_release, so no compare of the two
   logic         ready_local;                // rd_ready a cycle late
   logic [10:0]  read_next;                  // read_pointer + 1
   logic         word_waiting;               // read_pointer differs from the last commit copy
@@ -127,6 +128,7 @@ module tx_mac_core
       read_pointer <= '0;
       head_pointer <= '0;
       rd_release   <= '0;
+      release_behind <= '0;
       read_pipe    <= '0;
       in_flight    <= '0;
       queue_count  <= '0;
@@ -138,6 +140,7 @@ module tx_mac_core
       read_pointer <= '0;
       head_pointer <= '0;
       rd_release   <= '0;
+      release_behind <= '0;
       read_pipe    <= '0;
       in_flight    <= '0;
       queue_count  <= '0;
@@ -163,7 +166,8 @@ module tx_mac_core
       queue_count <= queue_count + {1'b0, arrive} - {1'b0, pop};
 
       // the released pointer crosses in Gray code, so it moves one word at a time
-      if (rd_release != head_pointer) rd_release <= rd_release + 11'd1;
+      if (release_behind != 2'd0) rd_release <= rd_release + 11'd1;
+      release_behind <= release_behind + {1'b0, pop} - {1'b0, release_behind != 2'd0};
     end
 
   // HEADER FIELDS
@@ -401,6 +405,10 @@ module tx_mac_core
     if (state == F_DATA && !restart
         && (lane_byte != word0[8*lane +: 8] || lane_parity_error != bad0[lane]))
       $error("tx_mac_core: shifted byte differs from byte %0d of the queue's front", lane);
+
+  always @(posedge clk)
+    if (11'(head_pointer - rd_release) != {9'd0, release_behind})
+      $error("tx_mac_core: release count differs from the pointers");
 `endif
 
 endmodule
