@@ -39,13 +39,14 @@ READ_STAGE = [("u_rx_read", True)]
 # the heap placer in its first legalisation for over 40 minutes on every
 # seed (run 38).
 # The packer's source merge has a register per group of three sources,
-# which sits in the middle band with the far ends of its sources' stream
-# pipes, so that three group words cross to the packer instead of eight
-# streams (router2's overuse gathered at the packer's inputs in runs 68
-# and 69). A group's LUTs are found from its registers back through the
+# which sits in the middle band by its sources' ports, so that three group
+# words cross to the packer instead of eight streams (router2's overuse
+# gathered at the packer's inputs in runs 68 and 69). The far ends of the
+# stream pipes are left free: bound with the groups, their distributed RAM
+# held the heap placer in legalisation on three of eight seeds (runs 70
+# and 71). A group's LUTs are found from its registers back through the
 # logic that drives them, because they are named after the shared net.
 MERGE_GROUPS = {"merge west": (0, 1, 7), "merge middle": (2, 3), "merge east": (4, 5, 6)}
-PIPE_FAR = re.compile(r"^port\[(\d)\]\.u_rx_pipe\.(entries|read_pointer|write_pointer|move|write_)")
 GROUP_REGISTER = re.compile(r"^u_packer\.group_(word|tag)\[")
 OUT_DATA = re.compile(r"^port\[(\d)\]\.u_rx_pipe\.out_data")
 LINK_UNITS = [("u_link_tx", True)]
@@ -161,14 +162,11 @@ def collect(context, groups):
 
 
 def merge_members(context):
-    """LUTs and distributed RAM of each merge group: far pipe ends by name, group logic by its fan-in."""
+    """LUTs of each merge group, found from its registers through the logic that drives them."""
     members = {name: {} for name in MERGE_GROUPS}
     by_port = {p: name for name, ports in MERGE_GROUPS.items() for p in ports}
     for cell_name, cell in context.cells:
         name = cell_name.lstrip("\\")
-        far = PIPE_FAR.match(name)
-        if far and int(far[1]) in by_port and cell.type in ("TRELLIS_COMB", "TRELLIS_RAMW"):
-            members[by_port[int(far[1])]][cell_name] = cell.type
         # Synthesis names every group register after the first group, so a
         # register's group is found from the pipes that feed its logic.
         if not (GROUP_REGISTER.match(name) and cell.type == "TRELLIS_FF"):
