@@ -2020,6 +2020,65 @@ ones (from Y70), beside the read stages of ports 3 and 4, which sit at the
 lower edge of their regions. The overuse is on the two- and six-tile wires
 both ways (H02 577, V02 376, H06 291, V06 244 at iteration 18).
 
+## Runs 70 and 71: the source merge in three placed groups, commit 339ae69
+
+The congestion maps put the overuse where the eight receive streams meet
+the packer. Commit edb2a73 brings back the packer's two-level source merge
+(runs 53 and 54, the groups' select copy kept), now with its groups by
+place on the die: ports 0, 1 and 7, ports 2 and 3 with the response
+queue, ports 4, 5 and 6. The floorplan binds each group's logic and the
+far ends of its sources' stream pipes to a region of the middle band
+centred on its ports (X19 to X39, X66 to X80 and X81 to X101, Y58 to Y69),
+so that three group words cross to the packer instead of eight streams. A
+first form (commit 89d852b) bound all three groups' logic to the west
+region, because synthesis names every group register after the first
+group, and was stopped in placement; commit 339ae69 finds each register's
+group from the pipes that feed it. The merge adds a cycle from take to
+link FIFO write (five, as in runs 53 and 54), which the word-order test
+now expects. `make release SPEED=7` (run 70, 43 min 21 s) and `make
+release` (run 71, 42 min 16 s) from fresh clones.
+
+| Seed | Run 70 (grade 7) | Run 71 (grade 8) |
+|---|---|---|
+| 1 | stopped: 316 at iteration 77 against 124 at 46 | routed at iteration 84, passes |
+| 2 | routed at iteration 134 | stopped by hand after 40 min in the heap placer's first legalisation |
+| 4 | routed at iteration 160 | stopped: 1,973 at 47 against 966 at 30 |
+| 6 | stopped by hand after 40 min in the heap placer's legalisation | stopped by hand, as seed 2 |
+
+| Clock | Target | Run 70 seed 2 | seed 4 | Run 71 seed 1 |
+|---|---|---|---|---|
+| clk_core | 78.125 | 78.91 | **77.86** | 79.25 |
+| clk_ref | 125 | **124.84** | **123.67** | 129.17 |
+| receive clocks | 125 | 130.02 and up | met | 142.82 and up |
+| clk_link_rx_word | 125 | 127.67 | **124.08** | 138.29 |
+| clk_link_tx_word | 125 | 125.71 | 127.88 | 132.98 |
+
+Run 71's committed seed 1 meets every clock, hold (worst 0.359 ns), the
+crossing check (6,730 paths, 0 errors) and the pin windows, and packs, but
+no other seed routed: `release: FAIL, no other seed passes`. The seeds
+that reached the router converged much faster than before: run 70 seed 2
+reached 0 overused wires by iteration 134 and run 71 seed 1 by 84, with
+iterations of seconds once the overuse was low. Run 70's committed seed
+held 124 to 165 overused wires from iteration 44 to 67 while the failing
+timing arcs that `--tmg-ripup` reroutes grew from 8 to 149 a round, and
+then rose to 316.
+
+Three seeds stayed in the heap placer's legalisation after its first to
+third iteration, which on other seeds take 20 to 80 s, as in run 38 when
+flops were bound to regions: the far ends' distributed RAM and the flops
+clustered with it were bound to the small merge regions. Commit ad4a527
+leaves the far ends free and binds only the groups' logic.
+
+The grade 7 misses: clk_ref on seed 2 is port 3's transmit MAC, the
+released pointer's 11-bit compare with a 3.53 ns route between two tiles
+of its carry chain (8.01 ns); on seed 4 the egress rewrite's `patch_next`
+after the correction sum's carry chain and four LUTs (8.09 ns). clk_core on
+seed 2 (met at 12.67 ns) ran from port 3's read stage count through
+`handing`, `flush_now` and `clear` into its FIFO's write enable. Commit
+1afcb3d keeps `handing` as a flop and steps the released pointer on a
+two-bit count of the words it is behind (both checked in simulation).
+Placement of run 71 seed 1: `runs/full_size_run71_placement.png`.
+
 ## Next
 
 - The packer's pick: the cost of the picked record is read through the
