@@ -350,13 +350,13 @@ known misses of G1.
      - none
      - No fix needed.
      - ``make unit-packer``, the word-order test at seeds 1 to 3 beside the 18 smoke cases. Every record is parsed from the link FIFO entries against what its source offered, with the FCS inversion, costs and spent sum. The source changes on 2,004 consecutive takes. ``tb/unit/packer/run.sh order +latency=4`` passes on the packer of commit ea7c00e. ``make unit-packer-r10`` passes 134 of 134 runs at commit 37f1cb2, whose RTL is that of commit 4aa05de.
-     - holds (commit 23b76d5). Placed at full size the merge raised router2's overuse at both grades (runs 53 and 54), and commit 95166b0 takes it out. The word-order test stays, with the four cycles of the packer on the line, and passes on it.
+     - holds (commit 23b76d5). Placed at full size the merge raised router2's overuse at both grades (runs 53 and 54), and commit 95166b0 took it out. Commit edb2a73 brings it back with its groups by place on the die (ports 0, 1 and 7; ports 2 and 3 with the response; ports 4, 5 and 6), each group's logic bound to a region by its ports (runs 70 to 73). The regrouping changes which sources share a register, not the stages or resets; the word-order test expects five cycles again and passes at seeds 1 to 3 (commit 1afcb3d). The regrouped merge has not been through a review of its own.
    * - G11
      - Output queue bound. With the link stalled and its FIFO empty, taking stops once 10 entries are queued. The three words in the group, merge and entry registers and, when the last of them ends a record, one partial word sent with fill bring the queue to 14 of 16 and no more. The packer's own check compares the count with ``QUEUE_LIMIT + 5``, which moves with the parameter. With ``QUEUE_LIMIT`` at 10, as in release 1.0 but with the extra stage, the queue holds 15 entries, and neither that check nor the overflow check (16 entries) reports it.
      - low
      - The testbench now checks the count against 14 and requires that 14 is reached. The packer's check should compare with ``QUEUE_DEPTH - 2``. It is left as it is, because the RTL was under review.
      - The word-order test of ``make unit-packer`` in 20 link stalls. A copy with ``QUEUE_LIMIT`` 10 fails with 15 entries.
-     - testbench done (commit 23b76d5). The packer on the line, without the merge, has only the overflow check, and the word-order test finds the queue at 14 at most with ``QUEUE_LIMIT`` 10.
+     - testbench done (commit 23b76d5). With the merge back on the line (commit edb2a73) ``QUEUE_LIMIT`` is 9 and the packer's own check compares with ``QUEUE_LIMIT + 5`` again.
    * - G12
      - The specification gives 6.152 cycles per record at 69 bytes for ``make unit-packer`` at commits 459ce0f and 4ad9027, and the merge's commit message repeats it. On this branch the case measures 6.157, with the one-level mux (commit 33d8fb9) and with the two-level merge (commit 566ffcb) alike, and commit 4ad9027 is not on the branch. The budget is 6.953, and 64 and 65 bytes measure 5.144 as stated.
      - low

@@ -31,6 +31,20 @@ results of this tree are in `runs/full_size.md`, runs 46 onward.
   simulation.
 - Receive clocks: port 2's receive clock is bound to its fastest route to
   the global buffer, as those of ports 6 and 7 are.
+- Packer: the held pick's cost is read from the stream heads through the
+  registered one-hot select instead of being registered behind the
+  round-robin index; checked against the registered value in simulation.
+- Packer: the source merge takes two register levels again, with a
+  register for each group of three sources (ports 0, 1 and 7; ports 2 and
+  3 with the response queue; ports 4, 5 and 6). A taken word reaches the
+  link FIFO five core cycles after its take, one more than in 1.0.0, and
+  taking stops above 9 queued entries instead of 10.
+- Floorplan: each merge group's logic is bound to a region of the middle
+  band centred on its ports.
+- Read stages: `handing` is a flop, checked against the words left in
+  simulation.
+- Transmit MAC: the released pointer steps on a two-bit count of the
+  words it is behind, checked against the pointers in simulation.
 - Release number 2.0.0 in `VERSION` and the `VERSION` register
   (0x00020000); not yet released.
 - Testbench: `reset_reference_calibrated`, a listed miss of design review

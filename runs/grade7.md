@@ -51,27 +51,32 @@ device part is `INGRESS_CAL` above.
 
 ## Utilization by unit
 
-`scripts/unit_utilization.py` on the netlist of commit 05e8251 (runs 65
-and 66), against release 1.0 (commit 6a3f330):
+`scripts/unit_utilization.py` on the netlist of commit ad4a527 (runs 72
+and 73, RTL of commit 1afcb3d), against release 1.0 (commit 6a3f330):
 
 | Unit | LUTs 1.0 | LUTs now | FFs 1.0 | FFs now |
 |---|---|---|---|---|
-| RGMII MAC with statistics | 12,905 | 13,051 (+1.1 %) | 10,986 | 11,008 (+0.2 %) |
-| Frame buffers | 2,032 | 1,964 (-3.3 %) | 7,520 | 6,571 (-12.6 %) |
-| Egress rewrite and ingress stamp | 13,199 | 13,218 | 18,264 | 18,278 |
-| Link lanes and FIFOs | 3,695 | 3,797 (+2.8 %) | 3,959 | 3,986 |
-| Frame locator and wide CRC32 | 6,152 | 6,162 | 3,367 | 3,458 (+2.7 %) |
-| Frame packer and credit control | 6,292 | 6,624 (+5.3 %) | 7,665 | 7,752 (+1.1 %) |
-| Time of day, rate adjust, PPS | 1,021 | 919 (-10.0 %) | 2,179 | 2,182 |
-| Register bus, MDIO, status | 1,552 | 1,519 | 3,439 | 3,759 (+9.3 %) |
-| Top level and crossings | 1,561 | 1,586 | 1,873 | 1,883 |
-| Total | 48,409 | 48,840 (+0.9 %) | 59,252 | 58,877 (-0.6 %) |
+| RGMII MAC with statistics | 12,905 | 13,065 (+1.2 %) | 10,986 | 11,053 (+0.6 %) |
+| Frame buffers | 2,032 | 1,934 (-4.8 %) | 7,520 | 6,520 (-13.3 %) |
+| Egress rewrite and ingress stamp | 13,199 | 13,238 | 18,264 | 18,314 |
+| Link lanes and FIFOs | 3,695 | 3,788 (+2.5 %) | 3,959 | 3,985 |
+| Frame locator and wide CRC32 | 6,152 | 6,299 (+2.4 %) | 3,367 | 3,499 (+3.9 %) |
+| Frame packer and credit control | 6,292 | 6,292 | 7,665 | 8,131 (+6.1 %) |
+| Time of day, rate adjust, PPS | 1,021 | 920 (-9.9 %) | 2,179 | 2,182 |
+| Register bus, MDIO, status | 1,552 | 1,538 | 3,439 | 3,758 (+9.3 %) |
+| Top level and crossings | 1,561 | 1,586 | 1,873 | 1,888 |
+| Total | 48,409 | 48,660 (+0.5 %) | 59,252 | 59,330 (+0.1 %) |
+
+The packer's 466 more FFs are the merge's three group registers and the
+groups' select copy; its pick cost is no longer registered. At commit
+05e8251, before the merge, the packer had 6,624 LUTs and 7,752 FFs and the
+total was 48,840 LUTs and 58,877 FFs.
 
 No unit grows by a tenth. The transmit buffers' first read registers
 moved into the EBRs (1,152 FFs fewer). The MAC and the frame buffers
-together grow from 14,937 to 15,015 LUTs (+0.5 %): the script counts each
+together grow from 14,937 to 14,999 LUTs (+0.4 %): the script counts each
 LUT with the unit whose name it carries, and the transmit read data now
 reach the MAC's logic straight from the EBRs. The register bus's 320 more
 FFs are the settings relays (35 per port) and the configuration read
-register, the locator's 91 the CRC's data copy, and the time of day's
+register, the locator's 132 the CRC's data copy and its first stage kept, and the time of day's
 fewer LUTs come from the one carry chain of its count.
