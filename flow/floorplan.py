@@ -47,6 +47,11 @@ READ_STAGE = [("u_rx_read", True)]
 # and 71). A group's LUTs are found from its registers back through the
 # logic that drives them, because they are named after the shared net.
 MERGE_GROUPS = {"merge west": (0, 1, 7), "merge middle": (2, 3), "merge east": (4, 5, 6)}
+# The middle band is where the free core logic gathers, so a merge region
+# leaves it more room than a port region leaves: at 55 % the group logic
+# with the flops clustered to it could not be legalised on three of eight
+# seeds of runs 72 and 73.
+MERGE_FILL = 0.35
 GROUP_REGISTER = re.compile(r"^u_packer\.group_(word|tag)\[")
 OUT_DATA = re.compile(r"^port\[(\d)\]\.u_rx_pipe\.out_data")
 LINK_UNITS = [("u_link_tx", True)]
@@ -353,12 +358,12 @@ def plan(context):
     # centred on its sources' ports.
     low, high = boxes["link rx"][2] + 1, boxes["link tx"][0] - 1
     rows = (top, bottom)
-    widths = {name: fabric.least_width(need[name] / FILL, *rows) for name in MERGE_GROUPS}
+    widths = {name: fabric.least_width(need[name] / MERGE_FILL, *rows) for name in MERGE_GROUPS}
     while True:
         spans = spread([(name, sum(centre[p] for p in ports) / len(ports), widths[name])
                         for name, ports in MERGE_GROUPS.items()], low, high)
         short = [name for name in MERGE_GROUPS
-                 if need[name] > FILL * fabric.capacity((spans[name][0], top, spans[name][1], bottom))]
+                 if need[name] > MERGE_FILL * fabric.capacity((spans[name][0], top, spans[name][1], bottom))]
         if not short:
             break
         for name in short:
@@ -467,7 +472,7 @@ def apply(context):
               f"places ({fill:.0%})")
         if not bound:
             raise SystemExit(f"floorplan: region {name} got no cells")
-        if fill > FILL + 0.005:
+        if fill > (MERGE_FILL if name in MERGE_GROUPS else FILL) + 0.005:
             raise SystemExit(f"floorplan: region {name} is {fill:.0%} full")
         report.append({"name": name, "box": box, "demand": need[name], "capacity": capacity, "cells": bound})
     output = os.environ.get("FLOORPLAN_REGIONS")
