@@ -291,3 +291,27 @@ FAIL size_sweep, 54.0 us, 1 sizes, 16 frames each way (7 errors)
   simulation of 3,000 frames would, and no part runs on from the state
   that the previous part left.
 - The long form of `cable_pull` exists but is not in `make -C tb long`.
+
+## Main line, commit 3c44c31
+
+`make -C tb long LONG_JOBS=3` on a fresh clone of commit 3c44c31 (the
+main line with the time-of-day rollover, the settings relay, the
+locator's CRC copy, the transmit buffers' ready copy and the packer's pick
+cost read through the held pick), seed 1, beside place-and-route runs:
+all 27 simulations passed, and the merged summary is `12 passed, 0
+failed`. Wall time 8,846 s with three simulations at a time.
+
+```
+PASS rate_64, 2033.9 us, 2977 frames per port each way, down rate 1.0000 of line rate, downstream FIFO at most 5
+PASS rate_1522, 2055.9 us, 163 frames per port each way, down rate 1.0000 of line rate, downstream FIFO at most 5
+PASS rate_2000, 2052.6 us, 124 frames per port each way, down rate 1.0000 of line rate, downstream FIFO at most 5
+PASS size_sweep, 2970.9 us, 22 sizes, 30712 frames each way, downstream FIFO at most 5
+PASS bad_blocks_credit, 7019.3 us, 3000 upstream bad blocks, 3716 up frames lost in them, RX_OVERFLOW 0, 16337 frames each way after
+PASS bad_blocks_down, 5414.1 us, 3000 downstream bad blocks, 3547 frames lost in them (LINK_DISCARDS +3544, LINK_FRAMING +3), LINK_LOST_WORDS +173000, then 100 and 1000 frames per port at 1.0000 and 0.9999 of line rate
+PASS reset_time_of_day, 322.6 us, SFD events in cycles 2, 5, 6, 7, 8, 9 stamped zero, 150 frames up and 184 down, 0 lost, 0 stamped zero in the 40 ns before the reset, pin-to-stamp 0 to 8 ns, 16 first transfers checked
+```
+
+The other parts (rate 65 and 69, the two other sweep parts, the six parts
+of `mixed_traffic` and the ten of `mdio_reads`) passed as well. The later
+commits of the main line (the source merge in groups, the read stage's
+`handing` flop, the transmit MAC's release count) were not in this run.
