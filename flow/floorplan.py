@@ -41,17 +41,20 @@ READ_STAGE = [("u_rx_read", True)]
 # The packer's source merge has a register per group of three sources,
 # which sits in the middle band by its sources' ports, so that three group
 # words cross to the packer instead of eight streams (router2's overuse
-# gathered at the packer's inputs in runs 68 and 69). The far ends of the
-# stream pipes are left free: bound with the groups, their distributed RAM
-# held the heap placer in legalisation on three of eight seeds (runs 70
-# and 71). A group's LUTs are found from its registers back through the
-# logic that drives them, because they are named after the shared net.
+# gathered at the packer's inputs in runs 68 and 69). The far ends of its
+# sources' stream pipes join it, which took them out of the packer's block
+# (runs 70 and 71; left free, runs 72 to 75 routed no seed). A group's LUTs
+# are found from its registers back through the logic that drives them,
+# because they are named after the shared net.
 MERGE_GROUPS = {"merge west": (0, 1, 7), "merge middle": (2, 3), "merge east": (4, 5, 6)}
 # The middle band is where the free core logic gathers, so a merge region
-# leaves it more room than a port region leaves: at 55 % the group logic
-# with the flops clustered to it could not be legalised on three of eight
-# seeds of runs 72 and 73.
-MERGE_FILL = 0.35
+# leaves it more room than a port region leaves: at 55 % the heap placer
+# could not legalise the bound cells on three of eight seeds of runs 70
+# and 71 and on five of runs 72 and 73, and at 35 % every seed was placed
+# (runs 74 and 75). With the far ends bound, 38 % is about the least at
+# which the three regions fit side by side in the band.
+MERGE_FILL = 0.38
+PIPE_FAR = re.compile(r"^port\[(\d)\]\.u_rx_pipe\.(entries|read_pointer|write_pointer|move|write_)")
 GROUP_REGISTER = re.compile(r"^u_packer\.group_(word|tag)\[")
 OUT_DATA = re.compile(r"^port\[(\d)\]\.u_rx_pipe\.out_data")
 LINK_UNITS = [("u_link_tx", True)]
@@ -167,11 +170,14 @@ def collect(context, groups):
 
 
 def merge_members(context):
-    """LUTs of each merge group, found from its registers through the logic that drives them."""
+    """LUTs and distributed RAM of each merge group: far pipe ends by name, group logic by its fan-in."""
     members = {name: {} for name in MERGE_GROUPS}
     by_port = {p: name for name, ports in MERGE_GROUPS.items() for p in ports}
     for cell_name, cell in context.cells:
         name = cell_name.lstrip("\\")
+        far = PIPE_FAR.match(name)
+        if far and int(far[1]) in by_port and cell.type in ("TRELLIS_COMB", "TRELLIS_RAMW"):
+            members[by_port[int(far[1])]][cell_name] = cell.type
         # Synthesis names every group register after the first group, so a
         # register's group is found from the pipes that feed its logic.
         if not (GROUP_REGISTER.match(name) and cell.type == "TRELLIS_FF"):
