@@ -2079,15 +2079,101 @@ seed 2 (met at 12.67 ns) ran from port 3's read stage count through
 two-bit count of the words it is behind (both checked in simulation).
 Placement of run 71 seed 1: `runs/full_size_run71_placement.png`.
 
+## Runs 72 to 75: the merge regions without the far ends, at 55 % and at 35 %
+
+Commit ad4a527 left the stream pipes' far ends free and bound only each
+merge group's logic (about 280 LUTs per group, with its 142 register flops
+clustered to them), on the RTL of commit 1afcb3d. Runs 72 (grade 7) and
+73 (grade 8) from fresh clones: the committed seed 1 stayed after the heap
+placer's third iteration at both grades, as did seed 6 (eleventh and
+seventh), and run 73 seed 4 ended with `ERROR: Unable to find legal
+placement for all cells`. The seeds stuck in placement were stopped by hand
+after 25 to 35 minutes; seeds 2 routed and were stopped by `pnr_watch`
+(grade 7: 1,278 at iteration 50 against 595 at 30; grade 8: 627 at 72
+against 271 at 36).
+
+A copy of run 72's netlist placed with the floorplan of the main line
+before the merge regions (seed 1, grade 7) passed eleven heap iterations
+in seven minutes, so the merge regions, not the merge, held the placer.
+Commit 14c8d0f sizes the merge regions at 35 % of their places. Runs 74
+(grade 7, 38 min 13 s) and 75 (grade 8) from fresh clones: every seed got
+through placement, and router2 diverged on all eight:
+
+| Seed | Run 74 (grade 7) | Run 75 (grade 8) |
+|---|---|---|
+| 1 | 1,387 at iteration 55 against 594 at 37 | 1,477 at 44 against 721 at 31 |
+| 2 | 320 at 78 against 89 at 55 | 1,308 at 49 against 639 at 32 |
+| 4 | 721 at 57 against 346 at 44 | 327 at 65 against 162 at 54 |
+| 6 | 633 at 57 against 300 at 33 | 1,313 at 41 against 645 at 26 |
+
+Over runs 70 to 75 (24 seeds) the merge in groups routed three seeds, one
+of which met everything (run 71 seed 1), against five of eight for the
+single mux at commit 05e8251 (runs 65 to 67) and none of eight at commit
+3c44c31 (runs 68 and 69). The binding of the merge groups in the
+middle band either holds the heap placer (55 %) or leaves the overuse where
+it was (35 %), and no form of it has yet shown the gain of the locator's
+CRC copy.
+
+## Runs 76 and 77: the far ends back in the merge regions, at 38 %, commit fd4b2d2
+
+Runs 70 and 71 had routed three of their five placed seeds with the far
+ends of the stream pipes bound to the merge regions, runs 72 to 75 none
+without them, and runs 74 and 75 had shown that the heap placer legalises
+every seed when the regions leave more room. Commit fd4b2d2 binds the far
+ends again, with the regions at 38 % of their places (X19 to X49, X50 to
+X70 and X71 to X101, Y58 to Y69). `make release SPEED=7` (run 76) and
+`make release` (run 77) from fresh clones, each in about 35 minutes:
+every seed was placed, and router2 converged on seven of eight, in 50 to
+106 iterations.
+
+| Seed | Run 76 (grade 7) | Run 77 (grade 8) |
+|---|---|---|
+| 1 | routed at iteration 89 | routed at 59 |
+| 2 | routed at 106 | routed at 53 |
+| 4 | routed at 102 | stopped: 316 at 91 against 128 at 54 |
+| 6 | routed at 59 | routed at 50 |
+
+| Clock | Target | Run 76 seed 1 | seed 2 | seed 4 | seed 6 | Run 77 seed 1 | seed 2 | seed 6 |
+|---|---|---|---|---|---|---|---|---|
+| clk_core | 78.125 | 79.15 | **77.24** | 80.03 | **77.94** | 85.52 | 89.93 | 79.36 |
+| clk_ref | 125 | 125.82 | **122.84** | **122.82** | **122.47** | **123.29** | 125.05 | **124.84** |
+| receive clocks, lowest | 125 | 126.15 | 125.16 | 125.74 | 128.68 | 155.64 | 143.60 | 147.80 |
+| clk_link_rx_word | 125 | 132.00 | 127.58 | 126.07 | 128.11 | 125.44 | 143.95 | 144.26 |
+| clk_link_tx_word | 125 | 137.72 | 125.45 | **124.07** | 128.34 | 144.74 | 140.04 | 136.93 |
+
+At grade 7 the committed seed 1 meets every clock, the first grade 7 seed
+to do so, but no other seed does; at grade 8 seed 2 meets every clock and
+the committed seed 1 misses clk_ref. Hold (worst 0.363 ns), the crossing
+check (6,730 paths, 0 errors) and the pin windows pass on every routed
+seed, and every routed seed packs. `make release SPEED=7` ends with
+`release: FAIL, no other seed passes` (seed 1 passes everything), `make
+release` with `release: FAIL, committed seed 1 does not pass` (seed 2
+passes everything).
+
+clk_ref sets four of the five misses, and three of them run through the
+egress rewrite's patch select: from the scan count through the
+subtraction of the correction offset (a carry chain) and the hit compare
+and select, four LUTs, into `hit_select` or the patch byte (8.11 to
+8.14 ns, ports 1, 3 and 4, with a 1.4 to 2.5 ns route inside the port).
+The others are port 4's rewrite step with a 5.72 ns route (run 76 seed 6)
+and port 2's transmit MAC reset copy to a rewrite flop placed at X106,
+7.33 ns (run 77 seed 6). clk_core on run 76 seed 2 is the locator's
+framing (`w_frame` from its word register, routes of 2.53 and 2.94 ns).
+Placements: `runs/full_size_run76_placement.png` (grade 7 seed 1),
+`runs/full_size_run77_placement.png` (grade 8 seed 2).
+
 ## Next
 
-- The packer's pick: the cost of the picked record is read through the
-  round-robin index (`pick_next`, then a 9-way mux of `head_cost`), the
-  clk_core limit of run 66 seed 1 and of the packer out of context at
-  grade 7.
-- Grade 7 paths of run 63, each a few tens of picoseconds over: the
-  transmit MAC's `head_valid`, the egress rewrite's `patch_next`, the
-  time-of-day rollover flags' route, a read stage's header check, the
-  packer's parity statistics select.
-- Router2 still diverges on three or four seeds of eight in the centre
-  block X60 to X70 by Y50 to Y70.
+- The egress rewrite's patch select: the correction and checksum offsets
+  are fixed at take, so their positions relative to the scan count could
+  be counted down from the SFD instead of subtracted each byte, which
+  takes the carry chain out of the hit compare without moving a stage.
+  This path set three of the five clk_ref misses of runs 76 and 77.
+- The transmit MAC's reset copy reaches the TXC output register and far
+  rewrite flops over 5 to 7 ns routes: a copy for the output register
+  beside the pins, and the rewrite's flops kept in the port region.
+- Router2 now converges on seven of eight seeds with the merge regions at
+  38 % (runs 76 and 77); what held the heap placer at 55 % is not known.
+- The receive buffers' free write-side handshake flops (placed up to 65
+  columns from their port in run 67) and the locator's framing path
+  (run 76 seed 2).

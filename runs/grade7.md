@@ -3,7 +3,8 @@
 We move the image of release 1.0 to the LFE5U-85F-7 with the pinout,
 clocks, rates and pin-to-stamp delays unchanged. The changes so far are on
 the main line (change log, Unreleased); none of the runs below passes
-`make release` at either grade, because router2 diverges on most seeds.
+`make release` at either grade. Run 76 is the first in which the grade 7
+committed seed meets every clock and check, and no second seed does.
 The run records are in `runs/full_size.md`.
 
 ## Clocks, best routed seed of each run
@@ -11,18 +12,17 @@ The run records are in `runs/full_size.md`.
 Each figure is the best over the run's routed seeds, so one column can
 mix seeds; `runs/full_size.md` gives them seed by seed.
 
-| Clock | Target | Run 35, grade 7 | Run 46, grade 7, release 1.0 | Run 47, grade 7 | Run 49, grade 7 | Run 50, grade 8 | Run 63, grade 7 | Run 64, grade 8 | Run 65, grade 7 | Run 66, grade 8 |
-|---|---|---|---|---|---|---|---|---|---|---|
-| clk_core | 78.125 | 78.05 | 78.01 (seed 1) | 78.24 | **79.96** | 79.00 | 78.02 | 86.60 | 80.11 | 92.76 |
-| clk_ref | 125 | 113.73 | 121.30 | 124.08 | 122.77 | 124.66 | 124.67 | 130.11 | 125.13 | 127.10 |
-| receive clocks, lowest | 125 | 126.01 | 127.42 | 114.47 | **131.18** | 129.79 | 129.87 | 137.06 | lost | 148.32 |
-| clk_link_rx_word | 125 | 122.77 | 124.12 | 123.18 | **128.83** | 141.24 | 138.08 | 144.40 | lost | 131.20 and up |
-| clk_link_tx_word | 125 | 131.15 | 126.89 | 129.53 | 129.07 | 150.13 | 133.16 | 156.94 | lost | 131.20 and up |
-| seeds routed of four | | 2 | 2 | 1 | 1 | 1 | 3 | 2 | 1 or 2 (seed 6 lost) | 3 |
+| Clock | Target | Run 35, grade 7 | Run 46, grade 7, release 1.0 | Run 47, grade 7 | Run 49, grade 7 | Run 50, grade 8 | Run 63, grade 7 | Run 64, grade 8 | Runs 65 and 67, grade 7 | Run 66, grade 8 | Run 70, grade 7 | Run 71, grade 8 | Run 76, grade 7 | Run 77, grade 8 |
+|---|---|---|---|---|---|---|---|---|---|---|---|---|---|---|
+| clk_core | 78.125 | 78.05 | 78.01 (seed 1) | 78.24 | **79.96** | 79.00 | 78.02 | 86.60 | 80.11 | 92.76 | 78.91 | 79.25 | 80.03 | 89.93 |
+| clk_ref | 125 | 113.73 | 121.30 | 124.08 | 122.77 | 124.66 | 124.67 | 130.11 | 125.13 | 127.10 | 124.84 | 129.17 | 125.82 | 125.05 |
+| receive clocks, lowest | 125 | 126.01 | 127.42 | 114.47 | **131.18** | 129.79 | 129.87 | 137.06 | 121.94 | 148.32 | 130.02 | 142.82 | 128.68 | 155.64 |
+| clk_link_rx_word | 125 | 122.77 | 124.12 | 123.18 | **128.83** | 141.24 | 138.08 | 144.40 | 131.08 | 131.20 and up | 127.67 | 138.29 | 132.00 | 144.26 |
+| clk_link_tx_word | 125 | 131.15 | 126.89 | 129.53 | 129.07 | 150.13 | 133.16 | 156.94 | 137.27 | 131.20 and up | 127.88 | 132.98 | 137.72 | 144.74 |
+| seeds routed of four | | 2 | 2 | 1 | 1 | 1 | 3 | 2 | 2 | 3 | 2 | 1 | 4 | 3 |
 
 Run 46 seed 6 gave 76.27, 123.09, 125.57, 123.85 and 130.16 MHz. Hold
-and the crossing check pass on every routed seed whose checks were read
-(all but run 65); the pin check passes on every such seed except run 63
+and the crossing check pass on every routed seed; the pin check passes on every such seed except run 63
 seed 6 (port 2's receive clock route, bound since commit 05e8251). At grade 7 the pin check gives RGMII receive setup 0.030 ns (port
 7) and hold 0.222 ns (port 3), RGMII transmit 0.293 ns, link receive sweep
 0.007 ns and link transmit 0.038 ns (run 46), and `INGRESS_CAL` 1, 1, 1,
