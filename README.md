@@ -97,12 +97,12 @@ later run or commit.
 | Units out of context, grade 7 | on the main line, seeds 1 to 3: locator 97.93 to 105.55 MHz (104, missed on seeds 1 and 2, commit 24e3824; 106.03 to 111.97 before the CRC's data copy), time of day with a branch and a leaf 173.70 to 181.13 MHz (167, commit 4aa05de), packer with slices 106.22 to 111.88 (104, commit 3c44c31, before the source merge came back; 97.26 to 100.50 before the pick cost change, 98.07 to 104.56 at release 1.0; the packer with the merge in groups was not timed out of context), register bus core clock 149.03 to 157.46 (104), transmit MAC 176.21 to 188.22 and transmit buffer with its MAC 182.32 to 183.92 (167), link receiver core 168.92 to 176.34 and async FIFO write side 196.73 to 202.51 (167), receiver with the downstream FIFO 158.98 to 176.99 (167, seed 2 missed); at commit e8029c0 ingress stamp 194.8 to 205.9 MHz and time of day 160.3 to 162.9 MHz against 143.75 (`runs/ooc_*.md`) |
 | Synthesis | 33,065 LUT4, 6,966 CCU2C and 706 TRELLIS_DPR16X4, 59,252 FFs, 141 EBRs (estimate 148), commit 6a3f330; `scripts/unit_utilization.py` gives 48,409 LUTs against the estimate of 50,000 (`runs/release_1_0.md`); the main line (netlist of commit ad4a527, RTL of 1afcb3d) 48,660 LUTs and 59,330 FFs, no unit grown by a tenth (`runs/grade7.md`) |
 | Crossings and hold | `scripts/check_crossings.py` and `scripts/check_hold.py` on every routed release seed: 0 crossing errors over 6,729 register paths and hold met on 13 clocks on runs 40, 42 and 43, and on every routed seed of runs 46 to 50, 63 to 67 and 70 to 75 (6,730 paths from commit abbe82b) |
-| Top-level testbench, short run | 31 groups, each after the power-up lock, seed 1: a clean CI run at commit ad4a527 (the RTL of commit 1afcb3d) prints `57 passed, 0 failed`, with the two listed misses `reset_time_of_day_calibrated` (13 errors) and `reset_reference_calibrated` (8 errors), both design review G1, failing as listed in `tests/known_misses.txt`; at the tag, 30 groups and the first miss only (CI at commit f652345) |
+| Top-level testbench, short run | 31 groups, each after the power-up lock, seed 1: a clean CI run at commit fd4b2d2 (the RTL of commit 1afcb3d) prints `57 passed, 0 failed`, with the two listed misses `reset_time_of_day_calibrated` (13 errors) and `reset_reference_calibrated` (8 errors), both design review G1, failing as listed in `tests/known_misses.txt`; at the tag, 30 groups and the first miss only (CI at commit f652345) |
 | Gate level | `make -C tb gate-all` on the netlist of commit 6a3f330 (the release netlist) with the testbench of commit 21b5179, seed 1: the 15 groups of the corrected list (33 cases, `ptp_rate_adjust` and `ingress_rate_adjust` among them) pass; that run's list also held `bad_blocks_credit` and the two parity cases, which are not in the gate-level build and ended `no case named`, and commit e5094f8 takes them out (`runs/gate_level.md`) |
 | Full-length run | on the main line, `make -C tb long` at commit 3c44c31 (before the source merge and the read stage and transmit MAC changes): all 27 simulations pass, seed 1, in 8,846 s with three at a time; at commit fd4b2d2 (the source merge and the path changes) 24 of the 27 simulations had passed and none had failed when this was written, the other three still running. At release 1.0: `make -C tb long` at commit 211d55f (RTL of commit 459ce0f, whose packer is proven equal to the release's): all 27 simulations pass, seed 1, in 4,960 s: the rate cases at 64, 65, 69, 1522 and 2000 bytes (2 ms of line time per port each way, down rate 1.0000, downstream FIFO at most 5), the 64 to 130 byte sweep in three parts, `mixed_traffic` (3,000 frames per port, six parts), `mdio_reads` (1,000 reads, ten parts), `bad_blocks_credit`, `bad_blocks_down` and `reset_time_of_day` (`runs/long_run.md`) |
 | Line coverage | 96.3 % of the RTL's lines (2,780 of 2,886) by the 30 groups of the short run at commit 211d55f (`make -C tb coverage`), every file at 90 % or more apart from the constant tables of `crc32_wide.sv` (59.4 %) and `link_crc.sv` (0 %); the uncovered lines are listed in `runs/coverage.md` |
 | Design review R10 | `make unit-packer-r10`: 10,000 frames per port at every size from 64 to 130 bytes through the read stages, stream pipes and packer under their unit testbench, all eight ports, 134 of 134 runs with no loss and the upstream FIFO at most 14 entries (was 504 before the packer's hold, commit 2cce749); at the top level, split into parts, with the ports' frames spread: up rate 0.9994 to 1.0001 of line rate (`runs/design_review_cases.md`) |
-| CI | a clean run of `.ci/run` at commit ad4a527 (fresh clone, empty HOME) passed every stage in 24 min 32 s beside place-and-route runs (testbench build 141 s, synthesis 264 s, short run 1,331 s with `57 passed, 0 failed`, planted faults 565 s); at commit d124815, 21 min 28 s; at commit 80aab53 (fresh clone, empty HOME) passed every stage in 27 min 56 s beside eight place-and-route runs (testbench build 175 s, synthesis 458 s, proofs 10 s, short run 1,501 s, planted faults 653 s); at commit feb50c1, 16 min 29 s on an otherwise idle machine (testbench build 162 s, synthesis 330 s, short run 827 s with `57 passed, 0 failed` and the two listed misses, planted faults 627 s); at the tag's tree, commit f652345, 15 min 9 s |
+| CI | a clean run of `.ci/run` at commit fd4b2d2 (fresh clone, empty HOME; the commits after it change documents and records only) passed every stage in 22 min 35 s beside place-and-route runs (testbench build 259 s, synthesis 538 s, short run 1,096 s with `57 passed, 0 failed` and the two listed misses, planted faults 575 s); at commit ad4a527, 24 min 32 s; at commit d124815, 21 min 28 s; at commit 80aab53 (fresh clone, empty HOME) passed every stage in 27 min 56 s beside eight place-and-route runs (testbench build 175 s, synthesis 458 s, proofs 10 s, short run 1,501 s, planted faults 653 s); at commit feb50c1, 16 min 29 s on an otherwise idle machine (testbench build 162 s, synthesis 330 s, short run 827 s with `57 passed, 0 failed` and the two listed misses, planted faults 627 s); at the tag's tree, commit f652345, 15 min 9 s |
 
 ## Known issues
 
