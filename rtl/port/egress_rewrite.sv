@@ -589,8 +589,16 @@ module egress_rewrite
   assign scan_sfd       = scan.valid && scan.kind == KIND_SFD;
   assign scan_data      = scan.valid && scan.kind == KIND_DATA;
   assign unused_scan_data = scan.data;
-  assign correction_rel = scan_count[6:0] - correction_offset;
-  assign checksum_rel   = scan_count[6:0] - checksum_offset;
+
+  // The positions relative to the offsets are registered, formed from the
+  // scan count and offsets of the next cycle, so that the hit compare and
+  // select start from flops (the carry chain of the subtraction ahead of
+  // them set clk_ref on three seeds of runs 76 and 77).
+  logic       offsets_load;
+  logic [6:0] scan_next;
+
+  assign offsets_load = !tail_sfd && take;
+  assign scan_next    = scan_sfd ? 7'd0 : scan_count[6:0] + {6'd0, scan_data};
 
   assign patch_enable   = ready && match && frame_flagged && pretail_data;
   assign in_correction  = patch_enable && hit_correction;
@@ -601,6 +609,8 @@ module egress_rewrite
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       scan_count       <= '0;
+      correction_rel   <= '0;
+      checksum_rel     <= '0;
       hit_correction   <= 1'b0;
       hit_checksum     <= 1'b0;
       hit_select       <= '0;
@@ -613,6 +623,8 @@ module egress_rewrite
     end else begin
       if (scan_sfd)       scan_count <= '0;
       else if (scan_data) scan_count <= scan_count + 11'd1;
+      correction_rel <= scan_next - (offsets_load ? parse_correction_offset : correction_offset);
+      checksum_rel   <= scan_next - (offsets_load ? parse_checksum_offset : checksum_offset);
       hit_correction <= scan_count[10:7] == 4'd0 && correction_rel[6:3] == 4'd0;
       hit_checksum   <= scan_count[10:7] == 4'd0 && checksum_rel[6:1] == 6'd0;
       hit_select     <= correction_rel[6:3] == 4'd0 ? correction_rel[2:0] : checksum_rel[2:0];
@@ -705,6 +717,9 @@ module egress_rewrite
         if (enter_ptp != (parse_state == P_UDP && next_state == P_PTP))
           $error("egress_rewrite: UDP enable differs from the parser's transition");
       end
+      if (correction_rel != 7'(scan_count[6:0] - correction_offset)
+          || checksum_rel != 7'(scan_count[6:0] - checksum_offset))
+        $error("egress_rewrite: registered patch positions differ from the scan count and offsets");
     end
 `endif
 
