@@ -45,6 +45,9 @@ results of this tree are in `runs/full_size.md`, runs 46 onward.
   simulation.
 - Transmit MAC: the released pointer steps on a two-bit count of the
   words it is behind, checked against the pointers in simulation.
+- Egress rewrite: the patch positions relative to the correction and
+  checksum offsets are registered from the next cycle's scan count and
+  offsets; checked against the subtraction in simulation. No stage moves.
 - Release number 2.0.0 in `VERSION` and the `VERSION` register
   (0x00020000); not yet released.
 - Testbench: `reset_reference_calibrated`, a listed miss of design review
