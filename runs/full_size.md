@@ -2162,13 +2162,40 @@ framing (`w_frame` from its word register, routes of 2.53 and 2.94 ns).
 Placements: `runs/full_size_run76_placement.png` (grade 7 seed 1),
 `runs/full_size_run77_placement.png` (grade 8 seed 2).
 
+## Runs 78 and 79: the rewrite's patch positions registered, commit 31aa425
+
+Commit 31aa425 registers the patch positions relative to the offsets,
+formed from the next cycle's scan count and offsets, so that the hit
+compare and select start from flops (checked against the subtraction in
+simulation every cycle; a copy that ignores the offsets' load fails `make
+unit-tx-mac` on that check). `make release SPEED=7` (run 78) and `make
+release` (run 79) from fresh clones. These figures were read when the
+session ended, with seed 2 still routing at grade 7 (iteration 286,
+one overused wire) and still in placement at grade 8, before the release
+checks of hold, crossings and pins:
+
+| Clock | Target | Run 78 seed 1 | seed 4 | seed 6 | Run 79 seed 1 | seed 4 | seed 6 |
+|---|---|---|---|---|---|---|---|
+| clk_core | 78.125 | **77.48** | 78.37 | 78.45 | 78.43 | 89.65 | 90.63 |
+| clk_ref | 125 | **124.16** | 125.79 | **123.24** | **124.33** | 137.08 | 125.61 |
+| receive clocks, lowest | 125 | 132.35 | 136.65 | **124.98** | 135.08 | 152.77 | 132.14 |
+| clk_link_rx_word | 125 | 127.34 | 128.44 | 126.89 | 143.37 | 141.76 | 158.50 |
+| clk_link_tx_word | 125 | 129.03 | 131.72 | 126.73 | 157.11 | 144.68 | 147.99 |
+
+Router2 converged on the six seeds shown. Seed 4 meets every clock at
+grade 7 and seeds 4 and 6 at grade 8, but the committed seed misses
+clk_ref at both grades, so neither release can pass. On grade 8 seed 1
+the worst clk_ref path is new: port 1's rewrite from its line through
+`take` (a 4.22 ns route) into the registered positions, because
+`take` now selects the offsets that feed the subtraction. Forming both
+differences from flops and letting `take` choose between them at the
+register would leave it one LUT; this has not been done.
+
 ## Next
 
-- The egress rewrite's patch select: the correction and checksum offsets
-  are fixed at take, so their positions relative to the scan count could
-  be counted down from the SFD instead of subtracted each byte, which
-  takes the carry chain out of the hit compare without moving a stage.
-  This path set three of the five clk_ref misses of runs 76 and 77.
+- The egress rewrite's registered patch positions (commit 31aa425): form
+  both differences from flops and let `take` choose at the register, the
+  new clk_ref path of run 79 seed 1.
 - The transmit MAC's reset copy reaches the TXC output register and far
   rewrite flops over 5 to 7 ns routes: a copy for the output register
   beside the pins, and the rewrite's flops kept in the port region.
