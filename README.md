@@ -87,7 +87,7 @@ later run or commit.
 | Reproducibility | a second build of seed 1 from another fresh clone of commit f3afbe3 (`make pnr SEED=1` and `make bitstream-seed-1`, 35 min 30 s) gave the same image, SHA-256 0dc7e2b9..., as run 43, and so did run 45 from a clone of the tag (`runs/release_1_0.md`) |
 | Pin timing on the released routing | `scripts/check_pins.py` on every release seed (`make release-check`), with G over 0 to 0.5 ns (assumed): run 43 seeds 1 and 2 pass with RGMII receive worst setup 0.041 ns (port 3) and hold 0.427 ns (port 2), RGMII transmit 0.266 ns, link receive sweep 0.048 ns, link transmit 0.044 ns; `INGRESS_CAL` 1, 1, 1, 2, 1, 2, 2, 2 ns for ports 0 to 7 (`doc/handoff.rst`). The receive clock routes of ports 6 and 7 are bound before placement and are the same on every seed. At grade 7, from the receive inputs of ports 6 and 7 routed alone and the routes of run 35 for ports 0 to 5: worst setup 0.030 ns (port 7), hold 0.222 ns (port 3) (`runs/pin_timing.md`) |
 | Grade 7 | misses timing, not released (`runs/grade7.md`). Run 78 (commit 31aa425, the rewrite's patch positions registered): seeds 1, 4 and 6 routed, seed 4 meets every clock (clk_core 78.37 MHz, clk_ref 125.79), the committed seed misses clk_core (77.48) and clk_ref (124.16); seed 2 was still routing when the session ended. Run 76 (commit fd4b2d2, the source merge in placed groups with the pipes' far ends): all four seeds routed; the committed seed 1 meets every clock (clk_core 79.15 MHz, clk_ref 125.82, receive clocks 126.15 and up, link word clocks 132.00 and 137.72), hold, the crossing check and the pin windows, and packs, the first grade 7 seed to do so; seeds 2, 4 and 6 miss clk_ref at 122.47 to 122.84 MHz (and clk_core 77.24 and 77.94 on seeds 2 and 6), so `make release SPEED=7` fails with no second seed. Run 70 (commit 339ae69, the source merge in three placed groups): seeds 2 and 4 routed with clk_core 78.91 and 77.86 MHz, clk_ref 124.84 and 123.67, receive clocks met, link receive word clock 127.67 and 124.08; the committed seed 1 diverged. Run 67 (commit 05e8251): seeds 1 and 6 routed, seed 1 meeting clk_core (80.11) and clk_ref (125.13) but two receive clocks and the link receive word clock missed on free write-side flops of the receive buffers. Hold, crossings and pins pass on every routed seed of runs 67, 70 and 71. `INGRESS_CAL` at grade 7 is 1, 1, 1, 2, 1, 2, 2, 2, as at grade 8 (runs 46, 47, 63 and 76) |
-| Main line at grade 8 | Run 79 (commit 31aa425): seeds 1, 4 and 6 routed; seeds 4 and 6 meet every clock (clk_ref 137.08 and 125.61 MHz), the committed seed 1 misses clk_ref at 124.33 MHz on a path through the rewrite's `take` that the commit added; seed 2 was still in placement. Run 77 (commit fd4b2d2): seeds 1, 2 and 6 routed; seed 2 meets every clock (clk_core 89.93 MHz, clk_ref 125.05), hold, crossings and pins and packs, but the committed seed 1 misses clk_ref at 123.29 MHz on the egress rewrite's patch select, and seed 6 at 124.84; seed 4 diverged late. Run 71 (commit 339ae69): the committed seed 1 meets every clock (clk_core 79.25 MHz, clk_ref 129.17, receive clocks 142.82 and up, link word clocks 132.98 and 138.29), hold (worst 0.359 ns), the crossing check (6,730 paths, 0 errors) and the pin windows, and packs; no other seed routed. Run 66 (commit 05e8251): seeds 2 and 6 passed everything and seed 1 missed clk_core at 77.19 MHz on the packer's pick, which commit 3c44c31 shortens |
+| Main line at grade 8 | Run 79 (commit 31aa425): all four seeds routed; seeds 2, 4 and 6 meet every clock (clk_ref 127.42, 137.08 and 125.61 MHz), the committed seed 1 misses clk_ref at 124.33 MHz on a path through the rewrite's `take` that the commit added. Run 77 (commit fd4b2d2): seeds 1, 2 and 6 routed; seed 2 meets every clock (clk_core 89.93 MHz, clk_ref 125.05), hold, crossings and pins and packs, but the committed seed 1 misses clk_ref at 123.29 MHz on the egress rewrite's patch select, and seed 6 at 124.84; seed 4 diverged late. Run 71 (commit 339ae69): the committed seed 1 meets every clock (clk_core 79.25 MHz, clk_ref 129.17, receive clocks 142.82 and up, link word clocks 132.98 and 138.29), hold (worst 0.359 ns), the crossing check (6,730 paths, 0 errors) and the pin windows, and packs; no other seed routed. Run 66 (commit 05e8251): seeds 2 and 6 passed everything and seed 1 missed clk_core at 77.19 MHz on the packer's pick, which commit 3c44c31 shortens |
 | Formats (link word, blocks, records, credits, registers) | fixed in `doc/interface.rst` and `doc/specification.rst`; the four behaviours that the register cases found open are decided there, each with a case |
 | Reference model | `make -C model test` (in CI): passes in CI (`reference model` stage) |
 | Link-protocol models | `make model` at commit 211d55f (the models and RTL of the release): the eight runs pass, four of them exhaustive, and all 16 planted faults are caught, in 17 min 12 s with three threads. The models describe the link receiver's counter check, its clearing of the counter on a new sync while aligned and its lock-loss report after a reset |
@@ -101,7 +101,7 @@ later run or commit.
 | Crossings and hold | `scripts/check_crossings.py` and `scripts/check_hold.py` on every routed release seed: 0 crossing errors over 6,729 register paths and hold met on 13 clocks on runs 40, 42 and 43, and on every routed seed of runs 46 to 50, 63 to 67 and 70 to 75 (6,730 paths from commit abbe82b) |
 | Top-level testbench, short run | 31 groups, each after the power-up lock, seed 1: a clean CI run at commit 31aa425 prints `57 passed, 0 failed`, with the two listed misses `reset_time_of_day_calibrated` (13 errors) and `reset_reference_calibrated` (8 errors), both design review G1, failing as listed in `tests/known_misses.txt`; at the tag, 30 groups and the first miss only (CI at commit f652345) |
 | Gate level | `make -C tb gate-all` on the netlist of commit 6a3f330 (the release netlist) with the testbench of commit 21b5179, seed 1: the 15 groups of the corrected list (33 cases, `ptp_rate_adjust` and `ingress_rate_adjust` among them) pass; that run's list also held `bad_blocks_credit` and the two parity cases, which are not in the gate-level build and ended `no case named`, and commit e5094f8 takes them out (`runs/gate_level.md`) |
-| Full-length run | on the main line, `make -C tb long` at commit 3c44c31 (before the source merge and the read stage and transmit MAC changes): all 27 simulations pass, seed 1, in 8,846 s with three at a time; at commit fd4b2d2 (the source merge and the path changes) 24 of the 27 simulations had passed and none had failed when this was written, the other three still running. At release 1.0: `make -C tb long` at commit 211d55f (RTL of commit 459ce0f, whose packer is proven equal to the release's): all 27 simulations pass, seed 1, in 4,960 s: the rate cases at 64, 65, 69, 1522 and 2000 bytes (2 ms of line time per port each way, down rate 1.0000, downstream FIFO at most 5), the 64 to 130 byte sweep in three parts, `mixed_traffic` (3,000 frames per port, six parts), `mdio_reads` (1,000 reads, ten parts), `bad_blocks_credit`, `bad_blocks_down` and `reset_time_of_day` (`runs/long_run.md`) |
+| Full-length run | on the main line, `make -C tb long` at commit 3c44c31 (before the source merge and the read stage and transmit MAC changes): all 27 simulations pass, seed 1, in 8,846 s with three at a time; at commit fd4b2d2 (the source merge and the read stage and transmit MAC changes) all 27 pass, seed 1, in 7,160 s with five at a time; the rewrite change of commit 31aa425 was not in either run. At release 1.0: `make -C tb long` at commit 211d55f (RTL of commit 459ce0f, whose packer is proven equal to the release's): all 27 simulations pass, seed 1, in 4,960 s: the rate cases at 64, 65, 69, 1522 and 2000 bytes (2 ms of line time per port each way, down rate 1.0000, downstream FIFO at most 5), the 64 to 130 byte sweep in three parts, `mixed_traffic` (3,000 frames per port, six parts), `mdio_reads` (1,000 reads, ten parts), `bad_blocks_credit`, `bad_blocks_down` and `reset_time_of_day` (`runs/long_run.md`) |
 | Line coverage | 96.3 % of the RTL's lines (2,780 of 2,886) by the 30 groups of the short run at commit 211d55f (`make -C tb coverage`), every file at 90 % or more apart from the constant tables of `crc32_wide.sv` (59.4 %) and `link_crc.sv` (0 %); the uncovered lines are listed in `runs/coverage.md` |
 | Design review R10 | `make unit-packer-r10`: 10,000 frames per port at every size from 64 to 130 bytes through the read stages, stream pipes and packer under their unit testbench, all eight ports, 134 of 134 runs with no loss and the upstream FIFO at most 14 entries (was 504 before the packer's hold, commit 2cce749); at the top level, split into parts, with the ports' frames spread: up rate 0.9994 to 1.0001 of line rate (`runs/design_review_cases.md`) |
 | CI | a clean run of `.ci/run` at commit 31aa425 (fresh clone, empty HOME; the commits after it change documents and records only) passed every stage in 27 min 41 s beside place-and-route runs, with `57 passed, 0 failed` and the two listed misses; at commit fd4b2d2, 22 min 35 s beside place-and-route runs (testbench build 259 s, synthesis 538 s, short run 1,096 s with `57 passed, 0 failed` and the two listed misses, planted faults 575 s); at commit ad4a527, 24 min 32 s; at commit d124815, 21 min 28 s; at commit 80aab53 (fresh clone, empty HOME) passed every stage in 27 min 56 s beside eight place-and-route runs (testbench build 175 s, synthesis 458 s, proofs 10 s, short run 1,501 s, planted faults 653 s); at commit feb50c1, 16 min 29 s on an otherwise idle machine (testbench build 162 s, synthesis 330 s, short run 827 s with `57 passed, 0 failed` and the two listed misses, planted faults 627 s); at the tag's tree, commit f652345, 15 min 9 s |
@@ -132,7 +132,7 @@ Every missed target, failing test, unbuilt part and weakness known:
   (commit 339ae69), but no other seed routed, and three were held in the
   heap placer's legalisation. On commit fd4b2d2 (run 77) seed 2 passes
   everything and the committed seed 1 misses clk_ref at 123.29 MHz on the
-  egress rewrite's patch select. On commit 31aa425 (run 79) seeds 4 and 6
+  egress rewrite's patch select. On commit 31aa425 (run 79) seeds 2, 4 and 6
   meet every clock and the committed seed misses clk_ref at 124.33 MHz
   through the rewrite's `take`, which now selects the offsets ahead of the
   registered positions. Release 1.0's tag is the grade 8 image.

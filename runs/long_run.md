@@ -315,3 +315,13 @@ The other parts (rate 65 and 69, the two other sweep parts, the six parts
 of `mixed_traffic` and the ten of `mdio_reads`) passed as well. The later
 commits of the main line (the source merge in groups, the read stage's
 `handing` flop, the transmit MAC's release count) were not in this run.
+
+## Main line, commit fd4b2d2
+
+`make -C tb long LONG_JOBS=5` on a fresh clone of commit fd4b2d2 (the
+source merge in groups, the read stage's `handing` flop and the transmit
+MAC's release count on top of commit 3c44c31), seed 1, beside
+place-and-route runs: all 27 simulations passed, and the merged summary
+is `12 passed, 0 failed`. Wall time 7,160 s. The egress rewrite's
+registered patch positions (commit 31aa425) came later and were not in
+this run.
