@@ -74,7 +74,7 @@ Unreleased) and the release number 2.0.0, which is not released. Its
 place-and-route inputs are those of commit 31aa425 (runs 78 and 79), and
 it passes `make release` at neither grade: the committed seed misses
 clk_ref at both grades (124.16 and 124.33 MHz), while seed 4 meets every
-clock at grade 7 and seeds 4 and 6 at grade 8 (figures read before the
+clock at grade 7 and seeds 2, 4 and 6 at grade 8 (figures read before the
 release checks ended). On the commit before, fd4b2d2, grade 7's committed
 seed met every clock and check (run 76) and grade 8's did not (run 77).
 The image for grade 8 is that of the tag. The rows below give the tag's figures unless they name a
@@ -136,7 +136,7 @@ Every missed target, failing test, unbuilt part and weakness known:
   meet every clock and the committed seed misses clk_ref at 124.33 MHz
   through the rewrite's `take`, which now selects the offsets ahead of the
   registered positions. Release 1.0's tag is the grade 8 image.
-- Router2 still diverges on some seeds: none of the six seeds that it
+- Router2 still diverges on some seeds: none of the seven seeds that it
   finished on commit 31aa425 (runs 78 and 79), one of eight on commit fd4b2d2
   (runs 76 and 77, the source merge in groups bound with the pipes' far
   ends to regions of the middle band at 38 %), against five of eight on

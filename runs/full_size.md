@@ -2170,9 +2170,10 @@ compare and select start from flops (checked against the subtraction in
 simulation every cycle; a copy that ignores the offsets' load fails `make
 unit-tx-mac` on that check). `make release SPEED=7` (run 78) and `make
 release` (run 79) from fresh clones. These figures were read when the
-session ended, with seed 2 still routing at grade 7 (iteration 286,
-one overused wire) and still in placement at grade 8, before the release
-checks of hold, crossings and pins:
+session ended, with grade 7 seed 2 still in the timing-driven rip-up
+(iteration 742, no overused wire) and before the release checks of hold,
+crossings and pins. Grade 8 seed 2 routed and meets every clock (clk_core
+82.82 MHz, clk_ref 127.42):
 
 | Clock | Target | Run 78 seed 1 | seed 4 | seed 6 | Run 79 seed 1 | seed 4 | seed 6 |
 |---|---|---|---|---|---|---|---|
@@ -2182,8 +2183,8 @@ checks of hold, crossings and pins:
 | clk_link_rx_word | 125 | 127.34 | 128.44 | 126.89 | 143.37 | 141.76 | 158.50 |
 | clk_link_tx_word | 125 | 129.03 | 131.72 | 126.73 | 157.11 | 144.68 | 147.99 |
 
-Router2 converged on the six seeds shown. Seed 4 meets every clock at
-grade 7 and seeds 4 and 6 at grade 8, but the committed seed misses
+Router2 converged on every seed but one still rerouting for timing. Seed 4
+meets every clock at grade 7 and seeds 2, 4 and 6 at grade 8, but the committed seed misses
 clk_ref at both grades, so neither release can pass. On grade 8 seed 1
 the worst clk_ref path is new: port 1's rewrite from its line through
 `take` (a 4.22 ns route) into the registered positions, because
