@@ -441,14 +441,26 @@ module packer
   logic [3:0]   emit_code_low, emit_code_high;
   logic [6:0]   emit_cost;
 
+  // Each quarter of the output lanes has its own copy of the word's valid,
+  // so that the copy can be placed with its 32 bits of the rotation; one
+  // flop fed all 128 over a 7.94 ns route (clk_core, run 78 seed 1).
+  logic [3:0] lane_valid;
+
+  (* keep *)
+  always_ff @(posedge clk or posedge rst_local)
+    if (rst_local) lane_valid <= '0;
+    else           lane_valid <= {4{group_valid}};
+
   always_comb begin
-    // The fill bytes of a partial word rely on the zeros.
-    rotated = merge_tag.valid ? merge_word : '0;
+    // The fill bytes of a partial word rely on the zeros, applied after the
+    // rotation, which moves zeros as zeros.
+    rotated = merge_word;
     if (fill[0]) rotated = {rotated[119:0], rotated[127:120]};
     if (fill[1]) rotated = {rotated[111:0], rotated[127:112]};
     if (fill[2]) rotated = {rotated[95:0],  rotated[127:96]};
     if (fill[3]) rotated = {rotated[63:0],  rotated[127:64]};
     for (int b = 0; b < 16; b++) begin
+      if (!lane_valid[b / 4]) rotated[8*b +: 8] = '0;
       lane_held[b] = 4'(b) < fill;
       emit_payload[8*b +: 8] = lane_held[b] ? held[8*b +: 8] : rotated[8*b +: 8];
     end
@@ -496,7 +508,7 @@ module packer
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < 16; b++)
-      if (merge_tag.valid && (total[4] || !lane_held[b])) held[8*b +: 8] <= rotated[8*b +: 8];
+      if (lane_valid[b / 4] && (total[4] || !lane_held[b])) held[8*b +: 8] <= rotated[8*b +: 8];
     entry <= {emit_cost, emit_code_high, emit_payload[127:64], emit_code_low, emit_payload[63:0]};
   end
 
@@ -576,6 +588,8 @@ module packer
     if (!rst && pick_valid && ((cur_valid && (pick_select & cur_select) != '0)
                                || (cand_valid && (pick_select & cand_select) != '0)))
       $error("packer: held pick is the current record or the candidate");
+    if (lane_valid != {4{merge_tag.valid}})
+      $error("packer: a lane copy of the word's valid differs from it");
   end
 `endif
 

@@ -607,6 +607,16 @@ module regbus
 
   always_ff @(posedge clk) crossing_value <= value_merged;
 
+  // A write answers with its data, taken from a copy made in the decode
+  // state beside the result; current's data bits fan out to the MDIO, time
+  // and configuration writes, and one reached the result over a 10.98 ns
+  // route (clk_core, run 78 seed 6). current holds from the pop to the
+  // response, so the copy equals it in the execute state (checked below).
+  logic [31:0] echo_data;
+
+  always_ff @(posedge clk)
+    if (state == STATE_DECODE) echo_data <= current.data;
+
   always_ff @(posedge clk or posedge rst_bus)
     if (rst_bus) begin
       state        <= STATE_IDLE;
@@ -637,7 +647,7 @@ module regbus
         end
 
         STATE_EXECUTE: begin
-          result       <= current.data;
+          result       <= echo_data;
           result_error <= target == TARGET_NONE;
           state        <= STATE_RESPOND;
           if (!current.write)
@@ -686,5 +696,12 @@ module regbus
     resp_header.address = current.address;
     resp_header.data    = result;
   end
+
+`ifndef SYNTHESIS
+  // CHECKS (simulation only)
+  always @(posedge clk)
+    if (state == STATE_EXECUTE && echo_data != current.data)
+      $error("regbus: the write's data copy differs from the request");
+`endif
 
 endmodule

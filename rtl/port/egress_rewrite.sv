@@ -591,14 +591,16 @@ module egress_rewrite
   assign unused_scan_data = scan.data;
 
   // The positions relative to the offsets are registered, formed from the
-  // scan count and offsets of the next cycle, so that the hit compare and
-  // select start from flops (the carry chain of the subtraction ahead of
-  // them set clk_ref on three seeds of runs 76 and 77).
-  logic       offsets_load;
+  // scan count of the next cycle and the offsets held, so that the hit
+  // compare and select start from flops (the carry chain of the subtraction
+  // ahead of them set clk_ref on three seeds of runs 76 and 77). In the
+  // cycle after take they still hold the old offsets: take's fanout ahead
+  // of the subtraction set clk_ref in runs 78 and 79. The hits formed from
+  // them are not used, because ready rises eight cycles after take; the
+  // simulation checks below hold both.
   logic [6:0] scan_next;
 
-  assign offsets_load = !tail_sfd && take;
-  assign scan_next    = scan_sfd ? 7'd0 : scan_count[6:0] + {6'd0, scan_data};
+  assign scan_next = scan_sfd ? 7'd0 : scan_count[6:0] + {6'd0, scan_data};
 
   assign patch_enable   = ready && match && frame_flagged && pretail_data;
   assign in_correction  = patch_enable && hit_correction;
@@ -623,8 +625,8 @@ module egress_rewrite
     end else begin
       if (scan_sfd)       scan_count <= '0;
       else if (scan_data) scan_count <= scan_count + 11'd1;
-      correction_rel <= scan_next - (offsets_load ? parse_correction_offset : correction_offset);
-      checksum_rel   <= scan_next - (offsets_load ? parse_checksum_offset : checksum_offset);
+      correction_rel <= scan_next - correction_offset;
+      checksum_rel   <= scan_next - checksum_offset;
       hit_correction <= scan_count[10:7] == 4'd0 && correction_rel[6:3] == 4'd0;
       hit_checksum   <= scan_count[10:7] == 4'd0 && checksum_rel[6:1] == 6'd0;
       hit_select     <= correction_rel[6:3] == 4'd0 ? correction_rel[2:0] : checksum_rel[2:0];
@@ -717,9 +719,13 @@ module egress_rewrite
         if (enter_ptp != (parse_state == P_UDP && next_state == P_PTP))
           $error("egress_rewrite: UDP enable differs from the parser's transition");
       end
-      if (correction_rel != 7'(scan_count[6:0] - correction_offset)
-          || checksum_rel != 7'(scan_count[6:0] - checksum_offset))
+      // the positions are current in every cycle but the one after take
+      if (!engine_step[0] && (correction_rel != 7'(scan_count[6:0] - correction_offset)
+                              || checksum_rel != 7'(scan_count[6:0] - checksum_offset)))
         $error("egress_rewrite: registered patch positions differ from the scan count and offsets");
+      // the hits formed from them are used one cycle later
+      if (engine_step[1] && patch_enable)
+        $error("egress_rewrite: patch enabled on hits formed from the old offsets");
     end
 `endif
 

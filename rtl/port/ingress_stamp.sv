@@ -92,6 +92,7 @@ module ingress_stamp
   logic        captured_level;
   logic [30:0] difference_ns;       // two's complement, negative means borrow
   logic [31:0] difference_seconds;
+  logic        seconds_zero;        // difference_seconds == 0
 
   always_ff @(posedge clk or posedge rst_local)
     if (rst_local) begin
@@ -99,12 +100,14 @@ module ingress_stamp
       captured_level     <= 1'b0;
       difference_ns      <= '0;
       difference_seconds <= '0;
+      seconds_zero       <= 1'b1;
     end else begin
       captured <= sfd_event;
       if (sfd_event) begin
         captured_level     <= sfd_level;
         difference_ns      <= {1'b0, tod_nanoseconds} - {1'b0, offset_ns};
         difference_seconds <= tod_seconds - {{29{offset_seconds[2]}}, offset_seconds};
+        seconds_zero       <= tod_seconds == {{29{offset_seconds[2]}}, offset_seconds};
       end
     end
 
@@ -124,7 +127,10 @@ module ingress_stamp
   logic        fresh, before_zero;
 
   assign wrapped_ns  = difference_ns + 31'(NS_PER_SECOND);
-  assign before_zero = difference_ns[30] ? difference_seconds == '0 || difference_seconds[31]
+  // The zero test of the seconds is registered beside the difference: as a
+  // 32-bit reduction behind it, synthesis built a chain of six LUTs ahead
+  // of fresh's enable (clk_ref, run 78 seed 1).
+  assign before_zero = difference_ns[30] ? seconds_zero || difference_seconds[31]
                                          : difference_seconds[31];
 
   always_ff @(posedge clk or posedge rst_local)
@@ -189,5 +195,12 @@ module ingress_stamp
         stamp_time[31:0]  <= {1'b0, result_ns};
       end
     end
+
+`ifndef SYNTHESIS
+  // CHECKS (simulation only)
+  always @(posedge clk)
+    if (captured && seconds_zero != (difference_seconds == '0))
+      $error("ingress_stamp: registered seconds zero test differs from the difference");
+`endif
 
 endmodule
