@@ -5,7 +5,7 @@ module mdio #(
   input  logic        clk,
   input  logic        rst,
 
-  input  logic        start,             // ignored until done
+  input  logic        start,             // ignored until done; the inputs below hold until done
   input  logic        write,
   input  logic [4:0]  phy,
   input  logic [4:0]  register_address,
@@ -33,6 +33,17 @@ module mdio #(
 
   sync_bit input_sync (.clk, .rst, .d(mdio_in), .q(mdio_synced));
 
+  // The start is registered before it loads the frame. The frame's load
+  // enable is formed by the pins, where the placer keeps busy and phase
+  // beside MDC, and the request's decode reached it there and came back
+  // (clk_core 12.49 and 12.83 ns, run 76 seeds 4 and 6). A transaction
+  // starts one core cycle later; its inputs hold until done.
+  logic start_held;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) start_held <= 1'b0;
+    else     start_held <= start && !busy;
+
   // FRAME SHIFTER
   // Bits leave on the falling edge of MDC (phase 0) and PHY bits are taken
   // at the rising edge (phase HALF), one period after the PHY launched them.
@@ -54,7 +65,7 @@ module mdio #(
       if (!busy) begin
         mdc     <= 1'b0;
         mdio_oe <= 1'b0;
-        if (start) begin
+        if (start_held) begin
           busy      <= 1'b1;
           phase     <= '0;
           bit_count <= '0;
@@ -88,5 +99,16 @@ module mdio #(
         end
       end
     end
+
+`ifndef SYNTHESIS
+  // CHECKS (simulation only)
+  logic [26:0] inputs_at_start;
+
+  always @(posedge clk) begin
+    if (start && !busy) inputs_at_start <= {write, phy, register_address, write_data};
+    if (start_held && inputs_at_start != {write, phy, register_address, write_data})
+      $error("mdio: the request changed in the cycle after its start");
+  end
+`endif
 
 endmodule

@@ -48,6 +48,18 @@ results of this tree are in `runs/full_size.md`, runs 46 onward.
 - Egress rewrite: the patch positions relative to the correction and
   checksum offsets are registered from the next cycle's scan count and
   offsets; checked against the subtraction in simulation. No stage moves.
+  They are formed from the offsets held, not from the offsets loaded at
+  take, so they hold the old offsets for the one cycle after take, when
+  nothing is patched (both checked in simulation).
+- Ingress stamp: the zero test of the seconds difference is registered
+  beside the difference; checked against it in simulation.
+- Packer: the merged word's valid has a copy for each quarter of the
+  byte rotation; checked equal in simulation.
+- Register bus: a write is answered from a copy of its data made in the
+  decode state; checked against the request in simulation.
+- MDIO: the start is registered before it loads the frame, so a
+  transaction starts one core cycle later; the request's hold in that
+  cycle is checked in simulation.
 - Release number 2.0.0 in `VERSION` and the `VERSION` register
   (0x00020000); not yet released.
 - Testbench: `reset_reference_calibrated`, a listed miss of design review
