@@ -571,10 +571,11 @@ module egress_rewrite
   // patch byte is chosen one stage before it, so that the mux and the delta
   // CRC start from registers. Offsets are fixed at take, well before the
   // first patched byte.
-  symbol_t     scan;
-  logic        scan_sfd, scan_data;
-  logic [7:0]  unused_scan_data;
+  symbol_t     scan, early;
+  logic        scan_sfd, scan_data, early_sfd, early_data;
+  logic [7:0]  unused_scan_data, unused_early_data;
   logic [10:0] scan_count;             // data bytes past the scan stage
+  logic [10:0] early_count;            // data bytes past the stage before it
   logic [6:0]  correction_rel, checksum_rel;
   logic        hit_correction, hit_checksum;
   logic [2:0]  hit_select;
@@ -589,6 +590,10 @@ module egress_rewrite
   assign scan_sfd       = scan.valid && scan.kind == KIND_SFD;
   assign scan_data      = scan.valid && scan.kind == KIND_DATA;
   assign unused_scan_data = scan.data;
+  assign early          = line[LOOKAHEAD-3];
+  assign early_sfd      = early.valid && early.kind == KIND_SFD;
+  assign early_data     = early.valid && early.kind == KIND_DATA;
+  assign unused_early_data = early.data;
 
   // The positions relative to the offsets are registered, formed from the
   // scan count of the next cycle and the offsets held, so that the hit
@@ -597,10 +602,11 @@ module egress_rewrite
   // cycle after take they still hold the old offsets: take's fanout ahead
   // of the subtraction set clk_ref in runs 78 and 79. The hits formed from
   // them are not used, because ready rises eight cycles after take; the
-  // simulation checks below hold both.
-  logic [6:0] scan_next;
-
-  assign scan_next = scan_sfd ? 7'd0 : scan_count[6:0] + {6'd0, scan_data};
+  // simulation checks below hold both. The scan count of the next cycle is
+  // the count of the stage before the scan, kept in a register of its own:
+  // formed from the scan count, its increment and the subtraction were two
+  // carry chains in a row (clk_ref, run 80 seed 2). The line shifts on
+  // every clock, so the scan count is that count a cycle later.
 
   assign patch_enable   = ready && match && frame_flagged && pretail_data;
   assign in_correction  = patch_enable && hit_correction;
@@ -610,6 +616,7 @@ module egress_rewrite
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
+      early_count      <= '0;
       scan_count       <= '0;
       correction_rel   <= '0;
       checksum_rel     <= '0;
@@ -623,10 +630,11 @@ module egress_rewrite
       patch_byte       <= '0;
       patch_difference <= '0;
     end else begin
-      if (scan_sfd)       scan_count <= '0;
-      else if (scan_data) scan_count <= scan_count + 11'd1;
-      correction_rel <= scan_next - correction_offset;
-      checksum_rel   <= scan_next - checksum_offset;
+      if (early_sfd)       early_count <= '0;
+      else if (early_data) early_count <= early_count + 11'd1;
+      scan_count     <= early_count;
+      correction_rel <= early_count[6:0] - correction_offset;
+      checksum_rel   <= early_count[6:0] - checksum_offset;
       hit_correction <= scan_count[10:7] == 4'd0 && correction_rel[6:3] == 4'd0;
       hit_checksum   <= scan_count[10:7] == 4'd0 && checksum_rel[6:1] == 6'd0;
       hit_select     <= correction_rel[6:3] == 4'd0 ? correction_rel[2:0] : checksum_rel[2:0];
@@ -694,6 +702,14 @@ module egress_rewrite
   logic [6:0] first_patched;
   assign first_patched = has_checksum ? checksum_offset : correction_offset;
 
+  // the scan count by its own recurrence
+  logic [10:0] scan_count_model;
+
+  always @(posedge clk or posedge rst)
+    if (rst)            scan_count_model <= '0;
+    else if (scan_sfd)  scan_count_model <= '0;
+    else if (scan_data) scan_count_model <= scan_count_model + 11'd1;
+
   always @(posedge clk or posedge rst)
     if (!rst) begin
       // every patched byte must still be ahead of the patch stage when the
@@ -719,6 +735,9 @@ module egress_rewrite
         if (enter_ptp != (parse_state == P_UDP && next_state == P_PTP))
           $error("egress_rewrite: UDP enable differs from the parser's transition");
       end
+      // the scan count taken from the stage before equals the scan's own count
+      if (scan_count != scan_count_model)
+        $error("egress_rewrite: scan count differs from the bytes past the scan stage");
       // the positions are current in every cycle but the one after take
       if (!engine_step[0] && (correction_rel != 7'(scan_count[6:0] - correction_offset)
                               || checksum_rel != 7'(scan_count[6:0] - checksum_offset)))

@@ -204,7 +204,6 @@ module tx_mac_core
   // from the queue's front in the cycle after the pop.
   assign lane_byte         = lane_zero ? word0[7:0] : lane_bytes[7:0];
   assign lane_parity_error = lane_zero ? bad0[0] : lane_bad[0];
-  assign pop               = state == F_DATA && (last_byte || lane_end);
   assign flushing          = state == F_FLUSH;
   assign flush_next        = flushing || (state == F_CHECK && !header_good);
 
@@ -336,6 +335,15 @@ module tx_mac_core
       end
     end
 
+  // The pop is registered, formed from the framer's state of the cycle
+  // before: as a decode of the state it fanned out to the enables of both
+  // queue words over routes of 3.4 ns (clk_ref, run 80 seed 1). It equals
+  // state == F_DATA && (last_byte || lane_end), checked in simulation.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) pop <= 1'b0;
+    else     pop <= !restart && state == F_DATA && !last_byte
+                    && (bytes_left == 11'd2 || lane == 4'd14);
+
   // REWRITE
   logic [7:0]  rewrite_byte;
   logic        rewrite_valid;
@@ -409,6 +417,10 @@ module tx_mac_core
   always @(posedge clk)
     if (11'(head_pointer - rd_release) != {9'd0, release_behind})
       $error("tx_mac_core: release count differs from the pointers");
+
+  always @(posedge clk)
+    if (pop != (state == F_DATA && (last_byte || lane_end)))
+      $error("tx_mac_core: registered pop differs from the framer's state");
 `endif
 
 endmodule

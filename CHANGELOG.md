@@ -57,6 +57,11 @@ results of this tree are in `runs/full_size.md`, runs 46 onward.
   byte rotation; checked equal in simulation.
 - Register bus: a write is answered from a copy of its data made in the
   decode state; checked against the request in simulation.
+- Transmit MAC: the queue's pop is a register formed from the framer's
+  state of the cycle before; checked against the state in simulation.
+- Egress rewrite: the scan count is taken from a count of the stage
+  before the scan, which also forms the patch positions; checked against
+  the scan's own count in simulation.
 - MDIO: the start is registered before it loads the frame, so a
   transaction starts one core cycle later; the request's hold in that
   cycle is checked in simulation.
