@@ -103,7 +103,7 @@ later run or commit.
 | Gate level | `make -C tb gate-all` on the netlist of commit 6a3f330 (the release netlist) with the testbench of commit 21b5179, seed 1: the 15 groups of the corrected list (33 cases, `ptp_rate_adjust` and `ingress_rate_adjust` among them) pass; that run's list also held `bad_blocks_credit` and the two parity cases, which are not in the gate-level build and ended `no case named`, and commit e5094f8 takes them out (`runs/gate_level.md`) |
 | Full-length run | on the main line, `make -C tb long` at commit 3c44c31 (before the source merge and the read stage and transmit MAC changes): all 27 simulations pass, seed 1, in 8,846 s with three at a time; at commit fd4b2d2 (the source merge and the read stage and transmit MAC changes) all 27 pass, seed 1, in 7,160 s with five at a time; the rewrite change of commit 31aa425 was not in either run. At release 1.0: `make -C tb long` at commit 211d55f (RTL of commit 459ce0f, whose packer is proven equal to the release's): all 27 simulations pass, seed 1, in 4,960 s: the rate cases at 64, 65, 69, 1522 and 2000 bytes (2 ms of line time per port each way, down rate 1.0000, downstream FIFO at most 5), the 64 to 130 byte sweep in three parts, `mixed_traffic` (3,000 frames per port, six parts), `mdio_reads` (1,000 reads, ten parts), `bad_blocks_credit`, `bad_blocks_down` and `reset_time_of_day` (`runs/long_run.md`) |
 | Line coverage | 96.3 % of the RTL's lines (2,780 of 2,886) by the 30 groups of the short run at commit 211d55f (`make -C tb coverage`), every file at 90 % or more apart from the constant tables of `crc32_wide.sv` (59.4 %) and `link_crc.sv` (0 %); the uncovered lines are listed in `runs/coverage.md` |
-| Design review R10 | `make unit-packer-r10`: 10,000 frames per port at every size from 64 to 130 bytes through the read stages, stream pipes and packer under their unit testbench, all eight ports, 134 of 134 runs with no loss and the upstream FIFO at most 14 entries (was 504 before the packer's hold, commit 2cce749); at the top level, split into parts, with the ports' frames spread: up rate 0.9994 to 1.0001 of line rate (`runs/design_review_cases.md`) |
+| Design review R10 | `make unit-packer-r10`: 10,000 frames per port at every size from 64 to 130 bytes through the read stages, stream pipes and packer under their unit testbench, all eight ports, 134 of 134 runs with no loss and the upstream FIFO at most 14 entries (was 504 before the packer's hold, commit 2cce749), the same figures at commit e702129 with the source merge in groups; at the top level, split into parts, with the ports' frames spread: up rate 0.9994 to 1.0001 of line rate (`runs/design_review_cases.md`) |
 | CI | a clean run of `.ci/run` at commit 31aa425 (fresh clone, empty HOME; the commits after it change documents and records only) passed every stage in 27 min 41 s beside place-and-route runs, with `57 passed, 0 failed` and the two listed misses; at commit fd4b2d2, 22 min 35 s beside place-and-route runs (testbench build 259 s, synthesis 538 s, short run 1,096 s with `57 passed, 0 failed` and the two listed misses, planted faults 575 s); at commit ad4a527, 24 min 32 s; at commit d124815, 21 min 28 s; at commit 80aab53 (fresh clone, empty HOME) passed every stage in 27 min 56 s beside eight place-and-route runs (testbench build 175 s, synthesis 458 s, proofs 10 s, short run 1,501 s, planted faults 653 s); at commit feb50c1, 16 min 29 s on an otherwise idle machine (testbench build 162 s, synthesis 330 s, short run 827 s with `57 passed, 0 failed` and the two listed misses, planted faults 627 s); at the tag's tree, commit f652345, 15 min 9 s |
 
 ## Known issues
@@ -166,9 +166,9 @@ Every missed target, failing test, unbuilt part and weakness known:
 - The source merge adds a core cycle from a take to the link FIFO write
   (five instead of four in release 1.0). The regrouping of its sources by
   place on the die has been checked by the packer's unit tests (word order
-  at seeds 1 to 3, 21 cases) and the short run, not by a review of its
-  own, and `make unit-packer-r10` and the full-length run have not been
-  run with it.
+  at seeds 1 to 3, 21 cases), the short run, the full-length run (commit
+  fd4b2d2) and `make unit-packer-r10` (commit e702129, 134 of 134), not by
+  a review of its own.
 - The read stage's unit test has no record of one or two words, so a
   fault in the first-word branch of its `handing` flop (a cost of 2 taken
   for 1) passes it; the flop's check against the words left catches a

@@ -581,6 +581,19 @@ FFs against 6,395 and 7,690 before, and the packer alone 2,107 LUTs and
 841 FFs against 2,095 and 840. The hold costs one flop and a compare of
 the level, and the rest of the difference moves between runs of synthesis.
 
+### With the source merge in groups
+
+`make unit-packer-r10` on commit e702129 (the source merge in three
+groups, one more core cycle from take to the link FIFO, taking stopped
+above 9 queued entries, and the word valid's copies per quarter) passed
+every run in 336 s, three simulations at a time. The figures equal those
+of commit 87431a8 above:
+
+| Ports | Runs | Frames | Lost | Words waiting, one port | Records waiting, one port | Words waiting, all ports | Upstream FIFO | Fill a frame | Result |
+|---|---|---|---|---|---|---|---|---|---|
+| in step | 67 | 5,360,000 | 0 | 16 | 2 | 79 | 14 | 0 to 1.04 bytes | 67 passed |
+| spread | 67 | 5,360,000 | 0 | 9 | 1 | 40 | 13 | 0 to 6.46 bytes | 67 passed |
+
 ### Seen to fail
 
 The first full run (commit 91e8828) also compared the link level by tenths
