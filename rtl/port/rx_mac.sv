@@ -98,27 +98,49 @@ module rx_mac
   typedef enum logic [1:0] {IDLE, PREAMBLE, FRAME, DISCARD} state_t;
   state_t state;
 
-  logic sfd_seen, frame_byte, frame_end;
+  logic   sfd_seen, frame_byte, frame_end;
+  state_t state_next;
 
   // The pin sample of the first SFD nibble reaches sfd_toggle in exactly
   // three clock edges (IDDRX1F, GMII register, toggle). FIXED_LATENCY in
   // ingress_stamp counts on this, so no stage may be added in between.
-  assign sfd_seen   = gmii_dv && gmii_sfd && (state == IDLE || state == PREAMBLE);
-  assign frame_byte = gmii_dv && state == FRAME;
-  assign frame_end  = !gmii_dv && state == FRAME;
+  //
+  // The three decodes below are registered in the GMII edge, formed from
+  // the IDDRX1F outputs and the next state, so they hold in each cycle the
+  // value of their decode of gmii_dv, gmii_sfd and state (checked in
+  // simulation) and every path behind them starts from a flop. As decodes
+  // they were shared between the frame checks beside the pins and the
+  // word assembly and buffer writes 18 rows away, and the round trip set
+  // the receive clock (7.56 to 8.00 ns on runs 78 and 82 at grade 7). No
+  // stage moves.
+  always_comb begin
+    state_next = state;
+    case (state)
+      IDLE:     if (sfd_seen) state_next = FRAME;
+                else if (gmii_dv && gmii_preamble) state_next = PREAMBLE;
+                else if (gmii_dv) state_next = DISCARD;
+      PREAMBLE: if (!gmii_dv) state_next = IDLE;
+                else if (sfd_seen) state_next = FRAME;
+                else if (!gmii_preamble) state_next = DISCARD;
+      FRAME:    if (!gmii_dv) state_next = IDLE;
+      DISCARD:  if (!gmii_dv) state_next = IDLE;
+      default:  state_next = IDLE;
+    endcase
+  end
 
   always_ff @(posedge clk or posedge rst_local)
-    if (rst_local) state <= IDLE;
-    else case (state)
-      IDLE:     if (sfd_seen) state <= FRAME;
-                else if (gmii_dv && gmii_preamble) state <= PREAMBLE;
-                else if (gmii_dv) state <= DISCARD;
-      PREAMBLE: if (!gmii_dv) state <= IDLE;
-                else if (sfd_seen) state <= FRAME;
-                else if (!gmii_preamble) state <= DISCARD;
-      FRAME:    if (!gmii_dv) state <= IDLE;
-      DISCARD:  if (!gmii_dv) state <= IDLE;
-    endcase
+    if (rst_local) begin
+      state      <= IDLE;
+      sfd_seen   <= 1'b0;
+      frame_byte <= 1'b0;
+      frame_end  <= 1'b0;
+    end else begin
+      state      <= state_next;
+      sfd_seen   <= ctl_rise && {rxd_fall, rxd_rise} == SFD_BYTE
+                    && (state_next == IDLE || state_next == PREAMBLE);
+      frame_byte <= ctl_rise && state_next == FRAME;
+      frame_end  <= !ctl_rise && state_next == FRAME;
+    end
 
   // TIME STAMP ROUND TRIP
   // The reference side returns the level of sfd_toggle that it answered, so
@@ -374,6 +396,12 @@ module rx_mac
 
   // CHECKS
 `ifndef SYNTHESIS
+  // the registered decodes against gmii_dv, gmii_sfd and state
+  always @(posedge clk)
+    if (sfd_seen != (gmii_dv && gmii_sfd && (state == IDLE || state == PREAMBLE))
+        || frame_byte != (gmii_dv && state == FRAME) || frame_end != (!gmii_dv && state == FRAME))
+      $error("rx_mac: registered frame decodes differ from the GMII register and state");
+
   always @(posedge clk)
     if (frame_byte && below_max != (byte_count < 11'(MAX_FRAME)))
       $error("rx_mac: below_max differs from the byte count %0d", byte_count);

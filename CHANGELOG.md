@@ -62,6 +62,10 @@ results of this tree are in `runs/full_size.md`, runs 46 onward.
 - Egress rewrite: the scan count is taken from a count of the stage
   before the scan, which also forms the patch positions; checked against
   the scan's own count in simulation.
+- Receive MAC: the SFD, frame byte and frame end decodes are registered
+  in the GMII edge from the IDDRX1F outputs and the next state, holding
+  the same values in the same cycles; checked against the decodes in
+  simulation. No stage moves.
 - MDIO: the start is registered before it loads the frame, so a
   transaction starts one core cycle later; the request's hold in that
   cycle is checked in simulation.
