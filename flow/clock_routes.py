@@ -10,10 +10,12 @@ import heapq
 # Port 2's clock pin reaches its buffer through fabric as well: routed
 # 0.554 to 0.675 ns on most seeds but 0.944 to 1.190 ns on run 63 seed 6,
 # where its receive window lost hold by 0.113 ns. Its fastest path is the
-# 0.675 ns route of the other seeds. The fastest paths of ports 3 and 5 are
-# 0.6 ns quicker than the routes that their input delays were chosen for,
-# so those two are left to the router, and both stayed in their windows.
-CLOCKS = ["rgmii_rxc[2]", "rgmii_rxc[6]", "rgmii_rxc[7]"]
+# 0.675 ns route of the other seeds. Ports 3 and 5 were left to the
+# router, which took port 3's clock over a route 0.048 ns faster than on
+# every other seed on run 83 seed 1, where its receive window lost setup
+# by 0.007 ns. Both are bound to their fastest paths too, and their input
+# delays are set for those.
+CLOCKS = ["rgmii_rxc[2]", "rgmii_rxc[3]", "rgmii_rxc[5]", "rgmii_rxc[6]", "rgmii_rxc[7]"]
 SEARCH_LIMIT = 4.0      # ns, far beyond any path found
 
 

@@ -473,10 +473,17 @@ module egress_rewrite
   logic [15:0] new_checksum;
   logic        overflow;
   logic [15:0] folded;
+  logic        fold_zero;             // folded == 0, read from the fold's flops
 
   assign take     = delta_ready && !taken && parse_done;
   assign overflow = old_correction[63] == delta[63] && sum_high[31] != old_correction[63];
   assign folded   = ~(checksum_fold[15:0] + {15'd0, checksum_fold[16]});
+  // The end-around sum is all ones exactly when folded is zero. Compared on
+  // the fold's own bits beside the carry chain instead of behind it: the
+  // chain and a 16-bit zero test in a row set clk_ref on run 84 seed 4
+  // (8.00 ns). With the carry set the low bits are at most 0x000E, so the
+  // sum never wraps.
+  assign fold_zero = checksum_fold[16] ? checksum_fold[15:0] == 16'hFFFE : checksum_fold[15:0] == 16'hFFFF;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -559,7 +566,7 @@ module egress_rewrite
       if (engine_step[5])
         checksum_fold <= {1'b0, checksum_sum[15:0]} + {13'd0, checksum_sum[19:16]};
       if (engine_step[6]) begin
-        new_checksum    <= folded == 16'h0000 ? 16'hFFFF : folded;
+        new_checksum    <= fold_zero ? 16'hFFFF : folded;
         ready           <= 1'b1;
         count_one_step  <= frame_flagged && match;
         count_saturated <= frame_flagged && match && saturated;
@@ -735,6 +742,8 @@ module egress_rewrite
         if (enter_ptp != (parse_state == P_UDP && next_state == P_PTP))
           $error("egress_rewrite: UDP enable differs from the parser's transition");
       end
+      if (engine_step[6] && fold_zero != (folded == 16'h0000))
+        $error("egress_rewrite: zero test of the fold differs from the folded checksum");
       // the scan count taken from the stage before equals the scan's own count
       if (scan_count != scan_count_model)
         $error("egress_rewrite: scan count differs from the bytes past the scan stage");

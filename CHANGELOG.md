@@ -66,6 +66,13 @@ results of this tree are in `runs/full_size.md`, runs 46 onward.
   in the GMII edge from the IDDRX1F outputs and the next state, holding
   the same values in the same cycles; checked against the decodes in
   simulation. No stage moves.
+- Egress rewrite: the zero test of the folded checksum is made on the
+  fold's own bits beside its carry chain; checked against the folded
+  value in simulation.
+- Receive clocks of ports 3 and 5 are bound to their fastest routes to the
+  global buffers, as those of ports 2, 6 and 7 are, and their input
+  delays are 33 taps instead of 57 and 59. Their device figure of
+  `INGRESS_CAL` falls from 2 to 1.
 - MDIO: the start is registered before it loads the frame, so a
   transaction starts one core cycle later; the request's hold in that
   cycle is checked in simulation.
