@@ -173,11 +173,12 @@ Every missed target, failing test, unbuilt part and weakness known:
   fault in the first-word branch of its `handing` flop (a cost of 2 taken
   for 1) passes it; the flop's check against the words left catches a
   fault in the other branch.
-- The receive clocks of ports 3 and 5 reach their global buffers over
-  routes that differ by seed (1.164 to 1.455 and 1.207 to 1.409 ns in
-  run 63). Their windows held on every routed seed, but their fastest paths
-  are 0.6 ns quicker than the routes that their input delays were chosen
-  for, so they are not bound as ports 2, 6 and 7 are.
+- Until commit 7c181ab the receive clocks of ports 3 and 5 were left to
+  the router, and on run 83 seed 1 port 3's faster route cost its receive
+  window 0.007 ns of setup. From that commit they are bound to their
+  fastest paths with 33 taps, and their device figure of `INGRESS_CAL`
+  is 1 instead of 2, so a host must load the values of the image it
+  runs (`doc/handoff.rst`, Calibration).
 - The output register of DP16KD (REGMODE OUTREG, loaded by OCE) is
   modelled in `sim/ecp5/netlist/DP16KD.sv` from its assumed behaviour; no
   Lattice document describing it was found in the reference search. The
