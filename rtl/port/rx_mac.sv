@@ -48,7 +48,7 @@ module rx_mac
   logic [3:0] rxd_delayed;
 
 `ifdef SYNTHESIS
-  localparam int DELAY_TAPS [8] = '{21, 21, 33, 33, 21, 33, 59, 57};
+  localparam int DELAY_TAPS [8] = '{21, 21, 33, 49, 21, 52, 59, 57};
 
   DELAYG #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(DELAY_TAPS[PORT])) ctl_delay (.A(rgmii_rx_ctl), .Z(ctl_delayed));
 

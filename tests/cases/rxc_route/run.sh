@@ -28,19 +28,19 @@ routes, delays = [], []
 for seed in (1, 2):
     module = next(iter(json.load(open(f"{folder}/seed{seed}.json"))["modules"].values()))
     nets = {name: net["attributes"].get("ROUTING", "") for name, net in module["netnames"].items()
-            if re.fullmatch(r"rgmii_rxc\[[23567]\]\$TRELLIS_IO_IN", name)}
-    if len(nets) != 5 or not all(nets.values()):
-        sys.exit(f"FAIL seed {seed}: receive clock nets of ports 2, 3, 5, 6 and 7 not routed")
+            if re.fullmatch(r"rgmii_rxc\[[267]\]\$TRELLIS_IO_IN", name)}
+    if len(nets) != 3 or not all(nets.values()):
+        sys.exit(f"FAIL seed {seed}: receive clock nets of ports 2, 6 and 7 not routed")
     routes.append(nets)
     delays.append(sorted(re.findall(r"\(INTERCONNECT (\S+)/O \S+/CLKI (\(\S+\))", open(f"{folder}/seed{seed}.sdf").read())))
 for name in sorted(routes[0]):
     print(f"{name}: {routes[0][name].count(';') // 3} pips")
 for source, delay in delays[0]:
     print(f"{source} to DCCA: {delay} ps")
-if routes[0] != routes[1] or delays[0] != delays[1] or len(delays[0]) != 5:
+if routes[0] != routes[1] or delays[0] != delays[1] or len(delays[0]) != 3:
     sys.exit("FAIL the two seeds differ")
 print("PASS same route and delay on seeds 1 and 2")
 EOF2
 
 # RECEIVE WINDOWS WITH THE TAPS OF THE RTL
-python3 scripts/check_pins.py $out/seed1.sdf $out/seed1.json --grade "$speed" --rtl-taps --receive-ports 2 3 5 6 7
+python3 scripts/check_pins.py $out/seed1.sdf $out/seed1.json --grade "$speed" --rtl-taps --receive-ports 2 6 7

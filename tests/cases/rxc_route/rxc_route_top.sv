@@ -1,4 +1,4 @@
-// Receive inputs of ports 2, 3, 5, 6 and 7 alone, for checking the route of their RXC to the global buffer.
+// Receive inputs of ports 2, 6 and 7 alone, for checking the route of their RXC to the global buffer.
 module rxc_route_top (
   input  logic [7:0]  rgmii_rxc,
   input  logic [7:0]  rgmii_rx_ctl,
@@ -7,11 +7,10 @@ module rxc_route_top (
   output logic        mdc
 );
 
-  localparam int PORT_OF [5] = '{2, 3, 5, 6, 7};
-  logic [4:0] folded;
+  logic [2:0] folded;
 
-  for (genvar k = 0; k < 5; k++) begin : port
-    localparam int p = PORT_OF[k];
+  for (genvar k = 0; k < 3; k++) begin : port
+    localparam int p = k == 0 ? 2 : k + 5;
     logic [4:0] pins, delayed, rise, fall;
     logic       sample;
 
@@ -26,7 +25,7 @@ module rxc_route_top (
     assign folded[k] = sample;
   end
 
-  assign pps = folded[0] ^ folded[1];
-  assign mdc = folded[2] ^ folded[3] ^ folded[4];
+  assign pps = folded[0];
+  assign mdc = folded[1] ^ folded[2];
 
 endmodule

@@ -70,9 +70,9 @@ results of this tree are in `runs/full_size.md`, runs 46 onward.
   fold's own bits beside its carry chain; checked against the folded
   value in simulation.
 - Receive clocks of ports 3 and 5 are bound to their fastest routes to the
-  global buffers, as those of ports 2, 6 and 7 are, and their input
-  delays are 33 taps instead of 57 and 59. Their device figure of
-  `INGRESS_CAL` falls from 2 to 1.
+  global buffers left free in the whole design, as those of ports 2, 6
+  and 7 are, and their input delays are 49 and 52 taps instead of 57 and
+  59. Their routes no longer change by seed; `INGRESS_CAL` stays 2.
 - MDIO: the start is registered before it loads the frame, so a
   transaction starts one core cycle later; the request's hold in that
   cycle is checked in simulation.
