@@ -78,8 +78,7 @@ Port  DCCA      Grade 8          Grade 7         Before, run 34
 
 The figures are the pad-to-DCCA interconnect of the SDF on seeds 1 and 2
 of ``tests/cases/rxc_route/run.sh``, which places and routes the receive
-inputs of the bound ports alone (ports 6 and 7 when these figures were
-taken, ports 2, 3, 5, 6 and 7 from commit 7c181ab). Both seeds give the same route pip for pip
+inputs of ports 6 and 7 alone. Both seeds give the same route pip for pip
 at each grade, and both take 11 pips per clock. The whole design routed
 at commit 08a540c with seeds 1 and 6 at grade 8, with RXC of port 7 still
 on AA1, bound the same buffers and the same pips as the case on both
@@ -87,13 +86,18 @@ seeds. Port 7's row is from AD3, where its RXC moved from AA1 (1.327 to
 1.442 at grade 8).
 
 Ports 2, 3 and 5 take their clocks on clock pins whose path to a global
-buffer still passes fabric, and the same search binds them (commit
-7c181ab for ports 3 and 5). Left to the router, port 3's route was 1.071
-to 1.272 ns at grade 8 on most seeds but 1.023 to 1.229 on run 83 seed
-1, where its receive window lost setup by 0.007 ns. Bound, ports 3 and 5
-reach TDCC1 and TDCC11 in 0.550 to 0.574 and 0.562 to 0.701 ns at grade
-8, 0.557 to 0.605 and 0.554 to 0.675 at grade 7, and port 2 TDCC10 as
-before.
+buffer still passes fabric, and the same search binds them (ports 3 and 5
+from commit 7c181ab). Left to the router, port 3's route was 1.071 to
+1.272 ns at grade 8 on most seeds but 1.023 to 1.229 on run 83 seed 1,
+where its receive window lost setup by 0.007 ns. In the whole design the
+search finds for them the buffers that the other clocks leave free, TDCC11
+for port 3 and TDCC8 for port 5, at 0.860 to 1.043 and 0.988 to 1.164 ns at
+grade 8 and 0.949 to 1.171 and 1.031 to 1.234 at grade 7 (runs 86 and 87,
+the same on every seed), and port 2 TDCC10 as before. The receive inputs
+of ports 2, 3 and 5 routed alone reach other, faster buffers (TDCC1 for
+port 3 at 0.550 to 0.574 ns), so ``tests/cases/rxc_route/run.sh`` keeps to
+ports 2, 6 and 7, and the windows of ports 3 and 5 are checked on the
+whole design only.
 
 PHY pins in bank 8 are not driven by the configuration logic in master SPI
 mode. The PHY resets have pull-downs, so the PHYs stay in reset until the
@@ -235,16 +239,17 @@ Port  RXC pin     Route, grade 8  Route, grade 7  Taps  Grade 8        Grade 7  
 0     PCLKT0_0    0.250           0.250           21    0.120, 0.578   0.039, 0.527   1.027
 1     PCLKT0_1    0.250           0.250           21    0.120, 0.578   0.039, 0.527   1.027
 2     GR_PCLK0_1  0.562 to 0.701  0.554 to 0.675  33    0.132, 0.427   0.043, 0.402   0.902
-3     PCLKT1_1    0.550 to 0.574  0.557 to 0.605  33    0.120, 0.554   0.046, 0.472   0.972
+3     PCLKT1_1    0.860 to 1.043  0.949 to 1.171  49    0.030, 0.485   0.038, 0.306   0.806
 4     PCLKT1_0    0.250           0.250           21    0.120, 0.578   0.039, 0.527   1.027
-5     GR_PCLK1_0  0.562 to 0.701  0.554 to 0.675  33    0.132, 0.427   0.043, 0.402   0.902
+5     GR_PCLK1_0  0.988 to 1.164  1.031 to 1.234  52    0.083, 0.439   0.045, 0.318   0.818
 6     fabric      1.129 to 1.241  1.195 to 1.368  59    0.049, 0.537   0.034, 0.359   0.859
 7     fabric      1.098 to 1.205  1.141 to 1.324  57    0.068, 0.523   0.030, 0.353   0.853
 ====  ==========  ==============  ==============  ====  =============  =============  ========
 
 Each margin pair is setup, hold. Ports 3 and 5 come from
-``tests/cases/rxc_route/run.sh`` at commit 7c181ab with their bound
-routes (57 and 59 taps on the router's routes before). Ports 0, 1, 2 and 4 come from
+``check_pins.py --rtl-taps`` with the taps of commit 9e80c07 on every
+seed of runs 87 (grade 8) and 86 (grade 7), whose bound routes are those
+of the release (57 and 59 taps on the router's routes before). Ports 0, 1, 2 and 4 come from
 ``check_pins.py --rtl-taps`` on run 34 seed 1 (grade 8, commit 3eda159,
 netlist of commit e8029c0) and run 35 seed 2 (grade 7, commit 3c389d1,
 same netlist), with the taps of the RTL in place of the compiled ones.
@@ -256,9 +261,9 @@ at grade 8 on seed 1 with the LPF of commit 9b50a17 (RXC of port 7 on AD3,
 netlist of commit 08a540c) gives the same figures for both ports, and
 passes the check with the taps of the RTL on every interface.
 
-At grade 7 ports 7 and 6 keep the least hold margin (0.353, 0.359), then
-ports 2 and 5 (0.402), and every port takes a G of at least 0.85 (port 3
-kept 0.222 and a G of 0.72 on the router's route).
+At grade 7 port 3 keeps the least hold margin (0.306), then ports 5, 7
+and 6 (0.318, 0.353, 0.359), and every port takes a G of at least 0.80
+(port 3 kept 0.222 and a G of 0.72 on the router's route).
 The grade 7 setup margins of 0.030 to 0.053 are the tightest figures, and
 G can only add to them. The simulation models give
 RXC no insertion, so the DELAYG is left out of simulation and the

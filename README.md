@@ -176,9 +176,10 @@ Every missed target, failing test, unbuilt part and weakness known:
 - Until commit 7c181ab the receive clocks of ports 3 and 5 were left to
   the router, and on run 83 seed 1 port 3's faster route cost its receive
   window 0.007 ns of setup. From that commit they are bound to their
-  fastest paths with 33 taps, and their device figure of `INGRESS_CAL`
-  is 1 instead of 2, so a host must load the values of the image it
-  runs (`doc/handoff.rst`, Calibration).
+  fastest paths to the buffers left free, with 49 and 52 taps (commit
+  9e80c07), and `INGRESS_CAL` keeps its values. Their windows are checked
+  on the whole design only, because routed alone they reach other
+  buffers.
 - The output register of DP16KD (REGMODE OUTREG, loaded by OCE) is
   modelled in `sim/ecp5/netlist/DP16KD.sv` from its assumed behaviour; no
   Lattice document describing it was found in the reference search. The
