@@ -2192,16 +2192,98 @@ the worst clk_ref path is new: port 1's rewrite from its line through
 differences from flops and letting `take` choose between them at the
 register would leave it one LUT; this has not been done.
 
+## Runs 80 to 87: path fixes from the reports, receive clocks of ports 3 and 5
+
+Each pair is `make release SPEED=7` and `make release` from fresh clones
+of one commit, started side by side. Every fix came from a routed path of
+the run before, each is checked in simulation every cycle, and each
+check was seen to fail on a mutant (the ingress stamp's in the top-level
+reset cases, the others in their unit tests).
+
+- Runs 80/81, commit e702129: the rewrite's patch positions formed
+  without `take` (they hold the old offsets for the one cycle after it,
+  when nothing is patched); the ingress stamp's seconds zero test
+  registered (a chain of six LUTs into `fresh`, run 78 seed 1); the
+  packer's word valid copied per quarter of the rotation (7.94 ns route,
+  run 78 seed 1); the register bus answering a write from a data copy
+  (10.98 ns route, run 78 seed 6).
+- Runs 82/83, commit 52b2562, adds the MDIO start register (round trip to
+  the MDC pin, run 76 seeds 4 and 6), the transmit MAC's registered pop
+  (3.4 ns enable fanout, run 80 seed 1) and the scan count taken from the
+  stage before the scan (two carry chains in a row, run 80 seed 2).
+- Runs 84/85, commit f7a4b69, adds the receive MAC's registered frame
+  decodes (round trip between pins and word assembly, 8.00 ns on run 82
+  seed 1).
+- Runs 86/87, commit 7c181ab, adds the folded checksum's zero test beside
+  its carry chain (run 84 seed 4) and binds the receive clocks of ports 3
+  and 5 (run 83 seed 1 lost port 3's setup window by 0.007 ns on a faster
+  router route).
+
+| Clock | Target | 80 s1 | 80 s2 | 80 s4 | 80 s6 | 82 s1 | 82 s2 | 84 s4 | 86 s1 | 86 s2 | 86 s4 | 86 s6 |
+|---|---|---|---|---|---|---|---|---|---|---|---|---|
+| clk_core | 78.125 | 81.69 | 78.31 | 78.35 | 78.96 | 79.95 | 80.87 | 81.67 | 78.31 | 80.59 | 80.02 | 80.35 |
+| clk_ref | 125 | **123.62** | **123.12** | 125.05 | **124.24** | 128.21 | **124.50** | **124.94** | 127.24 | 125.83 | **124.46** | **124.66** |
+| receive clocks, lowest | 125 | 129.85 | 129.15 | **117.43** | 135.03 | **124.97** | 128.09 | **124.50** | 129.32 | **124.75** | 137.17 | 129.12 |
+| clk_link_rx_word | 125 | 128.42 | 129.90 | 127.58 | 129.02 | 132.03 | 132.84 | 126.71 | 130.06 | 132.01 | **124.21** | **123.20** |
+| clk_link_tx_word | 125 | 130.26 | 127.45 | 128.58 | **111.10** | 126.41 | 129.00 | 131.75 | 128.73 | 125.22 | 131.13 | 126.31 |
+
+Grade 7, seeds routed to the end. Run 82 seed 4 was stopped by the watch
+(router2 diverging) and seed 6 ended at iteration 1,500 (clk_ref 101.13);
+run 84 seeds 1, 2 and 6 ended at iteration 1,500 with clk_ref 124.66,
+120.12 and 118.84. Runs 80 seeds 4 and 6 ended at iteration 1,500.
+
+| Clock | Target | 81 s1 | 81 s4 | 81 s6 | 83 s1 | 83 s2 | 83 s4 | 83 s6 | 85 s1 | 85 s2 | 85 s4 | 85 s6 | 87 s1 | 87 s2 | 87 s4 | 87 s6 |
+|---|---|---|---|---|---|---|---|---|---|---|---|---|---|---|---|---|
+| clk_core | 78.125 | 89.68 | 87.53 | 86.39 | 82.86 | 95.46 | 89.63 | 87.15 | 93.69 | 86.18 | 85.01 | 95.08 | 92.70 | 88.39 | 87.71 | 86.56 |
+| clk_ref | 125 | 125.82 | 132.05 | 127.28 | 131.10 | 132.35 | 134.75 | 128.68 | 125.94 | 129.05 | 126.37 | 134.93 | 126.76 | 128.25 | 132.43 | 129.47 |
+| receive clocks, lowest | 125 | 125.30 | 144.55 | 154.32 | 145.29 | 146.89 | 154.89 | 148.52 | 132.12 | 130.24 | 127.78 | 131.41 | 141.90 | 145.90 | 145.35 | 146.35 |
+
+Grade 8. Run 81 seed 2 was stopped by the watch. Every other grade 8
+seed meets every clock; hold (13 clocks) and the crossing check (6,730
+register paths) pass on every routed seed of both grades.
+
+Results of `make release-check`:
+
+| Run | Commit | Grade | Seeds passing everything | Release |
+|---|---|---|---|---|
+| 80 | e702129 | 7 | none | fail |
+| 81 | e702129 | 8 | 1, 4, 6 | **pass** |
+| 82 | 52b2562 | 7 | none (seed 1: receive clock of port 4 at 124.97) | fail |
+| 83 | 52b2562 | 8 | 2, 4, 6 (seed 1: port 3 receive setup -0.007 ns) | fail |
+| 84 | f7a4b69 | 7 | none | fail |
+| 85 | f7a4b69 | 8 | 1, 2, 4, 6 | **pass** |
+| 86 | 7c181ab | 7 | none (seed 1 meets every clock, hold and crossings; pins fail) | fail |
+| 87 | 7c181ab | 8 | none (every clock met; pins fail) | fail |
+
+Grade 7's committed seed met every clock in run 86, for the second time
+after run 76, but no grade 7 run had a second seed: the misses are by
+0.01 to 0.06 ns, each on a different path (the rewrite's parser into
+`parse_correction` on run 86 seed 4, the down FIFO's read pointer
+compare and the link receiver's deskew enable on seeds 4 and 6, port 6's
+word index enable on seed 2, the transmit MAC's `head_valid` on seed 6).
+
+The 33 taps of ports 3 and 5 in commit 7c181ab were chosen on the receive
+inputs routed alone (`tests/cases/rxc_route`), where their clocks reach
+TDCC1 and TDCC11 in 0.55 to 0.70 ns. In the whole design those buffers
+are taken, and the search binds TDCC11 and TDCC8 at 0.86 to 1.23 ns, so
+runs 86 and 87 failed hold on both ports (-0.036 to -0.157 ns). The
+routes are the same on every seed of both runs, and `check_pins.py
+--rtl-taps` with 49 and 52 taps (commit 9e80c07) passes every seed of
+both at both grades, with `INGRESS_CAL` unchanged (1, 1, 1, 2, 1, 2, 2,
+2). Placements: `runs/full_size_run86_placement.png` (grade 7 seed 1),
+`runs/full_size_run87_placement.png` (grade 8 seed 1).
+
 ## Next
 
-- The egress rewrite's registered patch positions (commit 31aa425): form
-  both differences from flops and let `take` choose at the register, the
-  new clk_ref path of run 79 seed 1.
-- The transmit MAC's reset copy reaches the TXC output register and far
-  rewrite flops over 5 to 7 ns routes: a copy for the output register
-  beside the pins, and the rewrite's flops kept in the port region.
-- Router2 now converges on seven of eight seeds with the merge regions at
-  38 % (runs 76 and 77); what held the heap placer at 55 % is not known.
-- The receive buffers' free write-side handshake flops (placed up to 65
-  columns from their port in run 67) and the locator's framing path
-  (run 76 seed 2).
+- Runs 88 and 89 on commit 5e2b941 (taps 49 and 52, no logic change
+  from 7c181ab) are expected to route as runs 86 and 87, since a DELAYG
+  setting does not change the netlist that is placed.
+- Grade 7's second seed: the parser's `parse_correction` enable (runs 80
+  seed 6 and 86 seed 4) is the one path seen twice; the down FIFO's
+  pointer compare, the link receiver's deskew enable and the transmit
+  MAC's reset copy to TXC (5 to 7 ns routes, within their 90 degree
+  budget) are next.
+- The transmit MAC's reset copy to the far rewrite flops, the locator's
+  reset copy to the transmit buffers (11.92 ns route, run 77 seed 6) and
+  the time-of-day command path from the reference crossing (run 82 seed
+  2) change reset order or command latency and need a review first.

@@ -28,6 +28,14 @@ seed 6 (port 2's receive clock route, bound since commit 05e8251). At grade 7 th
 0.007 ns and link transmit 0.038 ns (run 46), and `INGRESS_CAL` 1, 1, 1,
 2, 1, 2, 2, 2 for ports 0 to 7, the values of grade 8 (runs 46 and 47).
 
+Runs 78 to 87, best over the seeds routed to the end (`runs/full_size.md`
+gives them seed by seed):
+
+| Clock | Target | Run 78, grade 7 | Run 79, grade 8 | Run 80, grade 7 | Run 81, grade 8 | Run 82, grade 7 | Run 83, grade 8 | Run 84, grade 7 | Run 85, grade 8 | Run 86, grade 7 | Run 87, grade 8 |
+|---|---|---|---|---|---|---|---|---|---|---|---|
+| clk_core | 78.125 | 78.45 | 90.63 | 81.69 | 89.68 | 80.87 | 95.46 | 81.79 | 95.08 | 80.59 | 92.70 |
+| clk_ref | 125 | 125.79 | 137.08 | 125.05 | 132.05 | 128.21 | 134.75 | 124.94 | 134.93 | 127.24 | 132.43 |
+
 ## Pin-to-stamp delay
 
 No change touches the ingress stamp, the time-of-day tree or the egress

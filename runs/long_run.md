@@ -325,3 +325,26 @@ place-and-route runs: all 27 simulations passed, and the merged summary
 is `12 passed, 0 failed`. Wall time 7,160 s. The egress rewrite's
 registered patch positions (commit 31aa425) came later and were not in
 this run.
+
+## Main line, commit f7a4b69
+
+`make -C tb long LONG_JOBS=5` on a fresh clone of commit f7a4b69 (the
+path fixes of runs 77 to 82: the rewrite's patch positions held without
+`take` and from the count of the stage before the scan, the ingress
+stamp's registered seconds zero test, the packer's lane copies of the word
+valid, the register bus's write data copy, the MDIO start register, the
+transmit MAC's registered pop and the receive MAC's registered frame
+decodes), seed 1, beside place-and-route runs: all 27 simulations passed,
+and the merged summary is `12 passed, 0 failed`. Wall time 5,078 s.
+
+```
+PASS rate_64, 2033.9 us, 2977 frames per port each way, down rate 1.0000 of line rate, downstream FIFO at most 5, 3 stamps within 100 ps of a ref edge
+PASS rate_1522, 2055.9 us, 163 frames per port each way, down rate 1.0000 of line rate, downstream FIFO at most 5
+PASS size_sweep, 2970.9 us, 22 sizes, 30712 frames each way, downstream FIFO at most 5, 2 stamps within 100 ps of a ref edge
+PASS bad_blocks_credit, 7019.3 us, 3000 upstream bad blocks, 3721 up frames lost in them, RX_OVERFLOW 0, 16337 frames each way after, 1 stamps within 100 ps of a ref edge
+PASS bad_blocks_down, 5414.1 us, 3000 downstream bad blocks, 3547 frames lost in them (LINK_DISCARDS +3544, LINK_FRAMING +3), LINK_LOST_WORDS +173000, then 100 and 1000 frames per port at 1.0000 and 0.9999 of line rate
+PASS reset_time_of_day, 323.1 us, SFD events in cycles 2, 5, 6, 7, 8, 9 stamped zero, 150 frames up and 184 down, 0 lost, 0 stamped zero in the 40 ns before the reset, pin-to-stamp 0 to 8 ns, 16 first transfers checked
+```
+
+The zero test of the folded checksum (commit 7c181ab) came later and was
+not in this run; the receive taps of commit 9e80c07 are not simulated.
