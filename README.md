@@ -71,23 +71,23 @@ targets only. `CHANGELOG.md` lists what 1.0.0 holds.
 
 The main line after the tag carries the grade 7 work (change log,
 Unreleased) and the release number 2.0.0, which is not released. Its
-place-and-route inputs are those of commit 31aa425 (runs 78 and 79), and
-it passes `make release` at neither grade: the committed seed misses
-clk_ref at both grades (124.16 and 124.33 MHz), while seed 4 meets every
-clock at grade 7 and seeds 2, 4 and 6 at grade 8 (figures read before the
-release checks ended). On the commit before, fd4b2d2, grade 7's committed
-seed met every clock and check (run 76) and grade 8's did not (run 77).
-The image for grade 8 is that of the tag. The rows below give the tag's figures unless they name a
-later run or commit.
+place-and-route inputs are those of commit 9e80c07 (runs 88 and 89). At
+grade 8 it passes `make release` with all four seeds (run 89; run 85
+passed with all four on commit f7a4b69). At grade 7 it does not (run
+88): the committed seed 1 meets every clock, hold, the crossing check and
+the pin windows, and seeds 2, 4 and 6 miss by 0.01 to 0.06 ns on
+different paths.
+The image for grade 8 is still that of the tag. The rows below give the
+tag's figures unless they name a later run or commit.
 
 | Item | State |
 |---|---|
 | Release 1.0.0, grade 8 | **meets every clock.** `make release` on the tree of the release (run 43, fresh clone of commit f3afbe3, netlist SHA-256 5bc0a9c9...): the committed seed 1 meets every clock with clk_core 84.20 MHz of 78.125, clk_ref 132.71 of 125, receive clocks 145.12 to 159.52, link word clocks 129.43 (transmit) and 138.31 (receive); seed 2 too (78.74, 127.34, 125.00 to 172.18, 151.17 and 134.50); seed 4 was stopped diverging; seed 6 misses clk_ref at 124.72 MHz (clk_core 79.48) and passes hold, crossings and pins. Hold (13 clocks) and the crossing check (6,729 paths, 0 errors) pass on seeds 1 and 2. Run 45, `make release` from a fresh clone of the tagged commit ea7c00e itself, gave the same figures on every seed and `release: PASS` in 1 h 16 min. `runs/full_size.md`, runs 40 to 45; `runs/release_1_0.md` |
 | Bitstream | `make release` packs every routed seed with `ecppack --usercode 65536` (0x00010000, the release number of `VERSION` and of the `VERSION` register) and writes the committed seed's image with its release record (SHA-256, tool versions, rebuild command). Seed 1 of run 43: SHA-256 0dc7e2b9db170b225c261e62b112fdedf4f13d76472167e4cb0b24e7f9396837 |
 | Reproducibility | a second build of seed 1 from another fresh clone of commit f3afbe3 (`make pnr SEED=1` and `make bitstream-seed-1`, 35 min 30 s) gave the same image, SHA-256 0dc7e2b9..., as run 43, and so did run 45 from a clone of the tag (`runs/release_1_0.md`) |
-| Pin timing on the released routing | `scripts/check_pins.py` on every release seed (`make release-check`), with G over 0 to 0.5 ns (assumed): run 43 seeds 1 and 2 pass with RGMII receive worst setup 0.041 ns (port 3) and hold 0.427 ns (port 2), RGMII transmit 0.266 ns, link receive sweep 0.048 ns, link transmit 0.044 ns; `INGRESS_CAL` 1, 1, 1, 2, 1, 2, 2, 2 ns for ports 0 to 7 (`doc/handoff.rst`). The receive clock routes of ports 6 and 7 are bound before placement and are the same on every seed. At grade 7, from the receive inputs of ports 6 and 7 routed alone and the routes of run 35 for ports 0 to 5: worst setup 0.030 ns (port 7), hold 0.222 ns (port 3) (`runs/pin_timing.md`) |
-| Grade 7 | misses timing, not released (`runs/grade7.md`). Run 78 (commit 31aa425, the rewrite's patch positions registered): seeds 1, 4 and 6 routed, seed 4 meets every clock (clk_core 78.37 MHz, clk_ref 125.79), the committed seed misses clk_core (77.48) and clk_ref (124.16); seed 2 was still routing when the session ended. Run 76 (commit fd4b2d2, the source merge in placed groups with the pipes' far ends): all four seeds routed; the committed seed 1 meets every clock (clk_core 79.15 MHz, clk_ref 125.82, receive clocks 126.15 and up, link word clocks 132.00 and 137.72), hold, the crossing check and the pin windows, and packs, the first grade 7 seed to do so; seeds 2, 4 and 6 miss clk_ref at 122.47 to 122.84 MHz (and clk_core 77.24 and 77.94 on seeds 2 and 6), so `make release SPEED=7` fails with no second seed. Run 70 (commit 339ae69, the source merge in three placed groups): seeds 2 and 4 routed with clk_core 78.91 and 77.86 MHz, clk_ref 124.84 and 123.67, receive clocks met, link receive word clock 127.67 and 124.08; the committed seed 1 diverged. Run 67 (commit 05e8251): seeds 1 and 6 routed, seed 1 meeting clk_core (80.11) and clk_ref (125.13) but two receive clocks and the link receive word clock missed on free write-side flops of the receive buffers. Hold, crossings and pins pass on every routed seed of runs 67, 70 and 71. `INGRESS_CAL` at grade 7 is 1, 1, 1, 2, 1, 2, 2, 2, as at grade 8 (runs 46, 47, 63 and 76) |
-| Main line at grade 8 | Run 79 (commit 31aa425): all four seeds routed; seeds 2, 4 and 6 meet every clock (clk_ref 127.42, 137.08 and 125.61 MHz), the committed seed 1 misses clk_ref at 124.33 MHz on a path through the rewrite's `take` that the commit added. Run 77 (commit fd4b2d2): seeds 1, 2 and 6 routed; seed 2 meets every clock (clk_core 89.93 MHz, clk_ref 125.05), hold, crossings and pins and packs, but the committed seed 1 misses clk_ref at 123.29 MHz on the egress rewrite's patch select, and seed 6 at 124.84; seed 4 diverged late. Run 71 (commit 339ae69): the committed seed 1 meets every clock (clk_core 79.25 MHz, clk_ref 129.17, receive clocks 142.82 and up, link word clocks 132.98 and 138.29), hold (worst 0.359 ns), the crossing check (6,730 paths, 0 errors) and the pin windows, and packs; no other seed routed. Run 66 (commit 05e8251): seeds 2 and 6 passed everything and seed 1 missed clk_core at 77.19 MHz on the packer's pick, which commit 3c44c31 shortens |
+| Pin timing on the released routing | `scripts/check_pins.py` on every release seed (`make release-check`), with G over 0 to 0.5 ns (assumed): run 43 seeds 1 and 2 pass with RGMII receive worst setup 0.041 ns (port 3) and hold 0.427 ns (port 2), RGMII transmit 0.266 ns, link receive sweep 0.048 ns, link transmit 0.044 ns; `INGRESS_CAL` 1, 1, 1, 2, 1, 2, 2, 2 ns for ports 0 to 7 (`doc/handoff.rst`). The receive clock routes of ports 6 and 7 are bound before placement and are the same on every seed. At grade 7, from the receive inputs of ports 6 and 7 routed alone and the routes of run 35 for ports 0 to 5: worst setup 0.030 ns (port 7), hold 0.222 ns (port 3) (`runs/pin_timing.md`); on the main line the receive clocks of ports 2, 3, 5, 6 and 7 are bound, and with the taps of commit 9e80c07 (49 and 52 for ports 3 and 5) every seed of runs 86 and 87 passes at both grades (worst receive setup 0.030 ns), `INGRESS_CAL` unchanged (`doc/pins.rst`) |
+| Grade 7 | misses timing, not released (`runs/grade7.md`, `runs/full_size.md`). Run 88 (commit 5e2b941, RTL of 9e80c07): the committed seed 1 meets every clock (clk_core 78.31 MHz, clk_ref 127.24, receive clocks from 129.32, link word clocks 130.06 and 128.73), hold, crossings and pins, with the same placement as run 86; seed 2 misses port 6's receive clock (124.75), seeds 4 and 6 clk_ref (124.46, 124.66) and the link receive word clock (124.21, 123.20). Runs 80, 82 and 84 (commits e702129, 52b2562, f7a4b69) had no seed that passed everything |
+| Main line at grade 8 | `make release` passes on commit f7a4b69 (run 85, all four seeds meet every clock, hold, crossings and pins; seed 1 clk_core 93.69 MHz, clk_ref 125.94) and on commit e702129 (run 81, seeds 1, 4 and 6). Run 87 (commit 7c181ab) met every clock on all four seeds but failed the receive windows of ports 3 and 5 with the taps of that commit; `check_pins.py --rtl-taps` with those of commit 9e80c07 passes all of its seeds, and run 89 on that commit passes `make release` with all four seeds (seed 1 clk_core 92.70 MHz, clk_ref 126.76) |
 | Formats (link word, blocks, records, credits, registers) | fixed in `doc/interface.rst` and `doc/specification.rst`; the four behaviours that the register cases found open are decided there, each with a case |
 | Reference model | `make -C model test` (in CI): passes in CI (`reference model` stage) |
 | Link-protocol models | `make model` at commit 211d55f (the models and RTL of the release): the eight runs pass, four of them exhaustive, and all 16 planted faults are caught, in 17 min 12 s with three threads. The models describe the link receiver's counter check, its clearing of the counter on a new sync while aligned and its lock-loss report after a reset |
@@ -99,45 +99,41 @@ later run or commit.
 | Units out of context, grade 7 | on the main line, seeds 1 to 3: locator 97.93 to 105.55 MHz (104, missed on seeds 1 and 2, commit 24e3824; 106.03 to 111.97 before the CRC's data copy), time of day with a branch and a leaf 173.70 to 181.13 MHz (167, commit 4aa05de), packer with slices 106.22 to 111.88 (104, commit 3c44c31, before the source merge came back; 97.26 to 100.50 before the pick cost change, 98.07 to 104.56 at release 1.0; the packer with the merge in groups was not timed out of context), register bus core clock 149.03 to 157.46 (104), transmit MAC 176.21 to 188.22 and transmit buffer with its MAC 182.32 to 183.92 (167), link receiver core 168.92 to 176.34 and async FIFO write side 196.73 to 202.51 (167), receiver with the downstream FIFO 158.98 to 176.99 (167, seed 2 missed); at commit e8029c0 ingress stamp 194.8 to 205.9 MHz and time of day 160.3 to 162.9 MHz against 143.75 (`runs/ooc_*.md`) |
 | Synthesis | 33,065 LUT4, 6,966 CCU2C and 706 TRELLIS_DPR16X4, 59,252 FFs, 141 EBRs (estimate 148), commit 6a3f330; `scripts/unit_utilization.py` gives 48,409 LUTs against the estimate of 50,000 (`runs/release_1_0.md`); the main line (netlist of commit ad4a527, RTL of 1afcb3d) 48,660 LUTs and 59,330 FFs, no unit grown by a tenth (`runs/grade7.md`) |
 | Crossings and hold | `scripts/check_crossings.py` and `scripts/check_hold.py` on every routed release seed: 0 crossing errors over 6,729 register paths and hold met on 13 clocks on runs 40, 42 and 43, and on every routed seed of runs 46 to 50, 63 to 67 and 70 to 75 (6,730 paths from commit abbe82b) |
-| Top-level testbench, short run | 31 groups, each after the power-up lock, seed 1: a clean CI run at commit 31aa425 prints `57 passed, 0 failed`, with the two listed misses `reset_time_of_day_calibrated` (13 errors) and `reset_reference_calibrated` (8 errors), both design review G1, failing as listed in `tests/known_misses.txt`; at the tag, 30 groups and the first miss only (CI at commit f652345) |
+| Top-level testbench, short run | 31 groups, each after the power-up lock, seed 1: a clean CI run at commit 5e2b941 prints `57 passed, 0 failed`, with the two listed misses `reset_time_of_day_calibrated` (13 errors) and `reset_reference_calibrated` (8 errors), both design review G1, failing as listed in `tests/known_misses.txt`; at the tag, 30 groups and the first miss only (CI at commit f652345) |
 | Gate level | `make -C tb gate-all` on the netlist of commit 6a3f330 (the release netlist) with the testbench of commit 21b5179, seed 1: the 15 groups of the corrected list (33 cases, `ptp_rate_adjust` and `ingress_rate_adjust` among them) pass; that run's list also held `bad_blocks_credit` and the two parity cases, which are not in the gate-level build and ended `no case named`, and commit e5094f8 takes them out (`runs/gate_level.md`) |
-| Full-length run | on the main line, `make -C tb long` at commit 3c44c31 (before the source merge and the read stage and transmit MAC changes): all 27 simulations pass, seed 1, in 8,846 s with three at a time; at commit fd4b2d2 (the source merge and the read stage and transmit MAC changes) all 27 pass, seed 1, in 7,160 s with five at a time; the rewrite change of commit 31aa425 was not in either run. At release 1.0: `make -C tb long` at commit 211d55f (RTL of commit 459ce0f, whose packer is proven equal to the release's): all 27 simulations pass, seed 1, in 4,960 s: the rate cases at 64, 65, 69, 1522 and 2000 bytes (2 ms of line time per port each way, down rate 1.0000, downstream FIFO at most 5), the 64 to 130 byte sweep in three parts, `mixed_traffic` (3,000 frames per port, six parts), `mdio_reads` (1,000 reads, ten parts), `bad_blocks_credit`, `bad_blocks_down` and `reset_time_of_day` (`runs/long_run.md`) |
+| Full-length run | on the main line, `make -C tb long LONG_JOBS=5` at commit f7a4b69 (every path fix up to the receive MAC's registered decodes): all 27 simulations pass, seed 1, in 5,078 s; the folded checksum's zero test (commit 7c181ab) came later. Earlier: 3c44c31 and fd4b2d2, all 27 pass (`runs/long_run.md`) |
 | Line coverage | 96.3 % of the RTL's lines (2,780 of 2,886) by the 30 groups of the short run at commit 211d55f (`make -C tb coverage`), every file at 90 % or more apart from the constant tables of `crc32_wide.sv` (59.4 %) and `link_crc.sv` (0 %); the uncovered lines are listed in `runs/coverage.md` |
 | Design review R10 | `make unit-packer-r10`: 10,000 frames per port at every size from 64 to 130 bytes through the read stages, stream pipes and packer under their unit testbench, all eight ports, 134 of 134 runs with no loss and the upstream FIFO at most 14 entries (was 504 before the packer's hold, commit 2cce749), the same figures at commit e702129 with the source merge in groups; at the top level, split into parts, with the ports' frames spread: up rate 0.9994 to 1.0001 of line rate (`runs/design_review_cases.md`) |
-| CI | a clean run of `.ci/run` at commit 31aa425 (fresh clone, empty HOME; the commits after it change documents and records only) passed every stage in 27 min 41 s beside place-and-route runs, with `57 passed, 0 failed` and the two listed misses; at commit fd4b2d2, 22 min 35 s beside place-and-route runs (testbench build 259 s, synthesis 538 s, short run 1,096 s with `57 passed, 0 failed` and the two listed misses, planted faults 575 s); at commit ad4a527, 24 min 32 s; at commit d124815, 21 min 28 s; at commit 80aab53 (fresh clone, empty HOME) passed every stage in 27 min 56 s beside eight place-and-route runs (testbench build 175 s, synthesis 458 s, proofs 10 s, short run 1,501 s, planted faults 653 s); at commit feb50c1, 16 min 29 s on an otherwise idle machine (testbench build 162 s, synthesis 330 s, short run 827 s with `57 passed, 0 failed` and the two listed misses, planted faults 627 s); at the tag's tree, commit f652345, 15 min 9 s |
+| CI | a clean run of `.ci/run` at commit 5e2b941 (fresh clone, empty HOME; the commits after it change records and documents only) passed every stage in 25 min 59 s beside place-and-route runs, with `57 passed, 0 failed` and the two listed misses; earlier at commits 31aa425 (27 min 41 s) and fd4b2d2 (22 min 35 s) |
 
 ## Known issues
 
 Every missed target, failing test, unbuilt part and weakness known:
 
-- Grade 7 is not closed, and release 1.0 is for grade 8 only. The best
-  routed grade 7 seeds miss by 0.01 to 1.3 %: run 70 seed 2 (commit
-  339ae69) meets every clock but clk_ref (124.84 MHz of 125, the transmit
-  MAC's released-pointer compare with a 3.53 ns route inside its carry
-  chain, shortened since commit 1afcb3d), and run 67 seed 1 (commit
-  05e8251) meets clk_core (80.11 MHz) and clk_ref (125.13) but misses port
-  5's receive clock at 113.71 MHz on a receive buffer's write-side
-  handshake flop placed 36 columns from its port. Other paths that set a
-  grade 7 miss on some seed: the egress rewrite's `patch_next` after the
-  correction sum's carry chain, the time-of-day rollover flags' route, the
-  link receiver's phase logic, and the receive buffers' free write-side
-  flops, which the floorplan cannot bind without holding the heap placer
-  (run 38). On commit fd4b2d2 (run 76) the committed seed passes
-  everything at grade 7 and seeds 2, 4 and 6 miss clk_ref at 122.47 to
-  122.84 MHz, three of them on the egress rewrite's patch select, which
-  commit 31aa425 registers; on that commit (run 78) seed 4 meets every
-  clock and the committed seed misses clk_ref at 124.16 MHz.
-- The main line does not pass `make release` at grade 8: with the source
-  merge in placed groups the committed seed 1 met everything in run 71
-  (commit 339ae69), but no other seed routed, and three were held in the
-  heap placer's legalisation. On commit fd4b2d2 (run 77) seed 2 passes
-  everything and the committed seed 1 misses clk_ref at 123.29 MHz on the
-  egress rewrite's patch select. On commit 31aa425 (run 79) seeds 2, 4 and 6
-  meet every clock and the committed seed misses clk_ref at 124.33 MHz
-  through the rewrite's `take`, which now selects the offsets ahead of the
-  registered positions. Release 1.0's tag is the grade 8 image.
-- Router2 still diverges on some seeds: none of the seven seeds that it
-  finished on commit 31aa425 (runs 78 and 79), one of eight on commit fd4b2d2
+- Grade 7 is not closed, and release 1.0 is for grade 8 only. On the
+  main line (commit 9e80c07, runs 86 and 88) the committed seed meets
+  every clock, hold and crossings, and the three other seeds miss by 0.01
+  to 0.06 ns, each on another path: the egress rewrite's parser into
+  `parse_correction`'s enable (also run 80 seed 6), the down FIFO's
+  pointer compare and the link receiver's deskew enable (link receive word
+  clock), port 6's word index enable and the transmit MAC's `head_valid`.
+  Since run 76 every report's worst grade 7 path has been fixed in turn
+  (runs 78 to 88), and each fix moved the miss to another path of about 8
+  ns; the committed seed has met everything on two commits (fd4b2d2 and
+  7c181ab/9e80c07) but never with a second seed. Other grade 7 paths seen:
+  the transmit MAC's reset copy to the far rewrite flops, the locator's
+  reset copy to the transmit buffers (run 77), the time-of-day command
+  from the reference crossing (run 82), free FFs placed far from their
+  port (run 80 seed 4, 50 columns). The reset copies and the command
+  path change reset order or latency and need a review first.
+- The main line's grade 8 release is not tagged: `make release` passes on
+  commits e702129 (run 81) and f7a4b69 (run 85), but 2.0.0 waits for
+  grade 7 from the same commit. Release 1.0's tag is the grade 8 image.
+- Router2 still diverges on some seeds: two of 32 seeds on runs 80 to
+  87 were stopped by the watch (81 seed 2, 82 seed 4), and six grade 7
+  seeds ended in timing-driven rip-up at iteration 1,500 (80 seeds 4 and
+  6, 82 seed 6, 84 seeds 1, 2 and 6); none of
+  the seven seeds that it finished on commit 31aa425 (runs 78 and 79), one of eight on commit fd4b2d2
   (runs 76 and 77, the source merge in groups bound with the pipes' far
   ends to regions of the middle band at 38 %), against five of eight on
   commit 05e8251 (runs 65 to 67), none of eight on commit 3c44c31 (runs 68

@@ -2273,11 +2273,19 @@ both at both grades, with `INGRESS_CAL` unchanged (1, 1, 1, 2, 1, 2, 2,
 2). Placements: `runs/full_size_run86_placement.png` (grade 7 seed 1),
 `runs/full_size_run87_placement.png` (grade 8 seed 1).
 
+## Runs 88 and 89: the taps for the bound routes, commit 5e2b941
+
+Commit 5e2b941 (RTL of 9e80c07) changes only the DELAYG settings of ports
+3 and 5 from commit 7c181ab, and both runs placed and routed exactly as
+runs 86 and 87 (same iterations, same figures per seed). `make release`
+(run 89) passes with all four seeds meeting every clock, hold, crossings
+and pins (worst receive setup 0.030 ns, port 3). `make release SPEED=7`
+(run 88) fails: seed 1 passes every check, pins included, and seeds 2, 4
+and 6 miss as in run 86. `INGRESS_CAL` from both runs: 1, 1, 1, 2, 1, 2,
+2, 2 at each grade.
+
 ## Next
 
-- Runs 88 and 89 on commit 5e2b941 (taps 49 and 52, no logic change
-  from 7c181ab) are expected to route as runs 86 and 87, since a DELAYG
-  setting does not change the netlist that is placed.
 - Grade 7's second seed: the parser's `parse_correction` enable (runs 80
   seed 6 and 86 seed 4) is the one path seen twice; the down FIFO's
   pointer compare, the link receiver's deskew enable and the transmit
