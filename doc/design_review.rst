@@ -387,3 +387,15 @@ known misses of G1.
      - No fix needed.
      - ``make formal``, proven by induction at depth 6. A copy whose ``load`` no longer clears the counter fails in the base case.
      - holds (commit 37f1cb2)
+   * - G17
+     - MDIO start registered (commit 7f8e8d2). Every MDIO access loads its frame one core cycle after the execute cycle and answers in 2,053 core cycles from its pop instead of 2,052. Worked through: a request in the first cycles after a core reset, a reset in the execute cycle, in the cycle of the held start and in the first busy cycles, and four reads back to back. A reset clears the held start, the shifter and the bus's state together, because the MDIO and bus resets are copies of one source released on the same edge, and a killed request neither answers nor writes.
+     - low
+     - No RTL fix. The safety rests on the MDIO and bus resets releasing together, which no committed check states, and the wait for MDIO has no time-out.
+     - A scratch copy of the register bus unit test with these cases passes on this RTL, checking every cycle that ``mdio_done`` rises only while the bus waits for MDIO. No committed test makes an MDIO access right after a reset or resets during one. The 6.6 ms for 256 reads (R12) stays a rounding (6.72 ms).
+     - holds (commit f320c1e); the cases are not in the committed tests
+   * - G18
+     - Receive MAC frame decodes registered (commit f7a4b69). The SFD, frame byte and frame end decodes are formed a cycle early from the IDDRX1F outputs and the next state. Worked through: release of ``rst_local`` with RX_CTL high inside a frame, a reset inside a frame, an SFD in the first cycles after a release, and RX_ER inside a frame. In reset both forms hold the decodes low with the state idle, so they agree from the first edge, and ``sfd_toggle`` moves on the same edge as before.
+     - none
+     - No fix needed.
+     - A scratch bench running the former and the new receive MAC side by side on random RGMII input with random resets, 300,000 cycles in Verilator and 100,000 in Icarus: no output or decode differs. The bench reports 17,160 differences when the SFD decode reads the present state. The RTL's own check compares the decodes every cycle in every simulation; ``tb_rx_path`` has no directed release inside a frame.
+     - holds (commit f320c1e)

@@ -165,6 +165,13 @@ Every missed target, failing test, unbuilt part and weakness known:
   at seeds 1 to 3, 21 cases), the short run, the full-length run (commit
   fd4b2d2) and `make unit-packer-r10` (commit e702129, 134 of 134), not by
   a review of its own.
+- The MDIO start register (commit 7f8e8d2) and the receive MAC's
+  registered frame decodes (commit f7a4b69) were worked through in a
+  review with scratch benches (design review G17 and G18), and no fault
+  was found. No committed test makes an MDIO access right after a reset
+  or resets during one, and none releases the receive MAC's reset inside
+  a frame. The wait for MDIO has no time-out and relies on the MDIO and
+  bus resets releasing together.
 - The read stage's unit test has no record of one or two words, so a
   fault in the first-word branch of its `handing` flop (a cost of 2 taken
   for 1) passes it; the flop's check against the words left catches a
