@@ -1,6 +1,11 @@
 // Dual-clock first-word-fall-through FIFO of 512 entries in block RAM.
 module async_fifo #(
-  parameter int W = 144
+  parameter int W = 144,
+  // One more write-clock register between the read pointer's Gray to
+  // binary conversion and its two binary copies. The full flag and the
+  // level then see the read pointer a cycle later, which only holds back
+  // a write or shows a level one entry too high.
+  parameter bit READ_STAGE = 1'b0
 ) (
   input  logic         wr_clk,
   input  logic         wr_rst,
@@ -129,11 +134,22 @@ module async_fifo #(
   always_ff @(posedge wr_clk)
     if (push) memory[write_pointer[8:0]] <= wr_data;
 
+  // The conversion is a chain of LUTs after mapping; with the decrement
+  // behind it, it set the link receive word clock on the write side of the
+  // down FIFO (grade 7, run 88 seed 4), where READ_STAGE splits the two.
+  logic [9:0] read_binary_at_wr;
+
+  if (READ_STAGE) begin : g_read_stage
+    always_ff @(posedge wr_clk) read_binary_at_wr <= from_gray(read_at_wr);
+  end else begin : g_no_read_stage
+    assign read_binary_at_wr = from_gray(read_at_wr);
+  end
+
   always_ff @(posedge wr_clk) begin
     read_meta          <= read_gray;
     read_at_wr         <= read_meta;
-    read_pointer_at_wr <= from_gray(read_at_wr);
-    read_before_at_wr  <= from_gray(read_at_wr) - 10'd1;
+    read_pointer_at_wr <= read_binary_at_wr;
+    read_before_at_wr  <= read_binary_at_wr - 10'd1;
     if (wr_busy) begin
       write_pointer <= '0;
       write_gray    <= '0;
@@ -196,5 +212,15 @@ module async_fifo #(
   always_ff @(posedge rd_clk or posedge rd_rst)
     if (rd_rst) rd_valid <= 1'b0;
     else        rd_valid <= ~rd_busy & ~rd_busy_next & (held_next != 2'd0);
+
+  // CHECKS
+  // A push never finds the memory full by the reader's own pointer, which
+  // is at or ahead of every copy that the write side sees.
+`ifndef SYNTHESIS
+  always @(posedge wr_clk)
+    if (push && !rd_busy && 10'(write_pointer - read_pointer) >= 10'(DEPTH))
+      $error("async_fifo: push with %0d entries held by the read pointer",
+             10'(write_pointer - read_pointer));
+`endif
 
 endmodule

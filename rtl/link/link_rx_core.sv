@@ -263,6 +263,8 @@ module link_rx_core
 
   logic [3:0]        lane_skew;
   logic              second_pass;
+  logic [LANES-1:0]  skew_write;     // one-hot, a cycle after the lane's relative phase
+  logic [1:0]        skew_value;
 
   assign lane_skew = latest - relative;
 
@@ -276,6 +278,8 @@ module link_rx_core
       relative_valid <= 1'b0;
       latest         <= '0;
       skew           <= '0;
+      skew_write     <= '0;
+      skew_value     <= '0;
       skew_error     <= 1'b0;
     end else begin
       lane_phase     <= ring[5'(lane_index)].best_signature[5:2];
@@ -285,6 +289,18 @@ module link_rx_core
       relative_index <= phase_index;
       relative_valid <= phase_valid;
 
+      // Each lane's delay is written from a one-hot flop a cycle after its
+      // decision: as a decode of the step, the pass and the index, the
+      // enables were six LUT levels from the step register (link receive
+      // word clock, grade 7, run 88 seed 6). The pass ends 16 words before
+      // VERIFY reads the deskewed words.
+      for (int lane = 0; lane < LANES; lane++)
+        if (skew_write[lane]) skew[lane] <= skew_value;
+      skew_value <= lane_skew[1:0];
+      for (int lane = 0; lane < LANES; lane++)
+        skew_write[lane] <= step == DESKEW && relative_valid && second_pass
+                            && relative_index == 5'(lane);
+
       if (step != DESKEW) begin
         latest     <= '0;
         skew_error <= 1'b0;
@@ -292,7 +308,6 @@ module link_rx_core
         if (!second_pass) begin
           if (relative > latest) latest <= relative;
         end else begin
-          skew[relative_index] <= lane_skew[1:0];
           if (lane_skew[3:2] != 2'b00) skew_error <= 1'b1;
         end
       end
@@ -679,5 +694,22 @@ module link_rx_core
       rx_state      <= step == LOCKED ? 2'd2 : step == ALIGNED ? 2'd1 : 2'd0;
       pause_request <= fifo_level >= 10'd256;
     end
+
+  // CHECKS
+  // The lane delays written a cycle late equal those of the decision's own
+  // cycle once the pass has ended.
+`ifndef SYNTHESIS
+  logic [LANES-1:0][1:0] skew_model;
+
+  always @(posedge sclk or posedge rst)
+    if (rst)
+      skew_model <= '0;
+    else if (step == DESKEW && relative_valid && second_pass)
+      skew_model[relative_index] <= lane_skew[1:0];
+
+  always @(posedge sclk or posedge rst)
+    if (!rst && step == VERIFY && skew != skew_model)
+      $error("link_rx_core: lane delays %h differ from the deskew decisions %h", skew, skew_model);
+`endif
 
 endmodule

@@ -157,6 +157,7 @@ module egress_rewrite
 
   logic        result_pending;      // parse result not yet taken by the engine
   logic        take;
+  logic        correction_shift;    // shift parse.data into parse_correction, a flop
 
   logic        type_vlan, type_ptp, type_ipv4, type_ipv6, port_event, word_zero;   // this byte and the one before
   logic        fail, failed, next;
@@ -262,6 +263,7 @@ module egress_rewrite
       parse_correction_offset <= '0;
       parse_checksum          <= '0;
       parse_correction        <= '0;
+      correction_shift        <= 1'b0;
       count_not_event         <= 1'b0;
       result_pending          <= 1'b0;
     end else begin
@@ -274,6 +276,18 @@ module egress_rewrite
       word_zero       <= parse_class.zero && head_class.zero;
       count_not_event <= 1'b0;
       if (take) result_pending <= 1'b0;
+
+      // The correction bytes are rel 8 to 15 of P_PTP. The shift enable is
+      // a flop set a byte ahead, when the parser steps from rel 7 to 14
+      // without a restart or a failure: as a decode of the parser's state
+      // it fanned out to the 64 enables over 7 ns of routes (clk_ref, grade
+      // 7, runs 80 and 88). It also shifts in the byte of a restart or of a
+      // failure that ends the parse; such a frame has no match, and a later
+      // match shifts in eight new bytes first. Checked against the decode
+      // at every take in simulation.
+      if (correction_shift) parse_correction <= {parse_correction[55:0], parse.data};
+      correction_shift <= !parse_sfd && !failed && parse_state == P_PTP
+                          && rel >= 6'd7 && rel <= 6'd14;
 
       // read only at take, when the flags below have settled for the frame
       parse_has_checksum <= is_udp && !(is_ipv4 && checksum_zero);
@@ -339,7 +353,6 @@ module egress_rewrite
           checksum_zero       <= word_zero;
         end
         if (parse_state == P_PTP && mark.r8) parse_correction_offset <= position;
-        if (parse_state == P_PTP && rel[5:3] == 3'd1) parse_correction <= {parse_correction[55:0], parse.data};
 
         parse_state <= next_state;
         if (parse_end) begin
@@ -717,8 +730,21 @@ module egress_rewrite
     else if (scan_sfd)  scan_count_model <= '0;
     else if (scan_data) scan_count_model <= scan_count_model + 11'd1;
 
+  // the correction field shifted on the parser's decode, as before the
+  // shift enable was registered
+  logic [63:0] correction_model;
+
+  always @(posedge clk or posedge rst)
+    if (rst)
+      correction_model <= '0;
+    else if (!parse_sfd && !failed && parse_state == P_PTP && rel[5:3] == 3'd1)
+      correction_model <= {correction_model[55:0], parse.data};
+
   always @(posedge clk or posedge rst)
     if (!rst) begin
+      if (take && parse_match && parse_correction != correction_model)
+        $error("egress_rewrite: correction field %h taken, the parser's decode gives %h",
+               parse_correction, correction_model);
       // every patched byte must still be ahead of the patch stage when the
       // engine finishes
       if (engine_step[6] && frame_flagged && match

@@ -217,35 +217,45 @@ module rx_mac
   logic         word_full;
   logic [6:0]   full_index;         // word_index of the word that word_full writes
   logic         byte_stored;
+  logic         lane_last;          // lane == 15, kept as a flop
 
   assign byte_stored = frame_byte && below_max;
 
+  // The lanes are written by a decode of each lane's number: the indexed
+  // part-select was mapped with carry chains for its range, which shared
+  // logic with lane == 15 and put two carry cells and four LUTs in front of
+  // word_index's enable (receive clock of port 6, grade 7, run 88 seed 2).
   always_ff @(posedge clk) begin
-    if (byte_stored) begin
-      if (word_index == 0) begin
-        first_bytes[8*lane[1:0] +: 8] <= gmii_data;
-        first_parity[lane[1:0]]       <= ^gmii_data;
+    for (int l = 0; l < 16; l++)
+      if (byte_stored && lane == 4'(l)) begin
+        word_data[8*l +: 8] <= gmii_data;
+        word_parity[l]      <= ^gmii_data;
       end
-      word_data[8*lane +: 8] <= gmii_data;
-      word_parity[lane]      <= ^gmii_data;
-    end
+    for (int l = 0; l < 4; l++)
+      if (byte_stored && word_index == 0 && lane[1:0] == 2'(l)) begin
+        first_bytes[8*l +: 8] <= gmii_data;
+        first_parity[l]       <= ^gmii_data;
+      end
   end
 
   always_ff @(posedge clk or posedge rst_local)
     if (rst_local) begin
       lane       <= 4'd12;
+      lane_last  <= 1'b0;
       word_index <= '0;
       word_full  <= 1'b0;
       full_index <= '0;
     end else begin
-      word_full  <= byte_stored && lane == 4'd15 && word_index != 0;
+      word_full  <= byte_stored && lane_last && word_index != 0;
       full_index <= word_index;
       if (sfd_seen) begin
         lane       <= 4'd12;
+        lane_last  <= 1'b0;
         word_index <= '0;
       end else if (byte_stored) begin
-        lane <= lane + 4'd1;
-        if (lane == 4'd15) word_index <= word_index + 7'd1;
+        lane      <= lane + 4'd1;
+        lane_last <= lane == 4'd14;
+        if (lane_last) word_index <= word_index + 7'd1;
       end
     end
 
@@ -405,6 +415,10 @@ module rx_mac
   always @(posedge clk)
     if (frame_byte && below_max != (byte_count < 11'(MAX_FRAME)))
       $error("rx_mac: below_max differs from the byte count %0d", byte_count);
+
+  always @(posedge clk)
+    if (lane_last != (lane == 4'd15))
+      $error("rx_mac: lane_last differs from lane %0d", lane);
 `endif
 
 endmodule

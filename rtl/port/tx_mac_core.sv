@@ -188,7 +188,7 @@ module tx_mac_core
   logic          header_good, frame_one_step, frame_parity_error, record_committed;
   logic [10:0]   frame_bytes;
   logic [31:0]   ref_seconds, ref_nanoseconds;
-  logic [10:0]   committed, cost;
+  logic [10:0]   committed, cost;            // flops, see record_committed
   logic [7:0]    lane_byte;
   logic          lane_parity_error, last_byte, lane_end;
   logic [119:0]  lane_bytes;                 // bytes after the current one, current first
@@ -196,8 +196,6 @@ module tx_mac_core
   logic          lane_zero;                  // current byte is byte 0 of word0
   logic          count_parity;
 
-  assign committed         = commit_local - head_pointer;
-  assign cost              = (frame_bytes + 11'd27) >> 4;
   // The bytes of a word shift through a register rather than a 16-way mux
   // by lane, which with the parity error and the end-of-frame count was
   // seven LUT levels (port 2 in run 25). Byte 0 of each new word is taken
@@ -226,6 +224,8 @@ module tx_mac_core
       lane_zero            <= 1'b0;
       header_good          <= 1'b0;
       record_committed     <= 1'b0;
+      committed            <= '0;
+      cost                 <= '0;
       frame_one_step       <= 1'b0;
       frame_parity_error   <= 1'b0;
       frame_bytes          <= '0;
@@ -246,8 +246,16 @@ module tx_mac_core
       head_parity_error    <= 1'b0;
       if (gap_count != 4'd0) gap_count <= gap_count - 4'd1;
 
-      // F_COMMIT reads this two cycles after the length is latched
+      // F_COMMIT reads this two cycles after the length is latched. The
+      // words committed beyond the head and the frame's cost in words are
+      // flops: as a subtraction from commit_local and a sum on frame_bytes
+      // they were five levels behind two long routes (clk_ref, grade 7, run
+      // 88 seed 6). committed is taken from rd_commit, so it equals
+      // commit_local - head_pointer whenever the framer is in F_CHECK or
+      // F_COMMIT: no pop or restart falls in the cycle before those states.
+      // Both are checked in simulation.
       record_committed <= committed >= cost && committed <= 11'(BUF_WORDS);
+      committed        <= rd_commit - head_pointer;
 
       // A frame in progress is cut short when the buffer leaves ready.
       if (restart) begin
@@ -259,6 +267,7 @@ module tx_mac_core
           F_IDLE:
             if (queue_count != 2'd0) begin
               frame_bytes     <= header.length;
+              cost            <= (header.length + 11'd27) >> 4;
               ref_seconds     <= header.seconds;
               ref_nanoseconds <= header.nanoseconds;
               frame_one_step  <= header.flag;
@@ -421,6 +430,12 @@ module tx_mac_core
   always @(posedge clk)
     if (pop != (state == F_DATA && (last_byte || lane_end)))
       $error("tx_mac_core: registered pop differs from the framer's state");
+
+  always @(posedge clk)
+    if ((state == F_CHECK || state == F_COMMIT)
+        && (committed != 11'(commit_local - head_pointer) || cost != 11'((frame_bytes + 11'd27) >> 4)))
+      $error("tx_mac_core: committed words %0d or cost %0d differ from the pointers and the length",
+             committed, cost);
 `endif
 
 endmodule

@@ -366,7 +366,9 @@ module hn_top
     .bad_block(link_bad_block), .rx_locked(rx_state[1]), .stats(link_rx_stats)
   );
 
-  async_fifo #(.W(144)) u_down_fifo (
+  // The pause request reads the level at half the depth, so the extra
+  // register on the read pointer's way to the write side costs nothing.
+  async_fifo #(.W(144), .READ_STAGE(1'b1)) u_down_fifo (
     .wr_clk(clk_link_rx_word), .wr_rst(rst_link_rx), .wr_ready(down_wr_ready),
     .wr_en(down_wr_en), .wr_data(down_wr_data), .wr_level(down_wr_level),
     .rd_clk(clk_core), .rd_rst(rst_core), .rd_valid(down_rd_valid),
