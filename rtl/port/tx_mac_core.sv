@@ -60,11 +60,25 @@ module tx_mac_core
   // resets: its own flop sits with the buffer's handshake and reached the
   // framer of port 4 in 8.10 ns in run 26. The MAC leaves and enters ready
   // a cycle after the buffer, inside the buffer's reset handshake.
+  (* keep *)
   always_ff @(posedge clk or posedge rst)
     if (rst) ready_local <= 1'b0;
     else     ready_local <= rd_ready;
 
   assign restart = !ready_local;
+
+  // The framer has a copy of its own: the one flop, placed between the
+  // buffer and the queue, reached the framer's enables over a 4.91 ns route
+  // (clk_ref, grade 8, run 91 seed 4). The keeps stop synthesis merging
+  // the two.
+  logic ready_framer, restart_framer;
+
+  (* keep *)
+  always_ff @(posedge clk or posedge rst)
+    if (rst) ready_framer <= 1'b0;
+    else     ready_framer <= rd_ready;
+
+  assign restart_framer = !ready_framer;
   assign arrive  = read_pipe[READ_LATENCY-1];
   assign issue   = (word_waiting || commit_moved) && room;
 
@@ -258,7 +272,7 @@ module tx_mac_core
       committed        <= rd_commit - head_pointer;
 
       // A frame in progress is cut short when the buffer leaves ready.
-      if (restart) begin
+      if (restart_framer) begin
         if (state == F_DATA || state == F_PREAMBLE) gap_count <= 4'd11;
         state <= F_IDLE;
       end else begin
@@ -350,7 +364,7 @@ module tx_mac_core
   // state == F_DATA && (last_byte || lane_end), checked in simulation.
   always_ff @(posedge clk or posedge rst)
     if (rst) pop <= 1'b0;
-    else     pop <= !restart && state == F_DATA && !last_byte
+    else     pop <= !restart_framer && state == F_DATA && !last_byte
                     && (bytes_left == 11'd2 || lane == 4'd14);
 
   // REWRITE
@@ -426,6 +440,10 @@ module tx_mac_core
   always @(posedge clk)
     if (11'(head_pointer - rd_release) != {9'd0, release_behind})
       $error("tx_mac_core: release count differs from the pointers");
+
+  always @(posedge clk)
+    if (ready_framer != ready_local)
+      $error("tx_mac_core: the framer's copy of ready differs from the queue's");
 
   always @(posedge clk)
     if (pop != (state == F_DATA && (last_byte || lane_end)))

@@ -32,7 +32,7 @@ module rx_core_down_fifo
     .rx_state, .far_lock, .pause_request, .activity, .bad_block
   );
 
-  async_fifo #(.W(144)) fifo (
+  async_fifo #(.W(144), .READ_STAGE(1'b1)) fifo (
     .wr_clk(sclk), .wr_rst(rst), .wr_ready(fifo_ready), .wr_en(fifo_write),
     .wr_data(fifo_data), .wr_level(fifo_level),
     .rd_clk(core_clk), .rd_rst(core_rst), .rd_valid, .rd_en, .rd_data
