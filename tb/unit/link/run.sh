@@ -21,3 +21,9 @@ grep -q '^PASS' "$out/models_verilator.log"
 verilator $flags --top-module tb_link_loopback -Mdir "$out/loopback" $common $link $models "$root/tb/unit/link/tb_link_loopback.sv" > "$out/loopback_build.log"
 "$out/loopback/Vtb_link_loopback" | tee "$out/loopback.log"
 grep -q '^PASS' "$out/loopback.log"
+
+# lanes up to two words apart, so that the deskew sets a delay per lane
+verilator $flags -GLANE_LAG=1000 -GLAG_STAGES=16 --top-module tb_link_loopback -Mdir "$out/loopback_skew" \
+  $common $link $models "$root/tb/unit/link/tb_link_loopback.sv" > "$out/loopback_skew_build.log"
+"$out/loopback_skew/Vtb_link_loopback" | tee "$out/loopback_skew.log"
+grep -q '^PASS' "$out/loopback_skew.log"

@@ -3,6 +3,11 @@ module tb_link_loopback;
 
   import hn_pkg::*;
 
+  // lane l lags by LANE_LAG ps per lane number, through LAG_STAGES delays
+  // of which none may hold more than one edge
+  parameter int LANE_LAG   = 83;
+  parameter int LAG_STAGES = 2;
+
   timeunit 1ps;
   timeprecision 1ps;
 
@@ -101,13 +106,16 @@ module tb_link_loopback;
     .link_tx_clk(tx_clk), .link_tx_data(tx_data)
   );
 
-  // Lane l lags by 83 ps per lane number, up to 1.41 ns, in two stages so
-  // that no stage holds more than one edge.
+  // By default the lag is up to 1.41 ns in two stages. A lag of more than a
+  // word gives each lane a delay of its own in the deskew.
   for (genvar lane = 0; lane < LANES; lane++) begin : g_wire
-    logic half, source;
-    assign source = corrupt && lane == 0 ? 1'b0 : tx_data[lane];
-    always @(source) half <= #(lane * 83 / 2) source;
-    always @(half)   rx_data[lane] <= #(lane * 83 - lane * 83 / 2) half;
+    logic [LAG_STAGES:0] stage;
+    assign stage[0] = corrupt && lane == 0 ? 1'b0 : tx_data[lane];
+    for (genvar s = 0; s < LAG_STAGES; s++) begin : g_stage
+      always @(stage[s])
+        stage[s+1] <= #(lane * LANE_LAG * (s + 1) / LAG_STAGES - lane * LANE_LAG * s / LAG_STAGES) stage[s];
+    end
+    assign rx_data[lane] = stage[LAG_STAGES];
   end
 
   assign rx_pin_clk = cut ? 1'b0 : tx_clk;
@@ -286,8 +294,10 @@ module tb_link_loopback;
         fail($sformatf("statistics after the clock loss, were %0d and %0d", counts_before[31:0], counts_before[63:32]));
     end
 
-    $display("entries %0d, reports %0d (good %0d, bad %0d), resyncs %0d",
-             entries, reports, good_reports, bad_reports, resyncs);
+    $display("entries %0d, reports %0d (good %0d, bad %0d), resyncs %0d, lane delays %h",
+             entries, reports, good_reports, bad_reports, resyncs, receiver.core.skew);
+    if (LANE_LAG * (LANES - 1) > 8000 && receiver.core.skew == '0)
+      fail("the lanes lag by more than a word, and the deskew set no delay");
     if (errors != 0) $fatal(1, "FAIL %0d errors", errors);
     $display("PASS");
     $finish;

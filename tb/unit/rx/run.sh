@@ -47,6 +47,11 @@ build fifo --top-module tb_async_fifo \
   "$rtl/common/sync_bit.sv" "$rtl/common/reset_local.sv" "$rtl/common/async_fifo.sv" "$here/tb_async_fifo.sv"
 "$out/fifo/sim"
 
+# the downstream FIFO: link clock writes, core clock reads, read pointer staged
+build fifo_down -GREAD_STAGE=1 -GWR_HALF=4.0 -GRD_HALF=6.4 --top-module tb_async_fifo \
+  "$rtl/common/sync_bit.sv" "$rtl/common/reset_local.sv" "$rtl/common/async_fifo.sv" "$here/tb_async_fifo.sv"
+"$out/fifo_down/sim"
+
 for stages in 0 2; do
   build rx_$stages -GWR_STAGES=$stages --top-module tb_rx_path \
     "$rtl/common/hn_pkg.sv" "$rtl/common/sync_bit.sv" "$rtl/common/reset_local.sv" "$rtl/common/frame_buffer.sv" "$here/iddrx1f_model.sv" \

@@ -2,19 +2,22 @@
 `timescale 1ns/1ps
 module tb_async_fifo;
 
-  parameter int RESETS = 40;
+  parameter int  RESETS     = 40;
+  parameter bit  READ_STAGE = 1'b0;
+  parameter real WR_HALF    = 6.4;      // upstream FIFO: core clock writes, link clock reads
+  parameter real RD_HALF    = 3.997;
 
   logic wr_clk = 1'b0, rd_clk = 1'b0;
   logic wr_rst = 1'b1, rd_rst = 1'b1;
 
-  always #6.4   wr_clk = ~wr_clk;
-  always #3.997 rd_clk = ~rd_clk;
+  always #(WR_HALF) wr_clk = ~wr_clk;
+  always #(RD_HALF) rd_clk = ~rd_clk;
 
   logic         wr_ready, wr_en, rd_valid, rd_en;
   logic [143:0] wr_data, rd_data;
   logic [9:0]   wr_level;
 
-  async_fifo #(.W(144)) dut (.*);
+  async_fifo #(.W(144), .READ_STAGE(READ_STAGE)) dut (.*);
 
   int errors = 0;
   int next_value = 1;

@@ -2284,6 +2284,56 @@ and pins (worst receive setup 0.030 ns, port 3). `make release SPEED=7`
 and 6 miss as in run 86. `INGRESS_CAL` from both runs: 1, 1, 1, 2, 1, 2,
 2, 2 at each grade.
 
+## Runs 90 and 91: five grade 7 paths of run 88, commit b717de1
+
+Each failing grade 7 path of run 88 was cut at its cause, with no change
+of latency at the pins or in the data:
+
+- The rewrite's `parse_correction` shift enable is a flop set a byte
+  ahead (seed 4, parser decode into 64 enables over 7 ns of routes).
+- The transmit MAC's words committed beyond the head and the frame's cost
+  are flops (seed 6, a subtraction and a sum five levels before
+  `record_committed`).
+- The down FIFO's read pointer gets a register after its Gray to binary
+  conversion, which maps to a chain of six LUTs (seed 4, 8.05 ns into
+  `read_before_at_wr`).
+- The link receiver writes each lane's delay from a one-hot flop a cycle
+  after its decision (seed 6, six LUT levels from the step register).
+- The receive MAC writes its lanes by a decode of the lane number and
+  keeps `lane == 15` as a flop (seed 2, the indexed part-select mapped as
+  carry chains shared with word_index's enable).
+
+| Clock (MHz) | Target | 90 g7 s1 | 90 g7 s4 | 91 g8 s1 | 91 g8 s2 | 91 g8 s4 | 91 g8 s6 |
+|---|---|---|---|---|---|---|---|
+| clk_core | 78.125 | stopped | 79.50 | 92.05 | 80.65 | 78.66 | 79.06 |
+| clk_ref | 125 | | 125.72 | 127.18 | **124.49** | **123.70** | 143.66 |
+| receive clocks, lowest | 125 | | 126.06 | 132.17 | 136.37 and up | 136.37 | **120.60** (port 1) |
+| link word rx / tx | 125 | | 127.86 / 133.12 | 141.78 / 134.75 | 146.26 / 167.36 | 154.80 / 136.02 | 146.26 / 176.52 |
+
+Grade 7 seed 4 meets every clock, hold (0.391 ns), crossings (6,750
+paths) and pins. Seeds 1 and 6 were stopped by the watch while router2
+diverged (overuse 626 at iteration 61 after 278, and 2,306 at 45), and
+seed 2 stayed in the heap placer's first legalisation for 70 minutes and
+was stopped by hand. At grade 8 only seed 1 passes. The new misses:
+
+    91 s4 clk_ref  8.08 ns  port[4].u_tx_mac.core.ready_local -> framer enables, route 4.91 ns
+    91 s2 clk_ref  8.03 ns  u_regbus time-of-day command flop (fanout 160) -> u_tod work_nanoseconds, route 4.11 ns + 33-bit sum
+    91 s6 rxc[1]   8.29 ns  port[1].u_rx_buffer write reset copy (9,63) -> wr_busy (33,12) -> commit_held LSR (8,62)
+
+The framer now has its own copy of the buffer's ready (commit 19628c4,
+runs 92 and 93). The time-of-day command path, seen on run 82 seed 2
+too, changes the command's latency if relayed and waits for a review.
+Port 1's commit register is one of the free FFs that the placer puts 50
+rows from its port (known issue).
+
+A review of the five changes worked through each at the first cycles
+after its resets and found no fault. The checks of the rewrite, the
+transmit MAC and the receive MAC fire on mutants in their unit tests.
+Those of the down FIFO and the lane delays had no stimulus: the FIFO's
+unit test now also runs with `READ_STAGE` at the down FIFO's clocks, and
+the link loopback with lanes up to two words apart, where a mutant that
+writes a lane's delay from the wrong index makes the check fire.
+
 ## Next
 
 - Grade 7's second seed: the parser's `parse_correction` enable (runs 80
