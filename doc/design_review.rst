@@ -399,3 +399,9 @@ known misses of G1.
      - No fix needed.
      - A scratch bench running the former and the new receive MAC side by side on random RGMII input with random resets, 300,000 cycles in Verilator and 100,000 in Icarus: no output or decode differs. The bench reports 17,160 differences when the SFD decode reads the present state. The RTL's own check compares the decodes every cycle in every simulation; ``tb_rx_path`` has no directed release inside a frame.
      - holds (commit f320c1e)
+   * - G19
+     - Five grade 7 path fixes (commit b717de1). The rewrite's correction shift enable is a flop set a byte ahead and also shifts in a restart or failure cycle, the transmit MAC's committed words are taken from ``rd_commit`` and its cost latched with the length, the down FIFO's read pointer gets a register after its Gray to binary conversion, the link receiver writes each lane's delay a cycle after its decision, and the receive MAC keeps ``lane == 15`` as a flop. Worked through at the first cycles after each reset, restart and retrain: an extra correction shift only falls in a frame that cannot match, and a match shifts eight new bytes first. No pop or restart falls in the cycle before F_CHECK or F_COMMIT. The down FIFO's staged pointer is zero again at least two write cycles before the write side leaves its reset handshake. The last lane delay lands 15 words before VERIFY, and no retrain can cut the deskew pass.
+     - low
+     - No RTL fix. With a reader faster than the writer and a read reset shorter than a read cycle, a staged copy could be a cycle old at the first full or level decision, which holds back a write or shows one level wrong, never an overflow. Only the down FIFO, whose reader is slower, takes the stage.
+     - Each change has a simulation check against the logic it replaces. Mutants fire them in ``tb/unit/tx_mac`` (correction field, committed words, cost), ``tb/unit/rx`` (``lane_last``; the push check with ``READ_STAGE`` at the down FIFO's clocks) and ``tb/unit/link`` (lane delays, with lanes up to two words apart).
+     - holds (commit 514c873)
