@@ -146,10 +146,6 @@ module tx_mac_core
       read_pipe    <= '0;
       in_flight    <= '0;
       queue_count  <= '0;
-      word0        <= '0;
-      word1        <= '0;
-      bad0         <= '0;
-      bad1         <= '0;
     end else if (restart) begin
       read_pointer <= '0;
       head_pointer <= '0;
@@ -163,10 +159,29 @@ module tx_mac_core
       in_flight <= in_flight + {2'd0, issue} - {2'd0, arrive};
       if (issue) read_pointer <= read_pointer + 11'd1;
 
+      if (pop) head_pointer <= head_pointer + 11'd1;
+      queue_count <= queue_count + {1'b0, arrive} - {1'b0, pop};
+
+      // the released pointer crosses in Gray code, so it moves one word at a time
+      if (release_behind != 2'd0) rd_release <= rd_release + 11'd1;
+      release_behind <= release_behind + {1'b0, pop} - {1'b0, release_behind != 2'd0};
+    end
+
+  // The queue's words are not held in a restart, which empties the queue:
+  // the restart in their enables took the copy of ready to 288 enables
+  // over a 4.11 ns route (clk_ref, grade 8, run 93 seed 2). A word written
+  // then is never read, because the count is zero after it and the next
+  // arrival writes word0.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      word0 <= '0;
+      word1 <= '0;
+      bad0  <= '0;
+      bad1  <= '0;
+    end else begin
       if (pop) begin
-        word0        <= word1;
-        bad0         <= bad1;
-        head_pointer <= head_pointer + 11'd1;
+        word0 <= word1;
+        bad0  <= bad1;
       end
       if (arrive) begin
         if (queue_count == 2'd0 || (queue_count == 2'd1 && pop)) begin
@@ -177,11 +192,6 @@ module tx_mac_core
           bad1  <= arrive_bad;
         end
       end
-      queue_count <= queue_count + {1'b0, arrive} - {1'b0, pop};
-
-      // the released pointer crosses in Gray code, so it moves one word at a time
-      if (release_behind != 2'd0) rd_release <= rd_release + 11'd1;
-      release_behind <= release_behind + {1'b0, pop} - {1'b0, release_behind != 2'd0};
     end
 
   // HEADER FIELDS
@@ -440,6 +450,42 @@ module tx_mac_core
   always @(posedge clk)
     if (11'(head_pointer - rd_release) != {9'd0, release_behind})
       $error("tx_mac_core: release count differs from the pointers");
+
+  // the queue's words as held through a restart, before they were freed
+  logic [143:0] model_word0, model_word1;
+  logic [15:0]  model_bad0, model_bad1;
+
+  always @(posedge clk or posedge rst)
+    if (rst) begin
+      model_word0 <= '0;
+      model_word1 <= '0;
+      model_bad0  <= '0;
+      model_bad1  <= '0;
+    end else if (!restart) begin
+      if (pop) begin
+        model_word0 <= model_word1;
+        model_bad0  <= model_bad1;
+      end
+      if (arrive) begin
+        if (queue_count == 2'd0 || (queue_count == 2'd1 && pop)) begin
+          model_word0 <= rd_data;
+          model_bad0  <= arrive_bad;
+        end else begin
+          model_word1 <= rd_data;
+          model_bad1  <= arrive_bad;
+        end
+      end
+    end
+
+  always @(posedge clk) begin
+    if (queue_count != 2'd0 && (word0 != model_word0 || bad0 != model_bad0))
+      $error("tx_mac_core: the queue's front differs from the word held through restarts");
+    if (queue_count == 2'd2 && (word1 != model_word1 || bad1 != model_bad1))
+      $error("tx_mac_core: the queue's second word differs from the word held through restarts");
+    if (!restart && queue_count == 2'd0
+        && ((state == F_DATA && lane_zero) || state == F_PREAMBLE))
+      $error("tx_mac_core: the framer reads the front of an empty queue");
+  end
 
   always @(posedge clk)
     if (ready_framer != ready_local)
