@@ -2334,6 +2334,32 @@ unit test now also runs with `READ_STAGE` at the down FIFO's clocks, and
 the link loopback with lanes up to two words apart, where a mutant that
 writes a lane's delay from the wrong index makes the check fire.
 
+## Runs 92 and 93: the framer's own copy of ready, commit 19628c4
+
+| Clock (MHz) | Target | 92 g7 s1 | 92 g7 s4 | 92 g7 s6 | 93 g8 s1 | 93 g8 s2 | 93 g8 s4 | 93 g8 s6 |
+|---|---|---|---|---|---|---|---|---|
+| clk_core | 78.125 | **77.13** | 79.38 | 79.55 | 91.79 | 88.19 | 83.04 | 93.08 |
+| clk_ref | 125 | 127.02 | 125.22 | **124.69** | 134.68 | **124.27** | 125.88 | 133.74 |
+| receive clocks, lowest | 125 | 130.62 | 127.39 | 126.26 | 135.83 | 141.38 | 136.99 | 135.76 |
+| link word rx / tx | 125 | 129.17 / 126.90 | 133.89 / 128.52 | 133.03 / 131.65 | 156.84 / 147.28 | 149.21 / 144.45 | 143.16 / 148.77 | 143.25 / 144.30 |
+
+`make release` (run 93) passes with seeds 1, 4 and 6, which meet every
+clock, hold, crossings (6,750 paths) and pins (receive setup 0.030 ns at
+port 3, as in run 89). `make release SPEED=7` (run 92) fails: seed 4
+passes everything, seed 2 was stopped while router2 diverged (overuse 598
+at iteration 60), and the committed seed misses clk_core by 1.3 %:
+
+    92 s1 clk_core 12.96 ns  u_locator slot_valid -> seven LUTs of the window decision -> load_1, slot[1] enables (2.13 ns route)
+    92 s6 clk_ref   8.02 ns  port[3].u_tx_buffer data stage -> tx_rd_data (3.85 ns route) -> arrive_bad -> bad0
+    93 s2 clk_ref   8.05 ns  port[4].u_tx_mac.core.ready_local -> queue word enables (4.11 ns route)
+
+The locator's window decision is the clk_core path of release 1.0 and of
+earlier grade 7 runs, met by every other seed of runs 90 to 93. The queue
+words are now free of the restart (commit e98b22b, runs 94 and 95). The
+parity of a transmit word arriving from the buffer's data stage is a
+route between the buffer's EBR row and its MAC; moving it would add a
+cycle to the read latency.
+
 ## Next
 
 - Grade 7's second seed: the parser's `parse_correction` enable (runs 80
