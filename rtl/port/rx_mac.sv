@@ -74,11 +74,15 @@ module rx_mac
   logic       gmii_dv, gmii_er;
   logic [7:0] gmii_data;
   logic       gmii_sfd, gmii_preamble;   // classes of gmii_data, formed with it
+  logic       gmii_parity;               // ^gmii_data, formed with it
 
   // The byte is classed as SFD or preamble in the same edge that registers
   // it, so the frame state and the counters behind it start from single
   // flops (the compare was two of five LUT levels into byte_count on port 6
   // in run 26). No stage is added on the way to sfd_toggle.
+  // Its parity is formed there too: from gmii_data it was two LUTs and
+  // 7 ns of routes to the twenty parity flops of the lanes (receive clock
+  // of port 6, grade 7, run 94 seed 1).
   always_ff @(posedge clk or posedge rst_local)
     if (rst_local) begin
       gmii_dv       <= 1'b0;
@@ -86,12 +90,14 @@ module rx_mac
       gmii_data     <= '0;
       gmii_sfd      <= 1'b0;
       gmii_preamble <= 1'b0;
+      gmii_parity   <= 1'b0;
     end else begin
       gmii_dv       <= ctl_rise;
       gmii_er       <= ctl_rise ^ ctl_fall;
       gmii_data     <= {rxd_fall, rxd_rise};
       gmii_sfd      <= {rxd_fall, rxd_rise} == SFD_BYTE;
       gmii_preamble <= {rxd_fall, rxd_rise} == PREAMBLE_BYTE;
+      gmii_parity   <= ^{rxd_fall, rxd_rise};
     end
 
   // FRAME STATE
@@ -229,12 +235,12 @@ module rx_mac
     for (int l = 0; l < 16; l++)
       if (byte_stored && lane == 4'(l)) begin
         word_data[8*l +: 8] <= gmii_data;
-        word_parity[l]      <= ^gmii_data;
+        word_parity[l]      <= gmii_parity;
       end
     for (int l = 0; l < 4; l++)
       if (byte_stored && word_index == 0 && lane[1:0] == 2'(l)) begin
         first_bytes[8*l +: 8] <= gmii_data;
-        first_parity[l]       <= ^gmii_data;
+        first_parity[l]       <= gmii_parity;
       end
   end
 
@@ -415,6 +421,10 @@ module rx_mac
   always @(posedge clk)
     if (frame_byte && below_max != (byte_count < 11'(MAX_FRAME)))
       $error("rx_mac: below_max differs from the byte count %0d", byte_count);
+
+  always @(posedge clk)
+    if (gmii_parity != ^gmii_data)
+      $error("rx_mac: registered parity differs from the byte %h", gmii_data);
 
   always @(posedge clk)
     if (lane_last != (lane == 4'd15))
