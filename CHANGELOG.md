@@ -76,13 +76,29 @@ results of this tree are in `runs/full_size.md`, runs 46 onward.
 - MDIO: the start is registered before it loads the frame, so a
   transaction starts one core cycle later; the request's hold in that
   cycle is checked in simulation.
+- Egress rewrite: the correction field shifts on a flop set a byte
+  ahead of the parser's decode; checked against the decode at every take.
+- Transmit MAC: the words committed beyond the head and the frame's cost
+  are flops, the framer has its own copy of the buffer's ready, and the
+  queue's words are no longer held in a restart, which empties the queue.
+  The framer starts a frame in the same cycle as before (checked in
+  simulation).
+- Down link FIFO: one more write-clock register on the read pointer
+  after its Gray to binary conversion (`READ_STAGE`), so the full flag and
+  the level see the reader a cycle later. The pause request at 256
+  entries is unaffected.
+- Link receiver: each lane's delay is written a cycle after its deskew
+  decision, 15 words before the verify step reads the lanes.
+- Receive MAC: the lanes are written by a decode of the lane number, the
+  last lane and the byte's parity are flops; checked in simulation.
 - Release number 2.0.0 in `VERSION` and the `VERSION` register
   (0x00020000); not yet released.
 - Testbench: `reset_reference_calibrated`, a listed miss of design review
   G1; the frame buffer, register bus and transmit MAC unit tests check the
   changed latencies; a word-order test of the packer and a lockstep test
   of the synthesized stream pipe; `make formal` proves the time-of-day
-  counter against 1.0.0's.
+  counter against 1.0.0's; the FIFO unit test runs the down FIFO's
+  configuration and the link loopback a lane skew of two words.
 
 ## 1.0.0
 
