@@ -2305,10 +2305,10 @@ of latency at the pins or in the data:
 
 | Clock (MHz) | Target | 90 g7 s1 | 90 g7 s4 | 91 g8 s1 | 91 g8 s2 | 91 g8 s4 | 91 g8 s6 |
 |---|---|---|---|---|---|---|---|
-| clk_core | 78.125 | stopped | 79.50 | 92.05 | 80.65 | 78.66 | 79.06 |
-| clk_ref | 125 | | 125.72 | 127.18 | **124.49** | **123.70** | 143.66 |
-| receive clocks, lowest | 125 | | 126.06 | 132.17 | 136.37 and up | 136.37 | **120.60** (port 1) |
-| link word rx / tx | 125 | | 127.86 / 133.12 | 141.78 / 134.75 | 146.26 / 167.36 | 154.80 / 136.02 | 146.26 / 176.52 |
+| clk_core | 78.125 | stopped | 79.50 | 92.05 | 82.87 | 78.66 | 85.29 |
+| clk_ref | 125 | | 125.72 | 127.18 | **124.49** | **123.70** | 134.14 |
+| receive clocks, lowest | 125 | | 126.06 | 132.17 | 144.55 | 136.37 | **120.60** (port 1) |
+| link word rx / tx | 125 | | 127.86 / 133.12 | 141.78 / 134.75 | 150.83 / 157.21 | 154.80 / 136.02 | 145.99 / 143.27 |
 
 Grade 7 seed 4 meets every clock, hold (0.391 ns), crossings (6,750
 paths) and pins. Seeds 1 and 6 were stopped by the watch while router2
@@ -2360,14 +2360,63 @@ parity of a transmit word arriving from the buffer's data stage is a
 route between the buffer's EBR row and its MAC; moving it would add a
 cycle to the read latency.
 
+## Runs 94 to 97: queue words free of the restart, registered byte parity
+
+Run 94 (grade 7) and run 95 (grade 8) are on commit e98b22b, which frees
+the transmit queue's words of the restart. Runs 96 and 97 are on commit
+f5aaa01, which also forms the receive byte's parity with the byte.
+
+| Clock (MHz) | Target | 94 s1 | 94 s2 | 94 s4 | 94 s6 | 96 s1 | 96 s2 | 96 s4 | 96 s6 |
+|---|---|---|---|---|---|---|---|---|---|
+| clk_core | 78.125 | 79.03 | 81.79 | 79.20 | 79.38 | **77.38** | 82.20 | 83.08 | see below |
+| clk_ref | 125 | **124.73** | **122.07** | 126.20 | 128.67 | 127.11 | 125.14 | 129.48 | |
+| receive clocks, lowest | 125 | **124.84** (port 6) | 125.16 | 133.23 | 127.89 | **124.27** (port 3) | **124.97** (port 1) | **123.95** (port 6) | |
+| link word rx / tx | 125 | 127.81 / 131.32 | 132.82 / 129.18 | 135.06 / 127.75 | 133.10 / 129.45 | 128.29 / 129.84 | 125.03 / 129.03 | 133.39 / 125.98 | |
+
+| Clock (MHz), grade 8 | 95 s1 | 95 s2 | 95 s4 | 95 s6 | 97 s1 | 97 s2 | 97 s4 | 97 s6 |
+|---|---|---|---|---|---|---|---|---|
+| clk_core | 88.87 | 85.76 | 87.54 | 83.04 | 92.39 | 91.70 | 94.31 | 91.68 |
+| clk_ref | 145.73 | 128.17 | 140.73 | 134.28 | 132.26 | 128.01 | 134.30 | 129.94 |
+| receive clocks, lowest | 133.90 | 145.12 | 139.51 | 143.02 | 135.30 | 151.75 | 128.65 | 140.71 |
+| link word rx / tx | 129.23 / 147.12 | 150.72 / 145.01 | 139.22 / 148.70 | 148.61 / 144.76 | 156.32 / 135.67 | 146.84 / 137.51 | 149.01 / 149.61 | 141.54 / 156.13 |
+
+`make release` passes with all four seeds on both commits (runs 95 and
+97): every clock, hold on 13 clocks, crossings (6,750 paths) and pins
+(receive setup 0.030 ns at port 3). `make release SPEED=7` fails on both:
+in run 94 seeds 4 and 6 pass every check (pins: receive setup 0.030 ns at
+port 7, hold 0.306 ns at port 3) and the committed seed misses clk_ref
+and port 6's receive clock; in run 96 no seed passes. Seed 6 of run 96
+was still in timing-driven rip-up at iteration 834 with no overuse when
+this record was written. The misses:
+
+    94 s1 clk_ref 8.02 ns  port[6].u_tod_ingress copy (81,71) -> ingress stamp seconds_zero compare, route 4.83 ns
+    94 s1 rxc[6]  8.01 ns  gmii_data -> byte parity -> lane parity flops, routes 7.1 ns   (fixed in f5aaa01)
+    94 s2 clk_ref 8.19 ns  register bus time-of-day command flop -> u_tod step sum, route 3.13 ns (third time, runs 82 and 91)
+    96 s1 clk_core 12.92 ns net named after port 6's read stage (106,78) -> flop named after port 1's read stage (33,53), route 5.33 ns
+    96 s1 rxc[3]  8.05 ns  port[3].u_rx_buffer wr_reset_ack (64,57) -> ready_next (73,27) -> wr_busy -> commit_held LSR (75,62)
+    96 s2 rxc[1]  8.00 ns  receive MAC frame decode -> word_data enables, three LUTs
+    96 s4 rxc[6]  8.07 ns  gmii_data -> receive buffer write enable, four LUTs
+
+Each fix since run 88 removed its path, and the next worst path of each
+grade 7 seed is another one of about 8 ns (12.8 ns for clk_core): the
+grade 7 seeds now miss by 0.0 to 1.0 % where run 88 missed by up to
+1.5 %. Three of the eight grade 7 misses above are the free FFs of the
+receive buffers' write side and the time-of-day relays, placed 30 to 50
+rows from their port, and the time-of-day command is a route from the
+register bus's crossing to the counter.
+
 ## Next
 
-- Grade 7's second seed: the parser's `parse_correction` enable (runs 80
-  seed 6 and 86 seed 4) is the one path seen twice; the down FIFO's
-  pointer compare, the link receiver's deskew enable and the transmit
-  MAC's reset copy to TXC (5 to 7 ns routes, within their 90 degree
-  budget) are next.
-- The transmit MAC's reset copy to the far rewrite flops, the locator's
-  reset copy to the transmit buffers (11.92 ns route, run 77 seed 6) and
-  the time-of-day command path from the reference crossing (run 82 seed
-  2) change reset order or command latency and need a review first.
+- The time-of-day command path (runs 82, 91 and 94): a relay register in
+  front of the counter's step sum moves the command's effect by one
+  reference cycle and needs a review and the interface note's timing.
+- Free FFs of the receive buffers' write handshake and commit crossing,
+  and the time-of-day relay copies, placed 30 to 50 rows from their port
+  (runs 91, 94 and 96): binding them to the port regions held the heap
+  placer in legalisation (run 38); a region of their own beside the EBR
+  row is untried.
+- The locator's window decision at 77.13 to 77.38 MHz on the committed
+  grade 7 seed (runs 92 and 96).
+- The transmit MAC's reset copy to the far rewrite flops and the locator's
+  reset copy to the transmit buffers change reset order and need a review
+  first.

@@ -2,9 +2,10 @@
 
 We move the image of release 1.0 to the LFE5U-85F-7 with the pinout,
 clocks, rates and pin-to-stamp delays unchanged. The changes so far are on
-the main line (change log, Unreleased); none of the runs below passes
-`make release` at either grade. Run 76 is the first in which the grade 7
-committed seed meets every clock and check, and no second seed does.
+the main line (change log, Unreleased). At grade 8 `make release` passes
+on the main line on runs 81, 85, 89, 93, 95 and 97. At
+grade 7 no run passes it: the committed seed passes every check on runs
+76, 86 and 88, and other seeds on runs 90, 92 and 94, never together.
 The run records are in `runs/full_size.md`.
 
 ## Clocks, best routed seed of each run
@@ -36,6 +37,18 @@ gives them seed by seed):
 | clk_core | 78.125 | 78.45 | 90.63 | 81.69 | 89.68 | 80.87 | 95.46 | 81.79 | 95.08 | 80.59 | 92.70 |
 | clk_ref | 125 | 125.79 | 137.08 | 125.05 | 132.05 | 128.21 | 134.75 | 124.94 | 134.93 | 127.24 | 132.43 |
 
+Runs 88 to 97, best over the seeds routed to the end:
+
+| Clock | Target | Run 88, grade 7 | Run 89, grade 8 | Run 90, grade 7 | Run 91, grade 8 | Run 92, grade 7 | Run 93, grade 8 | Run 94, grade 7 | Run 95, grade 8 | Run 96, grade 7 | Run 97, grade 8 |
+|---|---|---|---|---|---|---|---|---|---|---|---|
+| clk_core | 78.125 | 80.59 | 92.70 | 79.50 | 92.05 | 79.55 | 93.08 | 81.79 | 88.87 | 83.08 | 94.31 |
+| clk_ref | 125 | 127.24 | 132.43 | 125.72 | 134.14 | 127.02 | 134.68 | 128.67 | 145.73 | 129.48 | 134.30 |
+| seeds passing `make release-check` of four | | 1 | 4 | 1 | 1 | 1 | 3 | 2 | 4 | 0 | 4 |
+
+The grade 7 committed seed passed every check on run 88 only; seeds 4 and
+6 passed on run 94 (commit e98b22b). The grade 8 release passes on runs
+89, 93, 95 and 97.
+
 ## Pin-to-stamp delay
 
 No change touches the ingress stamp, the time-of-day tree or the egress
@@ -59,32 +72,39 @@ device part is `INGRESS_CAL` above.
 
 ## Utilization by unit
 
-`scripts/unit_utilization.py` on the netlist of commit ad4a527 (runs 72
-and 73, RTL of commit 1afcb3d), against release 1.0 (commit 6a3f330):
+`scripts/unit_utilization.py` on the netlist of commit f5aaa01 (run 96)
+against release 1.0 (commit 6a3f330, synthesized again with the same
+tools):
 
 | Unit | LUTs 1.0 | LUTs now | FFs 1.0 | FFs now |
 |---|---|---|---|---|
-| RGMII MAC with statistics | 12,905 | 13,065 (+1.2 %) | 10,986 | 11,053 (+0.6 %) |
-| Frame buffers | 2,032 | 1,934 (-4.8 %) | 7,520 | 6,520 (-13.3 %) |
-| Egress rewrite and ingress stamp | 13,199 | 13,238 | 18,264 | 18,314 |
-| Link lanes and FIFOs | 3,695 | 3,788 (+2.5 %) | 3,959 | 3,985 |
-| Frame locator and wide CRC32 | 6,152 | 6,299 (+2.4 %) | 3,367 | 3,499 (+3.9 %) |
-| Frame packer and credit control | 6,292 | 6,292 | 7,665 | 8,131 (+6.1 %) |
-| Time of day, rate adjust, PPS | 1,021 | 920 (-9.9 %) | 2,179 | 2,182 |
-| Register bus, MDIO, status | 1,552 | 1,538 | 3,439 | 3,758 (+9.3 %) |
-| Top level and crossings | 1,561 | 1,586 | 1,873 | 1,888 |
-| Total | 48,409 | 48,660 (+0.5 %) | 59,252 | 59,330 (+0.1 %) |
+| RGMII MAC with statistics | 12,905 | 12,587 (-2.5 %) | 10,986 | 11,096 (+1.0 %) |
+| Frame buffers | 2,032 | 2,202 (+8.4 %) | 7,520 | 6,746 (-10.3 %) |
+| Egress rewrite and ingress stamp | 13,199 | 13,021 (-1.3 %) | 18,264 | 18,400 (+0.7 %) |
+| Link lanes and FIFOs | 3,695 | 3,814 (+3.2 %) | 3,959 | 4,015 (+1.4 %) |
+| Frame locator and wide CRC32 | 6,152 | 6,175 (+0.4 %) | 3,367 | 3,459 (+2.7 %) |
+| Frame packer and credit control | 6,292 | 6,302 (+0.2 %) | 7,665 | 8,152 (+6.4 %) |
+| Time of day, rate adjust, PPS | 1,021 | 919 (-10.0 %) | 2,179 | 2,182 |
+| Register bus, MDIO, status | 1,552 | 1,507 (-2.9 %) | 3,439 | 3,794 (+10.3 %) |
+| Top level and crossings | 1,561 | 1,939 (+24.2 %) | 1,873 | 1,901 (+1.5 %) |
+| Total | 48,409 | 48,466 (+0.1 %) | 59,252 | 59,745 (+0.8 %) |
 
-The packer's 466 more FFs are the merge's three group registers and the
-groups' select copy; its pick cost is no longer registered. At commit
-05e8251, before the merge, the packer had 6,624 LUTs and 7,752 FFs and the
-total was 48,840 LUTs and 58,877 FFs.
+The script gives each cell to the unit whose name it carries, and a LUT
+takes the name of the net it drives, so LUTs move between units from one
+netlist to the next. The top level's growth is of that kind: 1,398 of its
+LUTs carry the names of the ports' time-of-day relays (1,053 in release
+1.0), and they are the ingress stamp's and the rewrite's logic behind
+those relays. The stamp, the rewrite and those LUTs together grow from
+14,252 to 14,419 (+1.2 %).
 
-No unit grows by a tenth. The transmit buffers' first read registers
-moved into the EBRs (1,152 FFs fewer). The MAC and the frame buffers
-together grow from 14,937 to 14,999 LUTs (+0.4 %): the script counts each
-LUT with the unit whose name it carries, and the transmit read data now
-reach the MAC's logic straight from the EBRs. The register bus's 320 more
-FFs are the settings relays (35 per port) and the configuration read
-register, the locator's 132 the CRC's data copy and its first stage kept, and the time of day's
-fewer LUTs come from the one carry chain of its count.
+Two units grow by more than a tenth:
+
+- The register bus's FFs (+355): the settings relays of the eight ports
+  (289), the configuration read register and its value (64) and the copy
+  of a write's data for its answer (32), less the configuration copy's
+  39 of release 1.0.
+- The top level's LUTs, by the names above.
+
+The frame buffers have 774 fewer FFs, because the transmit buffers' first
+read register is the EBRs' own, and the time of day's count takes one
+carry chain.
