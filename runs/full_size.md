@@ -2368,10 +2368,10 @@ f5aaa01, which also forms the receive byte's parity with the byte.
 
 | Clock (MHz) | Target | 94 s1 | 94 s2 | 94 s4 | 94 s6 | 96 s1 | 96 s2 | 96 s4 | 96 s6 |
 |---|---|---|---|---|---|---|---|---|---|
-| clk_core | 78.125 | 79.03 | 81.79 | 79.20 | 79.38 | **77.38** | 82.20 | 83.08 | see below |
-| clk_ref | 125 | **124.73** | **122.07** | 126.20 | 128.67 | 127.11 | 125.14 | 129.48 | |
-| receive clocks, lowest | 125 | **124.84** (port 6) | 125.16 | 133.23 | 127.89 | **124.27** (port 3) | **124.97** (port 1) | **123.95** (port 6) | |
-| link word rx / tx | 125 | 127.81 / 131.32 | 132.82 / 129.18 | 135.06 / 127.75 | 133.10 / 129.45 | 128.29 / 129.84 | 125.03 / 129.03 | 133.39 / 125.98 | |
+| clk_core | 78.125 | 79.03 | 81.79 | 79.20 | 79.38 | **77.38** | 82.20 | 83.08 | 83.46 |
+| clk_ref | 125 | **124.73** | **122.07** | 126.20 | 128.67 | 127.11 | 125.14 | 129.48 | 126.86 |
+| receive clocks, lowest | 125 | **124.84** (port 6) | 125.16 | 133.23 | 127.89 | **124.27** (port 3) | **124.97** (port 1) | **123.95** (port 6) | **115.75** (port 0) |
+| link word rx / tx | 125 | 127.81 / 131.32 | 132.82 / 129.18 | 135.06 / 127.75 | 133.10 / 129.45 | 128.29 / 129.84 | 125.03 / 129.03 | 133.39 / 125.98 | 127.68 / 133.46 |
 
 | Clock (MHz), grade 8 | 95 s1 | 95 s2 | 95 s4 | 95 s6 | 97 s1 | 97 s2 | 97 s4 | 97 s6 |
 |---|---|---|---|---|---|---|---|---|
@@ -2386,8 +2386,8 @@ f5aaa01, which also forms the receive byte's parity with the byte.
 in run 94 seeds 4 and 6 pass every check (pins: receive setup 0.030 ns at
 port 7, hold 0.306 ns at port 3) and the committed seed misses clk_ref
 and port 6's receive clock; in run 96 no seed passes. Seed 6 of run 96
-was still in timing-driven rip-up at iteration 834 with no overuse when
-this record was written. The misses:
+ended its timing-driven rip-up at iteration 1,500 with port 0's receive
+clock at 115.75 MHz. The misses:
 
     94 s1 clk_ref 8.02 ns  port[6].u_tod_ingress copy (81,71) -> ingress stamp seconds_zero compare, route 4.83 ns
     94 s1 rxc[6]  8.01 ns  gmii_data -> byte parity -> lane parity flops, routes 7.1 ns   (fixed in f5aaa01)
