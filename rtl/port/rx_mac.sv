@@ -75,7 +75,6 @@ module rx_mac
   logic [7:0] gmii_data;
   logic       gmii_sfd, gmii_preamble;   // classes of gmii_data, formed with it
   logic       gmii_parity;               // ^gmii_data, formed with it
-  logic [31:0] gmii_crc_term;            // crc_byte(0, gmii_data), formed with it
 
   // The byte is classed as SFD or preamble in the same edge that registers
   // it, so the frame state and the counters behind it start from single
@@ -83,10 +82,7 @@ module rx_mac
   // in run 26). No stage is added on the way to sfd_toggle.
   // Its parity is formed there too: from gmii_data it was two LUTs and
   // 7 ns of routes to the twenty parity flops of the lanes (receive clock
-  // of port 6, grade 7, run 94 seed 1). So is the byte's term of the CRC,
-  // which is linear in the CRC and the byte together: the byte's 4.43 ns
-  // route stood in front of the CRC's four LUT levels (port 6, run 96
-  // seed 4).
+  // of port 6, grade 7, run 94 seed 1).
   always_ff @(posedge clk or posedge rst_local)
     if (rst_local) begin
       gmii_dv       <= 1'b0;
@@ -95,7 +91,6 @@ module rx_mac
       gmii_sfd      <= 1'b0;
       gmii_preamble <= 1'b0;
       gmii_parity   <= 1'b0;
-      gmii_crc_term <= '0;
     end else begin
       gmii_dv       <= ctl_rise;
       gmii_er       <= ctl_rise ^ ctl_fall;
@@ -103,7 +98,6 @@ module rx_mac
       gmii_sfd      <= {rxd_fall, rxd_rise} == SFD_BYTE;
       gmii_preamble <= {rxd_fall, rxd_rise} == PREAMBLE_BYTE;
       gmii_parity   <= ^{rxd_fall, rxd_rise};
-      gmii_crc_term <= crc_byte(32'h0, {rxd_fall, rxd_rise});
     end
 
   // FRAME STATE
@@ -212,7 +206,7 @@ module rx_mac
     end else if (frame_byte) begin
       if (byte_count <= 11'(MAX_FRAME)) byte_count <= byte_count + 11'd1;
       below_max <= byte_count < 11'(MAX_FRAME - 1);
-      crc <= crc_byte(crc, 8'h00) ^ gmii_crc_term;
+      crc <= crc_byte(crc, gmii_data);
       if (gmii_er) frame_rx_error <= 1'b1;
     end
 
@@ -230,17 +224,16 @@ module rx_mac
   logic [6:0]   full_index;         // word_index of the word that word_full writes
   logic         byte_stored;
   logic         lane_last;          // lane == 15, kept as a flop
-  logic [15:0]  lane_select;        // one-hot copy of lane
 
   assign byte_stored = frame_byte && below_max;
 
-  // The lanes are written from a one-hot copy of the lane: the indexed
+  // The lanes are written by a decode of each lane's number: the indexed
   // part-select was mapped with carry chains for its range, which shared
   // logic with lane == 15 and put two carry cells and four LUTs in front of
   // word_index's enable (receive clock of port 6, grade 7, run 88 seed 2).
   always_ff @(posedge clk) begin
     for (int l = 0; l < 16; l++)
-      if (byte_stored && lane_select[l]) begin
+      if (byte_stored && lane == 4'(l)) begin
         word_data[8*l +: 8] <= gmii_data;
         word_parity[l]      <= gmii_parity;
       end
@@ -253,24 +246,21 @@ module rx_mac
 
   always_ff @(posedge clk or posedge rst_local)
     if (rst_local) begin
-      lane        <= 4'd12;
-      lane_last   <= 1'b0;
-      lane_select <= 16'h1000;
-      word_index  <= '0;
-      word_full   <= 1'b0;
+      lane       <= 4'd12;
+      lane_last  <= 1'b0;
+      word_index <= '0;
+      word_full  <= 1'b0;
       full_index <= '0;
     end else begin
       word_full  <= byte_stored && lane_last && word_index != 0;
       full_index <= word_index;
       if (sfd_seen) begin
-        lane        <= 4'd12;
-        lane_last   <= 1'b0;
-        lane_select <= 16'h1000;
-        word_index  <= '0;
+        lane       <= 4'd12;
+        lane_last  <= 1'b0;
+        word_index <= '0;
       end else if (byte_stored) begin
-        lane        <= lane + 4'd1;
-        lane_last   <= lane == 4'd14;
-        lane_select <= {lane_select[14:0], lane_select[15]};
+        lane      <= lane + 4'd1;
+        lane_last <= lane == 4'd14;
         if (lane_last) word_index <= word_index + 7'd1;
       end
     end
@@ -435,21 +425,6 @@ module rx_mac
   always @(posedge clk)
     if (gmii_parity != ^gmii_data)
       $error("rx_mac: registered parity differs from the byte %h", gmii_data);
-
-  // the one-hot lane takes its value from the first reset
-  /* verilator lint_off PROCASSINIT */
-  logic reset_seen = 1'b0;
-  /* verilator lint_on PROCASSINIT */
-
-  always @(posedge rst_local) reset_seen <= 1'b1;
-
-  always @(posedge clk)
-    if (reset_seen && lane_select != 16'(1 << lane))
-      $error("rx_mac: one-hot lane %h differs from lane %0d", lane_select, lane);
-
-  always @(posedge clk)
-    if (gmii_crc_term != crc_byte(32'h0, gmii_data))
-      $error("rx_mac: registered CRC term differs from the byte %h", gmii_data);
 
   always @(posedge clk)
     if (lane_last != (lane == 4'd15))

@@ -89,9 +89,8 @@ results of this tree are in `runs/full_size.md`, runs 46 onward.
   entries is unaffected.
 - Link receiver: each lane's delay is written a cycle after its deskew
   decision, 15 words before the verify step reads the lanes.
-- Receive MAC: the lanes are written from a one-hot copy of the lane
-  number, and the last lane, the byte's parity and the byte's CRC term are
-  flops formed with the byte; checked in simulation.
+- Receive MAC: the lanes are written by a decode of the lane number, the
+  last lane and the byte's parity are flops; checked in simulation.
 - Release number 2.0.0 in `VERSION` and the `VERSION` register
   (0x00020000); not yet released.
 - Testbench: `reset_reference_calibrated`, a listed miss of design review
