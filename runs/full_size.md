@@ -2405,6 +2405,29 @@ receive buffers' write side and the time-of-day relays, placed 30 to 50
 rows from their port, and the time-of-day command is a route from the
 register bus's crossing to the counter.
 
+## Runs 98 and 99: receive CRC term and one-hot lane, commit 34b054d (reverted)
+
+Commit 34b054d formed the receive byte's CRC term with the byte and wrote
+the lanes from a one-hot copy of the lane, for the receive clock misses of
+run 96 seeds 2 and 4. Both runs failed, and commit 4858476 returns the
+RTL to that of f5aaa01:
+
+| Clock (MHz) | Target | 98 g7 s1 | 98 g7 s2 | 99 g8 s2 | 99 g8 s6 |
+|---|---|---|---|---|---|
+| clk_core | 78.125 | **77.54** | **77.64** | 88.03 | 85.87 |
+| clk_ref | 125 | **124.13** | **122.19** | 125.58 | **123.99** |
+| receive clocks, lowest | 125 | 127.21 | 130.12 | 135.08 | 143.66 |
+| link word rx / tx | 125 | 136.18 / 125.90 | 127.03 / 128.16 | 147.23 / 150.01 | 141.14 / 138.70 |
+
+The watch stopped grade 7 seed 4 (overuse 1,015 at iteration 44) and
+grade 8 seeds 1 and 4 (739 at 49 and 353 at 66). Grade 7 seed 6 was in
+timing-driven rip-up at iteration 387 and was stopped by hand. No receive
+clock missed, and the worst paths moved elsewhere:
+
+    98 s1 clk_ref 8.06 ns  port[4] ingress stamp stale -> stamp_time enables, routes 2.91 and 3.17 ns
+    98 s2 clk_ref 8.18 ns  port[3] rewrite parser word_zero, route 1.71 ns within the parser
+    99 s6 clk_ref 8.07 ns  port[6].tx_stat_index_copy (77,59) -> u_tx_stat_select, route 6.34 ns
+
 ## Next
 
 - The time-of-day command path (runs 82, 91 and 94): a relay register in
