@@ -71,7 +71,9 @@ targets only. `CHANGELOG.md` lists what 1.0.0 holds.
 
 The main line after the tag carries the grade 7 work (change log,
 Unreleased) and the release number 2.0.0, which is not released. Its
-place-and-route inputs are those of commit f5aaa01 (runs 96 and 97). At
+place-and-route inputs are those of commit f5aaa01 (runs 96 and 97),
+which the main line's head has again after a reverted change (runs 98 and
+99). At
 grade 8 it passes `make release` with all four seeds (run 97; runs 95 and
 89 passed with all four on commits e98b22b and 9e80c07). At grade 7 it
 does not (run 96): every seed misses one clock by 0.0 to 1.0 %. On
@@ -87,7 +89,7 @@ tag's figures unless they name a later run or commit.
 | Bitstream | `make release` packs every routed seed with `ecppack --usercode 65536` (0x00010000, the release number of `VERSION` and of the `VERSION` register) and writes the committed seed's image with its release record (SHA-256, tool versions, rebuild command). Seed 1 of run 43: SHA-256 0dc7e2b9db170b225c261e62b112fdedf4f13d76472167e4cb0b24e7f9396837 |
 | Reproducibility | a second build of seed 1 from another fresh clone of commit f3afbe3 (`make pnr SEED=1` and `make bitstream-seed-1`, 35 min 30 s) gave the same image, SHA-256 0dc7e2b9..., as run 43, and so did run 45 from a clone of the tag (`runs/release_1_0.md`) |
 | Pin timing on the released routing | `scripts/check_pins.py` on every release seed (`make release-check`), with G over 0 to 0.5 ns (assumed): run 43 seeds 1 and 2 pass with RGMII receive worst setup 0.041 ns (port 3) and hold 0.427 ns (port 2), RGMII transmit 0.266 ns, link receive sweep 0.048 ns, link transmit 0.044 ns; `INGRESS_CAL` 1, 1, 1, 2, 1, 2, 2, 2 ns for ports 0 to 7 (`doc/handoff.rst`). The receive clock routes of ports 6 and 7 are bound before placement and are the same on every seed. At grade 7, from the receive inputs of ports 6 and 7 routed alone and the routes of run 35 for ports 0 to 5: worst setup 0.030 ns (port 7), hold 0.222 ns (port 3) (`runs/pin_timing.md`); on the main line the receive clocks of ports 2, 3, 5, 6 and 7 are bound, and with the taps of commit 9e80c07 (49 and 52 for ports 3 and 5) every seed of runs 86 and 87 passes at both grades (worst receive setup 0.030 ns), `INGRESS_CAL` unchanged (`doc/pins.rst`) |
-| Grade 7 | misses timing, not released (`runs/grade7.md`, `runs/full_size.md`). Run 96 (commit f5aaa01): seed 1 misses clk_core (77.38 MHz, the locator's window decision) and port 3's receive clock (124.27), seed 2 port 1's receive clock (124.97), seed 4 port 6's (123.95), and seed 6 port 0's (115.75, after 1,500 router iterations). Run 94 (commit e98b22b): seeds 4 and 6 pass every clock, hold, crossings and pins (seed 6: clk_core 79.38 MHz, clk_ref 128.67, receive clocks from 127.89, link word clocks 133.10 and 129.45); seed 1 misses clk_ref (124.73) and port 6's receive clock (124.84), seed 2 clk_ref (122.07). Run 88 (commit 5e2b941, RTL of 9e80c07): seed 1 passes every check (clk_core 78.31 MHz, clk_ref 127.24) and the others miss. Runs 90 and 92 (commits b717de1, 19628c4): seed 4 passes, seed 1 diverged in the router or missed clk_core (77.13) |
+| Grade 7 | misses timing, not released (`runs/grade7.md`, `runs/full_size.md`). Run 96 (commit f5aaa01): seed 1 misses clk_core (77.38 MHz, the locator's window decision) and port 3's receive clock (124.27), seed 2 port 1's receive clock (124.97), seed 4 port 6's (123.95), and seed 6 port 0's (115.75, after 1,500 router iterations). Run 94 (commit e98b22b): seeds 4 and 6 pass every clock, hold, crossings and pins (seed 6: clk_core 79.38 MHz, clk_ref 128.67, receive clocks from 127.89, link word clocks 133.10 and 129.45); seed 1 misses clk_ref (124.73) and port 6's receive clock (124.84), seed 2 clk_ref (122.07). Run 88 (commit 5e2b941, RTL of 9e80c07): seed 1 passes every check (clk_core 78.31 MHz, clk_ref 127.24) and the others miss. Runs 90 and 92 (commits b717de1, 19628c4): seed 4 passes, seed 1 diverged in the router or missed clk_core (77.13). Runs 98 and 99 (commit 34b054d, a receive MAC change since reverted) passed at neither grade |
 | Main line at grade 8 | `make release` passes with all four seeds on commits f5aaa01 (run 97; seed 1 clk_core 92.39 MHz, clk_ref 132.26, receive clocks from 135.30, link word clocks 156.32 and 135.67, pins: receive setup 0.030 ns at port 3) and e98b22b (run 95), and with seeds 1, 4 and 6 on commit 19628c4 (run 93); run 91 (commit b717de1) passed with seed 1 only. Earlier, it passes on commit f7a4b69 (run 85, all four seeds meet every clock, hold, crossings and pins; seed 1 clk_core 93.69 MHz, clk_ref 125.94) and on commit e702129 (run 81, seeds 1, 4 and 6). Run 87 (commit 7c181ab) met every clock on all four seeds but failed the receive windows of ports 3 and 5 with the taps of that commit; `check_pins.py --rtl-taps` with those of commit 9e80c07 passes all of its seeds, and run 89 on that commit passes `make release` with all four seeds (seed 1 clk_core 92.70 MHz, clk_ref 126.76) |
 | Formats (link word, blocks, records, credits, registers) | fixed in `doc/interface.rst` and `doc/specification.rst`; the four behaviours that the register cases found open are decided there, each with a case |
 | Reference model | `make -C model test` (in CI): passes in CI (`reference model` stage) |
