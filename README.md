@@ -107,7 +107,7 @@ tag's figures unless they name a later run or commit.
 | Full-length run | on the main line, `make -C tb long LONG_JOBS=5` at commit f7a4b69 (every path fix up to the receive MAC's registered decodes): all 27 simulations pass, seed 1, in 5,078 s; the folded checksum's zero test (commit 7c181ab) came later. Earlier: 3c44c31 and fd4b2d2, all 27 pass (`runs/long_run.md`) |
 | Line coverage | 96.3 % of the RTL's lines (2,780 of 2,886) by the 30 groups of the short run at commit 211d55f (`make -C tb coverage`), every file at 90 % or more apart from the constant tables of `crc32_wide.sv` (59.4 %) and `link_crc.sv` (0 %); the uncovered lines are listed in `runs/coverage.md` |
 | Design review R10 | `make unit-packer-r10`: 10,000 frames per port at every size from 64 to 130 bytes through the read stages, stream pipes and packer under their unit testbench, all eight ports, 134 of 134 runs with no loss and the upstream FIFO at most 14 entries (was 504 before the packer's hold, commit 2cce749), the same figures at commit e702129 with the source merge in groups; at the top level, split into parts, with the ports' frames spread: up rate 0.9994 to 1.0001 of line rate (`runs/design_review_cases.md`) |
-| CI | a clean run of `.ci/run` at commit f5aaa01 (fresh clone, empty HOME) passed every stage in 33 min 36 s beside two place-and-route runs, with `57 passed, 0 failed` and the two listed misses; earlier at commit 5e2b941 (fresh clone, empty HOME; the commits after it change records and documents only) passed every stage in 25 min 59 s beside place-and-route runs, with `57 passed, 0 failed` and the two listed misses; earlier at commits 31aa425 (27 min 41 s) and fd4b2d2 (22 min 35 s) |
+| CI | a clean run of `.ci/run` at commit 933c916 (fresh clone, empty HOME; the commits after it change the README only) passed every stage in 16 min 6 s with `57 passed, 0 failed` and the two listed misses; at commit f5aaa01 it passed in 33 min 36 s beside two place-and-route runs, with `57 passed, 0 failed` and the two listed misses; earlier at commit 5e2b941 (fresh clone, empty HOME; the commits after it change records and documents only) passed every stage in 25 min 59 s beside place-and-route runs, with `57 passed, 0 failed` and the two listed misses; earlier at commits 31aa425 (27 min 41 s) and fd4b2d2 (22 min 35 s) |
 
 ## Known issues
 
