@@ -115,11 +115,20 @@ module tod (
   // OFFSET
   // A step is normalized over four cycles and then replaces the offset in
   // one, so the outputs jump by exactly the step.
+  // The step is added to both the load value and the offset, and the load
+  // selects between the two sums: with the select in front of the sum, the
+  // load's route from the register bus crossing ran on through the 33-bit
+  // carry chain (8.02 to 8.19 ns at grade 7, runs 82, 91 and 94). Both sums
+  // keep their own carry chains, since the select sits on their outputs.
   logic [47:0] offset_seconds;
   logic [29:0] offset_nanoseconds;
   logic [47:0] work_seconds;
   logic [32:0] work_nanoseconds;          // signed
   logic [2:0]  step_count;
+  (* keep *) logic [32:0] load_step_sum, offset_step_sum;
+
+  assign load_step_sum   = {3'd0, load_nanoseconds} + {step_nanoseconds[31], step_nanoseconds};
+  assign offset_step_sum = {3'd0, offset_nanoseconds} + {step_nanoseconds[31], step_nanoseconds};
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -131,8 +140,7 @@ module tod (
     end else begin
       if (step) begin
         work_seconds     <= load ? load_seconds : offset_seconds;
-        work_nanoseconds <= {3'd0, load ? load_nanoseconds : offset_nanoseconds} +
-                            {step_nanoseconds[31], step_nanoseconds};
+        work_nanoseconds <= load ? load_step_sum : offset_step_sum;
         step_count       <= 3'd4;
       end else if (step_count != '0) begin
         step_count <= step_count - 1'b1;

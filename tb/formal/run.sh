@@ -48,6 +48,7 @@ mutant threshold     tod_rollover      rtl/top/tod.sv "31'(14 + i + j)" "31'(13 
 mutant wrapped_bits  tod_rollover      rtl/top/tod.sv "{26'd0, plus[3:0]}" "{27'd0, plus[2:0]}"
 mutant near_reset    tod_rollover      rtl/top/tod.sv "near             <= '0;" "near             <= '1;"
 mutant load_kept     tod_release_miter rtl/top/tod.sv "if (reset_held || load) begin" "if (reset_held) begin"
+mutant step_select   tod_release_miter rtl/top/tod.sv "load ? load_step_sum : offset_step_sum" "load ? offset_step_sum : load_step_sum"
 mutant reset_always  tod_cover         tb/formal/tod_cover.sv "always @(*) if (first) assume (rst);" "always @(*) assume (rst);"
 
 exit $status
