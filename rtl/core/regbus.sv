@@ -211,13 +211,32 @@ module regbus
   logic [4:0]             config_read_index;
   logic                   config_write;
 
+  // The copy is written through a relay of the write, its index and its
+  // data, one cycle after the execute state: the copy's distributed RAM
+  // sits by its readers, and the write data's route from the request
+  // register took 12.20 ns over 59 columns (clk_core, grade 7, run 101
+  // seed 1).
+  logic        config_write_relay;
+  logic [4:0]  config_index_relay;
+  logic [31:0] config_data_relay;
+
+  always_ff @(posedge clk or posedge rst_bus)
+    if (rst_bus) config_write_relay <= 1'b0;
+    else         config_write_relay <= config_write;
+
+  always_ff @(posedge clk) begin
+    config_index_relay <= config_index;
+    config_data_relay  <= current.data;
+  end
+
   always_ff @(posedge clk)
-    if (config_write) config_copy[config_index] <= current.data;
+    if (config_write_relay) config_copy[config_index_relay] <= config_data_relay;
 
   // The copy is read in the decode state through an index of its own, taken
   // with the request, so that the read and the result mux sit in different
-  // cycles (one path over 37 columns in run 31 seed 4). A write lands at
-  // least two cycles ahead of the next request's decode state.
+  // cycles (one path over 37 columns in run 31 seed 4). A write lands in the
+  // cycle after its execute state, in the respond state, at least one cycle
+  // ahead of the next request's decode state (checked in simulation).
   always_comb begin
     config_value = config_copy[config_read_index];
     if (config_read_index[4:3] == 2'd1) config_value = {30'd0, config_value[1:0]};
@@ -702,6 +721,9 @@ module regbus
   always @(posedge clk)
     if (state == STATE_EXECUTE && echo_data != current.data)
       $error("regbus: the write's data copy differs from the request");
+  always @(posedge clk)
+    if (state == STATE_DECODE && config_write_relay)
+      $error("regbus: a configuration write is still on its way to the copy when a request reads it");
 `endif
 
 endmodule
