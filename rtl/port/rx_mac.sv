@@ -224,16 +224,20 @@ module rx_mac
   logic [6:0]   full_index;         // word_index of the word that word_full writes
   logic         byte_stored;
   logic         lane_last;          // lane == 15, kept as a flop
+  logic [15:0]  lane_select;        // one-hot copy of lane
 
   assign byte_stored = frame_byte && below_max;
 
-  // The lanes are written by a decode of each lane's number: the indexed
-  // part-select was mapped with carry chains for its range, which shared
-  // logic with lane == 15 and put two carry cells and four LUTs in front of
-  // word_index's enable (receive clock of port 6, grade 7, run 88 seed 2).
+  // The lanes are written from a one-hot copy of the lane, so that each
+  // lane's enable is one LUT of frame_byte, below_max and its bit. The
+  // indexed part-select was mapped with carry chains for its range, which
+  // shared logic with lane == 15 and put two carry cells and four LUTs in
+  // front of word_index's enable (receive clock of port 6, grade 7, run 88
+  // seed 2), and the decode of the lane's number put three LUTs and 6.9 ns
+  // of routes between frame_byte and the lanes (port 0, run 101 seed 1).
   always_ff @(posedge clk) begin
     for (int l = 0; l < 16; l++)
-      if (byte_stored && lane == 4'(l)) begin
+      if (byte_stored && lane_select[l]) begin
         word_data[8*l +: 8] <= gmii_data;
         word_parity[l]      <= gmii_parity;
       end
@@ -246,21 +250,24 @@ module rx_mac
 
   always_ff @(posedge clk or posedge rst_local)
     if (rst_local) begin
-      lane       <= 4'd12;
-      lane_last  <= 1'b0;
-      word_index <= '0;
-      word_full  <= 1'b0;
-      full_index <= '0;
+      lane        <= 4'd12;
+      lane_last   <= 1'b0;
+      lane_select <= 16'h1000;
+      word_index  <= '0;
+      word_full   <= 1'b0;
+      full_index  <= '0;
     end else begin
       word_full  <= byte_stored && lane_last && word_index != 0;
       full_index <= word_index;
       if (sfd_seen) begin
-        lane       <= 4'd12;
-        lane_last  <= 1'b0;
-        word_index <= '0;
+        lane        <= 4'd12;
+        lane_last   <= 1'b0;
+        lane_select <= 16'h1000;
+        word_index  <= '0;
       end else if (byte_stored) begin
-        lane      <= lane + 4'd1;
-        lane_last <= lane == 4'd14;
+        lane        <= lane + 4'd1;
+        lane_last   <= lane == 4'd14;
+        lane_select <= {lane_select[14:0], lane_select[15]};
         if (lane_last) word_index <= word_index + 7'd1;
       end
     end
@@ -425,6 +432,17 @@ module rx_mac
   always @(posedge clk)
     if (gmii_parity != ^gmii_data)
       $error("rx_mac: registered parity differs from the byte %h", gmii_data);
+
+  // the one-hot lane takes its value from the first reset
+  /* verilator lint_off PROCASSINIT */
+  logic reset_seen = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always @(posedge rst_local) reset_seen <= 1'b1;
+
+  always @(posedge clk)
+    if (reset_seen && lane_select != 16'(1 << lane))
+      $error("rx_mac: one-hot lane %h differs from lane %0d", lane_select, lane);
 
   always @(posedge clk)
     if (lane_last != (lane == 4'd15))
