@@ -405,3 +405,9 @@ known misses of G1.
      - No RTL fix. With a reader faster than the writer and a read reset shorter than a read cycle, a staged copy could be a cycle old at the first full or level decision, which holds back a write or shows one level wrong, never an overflow. Only the down FIFO, whose reader is slower, takes the stage.
      - Each change has a simulation check against the logic it replaces. Mutants fire them in ``tb/unit/tx_mac`` (correction field, committed words, cost), ``tb/unit/rx`` (``lane_last``; the push check with ``READ_STAGE`` at the down FIFO's clocks) and ``tb/unit/link`` (lane delays, with lanes up to two words apart).
      - holds (commit 514c873)
+   * - G20
+     - Configuration copy written through a relay (commit f9090f5). ``config_written`` and the settings registers still change at the end of the execute state, and the copy at the end of the respond state that follows. With the answer taken at once and a read of the same register queued behind a write popped in cycle I, the write executes in I+2 and lands in the copy at the end of I+3. The read is popped in I+4 and reads the new word in its decode state (I+5), with ``config_write_relay`` already low, and answers it in I+7. A read of another register reads an entry that the relay leaves alone. ``config_written`` and the copy disagree only in the respond state, when no request reads the copy. ``rst_bus`` and ``rst_config`` are copies of ``rst_local`` that assert with it and release on the same edge, so a reset in the relay cycle clears the relay, ``config_written`` and the settings together. The old word stays in the copy and the next read gives the reset value. Only the configuration read takes the copy, and every answer keeps the value and timing of the RTL before the commit.
+     - none
+     - No fix needed. The write now lands one cycle ahead of the next decode, where it landed two cycles ahead before, so one more relay stage would still pass and two would read a stale word. G6 still gives the earlier landing cycle.
+     - ``make unit-regbus``. The new check stops the run at the first read after power-up on a copy whose relay is two stages deeper. A copy that adds the two stages behind ``config_write_relay`` leaves the check silent, and the test fails it with stale reads (``read 0101 gave 00000000``, expected ``00000123``). A copy with one more stage passes. A scratch copy of the test that resets in the execute and relay cycles of a write and then reads from the first accepted cycle passes, and these reset cases are not in the committed test.
+     - holds (commit 46d2f4b)
