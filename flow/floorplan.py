@@ -57,6 +57,14 @@ MERGE_FILL = 0.38
 PIPE_FAR = re.compile(r"^port\[(\d)\]\.u_rx_pipe\.(entries|read_pointer|write_pointer|move|write_)")
 GROUP_REGISTER = re.compile(r"^u_packer\.group_(word|tag)\[")
 OUT_DATA = re.compile(r"^port\[(\d)\]\.u_rx_pipe\.out_data")
+# Synthesis names some read-stage cells after another port's read stage
+# (212 FFs, 80 carry cells and 120 LUTs in the netlist of commit 22af593,
+# among them the parity counters of ports 1, 2, 3, 5 and 6), so their port
+# is taken from the reset copy that clears them. Bound by name, port 5's
+# parity counter sat in port 7's region, 55 columns from its event
+# (clk_core, grade 7, run 101 seed 2).
+READ_CELL = re.compile(r"^port\[(\d)\]\.u_rx_read\.")
+READ_RESET = re.compile(r"^port\[(\d)\]\.u_rx_read\.(port_)?reset_copy\.held")
 LINK_UNITS = [("u_link_tx", True)]
 LINK_RX_UNITS = [("u_link_rx", True)]
 
@@ -208,6 +216,63 @@ def merge_members(context):
     return members
 
 
+def read_stage_owners(context, members):
+    """Move read-stage cells to the port whose reset copy clears them, or whose such cells they drive or take.
+
+    A LUT or carry cell moves only when none of the cleared cells that it
+    connects to belongs to the port of its name. Returns the number of
+    cells moved.
+    """
+    named = {}
+    owner = {}
+    cells = {}
+    for cell_name, cell in context.cells:
+        match = READ_CELL.match(cell_name.lstrip("\\"))
+        if not match or cell.type not in LOGIC:
+            continue
+        named[cell_name] = int(match[1])
+        cells[cell_name] = cell
+        if cell.type != "TRELLIS_FF" or "LSR" not in cell.ports or cell.ports["LSR"].net is None:
+            continue
+        driver = cell.ports["LSR"].net.driver.cell
+        reset = READ_RESET.match(driver.name.lstrip("\\")) if driver is not None else None
+        if reset:
+            owner[cell_name] = int(reset[1])
+    for _ in range(3):
+        found = {}
+        for cell_name, port in named.items():
+            cell = cells[cell_name]
+            if cell_name in owner or cell.type == "TRELLIS_FF":
+                continue
+            votes = collections.Counter()
+            for _, end in cell.ports:
+                net = end.net
+                if net is None:
+                    continue
+                ends = [net.driver.cell]
+                for user in net.users:
+                    ends.append(user.cell)
+                for other in ends:
+                    if other is not None and other.name in owner:
+                        votes[owner[other.name]] += 1
+            if votes:
+                found[cell_name] = port if port in votes else votes.most_common(1)[0][0]
+        if not found:
+            break
+        owner.update(found)
+    group_of = {cell: group for group, group_cells in members.items() for cell in group_cells}
+    moved = 0
+    for cell_name, port in owner.items():
+        group = f"port {port}"
+        if port == named[cell_name] or group_of.get(cell_name) == group:
+            continue
+        if cell_name in group_of:
+            del members[group_of[cell_name]][cell_name]
+        members[group][cell_name] = cells[cell_name].type
+        moved += 1
+    return moved
+
+
 def join_clusters(context, members):
     """Give every cell of a placement cluster the region that most of its cells have.
 
@@ -279,6 +344,7 @@ def plan(context):
     groups["link rx"] = pattern("", LINK_RX_UNITS)
     members = collect(context, groups)
     members.update(merge_members(context))
+    print(f"floorplan: {read_stage_owners(context, members)} read-stage cells go to the port of their reset")
     moved = join_clusters(context, members)
     print(f"floorplan: {moved} cells follow the region of their cluster")
     need = {name: demand(cells) for name, cells in members.items()}
