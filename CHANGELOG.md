@@ -89,8 +89,16 @@ results of this tree are in `runs/full_size.md`, runs 46 onward.
   entries is unaffected.
 - Link receiver: each lane's delay is written a cycle after its deskew
   decision, 15 words before the verify step reads the lanes.
-- Receive MAC: the lanes are written by a decode of the lane number, the
+- Receive MAC: the lanes are written from a one-hot copy of the lane, the
   last lane and the byte's parity are flops; checked in simulation.
+- Time of day: the load selects between two step sums; the counter is
+  proven equal to 1.0.0's.
+- Register bus: the configuration copy is written one cycle after the
+  execute state, still a cycle ahead of the next request's read (checked
+  in simulation, design review G20).
+- Floorplan: read-stage cells go to the port region of the reset that
+  clears them, whatever synthesis names them after, and logic shared by
+  several ports' read stages is left free.
 - Release number 2.0.0 in `VERSION` and the `VERSION` register
   (0x00020000); not yet released.
 - Testbench: `reset_reference_calibrated`, a listed miss of design review

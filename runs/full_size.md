@@ -2428,6 +2428,94 @@ clock missed, and the worst paths moved elsewhere:
     98 s2 clk_ref 8.18 ns  port[3] rewrite parser word_zero, route 1.71 ns within the parser
     99 s6 clk_ref 8.07 ns  port[6].tx_stat_index_copy (77,59) -> u_tx_stat_select, route 6.34 ns
 
+## Runs 100 to 108: placer timing weight, configuration relay, one-hot lanes, read-stage owners
+
+The reports of runs 96 and 97 were lost with the build cache, so the
+paths of this round come from the runs themselves. All runs are from
+fresh clones. Run 100 is commit 7c8dcb3, the place-and-route inputs of
+f5aaa01 with the heap placer's timing weight at 30 instead of 10 at grade
+7 only (`flow/pnr.sh`), because the misses of runs 94 and 96 were spread
+over many near-critical routes. The other runs add, step by step:
+
+- commit 22af593 (run 101): the time-of-day load selects between two
+  step sums instead of feeding one, so the load's route from the register
+  bus crossing no longer runs through the 33-bit carry chain (clk_ref,
+  runs 82, 91 and 94). The release miter proves the counter unchanged.
+- commit f9090f5: the configuration copy is written one cycle later
+  through a relay, splitting the write data's 12.20 ns route over 59
+  columns (clk_core, run 101 seed 1). Design review G20.
+- commit 46d2f4b (runs 103 and 104 with the timing weight): the receive
+  MAC writes its lanes from a one-hot copy of the lane, where the decode
+  put three LUTs and 6.9 ns of routes between `frame_byte` and the lanes
+  (port 0, run 101 seed 1).
+- commit 3b78ae6 (runs 105 and 107; runs 106 and 108 with the timing
+  weight): the floorplan gives read-stage cells to the port whose reset
+  copy clears them. Synthesis names 451 of them after another port's read
+  stage, among them the parity counters of ports 1, 2, 3, 5 and 6, and
+  bound by name port 5's counter sat in port 7's region, 55 columns from
+  its event:
+
+      101 s2 clk_core 12.86 ns  port[5].u_rx_read words_left (116,52) -> seven LUTs -> route 4.74 ns
+                                -> counter flop named port[7].u_rx_read... (61,75), reset by port 5's copy
+
+| Clock (MHz) | Target | 100 s1 | 100 s6 | 101 s1 | 101 s2 | 101 s6 | 104 s2 | 104 s6 | 105 s1 | 105 s6 |
+|---|---|---|---|---|---|---|---|---|---|---|
+| clk_core | 78.125 | 84.39 | **78.01** | 78.51 | **77.74** | **77.80** | **77.54** | 79.43 | 78.32 | **77.80** |
+| clk_ref | 125 | **124.66** | 127.65 | 129.65 | **124.78** | **124.33** | 125.64 | 126.10 | 125.96 | **123.56** |
+| receive clocks, lowest | 125 | 131.61 | **120.21** (port 3) | **124.88** (port 0) | 131.80 | 125.68 | 132.86 | 129.79 | 131.65 | 125.87 |
+| link word rx / tx | 125 | 136.18 / 129.79 | 129.30 / 126.41 | 132.43 / 126.90 | 127.73 / 128.21 | 125.79 / 126.84 | 128.37 / 126.98 | 128.49 / 127.19 | 133.33 / 130.14 | 136.89 / 130.40 |
+
+Grade 7 seeds that passed every check: run 104 seed 6 (pins: receive
+setup 0.030 ns at port 7, hold 0.363 ns on clk_core) and run 105 seed 1,
+the committed seed (clk_core 78.32 MHz, clk_ref 125.96, receive clocks
+from 131.65, link word clocks 133.33 and 130.14; receive setup 0.030 ns at
+port 7, hold 0.306 ns at port 3, `INGRESS_CAL` 1, 1, 1, 2, 1, 2, 2, 2).
+Neither run had a second seed. At grade 8, run 107 (commit 3b78ae6)
+passes `make release` with all four seeds (seed 1: clk_core 87.52 MHz,
+clk_ref 132.96, receive clocks from 139.24, link word clocks 156.96 and
+152.70).
+
+The watch stopped router2 on nine seeds while it diverged (100 s2 and
+s4, 101 s4, 103 s1, s2 and s4, 104 s4, 105 s4, 106 s4). Run 103 s6 and
+run 104 s1 were stopped by hand after 49 minutes in the heap placer's
+first legalisation, and run 102 (grade 8, commit 22af593) and run 108
+(grade 8, the timing weight of commit ade8f12, which acts at grade 7
+only) were stopped as superseded. The diverging seeds did not run away
+from the start: 105 s4 came down to 21 overused wires at iteration 100
+with about 60 failing timing arcs, and then the rip-up of those arcs
+raised the overuse to 302 by iteration 147. Seed 2 of run 105 ended at
+iteration 1,500 with 31 failing arcs that it had kept since iteration
+120. Both are placements whose timing the router cannot meet, so the
+divergence follows from the placement's timing rather than from a region
+short of wires.
+
+The timing weight of 30 gave the committed seed of run 100 clk_core 84.39
+and receive clocks from 131.61 MHz against 77.38 and 124.27 on run 96 with
+the same netlist, but over runs 100, 104 and 106 it passed one seed of
+twelve and lost four to the watch, against one of twelve and five on runs
+101, 103 and 105 without it. It stays off the main line.
+
+The misses, each one path:
+
+    100 s1  clk_ref  8.02 ns  port[7] ingress stamp work_ns -> offset compare carry chain, routes 2.67, 1.50, 1.57 ns
+    100 s6  rxc[3]   8.32 ns  port[3] frame state flop (72,13) -> lane enable -> word_data flop (9,61), route 5.20 ns
+    101 s1  rxc[0]   8.01 ns  port[0] frame state flop (17,4) -> three LUTs (12,30) -> word_data enables (26,3), route 3.20 ns   (fixed in 46d2f4b)
+    101 s2  clk_ref  8.01 ns  port[1] transmit MAC frame_one_step -> head_valid, route 4.02 ns between neighbouring tiles
+    101 s6  clk_core 12.85 ns register bus pop -> status synchronizer select (75,43) -> result (83,49), route 6.75 ns
+    104 s2  clk_core 12.90 ns packer word_pair (75,73) -> last_pair, route 4.81 ns over seven columns
+    105 s2  rxc[0]   9.33 ns  port[0] receive buffer rd_ack_at_wr (47,59) -> ready_next (12,24) -> wr_busy -> commit_held (26,2)
+    105 s2  clk_ref  8.07 ns  port[0].tx_stat_index_copy (83,53) -> port 0's statistics select (21,13), route 6.56 ns
+    105 s6  clk_core 12.85 ns packer pick_select -> pick_cost, route 5.25 ns over five columns
+    106 s2  clk_core 12.90 ns port 6's parity counter -> selection LUTs bound to ports 1 and 4 -> packer statistics, route 6.07 ns   (fixed in 82bf1b5)
+
+Three kinds recur. Free FFs far from their loads: the receive buffers'
+write handshake (fourth time), a statistics index copy 62 columns from
+its port. Long routes at the packer and the transmit MAC between near
+tiles, which are congestion detours. And cross-die selections of the
+status registers at clk_core. Commit 82bf1b5 leaves free the read-stage
+LUTs that select between ports, which the first form of the fix had bound
+to one port's region.
+
 ## Next
 
 - The time-of-day command path (runs 82, 91 and 94): a relay register in

@@ -72,39 +72,44 @@ device part is `INGRESS_CAL` above.
 
 ## Utilization by unit
 
-`scripts/unit_utilization.py` on the netlist of commit f5aaa01 (run 96)
-against release 1.0 (commit 6a3f330, synthesized again with the same
-tools):
+`scripts/unit_utilization.py` on the netlist of commit 82bf1b5 (the RTL of
+runs 103 to 110) against release 1.0 (commit 6a3f330, synthesized again
+with the same tools):
 
 | Unit | LUTs 1.0 | LUTs now | FFs 1.0 | FFs now |
 |---|---|---|---|---|
-| RGMII MAC with statistics | 12,905 | 12,587 (-2.5 %) | 10,986 | 11,096 (+1.0 %) |
-| Frame buffers | 2,032 | 2,202 (+8.4 %) | 7,520 | 6,746 (-10.3 %) |
-| Egress rewrite and ingress stamp | 13,199 | 13,021 (-1.3 %) | 18,264 | 18,400 (+0.7 %) |
-| Link lanes and FIFOs | 3,695 | 3,814 (+3.2 %) | 3,959 | 4,015 (+1.4 %) |
-| Frame locator and wide CRC32 | 6,152 | 6,175 (+0.4 %) | 3,367 | 3,459 (+2.7 %) |
-| Frame packer and credit control | 6,292 | 6,302 (+0.2 %) | 7,665 | 8,152 (+6.4 %) |
-| Time of day, rate adjust, PPS | 1,021 | 919 (-10.0 %) | 2,179 | 2,182 |
-| Register bus, MDIO, status | 1,552 | 1,507 (-2.9 %) | 3,439 | 3,794 (+10.3 %) |
-| Top level and crossings | 1,561 | 1,939 (+24.2 %) | 1,873 | 1,901 (+1.5 %) |
-| Total | 48,409 | 48,466 (+0.1 %) | 59,252 | 59,745 (+0.8 %) |
+| RGMII MAC with statistics | 12,905 | 11,937 (-7.5 %) | 10,986 | 10,597 (-3.5 %) |
+| Frame buffers | 2,032 | 3,056 (+50.4 %) | 7,520 | 7,389 (-1.7 %) |
+| Egress rewrite and ingress stamp | 13,199 | 13,026 (-1.3 %) | 18,264 | 18,400 (+0.7 %) |
+| Link lanes and FIFOs | 3,695 | 3,800 (+2.8 %) | 3,959 | 4,015 (+1.4 %) |
+| Frame locator and wide CRC32 | 6,152 | 6,207 (+0.9 %) | 3,367 | 3,459 (+2.7 %) |
+| Frame packer and credit control | 6,292 | 6,197 (-1.5 %) | 7,665 | 8,132 (+6.1 %) |
+| Time of day, rate adjust, PPS | 1,021 | 961 (-5.9 %) | 2,179 | 2,185 (+0.3 %) |
+| Register bus, MDIO, status | 1,552 | 1,523 (-1.9 %) | 3,439 | 3,791 (+10.2 %) |
+| Top level and crossings | 1,561 | 1,930 (+23.6 %) | 1,873 | 1,909 (+1.9 %) |
+| Total | 48,409 | 48,637 (+0.5 %) | 59,252 | 59,877 (+1.1 %) |
 
 The script gives each cell to the unit whose name it carries, and a LUT
 takes the name of the net it drives, so LUTs move between units from one
-netlist to the next. The top level's growth is of that kind: 1,398 of its
-LUTs carry the names of the ports' time-of-day relays (1,053 in release
-1.0), and they are the ingress stamp's and the rewrite's logic behind
-those relays. The stamp, the rewrite and those LUTs together grow from
-14,252 to 14,419 (+1.2 %).
+netlist to the next. On the netlist of commit f5aaa01 (run 96) the frame
+buffers had 2,202 LUTs and the receive and transmit MACs 12,587. With
+the receive MAC's one-hot lanes (commit 46d2f4b) the lane enables and the
+write logic behind them take the names of the receive buffers' write
+inputs, so the buffers gain 854 LUTs and the MACs lose 650. The two units
+together grow from 14,937 to 14,993 LUTs (+0.4 %). The top level's growth
+is of the same kind: 1,399 of its LUTs carry the names of the ports'
+time-of-day relays (1,053 in release 1.0), and they are the ingress
+stamp's and the rewrite's logic behind those relays.
 
-Two units grow by more than a tenth:
+Three units grow by more than a tenth:
 
-- The register bus's FFs (+355): the settings relays of the eight ports
-  (289), the configuration read register and its value (64) and the copy
-  of a write's data for its answer (32), less the configuration copy's
-  39 of release 1.0.
-- The top level's LUTs, by the names above.
+- The register bus's FFs (+352): the settings relays of the eight ports
+  (289), the configuration read register and its value (64), the copy of
+  a write's data for its answer (32) and the configuration copy's write
+  relay (38), less the configuration copy's 39 of release 1.0 and a few
+  FFs named into other units.
+- The frame buffers' LUTs and the top level's LUTs, by the names above.
 
-The frame buffers have 774 fewer FFs, because the transmit buffers' first
-read register is the EBRs' own, and the time of day's count takes one
-carry chain.
+The frame buffers' FFs fall because the transmit buffers' first read
+register is the EBRs' own, and the time of day's count takes one carry
+chain.
