@@ -220,13 +220,11 @@ def read_stage_owners(context, members):
     """Move read-stage cells to the port whose reset copy clears them, or whose such cells they drive or take.
 
     A LUT or carry cell moves only when none of the cleared cells that it
-    connects to belongs to the port of its name, and one that connects to
-    cleared cells of several ports, as the status selection of the parity
-    counters does, is left free. Returns the number of cells moved or freed.
+    connects to belongs to the port of its name. Returns the number of
+    cells moved.
     """
     named = {}
     owner = {}
-    shared = set()
     cells = {}
     for cell_name, cell in context.cells:
         match = READ_CELL.match(cell_name.lstrip("\\"))
@@ -244,12 +242,12 @@ def read_stage_owners(context, members):
         found = {}
         for cell_name, port in named.items():
             cell = cells[cell_name]
-            if cell_name in owner or cell_name in shared or cell.type == "TRELLIS_FF":
+            if cell_name in owner or cell.type == "TRELLIS_FF":
                 continue
             votes = collections.Counter()
-            for port_name, end in cell.ports:
+            for _, end in cell.ports:
                 net = end.net
-                if net is None or port_name == "WCK":
+                if net is None:
                     continue
                 ends = [net.driver.cell]
                 for user in net.users:
@@ -257,19 +255,13 @@ def read_stage_owners(context, members):
                 for other in ends:
                     if other is not None and other.name in owner:
                         votes[owner[other.name]] += 1
-            if len(votes) > 1:
-                shared.add(cell_name)
-            elif votes:
-                found[cell_name] = next(iter(votes))
+            if votes:
+                found[cell_name] = port if port in votes else votes.most_common(1)[0][0]
         if not found:
             break
         owner.update(found)
     group_of = {cell: group for group, group_cells in members.items() for cell in group_cells}
     moved = 0
-    for cell_name in shared:
-        if cell_name in group_of:
-            del members[group_of[cell_name]][cell_name]
-            moved += 1
     for cell_name, port in owner.items():
         group = f"port {port}"
         if port == named[cell_name] or group_of.get(cell_name) == group:
@@ -352,7 +344,7 @@ def plan(context):
     groups["link rx"] = pattern("", LINK_RX_UNITS)
     members = collect(context, groups)
     members.update(merge_members(context))
-    print(f"floorplan: {read_stage_owners(context, members)} read-stage cells go to the port of their reset or are left free")
+    print(f"floorplan: {read_stage_owners(context, members)} read-stage cells go to the port of their reset")
     moved = join_clusters(context, members)
     print(f"floorplan: {moved} cells follow the region of their cluster")
     need = {name: demand(cells) for name, cells in members.items()}
