@@ -322,7 +322,7 @@ known misses of G1.
      - ``port_reset``, ``reset_port_register``, ``reset_link_receive``, ``reset_link_transmit``, ``reset_time_of_day``.
      - holds (seed 1, commit f4edf78)
    * - G6
-     - Register bus. From the first cycle that it accepts after power-up or a core reset: a configuration read, a write and a read of the same register back to back, and every configuration register written then read. A write lands at the end of its execute state and the next decode comes three cycles later at the earliest. After a core reset the copy still holds the old words, and ``config_written`` makes the reads give the reset values.
+     - Register bus. From the first cycle that it accepts after power-up or a core reset: a configuration read, a write and a read of the same register back to back, and every configuration register written then read. A write lands at the end of its execute state and the next decode comes three cycles later at the earliest (since commit f9090f5 the copy is written one cycle later, see G20). After a core reset the copy still holds the old words, and ``config_written`` makes the reads give the reset values.
      - none
      - No fix needed.
      - ``make unit-regbus``. Every answer carries the expected value and leaves three cycles after its pop, on this RTL and on the register bus of commit ea7c00e. Read through the decode index, the copy gives 32 errors.

@@ -97,8 +97,7 @@ results of this tree are in `runs/full_size.md`, runs 46 onward.
   execute state, still a cycle ahead of the next request's read (checked
   in simulation, design review G20).
 - Floorplan: read-stage cells go to the port region of the reset that
-  clears them, whatever synthesis names them after, and logic shared by
-  several ports' read stages is left free.
+  clears them, whatever synthesis names them after.
 - Release number 2.0.0 in `VERSION` and the `VERSION` register
   (0x00020000); not yet released.
 - Testbench: `reset_reference_calibrated`, a listed miss of design review

@@ -71,15 +71,15 @@ targets only. `CHANGELOG.md` lists what 1.0.0 holds.
 
 The main line after the tag carries the grade 7 work (change log,
 Unreleased) and the release number 2.0.0, which is not released. Its
-place-and-route inputs are those of commit f5aaa01 (runs 96 and 97),
-which the main line's head has again after a reverted change (runs 98 and
-99). At
-grade 8 it passes `make release` with all four seeds (run 97; runs 95 and
-89 passed with all four on commits e98b22b and 9e80c07). At grade 7 it
-does not (run 96): every seed misses one clock by 0.0 to 1.0 %. On
-commit e98b22b (run 94) seeds 4 and 6 passed every check and the
-committed seed 1 missed clk_ref at 124.73 MHz; on commit 9e80c07 (run
-88) seed 1 passed and the others missed.
+place-and-route inputs are those of commit 3b78ae6 (runs 105 and 107),
+which the main line's head has again after a reverted floorplan change
+(runs 109 and 110). At grade 8 it passes `make release` with all four
+seeds (run 107; runs 97 and 95 passed with all four on commits f5aaa01
+and e98b22b). At grade 7 it does not (run 105): the committed seed 1
+passes every check, and no other seed does (seed 4 was stopped while
+router2 diverged, seeds 2 and 6 miss clk_ref at 123.95 and 123.56 MHz).
+On commit e98b22b (run 94) seeds 4 and 6 passed every check and the
+committed seed missed clk_ref at 124.73 MHz.
 The image for grade 8 is still that of the tag. The rows below give the
 tag's figures unless they name a later run or commit.
 
@@ -89,8 +89,8 @@ tag's figures unless they name a later run or commit.
 | Bitstream | `make release` packs every routed seed with `ecppack --usercode 65536` (0x00010000, the release number of `VERSION` and of the `VERSION` register) and writes the committed seed's image with its release record (SHA-256, tool versions, rebuild command). Seed 1 of run 43: SHA-256 0dc7e2b9db170b225c261e62b112fdedf4f13d76472167e4cb0b24e7f9396837 |
 | Reproducibility | a second build of seed 1 from another fresh clone of commit f3afbe3 (`make pnr SEED=1` and `make bitstream-seed-1`, 35 min 30 s) gave the same image, SHA-256 0dc7e2b9..., as run 43, and so did run 45 from a clone of the tag (`runs/release_1_0.md`) |
 | Pin timing on the released routing | `scripts/check_pins.py` on every release seed (`make release-check`), with G over 0 to 0.5 ns (assumed): run 43 seeds 1 and 2 pass with RGMII receive worst setup 0.041 ns (port 3) and hold 0.427 ns (port 2), RGMII transmit 0.266 ns, link receive sweep 0.048 ns, link transmit 0.044 ns; `INGRESS_CAL` 1, 1, 1, 2, 1, 2, 2, 2 ns for ports 0 to 7 (`doc/handoff.rst`). The receive clock routes of ports 6 and 7 are bound before placement and are the same on every seed. At grade 7, from the receive inputs of ports 6 and 7 routed alone and the routes of run 35 for ports 0 to 5: worst setup 0.030 ns (port 7), hold 0.222 ns (port 3) (`runs/pin_timing.md`); on the main line the receive clocks of ports 2, 3, 5, 6 and 7 are bound, and with the taps of commit 9e80c07 (49 and 52 for ports 3 and 5) every seed of runs 86 and 87 passes at both grades (worst receive setup 0.030 ns), `INGRESS_CAL` unchanged (`doc/pins.rst`) |
-| Grade 7 | misses timing, not released (`runs/grade7.md`, `runs/full_size.md`). Run 96 (commit f5aaa01): seed 1 misses clk_core (77.38 MHz, the locator's window decision) and port 3's receive clock (124.27), seed 2 port 1's receive clock (124.97), seed 4 port 6's (123.95), and seed 6 port 0's (115.75, after 1,500 router iterations). Run 94 (commit e98b22b): seeds 4 and 6 pass every clock, hold, crossings and pins (seed 6: clk_core 79.38 MHz, clk_ref 128.67, receive clocks from 127.89, link word clocks 133.10 and 129.45); seed 1 misses clk_ref (124.73) and port 6's receive clock (124.84), seed 2 clk_ref (122.07). Run 88 (commit 5e2b941, RTL of 9e80c07): seed 1 passes every check (clk_core 78.31 MHz, clk_ref 127.24) and the others miss. Runs 90 and 92 (commits b717de1, 19628c4): seed 4 passes, seed 1 diverged in the router or missed clk_core (77.13). Runs 98 and 99 (commit 34b054d, a receive MAC change since reverted) passed at neither grade |
-| Main line at grade 8 | `make release` passes with all four seeds on commits f5aaa01 (run 97; seed 1 clk_core 92.39 MHz, clk_ref 132.26, receive clocks from 135.30, link word clocks 156.32 and 135.67, pins: receive setup 0.030 ns at port 3) and e98b22b (run 95), and with seeds 1, 4 and 6 on commit 19628c4 (run 93); run 91 (commit b717de1) passed with seed 1 only. Earlier, it passes on commit f7a4b69 (run 85, all four seeds meet every clock, hold, crossings and pins; seed 1 clk_core 93.69 MHz, clk_ref 125.94) and on commit e702129 (run 81, seeds 1, 4 and 6). Run 87 (commit 7c181ab) met every clock on all four seeds but failed the receive windows of ports 3 and 5 with the taps of that commit; `check_pins.py --rtl-taps` with those of commit 9e80c07 passes all of its seeds, and run 89 on that commit passes `make release` with all four seeds (seed 1 clk_core 92.70 MHz, clk_ref 126.76) |
+| Grade 7 | misses timing, not released (`runs/grade7.md`, `runs/full_size.md`). Run 105 (commit 3b78ae6, the main line's place-and-route inputs): seed 1 passes every clock, hold, crossings and pins (clk_core 78.32 MHz, clk_ref 125.96, receive clocks from 131.65, link word clocks 133.33 and 130.14; receive setup 0.030 ns at port 7, hold 0.306 ns at port 3; `INGRESS_CAL` 1, 1, 1, 2, 1, 2, 2, 2); seed 2 misses clk_ref (123.95) and port 0's receive clock (107.14, after 1,500 router iterations), seed 6 clk_core (77.80) and clk_ref (123.56), and seed 4 was stopped while router2 diverged. Run 104 (commit 46d2f4b with the heap timing weight at 30): seed 6 passes every check. Runs 100 to 110 are summed up in the known issues. Run 96 (commit f5aaa01): seed 1 misses clk_core (77.38 MHz, the locator's window decision) and port 3's receive clock (124.27), seed 2 port 1's receive clock (124.97), seed 4 port 6's (123.95), and seed 6 port 0's (115.75, after 1,500 router iterations). Run 94 (commit e98b22b): seeds 4 and 6 pass every clock, hold, crossings and pins (seed 6: clk_core 79.38 MHz, clk_ref 128.67, receive clocks from 127.89, link word clocks 133.10 and 129.45); seed 1 misses clk_ref (124.73) and port 6's receive clock (124.84), seed 2 clk_ref (122.07). Run 88 (commit 5e2b941, RTL of 9e80c07): seed 1 passes every check (clk_core 78.31 MHz, clk_ref 127.24) and the others miss. Runs 90 and 92 (commits b717de1, 19628c4): seed 4 passes, seed 1 diverged in the router or missed clk_core (77.13). Runs 98 and 99 (commit 34b054d, a receive MAC change since reverted) passed at neither grade |
+| Main line at grade 8 | `make release` passes with all four seeds on commit 3b78ae6 (run 107; seed 1 clk_core 87.52 MHz, clk_ref 132.96, receive clocks from 139.24, link word clocks 156.96 and 152.70), and earlier on commits f5aaa01 (run 97; seed 1 clk_core 92.39 MHz, clk_ref 132.26, receive clocks from 135.30, link word clocks 156.32 and 135.67, pins: receive setup 0.030 ns at port 3) and e98b22b (run 95), and with seeds 1, 4 and 6 on commit 19628c4 (run 93); run 91 (commit b717de1) passed with seed 1 only. Earlier, it passes on commit f7a4b69 (run 85, all four seeds meet every clock, hold, crossings and pins; seed 1 clk_core 93.69 MHz, clk_ref 125.94) and on commit e702129 (run 81, seeds 1, 4 and 6). Run 87 (commit 7c181ab) met every clock on all four seeds but failed the receive windows of ports 3 and 5 with the taps of that commit; `check_pins.py --rtl-taps` with those of commit 9e80c07 passes all of its seeds, and run 89 on that commit passes `make release` with all four seeds (seed 1 clk_core 92.70 MHz, clk_ref 126.76) |
 | Formats (link word, blocks, records, credits, registers) | fixed in `doc/interface.rst` and `doc/specification.rst`; the four behaviours that the register cases found open are decided there, each with a case |
 | Reference model | `make -C model test` (in CI): passes in CI (`reference model` stage) |
 | Link-protocol models | `make model` at commit 211d55f (the models and RTL of the release): the eight runs pass, four of them exhaustive, and all 16 planted faults are caught, in 17 min 12 s with three threads. The models describe the link receiver's counter check, its clearing of the counter on a new sync while aligned and its lock-loss report after a reset |
@@ -100,7 +100,7 @@ tag's figures unless they name a later run or commit.
 | Equivalence of the release's packer | `scripts/rtl_equiv.sh 459ce0f 6a3f330 packer`: equal (5,079 cells proven, 0 unproven), so the runs on the RTL of commit 459ce0f hold for the release's RTL |
 | Units out of context, grade 8 | read stage 138.9 to 158.5 MHz (target 104), packer with slices 116.28 MHz (104, commit 6a3f330, seed 1), locator 114.1 and 114.8 MHz (104), link framer 212.1 to 217.0 MHz (167), upstream link FIFO with the framer 173.9 and 175.8 MHz (167), transmit MAC with rewrite 179.1 to 206.7 MHz (143.75) and ingress stamp 223.8 to 240.2 MHz (143.75) at commit e8029c0, time of day with a branch and a leaf 186.5 to 188.4 MHz (143.75), receive MAC 197.4 to 218.8 MHz (167) (`runs/ooc_*.md`) |
 | Units out of context, grade 7 | on the main line, seeds 1 to 3: locator 97.93 to 105.55 MHz (104, missed on seeds 1 and 2, commit 24e3824; 106.03 to 111.97 before the CRC's data copy), time of day with a branch and a leaf 173.70 to 181.13 MHz (167, commit 4aa05de), packer with slices 106.22 to 111.88 (104, commit 3c44c31, before the source merge came back; 97.26 to 100.50 before the pick cost change, 98.07 to 104.56 at release 1.0; the packer with the merge in groups was not timed out of context), register bus core clock 149.03 to 157.46 (104), transmit MAC 176.21 to 188.22 and transmit buffer with its MAC 182.32 to 183.92 (167), link receiver core 168.92 to 176.34 and async FIFO write side 196.73 to 202.51 (167), receiver with the downstream FIFO 158.98 to 176.99 (167, seed 2 missed); at commit e8029c0 ingress stamp 194.8 to 205.9 MHz and time of day 160.3 to 162.9 MHz against 143.75 (`runs/ooc_*.md`) |
-| Synthesis | 33,065 LUT4, 6,966 CCU2C and 706 TRELLIS_DPR16X4, 59,252 FFs, 141 EBRs (estimate 148), commit 6a3f330; `scripts/unit_utilization.py` gives 48,409 LUTs against the estimate of 50,000 (`runs/release_1_0.md`); the main line (netlist of commit f5aaa01, run 96) 48,466 LUTs (+0.1 %) and 59,745 FFs (+0.8 %); the register bus's FFs grow by 10.3 % (settings relays, configuration read and write answer registers), and the top level's LUTs by 24 % only in the script's naming (`runs/grade7.md`) |
+| Synthesis | 33,065 LUT4, 6,966 CCU2C and 706 TRELLIS_DPR16X4, 59,252 FFs, 141 EBRs (estimate 148), commit 6a3f330; `scripts/unit_utilization.py` gives 48,409 LUTs against the estimate of 50,000 (`runs/release_1_0.md`); the main line (netlist of commit 3b78ae6, run 105) 48,637 LUTs (+0.5 %) and 59,877 FFs (+1.1 %); the register bus's FFs grow by 10.2 % (settings relays, configuration read, write answer and configuration copy relay registers), and the frame buffers' LUTs by 50 % and the top level's by 24 % only in the script's naming (`runs/grade7.md`) |
 | Crossings and hold | `scripts/check_crossings.py` and `scripts/check_hold.py` on every routed release seed: 0 crossing errors over 6,729 register paths and hold met on 13 clocks on runs 40, 42 and 43, and on every routed seed of runs 46 to 50, 63 to 67 and 70 to 75 (6,730 paths from commit abbe82b) |
 | Top-level testbench, short run | 31 groups, each after the power-up lock, seed 1: a clean CI run at commit f5aaa01 prints `57 passed, 0 failed` (5e2b941 too), with the two listed misses `reset_time_of_day_calibrated` (13 errors) and `reset_reference_calibrated` (8 errors), both design review G1, failing as listed in `tests/known_misses.txt`; at the tag, 30 groups and the first miss only (CI at commit f652345) |
 | Gate level | `make -C tb gate-all` on the netlist of commit 6a3f330 (the release netlist) with the testbench of commit 21b5179, seed 1: the 15 groups of the corrected list (33 cases, `ptp_rate_adjust` and `ingress_rate_adjust` among them) pass; that run's list also held `bad_blocks_credit` and the two parity cases, which are not in the gate-level build and ended `no case named`, and commit e5094f8 takes them out (`runs/gate_level.md`) |
@@ -115,20 +115,28 @@ Every missed target, failing test, unbuilt part and weakness known:
 
 - Grade 7 is not closed, and release 1.0 is for grade 8 only. No
   grade 7 run has passed `make release SPEED=7`: the committed seed 1
-  passes every check on runs 76, 86 and 88, and seeds 4 and 6 on run 94
-  (commit e98b22b), never with each other. On the main line (commit
-  f5aaa01, run 96) every seed misses one clock by 0.0 to 1.0 %. Since run
-  76 every report's worst grade 7 path has been fixed in turn (runs 78 to
-  96), and each fix moved the miss to another path of about 8 ns (12.8 ns
-  for clk_core). The paths left (`runs/full_size.md`, Next): the
-  time-of-day command from the register bus's crossing into the step sum
-  (runs 82, 91 and 94), which needs a relay and so a review of the
-  command's timing; the free FFs of the receive buffers' write handshake
-  and of the time-of-day relays placed 30 to 50 rows from their port
-  (runs 91, 94 and 96); the locator's window decision on the committed
-  seed (77.13 and 77.38 MHz, runs 92 and 96); the transmit MAC's reset
-  copy to the far rewrite flops and the locator's reset copy to the
-  transmit buffers, which change reset order and need a review first.
+  passes every check on runs 76, 86, 88 and 105, and other seeds on runs
+  90, 92, 94 and 104, never with each other. On the main line (commit
+  3b78ae6, run 105) seed 1 passes and seeds 2 and 6 miss clk_ref by 0.8
+  and 1.2 %. Since run 76 every report's worst grade 7 path has been
+  fixed in turn (runs 78 to 106), and each fix moved the miss to another
+  path of about 8 ns (12.8 ns for clk_core). The paths left
+  (`runs/full_size.md`, Next): the free FFs of the receive buffers' write
+  handshake placed 30 to 70 columns from their port (runs 91, 94, 96, 105
+  and 106), whose `wr_busy` would need a register and a review; per-port
+  copies placed by their source (a statistics index copy 62 columns from
+  its port, run 105); status selections across the die at clk_core;
+  congestion detours of 4 to 5 ns between near tiles at the packer and
+  the transmit MAC; the transmit MAC's reset copy to the far rewrite
+  flops and the locator's reset copy to the transmit buffers, which
+  change reset order and need a review first.
+- The heap placer's timing weight at 30 instead of 10 (runs 100, 104 and
+  106) gave the committed seed of run 100 7 MHz more on clk_core and the
+  receive clocks than run 96 with the same netlist, but over twelve
+  seeds it passed one, as twelve seeds without it did, and it is not on
+  the main line. Leaving free the read-stage LUTs that select between
+  ports (commit 82bf1b5) lost every grade 7 seed of run 109 to router2's
+  divergence and two grade 8 seeds of run 110, and was reverted.
 - Two path fixes of the grade 7 work move a flag or a training step by a
   cycle: the down FIFO's read pointer reaches its full flag and level a
   write cycle later (`READ_STAGE`), and the link receiver writes each
@@ -139,10 +147,18 @@ Every missed target, failing test, unbuilt part and weakness known:
   review G19), no fault was found, and each has a simulation check seen
   to fire on a mutant.
 - The main line's grade 8 release is not tagged: `make release` passes on
-  commits e702129, f7a4b69, 9e80c07, 19628c4, e98b22b and f5aaa01 (runs
-  81, 85, 89, 93, 95 and 97), but 2.0.0 waits for grade 7 from the same
+  commits e702129, f7a4b69, 9e80c07, 19628c4, e98b22b, f5aaa01 and
+  3b78ae6 (runs 81, 85, 89, 93, 95, 97 and 107), but 2.0.0 waits for grade 7 from the same
   commit. The hand-off document still gives release 1.0's figures. Release 1.0's tag is the grade 8 image.
-- Router2 still diverges on some seeds: on runs 90 to 97 four of the 16
+- Router2 still diverges on some seeds: on runs 100 to 110 the watch
+  stopped 13 of 28 grade 7 seeds and one of eight grade 8 seeds, and
+  three grade 7 seeds stayed over 49 minutes in the heap placer's first
+  legalisation and were stopped by hand. The overuse of the stopped seeds
+  first fell to tens or low hundreds of wires and rose again while the
+  timing-driven rip-up rerouted 50 to 400 failing arcs a round (run 105
+  seed 4: 21 overused wires at iteration 100, 302 at 147), so the
+  divergence follows placements whose timing the router cannot meet. On
+  runs 90 to 97 four of the 16
   grade 7 seeds were stopped by the watch (90 seeds 1 and 6, 92 seed 2)
   or stayed in the heap placer's first legalisation for 70 minutes (90
   seed 2), and no grade 8 seed diverged; two of 32 seeds on runs 80 to

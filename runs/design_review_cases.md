@@ -770,11 +770,11 @@ For a request popped in cycle I:
 |---|---|---|
 | I | idle, pop | `config_read_index` takes the slot from the queue's head |
 | I+1 | decode | the copy is read, `config_read` loads at the end |
-| I+2 | execute | `result <= config_read`; a write lands in the copy and `config_written` at the end |
-| I+3 | respond | `resp_valid` |
+| I+2 | execute | `result <= config_read`; a write sets `config_written` at the end |
+| I+3 | respond | `resp_valid`; since commit f9090f5 the write lands in the copy at the end |
 
 A read right after a write to the same register decodes in I+5 at the
-earliest, two cycles after the write landed. The first accepted cycle after
+earliest, one cycle after the write landed (two before commit f9090f5). The first accepted cycle after
 a core reset is the fourth after `rst` falls. `config_read` has no reset
 but loads every cycle, and `config_written`, cleared by the reset, gives
 the reset values.

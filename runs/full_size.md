@@ -2428,7 +2428,7 @@ clock missed, and the worst paths moved elsewhere:
     98 s2 clk_ref 8.18 ns  port[3] rewrite parser word_zero, route 1.71 ns within the parser
     99 s6 clk_ref 8.07 ns  port[6].tx_stat_index_copy (77,59) -> u_tx_stat_select, route 6.34 ns
 
-## Runs 100 to 108: placer timing weight, configuration relay, one-hot lanes, read-stage owners
+## Runs 100 to 110: placer timing weight, configuration relay, one-hot lanes, read-stage owners
 
 The reports of runs 96 and 97 were lost with the build cache, so the
 paths of this round come from the runs themselves. All runs are from
@@ -2465,6 +2465,25 @@ over many near-critical routes. The other runs add, step by step:
 | receive clocks, lowest | 125 | 131.61 | **120.21** (port 3) | **124.88** (port 0) | 131.80 | 125.68 | 132.86 | 129.79 | 131.65 | 125.87 |
 | link word rx / tx | 125 | 136.18 / 129.79 | 129.30 / 126.41 | 132.43 / 126.90 | 127.73 / 128.21 | 125.79 / 126.84 | 128.37 / 126.98 | 128.49 / 127.19 | 133.33 / 130.14 | 136.89 / 130.40 |
 
+| Clock (MHz) | Target | 105 s2 | 106 s1 | 106 s2 | 107 s1, grade 8 | 107 s6, grade 8 | 110 s2, grade 8 | 110 s4, grade 8 |
+|---|---|---|---|---|---|---|---|---|
+| clk_core | 78.125 | 79.08 | 79.98 | **77.53** | 87.52 | 78.70 | 83.52 | 79.11 |
+| clk_ref | 125 | **123.95** | 125.22 | 125.30 | 132.96 | 129.82 | 128.12 | 126.36 |
+| receive clocks, lowest | 125 | **107.14** (port 0) | **105.10** (port 3) | 126.12 | 139.24 | 127.31 | 130.86 | 132.59 |
+| link word rx / tx | 125 | 139.57 / 132.15 | 132.26 / 126.37 | 126.47 / 132.89 | 156.96 / 152.70 | 141.60 / 139.72 | 131.72 / 150.08 | 152.32 / 147.12 |
+
+Runs 109 (grade 7) and 110 (grade 8) are on commit 82bf1b5, which also
+leaves free the read-stage LUTs that connect to several ports' counters
+(128 cells), after run 106 seed 2 ran from port 6's parity counter
+through such LUTs bound in ports 1 and 4 to the packer's statistics:
+
+    106 s2  clk_core 12.90 ns port[6] parity counter (65,63) -> select LUTs (31,55), (80,57) -> u_packer_stat_select (63,74), routes 3.29, 6.07, 2.34 ns
+
+The watch stopped all four grade 7 seeds of run 109 and seed 6 of run
+110, and seed 1 of run 110 was at iteration 643 of timing-driven rip-up
+with 15 failing arcs when it was stopped by hand. Commit 06f559b returns
+the floorplan to that of commit 3b78ae6, whose grade 8 release passes.
+
 Grade 7 seeds that passed every check: run 104 seed 6 (pins: receive
 setup 0.030 ns at port 7, hold 0.363 ns on clk_core) and run 105 seed 1,
 the committed seed (clk_core 78.32 MHz, clk_ref 125.96, receive clocks
@@ -2478,7 +2497,7 @@ clk_ref 132.96, receive clocks from 139.24, link word clocks 156.96 and
 The watch stopped router2 on nine seeds while it diverged (100 s2 and
 s4, 101 s4, 103 s1, s2 and s4, 104 s4, 105 s4, 106 s4). Run 103 s6 and
 run 104 s1 were stopped by hand after 49 minutes in the heap placer's
-first legalisation, and run 102 (grade 8, commit 22af593) and run 108
+first legalisation, and run 106 s6 after 90 minutes there, and run 102 (grade 8, commit 22af593) and run 108
 (grade 8, the timing weight of commit ade8f12, which acts at grade 7
 only) were stopped as superseded. The diverging seeds did not run away
 from the start: 105 s4 came down to 21 overused wires at iteration 100
@@ -2492,8 +2511,8 @@ short of wires.
 The timing weight of 30 gave the committed seed of run 100 clk_core 84.39
 and receive clocks from 131.61 MHz against 77.38 and 124.27 on run 96 with
 the same netlist, but over runs 100, 104 and 106 it passed one seed of
-twelve and lost four to the watch, against one of twelve and five on runs
-101, 103 and 105 without it. It stays off the main line.
+twelve and lost four to the watch and two to the first legalisation,
+against one of twelve, five and one on runs 101, 103 and 105 without it. It stays off the main line.
 
 The misses, each one path:
 
@@ -2506,28 +2525,33 @@ The misses, each one path:
     105 s2  rxc[0]   9.33 ns  port[0] receive buffer rd_ack_at_wr (47,59) -> ready_next (12,24) -> wr_busy -> commit_held (26,2)
     105 s2  clk_ref  8.07 ns  port[0].tx_stat_index_copy (83,53) -> port 0's statistics select (21,13), route 6.56 ns
     105 s6  clk_core 12.85 ns packer pick_select -> pick_cost, route 5.25 ns over five columns
-    106 s2  clk_core 12.90 ns port 6's parity counter -> selection LUTs bound to ports 1 and 4 -> packer statistics, route 6.07 ns   (fixed in 82bf1b5)
+    106 s1  rxc[3]   9.51 ns  port[3] receive buffer rd_ack_at_wr (5,64) -> ready_next (75,21), route 5.99 ns -> wr_released (56,23)
 
 Three kinds recur. Free FFs far from their loads: the receive buffers'
-write handshake (fourth time), a statistics index copy 62 columns from
-its port. Long routes at the packer and the transmit MAC between near
-tiles, which are congestion detours. And cross-die selections of the
-status registers at clk_core. Commit 82bf1b5 leaves free the read-stage
-LUTs that select between ports, which the first form of the fix had bound
-to one port's region.
+write handshake (runs 105 and 106, the fourth and fifth time, with a
+synchronizer of port 3 placed 70 columns from its port), a statistics
+index copy 62 columns from its port. Long routes at the packer and the
+transmit MAC between near tiles, which are congestion detours. And
+cross-die selections of the status registers at clk_core.
 
 ## Next
 
-- The time-of-day command path (runs 82, 91 and 94): a relay register in
-  front of the counter's step sum moves the command's effect by one
-  reference cycle and needs a review and the interface note's timing.
-- Free FFs of the receive buffers' write handshake and commit crossing,
-  and the time-of-day relay copies, placed 30 to 50 rows from their port
-  (runs 91, 94 and 96): binding them to the port regions held the heap
-  placer in legalisation (run 38); a region of their own beside the EBR
-  row is untried.
-- The locator's window decision at 77.13 to 77.38 MHz on the committed
-  grade 7 seed (runs 92 and 96).
-- The transmit MAC's reset copy to the far rewrite flops and the locator's
-  reset copy to the transmit buffers change reset order and need a review
-  first.
+- The receive buffers' write handshake (runs 91, 94, 96 and 105): its
+  synchronizers and `commit_held` are free FFs that the placer puts 30 to
+  50 rows from their port, and `wr_busy` is a LUT shared with the ready
+  flops' input. A registered `wr_busy` changes the reset handshake by a
+  cycle and needs a review; a region of their own beside the EBR row is
+  untried.
+- Per-port copies at the top level placed by their source instead of
+  their loads: the statistics index copy of port 0 at 62 columns from its
+  select (run 105 seed 2), the time-of-day ingress copies (run 94).
+- Status selections across the die at clk_core: the register bus's
+  status synchronizers into `result` (run 101 seed 6), the parity
+  counters into the packer's statistics (run 106 seed 2). The register
+  bus's `current` to the ports' settings relays is a 12.1 ns route on the
+  seeds that pass (runs 104 and 105).
+- Congestion detours of 4 to 5 ns between near tiles at the packer and
+  the transmit MAC (runs 101, 104 and 105).
+- The transmit MAC's reset copy to the far rewrite flops and the
+  locator's reset copy to the transmit buffers change reset order and
+  need a review first.

@@ -3,9 +3,10 @@
 We move the image of release 1.0 to the LFE5U-85F-7 with the pinout,
 clocks, rates and pin-to-stamp delays unchanged. The changes so far are on
 the main line (change log, Unreleased). At grade 8 `make release` passes
-on the main line on runs 81, 85, 89, 93, 95 and 97. At
+on the main line on runs 81, 85, 89, 93, 95, 97 and 107. At
 grade 7 no run passes it: the committed seed passes every check on runs
-76, 86 and 88, and other seeds on runs 90, 92 and 94, never together.
+76, 86, 88 and 105, and other seeds on runs 90, 92, 94 and 104, never
+together.
 The run records are in `runs/full_size.md`.
 
 ## Clocks, best routed seed of each run
@@ -48,6 +49,18 @@ Runs 88 to 97, best over the seeds routed to the end:
 The grade 7 committed seed passed every check on run 88 only; seeds 4 and
 6 passed on run 94 (commit e98b22b). The grade 8 release passes on runs
 89, 93, 95 and 97.
+
+Runs 100 to 110, best over the seeds routed to the end:
+
+| Clock | Target | Run 100, grade 7 | Run 101, grade 7 | Run 104, grade 7 | Run 105, grade 7 | Run 106, grade 7 | Run 107, grade 8 | Run 110, grade 8 |
+|---|---|---|---|---|---|---|---|---|
+| clk_core | 78.125 | 84.39 | 78.51 | 79.43 | 79.08 | 79.98 | 88.32 | 83.52 |
+| clk_ref | 125 | 127.65 | 129.65 | 126.10 | 125.96 | 125.30 | 132.96 | 128.12 |
+| seeds passing `make release-check` of four | | 0 | 0 | 1 | 1 | 0 | 4 | 2 |
+
+Runs 103 (grade 7, commit 46d2f4b) and 109 (grade 7, commit 82bf1b5)
+routed no seed. The committed seed passes every check on run 105 (commit
+3b78ae6), whose grade 8 release passes with all four seeds (run 107).
 
 ## Pin-to-stamp delay
 
