@@ -102,12 +102,12 @@ tag's figures unless they name a later run or commit.
 | Units out of context, grade 7 | on the main line, seeds 1 to 3: locator 97.93 to 105.55 MHz (104, missed on seeds 1 and 2, commit 24e3824; 106.03 to 111.97 before the CRC's data copy), time of day with a branch and a leaf 173.70 to 181.13 MHz (167, commit 4aa05de), packer with slices 106.22 to 111.88 (104, commit 3c44c31, before the source merge came back; 97.26 to 100.50 before the pick cost change, 98.07 to 104.56 at release 1.0; the packer with the merge in groups was not timed out of context), register bus core clock 149.03 to 157.46 (104), transmit MAC 176.21 to 188.22 and transmit buffer with its MAC 182.32 to 183.92 (167), link receiver core 168.92 to 176.34 and async FIFO write side 196.73 to 202.51 (167), receiver with the downstream FIFO 158.98 to 176.99 (167, seed 2 missed); at commit e8029c0 ingress stamp 194.8 to 205.9 MHz and time of day 160.3 to 162.9 MHz against 143.75 (`runs/ooc_*.md`) |
 | Synthesis | 33,065 LUT4, 6,966 CCU2C and 706 TRELLIS_DPR16X4, 59,252 FFs, 141 EBRs (estimate 148), commit 6a3f330; `scripts/unit_utilization.py` gives 48,409 LUTs against the estimate of 50,000 (`runs/release_1_0.md`); the main line (netlist of commit 3b78ae6, run 105) 48,637 LUTs (+0.5 %) and 59,877 FFs (+1.1 %); the register bus's FFs grow by 10.2 % (settings relays, configuration read, write answer and configuration copy relay registers), and the frame buffers' LUTs by 50 % and the top level's by 24 % only in the script's naming (`runs/grade7.md`) |
 | Crossings and hold | `scripts/check_crossings.py` and `scripts/check_hold.py` on every routed release seed: 0 crossing errors over 6,729 register paths and hold met on 13 clocks on runs 40, 42 and 43, and on every routed seed of runs 46 to 50, 63 to 67 and 70 to 75 (6,730 paths from commit abbe82b) |
-| Top-level testbench, short run | 31 groups, each after the power-up lock, seed 1: a clean CI run at commit f5aaa01 prints `57 passed, 0 failed` (5e2b941 too), with the two listed misses `reset_time_of_day_calibrated` (13 errors) and `reset_reference_calibrated` (8 errors), both design review G1, failing as listed in `tests/known_misses.txt`; at the tag, 30 groups and the first miss only (CI at commit f652345) |
+| Top-level testbench, short run | 31 groups, each after the power-up lock, seed 1: a clean CI run at commit 06f559b prints `57 passed, 0 failed` (f5aaa01 and 5e2b941 too), with the two listed misses `reset_time_of_day_calibrated` (13 errors) and `reset_reference_calibrated` (8 errors), both design review G1, failing as listed in `tests/known_misses.txt`; at the tag, 30 groups and the first miss only (CI at commit f652345) |
 | Gate level | `make -C tb gate-all` on the netlist of commit 6a3f330 (the release netlist) with the testbench of commit 21b5179, seed 1: the 15 groups of the corrected list (33 cases, `ptp_rate_adjust` and `ingress_rate_adjust` among them) pass; that run's list also held `bad_blocks_credit` and the two parity cases, which are not in the gate-level build and ended `no case named`, and commit e5094f8 takes them out (`runs/gate_level.md`) |
 | Full-length run | on the main line, `make -C tb long LONG_JOBS=5` at commit f7a4b69 (every path fix up to the receive MAC's registered decodes): all 27 simulations pass, seed 1, in 5,078 s; the folded checksum's zero test (commit 7c181ab) came later. Earlier: 3c44c31 and fd4b2d2, all 27 pass (`runs/long_run.md`) |
 | Line coverage | 96.3 % of the RTL's lines (2,780 of 2,886) by the 30 groups of the short run at commit 211d55f (`make -C tb coverage`), every file at 90 % or more apart from the constant tables of `crc32_wide.sv` (59.4 %) and `link_crc.sv` (0 %); the uncovered lines are listed in `runs/coverage.md` |
 | Design review R10 | `make unit-packer-r10`: 10,000 frames per port at every size from 64 to 130 bytes through the read stages, stream pipes and packer under their unit testbench, all eight ports, 134 of 134 runs with no loss and the upstream FIFO at most 14 entries (was 504 before the packer's hold, commit 2cce749), the same figures at commit e702129 with the source merge in groups; at the top level, split into parts, with the ports' frames spread: up rate 0.9994 to 1.0001 of line rate (`runs/design_review_cases.md`) |
-| CI | a clean run of `.ci/run` at commit 933c916 (fresh clone, empty HOME; the commits after it change the README only) passed every stage in 16 min 6 s with `57 passed, 0 failed` and the two listed misses; at commit f5aaa01 it passed in 33 min 36 s beside two place-and-route runs, with `57 passed, 0 failed` and the two listed misses; earlier at commit 5e2b941 (fresh clone, empty HOME; the commits after it change records and documents only) passed every stage in 25 min 59 s beside place-and-route runs, with `57 passed, 0 failed` and the two listed misses; earlier at commits 31aa425 (27 min 41 s) and fd4b2d2 (22 min 35 s) |
+| CI | a clean run of `.ci/run` at commit 06f559b (fresh clone, empty HOME; the commits after it change records and documents only) passed every stage in 17 min 18 s with `57 passed, 0 failed` and the two listed misses; at commit 82bf1b5 in 40 min 48 s beside place-and-route runs; at commit 933c916 in 16 min 6 s; at commit f5aaa01 it passed in 33 min 36 s beside two place-and-route runs, with `57 passed, 0 failed` and the two listed misses; earlier at commit 5e2b941 (fresh clone, empty HOME; the commits after it change records and documents only) passed every stage in 25 min 59 s beside place-and-route runs, with `57 passed, 0 failed` and the two listed misses; earlier at commits 31aa425 (27 min 41 s) and fd4b2d2 (22 min 35 s) |
 
 ## Known issues
 
