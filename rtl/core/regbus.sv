@@ -275,6 +275,14 @@ module regbus
   // port, and their reset through two copies placed the same way. Settings
   // of different ports may take effect a few cycles apart.
 
+  // Each port takes its own copy of the request's data in the decode
+  // state, as echo_data does, so that current's data bits do not run to
+  // the eight relays across the die: from current to port 6's relay was
+  // a route of 12.13 ns with no logic (clk_core, grade 7, run 104 seed 6).
+  // current holds from the pop to the response, so the copies equal it in
+  // the execute state, where a write takes them (checked below).
+  logic decoding;
+
   /* verilator lint_off PINCONNECTEMPTY */
   for (genvar p = 0; p < PORTS; p++) begin : port_config
     logic        rst_relay, rst_port;
@@ -295,11 +303,17 @@ module regbus
       if (rst_port) write_stage <= 1'b0;
       else          write_stage <= write_relay;
 
+    logic [31:0] data_copy;
+
     // The copies are equal, and the keep stops synthesis from merging them.
+    (* keep *)
+    always_ff @(posedge clk)
+      if (decoding) data_copy <= current.data;
+
     (* keep *)
     always_ff @(posedge clk) begin
       field_relay <= config_index[4:3];
-      data_relay  <= current.data;
+      data_relay  <= data_copy;
       field_stage <= field_relay;
       data_stage  <= data_relay;
     end
@@ -636,6 +650,8 @@ module regbus
   always_ff @(posedge clk)
     if (state == STATE_DECODE) echo_data <= current.data;
 
+  assign decoding = state == STATE_DECODE;
+
   always_ff @(posedge clk or posedge rst_bus)
     if (rst_bus) begin
       state        <= STATE_IDLE;
@@ -721,6 +737,11 @@ module regbus
   always @(posedge clk)
     if (state == STATE_EXECUTE && echo_data != current.data)
       $error("regbus: the write's data copy differs from the request");
+  for (genvar p = 0; p < PORTS; p++) begin : port_copy_check
+    always @(posedge clk)
+      if (state == STATE_EXECUTE && port_config[p].data_copy != current.data)
+        $error("regbus: port %0d's data copy differs from the request", p);
+  end
   always @(posedge clk)
     if (state == STATE_DECODE && config_write_relay)
       $error("regbus: a configuration write is still on its way to the copy when a request reads it");

@@ -28,8 +28,16 @@ module tx_mac #(
 );
 
   // LOCAL RESET
-  logic rst_local;
-  reset_local reset_copy (.clk(clk), .rst_in(rst), .rst_out(rst_local));
+  // Three equal copies, each placed with its own loads: the queue and
+  // framer, the queue's words, and the rewrite with the output cells by the
+  // pins. With one copy the reset reached the far rewrite and word flops of
+  // the port's region over routes of 7.0 to 7.3 ns (clk_ref, grade 7, runs
+  // 104 and 106 seed 2; grade 8, run 107 seed 6). All three release on the
+  // same edge, so the reset order is that of one copy.
+  logic rst_local, rst_words, rst_output;
+  reset_local reset_copy  (.clk(clk), .rst_in(rst), .rst_out(rst_local));
+  reset_local words_reset (.clk(clk), .rst_in(rst), .rst_out(rst_words));
+  reset_local output_reset (.clk(clk), .rst_in(rst), .rst_out(rst_output));
 
   // The output register in the core and the ODDRX1F capture stage put the
   // SFD on the pins two cycles after it leaves the output mux.
@@ -41,6 +49,8 @@ module tx_mac #(
   tx_mac_core #(.RD_STAGES(RD_STAGES), .OUTPUT_DEPTH(OUTPUT_DEPTH)) core (
     .clk,
     .rst(rst_local),
+    .rst_words(rst_words),
+    .rst_rewrite(rst_output),
     .rd_ready,
     .rd_en,
     .rd_addr,
@@ -61,12 +71,21 @@ module tx_mac #(
 
   // RGMII OUTPUT CELLS
   for (genvar i = 0; i < 4; i++) begin : data_out
-    ODDRX1F pin (.D0(txd[i]), .D1(txd[i+4]), .SCLK(clk), .RST(rst_local), .Q(rgmii_txd[i]));
+    ODDRX1F pin (.D0(txd[i]), .D1(txd[i+4]), .SCLK(clk), .RST(rst_output), .Q(rgmii_txd[i]));
   end
 
   // TX_ER is never driven, so the falling-edge bit equals TX_EN
-  ODDRX1F control_out (.D0(tx_en), .D1(tx_en), .SCLK(clk), .RST(rst_local), .Q(rgmii_tx_ctl));
+  ODDRX1F control_out (.D0(tx_en), .D1(tx_en), .SCLK(clk), .RST(rst_output), .Q(rgmii_tx_ctl));
 
-  ODDRX1F clock_out (.D0(1'b1), .D1(1'b0), .SCLK(clk_90), .RST(rst_local), .Q(rgmii_txc));
+  ODDRX1F clock_out (.D0(1'b1), .D1(1'b0), .SCLK(clk_90), .RST(rst_output), .Q(rgmii_txc));
+
+`ifndef SYNTHESIS
+  // CHECKS (simulation only)
+  /* verilator lint_off SYNCASYNCNET */
+  always @(posedge clk)
+    if (rst_words != rst_local || rst_output != rst_local)
+      $error("tx_mac: the reset copies differ");
+  /* verilator lint_on SYNCASYNCNET */
+`endif
 
 endmodule

@@ -7,6 +7,8 @@ module tx_mac_core
 ) (
   input  logic         clk,
   input  logic         rst,
+  input  logic         rst_words,           // equal copies of rst, for the queue's words
+  input  logic         rst_rewrite,         // and the rewrite
 
   // transmit buffer, read side
   input  logic         rd_ready,
@@ -172,8 +174,8 @@ module tx_mac_core
   // over a 4.11 ns route (clk_ref, grade 8, run 93 seed 2). A word written
   // then is never read, because the count is zero after it and the next
   // arrival writes word0.
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_words)
+    if (rst_words) begin
       word0 <= '0;
       word1 <= '0;
       bad0  <= '0;
@@ -385,7 +387,7 @@ module tx_mac_core
 
   egress_rewrite #(.OUTPUT_DEPTH(OUTPUT_DEPTH)) rewrite (
     .clk,
-    .rst,
+    .rst                (rst_rewrite),
     .in_valid           (head_valid),
     .in_kind            (head_kind),
     .in_byte            (head_byte),

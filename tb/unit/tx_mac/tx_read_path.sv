@@ -36,7 +36,7 @@ module tx_read_path (
   );
 
   tx_mac_core #(.RD_STAGES(RD_STAGES)) mac (
-    .clk, .rst,
+    .clk, .rst, .rst_words(rst), .rst_rewrite(rst),
     .rd_ready, .rd_en, .rd_addr, .rd_data, .rd_commit, .rd_release, .buffer_flush_request,
     .tod_seconds, .tod_nanoseconds, .tod_fraction, .one_step_enable, .transmit_enable, .egress_cal,
     .gmii_tx_en, .gmii_txd, .stats
