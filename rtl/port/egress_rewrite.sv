@@ -58,20 +58,31 @@ module egress_rewrite
   // DELAY LINE
   // The parser reads the first stage and the output mux the last, 64 bytes
   // later. The extra stage holds the byte classes that the parser needs.
-  symbol_t line [LOOKAHEAD+1];
-  symbol_t head, parse, pretail, tail;
+  // Stages 1 to 61 are a delay in distributed RAM, equal to the register
+  // chain that they replace (proven in tb/formal). That chain was 660
+  // flops in each port, and the port regions' flops were 70 to 80 % full
+  // (grade 7, run 105 seed 2), where synchronizer flops of the receive
+  // buffers found no place within 40 columns of their port. The stages
+  // after the delay are registers, since the patch reads three of them.
+  symbol_t head, parse, early, scan, pretail, tail;
 
-  assign head    = {in_valid, in_kind, in_byte};
-  assign parse   = line[0];
-  assign pretail = line[LOOKAHEAD-1];
-  assign tail    = line[LOOKAHEAD];
+  assign head = {in_valid, in_kind, in_byte};
+
+  symbol_delay #(.WIDTH($bits(symbol_t)), .DELAY(LOOKAHEAD - 3), .DEPTH(64)) line_delay (
+    .clk, .rst, .d(parse), .q(early)
+  );
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      for (int i = 0; i <= LOOKAHEAD; i++) line[i] <= '0;
+      parse   <= '0;
+      scan    <= '0;
+      pretail <= '0;
+      tail    <= '0;
     end else begin
-      line[0] <= head;
-      for (int i = 1; i <= LOOKAHEAD; i++) line[i] <= line[i-1];
+      parse   <= head;
+      scan    <= early;
+      pretail <= scan;
+      tail    <= pretail;
     end
 
   logic head_sfd, parse_sfd, parse_data, tail_sfd, pretail_sfd, pretail_data;
@@ -591,7 +602,6 @@ module egress_rewrite
   // patch byte is chosen one stage before it, so that the mux and the delta
   // CRC start from registers. Offsets are fixed at take, well before the
   // first patched byte.
-  symbol_t     scan, early;
   logic        scan_sfd, scan_data, early_sfd, early_data;
   logic [7:0]  unused_scan_data, unused_early_data;
   logic [10:0] scan_count;             // data bytes past the scan stage
@@ -606,11 +616,9 @@ module egress_rewrite
   logic        patch_valid;
   logic [7:0]  patch_byte, patch_difference;
 
-  assign scan           = line[LOOKAHEAD-2];
   assign scan_sfd       = scan.valid && scan.kind == KIND_SFD;
   assign scan_data      = scan.valid && scan.kind == KIND_DATA;
   assign unused_scan_data = scan.data;
-  assign early          = line[LOOKAHEAD-3];
   assign early_sfd      = early.valid && early.kind == KIND_SFD;
   assign early_data     = early.valid && early.kind == KIND_DATA;
   assign unused_early_data = early.data;
