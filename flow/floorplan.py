@@ -11,6 +11,12 @@ LPF = "constraints/hn_top.lpf"
 # to the placer fills the rest, so a region packed closer than the device
 # as a whole (63 % of LUTs, 68 % of FFs) becomes a hot spot for the router.
 FILL = 0.55
+# The port regions take up to 57 % of their LUT places. With the rewrite's
+# delay line in distributed RAM their LUT demand rose by about 2.5 % while
+# each lost 640 flops, and at 55 % the top regions went a row deeper, which
+# left the middle band 11 rows, too few for the merge groups side by side
+# (commit 4079fce).
+PORT_FILL = 0.57
 PORTS = 8
 LOGIC = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD")
 
@@ -372,12 +378,12 @@ def plan(context):
         ports = [p for p in range(PORTS) if edge[p] == side]
         for depth in range(1, fabric.y1 - fabric.y0 + 1):
             y0, y1 = (fabric.y0, fabric.y0 + depth - 1) if side == "top" else (fabric.y1 - depth + 1, fabric.y1)
-            width = {p: fabric.least_width(need[f"port {p}"] / FILL, y0, y1) for p in ports}
+            width = {p: fabric.least_width(need[f"port {p}"] / PORT_FILL, y0, y1) for p in ports}
             spans = None
             while sum(width.values()) <= fabric.x1 - low + 1:
                 spans = spread([(p, centre[p], width[p]) for p in ports], low, fabric.x1)
                 short = [p for p in ports
-                         if need[f"port {p}"] > FILL * fabric.capacity((spans[p][0], y0, spans[p][1], y1))]
+                         if need[f"port {p}"] > PORT_FILL * fabric.capacity((spans[p][0], y0, spans[p][1], y1))]
                 if not short:
                     break
                 spans = None
@@ -386,7 +392,7 @@ def plan(context):
             if spans and all(spans[p][1] - spans[p][0] + 1 <= 2 * depth for p in ports):
                 break
         if not spans:
-            raise SystemExit(f"floorplan: the ports of the {side} edge do not fit side by side at {FILL:.0%}")
+            raise SystemExit(f"floorplan: the ports of the {side} edge do not fit side by side at {PORT_FILL:.0%}")
         for p in ports:
             boxes[f"port {p}"] = (spans[p][0], y0, spans[p][1], y1)
 
@@ -544,7 +550,8 @@ def apply(context):
               f"places ({fill:.0%})")
         if not bound:
             raise SystemExit(f"floorplan: region {name} got no cells")
-        if fill > (MERGE_FILL if name in MERGE_GROUPS else FILL) + 0.005:
+        limit = MERGE_FILL if name in MERGE_GROUPS else PORT_FILL if name.startswith("port") else FILL
+        if fill > limit + 0.005:
             raise SystemExit(f"floorplan: region {name} is {fill:.0%} full")
         report.append({"name": name, "box": box, "demand": need[name], "capacity": capacity, "cells": bound})
     output = os.environ.get("FLOORPLAN_REGIONS")
