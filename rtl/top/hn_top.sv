@@ -138,7 +138,11 @@ module hn_top
     reset_local ref_copy   (.clk(clk_ref),  .rst_in(rst_ref_relay),  .rst_out(rst_ref_copy));
     reset_local core_copy  (.clk(clk_core), .rst_in(rst_core_relay), .rst_out(rst_core_copy));
 
-    assign config_rst[p] = rst_ref_copy;
+    // The port's settings crossing has a copy of its own, equal to ref_copy:
+    // with one copy for both, port 3's was placed at X13 Y90 and reached the
+    // crossing's flops at the top edge over a 7.28 ns route (clk_ref, grade
+    // 8, run 112 seed 6). Both release on the same edge.
+    reset_local config_copy (.clk(clk_ref), .rst_in(rst_ref_relay), .rst_out(config_rst[p]));
 
     reset_sync rx_reset   (.clk(rx_clk[p]), .rst_in(rst_core_copy | port_reset[p]), .rst_out(rx_rst[p]));
     reset_sync ref_reset  (.clk(clk_ref),   .rst_in(rst_ref_copy  | port_reset[p]), .rst_out(rst_port_ref));
