@@ -207,14 +207,18 @@ module hn_top
     // The index is taken a cycle after the bus registers it and the pulse
     // waits for it. A port that is not addressed takes index 7, which
     // selects zero, so the register bus can OR the eight values. The keep
-    // stops synthesis from merging the copies.
+    // stops synthesis from merging the copies. The 7 is ORed in rather than
+    // chosen, so that synthesis does not make it a synchronous set: each
+    // port's set was a control set of its own, and port 3's copy was placed
+    // at X16 Y8 with its source and loads at X78 to X85 (clk_ref, grade 7,
+    // run 114 seed 6).
     logic [1:0] tx_stat_take;
     logic [2:0] tx_stat_index_copy;
 
     (* keep *)
     always_ff @(posedge clk_ref) begin
       tx_stat_take       <= {tx_stat_take[0], tx_stat_read};
-      tx_stat_index_copy <= tx_stat_port == 3'(p) ? tx_stat_index : 3'd7;
+      tx_stat_index_copy <= tx_stat_index | {3{tx_stat_port != 3'(p)}};
     end
 
     reg_select #(.WORDS(6), .INDEX_WIDTH(3)) u_tx_stat_select (
