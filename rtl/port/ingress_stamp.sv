@@ -16,6 +16,8 @@ module ingress_stamp
   input  logic        sfd_toggle,
   input  logic [31:0] tod_seconds,    // the header carries seconds[31:0] only
   input  logic [29:0] tod_nanoseconds,
+  input  logic        tod_high_zero,  // tod_seconds[31:3] all zeros, registered with the copy
+  input  logic        tod_high_ones,  // tod_seconds[31:3] all ones
   input  logic [31:0] ingress_cal,    // signed
 
   output logic        stamp_toggle,
@@ -94,6 +96,11 @@ module ingress_stamp
   logic [31:0] difference_seconds;
   logic        seconds_zero;        // difference_seconds == 0
 
+  // The seconds' compare with the offset takes its high 29 bits from flags
+  // registered beside the time-of-day copy: as a 32-bit compare it was six
+  // LUTs from the copy to seconds_zero (8.09 ns, clk_ref, grade 7, run 114
+  // seed 2). The flags equal the compare of the copy (checked below).
+
   always_ff @(posedge clk or posedge rst_local)
     if (rst_local) begin
       captured           <= 1'b0;
@@ -107,7 +114,8 @@ module ingress_stamp
         captured_level     <= sfd_level;
         difference_ns      <= {1'b0, tod_nanoseconds} - {1'b0, offset_ns};
         difference_seconds <= tod_seconds - {{29{offset_seconds[2]}}, offset_seconds};
-        seconds_zero       <= tod_seconds == {{29{offset_seconds[2]}}, offset_seconds};
+        seconds_zero       <= (offset_seconds[2] ? tod_high_ones : tod_high_zero)
+                              && tod_seconds[2:0] == offset_seconds;
       end
     end
 
@@ -201,6 +209,12 @@ module ingress_stamp
   always @(posedge clk)
     if (captured && seconds_zero != (difference_seconds == '0))
       $error("ingress_stamp: registered seconds zero test differs from the difference");
+`endif
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (tod_high_zero !== (tod_seconds[31:3] == '0) || tod_high_ones !== (&tod_seconds[31:3]))
+      $error("ingress_stamp: the seconds' high flags differ from the time of day");
 `endif
 
 endmodule

@@ -169,6 +169,16 @@ module hn_top
       .clk(clk_ref), .d(tod_branch[p / 2][77:16]), .q(tod_ingress)
     );
 
+    // Flags of the seconds' high 29 bits, registered with the copy, for the
+    // stamp's compare with its offset. Kept, like the copies, per port.
+    logic tod_high_zero, tod_high_ones;
+
+    (* keep *)
+    always_ff @(posedge clk_ref) begin
+      tod_high_zero <= tod_branch[p / 2][77:49] == '0;
+      tod_high_ones <= &tod_branch[p / 2][77:49];
+    end
+
     // TRANSMIT
     logic                  tx_rd_ready, tx_rd_en;
     logic [BUF_ADDR_W-1:0] tx_rd_addr;
@@ -292,7 +302,7 @@ module hn_top
     ingress_stamp u_ingress_stamp (
       .clk(clk_ref), .rst(rst_port_ref), .tod_rst(rst_tod_port),
       .sfd_toggle, .tod_seconds(tod_ingress[61:30]), .tod_nanoseconds(tod_ingress[29:0]),
-      .ingress_cal(ingress_cal[p]),
+      .tod_high_zero, .tod_high_ones, .ingress_cal(ingress_cal[p]),
       .stamp_toggle, .stamp_time
     );
 

@@ -25,7 +25,7 @@ module tb_four_state;
 
   ingress_stamp stamp (
     .clk(ref_clk), .rst(ref_rst), .tod_rst(1'b0), .sfd_toggle(sfd_toggle), .tod_seconds(32'd7),
-    .tod_nanoseconds(30'd100), .ingress_cal(32'd0), .stamp_toggle(stamp_toggle), .stamp_time(stamp_time));
+    .tod_nanoseconds(30'd100), .tod_high_zero(1'b1), .tod_high_ones(1'b0), .ingress_cal(32'd0), .stamp_toggle(stamp_toggle), .stamp_time(stamp_time));
 
   frame_buffer #(.WR_STAGES(2), .RD_STAGES(0)) buffer (
     .wr_clk(rxc), .wr_rst(rx_rst), .wr_ready(wr_ready), .wr_en(wr_en), .wr_addr(wr_addr),

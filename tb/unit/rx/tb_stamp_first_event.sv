@@ -17,7 +17,8 @@ module tb_stamp_first_event;
 
   ingress_stamp stamp (
     .clk, .rst, .tod_rst(1'b0), .sfd_toggle, .tod_seconds(32'(TOD_SECONDS)),
-    .tod_nanoseconds(30'(TOD_NANOSECONDS)), .ingress_cal, .stamp_toggle, .stamp_time);
+    .tod_nanoseconds(30'(TOD_NANOSECONDS)),
+    .tod_high_zero(32'(TOD_SECONDS) >> 3 == 0), .tod_high_ones(&(32'(TOD_SECONDS) >> 3 | 32'hE000_0000)), .ingress_cal, .stamp_toggle, .stamp_time);
 
   int errors = 0;
 
