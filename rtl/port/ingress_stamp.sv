@@ -212,9 +212,18 @@ module ingress_stamp
 `endif
 
 `ifndef SYNTHESIS
-  always @(posedge clk)
-    if (tod_high_zero !== (tod_seconds[31:3] == '0) || tod_high_ones !== (&tod_seconds[31:3]))
+  // The copy and its flags have no reset, so they are compared from the
+  // second clock on, once both have been loaded from the same input.
+  /* verilator lint_off PROCASSINIT */
+  logic tod_loaded = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always @(posedge clk) begin
+    if (tod_loaded
+        && (tod_high_zero !== (tod_seconds[31:3] == '0) || tod_high_ones !== (&tod_seconds[31:3])))
       $error("ingress_stamp: the seconds' high flags differ from the time of day");
+    tod_loaded <= 1'b1;
+  end
 `endif
 
 endmodule
