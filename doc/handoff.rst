@@ -184,30 +184,30 @@ SFD's low nibble is on the TXD pins, and ``EGRESS_CAL`` is added to it
   and is part of what the customer measures.
 
 The device figures depend on the routed build, because the receive clocks
-of ports 6 and 7 reach their global networks through fabric routing. Their
-routes to the global buffers are bound before placement and come out the
-same on every seed (pin and bank plan, RGMII), and the figures below were
-the same on every routed seed of the release runs 40, 42 and 43
-(``scripts/check_pins.py``, insertion of each port's receive clock at its
-IDDRX1F against 0.150 ns for ``clk_ref``). They still belong to one
-bitstream: a host must load those of the image that it runs. Release 1.0
-is built for grade 8 only. At grade 7 the same check on every routed seed
-of runs 46 and 47 gave the insertions in the last column and the same
-values, so the calibration does not change between the grades. No grade
-7 image passes its timing yet.
+of ports 2, 3, 5, 6 and 7 reach their global networks through fabric
+routing. Their routes to the global buffers are bound before placement and
+come out the same on every seed (pin and bank plan, RGMII), so the figures
+are those of every release seed at a grade (``scripts/check_pins.py``,
+insertion of each port's receive clock at its IDDRX1F against 0.150 ns
+for ``clk_ref``). They still belong to one bitstream: a host must load
+those of the image that it runs. Release 2.0.0 has an image for each
+grade, and the two give the same values (grade 8: run 118 and run 120;
+grade 7: run 119). Release 1.0.0, for grade 8 only, gave 2.022 and 2.062
+ns for ports 3 and 5, whose routes were left to the router then, and the
+same values.
 
-====  ==================  ========================  ========================
-Port  Insertion (ns)      ``INGRESS_CAL``, grade 8  ``INGRESS_CAL``, grade 7
-====  ==================  ========================  ========================
-0     1.101 (+0.951)      1                         1 (insertion 1.148)
-1     1.101 (+0.951)      1                         1 (insertion 1.148)
-2     1.482 (+1.333)      1                         1 (insertion 1.513)
-3     2.022 (+1.873)      2                         2 (insertion 2.208)
-4     1.101 (+0.951)      1                         1 (insertion 1.148)
-5     2.062 (+1.913)      2                         2 (insertion 2.207)
-6     2.036 (+1.886)      2                         2 (insertion 2.180)
-7     2.002 (+1.853)      2                         2 (insertion 2.131)
-====  ==================  ========================  ========================
+====  ==========================  ========================  ==========================  ========================
+Port  Insertion, grade 8 (ns)     ``INGRESS_CAL``, grade 8  Insertion, grade 7 (ns)     ``INGRESS_CAL``, grade 7
+====  ==========================  ========================  ==========================  ========================
+0     1.101 (+0.951)              1                         1.148 (+0.998)              1
+1     1.101 (+0.951)              1                         1.148 (+0.998)              1
+2     1.482 (+1.333)              1                         1.513 (+1.363)              1
+3     1.802 (+1.653)              2                         1.958 (+1.808)              2
+4     1.101 (+0.951)              1                         1.148 (+0.998)              1
+5     1.927 (+1.777)              2                         2.031 (+1.881)              2
+6     2.036 (+1.886)              2                         2.180 (+2.030)              2
+7     2.002 (+1.853)              2                         2.131 (+1.981)              2
+====  ==========================  ========================  ==========================  ========================
 
 The value is the device's figure rounded to the nanosecond; the PHY's and
 the board's receive latencies are added to it.
@@ -215,38 +215,54 @@ the board's receive latencies are added to it.
 Release figures
 ---------------
 
-Each release seed is routed by ``make release`` and judged by
-``make release-check``. The table gives the highest frequency of every clock
-in MHz and the result of the hold, crossing and pin checks, for run 43
-(fresh clone of commit f3afbe3, whose place-and-route inputs are those of
-release 1.0; netlist SHA-256 5bc0a9c9...). The release passes when the
-committed seed 1 and one other pass every check.
+Each release seed is routed by ``make release`` (grade 8) or ``make release
+SPEED=7`` and judged by ``make release-check``. The release passes at a
+grade when the committed seed 1 and one other pass every check. The
+tables give the highest frequency of every clock in MHz and the result of
+the hold, crossing and pin checks for release 2.0.0: runs 119 (grade 7)
+and 120 (grade 8), fresh clones of commit 2f7761b, whose netlist (SHA-256
+33b87a18...) is byte for byte that of the release commit. The targets are
+78.125 MHz for ``clk_core`` and 125 MHz for the others; a bold figure
+misses.
 
-=====  ====  =============  =============  ===============  ==================  ========  =========  ======
-Grade  Seed  clk_core       clk_ref        Receive clocks   Link word, tx / rx  Hold      Crossings  Pins
-=====  ====  =============  =============  ===============  ==================  ========  =========  ======
-8      1     84.20          132.71         145.12 - 159.52  129.43 / 138.31     met       0 errors   pass
-8      2     78.74          127.34         125.00 - 172.18  151.17 / 134.50     met       0 errors   pass
-8      4     stopped        -              -                -                   -         -          -
-8      6     79.48          **124.72**     135.74 - 152.58  138.39 / 133.76     met       0 errors   pass
-=====  ====  =============  =============  ===============  ==================  ========  =========  ======
+=====  ====  ========  ==========  ===================  ==================  ====  =========  ====
+Grade  Seed  clk_core  clk_ref     Receive clocks       Link word, tx / rx  Hold  Crossings  Pins
+=====  ====  ========  ==========  ===================  ==================  ====  =========  ====
+7      1     78.89     128.87      125.22 - 166.53      129.38 / 138.12     met   0 errors   pass
+7      2     82.80     127.19      128.57 - 144.22      135.57 / 128.82     met   0 errors   pass
+7      4     78.29     **122.55**  **124.94** - 163.88  130.33 / 136.07     met   0 errors   pass
+7      6     79.37     **124.04**  125.09 - 160.85      132.54 / 128.44     met   0 errors   pass
+8      1     90.67     144.93      153.80 - 188.68      142.55 / 160.75     met   0 errors   pass
+8      2     89.73     127.47      145.50 - 194.36      149.10 / 153.07     met   0 errors   pass
+8      4     93.25     128.60      151.17 - 174.61      141.24 / 148.70     met   0 errors   pass
+8      6     83.04     126.14      151.70 - 190.66      146.80 / 152.11     met   0 errors   pass
+=====  ====  ========  ==========  ===================  ==================  ====  =========  ====
 
-Seed 4 was stopped by the place-and-route watch while the router
-diverged (overuse 810 at iteration 45). The targets are 78.125 MHz for
-``clk_core`` and 125 MHz for the others. Hold covers 13 clocks and the crossing check 6,729 register paths. The pin
-check's worst figures are the same on every seed: RGMII receive setup
-0.041 ns (port 3) and hold 0.427 ns (port 2) with the global clock network
-delay taken over 0 to 0.5 ns (assumed), RGMII transmit 0.266 ns, link
-receive sweep 0.048 ns and link transmit 0.044 ns against an assumed host
-window of +/-0.25 ns.
+Hold covers 13 clocks (worst slack 0.295 ns at grade 7 and 0.317 ns at
+grade 8) and the crossing check 6,750 register paths. The pin check's
+worst figures are the same on every seed of a grade, with the global clock
+network delay taken over 0 to 0.5 ns (assumed): at grade 7 RGMII receive
+setup 0.030 ns (port 7) and hold 0.306 ns (port 3), RGMII transmit 0.293
+ns, link receive sweep 0.007 ns and link transmit 0.038 ns; at grade 8
+0.030 ns (port 3), 0.427 ns (port 2), 0.266, 0.048 and 0.044 ns. The link
+figures are against an assumed host window of +/-0.25 ns.
 
-Resource use of the release netlist: 33,065 LUT4, 6,966 CCU2C, 706
-TRELLIS_DPR16X4 and 59,252 FFs (54,404 of 83,640 logic cells after
+Resource use of the release netlist: 33,437 LUT4, 7,090 CCU2C, 802
+TRELLIS_DPR16X4 and 55,045 FFs (55,736 of 83,640 logic cells after
 packing), 141 of the 208 EBRs, 13 of the 56 DCCAs (global clocks) and two
 of the four PLLs.
 
-The image of seed 1 carries the user code 0x00010000 (release 1.0.0,
-``VERSION`` register). Its SHA-256 is
+The images of seed 1 carry the user code 0x00020000 (release 2.0.0,
+``VERSION`` register). SHA-256 of the grade 7 image:
+4a137297e16c5f8644a8db1a9bcd12495b3031630945a05801f5d69e44d3789a; of the
+grade 8 image:
+d33a47fd31c84ed22b8d494979d28acca91e80a16a2fe81de36bf1bbdfa74820. A
+board with a grade 8 part may run either image; a board with a grade 7
+part must run the grade 7 image.
+
+Release 1.0.0 (run 43, commit f3afbe3) was built for grade 8 only: seed 1
+gave ``clk_core`` 84.20 MHz and ``clk_ref`` 132.71 MHz, and its image of
+user code 0x00010000 has SHA-256
 0dc7e2b9db170b225c261e62b112fdedf4f13d76472167e4cb0b24e7f9396837.
 
 Errata
@@ -255,9 +271,10 @@ Errata
 These known issues concern the board or the host driver. The full list is
 in the README.
 
-- Release 1.0 is built for grade 8 only. Grade 7 does not meet timing
-  yet (run 35), so the board must carry a grade 8 part until a grade 7
-  image is released.
+- The grade 7 image meets its clocks with little margin: ``clk_core`` at
+  78.89 MHz against 78.125 and the lowest receive clock at 125.22 MHz
+  (run 119, seed 1), and two of the four release seeds pass. The timing
+  model is nextpnr's for the LFE5U-85F-7; no part has been measured.
 - The DELAYF and DELAYG step, the direction of DELAYF, the PLL phase
   settings and the start-up order of the link gearing are not confirmed from
   Lattice's documents (Clock and reset plan, Device assumptions). A wrong
@@ -270,7 +287,7 @@ in the README.
   about one 25 ps tap of setup margin on the worst port at each grade, so
   a board with more clock skew than the PHY's data sheet allows, or a G
   outside that range, moves the RGMII receive window first (Release
-  figures below).
+  figures above).
 - A frame that a reset of the reference or core clock cuts on the wire ends
   without TX_ER, so the link partner drops it only by its FCS.
 - After a reference reset a frame whose SFD arrives within 16 ``clk_ref``

@@ -1,9 +1,14 @@
 # Change log
 
-## Unreleased
+## 2.0.0
 
-Work toward grade 7 on the main line after 1.0.0. The place-and-route
-results of this tree are in `runs/full_size.md`, runs 46 onward.
+The image at speed grade 7 (LFE5U-85F-7) beside the one at grade 8, from
+one source tree, with the pinout, clocks, rates and pin-to-stamp depths of
+1.0.0. `make release SPEED=7` passes with seeds 1 and 2 (run 119) and
+`make release` at grade 8 with all four seeds (run 120), on the netlist of
+the release commit. `INGRESS_CAL` is 1, 1, 1, 2, 1, 2, 2, 2 ns for ports 0
+to 7 at both grades (`doc/handoff.rst`). The place-and-route results of
+this work are in `runs/full_size.md`, runs 46 to 120.
 
 - Reference reset: a relay level between the synchronizer and every load,
   so the reference domain leaves reset one `clk_ref` cycle later in its old
@@ -98,8 +103,24 @@ results of this tree are in `runs/full_size.md`, runs 46 onward.
   in simulation, design review G20).
 - Floorplan: read-stage cells go to the port region of the reset that
   clears them, whatever synthesis names them after.
+- Transmit MAC: three equal reset copies, for the queue and framer, the
+  queue's words, and the rewrite with the output cells; all release on
+  the same edge (checked in simulation).
+- Register bus: each port's settings relay takes a copy of the request's
+  data made in the decode state; a write reaches the ports in the same
+  cycle as before (checked in simulation).
+- Egress rewrite: stages 1 to 61 of the 64-byte delay line are a ring in
+  distributed RAM (`symbol_delay`), proven equal to the cleared register
+  chain, 641 flops fewer a port. No stage moves.
+- Floorplan: the port regions take up to 57 % of their LUT places.
+- Top level: each port's settings crossing has a reset copy of its own,
+  equal to the port's reference reset copy; the statistics index copy of a
+  port not addressed is forced to 7 by an OR, not a synchronous set.
+- Ingress stamp: the seconds' compare with the offset takes its high 29
+  bits from flags registered beside the time-of-day copy; checked against
+  the compare in simulation. No stage moves.
 - Release number 2.0.0 in `VERSION` and the `VERSION` register
-  (0x00020000); not yet released.
+  (0x00020000).
 - Testbench: `reset_reference_calibrated`, a listed miss of design review
   G1; the frame buffer, register bus and transmit MAC unit tests check the
   changed latencies; a word-order test of the packer and a lockstep test

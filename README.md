@@ -69,28 +69,24 @@ the run or commit that made it. The place-and-route inputs of the tag
 f652345; the commits after that change documents, records and testbench
 targets only. `CHANGELOG.md` lists what 1.0.0 holds.
 
-The main line after the tag carries the grade 7 work (change log,
-Unreleased) and the release number 2.0.0, which is not released. Its
-place-and-route inputs are those of commit 3b78ae6 (runs 105 and 107),
-which the main line's head has again after a reverted floorplan change
-(runs 109 and 110). At grade 8 it passes `make release` with all four
-seeds (run 107; runs 97 and 95 passed with all four on commits f5aaa01
-and e98b22b). At grade 7 it does not (run 105): the committed seed 1
-passes every check, and no other seed does (seed 4 was stopped while
-router2 diverged, seeds 2 and 6 miss clk_ref at 123.95 and 123.56 MHz).
-On commit e98b22b (run 94) seeds 4 and 6 passed every check and the
-committed seed missed clk_ref at 124.73 MHz.
-The image for grade 8 is still that of the tag. The rows below give the
-tag's figures unless they name a later run or commit.
+Release 2.0.0 adds the grade 7 image: the same pinout, clocks, rates and
+pin-to-stamp depths on the LFE5U-85F-7, with a grade 8 image from the
+same source tree. Its place-and-route inputs are those of commit 8ab6024,
+whose netlist is byte for byte that of commit 2f7761b (runs 119 and 120;
+commit 8ab6024 changes a simulation check only). `make release SPEED=7`
+passes with the committed seed 1 and seed 2 (run 119), and `make release`
+at grade 8 with all four seeds (run 120). `CHANGELOG.md` lists what 2.0.0
+holds. The rows below give 2.0.0's figures where they name runs 119 and
+120 or commit 8ab6024, and release 1.0.0's where they name earlier runs.
 
 | Item | State |
 |---|---|
 | Release 1.0.0, grade 8 | **meets every clock.** `make release` on the tree of the release (run 43, fresh clone of commit f3afbe3, netlist SHA-256 5bc0a9c9...): the committed seed 1 meets every clock with clk_core 84.20 MHz of 78.125, clk_ref 132.71 of 125, receive clocks 145.12 to 159.52, link word clocks 129.43 (transmit) and 138.31 (receive); seed 2 too (78.74, 127.34, 125.00 to 172.18, 151.17 and 134.50); seed 4 was stopped diverging; seed 6 misses clk_ref at 124.72 MHz (clk_core 79.48) and passes hold, crossings and pins. Hold (13 clocks) and the crossing check (6,729 paths, 0 errors) pass on seeds 1 and 2. Run 45, `make release` from a fresh clone of the tagged commit ea7c00e itself, gave the same figures on every seed and `release: PASS` in 1 h 16 min. `runs/full_size.md`, runs 40 to 45; `runs/release_1_0.md` |
-| Bitstream | `make release` packs every routed seed with `ecppack --usercode 65536` (0x00010000, the release number of `VERSION` and of the `VERSION` register) and writes the committed seed's image with its release record (SHA-256, tool versions, rebuild command). Seed 1 of run 43: SHA-256 0dc7e2b9db170b225c261e62b112fdedf4f13d76472167e4cb0b24e7f9396837 |
+| Bitstream | `make release` packs every routed seed with `ecppack --usercode` of the release number (0x00020000 for 2.0.0, as in `VERSION` and the `VERSION` register) and writes the committed seed's image with its release record (SHA-256, tool versions, rebuild command). Release 2.0.0, seed 1: grade 7 (run 119) 4a137297e16c5f8644a8db1a9bcd12495b3031630945a05801f5d69e44d3789a, grade 8 (run 120) d33a47fd31c84ed22b8d494979d28acca91e80a16a2fe81de36bf1bbdfa74820. Release 1.0.0, seed 1 of run 43: 0dc7e2b9db170b225c261e62b112fdedf4f13d76472167e4cb0b24e7f9396837 |
 | Reproducibility | a second build of seed 1 from another fresh clone of commit f3afbe3 (`make pnr SEED=1` and `make bitstream-seed-1`, 35 min 30 s) gave the same image, SHA-256 0dc7e2b9..., as run 43, and so did run 45 from a clone of the tag (`runs/release_1_0.md`) |
 | Pin timing on the released routing | `scripts/check_pins.py` on every release seed (`make release-check`), with G over 0 to 0.5 ns (assumed): run 43 seeds 1 and 2 pass with RGMII receive worst setup 0.041 ns (port 3) and hold 0.427 ns (port 2), RGMII transmit 0.266 ns, link receive sweep 0.048 ns, link transmit 0.044 ns; `INGRESS_CAL` 1, 1, 1, 2, 1, 2, 2, 2 ns for ports 0 to 7 (`doc/handoff.rst`). The receive clock routes of ports 6 and 7 are bound before placement and are the same on every seed. At grade 7, from the receive inputs of ports 6 and 7 routed alone and the routes of run 35 for ports 0 to 5: worst setup 0.030 ns (port 7), hold 0.222 ns (port 3) (`runs/pin_timing.md`); on the main line the receive clocks of ports 2, 3, 5, 6 and 7 are bound, and with the taps of commit 9e80c07 (49 and 52 for ports 3 and 5) every seed of runs 86 and 87 passes at both grades (worst receive setup 0.030 ns), `INGRESS_CAL` unchanged (`doc/pins.rst`) |
-| Grade 7 | misses timing, not released (`runs/grade7.md`, `runs/full_size.md`). Run 105 (commit 3b78ae6, the main line's place-and-route inputs): seed 1 passes every clock, hold, crossings and pins (clk_core 78.32 MHz, clk_ref 125.96, receive clocks from 131.65, link word clocks 133.33 and 130.14; receive setup 0.030 ns at port 7, hold 0.306 ns at port 3; `INGRESS_CAL` 1, 1, 1, 2, 1, 2, 2, 2); seed 2 misses clk_ref (123.95) and port 0's receive clock (107.14, after 1,500 router iterations), seed 6 clk_core (77.80) and clk_ref (123.56), and seed 4 was stopped while router2 diverged. Run 104 (commit 46d2f4b with the heap timing weight at 30): seed 6 passes every check. Runs 100 to 110 are summed up in the known issues. Run 96 (commit f5aaa01): seed 1 misses clk_core (77.38 MHz, the locator's window decision) and port 3's receive clock (124.27), seed 2 port 1's receive clock (124.97), seed 4 port 6's (123.95), and seed 6 port 0's (115.75, after 1,500 router iterations). Run 94 (commit e98b22b): seeds 4 and 6 pass every clock, hold, crossings and pins (seed 6: clk_core 79.38 MHz, clk_ref 128.67, receive clocks from 127.89, link word clocks 133.10 and 129.45); seed 1 misses clk_ref (124.73) and port 6's receive clock (124.84), seed 2 clk_ref (122.07). Run 88 (commit 5e2b941, RTL of 9e80c07): seed 1 passes every check (clk_core 78.31 MHz, clk_ref 127.24) and the others miss. Runs 90 and 92 (commits b717de1, 19628c4): seed 4 passes, seed 1 diverged in the router or missed clk_core (77.13). Runs 98 and 99 (commit 34b054d, a receive MAC change since reverted) passed at neither grade |
-| Main line at grade 8 | `make release` passes with all four seeds on commit 3b78ae6 (run 107; seed 1 clk_core 87.52 MHz, clk_ref 132.96, receive clocks from 139.24, link word clocks 156.96 and 152.70), and earlier on commits f5aaa01 (run 97; seed 1 clk_core 92.39 MHz, clk_ref 132.26, receive clocks from 135.30, link word clocks 156.32 and 135.67, pins: receive setup 0.030 ns at port 3) and e98b22b (run 95), and with seeds 1, 4 and 6 on commit 19628c4 (run 93); run 91 (commit b717de1) passed with seed 1 only. Earlier, it passes on commit f7a4b69 (run 85, all four seeds meet every clock, hold, crossings and pins; seed 1 clk_core 93.69 MHz, clk_ref 125.94) and on commit e702129 (run 81, seeds 1, 4 and 6). Run 87 (commit 7c181ab) met every clock on all four seeds but failed the receive windows of ports 3 and 5 with the taps of that commit; `check_pins.py --rtl-taps` with those of commit 9e80c07 passes all of its seeds, and run 89 on that commit passes `make release` with all four seeds (seed 1 clk_core 92.70 MHz, clk_ref 126.76) |
+| Release 2.0.0, grade 7 | **meets every clock.** `make release SPEED=7` (run 119, fresh clone of commit 2f7761b, netlist SHA-256 33b87a18..., that of commit 8ab6024): the committed seed 1 gives clk_core 78.89 MHz of 78.125, clk_ref 128.87 of 125, receive clocks 125.22 to 166.53, link word clocks 129.38 (transmit) and 138.12 (receive); seed 2 82.80, 127.19, 128.57 to 144.22, 135.57 and 128.82; seeds 4 and 6 miss clk_ref (122.55 and 124.04) and seed 4 port 0's receive clock (124.94). Hold (13 clocks, worst 0.295 ns), the crossing check (6,750 paths, 0 errors) and the pins pass on all four seeds: RGMII receive setup 0.030 ns (port 7) and hold 0.306 ns (port 3), RGMII transmit 0.293 ns, link receive sweep 0.007 ns, link transmit 0.038 ns; `INGRESS_CAL` 1, 1, 1, 2, 1, 2, 2, 2. `release: PASS` (`runs/full_size.md`, runs 111 to 120; `runs/grade7.md`). Earlier grade 7 runs passed with one seed at most (runs 76 to 117) |
+| Release 2.0.0, grade 8 | **meets every clock.** `make release` on the same netlist (run 120, fresh clone of commit 2f7761b): all four seeds pass every check; seed 1 clk_core 90.67 MHz, clk_ref 144.93, receive clocks 153.80 to 188.68, link word clocks 142.55 (transmit) and 160.75 (receive); the lowest of the four seeds are clk_core 83.04 (seed 6) and clk_ref 126.14 (seed 6). Hold worst 0.317 ns, crossings 0 errors, pins: receive setup 0.030 ns (port 3), hold 0.427 ns (port 2); `INGRESS_CAL` 1, 1, 1, 2, 1, 2, 2, 2. Earlier grade 8 passes of the main line: runs 81, 85, 89, 93, 95, 97, 107, 115 (commit 6ef3703) and 118 (commit 2e02266) |
 | Formats (link word, blocks, records, credits, registers) | fixed in `doc/interface.rst` and `doc/specification.rst`; the four behaviours that the register cases found open are decided there, each with a case |
 | Reference model | `make -C model test` (in CI): passes in CI (`reference model` stage) |
 | Link-protocol models | `make model` at commit 211d55f (the models and RTL of the release): the eight runs pass, four of them exhaustive, and all 16 planted faults are caught, in 17 min 12 s with three threads. The models describe the link receiver's counter check, its clearing of the counter on a new sync while aligned and its lock-loss report after a reset |
@@ -100,36 +96,36 @@ tag's figures unless they name a later run or commit.
 | Equivalence of the release's packer | `scripts/rtl_equiv.sh 459ce0f 6a3f330 packer`: equal (5,079 cells proven, 0 unproven), so the runs on the RTL of commit 459ce0f hold for the release's RTL |
 | Units out of context, grade 8 | read stage 138.9 to 158.5 MHz (target 104), packer with slices 116.28 MHz (104, commit 6a3f330, seed 1), locator 114.1 and 114.8 MHz (104), link framer 212.1 to 217.0 MHz (167), upstream link FIFO with the framer 173.9 and 175.8 MHz (167), transmit MAC with rewrite 179.1 to 206.7 MHz (143.75) and ingress stamp 223.8 to 240.2 MHz (143.75) at commit e8029c0, time of day with a branch and a leaf 186.5 to 188.4 MHz (143.75), receive MAC 197.4 to 218.8 MHz (167) (`runs/ooc_*.md`) |
 | Units out of context, grade 7 | on the main line, seeds 1 to 3: locator 97.93 to 105.55 MHz (104, missed on seeds 1 and 2, commit 24e3824; 106.03 to 111.97 before the CRC's data copy), time of day with a branch and a leaf 173.70 to 181.13 MHz (167, commit 4aa05de), packer with slices 106.22 to 111.88 (104, commit 3c44c31, before the source merge came back; 97.26 to 100.50 before the pick cost change, 98.07 to 104.56 at release 1.0; the packer with the merge in groups was not timed out of context), register bus core clock 149.03 to 157.46 (104), transmit MAC 176.21 to 188.22 and transmit buffer with its MAC 182.32 to 183.92 (167), link receiver core 168.92 to 176.34 and async FIFO write side 196.73 to 202.51 (167), receiver with the downstream FIFO 158.98 to 176.99 (167, seed 2 missed); at commit e8029c0 ingress stamp 194.8 to 205.9 MHz and time of day 160.3 to 162.9 MHz against 143.75 (`runs/ooc_*.md`) |
-| Synthesis | 33,065 LUT4, 6,966 CCU2C and 706 TRELLIS_DPR16X4, 59,252 FFs, 141 EBRs (estimate 148), commit 6a3f330; `scripts/unit_utilization.py` gives 48,409 LUTs against the estimate of 50,000 (`runs/release_1_0.md`); the main line (netlist of commit 3b78ae6, run 105) 48,637 LUTs (+0.5 %) and 59,877 FFs (+1.1 %); the register bus's FFs grow by 10.2 % (settings relays, configuration read, write answer and configuration copy relay registers), and the frame buffers' LUTs by 50 % and the top level's by 24 % only in the script's naming (`runs/grade7.md`) |
+| Synthesis | release 2.0.0 (commit 8ab6024): 33,437 LUT4, 7,090 CCU2C and 802 TRELLIS_DPR16X4, 55,045 FFs, 141 EBRs (estimate 148); `scripts/unit_utilization.py` gives 49,221 LUTs (+1.7 % against release 1.0's 48,409, estimate 50,000) and 55,045 FFs (-7.1 % against 59,252): the rewrite's delay lines in distributed RAM take 4,992 flops out; the register bus's FFs grow by 17.7 % (settings relays and each port's copy of a write's data, among others), and the frame buffers' LUTs by 84 % and the top level's by 19 % only in the script's naming (`runs/grade7.md`). Release 1.0.0 (commit 6a3f330): 33,065 LUT4, 6,966 CCU2C, 706 TRELLIS_DPR16X4, 59,252 FFs (`runs/release_1_0.md`) |
 | Crossings and hold | `scripts/check_crossings.py` and `scripts/check_hold.py` on every routed release seed: 0 crossing errors over 6,729 register paths and hold met on 13 clocks on runs 40, 42 and 43, and on every routed seed of runs 46 to 50, 63 to 67 and 70 to 75 (6,730 paths from commit abbe82b) |
-| Top-level testbench, short run | 31 groups, each after the power-up lock, seed 1: a clean CI run at commit 06f559b prints `57 passed, 0 failed` (f5aaa01 and 5e2b941 too), with the two listed misses `reset_time_of_day_calibrated` (13 errors) and `reset_reference_calibrated` (8 errors), both design review G1, failing as listed in `tests/known_misses.txt`; at the tag, 30 groups and the first miss only (CI at commit f652345) |
+| Top-level testbench, short run | 31 groups, each after the power-up lock, seed 1: a clean CI run at commit 8ab6024 prints `57 passed, 0 failed` (06f559b, f5aaa01 and 5e2b941 too), with the two listed misses `reset_time_of_day_calibrated` and `reset_reference_calibrated`, both design review G1, failing as listed in `tests/known_misses.txt`; the reset and retrain cases give a pin-to-stamp spread of 8 to 8 ns, or 0 to 8 ns after a reference or time-of-day reset (`runs/grade7.md`); at the tag of 1.0.0, 30 groups and the first miss only (CI at commit f652345) |
 | Gate level | `make -C tb gate-all` on the netlist of commit 6a3f330 (the release netlist) with the testbench of commit 21b5179, seed 1: the 15 groups of the corrected list (33 cases, `ptp_rate_adjust` and `ingress_rate_adjust` among them) pass; that run's list also held `bad_blocks_credit` and the two parity cases, which are not in the gate-level build and ended `no case named`, and commit e5094f8 takes them out (`runs/gate_level.md`) |
 | Full-length run | on the main line, `make -C tb long LONG_JOBS=5` at commit f7a4b69 (every path fix up to the receive MAC's registered decodes): all 27 simulations pass, seed 1, in 5,078 s; the folded checksum's zero test (commit 7c181ab) came later. Earlier: 3c44c31 and fd4b2d2, all 27 pass (`runs/long_run.md`) |
 | Line coverage | 96.3 % of the RTL's lines (2,780 of 2,886) by the 30 groups of the short run at commit 211d55f (`make -C tb coverage`), every file at 90 % or more apart from the constant tables of `crc32_wide.sv` (59.4 %) and `link_crc.sv` (0 %); the uncovered lines are listed in `runs/coverage.md` |
 | Design review R10 | `make unit-packer-r10`: 10,000 frames per port at every size from 64 to 130 bytes through the read stages, stream pipes and packer under their unit testbench, all eight ports, 134 of 134 runs with no loss and the upstream FIFO at most 14 entries (was 504 before the packer's hold, commit 2cce749), the same figures at commit e702129 with the source merge in groups; at the top level, split into parts, with the ports' frames spread: up rate 0.9994 to 1.0001 of line rate (`runs/design_review_cases.md`) |
-| CI | a clean run of `.ci/run` at commit 06f559b (fresh clone, empty HOME; the commits after it change records and documents only) passed every stage in 17 min 18 s with `57 passed, 0 failed` and the two listed misses; at commit 82bf1b5 in 40 min 48 s beside place-and-route runs; at commit 933c916 in 16 min 6 s; at commit f5aaa01 it passed in 33 min 36 s beside two place-and-route runs, with `57 passed, 0 failed` and the two listed misses; earlier at commit 5e2b941 (fresh clone, empty HOME; the commits after it change records and documents only) passed every stage in 25 min 59 s beside place-and-route runs, with `57 passed, 0 failed` and the two listed misses; earlier at commits 31aa425 (27 min 41 s) and fd4b2d2 (22 min 35 s) |
+| CI | a clean run of `.ci/run` at commit 8ab6024 (fresh clone, empty HOME; the commits after it change records and documents only) passed every stage in 38 min 52 s beside place-and-route runs and the full-length run, with `57 passed, 0 failed` and the two listed misses, and `make formal` proving the delay line and catching its two mutants; at commit 06f559b in 17 min 18 s; at commit 82bf1b5 in 40 min 48 s beside place-and-route runs; at commit 933c916 in 16 min 6 s; at commit f5aaa01 it passed in 33 min 36 s beside two place-and-route runs, with `57 passed, 0 failed` and the two listed misses; earlier at commit 5e2b941 (fresh clone, empty HOME; the commits after it change records and documents only) passed every stage in 25 min 59 s beside place-and-route runs, with `57 passed, 0 failed` and the two listed misses; earlier at commits 31aa425 (27 min 41 s) and fd4b2d2 (22 min 35 s) |
 
 ## Known issues
 
 Every missed target, failing test, unbuilt part and weakness known:
 
-- Grade 7 is not closed, and release 1.0 is for grade 8 only. No
-  grade 7 run has passed `make release SPEED=7`: the committed seed 1
-  passes every check on runs 76, 86, 88 and 105, and other seeds on runs
-  90, 92, 94 and 104, never with each other. On the main line (commit
-  3b78ae6, run 105) seed 1 passes and seeds 2 and 6 miss clk_ref by 0.8
-  and 1.2 %. Since run 76 every report's worst grade 7 path has been
-  fixed in turn (runs 78 to 106), and each fix moved the miss to another
-  path of about 8 ns (12.8 ns for clk_core). The paths left
-  (`runs/full_size.md`, Next): the free FFs of the receive buffers' write
-  handshake placed 30 to 70 columns from their port (runs 91, 94, 96, 105
-  and 106), whose `wr_busy` would need a register and a review; per-port
-  copies placed by their source (a statistics index copy 62 columns from
-  its port, run 105); status selections across the die at clk_core;
-  congestion detours of 4 to 5 ns between near tiles at the packer and
-  the transmit MAC; the transmit MAC's reset copy to the far rewrite
-  flops and the locator's reset copy to the transmit buffers, which
-  change reset order and need a review first.
+- Grade 7 closes with thin margins and two seeds of four. Release 2.0.0's
+  grade 7 image (run 119, seed 1) has 1.0 % of margin on clk_core
+  (78.89 MHz), 0.2 % on port 2's receive clock (125.22) and one 25 ps tap
+  of receive setup on port 7; seeds 4 and 6 miss clk_ref by 2.0 and
+  0.8 %. A change anywhere in the netlist moves every placement, and
+  over runs 76 to 117 each fix of a grade 7 path moved the miss to
+  another path of about 8 ns (12.8 ns at clk_core); before run 119 no run
+  passed with the committed seed and another. The paths left
+  (`runs/full_size.md`, Next): free flops with a control set of their own
+  placed far from their loads where the port regions' flops are crowded
+  (the receive buffers' write handshake synchronizers; a registered
+  `wr_busy` would need a review), status selections across the die at
+  clk_core, congestion detours of 4 to 5 ns between near tiles at the
+  packer and the transmit MAC, and the locator's reset copy to the
+  transmit buffers, which changes reset order and needs a review first.
+  No grade 7 part has been measured: the figures are nextpnr's timing
+  model for the LFE5U-85F-7.
 - The heap placer's timing weight at 30 instead of 10 (runs 100, 104 and
   106) gave the committed seed of run 100 7 MHz more on clk_core and the
   receive clocks than run 96 with the same netlist, but over twelve
@@ -146,11 +142,20 @@ Every missed target, failing test, unbuilt part and weakness known:
   five fixes of commit b717de1 were worked through in a review (design
   review G19), no fault was found, and each has a simulation check seen
   to fire on a mutant.
-- The main line's grade 8 release is not tagged: `make release` passes on
-  commits e702129, f7a4b69, 9e80c07, 19628c4, e98b22b, f5aaa01 and
-  3b78ae6 (runs 81, 85, 89, 93, 95, 97 and 107), but 2.0.0 waits for grade 7 from the same
-  commit. The hand-off document still gives release 1.0's figures. Release 1.0's tag is the grade 8 image.
-- Router2 still diverges on some seeds: on runs 100 to 110 the watch
+- Tags do not carry over in this repository: at the start of the 2.0.0
+  work `git tag -l` listed none, although release 1.0.0 was tagged
+  `v1.0.0` on commit ea7c00e. Both tags are set again with 2.0.0
+  (`v1.0.0` on ea7c00e, `v2.0.0` on the release commit); if they are
+  missing from a clone, the commits named in this README are the
+  releases.
+- Router2 still diverges on some seeds: on runs 112 and 114 to 120 the
+  watch stopped 9 of the 29 seeds that placed and were not stopped by
+  hand (4 of 15 at grade 8, 5 of 14 at grade 7), and runs 119 and 120
+  routed all their seeds; two seeds (runs 115 and 116) spent 58 minutes
+  in the heap placer's analytical iterations and were stopped by hand.
+  Route-only reruns of run 105's placements without `--tmg-ripup`
+  converged but lost 8 to 13 % of clk_core and 9 to 15 % of clk_ref, so
+  the timing-driven rip-up stays. On runs 100 to 110 the watch
   stopped 13 of 28 grade 7 seeds and one of eight grade 8 seeds, and
   three grade 7 seeds stayed over 49 minutes in the heap placer's first
   legalisation and were stopped by hand. The overuse of the stopped seeds
@@ -222,8 +227,6 @@ Every missed target, failing test, unbuilt part and weakness known:
   the frame buffer's unit test use the model.
 - `tod_reset` and `link_reset`, which feed asynchronous reset inputs, are
   compares of a counter rather than flops, so they could glitch.
-- `VERSION`, the `VERSION` register and the user code read 2.0.0
-  (0x00020000) on the main line, which is not released yet.
 - Release 1.0 at grade 8 meets timing on two of the four release seeds (runs 43 and 45):
   the committed seed 1 with 7.8 % of margin on clk_core and 6.2 % on
   clk_ref, seed 2 with 0.8 % on clk_core, whose worst path is the

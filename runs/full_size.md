@@ -2534,24 +2534,122 @@ index copy 62 columns from its port. Long routes at the packer and the
 transmit MAC between near tiles, which are congestion detours. And
 cross-die selections of the status registers at clk_core.
 
+## Runs 111 to 120: fewer flops in the port regions, grade 7 passes
+
+All runs are from fresh clones of branch commits; each commit adds to the
+one before it.
+
+- commit 5be12ec (runs 111 and 112): the transmit MAC has three equal
+  reset copies (queue and framer, the queue's words, the rewrite with the
+  output cells), where one copy reached the far rewrite and word flops of
+  its region over 7.0 to 7.3 ns (clk_ref, runs 104, 106 and 107); and each
+  port's settings relay takes a copy of the request's data made in the
+  decode state instead of `current` (12.13 ns with no logic, clk_core, run
+  104 seed 6). Simulation checks of both fire on mutants.
+- commit 4079fce (run 113): stages 1 to 61 of the egress rewrite's
+  64-byte delay line in distributed RAM (`symbol_delay`), proven equal to
+  the cleared register chain by k-induction, with two mutants caught. The
+  port regions' flops were 70 to 80 % full (run 105 seed 2, count of the
+  cells placed inside each region's box), and free flops with a control
+  set of their own found no place near their loads: port 0's receive
+  buffer synchronizer `rd_ack_at_wr` sat at X47 Y59 with its source and
+  its loads at X12 Y24. The rewrite loses 641 flops a port. Run 113
+  stopped in the floorplan: the port regions' LUT demand rose by about
+  3 %, the top regions went a row deeper, and the middle band's 11 rows
+  could not hold the merge groups side by side.
+- commit 6ef3703 (runs 114 and 115): port regions at 57 % of their LUT
+  places, which gives them the rows of commit 3b78ae6.
+- commit 1e27397 (run 116): the settings crossing of each port takes its
+  reset from a copy of its own (run 112 seed 6: port 3's shared copy at
+  X13 Y90, 7.28 ns to the crossing at the top edge).
+- commit 2e02266 (runs 117 and 118): the statistics index copy of a port
+  not addressed is forced to 7 by an OR. As a choice, synthesis made it a
+  synchronous set, a control set of its own per port, and port 3's copy
+  sat at X16 Y8 with its source and 96 loads at X78 to X85 (run 114 seed
+  6, 6.12 ns route).
+- commit 2f7761b (runs 119 and 120): the ingress stamp's seconds compare
+  takes its high 29 bits from all-zeros and all-ones flags registered
+  beside each port's time-of-day copy, two LUTs from flops instead of six
+  (run 114 seed 2, 8.09 ns). Commit 8ab6024 changes only the simulation
+  check of these flags, which fired before the first load of the copy;
+  its netlist is byte for byte that of 2f7761b (the same MD5 from `make
+  synth` on a fresh clone), so runs 119 and 120 are its runs.
+
+| Run, grade, commit | Seed 1 | Seed 2 | Seed 4 | Seed 6 | `make release` |
+|---|---|---|---|---|---|
+| 111, 7, 5be12ec | stopped by hand (iteration 1,170, 181 failing arcs) | stopped by hand | stopped by the watch | stopped by hand | - |
+| 112, 8, 5be12ec | 86.96 / **124.63** / 137.40 | stopped by the watch | stopped by the watch | 87.70 / 125.55 / 137.57 | fail |
+| 113, 7, 4079fce | floorplan | floorplan | floorplan | floorplan | fail |
+| 114, 7, 6ef3703 | stopped by the watch | 78.23 / **123.58** / 139.72 | stopped by hand (iteration 767) | 78.87 / **124.25** / 128.47 | fail |
+| 115, 8, 6ef3703 | 87.34 / 128.09 / 136.65 | 90.93 / 128.60 / 149.25 | stopped by hand in placement | 85.98 / 130.12 / 145.16 | **pass** (1, 2, 6) |
+| 116, 7, 1e27397 | stopped by hand in placement | stopped by the watch | stopped by the watch | 78.29 / 128.88 / **124.32** (port 2) | fail |
+| 117, 7, 2e02266 | stopped by the watch | stopped by the watch | 78.92 / **123.76** / 132.19 | 81.53 / **124.52** / **124.61** (port 0), link rx **124.58** | fail |
+| 118, 8, 2e02266 | 91.07 / 141.44 / 148.41 | stopped by the watch | 78.19 / 136.43 / 132.29 | stopped by the watch | **pass** (1, 4) |
+| 119, 7, 2f7761b | 78.89 / 128.87 / 125.22 | 82.80 / 127.19 / 128.57 | 78.29 / **122.55** / **124.94** | 79.37 / **124.04** / 125.09 | **pass** (1, 2) |
+| 120, 8, 2f7761b | 90.67 / 144.93 / 153.80 | 89.73 / 127.47 / 145.50 | 93.25 / 128.60 / 151.17 | 83.04 / 126.14 / 151.70 | **pass** (1, 2, 4, 6) |
+
+Figures are clk_core / clk_ref / lowest receive clock in MHz (targets
+78.125, 125 and 125); a bold figure misses. Run 111 was stopped as
+superseded after its grade 8 twin lost seed 1, runs 115 seed 4 and 116
+seed 1 after 58 minutes in the heap placer (its analytical iterations
+took 70 to 210 s each), and run 114 seed 4 when its seed 1 had been
+stopped. Run 119 passes `make release SPEED=7`: seeds 1 and 2 meet every
+clock, hold (worst 0.295 ns, clk_core), the crossing check (6,750
+register paths, no errors) and the pin windows (receive setup 0.030 ns at
+port 7, hold 0.306 ns at port 3), and both bitstreams are written. Seed 1
+gives clk_core 78.89 MHz, clk_ref 128.87, receive clocks from 125.22
+(port 2), link word clocks 129.38 (transmit) and 138.12 (receive); seed
+2 82.80, 127.19, from 128.57, 135.57 and 128.82. `INGRESS_CAL` is 1, 1, 1, 2, 1, 2, 2, 2 at
+both grades (runs 118, 119 and 120).
+
+Run 120 passes `make release` at grade 8 on the same netlist with all
+four seeds: seed 1 gives clk_core 90.67 MHz, clk_ref 144.93, receive
+clocks from 153.80, link word clocks 142.55 (transmit) and 160.75
+(receive); hold is met on every seed (worst 0.317 ns), the crossing check has no error
+and the pins pass with receive setup 0.030 ns at port 3 and hold 0.427 ns
+at port 2. So one netlist, that of commits 2f7761b and 8ab6024, builds
+both images: grade 7 with seeds 1 and 2, grade 8 with all four.
+
+The paths that decided the commits:
+
+    112 s1  clk_ref  8.02 ns port[3] transmit buffer ready copy (80,39) -> LUT (81,49) -> route 5.45 ns -> word0 (78,39)
+    112 s6  clk_ref  7.97 ns port[3].ref_copy (13,90) -> settings crossing of port 3 (64,7), no logic     (fixed in 1e27397)
+    114 s2  clk_ref  8.09 ns port[1] time-of-day copy (39,33) -> six LUTs -> seconds_zero (42,19)          (fixed in 2f7761b)
+    114 s6  clk_ref  8.05 ns port[3].tx_stat_index_copy (16,8) -> route 6.12 ns -> statistics select (81,30) (fixed in 2e02266)
+    116 s6  rxc[2]   8.04 ns port[2] receive MAC frame_end -> seven LUTs -> receive buffer write stage
+
+Route-only reruns of run 105's grade 7 placements (the routed JSON with
+its routing removed, the clock routes of `flow/clock_routes.py` bound
+again and the clock constraints set on the global nets; nextpnr with
+`--no-pack --no-place`): without `--tmg-ripup` router2 converged with no
+overuse in 91 and 106 iterations and gave clk_core 72.82 and 67.66 MHz,
+clk_ref 105.98 and 112.44 on seeds 2 and 6, against 123.95 and 123.56
+with it in run 105, so the timing-driven rip-up stays. The same reroute
+of seed 6 with it gave clk_core 78.40, clk_ref 124.21 and port 2's
+receive clock 119.25, not run 105's 77.80, 123.56 and 125.87: the reload
+does not reproduce a run (the edge clock's constraint was not set again),
+so these runs compare the two routers and nothing else. The scripts were
+scratch work and are not in the tree.
+
+Of the 29 seeds of runs 112 and 114 to 120 that placed and were not
+stopped by hand, the watch stopped 9 while router2 diverged (4 of 15 at
+grade 8, 5 of 14 at grade 7); runs 119 and 120 routed all their seeds.
+
 ## Next
 
-- The receive buffers' write handshake (runs 91, 94, 96 and 105): its
-  synchronizers and `commit_held` are free FFs that the placer puts 30 to
-  50 rows from their port, and `wr_busy` is a LUT shared with the ready
-  flops' input. A registered `wr_busy` changes the reset handshake by a
-  cycle and needs a review; a region of their own beside the EBR row is
-  untried.
-- Per-port copies at the top level placed by their source instead of
-  their loads: the statistics index copy of port 0 at 62 columns from its
-  select (run 105 seed 2), the time-of-day ingress copies (run 94).
+- Grade 7 passes with two seeds of four (run 119), and the misses of its
+  other seeds are 2 % on clk_ref and 0.05 % on a receive clock. The
+  margin is thin: clk_core has 1 % on seed 1.
+- Free flops with a control set of their own are placed far from their
+  loads where the port regions' flops are crowded: the receive buffers'
+  write handshake synchronizers (runs 91 to 106), reset copies. Fewer
+  flops in the regions (commit 4079fce) and no per-port synchronous sets
+  (commit 2e02266) were the two changes of this kind; a registered
+  `wr_busy` would still need a review.
 - Status selections across the die at clk_core: the register bus's
   status synchronizers into `result` (run 101 seed 6), the parity
-  counters into the packer's statistics (run 106 seed 2). The register
-  bus's `current` to the ports' settings relays is a 12.1 ns route on the
-  seeds that pass (runs 104 and 105).
+  counters into the packer's statistics (run 106 seed 2).
 - Congestion detours of 4 to 5 ns between near tiles at the packer and
-  the transmit MAC (runs 101, 104 and 105).
-- The transmit MAC's reset copy to the far rewrite flops and the
-  locator's reset copy to the transmit buffers change reset order and
-  need a review first.
+  the transmit MAC (runs 101, 104, 105 and 112).
+- The locator's reset copy to the transmit buffers changes reset order
+  and needs a review first.

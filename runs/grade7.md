@@ -1,12 +1,13 @@
 # Grade 7
 
 We move the image of release 1.0 to the LFE5U-85F-7 with the pinout,
-clocks, rates and pin-to-stamp delays unchanged. The changes so far are on
-the main line (change log, Unreleased). At grade 8 `make release` passes
-on the main line on runs 81, 85, 89, 93, 95, 97 and 107. At
-grade 7 no run passes it: the committed seed passes every check on runs
-76, 86, 88 and 105, and other seeds on runs 90, 92, 94 and 104, never
-together.
+clocks, rates and pin-to-stamp delays unchanged. The changes are in the
+change log (2.0.0). `make release SPEED=7` passes on run 119 (commit
+2f7761b, whose netlist is that of commit 8ab6024) with the committed seed
+1 and seed 2, and `make release` at grade 8 on run 120 of the same
+netlist with all four seeds. Before it, the committed seed passed every grade 7
+check on runs 76, 86, 88 and 105, and other seeds on runs 90, 92, 94 and
+104, never together.
 The run records are in `runs/full_size.md`.
 
 ## Clocks, best routed seed of each run
@@ -62,15 +63,31 @@ Runs 103 (grade 7, commit 46d2f4b) and 109 (grade 7, commit 82bf1b5)
 routed no seed. The committed seed passes every check on run 105 (commit
 3b78ae6), whose grade 8 release passes with all four seeds (run 107).
 
+Runs 111 to 120, best over the seeds routed to the end:
+
+| Clock | Target | Run 112, grade 8 | Run 114, grade 7 | Run 115, grade 8 | Run 116, grade 7 | Run 117, grade 7 | Run 118, grade 8 | Run 119, grade 7 | Run 120, grade 8 |
+|---|---|---|---|---|---|---|---|---|---|
+| clk_core | 78.125 | 87.70 | 78.87 | 90.93 | 78.29 | 81.53 | 91.07 | 82.80 | 93.25 |
+| clk_ref | 125 | 125.55 | 124.25 | 130.12 | 128.88 | 124.52 | 141.44 | 128.87 | 144.93 |
+| seeds passing `make release-check` of four | | 1 | 0 | 3 | 0 | 0 | 2 | 2 | 4 |
+
+Runs 111 (grade 7) and 113 (the floorplan stopped it) routed no seed.
+Run 119 is the first grade 7 run that passes `make release SPEED=7`
+(seeds 1 and 2), and run 120, on the same netlist, passes `make release`
+at grade 8 with all four seeds.
+
 ## Pin-to-stamp delay
 
-No change touches the ingress stamp, the time-of-day tree or the egress
-rewrite's depth. The reference reset relays delay the time-of-day path
+No change alters the depth of the ingress stamp, the time-of-day tree or
+the egress rewrite: the rewrite's delay line in distributed RAM is proven
+equal to the register chain it replaces (`make formal`), and the stamp's
+seconds compare from flags equals the 32-bit compare in every cycle
+(simulation check). The reference reset relays delay the time-of-day path
 and the ports by the same cycle, so the first SFD event after a reset
 still meets a leaf of zero (design review, grade-7 section). In the short
-run at commit feb50c1 (CI stage `sim`, seed 1) the reset and retrain
-cases report the spread of the delay from the SFD at the pins to its
-stamp, in simulation:
+run of a clean CI run at commit 8ab6024 (stage `sim`, seed 1) the reset
+and retrain cases report the spread of the delay from the SFD at the pins
+to its stamp, in simulation:
 
 | Case | Spread |
 |---|---|
@@ -81,48 +98,55 @@ stamp, in simulation:
 So the delay stays within one 8 ns cycle in every case but the two of G1,
 which fail as they do on release 1.0's RTL. Timing at grade 7 does not
 enter these figures, because the stamp is taken in clock cycles; the
-device part is `INGRESS_CAL` above.
+device part is `INGRESS_CAL`, 1, 1, 1, 2, 1, 2, 2, 2 ns for ports 0 to 7
+at both grades (runs 119 and 120, `doc/handoff.rst`).
 
 ## Utilization by unit
 
-`scripts/unit_utilization.py` on the netlist of commit 82bf1b5 (the RTL of
-runs 103 to 110) against release 1.0 (commit 6a3f330, synthesized again
-with the same tools):
+`scripts/unit_utilization.py` on the netlist of commit 8ab6024 (runs 119
+and 120) against release 1.0 (commit 6a3f330, synthesized again with the
+same tools):
 
 | Unit | LUTs 1.0 | LUTs now | FFs 1.0 | FFs now |
 |---|---|---|---|---|
-| RGMII MAC with statistics | 12,905 | 11,937 (-7.5 %) | 10,986 | 10,597 (-3.5 %) |
-| Frame buffers | 2,032 | 3,056 (+50.4 %) | 7,520 | 7,389 (-1.7 %) |
-| Egress rewrite and ingress stamp | 13,199 | 13,026 (-1.3 %) | 18,264 | 18,400 (+0.7 %) |
-| Link lanes and FIFOs | 3,695 | 3,800 (+2.8 %) | 3,959 | 4,015 (+1.4 %) |
-| Frame locator and wide CRC32 | 6,152 | 6,207 (+0.9 %) | 3,367 | 3,459 (+2.7 %) |
-| Frame packer and credit control | 6,292 | 6,197 (-1.5 %) | 7,665 | 8,132 (+6.1 %) |
+| RGMII MAC with statistics | 12,905 | 11,499 (-10.9 %) | 10,986 | 10,450 (-4.9 %) |
+| Frame buffers | 2,032 | 3,743 (+84.2 %) | 7,520 | 7,593 (+1.0 %) |
+| Egress rewrite and ingress stamp | 13,199 | 13,676 (+3.6 %) | 18,264 | 13,272 (-27.3 %) |
+| Link lanes and FIFOs | 3,695 | 3,809 (+3.1 %) | 3,959 | 4,017 (+1.5 %) |
+| Frame locator and wide CRC32 | 6,152 | 6,188 (+0.6 %) | 3,367 | 3,457 (+2.7 %) |
+| Frame packer and credit control | 6,292 | 5,958 (-5.3 %) | 7,665 | 8,091 (+5.6 %) |
 | Time of day, rate adjust, PPS | 1,021 | 961 (-5.9 %) | 2,179 | 2,185 (+0.3 %) |
-| Register bus, MDIO, status | 1,552 | 1,523 (-1.9 %) | 3,439 | 3,791 (+10.2 %) |
-| Top level and crossings | 1,561 | 1,930 (+23.6 %) | 1,873 | 1,909 (+1.9 %) |
-| Total | 48,409 | 48,637 (+0.5 %) | 59,252 | 59,877 (+1.1 %) |
+| Register bus, MDIO, status | 1,552 | 1,531 (-1.4 %) | 3,439 | 4,049 (+17.7 %) |
+| Top level and crossings | 1,561 | 1,856 (+18.9 %) | 1,873 | 1,931 (+3.1 %) |
+| Total | 48,409 | 49,221 (+1.7 %) | 59,252 | 55,045 (-7.1 %) |
+
+The netlist has 33,437 LUT4, 7,090 CCU2C, 802 TRELLIS_DPR16X4 (96 more,
+the rewrite's delay lines) and 141 EBRs.
 
 The script gives each cell to the unit whose name it carries, and a LUT
 takes the name of the net it drives, so LUTs move between units from one
-netlist to the next. On the netlist of commit f5aaa01 (run 96) the frame
-buffers had 2,202 LUTs and the receive and transmit MACs 12,587. With
-the receive MAC's one-hot lanes (commit 46d2f4b) the lane enables and the
-write logic behind them take the names of the receive buffers' write
-inputs, so the buffers gain 854 LUTs and the MACs lose 650. The two units
-together grow from 14,937 to 14,993 LUTs (+0.4 %). The top level's growth
-is of the same kind: 1,399 of its LUTs carry the names of the ports'
-time-of-day relays (1,053 in release 1.0), and they are the ingress
-stamp's and the rewrite's logic behind those relays.
+netlist to the next. The frame buffers and the MACs together have 15,242
+LUTs against 14,937 in release 1.0 (+2.0 %): with the receive MAC's
+one-hot lanes (commit 46d2f4b) the lane enables and the write logic behind
+them take the names of the receive buffers' write inputs. The top level's
+growth is of the same kind: most of its LUTs carry the names of the
+ports' time-of-day relays and are the ingress stamp's and the rewrite's
+logic behind them.
 
-Three units grow by more than a tenth:
+Units that grow by more than a tenth:
 
-- The register bus's FFs (+352): the settings relays of the eight ports
-  (289), the configuration read register and its value (64), the copy of
-  a write's data for its answer (32) and the configuration copy's write
-  relay (38), less the configuration copy's 39 of release 1.0 and a few
-  FFs named into other units.
+- The register bus's FFs (+610): the settings relays of the eight ports
+  (289), each port's copy of a write's data (256, commit 5be12ec), the
+  configuration read register and its value (64), the copy of a write's
+  data for its answer (32) and the configuration copy's write relay (38),
+  less the configuration copy's 39 of release 1.0 and a few FFs named into
+  other units.
 - The frame buffers' LUTs and the top level's LUTs, by the names above.
 
-The frame buffers' FFs fall because the transmit buffers' first read
-register is the EBRs' own, and the time of day's count takes one carry
-chain.
+The rewrite's and stamp's FFs fall by 4,992: stages 1 to 61 of each
+port's 64-byte delay line are distributed RAM (commit 4079fce). The frame
+buffers' FFs are 204 more than on the netlist of commit 82bf1b5, all of
+them under the names of the buffers' stage enables and ready flops (89
+under the receive write stage's enable, 84 under the transmit side's
+ready), which are a few flops a port in the RTL: they are other units'
+FFs that synthesis named after the LUT that drives them.
