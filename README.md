@@ -83,7 +83,7 @@ holds. The rows below give 2.0.0's figures where they name runs 119 and
 |---|---|
 | Release 1.0.0, grade 8 | **meets every clock.** `make release` on the tree of the release (run 43, fresh clone of commit f3afbe3, netlist SHA-256 5bc0a9c9...): the committed seed 1 meets every clock with clk_core 84.20 MHz of 78.125, clk_ref 132.71 of 125, receive clocks 145.12 to 159.52, link word clocks 129.43 (transmit) and 138.31 (receive); seed 2 too (78.74, 127.34, 125.00 to 172.18, 151.17 and 134.50); seed 4 was stopped diverging; seed 6 misses clk_ref at 124.72 MHz (clk_core 79.48) and passes hold, crossings and pins. Hold (13 clocks) and the crossing check (6,729 paths, 0 errors) pass on seeds 1 and 2. Run 45, `make release` from a fresh clone of the tagged commit ea7c00e itself, gave the same figures on every seed and `release: PASS` in 1 h 16 min. `runs/full_size.md`, runs 40 to 45; `runs/release_1_0.md` |
 | Bitstream | `make release` packs every routed seed with `ecppack --usercode` of the release number (0x00020000 for 2.0.0, as in `VERSION` and the `VERSION` register) and writes the committed seed's image with its release record (SHA-256, tool versions, rebuild command). Release 2.0.0, seed 1: grade 7 (run 119) 4a137297e16c5f8644a8db1a9bcd12495b3031630945a05801f5d69e44d3789a, grade 8 (run 120) d33a47fd31c84ed22b8d494979d28acca91e80a16a2fe81de36bf1bbdfa74820. Release 1.0.0, seed 1 of run 43: 0dc7e2b9db170b225c261e62b112fdedf4f13d76472167e4cb0b24e7f9396837 |
-| Reproducibility | a second build of seed 1 from another fresh clone of commit f3afbe3 (`make pnr SEED=1` and `make bitstream-seed-1`, 35 min 30 s) gave the same image, SHA-256 0dc7e2b9..., as run 43, and so did run 45 from a clone of the tag (`runs/release_1_0.md`) |
+| Reproducibility | release 2.0.0: seed 1 at grade 7 built again from a fresh clone of commit 8ab6024 (`make pnr SEED=1 SPEED=7` and `make bitstream-seed-1 SPEED=7`, 33 min) gave the image of run 119, SHA-256 4a137297..., so the release commit builds the image of the runs made on commit 2f7761b. Release 1.0.0: a second build of seed 1 from another fresh clone of commit f3afbe3 (35 min 30 s) gave the same image, SHA-256 0dc7e2b9..., as run 43, and so did run 45 from a clone of the tag (`runs/release_1_0.md`) |
 | Pin timing on the released routing | `scripts/check_pins.py` on every release seed (`make release-check`), with G over 0 to 0.5 ns (assumed): run 43 seeds 1 and 2 pass with RGMII receive worst setup 0.041 ns (port 3) and hold 0.427 ns (port 2), RGMII transmit 0.266 ns, link receive sweep 0.048 ns, link transmit 0.044 ns; `INGRESS_CAL` 1, 1, 1, 2, 1, 2, 2, 2 ns for ports 0 to 7 (`doc/handoff.rst`). The receive clock routes of ports 6 and 7 are bound before placement and are the same on every seed. At grade 7, from the receive inputs of ports 6 and 7 routed alone and the routes of run 35 for ports 0 to 5: worst setup 0.030 ns (port 7), hold 0.222 ns (port 3) (`runs/pin_timing.md`); on the main line the receive clocks of ports 2, 3, 5, 6 and 7 are bound, and with the taps of commit 9e80c07 (49 and 52 for ports 3 and 5) every seed of runs 86 and 87 passes at both grades (worst receive setup 0.030 ns), `INGRESS_CAL` unchanged (`doc/pins.rst`) |
 | Release 2.0.0, grade 7 | **meets every clock.** `make release SPEED=7` (run 119, fresh clone of commit 2f7761b, netlist SHA-256 33b87a18..., that of commit 8ab6024): the committed seed 1 gives clk_core 78.89 MHz of 78.125, clk_ref 128.87 of 125, receive clocks 125.22 to 166.53, link word clocks 129.38 (transmit) and 138.12 (receive); seed 2 82.80, 127.19, 128.57 to 144.22, 135.57 and 128.82; seeds 4 and 6 miss clk_ref (122.55 and 124.04) and seed 4 port 0's receive clock (124.94). Hold (13 clocks, worst 0.295 ns), the crossing check (6,750 paths, 0 errors) and the pins pass on all four seeds: RGMII receive setup 0.030 ns (port 7) and hold 0.306 ns (port 3), RGMII transmit 0.293 ns, link receive sweep 0.007 ns, link transmit 0.038 ns; `INGRESS_CAL` 1, 1, 1, 2, 1, 2, 2, 2. `release: PASS` (`runs/full_size.md`, runs 111 to 120; `runs/grade7.md`). Earlier grade 7 runs passed with one seed at most (runs 76 to 117) |
 | Release 2.0.0, grade 8 | **meets every clock.** `make release` on the same netlist (run 120, fresh clone of commit 2f7761b): all four seeds pass every check; seed 1 clk_core 90.67 MHz, clk_ref 144.93, receive clocks 153.80 to 188.68, link word clocks 142.55 (transmit) and 160.75 (receive); the lowest of the four seeds are clk_core 83.04 (seed 6) and clk_ref 126.14 (seed 6). Hold worst 0.317 ns, crossings 0 errors, pins: receive setup 0.030 ns (port 3), hold 0.427 ns (port 2); `INGRESS_CAL` 1, 1, 1, 2, 1, 2, 2, 2. Earlier grade 8 passes of the main line: runs 81, 85, 89, 93, 95, 97, 107, 115 (commit 6ef3703) and 118 (commit 2e02266) |

@@ -2609,6 +2609,9 @@ clocks from 153.80, link word clocks 142.55 (transmit) and 160.75
 and the pins pass with receive setup 0.030 ns at port 3 and hold 0.427 ns
 at port 2. So one netlist, that of commits 2f7761b and 8ab6024, builds
 both images: grade 7 with seeds 1 and 2, grade 8 with all four.
+Seed 1 at grade 7 routed again from a fresh clone of commit 8ab6024
+(`make pnr SEED=1 SPEED=7`, then `make bitstream-seed-1 SPEED=7`) gave
+the image of run 119 bit for bit (SHA-256 4a137297...).
 
 The paths that decided the commits:
 
