@@ -28,6 +28,36 @@ commit ca67e84 (see Mixed traffic and MDIO reads). The first full-length
 run, at commit d222331, gave the same frame counts, the same marks within
 one word and up rates within 0.003, in 1,121 s of wall time.
 
+## Release 2.0.0, commit 8ab6024
+
+`make -C tb long LONG_JOBS=6` on a fresh clone of commit 8ab6024, the
+release commit's RTL, with seed 1, beside place-and-route runs and a CI
+run: all 27 simulations passed, and the merged summary is `12 passed, 0
+failed`. Wall time 5,583 s for the simulations, 5,702 s with the build.
+
+```
+PASS size_sweep, 2970.9 us, 22 sizes, 30712 frames each way, downstream FIFO at most 6, 2 stamps within 100 ps of a ref edge
+PASS size_sweep, 2978.8 us, 22 sizes, 24896 frames each way, downstream FIFO at most 6, 5 stamps within 100 ps of a ref edge
+PASS size_sweep, 3121.9 us, 23 sizes, 21808 frames each way, downstream FIFO at most 6, 3 stamps within 100 ps of a ref edge
+PASS rate_64, 2033.9 us, 2977 frames per port each way, down rate 1.0000 of line rate, downstream FIFO at most 6, 3 stamps within 100 ps of a ref edge
+PASS rate_65, 2033.7 us, 2942 frames per port each way, down rate 1.0000 of line rate, downstream FIFO at most 6, 3 stamps within 100 ps of a ref edge
+PASS rate_69, 2033.1 us, 2809 frames per port each way, down rate 1.0000 of line rate, downstream FIFO at most 6, 2 stamps within 100 ps of a ref edge
+PASS rate_1522, 2055.9 us, 163 frames per port each way, down rate 1.0000 of line rate, downstream FIFO at most 6
+PASS rate_2000, 2052.6 us, 124 frames per port each way, down rate 1.0000 of line rate, downstream FIFO at most 6
+PASS mixed_traffic, 2519.3 us, frames 1 to 500 of 3000 per port, 3100 frames up, 4000 down
+  (five more parts, frames 501 to 3000, each PASS)
+PASS mdio_reads, 2886.9 us, reads 1 to 100 of 1000
+  (nine more parts, reads 101 to 1000, each PASS)
+PASS bad_blocks_credit, 7019.3 us, 3000 upstream bad blocks, 3721 up frames lost in them, RX_OVERFLOW 0, 16337 frames each way after, 1 stamps within 100 ps of a ref edge
+PASS bad_blocks_down, 5414.1 us, 3000 downstream bad blocks, 3547 frames lost in them (LINK_DISCARDS +3544, LINK_FRAMING +3), LINK_LOST_WORDS +173000, then 100 and 1000 frames per port at 1.0000 and 0.9999 of line rate
+PASS reset_time_of_day, 323.1 us, SFD events in cycles 2, 5, 6, 7, 8, 9 stamped zero, 150 frames up and 184 down, 0 lost, 0 stamped zero in the 40 ns before the reset, pin-to-stamp 0 to 8 ns, 16 first transfers checked
+```
+
+The downstream FIFO reaches 6 entries where release 1.0's RTL reached 5,
+most likely through the down FIFO's extra read pointer stage
+(`READ_STAGE`, change log 2.0.0), whose level sees the reader a write
+cycle later; this was not traced.
+
 ## Release 1.0 RTL, commit 211d55f
 
 `make -C tb long LONG_JOBS=6` on a fresh clone of commit 211d55f, whose
