@@ -76,7 +76,10 @@ whose netlist is byte for byte that of commit 2f7761b (runs 119 and 120;
 commit 8ab6024 changes a simulation check only). `make release SPEED=7`
 passes with the committed seed 1 and seed 2 (run 119), and `make release`
 at grade 8 with all four seeds (run 120). `CHANGELOG.md` lists what 2.0.0
-holds. The rows below give 2.0.0's figures where they name runs 119 and
+holds. It is tagged `v2.0.0` on the commit that first holds this
+sentence; the commits after 8ab6024 change records and documents only.
+The full-length run passes on commit 8ab6024. The rows below give
+2.0.0's figures where they name runs 119 and
 120 or commit 8ab6024, and release 1.0.0's where they name earlier runs.
 
 | Item | State |
