@@ -418,13 +418,26 @@ module packer
 
   // The word is loaded on every cycle, so that group_valid does not fan out
   // to its 128 enables. It is zeroed at the rotation when no word was taken.
+  // Bytes after a record's last byte are cleared here, so that a partial
+  // word sent in the cycle in which it merges carries zeros as fill.
+  logic [15:0] beyond_bytes;
+
+  always_comb
+    for (int b = 0; b < 16; b++) beyond_bytes[b] = joined_tag.last && 4'(b) > joined_tag.end_m1;
+
   always_ff @(posedge clk)
-    for (int b = 0; b < 16; b++) merge_word[8*b +: 8] <= joined_word[8*b +: 8] ^ {8{fcs_bytes[b]}};
+    for (int b = 0; b < 16; b++)
+      if (beyond_bytes[b]) merge_word[8*b +: 8] <= '0;
+      else                 merge_word[8*b +: 8] <= joined_word[8*b +: 8] ^ {8{fcs_bytes[b]}};
 
   // BYTE PACKING
   // Each word is rotated to the current fill and merged behind the bytes
-  // already held. A record that ends with nothing behind it goes out padded
-  // with fill once the link FIFO runs low.
+  // already held. A record's partial last word with no word behind it in
+  // the group registers goes out with fill in the cycle in which it merges,
+  // because a cycle later its entry can reach the link FIFO after the link
+  // has taken the one before it and the link would send IDLE inside the
+  // record. While the link FIFO shows HOLD_LEVEL entries it is held instead,
+  // and the flush sends it once the level falls.
   logic [127:0] held;
   logic [3:0]   fill;
   logic [6:0]   held_cost;
@@ -440,6 +453,9 @@ module packer
   logic [127:0] emit_payload;
   logic [3:0]   emit_code_low, emit_code_high;
   logic [6:0]   emit_cost;
+  logic         tail_now;         // partial last word sent as it merges
+
+  assign tail_now = merge_tag.valid & merge_tag.last & ~total[4] & ~group_valid & ~fifo_ahead;
 
   // Each quarter of the output lanes has its own copy of the word's valid,
   // so that the copy can be placed with its 32 bits of the rotation; one
@@ -472,11 +488,12 @@ module packer
     emit_cost      = held_cost;
 
     if (merge_tag.valid) begin
-      emit = total[4];
+      emit = total[4] | tail_now;
       if (merge_tag.first) begin
         if (fill[3]) emit_code_high = CODE_START | {1'b0, fill[2:0]};
         else         emit_code_low  = CODE_START | {1'b0, fill[2:0]};
       end
+      if (tail_now && total <= 5'd8) emit_code_high = CODE_IDLE;
       if (merge_tag.last && total <= 5'd16) emit_cost = merge_tag.cost;
     end else if (flush) begin
       emit = 1'b1;
@@ -495,7 +512,11 @@ module packer
       entry_valid <= 1'b0;
     end else begin
       entry_valid <= emit;
-      if (merge_tag.valid) begin
+      if (tail_now) begin
+        boundary  <= 1'b1;
+        fill      <= '0;
+        held_cost <= '0;
+      end else if (merge_tag.valid) begin
         boundary <= merge_tag.last;
         fill     <= total[3:0];
         if (total[4]) held_cost <= (merge_tag.last && total > 5'd16) ? merge_tag.cost : 7'd0;
