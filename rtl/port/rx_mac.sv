@@ -190,7 +190,15 @@ module rx_mac
   logic        below_max;           // byte_count < MAX_FRAME, kept as a flop
   logic [31:0] crc;
   logic        frame_rx_error;
+  logic        preamble_error;      // RX_ER on a byte ahead of the SFD
   logic        frame_dropped;       // buffer full or not ready
+
+  // RX_ER on a preamble byte or on the SFD marks the frame that follows
+  // as errored too, as it does on any byte after the SFD.
+  always_ff @(posedge clk or posedge rst_local)
+    if (rst_local)                    preamble_error <= 1'b0;
+    else if (!gmii_dv || sfd_seen)    preamble_error <= 1'b0;
+    else if (gmii_er)                 preamble_error <= 1'b1;
 
   always_ff @(posedge clk or posedge rst_local)
     if (rst_local) begin
@@ -202,7 +210,7 @@ module rx_mac
       byte_count     <= '0;
       below_max      <= 1'b1;
       crc            <= '1;
-      frame_rx_error <= 1'b0;
+      frame_rx_error <= preamble_error || gmii_er;
     end else if (frame_byte) begin
       if (byte_count <= 11'(MAX_FRAME)) byte_count <= byte_count + 11'd1;
       below_max <= byte_count < 11'(MAX_FRAME - 1);
