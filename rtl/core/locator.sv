@@ -17,6 +17,7 @@ module locator
   output logic [BUF_DATA_W-1:0]              wr_data,
   output logic [PORTS-1:0][BUF_PTR_W-1:0]    wr_commit,
   input  logic [PORTS-1:0][BUF_PTR_W-1:0]    wr_released,
+  input  logic [PORTS-1:0]                   port_reset,    // RESET[p], a core register
 
   // register bus
   output logic                               reg_valid,
@@ -891,7 +892,6 @@ module locator
       reg_accounted <= '0;
       reg_valid     <= 1'b0;
       reg_request   <= '0;
-      port_counts   <= '0;
       bump          <= '0;
       link_discards <= '0;
       lost_words    <= '0;
@@ -902,11 +902,6 @@ module locator
       bad_done    <= 1'b0;
       reg_valid   <= 1'b0;
       bump        <= '0;
-
-      // An incrementer per counter: a shared one read its counter through a
-      // 16-way mux across the locator (12.85 ns in run 24).
-      for (int i = 0; i < 2 * PORTS; i++)
-        if (bump[i]) port_counts[i] <= port_counts[i] + 32'd1;
 
       if (push) tail <= tail + 6'd1;
       if (done.mark) mark_wait <= 1'b1;
@@ -965,6 +960,29 @@ module locator
       for (int p = 0; p < PORTS; p++)
         if (!wr_ready[p]) wr_commit[p] <= '0;
     end
+
+  // PORT COUNTERS
+  // A port's two counters clear when its RESET bit is set, and again with
+  // the locator's reset, then count on while the bit stays set. The clear
+  // is synchronous so that it maps onto the flops' own reset beside each
+  // incrementer, and it wins over a count in the same cycle. An incrementer
+  // per counter: a shared one read its counter through a 16-way mux across
+  // the locator (12.85 ns in run 24).
+  logic [PORTS-1:0] port_reset_last, counts_clear;
+
+  always_ff @(posedge clk or posedge rst_local)
+    if (rst_local) begin
+      port_reset_last <= '0;
+      counts_clear    <= '1;
+    end else begin
+      port_reset_last <= port_reset;
+      counts_clear    <= port_reset & ~port_reset_last;
+    end
+
+  always_ff @(posedge clk)
+    for (int i = 0; i < 2 * PORTS; i++)
+      if (counts_clear[i / 2]) port_counts[i] <= '0;
+      else if (bump[i])        port_counts[i] <= port_counts[i] + 32'd1;
 
   logic [1:0] framing_events;
   assign framing_events = 2'(framing_read) + 2'(framing_decide) + 2'(framing_aligned);

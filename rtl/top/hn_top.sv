@@ -406,7 +406,7 @@ module hn_top
     .clk(clk_core), .rst(rst_core),
     .fifo_valid(down_rd_valid), .fifo_data(down_rd_data), .fifo_pop(down_rd_en),
     .wr_ready(tx_wr_ready_far), .wr_en(tx_wr_en), .wr_addr(tx_wr_addr), .wr_data(tx_wr_data),
-    .wr_commit(tx_wr_commit), .wr_released(tx_wr_released),
+    .wr_commit(tx_wr_commit), .wr_released(tx_wr_released), .port_reset,
     .reg_valid, .reg_request, .reg_ready, .reg_accounted,
     .port_limit, .up_grant, .far_pause, .link_up,
     .stats(locator_stats)

@@ -10,6 +10,7 @@ module tb_locator;
   logic                            fifo_valid = 0, fifo_pop;
   logic [143:0]                    fifo_data = '0;
   logic [PORTS-1:0]                wr_ready = '1, wr_en;
+  logic [PORTS-1:0]                port_reset = '0;
   logic [BUF_ADDR_W-1:0]           wr_addr;
   logic [BUF_DATA_W-1:0]           wr_data;
   logic [PORTS-1:0][BUF_PTR_W-1:0] wr_commit, wr_released = '0;
