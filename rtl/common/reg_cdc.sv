@@ -14,6 +14,7 @@ module reg_cdc #(
 
   input  logic                   dst_clk,
   input  logic                   dst_rst,
+  input  logic                   dst_hold,    // a read waits while set
   output logic [INDEX_WIDTH-1:0] dst_index,
   output logic                   dst_read,    // pulse, dst_value is taken VALUE_LATENCY cycles later
   input  logic [31:0]            dst_value
@@ -99,7 +100,7 @@ module reg_cdc #(
       ack_toggle <= 1'b0;
       held_value <= '0;
     end else begin
-      read_pipe <= {read_pipe[VALUE_LATENCY-1:0], request_at_dst != ack_toggle && read_pipe == '0};
+      read_pipe <= {read_pipe[VALUE_LATENCY-1:0], request_at_dst != ack_toggle && read_pipe == '0 && !dst_hold};
       if (read_pipe[VALUE_LATENCY]) held_value <= dst_value;
       if (read_pipe[VALUE_LATENCY]) ack_toggle <= ~ack_toggle;
     end

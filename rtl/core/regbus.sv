@@ -8,6 +8,7 @@ module regbus
   input  logic rst,
   input  logic ref_clk,
   input  logic ref_rst,
+  input  logic tod_held,                      // the time of day's reset, asserted from any domain
   input  logic [PORTS-1:0] config_rst,        // ref, copies beside the ports
   input  logic [PORTS-1:0] rx_clk,
   input  logic [PORTS-1:0] rx_rst,
@@ -466,7 +467,7 @@ module regbus
     reg_cdc #(.INDEX_WIDTH(3), .VALUE_LATENCY(STAT_LATENCY)) u_cdc (
       .clk, .rst(rst_crossing), .request(rx_request[p]), .index(offset[2:0]),
       .done(rx_done[p]), .error(rx_error[p]), .value(rx_value[p]),
-      .dst_clk(rx_clk[p]), .dst_rst(rx_rst[p]), .dst_index(rx_stat_index[p]),
+      .dst_clk(rx_clk[p]), .dst_rst(rx_rst[p]), .dst_hold(1'b0), .dst_index(rx_stat_index[p]),
       .dst_read(rx_stat_read[p]), .dst_value(rx_stat_value[p])
     );
   end
@@ -490,10 +491,19 @@ module regbus
 
   reset_local ref_crossing_reset (.clk, .rst_in(rst_local), .rst_out(rst_ref_crossing));
 
+  // Every reference-side access waits while the time of day is in reset,
+  // so a command written right behind RESET bit 9 reaches the counter after
+  // its release and is not dropped there. The reset rises from the core
+  // pulse at least four core cycles before the next request's toggle
+  // leaves, and both pass two flops here.
+  logic tod_held_ref;
+
+  sync_bit #(.RESET_VALUE(1'b1)) tod_held_sync (.clk(ref_clk), .rst(ref_rst), .d(tod_held), .q(tod_held_ref));
+
   reg_cdc #(.INDEX_WIDTH(8), .VALUE_LATENCY(8)) u_ref_cdc (
     .clk, .rst(rst_ref_crossing), .request(ref_request), .index(ref_index),
     .done(ref_done), .error(ref_error), .value(ref_value),
-    .dst_clk(ref_clk), .dst_rst(ref_rst), .dst_index(ref_dst_index), .dst_read(ref_read),
+    .dst_clk(ref_clk), .dst_rst(ref_rst), .dst_hold(tod_held_ref), .dst_index(ref_dst_index), .dst_read(ref_read),
     .dst_value(ref_dst_value)
   );
 

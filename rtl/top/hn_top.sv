@@ -478,7 +478,7 @@ module hn_top
                    far_pause, far_lock, rx_state};
 
   regbus u_regbus (
-    .clk(clk_core), .rst(rst_core), .ref_clk(clk_ref), .ref_rst(rst_ref_bus), .config_rst,
+    .clk(clk_core), .rst(rst_core), .ref_clk(clk_ref), .ref_rst(rst_ref_bus), .tod_held(rst_tod), .config_rst,
     .rx_clk, .rx_rst,
     .reg_valid, .reg_request, .reg_ready, .reg_outstanding,
     .resp_valid, .resp_header, .resp_ready,
@@ -506,5 +506,12 @@ module hn_top
     .seconds(tod_seconds), .nanoseconds(tod_nanoseconds), .fraction(tod_fraction),
     .pps
   );
+
+`ifndef SYNTHESIS
+  // CHECKS (simulation only)
+  always @(posedge clk_ref)
+    if (rst_tod && (tod_load || tod_step))
+      $error("hn_top: a time-of-day command reached the counter while its reset was asserted");
+`endif
 
 endmodule

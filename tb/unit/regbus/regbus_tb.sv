@@ -45,7 +45,7 @@ module regbus_tb;
   logic [21*32-1:0] locator_stats;
 
   regbus u_regbus (
-    .clk(core_clk), .rst, .ref_clk, .ref_rst, .config_rst({PORTS{ref_rst}}), .rx_clk,
+    .clk(core_clk), .rst, .ref_clk, .ref_rst, .tod_held(ref_rst | tod_reset), .config_rst({PORTS{ref_rst}}), .rx_clk,
     .rx_rst(rx_rst | port_reset),
     .reg_valid, .reg_request, .reg_ready, .reg_outstanding,
     .resp_valid, .resp_header, .resp_ready,
