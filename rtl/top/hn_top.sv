@@ -74,11 +74,13 @@ module hn_top
   logic [47:0] tod_seconds;
   logic [29:0] tod_nanoseconds;
   logic [31:0] tod_fraction;
-  logic [TOD_BRANCHES-1:0][TOD_WIDTH-1:0] tod_branch;
+  logic        tod_restarted;              // no load or step since the counter's reset
+  logic [TOD_BRANCHES-1:0][TOD_WIDTH:0] tod_branch;   // the restart flag on top
   logic rst_tod;                           // the counter's reset, RESET bit 9 or clk_ref's
 
-  tod_copy #(.WIDTH(TOD_WIDTH)) u_tod_branch [TOD_BRANCHES-1:0] (
-    .clk(clk_ref), .d({tod_seconds[31:0], tod_nanoseconds, tod_fraction[31:16]}), .q(tod_branch)
+  tod_copy #(.WIDTH(TOD_WIDTH + 1)) u_tod_branch [TOD_BRANCHES-1:0] (
+    .clk(clk_ref), .d({tod_restarted, tod_seconds[31:0], tod_nanoseconds, tod_fraction[31:16]}),
+    .q(tod_branch)
   );
 
   // PORTS
@@ -159,14 +161,14 @@ module hn_top
 
     // TIME-OF-DAY LEAVES
     logic [TOD_WIDTH-1:0] tod_egress;
-    logic [61:0]          tod_ingress;   // {seconds[31:0], nanoseconds}
+    logic [62:0]          tod_ingress;   // {restarted, seconds[31:0], nanoseconds}
 
     tod_copy #(.WIDTH(TOD_WIDTH)) u_tod_egress (
-      .clk(clk_ref), .d(tod_branch[p / 2]), .q(tod_egress)
+      .clk(clk_ref), .d(tod_branch[p / 2][TOD_WIDTH-1:0]), .q(tod_egress)
     );
 
-    tod_copy #(.WIDTH(62)) u_tod_ingress (
-      .clk(clk_ref), .d(tod_branch[p / 2][77:16]), .q(tod_ingress)
+    tod_copy #(.WIDTH(63)) u_tod_ingress (
+      .clk(clk_ref), .d(tod_branch[p / 2][78:16]), .q(tod_ingress)
     );
 
     // Flags of the seconds' high 29 bits, registered with the copy, for the
@@ -301,7 +303,8 @@ module hn_top
 
     ingress_stamp u_ingress_stamp (
       .clk(clk_ref), .rst(rst_port_ref), .tod_rst(rst_tod_port),
-      .sfd_toggle, .tod_seconds(tod_ingress[61:30]), .tod_nanoseconds(tod_ingress[29:0]),
+      .sfd_toggle, .tod_restarted(tod_ingress[62]), .tod_seconds(tod_ingress[61:30]),
+      .tod_nanoseconds(tod_ingress[29:0]),
       .tod_high_zero, .tod_high_ones, .ingress_cal(ingress_cal[p]),
       .stamp_toggle, .stamp_time
     );
@@ -504,7 +507,7 @@ module hn_top
     .load_nanoseconds(tod_load_nanoseconds), .step(tod_step),
     .step_nanoseconds(tod_step_nanoseconds),
     .seconds(tod_seconds), .nanoseconds(tod_nanoseconds), .fraction(tod_fraction),
-    .pps
+    .restarted(tod_restarted), .pps
   );
 
 `ifndef SYNTHESIS

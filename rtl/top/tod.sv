@@ -13,6 +13,7 @@ module tod (
   output logic [47:0] seconds,
   output logic [29:0] nanoseconds,
   output logic [31:0] fraction,
+  output logic        restarted,           // no load or step since reset, with the outputs
   output logic        pps
 );
 
@@ -125,6 +126,7 @@ module tod (
   logic [47:0] work_seconds;
   logic [32:0] work_nanoseconds;          // signed
   logic [2:0]  step_count;
+  logic        offset_restarted;
   (* keep *) logic [32:0] load_step_sum, offset_step_sum;
 
   assign load_step_sum   = {3'd0, load_nanoseconds} + {step_nanoseconds[31], step_nanoseconds};
@@ -137,6 +139,7 @@ module tod (
       work_seconds       <= '0;
       work_nanoseconds   <= '0;
       step_count         <= '0;
+      offset_restarted   <= 1'b1;
     end else begin
       if (step) begin
         work_seconds     <= load ? load_seconds : offset_seconds;
@@ -156,10 +159,12 @@ module tod (
       if (load) begin
         offset_seconds     <= load_seconds;
         offset_nanoseconds <= load_nanoseconds;
+        offset_restarted   <= 1'b0;
         if (!step) step_count <= '0;
       end else if (step_count == 3'd1) begin
         offset_seconds     <= work_seconds;
         offset_nanoseconds <= work_nanoseconds[29:0];
+        offset_restarted   <= 1'b0;
       end
     end
 
@@ -172,6 +177,7 @@ module tod (
   logic [29:0] wrap_nanoseconds;
   logic        sum_pending;
   logic [1:0]  wrap_carry;
+  logic        sum_restarted, wrap_restarted;
 
   assign wrap_difference = sum_nanoseconds - SECOND;
 
@@ -188,21 +194,27 @@ module tod (
       seconds          <= '0;
       nanoseconds      <= '0;
       fraction         <= '0;
+      sum_restarted    <= 1'b1;
+      wrap_restarted   <= 1'b1;
+      restarted        <= 1'b1;
       pps              <= 1'b0;
     end else begin
       sum_nanoseconds  <= {1'b0, base_nanoseconds} + {1'b0, offset_nanoseconds} + 31'(carry_pending);
       sum_seconds      <= base_seconds + offset_seconds;
       sum_fraction     <= base_fraction;
       sum_pending      <= second_pending;
+      sum_restarted    <= offset_restarted;
 
       wrap_carry       <= {1'b0, !wrap_difference[30]} + {1'b0, sum_pending};
       wrap_nanoseconds <= wrap_difference[30] ? sum_nanoseconds[29:0] : wrap_difference[29:0];
       wrap_seconds     <= sum_seconds;
       wrap_fraction    <= sum_fraction;
+      wrap_restarted   <= sum_restarted;
 
       seconds          <= wrap_seconds + 48'(wrap_carry);
       nanoseconds      <= wrap_nanoseconds;
       fraction         <= wrap_fraction;
+      restarted        <= wrap_restarted;
 
       pps              <= nanoseconds < PPS_HIGH;
     end

@@ -23,7 +23,7 @@ module tod_cover (
 
   tod u_tod (
     .clk, .rst, .rate, .load, .load_seconds, .load_nanoseconds, .step, .step_nanoseconds,
-    .seconds, .nanoseconds, .fraction, .pps
+    .seconds, .nanoseconds, .fraction, .restarted(), .pps
   );
 
   // COUNTING AFTER RESET

@@ -30,7 +30,7 @@ module tod_release_miter (
   tod u_current (
     .clk, .rst, .rate, .load, .load_seconds, .load_nanoseconds, .step, .step_nanoseconds,
     .seconds(current_seconds), .nanoseconds(current_nanoseconds), .fraction(current_fraction),
-    .pps(current_pps)
+    .restarted(), .pps(current_pps)
   );
 
   // STATE OF BOTH COUNTERS

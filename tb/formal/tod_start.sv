@@ -18,7 +18,7 @@ module tod_start (
 
   tod u_tod (
     .clk, .rst, .rate, .load, .load_seconds, .load_nanoseconds, .step, .step_nanoseconds,
-    .seconds(), .nanoseconds(), .fraction(), .pps()
+    .seconds(), .nanoseconds(), .fraction(), .restarted(), .pps()
   );
 
 endmodule

@@ -103,7 +103,7 @@ module regbus_tb;
     .clk(ref_clk), .rst(ref_rst | tod_reset), .rate(tod_rate),
     .load(tod_load), .load_seconds(tod_load_seconds), .load_nanoseconds(tod_load_nanoseconds),
     .step(tod_step), .step_nanoseconds(tod_step_nanoseconds),
-    .seconds(), .nanoseconds(), .fraction(), .pps()
+    .seconds(), .nanoseconds(), .fraction(), .restarted(), .pps()
   );
 
   // STATISTICS

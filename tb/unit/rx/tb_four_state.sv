@@ -24,7 +24,7 @@ module tb_four_state;
     .sfd_toggle(sfd_toggle), .stamp_toggle(stamp_toggle), .stamp_time(stamp_time), .stats(stats));
 
   ingress_stamp stamp (
-    .clk(ref_clk), .rst(ref_rst), .tod_rst(1'b0), .sfd_toggle(sfd_toggle), .tod_seconds(32'd7),
+    .clk(ref_clk), .rst(ref_rst), .tod_rst(1'b0), .tod_restarted(1'b1), .sfd_toggle(sfd_toggle), .tod_seconds(32'd7),
     .tod_nanoseconds(30'd100), .tod_high_zero(1'b1), .tod_high_ones(1'b0), .ingress_cal(32'd0), .stamp_toggle(stamp_toggle), .stamp_time(stamp_time));
 
   frame_buffer #(.WR_STAGES(2), .RD_STAGES(0)) buffer (

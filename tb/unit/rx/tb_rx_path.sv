@@ -64,7 +64,7 @@ module tb_rx_path;
   always @(sfd_toggle) sfd_toggle_routed <= #(toggle_delay) sfd_toggle;
 
   ingress_stamp stamp (
-    .clk(ref_clk), .rst(ref_rst), .tod_rst(1'b0), .sfd_toggle(sfd_toggle_routed),
+    .clk(ref_clk), .rst(ref_rst), .tod_rst(1'b0), .tod_restarted(1'b1), .sfd_toggle(sfd_toggle_routed),
     .tod_seconds(tod_tree[TOD_TREE_DEPTH-1][61:30]), .tod_nanoseconds(tod_tree[TOD_TREE_DEPTH-1][29:0]),
     .tod_high_zero(tod_tree[TOD_TREE_DEPTH-1][61:33] == '0), .tod_high_ones(&tod_tree[TOD_TREE_DEPTH-1][61:33]),
     .ingress_cal, .stamp_toggle, .stamp_time);

@@ -16,7 +16,7 @@ module tb_stamp_first_event;
   always #4 clk = ~clk;
 
   ingress_stamp stamp (
-    .clk, .rst, .tod_rst(1'b0), .sfd_toggle, .tod_seconds(32'(TOD_SECONDS)),
+    .clk, .rst, .tod_rst(1'b0), .tod_restarted(1'b1), .sfd_toggle, .tod_seconds(32'(TOD_SECONDS)),
     .tod_nanoseconds(30'(TOD_NANOSECONDS)),
     .tod_high_zero(32'(TOD_SECONDS) >> 3 == 0), .tod_high_ones(&(32'(TOD_SECONDS) >> 3 | 32'hE000_0000)), .ingress_cal, .stamp_toggle, .stamp_time);
 

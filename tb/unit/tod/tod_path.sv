@@ -21,7 +21,7 @@ module tod_path (
 
   tod u_tod (
     .clk, .rst, .rate, .load, .load_seconds, .load_nanoseconds, .step, .step_nanoseconds,
-    .seconds, .nanoseconds, .fraction, .pps
+    .seconds, .nanoseconds, .fraction, .restarted(), .pps
   );
 
   tod_copy u_tod_branch (.clk, .d({seconds[31:0], nanoseconds, fraction[31:16]}), .q(branch));
