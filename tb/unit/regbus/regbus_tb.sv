@@ -512,7 +512,7 @@ module regbus_tb;
 
     // global registers
     expect_read(16'h0000, 32'h484E_4943);
-    expect_read(16'h0001, 32'h0002_0000);
+    expect_read(16'h0001, 32'h0002_0001);
     expect_read(16'h0002, 32'h0);
     write_register(16'h0002, 32'hDEAD_BEEF);
     expect_read(16'h0002, 32'hDEAD_BEEF);
