@@ -105,7 +105,7 @@ port ``p``                ``RESET[p]``, level                Receive MAC, ingres
 transmit buffer ``p``     header parity error in the MAC     The read side resets for four cycles, the buffer is emptied through its handshake and refills from the next record.
 receive buffer ``p``      header parity error, read stage    As above, on the receive buffer.
 link                      ``RESET[8]``, clock loss           The link receive domain and the downstream link FIFO reset. The receiver then writes a lock-loss report, and the locator drops every uncommitted record and the one in progress and counts them in ``LINK_DISCARDS``. Records that had not reached the locator return only as words, through the host's counts in ``LINK_LOST_WORDS``. The packer holds its records, and the link retrains within 1 ms. The link transmitter keeps its spent count. Ports keep running, no count is reset, and a loss of lock counts once in ``LINK_RETRAINS``.
-time of day               ``RESET[9]``                       The time restarts at zero seconds. Stamps and corrections go on with the new time, PPS waits for the next second. A frame whose SFD reaches the ingress stamp before the new time has passed the ingress latency is stamped zero, and so can a frame whose SFD is at the pins less than 32 ns before the reset.
+time of day               ``RESET[9]``                       The time restarts at zero seconds, and pps is high for the first 100 ms of the restarted second 0. Stamps and corrections go on with the new time. A frame whose SFD reaches the ingress stamp before the new time has passed the ingress latency is stamped zero, and so can a frame whose SFD is at the pins less than 32 ns before the reset.
 ``rgmii_rxc[p]`` stopped  cable pulled                       Only domain ``rxN`` freezes. The packer reads what was committed and then skips the port. A read of its statistics ends with the error flag after 4096 core cycles.
 reference                 system reset                       Every transmit MAC is held and its frame on the wire is cut. The transmit buffers are emptied through their handshakes, the time restarts at zero and PLL B restarts, so the link retrains. A frame whose SFD arrives in the reset or within 16 ``clk_ref`` cycles of the release can come without a time stamp and counts in ``RX_NO_STAMP``.
 core                      system reset                       The locator, packer, register bus and every rxN domain are reset, and the link receive side starts again. The transmit buffers are emptied through their handshakes, so a frame on the wire is cut. Port settings return to their reset values.

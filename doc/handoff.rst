@@ -131,7 +131,7 @@ Step  Host                                                            Adapter   
                                                                       100 us after it has aligned. Both ends reach lock and carry records within 1 ms, and the    training rules. Specification, Budgets
                                                                       testbench sees lock 182 us after reset
 3     takes its starting counts from the adapter's first good block   ``limit_c`` of each port, the spent count and the register count in the side channel        interface note, Credits
-4     reads ``ID`` and ``VERSION``, then ``STATUS``                   ``0x484E4943``, ``0x00010000``. ``STATUS``: receiver state 2 (locked), far lock, PLL A and  interface note, Registers
+4     reads ``ID`` and ``VERSION``, then ``STATUS``                   ``0x484E4943``, ``0x00020001``. ``STATUS``: receiver state 2 (locked), far lock, PLL A and  interface note, Registers
                                                                       PLL B lock, the receive clock of every PHY that runs, and port ready
 5     waits 13.4 ms after the first lock, then sets the PHYs by MDIO  ``phy_rst_n`` rises 13.4 ms after the system reset, which ends before the lock. One MDIO    interface note, Registers and Where
                                                                       access at a time, holding the requests behind it                                            requests meet
@@ -154,7 +154,7 @@ Write                 What the host sees                                        
 ``RESET[p]`` cleared  The port runs again. Frames begun before its first ready are dropped                                                              Clock and reset plan, Resets
 ``RESET[8]``          The link retrains within 1 ms. Ports keep running and no count is reset. ``LINK_RETRAINS`` counts one. Records in flight          Clock and reset plan, Resets
                       count in ``LINK_DISCARDS``, and those that had not reached the locator return only as words, in ``LINK_LOST_WORDS``
-``RESET[9]``          The time restarts at zero seconds, and PPS waits for the next second                                                              Clock and reset plan, Resets
+``RESET[9]``          The time restarts at zero seconds, and pps is high for the first 100 ms of the restarted second 0                                 Clock and reset plan, Resets
 ====================  ================================================================================================================================  ====================================
 
 A link that drops for any other reason retrains in the same way, and the

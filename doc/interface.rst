@@ -291,7 +291,7 @@ Global registers, core domain unless noted:
 Address      Name                 Access  Reset           Fields
 ===========  ===================  ======  ==============  =======================================================================================================================================================================================================================================
 ``0x0000``   ``ID``               RO      ``0x484E4943``
-``0x0001``   ``VERSION``          RO      ``0x00020000``
+``0x0001``   ``VERSION``          RO      ``0x00020001``
 ``0x0002``   ``SCRATCH``          RW      0
 ``0x0003``   ``RESET``            RW      0               ``[7:0]`` port ``p`` held in reset while set. ``[8]`` link reset, ``[9]`` time-of-day reset, both self-clearing
 ``0x0004``   ``STATUS``           RO                      ``[1:0]`` receiver state (0 searching, 1 aligned, 2 locked), ``[2]`` far lock, ``[3]`` far pause, ``[4]`` pause sent, ``[5]`` PLL A lock, ``[6]`` PLL B lock, ``[15:8]`` port ``p`` receive clock running, ``[23:16]`` port ``p`` ready
@@ -363,7 +363,7 @@ counter read against an increment         The 32-bit value is taken whole in the
 counter clearing against an increment     Port counters are cleared only by their port's reset, which wins. Global counters are cleared only by the system reset, so a link reset or a lost forwarded clock leaves ``LINK_BAD_BLOCKS`` and ``LINK_RETRAINS`` unchanged and counts the loss of lock once.
 time-of-day step against a time stamp     A load or a step takes effect on one reference clock edge, with seconds, nanoseconds and fraction together, so every stamp and correction sees wholly the old or wholly the new time. ``TOD_NS`` snapshots the three fields together. ``pps`` follows the counter one reference cycle later, stamps and corrections two cycles later.
 load and step in one ``TOD_CMD`` write    Two edges, load first. The set time takes effect on one edge and the step four reference cycles (32 ns) later, so from then on the time is the set time plus the step plus the cycles since the load. Snapshots, ``pps``, stamps and corrections in between see the set time without the step. A host that needs one edge loads the set time with the step added.
-``pps`` against the time of day           ``pps`` is registered from the counter. It rises on the reference edge that ends the counter's first cycle in a new second (by rollover, load or step), and so marks the second value in that second, ``T0`` plus 8 ns plus ``TOD_RATE``, where ``T0`` is the first. It falls on the edge that ends the first cycle at or past 100 ms. The table below gives the other observers.
+``pps`` against the time of day           ``pps`` is registered from the counter. It rises on the reference edge that ends the counter's first cycle in a new second (by rollover, load, step or reset), and so marks the second value in that second, ``T0`` plus 8 ns plus ``TOD_RATE``, where ``T0`` is the first. It falls on the edge that ends the first cycle at or past 100 ms. The table below gives the other observers.
 upstream credit against a port reset      The spent count is not changed by a port reset. A record whose first word has left the port's read stage is finished with zeros in place of the words not yet handed out, so the host sees a bad FCS and the credit stays spent. Records not yet begun leave with the buffer and are never spent.
 host-to-port credit against a port reset  ``limit`` stays correct because ``held`` falls to zero, and records for the port are discarded and accounted while it is in reset. The order is free.
 port reset against a statistics read      While the port is in reset a read of its receive statistics ends with the error flag after 4096 core cycles. Transmit statistics read normally.
