@@ -98,10 +98,10 @@ a leaf of zero and stamped zero, unless ``INGRESS_CAL`` is below -32 ns
 
 The register bus resets parts of the adapter on their own:
 
-========================  =================================  ===========================================================================================================================================================================================================================================================================================================================================================================
+========================  =================================  ===============================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================
 Reset                     Source                             What it does alone
-========================  =================================  ===========================================================================================================================================================================================================================================================================================================================================================================
-port ``p``                ``RESET[p]``, level                Receive MAC, ingress stamp, transmit MAC and both buffers of port ``p`` are held. Both buffers are emptied through their handshakes, a frame on the wire is cut (the partner counts a bad frame), records for the port are discarded by the locator and counted, the credit limit rises by the words freed, and the port's statistics clear. The other ports do not notice.
+========================  =================================  ===============================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================
+port ``p``                ``RESET[p]``, level                Receive MAC, ingress stamp, transmit MAC and both buffers of port ``p`` are held. Both buffers are emptied through their handshakes, a frame on the wire is cut (the partner counts a bad frame), records for the port are discarded by the locator and counted, the credit limit rises by the words freed, and the port's statistics clear. TXC stops while the port is held. The other ports do not notice.
 transmit buffer ``p``     header parity error in the MAC     The read side resets for four cycles, the buffer is emptied through its handshake and refills from the next record.
 receive buffer ``p``      header parity error, read stage    As above, on the receive buffer.
 link                      ``RESET[8]``, clock loss           The link receive domain and the downstream link FIFO reset. The receiver then writes a lock-loss report, and the locator drops every uncommitted record and the one in progress and counts them in ``LINK_DISCARDS``. Records that had not reached the locator return only as words, through the host's counts in ``LINK_LOST_WORDS``. The packer holds its records, and the link retrains within 1 ms. The link transmitter keeps its spent count. Ports keep running, no count is reset, and a loss of lock counts once in ``LINK_RETRAINS``.
@@ -109,7 +109,7 @@ time of day               ``RESET[9]``                       The time restarts a
 ``rgmii_rxc[p]`` stopped  cable pulled                       Only domain ``rxN`` freezes. The packer reads what was committed and then skips the port. A read of its statistics ends with the error flag after 4096 core cycles.
 reference                 system reset                       Every transmit MAC is held and its frame on the wire is cut. The transmit buffers are emptied through their handshakes, the time restarts at zero and PLL B restarts, so the link retrains. A frame whose SFD arrives in the reset or within 16 ``clk_ref`` cycles of the release can come without a time stamp and counts in ``RX_NO_STAMP``.
 core                      system reset                       The locator, packer, register bus and every rxN domain are reset, and the link receive side starts again. The transmit buffers are emptied through their handshakes, so a frame on the wire is cut. Port settings return to their reset values.
-========================  =================================  ===========================================================================================================================================================================================================================================================================================================================================================================
+========================  =================================  ===============================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================
 
 Core and reference resets come only with the system reset, and their rows
 give what each does alone. A frame cut on the wire by a reset ends without
@@ -127,10 +127,10 @@ For a register crossing, cycle 0 is the first cycle of the destination
 domain out of reset. A buffer or FIFO is empty after a reset, so its read
 side can transfer only once the first data has crossed.
 
-=========================  ==============  ===============================================================================================================
+=========================  ==============  =======================================================================================================================================================================
 Side                       Unit            First transfer
-=========================  ==============  ===============================================================================================================
-receive buffer write       receive MAC     cycle 22, the first data word of a frame whose SFD reaches the MAC in cycle 0. A frame begun earlier is dropped
+=========================  ==============  =======================================================================================================================================================================
+receive buffer write       receive MAC     cycle 22, the first data word of a frame whose SFD reaches the MAC in cycle 0. A frame begun earlier is dropped and may count once in ``RX_FCS_ERRORS`` or ``RX_RUNTS``
 receive buffer read        read stage      the cycle in which the first commit reaches the read side
 transmit buffer write      locator         six cycles after the first word of a record leaves S1 in cycle 0 or later. A record begun earlier is discarded
 transmit buffer read       transmit MAC    two cycles after the first commit reaches the read side, through the MAC's copy of the commit pointer and its read request register
@@ -142,7 +142,7 @@ SFD event, ref side        ingress stamp   cycle 3, from a level that the receiv
 register read, rxN or ref  ``reg_cdc``     cycle 3 for a request open at the release
 configuration, ref side    ``cdc_bundle``  cycle 3, because the core side always holds a request open
 configuration, core side   ``cdc_bundle``  cycle 0
-=========================  ==============  ===============================================================================================================
+=========================  ==============  =======================================================================================================================================================================
 
 The reset cases of the testbench place a transfer in the cycle of the table
 after every release, except in the three cases below, which the design

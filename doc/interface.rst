@@ -149,8 +149,8 @@ that interlock with them:
   searching sees training for at least that long. Then it sends blocks.
 * A receiver that has been aligned for 400 us without block lock returns to
   searching.
-* A transmitter whose receiver is locked and that has not seen the far end's
-  lock flag for 100 us sends training for 16 us and then blocks again.
+* A transmitter that has sent blocks for 100 us while locked without seeing
+  the far end's lock flag sends training for 16 us and then blocks again.
 * A transmitter starts a record only while its receiver is locked, the far
   end's last good block showed the lock flag and no pause, and credit allows.
 * A receiver that loses alignment or lock returns to searching. Records in
@@ -303,17 +303,17 @@ Address      Name                 Access  Reset           Fields
 ``0x0011``   ``TOD_SET_SEC_LO``   RW      0               seconds ``[31:0]`` to load
 ``0x0012``   ``TOD_SET_NS``       RW      0               nanoseconds to load, below 10^9
 ``0x0013``   ``TOD_STEP``         RW      0               signed step in nanoseconds
-``0x0014``   ``TOD_CMD``          WO                      ``[0]`` load the set value, ``[1]`` apply the step, the load first when both are set (see Where requests meet). Reads as zero
+``0x0014``   ``TOD_CMD``          WO                      ``[0]`` load the set value, fraction zero, ``[1]`` apply the step, the load first when both are set (see Where requests meet). Reads as zero
 ``0x0015``   ``TOD_RATE``         RW      0               signed rate adjust, 2^-32 ns added every 8 ns cycle
 ``0x0020``   ``LINK_BAD_BLOCKS``  RO      0               blocks with a bad CRC or counter gap while locked
 ``0x0021``   ``LINK_RETRAINS``    RO      0               losses of lock, including those caused by a lost forwarded clock or a link reset
-``0x0022``   ``LINK_FRAMING``     RO      0               framing errors (bad code or record type)
+``0x0022``   ``LINK_FRAMING``     RO      0               framing errors (bad code or record type). An unused code inside a record counts twice
 ``0x0023``   ``LINK_DISCARDS``    RO      0               records discarded because a block they touch was bad, or because the link lost lock or its receiver was reset before their last block was checked
 ``0x0024``   ``LINK_LOST_WORDS``  RO      0               words freed by the host's sent counts
 ``0x0025``   ``LINK_CREDIT_ERR``  RO      0               host counts that were behind the adapter's
 ``0x0026``   ``REG_DROPS``        RO      0               register requests dropped beyond the credit
 ``0x0027``   ``REG_TIMEOUTS``     RO      0               register accesses ended by the time-out
-``0x0400-``  ``MDIO``             RW                      PHY ``a[9:5]``, register ``a[4:0]``. A read or write is a Clause 22 MDIO transaction and answers when it is done
+``0x0400-``  ``MDIO``             RW                      PHY ``a[9:5]``, register ``a[4:0]``. A read or write is a Clause 22 MDIO transaction and answers when it is done. Read data in ``[15:0]``, ``[31:16]`` zero. An address with no PHY reads 0xFFFF without the error flag
 ``0x07FF``
 ===========  ===================  ======  ==============  =======================================================================================================================================================================================================================================
 
@@ -324,11 +324,12 @@ counted once, by the first that applies of ``RX_ERRORS``, ``RX_RUNTS`` or
 arrive while the buffer is not ready), and otherwise ``RX_FRAMES`` and
 ``RX_BYTES``. ``RX_NO_STAMP`` counts delivered frames that carry the
 no-time-stamp flag. Bytes before the SFD other than ``0x55`` end the frame
-uncounted.
+uncounted. An SFD starts a frame after any number of ``0x55`` bytes, none
+included.
 
-========  =================  ======  ======  =============================================================
+========  =================  ======  ======  ==============================================================================
 Offset    Name               Access  Domain  Fields
-========  =================  ======  ======  =============================================================
+========  =================  ======  ======  ==============================================================================
 ``0x00``  ``PORT_CTRL``      RW      core    ``[0]`` one-step enable, ``[1]`` transmit enable (reset 1)
 ``0x01``  ``INGRESS_CAL``    RW      core    signed, nanoseconds subtracted from the ingress time (two's complement)
 ``0x02``  ``EGRESS_CAL``     RW      core    signed, 2^-16 ns, added to every one-step correction
@@ -342,14 +343,16 @@ Offset    Name               Access  Domain  Fields
 ``0x17``  ``RX_ERRORS``      RO      rx      frames with RX_ER asserted
 ``0x20``  ``TX_FRAMES``      RO      ref     frames sent
 ``0x21``  ``TX_BYTES``       RO      ref     bytes sent, FCS included
-``0x22``  ``TX_ONE_STEP``    RO      ref     event messages whose correction was updated
+``0x22``  ``TX_ONE_STEP``    RO      ref     event messages whose correction was updated, saturated ones included
 ``0x23``  ``TX_NOT_EVENT``   RO      ref     flagged frames that matched no event form and left unchanged, one-step enabled
 ``0x24``  ``TX_SATURATED``   RO      ref     corrections saturated (seconds difference or overflow)
 ``0x25``  ``TX_PARITY``      RO      ref     parity errors in the transmit buffer
 ``0x30``  ``TX_DISCARDS``    RO      core    records for this port discarded while it was in reset
 ``0x31``  ``TX_OVERFLOW``    RO      core    records dropped because the transmit buffer had no room
 ``0x32``  ``RX_PARITY``      RO      core    words of a record with a parity error in the receive buffer
-========  =================  ======  ======  =============================================================
+========  =================  ======  ======  ==============================================================================
+
+Bits outside a register's fields are ignored when written and read as zero.
 
 Where requests meet
 -------------------

@@ -563,11 +563,12 @@ the correctionField is, in units of 2^-16 ns::
 
 with ``s_e`` the low 32 bits of the egress seconds, ``n_e`` and ``f_e`` the
 nanoseconds and fraction of ``T_e``, and ``s_r``, ``n_r`` the reference time from the
-record header. A seconds difference of -1, 0 or +1 is exact. Any other
-difference, and a signed 64-bit overflow of the new correctionField, set the
-field to ``0x7FFFFFFFFFFFFFFF`` and count ``TX_SATURATED``. The sign is the
-same for the four event messages, because the host chooses ``T_ref`` for
-each. A frame whose SFD enters the mux when the leaf shows 10^9 - 32 ns or
+record header. ``s_e - s_r`` is taken modulo 2^32 as a signed number. A
+seconds difference of -1, 0 or +1 is exact. Any other difference, and a
+signed 64-bit overflow of the new correctionField, set the field to
+``0x7FFFFFFFFFFFFFFF`` and count ``TX_SATURATED``. The sign is the same for
+the four event messages, because the host chooses ``T_ref`` for each. A
+frame whose SFD enters the mux when the leaf shows 10^9 - 32 ns or
 more has ``T_e`` in the next second, and its seconds difference is taken
 from that second, so a true difference of +2 in that window saturates.
 
@@ -584,7 +585,8 @@ An IPv4 UDP checksum of zero means none and stays zero, and an updated
 checksum of ``0x0000`` is sent as ``0xFFFF``. The FCS is patched by a
 byte-serial CRC of the XOR of old and new bytes, which starts from zero, has
 no final inversion, and is XORed into the FCS at the end of the frame. A
-flagged frame that matches no form leaves unchanged and counts
+flagged frame too short to hold the correctionField before its FCS matches
+no form. A flagged frame that matches no form leaves unchanged and counts
 ``TX_NOT_EVENT``.
 
 The work can start when the SFD has left and the old correctionField has
