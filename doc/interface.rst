@@ -258,7 +258,9 @@ The adapter takes the host's count from each good block, so a request lost on
 the way down is retired, and the host may send while
 ``(sent - retired) mod 2^8 < 8``. A request beyond the credit is dropped and
 counted. A response lost on the way up is not repeated. The host times it out
-by tag.
+by tag. The adapter sends every response within 450 us of its request's last
+byte at its pins, as long as the link stays locked, the host grants upstream
+words and it sets no pause (specification, Budgets).
 
 A record that the adapter discards (its port in reset, or no room in its
 buffer) is accounted at its block's good report, never when its header is
@@ -275,7 +277,12 @@ to ``retired``.
 
 Pause. The adapter sets pause while its downstream FIFO is half full or more.
 The host stops starting records until pause clears. The host may set pause
-to stop the adapter's records in the same way.
+to stop the adapter's records in the same way. The adapter applies it where
+it chooses its next record, so the records already chosen still leave.
+While the link stays locked, no record starts more than 9 us after a good
+block with the host's pause has ended at the adapter's pins, and at most
+675 words of records follow the end of that block (specification,
+Budgets).
 
 Registers
 ---------

@@ -760,6 +760,41 @@ behind with every record of a credit burst. With a separate descriptor write
 passes six entries after about 30 records and reaches the pause level of
 256 after about 1,070.
 
+Upstream latency. A host sizes its pause and its register time-out from
+how long the upstream path holds a record. At most 526 entries are ahead
+of a record's first word when the packer takes it:
+
+* 508 in the link FIFO. The packer writes only below a level of 504, which
+  it sees two cycles late, so the write side counts up to 505, and the
+  read side holds three more.
+* 18 in the packer: 14 in the output queue, one in its output register and
+  three words in the entry, merge and group registers.
+
+The link takes an entry every 16 ns while locked, so they leave within
+8.42 us, and an entry reaches the pins three words (24 ns) after it
+leaves the FIFO.
+
+* Pause. A block's pause counts once the block has checked good, 12 words
+  after it ends at the pins. Its report is written into the downstream
+  FIFO about 12 words later (192 ns in all), is read behind at most six
+  entries within 11 core cycles (141 ns) and sets ``far_pause`` in the
+  locator, and the packer may make one more record current in the next
+  cycle (26 ns). That record's first word leaves the pins at most 8.80 us
+  after the block's end and its last word, 125 entries later, at 10.80 us,
+  so no record starts after 9 us and at most 675 words follow the block.
+* Register answers. A request is committed at most 44 words after its last
+  byte (see Link) and reaches the register bus within 0.7 us of the pins.
+  The last of the eight requests of the credit waits for seven. One that
+  ends by the time-out takes 4,102 core cycles (52.5 us) from the queue to
+  the packer's holding register: idle, decode and execute, 4,096 cycles of
+  the crossing's timer, its registered done, capture and respond. Eight take
+  420.0 us. The holding register frees the bus, and an answer waits there at
+  most for the rest of the record in progress and one record of each port,
+  9 x 126 = 1,134 words or 18.1 us at the link's rate. That is less than a
+  time-out, so the waits do not add up. The last answer then follows the
+  526 entries ahead of it and leaves the pins 447.3 us after its request's
+  last byte at the latest, within 450 us.
+
 Block RAM: 1024 x 144 needs eight EBRs of 1024 x 18, so the sixteen frame
 buffers take 128. ``synth_ecp5`` maps the receive buffers, and the transmit
 buffers instantiate theirs with the output register. The downstream link
