@@ -90,11 +90,19 @@ Cycle  Low from this cycle                              What is released
 
 The counter's base shows 8 ns in cycle 6, and the output pipeline and the
 two tree copies bring that to the ingress leaf in cycle 11, the stamp's
-cycle 4. An SFD event in the stamp's cycle 3 is therefore captured against
-a leaf of zero and stamped zero, unless ``INGRESS_CAL`` is below -32 ns
-(design review G1). A time-of-day reset alone (``RESET[9]``) enters at
+cycle 4. A time-of-day reset alone (``RESET[9]``) enters at
 ``tod_reset_sync`` and releases rows 4 and 5 only, on the third and fourth
 ``clk_ref`` edges after its pulse ends.
+
+The system reset and ``RESET[9]`` restart the time of day at zero with its
+restart flag set, and the flag stays set until the time is loaded or
+stepped. Until then, and until its first stamp at or after zero, a port
+stamps zero every SFD that it captures while its ingress leaf shows less
+than 32 ns plus ``INGRESS_CAL``, because the ingress time of such an SFD
+falls below zero (specification, Time stamping). After ``RESET[9]`` an SFD
+at the pins less than 32 ns before the reset can be one of them. An SFD
+event in the stamp's cycle 3 after a system reset meets a leaf of zero and
+is stamped zero, unless ``INGRESS_CAL`` is below -32 ns (design review G1).
 
 The register bus resets parts of the adapter on their own:
 
@@ -105,7 +113,7 @@ port ``p``                ``RESET[p]``, level                Receive MAC, ingres
 transmit buffer ``p``     header parity error in the MAC     The read side resets for four cycles, the buffer is emptied through its handshake and refills from the next record.
 receive buffer ``p``      header parity error, read stage    As above, on the receive buffer.
 link                      ``RESET[8]``, clock loss           The link receive domain and the downstream link FIFO reset. The receiver then writes a lock-loss report, and the locator drops every uncommitted record and the one in progress and counts them in ``LINK_DISCARDS``. Records that had not reached the locator return only as words, through the host's counts in ``LINK_LOST_WORDS``. The packer holds its records, and the link retrains within 1 ms. The link transmitter keeps its spent count. Ports keep running, no count is reset, and a loss of lock counts once in ``LINK_RETRAINS``.
-time of day               ``RESET[9]``                       The time restarts at zero seconds, and pps is high for the first 100 ms of the restarted second 0. Stamps and corrections go on with the new time. A frame whose SFD reaches the ingress stamp before the new time has passed the ingress latency is stamped zero, and so can a frame whose SFD is at the pins less than 32 ns before the reset.
+time of day               ``RESET[9]``                       The time restarts at zero seconds, and pps is high for the first 100 ms of the restarted second 0. Stamps and corrections go on with the new time, and ingress times below zero are stamped zero as above.
 ``rgmii_rxc[p]`` stopped  cable pulled                       Only domain ``rxN`` freezes. The packer reads what was committed and then skips the port. A read of its statistics ends with the error flag after 4096 core cycles.
 reference                 system reset                       Every transmit MAC is held and its frame on the wire is cut. The transmit buffers are emptied through their handshakes, the time restarts at zero and PLL B restarts, so the link retrains. A frame whose SFD arrives in the reset or within 16 ``clk_ref`` cycles of the release can come without a time stamp and counts in ``RX_NO_STAMP``.
 core                      system reset                       The locator, packer, register bus and every rxN domain are reset, and the link receive side starts again. The transmit buffers are emptied through their handshakes, so a frame on the wire is cut. Port settings return to their reset values.

@@ -334,9 +334,9 @@ no-time-stamp flag. Bytes before the SFD other than ``0x55`` end the frame
 uncounted. An SFD starts a frame after any number of ``0x55`` bytes, none
 included.
 
-========  =================  ======  ======  ==============================================================================
+========  =================  ======  ======  =============================================================================================================================================
 Offset    Name               Access  Domain  Fields
-========  =================  ======  ======  ==============================================================================
+========  =================  ======  ======  =============================================================================================================================================
 ``0x00``  ``PORT_CTRL``      RW      core    ``[0]`` one-step enable, ``[1]`` transmit enable (reset 1)
 ``0x01``  ``INGRESS_CAL``    RW      core    signed, nanoseconds subtracted from the ingress time (two's complement)
 ``0x02``  ``EGRESS_CAL``     RW      core    signed, 2^-16 ns, added to every one-step correction
@@ -347,17 +347,17 @@ Offset    Name               Access  Domain  Fields
 ``0x14``  ``RX_OVERSIZE``    RO      rx      frames longer than 2000 bytes
 ``0x15``  ``RX_OVERFLOW``    RO      rx      frames dropped because the receive buffer was full
 ``0x16``  ``RX_NO_STAMP``    RO      rx      frames delivered without a time stamp
-``0x17``  ``RX_ERRORS``      RO      rx      frames with RX_ER asserted
+``0x17``  ``RX_ERRORS``      RO      rx      frames with RX_ER on a preamble, SFD or frame byte
 ``0x20``  ``TX_FRAMES``      RO      ref     frames sent
 ``0x21``  ``TX_BYTES``       RO      ref     bytes sent, FCS included
 ``0x22``  ``TX_ONE_STEP``    RO      ref     event messages whose correction was updated, saturated ones included
 ``0x23``  ``TX_NOT_EVENT``   RO      ref     flagged frames that matched no event form and left unchanged, one-step enabled
 ``0x24``  ``TX_SATURATED``   RO      ref     corrections saturated (seconds difference or overflow)
 ``0x25``  ``TX_PARITY``      RO      ref     parity errors in the transmit buffer
-``0x30``  ``TX_DISCARDS``    RO      core    records for this port discarded while it was in reset
-``0x31``  ``TX_OVERFLOW``    RO      core    records dropped because the transmit buffer had no room
+``0x30``  ``TX_DISCARDS``    RO      core    records for this port discarded while it was in reset. Cleared when ``RESET[p]`` is set, then counts the records discarded while it stays set
+``0x31``  ``TX_OVERFLOW``    RO      core    records dropped because the transmit buffer had no room. Cleared when ``RESET[p]`` is set, then counts on while it stays set
 ``0x32``  ``RX_PARITY``      RO      core    words of a record with a parity error in the receive buffer
-========  =================  ======  ======  ==============================================================================
+========  =================  ======  ======  =============================================================================================================================================
 
 Bits outside a register's fields are ignored when written and read as zero.
 
@@ -397,12 +397,16 @@ Observer                   Delay       Value in the reference cycle ``k``
 stamp and correction       two cycles  the leaf copy shows the counter of cycle ``k - 2``
 =========================  ==========  ============================================================
 
-A ``TOD_CMD`` write while the reference domain is in reset ends with the
-error flag, and the command is applied when the domain returns. ``STATUS``
-bits are synchronized one by one, so the two-bit receiver state can read a
-mixed value while it changes. A header parity error in a receive buffer
-empties that buffer, and the records it held are lost with one count in
-``RX_PARITY``. A parity error in any other byte of a record, frame bytes 0
-to 3 in the header's word included, reaches the host as a frame whose FCS
-bytes are inverted from the flagged word on, and ``RX_PARITY`` counts each
-flagged word once. An error in a byte past the record's end is not counted.
+A request to the reference domain waits while the time of day alone is held
+in reset by ``RESET[9]``, and is then executed and answered normally, so a
+``TOD_CMD`` write right behind ``RESET[9]`` is applied once the time of day
+is out of reset. A ``TOD_CMD`` write while the whole reference domain is in
+reset ends with the error flag, and the command is applied when the domain
+returns. ``STATUS`` bits are synchronized one by one, so the two-bit
+receiver state can read a mixed value while it changes. A header parity
+error in a receive buffer empties that buffer, and the records it held are
+lost with one count in ``RX_PARITY``. A parity error in any other byte of a
+record, frame bytes 0 to 3 in the header's word included, reaches the host
+as a frame whose FCS bytes are inverted from the flagged word on, and
+``RX_PARITY`` counts each flagged word once. An error in a byte past the
+record's end is not counted.

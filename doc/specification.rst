@@ -122,9 +122,9 @@ write side. Ports: ``clk, rst``, ``rgmii_rx_ctl, rgmii_rxd[3:0]``, the
 counters in the order of the port registers ``0x10`` to ``0x17``).
 
 ``ingress_stamp`` (one per port, on ``ref``): ``clk, rst``,
-``sfd_toggle`` (in), ``tod_seconds[31:0], tod_nanoseconds[29:0]`` from the
-port's ingress leaf copy, ``ingress_cal[31:0]`` (signed),
-``stamp_toggle, stamp_time[63:0]`` (out).
+``sfd_toggle`` (in), ``tod_seconds[31:0], tod_nanoseconds[29:0]`` and the
+restart flag from the port's ingress leaf copy, ``ingress_cal[31:0]``
+(signed), ``stamp_toggle, stamp_time[63:0]`` (out).
 
 ``tx_mac`` (one per port, on ``ref``): reads its transmit buffer, sends
 preamble, SFD, frame and gap through ``egress_rewrite`` to ODDRX1F. Ports:
@@ -236,12 +236,14 @@ into the link FIFO only while the registered level is below 504, so the full
 flag never decides a write and has no path into the streams.
 
 A record packs into the bytes left in the last word of the record before
-it. When a record ends in a partial word and no record follows in the next
-cycle, the packer keeps that word while the registered link FIFO level is
-12 or more and sends it with fill as soon as the level is below 12. A
-record that arrives first is packed behind it instead. The 12 entries ahead
-leave the link before the word could reach it, so the hold never delays
-the word on the link (see Budgets, Partial words).
+it. A last word that leaves a partial entry, with no next word in the group
+registers, is sent with fill in the cycle in which it merges if the
+registered link FIFO level is below 12. At 12 or more the packer keeps it,
+a record that arrives first packs behind it, and otherwise the flush sends
+it with fill as soon as the level is below 12. No entry of a record
+therefore reaches the link FIFO after the link has taken the entry ahead of
+it. The 12 entries ahead leave the link before a kept word could reach it,
+so the hold costs no link slot (see Budgets, Partial words).
 
 A taken word passes two register levels before it is packed. The first has
 a register for each group of three sources, grouped by their place on the
@@ -296,7 +298,8 @@ any cause (four bad blocks, a missing sync, a link reset or a lost clock)
 counts exactly once.
 
 ``tod`` (``ref``): ``clk, rst``, ``seconds[47:0], nanoseconds[29:0],
-fraction[31:0]``, load, step and rate inputs from the register bus, ``pps``.
+fraction[31:0]``, a restart flag, load, step and rate inputs from the
+register bus, ``pps``.
 ``tod_copy`` (``ref``): ``clk``, ``d[WIDTH-1:0]``, ``q[WIDTH-1:0]``, one
 registered copy of the time of day, without reset.
 
@@ -498,9 +501,10 @@ of day exactly two ``clk_ref`` cycles after the counter shows it, and a load,
 step or rate change reaches all sixteen in the same cycle. Only what a
 consumer uses goes down the tree. The branches and the egress leaves carry
 ``seconds[31:0]``, the nanoseconds and ``fraction[31:16]`` (78 bits), the
-ingress leaves the seconds and nanoseconds (62 bits). Each copy carries a
-keep attribute, because synthesis would otherwise merge registers with equal
-inputs and restore the fanout.
+ingress leaves the seconds and nanoseconds (62 bits). The restart flag of
+the counter (see Ingress) goes down the branches to the ingress leaves
+beside the time. Each copy carries a keep attribute, because synthesis would
+otherwise merge registers with equal inputs and restore the fanout.
 
 We chose two levels from the die distances. In run 6 the route from the
 single counter to port 5's ingress stamp took 8.95 ns, more than the clock
@@ -546,6 +550,13 @@ legal SFDs, so this happens only when a PHY breaks the minimum gap. Ports 6
 and 7 take RXC through fabric routing, and the difference in their delay is
 part of ``INGRESS_CAL``. A receive clock that arrives earlier than
 ``clk_ref`` takes a negative ``INGRESS_CAL``.
+
+The time of day carries a restart flag, which its reset sets and a load or
+a step clears. An SFD whose ingress time falls below zero is stamped zero
+only while the leaf shows that flag and no stamp of the port at or after
+zero has been taken since the port's reference-side reset or the time of
+day's reset. After a load or a step an ingress time below zero wraps in the
+32 bits of seconds, as does every other one.
 
 Egress. The transmit MACs run on ``clk_ref`` like the time of day, so the
 time at which the SFD leaves the pin is the time of day in the MAC's SFD
@@ -626,7 +637,7 @@ Event                                   Action                                  
 received frame shorter than 64 bytes    dropped                                     ``RX_RUNTS``
 received frame longer than 2000 bytes   dropped                                     ``RX_OVERSIZE``
 received frame with a bad FCS           dropped                                     ``RX_FCS_ERRORS``
-received frame with RX_ER               dropped                                     ``RX_ERRORS``
+RX_ER on a preamble, SFD or frame byte  dropped                                     ``RX_ERRORS``
 receive buffer full                     frame dropped whole                         ``RX_OVERFLOW``
 SFD during an open round trip           delivered without a stamp                   ``RX_NO_STAMP``
 parity error in a receive buffer word   FCS inverted, header: buffer emptied        ``RX_PARITY``
