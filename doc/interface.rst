@@ -149,8 +149,8 @@ that interlock with them:
   searching sees training for at least that long. Then it sends blocks.
 * A receiver that has been aligned for 400 us without block lock returns to
   searching.
-* A transmitter whose receiver is locked and that has not seen the far end's
-  lock flag for 100 us sends training for 16 us and then blocks again.
+* A transmitter that has sent blocks for 100 us while locked without seeing
+  the far end's lock flag sends training for 16 us and then blocks again.
 * A transmitter starts a record only while its receiver is locked, the far
   end's last good block showed the lock flag and no pause, and credit allows.
 * A receiver that loses alignment or lock returns to searching. Records in
@@ -258,7 +258,9 @@ The adapter takes the host's count from each good block, so a request lost on
 the way down is retired, and the host may send while
 ``(sent - retired) mod 2^8 < 8``. A request beyond the credit is dropped and
 counted. A response lost on the way up is not repeated. The host times it out
-by tag.
+by tag. The adapter sends every response within 450 us of its request's last
+byte at its pins, as long as the link stays locked, the host grants upstream
+words and it sets no pause (specification, Budgets).
 
 A record that the adapter discards (its port in reset, or no room in its
 buffer) is accounted at its block's good report, never when its header is
@@ -275,7 +277,12 @@ to ``retired``.
 
 Pause. The adapter sets pause while its downstream FIFO is half full or more.
 The host stops starting records until pause clears. The host may set pause
-to stop the adapter's records in the same way.
+to stop the adapter's records in the same way. The adapter applies it where
+it chooses its next record, so the records already chosen still leave.
+While the link stays locked, no record starts more than 9 us after a good
+block with the host's pause has ended at the adapter's pins, and at most
+675 words of records follow the end of that block (specification,
+Budgets).
 
 Registers
 ---------
@@ -291,7 +298,7 @@ Global registers, core domain unless noted:
 Address      Name                 Access  Reset           Fields
 ===========  ===================  ======  ==============  =======================================================================================================================================================================================================================================
 ``0x0000``   ``ID``               RO      ``0x484E4943``
-``0x0001``   ``VERSION``          RO      ``0x00020000``
+``0x0001``   ``VERSION``          RO      ``0x00020001``
 ``0x0002``   ``SCRATCH``          RW      0
 ``0x0003``   ``RESET``            RW      0               ``[7:0]`` port ``p`` held in reset while set. ``[8]`` link reset, ``[9]`` time-of-day reset, both self-clearing
 ``0x0004``   ``STATUS``           RO                      ``[1:0]`` receiver state (0 searching, 1 aligned, 2 locked), ``[2]`` far lock, ``[3]`` far pause, ``[4]`` pause sent, ``[5]`` PLL A lock, ``[6]`` PLL B lock, ``[15:8]`` port ``p`` receive clock running, ``[23:16]`` port ``p`` ready
@@ -303,17 +310,17 @@ Address      Name                 Access  Reset           Fields
 ``0x0011``   ``TOD_SET_SEC_LO``   RW      0               seconds ``[31:0]`` to load
 ``0x0012``   ``TOD_SET_NS``       RW      0               nanoseconds to load, below 10^9
 ``0x0013``   ``TOD_STEP``         RW      0               signed step in nanoseconds
-``0x0014``   ``TOD_CMD``          WO                      ``[0]`` load the set value, ``[1]`` apply the step, the load first when both are set (see Where requests meet). Reads as zero
+``0x0014``   ``TOD_CMD``          WO                      ``[0]`` load the set value, fraction zero, ``[1]`` apply the step, the load first when both are set (see Where requests meet). Reads as zero
 ``0x0015``   ``TOD_RATE``         RW      0               signed rate adjust, 2^-32 ns added every 8 ns cycle
 ``0x0020``   ``LINK_BAD_BLOCKS``  RO      0               blocks with a bad CRC or counter gap while locked
 ``0x0021``   ``LINK_RETRAINS``    RO      0               losses of lock, including those caused by a lost forwarded clock or a link reset
-``0x0022``   ``LINK_FRAMING``     RO      0               framing errors (bad code or record type)
+``0x0022``   ``LINK_FRAMING``     RO      0               framing errors (bad code or record type). An unused code inside a record counts twice
 ``0x0023``   ``LINK_DISCARDS``    RO      0               records discarded because a block they touch was bad, or because the link lost lock or its receiver was reset before their last block was checked
 ``0x0024``   ``LINK_LOST_WORDS``  RO      0               words freed by the host's sent counts
 ``0x0025``   ``LINK_CREDIT_ERR``  RO      0               host counts that were behind the adapter's
 ``0x0026``   ``REG_DROPS``        RO      0               register requests dropped beyond the credit
 ``0x0027``   ``REG_TIMEOUTS``     RO      0               register accesses ended by the time-out
-``0x0400-``  ``MDIO``             RW                      PHY ``a[9:5]``, register ``a[4:0]``. A read or write is a Clause 22 MDIO transaction and answers when it is done
+``0x0400-``  ``MDIO``             RW                      PHY ``a[9:5]``, register ``a[4:0]``. A read or write is a Clause 22 MDIO transaction and answers when it is done. Read data in ``[15:0]``, ``[31:16]`` zero. An address with no PHY reads 0xFFFF without the error flag
 ``0x07FF``
 ===========  ===================  ======  ==============  =======================================================================================================================================================================================================================================
 
@@ -324,11 +331,12 @@ counted once, by the first that applies of ``RX_ERRORS``, ``RX_RUNTS`` or
 arrive while the buffer is not ready), and otherwise ``RX_FRAMES`` and
 ``RX_BYTES``. ``RX_NO_STAMP`` counts delivered frames that carry the
 no-time-stamp flag. Bytes before the SFD other than ``0x55`` end the frame
-uncounted.
+uncounted. An SFD starts a frame after any number of ``0x55`` bytes, none
+included.
 
-========  =================  ======  ======  =============================================================
+========  =================  ======  ======  =============================================================================================================================================
 Offset    Name               Access  Domain  Fields
-========  =================  ======  ======  =============================================================
+========  =================  ======  ======  =============================================================================================================================================
 ``0x00``  ``PORT_CTRL``      RW      core    ``[0]`` one-step enable, ``[1]`` transmit enable (reset 1)
 ``0x01``  ``INGRESS_CAL``    RW      core    signed, nanoseconds subtracted from the ingress time (two's complement)
 ``0x02``  ``EGRESS_CAL``     RW      core    signed, 2^-16 ns, added to every one-step correction
@@ -339,17 +347,19 @@ Offset    Name               Access  Domain  Fields
 ``0x14``  ``RX_OVERSIZE``    RO      rx      frames longer than 2000 bytes
 ``0x15``  ``RX_OVERFLOW``    RO      rx      frames dropped because the receive buffer was full
 ``0x16``  ``RX_NO_STAMP``    RO      rx      frames delivered without a time stamp
-``0x17``  ``RX_ERRORS``      RO      rx      frames with RX_ER asserted
+``0x17``  ``RX_ERRORS``      RO      rx      frames with RX_ER on a preamble, SFD or frame byte
 ``0x20``  ``TX_FRAMES``      RO      ref     frames sent
 ``0x21``  ``TX_BYTES``       RO      ref     bytes sent, FCS included
-``0x22``  ``TX_ONE_STEP``    RO      ref     event messages whose correction was updated
+``0x22``  ``TX_ONE_STEP``    RO      ref     event messages whose correction was updated, saturated ones included
 ``0x23``  ``TX_NOT_EVENT``   RO      ref     flagged frames that matched no event form and left unchanged, one-step enabled
 ``0x24``  ``TX_SATURATED``   RO      ref     corrections saturated (seconds difference or overflow)
 ``0x25``  ``TX_PARITY``      RO      ref     parity errors in the transmit buffer
-``0x30``  ``TX_DISCARDS``    RO      core    records for this port discarded while it was in reset
-``0x31``  ``TX_OVERFLOW``    RO      core    records dropped because the transmit buffer had no room
+``0x30``  ``TX_DISCARDS``    RO      core    records for this port discarded while it was in reset. Cleared when ``RESET[p]`` is set, then counts the records discarded while it stays set
+``0x31``  ``TX_OVERFLOW``    RO      core    records dropped because the transmit buffer had no room. Cleared when ``RESET[p]`` is set, then counts on while it stays set
 ``0x32``  ``RX_PARITY``      RO      core    words of a record with a parity error in the receive buffer
-========  =================  ======  ======  =============================================================
+========  =================  ======  ======  =============================================================================================================================================
+
+Bits outside a register's fields are ignored when written and read as zero.
 
 Where requests meet
 -------------------
@@ -363,7 +373,7 @@ counter read against an increment         The 32-bit value is taken whole in the
 counter clearing against an increment     Port counters are cleared only by their port's reset, which wins. Global counters are cleared only by the system reset, so a link reset or a lost forwarded clock leaves ``LINK_BAD_BLOCKS`` and ``LINK_RETRAINS`` unchanged and counts the loss of lock once.
 time-of-day step against a time stamp     A load or a step takes effect on one reference clock edge, with seconds, nanoseconds and fraction together, so every stamp and correction sees wholly the old or wholly the new time. ``TOD_NS`` snapshots the three fields together. ``pps`` follows the counter one reference cycle later, stamps and corrections two cycles later.
 load and step in one ``TOD_CMD`` write    Two edges, load first. The set time takes effect on one edge and the step four reference cycles (32 ns) later, so from then on the time is the set time plus the step plus the cycles since the load. Snapshots, ``pps``, stamps and corrections in between see the set time without the step. A host that needs one edge loads the set time with the step added.
-``pps`` against the time of day           ``pps`` is registered from the counter. It rises on the reference edge that ends the counter's first cycle in a new second (by rollover, load or step), and so marks the second value in that second, ``T0`` plus 8 ns plus ``TOD_RATE``, where ``T0`` is the first. It falls on the edge that ends the first cycle at or past 100 ms. The table below gives the other observers.
+``pps`` against the time of day           ``pps`` is registered from the counter. It rises on the reference edge that ends the counter's first cycle in a new second (by rollover, load, step or reset), and so marks the second value in that second, ``T0`` plus 8 ns plus ``TOD_RATE``, where ``T0`` is the first. It falls on the edge that ends the first cycle at or past 100 ms. The table below gives the other observers.
 upstream credit against a port reset      The spent count is not changed by a port reset. A record whose first word has left the port's read stage is finished with zeros in place of the words not yet handed out, so the host sees a bad FCS and the credit stays spent. Records not yet begun leave with the buffer and are never spent.
 host-to-port credit against a port reset  ``limit`` stays correct because ``held`` falls to zero, and records for the port are discarded and accounted while it is in reset. The order is free.
 port reset against a statistics read      While the port is in reset a read of its receive statistics ends with the error flag after 4096 core cycles. Transmit statistics read normally.
@@ -387,12 +397,16 @@ Observer                   Delay       Value in the reference cycle ``k``
 stamp and correction       two cycles  the leaf copy shows the counter of cycle ``k - 2``
 =========================  ==========  ============================================================
 
-A ``TOD_CMD`` write while the reference domain is in reset ends with the
-error flag, and the command is applied when the domain returns. ``STATUS``
-bits are synchronized one by one, so the two-bit receiver state can read a
-mixed value while it changes. A header parity error in a receive buffer
-empties that buffer, and the records it held are lost with one count in
-``RX_PARITY``. A parity error in any other byte of a record, frame bytes 0
-to 3 in the header's word included, reaches the host as a frame whose FCS
-bytes are inverted from the flagged word on, and ``RX_PARITY`` counts each
-flagged word once. An error in a byte past the record's end is not counted.
+A request to the reference domain waits while the time of day alone is held
+in reset by ``RESET[9]``, and is then executed and answered normally, so a
+``TOD_CMD`` write right behind ``RESET[9]`` is applied once the time of day
+is out of reset. A ``TOD_CMD`` write while the whole reference domain is in
+reset ends with the error flag, and the command is applied when the domain
+returns. ``STATUS`` bits are synchronized one by one, so the two-bit
+receiver state can read a mixed value while it changes. A header parity
+error in a receive buffer empties that buffer, and the records it held are
+lost with one count in ``RX_PARITY``. A parity error in any other byte of a
+record, frame bytes 0 to 3 in the header's word included, reaches the host
+as a frame whose FCS bytes are inverted from the flagged word on, and
+``RX_PARITY`` counts each flagged word once. An error in a byte past the
+record's end is not counted.

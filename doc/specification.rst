@@ -122,9 +122,9 @@ write side. Ports: ``clk, rst``, ``rgmii_rx_ctl, rgmii_rxd[3:0]``, the
 counters in the order of the port registers ``0x10`` to ``0x17``).
 
 ``ingress_stamp`` (one per port, on ``ref``): ``clk, rst``,
-``sfd_toggle`` (in), ``tod_seconds[31:0], tod_nanoseconds[29:0]`` from the
-port's ingress leaf copy, ``ingress_cal[31:0]`` (signed),
-``stamp_toggle, stamp_time[63:0]`` (out).
+``sfd_toggle`` (in), ``tod_seconds[31:0], tod_nanoseconds[29:0]`` and the
+restart flag from the port's ingress leaf copy, ``ingress_cal[31:0]``
+(signed), ``stamp_toggle, stamp_time[63:0]`` (out).
 
 ``tx_mac`` (one per port, on ``ref``): reads its transmit buffer, sends
 preamble, SFD, frame and gap through ``egress_rewrite`` to ODDRX1F. Ports:
@@ -236,12 +236,14 @@ into the link FIFO only while the registered level is below 504, so the full
 flag never decides a write and has no path into the streams.
 
 A record packs into the bytes left in the last word of the record before
-it. When a record ends in a partial word and no record follows in the next
-cycle, the packer keeps that word while the registered link FIFO level is
-12 or more and sends it with fill as soon as the level is below 12. A
-record that arrives first is packed behind it instead. The 12 entries ahead
-leave the link before the word could reach it, so the hold never delays
-the word on the link (see Budgets, Partial words).
+it. A last word that leaves a partial entry, with no next word in the group
+registers, is sent with fill in the cycle in which it merges if the
+registered link FIFO level is below 12. At 12 or more the packer keeps it,
+a record that arrives first packs behind it, and otherwise the flush sends
+it with fill as soon as the level is below 12. No entry of a record
+therefore reaches the link FIFO after the link has taken the entry ahead of
+it. The 12 entries ahead leave the link before a kept word could reach it,
+so the hold costs no link slot (see Budgets, Partial words).
 
 A taken word passes two register levels before it is packed. The first has
 a register for each group of three sources, grouped by their place on the
@@ -296,7 +298,8 @@ any cause (four bad blocks, a missing sync, a link reset or a lost clock)
 counts exactly once.
 
 ``tod`` (``ref``): ``clk, rst``, ``seconds[47:0], nanoseconds[29:0],
-fraction[31:0]``, load, step and rate inputs from the register bus, ``pps``.
+fraction[31:0]``, a restart flag, load, step and rate inputs from the
+register bus, ``pps``.
 ``tod_copy`` (``ref``): ``clk``, ``d[WIDTH-1:0]``, ``q[WIDTH-1:0]``, one
 registered copy of the time of day, without reset.
 
@@ -498,9 +501,10 @@ of day exactly two ``clk_ref`` cycles after the counter shows it, and a load,
 step or rate change reaches all sixteen in the same cycle. Only what a
 consumer uses goes down the tree. The branches and the egress leaves carry
 ``seconds[31:0]``, the nanoseconds and ``fraction[31:16]`` (78 bits), the
-ingress leaves the seconds and nanoseconds (62 bits). Each copy carries a
-keep attribute, because synthesis would otherwise merge registers with equal
-inputs and restore the fanout.
+ingress leaves the seconds and nanoseconds (62 bits). The restart flag of
+the counter (see Ingress) goes down the branches to the ingress leaves
+beside the time. Each copy carries a keep attribute, because synthesis would
+otherwise merge registers with equal inputs and restore the fanout.
 
 We chose two levels from the die distances. In run 6 the route from the
 single counter to port 5's ingress stamp took 8.95 ns, more than the clock
@@ -547,6 +551,13 @@ and 7 take RXC through fabric routing, and the difference in their delay is
 part of ``INGRESS_CAL``. A receive clock that arrives earlier than
 ``clk_ref`` takes a negative ``INGRESS_CAL``.
 
+The time of day carries a restart flag, which its reset sets and a load or
+a step clears. An SFD whose ingress time falls below zero is stamped zero
+only while the leaf shows that flag and no stamp of the port at or after
+zero has been taken since the port's reference-side reset or the time of
+day's reset. After a load or a step an ingress time below zero wraps in the
+32 bits of seconds, as does every other one.
+
 Egress. The transmit MACs run on ``clk_ref`` like the time of day, so the
 time at which the SFD leaves the pin is the time of day in the MAC's SFD
 cycle plus a fixed delay. The output pipeline is two cycles deep
@@ -563,11 +574,12 @@ the correctionField is, in units of 2^-16 ns::
 
 with ``s_e`` the low 32 bits of the egress seconds, ``n_e`` and ``f_e`` the
 nanoseconds and fraction of ``T_e``, and ``s_r``, ``n_r`` the reference time from the
-record header. A seconds difference of -1, 0 or +1 is exact. Any other
-difference, and a signed 64-bit overflow of the new correctionField, set the
-field to ``0x7FFFFFFFFFFFFFFF`` and count ``TX_SATURATED``. The sign is the
-same for the four event messages, because the host chooses ``T_ref`` for
-each. A frame whose SFD enters the mux when the leaf shows 10^9 - 32 ns or
+record header. ``s_e - s_r`` is taken modulo 2^32 as a signed number. A
+seconds difference of -1, 0 or +1 is exact. Any other difference, and a
+signed 64-bit overflow of the new correctionField, set the field to
+``0x7FFFFFFFFFFFFFFF`` and count ``TX_SATURATED``. The sign is the same for
+the four event messages, because the host chooses ``T_ref`` for each. A
+frame whose SFD enters the mux when the leaf shows 10^9 - 32 ns or
 more has ``T_e`` in the next second, and its seconds difference is taken
 from that second, so a true difference of +2 in that window saturates.
 
@@ -584,7 +596,8 @@ An IPv4 UDP checksum of zero means none and stays zero, and an updated
 checksum of ``0x0000`` is sent as ``0xFFFF``. The FCS is patched by a
 byte-serial CRC of the XOR of old and new bytes, which starts from zero, has
 no final inversion, and is XORed into the FCS at the end of the frame. A
-flagged frame that matches no form leaves unchanged and counts
+flagged frame too short to hold the correctionField before its FCS matches
+no form. A flagged frame that matches no form leaves unchanged and counts
 ``TX_NOT_EVENT``.
 
 The work can start when the SFD has left and the old correctionField has
@@ -624,7 +637,7 @@ Event                                   Action                                  
 received frame shorter than 64 bytes    dropped                                     ``RX_RUNTS``
 received frame longer than 2000 bytes   dropped                                     ``RX_OVERSIZE``
 received frame with a bad FCS           dropped                                     ``RX_FCS_ERRORS``
-received frame with RX_ER               dropped                                     ``RX_ERRORS``
+RX_ER on a preamble, SFD or frame byte  dropped                                     ``RX_ERRORS``
 receive buffer full                     frame dropped whole                         ``RX_OVERFLOW``
 SFD during an open round trip           delivered without a stamp                   ``RX_NO_STAMP``
 parity error in a receive buffer word   FCS inverted, header: buffer emptied        ``RX_PARITY``
@@ -757,6 +770,41 @@ behind with every record of a credit burst. With a separate descriptor write
 (6 writes in 5.70 cycles at ``L = 65``) it loses 0.24 entries per record,
 passes six entries after about 30 records and reaches the pause level of
 256 after about 1,070.
+
+Upstream latency. A host sizes its pause and its register time-out from
+how long the upstream path holds a record. At most 526 entries are ahead
+of a record's first word when the packer takes it:
+
+* 508 in the link FIFO. The packer writes only below a level of 504, which
+  it sees two cycles late, so the write side counts up to 505, and the
+  read side holds three more.
+* 18 in the packer: 14 in the output queue, one in its output register and
+  three words in the entry, merge and group registers.
+
+The link takes an entry every 16 ns while locked, so they leave within
+8.42 us, and an entry reaches the pins three words (24 ns) after it
+leaves the FIFO.
+
+* Pause. A block's pause counts once the block has checked good, 12 words
+  after it ends at the pins. Its report is written into the downstream
+  FIFO about 12 words later (192 ns in all), is read behind at most six
+  entries within 11 core cycles (141 ns) and sets ``far_pause`` in the
+  locator, and the packer may make one more record current in the next
+  cycle (26 ns). That record's first word leaves the pins at most 8.80 us
+  after the block's end and its last word, 125 entries later, at 10.80 us,
+  so no record starts after 9 us and at most 675 words follow the block.
+* Register answers. A request is committed at most 44 words after its last
+  byte (see Link) and reaches the register bus within 0.7 us of the pins.
+  The last of the eight requests of the credit waits for seven. One that
+  ends by the time-out takes 4,102 core cycles (52.5 us) from the queue to
+  the packer's holding register: idle, decode and execute, 4,096 cycles of
+  the crossing's timer, its registered done, capture and respond. Eight take
+  420.0 us. The holding register frees the bus, and an answer waits there at
+  most for the rest of the record in progress and one record of each port,
+  9 x 126 = 1,134 words or 18.1 us at the link's rate. That is less than a
+  time-out, so the waits do not add up. The last answer then follows the
+  526 entries ahead of it and leaves the pins 447.3 us after its request's
+  last byte at the latest, within 450 us.
 
 Block RAM: 1024 x 144 needs eight EBRs of 1024 x 18, so the sixteen frame
 buffers take 128. ``synth_ecp5`` maps the receive buffers, and the transmit
