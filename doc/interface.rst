@@ -308,7 +308,7 @@ Address      Name                 Access  Reset           Fields
 ``0x000B``   ``TOD_FRAC``         RO      0               snapshot fraction of a nanosecond, 2^-32 ns
 ``0x0010``   ``TOD_SET_SEC_HI``   RW      0               ``[15:0]`` seconds ``[47:32]`` to load
 ``0x0011``   ``TOD_SET_SEC_LO``   RW      0               seconds ``[31:0]`` to load
-``0x0012``   ``TOD_SET_NS``       RW      0               nanoseconds to load, below 10^9
+``0x0012``   ``TOD_SET_NS``       RW      0               ``[29:0]`` nanoseconds to load, below 10^9. ``[31:30]`` read back as written and are not loaded
 ``0x0013``   ``TOD_STEP``         RW      0               signed step in nanoseconds
 ``0x0014``   ``TOD_CMD``          WO                      ``[0]`` load the set value, fraction zero, ``[1]`` apply the step, the load first when both are set (see Where requests meet). Reads as zero
 ``0x0015``   ``TOD_RATE``         RW      0               signed rate adjust, 2^-32 ns added every 8 ns cycle

@@ -148,7 +148,8 @@ every cycle, so no read comes later.
 fifo_pop`` from the downstream link FIFO; the write side of all eight
 transmit buffers (``wr_ready[7:0]``, ``wr_en[7:0]``, shared ``wr_addr[9:0]``
 and ``wr_data[143:0]``, ``wr_commit[p][10:0]``, ``wr_released[p][10:0]``);
-register requests ``reg_valid, reg_request (reg_header_t), reg_ready``;
+``port_reset[7:0]``, the register bus's ``RESET[7:0]``, which clears a
+port's ``TX_DISCARDS`` and ``TX_OVERFLOW`` when set; register requests ``reg_valid, reg_request (reg_header_t), reg_ready``;
 ``reg_accounted[7:0]``; credit outputs ``port_limit[p][15:0]``,
 ``up_grant[15:0]``, ``far_pause``, ``link_up``; ``stats[671:0]``
 (``TX_DISCARDS`` of port ``p`` at bit ``64p``, ``TX_OVERFLOW`` at ``64p + 32``,
