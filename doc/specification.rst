@@ -500,11 +500,10 @@ copies in each port, ``u_tod_ingress`` for the ingress stamp and
 ``u_tod_egress`` for the transmit MAC. Every consumer therefore sees the time
 of day exactly two ``clk_ref`` cycles after the counter shows it, and a load,
 step or rate change reaches all sixteen in the same cycle. Only what a
-consumer uses goes down the tree. The branches and the egress leaves carry
+consumer uses goes down the tree. The egress leaves carry
 ``seconds[31:0]``, the nanoseconds and ``fraction[31:16]`` (78 bits), the
-ingress leaves the seconds and nanoseconds (62 bits). The restart flag of
-the counter (see Ingress) goes down the branches to the ingress leaves
-beside the time. Each copy carries a keep attribute, because synthesis would
+ingress leaves the seconds, the nanoseconds and the counter's restart flag
+(63 bits, see Ingress), and the branches all of these (79 bits). Each copy carries a keep attribute, because synthesis would
 otherwise merge registers with equal inputs and restore the fanout.
 
 We chose two levels from the die distances. In run 6 the route from the
