@@ -138,7 +138,16 @@ coverage:
 	  | tee $(COVERAGE_BUILD)/coverage.txt
 
 # FOUR-STATE CHECK
-XCHECK_US ?= 60
+# Icarus runs the design from reset with far ends of its own on the link,
+# the PHYs and MDIO (tb/top/tb_xcheck.sv), because the top-level
+# testbench's host is the reference model through DPI, which Icarus lacks.
+# The run trains the link and passes register requests and frames both
+# ways. It fails if an output holds X or Z, if the link is not up by
+# XCHECK_LIMIT_US of simulated time or if any of the traffic goes missing.
+# A passing run simulates about 245 us in under three minutes, and
+# XCHECK_TIMEOUT is its wall-clock limit.
+XCHECK_LIMIT_US ?= 1000
+XCHECK_TIMEOUT  ?= 2400
 
 xcheck:
 	@mkdir -p $(BUILD)
@@ -146,7 +155,10 @@ xcheck:
 	  $(ROOT)/tb/top/tb_xcheck.sv > $(BUILD)/xcheck_build.log 2>&1 || { \
 	  head -20 $(BUILD)/xcheck_build.log; echo "FAIL xcheck, Icarus did not build the design"; \
 	  echo "0 passed, 1 failed"; exit 1; }
-	@timeout 3600 vvp -n $(BUILD)/xcheck.vvp +time_us=$(XCHECK_US) | tee $(BUILD)/xcheck.log; \
+	@start=$$(date +%s); timeout $(XCHECK_TIMEOUT) vvp -n $(BUILD)/xcheck.vvp +limit_us=$(XCHECK_LIMIT_US) \
+	  | tee $(BUILD)/xcheck.log; \
+	  [ $${PIPESTATUS[0]} -eq 124 ] && echo "FAIL xcheck, wall-clock limit of $(XCHECK_TIMEOUT) s" | tee -a $(BUILD)/xcheck.log; \
+	  echo "xcheck wall time $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/xcheck.log; \
 	  summary=$$(grep -E "^[0-9]+ passed, [0-9]+ failed$$" $(BUILD)/xcheck.log | tail -1); \
 	  [ "$$summary" = "1 passed, 0 failed" ] || { [ -n "$$summary" ] || echo "0 passed, 1 failed"; exit 1; }
 
