@@ -491,11 +491,12 @@ module regbus
 
   reset_local ref_crossing_reset (.clk, .rst_in(rst_local), .rst_out(rst_ref_crossing));
 
-  // Every reference-side access waits while the time of day is in reset,
-  // so a command written right behind RESET bit 9 reaches the counter after
-  // its release and is not dropped there. The reset rises from the core
-  // pulse at least four core cycles before the next request's toggle
-  // leaves, and both pass two flops here.
+  // A time-of-day command waits while the counter is in reset, so one
+  // written right behind RESET bit 9 reaches the counter after its release
+  // and is not dropped there. The reset rises from the core pulse at least
+  // four core cycles before the next request's toggle leaves, and both pass
+  // two flops here. Other reference reads do not wait, so their first
+  // transfer after a reference reset keeps its cycle.
   logic tod_held_ref;
 
   sync_bit #(.RESET_VALUE(1'b1)) tod_held_sync (.clk(ref_clk), .rst(ref_rst), .d(tod_held), .q(tod_held_ref));
@@ -503,7 +504,7 @@ module regbus
   reg_cdc #(.INDEX_WIDTH(8), .VALUE_LATENCY(8)) u_ref_cdc (
     .clk, .rst(rst_ref_crossing), .request(ref_request), .index(ref_index),
     .done(ref_done), .error(ref_error), .value(ref_value),
-    .dst_clk(ref_clk), .dst_rst(ref_rst), .dst_hold(tod_held_ref), .dst_index(ref_dst_index), .dst_read(ref_read),
+    .dst_clk(ref_clk), .dst_rst(ref_rst), .dst_hold(tod_held_ref && ref_kind == REF_COMMAND), .dst_index(ref_dst_index), .dst_read(ref_read),
     .dst_value(ref_dst_value)
   );
 
