@@ -93,7 +93,6 @@ module ingress_stamp
   // CAPTURE AND SUBTRACT
   logic        captured;
   logic        captured_level;
-  logic        captured_restarted;
   logic [30:0] difference_ns;       // two's complement, negative means borrow
   logic [31:0] difference_seconds;
   logic        seconds_zero;        // difference_seconds == 0
@@ -107,7 +106,6 @@ module ingress_stamp
     if (rst_local) begin
       captured           <= 1'b0;
       captured_level     <= 1'b0;
-      captured_restarted <= 1'b0;
       difference_ns      <= '0;
       difference_seconds <= '0;
       seconds_zero       <= 1'b1;
@@ -115,7 +113,6 @@ module ingress_stamp
       captured <= sfd_event;
       if (sfd_event) begin
         captured_level     <= sfd_level;
-        captured_restarted <= tod_restarted;
         difference_ns      <= {1'b0, tod_nanoseconds} - {1'b0, offset_ns};
         difference_seconds <= tod_seconds - {{29{offset_seconds[2]}}, offset_seconds};
         seconds_zero       <= (offset_seconds[2] ? tod_high_ones : tod_high_zero)
@@ -129,16 +126,18 @@ module ingress_stamp
   // the offset would be stamped before zero, with its seconds wrapped.
   // While the time runs from that restart, with no load or step since, and
   // until the first stamp at or after zero, such a frame gets zero, the
-  // counter's time at its pin. Every other stamp wraps as the counter does,
-  // which also keeps a time of 2^31 s or more, whose seconds read as
-  // negative here, from being taken for one before zero. The counter is
+  // counter's time at its pin. Every other stamp wraps as the counter does.
+  // The leaf's restart flag changes with the time it goes with, so fresh
+  // clears in the cycle in which the first time after a load or step is
+  // captured, and a time of 2^31 s or more, whose seconds read as negative
+  // here, is never taken for one before zero. The counter is
   // held at zero while its reset is asserted, longer than the tree's depth,
   // so no stamp after the set of fresh sees a time from before the restart.
   // The counter's own reset sets fresh on the clock: as an asynchronous set
   // of its own, the flop found no slice with a matching reset near its
   // logic and was placed 50 to 73 tiles away (run 29).
   logic [30:0] wrapped_ns;
-  logic        fresh, before_zero, zero_rule;
+  logic        fresh, before_zero;
 
   assign wrapped_ns  = difference_ns + 31'(NS_PER_SECOND);
   // The zero test of the seconds is registered beside the difference: as a
@@ -146,12 +145,12 @@ module ingress_stamp
   // of fresh's enable (clk_ref, run 78 seed 1).
   assign before_zero = difference_ns[30] ? seconds_zero || difference_seconds[31]
                                          : difference_seconds[31];
-  assign zero_rule   = before_zero && captured_restarted;
 
   always_ff @(posedge clk or posedge rst_local)
     if (rst_local)                     fresh <= 1'b1;
     else if (tod_rst)                  fresh <= 1'b1;
-    else if (captured && !zero_rule)   fresh <= 1'b0;
+    else if (!tod_restarted)           fresh <= 1'b0;
+    else if (captured && !before_zero) fresh <= 1'b0;
 
   // RESULT
   // Both candidates and the choice between them are registered a cycle
@@ -177,7 +176,7 @@ module ingress_stamp
       result_valid <= captured;
       if (captured) begin
         result_level        <= captured_level;
-        result_zero         <= fresh && zero_rule;
+        result_zero         <= fresh && before_zero;
         result_borrow       <= difference_ns[30];
         result_seconds      <= difference_seconds;
         result_seconds_less <= difference_seconds - 32'd1;
