@@ -9,10 +9,11 @@ FAULT_JOBS ?= 3
 faults:
 	python3 scripts/plant_faults.py run --jobs $(FAULT_JOBS) --timeout 5400
 
-# HOLD AND CROSSING CHECKS
+# HOLD AND CROSSING CHECKS, KNOWN MISSES
 checks-test:
 	tests/cases/cdc_small/run.sh
 	python3 scripts/pnr_watch.py --self-test
+	tests/cases/known_misses/run.sh
 
 # These read build/pnr/seedN, which needs --sdf and --detailed-timing-report in flow/pnr.sh.
 PNR_OUT = build/pnr/seed$(SEED)

@@ -15,8 +15,8 @@ make test
 runs what CI runs (`.ci/run`): Verilator and yosys lint of all RTL and an
 Icarus build of the four-state testbench, the pin check against the device
 database, the generated pin table and the release number, the reference
-model's unit tests, the self-tests of the crossing check and the
-place-and-route watch, the time-of-day counter's proofs in sby (the
+model's unit tests, the self-tests of the crossing check, the
+place-and-route watch and the merge of known misses, the time-of-day counter's proofs in sby (the
 rollover by induction, a cover, and a miter against release 1.0's counter,
 each also run on mutated copies that must fail), the short top-level testbench, synthesis of the
 whole design with `synth_ecp5`, packing for the LFE5U-85F CABGA554 at
@@ -264,7 +264,12 @@ Every missed target, failing test, unbuilt part and weakness known:
   `tests/known_misses.txt`): with a negative `INGRESS_CAL`, a frame whose
   SFD reached the pins while the time of day was held at zero after a
   reset is stamped with a small positive time instead of zero (13 and 8
-  errors on seed 1, 68 ns after a reference reset). G2, `make
+  errors on seed 1, 68 ns after a reference reset). The listing gives the
+  error lines that each miss accepts, the stamps of 68 to 100 ns and the
+  pin-to-stamp figures that they make, and any other error line fails the
+  case. The testbench prints the first 12 errors of a case, so the 13th of
+  `reset_time_of_day_calibrated` is not seen; it is accepted only while the
+  case counts exactly the 13 errors that the listing gives. G2, `make
   unit-stamp-first-event` (4 errors, not a stage of CI): an `INGRESS_CAL`
   beyond one second in either direction misses the first SFD event after
   the stamp's reset. Neither is fixed in 1.0.
