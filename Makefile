@@ -162,17 +162,22 @@ bitstream-seed-%:
 	  --input $(PNR_DIR)/seed$*/hn_top.config --bit $(PNR_DIR)/seed$*/hn_top.bit
 
 # CROSSINGS OF EACH ROUTED SEED
+# The output stays in the seed's folder for the release record.
 crossings-seed-%:
-	python3 scripts/check_crossings.py $(PNR_DIR)/seed$*/routed.json $(PNR_DIR)/seed$*/report.json --lpf $(LPF)
+	python3 scripts/check_crossings.py $(PNR_DIR)/seed$*/routed.json $(PNR_DIR)/seed$*/report.json \
+	  $(PNR_DIR)/seed$*/hn_top.sdf --lpf $(LPF) > $(PNR_DIR)/seed$*/crossings.txt; \
+	  status=$$?; cat $(PNR_DIR)/seed$*/crossings.txt; exit $$status
 
 # clk_ref_90 clocks only the TXC output registers, so it must have no
-# register-to-register path; its timing is the RGMII transmit budget.
+# register-to-register path; its timing is the RGMII transmit budget, and
+# the reset of those registers is a crossing from clk_ref.
 hold-seed-%:
 	python3 scripts/check_hold.py $(PNR_DIR)/seed$*/hn_top.sdf $(PNR_DIR)/seed$*/routed.json --no-paths '$$glbnet$$clk_ref_90'
 
 # Every external interface against its window at the pins (Pin and bank plan, Budgets).
 pins-seed-%:
-	python3 scripts/check_pins.py $(PNR_DIR)/seed$*/hn_top.sdf $(PNR_DIR)/seed$*/routed.json --grade $(SPEED) --self-test
+	python3 scripts/check_pins.py $(PNR_DIR)/seed$*/hn_top.sdf $(PNR_DIR)/seed$*/routed.json --grade $(SPEED) --self-test \
+	  > $(PNR_DIR)/seed$*/pins.txt; status=$$?; cat $(PNR_DIR)/seed$*/pins.txt; exit $$status
 
 # LINK PROTOCOL MODELS, OUTSIDE CI
 # Every run must pass, and every planted fault must be caught.

@@ -220,7 +220,7 @@ buffer and FIFO reset handshakes             both ways                          
 link FIFO data                               link_rx_word, core; core, link_tx_word  dual-clock EBR        none
 downstream link FIFO pointers                link_rx_word, core                      Gray code             skew below 8 ns (write) and 12.8 ns (read)
 upstream link FIFO pointers                  core, link_tx_word                      Gray code             skew below 12.8 ns (write) and 8 ns (read)
-SFD event                                    rxN, ref                                two flops             none
+SFD event                                    rxN, ref                                two flops             arrival below one capture period less setup (8 ns)
 ingress time stamp                           ref, rxN                                bundled data          data delay less than toggle delay plus 8 ns
 port configuration and calibrations          core, ref                               bundled data          data delay less than request delay plus 8 ns
 time-of-day load and step values             core, ref                               bundled data          as above, with the request of the register read that loads them
@@ -234,19 +234,27 @@ bad block events                             link_rx_word, core                 
 port, system and time-of-day resets          core or board, each domain              reset synchronizer    none
 link domain resets                           ref or core, link word clocks           sequenced reset       delay below 16 periods of the sequencer's clock
 receive clock activity                       rxN and link_rx_word, core              two flops             none
-TXC output register reset                    ref, ref_90                             related clocks        arrival below one ``ref_90`` period (8 ns)
+TXC output register reset                    ref, ref_90                             related clocks        after the first ``ref_90`` edge plus hold, before the next less setup (2.2 to 9.7 ns)
 ===========================================  ======================================  ====================  ==========================================================================================================
 
 ``scripts/check_crossings.py`` finds every register path between two clocks
 in the routed design and classifies it by its structure alone, never by a
-name. It takes the kinds and their bounds from the table below. It fails on
-a crossing that fits no kind, on a kind that the table above uses but the
-one below does not define, and on a bound that is not met.
+name. It takes the kinds and their bounds from the table below. A two-flop
+crossing also takes the bound of its row in the table above where that row
+gives one, and the row's two domains select it (``rxN`` is the clock of
+port N, and any other domain ``d`` is ``clk_d``). It fails on a crossing
+that fits no kind, on a kind that the table above uses but the one below
+does not define, on a row bound that finds no crossing and on a bound that
+is not met. An arrival is counted from the launch register's clock pin and
+holds its clock to output, logic and routes. The greatest arrival is the
+one that nextpnr's report gives for every register input. The least
+arrival, setup, hold and the clock delays come from the routed SDF, because
+the report's least arrival takes every route at its greatest delay.
 
-==================  ================================================================================================  ======================================================
+==================  ================================================================================================  ================================================================================
 Kind                Structure                                                                                         Bound
-==================  ================================================================================================  ======================================================
-two flops           a register without enable fed without logic by one register of another clock, whose only          none
+==================  ================================================================================================  ================================================================================
+two flops           a register without enable fed without logic by one register of another clock, whose only          none, unless its row above gives one
                     load is the data input of a second register without enable on its own clock
 Gray code           two or more two-flop synchronizers of one launch clock whose outputs meet in logic before any     skew between bits below one launch period
                     register
@@ -258,14 +266,44 @@ reset synchronizer  the asynchronous reset of a chain of registers on one clock 
                     is a constant
 sequenced reset     a register on the clock of the register that drives the ECLKSYNCB stop of the capture clock,      delay below 16 launch periods
                     sharing state with that register
-related clocks      launch and capture clocks of one frequency from one PLL                                           arrival below one capture period
+related clocks      launch and capture clocks of one frequency from one PLL                                           arrival after the first capture edge plus hold and before the next less setup
 dual-clock EBR      a DP16KD with a different clock on each port. In a 36-bit mode DIA and DIB belong to port A and   none
                     DOA and DOB to port B, which the check compares with the launch clocks in the report
-==================  ================================================================================================  ======================================================
+==================  ================================================================================================  ================================================================================
 
+The SFD event sets the cycle of the ingress time. ``sfd_toggle`` changes
+three receive edges after the pin sample of the SFD, and the first flop of
+``sfd_sync`` takes it on the first ``clk_ref`` edge that follows its
+arrival by the setup time, or on the next one if it goes metastable. While
+the arrival stays below one ``clk_ref`` period less setup, that is the
+first or second ``clk_ref`` edge after the toggle's receive edge, the two
+cycles that ``FIXED_LATENCY`` counts and that the specification's window
+(the pin cycle or 8 ns earlier) allows. A longer route moves the window a
+cycle later on that routing alone, so the delay from pin to stamp would
+change between builds and grades. The receive clock's insertion against
+``clk_ref`` is in ``INGRESS_CAL``, so the bound takes the arrival alone.
+The routed SDF gives a slice register's M and DI inputs no setup at either
+grade, which makes the bound 8 ns. The check prints each port's figure, and
+``make release`` writes it beside ``INGRESS_CAL`` in the release record.
 
-The run 7 routing (commit 616e656, seed 3) passes with no error. Every one
-of its 9,610 register paths between clocks fits a kind:
+The TXC output register takes its reset from ``rst_output``, released by a
+``clk_ref`` edge at 0 ns. ``clk_ref_90`` is 2.0 ns later (pin and bank
+plan, RGMII transmit), so its edges fall at 2.0 and 10.0 ns. The PLL's
+phase error and the skew between two global networks (pin and bank plan,
+assumed figures) move them by 0.2 ns either way, and the routed clock
+delays of both registers are added. The reset must be taken on the edge at
+10.0 ns, the second after the launch, so the arrival must lie after 2.0 +
+0.2 ns plus hold and before 10.0 - 0.2 ns less setup. nextpnr gives the
+I/O logic's reset 0.100 ns of setup and no hold (the Trellis data has no
+figure), so the window is 2.2 to 9.7 ns. An arrival near 2 ns can meet the
+first edge inside its setup and hold and leave the register metastable,
+and the hold check analyses no path between two clocks, so the least
+arrival is bounded here.
+
+The run 7 routing (commit 616e656, seed 3) passes with no error, against
+the bounds of that time, when the SFD event had none and the TXC reset was
+held below 8 ns. Every one of its 9,610 register paths between clocks fits
+a kind:
 
 ==================  =========  =====  ===========================================================
 Kind                Crossings  Paths  Closest to its bound

@@ -22,4 +22,4 @@ hold:
 	python3 scripts/check_hold.py $(PNR_OUT)/hn_top.sdf $(PNR_OUT)/routed.json
 
 crossings:
-	python3 scripts/check_crossings.py $(PNR_OUT)/routed.json $(PNR_OUT)/report.json --lpf $(LPF)
+	python3 scripts/check_crossings.py $(PNR_OUT)/routed.json $(PNR_OUT)/report.json $(PNR_OUT)/hn_top.sdf --lpf $(LPF)

@@ -6,6 +6,9 @@ import os
 import re
 import sys
 
+from check_hold import SdfError, read_sdf
+from check_pins import GLOBAL_SKEW, PLL_PHASE_ERROR
+
 FF_INPUTS = {"DI", "M", "CE", "LSR"}
 DATA_INPUTS = {"DI", "M"}
 IOLOGIC_INPUT = re.compile(r"(TXDATA|TSDATA)\d+|LSR|CE")
@@ -34,13 +37,19 @@ class CheckError(Exception):
 # clock plan, so the document and the check cannot disagree.
 BOUND_FORMS = [
     (re.compile(r"none"), "none"),
+    (re.compile(r"none, unless its row above gives one"), "row"),
     (re.compile(r"skew between bits below (one|\d+) launch periods?"), "skew"),
     (re.compile(r"data delay below request delay plus (one|\d+) capture periods?"), "bundle"),
     (re.compile(r"delay below (one|\d+) launch periods?"), "delay"),
-    (re.compile(r"arrival below (one|\d+) capture periods?"), "arrival"),
+    (re.compile(r"arrival below (one|\d+) capture periods? less setup"), "arrival"),
+    (re.compile(r"arrival after the first capture edge plus hold and before the next less setup"), "window"),
 ]
 KIND_NAMES = ("two flops", "reset synchronizer", "Gray code", "bundled data", "dual-clock EBR",
               "sequenced reset", "related clocks")
+
+# The crossing table names domains, and these are their clocks. The receive
+# domain rxN is the clock of port N.
+DOMAIN_CLOCKS = {"rxN": r"rgmii_rxc\[(\d+)\]"}
 
 
 def rst_tables(path):
@@ -69,34 +78,58 @@ def rst_tables(path):
     return tables
 
 
+def parse_bound(text):
+    for pattern, form in BOUND_FORMS:
+        match = pattern.fullmatch(text)
+        if match:
+            return form, 1 if not match.groups() or match[1] == "one" else int(match[1])
+    return None
+
+
+def domain_pattern(domain):
+    return re.compile(DOMAIN_CLOCKS.get(domain, re.escape(f"clk_{domain}")))
+
+
+# A crossing row of a kind whose bound is "row" gives its own bound, or
+# begins with "none". Its bound holds the crossings of that kind between
+# the two domains it names.
 def read_kinds(path):
-    kinds, listed = {}, set()
+    kinds, listed, crossing_rows = {}, set(), []
     for rows in rst_tables(path):
         header = rows[0]
         if header[:3] == ["Kind", "Structure", "Bound"]:
             for row in rows[1:]:
                 name, bound = row[0], row[2]
-                for pattern, form in BOUND_FORMS:
-                    match = pattern.fullmatch(bound)
-                    if match:
-                        count = 1 if not match.groups() or match[1] == "one" else int(match[1])
-                        kinds[name] = (form, count)
-                        break
-                else:
+                kinds[name] = parse_bound(bound)
+                if kinds[name] is None:
                     raise CheckError(f"{path}: bound '{bound}' of kind '{name}' is not understood")
-        elif header[:3] == ["Crossing", "From, to", "Kind"]:
+        elif header[:4] == ["Crossing", "From, to", "Kind", "Bound"]:
+            crossing_rows += rows[1:]
             listed.update(kind.strip() for row in rows[1:] for kind in row[2].split(","))
     if not kinds:
         raise CheckError(f"{path}: no table with the columns Kind, Structure, Bound")
     if not listed:
-        raise CheckError(f"{path}: no crossing table with the columns Crossing, From, to, Kind")
+        raise CheckError(f"{path}: no crossing table with the columns Crossing, From, to, Kind, Bound")
     missing = [name for name in KIND_NAMES if name not in kinds]
     unknown = [name for name in kinds if name not in KIND_NAMES]
     unlisted = sorted(listed - set(kinds))
     if missing or unknown or unlisted:
         raise CheckError(f"{path}: kinds missing {missing}, not known to the check {unknown}, "
                          f"used in the crossing table but not defined {unlisted}")
-    return kinds
+
+    row_bounds = []
+    for name, domains, kind_text, bound in (row[:4] for row in crossing_rows):
+        own = [kind.strip() for kind in kind_text.split(",") if kinds[kind.strip()][0] == "row"]
+        if not own or bound.startswith("none"):
+            continue
+        form = parse_bound(re.sub(r" \([^()]*\)$", "", bound))
+        ends = [domain.strip() for domain in domains.split(",")]
+        if len(own) > 1 or form is None or form[0] in ("none", "row") or len(ends) != 2:
+            raise CheckError(f"{path}: crossing '{name}' ({domains}, {kind_text}) has the bound '{bound}', "
+                             f"which is not one bound of one kind between two domains")
+        row_bounds.append({"name": name, "kind": own[0], "form": form, "launch": domain_pattern(ends[0]),
+                           "capture": domain_pattern(ends[1]), "domains": domains})
+    return kinds, row_bounds
 
 
 # NETLIST
@@ -177,9 +210,9 @@ class Netlist:
                 yield from (b for b in bits if isinstance(b, int))
 
 
-# The report gives, for every register input, the least and greatest arrival
-# time after the launch clock edge, clock-to-output and logic included. Where
-# several launch clocks reach one input, the widest range is kept.
+# The report gives, for every register input, the greatest arrival time
+# after the launch clock edge, clock-to-output and logic included. Where
+# several launch clocks reach one input, the latest is kept.
 def read_report(path):
     report = json.load(open(path))
     if "detailed_net_timings" not in report:
@@ -191,10 +224,9 @@ def read_report(path):
         events[(net["driver"], net["port"])] = net.get("event", "").split(" ")[-1]
         for end in net["endpoints"]:
             delay = end["delay"]
-            low, high = (delay, delay) if isinstance(delay, (int, float)) else delay
+            high = delay if isinstance(delay, (int, float)) else delay[1]
             key = (net["driver"], net["port"], end["cell"], end["port"])
-            old = arrivals.get(key, (low, high))
-            arrivals[key] = (min(old[0], low), max(old[1], high))
+            arrivals[key] = max(arrivals.get(key, high), high)
     periods = {clock: 1000.0 / figures["constraint"] for clock, figures in report["fmax"].items()}
     return arrivals, periods, events
 
@@ -210,17 +242,137 @@ def read_lpf_periods(path):
     return periods
 
 
+def bare_clock(clock):
+    return re.sub(r"^\$glbnet\$|\$TRELLIS_IO_IN$", "", clock)
+
+
 def clock_period(periods, constraints, clock):
     if clock in periods:
         return periods[clock]
-    bare = re.sub(r"^\$glbnet\$|\$TRELLIS_IO_IN$", "", clock)
-    if bare in constraints:
-        return constraints[bare]
+    if bare_clock(clock) in constraints:
+        return constraints[bare_clock(clock)]
     raise CheckError(f"no period for clock {clock} in the report or the constraints")
 
 
+# LEAST ARRIVALS, SETUP, HOLD AND CLOCK INSERTION
+# These come from the routed SDF.
+class Timing:
+    def __init__(self, path, netlist):
+        self.path, self.netlist = path, netlist
+        self.into, self.least_at = {}, {}
+        try:
+            self.cells, interconnect = read_sdf(path)
+        except SdfError as error:
+            raise CheckError(str(error)) from None
+        if not interconnect:
+            raise CheckError(f"{path} has no interconnect delays")
+        for source_cell, source_port, sink_cell, sink_port, low, high in interconnect:
+            self.into[(sink_cell, sink_port)] = (source_cell, source_port, low, high)
+
+    def check(self, cell, port):
+        clock_port = self.netlist.clock_port(cell, port, False)
+        found = [entry for entry in self.cells.get(cell, {"checks": []})["checks"]
+                 if entry[0] == port and entry[2] == clock_port]
+        if not found:
+            raise CheckError(f"{cell}/{port} has no setup and hold check against {clock_port} in {self.path}")
+        return max(entry[4] for entry in found), max(entry[3] for entry in found)
+
+    # Least arrival at a register input from each launch register behind it,
+    # from the launch clock pin: least clock to output, cell delays and
+    # routes. nextpnr's report takes the greatest route delay into its least
+    # arrival, 0.07 ns late on a route of 0.5 ns, so it is not used.
+    def least(self, cell, port):
+        if (cell, port) in self.least_at:
+            return self.least_at[(cell, port)]
+        self.least_at[(cell, port)] = found = {}
+        if (cell, port) not in self.into:
+            return found
+        source, source_port, route, _ = self.into[(cell, port)]
+        if source not in self.netlist.cells:
+            return found
+        paths = self.cells.get(source, {"iopaths": []})["iopaths"]
+        clock_port = self.netlist.clock_port(source, source_port, True)
+        if clock_port is not None:
+            out = [entry[2] for entry in paths if entry[:2] == (clock_port, source_port)]
+            # nextpnr writes no delay from a distributed RAM's write clock to
+            # its read output, so a write is taken to reach it at once, which
+            # can only make a least arrival earlier.
+            if not out and clock_port == "WCK":
+                out = [0.0]
+            if not out:
+                raise CheckError(f"{source} has no clock to output delay {clock_port} to {source_port} in {self.path}")
+            found[(source, source_port)] = min(out) + route
+        if self.netlist.combinational(source):
+            for in_port, _, low, _ in (entry for entry in paths if entry[1] == source_port):
+                if self.netlist.clock_port(source, in_port, False) is not None or in_port == "WCK":
+                    continue
+                for launch, arrival in self.least(source, in_port).items():
+                    found[launch] = min(found.get(launch, arrival + low + route), arrival + low + route)
+        return found
+
+    def setup(self, cell, port):
+        return self.check(cell, port)[0]
+
+    def hold(self, cell, port):
+        return self.check(cell, port)[1]
+
+    # Routed delay from the PLL output to a clock pin, through its global
+    # buffer, least and greatest.
+    def insertion(self, cell, clock_port):
+        low = high = 0.0
+        for _ in range(3):
+            if (cell, clock_port) not in self.into:
+                raise CheckError(f"{cell}/{clock_port} has no clock delay in {self.path}")
+            source, source_port, route_low, route_high = self.into[(cell, clock_port)]
+            low, high = low + route_low, high + route_high
+            if source not in self.netlist.cells or self.netlist.kind(source) not in CLOCK_BUFFERS:
+                return low, high
+            paths = [entry for entry in self.cells.get(source, {"iopaths": []})["iopaths"]
+                     if entry[1] == source_port]
+            if len(paths) != 1:
+                raise CheckError(f"clock buffer {source} has {len(paths)} paths to {source_port} in {self.path}")
+            low, high = low + paths[0][2], high + paths[0][3]
+            cell, clock_port = source, paths[0][0]
+        raise CheckError(f"clock of {cell} passes more than two buffers")
+
+
+# Phase of each PLL output in VCO periods, from its coarse and fine phase
+# settings. Two outputs with the same divider keep their difference whatever
+# setting gives zero phase.
+def pll_phase(netlist, cell, output):
+    def number(parameter):
+        text = str(netlist.cells[cell]["parameters"].get(parameter, "")).strip()
+        if not text:
+            raise CheckError(f"{cell} has no {parameter}")
+        return int(text, 2) if len(text) == 32 and set(text) <= {"0", "1"} else int(text)
+
+    return number(f"{output}_CPHASE") + number(f"{output}_FPHASE") / 8, number(f"{output}_DIV")
+
+
+# Related clocks: the data must arrive after the first capture edge that
+# follows the launch edge, hold included, and before the next one, setup
+# included. The edge moves with the routed clock delays, the PLL's phase
+# error and the skew between two global networks.
+def window(structure, timing, path, period):
+    netlist = structure.netlist
+    launch_pll, launch_output = structure.clock_source(path["launch_clock"])
+    capture_pll, capture_output = structure.clock_source(path["capture_clock"])
+    launch_phase, launch_divider = pll_phase(netlist, launch_pll, launch_output)
+    capture_phase, capture_divider = pll_phase(netlist, capture_pll, capture_output)
+    if launch_divider != capture_divider:
+        raise CheckError(f"{path['launch_clock']} and {path['capture_clock']} have different dividers")
+    offset = (capture_phase - launch_phase) * period / capture_divider % period
+    launch_at = timing.insertion(path["launch"], netlist.clock_port(path["launch"], path["launch_port"], True))
+    capture_at = timing.insertion(path["capture"], netlist.clock_port(path["capture"], path["port"], False))
+    spread = PLL_PHASE_ERROR + GLOBAL_SKEW
+    latest = offset + capture_at[1] - launch_at[0] + spread
+    earliest = offset + capture_at[0] - launch_at[1] - spread
+    setup, hold = timing.check(path["capture"], path["port"])
+    return latest + hold, earliest + period - setup
+
+
 # CROSSING SEARCH
-def find_crossings(netlist, arrivals):
+def find_crossings(netlist, arrivals, timing):
     errors = []
     clock_of = {}
 
@@ -295,16 +447,18 @@ def find_crossings(netlist, arrivals):
             if not foreign:
                 continue
             driver = netlist.driver[bit]
-            low, high = arrivals.get((driver[0], driver[1], cell, port), (None, None))
+            high = arrivals.get((driver[0], driver[1], cell, port))
+            least = timing.least(cell, port)
             sources = cone(bit)
             for (launch_cell, launch_port), depth in sources.items():
                 launch_clock = clock(launch_cell, launch_port, True)
                 if launch_clock == capture_clock:
                     continue
                 paths.append({
-                    "launch": launch_cell, "launch_bit": netlist.bit(launch_cell, launch_port),
+                    "launch": launch_cell, "launch_port": launch_port,
+                    "launch_bit": netlist.bit(launch_cell, launch_port),
                     "launch_clock": launch_clock, "capture": cell, "port": port,
-                    "capture_clock": capture_clock, "min": low, "max": high,
+                    "capture_clock": capture_clock, "min": least.get((launch_cell, launch_port)), "max": high,
                     "logic": depth, "fan_in": len(sources),
                 })
     return paths, errors, clock
@@ -567,7 +721,7 @@ def describe(netlist, path):
 
 
 # BOUNDS
-def check_bounds(structure, paths, periods, constraints, kinds, listing):
+def check_bounds(structure, paths, periods, constraints, kinds, row_bounds, timing, listing):
     netlist = structure.netlist
     errors, lines = [], []
     groups = {kind: {} for kind in KIND_NAMES}
@@ -585,7 +739,8 @@ def check_bounds(structure, paths, periods, constraints, kinds, listing):
 
     def arrivals(group, field):
         if any(p[field] is None for p in group):
-            raise CheckError(f"{describe(netlist, group[0])}: a register input has no arrival time in the report")
+            raise CheckError(f"{describe(netlist, group[0])}: a register input has no arrival time in the report "
+                             f"or the SDF")
         return [p[field] for p in group]
 
     # Two-flop synchronizers whose outputs meet in logic carry one value, so
@@ -625,8 +780,8 @@ def check_bounds(structure, paths, periods, constraints, kinds, listing):
                 groups["Gray code"].setdefault(members[0], []).extend(groups["two flops"].pop(first))
 
     counts = []
+    matched = {row["name"]: 0 for row in row_bounds}
     for kind in KIND_NAMES:
-        form, count = kinds[kind]
         found = groups[kind]
         if kind == "dual-clock EBR":
             found = {cell: [] for cell, data in netlist.cells.items() if data["type"] == "DP16KD"
@@ -634,9 +789,24 @@ def check_bounds(structure, paths, periods, constraints, kinds, listing):
                      and None not in (netlist.bit(cell, "CLKA"), netlist.bit(cell, "CLKB"))}
         counts.append((kind, len(found), sum(len(group) for group in found.values())))
         for key, group in sorted(found.items(), key=lambda item: str(item[0])):
+            title = kind
+            form, count = kinds[kind]
             if form == "none":
                 continue
             first = group[0]
+            if form == "row":
+                launch, capture = bare_clock(first["launch_clock"]), bare_clock(first["capture_clock"])
+                rows = [row for row in row_bounds if row["kind"] == kind and row["launch"].fullmatch(launch)
+                        and row["capture"].fullmatch(capture)]
+                if len(rows) > 1:
+                    errors.append(f"{describe(netlist, first)}: bounded by several crossings "
+                                  f"{[row['name'] for row in rows]}")
+                    continue
+                if not rows:
+                    continue
+                matched[rows[0]["name"]] += 1
+                title = rows[0]["name"]
+                form, count = rows[0]["form"]
             label = name(netlist, first["capture"] if kind != "sequenced reset" else first["launch"])
             if form == "skew":
                 clocks = {p["launch_clock"] for p in group}
@@ -646,7 +816,7 @@ def check_bounds(structure, paths, periods, constraints, kinds, listing):
                 limit = count * period(clocks.pop())
                 skew = max(arrivals(group, "max")) - min(arrivals(group, "min"))
                 verdict = "met" if skew < limit else "VIOLATED"
-                lines.append(f"  {kind:18s} {label:56s} skew {skew:6.3f} ns < {limit:6.3f} ns "
+                lines.append(f"  {title:18s} {label:56s} skew {skew:6.3f} ns < {limit:6.3f} ns "
                              f"over {len(group)} bits  {verdict}")
                 if skew >= limit:
                     errors.append(f"{label}: skew {skew:.3f} ns not below {limit:.3f} ns")
@@ -659,20 +829,44 @@ def check_bounds(structure, paths, periods, constraints, kinds, listing):
                 data = max(arrivals(group, "max"))
                 label = name(netlist, structure.synchronizers[key[0]]["request"])
                 verdict = "met" if data < limit else "VIOLATED"
-                lines.append(f"  {kind:18s} {label:56s} data {data:6.3f} ns < request {request:6.3f} + "
+                lines.append(f"  {title:18s} {label:56s} data {data:6.3f} ns < request {request:6.3f} + "
                              f"{count} period = {limit:6.3f} ns over {len(group)} paths  {verdict}")
                 if data >= limit:
                     errors.append(f"{label}: data delay {data:.3f} ns to {name(netlist, worst['capture'])} "
                                   f"not below {limit:.3f} ns")
-            elif form in ("delay", "arrival"):
-                clock = first["launch_clock"] if form == "delay" else first["capture_clock"]
-                limit = count * period(clock)
+            elif form == "delay":
+                limit = count * period(first["launch_clock"])
                 delay = max(arrivals(group, "max"))
                 verdict = "met" if delay < limit else "VIOLATED"
-                lines.append(f"  {kind:18s} {label:56s} delay {delay:6.3f} ns < {limit:6.3f} ns "
+                lines.append(f"  {title:18s} {label:56s} delay {delay:6.3f} ns < {limit:6.3f} ns "
                              f"over {len(group)} paths  {verdict}")
                 if delay >= limit:
                     errors.append(f"{label}: delay {delay:.3f} ns not below {limit:.3f} ns")
+            elif form == "arrival":
+                limits = [count * period(p["capture_clock"]) - timing.setup(p["capture"], p["port"]) for p in group]
+                worst = max(range(len(group)), key=lambda i: arrivals(group, "max")[i] - limits[i])
+                arrival, limit = arrivals(group, "max")[worst], limits[worst]
+                verdict = "met" if arrival < limit else "VIOLATED"
+                clocks = f"{bare_clock(first['launch_clock'])} -> {bare_clock(first['capture_clock'])}"
+                lines.append(f"  {title:18s} {clocks:28s} {label:56s} arrival {arrival:6.3f} ns < {limit:6.3f} ns "
+                             f"({count} period less setup)  {verdict}")
+                if arrival >= limit:
+                    errors.append(f"{title} {clocks}: arrival {arrival:.3f} ns at {label} not below {limit:.3f} ns")
+            elif form == "window":
+                for path in group:
+                    low, high = window(structure, timing, path, period(path["capture_clock"]))
+                    early, late = arrivals([path], "min")[0], arrivals([path], "max")[0]
+                    verdict = "met" if low < early and late < high else "VIOLATED"
+                    lines.append(f"  {title:18s} {label:56s} arrival {early:6.3f} to {late:6.3f} ns within "
+                                 f"{low:6.3f} to {high:6.3f} ns  {verdict}")
+                    if verdict != "met":
+                        errors.append(f"{label}/{path['port']}: arrival {early:.3f} to {late:.3f} ns not within "
+                                      f"{low:.3f} to {high:.3f} ns, between the first capture edge after the "
+                                      f"launch and the next")
+    for row in row_bounds:
+        if not matched[row["name"]]:
+            errors.append(f"crossing '{row['name']}' has a bound but no {row['kind']} crossing from "
+                          f"{row['domains']} was found")
     return counts, lines, errors
 
 
@@ -680,22 +874,25 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("routed_json")
     parser.add_argument("report_json")
+    parser.add_argument("sdf", help="routed SDF, for least arrivals, setup, hold and clock delays")
     parser.add_argument("--lpf", help="constraints, for the period of a clock that the report leaves out")
     parser.add_argument("--list", type=argparse.FileType("w"), help="write every crossing path with its kind")
     parser.add_argument("--kinds", default=KINDS_DOC, help="clock plan with the table of crossing kinds")
     args = parser.parse_args()
 
     try:
-        kinds = read_kinds(args.kinds)
+        kinds, row_bounds = read_kinds(args.kinds)
         netlist = Netlist(args.routed_json)
+        timing = Timing(args.sdf, netlist)
         arrivals, periods, events = read_report(args.report_json)
         constraints = read_lpf_periods(args.lpf) if args.lpf else {}
-        paths, errors, clock = find_crossings(netlist, arrivals)
+        paths, errors, clock = find_crossings(netlist, arrivals, timing)
         errors += launch_disagreements(netlist, events, clock)
         if not paths:
             errors.append("no crossing found, which a design with several clocks cannot have")
         structure = Structure(netlist, paths, clock, lambda name: clock_period(periods, constraints, name))
-        counts, lines, more = check_bounds(structure, paths, periods, constraints, kinds, args.list)
+        counts, lines, more = check_bounds(structure, paths, periods, constraints, kinds, row_bounds, timing,
+                                           args.list)
     except (OSError, ValueError, KeyError, StopIteration, CheckError) as error:
         print(f"FAIL crossings: {error}")
         sys.exit(1)

@@ -107,8 +107,9 @@ def read_sdf(path):
                     continue
                 match = SETUPHOLD.fullmatch(line)
                 if where == "TIMINGCHECK" and match:
-                    hold = triple(match.groups()[7:10])
-                    cell["checks"].append((unescape(match[2]), match[3], unescape(match[4]), hold[2] * scale))
+                    setup, hold = triple(match.groups()[4:7]), triple(match.groups()[7:10])
+                    cell["checks"].append((unescape(match[2]), match[3], unescape(match[4]), hold[2] * scale,
+                                           setup[2] * scale))
                     continue
                 raise SdfError("construct not handled")
             except SdfError as error:
@@ -175,7 +176,7 @@ def analyse(sdf_cells, interconnect, cells_json, net_name):
                 launches.append((name, source, target, low))
             else:
                 arcs.setdefault((name, source), []).append((target, low))
-        for data_port, edge, clock_port, hold in cell["checks"]:
+        for data_port, edge, clock_port, hold, _ in cell["checks"]:
             key = (name, data_port)
             previous = endpoints.get(key)
             if previous is None or hold > previous[2]:

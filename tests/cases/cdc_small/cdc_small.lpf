@@ -5,6 +5,17 @@ FREQUENCY PORT "clk_a" 125 MHZ;
 LOCATE COMP "clk_b" SITE "E11";
 IOBUF PORT "clk_b" IO_TYPE=LVCMOS25;
 FREQUENCY PORT "clk_b" 78.125 MHZ;
+LOCATE COMP "clk_osc" SITE "C2";
+IOBUF PORT "clk_osc" IO_TYPE=LVCMOS25;
+FREQUENCY PORT "clk_osc" 25 MHZ;
+FREQUENCY NET "clk_ref" 125 MHZ;
+FREQUENCY NET "clk_ref_90" 125 MHZ;
+LOCATE COMP "rgmii_rxc[0]" SITE "C11";
+IOBUF PORT "rgmii_rxc[0]" IO_TYPE=LVCMOS25;
+FREQUENCY PORT "rgmii_rxc[0]" 125 MHZ;
+LOCATE COMP "rgmii_rxc[1]" SITE "E13";
+IOBUF PORT "rgmii_rxc[1]" IO_TYPE=LVCMOS25;
+FREQUENCY PORT "rgmii_rxc[1]" 125 MHZ;
 
 # INPUTS
 LOCATE COMP "rst_n" SITE "B8";
@@ -27,3 +38,7 @@ LOCATE COMP "dout[2]" SITE "B4";
 IOBUF PORT "dout[2]" IO_TYPE=LVCMOS25;
 LOCATE COMP "dout[3]" SITE "A4";
 IOBUF PORT "dout[3]" IO_TYPE=LVCMOS25;
+LOCATE COMP "events" SITE "A11";
+IOBUF PORT "events" IO_TYPE=LVCMOS25;
+LOCATE COMP "txc" SITE "A10";
+IOBUF PORT "txc" IO_TYPE=LVCMOS25;

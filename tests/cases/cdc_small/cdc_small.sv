@@ -2,9 +2,13 @@
 module cdc_small (
   input  logic       clk_a,
   input  logic       clk_b,
+  input  logic       clk_osc,
+  input  logic [1:0] rgmii_rxc,
   input  logic       rst_n,
   input  logic [3:0] din,
-  output logic [3:0] dout
+  output logic [3:0] dout,
+  output logic       events,
+  output logic       txc
 );
 
   // RESETS
@@ -81,5 +85,56 @@ module cdc_small (
   assign dout[2:0]   = dout_fabric[2:0] ^ {fifo_ready, fifo_level[9:8]};
 
   always_ff @(posedge clk_b) dout_pair <= {dout_fabric[3], sum[16]};
+
+  // REFERENCE CLOCKS
+  // The phases of clk_ref_90 are those of the adapter's PLL A, 2 ns after
+  // clk_ref with LATE_CAPTURE, and the same as clk_ref without.
+  logic clk_ref, clk_ref_90, rst_ref;
+
+`ifdef LATE_CAPTURE
+  localparam int SHIFTED_CPHASE = 5, SHIFTED_FPHASE = 2;
+`else
+  localparam int SHIFTED_CPHASE = 4, SHIFTED_FPHASE = 0;
+`endif
+
+  (* FREQUENCY_PIN_CLKI = "25", FREQUENCY_PIN_CLKOP = "125", FREQUENCY_PIN_CLKOS = "125",
+     ICP_CURRENT = "12", LPF_RESISTOR = "8" *)
+  EHXPLLL #(
+    .CLKI_DIV(1), .CLKFB_DIV(5), .CLKOP_DIV(5), .CLKOS_DIV(5),
+    .CLKOP_ENABLE("ENABLED"), .CLKOS_ENABLE("ENABLED"),
+    .CLKOP_CPHASE(4), .CLKOP_FPHASE(0), .CLKOS_CPHASE(SHIFTED_CPHASE), .CLKOS_FPHASE(SHIFTED_FPHASE),
+    .FEEDBK_PATH("CLKOP")
+  ) pll (
+    .CLKI(clk_osc), .CLKFB(clk_ref), .RST(1'b0), .STDBY(1'b0),
+    .PHASESEL1(1'b0), .PHASESEL0(1'b0), .PHASEDIR(1'b0), .PHASESTEP(1'b0),
+    .PHASELOADREG(1'b0), .PLLWAKESYNC(1'b0),
+    .ENCLKOP(1'b1), .ENCLKOS(1'b1), .ENCLKOS2(1'b0), .ENCLKOS3(1'b0),
+    .CLKOP(clk_ref), .CLKOS(clk_ref_90), .CLKOS2(), .CLKOS3(),
+    .LOCK(), .INTLOCK(), .REFCLK(), .CLKINTFB()
+  );
+
+  reset_sync reset_ref (.clk(clk_ref), .rst_in(~rst_n), .rst_out(rst_ref));
+
+  // The reset of a clk_ref_90 output register, as at TXC
+  ODDRX1F txc_ddr (.D0(1'b1), .D1(1'b0), .SCLK(clk_ref_90), .RST(rst_ref), .Q(txc));
+
+  // SFD EVENTS
+  logic [1:0] event_toggle, event_level;
+
+  for (genvar i = 0; i < 2; i++) begin : receive
+    logic rst_rx;
+
+    reset_sync reset_rx (.clk(rgmii_rxc[i]), .rst_in(~rst_n), .rst_out(rst_rx));
+
+    always_ff @(posedge rgmii_rxc[i] or posedge rst_rx)
+      if (rst_rx)      event_toggle[i] <= 1'b0;
+      else if (din[i]) event_toggle[i] <= ~event_toggle[i];
+
+    sync_bit event_sync (.clk(clk_ref), .rst(rst_ref), .d(event_toggle[i]), .q(event_level[i]));
+  end
+
+  always_ff @(posedge clk_ref or posedge rst_ref)
+    if (rst_ref) events <= 1'b0;
+    else         events <= ^event_level;
 
 endmodule
