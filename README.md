@@ -35,7 +35,7 @@ Outside CI:
 | `make -C tb xcheck` | four-state run in Icarus |
 | `make -C tb gate` | the smoke groups on the synthesized netlist, after `make synth` (`runs/gate_level.md`); `gate-all` runs every short group that probes no name inside the design |
 | `make -C tb order` | the `port_reset` group, or those in `ORDER_GROUPS`, from the normal build and from one without gate optimization, which must agree line for line (`runs/event_order.md`) |
-| `make release` | full-size place and route of the committed seed and three others side by side (`SEEDS`, first committed; `SPEED=7` for grade 7), each under a wall-time limit and stopped when router2 diverges, then the timing summary, crossing, hold and pin checks and `ecppack` of each; passes when the committed seed and one other pass all of them, and writes the committed seed's bitstream and its release record (`make release-check` judges routed seeds again) |
+| `make release` | full-size place and route of the committed seed and three others side by side (`SEEDS`, first committed; `SPEED=7` for grade 7), each under a wall-time limit and stopped when router2 diverges, then the timing summary, crossing, hold and pin checks and `ecppack` of each; passes when the committed seed and one other pass all of them, and writes the committed seed's bitstream and its release record, with each port's `INGRESS_CAL` and routed SFD event figure (`make release-check` judges routed seeds again) |
 | `[SPEED=7] flow/ooc.sh TOP MHZ OUT SEED FILES...` | out-of-context timing of one unit, at grade 8 unless `SPEED` is set |
 | `make unit-rx` (also `unit-tx-mac`, `unit-locator`, `unit-packer`, `unit-regbus`, `unit-read-stage`, `unit-link`) | unit testbench, the check of planted RTL faults in that unit |
 | `make unit-packer-r10` | line rate from the receive buffers through the read stages, stream pipes and packer, 10,000 frames per port at every size from 64 to 130 bytes (design review R10) |
@@ -85,7 +85,7 @@ The full-length run passes on commit 8ab6024. The rows below give
 | Item | State |
 |---|---|
 | Release 1.0.0, grade 8 | **meets every clock.** `make release` on the tree of the release (run 43, fresh clone of commit f3afbe3, netlist SHA-256 5bc0a9c9...): the committed seed 1 meets every clock with clk_core 84.20 MHz of 78.125, clk_ref 132.71 of 125, receive clocks 145.12 to 159.52, link word clocks 129.43 (transmit) and 138.31 (receive); seed 2 too (78.74, 127.34, 125.00 to 172.18, 151.17 and 134.50); seed 4 was stopped diverging; seed 6 misses clk_ref at 124.72 MHz (clk_core 79.48) and passes hold, crossings and pins. Hold (13 clocks) and the crossing check (6,729 paths, 0 errors) pass on seeds 1 and 2. Run 45, `make release` from a fresh clone of the tagged commit ea7c00e itself, gave the same figures on every seed and `release: PASS` in 1 h 16 min. `runs/full_size.md`, runs 40 to 45; `runs/release_1_0.md` |
-| Bitstream | `make release` packs every routed seed with `ecppack --usercode` of the release number (0x00020000 for 2.0.0, as in `VERSION` and the `VERSION` register) and writes the committed seed's image with its release record (SHA-256, tool versions, rebuild command). Release 2.0.0, seed 1: grade 7 (run 119) 4a137297e16c5f8644a8db1a9bcd12495b3031630945a05801f5d69e44d3789a, grade 8 (run 120) d33a47fd31c84ed22b8d494979d28acca91e80a16a2fe81de36bf1bbdfa74820. Release 1.0.0, seed 1 of run 43: 0dc7e2b9db170b225c261e62b112fdedf4f13d76472167e4cb0b24e7f9396837 |
+| Bitstream | `make release` packs every routed seed with `ecppack --usercode` of the release number (0x00020000 for 2.0.0, as in `VERSION` and the `VERSION` register) and writes the committed seed's image with its release record (SHA-256, tool versions, rebuild command, and from the release after 2.0.0 each port's `INGRESS_CAL` beside the routed arrival of its SFD event). Release 2.0.0, seed 1: grade 7 (run 119) 4a137297e16c5f8644a8db1a9bcd12495b3031630945a05801f5d69e44d3789a, grade 8 (run 120) d33a47fd31c84ed22b8d494979d28acca91e80a16a2fe81de36bf1bbdfa74820. Release 1.0.0, seed 1 of run 43: 0dc7e2b9db170b225c261e62b112fdedf4f13d76472167e4cb0b24e7f9396837 |
 | Reproducibility | release 2.0.0: seed 1 at grade 7 built again from a fresh clone of commit 8ab6024 (`make pnr SEED=1 SPEED=7` and `make bitstream-seed-1 SPEED=7`, 33 min) gave the image of run 119, SHA-256 4a137297..., so the release commit builds the image of the runs made on commit 2f7761b. Release 1.0.0: a second build of seed 1 from another fresh clone of commit f3afbe3 (35 min 30 s) gave the same image, SHA-256 0dc7e2b9..., as run 43, and so did run 45 from a clone of the tag (`runs/release_1_0.md`) |
 | Pin timing on the released routing | `scripts/check_pins.py` on every release seed (`make release-check`), with G over 0 to 0.5 ns (assumed): run 43 seeds 1 and 2 pass with RGMII receive worst setup 0.041 ns (port 3) and hold 0.427 ns (port 2), RGMII transmit 0.266 ns, link receive sweep 0.048 ns, link transmit 0.044 ns; `INGRESS_CAL` 1, 1, 1, 2, 1, 2, 2, 2 ns for ports 0 to 7 (`doc/handoff.rst`). The receive clock routes of ports 6 and 7 are bound before placement and are the same on every seed. At grade 7, from the receive inputs of ports 6 and 7 routed alone and the routes of run 35 for ports 0 to 5: worst setup 0.030 ns (port 7), hold 0.222 ns (port 3) (`runs/pin_timing.md`); on the main line the receive clocks of ports 2, 3, 5, 6 and 7 are bound, and with the taps of commit 9e80c07 (49 and 52 for ports 3 and 5) every seed of runs 86 and 87 passes at both grades (worst receive setup 0.030 ns), `INGRESS_CAL` unchanged (`doc/pins.rst`) |
 | Release 2.0.0, grade 7 | **meets every clock.** `make release SPEED=7` (run 119, fresh clone of commit 2f7761b, netlist SHA-256 33b87a18..., that of commit 8ab6024): the committed seed 1 gives clk_core 78.89 MHz of 78.125, clk_ref 128.87 of 125, receive clocks 125.22 to 166.53, link word clocks 129.38 (transmit) and 138.12 (receive); seed 2 82.80, 127.19, 128.57 to 144.22, 135.57 and 128.82; seeds 4 and 6 miss clk_ref (122.55 and 124.04) and seed 4 port 0's receive clock (124.94). Hold (13 clocks, worst 0.295 ns), the crossing check (6,750 paths, 0 errors) and the pins pass on all four seeds: RGMII receive setup 0.030 ns (port 7) and hold 0.306 ns (port 3), RGMII transmit 0.293 ns, link receive sweep 0.007 ns, link transmit 0.038 ns; `INGRESS_CAL` 1, 1, 1, 2, 1, 2, 2, 2. `release: PASS` (`runs/full_size.md`, runs 111 to 120; `runs/grade7.md`). Earlier grade 7 runs passed with one seed at most (runs 76 to 117) |
@@ -100,7 +100,7 @@ The full-length run passes on commit 8ab6024. The rows below give
 | Units out of context, grade 8 | read stage 138.9 to 158.5 MHz (target 104), packer with slices 116.28 MHz (104, commit 6a3f330, seed 1), locator 114.1 and 114.8 MHz (104), link framer 212.1 to 217.0 MHz (167), upstream link FIFO with the framer 173.9 and 175.8 MHz (167), transmit MAC with rewrite 179.1 to 206.7 MHz (143.75) and ingress stamp 223.8 to 240.2 MHz (143.75) at commit e8029c0, time of day with a branch and a leaf 186.5 to 188.4 MHz (143.75), receive MAC 197.4 to 218.8 MHz (167) (`runs/ooc_*.md`) |
 | Units out of context, grade 7 | on the main line, seeds 1 to 3: locator 97.93 to 105.55 MHz (104, missed on seeds 1 and 2, commit 24e3824; 106.03 to 111.97 before the CRC's data copy), time of day with a branch and a leaf 173.70 to 181.13 MHz (167, commit 4aa05de), packer with slices 106.22 to 111.88 (104, commit 3c44c31, before the source merge came back; 97.26 to 100.50 before the pick cost change, 98.07 to 104.56 at release 1.0; the packer with the merge in groups was not timed out of context), register bus core clock 149.03 to 157.46 (104), transmit MAC 176.21 to 188.22 and transmit buffer with its MAC 182.32 to 183.92 (167), link receiver core 168.92 to 176.34 and async FIFO write side 196.73 to 202.51 (167), receiver with the downstream FIFO 158.98 to 176.99 (167, seed 2 missed); at commit e8029c0 ingress stamp 194.8 to 205.9 MHz and time of day 160.3 to 162.9 MHz against 143.75 (`runs/ooc_*.md`) |
 | Synthesis | release 2.0.0 (commit 8ab6024): 33,437 LUT4, 7,090 CCU2C and 802 TRELLIS_DPR16X4, 55,045 FFs, 141 EBRs (estimate 148); `scripts/unit_utilization.py` gives 49,221 LUTs (+1.7 % against release 1.0's 48,409, estimate 50,000) and 55,045 FFs (-7.1 % against 59,252): the rewrite's delay lines in distributed RAM take 4,992 flops out; the register bus's FFs grow by 17.7 % (settings relays and each port's copy of a write's data, among others), and the frame buffers' LUTs by 84 % and the top level's by 19 % only in the script's naming (`runs/grade7.md`). Release 1.0.0 (commit 6a3f330): 33,065 LUT4, 6,966 CCU2C, 706 TRELLIS_DPR16X4, 59,252 FFs (`runs/release_1_0.md`) |
-| Crossings and hold | `scripts/check_crossings.py` and `scripts/check_hold.py` on every routed release seed: 0 crossing errors over 6,729 register paths and hold met on 13 clocks on runs 40, 42 and 43, and on every routed seed of runs 46 to 50, 63 to 67 and 70 to 75 (6,730 paths from commit abbe82b) |
+| Crossings and hold | `scripts/check_crossings.py` and `scripts/check_hold.py` on every routed release seed. The crossing check now also holds each port's SFD event below one `clk_ref` period less setup and the TXC reset between the first and second `clk_ref_90` edges after its launch, least arrivals from the routed SDF (clock and reset plan, Clock-domain crossings); no full-size routing has been checked with these bounds yet. Earlier: 0 crossing errors over 6,729 register paths and hold met on 13 clocks on runs 40, 42 and 43, and on every routed seed of runs 46 to 50, 63 to 67 and 70 to 75 (6,730 paths from commit abbe82b) |
 | Top-level testbench, short run | 31 groups, each after the power-up lock, seed 1: a clean CI run at commit 8ab6024 prints `57 passed, 0 failed` (06f559b, f5aaa01 and 5e2b941 too), with the two listed misses `reset_time_of_day_calibrated` and `reset_reference_calibrated`, both design review G1, failing as listed in `tests/known_misses.txt`; the reset and retrain cases give a pin-to-stamp spread of 8 to 8 ns, or 0 to 8 ns after a reference or time-of-day reset (`runs/grade7.md`); at the tag of 1.0.0, 30 groups and the first miss only (CI at commit f652345) |
 | Gate level | `make -C tb gate-all` on the netlist of commit 6a3f330 (the release netlist) with the testbench of commit 21b5179, seed 1: the 15 groups of the corrected list (33 cases, `ptp_rate_adjust` and `ingress_rate_adjust` among them) pass; that run's list also held `bad_blocks_credit` and the two parity cases, which are not in the gate-level build and ended `no case named`, and commit e5094f8 takes them out (`runs/gate_level.md`) |
 | Full-length run | release 2.0.0: `make -C tb long LONG_JOBS=6` on a fresh clone of commit 8ab6024, seed 1: all 27 simulations pass (`12 passed, 0 failed` merged), in 5,583 s beside other runs (`runs/long_run.md`). Earlier on the main line: f7a4b69, 3c44c31 and fd4b2d2, all 27 pass |
@@ -228,6 +228,12 @@ Every missed target, failing test, unbuilt part and weakness known:
   Lattice document describing it was found in the reference search. The
   RTL simulation keeps the plain array, and only the gate-level runs and
   the frame buffer's unit test use the model.
+- The SFD event and TXC reset bounds of the crossing check, and its least
+  arrivals from the routed SDF in place of nextpnr's, have run only on the
+  check's small self-test design. The release seeds of 2.0.0 (runs 119 and
+  120) were judged without them, and a release routing may miss them: the
+  SFD event's route runs from the receive MAC at its pins to the ingress
+  stamp, and no TXC reset's least arrival has been measured.
 - `tod_reset` and `link_reset`, which feed asynchronous reset inputs, are
   compares of a counter rather than flops, so they could glitch.
 - Release 1.0 at grade 8 meets timing on two of the four release seeds (runs 43 and 45):
