@@ -295,7 +295,7 @@ delays of both registers are added. The reset must be taken on the edge at
 10.0 ns, the second after the launch, so the arrival must lie after 2.0 +
 0.2 ns plus hold and before 10.0 - 0.2 ns less setup. nextpnr gives the
 I/O logic's reset 0.100 ns of setup and no hold (the Trellis data has no
-figure), so the window is 2.2 to 9.7 ns. An arrival near 2 ns can meet the
+figure), so the window is 2.2 to 9.7 ns at both grades. An arrival near 2 ns can meet the
 first edge inside its setup and hold and leave the register metastable,
 and the hold check analyses no path between two clocks, so the least
 arrival is bounded here.

@@ -26,7 +26,9 @@ placer puts that flop next to the pin.
 
 The late variant is the adapter's phase, and its reset would meet the
 first `clk_ref_90` edge inside the register's setup and hold. The former
-bound passed it.
+bound passed it. Routed at grade 7 from the same netlist, the late variant
+gives 1.052 to 1.271 ns against the same window, and the SFD events 1.987
+and 2.847 ns against the same 8 ns.
 
 nextpnr's report gives that path 0.849 ns as its least arrival: the least
 clock to output of the flop (0.329 ns) and the greatest delay of its route
