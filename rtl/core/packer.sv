@@ -419,11 +419,33 @@ module packer
   // The word is loaded on every cycle, so that group_valid does not fan out
   // to its 128 enables. It is zeroed at the rotation when no word was taken.
   // Bytes after a record's last byte are cleared here, so that a partial
-  // word sent in the cycle in which it merges carries zeros as fill.
-  logic [15:0] beyond_bytes;
+  // word sent in the cycle in which it merges carries zeros as fill. The
+  // table is written out and kept, like fcs_mask: as a compare, synthesis
+  // shared its chain with the FCS mask and added a LUT ahead of the word.
+  function automatic logic [15:0] beyond_mask(input logic [3:0] end_m1);
+    case (end_m1)
+      4'd0:    return 16'hFFFE;
+      4'd1:    return 16'hFFFC;
+      4'd2:    return 16'hFFF8;
+      4'd3:    return 16'hFFF0;
+      4'd4:    return 16'hFFE0;
+      4'd5:    return 16'hFFC0;
+      4'd6:    return 16'hFF80;
+      4'd7:    return 16'hFF00;
+      4'd8:    return 16'hFE00;
+      4'd9:    return 16'hFC00;
+      4'd10:   return 16'hF800;
+      4'd11:   return 16'hF000;
+      4'd12:   return 16'hE000;
+      4'd13:   return 16'hC000;
+      4'd14:   return 16'h8000;
+      default: return 16'h0000;
+    endcase
+  endfunction
 
-  always_comb
-    for (int b = 0; b < 16; b++) beyond_bytes[b] = joined_tag.last && 4'(b) > joined_tag.end_m1;
+  (* keep *) logic [15:0] beyond_bytes;
+
+  assign beyond_bytes = joined_tag.last ? beyond_mask(joined_tag.end_m1) : '0;
 
   always_ff @(posedge clk)
     for (int b = 0; b < 16; b++)
@@ -432,12 +454,13 @@ module packer
 
   // BYTE PACKING
   // Each word is rotated to the current fill and merged behind the bytes
-  // already held. A record's partial last word with no word behind it in
-  // the group registers goes out with fill in the cycle in which it merges,
-  // because a cycle later its entry can reach the link FIFO after the link
-  // has taken the one before it and the link would send IDLE inside the
-  // record. While the link FIFO shows HOLD_LEVEL entries it is held instead,
-  // and the flush sends it once the level falls.
+  // already held. A record's last word that leaves a partial entry goes out
+  // with fill in the cycle in which it merges, unless the link FIFO shows
+  // HOLD_LEVEL entries. Sent a cycle later, or packed with the next record
+  // behind it, that entry could reach an empty link FIFO after the link had
+  // taken the one before it, and the link would send IDLE inside the record.
+  // A word kept while the FIFO is busy takes the next record behind it, or
+  // the flush sends it once the level falls.
   logic [127:0] held;
   logic [3:0]   fill;
   logic [6:0]   held_cost;
@@ -445,6 +468,22 @@ module packer
   logic         flush;
 
   assign flush = ~merge_tag.valid & boundary & (fill != '0) & ~fifo_ahead;
+
+  // Whether the merging word ends its record in a partial entry, and in the
+  // low half, is registered with it from the fill of the cycle before. A
+  // record's last word follows a full word of the same record or no word,
+  // so the fill does not change in between (checked below), and the
+  // decision needs no carry chain of the byte count.
+  logic merge_tail, merge_half;
+
+  always_ff @(posedge clk or posedge rst_local)
+    if (rst_local) begin
+      merge_tail <= 1'b0;
+      merge_half <= 1'b0;
+    end else begin
+      merge_tail <= joined_tag.last && 5'(fill) + 5'(joined_tag.end_m1) < 5'd15;
+      merge_half <= joined_tag.last && 5'(fill) + 5'(joined_tag.end_m1) < 5'd8;
+    end
 
   logic [127:0] rotated;
   logic [15:0]  lane_held;
@@ -455,7 +494,7 @@ module packer
   logic [6:0]   emit_cost;
   logic         tail_now;         // partial last word sent as it merges
 
-  assign tail_now = merge_tag.valid & merge_tag.last & ~total[4] & ~group_valid & ~fifo_ahead;
+  assign tail_now = merge_tag.valid & merge_tail & ~fifo_ahead;
 
   // Each quarter of the output lanes has its own copy of the word's valid,
   // so that the copy can be placed with its 32 bits of the rotation; one
@@ -493,7 +532,7 @@ module packer
         if (fill[3]) emit_code_high = CODE_START | {1'b0, fill[2:0]};
         else         emit_code_low  = CODE_START | {1'b0, fill[2:0]};
       end
-      if (tail_now && total <= 5'd8) emit_code_high = CODE_IDLE;
+      if (tail_now && merge_half) emit_code_high = CODE_IDLE;
       if (merge_tag.last && total <= 5'd16) emit_cost = merge_tag.cost;
     end else if (flush) begin
       emit = 1'b1;
@@ -611,6 +650,9 @@ module packer
       $error("packer: held pick is the current record or the candidate");
     if (lane_valid != {4{merge_tag.valid}})
       $error("packer: a lane copy of the word's valid differs from it");
+    if (merge_tag.valid && (merge_tail != (merge_tag.last && total < 5'd16)
+                            || merge_half != (merge_tag.last && total <= 5'd8)))
+      $error("packer: the registered tail decision differs from the byte count");
   end
 `endif
 

@@ -397,7 +397,10 @@ module packer_order_tb;
 
     // Link stalled with its FIFO empty, so that partial words are sent with
     // fill and the queue fills. Short records make the word in flight the
-    // last of its record in most stalls, which is the case of the bound.
+    // last of its record in most stalls. With the FIFO empty no partial word
+    // is kept, every record starts at lane 0, and a last word never leaves a
+    // remainder for the flush, so the queue's bound here is one below
+    // queue_bound, which needs a word kept while the FIFO was busy.
     length_low = 5; length_high = 20; response_percent = 10;
     offering = 1;
     repeat (100) @(posedge core_clk);
@@ -409,7 +412,8 @@ module packer_order_tb;
       repeat (40) @(posedge core_clk);
     end
     $display("link stalled: output queue held at most %0d entries", queue_high);
-    if (queue_high != queue_bound) fail($sformatf("queue held at most %0d, not the bound of %0d", queue_high, queue_bound));
+    if (queue_high != queue_bound - 1)
+      fail($sformatf("queue held at most %0d, not the bound of %0d", queue_high, queue_bound - 1));
     length_high = 300;
     repeat (300) @(posedge core_clk);
 

@@ -337,12 +337,14 @@ module packer_rate_tb;
   // A record waits for the read latency and at most one round of the eight
   // ports, which the packer's budget keeps within one frame time, so a port
   // never has more than two records waiting.
-  // Eight records taken back to back write (L + 12) / 2 entries in 8c
-  // cycles (c words a record) while the link drains 0.8 entries a cycle, at
-  // most 13.4 entries more than it drains (130 bytes). Two more allow for
-  // the registered level and the phase of the link's slots.
+  // Below the hold level every record ends its last entry with fill, so
+  // eight records taken back to back write 8c entries in 8c cycles (c
+  // words a record, 9 at 117 to 130 bytes) while the link drains 0.8
+  // entries a cycle, at most 14.4 entries more than it drains. Three more
+  // allow for the registered level, the phase of the link's slots and the
+  // first entry's way to the read side, before which the link drains none.
   localparam int RECORDS_BOUND = 2;
-  localparam int LEVEL_BOUND   = 16;
+  localparam int LEVEL_BOUND   = 17;
 
   logic records_seen = 0, level_seen = 0;   // each bound is reported once
 
