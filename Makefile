@@ -168,11 +168,10 @@ crossings-seed-%:
 	  $(PNR_DIR)/seed$*/hn_top.sdf --lpf $(LPF) > $(PNR_DIR)/seed$*/crossings.txt; \
 	  status=$$?; cat $(PNR_DIR)/seed$*/crossings.txt; exit $$status
 
-# clk_ref_90 clocks only the TXC output registers, so it must have no
-# register-to-register path; its timing is the RGMII transmit budget, and
-# the reset of those registers is a crossing from clk_ref.
+# clk_ref_90 clocks the TXC output registers and the synchronizers of
+# their reset, whose paths to the cells are checked like any other.
 hold-seed-%:
-	python3 scripts/check_hold.py $(PNR_DIR)/seed$*/hn_top.sdf $(PNR_DIR)/seed$*/routed.json --no-paths '$$glbnet$$clk_ref_90'
+	python3 scripts/check_hold.py $(PNR_DIR)/seed$*/hn_top.sdf $(PNR_DIR)/seed$*/routed.json
 
 # Every external interface against its window at the pins (Pin and bank plan, Budgets).
 pins-seed-%:

@@ -242,7 +242,8 @@ bad block events                             link_rx_word, core                 
 port, system and time-of-day resets          core or board, each domain              reset synchronizer    none
 link domain resets                           ref or core, link word clocks           sequenced reset       delay below 16 periods of the sequencer's clock
 receive clock activity                       rxN and link_rx_word, core              two flops             none
-TXC output register reset                    ref, ref_90                             related clocks        after the first ``ref_90`` edge plus hold, before the next less setup (2.2 to 9.7 ns)
+TXC output register reset                    ref, ref_90                             reset synchronizer    none
+time-of-day reset to the command hold        core or board, ref                      two flops             none
 ===========================================  ======================================  ====================  ==========================================================================================================
 
 ``scripts/check_crossings.py`` finds every register path between two clocks
@@ -294,19 +295,24 @@ The routed SDF gives a slice register's M and DI inputs no setup at either
 grade, which makes the bound 8 ns. The check prints each port's figure, and
 ``make release`` writes it beside ``INGRESS_CAL`` in the release record.
 
-The TXC output register takes its reset from ``rst_output``, released by a
-``clk_ref`` edge at 0 ns. ``clk_ref_90`` is 2.0 ns later (pin and bank
-plan, RGMII transmit), so its edges fall at 2.0 and 10.0 ns. The PLL's
-phase error and the skew between two global networks (pin and bank plan,
-assumed figures) move them by 0.2 ns either way, and the routed clock
-delays of both registers are added. The reset must be taken on the edge at
-10.0 ns, the second after the launch, so the arrival must lie after 2.0 +
-0.2 ns plus hold and before 10.0 - 0.2 ns less setup. nextpnr gives the
-I/O logic's reset 0.100 ns of setup and no hold (the Trellis data has no
-figure), so the window is 2.2 to 9.7 ns at both grades. An arrival near 2 ns can meet the
-first edge inside its setup and hold and leave the register metastable,
-and the hold check analyses no path between two clocks, so the least
-arrival is bounded here.
+The TXC output register takes its reset through a reset synchronizer of
+its own on ``clk_ref_90``, so its release is a path inside that clock, timed
+by nextpnr and checked for hold like any other. Taken straight from
+``rst_output``, a ``clk_ref`` flop, the release would arrive 1.6 to 4.7 ns
+after its edge, around the ``clk_ref_90`` edge 2 ns later, where it can meet
+the edge inside its setup and hold and leave the register metastable. No
+register of the design crosses between the two clocks now. The kind of
+related clocks stays in the check, which bounds such an arrival, least
+arrival included, against the first capture edge after the launch and the
+next: after the first plus hold and before the next less setup (2.2 to
+9.7 ns at both grades, with nextpnr's 0.100 ns of setup for the I/O logic's
+reset and 0.2 ns for the PLL's phase error and the skew between two
+global networks).
+
+The register bus holds a ``TOD_CMD`` request while a two-flop copy of the
+counter's reset is high. That reset is asserted from the core pulse, so the
+copy's first flop samples a level that changes at any time, although both
+flops and the reset's last stage run on ``clk_ref``.
 
 The run 7 routing (commit 616e656, seed 3) passes with no error, against
 the bounds of that time, when the SFD event had none and the TXC reset was

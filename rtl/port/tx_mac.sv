@@ -77,7 +77,15 @@ module tx_mac #(
   // TX_ER is never driven, so the falling-edge bit equals TX_EN
   ODDRX1F control_out (.D0(tx_en), .D1(tx_en), .SCLK(clk), .RST(rst_output), .Q(rgmii_tx_ctl));
 
-  ODDRX1F clock_out (.D0(1'b1), .D1(1'b0), .SCLK(clk_90), .RST(rst_output), .Q(rgmii_txc));
+  // TXC's cell takes its reset through a synchronizer on clk_90, so that
+  // the release is a path inside clk_90. Straight from rst_output it
+  // arrived 1.6 to 4.7 ns after its clk_ref edge, around the clk_90 edge
+  // 2 ns later (port 6 at 1.62 ns, grade 8, run 121 seed 1). TXC starts a
+  // few cycles after the data cells, which send idle then.
+  logic rst_clock_out;
+  reset_sync clock_out_reset (.clk(clk_90), .rst_in(rst_output), .rst_out(rst_clock_out));
+
+  ODDRX1F clock_out (.D0(1'b1), .D1(1'b0), .SCLK(clk_90), .RST(rst_clock_out), .Q(rgmii_txc));
 
 `ifndef SYNTHESIS
   // CHECKS (simulation only)
