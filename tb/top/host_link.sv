@@ -94,6 +94,7 @@ module host_link (
     logic [71:0] raw;
     #1000;
     samples[sample_count] = link_tx_data;
+    up_sample(link_tx_data);
     sample_count++;
     if (sample_count == 4) begin
       sample_count = 0;
@@ -106,6 +107,136 @@ module host_link (
       words_received++;
     end
   end
+
+  // UPSTREAM RECORDS AT THE PINS
+  // The adapter's lanes reach the samplers without skew, so one nibble
+  // boundary serves all of them. It is found from the block sync on lane
+  // 17, tried at each of the four sample offsets, and lost when the sync
+  // is missing or a training word appears. While up_word_check is set,
+  // every record from the first START on is followed to its last byte
+  // apart from the model: it must run on in CONT words, and the next START
+  // must come in the byte after it or at byte 0 of a later word.
+  logic [17:0] up_history[4];      // the last four samples, oldest first
+  longint      up_samples;
+  logic [15:0] up_side[4];         // lane 17 of the last four words at each offset
+  longint      up_sync_at[4];
+  int          up_offset = -1;
+  int          up_block_word;
+  bit          up_following;       // a START has been seen since the check began or failed
+  bit          up_in_record;
+  int          up_taken;           // bytes of the record in progress so far
+  int          up_length;          // its length once the header gives it, else 0
+  bit          up_full_end;        // a record ended in the last byte of the word before
+  byte unsigned up_header[4];
+
+  function automatic void up_sample(input logic [17:0] value);
+    logic [71:0] word;
+    bit training = 1'b1;
+    int offset;
+    up_history = '{up_history[1], up_history[2], up_history[3], value};
+    up_samples++;
+    if (up_samples < 4) return;
+    offset = int'(up_samples % 4);
+    for (int l = 0; l < LANES; l++)
+      for (int k = 0; k < 4; k++) word[4 * l + k] = up_history[k][l];
+    for (int l = 1; l < LANES; l++) if (word[4 * l +: 4] != word[3:0]) training = 1'b0;
+    if (word[3:0] != 4'h5 && word[3:0] != 4'hF) training = 1'b0;
+    up_side[offset] = {word[71:68], up_side[offset][15:4]};
+
+    // block sync at 32-word spacing
+    if (up_offset < 0) begin
+      if (up_side[offset] == BLOCK_SYNC) begin
+        if (up_samples - up_sync_at[offset] == 4 * BLOCK_WORDS) begin
+          up_offset = offset;
+          up_block_word = 3;
+          up_word_locked = 1'b1;
+        end
+        up_sync_at[offset] = up_samples;
+      end
+      return;
+    end
+    if (offset != up_offset) return;
+    up_block_word = (up_block_word + 1) % BLOCK_WORDS;
+    if (training || (up_block_word == 3 && up_side[offset] != BLOCK_SYNC)) begin
+      if (up_word_check && up_in_record)
+        tb_lib::error($sformatf("upstream block lost at the pins inside a record, %0d bytes in", up_taken));
+      up_offset = -1;
+      up_word_locked = 1'b0;
+      up_following = 1'b0;
+      up_in_record = 1'b0;
+      return;
+    end
+    up_word(word);
+  endfunction
+
+  function automatic void up_fault(input string message);
+    tb_lib::error($sformatf("upstream block word %0d at the pins: %s", up_block_word, message));
+    up_following = 1'b0;
+    up_in_record = 1'b0;
+  endfunction
+
+  function automatic void up_word(input logic [71:0] word);
+    logic [3:0] code = word[67:64];
+    int start = code[3] ? int'(code[2:0]) : 8;
+    int ended = -1;
+    bit full_before = up_full_end;
+    up_full_end = 1'b0;
+    if (!up_word_check) begin
+      up_following = 1'b0;
+      up_in_record = 1'b0;
+      return;
+    end
+    if (!up_following && !code[3]) return;
+    if (code == CODE_IDLE) begin
+      if (up_in_record) up_fault($sformatf("IDLE inside a record, %0d bytes of %0d sent", up_taken, up_length));
+      return;
+    end
+    if (code != CODE_CONT && !code[3]) begin
+      up_fault($sformatf("code %0h", code));
+      return;
+    end
+    if (code == CODE_CONT && !up_in_record) begin
+      up_fault("CONT with no record in progress");
+      return;
+    end
+
+    for (int b = 0; b < 8; b++) begin
+      if (b == start) begin
+        if (up_in_record) begin
+          up_fault($sformatf("START %0d inside a record, %0d bytes of %0d sent", start, up_taken, up_length));
+          return;
+        end
+        if (up_following && start != 0 && ended != start - 1) begin
+          up_fault($sformatf("START %0d not behind the end of a record", start));
+          return;
+        end
+        // the record before ended in this entry, in this word or in its first word
+        if (start != 0 || (up_block_word % 2 == 1 && full_before)) up_records_behind++;
+        up_following = 1'b1;
+        up_in_record = 1'b1;
+        up_taken = 0;
+        up_length = 0;
+      end
+      if (up_in_record) begin
+        if (up_taken < 4) up_header[up_taken] = word[8 * b +: 8];
+        up_taken++;
+        if (up_taken == 4) begin
+          if (up_header[0][3:0] == REC_FRAME) up_length = HEADER_BYTES + int'({up_header[3][2:0], up_header[2]});
+          else if (up_header[0][3:0] == REC_REG_RESP) up_length = 16;
+          else begin
+            up_fault($sformatf("record type %0d", up_header[0][3:0]));
+            return;
+          end
+        end
+        if (up_taken == up_length) begin
+          up_in_record = 1'b0;
+          up_records_checked++;
+          ended = b;
+          up_full_end = b == 7;
+        end
+      end
+    end
+  endfunction
 
   // RECORD START MONITOR
   // Notes each byte lane at which a register request was followed directly

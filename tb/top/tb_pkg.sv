@@ -160,6 +160,12 @@ package tb_pkg;
   int      host_block_word = -1;      // word of the block the host is sending, -1 before sync
   bit      link_up_cut;               // the host receives nothing from the adapter
 
+  // upstream records followed at the pins by host_link while up_word_check is set
+  bit      up_word_check;
+  bit      up_word_locked;            // block sync found on the adapter's lanes
+  int      up_records_checked;        // records followed to their last byte
+  int      up_records_behind;         // of those, begun behind bytes of the record before
+
   // pin-to-stamp delay in ns (time of day at the SFD less INGRESS_CAL less the stamp),
   // per port, in two banks so that a case can compare before and after an event
   int      stamp_bank[PORTS];

@@ -617,6 +617,7 @@ module tb_top;
         bit found = 1'b0;
         unit_cases(name, found);
         if (!found) interface_cases(name, found);
+        if (!found) fault_cases(name, found);
 `ifndef GATE_LEVEL
         if (!found) reset_cases(name, found);
 `endif
@@ -630,6 +631,7 @@ module tb_top;
   // design, so the gate-level build leaves them out.
   `include "cases_units.svh"
   `include "cases_interface.svh"
+  `include "cases_faults.svh"
 `ifndef GATE_LEVEL
   `include "crossings.svh"
   `include "cases_resets.svh"
@@ -1441,7 +1443,7 @@ module tb_top;
               "tod_set_step", "tod_pps", "tod_rate_plus", "tod_rate_minus", "tod_rate_ppb", "ptp_forms",
               "ptp_untouched", "ptp_saturation", "ptp_rollover", "ptp_rate_adjust", "bad_blocks_down",
               "ingress_rate_adjust", "parity_receive_data", "tod_load_step", "ptp_one_step_off", "tod_pps_edge",
-              "tod_cmd_read", "resync_while_aligned"};
+              "tod_cmd_read", "resync_while_aligned", "upstream_partial_tail"};
     // +cases=a,b,c runs only those cases after power-up, so that groups of
     // cases can run in processes of their own
     begin
