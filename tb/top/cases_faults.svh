@@ -3,6 +3,8 @@
     found = 1'b1;
     case (name)
       "upstream_partial_tail":   begin fork case_upstream_partial_tail(); join_none wait fork; end
+      "ingress_stamp_high_load": begin fork case_ingress_stamp_high_load(); join_none wait fork; end
+      "ingress_stamp_high_load_calibrated": begin fork case_ingress_stamp_high_load_calibrated(); join_none wait fork; end
       default: found = 1'b0;
     endcase
   endtask
@@ -117,4 +119,141 @@
     case_detail = $sformatf(", %0d records alone ending in %0d of the %0d core cycles of %0d ns, %0d begun behind another in %0d rounds of two or three ports, %0d bursts with last words of %s bytes, host framing errors +%0d, words returned +%0d",
                             singles, phases, PHASE_CYCLES, PHASE_SPAN / 1000, behind_groups, GROUP_ROUNDS, BURST_ROUNDS, tails,
                             hn_host_status(9) - framing_before, hn_host_status(6) - repaired_before);
+  endtask
+
+  // FIRST STAMPS SINCE A RESET
+  // A case that needs ports with no frame received since a reset runs first
+  // in its simulation, as in the short run. Behind other cases it takes a
+  // time-of-day reset instead, which restarts the stamps' first-stamp rule
+  // as the board reset does.
+  task automatic fault_fresh_start(output string start);
+    bit fresh = 1'b1;
+    for (int p = 0; p < PORTS; p++)
+      if (counts[p].rx_frames != 0 || counts[p].rx_fcs_errors != 0 || counts[p].rx_runts != 0 ||
+          counts[p].rx_oversize != 0 || counts[p].rx_errors != 0) fresh = 1'b0;
+    start = "the board reset";
+    if (fresh) return;
+    drain(50 * US);
+    reg_write(R_RESET, 32'h200);
+    #(5 * US);
+    start = "a time-of-day reset";
+  endtask
+
+  task automatic fault_feed_up(input int length_low, input int length_high);
+    while (!traffic_stop) begin
+      for (int p = 0; p < PORTS; p++)
+        if (phy_queue[p].size() < 2)
+          phy_queue[p].push_back(tb_lib::plain_frame(1'b0, p, $urandom_range(length_low, length_high)));
+      #100000;
+    end
+  endtask
+
+  // INGRESS STAMPS AFTER A LOAD OF 2^31 SECONDS OR MORE
+  // No port has received a frame since a reset. With INGRESS_CAL zero on
+  // every port the time of day is loaded to 2,985,755,465 s, whose bit 31
+  // is set, and 5 us later every port receives frames. Each stamp must be
+  // the counter's time at the pin or 8 ns earlier.
+  localparam longint unsigned HIGH_LOAD_SECONDS = 64'd2_985_755_465;
+  localparam int              HIGH_LOAD_FRAMES  = 8;
+
+  task automatic case_ingress_stamp_high_load();
+    longint jump;
+    string start;
+    fault_fresh_start(start);
+    for (int p = 0; p < PORTS; p++)
+      if (ingress_cal[p] != 0) tb_lib::error($sformatf("port %0d INGRESS_CAL is %0d", p, ingress_cal[p]));
+    unit_tod_load(HIGH_LOAD_SECONDS, 637_690_000, jump);
+    #(2 * US);
+    run_traffic(HIGH_LOAD_FRAMES, MIX_RANDOM, 0, 1'b1, 1'b0);
+    drain(200 * US);
+    for (int p = 0; p < PORTS; p++)
+      if (up_frames[p] != HIGH_LOAD_FRAMES)
+        tb_lib::error($sformatf("port %0d delivered %0d of %0d frames", p, up_frames[p], HIGH_LOAD_FRAMES));
+    check_counters();
+    case_detail = $sformatf(", %0d frames on every port after %s and a load of %0d.637690000", HIGH_LOAD_FRAMES,
+                            start, HIGH_LOAD_SECONDS);
+  endtask
+
+  // The same after a reset with INGRESS_CAL 999,999 ns on port 5 and
+  // 52,682,419 ns on port 7. Frames arrive on every port from the start, and
+  // those of ports 5 and 7 have ingress times before zero and are stamped
+  // zero. Under traffic the time is loaded to 3044505024.999980000,
+  // rolls over 20 us later, is loaded again and runs at +100 ppm and then
+  // -100 ppm. Then both calibrations change sign. Every stamp is checked
+  // against the ingress leaf, as in ingress_rate_adjust.
+  localparam int  HIGH_CAL_PORTS = 2;
+  localparam int  HIGH_CAL_PORT[HIGH_CAL_PORTS] = '{5, 7};
+  localparam int  HIGH_CAL[HIGH_CAL_PORTS] = '{999_999, 52_682_419};
+
+  task automatic case_ingress_stamp_high_load_calibrated();
+    int at_load[PORTS], at_end[PORTS];
+    int delivered;
+    longint jump;
+    string start;
+    fault_fresh_start(start);
+    for (int i = 0; i < HIGH_CAL_PORTS; i++) begin
+      ingress_cal[HIGH_CAL_PORT[i]] = HIGH_CAL[i];
+      reg_write(port_reg(HIGH_CAL_PORT[i], P_INGRESS_CAL), 32'(HIGH_CAL[i]));
+      stamp_zero_before[HIGH_CAL_PORT[i]] = 64'h7FFF_FFFF_FFFF_FFFF;
+    end
+    ingress_leaf_checked = 0;
+    ingress_counter_differs = 0;
+    ingress_command_differs = 0;
+    ingress_pin_entries.delete();
+    ingress_leaf_note = 1'b1;
+
+    fork
+      fault_feed_up(MIN_FRAME, 100);
+      begin
+        #(15 * US);
+        unit_tod_load(64'd3_044_505_024, 999_980_000, jump);
+        // Earlier SFDs may still be before zero, later ones never are.
+        for (int i = 0; i < HIGH_CAL_PORTS; i++) stamp_zero_before[HIGH_CAL_PORT[i]] = $time;
+        at_load = up_frames;
+        #(30 * US);
+        unit_tod_load(64'd3_044_505_031, 250_000_000, jump);
+        #(10 * US);
+        unit_set_rate(RATE_100_PPM);
+        #(15 * US);
+        unit_set_rate(-RATE_100_PPM);
+        #(15 * US);
+        traffic_stop = 1'b1;
+      end
+    join
+    drain(300 * US);
+
+    // calibrations of the other sign
+    for (int i = 0; i < HIGH_CAL_PORTS; i++) begin
+      ingress_cal[HIGH_CAL_PORT[i]] = -HIGH_CAL[i];
+      reg_write(port_reg(HIGH_CAL_PORT[i], P_INGRESS_CAL), 32'(-HIGH_CAL[i]));
+    end
+    traffic_stop = 1'b0;
+    fork
+      fault_feed_up(MIN_FRAME, 100);
+      begin
+        #(20 * US);
+        traffic_stop = 1'b1;
+      end
+    join
+    drain(300 * US);
+    ingress_leaf_note = 1'b0;
+    unit_set_rate(0);
+    at_end = up_frames;
+
+    delivered = sum(up_frames);
+    if (ingress_leaf_checked + stamp_zero_hits != delivered)
+      tb_lib::error($sformatf("%0d stamps checked against the ingress leaf and %0d before zero of %0d frames delivered",
+                      ingress_leaf_checked, stamp_zero_hits, delivered));
+    for (int i = 0; i < HIGH_CAL_PORTS; i++) begin
+      int port = HIGH_CAL_PORT[i];
+      if (at_load[port] == 0) tb_lib::error($sformatf("port %0d delivered no frame before the load", port));
+      if (at_end[port] - at_load[port] < 40)
+        tb_lib::error($sformatf("port %0d delivered only %0d frames after the load", port, at_end[port] - at_load[port]));
+      ingress_cal[port] = 0;
+      reg_write(port_reg(port, P_INGRESS_CAL), 0);
+    end
+    check_counters();
+    case_detail = $sformatf(", from %s %0d stamps checked against the leaf and %0d before zero stamped zero, ports 5 and 7 %0d and %0d frames after the load",
+                            start, ingress_leaf_checked, stamp_zero_hits, at_end[5] - at_load[5],
+                            at_end[7] - at_load[7]);
   endtask

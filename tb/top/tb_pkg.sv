@@ -105,6 +105,7 @@ package tb_pkg;
   longint  stamp_jump_from;           // ps, an SFD from here on may be stamped zero
   longint  stamp_jump_to;             // ps, and one from here on may not
   longint  stamp_restart_from = 64'h7FFF_FFFF_FFFF_FFFF;  // ps, SFDs from here on lie in the first second
+  longint  stamp_zero_before[PORTS];  // ps, an earlier SFD whose ingress time lies before zero is stamped zero
 
   // case bookkeeping
   int      case_errors;
@@ -112,6 +113,7 @@ package tb_pkg;
   int      case_lost_down[PORTS];
   int      stamp_tolerance_hits;
   int      stamp_jump_hits;
+  int      stamp_zero_hits;
   int      cut_frames_down[PORTS];    // frames with TX_ER or short, in a cut window
   int      bad_fcs_up[PORTS];         // records the host drops on its FCS check
   int      zero_filled_up[PORTS];     // of those, records finished with zeros after a port reset
@@ -845,7 +847,7 @@ package tb_pkg;
       int tag, position;
       longint unsigned expect_seconds;
       int unsigned expect_nanoseconds;
-      bit matched, jumped;
+      bit matched, jumped, zero_window, zeroed;
       longint offset;
 
       if (port < 0 || port >= PORTS) begin
@@ -935,7 +937,13 @@ package tb_pkg;
       // but not yet reached the stamp, which then gives zero.
       jumped = no_stamp == 0 && seconds == 0 && nanoseconds == 0 &&
                frame.sfd_time >= stamp_jump_from && frame.sfd_time < stamp_jump_to;
-      if (no_stamp == 0 && !jumped) stamp_delay_note(port, frame, seconds, nanoseconds);
+      // A case may name a port that has stamped nothing at or after zero
+      // since a reset. An SFD whose ingress time lies before zero must then
+      // be stamped zero, and may be where the capture cycle decides it.
+      zero_window = frame.stamp_known && frame.sfd_time < stamp_zero_before[port];
+      zeroed = no_stamp == 0 && seconds == 0 && nanoseconds == 0 && zero_window &&
+               ingress_before_zero(port, frame, 1'b0);
+      if (no_stamp == 0 && !jumped && !zeroed) stamp_delay_note(port, frame, seconds, nanoseconds);
 
       // ingress time: the cycle of the SFD edge or the one before
       if (no_stamp != 0) begin
@@ -945,6 +953,10 @@ package tb_pkg;
         else if (frame.sfd_time < stamp_loss_from || frame.sfd_time >= stamp_loss_to)
           error($sformatf("port %0d tag %0d arrived without a time stamp", port, tag));
       end else if (!frame.stamp_known) error($sformatf("port %0d tag %0d: SFD time not in the history", port, tag));
+      else if (zeroed) stamp_zero_hits++;
+      else if (zero_window && ingress_before_zero(port, frame, 1'b1))
+        error($sformatf("port %0d tag %0d: ingress time %0d.%09d before zero since the reset, expected zero, cal %0d",
+                        port, tag, seconds, nanoseconds, ingress_cal[port]));
       else if (frame.leaf_known) begin
         // the leaf in capture cycle 5 or 6 after the pin cycle, or 4 and 7 at a ref edge
         for (int k = 0; k < 4 && !matched; k++)
@@ -1009,6 +1021,24 @@ package tb_pkg;
       up_latency_last = longint'($time) - frame.end_time;
       last_arrival = $time;
       up_frames[port]++;
+    endfunction
+
+    // The time less the calibration lies below zero. Seconds that hn_time_sub
+    // borrowed below zero have wrapped in 48 bits.
+    static function automatic bit before_zero(input longint unsigned seconds, input int unsigned nanoseconds,
+                                              input int cal);
+      longint whole = seconds[47] ? longint'(seconds) - (64'sd1 <<< 48) : longint'(seconds);
+      return whole * 1_000_000_000 + longint'(nanoseconds) - longint'(cal) < 0;
+    endfunction
+
+    // before zero at the pins and, where the leaf is known, in capture cycle 5 or 6, or in both
+    static function automatic bit ingress_before_zero(input int port, tb_frame frame, input bit both);
+      bit fifth, sixth;
+      if (!before_zero(frame.stamp_seconds, frame.stamp_nanoseconds, ingress_cal[port])) return 1'b0;
+      if (!frame.leaf_known) return 1'b1;
+      fifth = before_zero(frame.leaf_seconds[1], frame.leaf_nanoseconds[1], ingress_cal[port]);
+      sixth = before_zero(frame.leaf_seconds[2], frame.leaf_nanoseconds[2], ingress_cal[port]);
+      return both ? fifth && sixth : fifth || sixth;
     endfunction
 
     // LOST UP FRAMES

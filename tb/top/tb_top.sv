@@ -523,6 +523,7 @@ module tb_top;
     case_started = $time;
     stamp_tolerance_hits = 0;
     stamp_jump_hits = 0;
+    stamp_zero_hits = 0;
     stamp_jump_from = 0;
     stamp_jump_to = 0;
     stamp_restart_from = 64'h7FFF_FFFF_FFFF_FFFF;
@@ -535,6 +536,7 @@ module tb_top;
       case_lost_up[p] = 0;
       case_lost_down[p] = 0;
       up_zero_fill_left[p] = 0;
+      stamp_zero_before[p] = 0;
       down_frames[p] = 0;
       up_frames[p] = 0;
       down_byte_times[p] = 0;
@@ -1443,7 +1445,8 @@ module tb_top;
               "tod_set_step", "tod_pps", "tod_rate_plus", "tod_rate_minus", "tod_rate_ppb", "ptp_forms",
               "ptp_untouched", "ptp_saturation", "ptp_rollover", "ptp_rate_adjust", "bad_blocks_down",
               "ingress_rate_adjust", "parity_receive_data", "tod_load_step", "ptp_one_step_off", "tod_pps_edge",
-              "tod_cmd_read", "resync_while_aligned", "upstream_partial_tail"};
+              "tod_cmd_read", "resync_while_aligned", "upstream_partial_tail", "ingress_stamp_high_load",
+              "ingress_stamp_high_load_calibrated"};
     // +cases=a,b,c runs only those cases after power-up, so that groups of
     // cases can run in processes of their own
     begin
