@@ -5,6 +5,7 @@
       "upstream_partial_tail":   begin fork case_upstream_partial_tail(); join_none wait fork; end
       "ingress_stamp_high_load": begin fork case_ingress_stamp_high_load(); join_none wait fork; end
       "ingress_stamp_high_load_calibrated": begin fork case_ingress_stamp_high_load_calibrated(); join_none wait fork; end
+      "tod_cmd_behind_reset":    begin fork case_tod_cmd_behind_reset(); join_none wait fork; end
       default: found = 1'b0;
     endcase
   endtask
@@ -256,4 +257,128 @@
     case_detail = $sformatf(", from %s %0d stamps checked against the leaf and %0d before zero stamped zero, ports 5 and 7 %0d and %0d frames after the load",
                             start, ingress_leaf_checked, stamp_zero_hits, at_end[5] - at_load[5],
                             at_end[7] - at_load[7]);
+  endtask
+
+  // TOD_CMD RIGHT BEHIND RESET[9]
+  // RESET = 0x200 and then at once TOD_CMD, in one downstream block: a load
+  // of a set time written before, then a step. Requests are executed in
+  // arrival order, so the time of day must restart at zero and then take
+  // the command exactly once, whether TOD_CMD is answered at once or with
+  // the error flag while the reference domain is in reset. The time read
+  // back afterwards must follow from it.
+  localparam longint unsigned BEHIND_SECONDS = 64'h0000_0000_5A00_0123;
+  localparam int unsigned     BEHIND_NS      = 250_000_000;
+  localparam int              BEHIND_STEP    = 123_456_789;
+
+  task automatic case_tod_cmd_behind_reset();
+    string results = "";
+    unit_set_rate(0);
+    reg_write(R_TOD_SET_SEC_HI, 32'(BEHIND_SECONDS >> 32));
+    reg_write(R_TOD_SET_SEC_LO, 32'(BEHIND_SECONDS));
+    reg_write(R_TOD_SET_NS, BEHIND_NS);
+    reg_write(U_TOD_STEP, BEHIND_STEP);
+
+    for (int command = 1; command <= 2; command++) begin
+      string what = command == 1 ? "load" : "step";
+      int tags[2], words[2];
+      bit flags[2];
+      int starts, expected_words;
+      longint mark, restart, sent, deadline, jump, read_sent, read_done, low, high, seen;
+      longint jumps[$];
+      longint unsigned seconds, before_seconds;
+      int unsigned nanoseconds, fraction, before_nanoseconds, before_fraction;
+      bit write[$];
+      int address[$];
+      int unsigned data[$], result[$];
+      bit read_flags[$];
+      longint answered[$];
+
+      // both requests in one block of the host
+      #(5 * US);
+      mark = tod_count - 1;
+      deadline = $time + 5 * US;
+      while (host_block_word != 2 && $time < deadline) #1000;
+      starts = record_starts;
+      sent = $time;
+      tags[0] = hn_host_send_reg(1, R_RESET, 32'h200) & 255;
+      reg_done[tags[0]] = 1'b0;
+      tags[1] = hn_host_send_reg(1, R_TOD_CMD, command) & 255;
+      reg_done[tags[1]] = 1'b0;
+      for (int k = 0; k < 2; k++) begin
+        while (record_starts == starts + k && $time < sent + 1 * US) #1000;
+        words[k] = host_block_word;
+      end
+      if (record_starts != starts + 2 || words[1] != words[0] + 2)
+        tb_lib::error($sformatf("%s: the two requests started at host block words %0d and %0d, not back to back in one block",
+                        what, words[0], words[1]));
+
+      deadline = $time + 2000 * US;
+      while (!(reg_done[tags[0]] && reg_done[tags[1]]) && $time < deadline) #16000;
+      if (!(reg_done[tags[0]] && reg_done[tags[1]])) begin
+        tb_lib::error($sformatf("%s: RESET and TOD_CMD writes not both answered", what));
+        reg_unanswered++;
+        continue;
+      end
+      for (int k = 0; k < 2; k++) begin
+        reg_done[tags[k]] = 1'b0;
+        flags[k] = reg_error_flag[tags[k]];
+      end
+      if (flags[0]) tb_lib::error($sformatf("%s: the write of RESET[9] answered with the error flag", what));
+      #(3 * US);
+
+      // restart, then the command once
+      restart = -1;
+      for (longint e = mark; e < tod_count; e++) begin
+        tb_lib::tod_value(e, seconds, nanoseconds, fraction);
+        if (seconds == 0 && nanoseconds == 0) restart = e;
+      end
+      if (restart < 0) begin
+        tb_lib::error($sformatf("%s: the time of day did not restart at zero after RESET[9]", what));
+        continue;
+      end
+      unit_tod_jumps(restart, 0, jumps);
+      jump = jumps.size() == 1 ? jumps[0] : -1;
+      tb_lib::tod_now(seconds, nanoseconds);
+      if (jump < 0)
+        tb_lib::error($sformatf("%s behind RESET[9] (TOD_CMD answered %s the error flag): %0d jumps in the time of day after its restart, expected one, time now %0d.%09d",
+                        what, flags[1] ? "with" : "without", jumps.size(), seconds, nanoseconds));
+      else begin
+        tb_lib::tod_value(jump, seconds, nanoseconds, fraction);
+        tb_lib::tod_value(jump - 1, before_seconds, before_nanoseconds, before_fraction);
+        if (command == 1 && (seconds != BEHIND_SECONDS || nanoseconds != BEHIND_NS || fraction != 0))
+          tb_lib::error($sformatf("load behind RESET[9] shows %0d.%09d fraction %08x, expected %0d.%09d", seconds,
+                          nanoseconds, fraction, BEHIND_SECONDS, BEHIND_NS));
+        if (command == 2 && tb_lib::signed_ns(seconds, nanoseconds) !=
+                            tb_lib::signed_ns(before_seconds, before_nanoseconds) + 8 + BEHIND_STEP)
+          tb_lib::error($sformatf("step behind RESET[9] went from %0d.%09d to %0d.%09d, expected a step of %0d ns",
+                          before_seconds, before_nanoseconds, seconds, nanoseconds, BEHIND_STEP));
+      end
+
+      // read back, from the rule alone
+      write = '{0, 0, 0};
+      address = '{R_TOD_NS, U_TOD_SEC_HI, R_TOD_SEC_LO};
+      data = '{0, 0, 0};
+      read_sent = $time;
+      unit_requests(write, address, data, result, read_flags, answered);
+      read_done = $time;
+      foreach (read_flags[k]) if (read_flags[k]) tb_lib::error("time-of-day read answered with the error flag");
+      seen = tb_lib::signed_ns({result[1][15:0], result[2]}, result[0]);
+      if (command == 1) begin
+        low = tb_lib::signed_ns(BEHIND_SECONDS, BEHIND_NS);
+        high = low + (read_done - sent) / 1000;
+      end else begin
+        low = (read_sent - tod_start[restart % TOD_DEPTH]) / 1000 - 8 + BEHIND_STEP;
+        high = (read_done - tod_start[restart % TOD_DEPTH]) / 1000 + BEHIND_STEP;
+      end
+      if (seen < low || seen > high)
+        tb_lib::error($sformatf("%s behind RESET[9]: the time reads %0d.%09d, expected %0d.%09d to %0d.%09d", what,
+                        {result[1][15:0], result[2]}, result[0], low / 1_000_000_000, low % 1_000_000_000,
+                        high / 1_000_000_000, high % 1_000_000_000));
+      if (command == 2) results = {results, ", "};
+      results = {results, $sformatf("%s at host words %0d and %0d, TOD_CMD answered %s the error flag, read %0d.%09d",
+                                    what, words[0], words[1], flags[1] ? "with" : "without",
+                                    {result[1][15:0], result[2]}, result[0])};
+    end
+    reg_write(U_TOD_STEP, 0);
+    case_detail = {", ", results};
   endtask
