@@ -6,6 +6,7 @@
       "ingress_stamp_high_load": begin fork case_ingress_stamp_high_load(); join_none wait fork; end
       "ingress_stamp_high_load_calibrated": begin fork case_ingress_stamp_high_load_calibrated(); join_none wait fork; end
       "tod_cmd_behind_reset":    begin fork case_tod_cmd_behind_reset(); join_none wait fork; end
+      "rx_error_preamble":       begin fork case_rx_error_preamble(); join_none wait fork; end
       default: found = 1'b0;
     endcase
   endtask
@@ -382,3 +383,52 @@
     reg_write(U_TOD_STEP, 0);
     case_detail = {", ", results};
   endtask
+
+  // RX_ER IN THE PREAMBLE
+  // Port p receives a good frame whose preamble byte p carries RX_ER (RX_CTL
+  // high on the rising and low on the falling edge of RXC), byte 7 being the
+  // SFD, and then a good frame. The first must be dropped and counted in
+  // RX_ERRORS alone, and the second received as usual.
+  task automatic case_rx_error_preamble();
+    int unsigned errors_before[PORTS], frames_before[PORTS], errors_after[PORTS], frames_after[PORTS];
+    int received_before;
+    drain(50 * US);
+    fault_read_counter(P_RX_ERRORS, errors_before);
+    fault_read_counter(P_RX_FRAMES, frames_before);
+    received_before = hn_host_status(5);
+    for (int p = 0; p < PORTS; p++) begin
+      tb_frame frame = tb_lib::plain_frame(1'b0, p, $urandom_range(MIN_FRAME, 200));
+      frame.preamble_error_at = p;
+      frame.kind = KIND_RX_ERROR;
+      phy_queue[p].push_back(frame);
+      phy_queue[p].push_back(tb_lib::plain_frame(1'b0, p, $urandom_range(MIN_FRAME, 200)));
+    end
+    drain(200 * US);
+    fault_read_counter(P_RX_ERRORS, errors_after);
+    fault_read_counter(P_RX_FRAMES, frames_after);
+    for (int p = 0; p < PORTS; p++) begin
+      if (errors_after[p] - errors_before[p] != 1)
+        tb_lib::error($sformatf("port %0d RX_ERRORS rose by %0d over RX_ER on preamble byte %0d", p,
+                        errors_after[p] - errors_before[p], p));
+      if (frames_after[p] - frames_before[p] != 1)
+        tb_lib::error($sformatf("port %0d RX_FRAMES rose by %0d over RX_ER on preamble byte %0d and one good frame", p,
+                        frames_after[p] - frames_before[p], p));
+    end
+    if (hn_host_status(5) - received_before != PORTS)
+      tb_lib::error($sformatf("the host received %0d frames, %0d good ones were sent", hn_host_status(5) - received_before,
+                      PORTS));
+    check_counters();
+    case_detail = $sformatf(", RX_ER on preamble bytes 0 to 7 of ports 0 to 7, RX_ERRORS +%0d in all, host frames +%0d",
+                            fault_sum(errors_after) - fault_sum(errors_before),
+                            hn_host_status(5) - received_before);
+  endtask
+
+  task automatic fault_read_counter(input int offset, output int unsigned values[PORTS]);
+    for (int p = 0; p < PORTS; p++) reg_read(port_reg(p, offset), values[p]);
+  endtask
+
+  function automatic int fault_sum(input int unsigned values[PORTS]);
+    int total = 0;
+    foreach (values[i]) total += int'(values[i]);
+    return total;
+  endfunction

@@ -50,6 +50,7 @@ package tb_pkg;
     int           gap = 12;        // idle bytes after the frame at the PHY
     int           error_at = -1;   // byte sent with RX_ER
     int           preamble_fault = -1;  // preamble byte sent as 0x5D
+    int           preamble_error_at = -1;  // preamble byte sent with RX_ER, 7 for the SFD
     bit           held;            // preamble runs on until sfd_cue of its port
     bit           stamp_required;  // SFD placed for the ingress stamp, so it must be stamped
     bit           one_step;

@@ -287,7 +287,8 @@ module tb_top;
               "RX_ERRORS", "TX_FRAMES", "TX_BYTES", "TX_ONE_STEP", "TX_NOT_EVENT", "TX_SATURATED",
               "TX_PARITY", "RX_PARITY", "TX_OVERFLOW"};
     expected = '{32'(counts[port].rx_frames), 32'(counts[port].rx_bytes), 32'(counts[port].rx_fcs_errors),
-                 32'(counts[port].rx_runts), 32'(counts[port].rx_oversize), 32'(counts[port].rx_no_stamp), 0,
+                 32'(counts[port].rx_runts), 32'(counts[port].rx_oversize), 32'(counts[port].rx_no_stamp),
+                 32'(counts[port].rx_errors),
                  32'(counts[port].tx_frames), 32'(counts[port].tx_bytes), 32'(counts[port].tx_one_step),
                  32'(counts[port].tx_not_event), 32'(counts[port].tx_saturated), 32'(counts[port].tx_parity),
                  32'(counts[port].rx_parity), 0};
@@ -338,6 +339,7 @@ module tb_top;
     reg_read(port_reg(port, P_RX_RUNTS), value);      counts[port].rx_runts = value;
     reg_read(port_reg(port, P_RX_OVERSIZE), value);   counts[port].rx_oversize = value;
     reg_read(port_reg(port, P_RX_NO_STAMP), value);   counts[port].rx_no_stamp = value;
+    reg_read(port_reg(port, P_RX_ERRORS), value);     counts[port].rx_errors = value;
     reg_read(port_reg(port, P_TX_FRAMES), value);     counts[port].tx_frames = value;
     reg_read(port_reg(port, P_TX_BYTES), value);      counts[port].tx_bytes = value;
     reg_read(port_reg(port, P_TX_ONE_STEP), value);   counts[port].tx_one_step = value;
@@ -1446,7 +1448,7 @@ module tb_top;
               "ptp_untouched", "ptp_saturation", "ptp_rollover", "ptp_rate_adjust", "bad_blocks_down",
               "ingress_rate_adjust", "parity_receive_data", "tod_load_step", "ptp_one_step_off", "tod_pps_edge",
               "tod_cmd_read", "resync_while_aligned", "upstream_partial_tail", "ingress_stamp_high_load",
-              "ingress_stamp_high_load_calibrated", "tod_cmd_behind_reset"};
+              "ingress_stamp_high_load_calibrated", "tod_cmd_behind_reset", "rx_error_preamble"};
     // +cases=a,b,c runs only those cases after power-up, so that groups of
     // cases can run in processes of their own
     begin
