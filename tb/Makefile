@@ -68,7 +68,7 @@ SHORT_GROUPS := registers,single_frame_idle,reg_then_frame_lanes,checksum_deadli
   tod_rate_minus,ptp_forms,ptp_untouched tod_rate_ppb,ptp_saturation,ptp_rollover reset_time_of_day reset_time_of_day_calibrated \
   reset_reference_calibrated bad_blocks_down ingress_rate_adjust,parity_receive_data tod_load_step,ptp_one_step_off,tod_pps_edge,tod_cmd_read \
   resync_while_aligned upstream_partial_tail ingress_stamp_high_load ingress_stamp_high_load_calibrated \
-  tod_cmd_behind_reset,rx_error_preamble
+  tod_cmd_behind_reset,rx_error_preamble,tx_discards_port_reset
 
 # SHORT_JOBS limits the groups that run at once on a shared machine.
 SHORT_JOBS   ?= $(words $(SHORT_GROUPS))

@@ -7,6 +7,7 @@
       "ingress_stamp_high_load_calibrated": begin fork case_ingress_stamp_high_load_calibrated(); join_none wait fork; end
       "tod_cmd_behind_reset":    begin fork case_tod_cmd_behind_reset(); join_none wait fork; end
       "rx_error_preamble":       begin fork case_rx_error_preamble(); join_none wait fork; end
+      "tx_discards_port_reset":  begin fork case_tx_discards_port_reset(); join_none wait fork; end
       default: found = 1'b0;
     endcase
   endtask
@@ -432,3 +433,63 @@
     foreach (values[i]) total += int'(values[i]);
     return total;
   endfunction
+
+  // TX_DISCARDS ACROSS PORT RESETS
+  // Port 7 is held by RESET[7] and two records are sent to it, then it runs
+  // a few frames each way and is held again. TX_DISCARDS and TX_OVERFLOW
+  // are cleared when RESET[p] is set and then count the records discarded
+  // while it stays set, so they read 2 after the first hold, 0 in the second
+  // before any record is sent, and 5 after five more.
+  localparam int DISCARD_PORT = 7;
+
+  task automatic fault_wait_ready(input int port, input longint timeout);
+    int unsigned status;
+    longint deadline = $time + timeout;
+    do reg_read(R_STATUS, status);
+    while (!status[16 + port] && $time < deadline);
+    if (!status[16 + port]) tb_lib::error($sformatf("STATUS shows port %0d not ready %0d us after its release", port,
+                                            timeout / US));
+  endtask
+
+  task automatic fault_send_discarded(input int count);
+    for (int i = 0; i < count; i++) begin
+      tb_frame frame = tb_lib::plain_frame(1'b1, DISCARD_PORT, $urandom_range(MIN_FRAME, 300));
+      tb_lib::to_buffer(BUF_HOST_TX, frame.data, frame.data.size());
+      void'(hn_host_send_frame(DISCARD_PORT, BUF_HOST_TX, 0, 0, 0));
+    end
+    #(20 * US);
+  endtask
+
+  task automatic fault_discard_counts(input int unsigned discards, input string when);
+    expect_reg(port_reg(DISCARD_PORT, P_TX_DISCARDS), discards, $sformatf("port %0d TX_DISCARDS %s", DISCARD_PORT, when));
+    expect_reg(port_reg(DISCARD_PORT, P_TX_OVERFLOW), 0, $sformatf("port %0d TX_OVERFLOW %s", DISCARD_PORT, when));
+  endtask
+
+  task automatic fault_release(input int frames);
+    reg_write(R_RESET, 0);
+    fault_wait_ready(DISCARD_PORT, 50 * US);
+    unit_zero_counts(DISCARD_PORT);
+    run_traffic(frames, MIX_RANDOM, 0, 1'b1, 1'b1, PORTS'(1) << DISCARD_PORT);
+    drain(200 * US);
+    check_counters(PORTS'(1) << DISCARD_PORT);
+  endtask
+
+  task automatic case_tx_discards_port_reset();
+    drain(50 * US);
+    reg_write(R_RESET, 32'(1 << DISCARD_PORT));
+    #(2 * US);
+    fault_send_discarded(2);
+    fault_discard_counts(2, "after two records in reset");
+    fault_release(4);
+    fault_discard_counts(2, "after the release");
+
+    reg_write(R_RESET, 32'(1 << DISCARD_PORT));
+    #(2 * US);
+    fault_discard_counts(0, "held again, before any record");
+    expect_reg(port_reg(DISCARD_PORT, P_TX_FRAMES), 0, $sformatf("port %0d TX_FRAMES held again", DISCARD_PORT));
+    expect_reg(port_reg(DISCARD_PORT, P_TX_BYTES), 0, $sformatf("port %0d TX_BYTES held again", DISCARD_PORT));
+    fault_send_discarded(5);
+    fault_discard_counts(5, "after five records in the second hold");
+    fault_release(4);
+    case_detail = $sformatf(", port %0d held twice with 2 and 5 records sent into the reset", DISCARD_PORT);
+  endtask
