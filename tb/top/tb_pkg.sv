@@ -50,6 +50,7 @@ package tb_pkg;
     int           gap = 12;        // idle bytes after the frame at the PHY
     int           error_at = -1;   // byte sent with RX_ER
     int           preamble_fault = -1;  // preamble byte sent as 0x5D
+    int           preamble_error_at = -1;  // preamble byte sent with RX_ER, 7 for the SFD
     bit           held;            // preamble runs on until sfd_cue of its port
     bit           stamp_required;  // SFD placed for the ingress stamp, so it must be stamped
     bit           one_step;
@@ -105,6 +106,7 @@ package tb_pkg;
   longint  stamp_jump_from;           // ps, an SFD from here on may be stamped zero
   longint  stamp_jump_to;             // ps, and one from here on may not
   longint  stamp_restart_from = 64'h7FFF_FFFF_FFFF_FFFF;  // ps, SFDs from here on lie in the first second
+  longint  stamp_zero_before[PORTS];  // ps, an earlier SFD whose ingress time lies before zero is stamped zero
 
   // case bookkeeping
   int      case_errors;
@@ -112,6 +114,7 @@ package tb_pkg;
   int      case_lost_down[PORTS];
   int      stamp_tolerance_hits;
   int      stamp_jump_hits;
+  int      stamp_zero_hits;
   int      cut_frames_down[PORTS];    // frames with TX_ER or short, in a cut window
   int      bad_fcs_up[PORTS];         // records the host drops on its FCS check
   int      zero_filled_up[PORTS];     // of those, records finished with zeros after a port reset
@@ -159,6 +162,12 @@ package tb_pkg;
   longint  frame_start_times[$];      // when the host began each of its last 64 frame records
   int      host_block_word = -1;      // word of the block the host is sending, -1 before sync
   bit      link_up_cut;               // the host receives nothing from the adapter
+
+  // upstream records followed at the pins by host_link while up_word_check is set
+  bit      up_word_check;
+  bit      up_word_locked;            // block sync found on the adapter's lanes
+  int      up_records_checked;        // records followed to their last byte
+  int      up_records_behind;         // of those, begun behind bytes of the record before
 
   // pin-to-stamp delay in ns (time of day at the SFD less INGRESS_CAL less the stamp),
   // per port, in two banks so that a case can compare before and after an event
@@ -839,7 +848,7 @@ package tb_pkg;
       int tag, position;
       longint unsigned expect_seconds;
       int unsigned expect_nanoseconds;
-      bit matched, jumped;
+      bit matched, jumped, zero_window, zeroed;
       longint offset;
 
       if (port < 0 || port >= PORTS) begin
@@ -929,7 +938,13 @@ package tb_pkg;
       // but not yet reached the stamp, which then gives zero.
       jumped = no_stamp == 0 && seconds == 0 && nanoseconds == 0 &&
                frame.sfd_time >= stamp_jump_from && frame.sfd_time < stamp_jump_to;
-      if (no_stamp == 0 && !jumped) stamp_delay_note(port, frame, seconds, nanoseconds);
+      // A case may name a port that has stamped nothing at or after zero
+      // since a reset. An SFD whose ingress time lies before zero must then
+      // be stamped zero, and may be where the capture cycle decides it.
+      zero_window = frame.stamp_known && frame.sfd_time < stamp_zero_before[port];
+      zeroed = no_stamp == 0 && seconds == 0 && nanoseconds == 0 && zero_window &&
+               ingress_before_zero(port, frame, 1'b0);
+      if (no_stamp == 0 && !jumped && !zeroed) stamp_delay_note(port, frame, seconds, nanoseconds);
 
       // ingress time: the cycle of the SFD edge or the one before
       if (no_stamp != 0) begin
@@ -939,6 +954,10 @@ package tb_pkg;
         else if (frame.sfd_time < stamp_loss_from || frame.sfd_time >= stamp_loss_to)
           error($sformatf("port %0d tag %0d arrived without a time stamp", port, tag));
       end else if (!frame.stamp_known) error($sformatf("port %0d tag %0d: SFD time not in the history", port, tag));
+      else if (zeroed) stamp_zero_hits++;
+      else if (zero_window && ingress_before_zero(port, frame, 1'b1))
+        error($sformatf("port %0d tag %0d: ingress time %0d.%09d before zero since the reset, expected zero, cal %0d",
+                        port, tag, seconds, nanoseconds, ingress_cal[port]));
       else if (frame.leaf_known) begin
         // the leaf in capture cycle 5 or 6 after the pin cycle, or 4 and 7 at a ref edge
         for (int k = 0; k < 4 && !matched; k++)
@@ -1003,6 +1022,24 @@ package tb_pkg;
       up_latency_last = longint'($time) - frame.end_time;
       last_arrival = $time;
       up_frames[port]++;
+    endfunction
+
+    // The time less the calibration lies below zero. Seconds that hn_time_sub
+    // borrowed below zero have wrapped in 48 bits.
+    static function automatic bit before_zero(input longint unsigned seconds, input int unsigned nanoseconds,
+                                              input int cal);
+      longint whole = seconds[47] ? longint'(seconds) - (64'sd1 <<< 48) : longint'(seconds);
+      return whole * 1_000_000_000 + longint'(nanoseconds) - longint'(cal) < 0;
+    endfunction
+
+    // before zero at the pins and, where the leaf is known, in capture cycle 5 or 6, or in both
+    static function automatic bit ingress_before_zero(input int port, tb_frame frame, input bit both);
+      bit fifth, sixth;
+      if (!before_zero(frame.stamp_seconds, frame.stamp_nanoseconds, ingress_cal[port])) return 1'b0;
+      if (!frame.leaf_known) return 1'b1;
+      fifth = before_zero(frame.leaf_seconds[1], frame.leaf_nanoseconds[1], ingress_cal[port]);
+      sixth = before_zero(frame.leaf_seconds[2], frame.leaf_nanoseconds[2], ingress_cal[port]);
+      return both ? fifth && sixth : fifth || sixth;
     endfunction
 
     // LOST UP FRAMES

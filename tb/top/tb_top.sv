@@ -287,7 +287,8 @@ module tb_top;
               "RX_ERRORS", "TX_FRAMES", "TX_BYTES", "TX_ONE_STEP", "TX_NOT_EVENT", "TX_SATURATED",
               "TX_PARITY", "RX_PARITY", "TX_OVERFLOW"};
     expected = '{32'(counts[port].rx_frames), 32'(counts[port].rx_bytes), 32'(counts[port].rx_fcs_errors),
-                 32'(counts[port].rx_runts), 32'(counts[port].rx_oversize), 32'(counts[port].rx_no_stamp), 0,
+                 32'(counts[port].rx_runts), 32'(counts[port].rx_oversize), 32'(counts[port].rx_no_stamp),
+                 32'(counts[port].rx_errors),
                  32'(counts[port].tx_frames), 32'(counts[port].tx_bytes), 32'(counts[port].tx_one_step),
                  32'(counts[port].tx_not_event), 32'(counts[port].tx_saturated), 32'(counts[port].tx_parity),
                  32'(counts[port].rx_parity), 0};
@@ -338,6 +339,7 @@ module tb_top;
     reg_read(port_reg(port, P_RX_RUNTS), value);      counts[port].rx_runts = value;
     reg_read(port_reg(port, P_RX_OVERSIZE), value);   counts[port].rx_oversize = value;
     reg_read(port_reg(port, P_RX_NO_STAMP), value);   counts[port].rx_no_stamp = value;
+    reg_read(port_reg(port, P_RX_ERRORS), value);     counts[port].rx_errors = value;
     reg_read(port_reg(port, P_TX_FRAMES), value);     counts[port].tx_frames = value;
     reg_read(port_reg(port, P_TX_BYTES), value);      counts[port].tx_bytes = value;
     reg_read(port_reg(port, P_TX_ONE_STEP), value);   counts[port].tx_one_step = value;
@@ -523,6 +525,7 @@ module tb_top;
     case_started = $time;
     stamp_tolerance_hits = 0;
     stamp_jump_hits = 0;
+    stamp_zero_hits = 0;
     stamp_jump_from = 0;
     stamp_jump_to = 0;
     stamp_restart_from = 64'h7FFF_FFFF_FFFF_FFFF;
@@ -535,6 +538,7 @@ module tb_top;
       case_lost_up[p] = 0;
       case_lost_down[p] = 0;
       up_zero_fill_left[p] = 0;
+      stamp_zero_before[p] = 0;
       down_frames[p] = 0;
       up_frames[p] = 0;
       down_byte_times[p] = 0;
@@ -617,6 +621,7 @@ module tb_top;
         bit found = 1'b0;
         unit_cases(name, found);
         if (!found) interface_cases(name, found);
+        if (!found) fault_cases(name, found);
 `ifndef GATE_LEVEL
         if (!found) reset_cases(name, found);
 `endif
@@ -630,6 +635,7 @@ module tb_top;
   // design, so the gate-level build leaves them out.
   `include "cases_units.svh"
   `include "cases_interface.svh"
+  `include "cases_faults.svh"
 `ifndef GATE_LEVEL
   `include "crossings.svh"
   `include "cases_resets.svh"
@@ -1441,7 +1447,8 @@ module tb_top;
               "tod_set_step", "tod_pps", "tod_rate_plus", "tod_rate_minus", "tod_rate_ppb", "ptp_forms",
               "ptp_untouched", "ptp_saturation", "ptp_rollover", "ptp_rate_adjust", "bad_blocks_down",
               "ingress_rate_adjust", "parity_receive_data", "tod_load_step", "ptp_one_step_off", "tod_pps_edge",
-              "tod_cmd_read", "resync_while_aligned"};
+              "tod_cmd_read", "resync_while_aligned", "upstream_partial_tail", "ingress_stamp_high_load",
+              "ingress_stamp_high_load_calibrated", "tod_cmd_behind_reset", "rx_error_preamble", "tx_discards_port_reset"};
     // +cases=a,b,c runs only those cases after power-up, so that groups of
     // cases can run in processes of their own
     begin
