@@ -78,7 +78,7 @@ testbench (``make -C tb short``) and of the models as they stand.
      - high
      - The first read of the next record follows the last read of the current one. A lone partial last word waits while the upstream link FIFO shows 12 entries or more, so that a record arriving meanwhile packs behind it instead of fill (specification, Budgets, Partial words).
      - Steady line rate on all ports at every size from 64 to 130, 10,000 frames each, drop counters at zero.
-     - done: ``make unit-packer-r10`` (commit 87431a8) runs the receive buffers, read stages, stream pipes and packer at line rate on all eight ports, 10,000 frames per port at every size from 64 to 130, once with the ports in step and once spread evenly over a frame time. All 134 runs pass with no frame lost, at most two records waiting at a port and the upstream link FIFO at most 14 entries. Before the partial-word hold, the spread runs at 85 to 91 and 117 to 119 bytes took the FIFO to the packer's stop level of 504 entries (commit 3734f89). At the top level the long sweep's part at 85 bytes with the ports spread (``+up_spread=100``) passes with up rates of 0.9994 to 1.0001 of line rate and the upstream FIFO at most 13 entries, where it had reached 504 entries and 0.9805, and the parts at 91 and 117 bytes pass the same way. The receive MACs ahead of the buffers and the link transmitter are not in the unit test (``runs/design_review_cases.md``)
+     - done: ``make unit-packer-r10`` (commit 87431a8) runs the receive buffers, read stages, stream pipes and packer at line rate on all eight ports, 10,000 frames per port at every size from 64 to 130, once with the ports in step and once spread evenly over a frame time. All 134 runs pass with no frame lost, at most two records waiting at a port and the upstream link FIFO at most 14 entries. At commit d04c7ac, where every partial last word leaves at once below the hold level, all 134 pass with the FIFO at most 17 entries (117 to 121 bytes in step). Before the partial-word hold, the spread runs at 85 to 91 and 117 to 119 bytes took the FIFO to the packer's stop level of 504 entries (commit 3734f89). At the top level the long sweep's part at 85 bytes with the ports spread (``+up_spread=100``) passes with up rates of 0.9994 to 1.0001 of line rate and the upstream FIFO at most 13 entries, where it had reached 504 entries and 0.9805, and the parts at 91 and 117 bytes pass the same way. The receive MACs ahead of the buffers and the link transmitter are not in the unit test (``runs/design_review_cases.md``)
    * - R11
      - A lone record's partial last word waits for the next record, which may be a second away.
      - medium

@@ -268,9 +268,12 @@ Cycle  Stage
 The packer takes a word only while the output queue holds 9 entries or
 fewer (``QUEUE_LIMIT``). Once it stops, the word of that cycle and those in
 the group, merge and entry registers are still to arrive, and the last of
-them can leave a partial word that is then sent with fill. At most five
-more entries are therefore written, and the 16-entry queue holds at most
-14. The unit testbench fails when it holds more.
+them can leave the remainder of a last word, which the flush sends with
+fill. At most five more entries are therefore written, and the 16-entry
+queue holds at most 14. The unit testbench fails when it holds more. A
+remainder needs a record that began behind a kept word, so with the link
+FIFO below 12 entries the queue holds at most 13, which the unit
+testbench reaches with the link stalled.
 
 ``link_tx`` (``link_tx_word`` with ``link_tx_edge``): ``eclk, sclk, rst``,
 ``fifo_valid, fifo_data[159:0], fifo_pop`` from the upstream link FIFO,
@@ -746,10 +749,13 @@ entries that leave ahead of it. While the link is down they wait together,
 and a reset of the FIFO empties it, so the level falls and the word is
 sent. With the ports spread, the level settles
 at the threshold at the sizes above, which adds about 200 ns of latency
-there, and the fill falls to what the margin allows. On commit 87431a8
-the line-rate test of row R10 holds the level at 13 entries or fewer, and
-the top-level sweep at 85 bytes with the ports spread shows a high-water
-mark of 13 and up rates of 0.9994 to 1.0001.
+there, and the fill falls to what the margin allows. Below the threshold
+every partial last word leaves with fill, so eight records arriving in
+step from an empty FIFO take up to one entry each more than packed ones,
+and the line-rate test of row R10 holds the level at 17 entries or fewer
+(lengths 117 to 121 in step, the unit testbench's bound). The top-level
+sweep at 85 bytes with the ports spread showed a high-water mark of 13 and
+up rates of 0.9994 to 1.0001 before that change (commit 87431a8).
 
 Downstream FIFO level. The link receiver writes a data entry in every second
 word cycle and a report entry once per block, so in any nine word cycles
