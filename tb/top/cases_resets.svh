@@ -133,7 +133,6 @@
     reg_read(port_reg(port, P_RX_FCS_ERRORS), value); counts[port].rx_fcs_errors = value;
     reg_read(port_reg(port, P_RX_RUNTS), value);      counts[port].rx_runts = value;
     reg_read(port_reg(port, P_RX_OVERSIZE), value);   counts[port].rx_oversize = value;
-    reg_read(port_reg(port, P_RX_ERRORS), value);     counts[port].rx_errors = value;
   endtask
 
   // Up frames of one port tagged from now on may be lost until the window

@@ -339,7 +339,6 @@ module tb_top;
     reg_read(port_reg(port, P_RX_RUNTS), value);      counts[port].rx_runts = value;
     reg_read(port_reg(port, P_RX_OVERSIZE), value);   counts[port].rx_oversize = value;
     reg_read(port_reg(port, P_RX_NO_STAMP), value);   counts[port].rx_no_stamp = value;
-    reg_read(port_reg(port, P_RX_ERRORS), value);     counts[port].rx_errors = value;
     reg_read(port_reg(port, P_TX_FRAMES), value);     counts[port].tx_frames = value;
     reg_read(port_reg(port, P_TX_BYTES), value);      counts[port].tx_bytes = value;
     reg_read(port_reg(port, P_TX_ONE_STEP), value);   counts[port].tx_one_step = value;
