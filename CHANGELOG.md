@@ -1,5 +1,40 @@
 # Change log
 
+## 2.0.1
+
+Repairs of release 2.0.0, with the images of both grades laid out again
+from the repaired source tree. The `VERSION` register reads 0x00020001.
+
+- Packer: a record's last word that leaves a partial entry is sent with
+  fill in the cycle in which it merges while the link FIFO shows fewer
+  than 12 entries, so no entry of a record reaches the link after the
+  link has taken the one before it. A record packs behind a partial word
+  only while that word is kept with 12 or more entries ahead. Fill bytes
+  are zero.
+- Ingress stamp: an SFD whose ingress time falls below zero is stamped
+  zero only while the time of day runs from its restart with no load or
+  step since, from a restart flag that the counter carries with its time
+  down the tree. After a load of 2^31 s or more every frame was stamped
+  zero.
+- Register bus: a `TOD_CMD` request waits while the time of day alone is
+  in reset (`RESET[9]`), so a command right behind that reset is applied
+  once the counter is out of it.
+- Receive MAC: `RX_ER` on a preamble byte or on the SFD marks the frame as
+  errored, so it is dropped and counted in `RX_ERRORS`.
+- Locator: `TX_DISCARDS` and `TX_OVERFLOW` clear when the port's `RESET`
+  bit is set and count the records discarded while it stays set.
+- Transmit MAC: TXC's output cell takes its reset through a synchronizer
+  on `clk_ref_90`, so no register crosses from `clk_ref` to `clk_ref_90`.
+- Checks: the crossing check bounds the SFD event's route below one
+  `clk_ref` period less setup and reports it per port beside
+  `INGRESS_CAL` in the release record, and bounds a related-clocks
+  arrival, least arrival included, against the first capture edge after
+  its launch. A known miss accepts only the error lines that its listing
+  names. The four-state run trains the link and passes traffic both ways.
+- Top-level testbench: a case for each repair (`upstream_partial_tail`,
+  `ingress_stamp_high_load`, `ingress_stamp_high_load_calibrated`,
+  `tod_cmd_behind_reset`, `rx_error_preamble`, `tx_discards_port_reset`).
+
 ## 2.0.0
 
 The image at speed grade 7 (LFE5U-85F-7) beside the one at grade 8, from
