@@ -510,7 +510,7 @@ module packer
   // quarter of the lanes, loaded as fill is, for the same reason: from the
   // one fill register the route to the first rotation LUT took 5.79 ns
   // (clk_core, grade 7, run 124 seed 6).
-  logic [3:0][3:0] fill_lanes;
+  logic [15:0]     fill_lanes;     // quarter q in [4q +: 4]
 
   always_comb begin
     // The fill bytes of a partial word rely on the zeros, applied after the
@@ -519,13 +519,13 @@ module packer
     for (int stage = 0; stage < 4; stage++) begin
       logic [127:0] shifted;
       for (int b = 0; b < 16; b++)
-        shifted[8*b +: 8] = fill_lanes[b / 4][stage] ? rotated[8*((b - (1 << stage)) & 15) +: 8]
+        shifted[8*b +: 8] = fill_lanes[4 * (b / 4) + stage] ? rotated[8*((b - (1 << stage)) & 15) +: 8]
                                                     : rotated[8*b +: 8];
       rotated = shifted;
     end
     for (int b = 0; b < 16; b++) begin
       if (!lane_valid[b / 4]) rotated[8*b +: 8] = '0;
-      lane_held[b] = 4'(b) < fill_lanes[b / 4];
+      lane_held[b] = 4'(b) < fill_lanes[4 * (b / 4) +: 4];
       emit_payload[8*b +: 8] = lane_held[b] ? held[8*b +: 8] : rotated[8*b +: 8];
     end
     total = 5'(fill) + 5'(merge_tag.bytes_m1) + 5'd1;
