@@ -18,11 +18,14 @@
   // 776 ns, which moves each one PHY byte further into the 256 ns in which
   // the core clock, the link word clock and the blocks repeat, until frames
   // have ended in every core cycle of that span. Then two or three ports end
-  // frames of one length together, so that a record begins behind the
-  // partial word of the one before. Last, the host's pause holds three
-  // frames of every port, and on its release the packer fills the upstream
-  // link FIFO far past the hold level of 12 entries before the last record
-  // of the burst ends in a partial word. The host must see no framing error,
+  // frames of one length together, so that a record follows the partial
+  // last word of the one before in the next cycle. Last, the host's pause
+  // holds three frames of every port, and on its release the packer fills
+  // the upstream link FIFO far past the hold level of 12 entries, where
+  // records begin behind the kept partial word of the one before, before
+  // the last record of the burst ends in a partial word. Below the hold
+  // level no record packs behind another, so the rounds count those that
+  // do but need none. The host must see no framing error,
   // neither at the pins nor in the model, receive every frame and return no
   // words as lost.
   localparam longint PHASE_SPAN   = 256_000;     // ps
@@ -37,7 +40,7 @@
   localparam bit [PORTS-1:0] GROUP_MASKS[6] = '{8'h03, 8'h0C, 8'h30, 8'hC0, 8'h83, 8'h54};
 
   task automatic case_upstream_partial_tail();
-    int framing_before, repaired_before, bad_before, records_before, behind_before, behind_groups;
+    int framing_before, repaired_before, bad_before, records_before, behind_before, behind_groups, behind_bursts;
     int phases, singles, sent;
     bit covered[PHASE_CYCLES];
     string tails = "";
@@ -81,13 +84,11 @@
     end
     drain(50 * US);
     behind_groups = up_records_behind - behind_before;
-    if (behind_groups < GROUP_ROUNDS / 2)
-      tb_lib::error($sformatf("only %0d records of %0d rounds began behind bytes of the record before",
-                      behind_groups, GROUP_ROUNDS));
 
     // BURST AFTER A PAUSE
     // The records of a burst pack back to back, so its last one ends in a
     // partial word when their lengths plus headers are no multiple of 16.
+    behind_before = up_records_behind;
     for (int r = 0; r < BURST_ROUNDS; r++) begin
       int total = 0;
       hn_host_control(4, 1);
@@ -107,6 +108,10 @@
       if (r != 0) tails = {tails, ", "};
       tails = {tails, $sformatf("%0d", total % 16)};
     end
+    behind_bursts = up_records_behind - behind_before;
+    if (behind_bursts < BURST_ROUNDS)
+      tb_lib::error($sformatf("only %0d records of %0d bursts began behind bytes of the record before",
+                      behind_bursts, BURST_ROUNDS));
 
     up_word_check = 1'b0;
     if (up_records_checked - records_before != sent)
@@ -119,8 +124,8 @@
     if (hn_host_status(2) != bad_before)
       tb_lib::error($sformatf("the host saw %0d bad blocks", hn_host_status(2) - bad_before));
     check_counters();
-    case_detail = $sformatf(", %0d records alone ending in %0d of the %0d core cycles of %0d ns, %0d begun behind another in %0d rounds of two or three ports, %0d bursts with last words of %s bytes, host framing errors +%0d, words returned +%0d",
-                            singles, phases, PHASE_CYCLES, PHASE_SPAN / 1000, behind_groups, GROUP_ROUNDS, BURST_ROUNDS, tails,
+    case_detail = $sformatf(", %0d records alone ending in %0d of the %0d core cycles of %0d ns, %0d begun behind another in %0d rounds of two or three ports, %0d in %0d bursts with last words of %s bytes, host framing errors +%0d, words returned +%0d",
+                            singles, phases, PHASE_CYCLES, PHASE_SPAN / 1000, behind_groups, GROUP_ROUNDS, behind_bursts, BURST_ROUNDS, tails,
                             hn_host_status(9) - framing_before, hn_host_status(6) - repaired_before);
   endtask
 

@@ -85,6 +85,49 @@ The release's RTL differs from this commit's only in the packer (commit
 `scripts/rtl_equiv.sh`; its line count differs by the lines that commit
 adds, and coverage was not measured again on it.
 
+## Release 2.0.1 RTL, commit e08479a
+
+`make -C tb coverage` (three groups at a time, seed 1) in the working
+tree of commit e08479a ran the 35 groups of the short run beside eight
+place-and-route runs and the long run (load average 12 to 39 on 15
+cores), from 07:45 to 09:03, 77 minutes. Every group wrote its data file.
+Every case passed apart from the two listed misses of design review G1
+(13 and 8 errors, as on the RTL build) and `upstream_partial_tail`, whose
+check that some records of its rounds began behind another record's
+bytes fails, because the repaired packer packs a record behind a partial
+word only while the link FIFO holds 12 entries or more. The packer of
+commit 4fef463, the release RTL, is proven equal to that of e08479a
+(`scripts/rtl_equiv.sh e08479a 4fef463 packer`: 6,272 cells proven, 0
+unproven), and the other files are the same.
+
+```
+total                                                   3218     3089   96.0
+PASS line coverage 96.0%
+```
+
+| File | Lines | Covered | % |
+|---|---|---|---|
+| `common/frame_buffer.sv` | 89 | 85 | 95.5 |
+| `core/crc32_wide.sv` | 68 | 42 | **61.8** |
+| `core/locator.sv` | 481 | 473 | 98.3 |
+| `core/packer.sv` | 296 | 251 | **84.8** |
+| `core/regbus.sv` | 282 | 281 | 99.6 |
+| `link/link_crc.sv` | 9 | 0 | **0.0** |
+| `link/link_rx_core.sv` | 395 | 372 | 94.2 |
+| `link/link_tx_framer.sv` | 116 | 114 | 98.3 |
+| `port/egress_rewrite.sv` | 393 | 390 | 99.2 |
+| `port/ingress_stamp.sv` | 87 | 84 | 96.6 |
+| `port/rx_mac.sv` | 200 | 198 | 99.0 |
+| `port/tx_mac_core.sv` | 226 | 224 | 99.1 |
+| `top/tod.sv` | 92 | 91 | 98.9 |
+
+Every other file is at 100 %. The packer falls below 90 % because 45 of
+its lines are the arms of three table functions, `fcs_mask`, `member` and
+the new `beyond_mask` (the bytes after a record's last byte), which
+Verilator counts as never reached, as it did `fcs_mask`'s arms before.
+`member` is evaluated at elaboration only; the other two are called
+with the tags of every merged word.
+
 ## Method
 
 `--coverage-line` gives a point for every statement block and for every

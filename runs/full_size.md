@@ -2638,6 +2638,69 @@ Of the 29 seeds of runs 112 and 114 to 120 that placed and were not
 stopped by hand, the watch stopped 9 while router2 diverged (4 of 15 at
 grade 8, 5 of 14 at grade 7); runs 119 and 120 routed all their seeds.
 
+## Runs 121 to 127: release 2.0.1, the repaired RTL at both grades
+
+The runs are fresh clones of the repair branch at three commits, each
+with both grades and seeds 1, 2, 4 and 6; run 127 adds seeds 3, 5, 7 and
+8 at grade 7 to the netlist of run 126.
+
+- commit 81b8957 (runs 121 and 122): the five repairs in their first form
+  (the packer's partial tail with no next word behind it, the receive
+  MAC's RX_ER ahead of the SFD, the locator's port counters, the register
+  bus's hold of reference requests during `RESET[9]`, the time of day's
+  restart flag). Run 121 passes `make release` with seeds 1, 4 and 6 and
+  run 122 fails at grade 7 (seeds 2 and 6 pass, seed 1 misses the link
+  transmit word clock by 0.01 ns). Both were judged by the crossing check
+  of that commit. The check with the new bounds, run by hand on run 121
+  seed 1, fails port 6's TXC reset: `arrival 1.624 to 1.835 ns not within
+  2.200 to 9.700 ns`. The arrivals of all eight ports lay between 1.62 and
+  4.65 ns, around the first `clk_ref_90` edge at 2 ns.
+- commit 5e70526 (runs 123 and 124): the packer sends every partial tail
+  at once below the hold level (the review found the tail with a next
+  record behind it still late), the register bus holds only commands, the
+  ingress stamp clears `fresh` on the leaf's restart flag, and TXC's cell
+  takes its reset through a synchronizer on `clk_ref_90`. Run 123 passes
+  with all four seeds, every TXC reset now a reset synchronizer and the
+  SFD events at 0.91 to 1.19 ns of 8 ns. Run 124 meets every clock with
+  seed 1 only; seed 4 stayed 31 minutes in the heap placer's fifth
+  analytical iteration and was stopped by hand.
+- commit e08479a (runs 125 to 127): the rotation and the held lanes take
+  the fill from a copy per quarter of the lanes (run 124 seed 6: 5.79 ns
+  from the fill register to the first rotation LUT, clk_core 77.12 MHz).
+
+| Run, grade, commit | Seed 1 | Seed 2 | Seed 4 | Seed 6 | `make release` |
+|---|---|---|---|---|---|
+| 121, 8, 81b8957 | 84.23 / 130.02 / 164.85 | **77.78** / 125.98 / **115.66** | 84.41 / 128.01 / 140.23 | 89.73 / 129.99 / 149.97 | pass (1, 4, 6), old crossing check |
+| 122, 7, 81b8957 | 81.24 / 128.11 / 139.18, link tx **124.86** | 80.03 / 127.00 / 127.80 | stopped by the watch | 78.74 / 125.39 / 132.75 | fail |
+| 123, 8, 5e70526 | 89.77 / 128.14 / 149.52 | 84.25 / 126.89 / 151.33 | 86.99 / 134.63 / 156.64 | 88.83 / 135.24 / 131.10 | **pass** (1, 2, 4, 6) |
+| 124, 7, 5e70526 | 78.18 / 127.15 / 146.95 | 78.28 / 129.12 / 141.72, link rx **124.63** | stopped by hand in placement | **77.12** / 125.38 / 126.58 | fail |
+| 125, 8, e08479a | 81.97 / 132.94 / 137.25 | 85.77 / 129.08 / 132.49 | 87.67 / 143.23 / 139.74 | 90.05 / 131.60 / 145.22 | **pass** (1, 2, 4, 6) |
+| 126, 7, e08479a | **78.05** / 125.42 / 135.67 | **77.63** / 126.76 / 127.57 | 80.42 / 125.13 / 125.02 | 78.80 / 125.03 / **106.02** (port 0) | fail |
+
+Figures are clk_core / clk_ref / lowest receive clock in MHz (targets
+78.125, 125 and 125); a bold figure misses. Every seed that met its
+clocks passed hold, the crossing check and the pins.
+
+Run 126's misses are old paths, not the repairs: seed 1's clk_core runs
+from the register bus's `current.write` through the configuration write
+decode and a port's relay enable to `set_seconds` (12.81 ns of 12.8, five
+LUTs and routes of 3.5, 3.0 and 2.5 ns), and seed 2's from the packer's
+held pick through the credit compare to `move` (12.88 ns). Run 124's
+were the fill fan-out above and the link receiver's fetch decode
+(`deskewed` to `fetch_active`, 8.02 ns of 8). As on runs 76 to 120, each
+change of the netlist moves every placement, and the grade 7 seeds meet
+or miss by tens of picoseconds on whichever path the placement leaves
+longest.
+
+Run 127 placed seeds 3, 5, 7 and 8 on run 126's netlist, to learn how
+many grade 7 seeds of one netlist meet every clock. It was stopped in
+placement when the lint stage's Icarus build was found to fail on commit
+e08479a (a variable index into the packed two-dimensional fill copies).
+Commit 4fef463 declares them as one vector; its packer is proven equal to
+e08479a's, but synthesis gives another netlist (96,835 cells against
+96,956), so runs 125 and 126 are not the release's and both grades were
+placed again (runs 128 and 129).
+
 ## Next
 
 - Grade 7 passes with two seeds of four (run 119), and the misses of its
