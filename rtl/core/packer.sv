@@ -506,26 +506,17 @@ module packer
     if (rst_local) lane_valid <= '0;
     else           lane_valid <= {4{group_valid}};
 
-  // The rotation and the held lanes take the fill from a copy for each
-  // quarter of the lanes, loaded as fill is, for the same reason: from the
-  // one fill register the route to the first rotation LUT took 5.79 ns
-  // (clk_core, grade 7, run 124 seed 6).
-  logic [15:0]     fill_lanes;     // quarter q in [4q +: 4]
-
   always_comb begin
     // The fill bytes of a partial word rely on the zeros, applied after the
     // rotation, which moves zeros as zeros.
     rotated = merge_word;
-    for (int stage = 0; stage < 4; stage++) begin
-      logic [127:0] shifted;
-      for (int b = 0; b < 16; b++)
-        shifted[8*b +: 8] = fill_lanes[4 * (b / 4) + stage] ? rotated[8*((b - (1 << stage)) & 15) +: 8]
-                                                    : rotated[8*b +: 8];
-      rotated = shifted;
-    end
+    if (fill[0]) rotated = {rotated[119:0], rotated[127:120]};
+    if (fill[1]) rotated = {rotated[111:0], rotated[127:112]};
+    if (fill[2]) rotated = {rotated[95:0],  rotated[127:96]};
+    if (fill[3]) rotated = {rotated[63:0],  rotated[127:64]};
     for (int b = 0; b < 16; b++) begin
       if (!lane_valid[b / 4]) rotated[8*b +: 8] = '0;
-      lane_held[b] = 4'(b) < fill_lanes[4 * (b / 4) +: 4];
+      lane_held[b] = 4'(b) < fill;
       emit_payload[8*b +: 8] = lane_held[b] ? held[8*b +: 8] : rotated[8*b +: 8];
     end
     total = 5'(fill) + 5'(merge_tag.bytes_m1) + 5'd1;
@@ -574,13 +565,6 @@ module packer
         held_cost <= '0;
       end
     end
-
-  (* keep *)
-  always_ff @(posedge clk or posedge rst_local)
-    if (rst_local)            fill_lanes <= '0;
-    else if (tail_now)        fill_lanes <= '0;
-    else if (merge_tag.valid) fill_lanes <= {4{total[3:0]}};
-    else if (flush)           fill_lanes <= '0;
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < 16; b++)
@@ -666,8 +650,6 @@ module packer
       $error("packer: held pick is the current record or the candidate");
     if (lane_valid != {4{merge_tag.valid}})
       $error("packer: a lane copy of the word's valid differs from it");
-    if (fill_lanes != {4{fill}})
-      $error("packer: a lane copy of the fill differs from it");
     if (merge_tag.valid && (merge_tail != (merge_tag.last && total < 5'd16)
                             || merge_half != (merge_tag.last && total <= 5'd8)))
       $error("packer: the registered tail decision differs from the byte count");
