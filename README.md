@@ -95,17 +95,17 @@ The full-length run passes on commit 8ab6024. The rows below give
 | Link-protocol models | `make model` at commit 211d55f (the models and RTL of the release): the eight runs pass, four of them exhaustive, and all 16 planted faults are caught, in 17 min 12 s with three threads. The models describe the link receiver's counter check, its clearing of the counter on a new sync while aligned and its lock-loss report after a reset |
 | Lint | Verilator `-Wall`, yosys `read_slang` and an Icarus build of the four-state testbench, in CI: clean |
 | Pin plan | `scripts/check_lpf.py` (in CI): 147 ports, 0 errors, eleven planted faults caught; `doc/pin_table.rst` is generated from the LPF and checked in CI |
-| Four-state run, Icarus 13 | `make -C tb xcheck` at commit 211d55f (RTL of commit 459ce0f): passes, no unknown output in 400 samples from 20 to 60 us after reset, inputs idle |
-| Equivalence of the release's packer | `scripts/rtl_equiv.sh 459ce0f 6a3f330 packer`: equal (5,079 cells proven, 0 unproven), so the runs on the RTL of commit 459ce0f hold for the release's RTL |
+| Four-state run, Icarus 13 | release 2.0.1: `make -C tb xcheck` at commit 6515d94 (RTL of the release) passes: the Icarus testbench's own far ends train the link (up 182.0 us after reset) and pass 24 register requests and 9 frames each way, and 241,384 samples of every output from 3 to 244.4 us hold no X or Z, in 123 s; three planted faults (a register without reset in the link framer, the receive MAC and the transmit MAC) fail it (`runs/four_state.md`). Release 1.0.0 and 2.0.0: the idle run of commit 211d55f (RTL of commit 459ce0f), 400 samples from 20 to 60 us, inputs idle |
+| Equivalence of the release's packer | release 2.0.1: the long run and the coverage run ran on commit e08479a, whose packer is the release's with kept copies of `fill` for each quarter of the lanes. Its simulation check that every copy equals `fill` held in every cycle of both runs, and with the copies equal the packer computes what the release's computes. `scripts/rtl_equiv.sh 5e70526 e08479a packer` does not prove the two equal (136 unproven cells of the rotation and the payload, the copies having no counterpart). Release 1.0.0: `scripts/rtl_equiv.sh 459ce0f 6a3f330 packer`, equal (5,079 cells) |
 | Units out of context, grade 8 | read stage 138.9 to 158.5 MHz (target 104), packer with slices 116.28 MHz (104, commit 6a3f330, seed 1), locator 114.1 and 114.8 MHz (104), link framer 212.1 to 217.0 MHz (167), upstream link FIFO with the framer 173.9 and 175.8 MHz (167), transmit MAC with rewrite 179.1 to 206.7 MHz (143.75) and ingress stamp 223.8 to 240.2 MHz (143.75) at commit e8029c0, time of day with a branch and a leaf 186.5 to 188.4 MHz (143.75), receive MAC 197.4 to 218.8 MHz (167) (`runs/ooc_*.md`) |
 | Units out of context, grade 7 | on the main line, seeds 1 to 3: locator 97.93 to 105.55 MHz (104, missed on seeds 1 and 2, commit 24e3824; 106.03 to 111.97 before the CRC's data copy), time of day with a branch and a leaf 173.70 to 181.13 MHz (167, commit 4aa05de), packer with slices 106.22 to 111.88 (104, commit 3c44c31, before the source merge came back; 97.26 to 100.50 before the pick cost change, 98.07 to 104.56 at release 1.0; the packer with the merge in groups was not timed out of context), register bus core clock 149.03 to 157.46 (104), transmit MAC 176.21 to 188.22 and transmit buffer with its MAC 182.32 to 183.92 (167), link receiver core 168.92 to 176.34 and async FIFO write side 196.73 to 202.51 (167), receiver with the downstream FIFO 158.98 to 176.99 (167, seed 2 missed); at commit e8029c0 ingress stamp 194.8 to 205.9 MHz and time of day 160.3 to 162.9 MHz against 143.75 (`runs/ooc_*.md`) |
-| Synthesis | release 2.0.0 (commit 8ab6024): 33,437 LUT4, 7,090 CCU2C and 802 TRELLIS_DPR16X4, 55,045 FFs, 141 EBRs (estimate 148); `scripts/unit_utilization.py` gives 49,221 LUTs (+1.7 % against release 1.0's 48,409, estimate 50,000) and 55,045 FFs (-7.1 % against 59,252): the rewrite's delay lines in distributed RAM take 4,992 flops out; the register bus's FFs grow by 17.7 % (settings relays and each port's copy of a write's data, among others), and the frame buffers' LUTs by 84 % and the top level's by 19 % only in the script's naming (`runs/grade7.md`). Release 1.0.0 (commit 6a3f330): 33,065 LUT4, 6,966 CCU2C, 706 TRELLIS_DPR16X4, 59,252 FFs (`runs/release_1_0.md`) |
+| Synthesis | release 2.0.1 (RTL of commit 5e70526): 33,476 LUT4, 7,098 CCU2C and 802 TRELLIS_DPR16X4, 55,113 FFs, 141 EBRs (estimate 148); `scripts/unit_utilization.py` gives 49,276 LUTs (estimate 50,000), 55 more than 2.0.0, and 68 more FFs: the restart flag in the time-of-day tree, the packer's tail decision, the TXC reset synchronizers and the receive MAC's preamble error flop. Release 2.0.0 (commit 8ab6024): 33,437 LUT4, 7,090 CCU2C, 55,045 FFs, 49,221 LUTs by the script (+1.7 % against release 1.0's 48,409), FFs -7.1 % against 59,252 (`runs/grade7.md`). Release 1.0.0 (commit 6a3f330): 33,065 LUT4, 6,966 CCU2C, 706 TRELLIS_DPR16X4, 59,252 FFs (`runs/release_1_0.md`) |
 | Crossings and hold | `scripts/check_crossings.py` and `scripts/check_hold.py` on every routed release seed. The crossing check now also holds each port's SFD event below one `clk_ref` period less setup and the TXC reset between the first and second `clk_ref_90` edges after its launch, least arrivals from the routed SDF (clock and reset plan, Clock-domain crossings); no full-size routing has been checked with these bounds yet. Earlier: 0 crossing errors over 6,729 register paths and hold met on 13 clocks on runs 40, 42 and 43, and on every routed seed of runs 46 to 50, 63 to 67 and 70 to 75 (6,730 paths from commit abbe82b) |
 | Top-level testbench, short run | 31 groups, each after the power-up lock, seed 1: a clean CI run at commit 8ab6024 prints `57 passed, 0 failed` (06f559b, f5aaa01 and 5e2b941 too), with the two listed misses `reset_time_of_day_calibrated` and `reset_reference_calibrated`, both design review G1, failing as listed in `tests/known_misses.txt`; the reset and retrain cases give a pin-to-stamp spread of 8 to 8 ns, or 0 to 8 ns after a reference or time-of-day reset (`runs/grade7.md`); at the tag of 1.0.0, 30 groups and the first miss only (CI at commit f652345) |
 | Gate level | `make -C tb gate-all` on the netlist of commit 6a3f330 (the release netlist) with the testbench of commit 21b5179, seed 1: the 15 groups of the corrected list (33 cases, `ptp_rate_adjust` and `ingress_rate_adjust` among them) pass; that run's list also held `bad_blocks_credit` and the two parity cases, which are not in the gate-level build and ended `no case named`, and commit e5094f8 takes them out (`runs/gate_level.md`) |
 | Full-length run | release 2.0.0: `make -C tb long LONG_JOBS=6` on a fresh clone of commit 8ab6024, seed 1: all 27 simulations pass (`12 passed, 0 failed` merged), in 5,583 s beside other runs (`runs/long_run.md`). Earlier on the main line: f7a4b69, 3c44c31 and fd4b2d2, all 27 pass |
-| Line coverage | 96.3 % of the RTL's lines (2,780 of 2,886) by the 30 groups of the short run at commit 211d55f (`make -C tb coverage`), every file at 90 % or more apart from the constant tables of `crc32_wide.sv` (59.4 %) and `link_crc.sv` (0 %); the uncovered lines are listed in `runs/coverage.md` |
-| Design review R10 | `make unit-packer-r10`: 10,000 frames per port at every size from 64 to 130 bytes through the read stages, stream pipes and packer under their unit testbench, all eight ports, 134 of 134 runs with no loss and the upstream FIFO at most 14 entries (was 504 before the packer's hold, commit 2cce749), the same figures at commit e702129 with the source merge in groups; at the top level, split into parts, with the ports' frames spread: up rate 0.9994 to 1.0001 of line rate (`runs/design_review_cases.md`) |
+| Line coverage | release 2.0.1: 96.0 % of the RTL's lines (3,089 of 3,218) by the 35 groups of the short run at commit e08479a (`make -C tb coverage`; its packer is discussed in the row above), every file at 90 % or more apart from the constant tables of `crc32_wide.sv` (61.8 %) and `link_crc.sv` (0 %) and `packer.sv` (84.8 %), whose uncovered lines are the arms of three table functions that Verilator counts as never reached; the uncovered lines are listed in `runs/coverage.md`. Release 1.0.0: 96.3 % (2,780 of 2,886) at commit 211d55f |
+| Design review R10 | `make unit-packer-r10`: 10,000 frames per port at every size from 64 to 130 bytes through the read stages, stream pipes and packer under their unit testbench, all eight ports: on the release's packer (commit d04c7ac), 134 of 134 runs with no loss and the upstream FIFO at most 17 entries (117 to 121 bytes in step), where every partial last word leaves with fill below the hold level; at release 2.0.0 at most 14 (was 504 before the packer's hold, commit 2cce749); at the top level, split into parts, with the ports' frames spread: up rate 0.9994 to 1.0001 of line rate before the repair (`runs/design_review_cases.md`) |
 | CI | a clean run of `.ci/run` at commit 8ab6024 (fresh clone, empty HOME; the commits after it change records and documents only) passed every stage in 38 min 52 s beside place-and-route runs and the full-length run, with `57 passed, 0 failed` and the two listed misses, and `make formal` proving the delay line and catching its two mutants; at commit 06f559b in 17 min 18 s; at commit 82bf1b5 in 40 min 48 s beside place-and-route runs; at commit 933c916 in 16 min 6 s; at commit f5aaa01 it passed in 33 min 36 s beside two place-and-route runs, with `57 passed, 0 failed` and the two listed misses; earlier at commit 5e2b941 (fresh clone, empty HOME; the commits after it change records and documents only) passed every stage in 25 min 59 s beside place-and-route runs, with `57 passed, 0 failed` and the two listed misses; earlier at commits 31aa425 (27 min 41 s) and fd4b2d2 (22 min 35 s) |
 
 ## Known issues
@@ -228,12 +228,32 @@ Every missed target, failing test, unbuilt part and weakness known:
   Lattice document describing it was found in the reference search. The
   RTL simulation keeps the plain array, and only the gate-level runs and
   the frame buffer's unit test use the model.
-- The SFD event and TXC reset bounds of the crossing check, and its least
-  arrivals from the routed SDF in place of nextpnr's, have run only on the
-  check's small self-test design. The release seeds of 2.0.0 (runs 119 and
-  120) were judged without them, and a release routing may miss them: the
-  SFD event's route runs from the receive MAC at its pins to the ingress
-  stamp, and no TXC reset's least arrival has been measured.
+- The release seeds of 2.0.0 (runs 119 and 120) were judged without the
+  crossing check's SFD event and TXC reset bounds. On the first routing of
+  the repairs (run 121 seed 1) the TXC reset of port 6 arrived 1.62 ns
+  after its `clk_ref` edge, inside the first `clk_ref_90` edge's window, so
+  2.0.0's image may have the same fault at one port or more; from 2.0.1
+  TXC's cell takes its reset through a synchronizer on `clk_ref_90`. The
+  check's least arrivals are the routed SDF's; nextpnr's report took each
+  route at its greatest delay.
+- `upstream_partial_tail`, the case of the packer's late partial tail,
+  passes on the RTL before the repair too. In simulation the two PLL
+  models give one fixed phase between the core clock and the link's word
+  clock, at which the late last entry is still visible in the slot where
+  the link takes it; a sweep of PLL B's output delay over a full period,
+  with and without jitter, did not make it fail either. The case checks
+  the rule (no IDLE, START or bad code inside a record at the pins or in
+  the host model, every frame received, no words returned) over every
+  core phase of the 256 ns pattern, and the repair rests on the
+  derivation in the specification (Upstream, Budgets), not on a case that
+  failed. The fault's trace, IDLE in two word slots after the fourth
+  entry of a 76-byte record on an empty FIFO, needs a phase between the
+  two clocks that this testbench's PLL models do not produce.
+- RX_ER on a byte ahead of the SFD that is not 0x55 sends the receive MAC
+  to its discard state, so the frame is dropped uncounted, as every frame
+  with such a byte is, and not counted in `RX_ERRORS`. Counting it would
+  put RX_ER into the frame state's next-state logic on the receive clock's
+  tightest path.
 - `tod_reset` and `link_reset`, which feed asynchronous reset inputs, are
   compares of a counter rather than flops, so they could glitch.
 - Release 1.0 at grade 8 meets timing on two of the four release seeds (runs 43 and 45):
@@ -278,7 +298,7 @@ Every missed target, failing test, unbuilt part and weakness known:
   case counts exactly the 13 errors that the listing gives. G2, `make
   unit-stamp-first-event` (4 errors, not a stage of CI): an `INGRESS_CAL`
   beyond one second in either direction misses the first SFD event after
-  the stamp's reset. Neither is fixed in 1.0.
+  the stamp's reset. Neither is fixed.
 - `TOD_CMD` with a load and a step in one write: the time-of-day unit's
   comment asks for the two at least 8 cycles apart, and the register bus
   gives them 4 cycles apart (the interface note's decision); the case
@@ -358,13 +378,17 @@ Every missed target, failing test, unbuilt part and weakness known:
   against an estimate of 3,500, the locator 6,152 against 4,500, the link
   lanes and FIFOs 3,695 against 3,500 and the register bus 1,552 against
   1,500 (commit 6a3f330); the estimates are tracked, not targets.
-- Line coverage by file is below 90 % in `crc32_wide.sv` (59.4 %) and
+- Line coverage by file is below 90 % in `crc32_wide.sv` (61.8 %) and
   `link_crc.sv` (0 %), whose uncovered lines are constant tables built at
-  elaboration. The arms of the packer's `fcs_mask` are counted as never
-  reached although `parity_receive_data` passes with the flagged words'
-  FCS bytes inverted at the host; why was not found. Coverage, the long
-  run, the four-state run and the models ran on the RTL of commit 459ce0f,
-  and the release's packer is proven equal to it, not run again.
+  elaboration, and in `packer.sv` (84.8 %), whose uncovered lines are the
+  arms of `fcs_mask`, `member` and `beyond_mask`. Verilator counts the arms
+  of these table functions as never reached although `parity_receive_data`
+  passes with the flagged words' FCS bytes inverted at the host and every
+  merged word calls `beyond_mask`; why was not found. Coverage and the
+  long run of 2.0.1 ran on commit e08479a (see the packer's equivalence in
+  the status table). The link-protocol models last ran at
+  commit 211d55f; the repairs do not touch the link's protocol, and the
+  models were not run again (rumur is not installed on this machine).
 - CI's time can pass its aim of twenty minutes on a loaded machine: 15
   min 9 s at commit f652345 beside place-and-route runs, 21 min 51 s at
   commit 55c449b beside eight place-and-route runs. The short run's
