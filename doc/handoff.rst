@@ -190,11 +190,10 @@ come out the same on every seed (pin and bank plan, RGMII), so the figures
 are those of every release seed at a grade (``scripts/check_pins.py``,
 insertion of each port's receive clock at its IDDRX1F against 0.150 ns
 for ``clk_ref``). They still belong to one bitstream: a host must load
-those of the image that it runs. Release 2.0.0 has an image for each
-grade, and the two give the same values (grade 8: run 118 and run 120;
-grade 7: run 119). Release 1.0.0, for grade 8 only, gave 2.022 and 2.062
-ns for ports 3 and 5, whose routes were left to the router then, and the
-same values.
+those of the image that it runs. Releases 2.0.0 and 2.0.1 give the same
+values at each grade (grade 8: runs 120 and 123; grade 7: runs 119 and
+124). Release 1.0.0, for grade 8 only, gave 2.022 and 2.062 ns for ports 3
+and 5, whose routes were left to the router then, and the same values.
 
 ====  ==========================  ========================  ==========================  ========================
 Port  Insertion, grade 8 (ns)     ``INGRESS_CAL``, grade 8  Insertion, grade 7 (ns)     ``INGRESS_CAL``, grade 7
@@ -218,47 +217,51 @@ Release figures
 Each release seed is routed by ``make release`` (grade 8) or ``make release
 SPEED=7`` and judged by ``make release-check``. The release passes at a
 grade when the committed seed 1 and one other pass every check. The
-tables give the highest frequency of every clock in MHz and the result of
-the hold, crossing and pin checks for release 2.0.0: runs 119 (grade 7)
-and 120 (grade 8), fresh clones of commit 2f7761b, whose netlist (SHA-256
-33b87a18...) is byte for byte that of the release commit. The targets are
+table gives the highest frequency of every clock in MHz and the result of
+the hold, crossing and pin checks for release 2.0.1: runs 123 (grade 8)
+and 124 (grade 7), fresh clones of commit 5e70526, whose netlist (SHA-256
+73e7355f...) is byte for byte that of the release commit. The targets are
 78.125 MHz for ``clk_core`` and 125 MHz for the others; a bold figure
 misses.
 
-=====  ====  ========  ==========  ===================  ==================  ====  =========  ====
-Grade  Seed  clk_core  clk_ref     Receive clocks       Link word, tx / rx  Hold  Crossings  Pins
-=====  ====  ========  ==========  ===================  ==================  ====  =========  ====
-7      1     78.89     128.87      125.22 - 166.53      129.38 / 138.12     met   0 errors   pass
-7      2     82.80     127.19      128.57 - 144.22      135.57 / 128.82     met   0 errors   pass
-7      4     78.29     **122.55**  **124.94** - 163.88  130.33 / 136.07     met   0 errors   pass
-7      6     79.37     **124.04**  125.09 - 160.85      132.54 / 128.44     met   0 errors   pass
-8      1     90.67     144.93      153.80 - 188.68      142.55 / 160.75     met   0 errors   pass
-8      2     89.73     127.47      145.50 - 194.36      149.10 / 153.07     met   0 errors   pass
-8      4     93.25     128.60      151.17 - 174.61      141.24 / 148.70     met   0 errors   pass
-8      6     83.04     126.14      151.70 - 190.66      146.80 / 152.11     met   0 errors   pass
-=====  ====  ========  ==========  ===================  ==================  ====  =========  ====
+=====  ====  ==========  ==========  ===================  ===================  ====  =========  ====
+Grade  Seed  clk_core    clk_ref     Receive clocks       Link word, tx / rx   Hold  Crossings  Pins
+=====  ====  ==========  ==========  ===================  ===================  ====  =========  ====
+8      1     89.77       128.14      149.52 - 180.70      148.96 / 151.17      met   0 errors   pass
+8      2     84.25       126.89      151.33 - 178.57      133.87 / 147.54      met   0 errors   pass
+8      4     86.99       134.63      156.64 - 178.86      146.37 / 154.92      met   0 errors   pass
+8      6     88.83       135.24      131.10 - 174.55      134.77 / 150.22      met   0 errors   pass
+7      1     78.18       127.15      146.95 - 170.24      128.27 / 126.28      met   0 errors   pass
+7      2     78.28       129.12      141.72 - 155.81      128.67 / **124.63**  met   0 errors   pass
+7      6     **77.12**   125.38      126.58 - 161.16      125.60 / 143.45      met   0 errors   pass
+=====  ====  ==========  ==========  ===================  ===================  ====  =========  ====
 
-Hold covers 13 clocks (worst slack 0.295 ns at grade 7 and 0.317 ns at
-grade 8) and the crossing check 6,750 register paths. The pin check's
-worst figures are the same on every seed of a grade, with the global clock
-network delay taken over 0 to 0.5 ns (assumed): at grade 7 RGMII receive
-setup 0.030 ns (port 7) and hold 0.306 ns (port 3), RGMII transmit 0.293
-ns, link receive sweep 0.007 ns and link transmit 0.038 ns; at grade 8
-0.030 ns (port 3), 0.427 ns (port 2), 0.266, 0.048 and 0.044 ns. The link
-figures are against an assumed host window of +/-0.25 ns.
+Grade 7 seed 4 was stopped in placement, so ``make release SPEED=7`` does
+not pass and 2.0.1 has no grade 7 image. Hold covers 13 clocks, among them
+``clk_ref_90`` with the TXC reset synchronizers (worst slack 0.317 ns at
+grade 8 and 0.363 ns at grade 7), and the crossing check 6,768 register
+paths. The pin check's worst figures are the same on every seed of a
+grade, with the global clock network delay taken over 0 to 0.5 ns
+(assumed): at grade 8 RGMII receive setup 0.030 ns (port 3) and hold
+0.427 ns (port 2), RGMII transmit 0.266 ns, link receive sweep 0.048 ns
+and link transmit 0.044 ns; at grade 7 0.030 ns (port 7), 0.306 ns (port
+3), 0.293, 0.007 and 0.038 ns. The link figures are against an assumed
+host window of +/-0.25 ns.
 
-Resource use of the release netlist: 33,437 LUT4, 7,090 CCU2C, 802
-TRELLIS_DPR16X4 and 55,045 FFs (55,736 of 83,640 logic cells after
-packing), 141 of the 208 EBRs, 13 of the 56 DCCAs (global clocks) and two
-of the four PLLs.
+Resource use of the release netlist: 33,476 LUT4, 7,098 CCU2C, 802
+TRELLIS_DPR16X4 and 55,113 FFs, 141 of the 208 EBRs, 13 of the 56 DCCAs
+(global clocks) and two of the four PLLs.
 
-The images of seed 1 carry the user code 0x00020000 (release 2.0.0,
-``VERSION`` register). SHA-256 of the grade 7 image:
-4a137297e16c5f8644a8db1a9bcd12495b3031630945a05801f5d69e44d3789a; of the
-grade 8 image:
-d33a47fd31c84ed22b8d494979d28acca91e80a16a2fe81de36bf1bbdfa74820. A
-board with a grade 8 part may run either image; a board with a grade 7
-part must run the grade 7 image.
+The grade 8 image of 2.0.1, seed 1, carries the user code 0x00020001
+(``VERSION`` register) and has SHA-256
+859d20932bdc6b36687bc31c507d1f514fe28133aac1b3fb12401e3df39aa10c. A board
+with a grade 8 part runs it. A board with a grade 7 part runs the grade 7
+image of 2.0.0 (run 119, user code 0x00020000, SHA-256
+4a137297e16c5f8644a8db1a9bcd12495b3031630945a05801f5d69e44d3789a), which
+has the faults that 2.0.1 repairs (``CHANGELOG.md``) and whose TXC reset
+crossings were not judged against the first ``clk_ref_90`` edge. The grade
+8 image of 2.0.0 had SHA-256
+d33a47fd31c84ed22b8d494979d28acca91e80a16a2fe81de36bf1bbdfa74820.
 
 Release 1.0.0 (run 43, commit f3afbe3) was built for grade 8 only: seed 1
 gave ``clk_core`` 84.20 MHz and ``clk_ref`` 132.71 MHz, and its image of
@@ -271,10 +274,11 @@ Errata
 These known issues concern the board or the host driver. The full list is
 in the README.
 
-- The grade 7 image meets its clocks with little margin: ``clk_core`` at
+- Release 2.0.1 has no grade 7 image (Release figures above). The 2.0.0
+  grade 7 image meets its clocks with little margin: ``clk_core`` at
   78.89 MHz against 78.125 and the lowest receive clock at 125.22 MHz
-  (run 119, seed 1), and two of the four release seeds pass. The timing
-  model is nextpnr's for the LFE5U-85F-7; no part has been measured.
+  (run 119, seed 1). The timing model is nextpnr's for the LFE5U-85F-7; no
+  part has been measured.
 - The DELAYF and DELAYG step, the direction of DELAYF, the PLL phase
   settings and the start-up order of the link gearing are not confirmed from
   Lattice's documents (Clock and reset plan, Device assumptions). A wrong

@@ -78,16 +78,29 @@ passes with the committed seed 1 and seed 2 (run 119), and `make release`
 at grade 8 with all four seeds (run 120). `CHANGELOG.md` lists what 2.0.0
 holds. It is tagged `v2.0.0` on the commit that first holds this
 sentence; the commits after 8ab6024 change records and documents only.
-The full-length run passes on commit 8ab6024. The rows below give
-2.0.0's figures where they name runs 119 and
-120 or commit 8ab6024, and release 1.0.0's where they name earlier runs.
+The full-length run passes on commit 8ab6024.
+
+Release 2.0.1 repairs five faults of 2.0.0 (`CHANGELOG.md`) in the packer,
+the ingress stamp, the register bus, the receive MAC and the locator, adds
+a reset synchronizer for each TXC output cell, and lays both grades out
+again. Its place-and-route inputs are those of commit 5e70526, whose
+netlist is byte for byte that of the release commit (SHA-256 73e7355f...).
+`make release` at grade 8 passes with all four seeds (run 123).
+`make release SPEED=7` does not pass: the committed seed 1 meets every
+clock and passes every check (run 124), and no other release seed does
+(G7_OTHERS). Grade 7 is therefore open for 2.0.1, and its image is not
+released. The rows below give 2.0.1's figures where they name runs 121 to
+130 or commits from 81b8957 on, 2.0.0's where they name runs 119 and 120
+or commit 8ab6024, and release 1.0.0's where they name earlier runs.
 
 | Item | State |
 |---|---|
 | Release 1.0.0, grade 8 | **meets every clock.** `make release` on the tree of the release (run 43, fresh clone of commit f3afbe3, netlist SHA-256 5bc0a9c9...): the committed seed 1 meets every clock with clk_core 84.20 MHz of 78.125, clk_ref 132.71 of 125, receive clocks 145.12 to 159.52, link word clocks 129.43 (transmit) and 138.31 (receive); seed 2 too (78.74, 127.34, 125.00 to 172.18, 151.17 and 134.50); seed 4 was stopped diverging; seed 6 misses clk_ref at 124.72 MHz (clk_core 79.48) and passes hold, crossings and pins. Hold (13 clocks) and the crossing check (6,729 paths, 0 errors) pass on seeds 1 and 2. Run 45, `make release` from a fresh clone of the tagged commit ea7c00e itself, gave the same figures on every seed and `release: PASS` in 1 h 16 min. `runs/full_size.md`, runs 40 to 45; `runs/release_1_0.md` |
-| Bitstream | `make release` packs every routed seed with `ecppack --usercode` of the release number (0x00020000 for 2.0.0, as in `VERSION` and the `VERSION` register) and writes the committed seed's image with its release record (SHA-256, tool versions, rebuild command, and from the release after 2.0.0 each port's `INGRESS_CAL` beside the routed arrival of its SFD event). Release 2.0.0, seed 1: grade 7 (run 119) 4a137297e16c5f8644a8db1a9bcd12495b3031630945a05801f5d69e44d3789a, grade 8 (run 120) d33a47fd31c84ed22b8d494979d28acca91e80a16a2fe81de36bf1bbdfa74820. Release 1.0.0, seed 1 of run 43: 0dc7e2b9db170b225c261e62b112fdedf4f13d76472167e4cb0b24e7f9396837 |
-| Reproducibility | release 2.0.0: seed 1 at grade 7 built again from a fresh clone of commit 8ab6024 (`make pnr SEED=1 SPEED=7` and `make bitstream-seed-1 SPEED=7`, 33 min) gave the image of run 119, SHA-256 4a137297..., so the release commit builds the image of the runs made on commit 2f7761b. Release 1.0.0: a second build of seed 1 from another fresh clone of commit f3afbe3 (35 min 30 s) gave the same image, SHA-256 0dc7e2b9..., as run 43, and so did run 45 from a clone of the tag (`runs/release_1_0.md`) |
+| Bitstream | `make release` packs every routed seed with `ecppack --usercode` of the release number (0x00020001 for 2.0.1, as in `VERSION` and the `VERSION` register) and writes the committed seed's image with its release record (SHA-256, tool versions, rebuild command, and each port's `INGRESS_CAL` beside the routed arrival of its SFD event). Release 2.0.1, seed 1, grade 8 (run 123): 859d20932bdc6b36687bc31c507d1f514fe28133aac1b3fb12401e3df39aa10c; no grade 7 image. Release 2.0.0, seed 1: grade 7 (run 119) 4a137297e16c5f8644a8db1a9bcd12495b3031630945a05801f5d69e44d3789a, grade 8 (run 120) d33a47fd31c84ed22b8d494979d28acca91e80a16a2fe81de36bf1bbdfa74820. Release 1.0.0, seed 1 of run 43: 0dc7e2b9db170b225c261e62b112fdedf4f13d76472167e4cb0b24e7f9396837 |
+| Reproducibility | release 2.0.1: `make synth` on the release's tree gives the netlist of runs 123 and 124 byte for byte (SHA-256 73e7355f...); the image was not built a second time. Release 2.0.0: seed 1 at grade 7 built again from a fresh clone of commit 8ab6024 (`make pnr SEED=1 SPEED=7` and `make bitstream-seed-1 SPEED=7`, 33 min) gave the image of run 119, SHA-256 4a137297.... Release 1.0.0: a second build of seed 1 from another fresh clone of commit f3afbe3 (35 min 30 s) gave the same image, SHA-256 0dc7e2b9..., as run 43, and so did run 45 from a clone of the tag (`runs/release_1_0.md`) |
 | Pin timing on the released routing | `scripts/check_pins.py` on every release seed (`make release-check`), with G over 0 to 0.5 ns (assumed): run 43 seeds 1 and 2 pass with RGMII receive worst setup 0.041 ns (port 3) and hold 0.427 ns (port 2), RGMII transmit 0.266 ns, link receive sweep 0.048 ns, link transmit 0.044 ns; `INGRESS_CAL` 1, 1, 1, 2, 1, 2, 2, 2 ns for ports 0 to 7 (`doc/handoff.rst`). The receive clock routes of ports 6 and 7 are bound before placement and are the same on every seed. At grade 7, from the receive inputs of ports 6 and 7 routed alone and the routes of run 35 for ports 0 to 5: worst setup 0.030 ns (port 7), hold 0.222 ns (port 3) (`runs/pin_timing.md`); on the main line the receive clocks of ports 2, 3, 5, 6 and 7 are bound, and with the taps of commit 9e80c07 (49 and 52 for ports 3 and 5) every seed of runs 86 and 87 passes at both grades (worst receive setup 0.030 ns), `INGRESS_CAL` unchanged (`doc/pins.rst`) |
+| Release 2.0.1, grade 8 | **meets every clock.** `make release` (run 123, fresh clone of commit 5e70526, netlist SHA-256 73e7355f..., that of the release commit): all four seeds pass every check; the committed seed 1 gives clk_core 89.77 MHz of 78.125, clk_ref 128.14 of 125, receive clocks 149.52 to 180.70, link word clocks 148.96 (transmit) and 151.17 (receive); the lowest of the four seeds are clk_core 84.25 and clk_ref 126.89 (seed 2) and the receive clocks 131.10 (seed 6, port 0). Hold (13 clocks, `clk_ref_90` with its 24 synchronizer inputs among them, worst 0.317 ns), the crossing check (6,768 paths, 0 errors; SFD events 0.91 to 1.19 ns of 8 ns on seed 1, 0.76 to 1.61 on the four; every TXC reset a reset synchronizer, no related-clocks crossing) and the pins: RGMII receive setup 0.030 ns (port 3), hold 0.427 ns (port 2), RGMII transmit 0.266 ns, link receive sweep 0.048 ns, link transmit 0.044 ns; `INGRESS_CAL` 1, 1, 1, 2, 1, 2, 2, 2, as in 2.0.0 (`runs/full_size.md`, runs 121 to 130) |
+| Release 2.0.1, grade 7 | **open.** `make release SPEED=7` on the same netlist (run 124): the committed seed 1 meets every clock (clk_core 78.18 MHz, clk_ref 127.15, receive clocks 146.95 to 170.24, link word clocks 128.27 and 126.28) and passes hold (worst 0.363 ns), the crossing check (6,768 paths, 0 errors) and the pins (receive setup 0.030 ns, port 7; link receive sweep 0.007 ns); seed 2 misses the link receive word clock (124.63), seed 6 clk_core (77.12), and seed 4 was stopped by hand after 31 minutes in the heap placer. G7_RUN130 `release: FAIL, no other seed passes`. The other netlists of the repairs gave no grade 7 pass of two seeds either: run 122 (commit 81b8957) passed seeds 2 and 6 but missed seed 1 by 0.01 ns, run 126 (e08479a) seed 4 only, run 129 (4fef463) none (`runs/full_size.md`) |
 | Release 2.0.0, grade 7 | **meets every clock.** `make release SPEED=7` (run 119, fresh clone of commit 2f7761b, netlist SHA-256 33b87a18..., that of commit 8ab6024): the committed seed 1 gives clk_core 78.89 MHz of 78.125, clk_ref 128.87 of 125, receive clocks 125.22 to 166.53, link word clocks 129.38 (transmit) and 138.12 (receive); seed 2 82.80, 127.19, 128.57 to 144.22, 135.57 and 128.82; seeds 4 and 6 miss clk_ref (122.55 and 124.04) and seed 4 port 0's receive clock (124.94). Hold (13 clocks, worst 0.295 ns), the crossing check (6,750 paths, 0 errors) and the pins pass on all four seeds: RGMII receive setup 0.030 ns (port 7) and hold 0.306 ns (port 3), RGMII transmit 0.293 ns, link receive sweep 0.007 ns, link transmit 0.038 ns; `INGRESS_CAL` 1, 1, 1, 2, 1, 2, 2, 2. `release: PASS` (`runs/full_size.md`, runs 111 to 120; `runs/grade7.md`). Earlier grade 7 runs passed with one seed at most (runs 76 to 117) |
 | Release 2.0.0, grade 8 | **meets every clock.** `make release` on the same netlist (run 120, fresh clone of commit 2f7761b): all four seeds pass every check; seed 1 clk_core 90.67 MHz, clk_ref 144.93, receive clocks 153.80 to 188.68, link word clocks 142.55 (transmit) and 160.75 (receive); the lowest of the four seeds are clk_core 83.04 (seed 6) and clk_ref 126.14 (seed 6). Hold worst 0.317 ns, crossings 0 errors, pins: receive setup 0.030 ns (port 3), hold 0.427 ns (port 2); `INGRESS_CAL` 1, 1, 1, 2, 1, 2, 2, 2. Earlier grade 8 passes of the main line: runs 81, 85, 89, 93, 95, 97, 107, 115 (commit 6ef3703) and 118 (commit 2e02266) |
 | Formats (link word, blocks, records, credits, registers) | fixed in `doc/interface.rst` and `doc/specification.rst`; the four behaviours that the register cases found open are decided there, each with a case |
@@ -100,7 +113,7 @@ The full-length run passes on commit 8ab6024. The rows below give
 | Units out of context, grade 8 | read stage 138.9 to 158.5 MHz (target 104), packer with slices 116.28 MHz (104, commit 6a3f330, seed 1), locator 114.1 and 114.8 MHz (104), link framer 212.1 to 217.0 MHz (167), upstream link FIFO with the framer 173.9 and 175.8 MHz (167), transmit MAC with rewrite 179.1 to 206.7 MHz (143.75) and ingress stamp 223.8 to 240.2 MHz (143.75) at commit e8029c0, time of day with a branch and a leaf 186.5 to 188.4 MHz (143.75), receive MAC 197.4 to 218.8 MHz (167) (`runs/ooc_*.md`) |
 | Units out of context, grade 7 | on the main line, seeds 1 to 3: locator 97.93 to 105.55 MHz (104, missed on seeds 1 and 2, commit 24e3824; 106.03 to 111.97 before the CRC's data copy), time of day with a branch and a leaf 173.70 to 181.13 MHz (167, commit 4aa05de), packer with slices 106.22 to 111.88 (104, commit 3c44c31, before the source merge came back; 97.26 to 100.50 before the pick cost change, 98.07 to 104.56 at release 1.0; the packer with the merge in groups was not timed out of context), register bus core clock 149.03 to 157.46 (104), transmit MAC 176.21 to 188.22 and transmit buffer with its MAC 182.32 to 183.92 (167), link receiver core 168.92 to 176.34 and async FIFO write side 196.73 to 202.51 (167), receiver with the downstream FIFO 158.98 to 176.99 (167, seed 2 missed); at commit e8029c0 ingress stamp 194.8 to 205.9 MHz and time of day 160.3 to 162.9 MHz against 143.75 (`runs/ooc_*.md`) |
 | Synthesis | release 2.0.1 (RTL of commit 5e70526): 33,476 LUT4, 7,098 CCU2C and 802 TRELLIS_DPR16X4, 55,113 FFs, 141 EBRs (estimate 148); `scripts/unit_utilization.py` gives 49,276 LUTs (estimate 50,000), 55 more than 2.0.0, and 68 more FFs: the restart flag in the time-of-day tree, the packer's tail decision, the TXC reset synchronizers and the receive MAC's preamble error flop. Release 2.0.0 (commit 8ab6024): 33,437 LUT4, 7,090 CCU2C, 55,045 FFs, 49,221 LUTs by the script (+1.7 % against release 1.0's 48,409), FFs -7.1 % against 59,252 (`runs/grade7.md`). Release 1.0.0 (commit 6a3f330): 33,065 LUT4, 6,966 CCU2C, 706 TRELLIS_DPR16X4, 59,252 FFs (`runs/release_1_0.md`) |
-| Crossings and hold | `scripts/check_crossings.py` and `scripts/check_hold.py` on every routed release seed. The crossing check now also holds each port's SFD event below one `clk_ref` period less setup and the TXC reset between the first and second `clk_ref_90` edges after its launch, least arrivals from the routed SDF (clock and reset plan, Clock-domain crossings); no full-size routing has been checked with these bounds yet. Earlier: 0 crossing errors over 6,729 register paths and hold met on 13 clocks on runs 40, 42 and 43, and on every routed seed of runs 46 to 50, 63 to 67 and 70 to 75 (6,730 paths from commit abbe82b) |
+| Crossings and hold | `scripts/check_crossings.py` and `scripts/check_hold.py` on every routed release seed. The crossing check holds each port's SFD event below one `clk_ref` period less setup and bounds a related-clocks arrival, least arrival included, against the first capture edge after its launch, with least arrivals from the routed SDF (clock and reset plan, Clock-domain crossings). Release 2.0.1: 0 errors over 6,768 register paths on every seed that routed in runs 123 and 124, SFD events 0.76 to 1.61 ns, no related-clocks crossing left, and hold met on 13 clocks with `clk_ref_90`'s 24 synchronizer inputs. Run 121 seed 1 (commit 81b8957, TXC reset still from `clk_ref`) fails the new bound at port 6 (1.62 ns). Earlier: 0 crossing errors over 6,729 register paths and hold met on 13 clocks on runs 40, 42 and 43, and on every routed seed of runs 46 to 50, 63 to 67 and 70 to 75 (6,730 paths from commit abbe82b) |
 | Top-level testbench, short run | 31 groups, each after the power-up lock, seed 1: a clean CI run at commit 8ab6024 prints `57 passed, 0 failed` (06f559b, f5aaa01 and 5e2b941 too), with the two listed misses `reset_time_of_day_calibrated` and `reset_reference_calibrated`, both design review G1, failing as listed in `tests/known_misses.txt`; the reset and retrain cases give a pin-to-stamp spread of 8 to 8 ns, or 0 to 8 ns after a reference or time-of-day reset (`runs/grade7.md`); at the tag of 1.0.0, 30 groups and the first miss only (CI at commit f652345) |
 | Gate level | `make -C tb gate-all` on the netlist of commit 6a3f330 (the release netlist) with the testbench of commit 21b5179, seed 1: the 15 groups of the corrected list (33 cases, `ptp_rate_adjust` and `ingress_rate_adjust` among them) pass; that run's list also held `bad_blocks_credit` and the two parity cases, which are not in the gate-level build and ended `no case named`, and commit e5094f8 takes them out (`runs/gate_level.md`) |
 | Full-length run | release 2.0.0: `make -C tb long LONG_JOBS=6` on a fresh clone of commit 8ab6024, seed 1: all 27 simulations pass (`12 passed, 0 failed` merged), in 5,583 s beside other runs (`runs/long_run.md`). Earlier on the main line: f7a4b69, 3c44c31 and fd4b2d2, all 27 pass |
