@@ -116,7 +116,7 @@ or commit 8ab6024, and release 1.0.0's where they name earlier runs.
 | Crossings and hold | `scripts/check_crossings.py` and `scripts/check_hold.py` on every routed release seed. The crossing check holds each port's SFD event below one `clk_ref` period less setup and bounds a related-clocks arrival, least arrival included, against the first capture edge after its launch, with least arrivals from the routed SDF (clock and reset plan, Clock-domain crossings). Release 2.0.1: 0 errors over 6,768 register paths on every seed that routed in runs 123 and 124, SFD events 0.76 to 1.61 ns, no related-clocks crossing left, and hold met on 13 clocks with `clk_ref_90`'s 24 synchronizer inputs. Run 121 seed 1 (commit 81b8957, TXC reset still from `clk_ref`) fails the new bound at port 6 (1.62 ns). Earlier: 0 crossing errors over 6,729 register paths and hold met on 13 clocks on runs 40, 42 and 43, and on every routed seed of runs 46 to 50, 63 to 67 and 70 to 75 (6,730 paths from commit abbe82b) |
 | Top-level testbench, short run | 31 groups, each after the power-up lock, seed 1: a clean CI run at commit 8ab6024 prints `57 passed, 0 failed` (06f559b, f5aaa01 and 5e2b941 too), with the two listed misses `reset_time_of_day_calibrated` and `reset_reference_calibrated`, both design review G1, failing as listed in `tests/known_misses.txt`; the reset and retrain cases give a pin-to-stamp spread of 8 to 8 ns, or 0 to 8 ns after a reference or time-of-day reset (`runs/grade7.md`); at the tag of 1.0.0, 30 groups and the first miss only (CI at commit f652345) |
 | Gate level | `make -C tb gate-all` on the netlist of commit 6a3f330 (the release netlist) with the testbench of commit 21b5179, seed 1: the 15 groups of the corrected list (33 cases, `ptp_rate_adjust` and `ingress_rate_adjust` among them) pass; that run's list also held `bad_blocks_credit` and the two parity cases, which are not in the gate-level build and ended `no case named`, and commit e5094f8 takes them out (`runs/gate_level.md`) |
-| Full-length run | release 2.0.0: `make -C tb long LONG_JOBS=6` on a fresh clone of commit 8ab6024, seed 1: all 27 simulations pass (`12 passed, 0 failed` merged), in 5,583 s beside other runs (`runs/long_run.md`). Earlier on the main line: f7a4b69, 3c44c31 and fd4b2d2, all 27 pass |
+| Full-length run | release 2.0.1: `make -C tb long LONG_JOBS=4` on a fresh clone of commit e08479a, seed 1: all 27 simulations pass (`12 passed, 0 failed` merged), in 11,040 s beside other runs; e08479a's packer holds kept copies of `fill` that the release takes out (row of the release's packer above). A run on the release RTL was stopped with 3 of 27 simulations done, all passing (`runs/long_run.md`). Release 2.0.0: all 27 pass on a fresh clone of commit 8ab6024, in 5,583 s |
 | Line coverage | release 2.0.1: 96.0 % of the RTL's lines (3,089 of 3,218) by the 35 groups of the short run at commit e08479a (`make -C tb coverage`; its packer is discussed in the row above), every file at 90 % or more apart from the constant tables of `crc32_wide.sv` (61.8 %) and `link_crc.sv` (0 %) and `packer.sv` (84.8 %), whose uncovered lines are the arms of three table functions that Verilator counts as never reached; the uncovered lines are listed in `runs/coverage.md`. Release 1.0.0: 96.3 % (2,780 of 2,886) at commit 211d55f |
 | Design review R10 | `make unit-packer-r10`: 10,000 frames per port at every size from 64 to 130 bytes through the read stages, stream pipes and packer under their unit testbench, all eight ports: on the release's packer (commit d04c7ac), 134 of 134 runs with no loss and the upstream FIFO at most 17 entries (117 to 121 bytes in step), where every partial last word leaves with fill below the hold level; at release 2.0.0 at most 14 (was 504 before the packer's hold, commit 2cce749); at the top level, split into parts, with the ports' frames spread: up rate 0.9994 to 1.0001 of line rate before the repair (`runs/design_review_cases.md`) |
 | CI | a clean run of `.ci/run` at commit 8ab6024 (fresh clone, empty HOME; the commits after it change records and documents only) passed every stage in 38 min 52 s beside place-and-route runs and the full-length run, with `57 passed, 0 failed` and the two listed misses, and `make formal` proving the delay line and catching its two mutants; at commit 06f559b in 17 min 18 s; at commit 82bf1b5 in 40 min 48 s beside place-and-route runs; at commit 933c916 in 16 min 6 s; at commit f5aaa01 it passed in 33 min 36 s beside two place-and-route runs, with `57 passed, 0 failed` and the two listed misses; earlier at commit 5e2b941 (fresh clone, empty HOME; the commits after it change records and documents only) passed every stage in 25 min 59 s beside place-and-route runs, with `57 passed, 0 failed` and the two listed misses; earlier at commits 31aa425 (27 min 41 s) and fd4b2d2 (22 min 35 s) |

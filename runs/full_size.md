@@ -2701,11 +2701,31 @@ e08479a's, but synthesis gives another netlist (96,835 cells against
 96,956), so runs 125 and 126 are not the release's and both grades were
 placed again (runs 128 and 129).
 
+| Run, grade, commit | Seed 1 | Seed 2 | Seed 4 | Seed 6 | `make release` |
+|---|---|---|---|---|---|
+| 128, 8, 4fef463 | stopped by the watch (overuse 401 at iteration 63) | stopped by hand in placement (36 minutes in its first analytical iteration) | **77.92** / 134.54 / 146.41 | 82.88 / 129.38 / 148.43 | fail |
+| 129, 7, 4fef463 | **77.90** / 125.08 / 132.73 | **77.48** / **124.33** / 134.64 | **78.02** / 125.53 / **124.30** | 78.27 / **123.17** / **123.73** | fail |
+
+The release therefore takes the RTL of commit 5e70526 again (commit
+7b00664 removes the fill copies; `make synth` gives run 123's netlist,
+SHA-256 73e7355f..., byte for byte). At grade 8 run 123 is the release.
+At grade 7 run 124 leaves the committed seed 1 as the only seed that
+passes, with seed 4 stopped in placement. Run 130 places seed 4 again on
+run 124's netlist with no limit but the watch's, and seeds 3, 5 and 7
+beside it to learn how many grade 7 seeds of this netlist meet every
+clock: RUN130_TEXT
+
 ## Next
 
-- Grade 7 passes with two seeds of four (run 119), and the misses of its
-  other seeds are 2 % on clk_ref and 0.05 % on a receive clock. The
-  margin is thin: clk_core has 1 % on seed 1.
+- Grade 7 of release 2.0.1: one seed of four passes on each netlist of
+  the repairs (runs 124 and 126), two on the first (run 122, without the
+  committed seed) and none on the last (run 129), against two on 2.0.0's
+  (run 119). The misses are tens of picoseconds to 2 % on clk_core,
+  clk_ref, a receive clock or a link word clock, on whichever old path a
+  placement leaves longest: the register bus's configuration write decode
+  into `set_seconds`, the packer's credit compare into `move`, the link
+  receiver's fetch decode. Seed 4 of the release netlist stops in the heap
+  placer's fifth analytical iteration on every try.
 - Free flops with a control set of their own are placed far from their
   loads where the port regions' flops are crowded: the receive buffers'
   write handshake synchronizers (runs 91 to 106), reset copies. Fewer
