@@ -253,8 +253,10 @@ Every missed target, failing test, unbuilt part and weakness known:
   passes on the RTL before the repair too. In simulation the two PLL
   models give one fixed phase between the core clock and the link's word
   clock, at which the late last entry is still visible in the slot where
-  the link takes it; a sweep of PLL B's output delay over a full period,
-  with and without jitter, did not make it fail either. The case checks
+  the link takes it. With a PLL model that delays PLL B's outputs (a
+  scratch change, not in the tree), the case passed on that RTL at every
+  delay from 0 to 15.6 ns in steps of 0.4 ns, and from 0 to 3.9 ns in
+  steps of 0.1 ns with 100 ps of jitter on each edge. The case checks
   the rule (no IDLE, START or bad code inside a record at the pins or in
   the host model, every frame received, no words returned) over every
   core phase of the 256 ns pattern, and the repair rests on the
