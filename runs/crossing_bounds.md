@@ -53,3 +53,22 @@ is the SFD event's row, which finds no crossing in a unit without the
 ingress stamp, as it should. Distributed RAM has no delay from its write
 clock to its read output in nextpnr's SDF, so the check takes that delay
 as zero.
+
+## Full-size routing
+
+On run 121 seed 1 (grade 8, commit 81b8957), checked by hand, the SFD
+events of the eight ports arrive 0.78 to 1.40 ns after their receive
+clock edge, well inside 8 ns, and the TXC resets 1.62 to 4.65 ns after
+their `clk_ref` edge. Port 6's, at 1.624 to 1.835 ns, fails the window:
+
+```
+error: rgmii_txc[6]$tr_io$IOL/LSR: arrival 1.624 to 1.835 ns not within 2.200 to 9.700 ns, between the first capture edge after the launch and the next
+crossings: 6750 register paths, 1 errors
+```
+
+From commit a78e68a TXC's output cell takes its reset through a reset
+synchronizer on `clk_ref_90`, so no related-clocks crossing is left and
+the hold check analyses `clk_ref_90` (24 register inputs). On the release
+netlist (runs 123 and 124) every routed seed gives 0 errors over 6,768
+register paths, with the SFD events at 0.76 to 1.61 ns, and the release
+record lists each port's figure beside `INGRESS_CAL`.
