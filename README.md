@@ -88,7 +88,7 @@ netlist is byte for byte that of the release commit (SHA-256 73e7355f...).
 `make release` at grade 8 passes with all four seeds (run 123).
 `make release SPEED=7` does not pass: the committed seed 1 meets every
 clock and passes every check (run 124), and no other release seed does
-(G7_OTHERS). Grade 7 is therefore open for 2.0.1, and its image is not
+(seed 2 misses the link receive word clock by 0.3 %, seed 6 clk_core by 1.3 %, and seed 4 stops in the heap placer's fifth analytical iteration). Grade 7 is therefore open for 2.0.1, and its image is not
 released. The rows below give 2.0.1's figures where they name runs 121 to
 130 or commits from 81b8957 on, 2.0.0's where they name runs 119 and 120
 or commit 8ab6024, and release 1.0.0's where they name earlier runs.
@@ -100,7 +100,7 @@ or commit 8ab6024, and release 1.0.0's where they name earlier runs.
 | Reproducibility | release 2.0.1: `make synth` on the release's tree gives the netlist of runs 123 and 124 byte for byte (SHA-256 73e7355f...); the image was not built a second time. Release 2.0.0: seed 1 at grade 7 built again from a fresh clone of commit 8ab6024 (`make pnr SEED=1 SPEED=7` and `make bitstream-seed-1 SPEED=7`, 33 min) gave the image of run 119, SHA-256 4a137297.... Release 1.0.0: a second build of seed 1 from another fresh clone of commit f3afbe3 (35 min 30 s) gave the same image, SHA-256 0dc7e2b9..., as run 43, and so did run 45 from a clone of the tag (`runs/release_1_0.md`) |
 | Pin timing on the released routing | `scripts/check_pins.py` on every release seed (`make release-check`), with G over 0 to 0.5 ns (assumed): run 43 seeds 1 and 2 pass with RGMII receive worst setup 0.041 ns (port 3) and hold 0.427 ns (port 2), RGMII transmit 0.266 ns, link receive sweep 0.048 ns, link transmit 0.044 ns; `INGRESS_CAL` 1, 1, 1, 2, 1, 2, 2, 2 ns for ports 0 to 7 (`doc/handoff.rst`). The receive clock routes of ports 6 and 7 are bound before placement and are the same on every seed. At grade 7, from the receive inputs of ports 6 and 7 routed alone and the routes of run 35 for ports 0 to 5: worst setup 0.030 ns (port 7), hold 0.222 ns (port 3) (`runs/pin_timing.md`); on the main line the receive clocks of ports 2, 3, 5, 6 and 7 are bound, and with the taps of commit 9e80c07 (49 and 52 for ports 3 and 5) every seed of runs 86 and 87 passes at both grades (worst receive setup 0.030 ns), `INGRESS_CAL` unchanged (`doc/pins.rst`) |
 | Release 2.0.1, grade 8 | **meets every clock.** `make release` (run 123, fresh clone of commit 5e70526, netlist SHA-256 73e7355f..., that of the release commit): all four seeds pass every check; the committed seed 1 gives clk_core 89.77 MHz of 78.125, clk_ref 128.14 of 125, receive clocks 149.52 to 180.70, link word clocks 148.96 (transmit) and 151.17 (receive); the lowest of the four seeds are clk_core 84.25 and clk_ref 126.89 (seed 2) and the receive clocks 131.10 (seed 6, port 0). Hold (13 clocks, `clk_ref_90` with its 24 synchronizer inputs among them, worst 0.317 ns), the crossing check (6,768 paths, 0 errors; SFD events 0.91 to 1.19 ns of 8 ns on seed 1, 0.76 to 1.61 on the four; every TXC reset a reset synchronizer, no related-clocks crossing) and the pins: RGMII receive setup 0.030 ns (port 3), hold 0.427 ns (port 2), RGMII transmit 0.266 ns, link receive sweep 0.048 ns, link transmit 0.044 ns; `INGRESS_CAL` 1, 1, 1, 2, 1, 2, 2, 2, as in 2.0.0 (`runs/full_size.md`, runs 121 to 130) |
-| Release 2.0.1, grade 7 | **open.** `make release SPEED=7` on the same netlist (run 124): the committed seed 1 meets every clock (clk_core 78.18 MHz, clk_ref 127.15, receive clocks 146.95 to 170.24, link word clocks 128.27 and 126.28) and passes hold (worst 0.363 ns), the crossing check (6,768 paths, 0 errors) and the pins (receive setup 0.030 ns, port 7; link receive sweep 0.007 ns); seed 2 misses the link receive word clock (124.63), seed 6 clk_core (77.12), and seed 4 was stopped by hand after 31 minutes in the heap placer. G7_RUN130 `release: FAIL, no other seed passes`. The other netlists of the repairs gave no grade 7 pass of two seeds either: run 122 (commit 81b8957) passed seeds 2 and 6 but missed seed 1 by 0.01 ns, run 126 (e08479a) seed 4 only, run 129 (4fef463) none (`runs/full_size.md`) |
+| Release 2.0.1, grade 7 | **open.** `make release SPEED=7` on the same netlist (run 124): the committed seed 1 meets every clock (clk_core 78.18 MHz, clk_ref 127.15, receive clocks 146.95 to 170.24, link word clocks 128.27 and 126.28) and passes hold (worst 0.363 ns), the crossing check (6,768 paths, 0 errors) and the pins (receive setup 0.030 ns, port 7; link receive sweep 0.007 ns); seed 2 misses the link receive word clock (124.63), seed 6 clk_core (77.12), and seed 4 was stopped by hand after 31 minutes in the heap placer. Placed again on the same netlist (run 130), seed 4 stayed in that iteration for over an hour and was left unfinished. `release: FAIL, no other seed passes`. The other netlists of the repairs gave no grade 7 pass of two seeds either: run 122 (commit 81b8957) passed seeds 2 and 6 but missed seed 1 by 0.01 ns, run 126 (e08479a) seed 4 only, run 129 (4fef463) none (`runs/full_size.md`) |
 | Release 2.0.0, grade 7 | **meets every clock.** `make release SPEED=7` (run 119, fresh clone of commit 2f7761b, netlist SHA-256 33b87a18..., that of commit 8ab6024): the committed seed 1 gives clk_core 78.89 MHz of 78.125, clk_ref 128.87 of 125, receive clocks 125.22 to 166.53, link word clocks 129.38 (transmit) and 138.12 (receive); seed 2 82.80, 127.19, 128.57 to 144.22, 135.57 and 128.82; seeds 4 and 6 miss clk_ref (122.55 and 124.04) and seed 4 port 0's receive clock (124.94). Hold (13 clocks, worst 0.295 ns), the crossing check (6,750 paths, 0 errors) and the pins pass on all four seeds: RGMII receive setup 0.030 ns (port 7) and hold 0.306 ns (port 3), RGMII transmit 0.293 ns, link receive sweep 0.007 ns, link transmit 0.038 ns; `INGRESS_CAL` 1, 1, 1, 2, 1, 2, 2, 2. `release: PASS` (`runs/full_size.md`, runs 111 to 120; `runs/grade7.md`). Earlier grade 7 runs passed with one seed at most (runs 76 to 117) |
 | Release 2.0.0, grade 8 | **meets every clock.** `make release` on the same netlist (run 120, fresh clone of commit 2f7761b): all four seeds pass every check; seed 1 clk_core 90.67 MHz, clk_ref 144.93, receive clocks 153.80 to 188.68, link word clocks 142.55 (transmit) and 160.75 (receive); the lowest of the four seeds are clk_core 83.04 (seed 6) and clk_ref 126.14 (seed 6). Hold worst 0.317 ns, crossings 0 errors, pins: receive setup 0.030 ns (port 3), hold 0.427 ns (port 2); `INGRESS_CAL` 1, 1, 1, 2, 1, 2, 2, 2. Earlier grade 8 passes of the main line: runs 81, 85, 89, 93, 95, 97, 107, 115 (commit 6ef3703) and 118 (commit 2e02266) |
 | Formats (link word, blocks, records, credits, registers) | fixed in `doc/interface.rst` and `doc/specification.rst`; the four behaviours that the register cases found open are decided there, each with a case |
@@ -115,7 +115,7 @@ or commit 8ab6024, and release 1.0.0's where they name earlier runs.
 | Synthesis | release 2.0.1 (RTL of commit 5e70526): 33,476 LUT4, 7,098 CCU2C and 802 TRELLIS_DPR16X4, 55,113 FFs, 141 EBRs (estimate 148); `scripts/unit_utilization.py` gives 49,276 LUTs (estimate 50,000), 55 more than 2.0.0, and 68 more FFs: the restart flag in the time-of-day tree, the packer's tail decision, the TXC reset synchronizers and the receive MAC's preamble error flop. Release 2.0.0 (commit 8ab6024): 33,437 LUT4, 7,090 CCU2C, 55,045 FFs, 49,221 LUTs by the script (+1.7 % against release 1.0's 48,409), FFs -7.1 % against 59,252 (`runs/grade7.md`). Release 1.0.0 (commit 6a3f330): 33,065 LUT4, 6,966 CCU2C, 706 TRELLIS_DPR16X4, 59,252 FFs (`runs/release_1_0.md`) |
 | Crossings and hold | `scripts/check_crossings.py` and `scripts/check_hold.py` on every routed release seed. The crossing check holds each port's SFD event below one `clk_ref` period less setup and bounds a related-clocks arrival, least arrival included, against the first capture edge after its launch, with least arrivals from the routed SDF (clock and reset plan, Clock-domain crossings). Release 2.0.1: 0 errors over 6,768 register paths on every seed that routed in runs 123 and 124, SFD events 0.76 to 1.61 ns, no related-clocks crossing left, and hold met on 13 clocks with `clk_ref_90`'s 24 synchronizer inputs. Run 121 seed 1 (commit 81b8957, TXC reset still from `clk_ref`) fails the new bound at port 6 (1.62 ns). Earlier: 0 crossing errors over 6,729 register paths and hold met on 13 clocks on runs 40, 42 and 43, and on every routed seed of runs 46 to 50, 63 to 67 and 70 to 75 (6,730 paths from commit abbe82b) |
 | Top-level testbench, short run | 35 groups, each after the power-up lock, seed 1: a clean CI run at commit 1ee4376 (the release RTL) prints `63 passed, 0 failed`, with the two listed misses `reset_time_of_day_calibrated` and `reset_reference_calibrated`, both design review G1, failing only on the error lines that `tests/known_misses.txt` names. The six cases of the 2.0.1 repairs (`upstream_partial_tail`, `ingress_stamp_high_load`, `ingress_stamp_high_load_calibrated`, `tod_cmd_behind_reset`, `rx_error_preamble`, `tx_discards_port_reset`) pass; all but `upstream_partial_tail` fail on 2.0.0's RTL (known issues). Release 2.0.0: 31 groups, `57 passed, 0 failed` (CI at commit 8ab6024) |
-| Gate level | `make -C tb gate-all` on the netlist of commit 6a3f330 (the release netlist) with the testbench of commit 21b5179, seed 1: the 15 groups of the corrected list (33 cases, `ptp_rate_adjust` and `ingress_rate_adjust` among them) pass; that run's list also held `bad_blocks_credit` and the two parity cases, which are not in the gate-level build and ended `no case named`, and commit e5094f8 takes them out (`runs/gate_level.md`) |
+| Gate level | release 2.0.1: `make -C tb gate-all` on the release netlist (commit 7b00664, SHA-256 73e7355f...), seed 1: the 19 groups (39 cases, the six cases of the repairs among them) pass, `40 passed, 0 failed`; the last ten groups were started by hand from the same build to finish in the session (`runs/gate_level.md`). Release 1.0.0: the 15 groups of that list (33 cases) on the netlist of commit 6a3f330 |
 | Full-length run | release 2.0.1: `make -C tb long LONG_JOBS=4` on a fresh clone of commit e08479a, seed 1: all 27 simulations pass (`12 passed, 0 failed` merged), in 11,040 s beside other runs; e08479a's packer holds kept copies of `fill` that the release takes out (row of the release's packer above). A run on the release RTL was stopped with 3 of 27 simulations done, all passing (`runs/long_run.md`). Release 2.0.0: all 27 pass on a fresh clone of commit 8ab6024, in 5,583 s |
 | Line coverage | release 2.0.1: 96.0 % of the RTL's lines (3,089 of 3,218) by the 35 groups of the short run at commit e08479a (`make -C tb coverage`; its packer is discussed in the row above), every file at 90 % or more apart from the constant tables of `crc32_wide.sv` (61.8 %) and `link_crc.sv` (0 %) and `packer.sv` (84.8 %), whose uncovered lines are the arms of three table functions that Verilator counts as never reached; the uncovered lines are listed in `runs/coverage.md`. Release 1.0.0: 96.3 % (2,780 of 2,886) at commit 211d55f |
 | Design review R10 | `make unit-packer-r10`: 10,000 frames per port at every size from 64 to 130 bytes through the read stages, stream pipes and packer under their unit testbench, all eight ports: on the release's packer (commit d04c7ac), 134 of 134 runs with no loss and the upstream FIFO at most 17 entries (117 to 121 bytes in step), where every partial last word leaves with fill below the hold level; at release 2.0.0 at most 14 (was 504 before the packer's hold, commit 2cce749); at the top level, split into parts, with the ports' frames spread: up rate 0.9994 to 1.0001 of line rate before the repair (`runs/design_review_cases.md`) |

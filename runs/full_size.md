@@ -2713,7 +2713,11 @@ At grade 7 run 124 leaves the committed seed 1 as the only seed that
 passes, with seed 4 stopped in placement. Run 130 places seed 4 again on
 run 124's netlist with no limit but the watch's, and seeds 3, 5 and 7
 beside it to learn how many grade 7 seeds of this netlist meet every
-clock: RUN130_TEXT
+clock. Seed 4 stayed in the heap placer's fifth analytical iteration
+(the log's last line `at iteration #4 ... legal = 786009; time =
+53.79s`, as on run 124) for over an hour and was left unfinished; seeds
+3, 5 and 7 were stopped in placement after 20 minutes to leave the
+machine to CI. So the release netlist has no second grade 7 seed.
 
 ## Next
 

@@ -288,6 +288,34 @@ model (`tb/unit/rx/run.sh`, transmit clocks, one and two read stages), and
 fails with `OCEB` on the read enable or with the model's register loaded
 on `CEB`.
 
+## Release 2.0.1 netlist, commit 7b00664: gate-all
+
+`make -C tb gate-all` on the netlist of commit 7b00664 (SHA-256
+73e7355f..., that of runs 123 and 124), seed 1, beside place-and-route
+runs and CI: build step 750 s. The make loop ran its groups two at a time;
+to finish within the session the last ten groups were started by hand from
+the same build, with the same command line as the loop
+(`timeout 3600 nice -n 10 obj/Vtb_top +seed=1 +cases=GROUP`), and
+`tb/merge_results.py` merged all logs. All 19 groups of the gate-all list pass, 39 cases with the power-up lock
+of each, and the merge prints `40 passed, 0 failed`. Among them are the
+cases of the 2.0.1 repairs, `upstream_partial_tail` (82 records begun
+behind another in its bursts at the RTL level and at gate level alike),
+`ingress_stamp_high_load`, `ingress_stamp_high_load_calibrated`,
+`tod_cmd_behind_reset`, `rx_error_preamble` and `tx_discards_port_reset`,
+which use no name inside the design.
+
+```
+PASS upstream_partial_tail, 230.2 us, 30 records alone ending in 20 of the 20 core cycles of 256 ns, ...
+PASS ingress_stamp_high_load, 104.5 us, 8 frames on every port after the board reset and a load of 2985755465.637690000
+PASS tod_cmd_behind_reset, 29.2 us, load at host words 3 and 5, TOD_CMD answered without the error flag, ...
+PASS credit_overflow, 1099.0 us, 42 of 120 frames dropped and counted
+40 passed, 0 failed
+```
+
+The same list on the netlists of commits e08479a and 4fef463, which the
+release does not take, passed the 30 and 15 cases that ran before those
+runs were stopped for the next netlist.
+
 ## Failure on a bad input
 
 The target was run on a copy of the netlist with one LUT changed. The LUT
