@@ -159,11 +159,15 @@ Every missed target, failing test, unbuilt part and weakness known:
   review G19), no fault was found, and each has a simulation check seen
   to fire on a mutant.
 - Tags do not carry over in this repository: at the start of the 2.0.0
-  work `git tag -l` listed none, although release 1.0.0 was tagged
-  `v1.0.0` on commit ea7c00e. Both tags are set again with 2.0.0
-  (`v1.0.0` on ea7c00e, `v2.0.0` on the release commit); if they are
+  and the 2.0.1 work `git tag -l` listed none, although `v1.0.0` (commit
+  ea7c00e) and `v2.0.0` (commit e94fa12) had been set. Both are set again;
+  2.0.1 is not tagged while its grade 7 image is open. If the tags are
   missing from a clone, the commits named in this README are the
   releases.
+- Release 2.0.0 was signed off with the gate-level run, the four-state
+  run and the coverage run of release 1.0's RTL. Release 2.0.1 has its
+  own gate-level and four-state runs on its RTL, and its coverage and
+  full-length runs on commit e08479a (the packer's equivalence row).
 - Router2 still diverges on some seeds: on runs 112 and 114 to 120 the
   watch stopped 9 of the 29 seeds that placed and were not stopped by
   hand (4 of 15 at grade 8, 5 of 14 at grade 7), and runs 119 and 120
