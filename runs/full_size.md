@@ -2656,8 +2656,7 @@ with both grades and seeds 1, 2, 4 and 6; run 127 adds seeds 3, 5, 7 and
   2.200 to 9.700 ns`. The arrivals of all eight ports lay between 1.62 and
   4.65 ns, around the first `clk_ref_90` edge at 2 ns.
 - commit 5e70526 (runs 123 and 124): the packer sends every partial tail
-  at once below the hold level (the review found the tail with a next
-  record behind it still late), the register bus holds only commands, the
+  at once below the hold level (a record packed behind a partial tail on an empty link FIFO still had its entry written two cycles after the one before it), the register bus holds only commands, the
   ingress stamp clears `fresh` on the leaf's restart flag, and TXC's cell
   takes its reset through a synchronizer on `clk_ref_90`. Run 123 passes
   with all four seeds, every TXC reset now a reset synchronizer and the
