@@ -131,6 +131,58 @@ module EHXPLLL #(
     return steps * vco_period();
   endfunction
 
+  // OUTPUT DELAY AND JITTER
+  // +NAME_delay_ps=N puts every output of the instance NAME (pll_b, say) N ps
+  // later than its divider phase, as insertion and lock do in a real PLL.
+  // +NAME_jitter_ps=J then makes each edge up to J ps late of its place, so
+  // that a crossing between two locked clocks whose edges nearly meet takes
+  // a cycle more on some transfers than on others, as in hardware. NAME is
+  // the part of the instance path after its last dot, which a flattened
+  // netlist keeps. Each output draws its jitter from a generator of its own,
+  // so the testbench's random draws stay as they are.
+  string   instance_path = $sformatf("%m");
+  realtime output_delay  = 0;
+  int      output_jitter = 0;
+
+  initial begin
+    string name;
+    int value;
+    name = "";
+    for (int i = instance_path.len() - 1; i >= 0 && instance_path[i] != "."; i--)
+      name = {instance_path.substr(i, i), name};
+    if ($value$plusargs({name, "_delay_ps=%d"}, value)) begin
+      if (value < 0) $fatal(1, "%s: +%s_delay_ps=%0d is negative", instance_path, name, value);
+      output_delay = value;
+      $display("%s: outputs %0d ps late", instance_path, value);
+    end
+    if ($value$plusargs({name, "_jitter_ps=%d"}, value)) begin
+      if (value < 0) $fatal(1, "%s: +%s_jitter_ps=%0d is negative", instance_path, name, value);
+      output_jitter = value;
+      $display("%s: output edges up to %0d ps late of their places", instance_path, value);
+    end
+  end
+
+  // Time from one edge of an output to its next. Each output has its own
+  // generator state and the lateness of the edge it made last.
+  int unsigned jitter_state[4] = '{1, 2, 3, 4};
+  realtime     edge_late[4];
+
+  function automatic realtime next_edge(input int index, input int div);
+    realtime half, late;
+    half = vco_period() * div / 2;
+    late = 0;
+    if (output_jitter > 0) begin
+      if (output_jitter >= half) $fatal(1, "%s: jitter of %0d ps against a half period of %0.0f ps",
+                                        instance_path, output_jitter, half);
+      jitter_state[index] = jitter_state[index] ^ (jitter_state[index] << 13);
+      jitter_state[index] = jitter_state[index] ^ (jitter_state[index] >> 17);
+      jitter_state[index] = jitter_state[index] ^ (jitter_state[index] << 5);
+      late = jitter_state[index] % (output_jitter + 1);
+    end
+    next_edge = half + late - edge_late[index];
+    edge_late[index] = late;
+  endfunction
+
   initial begin
     CLKOP = 1'b0;
     CLKOS = 1'b0;
@@ -146,13 +198,14 @@ module EHXPLLL #(
     realtime phase;
     wait (running);
     @(posedge CLKI);
-    phase = phase_delay(CLKOP_DIV, CLKOP_CPHASE, CLKOP_FPHASE);
+    phase = phase_delay(CLKOP_DIV, CLKOP_CPHASE, CLKOP_FPHASE) + output_delay;
+    edge_late[0] = 0;
     if (phase > 0) #(phase);
     while (running) begin
       CLKOP = (CLKOP_ENABLE == "ENABLED");
-      #(vco_period() * CLKOP_DIV / 2);
+      #(next_edge(0, CLKOP_DIV));
       CLKOP = 1'b0;
-      #(vco_period() * CLKOP_DIV / 2);
+      #(next_edge(0, CLKOP_DIV));
     end
   end
 
@@ -160,13 +213,14 @@ module EHXPLLL #(
     realtime phase;
     wait (running);
     @(posedge CLKI);
-    phase = phase_delay(CLKOS_DIV, CLKOS_CPHASE, CLKOS_FPHASE);
+    phase = phase_delay(CLKOS_DIV, CLKOS_CPHASE, CLKOS_FPHASE) + output_delay;
+    edge_late[1] = 0;
     if (phase > 0) #(phase);
     while (running) begin
       CLKOS = (CLKOS_ENABLE == "ENABLED");
-      #(vco_period() * CLKOS_DIV / 2);
+      #(next_edge(1, CLKOS_DIV));
       CLKOS = 1'b0;
-      #(vco_period() * CLKOS_DIV / 2);
+      #(next_edge(1, CLKOS_DIV));
     end
   end
 
@@ -174,13 +228,14 @@ module EHXPLLL #(
     realtime phase;
     wait (running);
     @(posedge CLKI);
-    phase = phase_delay(CLKOS2_DIV, CLKOS2_CPHASE, CLKOS2_FPHASE);
+    phase = phase_delay(CLKOS2_DIV, CLKOS2_CPHASE, CLKOS2_FPHASE) + output_delay;
+    edge_late[2] = 0;
     if (phase > 0) #(phase);
     while (running) begin
       CLKOS2 = (CLKOS2_ENABLE == "ENABLED");
-      #(vco_period() * CLKOS2_DIV / 2);
+      #(next_edge(2, CLKOS2_DIV));
       CLKOS2 = 1'b0;
-      #(vco_period() * CLKOS2_DIV / 2);
+      #(next_edge(2, CLKOS2_DIV));
     end
   end
 
@@ -188,13 +243,14 @@ module EHXPLLL #(
     realtime phase;
     wait (running);
     @(posedge CLKI);
-    phase = phase_delay(CLKOS3_DIV, CLKOS3_CPHASE, CLKOS3_FPHASE);
+    phase = phase_delay(CLKOS3_DIV, CLKOS3_CPHASE, CLKOS3_FPHASE) + output_delay;
+    edge_late[3] = 0;
     if (phase > 0) #(phase);
     while (running) begin
       CLKOS3 = (CLKOS3_ENABLE == "ENABLED");
-      #(vco_period() * CLKOS3_DIV / 2);
+      #(next_edge(3, CLKOS3_DIV));
       CLKOS3 = 1'b0;
-      #(vco_period() * CLKOS3_DIV / 2);
+      #(next_edge(3, CLKOS3_DIV));
     end
   end
 
