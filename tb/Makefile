@@ -70,14 +70,20 @@ SHORT_GROUPS := registers,single_frame_idle,reg_then_frame_lanes,checksum_deadli
   resync_while_aligned upstream_partial_tail ingress_stamp_high_load ingress_stamp_high_load_calibrated \
   tod_cmd_behind_reset,rx_error_preamble,tx_discards_port_reset
 
+# A group may carry plusargs of its own, each behind an @, and every target
+# that runs groups passes them on, so upstream_partial_tail@pll_b_delay_ps=1200
+# runs that case with +pll_b_delay_ps=1200. group_args splits a group into
+# its cases and its plusargs.
+group_args = IFS=@ read -r cases plusargs <<< "$$group"; plusargs=$${plusargs:++$${plusargs//@/ +}}
+
 # SHORT_JOBS limits the groups that run at once on a shared machine.
 SHORT_JOBS   ?= $(words $(SHORT_GROUPS))
 
 short: build
 	@rm -f $(BUILD)/short_*.log
 	@cd $(BUILD) && n=0; for group in $(SHORT_GROUPS); do n=$$((n+1)); \
-	  while [ $$(jobs -rp | wc -l) -ge $(SHORT_JOBS) ]; do wait -n; done; \
-	  ( timeout $(SHORT_TIMEOUT) $(SIM) +seed=$(SEED) +cases=$$group > short_$$n.log 2>&1; \
+	  while [ $$(jobs -rp | wc -l) -ge $(SHORT_JOBS) ]; do wait -n; done; $(group_args); \
+	  ( timeout $(SHORT_TIMEOUT) $(SIM) +seed=$(SEED) +cases=$$cases $$plusargs > short_$$n.log 2>&1; \
 	    [ $$? -eq 124 ] && echo "FAIL wall-clock limit of $(SHORT_TIMEOUT) s" >> short_$$n.log ) & done; wait
 	@grep -hE "^(PASS|FAIL)|error at|simulated" $(BUILD)/short_*.log | head -400
 	@python3 $(ROOT)/tb/merge_results.py $(ROOT)/tests/known_misses.txt $(BUILD)/short_*.log
@@ -101,17 +107,17 @@ LONG_JOBS   ?= 4
 long: build
 	@rm -f $(BUILD)/long_*.log
 	@cd $(BUILD) && start=$$(date +%s); n=0; for group in $(LONG_GROUPS); do n=$$((n+1)); \
-	  while [ $$(jobs -rp | wc -l) -ge $(LONG_JOBS) ]; do wait -n; done; \
-	  case $$group in \
-	    */*/*) IFS=/ read -r name from to <<< "$$group"; \
+	  while [ $$(jobs -rp | wc -l) -ge $(LONG_JOBS) ]; do wait -n; done; $(group_args); \
+	  case $$cases in \
+	    */*/*) IFS=/ read -r name from to <<< "$$cases"; \
 	      args="+cases=$$name +part_from=$$from +part_to=$$to";; \
-	    *) args="+cases=$$group";; \
+	    *) args="+cases=$$cases";; \
 	  esac; \
-	  ( timeout $(LONG_TIMEOUT) $(SIM) +long +seed=$(SEED) $$args > long_$$n.log 2>&1; \
+	  ( timeout $(LONG_TIMEOUT) $(SIM) +long +seed=$(SEED) $$args $$plusargs > long_$$n.log 2>&1; \
 	    [ $$? -eq 124 ] && echo "FAIL wall-clock limit of $(LONG_TIMEOUT) s" >> long_$$n.log ) & done; wait; \
 	  echo "long run wall time $$(( $$(date +%s) - start )) s" | tee long_wall.log
 	@grep -hE "^(PASS|FAIL)|error at|simulated|^  (rate|size_sweep)" $(BUILD)/long_*.log
-	@cases=$$(printf '%s\n' $(LONG_GROUPS) | sed 's,/.*,,' | tr ',' '\n' | sort -u | paste -sd'|'); \
+	@cases=$$(printf '%s\n' $(LONG_GROUPS) | sed 's,[/@].*,,' | tr ',' '\n' | sort -u | paste -sd'|'); \
 	  grep -E "^($$cases) " $(ROOT)/tests/known_misses.txt > $(BUILD)/long_misses.txt; [ $$? -le 1 ] && \
 	  python3 $(ROOT)/tb/merge_results.py $(BUILD)/long_misses.txt $(BUILD)/long_[0-9]*.log
 
@@ -127,8 +133,8 @@ coverage:
 	@$(MAKE) --no-print-directory build BUILD=$(COVERAGE_BUILD) COVERAGE_FLAGS=--coverage-line
 	@rm -f $(COVERAGE_BUILD)/coverage_*.log $(COVERAGE_BUILD)/coverage_*.dat $(COVERAGE_BUILD)/coverage.dat
 	@cd $(COVERAGE_BUILD) && n=0; for group in $(SHORT_GROUPS); do n=$$((n+1)); \
-	  while [ $$(jobs -rp | wc -l) -ge $(COVERAGE_JOBS) ]; do wait -n; done; \
-	  ( timeout $(COVERAGE_TIMEOUT) obj/Vtb_top +seed=$(SEED) +cases=$$group +coverage=coverage_$$n.dat \
+	  while [ $$(jobs -rp | wc -l) -ge $(COVERAGE_JOBS) ]; do wait -n; done; $(group_args); \
+	  ( timeout $(COVERAGE_TIMEOUT) obj/Vtb_top +seed=$(SEED) +cases=$$cases $$plusargs +coverage=coverage_$$n.dat \
 	      > coverage_$$n.log 2>&1; \
 	    [ $$? -eq 124 ] && echo "FAIL wall-clock limit of $(COVERAGE_TIMEOUT) s" >> coverage_$$n.log ) & done; wait
 	@grep -hE "^(PASS|FAIL)|simulated" $(COVERAGE_BUILD)/coverage_*.log
@@ -179,9 +185,9 @@ ORDER_TIMEOUT ?= $(SHORT_TIMEOUT)
 order: build
 	@$(MAKE) --no-print-directory build BUILD=$(ORDER_BUILD) ORDER_FLAGS=-fno-gate
 	@rm -f $(BUILD)/order_*.log $(ORDER_BUILD)/order_*.log $(ORDER_BUILD)/order_*.diff
-	@n=0; for group in $(ORDER_GROUPS); do n=$$((n+1)); for folder in $(BUILD) $(ORDER_BUILD); do \
+	@n=0; for group in $(ORDER_GROUPS); do n=$$((n+1)); $(group_args); for folder in $(BUILD) $(ORDER_BUILD); do \
 	  while [ $$(jobs -rp | wc -l) -ge $(ORDER_JOBS) ]; do wait -n; done; \
-	  ( cd $$folder && timeout $(ORDER_TIMEOUT) obj/Vtb_top +seed=$(SEED) +cases=$$group > order_$$n.log 2>&1; \
+	  ( cd $$folder && timeout $(ORDER_TIMEOUT) obj/Vtb_top +seed=$(SEED) +cases=$$cases $$plusargs > order_$$n.log 2>&1; \
 	    [ $$? -eq 124 ] && echo "FAIL wall-clock limit of $(ORDER_TIMEOUT) s" >> order_$$n.log ) & done; done; wait
 	@grep -hE "^(PASS|FAIL)|error at|simulated" $(ORDER_BUILD)/order_*.log | head -400
 	@status=0; n=0; for group in $(ORDER_GROUPS); do n=$$((n+1)); \
@@ -190,7 +196,7 @@ order: build
 	  elif ! diff <(grep -v "of wall time" $$normal) <(grep -v "of wall time" $$reordered) > $(ORDER_BUILD)/order_$$n.diff; \
 	  then echo "FAIL order $$group: the two builds print different lines ($(ORDER_BUILD)/order_$$n.diff)"; \
 	    head -6 $(ORDER_BUILD)/order_$$n.diff; status=1; fi; done; \
-	  cases=$$(printf '%s\n' $(ORDER_GROUPS) | tr ',' '\n' | sort -u | paste -sd'|'); \
+	  cases=$$(printf '%s\n' $(ORDER_GROUPS) | sed 's/@.*//' | tr ',' '\n' | sort -u | paste -sd'|'); \
 	  grep -E "^($$cases) " $(ROOT)/tests/known_misses.txt > $(ORDER_BUILD)/order_misses.txt; [ $$? -le 1 ] || status=1; \
 	  python3 $(ROOT)/tb/merge_results.py $(ORDER_BUILD)/order_misses.txt $(ORDER_BUILD)/order_*.log || status=1; \
 	  exit $$status
@@ -244,11 +250,11 @@ gate:
 	  echo "gate-level build step $$(( $$(date +%s) - start )) s"
 	@rm -f $(GATE_BUILD)/gate_*.log
 	@cd $(GATE_BUILD) && n=0; for group in $(GATE_GROUPS); do n=$$((n+1)); \
-	  while [ $$(jobs -rp | wc -l) -ge $(GATE_RUNS) ]; do wait -n; done; \
-	  ( timeout $(GATE_TIMEOUT) nice -n 10 obj/Vtb_top +seed=$(SEED) +cases=$$group > gate_$$n.log 2>&1; \
+	  while [ $$(jobs -rp | wc -l) -ge $(GATE_RUNS) ]; do wait -n; done; $(group_args); \
+	  ( timeout $(GATE_TIMEOUT) nice -n 10 obj/Vtb_top +seed=$(SEED) +cases=$$cases $$plusargs > gate_$$n.log 2>&1; \
 	    [ $$? -eq 124 ] && echo "FAIL wall-clock limit of $(GATE_TIMEOUT) s" >> gate_$$n.log ) & done; wait
 	@grep -hE "^(PASS|FAIL)|error at|simulated" $(GATE_BUILD)/gate_*.log
-	@cases=$$(printf '%s\n' power_up_lock $(GATE_GROUPS) | tr ',' '\n' | sort -u | paste -sd'|'); \
+	@cases=$$(printf '%s\n' power_up_lock $(GATE_GROUPS) | sed 's/@.*//' | tr ',' '\n' | sort -u | paste -sd'|'); \
 	  grep -E "^($$cases) " $(ROOT)/tests/known_misses.txt > $(GATE_BUILD)/gate_misses.txt; [ $$? -le 1 ] && \
 	  python3 $(ROOT)/tb/merge_results.py $(GATE_BUILD)/gate_misses.txt $(GATE_BUILD)/gate_*.log
 
