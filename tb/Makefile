@@ -67,9 +67,18 @@ SHORT_GROUPS := registers,single_frame_idle,reg_then_frame_lanes,checksum_deadli
   statistics,link_counters mdio_low regbus_order mdio_high,regbus_map tod_rate_plus,tod_set_step,tod_pps \
   tod_rate_minus,ptp_forms,ptp_untouched tod_rate_ppb,ptp_saturation,ptp_rollover reset_time_of_day reset_time_of_day_calibrated \
   reset_reference_calibrated bad_blocks_down ingress_rate_adjust,parity_receive_data tod_load_step,ptp_one_step_off,tod_pps_edge,tod_cmd_read \
-  resync_while_aligned upstream_partial_tail ingress_stamp_high_load ingress_stamp_high_load_calibrated \
+  resync_while_aligned upstream_partial_tail@pll_b_delay_ps=1550@pll_b_jitter_ps=100 \
+  upstream_partial_tail@pll_b_delay_ps=5550@pll_b_jitter_ps=100 ingress_stamp_high_load ingress_stamp_high_load_calibrated \
   tod_cmd_behind_reset,rx_error_preamble,tx_discards_port_reset
 
+# upstream_partial_tail runs with PLL B 1,550 and 5,550 ps late and with
+# 100 ps of jitter, where a link word clock edge falls within the jitter of
+# a core clock edge that writes a lone record's entries into the link FIFO.
+# Some entries then cross a cycle later than others, as in hardware, and a
+# record whose last entry is written 64 ns after its first shows IDLE
+# inside it. At a fixed phase every entry crosses in the same time, so the
+# case could not tell such a record from a sound one.
+#
 # A group may carry plusargs of its own, each behind an @, and every target
 # that runs groups passes them on, so upstream_partial_tail@pll_b_delay_ps=1200
 # runs that case with +pll_b_delay_ps=1200. group_args splits a group into
