@@ -114,7 +114,7 @@ or commit 8ab6024, and release 1.0.0's where they name earlier runs.
 | Units out of context, grade 7 | on the main line, seeds 1 to 3: locator 97.93 to 105.55 MHz (104, missed on seeds 1 and 2, commit 24e3824; 106.03 to 111.97 before the CRC's data copy), time of day with a branch and a leaf 173.70 to 181.13 MHz (167, commit 4aa05de), packer with slices 106.22 to 111.88 (104, commit 3c44c31, before the source merge came back; 97.26 to 100.50 before the pick cost change, 98.07 to 104.56 at release 1.0; the packer with the merge in groups was not timed out of context), register bus core clock 149.03 to 157.46 (104), transmit MAC 176.21 to 188.22 and transmit buffer with its MAC 182.32 to 183.92 (167), link receiver core 168.92 to 176.34 and async FIFO write side 196.73 to 202.51 (167), receiver with the downstream FIFO 158.98 to 176.99 (167, seed 2 missed); at commit e8029c0 ingress stamp 194.8 to 205.9 MHz and time of day 160.3 to 162.9 MHz against 143.75 (`runs/ooc_*.md`) |
 | Synthesis | release 2.0.1 (RTL of commit 5e70526): 33,476 LUT4, 7,098 CCU2C and 802 TRELLIS_DPR16X4, 55,113 FFs, 141 EBRs (estimate 148); `scripts/unit_utilization.py` gives 49,276 LUTs (estimate 50,000), 55 more than 2.0.0, and 68 more FFs: the restart flag in the time-of-day tree, the packer's tail decision, the TXC reset synchronizers and the receive MAC's preamble error flop. Release 2.0.0 (commit 8ab6024): 33,437 LUT4, 7,090 CCU2C, 55,045 FFs, 49,221 LUTs by the script (+1.7 % against release 1.0's 48,409), FFs -7.1 % against 59,252 (`runs/grade7.md`). Release 1.0.0 (commit 6a3f330): 33,065 LUT4, 6,966 CCU2C, 706 TRELLIS_DPR16X4, 59,252 FFs (`runs/release_1_0.md`) |
 | Crossings and hold | `scripts/check_crossings.py` and `scripts/check_hold.py` on every routed release seed. The crossing check holds each port's SFD event below one `clk_ref` period less setup and bounds a related-clocks arrival, least arrival included, against the first capture edge after its launch, with least arrivals from the routed SDF (clock and reset plan, Clock-domain crossings). Release 2.0.1: 0 errors over 6,768 register paths on every seed that routed in runs 123 and 124, SFD events 0.76 to 1.61 ns, no related-clocks crossing left, and hold met on 13 clocks with `clk_ref_90`'s 24 synchronizer inputs. Run 121 seed 1 (commit 81b8957, TXC reset still from `clk_ref`) fails the new bound at port 6 (1.62 ns). Earlier: 0 crossing errors over 6,729 register paths and hold met on 13 clocks on runs 40, 42 and 43, and on every routed seed of runs 46 to 50, 63 to 67 and 70 to 75 (6,730 paths from commit abbe82b) |
-| Top-level testbench, short run | 35 groups, each after the power-up lock, seed 1: a clean CI run at commit 1ee4376 (the release RTL) prints `63 passed, 0 failed`, with the two listed misses `reset_time_of_day_calibrated` and `reset_reference_calibrated`, both design review G1, failing only on the error lines that `tests/known_misses.txt` names. The six cases of the 2.0.1 repairs (`upstream_partial_tail`, `ingress_stamp_high_load`, `ingress_stamp_high_load_calibrated`, `tod_cmd_behind_reset`, `rx_error_preamble`, `tx_discards_port_reset`) pass; all but `upstream_partial_tail` fail on 2.0.0's RTL (known issues). Release 2.0.0: 31 groups, `57 passed, 0 failed` (CI at commit 8ab6024) |
+| Top-level testbench, short run | 35 groups, each after the power-up lock, seed 1: a clean CI run at commit 1ee4376 (the release RTL) prints `63 passed, 0 failed`, with the two listed misses `reset_time_of_day_calibrated` and `reset_reference_calibrated`, both design review G1, failing only on the error lines that `tests/known_misses.txt` names. The six cases of the 2.0.1 repairs (`upstream_partial_tail`, `ingress_stamp_high_load`, `ingress_stamp_high_load_calibrated`, `tod_cmd_behind_reset`, `rx_error_preamble`, `tx_discards_port_reset`) pass; all six fail on 2.0.0's RTL, `upstream_partial_tail` at the two PLL B delays with which the short run gives it two groups (known issues). Release 2.0.0: 31 groups, `57 passed, 0 failed` (CI at commit 8ab6024) |
 | Gate level | release 2.0.1: `make -C tb gate-all` on the release netlist (commit 7b00664, SHA-256 73e7355f...), seed 1: the 19 groups (39 cases, the six cases of the repairs among them) pass, `40 passed, 0 failed`; the last ten groups were started by hand from the same build to finish in the session (`runs/gate_level.md`). Release 1.0.0: the 15 groups of that list (33 cases) on the netlist of commit 6a3f330 |
 | Full-length run | release 2.0.1: `make -C tb long LONG_JOBS=4` on a fresh clone of commit e08479a, seed 1: all 27 simulations pass (`12 passed, 0 failed` merged), in 11,040 s beside other runs; e08479a's packer holds kept copies of `fill` that the release takes out (row of the release's packer above). A run on the release RTL was stopped with 3 of 27 simulations done, all passing (`runs/long_run.md`). Release 2.0.0: all 27 pass on a fresh clone of commit 8ab6024, in 5,583 s |
 | Line coverage | release 2.0.1: 96.0 % of the RTL's lines (3,089 of 3,218) by the 35 groups of the short run at commit e08479a (`make -C tb coverage`; its packer is discussed in the row above), every file at 90 % or more apart from the constant tables of `crc32_wide.sv` (61.8 %) and `link_crc.sv` (0 %) and `packer.sv` (84.8 %), whose uncovered lines are the arms of three table functions that Verilator counts as never reached; the uncovered lines are listed in `runs/coverage.md`. Release 1.0.0: 96.3 % (2,780 of 2,886) at commit 211d55f |
@@ -254,20 +254,16 @@ Every missed target, failing test, unbuilt part and weakness known:
   check's least arrivals are the routed SDF's; nextpnr's report took each
   route at its greatest delay.
 - `upstream_partial_tail`, the case of the packer's late partial tail,
-  passes on the RTL before the repair too. In simulation the two PLL
-  models give one fixed phase between the core clock and the link's word
-  clock, at which the late last entry is still visible in the slot where
-  the link takes it. With a PLL model that delays PLL B's outputs (a
-  scratch change, not in the tree), the case passed on that RTL at every
-  delay from 0 to 15.6 ns in steps of 0.4 ns, and from 0 to 3.9 ns in
-  steps of 0.1 ns with 100 ps of jitter on each edge. The case checks
-  the rule (no IDLE, START or bad code inside a record at the pins or in
-  the host model, every frame received, no words returned) over every
-  core phase of the 256 ns pattern, and the repair rests on the
-  derivation in the specification (Upstream, Budgets), not on a case that
-  failed. The fault's trace, IDLE in two word slots after the fourth
-  entry of a 76-byte record on an empty FIFO, needs a phase between the
-  two clocks that this testbench's PLL models do not produce.
+  sees the fault only in a band under 100 ps wide of the link word clock's
+  phase against the core clock. The short run gives PLL B's model an
+  output delay of 1,550 and of 5,550 ps with up to 100 ps of lateness on
+  each edge (`+pll_b_delay_ps`, `+pll_b_jitter_ps`), where the case fails
+  on 2.0.0's RTL with IDLE inside a record and passes on 2.0.1's; at a
+  fixed phase, or at any other delay from 0 to 3.95 ns in steps of 50 ps,
+  it passed on 2.0.0's RTL too (`runs/upstream_tail_phase.md`). A
+  hardware synchronizer resolves a near edge either way; the model's
+  jitter stands in for that, and the repair rests on the derivation in
+  the specification (Upstream, Budgets) as much as on the case.
 - RX_ER on a byte ahead of the SFD that is not 0x55 sends the receive MAC
   to its discard state, so the frame is dropped uncounted, as every frame
   with such a byte is, and not counted in `RX_ERRORS`. Counting it would
