@@ -4,10 +4,12 @@
 RTL_PKG   := rtl/common/hn_pkg.sv
 RTL       := $(RTL_PKG) $(filter-out $(RTL_PKG),$(sort $(wildcard rtl/*/*.sv)))
 LPF       := constraints/hn_top.lpf
-# The first seed is the committed one (run 31).
-SEEDS     ?= 1 2 4 6
+# The first seed is the committed one (run 31). Grade 7 releases from
+# 2.0.1 on take seeds 3, 5 and 7 as the other three (run 131; 2, 4 and 6
+# missed on the netlist of 2.0.1, run 124).
 SEED      ?= 1
 SPEED     ?= 8
+SEEDS     ?= $(if $(filter 7,$(SPEED)),1 3 5 7,1 2 4 6)
 PNR_DIR   := build/pnr$(if $(filter-out 8,$(SPEED)),-grade$(SPEED))
 export SPEED
 FLOORPLAN ?= 1

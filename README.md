@@ -35,7 +35,7 @@ Outside CI:
 | `make -C tb xcheck` | four-state run in Icarus |
 | `make -C tb gate` | the smoke groups on the synthesized netlist, after `make synth` (`runs/gate_level.md`); `gate-all` runs every short group that probes no name inside the design |
 | `make -C tb order` | the `port_reset` group, or those in `ORDER_GROUPS`, from the normal build and from one without gate optimization, which must agree line for line (`runs/event_order.md`) |
-| `make release` | full-size place and route of the committed seed and three others side by side (`SEEDS`, first committed; `SPEED=7` for grade 7), each under a wall-time limit and stopped when router2 diverges, then the timing summary, crossing, hold and pin checks and `ecppack` of each; passes when the committed seed and one other pass all of them, and writes the committed seed's bitstream and its release record, with each port's `INGRESS_CAL` and routed SFD event figure (`make release-check` judges routed seeds again) |
+| `make release` | full-size place and route of the committed seed and three others side by side (`SEEDS`, the committed seed first: 1, 2, 4 and 6 at grade 8, 1, 3, 5 and 7 at grade 7; `SPEED=7` for grade 7), each under a wall-time limit and stopped when router2 diverges, then the timing summary, crossing, hold and pin checks and `ecppack` of each; passes when the committed seed and one other pass all of them, and writes the committed seed's bitstream and its release record, with each port's `INGRESS_CAL` and routed SFD event figure (`make release-check` judges routed seeds again) |
 | `[SPEED=7] flow/ooc.sh TOP MHZ OUT SEED FILES...` | out-of-context timing of one unit, at grade 8 unless `SPEED` is set |
 | `make unit-rx` (also `unit-tx-mac`, `unit-locator`, `unit-packer`, `unit-regbus`, `unit-read-stage`, `unit-link`) | unit testbench, the check of planted RTL faults in that unit |
 | `make unit-packer-r10` | line rate from the receive buffers through the read stages, stream pipes and packer, 10,000 frames per port at every size from 64 to 130 bytes (design review R10) |
