@@ -85,6 +85,42 @@ The release's RTL differs from this commit's only in the packer (commit
 `scripts/rtl_equiv.sh`; its line count differs by the lines that commit
 adds, and coverage was not measured again on it.
 
+## Release 2.0.1 RTL, commit bd164d4
+
+`make -C tb coverage COVERAGE_JOBS=4` (seed 1) on a fresh clone of commit
+bd164d4, whose RTL is the release's (that of commit 5e70526), ran the 35
+groups of the short run beside three place-and-route runs and the long
+run (load average 10 to 15 on 15 cores), in 48 min 5 s. Every group
+wrote its data file, and every case passed apart from the two listed
+misses of design review G1 (`reset_time_of_day_calibrated`,
+`reset_reference_calibrated`).
+
+```
+total                                                   3211     3082   96.0
+PASS line coverage 96.0%
+```
+
+| File | Lines | Covered | % |
+|---|---|---|---|
+| `common/frame_buffer.sv` | 89 | 85 | 95.5 |
+| `core/crc32_wide.sv` | 68 | 42 | **61.8** |
+| `core/locator.sv` | 481 | 473 | 98.3 |
+| `core/packer.sv` | 289 | 244 | **84.4** |
+| `core/regbus.sv` | 282 | 281 | 99.6 |
+| `link/link_crc.sv` | 9 | 0 | **0.0** |
+| `link/link_rx_core.sv` | 395 | 372 | 94.2 |
+| `link/link_tx_framer.sv` | 116 | 114 | 98.3 |
+| `port/egress_rewrite.sv` | 393 | 390 | 99.2 |
+| `port/ingress_stamp.sv` | 87 | 84 | 96.6 |
+| `port/rx_mac.sv` | 200 | 198 | 99.0 |
+| `port/tx_mac_core.sv` | 226 | 224 | 99.1 |
+| `top/tod.sv` | 92 | 91 | 98.9 |
+
+Every other file is at 100 %. The packer's 45 uncovered lines are the
+arms of its three table functions, as at commit e08479a below; the
+release's packer has seven lines fewer, the copies of `fill`. Arms
+without code of their own never taken: 6 of 403.
+
 ## Release 2.0.1 RTL, commit e08479a
 
 `make -C tb coverage` (three groups at a time, seed 1) in the working

@@ -2718,17 +2718,65 @@ clock. Seed 4 stayed in the heap placer's fifth analytical iteration
 3, 5 and 7 were stopped in placement after 20 minutes to leave the
 machine to CI. So the release netlist has no second grade 7 seed.
 
+## Run 131: grade 7 of release 2.0.1 with seeds 3, 5 and 7
+
+Run 131 is a fresh clone of commit bd164d4, whose RTL, LPF and flow are
+those of commit 5e70526, with the synthesis of run 124 and its seed 1
+copied in (`scripts/stage.sh` kept both, their inputs' content being the
+same; netlist SHA-256 73e7355f...). Seeds 3, 5 and 7 were placed and
+routed at grade 7 beside the long run and the coverage run (load average
+10 to 15 on 15 cores), 40 to 45 minutes each. Seed 7 met every clock.
+The Makefile then took seeds 1, 3, 5 and 7 as the grade 7 set (commit
+64a5cdc), and `make release SPEED=7` on the clone pulled to that commit
+passed: seeds 1 and 7 meet every clock, hold, the crossing check and the
+pins, and every seed packs. Seeds 3 and 5 were placed and routed a second
+time by that command, because a seed that misses a clock leaves no stage
+stamp, and gave the same figures.
+
+| Seed | clk_core | clk_ref | Receive clocks | Link word, tx / rx | Hold (ns) | SFD events (ns) | Crossings, pins |
+|---|---|---|---|---|---|---|---|
+| 1 | 78.18 | 127.15 | 146.95 - 170.24 | 128.27 / 126.28 | 0.363 | 1.06 - 1.39 | 0 errors, pass |
+| 3 | **77.92** | **123.64** | 133.64 - 160.69 | **124.72** / 126.60 | 0.394 | 0.90 - 1.29 | 0 errors, pass |
+| 5 | 79.10 | **124.53** | **124.18** (port 0) - 159.62 | 125.74 / 130.45 | 0.363 | 0.90 - 1.17 | 0 errors, pass |
+| 7 | 81.54 | 125.34 | 134.92 - 155.35 | 133.99 / 126.57 | 0.394 | 0.90 - 1.55 | 0 errors, pass |
+
+```
+release: seeds meeting every clock, hold, the crossing check and the pin windows, and packing: 1 7
+release: PASS
+release 2.0.1, LFE5U-85F-7 CABGA554, seed 1
+user code 0x00020001
+sha256 f922807de7affc3a0fb5a5719dfddc9b54730fb70f1f3415970b03ee70a0e190  halden-nic-2.0.1-grade7.bit
+netlist sha256 73e7355f22a5a9b6dceb6a2c2018691f2928b90204598c45cd6515ce6d0d25ed
+```
+
+`INGRESS_CAL` is 1, 1, 1, 2, 1, 2, 2, 2 as at grade 8, and the pin check's
+worst figures are those of every grade 7 seed: RGMII receive setup 0.030 ns
+(port 7), hold 0.306 ns (port 3), RGMII transmit 0.293 ns, link receive
+sweep 0.007 ns, link transmit 0.038 ns.
+
+The misses are again old paths of about a clock period: seed 3's clk_core
+from the packer's `space_next` to `cur_free`'s enable (12.83 ns of 12.8,
+routes of 4.29 and 3.42 ns at its ends), its clk_ref in port 0's egress
+rewrite (`word_zero`, 8.09 ns), its link transmit word clock from the
+framer's `word` to the pause synchronizer's load (8.02 ns); seed 5's clk_ref
+in port 2's rewrite (`parse` to `head_was_valid`, 8.03 ns) and port 0's
+receive clock in the receive MAC (`word_index` to `frame_end`, 8.05 ns).
+Seed 7's tightest are port 3's rewrite on clk_ref (7.98 ns) and the
+locator's `port_limit` on clk_core (12.26 ns). On this netlist two of the
+six grade 7 seeds that finished (1 and 7) meet every clock; seed 4 does not
+leave the heap placer. The placement of seed 7 is in
+`full_size_run131_placement.png`.
+
 ## Next
 
-- Grade 7 of release 2.0.1: one seed of four passes on each netlist of
-  the repairs (runs 124 and 126), two on the first (run 122, without the
-  committed seed) and none on the last (run 129), against two on 2.0.0's
-  (run 119). The misses are tens of picoseconds to 2 % on clk_core,
-  clk_ref, a receive clock or a link word clock, on whichever old path a
-  placement leaves longest: the register bus's configuration write decode
-  into `set_seconds`, the packer's credit compare into `move`, the link
-  receiver's fetch decode. Seed 4 of the release netlist stops in the heap
-  placer's fifth analytical iteration on every try.
+- Grade 7 of release 2.0.1 passes with two of the six seeds that
+  finished on its netlist (runs 124 and 131) and margins of 0.07 % on clk_core (seed 1)
+  and 0.27 % on clk_ref (seed 7). The misses are tens of picoseconds to
+  2 % on whichever old path a placement leaves longest: the packer's
+  space and credit decisions, the egress rewrite's parse on clk_ref, the
+  register bus's configuration write decode into `set_seconds`, the link
+  receiver's fetch decode. Seed 4 stops in the heap placer's fifth
+  analytical iteration on every try.
 - Free flops with a control set of their own are placed far from their
   loads where the port regions' flops are crowded: the receive buffers'
   write handshake synchronizers (runs 91 to 106), reset copies. Fewer

@@ -316,6 +316,32 @@ The same list on the netlists of commits e08479a and 4fef463, which the
 release does not take, passed the 30 and 15 cases that ran before those
 runs were stopped for the next netlist.
 
+## Release 2.0.1 netlist: upstream_partial_tail at other PLL B phases
+
+The gate-all list takes its groups from the short run, which from commit
+9b6443e runs `upstream_partial_tail` at PLL B output delays of 1,550 and
+5,550 ps with 100 ps of jitter in place of its group at no delay, so the
+list holds 20 groups. The two new groups ran on their own at gate level,
+from a fresh clone of commit 64a5cdc, on the release netlist (SHA-256
+73e7355f..., run 131's synthesis):
+
+```
+make -C tb gate GATE_JSON=.../build/synth/hn_top.json \
+  GATE_GROUPS="upstream_partial_tail@pll_b_delay_ps=1550@pll_b_jitter_ps=100 upstream_partial_tail@pll_b_delay_ps=5550@pll_b_jitter_ps=100"
+```
+
+```
+gate-level build step 433 s
+PASS upstream_partial_tail, 230.2 us, 30 records alone ending in 20 of the 20 core cycles of 256 ns, 0 begun behind another in 48 rounds of two or three ports, 82 in 4 bursts with last words of 11, 13, 5, 8 bytes, host framing errors +0, words returned +0
+PASS upstream_partial_tail, 230.2 us, (the same line at 5,550 ps)
+2 passed, 0 failed
+```
+
+The flattened netlist keeps the PLL's instance as `u_link_clocks.pll_b`,
+whose last part is the name that the plusargs use; the model printed its
+delay and jitter in both logs. The other 18 groups of the list ran in the
+gate-all run above, on the same netlist.
+
 ## Failure on a bad input
 
 The target was run on a copy of the netlist with one LUT changed. The LUT
