@@ -191,8 +191,8 @@ are those of every release seed at a grade (``scripts/check_pins.py``,
 insertion of each port's receive clock at its IDDRX1F against 0.150 ns
 for ``clk_ref``). They still belong to one bitstream: a host must load
 those of the image that it runs. Releases 2.0.0 and 2.0.1 give the same
-values at each grade (grade 8: runs 120 and 123; grade 7: runs 119 and
-124). Release 1.0.0, for grade 8 only, gave 2.022 and 2.062 ns for ports 3
+values at each grade (grade 8: runs 120 and 123; grade 7: runs 119, 124
+and 131). Release 1.0.0, for grade 8 only, gave 2.022 and 2.062 ns for ports 3
 and 5, whose routes were left to the router then, and the same values.
 
 ====  ==========================  ========================  ==========================  ========================
@@ -216,13 +216,14 @@ Release figures
 
 Each release seed is routed by ``make release`` (grade 8) or ``make release
 SPEED=7`` and judged by ``make release-check``. The release passes at a
-grade when the committed seed 1 and one other pass every check. The
+grade when the committed seed 1 and one other pass every check; the
+other seeds are 2, 4 and 6 at grade 8 and 3, 5 and 7 at grade 7. The
 table gives the highest frequency of every clock in MHz and the result of
-the hold, crossing and pin checks for release 2.0.1: runs 123 (grade 8)
-and 124 (grade 7), fresh clones of commit 5e70526, whose netlist (SHA-256
-73e7355f...) is byte for byte that of the release commit. The targets are
-78.125 MHz for ``clk_core`` and 125 MHz for the others; a bold figure
-misses.
+the hold, crossing and pin checks for release 2.0.1: run 123 (grade 8, a
+fresh clone of commit 5e70526) and run 131 (grade 7, a fresh clone of
+commit 64a5cdc), whose netlist (SHA-256 73e7355f...) is byte for byte
+that of the release commit. The targets are 78.125 MHz for ``clk_core``
+and 125 MHz for the others; a bold figure misses.
 
 =====  ====  ==========  ==========  ===================  ===================  ====  =========  ====
 Grade  Seed  clk_core    clk_ref     Receive clocks       Link word, tx / rx   Hold  Crossings  Pins
@@ -232,12 +233,14 @@ Grade  Seed  clk_core    clk_ref     Receive clocks       Link word, tx / rx   H
 8      4     86.99       134.63      156.64 - 178.86      146.37 / 154.92      met   0 errors   pass
 8      6     88.83       135.24      131.10 - 174.55      134.77 / 150.22      met   0 errors   pass
 7      1     78.18       127.15      146.95 - 170.24      128.27 / 126.28      met   0 errors   pass
-7      2     78.28       129.12      141.72 - 155.81      128.67 / **124.63**  met   0 errors   pass
-7      6     **77.12**   125.38      126.58 - 161.16      125.60 / 143.45      met   0 errors   pass
+7      3     **77.92**   **123.64**  133.64 - 160.69      **124.72** / 126.60  met   0 errors   pass
+7      5     79.10       **124.53**  **124.18** - 159.62  125.74 / 130.45      met   0 errors   pass
+7      7     81.54       125.34      134.92 - 155.35      133.99 / 126.57      met   0 errors   pass
 =====  ====  ==========  ==========  ===================  ===================  ====  =========  ====
 
-Grade 7 seed 4 was stopped in placement, so ``make release SPEED=7`` does
-not pass and 2.0.1 has no grade 7 image. Hold covers 13 clocks, among them
+On the same netlist grade 7 seeds 2 and 6 miss the link receive word
+clock (124.63) and ``clk_core`` (77.12), and seed 4 does not leave
+placement (run 124). Hold covers 13 clocks, among them
 ``clk_ref_90`` with the TXC reset synchronizers (worst slack 0.317 ns at
 grade 8 and 0.363 ns at grade 7), and the crossing check 6,768 register
 paths. The pin check's worst figures are the same on every seed of a
@@ -254,14 +257,13 @@ TRELLIS_DPR16X4 and 55,113 FFs, 141 of the 208 EBRs, 13 of the 56 DCCAs
 
 The grade 8 image of 2.0.1, seed 1, carries the user code 0x00020001
 (``VERSION`` register) and has SHA-256
-859d20932bdc6b36687bc31c507d1f514fe28133aac1b3fb12401e3df39aa10c. A board
-with a grade 8 part runs it. A board with a grade 7 part runs the grade 7
-image of 2.0.0 (run 119, user code 0x00020000, SHA-256
-4a137297e16c5f8644a8db1a9bcd12495b3031630945a05801f5d69e44d3789a), which
-has the faults that 2.0.1 repairs (``CHANGELOG.md``) and whose TXC reset
-crossings were not judged against the first ``clk_ref_90`` edge. The grade
-8 image of 2.0.0 had SHA-256
-d33a47fd31c84ed22b8d494979d28acca91e80a16a2fe81de36bf1bbdfa74820.
+859d20932bdc6b36687bc31c507d1f514fe28133aac1b3fb12401e3df39aa10c, and
+the grade 7 image, seed 1 of run 131, the same user code and SHA-256
+f922807de7affc3a0fb5a5719dfddc9b54730fb70f1f3415970b03ee70a0e190. A
+board runs the image of its part's grade. The images of 2.0.0 (grade 7
+4a137297e16c5f8644a8db1a9bcd12495b3031630945a05801f5d69e44d3789a, grade
+8 d33a47fd31c84ed22b8d494979d28acca91e80a16a2fe81de36bf1bbdfa74820, user
+code 0x00020000) have the faults that 2.0.1 repairs (``CHANGELOG.md``).
 
 Release 1.0.0 (run 43, commit f3afbe3) was built for grade 8 only: seed 1
 gave ``clk_core`` 84.20 MHz and ``clk_ref`` 132.71 MHz, and its image of
@@ -274,11 +276,9 @@ Errata
 These known issues concern the board or the host driver. The full list is
 in the README.
 
-- Release 2.0.1 has no grade 7 image (Release figures above). The 2.0.0
-  grade 7 image meets its clocks with little margin: ``clk_core`` at
-  78.89 MHz against 78.125 and the lowest receive clock at 125.22 MHz
-  (run 119, seed 1). The timing model is nextpnr's for the LFE5U-85F-7; no
-  part has been measured.
+- The grade 7 image of 2.0.1 meets its clocks with little margin:
+  ``clk_core`` at 78.18 MHz against 78.125 (run 131, seed 1). The timing
+  model is nextpnr's for the LFE5U-85F-7; no part has been measured.
 - The DELAYF and DELAYG step, the direction of DELAYF, the PLL phase
   settings and the start-up order of the link gearing are not confirmed from
   Lattice's documents (Clock and reset plan, Device assumptions). A wrong

@@ -4,6 +4,7 @@
 
 Repairs of release 2.0.0, with the images of both grades laid out again
 from the repaired source tree. The `VERSION` register reads 0x00020001.
+At grade 7 the release seeds are 1, 3, 5 and 7.
 
 - Packer: a record's last word that leaves a partial entry is sent with
   fill in the cycle in which it merges while the link FIFO shows fewer
@@ -34,6 +35,10 @@ from the repaired source tree. The `VERSION` register reads 0x00020001.
 - Top-level testbench: a case for each repair (`upstream_partial_tail`,
   `ingress_stamp_high_load`, `ingress_stamp_high_load_calibrated`,
   `tod_cmd_behind_reset`, `rx_error_preamble`, `tx_discards_port_reset`).
+  The PLL model takes an output delay and per-edge jitter for one
+  instance (`+pll_b_delay_ps`, `+pll_b_jitter_ps`), a run's group may
+  carry plusargs behind `@`, and `upstream_partial_tail` runs at PLL B
+  delays of 1,550 and 5,550 ps with 100 ps of jitter.
 
 ## 2.0.0
 
