@@ -17,7 +17,7 @@ export TMPDIR := /tmp
 
 include flow/faults.mk
 
-.PHONY: test test-stages lint formal lpf-check model-test tb-build sim synth pack pnr release release-check model ooc clean \
+.PHONY: results test test-stages lint formal lpf-check model-test tb-build sim synth pack pnr release release-check model ooc clean \
   unit-rx unit-tx-mac unit-locator unit-packer unit-packer-r10 unit-regbus unit-read-stage unit-link unit-stamp-first-event
 
 # STAGES OF THE TEST
@@ -184,6 +184,18 @@ pins-seed-%:
 # Every run must pass, and every planted fault must be caught.
 model:
 	$(MAKE) -C model/murphi all mutants
+
+# EVERY RESULT OF A RELEASE, FROM COMMITTED FILES
+# CI's stages, both grades' release runs, the full-length, coverage,
+# four-state and gate-level runs and the link-protocol models, one after
+# another (about seven hours on 15 cores). Every step runs, and the target
+# fails if any one fails.
+RESULT_STEPS := "test" "release SPEED=8" "release SPEED=7" "-C tb long" "-C tb coverage" \
+  "-C tb xcheck" "-C tb gate-all" "model"
+results:
+	@status=0; for step in $(RESULT_STEPS); do \
+	  $(MAKE) $$step || { echo "results: make $$step FAILED"; status=1; }; done; \
+	[ $$status = 0 ] && echo "results: every step passed"; exit $$status
 
 clean:
 	rm -rf build/*

@@ -29,6 +29,7 @@ Outside CI:
 
 | Command | What it does |
 |---|---|
+| `make results` | every result of a release from committed files, one step after another: `make test`, `make release` at both grades, the long, coverage, four-state and gate-level runs and `make model`; every step runs and the target fails if one fails |
 | `make model` | link-protocol models in Murphi with rumur (Debian package `rumur`, which no project file installs), with their planted faults |
 | `make -C tb long` | full-length top-level runs at line rate (`runs/long_run.md`) |
 | `make -C tb coverage` | line coverage of the RTL by the short run (`runs/coverage.md`) |
