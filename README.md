@@ -84,8 +84,9 @@ The full-length run passes on commit 8ab6024.
 Release 2.0.1 repairs five faults of 2.0.0 (`CHANGELOG.md`) in the packer,
 the ingress stamp, the register bus, the receive MAC and the locator, adds
 a reset synchronizer for each TXC output cell, and lays both grades out
-again. Its place-and-route inputs are those of commit 5e70526, whose
-netlist is byte for byte that of the release commit (SHA-256 73e7355f...).
+again by new place-and-route runs (no ECO or bitstream patch). Its
+place-and-route inputs are those of commit 5e70526, whose netlist is byte
+for byte that of the release commit (SHA-256 73e7355f...).
 `make release` at grade 8 passes with all four seeds (run 123).
 `make release SPEED=7` passes with the committed seed 1 and seed 7 of the
 grade 7 set 1, 3, 5 and 7 (run 131, commit 64a5cdc); the set was taken
