@@ -93,7 +93,7 @@ grade 7 set 1, 3, 5 and 7 (run 131, commit 64a5cdc); the set was taken
 after seeds 2 and 6 of the grade 8 set missed on this netlist and seed 4
 did not leave placement (run 124). 2.0.1 is tagged `v2.0.1` on the
 commit that first holds this sentence; the commits after 64a5cdc change
-records and documents only. The long run, the coverage run, the gate-level
+records, documents and the `make results` target only. The long run, the coverage run, the gate-level
 run and the four-state run ran on the release RTL. The rows below give
 2.0.1's figures where they name runs 121 to 131 or commits from 81b8957
 on, 2.0.0's where they name runs 119 and 120 or commit 8ab6024, and
