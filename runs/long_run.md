@@ -28,6 +28,37 @@ commit ca67e84 (see Mixed traffic and MDIO reads). The first full-length
 run, at commit d222331, gave the same frame counts, the same marks within
 one word and up rates within 0.003, in 1,121 s of wall time.
 
+## Release 2.0.1, commit bd164d4
+
+`make -C tb long LONG_JOBS=6` on a fresh clone of commit bd164d4, whose
+RTL is the release's (that of commit 5e70526), seed 1, beside three
+place-and-route runs and the coverage run (load average 10 to 15 on 15
+cores): all 27 simulations passed, and the merged summary is `12 passed,
+0 failed`. Wall time 5,379 s for the simulations, 1 h 30 min 50 s with
+the build; `bad_blocks_credit`, the longest, took 2,270 s.
+Every result line is the same as on commit e08479a below, frame counts,
+rates, marks and FIFO levels alike:
+
+```
+PASS size_sweep, 2970.9 us, 22 sizes, 30712 frames each way, downstream FIFO at most 6, 2 stamps within 100 ps of a ref edge
+PASS size_sweep, 2978.8 us, 22 sizes, 24896 frames each way, downstream FIFO at most 6, 5 stamps within 100 ps of a ref edge
+PASS size_sweep, 3121.9 us, 23 sizes, 21808 frames each way, downstream FIFO at most 6, 3 stamps within 100 ps of a ref edge
+PASS rate_64, 2033.9 us, 2977 frames per port each way, down rate 1.0000 of line rate, downstream FIFO at most 6, 3 stamps within 100 ps of a ref edge
+PASS rate_65, 2033.7 us, 2942 frames per port each way, down rate 1.0000 of line rate, downstream FIFO at most 6, 3 stamps within 100 ps of a ref edge
+PASS rate_69, 2033.1 us, 2809 frames per port each way, down rate 1.0000 of line rate, downstream FIFO at most 6, 2 stamps within 100 ps of a ref edge
+PASS rate_1522, 2055.9 us, 163 frames per port each way, down rate 1.0000 of line rate, downstream FIFO at most 6
+PASS rate_2000, 2052.6 us, 124 frames per port each way, down rate 1.0000 of line rate, downstream FIFO at most 6
+PASS mixed_traffic, 2519.3 us, frames 1 to 500 of 3000 per port, 3100 frames up, 4000 down
+  (five more parts, frames 501 to 3000, each PASS: 3138, 3119, 3135, 3095 and 3159 frames up)
+PASS mdio_reads, 2886.9 us, reads 1 to 100 of 1000
+  (nine more parts, reads 101 to 1000, each PASS)
+PASS bad_blocks_credit, 7019.3 us, 3000 upstream bad blocks, 3720 up frames lost in them, RX_OVERFLOW 0, 16337 frames each way after, 1 stamps within 100 ps of a ref edge
+PASS bad_blocks_down, 5414.1 us, 3000 downstream bad blocks, 3547 frames lost in them (LINK_DISCARDS +3544, LINK_FRAMING +3), LINK_LOST_WORDS +173000, then 100 and 1000 frames per port at 1.0000 and 0.9999 of line rate
+PASS reset_time_of_day, 323.1 us, SFD events in cycles 2, 5, 6, 7, 8, 9 stamped zero, 150 frames up and 184 down, 0 lost, 0 stamped zero in the 40 ns before the reset, pin-to-stamp 0 to 8 ns, 16 first transfers checked
+long run wall time 5379 s
+12 passed, 0 failed
+```
+
 ## Release 2.0.1, commit e08479a
 
 `make -C tb long LONG_JOBS=4` on a fresh clone of commit e08479a, seed 1,
@@ -38,11 +69,7 @@ repairs of 2.0.1 with the packer's per-quarter copies of `fill`, which the
 release takes out again (commit 7b00664); the copies' simulation check,
 that each equals `fill`, held in every cycle, and with them equal the
 packer computes what the release's computes. `scripts/rtl_equiv.sh`
-leaves the rotation unproven, because the copies have no counterpart. A
-run on the release RTL itself (clone of commit 7b00664) was started and
-stopped with 3 of its 27 simulations finished (`rate_64`, `rate_65` and `rate_69`, each PASS with the lines above), to leave the machine
-to CI and the gate-level run; the release RTL has no full-length run of
-its own.
+leaves the rotation unproven, because the copies have no counterpart. The run on the release RTL is the one above.
 
 ```
 PASS size_sweep, 2970.9 us, 22 sizes, 30712 frames each way, downstream FIFO at most 6, 2 stamps within 100 ps of a ref edge
