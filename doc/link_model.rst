@@ -223,6 +223,15 @@ Run                     Content                                               Bo
                         port resets and lock-loss reports in any cycle
 ======================  ====================================================  =====  =========  ========  =====
 
+At commit e3baac2, whose RTL is that of release 2.0.1, ``make model
+THREADS=12`` from a clean build folder passed in 4 min 18 s with rumur
+2025.02.02: the eight runs end without error (``link_live`` 65,872 states,
+``link_up_live`` 195,224, ``link_reset`` 456,388, ``link_restart_live``
+271,176, ``link_down`` 2,552,119, ``link_restart`` 2,023,801, ``link_up``
+385,487, ``commit`` 5,280,891) and all 16 planted faults are caught. The
+four full runs reach the same states as at commit 211d55f; the bounded
+runs' counts move with the thread count.
+
 At commit 211d55f, whose models and RTL are those of release 1.0, ``make
 model THREADS=3 JOBS=1`` from a clean build folder beside place-and-route
 runs passed in 17 min 12 s: the eight runs end without error (``link_live``

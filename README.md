@@ -103,7 +103,7 @@ release 1.0.0's where they name earlier runs.
 |---|---|
 | Release 1.0.0, grade 8 | **meets every clock.** `make release` on the tree of the release (run 43, fresh clone of commit f3afbe3, netlist SHA-256 5bc0a9c9...): the committed seed 1 meets every clock with clk_core 84.20 MHz of 78.125, clk_ref 132.71 of 125, receive clocks 145.12 to 159.52, link word clocks 129.43 (transmit) and 138.31 (receive); seed 2 too (78.74, 127.34, 125.00 to 172.18, 151.17 and 134.50); seed 4 was stopped diverging; seed 6 misses clk_ref at 124.72 MHz (clk_core 79.48) and passes hold, crossings and pins. Hold (13 clocks) and the crossing check (6,729 paths, 0 errors) pass on seeds 1 and 2. Run 45, `make release` from a fresh clone of the tagged commit ea7c00e itself, gave the same figures on every seed and `release: PASS` in 1 h 16 min. `runs/full_size.md`, runs 40 to 45; `runs/release_1_0.md` |
 | Bitstream | `make release` packs every routed seed with `ecppack --usercode` of the release number (0x00020001 for 2.0.1, as in `VERSION` and the `VERSION` register) and writes the committed seed's image with its release record (SHA-256, tool versions, rebuild command, and each port's `INGRESS_CAL` beside the routed arrival of its SFD event). Release 2.0.1, seed 1: grade 8 (run 123) 859d20932bdc6b36687bc31c507d1f514fe28133aac1b3fb12401e3df39aa10c, grade 7 (run 131) f922807de7affc3a0fb5a5719dfddc9b54730fb70f1f3415970b03ee70a0e190. Release 2.0.0, seed 1: grade 7 (run 119) 4a137297e16c5f8644a8db1a9bcd12495b3031630945a05801f5d69e44d3789a, grade 8 (run 120) d33a47fd31c84ed22b8d494979d28acca91e80a16a2fe81de36bf1bbdfa74820. Release 1.0.0, seed 1 of run 43: 0dc7e2b9db170b225c261e62b112fdedf4f13d76472167e4cb0b24e7f9396837 |
-| Reproducibility | release 2.0.1: `make synth` on the release's tree gives the netlist of runs 123 and 124 byte for byte (SHA-256 73e7355f...); the image was not built a second time. Release 2.0.0: seed 1 at grade 7 built again from a fresh clone of commit 8ab6024 (`make pnr SEED=1 SPEED=7` and `make bitstream-seed-1 SPEED=7`, 33 min) gave the image of run 119, SHA-256 4a137297.... Release 1.0.0: a second build of seed 1 from another fresh clone of commit f3afbe3 (35 min 30 s) gave the same image, SHA-256 0dc7e2b9..., as run 43, and so did run 45 from a clone of the tag (`runs/release_1_0.md`) |
+| Reproducibility | release 2.0.1: `make synth` on the release's tree gives the netlist of runs 123, 124 and 131 byte for byte (SHA-256 73e7355f...); the grade 7 image built again from a fresh clone of commit 1380425 (`make synth`, `make pnr SEED=1 SPEED=7`, `make bitstream-seed-1 SPEED=7`) is that of run 131, SHA-256 f922807d...; the grade 8 image was not built a second time. Release 2.0.0: seed 1 at grade 7 built again from a fresh clone of commit 8ab6024 (`make pnr SEED=1 SPEED=7` and `make bitstream-seed-1 SPEED=7`, 33 min) gave the image of run 119, SHA-256 4a137297.... Release 1.0.0: a second build of seed 1 from another fresh clone of commit f3afbe3 (35 min 30 s) gave the same image, SHA-256 0dc7e2b9..., as run 43, and so did run 45 from a clone of the tag (`runs/release_1_0.md`) |
 | Pin timing on the released routing | `scripts/check_pins.py` on every release seed (`make release-check`), with G over 0 to 0.5 ns (assumed): run 43 seeds 1 and 2 pass with RGMII receive worst setup 0.041 ns (port 3) and hold 0.427 ns (port 2), RGMII transmit 0.266 ns, link receive sweep 0.048 ns, link transmit 0.044 ns; `INGRESS_CAL` 1, 1, 1, 2, 1, 2, 2, 2 ns for ports 0 to 7 (`doc/handoff.rst`). The receive clock routes of ports 6 and 7 are bound before placement and are the same on every seed. At grade 7, from the receive inputs of ports 6 and 7 routed alone and the routes of run 35 for ports 0 to 5: worst setup 0.030 ns (port 7), hold 0.222 ns (port 3) (`runs/pin_timing.md`); on the main line the receive clocks of ports 2, 3, 5, 6 and 7 are bound, and with the taps of commit 9e80c07 (49 and 52 for ports 3 and 5) every seed of runs 86 and 87 passes at both grades (worst receive setup 0.030 ns), `INGRESS_CAL` unchanged (`doc/pins.rst`) |
 | Release 2.0.1, grade 8 | **meets every clock.** `make release` (run 123, fresh clone of commit 5e70526, netlist SHA-256 73e7355f..., that of the release commit): all four seeds pass every check; the committed seed 1 gives clk_core 89.77 MHz of 78.125, clk_ref 128.14 of 125, receive clocks 149.52 to 180.70, link word clocks 148.96 (transmit) and 151.17 (receive); the lowest of the four seeds are clk_core 84.25 and clk_ref 126.89 (seed 2) and the receive clocks 131.10 (seed 6, port 0). Hold (13 clocks, `clk_ref_90` with its 24 synchronizer inputs among them, worst 0.317 ns), the crossing check (6,768 paths, 0 errors; SFD events 0.91 to 1.19 ns of 8 ns on seed 1, 0.76 to 1.61 on the four; every TXC reset a reset synchronizer, no related-clocks crossing) and the pins: RGMII receive setup 0.030 ns (port 3), hold 0.427 ns (port 2), RGMII transmit 0.266 ns, link receive sweep 0.048 ns, link transmit 0.044 ns; `INGRESS_CAL` 1, 1, 1, 2, 1, 2, 2, 2, as in 2.0.0 (`runs/full_size.md`, runs 121 to 130) |
 | Release 2.0.1, grade 7 | **meets every clock.** `make release SPEED=7` (run 131, fresh clone of commit 64a5cdc with run 124's synthesis and seed 1, netlist SHA-256 73e7355f...): the committed seed 1 gives clk_core 78.18 MHz of 78.125, clk_ref 127.15 of 125, receive clocks 146.95 to 170.24, link word clocks 128.27 (transmit) and 126.28 (receive); seed 7 81.54, 125.34, 134.92 to 155.35, 133.99 and 126.57. Seed 3 misses clk_core (77.92), clk_ref (123.64) and the link transmit word clock (124.72), seed 5 clk_ref (124.53) and port 0's receive clock (124.18). Hold (13 clocks, worst 0.363 ns), the crossing check (6,768 paths, 0 errors; SFD events 0.90 to 1.55 ns of 8 ns) and the pins pass on all four seeds: RGMII receive setup 0.030 ns (port 7) and hold 0.306 ns (port 3), RGMII transmit 0.293 ns, link receive sweep 0.007 ns, link transmit 0.038 ns; `INGRESS_CAL` 1, 1, 1, 2, 1, 2, 2, 2. `release: PASS`. On the same netlist seeds 2 and 6 miss the link receive word clock (124.63) and clk_core (77.12), and seed 4 stays in the heap placer's fifth analytical iteration (runs 124 and 130) (`runs/full_size.md`, runs 121 to 131) |
@@ -111,7 +111,7 @@ release 1.0.0's where they name earlier runs.
 | Release 2.0.0, grade 8 | **meets every clock.** `make release` on the same netlist (run 120, fresh clone of commit 2f7761b): all four seeds pass every check; seed 1 clk_core 90.67 MHz, clk_ref 144.93, receive clocks 153.80 to 188.68, link word clocks 142.55 (transmit) and 160.75 (receive); the lowest of the four seeds are clk_core 83.04 (seed 6) and clk_ref 126.14 (seed 6). Hold worst 0.317 ns, crossings 0 errors, pins: receive setup 0.030 ns (port 3), hold 0.427 ns (port 2); `INGRESS_CAL` 1, 1, 1, 2, 1, 2, 2, 2. Earlier grade 8 passes of the main line: runs 81, 85, 89, 93, 95, 97, 107, 115 (commit 6ef3703) and 118 (commit 2e02266) |
 | Formats (link word, blocks, records, credits, registers) | fixed in `doc/interface.rst` and `doc/specification.rst`; the four behaviours that the register cases found open are decided there, each with a case |
 | Reference model | `make -C model test` (in CI): passes in CI (`reference model` stage) |
-| Link-protocol models | `make model` at commit 211d55f (the models and RTL of the release): the eight runs pass, four of them exhaustive, and all 16 planted faults are caught, in 17 min 12 s with three threads. The models describe the link receiver's counter check, its clearing of the counter on a new sync while aligned and its lock-loss report after a reset |
+| Link-protocol models | `make model THREADS=12` at commit e3baac2 (the RTL of release 2.0.1): the eight runs pass, four of them exhaustive, and all 16 planted faults are caught, in 4 min 18 s (`doc/link_model.rst`). The models describe the link receiver's counter check, its clearing of the counter on a new sync while aligned and its lock-loss report after a reset; the repairs of 2.0.1 do not touch the link's protocol |
 | Lint | Verilator `-Wall`, yosys `read_slang` and an Icarus build of the four-state testbench, in CI: clean |
 | Pin plan | `scripts/check_lpf.py` (in CI): 147 ports, 0 errors, eleven planted faults caught; `doc/pin_table.rst` is generated from the LPF and checked in CI |
 | Four-state run, Icarus 13 | release 2.0.1: `make -C tb xcheck` at commit 6515d94 (RTL of the release) passes: the Icarus testbench's own far ends train the link (up 182.0 us after reset) and pass 24 register requests and 9 frames each way, and 241,384 samples of every output from 3 to 244.4 us hold no X or Z, in 123 s; three planted faults (a register without reset in the link framer, the receive MAC and the transmit MAC) fail it (`runs/four_state.md`). Release 1.0.0 and 2.0.0: the idle run of commit 211d55f (RTL of commit 459ce0f), 400 samples from 20 to 60 us, inputs idle |
@@ -407,9 +407,7 @@ Every missed target, failing test, unbuilt part and weakness known:
   arms of `fcs_mask`, `member` and `beyond_mask`. Verilator counts the arms
   of these table functions as never reached although `parity_receive_data`
   passes with the flagged words' FCS bytes inverted at the host and every
-  merged word calls `beyond_mask`; why was not found. The link-protocol models last ran at
-  commit 211d55f; the repairs do not touch the link's protocol, and the
-  models were not run again (rumur is not installed on this machine).
+  merged word calls `beyond_mask`; why was not found.
 - CI's time passes its aim of twenty minutes on a loaded machine: 19 min
   11 s at commit cb8618f beside one place-and-route run, but 55 min
   38 s at commit 1ee4376 with load averages up to 58, where the short
