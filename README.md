@@ -92,7 +92,8 @@ for byte that of the release commit (SHA-256 73e7355f...).
 grade 7 set 1, 3, 5 and 7 (run 131, commit 64a5cdc); the set was taken
 after seeds 2 and 6 of the grade 8 set missed on this netlist and seed 4
 did not leave placement (run 124). 2.0.1 is tagged `v2.0.1` on the
-commit that first holds this sentence; the commits after 64a5cdc change
+commit that first holds this sentence, whose README gives all its
+sign-off figures; the commits after 64a5cdc change
 records, documents and the `make results` target only. The long run, the coverage run, the gate-level
 run and the four-state run ran on the release RTL. The rows below give
 2.0.1's figures where they name runs 121 to 131 or commits from 81b8957
@@ -105,7 +106,7 @@ release 1.0.0's where they name earlier runs.
 | Bitstream | `make release` packs every routed seed with `ecppack --usercode` of the release number (0x00020001 for 2.0.1, as in `VERSION` and the `VERSION` register) and writes the committed seed's image with its release record (SHA-256, tool versions, rebuild command, and each port's `INGRESS_CAL` beside the routed arrival of its SFD event). Release 2.0.1, seed 1: grade 8 (run 123) 859d20932bdc6b36687bc31c507d1f514fe28133aac1b3fb12401e3df39aa10c, grade 7 (run 131) f922807de7affc3a0fb5a5719dfddc9b54730fb70f1f3415970b03ee70a0e190. Release 2.0.0, seed 1: grade 7 (run 119) 4a137297e16c5f8644a8db1a9bcd12495b3031630945a05801f5d69e44d3789a, grade 8 (run 120) d33a47fd31c84ed22b8d494979d28acca91e80a16a2fe81de36bf1bbdfa74820. Release 1.0.0, seed 1 of run 43: 0dc7e2b9db170b225c261e62b112fdedf4f13d76472167e4cb0b24e7f9396837 |
 | Reproducibility | release 2.0.1: `make synth` on the release's tree gives the netlist of runs 123, 124 and 131 byte for byte (SHA-256 73e7355f...); the grade 7 image built again from a fresh clone of commit 1380425 (`make synth`, `make pnr SEED=1 SPEED=7`, `make bitstream-seed-1 SPEED=7`) is that of run 131, SHA-256 f922807d...; the grade 8 image was not built a second time. Release 2.0.0: seed 1 at grade 7 built again from a fresh clone of commit 8ab6024 (`make pnr SEED=1 SPEED=7` and `make bitstream-seed-1 SPEED=7`, 33 min) gave the image of run 119, SHA-256 4a137297.... Release 1.0.0: a second build of seed 1 from another fresh clone of commit f3afbe3 (35 min 30 s) gave the same image, SHA-256 0dc7e2b9..., as run 43, and so did run 45 from a clone of the tag (`runs/release_1_0.md`) |
 | Pin timing on the released routing | `scripts/check_pins.py` on every release seed (`make release-check`), with G over 0 to 0.5 ns (assumed): run 43 seeds 1 and 2 pass with RGMII receive worst setup 0.041 ns (port 3) and hold 0.427 ns (port 2), RGMII transmit 0.266 ns, link receive sweep 0.048 ns, link transmit 0.044 ns; `INGRESS_CAL` 1, 1, 1, 2, 1, 2, 2, 2 ns for ports 0 to 7 (`doc/handoff.rst`). The receive clock routes of ports 6 and 7 are bound before placement and are the same on every seed. At grade 7, from the receive inputs of ports 6 and 7 routed alone and the routes of run 35 for ports 0 to 5: worst setup 0.030 ns (port 7), hold 0.222 ns (port 3) (`runs/pin_timing.md`); on the main line the receive clocks of ports 2, 3, 5, 6 and 7 are bound, and with the taps of commit 9e80c07 (49 and 52 for ports 3 and 5) every seed of runs 86 and 87 passes at both grades (worst receive setup 0.030 ns), `INGRESS_CAL` unchanged (`doc/pins.rst`) |
-| Release 2.0.1, grade 8 | **meets every clock.** `make release` (run 123, fresh clone of commit 5e70526, netlist SHA-256 73e7355f..., that of the release commit): all four seeds pass every check; the committed seed 1 gives clk_core 89.77 MHz of 78.125, clk_ref 128.14 of 125, receive clocks 149.52 to 180.70, link word clocks 148.96 (transmit) and 151.17 (receive); the lowest of the four seeds are clk_core 84.25 and clk_ref 126.89 (seed 2) and the receive clocks 131.10 (seed 6, port 0). Hold (13 clocks, `clk_ref_90` with its 24 synchronizer inputs among them, worst 0.317 ns), the crossing check (6,768 paths, 0 errors; SFD events 0.91 to 1.19 ns of 8 ns on seed 1, 0.76 to 1.61 on the four; every TXC reset a reset synchronizer, no related-clocks crossing) and the pins: RGMII receive setup 0.030 ns (port 3), hold 0.427 ns (port 2), RGMII transmit 0.266 ns, link receive sweep 0.048 ns, link transmit 0.044 ns; `INGRESS_CAL` 1, 1, 1, 2, 1, 2, 2, 2, as in 2.0.0 (`runs/full_size.md`, runs 121 to 130) |
+| Release 2.0.1, grade 8 | **meets every clock.** `make release` (run 123, fresh clone of commit 5e70526, netlist SHA-256 73e7355f..., that of the release commit): all four seeds pass every check; the committed seed 1 gives clk_core 89.77 MHz of 78.125, clk_ref 128.14 of 125, receive clocks 149.52 to 180.70, link word clocks 148.96 (transmit) and 151.17 (receive); the lowest of the four seeds are clk_core 84.25 and clk_ref 126.89 (seed 2) and the receive clocks 131.10 (seed 6, port 0). Hold (13 clocks, `clk_ref_90` with its 24 synchronizer inputs among them, worst 0.317 ns), the crossing check (6,768 paths, 0 errors; SFD events 0.91 to 1.19 ns of 8 ns on seed 1, 0.76 to 1.61 on the four; every TXC reset a reset synchronizer, no related-clocks crossing) and the pins: RGMII receive setup 0.030 ns (port 3), hold 0.427 ns (port 2), RGMII transmit 0.266 ns, link receive sweep 0.048 ns, link transmit 0.044 ns; `INGRESS_CAL` 1, 1, 1, 2, 1, 2, 2, 2, as in 2.0.0 (`runs/full_size.md`, runs 121 to 131) |
 | Release 2.0.1, grade 7 | **meets every clock.** `make release SPEED=7` (run 131, fresh clone of commit 64a5cdc with run 124's synthesis and seed 1, netlist SHA-256 73e7355f...): the committed seed 1 gives clk_core 78.18 MHz of 78.125, clk_ref 127.15 of 125, receive clocks 146.95 to 170.24, link word clocks 128.27 (transmit) and 126.28 (receive); seed 7 81.54, 125.34, 134.92 to 155.35, 133.99 and 126.57. Seed 3 misses clk_core (77.92), clk_ref (123.64) and the link transmit word clock (124.72), seed 5 clk_ref (124.53) and port 0's receive clock (124.18). Hold (13 clocks, worst 0.363 ns), the crossing check (6,768 paths, 0 errors; SFD events 0.90 to 1.55 ns of 8 ns) and the pins pass on all four seeds: RGMII receive setup 0.030 ns (port 7) and hold 0.306 ns (port 3), RGMII transmit 0.293 ns, link receive sweep 0.007 ns, link transmit 0.038 ns; `INGRESS_CAL` 1, 1, 1, 2, 1, 2, 2, 2. `release: PASS`. On the same netlist seeds 2 and 6 miss the link receive word clock (124.63) and clk_core (77.12), and seed 4 stays in the heap placer's fifth analytical iteration (runs 124 and 130) (`runs/full_size.md`, runs 121 to 131) |
 | Release 2.0.0, grade 7 | **meets every clock.** `make release SPEED=7` (run 119, fresh clone of commit 2f7761b, netlist SHA-256 33b87a18..., that of commit 8ab6024): the committed seed 1 gives clk_core 78.89 MHz of 78.125, clk_ref 128.87 of 125, receive clocks 125.22 to 166.53, link word clocks 129.38 (transmit) and 138.12 (receive); seed 2 82.80, 127.19, 128.57 to 144.22, 135.57 and 128.82; seeds 4 and 6 miss clk_ref (122.55 and 124.04) and seed 4 port 0's receive clock (124.94). Hold (13 clocks, worst 0.295 ns), the crossing check (6,750 paths, 0 errors) and the pins pass on all four seeds: RGMII receive setup 0.030 ns (port 7) and hold 0.306 ns (port 3), RGMII transmit 0.293 ns, link receive sweep 0.007 ns, link transmit 0.038 ns; `INGRESS_CAL` 1, 1, 1, 2, 1, 2, 2, 2. `release: PASS` (`runs/full_size.md`, runs 111 to 120; `runs/grade7.md`). Earlier grade 7 runs passed with one seed at most (runs 76 to 117) |
 | Release 2.0.0, grade 8 | **meets every clock.** `make release` on the same netlist (run 120, fresh clone of commit 2f7761b): all four seeds pass every check; seed 1 clk_core 90.67 MHz, clk_ref 144.93, receive clocks 153.80 to 188.68, link word clocks 142.55 (transmit) and 160.75 (receive); the lowest of the four seeds are clk_core 83.04 (seed 6) and clk_ref 126.14 (seed 6). Hold worst 0.317 ns, crossings 0 errors, pins: receive setup 0.030 ns (port 3), hold 0.427 ns (port 2); `INGRESS_CAL` 1, 1, 1, 2, 1, 2, 2, 2. Earlier grade 8 passes of the main line: runs 81, 85, 89, 93, 95, 97, 107, 115 (commit 6ef3703) and 118 (commit 2e02266) |
