@@ -397,8 +397,8 @@ Observer                   Delay       Value in the reference cycle ``k``
 stamp and correction       two cycles  the leaf copy shows the counter of cycle ``k - 2``
 =========================  ==========  ============================================================
 
-A request to the reference domain waits while the time of day alone is held
-in reset by ``RESET[9]``, and is then executed and answered normally, so a
+A ``TOD_CMD`` write waits while the time of day alone is held in reset by
+``RESET[9]``, and is then executed and answered normally, so a
 ``TOD_CMD`` write right behind ``RESET[9]`` is applied once the time of day
 is out of reset. A ``TOD_CMD`` write while the whole reference domain is in
 reset ends with the error flag, and the command is applied when the domain
