@@ -192,13 +192,20 @@ module rx_mac
   logic        frame_rx_error;
   logic        preamble_error;      // RX_ER on a byte ahead of the SFD
   logic        frame_dropped;       // buffer full or not ready
+  logic        discard_error;       // RX_DV period with RX_ER ended without an SFD
 
   // RX_ER on a preamble byte or on the SFD marks the frame that follows
-  // as errored too, as it does on any byte after the SFD.
+  // as errored too, as it does on any byte after the SFD. A byte ahead of
+  // the SFD other than 0x55 discards the rest of the RX_DV period, so an
+  // RX_ER seen before that period ends is counted when RX_DV falls.
   always_ff @(posedge clk or posedge rst_local)
     if (rst_local)                    preamble_error <= 1'b0;
     else if (!gmii_dv || sfd_seen)    preamble_error <= 1'b0;
     else if (gmii_er)                 preamble_error <= 1'b1;
+
+  always_ff @(posedge clk or posedge rst_local)
+    if (rst_local) discard_error <= 1'b0;
+    else           discard_error <= preamble_error && !gmii_dv && state != FRAME;
 
   always_ff @(posedge clk or posedge rst_local)
     if (rst_local) begin
@@ -409,7 +416,7 @@ module rx_mac
       count_event[4] <= finish && !finish_rx_error && finish_oversize;
       count_event[5] <= finish && sized && !finish_fcs_bad && !finish_commit;
       count_event[6] <= finish_commit && frame_no_stamp;
-      count_event[7] <= finish && finish_rx_error;
+      count_event[7] <= finish && finish_rx_error || discard_error;
     end
 
   always_ff @(posedge clk or posedge rst_local)
@@ -436,6 +443,11 @@ module rx_mac
   always @(posedge clk)
     if (frame_byte && below_max != (byte_count < 11'(MAX_FRAME)))
       $error("rx_mac: below_max differs from the byte count %0d", byte_count);
+
+  // a discarded period and a frame never end in the same cycle
+  always @(posedge clk)
+    if (discard_error && finish)
+      $error("rx_mac: a discarded RX_ER period ends with a frame's verdict");
 
   always @(posedge clk)
     if (gmii_parity != ^gmii_data)
