@@ -131,7 +131,7 @@ Step  Host                                                            Adapter   
                                                                       100 us after it has aligned. Both ends reach lock and carry records within 1 ms, and the    training rules. Specification, Budgets
                                                                       testbench sees lock 182 us after reset
 3     takes its starting counts from the adapter's first good block   ``limit_c`` of each port, the spent count and the register count in the side channel        interface note, Credits
-4     reads ``ID`` and ``VERSION``, then ``STATUS``                   ``0x484E4943``, ``0x00020001``. ``STATUS``: receiver state 2 (locked), far lock, PLL A and  interface note, Registers
+4     reads ``ID`` and ``VERSION``, then ``STATUS``                   ``0x484E4943``, ``0x00020002``. ``STATUS``: receiver state 2 (locked), far lock, PLL A and  interface note, Registers
                                                                       PLL B lock, the receive clock of every PHY that runs, and port ready
 5     waits 13.4 ms after the first lock, then sets the PHYs by MDIO  ``phy_rst_n`` rises 13.4 ms after the system reset, which ends before the lock. One MDIO    interface note, Registers and Where
                                                                       access at a time, holding the requests behind it                                            requests meet

@@ -298,7 +298,7 @@ Global registers, core domain unless noted:
 Address      Name                 Access  Reset           Fields
 ===========  ===================  ======  ==============  =======================================================================================================================================================================================================================================
 ``0x0000``   ``ID``               RO      ``0x484E4943``
-``0x0001``   ``VERSION``          RO      ``0x00020001``
+``0x0001``   ``VERSION``          RO      ``0x00020002``
 ``0x0002``   ``SCRATCH``          RW      0
 ``0x0003``   ``RESET``            RW      0               ``[7:0]`` port ``p`` held in reset while set. ``[8]`` link reset, ``[9]`` time-of-day reset, both self-clearing
 ``0x0004``   ``STATUS``           RO                      ``[1:0]`` receiver state (0 searching, 1 aligned, 2 locked), ``[2]`` far lock, ``[3]`` far pause, ``[4]`` pause sent, ``[5]`` PLL A lock, ``[6]`` PLL B lock, ``[15:8]`` port ``p`` receive clock running, ``[23:16]`` port ``p`` ready

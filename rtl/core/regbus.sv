@@ -80,7 +80,7 @@ module regbus
   reset_local config_reset (.clk, .rst_in(rst_local), .rst_out(rst_config));
 
   localparam logic [31:0] ID_VALUE      = 32'h484E_4943;
-  localparam logic [31:0] VERSION_VALUE = 32'h0002_0001;
+  localparam logic [31:0] VERSION_VALUE = 32'h0002_0002;
   localparam int          RESET_PULSE   = 8;            // core cycles
   localparam int          STAT_LATENCY  = 1;            // read pulse to value, owner cycles
 

@@ -814,7 +814,7 @@
 
     // IDENTITY AND SCRATCH
     expect_reg(R_ID, 32'h484E4943, "ID");
-    expect_reg(R_VERSION, 32'h00020001, "VERSION");
+    expect_reg(R_VERSION, 32'h00020002, "VERSION");
     patterns = '{32'hFFFF_FFFF, 32'h0, 32'h5A5A_A5A5, 32'h8000_0001};
     foreach (patterns[i]) begin
       reg_write(R_SCRATCH, patterns[i]);

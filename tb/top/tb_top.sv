@@ -676,7 +676,7 @@ module tb_top;
     int unsigned value;
     bit flagged;
     expect_reg(R_ID, 32'h484E4943, "ID");
-    expect_reg(R_VERSION, 32'h00020001, "VERSION");
+    expect_reg(R_VERSION, 32'h00020002, "VERSION");
     reg_write(R_SCRATCH, 32'hA5C3_0F96);
     expect_reg(R_SCRATCH, 32'hA5C3_0F96, "SCRATCH");
     reg_write(R_SCRATCH, 32'h0);

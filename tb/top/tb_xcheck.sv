@@ -838,7 +838,7 @@ module tb_xcheck;
     expect_register(16'h0000, 32'h484E_4943, "ID");
     for (int p = 0; p < PORTS; p++)
       if (down_frames_of(p) > 1) u_host.send_frame(p);
-    expect_register(16'h0001, 32'h0002_0001, "VERSION");
+    expect_register(16'h0001, 32'h0002_0002, "VERSION");
     write_register(16'h0002, 32'hA5C3_0F96);
     expect_register(16'h0002, 32'hA5C3_0F96, "SCRATCH");
     expect_register(16'h0462, {16'h0, mdio_value(5'd3, 5'd2)}, "MDIO PHY 3 register 2");
