@@ -330,9 +330,11 @@ counted once, by the first that applies of ``RX_ERRORS``, ``RX_RUNTS`` or
 ``RX_OVERSIZE``, ``RX_FCS_ERRORS``, ``RX_OVERFLOW`` (which includes frames that
 arrive while the buffer is not ready), and otherwise ``RX_FRAMES`` and
 ``RX_BYTES``. ``RX_NO_STAMP`` counts delivered frames that carry the
-no-time-stamp flag. Bytes before the SFD other than ``0x55`` end the frame
-uncounted. An SFD starts a frame after any number of ``0x55`` bytes, none
-included.
+no-time-stamp flag. A byte before the SFD other than ``0x55`` discards the
+rest of its RX_DV period. An RX_DV period that carries no frame is counted
+once in ``RX_ERRORS`` if RX_ER is asserted on any of its bytes, whatever
+their values, and is not counted otherwise. An SFD starts a frame after any
+number of ``0x55`` bytes, none included.
 
 ========  =================  ======  ======  =============================================================================================================================================
 Offset    Name               Access  Domain  Fields

@@ -1,5 +1,19 @@
 # Change log
 
+## 2.0.2
+
+A repair of release 2.0.1, with the images of both grades laid out again.
+The `VERSION` register reads 0x00020002.
+
+- Receive MAC: an RX_DV period that a byte other than 0x55 ahead of the
+  SFD discards is counted once in `RX_ERRORS` when RX_ER is asserted on
+  any of its bytes, so RX_ER on a preamble byte counts whatever the value
+  of that byte.
+- Top-level testbench: a case with RX_ER on preamble bytes carrying 0x0E,
+  0x00, 0xFF, 0x1F and 0x5D.
+- Interface note: only a `TOD_CMD` write waits while the time of day
+  alone is held in reset by `RESET[9]`.
+
 ## 2.0.1
 
 Repairs of release 2.0.0, with the images of both grades laid out again
