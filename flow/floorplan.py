@@ -58,8 +58,12 @@ MERGE_GROUPS = {"merge west": (0, 1, 7), "merge middle": (2, 3), "merge east": (
 # could not legalise the bound cells on three of eight seeds of runs 70
 # and 71 and on five of runs 72 and 73, and at 35 % every seed was placed
 # (runs 74 and 75). With the far ends bound, 38 % is about the least at
-# which the three regions fit side by side in the band.
-MERGE_FILL = 0.38
+# which the three regions fit side by side in the band. The band's height
+# follows the top regions' depth, which a few dozen cells more in the
+# largest port move by a row, so the merge regions then take the least of
+# the fills below at which they fit (a row less left them one column short
+# at 38 % on the netlist of release 2.0.2).
+MERGE_FILLS = (0.38, 0.39, 0.40)
 PIPE_FAR = re.compile(r"^port\[(\d)\]\.u_rx_pipe\.(entries|read_pointer|write_pointer|move|write_)")
 GROUP_REGISTER = re.compile(r"^u_packer\.group_(word|tag)\[")
 OUT_DATA = re.compile(r"^port\[(\d)\]\.u_rx_pipe\.out_data")
@@ -436,20 +440,29 @@ def plan(context):
     # centred on its sources' ports.
     low, high = boxes["link rx"][2] + 1, boxes["link tx"][0] - 1
     rows = (top, bottom)
-    widths = {name: fabric.least_width(need[name] / MERGE_FILL, *rows) for name in MERGE_GROUPS}
-    while True:
-        spans = spread([(name, sum(centre[p] for p in ports) / len(ports), widths[name])
-                        for name, ports in MERGE_GROUPS.items()], low, high)
-        short = [name for name in MERGE_GROUPS
-                 if need[name] > MERGE_FILL * fabric.capacity((spans[name][0], top, spans[name][1], bottom))]
-        if not short:
+    for merge_fill in MERGE_FILLS:
+        widths = {name: fabric.least_width(need[name] / merge_fill, *rows) for name in MERGE_GROUPS}
+        spans = None
+        while sum(widths.values()) <= high - low + 1:
+            spans = spread([(name, sum(centre[p] for p in ports) / len(ports), widths[name])
+                            for name, ports in MERGE_GROUPS.items()], low, high)
+            short = [name for name in MERGE_GROUPS
+                     if need[name] > merge_fill * fabric.capacity((spans[name][0], top, spans[name][1], bottom))]
+            if not short:
+                break
+            spans = None
+            for name in short:
+                widths[name] += 1
+        if spans:
             break
-        for name in short:
-            widths[name] += 1
+    if not spans:
+        raise SystemExit(f"floorplan: the merge groups do not fit side by side in X{low}..{high} "
+                         f"Y{top}..{bottom} at {MERGE_FILLS[-1]:.0%}")
+    print(f"floorplan: merge groups at {merge_fill:.0%} in X{low}..{high} Y{top}..{bottom}")
     for name in MERGE_GROUPS:
         boxes[name] = (spans[name][0], top, spans[name][1], bottom)
 
-    return fabric, boxes, members, need, memory_plan(context, fabric, centre, edge)
+    return fabric, boxes, members, need, merge_fill, memory_plan(context, fabric, centre, edge)
 
 
 # BLOCK RAM
@@ -515,7 +528,7 @@ def memory_plan(context, fabric, centre, edge):
 
 # APPLY
 def apply(context):
-    fabric, boxes, members, need, memories = plan(context)
+    fabric, boxes, members, need, merge_fill, memories = plan(context)
     report = []
     for name, memory in memories.items():
         region = name.replace(" ", "_")
@@ -550,7 +563,7 @@ def apply(context):
               f"places ({fill:.0%})")
         if not bound:
             raise SystemExit(f"floorplan: region {name} got no cells")
-        limit = MERGE_FILL if name in MERGE_GROUPS else PORT_FILL if name.startswith("port") else FILL
+        limit = merge_fill if name in MERGE_GROUPS else PORT_FILL if name.startswith("port") else FILL
         if fill > limit + 0.005:
             raise SystemExit(f"floorplan: region {name} is {fill:.0%} full")
         report.append({"name": name, "box": box, "demand": need[name], "capacity": capacity, "cells": bound})
