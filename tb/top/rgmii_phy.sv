@@ -118,7 +118,8 @@ module rgmii_phy #(
         frame = phy_queue[PORT].pop_front();
         phy_busy[PORT] = 1'b1;
         for (int i = 0; i < 7; i++)
-          send_byte(i == frame.preamble_fault ? 8'h5D : 8'h55, 1'b1, 1'b0, null, i == frame.preamble_error_at);
+          send_byte(i == frame.preamble_fault ? 8'h5D : i == frame.preamble_error_at ? frame.preamble_error_value : 8'h55,
+                    1'b1, 1'b0, null, i == frame.preamble_error_at);
         if (frame.held) send_held_sfd(frame);
         else send_byte(8'hD5, 1'b1, 1'b1, frame, frame.preamble_error_at == 7);
         if (frame.kind == KIND_GOOD) up_expected[PORT].push_back(frame);

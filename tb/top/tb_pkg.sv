@@ -51,6 +51,7 @@ package tb_pkg;
     int           error_at = -1;   // byte sent with RX_ER
     int           preamble_fault = -1;  // preamble byte sent as 0x5D
     int           preamble_error_at = -1;  // preamble byte sent with RX_ER, 7 for the SFD
+    byte unsigned preamble_error_value = 8'h55;  // value of that byte if it is a preamble byte
     bit           held;            // preamble runs on until sfd_cue of its port
     bit           stamp_required;  // SFD placed for the ingress stamp, so it must be stamped
     bit           one_step;
