@@ -7,6 +7,7 @@
       "ingress_stamp_high_load_calibrated": begin fork case_ingress_stamp_high_load_calibrated(); join_none wait fork; end
       "tod_cmd_behind_reset":    begin fork case_tod_cmd_behind_reset(); join_none wait fork; end
       "rx_error_preamble":       begin fork case_rx_error_preamble(); join_none wait fork; end
+      "rx_error_preamble_value": begin fork case_rx_error_preamble_value(); join_none wait fork; end
       "tx_discards_port_reset":  begin fork case_tx_discards_port_reset(); join_none wait fork; end
       default: found = 1'b0;
     endcase
@@ -438,6 +439,80 @@
     foreach (values[i]) total += int'(values[i]);
     return total;
   endfunction
+
+  // RX_ER ON A PREAMBLE BYTE OTHER THAN 0x55
+  // Every port receives a good frame with RX_ER on one preamble byte that
+  // is not 0x55, then a good frame. A byte other than 0x55 ahead of the SFD
+  // makes the MAC discard the rest of the RX_DV period, and the RX_ER seen
+  // on that byte must still count the period once in RX_ERRORS and in no
+  // other counter. Between the two, port 4 also receives a frame with 0x5D
+  // in its preamble and no RX_ER, which stays uncounted.
+  localparam int         VALUE_ERROR_AT[PORTS] = '{1, 0, 1, 2, 3, 4, 5, 6};
+  localparam logic [7:0] VALUE_ERROR[PORTS]    = '{8'h0E, 8'h00, 8'hFF, 8'h1F, 8'h5D, 8'h00, 8'hFF, 8'h1F};
+  localparam int         VALUE_CONTRAST_PORT   = 4;
+  localparam int         VALUE_CONTRAST_AT     = 2;
+  localparam int         VALUE_COUNTERS        = 6;
+
+  task automatic case_rx_error_preamble_value();
+    int offsets[VALUE_COUNTERS] = '{P_RX_ERRORS, P_RX_FRAMES, P_RX_RUNTS, P_RX_OVERSIZE, P_RX_FCS_ERRORS,
+                                    P_RX_OVERFLOW};
+    string names[VALUE_COUNTERS] = '{"RX_ERRORS", "RX_FRAMES", "RX_RUNTS", "RX_OVERSIZE", "RX_FCS_ERRORS",
+                                     "RX_OVERFLOW"};
+    int unsigned rises[VALUE_COUNTERS] = '{1, 1, 0, 0, 0, 0};
+    int unsigned counts_before[VALUE_COUNTERS][PORTS], counts_after[VALUE_COUNTERS][PORTS];
+    int unsigned status;
+    int up_before[PORTS];
+    int received_before;
+    string bytes = "";
+
+    // link up, ports ready and idle
+    drain(50 * US);
+    if (!locked()) tb_lib::error("the link is not up ahead of the frames");
+    reg_read(R_STATUS, status);
+    for (int p = 0; p < PORTS; p++)
+      if (!status[16 + p]) tb_lib::error($sformatf("STATUS shows port %0d not ready ahead of the frames", p));
+    for (int c = 0; c < VALUE_COUNTERS; c++) fault_read_counter(offsets[c], counts_before[c]);
+    up_before = up_frames;
+    received_before = hn_host_status(5);
+
+    // frames
+    for (int p = 0; p < PORTS; p++) begin
+      tb_frame frame = tb_lib::plain_frame(1'b0, p, $urandom_range(MIN_FRAME, 200));
+      frame.preamble_error_at = VALUE_ERROR_AT[p];
+      frame.preamble_error_value = VALUE_ERROR[p];
+      frame.kind = KIND_RX_ERROR;
+      phy_queue[p].push_back(frame);
+      if (p == VALUE_CONTRAST_PORT) begin
+        frame = tb_lib::plain_frame(1'b0, p, $urandom_range(MIN_FRAME, 200));
+        frame.preamble_fault = VALUE_CONTRAST_AT;
+        frame.kind = KIND_PREAMBLE;
+        phy_queue[p].push_back(frame);
+      end
+      phy_queue[p].push_back(tb_lib::plain_frame(1'b0, p, $urandom_range(MIN_FRAME, 200)));
+    end
+    drain(200 * US);
+
+    // counters and host
+    for (int c = 0; c < VALUE_COUNTERS; c++) fault_read_counter(offsets[c], counts_after[c]);
+    for (int p = 0; p < PORTS; p++) begin
+      for (int c = 0; c < VALUE_COUNTERS; c++)
+        if (counts_after[c][p] - counts_before[c][p] != rises[c])
+          tb_lib::error($sformatf("port %0d %s rose by %0d over %02x with RX_ER on preamble byte %0d, expected %0d", p,
+                          names[c], counts_after[c][p] - counts_before[c][p], VALUE_ERROR[p], VALUE_ERROR_AT[p],
+                          rises[c]));
+      if (up_frames[p] - up_before[p] != 1)
+        tb_lib::error($sformatf("the host received %0d frames from port %0d, one good frame was sent",
+                        up_frames[p] - up_before[p], p));
+      if (p != 0) bytes = {bytes, ", "};
+      bytes = {bytes, $sformatf("%0d as %02x", VALUE_ERROR_AT[p], VALUE_ERROR[p])};
+    end
+    if (hn_host_status(5) - received_before != PORTS)
+      tb_lib::error($sformatf("the host received %0d frames, %0d good ones were sent", hn_host_status(5) - received_before,
+                      PORTS));
+    check_counters();
+    case_detail = $sformatf(", RX_ER on preamble bytes %s of ports 0 to 7, RX_ERRORS +%0d in all, host frames +%0d", bytes,
+                            fault_sum(counts_after[0]) - fault_sum(counts_before[0]), hn_host_status(5) - received_before);
+  endtask
 
   // TX_DISCARDS ACROSS PORT RESETS
   // Port 7 is held by RESET[7] and two records are sent to it, then it runs

@@ -1447,7 +1447,8 @@ module tb_top;
               "ptp_untouched", "ptp_saturation", "ptp_rollover", "ptp_rate_adjust", "bad_blocks_down",
               "ingress_rate_adjust", "parity_receive_data", "tod_load_step", "ptp_one_step_off", "tod_pps_edge",
               "tod_cmd_read", "resync_while_aligned", "upstream_partial_tail", "ingress_stamp_high_load",
-              "ingress_stamp_high_load_calibrated", "tod_cmd_behind_reset", "rx_error_preamble", "tx_discards_port_reset"};
+              "ingress_stamp_high_load_calibrated", "tod_cmd_behind_reset", "rx_error_preamble", "rx_error_preamble_value",
+              "tx_discards_port_reset"};
     // +cases=a,b,c runs only those cases after power-up, so that groups of
     // cases can run in processes of their own
     begin
