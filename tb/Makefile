@@ -69,7 +69,7 @@ SHORT_GROUPS := registers,single_frame_idle,reg_then_frame_lanes,checksum_deadli
   reset_reference_calibrated bad_blocks_down ingress_rate_adjust,parity_receive_data tod_load_step,ptp_one_step_off,tod_pps_edge,tod_cmd_read \
   resync_while_aligned upstream_partial_tail@pll_b_delay_ps=1550@pll_b_jitter_ps=100 \
   upstream_partial_tail@pll_b_delay_ps=5550@pll_b_jitter_ps=100 ingress_stamp_high_load ingress_stamp_high_load_calibrated \
-  tod_cmd_behind_reset,rx_error_preamble,tx_discards_port_reset
+  tod_cmd_behind_reset,rx_error_preamble,rx_error_preamble_value,tx_discards_port_reset
 
 # upstream_partial_tail runs with PLL B 1,550 and 5,550 ps late and with
 # 100 ps of jitter, where a link word clock edge falls within the jitter of
