@@ -4,12 +4,14 @@
 RTL_PKG   := rtl/common/hn_pkg.sv
 RTL       := $(RTL_PKG) $(filter-out $(RTL_PKG),$(sort $(wildcard rtl/*/*.sv)))
 LPF       := constraints/hn_top.lpf
-# The first seed is the committed one (run 31). Grade 7 releases from
-# 2.0.1 on take seeds 3, 5 and 7 as the other three (run 131; 2, 4 and 6
-# missed on the netlist of 2.0.1, run 124).
-SEED      ?= 1
+# The first seed of SEEDS is the committed one, whose image a release
+# writes: seed 1 at grade 8 (run 31). Grade 7 releases take seeds 1, 3, 5
+# and 7 from 2.0.1 on (run 131; 2, 4 and 6 missed on the netlist of
+# 2.0.1, run 124), and commit seed 7 from 2.0.2 on (seed 1 missed on the
+# netlist of 2.0.2, run 134).
 SPEED     ?= 8
-SEEDS     ?= $(if $(filter 7,$(SPEED)),1 3 5 7,1 2 4 6)
+SEEDS     ?= $(if $(filter 7,$(SPEED)),7 1 3 5,1 2 4 6)
+SEED      ?= $(firstword $(SEEDS))
 PNR_DIR   := build/pnr$(if $(filter-out 8,$(SPEED)),-grade$(SPEED))
 export SPEED
 FLOORPLAN ?= 1
