@@ -85,6 +85,26 @@ The release's RTL differs from this commit's only in the packer (commit
 `scripts/rtl_equiv.sh`; its line count differs by the lines that commit
 adds, and coverage was not measured again on it.
 
+## Release 2.0.2 RTL, commit d984f16
+
+`make -C tb coverage COVERAGE_JOBS=3 JOBS=3` (seed 1) on a fresh clone of
+commit d984f16, whose RTL is the release's, ran the 36 groups of the
+short run, `rx_error_preamble_value` among them, beside eight
+place-and-route runs, the long run and the gate-level run (load average
+12 to 20 on 15 cores), in 59 min 5 s. Every group wrote its data file,
+and every case passed apart from the two listed misses of design review
+G1.
+
+```
+total                                                   3215     3086   96.0
+PASS line coverage 96.0%
+```
+
+The files below 100 % have the figures of commit bd164d4 apart from
+`rx_mac.sv`, which has 204 lines, 202 covered (99.0 %). Its two lines left
+are the preamble state's return to idle when RX_DV falls before the SFD
+and the next-state default.
+
 ## Release 2.0.1 RTL, commit bd164d4
 
 `make -C tb coverage COVERAGE_JOBS=4` (seed 1) on a fresh clone of commit
