@@ -190,9 +190,9 @@ come out the same on every seed (pin and bank plan, RGMII), so the figures
 are those of every release seed at a grade (``scripts/check_pins.py``,
 insertion of each port's receive clock at its IDDRX1F against 0.150 ns
 for ``clk_ref``). They still belong to one bitstream: a host must load
-those of the image that it runs. Releases 2.0.0 and 2.0.1 give the same
-values at each grade (grade 8: runs 120 and 123; grade 7: runs 119, 124
-and 131). Release 1.0.0, for grade 8 only, gave 2.022 and 2.062 ns for ports 3
+those of the image that it runs. Releases 2.0.0, 2.0.1 and 2.0.2 give the
+same values at each grade (grade 8: runs 120, 123 and 133; grade 7: runs
+119, 124, 131 and 134). Release 1.0.0, for grade 8 only, gave 2.022 and 2.062 ns for ports 3
 and 5, whose routes were left to the router then, and the same values.
 
 ====  ==========================  ========================  ==========================  ========================
@@ -216,54 +216,56 @@ Release figures
 
 Each release seed is routed by ``make release`` (grade 8) or ``make release
 SPEED=7`` and judged by ``make release-check``. The release passes at a
-grade when the committed seed 1 and one other pass every check; the
-other seeds are 2, 4 and 6 at grade 8 and 3, 5 and 7 at grade 7. The
-table gives the highest frequency of every clock in MHz and the result of
-the hold, crossing and pin checks for release 2.0.1: run 123 (grade 8, a
-fresh clone of commit 5e70526) and run 131 (grade 7, a fresh clone of
-commit 64a5cdc), whose netlist (SHA-256 73e7355f...) is byte for byte
-that of the release commit. The targets are 78.125 MHz for ``clk_core``
-and 125 MHz for the others; a bold figure misses.
+grade when the committed seed and one other of its set pass every check.
+Grade 8 commits seed 1 of 1, 2, 4 and 6, and grade 7 seed 7 of 7, 1, 3 and
+5. The table gives the highest frequency of every clock in MHz and the
+result of the hold, crossing and pin checks for release 2.0.2: run 133
+(grade 8) and run 134 (grade 7), fresh clones of commit aee8781, whose
+RTL, LPF and flow are the release's (netlist SHA-256 64b9efbb...). The
+targets are 78.125 MHz for ``clk_core`` and 125 MHz for the others; a bold
+figure misses.
 
 =====  ====  ==========  ==========  ===================  ===================  ====  =========  ====
 Grade  Seed  clk_core    clk_ref     Receive clocks       Link word, tx / rx   Hold  Crossings  Pins
 =====  ====  ==========  ==========  ===================  ===================  ====  =========  ====
-8      1     89.77       128.14      149.52 - 180.70      148.96 / 151.17      met   0 errors   pass
-8      2     84.25       126.89      151.33 - 178.57      133.87 / 147.54      met   0 errors   pass
-8      4     86.99       134.63      156.64 - 178.86      146.37 / 154.92      met   0 errors   pass
-8      6     88.83       135.24      131.10 - 174.55      134.77 / 150.22      met   0 errors   pass
-7      1     78.18       127.15      146.95 - 170.24      128.27 / 126.28      met   0 errors   pass
-7      3     **77.92**   **123.64**  133.64 - 160.69      **124.72** / 126.60  met   0 errors   pass
-7      5     79.10       **124.53**  **124.18** - 159.62  125.74 / 130.45      met   0 errors   pass
-7      7     81.54       125.34      134.92 - 155.35      133.99 / 126.57      met   0 errors   pass
+8      1     79.03       125.52      132.07 - 170.01      144.72 / 139.00      met   0 errors   pass
+8      2     87.54       128.30      148.43 - 176.49      155.21 / 156.27      met   0 errors   pass
+8      4     78.39       130.50      131.46 - 189.04      151.68 / 143.06      met   0 errors   pass
+8      6     81.89       136.71      145.52 - 185.74      137.06 / 147.43      met   0 errors   pass
+7      7     78.88       128.68      130.14 - 154.06      126.61 / 132.57      met   0 errors   pass
+7      1     79.67       **124.50**  **115.98** - 146.01  127.55 / 136.91      met   0 errors   pass
+7      3     79.35       125.22      128.65 - 165.56      125.79 / 140.02      met   0 errors   pass
+7      5     79.13       **124.70**  125.03 - 155.23      128.49 / 139.45      met   0 errors   pass
 =====  ====  ==========  ==========  ===================  ===================  ====  =========  ====
 
-On the same netlist grade 7 seeds 2 and 6 miss the link receive word
-clock (124.63) and ``clk_core`` (77.12), and seed 4 does not leave
-placement (run 124). Hold covers 13 clocks, among them
-``clk_ref_90`` with the TXC reset synchronizers (worst slack 0.317 ns at
-grade 8 and 0.363 ns at grade 7), and the crossing check 6,768 register
-paths. The pin check's worst figures are the same on every seed of a
-grade, with the global clock network delay taken over 0 to 0.5 ns
-(assumed): at grade 8 RGMII receive setup 0.030 ns (port 3) and hold
+Hold covers 13 clocks, among them ``clk_ref_90`` with the TXC reset
+synchronizers (worst slack 0.332 ns at grade 8 and 0.363 ns at grade 7),
+and the crossing check 6,768 register paths, with the SFD events at 0.78
+to 2.10 ns of 8 ns. The pin check's worst figures are the same on every
+seed of a grade, with the global clock network delay taken over 0 to 0.5
+ns (assumed): at grade 8 RGMII receive setup 0.030 ns (port 3) and hold
 0.427 ns (port 2), RGMII transmit 0.266 ns, link receive sweep 0.048 ns
 and link transmit 0.044 ns; at grade 7 0.030 ns (port 7), 0.306 ns (port
 3), 0.293, 0.007 and 0.038 ns. The link figures are against an assumed
 host window of +/-0.25 ns.
 
-Resource use of the release netlist: 33,476 LUT4, 7,098 CCU2C, 802
-TRELLIS_DPR16X4 and 55,113 FFs, 141 of the 208 EBRs, 13 of the 56 DCCAs
+Resource use of the release netlist: 33,493 LUT4, 7,098 CCU2C, 802
+TRELLIS_DPR16X4 and 55,121 FFs, 141 of the 208 EBRs, 13 of the 56 DCCAs
 (global clocks) and two of the four PLLs.
 
-The grade 8 image of 2.0.1, seed 1, carries the user code 0x00020001
-(``VERSION`` register) and has SHA-256
-859d20932bdc6b36687bc31c507d1f514fe28133aac1b3fb12401e3df39aa10c, and
-the grade 7 image, seed 1 of run 131, the same user code and SHA-256
-f922807de7affc3a0fb5a5719dfddc9b54730fb70f1f3415970b03ee70a0e190. A
-board runs the image of its part's grade. The images of 2.0.0 (grade 7
+The grade 8 image of 2.0.2, seed 1 of run 133, carries the user code
+0x00020002 (``VERSION`` register) and has SHA-256
+703e1c89d7f8ad7484ed2299c3153c84b135a688d7622a7bea44a5e10290d712, and
+the grade 7 image, seed 7 of run 134, the same user code and SHA-256
+cb0d2a15f046f370a6b190d90ab4ec0aa223d3d3bf49482e722c593af861916d. A
+board runs the image of its part's grade. The images of 2.0.1
+(grade 8 859d20932bdc6b36687bc31c507d1f514fe28133aac1b3fb12401e3df39aa10c,
+grade 7 f922807de7affc3a0fb5a5719dfddc9b54730fb70f1f3415970b03ee70a0e190,
+user code 0x00020001) leave RX_ER on a preamble byte other than 0x55
+uncounted, and those of 2.0.0 (grade 7
 4a137297e16c5f8644a8db1a9bcd12495b3031630945a05801f5d69e44d3789a, grade
 8 d33a47fd31c84ed22b8d494979d28acca91e80a16a2fe81de36bf1bbdfa74820, user
-code 0x00020000) have the faults that 2.0.1 repairs (``CHANGELOG.md``).
+code 0x00020000) have the faults that 2.0.1 repairs too (``CHANGELOG.md``).
 
 Release 1.0.0 (run 43, commit f3afbe3) was built for grade 8 only: seed 1
 gave ``clk_core`` 84.20 MHz and ``clk_ref`` 132.71 MHz, and its image of
@@ -276,8 +278,8 @@ Errata
 These known issues concern the board or the host driver. The full list is
 in the README.
 
-- The grade 7 image of 2.0.1 meets its clocks with little margin:
-  ``clk_core`` at 78.18 MHz against 78.125 (run 131, seed 1). The timing
+- The grade 7 image of 2.0.2 meets its clocks with little margin:
+  ``clk_core`` at 78.88 MHz against 78.125 (run 134, seed 7). The timing
   model is nextpnr's for the LFE5U-85F-7; no part has been measured.
 - The DELAYF and DELAYG step, the direction of DELAYF, the PLL phase
   settings and the start-up order of the link gearing are not confirmed from

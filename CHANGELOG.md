@@ -2,8 +2,9 @@
 
 ## 2.0.2
 
-A repair of release 2.0.1, with the images of both grades laid out again.
-The `VERSION` register reads 0x00020002.
+A repair of release 2.0.1, with the images of both grades laid out again
+by new place-and-route runs. The `VERSION` register reads 0x00020002.
+Grade 7 commits seed 7 of its set 7, 1, 3 and 5.
 
 - Receive MAC: an RX_DV period that a byte other than 0x55 ahead of the
   SFD discards is counted once in `RX_ERRORS` when RX_ER is asserted on
@@ -11,6 +12,8 @@ The `VERSION` register reads 0x00020002.
   of that byte.
 - Top-level testbench: a case with RX_ER on preamble bytes carrying 0x0E,
   0x00, 0xFF, 0x1F and 0x5D.
+- Floorplan: the source merge regions take the least fill of 38, 39 and
+  40 % at which the three fit side by side in the middle band.
 - Interface note: only a `TOD_CMD` write waits while the time of day
   alone is held in reset by `RESET[9]`.
 
