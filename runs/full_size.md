@@ -2767,6 +2767,69 @@ six grade 7 seeds that finished (1 and 7) meet every clock; seed 4 does not
 leave the heap placer. The placement of seed 7 is in
 `full_size_run131_placement.png`.
 
+## Runs 133 and 134: release 2.0.2, RX_ER counted on any preamble byte
+
+The runs are fresh clones of the repair branch. The receive MAC counts an
+RX_DV period that a byte other than 0x55 discards once in `RX_ERRORS`
+when RX_ER marks any of its bytes (a flop per port), and the `VERSION`
+register reads 0x00020002. Synthesis gives 33,493 LUT4 (17 more than
+2.0.1), 7,098 CCU2C, 802 TRELLIS_DPR16X4 and 55,121 FFs (8 more), netlist
+SHA-256 64b9efbb....
+
+The first try of both runs, at commit 213e5ac, stopped every seed in the
+floorplan: `['merge west', 'merge middle', 'merge east'] need more than 82
+places`. Synthesis had moved some 50 cells between the port regions (port
+0 4,664 to 4,716 places, port 2 4,699 to 4,640), so the top regions took
+56 rows instead of 55, the middle band kept 12 rows, the link transmit
+box grew from 22 to 24 columns, and the merge regions needed 83 columns
+at 38 % where 82 were left. From commit aee8781 they take the least fill
+of 38, 39 and 40 % at which they fit. On this netlist that is 39 % (fills
+of 38.4 to 39.0 %), and on 2.0.1's netlist the plan stays at 38 % with
+the same boxes (both checked with the plan alone in nextpnr before
+placement).
+
+Both runs then placed and routed commit aee8781 with four seeds each,
+beside the long run, the coverage run and the gate-level run (load
+average 12 to 20 on 15 cores). `make release` passed at grade 8 with all
+four seeds. At grade 7 seeds 3 and 7 met every clock and seeds 1 and 5
+missed, so `make release SPEED=7` failed on its committed seed 1.
+
+| Grade, seed | clk_core | clk_ref | Receive clocks | Link word, tx / rx | Hold (ns) | SFD events (ns) |
+|---|---|---|---|---|---|---|
+| 8, 1 | 79.03 | 125.52 | 132.07 (port 2) - 170.01 | 144.72 / 139.00 | 0.332 | 0.79 - 1.35 |
+| 8, 2 | 87.54 | 128.30 | 148.43 - 176.49 | 155.21 / 156.27 | 0.332 | 0.78 - 1.42 |
+| 8, 4 | 78.39 | 130.50 | 131.46 - 189.04 | 151.68 / 143.06 | 0.359 | 0.91 - 1.89 |
+| 8, 6 | 81.89 | 136.71 | 145.52 - 185.74 | 137.06 / 147.43 | 0.359 | 0.78 - 2.10 |
+| 7, 1 | 79.67 | **124.50** | **115.98** (port 0) - 146.01 | 127.55 / 136.91 | 0.394 | 0.90 - 1.65 |
+| 7, 3 | 79.35 | 125.22 | 128.65 - 165.56 | 125.79 / 140.02 | 0.391 | 0.90 - 1.61 |
+| 7, 5 | 79.13 | **124.70** | 125.03 (port 0) - 155.23 | 128.49 / 139.45 | 0.394 | 0.90 - 1.63 |
+| 7, 7 | 78.88 | 128.68 | 130.14 - 154.06 | 126.61 / 132.57 | 0.363 | 0.90 - 1.55 |
+
+Every seed passes hold (13 clocks), the crossing check (6,768 paths, 0
+errors) and the pins with the figures of 2.0.1, and `INGRESS_CAL` is 1, 1,
+1, 2, 1, 2, 2, 2 at both grades.
+
+Grade 7 seed 1 misses on two routes of over 6 ns. Port 0's receive
+clock: `wr_reset_ack` of its receive buffer at X42 Y52, in port 1's
+region, through `ready_next` at X13 Y25 and `wr_busy` at X13 Y39 to the
+commit stage's LSR at X34 Y56, 8.62 ns of which 7.39 ns are routes; the
+handshake and commit flops are free and were placed 20 to 30 columns
+from port 0's region. `clk_ref`: port 3's egress rewrite, `word_zero`
+through six LUTs, 8.03 ns with 6.32 ns of routes. Seed 5 misses `clk_ref`
+from the register bus's `held_index` to the time of day's `load_step_sum`
+(8.02 ns). The grade 7 clk_core paths are 12.55 to 12.68 ns, into the
+packer's `last_ports` (seeds 1 and 5), its statistics selection (seed 3)
+and the locator's `s1_ptr` (seed 7). On grade 8 seed 4 (78.39 MHz) it is
+the packer's `pick_cost` into `move`'s carry chain, with a 4.58 ns route
+from `pick_select`.
+
+Seed 1 was the committed seed of the grade 7 set, and 2.0.1 passed with
+it. With the same set, the grade 7 release now commits seed 7 (commit
+796c6d0), the passing seed with the larger least margin (0.97 % on
+clk_core, against seed 3's 0.18 % on clk_ref). `make release SPEED=7`
+on run 134's clone at that commit placed and routed seeds 1 and 5 again,
+because a seed that misses leaves no stage stamp.
+
 ## Next
 
 - Grade 7 of release 2.0.1 passes with two of the six seeds that
