@@ -223,6 +223,14 @@ Run                     Content                                               Bo
                         port resets and lock-loss reports in any cycle
 ======================  ====================================================  =====  =========  ========  =====
 
+At commit a1d18cf, whose RTL is that of release 2.0.2, ``make model
+THREADS=4`` from a clean build folder beside place-and-route runs passed
+in 6 min 2 s with rumur 2025.02.02: the eight runs end without error
+(``link_live`` 65,872 states, ``link_up_live`` 195,224, ``link_reset``
+456,388, ``link_restart_live`` 271,176, ``link_down`` 2,757,763,
+``link_restart`` 2,367,918, ``link_up`` 361,151, ``commit`` 5,399,930)
+and all 16 planted faults are caught.
+
 At commit e3baac2, whose RTL is that of release 2.0.1, ``make model
 THREADS=12`` from a clean build folder passed in 4 min 18 s with rumur
 2025.02.02: the eight runs end without error (``link_live`` 65,872 states,

@@ -21,6 +21,18 @@ fails on an unknown sample, on a link not up by `XCHECK_LIMIT_US` (1,000 us
 of simulated time), or on missing or wrong traffic, and it stops 20 us after
 a first unknown sample so that a failing run stays short.
 
+## Release 2.0.2, commit aee8781
+
+`make -C tb xcheck` on a fresh clone of commit aee8781, whose RTL is the
+release's, passed with the same traffic and the same lines as at 2.0.1,
+the `VERSION` read now expecting 0x00020002:
+
+```
+PASS xcheck, 241384 samples from 3 us to 244.4 us hold no X or Z
+1 passed, 0 failed
+xcheck wall time 145 s
+```
+
 ## Release 2.0.1, commit 4fef463
 
 ```
