@@ -28,6 +28,16 @@ commit ca67e84 (see Mixed traffic and MDIO reads). The first full-length
 run, at commit d222331, gave the same frame counts, the same marks within
 one word and up rates within 0.003, in 1,121 s of wall time.
 
+## Release 2.0.2, commit aee8781
+
+`make -C tb long LONG_JOBS=5 JOBS=4` on a fresh clone of commit aee8781,
+whose RTL is the release's, seed 1, beside eight place-and-route runs,
+the coverage run and the gate-level run (load average 12 to 20 on 15
+cores): all 27 simulations passed, and the merged summary is `12 passed,
+0 failed`. Wall time 5,708 s for the simulations, 1 h 36 min 57 s with
+the build; `bad_blocks_credit` took 2,095 s. Every result line is the same
+as on commit bd164d4 below.
+
 ## Release 2.0.1, commit bd164d4
 
 `make -C tb long LONG_JOBS=6` on a fresh clone of commit bd164d4, whose
