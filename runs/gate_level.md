@@ -288,6 +288,23 @@ model (`tb/unit/rx/run.sh`, transmit clocks, one and two read stages), and
 fails with `OCEB` on the read enable or with the model's register loaded
 on `CEB`.
 
+## Release 2.0.2 netlist, commit d984f16: gate-all
+
+`make -C tb gate-all GATE_RUNS=4 GATE_JOBS=4` on a fresh clone of commit
+d984f16 with the netlist of run 133 (SHA-256 64b9efbb..., that of the
+release), seed 1, beside place-and-route runs, the long run and the
+coverage run: build step 394 s, 48 min in all. All 20 groups of the
+gate-all list pass, 40 cases with the power-up lock of each, and the merge
+prints `41 passed, 0 failed`. Among them are `rx_error_preamble_value`, the
+case of the 2.0.2 repair, `upstream_partial_tail` at both PLL B delays and
+the other cases of the 2.0.1 repairs.
+
+```
+PASS rx_error_preamble_value, 135.2 us, RX_ER on preamble bytes 1 as 0e, 0 as 00, 1 as ff, 2 as 1f, 3 as 5d, 4 as 00, 5 as ff, 6 as 1f of ports 0 to 7, RX_ERRORS +8 in all, host frames +8
+PASS rx_error_preamble, 68.6 us, RX_ER on preamble bytes 0 to 7 of ports 0 to 7, RX_ERRORS +8 in all, host frames +8
+41 passed, 0 failed
+```
+
 ## Release 2.0.1 netlist, commit 7b00664: gate-all
 
 `make -C tb gate-all` on the netlist of commit 7b00664 (SHA-256
