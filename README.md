@@ -139,12 +139,12 @@ figures where they name runs 133 to 135 or commits from 43606a4 on,
 | Units out of context, grade 7 | on the main line, seeds 1 to 3: locator 97.93 to 105.55 MHz (104, missed on seeds 1 and 2, commit 24e3824; 106.03 to 111.97 before the CRC's data copy), time of day with a branch and a leaf 173.70 to 181.13 MHz (167, commit 4aa05de), packer with slices 106.22 to 111.88 (104, commit 3c44c31, before the source merge came back; 97.26 to 100.50 before the pick cost change, 98.07 to 104.56 at release 1.0; the packer with the merge in groups was not timed out of context), register bus core clock 149.03 to 157.46 (104), transmit MAC 176.21 to 188.22 and transmit buffer with its MAC 182.32 to 183.92 (167), link receiver core 168.92 to 176.34 and async FIFO write side 196.73 to 202.51 (167), receiver with the downstream FIFO 158.98 to 176.99 (167, seed 2 missed); at commit e8029c0 ingress stamp 194.8 to 205.9 MHz and time of day 160.3 to 162.9 MHz against 143.75 (`runs/ooc_*.md`) |
 | Synthesis | release 2.0.2 (RTL of commit aee8781): 33,493 LUT4, 7,098 CCU2C, 802 TRELLIS_DPR16X4, 55,121 FFs, 141 EBRs; `scripts/unit_utilization.py` gives 49,293 LUTs, 17 more than 2.0.1, and 8 more FFs, the receive MAC's flop for a discarded RX_ER period. Release 2.0.1 (RTL of commit 5e70526): 33,476 LUT4, 7,098 CCU2C and 802 TRELLIS_DPR16X4, 55,113 FFs, 141 EBRs (estimate 148); `scripts/unit_utilization.py` gives 49,276 LUTs (estimate 50,000), 55 more than 2.0.0, and 68 more FFs: the restart flag in the time-of-day tree, the packer's tail decision, the TXC reset synchronizers and the receive MAC's preamble error flop. Release 2.0.0 (commit 8ab6024): 33,437 LUT4, 7,090 CCU2C, 55,045 FFs, 49,221 LUTs by the script (+1.7 % against release 1.0's 48,409), FFs -7.1 % against 59,252 (`runs/grade7.md`). Release 1.0.0 (commit 6a3f330): 33,065 LUT4, 6,966 CCU2C, 706 TRELLIS_DPR16X4, 59,252 FFs (`runs/release_1_0.md`) |
 | Crossings and hold | `scripts/check_crossings.py` and `scripts/check_hold.py` on every routed release seed. The crossing check holds each port's SFD event below one `clk_ref` period less setup and bounds a related-clocks arrival, least arrival included, against the first capture edge after its launch, with least arrivals from the routed SDF (clock and reset plan, Clock-domain crossings). Release 2.0.1: 0 errors over 6,768 register paths on every seed that routed in runs 123 and 124, SFD events 0.76 to 1.61 ns, no related-clocks crossing left, and hold met on 13 clocks with `clk_ref_90`'s 24 synchronizer inputs. Run 121 seed 1 (commit 81b8957, TXC reset still from `clk_ref`) fails the new bound at port 6 (1.62 ns). Earlier: 0 crossing errors over 6,729 register paths and hold met on 13 clocks on runs 40, 42 and 43, and on every routed seed of runs 46 to 50, 63 to 67 and 70 to 75 (6,730 paths from commit abbe82b) |
-| Top-level testbench, short run | 36 groups, each after the power-up lock, seed 1: a clean CI run at commit cb8618f (the release RTL) prints `63 passed, 0 failed`, with the two listed misses `reset_time_of_day_calibrated` and `reset_reference_calibrated`, both design review G1, failing only on the error lines that `tests/known_misses.txt` names. The six cases of the 2.0.1 repairs (`upstream_partial_tail`, `ingress_stamp_high_load`, `ingress_stamp_high_load_calibrated`, `tod_cmd_behind_reset`, `rx_error_preamble`, `tx_discards_port_reset`) pass; all six fail on 2.0.0's RTL, `upstream_partial_tail` at the two PLL B delays with which the short run gives it two groups (known issues). Release 2.0.0: 31 groups, `57 passed, 0 failed` (CI at commit 8ab6024) |
+| Top-level testbench, short run | 36 groups, each after the power-up lock, seed 1: a clean CI run at commit a1d18cf (the RTL of 2.0.2) prints `64 passed, 0 failed` with the two listed misses, `rx_error_preamble_value` among the passes; the case fails on 2.0.1's RTL with `RX_ERRORS` +0 on every port. At commit cb8618f (2.0.1) the same run printed `63 passed, 0 failed`, with the two listed misses `reset_time_of_day_calibrated` and `reset_reference_calibrated`, both design review G1, failing only on the error lines that `tests/known_misses.txt` names. The six cases of the 2.0.1 repairs (`upstream_partial_tail`, `ingress_stamp_high_load`, `ingress_stamp_high_load_calibrated`, `tod_cmd_behind_reset`, `rx_error_preamble`, `tx_discards_port_reset`) pass; all six fail on 2.0.0's RTL, `upstream_partial_tail` at the two PLL B delays with which the short run gives it two groups (known issues). Release 2.0.0: 31 groups, `57 passed, 0 failed` (CI at commit 8ab6024) |
 | Gate level | release 2.0.2: `make -C tb gate-all` on the release netlist (run 133's, SHA-256 64b9efbb...) at commit d984f16, seed 1: the 20 groups of the list (40 cases, `rx_error_preamble_value` and the cases of the 2.0.1 repairs among them) pass, `41 passed, 0 failed`, in 48 min (`runs/gate_level.md`). Release 2.0.1: `make -C tb gate-all` on the release netlist (commit 7b00664, SHA-256 73e7355f...), seed 1: the 19 groups of the list at that commit (39 cases, the six cases of the repairs among them) pass, `40 passed, 0 failed`; the last ten groups were started by hand from the same build to finish in the session. The list now holds 20 groups, `upstream_partial_tail` at two PLL B delays in place of its group at none; those two pass at gate level on the same netlist (commit 64a5cdc, `2 passed, 0 failed`) (`runs/gate_level.md`). Release 1.0.0: the 15 groups of that list (33 cases) on the netlist of commit 6a3f330 |
 | Full-length run | release 2.0.2: `make -C tb long LONG_JOBS=5` on a fresh clone of commit aee8781, whose RTL is the release's, seed 1: all 27 simulations pass (`12 passed, 0 failed` merged) in 5,708 s beside place-and-route runs, every line as on commit bd164d4 (`runs/long_run.md`). Release 2.0.1: `make -C tb long LONG_JOBS=6` on a fresh clone of commit bd164d4, whose RTL is the release's, seed 1: all 27 simulations pass (`12 passed, 0 failed` merged) in 5,379 s beside place-and-route runs, every line as on commit e08479a, the release's packer with kept copies of `fill` (`runs/long_run.md`). Release 2.0.0: all 27 pass on a fresh clone of commit 8ab6024, in 5,583 s |
 | Line coverage | release 2.0.2: 96.0 % of the RTL's lines (3,086 of 3,215) by the 36 groups of the short run on a fresh clone of commit d984f16, whose RTL is the release's (`make -C tb coverage`), `rx_mac.sv` at 99.0 % (202 of 204), every other file with the figures of 2.0.1. Release 2.0.1: 96.0 % (3,082 of 3,211) by the 35 groups of the short run on a fresh clone of commit bd164d4 (`make -C tb coverage`), every file at 90 % or more apart from the constant tables of `crc32_wide.sv` (61.8 %) and `link_crc.sv` (0 %) and `packer.sv` (84.4 %), whose 45 uncovered lines are the arms of three table functions that Verilator counts as never reached; the uncovered lines are listed in `runs/coverage.md`. Release 1.0.0: 96.3 % (2,780 of 2,886) at commit 211d55f |
 | Design review R10 | `make unit-packer-r10`: 10,000 frames per port at every size from 64 to 130 bytes through the read stages, stream pipes and packer under their unit testbench, all eight ports: on the release's packer (commit d04c7ac), 134 of 134 runs with no loss and the upstream FIFO at most 17 entries (117 to 121 bytes in step), where every partial last word leaves with fill below the hold level; at release 2.0.0 at most 14 (was 504 before the packer's hold, commit 2cce749); at the top level, split into parts, with the ports' frames spread: up rate 0.9994 to 1.0001 of line rate before the repair (`runs/design_review_cases.md`) |
-| CI | a clean run of `.ci/run` at commit cb8618f (fresh clone, empty HOME; the commits after it change documents and records only) passed every stage in 19 min 11 s, with the release grade 7 place-and-route run of one seed beside it, `63 passed, 0 failed` and the two listed misses; release 2.0.1 at commit 1ee4376 in 55 min 38 s beside eight place-and-route runs and the long, coverage and gate-level runs (load average up to 58 on 15 cores); release 2.0.0 at commit 8ab6024 in 38 min 52 s beside place-and-route runs; at commit 933c916 in 16 min 6 s |
+| CI | a clean run of `.ci/run` at commit a1d18cf (fresh clone, empty HOME; the commits after it change documents and records only) passed every stage in 25 min 27 s beside five place-and-route runs, the long run and the gate-level run; at commit cb8618f (2.0.1) in 19 min 11 s, with the release grade 7 place-and-route run of one seed beside it, `63 passed, 0 failed` and the two listed misses; release 2.0.1 at commit 1ee4376 in 55 min 38 s beside eight place-and-route runs and the long, coverage and gate-level runs (load average up to 58 on 15 cores); release 2.0.0 at commit 8ab6024 in 38 min 52 s beside place-and-route runs; at commit 933c916 in 16 min 6 s |
 
 ## Known issues
 
@@ -154,7 +154,8 @@ Every missed target, failing test, unbuilt part and weakness known:
   its committed seed was chosen after the runs. On the 2.0.2 netlist
   seeds 3 and 7 of the set 1, 3, 5 and 7 met every clock and seeds 1 and
   5 missed `clk_ref` by 0.4 and 0.2 %, seed 1 also port 0's receive clock
-  by 7 % (run 134). Seed 1 had been the committed seed, and seed 7 was
+  by 7 % (run 134); of seeds 2, 4 and 6, run outside the set, seed 2
+  passes, so three of seven grade 7 seeds close. Seed 1 had been the committed seed, and seed 7 was
   committed after it missed, so the pass of 2.0.2 at grade 7 shows two
   passing seeds of four, not a committed seed that passed as fixed
   beforehand. The image's margins are 0.97 % on clk_core (78.88 MHz) and
@@ -431,7 +432,9 @@ Every missed target, failing test, unbuilt part and weakness known:
   11 s at commit cb8618f beside one place-and-route run, but 55 min
   38 s at commit 1ee4376 with load averages up to 58, where the short
   run's groups took up to 2,821 s of their 3,600 s wall-clock limit; 21
-  min 51 s at commit 55c449b beside eight place-and-route runs. The short
+  min 51 s at commit 55c449b beside eight place-and-route runs; 25 min
+  27 s at commit a1d18cf beside five place-and-route runs, the long run
+  and the gate-level run, where the short run took 1,312 s. The short
   run's longest group sets its wall time, and on a machine that loaded a
   group could reach its limit and fail.
 - The count of an RX_DV period without a frame is tested at the top level

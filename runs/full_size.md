@@ -2830,6 +2830,17 @@ clk_core, against seed 3's 0.18 % on clk_ref). `make release SPEED=7`
 on run 134's clone at that commit placed and routed seeds 1 and 5 again,
 because a seed that misses leaves no stage stamp.
 
+Beside it, seeds 2, 4 and 6, outside the grade 7 set, were placed and
+routed on the same clone (`make -k -j3 pnr-seed-2 pnr-seed-4 pnr-seed-6
+SPEED=7`) to see how often grade 7 closes on this netlist, and their checks
+were run by hand. Seed 2 meets every clock (80.95 / 125.23 / 131.42, link
+129.42 / 127.62) and passes hold, crossings and pins. Seed 4 misses
+clk_core at 77.26 MHz, from the register bus's `config_read_index` to the
+LSR of `config_read` (12.94 ns, 10.46 ns of routes), and seed 6 clk_ref
+at 124.84 MHz in port 2's egress rewrite (8.01 ns, 6.51 ns of routes).
+Three of the seven grade 7 seeds meet every clock on this netlist (2, 3
+and 7).
+
 ## Next
 
 - Grade 7 of release 2.0.1 passes with two of the six seeds that
