@@ -2843,14 +2843,16 @@ and 7).
 
 ## Next
 
-- Grade 7 of release 2.0.1 passes with two of the six seeds that
-  finished on its netlist (runs 124 and 131) and margins of 0.07 % on clk_core (seed 1)
-  and 0.27 % on clk_ref (seed 7). The misses are tens of picoseconds to
-  2 % on whichever old path a placement leaves longest: the packer's
-  space and credit decisions, the egress rewrite's parse on clk_ref, the
-  register bus's configuration write decode into `set_seconds`, the link
-  receiver's fetch decode. Seed 4 stops in the heap placer's fifth
-  analytical iteration on every try.
+- Grade 7 of release 2.0.2 closes on three of seven seeds (2, 3 and 7,
+  run 134) and of 2.0.1 on two of six (1 and 7, runs 124 and 131). The
+  misses are tens of picoseconds to 2 % on whichever old path a placement
+  leaves longest: the egress rewrite's parse on clk_ref (seeds 1 and 6 of
+  run 134, 6.3 to 6.5 ns of routes), the packer's space and credit
+  decisions, the register bus's configuration decode (run 134 seed 4),
+  the link receiver's fetch decode, and once a receive buffer's reset
+  handshake (run 134 seed 1, port 0). On 2.0.1's netlist seed 4 stopped
+  in the heap placer's fifth analytical iteration on every try; on 2.0.2's
+  it placed.
 - Free flops with a control set of their own are placed far from their
   loads where the port regions' flops are crowded: the receive buffers'
   write handshake synchronizers (runs 91 to 106), reset copies. Fewer
