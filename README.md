@@ -120,7 +120,7 @@ figures where they name runs 133 to 135 or commits from 43606a4 on,
 |---|---|
 | Release 1.0.0, grade 8 | **meets every clock.** `make release` on the tree of the release (run 43, fresh clone of commit f3afbe3, netlist SHA-256 5bc0a9c9...): the committed seed 1 meets every clock with clk_core 84.20 MHz of 78.125, clk_ref 132.71 of 125, receive clocks 145.12 to 159.52, link word clocks 129.43 (transmit) and 138.31 (receive); seed 2 too (78.74, 127.34, 125.00 to 172.18, 151.17 and 134.50); seed 4 was stopped diverging; seed 6 misses clk_ref at 124.72 MHz (clk_core 79.48) and passes hold, crossings and pins. Hold (13 clocks) and the crossing check (6,729 paths, 0 errors) pass on seeds 1 and 2. Run 45, `make release` from a fresh clone of the tagged commit ea7c00e itself, gave the same figures on every seed and `release: PASS` in 1 h 16 min. `runs/full_size.md`, runs 40 to 45; `runs/release_1_0.md` |
 | Bitstream | `make release` packs every routed seed with `ecppack --usercode` of the release number (0x00020002 for 2.0.2, as in `VERSION` and the `VERSION` register) and writes the committed seed's image with its release record (SHA-256, tool versions, rebuild command, and each port's `INGRESS_CAL` beside the routed arrival of its SFD event). Release 2.0.2: grade 8 seed 1 (run 133) 703e1c89d7f8ad7484ed2299c3153c84b135a688d7622a7bea44a5e10290d712, grade 7 seed 7 (run 134) cb0d2a15f046f370a6b190d90ab4ec0aa223d3d3bf49482e722c593af861916d. Release 2.0.1, seed 1: grade 8 (run 123) 859d20932bdc6b36687bc31c507d1f514fe28133aac1b3fb12401e3df39aa10c, grade 7 (run 131) f922807de7affc3a0fb5a5719dfddc9b54730fb70f1f3415970b03ee70a0e190. Release 2.0.0, seed 1: grade 7 (run 119) 4a137297e16c5f8644a8db1a9bcd12495b3031630945a05801f5d69e44d3789a, grade 8 (run 120) d33a47fd31c84ed22b8d494979d28acca91e80a16a2fe81de36bf1bbdfa74820. Release 1.0.0, seed 1 of run 43: 0dc7e2b9db170b225c261e62b112fdedf4f13d76472167e4cb0b24e7f9396837 |
-| Reproducibility | release 2.0.1: `make synth` on the release's tree gives the netlist of runs 123, 124 and 131 byte for byte (SHA-256 73e7355f...); the grade 7 image built again from a fresh clone of commit 1380425 (`make synth`, `make pnr SEED=1 SPEED=7`, `make bitstream-seed-1 SPEED=7`) is that of run 131, SHA-256 f922807d...; the grade 8 image was not built a second time. Release 2.0.0: seed 1 at grade 7 built again from a fresh clone of commit 8ab6024 (`make pnr SEED=1 SPEED=7` and `make bitstream-seed-1 SPEED=7`, 33 min) gave the image of run 119, SHA-256 4a137297.... Release 1.0.0: a second build of seed 1 from another fresh clone of commit f3afbe3 (35 min 30 s) gave the same image, SHA-256 0dc7e2b9..., as run 43, and so did run 45 from a clone of the tag (`runs/release_1_0.md`) |
+| Reproducibility | release 2.0.2: run 135, a fresh clone of commit a1d18cf (`make synth`, `make pnr SPEED=7`, `make bitstream-seed-7 SPEED=7`, 38 min 24 s), gave the netlist of runs 133 and 134 byte for byte (SHA-256 64b9efbb...) and the grade 7 image of run 134, SHA-256 cb0d2a15...; the grade 8 image was not built a second time. Release 2.0.1: `make synth` on the release's tree gives the netlist of runs 123, 124 and 131 byte for byte (SHA-256 73e7355f...); the grade 7 image built again from a fresh clone of commit 1380425 (`make synth`, `make pnr SEED=1 SPEED=7`, `make bitstream-seed-1 SPEED=7`) is that of run 131, SHA-256 f922807d...; the grade 8 image was not built a second time. Release 2.0.0: seed 1 at grade 7 built again from a fresh clone of commit 8ab6024 (`make pnr SEED=1 SPEED=7` and `make bitstream-seed-1 SPEED=7`, 33 min) gave the image of run 119, SHA-256 4a137297.... Release 1.0.0: a second build of seed 1 from another fresh clone of commit f3afbe3 (35 min 30 s) gave the same image, SHA-256 0dc7e2b9..., as run 43, and so did run 45 from a clone of the tag (`runs/release_1_0.md`) |
 | Pin timing on the released routing | `scripts/check_pins.py` on every release seed (`make release-check`), with G over 0 to 0.5 ns (assumed): run 43 seeds 1 and 2 pass with RGMII receive worst setup 0.041 ns (port 3) and hold 0.427 ns (port 2), RGMII transmit 0.266 ns, link receive sweep 0.048 ns, link transmit 0.044 ns; `INGRESS_CAL` 1, 1, 1, 2, 1, 2, 2, 2 ns for ports 0 to 7 (`doc/handoff.rst`). The receive clock routes of ports 6 and 7 are bound before placement and are the same on every seed. At grade 7, from the receive inputs of ports 6 and 7 routed alone and the routes of run 35 for ports 0 to 5: worst setup 0.030 ns (port 7), hold 0.222 ns (port 3) (`runs/pin_timing.md`); on the main line the receive clocks of ports 2, 3, 5, 6 and 7 are bound, and with the taps of commit 9e80c07 (49 and 52 for ports 3 and 5) every seed of runs 86 and 87 passes at both grades (worst receive setup 0.030 ns), `INGRESS_CAL` unchanged (`doc/pins.rst`) |
 | Release 2.0.2, grade 8 | **meets every clock.** `make release` (run 133, fresh clone of commit aee8781, netlist SHA-256 64b9efbb...): all four seeds pass every check; the committed seed 1 gives clk_core 79.03 MHz of 78.125, clk_ref 125.52 of 125, receive clocks 132.07 to 170.01, link word clocks 144.72 (transmit) and 139.00 (receive); the lowest of the four seeds are clk_core 78.39 (seed 4), clk_ref 125.52 (seed 1) and the receive clocks 131.46 (seed 4, port 2). Hold (13 clocks, worst 0.332 ns), the crossing check (6,768 paths, 0 errors; SFD events 0.78 to 2.10 ns of 8 ns) and the pins with the figures of 2.0.1: RGMII receive setup 0.030 ns (port 3), hold 0.427 ns (port 2), RGMII transmit 0.266 ns, link receive sweep 0.048 ns, link transmit 0.044 ns; `INGRESS_CAL` 1, 1, 1, 2, 1, 2, 2, 2 (`runs/full_size.md`, runs 133 and 134) |
 | Release 2.0.2, grade 7 | **meets every clock.** `make release SPEED=7` (run 134, fresh clone of commit aee8781 pulled to commit 796c6d0, which commits seed 7; netlist SHA-256 64b9efbb...): the committed seed 7 gives clk_core 78.88 MHz of 78.125, clk_ref 128.68 of 125, receive clocks 130.14 to 154.06, link word clocks 126.61 (transmit) and 132.57 (receive); seed 3 79.35, 125.22, 128.65 to 165.56, 125.79 and 140.02. Seed 1 misses clk_ref (124.50) and port 0's receive clock (115.98), seed 5 clk_ref (124.70). Hold (13 clocks, worst 0.363 ns), the crossing check (6,768 paths, 0 errors; SFD events 0.90 to 1.65 ns) and the pins pass on all four seeds with the figures of 2.0.1: RGMII receive setup 0.030 ns (port 7) and hold 0.306 ns (port 3), RGMII transmit 0.293 ns, link receive sweep 0.007 ns, link transmit 0.038 ns; `INGRESS_CAL` 1, 1, 1, 2, 1, 2, 2, 2. `release: PASS` (`runs/full_size.md`, runs 133 and 134) |

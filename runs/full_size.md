@@ -2841,6 +2841,11 @@ at 124.84 MHz in port 2's egress rewrite (8.01 ns, 6.51 ns of routes).
 Three of the seven grade 7 seeds meet every clock on this netlist (2, 3
 and 7).
 
+Run 135 built the grade 7 image again from a fresh clone of commit
+a1d18cf (`make synth`, `make pnr SPEED=7`, `make bitstream-seed-7
+SPEED=7`, 38 min 24 s): the netlist is that of runs 133 and 134 (SHA-256
+64b9efbb...) and the image that of run 134 seed 7 (SHA-256 cb0d2a15...).
+
 ## Next
 
 - Grade 7 of release 2.0.2 closes on three of seven seeds (2, 3 and 7,
