@@ -2828,7 +2828,21 @@ it. With the same set, the grade 7 release now commits seed 7 (commit
 796c6d0), the passing seed with the larger least margin (0.97 % on
 clk_core, against seed 3's 0.18 % on clk_ref). `make release SPEED=7`
 on run 134's clone at that commit placed and routed seeds 1 and 5 again,
-because a seed that misses leaves no stage stamp.
+because a seed that misses leaves no stage stamp, with the same figures,
+and passed:
+
+```
+release: seeds meeting every clock, hold, the crossing check and the pin windows, and packing: 7 3
+release: PASS
+release 2.0.2, LFE5U-85F-7 CABGA554, seed 7
+user code 0x00020002
+sha256 cb0d2a15f046f370a6b190d90ab4ec0aa223d3d3bf49482e722c593af861916d  halden-nic-2.0.2-grade7.bit
+netlist sha256 64b9efbb7f8cd8babf1305e382e760bbd156ac5fa5ebc915456857a8aa12693d
+```
+
+The grade 8 record of run 133 gives image SHA-256
+703e1c89d7f8ad7484ed2299c3153c84b135a688d7622a7bea44a5e10290d712 for
+seed 1, with the same netlist.
 
 Beside it, seeds 2, 4 and 6, outside the grade 7 set, were placed and
 routed on the same clone (`make -k -j3 pnr-seed-2 pnr-seed-4 pnr-seed-6
