@@ -107,8 +107,9 @@ regions at the least fill at which they fit (39 % on this netlist).
 grade 7 set 7, 1, 3 and 5 (run 134, commit 796c6d0). Seed 1 was the
 committed seed of 2.0.1; it missed `clk_ref` and port 0's receive clock
 on this netlist, and seed 7 was committed after that (known issues).
-2.0.2 is tagged `v2.0.2` on the commit that first holds this sentence;
-the commits after 796c6d0 change records and documents only. The long
+2.0.2 is tagged `v2.0.2` on the commit that first holds this sentence,
+whose README gives all its sign-off figures; the commits after 796c6d0
+change records and documents only. The long
 run, the coverage run, the gate-level run, the four-state run and the
 link-protocol models ran on the release RTL. The rows below give 2.0.2's
 figures where they name runs 133 to 135 or commits from 43606a4 on,
@@ -195,9 +196,9 @@ Every missed target, failing test, unbuilt part and weakness known:
   review G19), no fault was found, and each has a simulation check seen
   to fire on a mutant.
 - Tags have not always carried over in this repository: at the start of
-  the 2.0.0 and the 2.0.1 work `git tag -l` listed none, although
-  `v1.0.0` (commit ea7c00e) and `v2.0.0` (commit e94fa12) had been set, and
-  both were set again. If the tags are missing from a clone, the commits
+  the 2.0.0, 2.0.1 and 2.0.2 work `git tag -l` listed none, although
+  `v1.0.0` (commit ea7c00e), `v2.0.0` (commit e94fa12) and, for 2.0.2,
+  `v2.0.1` (commit a2e8a82) had been set, and they were set again. If the tags are missing from a clone, the commits
   named in this README are the releases.
 - Release 2.0.0 was signed off with the gate-level run, the four-state
   run and the coverage run of release 1.0's RTL.
