@@ -2786,7 +2786,9 @@ at 38 % where 82 were left. From commit aee8781 they take the least fill
 of 38, 39 and 40 % at which they fit. On this netlist that is 39 % (fills
 of 38.4 to 39.0 %), and on 2.0.1's netlist the plan stays at 38 % with
 the same boxes (both checked with the plan alone in nextpnr before
-placement).
+placement). With the fills cut to 38 % alone, the plan stops on this
+netlist with `floorplan: the merge groups do not fit side by side in
+X19..100 Y58..69 at 38%`.
 
 Both runs then placed and routed commit aee8781 with four seeds each,
 beside the long run, the coverage run and the gate-level run (load
