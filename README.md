@@ -145,7 +145,7 @@ figures where they name runs 133 to 135 or commits from 43606a4 on,
 | Full-length run | release 2.0.2: `make -C tb long LONG_JOBS=5` on a fresh clone of commit aee8781, whose RTL is the release's, seed 1: all 27 simulations pass (`12 passed, 0 failed` merged) in 5,708 s beside place-and-route runs, every line as on commit bd164d4 (`runs/long_run.md`). Release 2.0.1: `make -C tb long LONG_JOBS=6` on a fresh clone of commit bd164d4, whose RTL is the release's, seed 1: all 27 simulations pass (`12 passed, 0 failed` merged) in 5,379 s beside place-and-route runs, every line as on commit e08479a, the release's packer with kept copies of `fill` (`runs/long_run.md`). Release 2.0.0: all 27 pass on a fresh clone of commit 8ab6024, in 5,583 s |
 | Line coverage | release 2.0.2: 96.0 % of the RTL's lines (3,086 of 3,215) by the 36 groups of the short run on a fresh clone of commit d984f16, whose RTL is the release's (`make -C tb coverage`), `rx_mac.sv` at 99.0 % (202 of 204), every other file with the figures of 2.0.1. Release 2.0.1: 96.0 % (3,082 of 3,211) by the 35 groups of the short run on a fresh clone of commit bd164d4 (`make -C tb coverage`), every file at 90 % or more apart from the constant tables of `crc32_wide.sv` (61.8 %) and `link_crc.sv` (0 %) and `packer.sv` (84.4 %), whose 45 uncovered lines are the arms of three table functions that Verilator counts as never reached; the uncovered lines are listed in `runs/coverage.md`. Release 1.0.0: 96.3 % (2,780 of 2,886) at commit 211d55f |
 | Design review R10 | `make unit-packer-r10`: 10,000 frames per port at every size from 64 to 130 bytes through the read stages, stream pipes and packer under their unit testbench, all eight ports: on the release's packer (commit d04c7ac), 134 of 134 runs with no loss and the upstream FIFO at most 17 entries (117 to 121 bytes in step), where every partial last word leaves with fill below the hold level; at release 2.0.0 at most 14 (was 504 before the packer's hold, commit 2cce749); at the top level, split into parts, with the ports' frames spread: up rate 0.9994 to 1.0001 of line rate before the repair (`runs/design_review_cases.md`) |
-| CI | a clean run of `.ci/run` at commit a1d18cf (fresh clone, empty HOME; the commits after it change documents and records only) passed every stage in 25 min 27 s beside five place-and-route runs, the long run and the gate-level run; at commit cb8618f (2.0.1) in 19 min 11 s, with the release grade 7 place-and-route run of one seed beside it, `63 passed, 0 failed` and the two listed misses; release 2.0.1 at commit 1ee4376 in 55 min 38 s beside eight place-and-route runs and the long, coverage and gate-level runs (load average up to 58 on 15 cores); release 2.0.0 at commit 8ab6024 in 38 min 52 s beside place-and-route runs; at commit 933c916 in 16 min 6 s |
+| CI | a clean run of `.ci/run` at commit a1d18cf (fresh clone, empty HOME; the commits after it change documents and records only) passed every stage in 25 min 27 s beside five place-and-route runs, the long run and the gate-level run, and at commit c4a95da, with no other run beside it, in 15 min 12 s (`64 passed, 0 failed` and the two listed misses); at commit cb8618f (2.0.1) in 19 min 11 s, with the release grade 7 place-and-route run of one seed beside it, `63 passed, 0 failed` and the two listed misses; release 2.0.1 at commit 1ee4376 in 55 min 38 s beside eight place-and-route runs and the long, coverage and gate-level runs (load average up to 58 on 15 cores); release 2.0.0 at commit 8ab6024 in 38 min 52 s beside place-and-route runs; at commit 933c916 in 16 min 6 s |
 
 ## Known issues
 
