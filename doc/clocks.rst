@@ -135,10 +135,10 @@ For a register crossing, cycle 0 is the first cycle of the destination
 domain out of reset. A buffer or FIFO is empty after a reset, so its read
 side can transfer only once the first data has crossed.
 
-=========================  ==============  =======================================================================================================================================================================
+=========================  ==============  ==================================================================================================================================================================================================================================================================
 Side                       Unit            First transfer
-=========================  ==============  =======================================================================================================================================================================
-receive buffer write       receive MAC     cycle 22, the first data word of a frame whose SFD reaches the MAC in cycle 0. A frame begun earlier is dropped and may count once in ``RX_FCS_ERRORS`` or ``RX_RUNTS``
+=========================  ==============  ==================================================================================================================================================================================================================================================================
+receive buffer write       receive MAC     cycle 22, the first data word of a frame whose SFD reaches the MAC in cycle 0. A frame begun earlier is dropped and counts at most once, in ``RX_ERRORS`` if RX_ER marks a byte of it after the reset, and otherwise possibly in ``RX_FCS_ERRORS`` or ``RX_RUNTS``
 receive buffer read        read stage      the cycle in which the first commit reaches the read side
 transmit buffer write      locator         six cycles after the first word of a record leaves S1 in cycle 0 or later. A record begun earlier is discarded
 transmit buffer read       transmit MAC    two cycles after the first commit reaches the read side, through the MAC's copy of the commit pointer and its read request register
@@ -150,7 +150,7 @@ SFD event, ref side        ingress stamp   cycle 3, from a level that the receiv
 register read, rxN or ref  ``reg_cdc``     cycle 3 for a request open at the release
 configuration, ref side    ``cdc_bundle``  cycle 3, because the core side always holds a request open
 configuration, core side   ``cdc_bundle``  cycle 0
-=========================  ==============  =======================================================================================================================================================================
+=========================  ==============  ==================================================================================================================================================================================================================================================================
 
 The reset cases of the testbench place a transfer in the cycle of the table
 after every release, except in the three cases below, which the design
